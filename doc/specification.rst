@@ -1,0 +1,349 @@
+Specification
+=============
+
+Parowan-FSYNC is the frame synchronizer and channel estimator of a space-time coded aeronautical
+telemetry receiver. The receiver chip holds one copy of it, placed between the demodulator front
+end and the space-time detector. The block removes the coarse frequency offset from the incoming
+sample stream and passes the stream on to the detector. It also captures the pilot window of every
+frame and, from the 128-bit pilot, estimates the 8-tap channel of each of the two transmit antennas
+and their fractional differential delay, by a least-squares solve for each delay hypothesis.
+
+Samples are 16-bit I/Q and arrive at up to 40 Msps (20 Mbps at two samples per bit) on a
+valid/ready stream. Configuration arrives in-band on the same stream as typed packets. The ports,
+packets, registers, the result packet, the effect of each reset and the outcome of colliding
+requests are specified in *Interface*. This document gives the structure, the schedule, the
+memories, the clocking and the floorplan that implement it.
+
+The block is hardened flat as one level, ``fsync`` (top module ``fsync``), in IHP SG13G2 at
+150 MHz at the slow corner (1.08 V, 125 C). The RTL is SystemVerilog. Arithmetic is two's
+complement fixed point, rounded half away from zero and saturated at every narrowing, and the RTL is
+bit-exact against the reference model in ``model/``.
+
+Data flow
+---------
+
+Input words cross from ``sample_clk`` to ``core_clk`` in an asynchronous FIFO at the west edge, and
+everything after the FIFO runs on ``core_clk``. At 40 Msps a sample arrives at most every 3.75 core
+cycles, so the front end has time to spare per sample. It must still accept one sample a cycle when
+the FIFO drains after a stall on ``ds_ready``.
+
+======================  ====================  ===========  ==========================================================
+Unit                    Module                Clock        Function
+======================  ====================  ===========  ==========================================================
+Input FIFO              ``in_fifo``           both         16 words of 34 bits in flops, Gray pointers through
+                                                           ``sync_cell``
+Packet decoder          ``pkt_decoder``       core_clk     Separates samples from configuration packets and writes
+                                                           registers, memories and the hypothesis table
+Phase accumulator       ``phase_accum``       core_clk     24-bit phase, stepped by ``FREQ`` for every sample and
+                                                           cleared at the frame marker
+Derotator               ``cordic_derot``      core_clk     Table-free CORDIC with octant folding, rotation
+                                                           directions taken from the recoded phase, 4:2 compressor
+                                                           trees and gain correction, seven pipeline stages
+Sample output           ``ds_out``            core_clk     Skid buffer for the derotated stream and the frame marker
+Capture                 ``capture``           core_clk     Writes the pilot window that follows a marker into one
+                                                           half of the sample history
+Sample history          ``sample_history``    core_clk     Four 256x32 banks, two halves of 512 samples
+Pilot reference         ``pilot_ref``         core_clk     Two 256x64 banks, antenna A and antenna B
+Farrow resampler        ``farrow``            core_clk     Cubic Farrow filter that delays antenna B's reference and
+                                                           gives its derivative
+Gram store              ``gram_store``        core_clk     Four 256x64 banks, bank b feeds lanes 2b and 2b+1
+Lanes                   ``mac_lane``          core_clk     ``LANES`` complex MACs with 16-bit operands, a two-stage
+                                                           multiplier and two saturating 40-bit accumulators
+Register file           ``regfile``           core_clk     48 entries of 18-bit I/Q, six read and three write
+                                                           ports, write-through bypass, standard cells only, kept as
+                                                           its own hierarchy (``u_regfile``)
+Update unit             ``update_unit``       core_clk     Dot products, reciprocal, alpha and beta, vector updates,
+                                                           hypothesis cost
+Best taps               ``best_taps``         core_clk     Copy of x for the best hypothesis so far
+Sequencer               ``sequencer``         core_clk     Frame schedule, history-half ownership, hypothesis loop,
+                                                           CG iterations, Gauss-Newton steps
+Result packer           ``result_pack``       core_clk     Result packet on the estimate port
+======================  ====================  ===========  ==========================================================
+
+The derotator follows "FPGA Implementation of High Speed and High Precision Direct Digital
+Frequency Synthesizer Based on Parallel_CORDIC" (Acta Electronica Sinica, 2014), sections 3.1 to
+3.3. SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through the
+wrappers ``sram_256x32``, ``sram_256x64``, ``clock_gate``, ``sync_cell`` and ``reset_sync``. The
+SRAMs' BIST ports are tied inactive and ``A_DLY`` is tied high. The arithmetic of each unit is
+described in *Front end*, *Estimator* and *Estimator parts*.
+
+Estimation schedule
+-------------------
+
+The register file holds the solution x, the residual r and the search direction p, 16 complex
+entries each. The 16 unknowns are antenna A's taps 0 to 7 followed by antenna B's taps 0 to 7. The
+Gram store holds the 16x16 Gram matrix at eight delay grid points. A hypothesis names a grid point
+and a delay for antenna B's reference, and the table holds up to 12 of them.
+
+For each hypothesis the lanes first correlate the captured window with antenna A's reference and
+then with antenna B's reference through the Farrow resampler. Correlation takes 4,096/``LANES``
+cycles. A conjugate-gradient solve of at most 16 iterations follows, each of 256/``LANES`` + 40
+cycles. The best hypothesis is kept in ``best_taps`` and seeds up to two Gauss-Newton steps on the
+delay, after which the result packet is sent.
+
+Two latencies are fixed, because each iteration needs the result of the one before:
+
+- From the last Gram read of an iteration, the new p[0] must be readable in the register file
+  within 40 cycles. The planned tail takes 37.
+- A register-file write must be readable in the next cycle. A read issued in the cycle of a write
+  to the same entry returns the new value through the bypass.
+
+An assertion in the sequencer checks the 40-cycle bound in every iteration of every simulation.
+The tail step by step, the register-file port use cycle by cycle and the Gauss-Newton arithmetic
+are given in *Estimator*.
+
+A frame of 3,328 bits at 20 Mbps lasts 166.4 µs, which is 24,960 core cycles. With eight lanes the
+estimate fits as follows.
+
+========================================================================  ===========
+Step, eight lanes                                                         Core cycles
+========================================================================  ===========
+12 hypotheses, each 512 correlation + 16 x 72 iterations + 32 for
+pipeline fill, the last x update and the cost compare                     20,352
+Gauss-Newton, two steps of at most 2,000                                  4,000
+Result packet                                                             32
+Total                                                                     24,384
+========================================================================  ===========
+
+That leaves 576 cycles, or 2.3% of the frame. The testbench's workload run measures the real
+figure. It prints ``FIGURE frame_cycles N``, where N is the largest count over its frames of core
+cycles from the end of capture to the last word of the result packet, with 12 hypotheses of 16
+iterations each. The sign-off records it as ``bench_frame_cycles`` and holds it to the goal in
+`Targets`_. The measured figure is kept in the run table in ``runs/``.
+
+Memories
+--------
+
+The block has ten single-port SRAMs from the kit's SRAM library.
+
+==============================  ===================================  =========================================  ====================================
+Instance                        Macro                                Contents                                   Read pattern
+==============================  ===================================  =========================================  ====================================
+``u_hist0`` to ``u_hist3``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``  1,024 samples in two halves of 512,        Four consecutive samples, one from
+                                                                     sample n in bank n mod 4                   each bank, every fourth cycle
+``u_gram0`` to ``u_gram3``      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  Two Gram entries a word, 32 words per      One word from every bank each
+                                                                     grid point in each bank, eight grid        cycle, eight entries a cycle
+                                                                     points
+``u_pilot_a``, ``u_pilot_b``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``  Two reference samples a word, two copies   One word a cycle during correlation
+                                                                     of 128 words, loaded by packets
+==============================  ===================================  =========================================  ====================================
+
+At the slow corner the macros' Liberty gives 5.15 to 5.3 ns from clock to ``A_DOUT`` over their
+range of clock slew and load. With 5% OCV the worst read takes 5.3 x 1.05 = 5.57 ns. Out of the
+6.666 ns period less 0.2 ns of setup uncertainty, that leaves about 0.9 ns for the wire and the
+setup of the capturing flop. Every SRAM output is therefore registered by flops placed at the
+macro's pins, with no logic in between, and the history's bank mux follows that register. The read
+latencies, the bank mapping and the arbitration of configuration writes against reads are given in
+*Front end*.
+
+Clocks, resets and modes
+------------------------
+
+================  ============  ========  ===========  ===========  ==============================  ===========================
+Clock             Period,       Period,   Setup        Hold         Enters                          Drives
+                  func          shift     uncertainty  uncertainty
+================  ============  ========  ===========  ===========  ==============================  ===========================
+``core_clk``      6.666 ns      50 ns     0.2 ns       0.05 ns      South edge, within 450 µm of    Everything after the FIFO
+                  (150 MHz)                                         the southwest corner
+``sample_clk``    12.5 ns       50 ns     0.375 ns     0.05 ns      West edge, beside the input     FIFO write side and input
+                  (80 MHz)                                          pins                            register
+================  ============  ========  ===========  ===========  ==============================  ===========================
+
+The two clocks are asynchronous to each other. Setup is checked at the slow corner and hold at
+both the slow and the fast corner (1.32 V, -40 C). The only crossings are the FIFO's Gray pointers
+and the reset synchronizers. Each crossing is bounded by a maximum delay instead of being cut.
+
+The two resets, ``core_rst_n`` and ``sample_rst_n``, are active low and asserted asynchronously.
+Each pin passes through a ``reset_sync`` into both domains, four synchronizers in all, and both
+resets are listed as reset crossings in each mode. What each reset does at the ports is specified in
+*Interface*, section Resets, and the reset scheme inside the front end is described in *Front end*.
+
+======  ===========  =============  ===================  ===============================================
+Mode    ``scan_en``  ``test_mode``  Clocks               Behaviour
+======  ===========  =============  ===================  ===============================================
+func    0            0              150 MHz and 80 MHz   Normal operation
+shift   1            1              20 MHz both          Scan shift. Clock gates are enabled through
+                                                         their test pin from ``scan_en``, and the reset
+                                                         synchronizers are bypassed by ``test_mode``.
+======  ===========  =============  ===================  ===============================================
+
+The design has full scan and clock gating throughout. Eight scan chains are stitched by placement,
+chains 0 to 6 on ``core_clk`` and chain 7 on ``sample_clk``, so no chain crosses a clock domain.
+
+The port budgets are counted from the mean clock arrival at the registers. The scan budgets are a
+share of the period, 10 ns in shift. Every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF, except the two clock inputs, which are driven by
+``sg13g2_buf_8``.
+
+=========================================  ==============  ===========================  ===========================
+Ports                                      Clock           Input delay, min and max     Output delay, min and max
+=========================================  ==============  ===========================  ===========================
+``in_data``, ``in_type``, ``in_valid``,    sample_clk      0 and 5.0 ns                 0 and 5.0 ns
+``in_ready``
+``ds_data``, ``ds_frame``, ``ds_valid``,   core_clk        0 and 3.0 ns                 0 and 3.0 ns
+``ds_ready``
+``est_data``, ``est_last``,                core_clk        0 and 3.0 ns                 0 and 3.0 ns
+``est_valid``, ``est_ready``
+``scan_in``, ``scan_out``, ``scan_en``     chain's clock   0 and 20% of the period      0 and 20% of the period
+=========================================  ==============  ===========================  ===========================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized from the cell area and the macro area at 62% starting utilization and an
+aspect ratio of 1.25:1 (width to height). The macro areas come from the kit's LEF:
+
+- six 256x64 macros of 784.48 x 118.78 µm, 6 x 93,180.5 = 559,083 µm²
+- four 256x32 macros of 416.64 x 118.78 µm, 4 x 49,488.5 = 197,954 µm²
+
+The macros take 757,037 µm² in all. With the planned 2.0 mm² of cells the core is
+(2.0 + 0.757) / 0.62 = 4.447 mm², so the height is the square root of 4.447 / 1.25, or 1,886 µm,
+and the width 2,358 µm. The outline is computed again from the cell area of the first synthesis.
+
+Rows
+~~~~
+
+Every signal pin of both macros lies on Metal2 along the macro's bottom edge in the LEF, so R0 puts
+the pins on the south side and MX on the north side. The macros are never rotated by 90 degrees,
+because their supply pins run upright on Metal4. The macros block Metal1 to Metal4, so north-south
+wiring crosses a macro row only in its gaps or beyond its ends. From the north, the core is built as
+follows.
+
+=================  =================================================================================
+y (µm)             Contents
+=================  =================================================================================
+1,767 to 1,886     Pilot row, ``u_pilot_a`` then ``u_pilot_b``, R0, pins facing south, x 375 to 1,984
+1,667 to 1,767     Band N: pilot read registers, Farrow resampler, reference pipeline
+1,548 to 1,667     ``u_gram0`` and ``u_gram1``, R0, pins facing south, x 375 to 1,984
+403 to 1,548       Band C, full width: lanes 0 to 3 under Gram 0 and 1, lanes 4 to 7 over Gram 2 and
+                   3, register file, update unit and best taps at the centre, sequencer and result
+                   packer at the east end
+284 to 403         ``u_gram2`` and ``u_gram3``, MX, pins facing north, x 375 to 1,984
+119 to 284         Band S: FIFO, decoder, phase accumulator and derotator from the west end, then
+                   capture, the history read registers and bank mux, and the derotated stream on its
+                   way east
+0 to 119           History row, ``u_hist0`` to ``u_hist3``, MX, pins facing north, x 450 to 2,237
+=================  =================================================================================
+
+Every macro row therefore faces the band that uses it. The gaps between the macros of a row are
+40 µm wide. The gaps between Gram 0 and 1 and between Gram 2 and 3 carry the reference and sample
+buses into band C and get soft placement blockages, so that they stay open for wiring.
+
+Band sizing
+~~~~~~~~~~~
+
+Each region is sized from the cells that it holds, and no region may exceed 65% density after
+placement and before the clock tree. The first cut, from the planned cell areas, is:
+
+==========================================  ===========  ===================================  =======
+Region                                      Cells (mm²)  Area (mm²)                           Density
+==========================================  ===========  ===================================  =======
+Band C                                      1.76         2,358 x 1,145 = 2.70                 65%
+Band S with the row ends of Gram 2 and 3    0.25         2,358 x 165 + 749 x 119              45%
+and of the history row                                   + 572 x 119 = 0.55
+Band N with the row ends of the pilot row   0.10         2,358 x 100 + 2 x 749 x 119 = 0.41   24%
+and of Gram 0 and 1
+==========================================  ===========  ===================================  =======
+
+Band C carries the lanes, the register file and the update unit (about 1.62 mm² at the planned
+average of 18.2 µm² a cell) together with the sequencer, the result packer and the best taps. The
+band heights are set again after the first synthesis. The placement density report gives each
+region's density on every run.
+
+Pins
+~~~~
+
+============  ======================================================  ==============================================
+Edge          Ports                                                   Position
+============  ======================================================  ==============================================
+West          ``in_data``, ``in_type``, ``in_valid``, ``in_ready``,   Beside the front end, south of band C
+              ``sample_clk``, ``sample_rst_n``
+East          ``ds_data``, ``ds_frame``, ``ds_valid``, ``ds_ready``   Low, where band S ends (y 119 to 284)
+East          ``est_data``, ``est_last``, ``est_valid``,              Beside the result packer, within band C
+              ``est_ready``
+South         ``core_clk``, ``core_rst_n``                            Within 450 µm of the southwest corner
+South         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   West of the history row
+============  ======================================================  ==============================================
+
+That puts 38 pins on the west edge, 102 on the east edge and 20 on the south edge.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the south edge near the southwest corner, far from the sinks at the centre
+of band C. A buffered trunk runs north along the west ends of the history and Gram 2 and 3 rows,
+where no macro blocks the lower layers, and then east to the centre of band C, about 2 mm in all.
+A balanced tree fans out from there. Over all ``core_clk`` sinks, the ten SRAM clock pins included,
+the insertion delay from the pin must be at most 3.0 ns and the skew at most 0.6 ns. The sign-off's
+clock figures count registers only, so the project's own clock-tree script measures both over every
+sink. It runs after clock tree synthesis in CI and in ``make signoff``, and fails above either
+limit. ``sample_clk`` has a small local tree in the southwest.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the cell rows and Metal5 straps that run east-west over the rows
+and across the macros, where they meet the macros' upright Metal4 supply pins. TopMetal1 straps run
+north-south, connect down to Metal5 and the rails, and are the block's supply pins. TopMetal2 is
+left to the chip.
+
+The static IR drop must be at most 3% of the 1.2 V supply, 36 mV, on each of VDD and VSS. The drop
+is computed from the points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+The chip's straps run east-west with one VDD and one VSS strap in every 200 µm, so nine or ten of
+each cross the block's 1,886 µm height. Midway between two crossings a TopMetal1 strap is 100 µm
+from the nearest feed, and its ends at the north and south edges can be up to 200 µm from one,
+depending on where the chip's straps fall. In a
+hierarchy the drops of the levels add. The 3% is this block's own share, and the chip's grid must
+hold its own drop to what the chip's budget leaves after it. *Integration notes* gives the chip's
+side.
+
+Signals route on Metal1 to Metal5. No signal or clock wire is placed above Metal5.
+
+Sizing
+------
+
+``LANES`` sets the size. Eight lanes are planned, and the requirements accept 2 to 10. The row
+mapping takes 2, 4 and 8, because the lanes must divide the 16 rows evenly and the Gram store gives
+at most eight entries a cycle. Only eight lanes meet the frame budget with 12 hypotheses. At four
+lanes one hypothesis takes 1,024 + 16 x 104 + 32 = 2,720 cycles.
+
+================  ===============
+Unit              Planned cells
+================  ===============
+Eight lanes       64,000
+Register file     15,000
+Update unit       10,000
+Front end         10,000
+Everything else   11,000
+Total             110,000
+================  ===============
+
+The register file is planned at about 0.31 mm², or 15% of the cell area. Its cell area must stay at
+or below 30% of the block's, and every run reports it together with the worst read-path slack of
+the register file. Cells are counted at the first synthesis, and that figure is recorded in
+``runs/``. If it differs from the plan, the outline, the band heights and if need be ``LANES`` are
+set again from it.
+
+Targets
+-------
+
+The clock periods, uncertainties and port budgets above are the specification's limits. The
+remaining limits are these.
+
+=============================================  ===================================================
+Limit                                          Value
+=============================================  ===================================================
+Longest bound on a crossing or asynchronous    6.666 ns
+input
+Routing                                        Signals up to Metal5, supply pins on TopMetal1
+Synthesized cells                              220,000 at most, a ceiling at twice the estimate
+``bench_frame_cycles``                         at most 24,960
+``macro_area_um2``                             at least 757,000
+=============================================  ===================================================
+
+The sign-off checks these, the IR drop and the timing. The clock-tree targets, the region density,
+the register file's share and the outline's utilization, aspect ratio, pin sides and macro
+orientations are checked by the project's own scripts.

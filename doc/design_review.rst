@@ -1,0 +1,185 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding below was shown with
+a failing case, and the plan was corrected as listed. The last column names the test or run in this
+repository that covers the fix. The bench runs are those of the top-level testbench, selected with
+``+test=NAME``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - High
+     - Every SRAM signal pin lies at y = 0 in the LEF, so R0 faces the pins south and MX north. The
+       plan had every orientation reversed. The history and pilot pins faced the die edge, the Gram
+       pins faced away from the lanes, and 256 bits a cycle had to travel round macro rows 1.6 mm
+       long.
+     - The pilot row and Gram 0 and 1 are placed in R0, Gram 2 and 3 and the history row in MX, so
+       every row faces its band. No macro is rotated by 90 degrees, because the supply pins run
+       upright on Metal4.
+     - Floorplan check script in CI (orientation and pin side), layout picture in the README
+   * - DR-2
+     - High
+     - Band C was 1,609 x 950 µm (1.53 mm²) for 1.63 mm² of lanes, register file and update unit,
+       107% full, while bands N and S were 17% full.
+     - Band C spans the full width and is 1,145 µm tall (65%). Bands N and S are cut to 100 and
+       165 µm. The region table in *Specification* gives the densities and is set again from the
+       first synthesis.
+     - Placement density report per region, first placement record in ``runs/``
+   * - DR-3
+     - High
+     - The 40-cycle tail left out squaring r' and accumulating r'.r'. With those steps p'[0] became
+       readable after 42 or 43 cycles.
+     - r' is formed four entries a cycle, and p'[0] = r'[0] + (r'.r') q, with q = p[0] / r.r formed
+       during the Gram reads. beta is formed beside that path. The tail takes 37 cycles.
+     - Assertion in the sequencer on the last-Gram-read to p'[0]-readable latency, in every
+       iteration of every run
+   * - DR-4
+     - High
+     - x, r and p fill all 48 register-file entries. Hypothesis 4 clears x, so the taps of the best
+       hypothesis 3 are lost before Gauss-Newton and the result need them. b is overwritten in
+       iteration 1, so the cost x.b cannot be formed. Solving again costs 1,696 cycles and breaks
+       the frame budget.
+     - A 16-entry best-taps store outside the register file, filled during the next correlation.
+       The cost is the sum of alpha times r.r, held in one 40-bit register, the same in the model.
+     - ``middle_best``
+   * - DR-5
+     - Medium
+     - x'[0] = x[0] + alpha p[0] was computed in the next Gram reads, after p'[0] had been written,
+       so it used the new p[0]. In iteration 1, x'[0] came out as alpha (r'[0] + beta b[0]) instead
+       of alpha b[0].
+     - x'[c] is computed in the same cycle as p'[c], from one read of the old p[c].
+     - ``middle_best``
+   * - DR-6
+     - Medium
+     - p leaves the register file with 18 bits, but the lane operand has 16. A p = b near 100,000
+       cannot enter the lane, and a separate narrowing stage would add a cycle to the tail.
+     - p and x are rounded half away from zero and saturated to 16 bits inside the read cycle,
+       ahead of the broadcast register, at the same point in the model.
+     - ``full_scale``
+   * - DR-7
+     - High
+     - Each side of the input FIFO was cleared by its own reset only. A sample reset alone in
+       mid-traffic zeroed the write pointer, and the core side read 29 words, 27 of them stale
+       (configuration words replayed, false frame markers), while ``in_ready`` rose out of step. A
+       core reset alone left ``in_ready`` high for two edges with the logic behind it in reset.
+     - Each reset pin is synchronized into both domains. The FIFO pointers, their synchronizers,
+       ``in_ready`` and the packet state are cleared by either reset. ``in_ready`` rises only when
+       both resets are released. Capture and partial packets are abandoned, and the reset crossings
+       are listed in each mode. How the clear reaches the other domain was changed again by case 2
+       below.
+     - ``sample_reset``, ``core_reset``
+   * - DR-8
+     - High
+     - The history halves were used alternately. Markers at cycles 0, 5,000 and 10,000 sent the
+       third capture into the half that hypotheses 6 to 12 of frame 0 were still reading, and the
+       result was reported as frame 0's without a flag. A long ``est_ready`` stall did the same one
+       frame later.
+     - The halves have owners. The sequencer releases its half after the last Gauss-Newton read, a
+       marker captures into the free half and replaces a window waiting there, skipped frames are
+       counted in the next result, and no estimate starts while a result waits.
+     - ``early_marker``
+   * - DR-9
+     - High
+     - Memory writes went straight to the SRAMs. A pilot packet cut after 100 words left a mixed
+       reference for every later estimate, and Gram writes landed between the hypotheses of one
+       estimate.
+     - Two pilot copies of 128 words each, a valid bit for each Gram grid point, and a shadowed
+       hypothesis table and control registers committed at a packet's last word. An estimate
+       touched by a Gram write is flagged.
+     - ``config_cut``
+   * - DR-10
+     - Medium
+     - A zero threshold never stops the solve. At r' = 0, p.Gp = 0 reaches the reciprocal. With a
+       tiny p, Gp rounds to 0 and alpha saturates, throwing converged taps to full scale. With a weak
+       antenna B, Gauss-Newton divides by almost zero.
+     - The solve stops at or below a threshold of at least 1 LSB and ends when p.Gp is zero or
+       negative. A Gauss-Newton step below an energy floor is skipped and flagged, and every step is
+       clamped to half a grid step. The reciprocal of zero is defined.
+     - ``noise_free``
+   * - DR-11
+     - Medium
+     - 256 complex products of full-scale negative operands sum to 2^39, one past the largest 40-bit
+       signed value, so the accumulator wrapped.
+     - The accumulators saturate, as in the model.
+     - ``full_scale``
+   * - DR-12
+     - Medium
+     - The cell limit of 220,000 lets the size check pass a netlist of up to 330,000 cells, more
+       than the sign-off can run in one level at this node (about 150,000).
+     - None to the limit. It is a ceiling at twice the estimate, because synthesis settings alone
+       move the count by half. Instead, cells are counted at the first synthesis and ``LANES`` is
+       set from that count.
+     - First synthesis record in ``runs/``
+   * - DR-13
+     - Medium
+     - The limits set no goal on clock insertion delay or skew, so a tree that missed both could
+       still sign off.
+     - None to the limits, because the sign-off's clock figures count registers only and leave out
+       the SRAM clock pins. The project's own script measures insertion delay and skew over all
+       ``core_clk`` sinks after the clock tree, in CI and in ``make signoff``, and fails above
+       either target.
+     - Clock-tree measurement script, on every run
+
+Second reading
+--------------
+
+A second reading of the corrected plan found five more cases. The outcome column is filled in when
+the covering test has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 28 22 10
+
+   * - Case
+     - Failing case
+     - Proposed fix
+     - Planned coverage
+     - Outcome
+   * - 1
+     - Gauss-Newton with the taps held fixed barely moves the delay, because CG leaves the residual
+       orthogonal to the shifted antenna B references. With antenna B alone, no noise, one tap at
+       the centre and a true delay 0.2 sample off the grid point, the step is about 0.005 sample.
+     - A joint step on taps and delay, with one more CG solve.
+     - A model case with these inputs, comparing the refined delay with the true delay, and the
+       same case in the estimator's unit tests
+     -
+   * - 2
+     - Either reset clears, asynchronously, flops that feed running logic in the other domain (FIFO
+       pointers, decoder state). A core reset drops ``in_ready`` asynchronously into a front end
+       that is still running.
+     - The assertion is synchronized into the other domain and applied there as a synchronous
+       clear. An asynchronous clear across domains is used only while both resets are low.
+     - ``sample_reset``, ``core_reset``
+     -
+   * - 3
+     - A new ``FREQ`` that takes effect between estimates can land in the middle of a pilot or a
+       payload, because a frame is 24,960 cycles, the pilot 960 and a full estimate 24,384.
+     - ``FREQ`` is loaded at the next frame marker.
+     - ``freq_change``
+     -
+   * - 4
+     - A second pilot packet before the next estimate either mixes two references or overwrites the
+       copy in use.
+     - A packet always writes the inactive copy. Its first data word cancels a pending swap and its
+       last word requests one.
+     - ``config_cut``
+     -
+   * - 5
+     - After a reset cuts a packet, the rest of it (type-2 words) is decoded as a new packet header.
+     - After a reset, configuration words are discarded up to the first type-3 word or sample, and
+       a no-operation packet is sent first.
+     - ``sample_reset``, ``config_cut``
+     -

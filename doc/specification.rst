@@ -95,15 +95,16 @@ are given in *Estimator*.
 A frame of 3,328 bits at 20 Mbps lasts 166.4 µs, which is 24,960 core cycles. With eight lanes the
 estimate fits as follows.
 
-========================================================================  ===========
-Step, eight lanes                                                         Core cycles
-========================================================================  ===========
-12 hypotheses, each 512 correlation + 16 x 72 iterations + 32 for
-pipeline fill, the last x update and the cost compare                     20,352
-Gauss-Newton, two steps of at most 2,000                                  4,000
-Result packet                                                             32
-Total                                                                     24,384
-========================================================================  ===========
+==============================================  ==============  ===========  ===========
+Step, eight lanes                               Cycles each     Count        Cycles
+==============================================  ==============  ===========  ===========
+Correlation                                     512             12           6,144
+CG iteration                                    72              12 x 16      13,824
+Pipeline fill, last x update and cost compare   32              12           384
+Gauss-Newton step                               2,000 at most   2            4,000
+Result packet                                   32              1            32
+Total                                                                        24,384
+==============================================  ==============  ===========  ===========
 
 That leaves 576 cycles, or 2.3% of the frame. The testbench's workload run measures the real
 figure. It prints ``FIGURE frame_cycles N``, where N is the largest count over its frames of core
@@ -150,8 +151,9 @@ Clock             Period,       Period,   Setup        Hold         Enters      
 ================  ============  ========  ===========  ===========  ==============================  ===========================
 
 The two clocks are asynchronous to each other. Setup is checked at the slow corner and hold at
-both the slow and the fast corner (1.32 V, -40 C). The only crossings are the FIFO's Gray pointers
-and the reset synchronizers. Each crossing is bounded by a maximum delay instead of being cut.
+both the slow and the fast corner (1.32 V, -40 C). Signals cross between the domains only in the
+input FIFO, through its storage and its Gray pointers, and in the reset synchronizers. Each
+crossing is bounded by a maximum delay instead of being cut.
 
 The two resets, ``core_rst_n`` and ``sample_rst_n``, are active low and asserted asynchronously.
 Each pin passes through a ``reset_sync`` into both domains, four synchronizers in all, and both
@@ -171,9 +173,8 @@ The design has full scan and clock gating throughout. Eight scan chains are stit
 chains 0 to 6 on ``core_clk`` and chain 7 on ``sample_clk``, so no chain crosses a clock domain.
 
 The port budgets are counted from the mean clock arrival at the registers. The scan budgets are a
-share of the period, 10 ns in shift. Every port is driven by
-``sg13g2_buf_4`` and loaded with 20 fF, except the two clock inputs, which are driven by
-``sg13g2_buf_8``.
+share of the period, 10 ns in shift. Every port is driven by ``sg13g2_buf_4`` and loaded with
+20 fF, except the two clock inputs, which are driven by ``sg13g2_buf_8``.
 
 =========================================  ==============  ===========================  ===========================
 Ports                                      Clock           Input delay, min and max     Output delay, min and max
@@ -295,10 +296,9 @@ is computed from the points where the chip's TopMetal2 straps cross the block's 
 The chip's straps run east-west with one VDD and one VSS strap in every 200 µm, so nine or ten of
 each cross the block's 1,886 µm height. Midway between two crossings a TopMetal1 strap is 100 µm
 from the nearest feed, and its ends at the north and south edges can be up to 200 µm from one,
-depending on where the chip's straps fall. In a
-hierarchy the drops of the levels add. The 3% is this block's own share, and the chip's grid must
-hold its own drop to what the chip's budget leaves after it. *Integration notes* gives the chip's
-side.
+depending on where the chip's straps fall. In a hierarchy the drops of the levels add. The 3% is
+this block's own share, and the chip's grid must hold its own drop to what the chip's budget leaves
+after it. *Integration notes* gives the chip's side.
 
 Signals route on Metal1 to Metal5. No signal or clock wire is placed above Metal5.
 

@@ -1,0 +1,350 @@
+// CORDIC derotator
+module cordic_derot (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        in_valid,
+  input  logic        in_frame,
+  input  logic [31:0] in_sample,
+  input  logic [23:0] in_phase,
+  output logic        out_valid,
+  output logic        out_frame,
+  output logic [31:0] out_sample
+);
+
+  // Datapath: sign, 17 integer and 8 fraction bits
+  localparam int FRACTION = 8;
+  localparam int WIDTH = 26;
+  localparam int LATENCY = 10;
+
+  // Angle conversion: 2 pi in signed digits, 3 guard bits
+  localparam int ANGLE_WIDTH = 28;
+  localparam logic [ANGLE_WIDTH-1:0] CONVERT_EVEN = 28'd3;
+  localparam logic [ANGLE_WIDTH-1:0] CONVERT_ODD = 28'd53;
+
+  // Residuals of the arctangent decomposition, units of 2^-24 rad, doubled
+  localparam logic [17:0] RESIDUAL_1 = 18'd37416;
+  localparam logic [17:0] RESIDUAL_2 = 18'd21642;
+  localparam logic [17:0] RESIDUAL_3 = 18'd2724;
+  localparam logic [17:0] RESIDUAL_4 = 18'd342;
+  localparam logic [17:0] RESIDUAL_5 = 18'd42;
+  localparam logic [17:0] RESIDUAL_6 = 18'd6;
+  localparam logic [17:0] RESIDUAL_BASE = 18'd54688;
+
+  logic [LATENCY:1] valid;
+  logic [LATENCY:1] frame;
+
+  // Stage 1 signals
+  logic                    odd;
+  logic [1:0]              quarter;
+  logic signed [WIDTH-1:0] sample_x;
+  logic signed [WIDTH-1:0] sample_y;
+  logic signed [WIDTH-1:0] turned_x;
+  logic signed [WIDTH-1:0] turned_y;
+  logic [20:0]             folded;
+  logic [ANGLE_WIDTH-1:0]  scaled;
+  logic [ANGLE_WIDTH-1:0]  convert_rows [8];
+  logic [ANGLE_WIDTH-1:0]  convert_sum;
+  logic [ANGLE_WIDTH-1:0]  convert_carry;
+  logic [ANGLE_WIDTH-1:0]  convert_total;
+  logic signed [WIDTH-1:0] stage1_x;
+  logic signed [WIDTH-1:0] stage1_y;
+  logic [23:0]             stage1_angle;
+  logic                    stage1_odd;
+
+  // Stage 2 signals
+  logic [6:0]              high;
+  logic [17:0]             recode_rows [8];
+  logic [17:0]             recode_sum;
+  logic [17:0]             recode_carry;
+  logic [17:0]             recoded;
+  logic signed [WIDTH-1:0] rotate1_x;
+  logic signed [WIDTH-1:0] rotate1_y;
+  logic signed [WIDTH-1:0] stage2_x;
+  logic signed [WIDTH-1:0] stage2_y;
+  logic [6:0]              stage2_high;
+  logic [16:0]             stage2_digits;
+  logic                    stage2_odd;
+
+  // Rotation stages 2 to 7
+  logic signed [WIDTH-1:0] rotate2_x;
+  logic signed [WIDTH-1:0] rotate2_y;
+  logic signed [WIDTH-1:0] stage3_x;
+  logic signed [WIDTH-1:0] stage3_y;
+  logic [6:0]              stage3_high;
+  logic [16:0]             stage3_digits;
+  logic                    stage3_odd;
+  logic signed [WIDTH-1:0] rotate3_x;
+  logic signed [WIDTH-1:0] rotate3_y;
+  logic signed [WIDTH-1:0] stage4_x;
+  logic signed [WIDTH-1:0] stage4_y;
+  logic                    stage4_high1;
+  logic [16:0]             stage4_digits;
+  logic                    stage4_odd;
+  logic signed [WIDTH-1:0] rotate4_x;
+  logic signed [WIDTH-1:0] rotate4_y;
+  logic signed [WIDTH-1:0] stage5_x;
+  logic signed [WIDTH-1:0] stage5_y;
+  logic [15:0]             stage5_digits;
+  logic                    stage5_odd;
+  logic signed [WIDTH-1:0] rotate5_x;
+  logic signed [WIDTH-1:0] rotate5_y;
+  logic signed [WIDTH-1:0] stage6_x;
+  logic signed [WIDTH-1:0] stage6_y;
+  logic [12:0]             stage6_digits;
+  logic                    stage6_odd;
+  logic signed [WIDTH-1:0] rotate6_x;
+  logic signed [WIDTH-1:0] rotate6_y;
+  logic signed [WIDTH-1:0] stage7_x;
+  logic signed [WIDTH-1:0] stage7_y;
+  logic [6:0]              stage7_digits;
+  logic                    stage7_odd;
+  logic signed [WIDTH-1:0] rotate7_x;
+  logic signed [WIDTH-1:0] rotate7_y;
+  logic signed [WIDTH-1:0] stage8_x;
+  logic signed [WIDTH-1:0] stage8_y;
+
+  // Gain and output signals
+  logic signed [17:0]      gain_x;
+  logic signed [17:0]      gain_y;
+  logic signed [17:0]      stage9_x;
+  logic signed [17:0]      stage9_y;
+  logic [15:0]             limit_x;
+  logic [15:0]             limit_y;
+
+  // Pipeline valid and frame flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      frame <= '0;
+    end else if (enable) begin
+      valid <= {valid[LATENCY-1:1], in_valid};
+      frame <= {frame[LATENCY-1:1], in_frame & in_valid};
+    end
+  end
+
+  // Octant fold of the phase (after the design's reference paper, section 4.2)
+  assign odd = in_phase[21];
+  assign quarter = in_phase[23:22] + {1'b0, odd};
+  assign folded = in_phase[20:0] ^ {21{odd}};
+  assign scaled = {4'd0, folded, 3'd0};
+
+  // Quarter turn of the sample, negation in ones' complement
+  assign sample_x = {{(WIDTH-16-FRACTION){in_sample[31]}}, in_sample[31:16], {FRACTION{1'b0}}};
+  assign sample_y = {{(WIDTH-16-FRACTION){in_sample[15]}}, in_sample[15:0], {FRACTION{1'b0}}};
+
+  always_comb begin
+    case (quarter)
+      2'd0: begin
+        turned_x = sample_x;
+        turned_y = sample_y;
+      end
+      2'd1: begin
+        turned_x = sample_y;
+        turned_y = ~sample_x;
+      end
+      2'd2: begin
+        turned_x = ~sample_x;
+        turned_y = ~sample_y;
+      end
+      default: begin
+        turned_x = ~sample_y;
+        turned_y = sample_x;
+      end
+    endcase
+  end
+
+  // Offset to radians: 8 - 2 + 2^-2 + 2^-5 + 2^-9 - 2^-16 - 2^-19 times 2 pi / 2 pi
+  assign convert_rows[0] = scaled << 3;
+  assign convert_rows[1] = ~(scaled << 1);
+  assign convert_rows[2] = scaled >> 2;
+  assign convert_rows[3] = scaled >> 5;
+  assign convert_rows[4] = scaled >> 9;
+  assign convert_rows[5] = ~(scaled >> 16);
+  assign convert_rows[6] = ~(scaled >> 19);
+  assign convert_rows[7] = odd ? CONVERT_ODD : CONVERT_EVEN;
+
+  compressor_8to2 #(.WIDTH(ANGLE_WIDTH)) u_convert_tree (
+    .in0(convert_rows[0]), .in1(convert_rows[1]), .in2(convert_rows[2]), .in3(convert_rows[3]),
+    .in4(convert_rows[4]), .in5(convert_rows[5]), .in6(convert_rows[6]), .in7(convert_rows[7]),
+    .sum(convert_sum), .carry(convert_carry)
+  );
+
+  assign convert_total = convert_sum + convert_carry;
+
+  // Stage 1 register
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage1_x <= turned_x;
+      stage1_y <= turned_y;
+      stage1_angle <= convert_total[26:3];
+      stage1_odd <= odd;
+    end
+  end
+
+  // Merge the high-part residuals into the low part (paper section 3.1)
+  assign high = stage1_angle[23:17];
+  assign recode_rows[0] = {1'b0, stage1_angle[16:0]};
+  assign recode_rows[1] = high[6] ? RESIDUAL_1 : '0;
+  assign recode_rows[2] = high[5] ? RESIDUAL_2 : '0;
+  assign recode_rows[3] = high[4] ? RESIDUAL_3 : '0;
+  assign recode_rows[4] = high[3] ? RESIDUAL_4 : '0;
+  assign recode_rows[5] = high[2] ? RESIDUAL_5 : '0;
+  assign recode_rows[6] = high[1] ? RESIDUAL_6 : '0;
+  assign recode_rows[7] = RESIDUAL_BASE;
+
+  compressor_8to2 #(.WIDTH(18)) u_recode_tree (
+    .in0(recode_rows[0]), .in1(recode_rows[1]), .in2(recode_rows[2]), .in3(recode_rows[3]),
+    .in4(recode_rows[4]), .in5(recode_rows[5]), .in6(recode_rows[6]), .in7(recode_rows[7]),
+    .sum(recode_sum), .carry(recode_carry)
+  );
+
+  assign recoded = recode_sum + recode_carry;
+
+  // Rotations by 2^-1, 2^-2, 2^-3; the first always turns the same way
+  cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(1), .SHIFT_B(2), .SHIFT_C(3)) u_rotate1 (
+    .x(stage1_x), .y(stage1_y),
+    .positive({~(high[5] ^ stage1_odd), ~(high[6] ^ stage1_odd), stage1_odd}),
+    .next_x(rotate1_x), .next_y(rotate1_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage2_x <= rotate1_x;
+      stage2_y <= rotate1_y;
+      stage2_high <= high;
+      stage2_digits <= recoded[17:1];
+      stage2_odd <= stage1_odd;
+    end
+  end
+
+  // Rotations by 2^-4, 2^-5 and the fixed 2^-5
+  cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(4), .SHIFT_B(5), .SHIFT_C(5)) u_rotate2 (
+    .x(stage2_x), .y(stage2_y),
+    .positive({stage2_odd, ~(stage2_high[3] ^ stage2_odd), ~(stage2_high[4] ^ stage2_odd)}),
+    .next_x(rotate2_x), .next_y(rotate2_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage3_x <= rotate2_x;
+      stage3_y <= rotate2_y;
+      stage3_high <= stage2_high;
+      stage3_digits <= stage2_digits;
+      stage3_odd <= stage2_odd;
+    end
+  end
+
+  // Rotations by 2^-6, 2^-7, 2^-8
+  cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(6), .SHIFT_B(7), .SHIFT_C(8)) u_rotate3 (
+    .x(stage3_x), .y(stage3_y),
+    .positive({~(stage3_high[0] ^ stage3_odd), ~(stage3_high[1] ^ stage3_odd), ~(stage3_high[2] ^ stage3_odd)}),
+    .next_x(rotate3_x), .next_y(rotate3_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage4_x <= rotate3_x;
+      stage4_y <= rotate3_y;
+      stage4_high1 <= stage3_high[6];
+      stage4_digits <= stage3_digits;
+      stage4_odd <= stage3_odd;
+    end
+  end
+
+  // Fixed 2^-8, the second 2^-8 of 2^-2, and the first low digit
+  cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(8), .SHIFT_B(8), .SHIFT_C(8)) u_rotate4 (
+    .x(stage4_x), .y(stage4_y),
+    .positive({~(stage4_digits[16] ^ stage4_odd), ~(stage4_high1 ^ stage4_odd), stage4_odd}),
+    .next_x(rotate4_x), .next_y(rotate4_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage5_x <= rotate4_x;
+      stage5_y <= rotate4_y;
+      stage5_digits <= stage4_digits[15:0];
+      stage5_odd <= stage4_odd;
+    end
+  end
+
+  // Low digits 2^-9 to 2^-11
+  cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(9), .SHIFT_B(10), .SHIFT_C(11)) u_rotate5 (
+    .x(stage5_x), .y(stage5_y),
+    .positive(~({stage5_digits[13], stage5_digits[14], stage5_digits[15]} ^ {3{stage5_odd}})),
+    .next_x(rotate5_x), .next_y(rotate5_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage6_x <= rotate5_x;
+      stage6_y <= rotate5_y;
+      stage6_digits <= stage5_digits[12:0];
+      stage6_odd <= stage5_odd;
+    end
+  end
+
+  // Low digits 2^-12 to 2^-17, merged (paper section 3.1)
+  cordic_linear_stage #(.WIDTH(WIDTH), .FIRST(12), .COUNT(6)) u_rotate6 (
+    .x(stage6_x), .y(stage6_y),
+    .positive(~({stage6_digits[7], stage6_digits[8], stage6_digits[9],
+                 stage6_digits[10], stage6_digits[11], stage6_digits[12]} ^ {6{stage6_odd}})),
+    .next_x(rotate6_x), .next_y(rotate6_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage7_x <= rotate6_x;
+      stage7_y <= rotate6_y;
+      stage7_digits <= stage6_digits[6:0];
+      stage7_odd <= stage6_odd;
+    end
+  end
+
+  // Low digits 2^-18 to 2^-24, merged
+  cordic_linear_stage #(.WIDTH(WIDTH), .FIRST(18), .COUNT(7)) u_rotate7 (
+    .x(stage7_x), .y(stage7_y),
+    .positive(~({stage7_digits[0], stage7_digits[1], stage7_digits[2], stage7_digits[3],
+                 stage7_digits[4], stage7_digits[5], stage7_digits[6]} ^ {7{stage7_odd}})),
+    .next_x(rotate7_x), .next_y(rotate7_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage8_x <= rotate7_x;
+      stage8_y <= rotate7_y;
+    end
+  end
+
+  // Gain correction and rounding
+  cordic_gain u_gain_x (
+    .value(stage8_x),
+    .rounded(gain_x)
+  );
+
+  cordic_gain u_gain_y (
+    .value(stage8_y),
+    .rounded(gain_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      stage9_x <= gain_x;
+      stage9_y <= gain_y;
+    end
+  end
+
+  // Saturate to 16 bits
+  assign limit_x = (stage9_x > 18'sd32767) ? 16'h7fff : (stage9_x < -18'sd32768) ? 16'h8000 : stage9_x[15:0];
+  assign limit_y = (stage9_y > 18'sd32767) ? 16'h7fff : (stage9_y < -18'sd32768) ? 16'h8000 : stage9_y[15:0];
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      out_sample <= {limit_x, limit_y};
+    end
+  end
+
+  assign out_valid = valid[LATENCY];
+  assign out_frame = frame[LATENCY];
+
+endmodule

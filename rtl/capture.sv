@@ -1,0 +1,142 @@
+// Pilot window capture
+module capture (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        in_valid,
+  input  logic        in_frame,
+  input  logic [31:0] in_sample,
+  output logic        ready,
+  input  logic [9:0]  capture_len,
+  input  logic [8:0]  pilot_start,
+  output logic        wr_valid,
+  output logic [9:0]  wr_index,
+  output logic [31:0] wr_data,
+  input  logic        wr_ready,
+  input  logic        wr_pending,
+  output logic        win_waiting,
+  output logic        win_half,
+  output logic [8:0]  win_pilot_start,
+  output logic [7:0]  win_skipped,
+  input  logic        win_take,
+  input  logic        win_release
+);
+
+  logic       held;
+  logic       held_half;
+  logic       waiting;
+  logic       capturing;
+  logic       capture_half;
+  logic [9:0] capture_count;
+  logic [9:0] capture_length;
+  logic [8:0] capture_pilot_start;
+  logic       last_half;
+  logic       marker_half;
+  logic       store;
+  logic       complete;
+  logic       skip;
+
+  // One write in flight; the stream waits only while that bank's holding register is full
+  assign ready = ~wr_valid | wr_ready;
+
+  // A marker restarts a capture in its half, else takes the half the estimator does not hold,
+  // else the half away from a waiting window
+  always_comb begin
+    if (capturing) begin
+      marker_half = capture_half;
+    end else if (held) begin
+      marker_half = ~held_half;
+    end else if (waiting) begin
+      marker_half = ~win_half;
+    end else begin
+      marker_half = ~last_half;
+    end
+  end
+
+  assign store = in_valid & (in_frame | capturing);
+  assign complete = store & ~in_frame & (capture_count + 10'd1 == capture_length)
+                  | in_valid & in_frame & (capture_length == 10'd1);
+
+  // Skipped frames: an unfinished capture, a replaced waiting window, or a capture lost to a reset
+  assign skip = (in_valid & in_frame & capturing)
+              | (in_valid & in_frame & waiting & held & (win_half == ~held_half))
+              | (complete & waiting & ~win_take & ~(in_valid & in_frame & held & (win_half == ~held_half)))
+              | (flush & capturing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_half <= 1'b0;
+      waiting <= 1'b0;
+      win_half <= 1'b0;
+      win_pilot_start <= '0;
+      win_skipped <= '0;
+      capturing <= 1'b0;
+      capture_half <= 1'b0;
+      capture_count <= '0;
+      capture_length <= '0;
+      capture_pilot_start <= '0;
+      last_half <= 1'b1;
+      wr_valid <= 1'b0;
+    end else begin
+      // Ownership
+      if (win_take) begin
+        held <= 1'b1;
+        held_half <= win_half;
+      end else if (win_release) begin
+        held <= 1'b0;
+      end
+
+      // Skipped count restarts at each take
+      if (win_take) begin
+        win_skipped <= {7'd0, skip};
+      end else if (skip && win_skipped != 8'hff) begin
+        win_skipped <= win_skipped + 8'd1;
+      end
+
+      // Capture progress
+      if (flush) begin
+        capturing <= 1'b0;
+      end else if (in_valid && in_frame) begin
+        capturing <= ~complete;
+        capture_half <= marker_half;
+        capture_count <= 10'd1;
+        capture_length <= capture_len;
+        capture_pilot_start <= pilot_start;
+        last_half <= marker_half;
+      end else if (store) begin
+        capturing <= ~complete;
+        capture_count <= capture_count + 10'd1;
+      end
+
+      // Waiting window: taken, overwritten, or replaced by a complete one
+      if (complete && !flush) begin
+        waiting <= 1'b1;
+        win_half <= in_frame ? marker_half : capture_half;
+        win_pilot_start <= in_frame ? pilot_start : capture_pilot_start;
+      end else if (win_take) begin
+        waiting <= 1'b0;
+      end else if (in_valid && in_frame && held && win_half == ~held_half) begin
+        waiting <= 1'b0;
+      end
+
+      // History write
+      if (store && !flush) begin
+        wr_valid <= 1'b1;
+      end else if (wr_ready) begin
+        wr_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      wr_index <= {in_frame ? marker_half : capture_half, in_frame ? 9'd0 : capture_count[8:0]};
+      wr_data <= in_sample;
+    end
+  end
+
+  // A window is offered once its last sample has left the holding registers
+  assign win_waiting = waiting & ~wr_pending & ~wr_valid;
+
+endmodule

@@ -37,14 +37,15 @@ SIM = poppy
 EQUIV_TOOL = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_ROOT := $(realpath build)
+EQUIV_SYNTH = $(patsubst build/%,%,$(SYNTH_DIR))
 # An x that the reference holds may take any value where its findings name one.
 EQUIV_X = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/$(DESIGN_TOP).found),dont_care,free)
 EQUIV_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 define equivalence_job
 input_paths:
-  - ['synth/reference/$(DESIGN_TOP).v', 'synth/reference/$(DESIGN_TOP).v.boxes']
-  - ['$(1)', 'synth/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(1)', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
 verilog_design1_top: '$(DESIGN_TOP)'
 verilog_design2_top: '$(DESIGN_TOP)'
 liberty_files: ['$(EQUIV_LIB)']
@@ -55,13 +56,13 @@ clock: ['core_clk', 'sample_clk']
 control_rule: off
 reset: {core_rst_n: 0, sample_rst_n: 0}
 reset_cycles: 3
-hints: ['synth/stages']
+hints: ['$(EQUIV_SYNTH)/stages']
 threads: 8
 budget_wall_s: 1200
 report_json: $(2)/report.json
 endef
 $(SYNTH_DIR)/equiv/report.json: $(SYNTH_NETLIST)
-	@mkdir -p $(@D)
-	$(file > $(@D)/job.yaml,$(call equivalence_job,synth/$(DESIGN_TOP).v,synth/equiv,$(EQUIV_X)))
+	$(shell mkdir -p $(@D))
+	$(file > $(@D)/job.yaml,$(call equivalence_job,$(EQUIV_SYNTH)/$(DESIGN_TOP).v,$(EQUIV_SYNTH)/equiv,$(EQUIV_X)))
 	@echo "equivalence: synthesized netlist against the RTL"
-	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config synth/equiv/job.yaml 2>&1 | tee synth/equiv/equiv.log
+	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log

@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+# Floorplan sizing from the synthesized netlist
+
+import argparse
+import fnmatch
+import json
+import math
+import os
+import re
+import sys
+
+MACRO_ROWS = [
+    # From north to south, instances from west to east
+    ("pilot", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0", ["u_pilot_a", "u_pilot_b"]),
+    ("gram_north", "RM_IHPSG13_1P_256x64_c2_bm_bist", "R0", ["u_gram0", "u_gram1"]),
+    ("gram_south", "RM_IHPSG13_1P_256x64_c2_bm_bist", "MX", ["u_gram2", "u_gram3"]),
+    ("history", "RM_IHPSG13_1P_256x32_c2_bm_bist", "MX", ["u_hist0", "u_hist1", "u_hist2", "u_hist3"]),
+]
+
+
+def setting(name):
+    value = os.environ.get(name)
+    if value is None:
+        sys.exit(f"floorplan: setting {name} is missing")
+    return value
+
+
+def numbers(name):
+    return [float(word) for word in setting(name).split()]
+
+
+def read_lef(paths):
+    sites = {}
+    macros = {}
+    outputs = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                    name = words[1]
+                    kind = words[0]
+                elif words[0] == "SIZE" and name:
+                    size = (float(words[1]), float(words[3]))
+                    (sites if kind == "SITE" else macros)[name] = size
+                elif words[0] == "CLASS" and name and kind == "MACRO":
+                    macros.setdefault(name + "/class", words[1])
+                elif words[0] == "PIN" and name:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs.setdefault(name, set()).add(pin)
+    return sites, macros, outputs
+
+
+def read_netlist(path):
+    modules = {}
+    current = None
+    instance = None
+    header = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(")
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+    with open(path) as netlist:
+        for line in netlist:
+            stripped = line.strip()
+            if stripped.startswith("module "):
+                current = re.match(r"module\s+(\S+?)\s*[(;]", stripped + ";").group(1)
+                modules[current] = []
+                continue
+            if stripped.startswith("endmodule"):
+                current = None
+                continue
+            if current is None:
+                continue
+            if instance is None:
+                match = header.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                    instance = (match.group(1), match.group(2).lstrip("\\"), {})
+                    modules[current].append(instance)
+            if instance is not None:
+                for pin, net in connection.findall(line):
+                    instance[2][pin] = net.lstrip("\\")
+                if stripped.endswith(");"):
+                    instance = None
+    return modules
+
+
+def flatten(modules, top, masters):
+    cells = []
+    pending = [(top, "", {})]
+    while pending:
+        module, prefix, ports = pending.pop()
+        for master, name, pins in modules[module]:
+            nets = {pin: ports.get(net, prefix + net) for pin, net in pins.items()}
+            if master in modules:
+                pending.append((master, prefix + name + "/", nets))
+            elif master in masters:
+                cells.append((master, prefix + name, nets))
+            else:
+                sys.exit(f"floorplan: no LEF view of cell {master} ({prefix + name})")
+    return cells
+
+
+def hierarchical(name):
+    parts = re.split(r"[./]", name, maxsplit=1)
+    return parts[0] if len(parts) > 1 else None
+
+
+def label_cells(cells, outputs, region_of):
+    # Named cells and cells driving named nets seed the labels
+    labels = [None] * len(cells)
+    for index, (master, name, nets) in enumerate(cells):
+        unit = hierarchical(name)
+        source = name
+        if unit is None:
+            for pin in outputs.get(master, ()):
+                if pin in nets and hierarchical(nets[pin]):
+                    unit = hierarchical(nets[pin])
+                    source = nets[pin]
+                    break
+        if unit is not None:
+            labels[index] = (unit, region_of(source))
+
+    # Spread labels over small nets to the anonymous logic
+    net_cells = {}
+    for index, (_, _, nets) in enumerate(cells):
+        for net in nets.values():
+            net_cells.setdefault(net, []).append(index)
+    front = [index for index, label in enumerate(labels) if label]
+    while front:
+        following = []
+        for index in front:
+            for net in cells[index][2].values():
+                members = net_cells[net]
+                if len(members) > 16:
+                    continue
+                for other in members:
+                    if labels[other] is None:
+                        labels[other] = labels[index]
+                        following.append(other)
+        front = following
+    return [label or ("(top)", "C") for label in labels]
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Read views and netlist
+    lefs = [setting("SC_LEF")] + setting("ADDITIONAL_LEFS").split() + [setting("TECH_LEF")]
+    sites, masters, outputs = read_lef(lefs)
+    site_width, row_height = sites[setting("PLACE_SITE")]
+    print(f"floorplan: reading {args.netlist}")
+    modules = read_netlist(args.netlist)
+    if args.top not in modules:
+        sys.exit(f"floorplan: top module {args.top} not found in {args.netlist}")
+    cells = flatten(modules, args.top, masters)
+
+    # Split cell area by region
+    north = setting("REGION_N_CELLS").split()
+    south = setting("REGION_S_CELLS").split()
+
+    def region_of(name):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in north):
+            return "N"
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in south):
+            return "S"
+        return "C"
+
+    macro_insts = [(master, name) for master, name, _ in cells if masters.get(master + "/class") == "BLOCK"]
+    standard = [cell for cell in cells if masters.get(cell[0] + "/class") != "BLOCK"]
+    area = {"N": 0.0, "C": 0.0, "S": 0.0}
+    by_unit = {}
+    for (master, name, _), (unit, region) in zip(standard, label_cells(standard, outputs, region_of)):
+        width, height = masters[master]
+        area[region] += width * height
+        entry = by_unit.setdefault(unit, [region, 0, 0.0])
+        entry[1] += 1
+        entry[2] += width * height
+    cell_area = sum(area.values())
+    macro_area = sum(masters[m][0] * masters[m][1] for m, _ in macro_insts)
+    print(f"floorplan: {len(cells) - len(macro_insts)} cells, {cell_area:.0f} um2; "
+          f"{len(macro_insts)} macros, {macro_area:.0f} um2")
+
+    # Match macros to the row table
+    rows = []
+    for row_name, cell, orient, wanted in MACRO_ROWS:
+        found = []
+        for instance in wanted:
+            pattern = re.compile(r"(^|[./])" + re.escape(instance) + r"([./]|$)")
+            hits = [name for master, name in macro_insts if master == cell and pattern.search(name)]
+            if len(hits) != 1:
+                sys.exit(f"floorplan: {instance} of {cell} matched {len(hits)} macros: {hits}")
+            found.append(hits[0])
+        rows.append({"name": row_name, "cell": cell, "orient": orient, "instances": found, "wanted": wanted})
+    placed = sum(len(row["instances"]) for row in rows)
+    if placed != len(macro_insts):
+        sys.exit(f"floorplan: {len(macro_insts) - placed} macros are not in the row table")
+
+    # Size the core
+    utilization = float(setting("CORE_UTILIZATION")) / 100
+    aspect = float(setting("CORE_ASPECT_RATIO"))
+    core_area = (cell_area + macro_area) / utilization
+    width = snap_up(math.sqrt(core_area / aspect), site_width)
+    height = snap_up(core_area / width, row_height)
+    gap = float(setting("MACRO_ROW_GAP"))
+    halo_x, halo_y = numbers("MACRO_PLACE_HALO")
+    east_space = float(setting("HISTORY_ROW_EAST_SPACE"))
+    west_space = float(setting("HISTORY_ROW_WEST_SPACE"))
+    for row in rows:
+        macro_width, macro_height = masters[row["cell"]]
+        row["width"] = len(row["instances"]) * macro_width + (len(row["instances"]) - 1) * gap
+        row["slab"] = snap_up(macro_height + halo_y, row_height)
+    needed = max(row["width"] + 2 * halo_x for row in rows)
+    needed = max(needed, rows[-1]["width"] + east_space + west_space)
+    if needed > width:
+        # The rows set the width, so the utilization falls below the target
+        width = snap_up(needed, site_width)
+        height = snap_up(width * aspect, row_height)
+        print(f"floorplan: the macro rows need {needed:.1f} um of width, utilization falls")
+
+    # Band heights for even density
+    def blocked(row):
+        return (row["width"] + 2 * halo_x) * row["slab"]
+
+    slabs = sum(row["slab"] for row in rows)
+    free_total = width * height - sum(blocked(row) for row in rows)
+    density = cell_area / free_total
+    pilot, gram_north, gram_south, history = rows
+    n_rows = (pilot, gram_north)
+    s_rows = (gram_south, history)
+    row_free_n = sum(width * row["slab"] - blocked(row) for row in n_rows)
+    row_free_s = sum(width * row["slab"] - blocked(row) for row in s_rows)
+    band_n = max((area["N"] / density - row_free_n) / width, float(setting("BAND_N_MIN_HEIGHT")))
+    band_s = max((area["S"] / density - row_free_s) / width, float(setting("BAND_S_MIN_HEIGHT")))
+    band_n = snap_up(band_n, row_height)
+    band_s = snap_up(band_s, row_height)
+    band_c = height - slabs - band_n - band_s
+    if band_c <= 0:
+        sys.exit("floorplan: no height left for band C")
+
+    # Stack rows from the south
+    margin_x, margin_y = numbers("CORE_MARGIN")
+    core = [margin_x, margin_y, margin_x + width, margin_y + height]
+    die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
+    y = core[1]
+    history["slab_box"] = [core[0], y, core[2], y + history["slab"]]
+    y += history["slab"]
+    band_s_box = [core[0], y, core[2], y + band_s]
+    y += band_s
+    gram_south["slab_box"] = [core[0], y, core[2], y + gram_south["slab"]]
+    y += gram_south["slab"]
+    band_c_box = [core[0], y, core[2], y + band_c]
+    y += band_c
+    gram_north["slab_box"] = [core[0], y, core[2], y + gram_north["slab"]]
+    y += gram_north["slab"]
+    band_n_box = [core[0], y, core[2], y + band_n]
+    y += band_n
+    pilot["slab_box"] = [core[0], y, core[2], core[3]]
+
+    # Macro positions
+    for row in rows:
+        macro_width, macro_height = masters[row["cell"]]
+        if row is history:
+            x = snap_down(core[2] - east_space - row["width"] - core[0], site_width) + core[0]
+        else:
+            x = snap_down((width - row["width"]) / 2, site_width) + core[0]
+        low, high = row["slab_box"][1], row["slab_box"][3]
+        # Pins face the band: R0 sits on the slab's south edge, MX on its north edge
+        if row["orient"] == "R0":
+            macro_y = high - macro_height if row is pilot else low
+        else:
+            macro_y = low if row is history else high - macro_height
+        macro_y = round(macro_y / 0.005) * 0.005
+        row["macros"] = []
+        for instance, short in zip(row["instances"], row["wanted"]):
+            row["macros"].append({"name": instance, "short": short, "x": round(x, 3), "y": round(macro_y, 3),
+                                  "width": macro_width, "height": macro_height})
+            x += macro_width + gap
+        row["x_min"] = row["macros"][0]["x"]
+        row["x_max"] = row["macros"][-1]["x"] + macro_width
+    if history["x_min"] - core[0] < west_space:
+        sys.exit(f"floorplan: less than {west_space:.0f} um west of the history row")
+
+    # Soft blockages in the Gram gaps
+    gaps = []
+    for row in (gram_north, gram_south):
+        for left, right in zip(row["macros"], row["macros"][1:]):
+            gaps.append([left["x"] + left["width"] + halo_x, row["slab_box"][1],
+                         right["x"] - halo_x, row["slab_box"][3]])
+
+    # Region densities
+    regions = {
+        "N": [core[0], gram_north["slab_box"][1], core[2], core[3]],
+        "C": band_c_box,
+        "S": [core[0], core[1], core[2], gram_south["slab_box"][3]],
+    }
+    report = []
+    densities = {}
+    for key, rows_in in (("N", n_rows), ("C", ()), ("S", s_rows)):
+        box = regions[key]
+        total = (box[2] - box[0]) * (box[3] - box[1])
+        free = total - sum(blocked(row) for row in rows_in)
+        densities[key] = 100 * area[key] / free
+        report.append((key, area[key], total, free, densities[key]))
+
+    # Write the plan
+    os.makedirs(args.out, exist_ok=True)
+    plan = {
+        "die": die, "core": core, "site": [site_width, row_height],
+        "cell_area": cell_area, "macro_area": macro_area,
+        "utilization": 100 * (cell_area + macro_area) / (width * height),
+        "aspect": width / height, "halo": [halo_x, halo_y],
+        "bands": {"N": band_n_box, "C": band_c_box, "S": band_s_box},
+        "regions": regions, "region_cells": area, "region_density": densities,
+        "rows": [{key: row[key] for key in ("name", "cell", "orient", "slab_box", "macros", "x_min", "x_max")}
+                 for row in rows],
+        "gaps": gaps,
+    }
+    with open(os.path.join(args.out, "plan.json"), "w") as out:
+        json.dump(plan, out, indent=1)
+    with open(os.path.join(args.out, "plan.tcl"), "w") as out:
+        out.write("# Written by flow/floorplan.py\n")
+        out.write(f"set plan_die {{{' '.join(f'{v:.3f}' for v in die)}}}\n")
+        out.write(f"set plan_core {{{' '.join(f'{v:.3f}' for v in core)}}}\n")
+        out.write("set plan_rows {\n")
+        for row in rows:
+            out.write(f"  {{{row['name']} {row['cell']} {row['orient']} {{")
+            out.write(" ".join(f"{{{m['short']} {m['x']:.3f} {m['y']:.3f}}}"
+                               for m in row["macros"]))
+            out.write("}}\n")
+        out.write("}\n")
+        out.write(f"set plan_gaps {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in g) + '}' for g in gaps)}}}\n")
+        out.write("set plan_regions {")
+        out.write(" ".join(f"{key} {{{' '.join(f'{v:.3f}' for v in box)}}}" for key, box in regions.items()))
+        out.write("}\n")
+
+    # Report the arithmetic
+    lines = [
+        f"cell area            {cell_area:12.0f} um2",
+        f"macro area           {macro_area:12.0f} um2",
+        f"core at {100 * utilization:.0f}%          {core_area:12.0f} um2 -> {width:.2f} x {height:.2f} um "
+        f"({width / height:.3f}:1, {100 * (cell_area + macro_area) / (width * height):.1f}%)",
+        f"die                  {die[2]:.2f} x {die[3]:.2f} um",
+        f"free area            {free_total:12.0f} um2, even density {100 * density:.1f}%",
+        f"band heights         N {band_n:.2f}  C {band_c:.2f}  S {band_s:.2f} um, macro slabs {slabs:.2f} um",
+        "",
+        "region  cells um2   area um2    free um2   density",
+    ]
+    for key, cells_in, total, free, percent in report:
+        lines.append(f"{key:6} {cells_in:10.0f} {total:10.0f} {free:11.0f} {percent:8.1f}%")
+    lines += ["", "row         orient  x from     x to      y"]
+    for row in rows:
+        lines.append(f"{row['name']:11} {row['orient']:6} {row['x_min']:8.2f} {row['x_max']:8.2f} "
+                     f"{row['macros'][0]['y']:8.2f}  " + " ".join(m["name"] for m in row["macros"]))
+    lines += ["", "unit                     region   cells   area um2"]
+    for unit, (region, count, unit_area) in sorted(by_unit.items(), key=lambda item: -item[1][2]):
+        lines.append(f"{unit:24} {region:6} {count:7} {unit_area:10.0f}")
+    with open(os.path.join(args.out, "plan.rpt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines[:14]))
+
+    # Hold every region to its limit
+    limit = float(setting("REGION_MAX_DENSITY"))
+    over = [key for key, value in densities.items() if value > limit]
+    if over:
+        sys.exit(f"floorplan: region {' '.join(over)} above {limit:.0f}% density")
+    print(f"floorplan: plan written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,79 @@
+# Physical flow stages
+
+include flow/settings.mk
+
+export FLOW_DIR ?= build/flow
+FLOW_DB = $(DESIGN_NAME).odb
+PYTHON ?= python3
+KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+
+# Stage input hashes
+# A stage is redone only when the content of its inputs changes, because build/ outlives the
+# checkout and file times say nothing about it. The hash file is rewritten only on a change.
+define stage_inputs
+	@mkdir -p $(@D)
+	@test -n "$(PNR)" || { echo "flow: PNR, the placement tool command, is not set"; exit 1; }
+	@{ sha256sum $(1) || echo missing; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))') 'PNR=$(PNR)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+# Run a stage script with its log
+define run_stage
+	@echo "flow: $(1) stage in $(@D)"
+	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(2) $(PNR) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
+endef
+
+.PHONY: floorplan scan pdn place picture check-floorplan FORCE
+
+floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DB)
+scan: $(FLOW_DIR)/scan/$(FLOW_DB)
+pdn: $(FLOW_DIR)/pdn/$(FLOW_DB)
+place: $(FLOW_DIR)/place/$(FLOW_DB)
+
+# Floorplan
+$(FLOW_DIR)/floorplan/inputs.sha: FORCE
+	$(call stage_inputs,$(SYNTH_NETLIST_FILES) $(KIT_VIEWS) flow/floorplan.py flow/pins.py \
+	  flow/floorplan.tcl flow/corners.tcl,$(DESIGN_VARS) $(FLOORPLAN_VARS))
+
+$(FLOW_DIR)/floorplan/$(FLOW_DB): $(FLOW_DIR)/floorplan/inputs.sha
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) --out $(@D)
+	$(PYTHON) flow/pins.py --plan $(@D)/plan.json --netlist $(SYNTH_NETLIST_FILES) \
+	  --top $(DESIGN_NAME) --out $(@D)/pins.tcl
+	$(call run_stage,floorplan,)
+
+# Scan flops and first chains
+$(FLOW_DIR)/scan/inputs.sha: FORCE
+	$(call stage_inputs,$(FLOW_DIR)/floorplan/inputs.sha flow/scan.tcl flow/scan_chains.tcl \
+	  flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS))
+
+$(FLOW_DIR)/scan/$(FLOW_DB): $(FLOW_DIR)/scan/inputs.sha $(FLOW_DIR)/floorplan/$(FLOW_DB)
+	$(call run_stage,scan,$(FLOW_DIR)/floorplan/$(FLOW_DB))
+
+# Power grid
+$(FLOW_DIR)/pdn/inputs.sha: FORCE
+	$(call stage_inputs,$(FLOW_DIR)/scan/inputs.sha flow/pdn.tcl flow/corners.tcl,$(DESIGN_VARS) $(PDN_VARS))
+
+$(FLOW_DIR)/pdn/$(FLOW_DB): $(FLOW_DIR)/pdn/inputs.sha $(FLOW_DIR)/scan/$(FLOW_DB)
+	$(call run_stage,pdn,$(FLOW_DIR)/scan/$(FLOW_DB))
+
+# Placement
+$(FLOW_DIR)/place/inputs.sha: FORCE
+	$(call stage_inputs,$(FLOW_DIR)/pdn/inputs.sha $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) \
+	  flow/place.tcl flow/scan_chains.tcl flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS) $(PLACE_VARS))
+
+$(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLOW_DB)
+	$(call run_stage,place,$(FLOW_DIR)/pdn/$(FLOW_DB))
+
+# Placement picture
+PICTURE = runs/place.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB)
+	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
+	  --plan $(FLOW_DIR)/floorplan/plan.json --out $@
+
+# Floorplan and scan check
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
+	  --plan $(FLOW_DIR)/floorplan/plan.json

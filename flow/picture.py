@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+# Placement picture
+
+import argparse
+import json
+import os
+import sys
+
+import klayout.db as kdb
+import klayout.lay as klay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_reader import read_def, read_lef_sizes  # noqa: E402
+
+# Drawing layers: name, colour, fill
+LAYERS = [
+    ("regions", 0x808080, False),
+    ("macros", 0x9a9a9a, True),
+    ("gaps", 0xd0d0d0, False),
+    ("other", 0xe0c040, True),
+    ("lanes", 0x3070e0, True),
+    ("regfile", 0xe03030, True),
+    ("front", 0x30b040, True),
+    ("north", 0xb050d0, True),
+    ("scan", 0xff8000, True),
+    ("pins", 0xff00ff, True),
+]
+
+
+def group_of(name, master):
+    if master.startswith("sg13g2_sdf"):
+        return "scan"
+    if name.startswith("u_regfile"):
+        return "regfile"
+    if "lane" in name.split(".")[0].split("/")[0]:
+        return "lanes"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=1200)
+    args = parser.parse_args()
+
+    # Read the placement
+    print(f"picture: reading {args.def_file}")
+    design = read_def(args.def_file)
+    with open(args.plan) as source:
+        plan = json.load(source)
+    lefs = os.environ["SC_LEF"].split() + os.environ["ADDITIONAL_LEFS"].split()
+    sizes, classes = read_lef_sizes(lefs)
+
+    # Build a drawing
+    layout = kdb.Layout()
+    layout.dbu = 0.01
+    top = layout.create_cell("placement")
+    layer = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(LAYERS)}
+
+    def box(x1, y1, x2, y2):
+        return kdb.DBox(x1, y1, x2, y2)
+
+    region_of = {}
+    for key, bounds in plan["regions"].items():
+        top.shapes(layer["regions"]).insert(kdb.DPath([kdb.DPoint(bounds[0], bounds[1]),
+                                                       kdb.DPoint(bounds[2], bounds[1]),
+                                                       kdb.DPoint(bounds[2], bounds[3]),
+                                                       kdb.DPoint(bounds[0], bounds[3]),
+                                                       kdb.DPoint(bounds[0], bounds[1])], 4.0))
+        region_of[key] = bounds
+    for bounds in plan["gaps"]:
+        top.shapes(layer["gaps"]).insert(box(*bounds))
+    die = design["die"]
+    top.shapes(layer["regions"]).insert(kdb.DPath([kdb.DPoint(die[0], die[1]), kdb.DPoint(die[2], die[1]),
+                                                   kdb.DPoint(die[2], die[3]), kdb.DPoint(die[0], die[3]),
+                                                   kdb.DPoint(die[0], die[1])], 6.0))
+
+    # Cells by group
+    counts = {}
+    for name, component in design["components"].items():
+        if not component["location"]:
+            continue
+        x, y = component["location"]
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MX90", "MY90"):
+            width, height = height, width
+        if classes.get(component["master"]) == "BLOCK":
+            group = "macros"
+        else:
+            group = group_of(name, component["master"])
+            if group is None:
+                centre_y = y + height / 2
+                if centre_y >= region_of["N"][1]:
+                    group = "north"
+                elif centre_y < region_of["S"][3]:
+                    group = "front"
+                else:
+                    group = "other"
+        counts[group] = counts.get(group, 0) + 1
+        top.shapes(layer[group]).insert(box(x, y, x + width, y + height))
+    for pin in design["pins"].values():
+        if pin["location"] and not pin["special"]:
+            x, y = pin["location"]
+            top.shapes(layer["pins"]).insert(box(x - 6, y - 6, x + 6, y + 6))
+    print("picture: " + ", ".join(f"{count} {group}" for group, count in sorted(counts.items())))
+
+    # Render
+    view = klay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for number, (name, colour, filled) in enumerate(LAYERS):
+        properties = klay.LayerPropertiesNode()
+        properties.source = f"{number + 1}/0@{index + 1}"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0 if filled else 1
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(kdb.DBox(die[0] - 20, die[1] - 20, die[2] + 20, die[3] + 20))
+    height = int(args.width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40))
+    view.save_image(args.out, args.width, height)
+    print(f"picture: wrote {args.out} ({args.width} x {height})")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,248 @@
+# Scan chain procedures
+
+# Port that clocks a register, traced back through buffers and clock gates
+proc scan_clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set inputs {}
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  return ""
+}
+
+# Scan flops of the design by clock domain
+proc scan_domains {block} {
+  set scan_masters {}
+  foreach pair $::env(SCAN_FLOP_MAP) {
+    lappend scan_masters [lindex [split $pair :] 1]
+  }
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    dict lappend domains [scan_clock_root [$inst findITerm CLK]] $inst
+  }
+  return $domains
+}
+
+# First stage of a synchronizer: D comes straight from a tie cell or from a register of another clock
+proc scan_sync_first {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set own [scan_clock_root [$inst findITerm CLK]]
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      continue
+    }
+    set driver [$other getInst]
+    if {[string match *tie* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL" && [scan_clock_root $clock] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a synchronizer's first stage away from the chain's end
+proc scan_fix_end {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![scan_sync_first [lindex $chain $index]]} {
+      set last [lindex $chain $index]
+      return [concat [lreplace $chain $index $index] [list $last]]
+    }
+  }
+  error "scan: every register of a chain is a synchronizer's first stage"
+}
+
+# Net on a register's Q, made if the output is unused
+proc scan_output_net {block inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove a cell that drives nothing, and the ties and buffers that fed only it
+proc scan_remove_dead {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    }
+  }
+  set feeds {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend feeds [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $feeds {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        scan_remove_dead [$iterm getInst]
+      }
+    }
+  }
+}
+
+# Stitch chains: scan_in[k], registers in order, scan_out[k]
+proc scan_stitch {block chains} {
+  set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+  set index 0
+  foreach chain $chains {
+    set in_net [[$block findBTerm "$::env(SCAN_IN)\[$index\]"] getNet]
+    set out_term [$block findBTerm "$::env(SCAN_OUT)\[$index\]"]
+    if {$in_net eq "NULL" || $out_term eq "NULL"} {
+      error "scan: ports $::env(SCAN_IN)\[$index\] and $::env(SCAN_OUT)\[$index\] are needed"
+    }
+    set previous $in_net
+    foreach inst $chain {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [scan_output_net $block $inst]
+    }
+
+    # Drive scan_out from the chain's last register
+    set out_net [$out_term getNet]
+    set buffer [$block findInst "scan_out_buffer_$index"]
+    set dead {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        lappend dead [$iterm getInst]
+      }
+    }
+    foreach inst $dead {
+      scan_remove_dead $inst
+    }
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+      [$buffer findITerm X] connect $out_net
+    }
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    incr index
+  }
+}
+
+# Split a domain's ordered registers into balanced chains
+proc scan_split {registers count} {
+  set chains {}
+  set total [llength $registers]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    lappend chains [scan_fix_end [lrange $registers $first $last]]
+  }
+  return $chains
+}
+
+# Registers in strips by x, each walked as a serpentine of rows
+proc scan_by_location {registers count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bin [expr {30 * $dbu}]
+  set located {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    lappend located [list $x $y $inst]
+  }
+  set located [lsort -integer -index 0 $located]
+  set total [llength $located]
+  set ordered {}
+  for {set part 0} {$part < $count} {incr part} {
+    set strip [lrange $located [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set rows [dict create]
+    foreach entry $strip {
+      dict lappend rows [expr {[lindex $entry 1] / $bin}] $entry
+    }
+    set turn 0
+    foreach row [lsort -integer [dict keys $rows]] {
+      set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $direction -index 0 [dict get $rows $row]] {
+        lappend ordered [lindex $entry 2]
+      }
+      incr turn
+    }
+  }
+  return $ordered
+}
+
+# Chains of every domain in chain-number order
+proc scan_assign {domains order_proc} {
+  set clocks $::env(SCAN_CHAIN_CLOCKS)
+  foreach clock [dict keys $domains] {
+    if {[lsearch -exact $clocks $clock] < 0} {
+      error "scan: [llength [dict get $domains $clock]] registers clocked from '$clock', which has no chain"
+    }
+  }
+  set chains [lrepeat [llength $clocks] {}]
+  foreach clock [lsort -unique $clocks] {
+    set numbers [lsearch -all -exact $clocks $clock]
+    set registers [$order_proc [dict get $domains $clock] [llength $numbers]]
+    foreach number $numbers chain [scan_split $registers [llength $numbers]] {
+      lset chains $number $chain
+    }
+  }
+  return $chains
+}
+
+# Report chains
+proc scan_report {chains} {
+  set index 0
+  foreach chain $chains {
+    set clocks {}
+    set synchronizers 0
+    foreach inst $chain {
+      lappend clocks [scan_clock_root [$inst findITerm CLK]]
+      incr synchronizers [scan_sync_first $inst]
+    }
+    set end [expr {[scan_sync_first [lindex $chain end]] ? "a synchronizer" : "a plain register"}]
+    puts [format "scan: chain %d  %5d registers  clock %s  %d synchronizer first stages, ends on %s" \
+      $index [llength $chain] [join [lsort -unique $clocks] ,] $synchronizers $end]
+    incr index
+  }
+}

@@ -1,0 +1,94 @@
+# Physical flow settings
+
+# Design and kit
+export DESIGN_NAME = fsync
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 8
+export SYNTH_NETLIST_FILES ?= build/synth/fsync.v
+export SDC_FILE ?= constraints/func.sdc
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lef/$(cell).lef)
+export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/lib/$(cell)_fast_1p32V_m55C.lib)
+export PLACE_SITE = CoreSite
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+
+# Wire parasitics, the kit's fit for Metal2 to Metal5 (library units per um)
+export LAYER_RC = Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 \
+  Metal4 6.31424E-04 1.66454E-04 Metal5 6.84051E-04 8.57431E-05
+export SIGNAL_WIRE_RC_LAYERS = Metal2 Metal3
+export CLOCK_WIRE_RC_LAYERS = Metal4 Metal5
+
+DESIGN_VARS = DESIGN_NAME PLATFORM NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
+  FAST_LIB_FILES PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_RC \
+  SIGNAL_WIRE_RC_LAYERS CLOCK_WIRE_RC_LAYERS
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN = 10.08 11.34
+export MACRO_PLACE_HALO = 10 10
+export MACRO_ROW_GAP = 40
+export HISTORY_ROW_EAST_SPACE = 120
+export HISTORY_ROW_WEST_SPACE = 300
+export BAND_N_MIN_HEIGHT = 60
+export BAND_S_MIN_HEIGHT = 120
+export REGION_MAX_DENSITY = 65
+export REGION_N_CELLS = u_pilot* u_farrow*
+export REGION_S_CELLS = u_in_fifo* u_fifo* u_pkt_decoder* u_decoder* u_phase_accum* u_cordic* \
+  u_derot* u_ds_out* u_capture* u_sample_history* u_history* u_hist* g_hist* u_reset* u_*_reset*
+export MAKE_TRACKS = Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 \
+  Metal5 0.48 0.42 TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
+
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO MACRO_ROW_GAP \
+  HISTORY_ROW_EAST_SPACE HISTORY_ROW_WEST_SPACE BAND_N_MIN_HEIGHT BAND_S_MIN_HEIGHT REGION_MAX_DENSITY REGION_N_CELLS \
+  REGION_S_CELLS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH CORE_CLOCK_PIN_REACH
+
+# Pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PIN_PITCH = 5.04
+export CORE_CLOCK_PIN_REACH = 450
+
+# Scan
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk sample_clk
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+
+SCAN_VARS = SCAN_FLOP_MAP SCAN_CHAIN_CLOCKS SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_OUT_BUFFER
+
+# Power grid
+export PDN_RAIL_WIDTH = 0.44
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 75.6
+export PDN_TM1_OFFSET = 13.6
+export PDN_MACRO_M5_WIDTH = 1.8
+export PDN_MACRO_M5_PITCH = 12.0
+export PDN_MACRO_HALO = 2.0
+
+PDN_VARS = PDN_RAIL_WIDTH PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM1_OFFSET PDN_MACRO_M5_WIDTH \
+  PDN_MACRO_M5_PITCH PDN_MACRO_HALO
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED = 1
+export REGFILE_INSTANCE = u_regfile
+export REGFILE_MAX_AREA_PCT = 30
+export REPORT_PATH_COUNT = 10
+
+PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED REGFILE_INSTANCE \
+  REGFILE_MAX_AREA_PCT REPORT_PATH_COUNT

@@ -9,6 +9,7 @@ from model.fixed import pack_iq, round_shift, sat
 PILOT_LENGTH = 256
 TAPS = 8
 UNKNOWNS = 2 * TAPS
+SPAN = PILOT_LENGTH + TAPS - 1
 
 KIND_CONTROL = 1
 KIND_PILOT = 2
@@ -39,13 +40,14 @@ def delayed_reference(pilot, delay):
 
 
 def shifted_references(pilot_a, pilot_b, delay):
-    """Return r_k[n] for k = 0 to 15 and n = 0 to 255."""
+    """Return r_k[n] for k = 0 to 15 and n = 0 to 262, every n where some r_k can be nonzero."""
     delayed_b = delayed_reference(pilot_b, delay)
     references = []
     for k in range(UNKNOWNS):
         source = pilot_a if k < TAPS else delayed_b
         lag = k % TAPS
-        references.append([source[n - lag] if n >= lag else (0, 0) for n in range(PILOT_LENGTH)])
+        references.append([source[n - lag] if 0 <= n - lag < PILOT_LENGTH else (0, 0)
+                           for n in range(SPAN)])
     return references
 
 

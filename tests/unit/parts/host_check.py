@@ -43,18 +43,39 @@ def main():
     exact = host.gram_exact(pilot_a, pilot_b, delay)
     energy_a = sum(i * i + q * q for i, q in pilot_a)
     check(exact[0][0] == (energy_a, 0), "G[0][0] is the energy of A")
-    tail = sum(i * i + q * q for i, q in pilot_a[:256 - 3])
-    check(exact[3][3] == (tail, 0), "G[3][3] drops the last three samples of A")
+    check(exact[3][3] == (energy_a, 0), "G[3][3] is the energy of A, the sum covers every lag")
     cross = [0, 0]
     b_delayed = host.delayed_reference(pilot_b, delay)
-    for n in range(2, 256):
-        a_i, a_q = pilot_a[n - 2]
-        b_i, b_q = b_delayed[n - 5] if n >= 5 else (0, 0)
-        cross[0] += a_i * b_i + a_q * b_q
-        cross[1] += a_i * b_q - a_q * b_i
+    for n in range(263):
+        if 0 <= n - 2 < 256 and 0 <= n - 5 < 256:
+            a_i, a_q = pilot_a[n - 2]
+            b_i, b_q = b_delayed[n - 5]
+            cross[0] += a_i * b_i + a_q * b_q
+            cross[1] += a_i * b_q - a_q * b_i
     check(exact[2][13] == tuple(cross), "G[2][13] against a direct sum")
+    check(exact[1][6] == exact[0][5], "G[k][l] depends only on l - k within one antenna")
     check(all(exact[k][l] == (exact[l][k][0], -exact[l][k][1]) for k in range(16) for l in range(16)),
           "Hermitian")
+
+    # Gram against the estimator's correlation
+    print("host_check: Gram against the estimator model's correlation")
+    from model import estimator
+    small_a = host.pilot_signal(3, amplitude=8000)
+    small_b = host.pilot_signal(4, amplitude=8000)
+    delay = -round(1.7 * 4096)
+    small_gram = host.gram_exact(small_a, small_b, delay)
+    references = host.shifted_references(small_a, small_b, delay)
+    start = 40
+    window = [(0, 0)] * 512
+    for n in range(263):
+        a_i, a_q = references[0][n]
+        b_i, b_q = references[9][n]
+        window[start + n] = (a_i - b_q, a_q + b_i)
+    delayed_b, _ = estimator.delayed_reference(small_b, delay)
+    measured = estimator.correlate(window, start, small_a) + estimator.correlate(window, start, delayed_b)
+    for k in range(16):
+        expected = (small_gram[k][0][0] - small_gram[k][9][1], small_gram[k][0][1] + small_gram[k][9][0])
+        check(tuple(measured[k]) == expected, f"correlation of tap {k} equals G h")
 
     # Scale rule
     print(f"host_check: scale shift {shift}")

@@ -29,7 +29,8 @@ Plan review
      - The pilot row and Gram 0 and 1 are placed in R0, Gram 2 and 3 and the history row in MX, so
        every row faces its band. No macro is rotated by 90 degrees, because the supply pins run
        upright on Metal4.
-     - Floorplan check script in CI (orientation and pin side), layout picture in the README
+     - Floorplan check in CI (``make check-floorplan``), which checks orientation and pin side,
+       and the layout picture in the README (``make picture``)
    * - DR-2
      - High
      - Band C was 1,609 x 950 µm (1.53 mm²) for 1.63 mm² of lanes, register file and update unit,
@@ -37,7 +38,8 @@ Plan review
      - Band C spans the full width and is 1,145 µm tall (65%). Bands N and S are cut to 100 and
        165 µm. The region table in *Specification* gives the densities and is set again from the
        first synthesis.
-     - Placement density report per region, first placement record in ``runs/``
+     - Region densities of the floorplan script and of the placement report, first placement
+       record in ``runs/``
    * - DR-3
      - High
      - The 40-cycle tail left out squaring r' and accumulating r'.r'. With those steps p'[0] became

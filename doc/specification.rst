@@ -237,22 +237,28 @@ Band sizing
 ~~~~~~~~~~~
 
 Each region is sized from the cells that it holds, and no region may exceed 65% density after
-placement and before the clock tree. The first cut, from the planned cell areas, is:
+placement and before the clock tree. The region N holds band N with the pilot row and the Gram 0
+and 1 row, and the region S holds band S with the Gram 2 and 3 row and the history row. The first
+cut, from the planned cell areas, is:
 
-==========================================  ===========  ===================================  =======
-Region                                      Cells (mm²)  Area (mm²)                           Density
-==========================================  ===========  ===================================  =======
-Band C                                      1.76         2,358 x 1,145 = 2.70                 65%
-Band S with the row ends of Gram 2 and 3    0.25         2,358 x 165 + 749 x 119              45%
-and of the history row                                   + 572 x 119 = 0.55
-Band N with the row ends of the pilot row   0.10         2,358 x 100 + 2 x 749 x 119 = 0.41   24%
-and of Gram 0 and 1
-==========================================  ===========  ===================================  =======
+=======  ===========  ==================================================  =======
+Region   Cells (mm²)  Free area (mm²)                                     Density
+=======  ===========  ==================================================  =======
+C        1.76         2,358 x 1,145 = 2.70                                65%
+S        0.25         2,358 x 165 + 749 x 119 + 572 x 119 = 0.55          45%
+N        0.10         2,358 x 100 + 2 x 749 x 119 = 0.41                  24%
+=======  ===========  ==================================================  =======
 
-Band C carries the lanes, the register file and the update unit (about 1.62 mm² at the planned
-average of 18.2 µm² a cell) together with the sequencer, the result packer and the best taps. The
-band heights are set again after the first synthesis. The placement density report gives each
-region's density on every run.
+The free area of a region is its area less its macros, and the row ends beside the macros count
+as free. Band C carries the lanes, the register file and the update unit (about 1.62 mm² at the
+planned average of 18.2 µm² a cell) together with the sequencer, the result packer and the best
+taps. The first cut leaves band C at the limit while the other regions are light.
+
+The floorplan script therefore sizes the bands from the synthesized netlist. It assigns every cell
+to a region by its unit, sets the heights of bands N and S so that all three regions have the same
+density, and gives band C the remaining height. Every macro has a 10 µm placement halo. The script
+fails when a region exceeds the limit, and the placement reports each region's density on every
+run.
 
 Pins
 ~~~~
@@ -286,10 +292,12 @@ limit. ``sample_clk`` has a small local tree in the southwest.
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails along the cell rows and Metal5 straps that run east-west over the rows
-and across the macros, where they meet the macros' upright Metal4 supply pins. TopMetal1 straps run
-north-south, connect down to Metal5 and the rails, and are the block's supply pins. TopMetal2 is
-left to the chip.
+The grid has Metal1 rails along the cell rows and TopMetal1 straps that run north-south across
+the whole core. The TopMetal1 straps connect straight down to the rails and are the block's supply
+pins. Over each macro, Metal5 straps run east-west across the macro's upright Metal4 supply pins
+and connect up to the TopMetal1 straps. Metal5 straps are not used over the cell rows, because the
+via stacks from a rail up to TopMetal1 cannot pass a Metal5 strap of the other net, and the rails
+beside such a strap were left unconnected. TopMetal2 is left to the chip.
 
 The static IR drop must be at most 3% of the 1.2 V supply, 36 mV, on each of VDD and VSS. The drop
 is computed from the points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.

@@ -27,6 +27,7 @@ module fsync_tb;
   localparam logic [7:0] OP_OFFER_WORD = 8'h14;
   localparam logic [7:0] OP_DS_RELEASE = 8'h15;
   localparam logic [7:0] OP_EXPECT_DROP = 8'h16;
+  localparam logic [7:0] OP_EXPECT_EST_VALID = 8'h17;
 
   // Ready policies
   localparam int READY_LOW = 0;
@@ -663,11 +664,21 @@ module fsync_tb;
     ds_ready_policy = READY_LOW;
     $display("ds back-pressure: ds_ready low for %0d core cycles", cycles);
     repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    if (ds_valid !== 1'b1) begin
+      fail("ds_valid is low at the end of a ds_ready stall with samples queued");
+    end
     if (!ds_low_stalled) begin
       fail($sformatf("in_ready did not stay low while ds_ready was low (%0d words accepted)", ds_low_accepted));
     end
     $display("ds back-pressure: in_ready fell after %0d words accepted with ds_ready low", ds_low_accepted);
     ds_ready_policy = policy;
+  endtask
+
+  // Inputs change only just after a sample_clk edge, never on one
+  task automatic align_driver();
+    @(posedge sample_clk);
+    #1.0;
   endtask
 
   // Waits with a bound
@@ -765,10 +776,22 @@ module fsync_tb;
       case (opcode)
         OP_WORD: send_word(stim[index][33:32], argument);
         OP_GAP: gap = int'(argument);
-        OP_IDLE: repeat (argument) @(posedge sample_clk);
-        OP_WAIT_DS: wait_ds(int'(argument));
-        OP_WAIT_RESULTS: wait_results(int'(argument));
-        OP_WAIT_CORE: repeat (argument) @(posedge core_clk);
+        OP_IDLE: begin
+          repeat (argument) @(posedge sample_clk);
+          align_driver();
+        end
+        OP_WAIT_DS: begin
+          wait_ds(int'(argument));
+          align_driver();
+        end
+        OP_WAIT_RESULTS: begin
+          wait_results(int'(argument));
+          align_driver();
+        end
+        OP_WAIT_CORE: begin
+          repeat (argument) @(posedge core_clk);
+          align_driver();
+        end
         OP_SAMPLE_RESET: begin
           automatic int hold = int'(argument[15:0]);
           automatic int offset = int'(argument[31:16]);
@@ -820,6 +843,12 @@ module fsync_tb;
         OP_EXPECT_DROP: begin
           if (ds_last_dropped < 1) begin
             fail($sformatf("%0d words held in the full FIFO were dropped by the sample reset", ds_last_dropped));
+          end
+        end
+        OP_EXPECT_EST_VALID: begin
+          @(negedge core_clk);
+          if (est_valid !== 1'b1) begin
+            fail("no result word offered while est_ready is held low with a result waiting");
           end
         end
         OP_FIGURE: $display("FIGURE frame_cycles %0d", frame_cycles_max);

@@ -38,6 +38,7 @@ OP_DS_HOLD = 0x13
 OP_OFFER_WORD = 0x14
 OP_DS_RELEASE = 0x15
 OP_EXPECT_DROP = 0x16
+OP_EXPECT_EST_VALID = 0x17
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -540,6 +541,7 @@ def run_core_reset(case):
                           pilots=(second.pilot_a, second.pilot_b)), tail=40)
     case.wait_window_end()
     case.wait_core(12000)
+    case.entry(OP_EXPECT_EST_VALID)
     case.samples(noise(case.random, 45, 300))
     case.word(CONFIG, (1 << 28) | 4)
     case.word(CONFIG, 3)
@@ -589,6 +591,7 @@ def run_early_marker(case):
     frame(tail=200)
     frame(tail=200)
     case.wait_core(15000)
+    case.entry(OP_EXPECT_EST_VALID)
     case.est_ready(READY_HIGH)
     case.wait_results(5)
     case.expect_results(5)

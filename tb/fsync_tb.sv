@@ -396,8 +396,11 @@ module fsync_tb;
     end
     frame = candidate_frame(found);
 
-    // Skipped frames are the markers between this frame and the last one estimated
+    // Skipped frames are the markers between this frame and the last one estimated, at most 255
     between = frame - last_frame - 1;
+    if (between > 255) begin
+      between = 255;
+    end
     if (sample_reset_since_result) begin
       if (skipped != between && skipped != between - 1) begin
         fail($sformatf("result %0d: frame %0d, skipped %0d, expected %0d or %0d after a sample reset",

@@ -69,6 +69,8 @@ class Case:
         self.windows_done = 0
         self.candidates = []
         self.segment_start = False
+        self.replaced = set()
+        self.replacing = False
         self.quiet = 0
         self.steps = 0
         self.fills = (lambda n: (0, 0), lambda n: ((n * 7919) % 20001 - 10000, (n * 104729) % 20001 - 10000))
@@ -125,6 +127,8 @@ class Case:
         if len(self.model.windows) != before:
             self.ds[-1][0] = 1
             significant = True
+            if self.replacing:
+                self.replaced.add(self.model.windows[-1].frame)
         self.quiet = 0 if significant else self.quiet + 1
 
     def offer(self, values):
@@ -217,6 +221,8 @@ class Case:
         while self.windows_done < len(self.model.windows):
             window = self.model.windows[self.windows_done]
             self.windows_done += 1
+            if window.frame in self.replaced:
+                continue
             words, masks, outcome = fsync_model.estimate_window(window, self.fills[0])
             other, _, _ = fsync_model.estimate_window(window, self.fills[1])
             if other != words:
@@ -589,6 +595,14 @@ def run_early_marker(case):
     case.wait_window_end()
     case.wait_core(2000)
     frame(tail=200)
+
+    # Windows of one sample, each replaced by the next, saturate the skipped count
+    case.control({"CAPTURE_LEN": 1})
+    case.replacing = True
+    for _ in range(300):
+        case.samples(noise(case.random, 1, 300), marker_first=True)
+    case.replacing = False
+    case.control({"CAPTURE_LEN": 320})
     frame(tail=200)
     case.wait_core(15000)
     case.entry(OP_EXPECT_EST_VALID)

@@ -4,7 +4,6 @@
 module fsync_tb;
 
   // Stimulus opcodes, one entry a line in tests/cases/RUN.stim.hex
-  localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_WORD = 8'h01;
   localparam logic [7:0] OP_GAP = 8'h02;
   localparam logic [7:0] OP_IDLE = 8'h03;
@@ -124,12 +123,10 @@ module fsync_tb;
   int ds_seen = 0;
   int ds_ready_policy = READY_HIGH;
   int est_ready_policy = READY_HIGH;
-  logic [31:0] lfsr = 32'h1234_5678;
   logic [31:0] core_lfsr = 32'h8765_4321;
   int gap = 1;
   bit in_core_reset = 1'b0;
   bit in_sample_reset = 1'b0;
-  bit reset_pending = 1'b0;
   longint window_end_cycle [FRAME_DEPTH];
   longint frame_cycles_max = 0;
   int ds_low_accepted = 0;
@@ -708,6 +705,7 @@ module fsync_tb;
     end
     base = {directory, "/", test_name};
     foreach (stim[index]) stim[index] = '0;
+    foreach (window_end_cycle[index]) window_end_cycle[index] = 0;
     $readmemh({base, ".stim.hex"}, stim);
     $readmemh({base, ".ds.hex"}, ds_expected);
     $readmemh({base, ".est.hex"}, est_expected);

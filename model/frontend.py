@@ -176,3 +176,167 @@ def ideal(sample, phase):
     angle = -2 * math.pi * phase / (1 << PHASE_BITS)
     return (i * math.cos(angle) - q * math.sin(angle),
             i * math.sin(angle) + q * math.cos(angle))
+
+
+# Packet decoder, at the level of words
+
+KIND_NOP = 0
+KIND_CONTROL = 1
+KIND_PILOT = 2
+KIND_GRAM = 3
+KIND_HYPOTHESIS = 4
+
+REGISTER_WIDTHS = (24, 10, 9, 32, 5, 5, 2, 32, 16)
+REGISTER_RESETS = (0, 320, 16, 1, 16, 16, 2, 1, 0x0800)
+
+
+def reads_as(address, value):
+    """Value a control register holds after its reads-as rule."""
+    value &= (1 << REGISTER_WIDTHS[address]) - 1
+    if address == 1 and (value == 0 or value > 512):
+        return 512
+    if address == 3 and value == 0:
+        return 1
+    if address == 4 and (value == 0 or value > 16):
+        return 16
+    if address == 6 and value == 3:
+        return 2
+    return value
+
+
+class Decoder:
+    """Configuration packets, control registers, memories and the derotated stream."""
+
+    def __init__(self):
+        self.pilot = [[[None] * 128 for _ in range(2)] for _ in range(2)]
+        self.gram = [[None] * 256 for _ in range(4)]
+        self.core_reset()
+
+    def core_reset(self):
+        self.registers = list(REGISTER_RESETS)
+        self.hyp_count = 0
+        self.hyp_entry = [None] * 12
+        self.gram_valid = 0
+        self.pilot_copy = [0, 0]
+        self.pending_swap = [0, 0]
+        self.bad_packet = 0
+        self.freq_active = 0
+        self.next_phase = 0
+        self._abandon()
+
+    def sample_reset(self):
+        if self.in_packet:
+            self.bad_packet = 1
+        self.next_phase = 0
+        self._abandon()
+
+    def _abandon(self):
+        self.in_packet = False
+        self.discard = True
+        self.header = 0
+        self.data = []
+        self.outputs = getattr(self, 'outputs', [])
+
+    def est_start(self):
+        for side in range(2):
+            self.pilot_copy[side] ^= self.pending_swap[side]
+            self.pending_swap[side] = 0
+        self.bad_packet = 0
+
+    def ctrl_reg(self, address):
+        return self.registers[address] if address < len(self.registers) else 0
+
+    def word(self, word_type, data):
+        """One accepted input word."""
+        if word_type < 2:
+            self._sample(word_type == 1, data)
+            return
+        if self.discard:
+            if word_type == 3:
+                self.discard = False
+            return
+        if not self.in_packet:
+            self.header = data
+            self.data = []
+            if word_type == 3:
+                self._finish()
+            else:
+                self.in_packet = True
+            return
+        self._data_word(data)
+        if word_type == 3:
+            self.in_packet = False
+            self._finish()
+
+    def _sample(self, frame, data):
+        self.discard = False
+        if self.in_packet:
+            self.bad_packet = 1
+            self.in_packet = False
+        if frame:
+            phase = 0
+            self.freq_active = self.registers[0]
+        else:
+            phase = self.next_phase
+        self.next_phase = (phase + self.freq_active) & ((1 << PHASE_BITS) - 1)
+        i, q = derotate(unpack(data), phase)
+        self.outputs.append((int(frame), i, q))
+
+    def _kind(self):
+        return self.header >> 28
+
+    def _data_word(self, data):
+        kind = self._kind()
+        index = len(self.data)
+        self.data.append(data)
+        if kind == KIND_PILOT or kind == KIND_GRAM:
+            if index == 0 and kind == KIND_PILOT:
+                self.pending_swap[(self.header >> 16) & 1] = 0
+            if index == 0 and kind == KIND_GRAM:
+                self.gram_valid &= ~(1 << (self.header & 7))
+            if index % 2 == 1 and index < 256:
+                word = (data << 32) | self.data[index - 1]
+                if kind == KIND_PILOT:
+                    antenna = (self.header >> 16) & 1
+                    self.pilot[antenna][1 - self.pilot_copy[antenna]][index >> 1] = word
+                else:
+                    address = (self.header & 7) * 32 + (index >> 7) * 16 + ((index >> 3) & 15)
+                    self.gram[(index >> 1) & 3][address] = word
+
+    def _finish(self):
+        kind = self._kind()
+        count = len(self.data)
+        start = self.header & 0xFF
+        number = self.header & 0xF
+        if kind == KIND_NOP:
+            good = True
+        elif kind == KIND_CONTROL:
+            good = 1 <= count <= 16 and start + count <= 16
+        elif kind in (KIND_PILOT, KIND_GRAM):
+            good = count == 256
+        elif kind == KIND_HYPOTHESIS:
+            good = 1 <= number <= 12 and count == number
+        else:
+            good = False
+        if not good:
+            self.bad_packet = 1
+            return
+        if kind == KIND_CONTROL:
+            for offset, value in enumerate(self.data):
+                if start + offset < len(self.registers):
+                    self.registers[start + offset] = reads_as(start + offset, value)
+        elif kind == KIND_PILOT:
+            self.pending_swap[(self.header >> 16) & 1] = 1
+        elif kind == KIND_GRAM:
+            self.gram_valid |= 1 << (self.header & 7)
+        elif kind == KIND_HYPOTHESIS:
+            for index in range(number):
+                self.hyp_entry[index] = self.data[index] & 0x7FFFF
+            self.hyp_count = number
+
+
+def unpack(word):
+    """Sample word to (i, q)."""
+    i = (word >> 16) & 0xFFFF
+    q = word & 0xFFFF
+    return (i - (1 << 16) if i >> 15 else i, q - (1 << 16) if q >> 15 else q)

@@ -4,7 +4,6 @@ module frontend (
   input  logic        core_clk,
   input  logic        sample_rst_n,
   input  logic        core_rst_n,
-  input  logic        scan_en,
   input  logic        test_mode,
   output logic        core_rst_sync_n,
   input  logic [31:0] in_data,
@@ -81,7 +80,7 @@ module frontend (
 
   // Clock crossing
   in_fifo u_in_fifo (
-    .sample_clk(sample_clk), .core_clk(core_clk), .scan_en(scan_en),
+    .sample_clk(sample_clk), .core_clk(core_clk),
     .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
@@ -93,7 +92,7 @@ module frontend (
 
   // Packets and samples
   pkt_decoder u_pkt_decoder (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .flush(flush), .enable(enable),
     .in_valid(fifo_valid), .in_word(fifo_word), .in_ready(fifo_ready),
     .sample_valid(sample_valid), .sample_frame(sample_frame), .sample_data(sample_data),
     .capture_len(capture_len), .pilot_start(pilot_start),

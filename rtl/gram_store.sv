@@ -2,7 +2,6 @@
 module gram_store (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [63:0] rd_data [4],
@@ -26,25 +25,25 @@ module gram_store (
 
   // Banks
   sram_256x64 u_gram0 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[0]),
     .address(address), .write_data(wr_data), .read_data(rd_data[0])
   );
 
   sram_256x64 u_gram1 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[1]),
     .address(address), .write_data(wr_data), .read_data(rd_data[1])
   );
 
   sram_256x64 u_gram2 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[2]),
     .address(address), .write_data(wr_data), .read_data(rd_data[2])
   );
 
   sram_256x64 u_gram3 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[3]),
     .address(address), .write_data(wr_data), .read_data(rd_data[3])
   );

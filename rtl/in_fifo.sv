@@ -2,7 +2,6 @@
 module in_fifo (
   input  logic        sample_clk,
   input  logic        core_clk,
-  input  logic        scan_en,
   input  logic        power_up_n,
   input  logic        sample_rst_sync_n,
   input  logic        core_in_sample_n,
@@ -25,7 +24,6 @@ module in_fifo (
 
   // Storage
   logic [33:0] storage [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
   logic [DEPTH-1:0] entry_write;
 
   // Sample side
@@ -71,21 +69,16 @@ module in_fifo (
     end
   end
 
-  // Storage entries, each behind its own clock gate
+  // Storage entries; synthesis gates each entry's clock from its load enable
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
-    assign entry_write[entry] = write & (write_binary[3:0] == entry);
-
-    clock_gate u_entry_gate (
-      .clk(sample_clk),
-      .enable(entry_write[entry]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk[entry])
-    );
-
     logic [33:0] word;
 
-    always_ff @(posedge entry_clk[entry]) begin
-      word <= {in_type, in_data};
+    assign entry_write[entry] = write & (write_binary[3:0] == entry);
+
+    always_ff @(posedge sample_clk) begin
+      if (entry_write[entry]) begin
+        word <= {in_type, in_data};
+      end
     end
 
     assign storage[entry] = word;

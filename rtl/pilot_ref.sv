@@ -2,7 +2,6 @@
 module pilot_ref (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        rd_en_a,
   input  logic        rd_en_b,
   input  logic [7:0]  rd_addr_a,
@@ -26,14 +25,14 @@ module pilot_ref (
 
   // Antenna A
   sram_256x64 u_pilot_a (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en_a), .write_enable(write_a),
     .address(rd_en_a ? rd_addr_a : wr_addr), .write_data(wr_data), .read_data(rd_data_a)
   );
 
   // Antenna B
   sram_256x64 u_pilot_b (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en_b), .write_enable(write_b),
     .address(rd_en_b ? rd_addr_b : wr_addr), .write_data(wr_data), .read_data(rd_data_b)
   );

@@ -2,7 +2,6 @@
 module pkt_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        flush,
   input  logic        enable,
   input  logic        in_valid,
@@ -280,8 +279,8 @@ module pkt_decoder (
   end
 
   for (genvar index = 0; index < REGISTERS; index++) begin : registers
-    gated_register #(.WIDTH(WIDTHS[index])) u_shadow (
-      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    hold_register #(.WIDTH(WIDTHS[index])) u_shadow (
+      .clk(clk), .rst_n(rst_n),
       .enable(register_write && register_address == index),
       .data_in(data[WIDTHS[index]-1:0]),
       .data_out(shadow[index][WIDTHS[index]-1:0])
@@ -292,8 +291,8 @@ module pkt_decoder (
       assign committed[index][31:WIDTHS[index]] = '0;
     end
 
-    gated_register #(.WIDTH(WIDTHS[index]), .RESET_VALUE(RESETS[index][WIDTHS[index]-1:0])) u_committed (
-      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    hold_register #(.WIDTH(WIDTHS[index]), .RESET_VALUE(RESETS[index][WIDTHS[index]-1:0])) u_committed (
+      .clk(clk), .rst_n(rst_n),
       .enable(commit_now && commit_kind == KIND_CONTROL && written[index]),
       .data_in(legal[index][WIDTHS[index]-1:0]),
       .data_out(committed[index][WIDTHS[index]-1:0])
@@ -322,15 +321,15 @@ module pkt_decoder (
 
   // Hypothesis table
   for (genvar index = 0; index < 12; index++) begin : hypothesis
-    gated_register #(.WIDTH(19)) u_shadow (
-      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    hold_register #(.WIDTH(19)) u_shadow (
+      .clk(clk), .rst_n(rst_n),
       .enable(take_data && kind == KIND_HYPOTHESIS && data_count == index),
       .data_in(data[18:0]),
       .data_out(hyp_shadow[index])
     );
 
-    gated_register #(.WIDTH(19)) u_committed (
-      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    hold_register #(.WIDTH(19)) u_committed (
+      .clk(clk), .rst_n(rst_n),
       .enable(commit_now && commit_kind == KIND_HYPOTHESIS && index < commit_hypotheses),
       .data_in(hyp_shadow[index]),
       .data_out(hyp_entry[index])

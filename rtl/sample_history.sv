@@ -2,7 +2,6 @@
 module sample_history (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [9:0]  wr_index,
   input  logic [31:0] wr_data,
@@ -71,25 +70,25 @@ module sample_history (
 
   // Banks
   sram_256x32 u_hist0 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[0]),
     .address(bank_address[0]), .write_data(hold_data[0]), .read_data(bank_data[0])
   );
 
   sram_256x32 u_hist1 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[1]),
     .address(bank_address[1]), .write_data(hold_data[1]), .read_data(bank_data[1])
   );
 
   sram_256x32 u_hist2 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[2]),
     .address(bank_address[2]), .write_data(hold_data[2]), .read_data(bank_data[2])
   );
 
   sram_256x32 u_hist3 (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk),
     .read_enable(rd_en), .write_enable(bank_write[3]),
     .address(bank_address[3]), .write_data(hold_data[3]), .read_data(bank_data[3])
   );

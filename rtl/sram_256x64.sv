@@ -1,8 +1,6 @@
 // 256 x 64 single-port SRAM
 module sram_256x64 (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -10,8 +8,6 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
-  logic        read_pending;
-  logic        pin_clk;
   logic [63:0] macro_data;
 
   // Macro with BIST tied off and the mandatory delay setting
@@ -35,24 +31,8 @@ module sram_256x64 (
     .A_BIST_BM({64{1'b0}})
   );
 
-  // Read one cycle ago
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= read_enable & ~write_enable;
-    end
-  end
-
-  // Pin register, gated so nothing sits between the macro output and the flops
-  clock_gate u_pin_gate (
-    .clk(clk),
-    .enable(read_pending),
-    .test_enable(scan_en),
-    .gated_clk(pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
+  // Pin register: loads every cycle, as the macro output holds between reads
+  always_ff @(posedge clk) begin
     read_data <= macro_data;
   end
 

@@ -35,6 +35,7 @@ module fifo_tb;
   int unsigned received = 0;
   int unsigned errors = 0;
   real         ready_percent = 70.0;
+  int unsigned first_sequence = 0;
 
   reset_ctrl u_resets (
     .sample_clk(sample_clk), .core_clk(core_clk),
@@ -44,7 +45,7 @@ module fifo_tb;
   );
 
   in_fifo dut (
-    .sample_clk(sample_clk), .core_clk(core_clk), .scan_en(1'b0),
+    .sample_clk(sample_clk), .core_clk(core_clk),
     .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
@@ -96,7 +97,7 @@ module fifo_tb;
         if (out_word[23:0] != expected_sequence[23:0]) fail($sformatf("word %08x, expected sequence %0d", out_word[31:0], expected_sequence));
         expected_sequence = out_word[23:0] + 1;
       end else if (out_word[31:24] > current_epoch[7:0]) begin
-        if (out_word[23:0] != 0) fail($sformatf("epoch %0d starts at %0d", out_word[31:24], out_word[23:0]));
+        if (out_word[23:0] != first_sequence[23:0]) fail($sformatf("epoch %0d starts at %0d", out_word[31:24], out_word[23:0]));
         current_epoch = out_word[31:24];
         expected_sequence = out_word[23:0] + 1;
       end else begin
@@ -158,6 +159,8 @@ module fifo_tb;
 
   initial begin
     int ready_seen;
+    // A corrupted expectation shows that the checks can fail
+    if ($test$plusargs("corrupt")) first_sequence = 1;
     $display("fifo_tb: power-up");
     #40;
     sample_rst_n = 1'b1;

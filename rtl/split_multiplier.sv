@@ -1,0 +1,50 @@
+// Two-stage signed multiplier
+module split_multiplier #(
+  parameter int A_BITS = 18,
+  parameter int B_BITS = 23,
+  parameter int ROUND = 0
+) (
+  input  logic                              clk,
+  input  logic                              enable,
+  input  logic signed [A_BITS-1:0]          a,
+  input  logic signed [B_BITS-1:0]          b,
+  output logic signed [A_BITS+B_BITS-1:0]   product
+);
+  localparam int LOW_BITS = B_BITS / 2;
+  localparam int HIGH_BITS = B_BITS - LOW_BITS;
+  localparam int BITS = A_BITS + B_BITS;
+
+  logic signed [A_BITS+LOW_BITS:0]    low_product;
+  logic signed [A_BITS+HIGH_BITS-1:0] high_product;
+  logic                               second_enable;
+  logic signed [BITS-1:0]             sum;
+  logic signed [BITS-1:0]             rounded;
+
+  // Partial products of the two halves of b
+  always_ff @(posedge clk) begin
+    second_enable <= enable;
+    if (enable) begin
+      low_product  <= (A_BITS+LOW_BITS+1)'(a) * (A_BITS+LOW_BITS+1)'($signed({1'b0, b[LOW_BITS-1:0]}));
+      high_product <= (A_BITS+HIGH_BITS)'(a) * (A_BITS+HIGH_BITS)'($signed(b[B_BITS-1:LOW_BITS]));
+    end
+  end
+
+  // Sum of the halves, rounded half away from zero when ROUND is set
+  assign sum = (BITS'(high_product) <<< LOW_BITS) + BITS'(low_product);
+
+  if (ROUND > 0) begin : g_round
+    logic signed [BITS-1:0] shifted;
+    logic                   increment;
+
+    assign shifted = sum >>> ROUND;
+    assign increment = sum[ROUND-1] && (|(sum & BITS'((1 << (ROUND - 1)) - 1)) || !sum[BITS-1]);
+    assign rounded = shifted + BITS'(increment);
+  end else begin : g_exact
+    assign rounded = sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_enable)
+      product <= rounded;
+  end
+endmodule

@@ -1,0 +1,1108 @@
+// Solver update unit
+module update_unit #(
+  parameter int LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [31:0] threshold,
+  input  logic [4:0]  max_iterations,
+  input  logic [4:0]  b_shift,
+  input  logic [31:0] gn_floor,
+  input  logic [15:0] grid_step,
+  input  logic [79:0] lane_result [LANES][2],
+  input  logic        load_start,
+  output logic        load_done,
+  input  logic        solve_start,
+  output logic        solve_read,
+  output logic [4:0]  solve_index,
+  output logic        solve_done,
+  output logic [4:0]  solve_iterations,
+  output logic        solve_early_end,
+  output logic        solve_converged,
+  output logic [39:0] solve_cost,
+  input  logic        copy_start,
+  output logic        best_write,
+  output logic [3:0]  best_index,
+  output logic [35:0] best_data,
+  output logic [31:0] direction,
+  input  logic        refine_start,
+  input  logic        refine_model,
+  input  logic        refine_slope,
+  input  logic [31:0] refine_sample,
+  input  logic        refine_finish,
+  output logic        refine_done,
+  output logic        refine_skipped,
+  output logic        refine_clamped,
+  output logic [15:0] refine_change,
+  output logic [5:0]  rf_read_address [6],
+  input  logic [35:0] rf_read_data [6],
+  input  logic [31:0] rf_read_narrow [6],
+  output logic        rf_write_enable [3],
+  output logic [5:0]  rf_write_address [3],
+  output logic [35:0] rf_write_data [3]
+);
+  // Register-file layout
+  localparam logic [5:0] X_BASE = 6'd0;
+  localparam logic [5:0] R_BASE = 6'd16;
+  localparam logic [5:0] P_BASE = 6'd32;
+
+  // Iteration schedule, in cycles from the first Gram read
+  localparam int LAST_READ = 31;
+  localparam int RR_RECIP = 16;
+  localparam int RR_MANTISSA = RR_RECIP + 3;
+  localparam int RR_RECIPROCAL = RR_RECIP + 7;
+  localparam int PGP_READ_LOW = 21;
+  localparam int PGP_READ_HIGH = 37;
+  localparam int PGP_RECIP = 43;
+  localparam int ALPHA_ISSUE = PGP_RECIP + 7;
+  localparam int ALPHA_READY = ALPHA_ISSUE + 2;
+  localparam int RESIDUAL_READ = 55;
+  localparam int RESIDUAL_SQUARE = 57;
+  localparam int DECIDE = 63;
+  localparam int SWEEP_START = 60;
+  localparam int LAST_CYCLE = 66;
+  localparam int FINISH = SWEEP_START + 15 + 8;
+
+  localparam int ENTRY_BITS = 18;
+  localparam int GP_BITS = 23;
+  localparam int PGP_BITS = 46;
+  localparam int ENERGY_BITS = 40;
+  localparam int GN_BITS = 48;
+  localparam int TAP_SHIFT = 14;
+
+  if (LANES != 8) begin : g_unsupported
+    $error("update_unit: LANES = %0d is not supported, only 8", LANES);
+  end
+
+  // Helpers
+  function automatic logic signed [ENTRY_BITS-1:0] saturate_entry(input logic signed [47:0] value);
+    if (value > 48'sd131071)
+      return 18'sd131071;
+    if (value < -48'sd131072)
+      return -18'sd131072;
+    return value[ENTRY_BITS-1:0];
+  endfunction
+
+  function automatic logic signed [GP_BITS-1:0] saturate_gp(input logic signed [39:0] value);
+    if (value > 40'sd4194303)
+      return 23'sd4194303;
+    if (value < -40'sd4194304)
+      return -23'sd4194304;
+    return value[GP_BITS-1:0];
+  endfunction
+
+  function automatic logic [16:0] seed(input int index);
+    longint middle;
+    middle = 64'd32768 + 64'(index) * 64'd512 + 64'd256;
+    return 17'((64'd4294967296 + middle) / (64'd2 * middle));
+  endfunction
+
+  function automatic logic [5:0] leading_one(input logic [GN_BITS-1:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < GN_BITS; bit_index++) begin
+      if (value[bit_index])
+        position = 6'(bit_index);
+    end
+    return position;
+  endfunction
+
+  // Gauss-Newton operands
+  logic               refine_operands_ready;
+  logic signed [17:0] refine_slope_i;
+  logic signed [17:0] refine_slope_q;
+  logic signed [18:0] refine_error_i;
+  logic signed [18:0] refine_error_q;
+
+  // Gram products from the lanes: rows 0 to 7 in result 0, rows 8 to 15 in result 1
+  logic signed [GP_BITS-1:0] gp_i [16];
+  logic signed [GP_BITS-1:0] gp_q [16];
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_gp
+    assign gp_i[entry] = saturate_gp(lane_result[entry % 8][entry / 8][79:40]);
+    assign gp_q[entry] = saturate_gp(lane_result[entry % 8][entry / 8][39:0]);
+  end
+
+  // Solve state
+  logic       solving;
+  logic       live;
+  logic       finishing;
+  logic [6:0] cycle;
+  logic [4:0] iterations;
+  logic       early_end;
+  logic       converged;
+  logic       more;
+
+  logic [ENERGY_BITS-1:0] residual_energy;
+  logic [39:0]            cost;
+
+  // Scalars of one iteration
+  logic [15:0] rr_mantissa;
+  logic [5:0]  rr_exponent;
+  logic [16:0] rr_reciprocal;
+  logic [5:0]  rr_recip_exponent;
+  logic [16:0] alpha;
+  logic [5:0]  alpha_shift;
+
+  assign solve_read = solving && live && cycle <= 7'(LAST_READ);
+  assign solve_index = cycle[4:0];
+  assign solve_iterations = iterations;
+  assign solve_early_end = early_end;
+  assign solve_converged = converged;
+  assign solve_cost = cost;
+  assign direction = rf_read_narrow[0];
+
+  function automatic logic at(input logic [6:0] now, input int when);
+    return now == 7'(when);
+  endfunction
+
+  logic on_cycle;
+  assign on_cycle = solving && live;
+
+  // Reciprocal: normalize, seed, one Newton-Raphson step
+  logic               recip_go;
+  logic [GN_BITS-1:0] recip_value;
+  logic [7:0]         recip_stage;
+  logic [GN_BITS-1:0] normal_value;
+  logic [5:0]         normal_exponent;
+  logic               normal_zero;
+  logic [15:0]        aligned_truncated;
+  logic               aligned_round;
+  logic [5:0]         aligned_exponent;
+  logic               aligned_zero;
+  logic [15:0]        recip_mantissa;
+  logic [16:0]        recip_seed;
+  logic [5:0]         recip_exponent;
+  logic               recip_zero;
+  logic [16:0]        newton_seed;
+  logic [5:0]         newton_exponent;
+  logic               newton_zero;
+  logic [16:0]        recip_result;
+  logic [5:0]         recip_result_exponent;
+  logic [GN_BITS-1:0] aligned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      recip_stage <= '0;
+    else
+      recip_stage <= {recip_stage[6:0], recip_go};
+  end
+
+  assign aligned = normal_value << (6'(GN_BITS - 1) - normal_exponent);
+
+  always_ff @(posedge clk) begin
+    if (recip_go) begin
+      normal_value    <= recip_value;
+      normal_exponent <= leading_one(recip_value);
+      normal_zero     <= recip_value == '0;
+    end
+    if (recip_stage[0]) begin
+      aligned_truncated <= aligned[GN_BITS-1 -: 16];
+      aligned_round     <= aligned[GN_BITS-17];
+      aligned_exponent  <= normal_exponent;
+      aligned_zero      <= normal_zero;
+    end
+    if (recip_stage[1]) begin
+      recip_mantissa <= (aligned_truncated == 16'hFFFF) ? 16'hFFFF : aligned_truncated + 16'(aligned_round);
+      recip_seed     <= seed(int'(aligned_truncated[14:9]));
+      recip_exponent <= aligned_exponent;
+      recip_zero     <= aligned_zero;
+    end
+    if (recip_stage[2]) begin
+      newton_seed     <= recip_seed;
+      newton_exponent <= recip_exponent;
+      newton_zero     <= recip_zero;
+    end
+  end
+
+  // Scalar multiplier with the Newton-Raphson correction and rounding
+  localparam logic [1:0] OPERATION_CORRECTION = 2'd1;
+  localparam logic [1:0] OPERATION_ROUND = 2'd2;
+
+  logic [1:0]  scalar_operation;
+  logic [16:0] scalar_a;
+  logic [16:0] scalar_b;
+  logic [1:0]  scalar_stage_operation;
+  logic [25:0] scalar_high;
+  logic [24:0] scalar_low;
+  logic [34:0] scalar_product;
+  logic [35:0] scalar_corrected;
+  logic [34:0] scalar_rounded;
+  logic [16:0] scalar_result;
+
+  always_ff @(posedge clk) begin
+    scalar_stage_operation <= scalar_operation;
+    if (scalar_operation != 2'd0) begin
+      scalar_high <= scalar_a * scalar_b[16:8];
+      scalar_low  <= scalar_a * scalar_b[7:0];
+    end
+  end
+
+  assign scalar_product = {scalar_high, 8'd0} + 35'(scalar_low);
+  assign scalar_corrected = 36'h100004000 - 36'(scalar_product);
+  assign scalar_rounded = (scalar_product + 35'h8000) >> 16;
+
+  always_ff @(posedge clk) begin
+    if (scalar_stage_operation == OPERATION_CORRECTION)
+      scalar_result <= scalar_corrected[31:15];
+    else if (scalar_stage_operation == OPERATION_ROUND)
+      scalar_result <= (scalar_rounded > 35'h1FFFF) ? 17'h1FFFF : scalar_rounded[16:0];
+  end
+
+  assign recip_result = newton_zero ? 17'h1FFFF : scalar_result;
+  assign recip_result_exponent = newton_zero ? 6'd0 : newton_exponent;
+
+  // Quotient shift: 15 + exponent of the divisor - exponent of the dividend
+  logic signed [7:0] quotient_shift;
+  logic              quotient_large;
+  logic [16:0]       quotient_scale;
+  logic [5:0]        quotient_shift_limited;
+  logic [5:0]        divisor_exponent;
+
+  assign quotient_shift = 8'sd15 + $signed({2'b0, divisor_exponent}) - $signed({2'b0, rr_exponent});
+  assign quotient_large = quotient_shift < 0;
+  assign quotient_scale = quotient_large ? 17'h1FFFF : scalar_result;
+  assign quotient_shift_limited = quotient_large ? 6'd0 : (quotient_shift > 8'sd63 ? 6'd63 : quotient_shift[5:0]);
+
+  // Gauss-Newton state
+  logic               refining;
+  logic [5:0]         refine_count;
+  logic signed [GN_BITS-1:0] numerator;
+  logic [GN_BITS-1:0] denominator;
+
+  // Operation timing of the reciprocal and the scalar multiplier
+  logic rr_recip_issue;
+  logic pgp_recip_issue;
+  logic refine_numerator_issue;
+  logic refine_denominator_issue;
+  logic signed [PGP_BITS-1:0] curvature;
+  logic [GN_BITS-1:0] numerator_magnitude;
+
+  assign numerator_magnitude = numerator[GN_BITS-1] ? GN_BITS'(-numerator) : GN_BITS'(numerator);
+  assign rr_recip_issue = on_cycle && at(cycle, RR_RECIP);
+  assign pgp_recip_issue = on_cycle && at(cycle, PGP_RECIP) && curvature > 0;
+  assign refine_numerator_issue = refining && refine_count == 6'd1;
+  assign refine_denominator_issue = refining && refine_count == 6'd9;
+
+  always_comb begin
+    recip_go = rr_recip_issue || pgp_recip_issue || refine_numerator_issue || refine_denominator_issue;
+    if (rr_recip_issue)
+      recip_value = GN_BITS'(residual_energy);
+    else if (pgp_recip_issue)
+      recip_value = GN_BITS'(curvature);
+    else if (refine_numerator_issue)
+      recip_value = numerator_magnitude;
+    else
+      recip_value = denominator;
+  end
+
+  logic alpha_issue;
+  logic refine_quotient_issue;
+
+  assign alpha_issue = on_cycle && at(cycle, ALPHA_ISSUE);
+  assign refine_quotient_issue = refining && refine_count == 6'd16;
+
+  always_comb begin
+    scalar_operation = 2'd0;
+    scalar_a = 17'(recip_mantissa);
+    scalar_b = recip_seed;
+    if (recip_stage[2]) begin
+      scalar_operation = OPERATION_CORRECTION;
+    end else if (recip_stage[4]) begin
+      scalar_operation = OPERATION_ROUND;
+      scalar_a = newton_seed;
+      scalar_b = scalar_result;
+    end else if (alpha_issue || refine_quotient_issue) begin
+      scalar_operation = OPERATION_ROUND;
+      scalar_a = 17'(rr_mantissa);
+      scalar_b = recip_result;
+    end
+  end
+
+  // Dividend mantissa and divisor exponent
+  logic capture_dividend;
+  logic capture_rr_reciprocal;
+  logic capture_divisor;
+
+  assign capture_dividend = (on_cycle && at(cycle, RR_MANTISSA)) || (refining && refine_count == 6'd4);
+  assign capture_rr_reciprocal = on_cycle && at(cycle, RR_RECIPROCAL);
+  assign capture_divisor = (on_cycle && at(cycle, ALPHA_ISSUE)) || refine_quotient_issue;
+
+  always_ff @(posedge clk) begin
+    if (capture_dividend) begin
+      rr_mantissa <= recip_mantissa;
+      rr_exponent <= recip_exponent;
+    end
+    if (capture_rr_reciprocal) begin
+      rr_reciprocal     <= recip_result;
+      rr_recip_exponent <= recip_result_exponent;
+    end
+    if (capture_divisor)
+      divisor_exponent <= recip_result_exponent;
+  end
+
+  // The first residual group and the cost take alpha in the cycle it is formed
+  logic [16:0] alpha_now;
+  assign alpha_now = at(cycle, ALPHA_READY) ? quotient_scale : alpha;
+
+  always_ff @(posedge clk) begin
+    if (on_cycle && at(cycle, ALPHA_READY)) begin
+      alpha       <= quotient_scale;
+      alpha_shift <= quotient_shift_limited;
+    end
+  end
+
+  // Vector multiplier bank: four entries a cycle, real and imaginary parts
+  logic               bank_enable;
+  logic signed [17:0] bank_a [8];
+  logic signed [22:0] bank_b [8];
+  logic signed [40:0] bank_product [8];
+  logic [1:0]         bank_group;
+  logic               bank_curvature;
+  logic               bank_residual;
+  logic               bank_refine;
+  logic [3:0]         bank_valid;
+  logic [3:0]         bank_curvature_stage;
+  logic [3:0]         bank_residual_stage;
+  logic [3:0]         bank_refine_stage;
+  logic [1:0]         bank_group_stage [4];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_bank
+    split_multiplier #(.A_BITS(18), .B_BITS(23)) u_multiplier (
+      .clk    (clk),
+      .enable (bank_valid[0]),
+      .a      (bank_a[unit]),
+      .b      (bank_b[unit]),
+      .product(bank_product[unit])
+    );
+  end
+
+  always_comb begin
+    bank_curvature = 1'b0;
+    bank_residual = 1'b0;
+    bank_group = 2'd0;
+    if (on_cycle && (at(cycle, PGP_READ_LOW + 1) || at(cycle, PGP_READ_LOW + 2))) begin
+      bank_curvature = 1'b1;
+      bank_group = 2'(cycle - 7'(PGP_READ_LOW + 1));
+    end else if (on_cycle && (at(cycle, PGP_READ_HIGH + 1) || at(cycle, PGP_READ_HIGH + 2))) begin
+      bank_curvature = 1'b1;
+      bank_group = 2'(cycle - 7'(PGP_READ_HIGH + 1)) + 2'd2;
+    end else if (on_cycle && cycle >= 7'(ALPHA_READY) && cycle < 7'(ALPHA_READY + 4)) begin
+      bank_residual = 1'b1;
+      bank_group = 2'(cycle - 7'(ALPHA_READY));
+    end
+  end
+
+  assign bank_refine = refine_operands_ready;
+
+  // Operand registers of the bank
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 8; unit++) begin
+      if (bank_curvature) begin
+        bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
+        bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
+      end else if (bank_residual) begin
+        bank_a[unit] <= $signed({1'b0, alpha_now});
+        bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
+      end else if (bank_refine) begin
+        bank_a[unit] <= (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
+        bank_b[unit] <= (unit < 2) ? 23'(unit == 0 ? refine_error_i : refine_error_q)
+                                   : 23'(unit == 2 ? refine_slope_i : refine_slope_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_valid <= '0;
+      bank_curvature_stage <= '0;
+      bank_residual_stage <= '0;
+      bank_refine_stage <= '0;
+    end else begin
+      bank_valid <= {bank_valid[2:0], bank_curvature || bank_residual || bank_refine};
+      bank_curvature_stage <= {bank_curvature_stage[2:0], bank_curvature};
+      bank_residual_stage <= {bank_residual_stage[2:0], bank_residual};
+      bank_refine_stage <= {bank_refine_stage[2:0], bank_refine};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_group_stage[0] <= bank_group;
+    for (int stage = 1; stage < 4; stage++)
+      bank_group_stage[stage] <= bank_group_stage[stage - 1];
+  end
+
+  // Curvature p.Gp
+  logic curvature_clk;
+  logic signed [PGP_BITS-1:0] curvature_terms;
+
+  always_comb begin
+    curvature_terms = '0;
+    for (int unit = 0; unit < 8; unit++)
+      curvature_terms = curvature_terms + PGP_BITS'(bank_product[unit]);
+  end
+
+  clock_gate u_curvature_gate (
+    .clk        (clk),
+    .enable     (bank_curvature_stage[2] || (on_cycle && at(cycle, 0))),
+    .test_enable(scan_en),
+    .gated_clk  (curvature_clk)
+  );
+
+  always_ff @(posedge curvature_clk) begin
+    if (bank_curvature_stage[2])
+      curvature <= curvature + curvature_terms;
+    else
+      curvature <= '0;
+  end
+
+  // Residual update r' = r - alpha Gp, four entries a cycle
+  logic signed [19:0] residual_term [8];
+  logic signed [19:0] residual_term_register [8];
+  logic signed [ENTRY_BITS-1:0] residual_new_i [16];
+  logic signed [ENTRY_BITS-1:0] residual_new_q [16];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_residual_term
+    round_shift_right #(.IN_BITS(41), .OUT_BITS(20)) u_shift (
+      .value (bank_product[unit]),
+      .shift (alpha_shift),
+      .result(residual_term[unit])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_residual_stage[2])
+      residual_term_register <= residual_term;
+  end
+
+  for (genvar group = 0; group < 4; group++) begin : g_residual_new
+    logic                         residual_clk;
+    logic signed [ENTRY_BITS-1:0] value_i [4];
+    logic signed [ENTRY_BITS-1:0] value_q [4];
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (bank_residual_stage[3] && bank_group_stage[3] == 2'(group)),
+      .test_enable(scan_en),
+      .gated_clk  (residual_clk)
+    );
+
+    always_ff @(posedge residual_clk) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        value_i[slot] <= saturate_entry(48'($signed(rf_read_data[1 + slot][35:18]))
+                                        - 48'(residual_term_register[2 * slot]));
+        value_q[slot] <= saturate_entry(48'($signed(rf_read_data[1 + slot][17:0]))
+                                        - 48'(residual_term_register[2 * slot + 1]));
+      end
+    end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign residual_new_i[4 * group + slot] = value_i[slot];
+      assign residual_new_q[4 * group + slot] = value_q[slot];
+    end
+  end
+
+  // Squarers: r'.r' during the solve, r.r of b during the load
+  logic               square_enable;
+  logic signed [17:0] square_input [8];
+  logic signed [35:0] square_product [8];
+  logic [2:0]         square_stage;
+  logic [1:0]         square_group;
+  logic               square_residual;
+  logic               square_load;
+  logic [2:0]         square_load_stage;
+  logic signed [17:0] load_i;
+  logic signed [17:0] load_q;
+
+  assign square_residual = on_cycle && cycle >= 7'(RESIDUAL_SQUARE) && cycle < 7'(RESIDUAL_SQUARE + 4);
+  assign square_group = 2'(cycle - 7'(RESIDUAL_SQUARE));
+  assign square_enable = square_residual || square_load;
+
+  always_comb begin
+    for (int unit = 0; unit < 8; unit++) begin
+      if (square_load)
+        square_input[unit] = (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
+      else
+        square_input[unit] = unit[0] ? residual_new_q[4 * square_group + unit / 2]
+                                     : residual_new_i[4 * square_group + unit / 2];
+    end
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_square
+    split_multiplier #(.A_BITS(18), .B_BITS(18)) u_multiplier (
+      .clk    (clk),
+      .enable (square_enable),
+      .a      (square_input[unit]),
+      .b      (square_input[unit]),
+      .product(square_product[unit])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_stage <= '0;
+      square_load_stage <= '0;
+    end else begin
+      square_stage <= {square_stage[1:0], square_residual};
+      square_load_stage <= {square_load_stage[1:0], square_load};
+    end
+  end
+
+  logic [ENERGY_BITS-1:0] square_sum;
+
+  always_comb begin
+    square_sum = '0;
+    for (int unit = 0; unit < 8; unit++)
+      square_sum = square_sum + ENERGY_BITS'(square_product[unit]);
+  end
+
+  // Residual energy
+  logic energy_clk;
+  logic energy_clear;
+  logic energy_first;
+
+  assign energy_first = (square_stage[1] && at(cycle, RESIDUAL_SQUARE + 2));
+
+  clock_gate u_energy_gate (
+    .clk        (clk),
+    .enable     (square_stage[1] || square_load_stage[1] || energy_clear),
+    .test_enable(scan_en),
+    .gated_clk  (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    if (energy_clear || energy_first)
+      residual_energy <= energy_clear ? '0 : square_sum;
+    else
+      residual_energy <= residual_energy + square_sum;
+  end
+
+  // Load of b: round by B_SHIFT, write r, p and x = 0, sum r.r
+  logic [4:0]         load_count;
+  logic               loading;
+  logic [3:0]         load_entry;
+  logic               load_write;
+  logic [3:0]         load_write_entry;
+  logic signed [17:0] load_round_i;
+  logic signed [17:0] load_round_q;
+  logic [79:0]        load_raw;
+  logic [1:0]         load_last_stage;
+
+  assign load_raw = lane_result[load_count[2:0]][load_count[3]];
+  assign square_load = load_write;
+  assign energy_clear = load_start;
+
+  round_shift_right #(.IN_BITS(40), .OUT_BITS(18), .SHIFT_BITS(5)) u_load_round_i (
+    .value (load_raw[79:40]),
+    .shift (b_shift),
+    .result(load_round_i)
+  );
+
+  round_shift_right #(.IN_BITS(40), .OUT_BITS(18), .SHIFT_BITS(5)) u_load_round_q (
+    .value (load_raw[39:0]),
+    .shift (b_shift),
+    .result(load_round_q)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loading    <= 1'b0;
+      load_count <= '0;
+      load_write <= 1'b0;
+      load_done  <= 1'b0;
+    end else begin
+      load_done  <= square_load_stage[1] && load_last_stage[1];
+      load_write <= loading;
+      if (load_start) begin
+        loading    <= 1'b1;
+        load_count <= '0;
+      end else if (loading) begin
+        load_count <= load_count + 5'd1;
+        if (load_count == 5'd15)
+          loading <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_last_stage <= '0;
+    else
+      load_last_stage <= {load_last_stage[0], load_write && load_entry == 4'd15};
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading) begin
+      load_i <= load_round_i;
+      load_q <= load_round_q;
+      load_entry <= load_count[3:0];
+    end
+  end
+
+  assign load_write_entry = load_entry;
+
+  // Cost: sum of alpha r.r over the iterations
+  logic               big_enable [2];
+  logic signed [40:0] big_a [2];
+  logic signed [18:0] big_b [2];
+  logic signed [59:0] big_product [2];
+  logic               cost_issue;
+  logic [2:0]         cost_stage;
+  logic signed [40:0] cost_term;
+  logic [39:0]        cost_term_register;
+  logic               cost_clk;
+  logic [40:0]        cost_sum;
+
+  assign cost_issue = on_cycle && at(cycle, ALPHA_READY);
+
+  round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_cost_shift (
+    .value (big_product[0]),
+    .shift (alpha_shift),
+    .result(cost_term)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cost_stage <= '0;
+    else
+      cost_stage <= {cost_stage[1:0], cost_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    if (cost_stage[1])
+      cost_term_register <= cost_term[39:0];
+  end
+
+  assign cost_sum = 41'(cost) + 41'(cost_term_register);
+
+  clock_gate u_cost_gate (
+    .clk        (clk),
+    .enable     (cost_stage[2] || solve_start),
+    .test_enable(scan_en),
+    .gated_clk  (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    if (solve_start)
+      cost <= '0;
+    else
+      cost <= cost_sum[40] ? 40'hFFFFFFFFFF : cost_sum[39:0];
+  end
+
+  // Sweep: x' and p' from one read of the old p, one entry a cycle
+  logic       sweep_active;
+  logic [3:0] sweep_count;
+  logic [7:0] sweep_valid;
+  logic [3:0] sweep_index [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_count <= '0;
+      sweep_valid <= '0;
+    end else begin
+      sweep_valid <= {sweep_valid[6:0], sweep_active};
+      if (on_cycle && at(cycle, SWEEP_START - 1)) begin
+        sweep_active <= 1'b1;
+        sweep_count <= '0;
+      end else if (sweep_active) begin
+        sweep_count <= sweep_count + 4'd1;
+        if (sweep_count == 4'd15)
+          sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_index[0] <= sweep_count;
+    for (int stage = 1; stage < 8; stage++)
+      sweep_index[stage] <= sweep_index[stage - 1];
+  end
+
+  // q = p / r.r and alpha p
+  logic signed [35:0] q_product_i;
+  logic signed [35:0] q_product_q;
+  logic signed [35:0] step_product_i;
+  logic signed [35:0] step_product_q;
+
+  split_multiplier #(.A_BITS(18), .B_BITS(18), .ROUND(16)) u_q_i (
+    .clk(clk), .enable(sweep_valid[0]),
+    .a(rf_read_data[5][35:18]), .b({1'b0, rr_reciprocal}), .product(q_product_i)
+  );
+
+  split_multiplier #(.A_BITS(18), .B_BITS(18), .ROUND(16)) u_q_q (
+    .clk(clk), .enable(sweep_valid[0]),
+    .a(rf_read_data[5][17:0]), .b({1'b0, rr_reciprocal}), .product(q_product_q)
+  );
+
+  split_multiplier #(.A_BITS(18), .B_BITS(18)) u_step_i (
+    .clk(clk), .enable(sweep_valid[0]),
+    .a(rf_read_data[5][35:18]), .b({1'b0, alpha}), .product(step_product_i)
+  );
+
+  split_multiplier #(.A_BITS(18), .B_BITS(18)) u_step_q (
+    .clk(clk), .enable(sweep_valid[0]),
+    .a(rf_read_data[5][17:0]), .b({1'b0, alpha}), .product(step_product_q)
+  );
+
+  // x' = x + alpha p
+  logic signed [19:0] step_term_i;
+  logic signed [19:0] step_term_q;
+  logic signed [19:0] step_register_i;
+  logic signed [19:0] step_register_q;
+  logic [35:0]        solution_new;
+
+  round_shift_right #(.IN_BITS(36), .OUT_BITS(20)) u_step_shift_i (
+    .value(step_product_i), .shift(alpha_shift), .result(step_term_i)
+  );
+
+  round_shift_right #(.IN_BITS(36), .OUT_BITS(20)) u_step_shift_q (
+    .value(step_product_q), .shift(alpha_shift), .result(step_term_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid[2]) begin
+      step_register_i <= step_term_i;
+      step_register_q <= step_term_q;
+    end
+    if (sweep_valid[3]) begin
+      solution_new <= {saturate_entry(48'($signed(rf_read_data[1][35:18])) + 48'(step_register_i)),
+                       saturate_entry(48'($signed(rf_read_data[1][17:0])) + 48'(step_register_q))};
+    end
+  end
+
+  // p' = r' + (r'.r') q
+  logic signed [19:0] direction_term_i;
+  logic signed [19:0] direction_term_q;
+  logic signed [19:0] direction_register_i;
+  logic signed [19:0] direction_register_q;
+  logic [35:0]        direction_new;
+  logic [35:0]        residual_write;
+
+  assign big_enable[0] = sweep_valid[2] || cost_issue;
+  assign big_enable[1] = sweep_valid[2];
+  assign big_a[0] = $signed({1'b0, residual_energy});
+  assign big_a[1] = $signed({1'b0, residual_energy});
+  assign big_b[0] = cost_issue ? $signed({2'b0, alpha_now}) : 19'(q_product_i);
+  assign big_b[1] = 19'(q_product_q);
+
+  for (genvar part = 0; part < 2; part++) begin : g_big
+    split_multiplier #(.A_BITS(41), .B_BITS(19)) u_multiplier (
+      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .product(big_product[part])
+    );
+  end
+
+  round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_i (
+    .value(big_product[0]), .shift(rr_recip_exponent), .result(direction_term_i)
+  );
+
+  round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_q (
+    .value(big_product[1]), .shift(rr_recip_exponent), .result(direction_term_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (sweep_valid[4]) begin
+      direction_register_i <= direction_term_i;
+      direction_register_q <= direction_term_q;
+    end
+    if (sweep_valid[5]) begin
+      direction_new <= {saturate_entry(48'(residual_new_i[sweep_index[5]]) + 48'(direction_register_i)),
+                        saturate_entry(48'(residual_new_q[sweep_index[5]]) + 48'(direction_register_q))};
+      residual_write <= {residual_new_i[sweep_index[5]], residual_new_q[sweep_index[5]]};
+    end
+  end
+
+  // Copy of x to the best taps
+  logic       copying;
+  logic [3:0] copy_count;
+  logic       copy_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copying    <= 1'b0;
+      copy_count <= '0;
+      copy_read  <= 1'b0;
+      best_write <= 1'b0;
+    end else begin
+      copy_read  <= copying;
+      best_write <= copy_read;
+      if (copy_start) begin
+        copying    <= 1'b1;
+        copy_count <= '0;
+      end else if (copying) begin
+        copy_count <= copy_count + 4'd1;
+        if (copy_count == 4'd15)
+          copying <= 1'b0;
+      end
+    end
+  end
+
+  logic [3:0] copy_index_delayed;
+
+  always_ff @(posedge clk) begin
+    copy_index_delayed <= copy_count;
+    best_index <= copy_index_delayed;
+    best_data <= rf_read_data[0];
+  end
+
+  // Register-file reads
+  always_comb begin
+    for (int port = 0; port < 6; port++)
+      rf_read_address[port] = '0;
+
+    if (solve_read)
+      rf_read_address[0] = P_BASE + 6'(cycle[3:0]);
+    else if (copying)
+      rf_read_address[0] = X_BASE + 6'(copy_count);
+
+    for (int slot = 0; slot < 4; slot++) begin
+      if (on_cycle && (at(cycle, PGP_READ_LOW) || at(cycle, PGP_READ_LOW + 1)))
+        rf_read_address[1 + slot] = P_BASE + 6'(4 * (cycle - 7'(PGP_READ_LOW)) + 7'(slot));
+      else if (on_cycle && (at(cycle, PGP_READ_HIGH) || at(cycle, PGP_READ_HIGH + 1)))
+        rf_read_address[1 + slot] = P_BASE + 6'(8 + 4 * (cycle - 7'(PGP_READ_HIGH)) + 7'(slot));
+      else if (on_cycle && cycle >= 7'(RESIDUAL_READ) && cycle < 7'(RESIDUAL_READ + 4))
+        rf_read_address[1 + slot] = R_BASE + 6'(4 * (cycle - 7'(RESIDUAL_READ)) + 7'(slot));
+    end
+
+    if (sweep_valid[2])
+      rf_read_address[1] = X_BASE + 6'(sweep_index[2]);
+    if (sweep_active)
+      rf_read_address[5] = P_BASE + 6'(sweep_count);
+  end
+
+  // Register-file writes
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      rf_write_enable[port] = 1'b0;
+      rf_write_address[port] = '0;
+      rf_write_data[port] = '0;
+    end
+
+    if (load_write) begin
+      rf_write_enable[0] = 1'b1;
+      rf_write_address[0] = X_BASE + 6'(load_write_entry);
+      rf_write_enable[1] = 1'b1;
+      rf_write_address[1] = P_BASE + 6'(load_write_entry);
+      rf_write_data[1] = {load_i, load_q};
+      rf_write_enable[2] = 1'b1;
+      rf_write_address[2] = R_BASE + 6'(load_write_entry);
+      rf_write_data[2] = {load_i, load_q};
+    end else begin
+      if (sweep_valid[4]) begin
+        rf_write_enable[0] = 1'b1;
+        rf_write_address[0] = X_BASE + 6'(sweep_index[4]);
+        rf_write_data[0] = solution_new;
+      end
+      if (sweep_valid[6]) begin
+        rf_write_enable[1] = 1'b1;
+        rf_write_address[1] = P_BASE + 6'(sweep_index[6]);
+        rf_write_data[1] = direction_new;
+        rf_write_enable[2] = 1'b1;
+        rf_write_address[2] = R_BASE + 6'(sweep_index[6]);
+        rf_write_data[2] = residual_write;
+      end
+    end
+  end
+
+  // Solve control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solving    <= 1'b0;
+      live       <= 1'b0;
+      finishing  <= 1'b0;
+      cycle      <= '0;
+      iterations <= '0;
+      early_end  <= 1'b0;
+      converged  <= 1'b0;
+      more       <= 1'b0;
+      solve_done <= 1'b0;
+    end else begin
+      solve_done <= 1'b0;
+      if (solve_start) begin
+        iterations <= '0;
+        early_end  <= 1'b0;
+        converged  <= residual_energy <= ENERGY_BITS'(threshold);
+        cycle      <= '0;
+        finishing  <= 1'b0;
+        if (residual_energy <= ENERGY_BITS'(threshold)) begin
+          solve_done <= 1'b1;
+        end else begin
+          solving <= 1'b1;
+          live    <= 1'b1;
+        end
+      end else if (solving) begin
+        cycle <= cycle + 7'd1;
+
+        // End on p.Gp at or below zero
+        if (live && at(cycle, PGP_RECIP) && curvature <= 0) begin
+          early_end  <= 1'b1;
+          solving    <= 1'b0;
+          live       <= 1'b0;
+          solve_done <= 1'b1;
+        end
+
+        // Stop tests on the new residual
+        if (live && at(cycle, DECIDE)) begin
+          iterations <= iterations + 5'd1;
+          more <= residual_energy > ENERGY_BITS'(threshold) && iterations + 5'd1 < max_iterations;
+          converged <= residual_energy <= ENERGY_BITS'(threshold);
+        end
+
+        if (live && at(cycle, LAST_CYCLE)) begin
+          if (more)
+            cycle <= '0;
+          else
+            finishing <= 1'b1;
+        end
+
+        if (finishing && at(cycle, FINISH)) begin
+          solving    <= 1'b0;
+          live       <= 1'b0;
+          solve_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Gauss-Newton sums: model and slope across the lanes, residual, products
+  logic signed [42:0] lane_sum;
+  logic signed [42:0] lane_sum_register;
+  logic               sum_model;
+  logic               sum_slope;
+  logic signed [17:0] rounded_sum_i;
+  logic signed [17:0] rounded_sum_q;
+  logic signed [42:0] lane_sum_i;
+  logic signed [42:0] lane_sum_q;
+  logic signed [42:0] lane_sum_register_i;
+  logic signed [42:0] lane_sum_register_q;
+  logic [31:0]        sample_delayed;
+  logic signed [17:0] model_i;
+  logic signed [17:0] model_q;
+  logic               model_ready;
+
+  always_comb begin
+    lane_sum_i = '0;
+    lane_sum_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sum_i = lane_sum_i + 43'($signed(lane_result[lane][refine_slope][79:40]));
+      lane_sum_q = lane_sum_q + 43'($signed(lane_result[lane][refine_slope][39:0]));
+    end
+  end
+
+  round_shift_right #(.IN_BITS(43), .OUT_BITS(18), .SHIFT_BITS(4)) u_model_round_i (
+    .value(lane_sum_register_i), .shift(4'(TAP_SHIFT)), .result(rounded_sum_i)
+  );
+
+  round_shift_right #(.IN_BITS(43), .OUT_BITS(18), .SHIFT_BITS(4)) u_model_round_q (
+    .value(lane_sum_register_q), .shift(4'(TAP_SHIFT)), .result(rounded_sum_q)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_model <= 1'b0;
+      sum_slope <= 1'b0;
+      model_ready <= 1'b0;
+      refine_operands_ready <= 1'b0;
+    end else begin
+      sum_model <= refine_model;
+      sum_slope <= refine_slope;
+      model_ready <= sum_model;
+      refine_operands_ready <= sum_slope;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refine_model || refine_slope) begin
+      lane_sum_register_i <= lane_sum_i;
+      lane_sum_register_q <= lane_sum_q;
+    end
+    if (refine_model)
+      sample_delayed <= refine_sample;
+    if (sum_model) begin
+      model_i <= rounded_sum_i;
+      model_q <= rounded_sum_q;
+    end
+    if (model_ready) begin
+      refine_error_i <= 19'($signed(sample_delayed[31:16])) - 19'(model_i);
+      refine_error_q <= 19'($signed(sample_delayed[15:0])) - 19'(model_q);
+    end
+    if (sum_slope) begin
+      refine_slope_i <= rounded_sum_i;
+      refine_slope_q <= rounded_sum_q;
+    end
+  end
+
+  // Numerator and denominator
+  logic refine_clk;
+
+  clock_gate u_refine_gate (
+    .clk        (clk),
+    .enable     (bank_refine_stage[2] || refine_start),
+    .test_enable(scan_en),
+    .gated_clk  (refine_clk)
+  );
+
+  always_ff @(posedge refine_clk) begin
+    if (refine_start) begin
+      numerator <= '0;
+      denominator <= '0;
+    end else begin
+      numerator <= numerator + GN_BITS'(bank_product[0]) + GN_BITS'(bank_product[1]);
+      denominator <= denominator + GN_BITS'(bank_product[2]) + GN_BITS'(bank_product[3]);
+    end
+  end
+
+  // Delay step from the two sums
+  logic [28:0]  step_magnitude;
+  logic [15:0]  half_grid;
+  logic         skipped;
+
+  assign half_grid = 16'((17'(grid_step) + 17'd1) >> 1);
+  assign skipped = denominator < GN_BITS'(gn_floor);
+
+  always_comb begin
+    if (quotient_shift_limited >= 6'd12)
+      step_magnitude = 29'(({12'd0, quotient_scale} + ((quotient_shift_limited == 6'd12) ? 29'd0
+                          : (29'd1 << (quotient_shift_limited - 6'd13)))) >> (quotient_shift_limited - 6'd12));
+    else
+      step_magnitude = 29'(quotient_scale) << (6'd12 - quotient_shift_limited);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refining <= 1'b0;
+      refine_count <= '0;
+      refine_done <= 1'b0;
+      refine_skipped <= 1'b0;
+      refine_clamped <= 1'b0;
+      refine_change <= '0;
+    end else begin
+      refine_done <= 1'b0;
+      if (refine_finish) begin
+        if (skipped) begin
+          refine_done <= 1'b1;
+          refine_skipped <= 1'b1;
+          refine_clamped <= 1'b0;
+          refine_change <= '0;
+        end else begin
+          refining <= 1'b1;
+          refine_count <= 6'd1;
+        end
+      end else if (refining) begin
+        refine_count <= refine_count + 6'd1;
+        if (refine_count == 6'd18) begin
+          refining <= 1'b0;
+          refine_count <= '0;
+          refine_done <= 1'b1;
+          refine_skipped <= 1'b0;
+          refine_clamped <= step_magnitude > 29'(half_grid);
+          if (step_magnitude > 29'(half_grid))
+            refine_change <= numerator[GN_BITS-1] ? half_grid : -half_grid;
+          else
+            refine_change <= numerator[GN_BITS-1] ? step_magnitude[15:0] : -step_magnitude[15:0];
+        end
+      end
+    end
+  end
+endmodule

@@ -72,13 +72,19 @@ def main():
         ['python3', os.path.join(HERE, 'cordic_vectors.py'), '--corrupt', '777', bad_vectors],
         ['python3', os.path.join(HERE, 'frontend_cases.py'), case],
         ['python3', os.path.join(HERE, 'frontend_cases.py'), '--corrupt', '3', bad_case],
+        ['python3', os.path.join(HERE, 'cordic_accuracy.py')],
     ]
     passed = 0
     failed = 0
     for step in steps:
-        if run(step).returncode != 0:
+        result = run(step)
+        print(result.stdout.rstrip())
+        if result.returncode != 0:
             print('FAIL ' + ' '.join(step))
             failed += 1
+        elif 'cordic_accuracy' in step[1]:
+            print('ok   cordic_accuracy (must pass)')
+            passed += 1
     runs = [
         ('cordic_tb', ['+vectors=' + vectors], True),
         ('cordic_tb', ['+vectors=' + bad_vectors], False),

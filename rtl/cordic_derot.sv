@@ -123,7 +123,8 @@ module cordic_derot (
     end
   end
 
-  // Octant fold of the phase (after the design's reference paper, section 4.2)
+  // Octant fold, as in "FPGA Implementation of High Speed and High Precision Direct Digital
+  // Frequency Synthesizer Based on Parallel_CORDIC", section 4.2
   assign odd = in_phase[21];
   assign quarter = in_phase[23:22] + {1'b0, odd};
   assign folded = in_phase[20:0] ^ {21{odd}};
@@ -154,7 +155,7 @@ module cordic_derot (
     endcase
   end
 
-  // Offset to radians: 8 - 2 + 2^-2 + 2^-5 + 2^-9 - 2^-16 - 2^-19 times 2 pi / 2 pi
+  // Offset times 2 pi, as 8 - 2 + 2^-2 + 2^-5 + 2^-9 - 2^-16 - 2^-19
   assign convert_rows[0] = scaled << 3;
   assign convert_rows[1] = ~(scaled << 1);
   assign convert_rows[2] = scaled >> 2;
@@ -182,7 +183,7 @@ module cordic_derot (
     end
   end
 
-  // Merge the high-part residuals into the low part (paper section 3.1)
+  // Merge the high-part residuals into the low part (same paper, section 3.1)
   assign high = stage1_angle[23:17];
   assign recode_rows[0] = {1'b0, stage1_angle[16:0]};
   assign recode_rows[1] = high[6] ? RESIDUAL_1 : '0;
@@ -284,7 +285,7 @@ module cordic_derot (
     end
   end
 
-  // Low digits 2^-12 to 2^-17, merged (paper section 3.1)
+  // Low digits 2^-12 to 2^-17, merged (same paper, section 3.1)
   cordic_linear_stage #(.WIDTH(WIDTH), .FIRST(12), .COUNT(6)) u_rotate6 (
     .x(stage6_x), .y(stage6_y),
     .positive(~({stage6_digits[7], stage6_digits[8], stage6_digits[9],

@@ -164,7 +164,8 @@ Capture and estimation
 
 The sample history holds two windows of up to 512 samples, called halves. A marker starts the
 capture of ``CAPTURE_LEN`` derotated samples, the marker first, into a half that the estimator does
-not hold. Once the window is complete it waits. An estimate starts when a window waits, the estimator
+not hold. When neither half is held or waiting, either half may be chosen. Once the window is
+complete it waits. An estimate starts when a window waits, the estimator
 is idle and no result is waiting in the packer. The estimator then holds that half until its last
 history read, in the last Gauss-Newton step.
 
@@ -206,7 +207,9 @@ Bit   Flag                Set when
                           ``GN_FLOOR``
 4     ``gn_clamped``      a Gauss-Newton step was clamped to half a grid step
 5     ``frames_skipped``  the skipped count is not zero
-6     ``bad_packet``      a configuration packet was dropped since the previous result
+6     ``bad_packet``      a configuration packet was dropped since the previous estimate
+                          started; a drop in the cycle an estimate starts is reported
+                          in the next result
 7     ``no_hypothesis``   no hypothesis ran; taps, cost and delay are 0
 8     ``converged``       the best hypothesis's solve reached ``THRESH``
 ====  ==================  ==============================================================
@@ -221,8 +224,12 @@ Asserting both together resets the whole block.
 
 - ``in_ready`` falls at once and stays low until both domains are out of reset and the input FIFO is
   empty on both sides.
-- The FIFO is emptied. No word written before the reset reaches the core.
-- A configuration packet in progress is dropped, and a capture in progress is abandoned.
+- The FIFO is emptied. No word that is still in the FIFO when the core side sees the reset reaches
+  the core. A word that the core side took in the last two core cycles before that is handled as
+  usual.
+- A configuration packet in progress is dropped and sets ``bad_packet``. A capture in progress is
+  abandoned and counts as a skipped frame.
+- The derotator's phase restarts at 0, and the committed ``FREQ`` is kept.
 - The estimate in progress continues, and its result and the derotated samples already formed leave
   as usual. Registers, tables, pilots and Gram contents are kept.
 

@@ -19,6 +19,8 @@ GAP = 40.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 CHAIN_CLOCKS = ["core_clk"] * 7 + ["sample_clk"]
+ASYNC_INPUTS = ["core_rst_n", "sample_rst_n"]
+REPEATER = r"sg13g2_(buf|inv)_\d+$"
 
 # Macro rows from the north: instance, cell, orientation
 MACRO_ROWS = [
@@ -254,6 +256,38 @@ def check_chains(check, design, directions):
             depth += 1
         return None
 
+    def crossing_end(name, clock):
+        # D from another clock's register through any logic, or from a tie or an asynchronous
+        # input through repeaters alone
+        pending = [(term_net.get((name, "D")), True)]
+        seen = set()
+        while pending and len(seen) < 256:
+            net_name, direct = pending.pop()
+            if not net_name or net_name in seen:
+                continue
+            seen.add(net_name)
+            source = driver(net_name)
+            if source is None:
+                continue
+            if source[0] == "PIN":
+                if direct and base_name(source[1]) in ASYNC_INPUTS:
+                    return True
+                continue
+            master = components[source[0]]["master"]
+            if "tie" in master:
+                if direct:
+                    return True
+                continue
+            if (master, "CLK") in directions:
+                if clock_root(source[0]) != clock:
+                    return True
+                continue
+            repeater = bool(re.match(REPEATER, master))
+            for (cell, pin), kind in directions.items():
+                if cell == master and kind == "INPUT" and (source[0], pin) in term_net:
+                    pending.append((term_net[(source[0], pin)], direct and repeater))
+        return False
+
     def next_scan(net_name):
         # Scan inputs and scan_out pins reached through buffers
         found = []
@@ -269,8 +303,8 @@ def check_chains(check, design, directions):
                     found.append(("PIN", base_name(pin)))
                 elif owner != "PIN" and pin == "SCD":
                     found.append((owner, pin))
-                elif owner != "PIN" and re.match(r"sg13g2_buf_\d+$", components[owner]["master"]) and pin == "A":
-                    output = term_net.get((owner, "X"))
+                elif owner != "PIN" and pin == "A" and re.match(REPEATER, components[owner]["master"]):
+                    output = term_net.get((owner, "X")) or term_net.get((owner, "Y"))
                     if output:
                         pending.append(output)
         return found
@@ -306,13 +340,9 @@ def check_chains(check, design, directions):
         for name in chain:
             in_chain[name] = in_chain.get(name, 0) + 1
         lengths.append((clock, len(chain)))
-        # A synchronizer's first stage takes D from a tie or from another clock's register
         last = chain[-1]
-        source = driver(term_net.get((last, "D"), ""))
-        first_stage = source is not None and source[0] != "PIN" and (
-            "tie" in components[source[0]]["master"] or
-            (components[source[0]]["master"].startswith("sg13g2_sdf") and clock_root(source[0]) != clock))
-        check.expect(not first_stage, f"chain {index} ends on {base_name(last)}, not a synchronizer's first stage")
+        check.expect(not crossing_end(last, clock),
+                     f"chain {index} ends on {base_name(last)}, not a crossing endpoint such as a synchronizer")
     missing = scan_flops - set(in_chain)
     doubled = [name for name, count in in_chain.items() if count > 1]
     check.expect(not missing and not doubled,

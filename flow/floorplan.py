@@ -183,10 +183,15 @@ def main():
     macro_insts = [(master, name) for master, name, _ in cells if masters.get(master + "/class") == "BLOCK"]
     standard = [cell for cell in cells if masters.get(cell[0] + "/class") != "BLOCK"]
     area = {"N": 0.0, "C": 0.0, "S": 0.0}
+    scan_area = {"N": 0.0, "C": 0.0, "S": 0.0}
+    swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
     by_unit = {}
     for (master, name, _), (unit, region) in zip(standard, label_cells(standard, outputs, region_of)):
         width, height = masters[master]
         area[region] += width * height
+        if master in swaps:
+            scan_width, scan_height = masters[swaps[master]]
+            scan_area[region] += scan_width * scan_height - width * height
         entry = by_unit.setdefault(unit, [region, 0, 0.0])
         entry[1] += 1
         entry[2] += width * height
@@ -236,16 +241,20 @@ def main():
     def blocked(row):
         return (row["width"] + 2 * halo_x) * row["slab"]
 
+    # Regions are balanced on the cell area after the scan swap, which adds area unevenly
+    scanned = {key: area[key] + scan_area[key] for key in area}
     slabs = sum(row["slab"] for row in rows)
     free_total = width * height - sum(blocked(row) for row in rows)
-    density = cell_area / free_total
+    density = sum(scanned.values()) / free_total
     pilot, gram_north, gram_south, history = rows
     n_rows = (pilot, gram_north)
     s_rows = (gram_south, history)
     row_free_n = sum(width * row["slab"] - blocked(row) for row in n_rows)
     row_free_s = sum(width * row["slab"] - blocked(row) for row in s_rows)
-    band_n = max((area["N"] / density - row_free_n) / width, float(setting("BAND_N_MIN_HEIGHT")))
-    band_s = max((area["S"] / density - row_free_s) / width, float(setting("BAND_S_MIN_HEIGHT")))
+    # Cells of band C spill into the row ends beside it, so bands N and S are sized a little emptier
+    edge_density = density - float(setting("BAND_EDGE_MARGIN")) / 100
+    band_n = max((scanned["N"] / edge_density - row_free_n) / width, float(setting("BAND_N_MIN_HEIGHT")))
+    band_s = max((scanned["S"] / edge_density - row_free_s) / width, float(setting("BAND_S_MIN_HEIGHT")))
     band_n = snap_up(band_n, row_height)
     band_s = snap_up(band_s, row_height)
     band_c = height - slabs - band_n - band_s
@@ -314,14 +323,14 @@ def main():
         box = regions[key]
         total = (box[2] - box[0]) * (box[3] - box[1])
         free = total - sum(blocked(row) for row in rows_in)
-        densities[key] = 100 * area[key] / free
-        report.append((key, area[key], total, free, densities[key]))
+        densities[key] = 100 * scanned[key] / free
+        report.append((key, area[key], scanned[key], total, free, densities[key]))
 
     # Write the plan
     os.makedirs(args.out, exist_ok=True)
     plan = {
         "die": die, "core": core, "site": [site_width, row_height],
-        "cell_area": cell_area, "macro_area": macro_area,
+        "cell_area": cell_area, "scan_cell_area": sum(scanned.values()), "macro_area": macro_area,
         "utilization": 100 * (cell_area + macro_area) / (width * height),
         "aspect": width / height, "halo": [halo_x, halo_y],
         "bands": {"N": band_n_box, "C": band_c_box, "S": band_s_box},
@@ -355,13 +364,14 @@ def main():
         f"core at {100 * utilization:.0f}%          {core_area:12.0f} um2 -> {width:.2f} x {height:.2f} um "
         f"({width / height:.3f}:1, {100 * (cell_area + macro_area) / (width * height):.1f}%)",
         f"die                  {die[2]:.2f} x {die[3]:.2f} um",
-        f"free area            {free_total:12.0f} um2, even density {100 * density:.1f}%",
+        f"free area            {free_total:12.0f} um2",
+        f"cells with scan      {sum(scanned.values()):12.0f} um2, even density {100 * density:.1f}%",
         f"band heights         N {band_n:.2f}  C {band_c:.2f}  S {band_s:.2f} um, macro slabs {slabs:.2f} um",
         "",
-        "region  cells um2   area um2    free um2   density",
+        "region  cells um2  with scan   area um2    free um2   density",
     ]
-    for key, cells_in, total, free, percent in report:
-        lines.append(f"{key:6} {cells_in:10.0f} {total:10.0f} {free:11.0f} {percent:8.1f}%")
+    for key, cells_in, with_scan, total, free, percent in report:
+        lines.append(f"{key:6} {cells_in:10.0f} {with_scan:10.0f} {total:10.0f} {free:11.0f} {percent:8.1f}%")
     lines += ["", "row         orient  x from     x to      y"]
     for row in rows:
         lines.append(f"{row['name']:11} {row['orient']:6} {row['x_min']:8.2f} {row['x_max']:8.2f} "
@@ -371,7 +381,7 @@ def main():
         lines.append(f"{unit:24} {region:6} {count:7} {unit_area:10.0f}")
     with open(os.path.join(args.out, "plan.rpt"), "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:14]))
+    print("\n".join(lines[:15]))
 
     # Hold every region to its limit
     limit = float(setting("REGION_MAX_DENSITY"))

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -14,27 +15,37 @@ from def_reader import read_def, read_lef_sizes  # noqa: E402
 
 # Drawing layers: name, colour, fill
 LAYERS = [
-    ("regions", 0x808080, False),
-    ("macros", 0x9a9a9a, True),
-    ("gaps", 0xd0d0d0, False),
-    ("other", 0xe0c040, True),
+    ("regions", 0x606060, False),
+    ("macros", 0x8c8c8c, True),
+    ("gaps", 0xc8c8c8, False),
+    ("logic", 0xdadada, True),
+    ("other", 0xe0b020, True),
     ("lanes", 0x3070e0, True),
     ("regfile", 0xe03030, True),
-    ("front", 0x30b040, True),
-    ("north", 0xb050d0, True),
-    ("scan", 0xff8000, True),
+    ("front", 0x30a040, True),
+    ("north", 0xa040c0, True),
+    ("gram", 0x20b0b0, True),
     ("pins", 0xff00ff, True),
 ]
 
+# Register colours by unit
+UNITS = [
+    (r"u_regfile", "regfile"),
+    (r"(g_lane|u_lane|lane)", "lanes"),
+    (r"u_(frontend|history|sample_history|in_fifo|capture|reset)", "front"),
+    (r"u_(pilot|farrow)", "north"),
+    (r"u_gram", "gram"),
+]
 
-def group_of(name, master):
-    if master.startswith("sg13g2_sdf"):
-        return "scan"
-    if name.startswith("u_regfile"):
-        return "regfile"
-    if "lane" in name.split(".")[0].split("/")[0]:
-        return "lanes"
-    return None
+
+def group_of(name):
+    unit = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)
+    if len(unit) < 2:
+        return "logic"
+    for pattern, group in UNITS:
+        if re.match(pattern, unit[0]):
+            return group
+    return "other"
 
 
 def main():
@@ -62,14 +73,12 @@ def main():
     def box(x1, y1, x2, y2):
         return kdb.DBox(x1, y1, x2, y2)
 
-    region_of = {}
-    for key, bounds in plan["regions"].items():
+    for bounds in plan["regions"].values():
         top.shapes(layer["regions"]).insert(kdb.DPath([kdb.DPoint(bounds[0], bounds[1]),
                                                        kdb.DPoint(bounds[2], bounds[1]),
                                                        kdb.DPoint(bounds[2], bounds[3]),
                                                        kdb.DPoint(bounds[0], bounds[3]),
                                                        kdb.DPoint(bounds[0], bounds[1])], 4.0))
-        region_of[key] = bounds
     for bounds in plan["gaps"]:
         top.shapes(layer["gaps"]).insert(box(*bounds))
     die = design["die"]
@@ -86,18 +95,7 @@ def main():
         width, height = sizes[component["master"]]
         if component["orient"] in ("R90", "R270", "MX90", "MY90"):
             width, height = height, width
-        if classes.get(component["master"]) == "BLOCK":
-            group = "macros"
-        else:
-            group = group_of(name, component["master"])
-            if group is None:
-                centre_y = y + height / 2
-                if centre_y >= region_of["N"][1]:
-                    group = "north"
-                elif centre_y < region_of["S"][3]:
-                    group = "front"
-                else:
-                    group = "other"
+        group = "macros" if classes.get(component["master"]) == "BLOCK" else group_of(name)
         counts[group] = counts.get(group, 0) + 1
         top.shapes(layer[group]).insert(box(x, y, x + width, y + height))
     for pin in design["pins"].values():

@@ -29,7 +29,11 @@ scan_report $chains
 # The SDC holds scan_en at 0 by case analysis, so its net is buffered only with -case_ports.
 estimate_parasitics -placement
 repair_design -case_ports
-puts "place: repair done"
+puts "place: design repair done"
+
+# Repair setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+puts "place: timing repair done"
 
 # Legalize
 detailed_placement
@@ -106,5 +110,6 @@ foreach {region bounds} $plan_regions {
 }
 
 # Congestion estimate
-global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
 puts "place: done"

@@ -56,38 +56,63 @@ proc scan_domains {block} {
   return $domains
 }
 
-# First stage of a synchronizer: D comes straight from a tie cell or from a register of another clock
-proc scan_sync_first {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 1
-  }
+# Crossing endpoint, such as a synchronizer's first stage: D comes from a register of another
+# clock through any logic, or from a tie cell or an asynchronous input through repeaters alone
+proc scan_crossing_end {inst} {
   set own [scan_clock_root [$inst findITerm CLK]]
-  foreach other [$net getITerms] {
-    if {![$other isOutputSignal]} {
+  set pending [list [list [[$inst findITerm D] getNet] 1]]
+  set seen {}
+  while {[llength $pending] > 0 && [llength $seen] < 256} {
+    set pending [lassign $pending entry]
+    lassign $entry net direct
+    if {$net eq "NULL" || [dict exists $seen $net]} {
       continue
     }
-    set driver [$other getInst]
-    if {[string match *tie* [[$driver getMaster] getName]]} {
-      return 1
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {$direct && [lsearch -exact $::env(SCAN_ASYNC_INPUTS) [$bterm getName]] >= 0} {
+        return 1
+      }
     }
-    set clock [$driver findITerm CLK]
-    if {$clock ne "NULL" && [scan_clock_root $clock] ne $own} {
-      return 1
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match *tie* $master]} {
+        if {$direct} {
+          return 1
+        }
+        continue
+      }
+      set clock [$driver findITerm CLK]
+      if {$clock ne "NULL"} {
+        if {[scan_clock_root $clock] ne $own} {
+          return 1
+        }
+        continue
+      }
+      set repeater [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending [list [$input getNet] [expr {$direct && $repeater}]]
+        }
+      }
     }
   }
   return 0
 }
 
-# Move a synchronizer's first stage away from the chain's end
+# Move crossing endpoints away from the chain's end
 proc scan_fix_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![scan_sync_first [lindex $chain $index]]} {
+    if {![scan_crossing_end [lindex $chain $index]]} {
       set last [lindex $chain $index]
       return [concat [lreplace $chain $index $index] [list $last]]
     }
   }
-  error "scan: every register of a chain is a synchronizer's first stage"
+  error "scan: every register of a chain is a crossing endpoint"
 }
 
 # Net on a register's Q, made if the output is unused
@@ -235,14 +260,14 @@ proc scan_report {chains} {
   set index 0
   foreach chain $chains {
     set clocks {}
-    set synchronizers 0
+    set crossings 0
     foreach inst $chain {
       lappend clocks [scan_clock_root [$inst findITerm CLK]]
-      incr synchronizers [scan_sync_first $inst]
+      incr crossings [scan_crossing_end $inst]
     }
-    set end [expr {[scan_sync_first [lindex $chain end]] ? "a synchronizer" : "a plain register"}]
-    puts [format "scan: chain %d  %5d registers  clock %s  %d synchronizer first stages, ends on %s" \
-      $index [llength $chain] [join [lsort -unique $clocks] ,] $synchronizers $end]
+    set end [expr {[scan_crossing_end [lindex $chain end]] ? "a crossing endpoint" : "a plain register"}]
+    puts [format "scan: chain %d  %5d registers  clock %s  %d crossing endpoints, ends on %s" \
+      $index [llength $chain] [join [lsort -unique $clocks] ,] $crossings $end]
     incr index
   }
 }

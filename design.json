@@ -11,11 +11,12 @@
     "rtl/cordic_gain.sv",
     "rtl/cordic_linear_stage.sv",
     "rtl/ds_out.sv",
+    "rtl/estimator_core.sv",
     "rtl/farrow.sv",
     "rtl/farrow_component.sv",
     "rtl/frontend.sv",
-    "rtl/gated_register.sv",
     "rtl/gram_store.sv",
+    "rtl/hold_register.sv",
     "rtl/in_fifo.sv",
     "rtl/lane_feed.sv",
     "rtl/mac_lane.sv",
@@ -29,11 +30,11 @@
     "rtl/result_pack.sv",
     "rtl/round_shift_right.sv",
     "rtl/sample_history.sv",
+    "rtl/sequencer.sv",
     "rtl/split_multiplier.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/sync_cell.sv",
-    "rtl/sequencer.sv",
     "rtl/update_unit.sv",
     "rtl/fsync.sv"
   ],

@@ -129,7 +129,7 @@ class Fsync:
 
     def sample_reset(self):
         if self.packet is not None:
-            self.bad_packet_unknown = True
+            self.bad_packet = True
         self.packet = None
         self.discarding = True
         self.capture = None
@@ -161,8 +161,8 @@ class Fsync:
             self.frequency = self.registers[ADDRESS["FREQ"]]
             self.phase = 0
         elif self.phase is None:
-            if self.frequency != 0:
-                raise ValueError("the phase of a sample before the first marker after a reset is not fixed")
+            if self.frequency != self.registers[ADDRESS["FREQ"]]:
+                raise ValueError("FREQ was written since the last marker; the step after a reset is not fixed")
             self.phase = 0
         else:
             self.phase = (self.phase + self.frequency) & PHASE_MASK
@@ -296,7 +296,7 @@ def estimate_window(window, fill=lambda n: (0, 0)):
     words = result.pack(fields, outcome["taps"])
     masks = [(1 << 64) - 1] * len(words)
     masks[0] = WORD0_BENCH_MASK
-    if window.bad_packet_unknown:
+    if window.bad_packet_unknown and not window.bad_packet:
         words[0] &= ~FLAG_BAD_PACKET
         masks[0] &= ~FLAG_BAD_PACKET
     return words, masks, outcome

@@ -116,7 +116,6 @@ module fsync_tb;
   int results_expected = -1;
   int results_since_reset = 0;
   int last_frame = 0;
-  bit sample_reset_since_result = 1'b0;
   bit no_skips = 1'b0;
   int ds_pointer = 0;
   bit ds_skip_allowed = 1'b0;
@@ -393,17 +392,13 @@ module fsync_tb;
     end
     frame = candidate_frame(found);
 
-    // Skipped frames are the markers between this frame and the last one estimated, at most 255
+    // Skipped frames are the markers between this frame and the last one estimated, at most 255;
+    // a capture abandoned by a sample reset counts too
     between = frame - last_frame - 1;
     if (between > 255) begin
       between = 255;
     end
-    if (sample_reset_since_result) begin
-      if (skipped != between && skipped != between - 1) begin
-        fail($sformatf("result %0d: frame %0d, skipped %0d, expected %0d or %0d after a sample reset",
-                       results_checked, frame, skipped, between - 1, between));
-      end
-    end else if (skipped != between) begin
+    if (skipped != between) begin
       fail($sformatf("result %0d: frame %0d, skipped %0d, expected %0d",
                      results_checked, frame, skipped, between));
     end
@@ -424,7 +419,6 @@ module fsync_tb;
     $display("result %0d: frame %0d, sequence %0d, skipped %0d, best hypothesis %0d, flags %04h, %0d cycles from window end: match",
              results_checked, frame, sequence_number, skipped, result_words[0][39:36], result_words[0][15:0], cycles);
     last_frame = frame;
-    sample_reset_since_result = 1'b0;
     results_checked++;
     results_since_reset++;
   endtask
@@ -569,7 +563,6 @@ module fsync_tb;
     // Everything before the reset is gone
     results_since_reset = 0;
     last_frame = markers_sent;
-    sample_reset_since_result = 1'b0;
   endtask
 
   // Asserted before the next sample edge, while the driver offers a word
@@ -580,7 +573,6 @@ module fsync_tb;
     in_sample_reset = 1'b1;
     ds_skip_allowed = 1'b1;
     ds_last_dropped = 0;
-    sample_reset_since_result = 1'b1;
 
     // in_ready falls at once
     #0.2;

@@ -438,11 +438,13 @@ def run_sample_reset(case):
                resume=True)
     case.wait_results(2)
 
-    # Reset in mid-packet; the rest of the cut packet would commit if decoded as a new header
+    # Reset in mid-packet, once the packet's first words have reached the core, so that it is
+    # dropped there; the rest of it would commit if decoded as a new header
     case.step()
     case.samples(noise(case.random, 50, 300))
     case.word(CONFIG, (1 << 28) | 3)
     case.word(CONFIG, 5000)
+    case.idle(20)
     case.sample_reset(drop=[(CONFIG, 7), (CONFIG, 9), (CONFIG_LAST, 11)])
     case.word(CONFIG, (1 << 28) | 4, resume=True)
     case.word(CONFIG, 5)
@@ -452,18 +454,19 @@ def run_sample_reset(case):
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], frequency=frequency), tail=40)
     outcome = case.collect()
     require(max(outcome["iter_counts"]) == 6, "sample_reset: MAX_ITER 6 not reached")
+    require(case.model.windows[-1].bad_packet, "sample_reset: the cut packet does not set bad_packet")
     case.wait_results(3)
 
-    # Reset in mid-capture, with FREQ 0 so that samples after it have a fixed phase
+    # Reset in mid-capture; the capture counts as skipped, and the phase restarts at 0 for the
+    # samples that follow, which would complete the window if it were kept
     case.step()
-    case.control({"FREQ": 0})
     taps_a, taps_b = taps(case)
-    window = window_for(case, setup, taps_a, taps_b, setup.grid_delays[2])
+    window = window_for(case, setup, taps_a, taps_b, setup.grid_delays[2], frequency=frequency)
     case.frame(window[:150])
     case.sample_reset(drop=[(SAMPLE, pack_iq(-n, n)) for n in range(1, 5)])
     case.samples(noise(case.random, 200, 300), resume=True)
     taps_a, taps_b = taps(case)
-    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[2]), tail=40)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[2], frequency=frequency), tail=40)
     case.wait_results(4)
 
     # Reset with the FIFO full behind a held ds_data; the words in it never reach the core
@@ -656,13 +659,13 @@ def run_config_cut(case):
     frame(grid=0, tail=0)
     case.wait_window_end()
     case.wait_core(100)
-    outcome = case.collect()
-    require(outcome["flags"] & 2, "config_cut: grid point 1 should be invalid")
 
     # Configuration during the estimate takes effect at the next one
     case.model.estimating = case.model.windows[-1]
     case.gram(2, setup.grams[2])
     case.model.estimating = None
+    outcome = case.collect()
+    require(outcome["flags"] & 2, "config_cut: grid point 1 should be invalid")
     case.control({"MAX_ITER": 5})
     case.hypotheses(setup.table((0, 2)))
     case.pilot("B", second.pilot_b)
@@ -883,6 +886,7 @@ def run_freq_change(case):
     case.control({"FREQ": 0xFEDCBA, "CAPTURE_LEN": 300, "PILOT_START": 20})
     case.samples(window[100:])
     case.samples(noise(case.random, 60, 300))
+    case.wait_results(1)
 
     # Two writes before one marker: the last one counts
     case.step()
@@ -895,6 +899,7 @@ def run_freq_change(case):
     case.control({"CAPTURE_LEN": 0, "PILOT_START": 30})
     case.samples(window[150:])
     case.samples(noise(case.random, 60, 300))
+    case.wait_results(2)
 
     # Half a turn per sample, then a window of 512 samples
     case.step()

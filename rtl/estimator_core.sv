@@ -43,7 +43,6 @@ module estimator_core #(
   logic        feed_conjugate;
   logic        feed_select;
   logic        feed_first;
-  logic        feed_last;
   logic        feed_round;
   logic        feed_line_push;
   logic [31:0] feed_line_sample;
@@ -59,7 +58,6 @@ module estimator_core #(
   logic        lane_conjugate;
   logic        lane_select;
   logic        lane_first;
-  logic        lane_last;
   logic        lane_round;
   logic [31:0] lane_a [LANES];
   logic [31:0] lane_b [LANES];
@@ -177,7 +175,6 @@ module estimator_core #(
     .feed_conjugate       (feed_conjugate),
     .feed_select          (feed_select),
     .feed_first           (feed_first),
-    .feed_last            (feed_last),
     .feed_round           (feed_round),
     .feed_line_push       (feed_line_push),
     .feed_line_sample     (feed_line_sample),
@@ -241,7 +238,6 @@ module estimator_core #(
     .conjugate     (feed_conjugate),
     .select        (feed_select),
     .first         (feed_first),
-    .last          (feed_last),
     .round         (feed_round),
     .line_push     (feed_line_push),
     .line_sample   (feed_line_sample),
@@ -256,7 +252,6 @@ module estimator_core #(
     .lane_conjugate(lane_conjugate),
     .lane_select   (lane_select),
     .lane_first    (lane_first),
-    .lane_last     (lane_last),
     .lane_round    (lane_round),
     .lane_a        (lane_a),
     .lane_b        (lane_b)
@@ -273,7 +268,6 @@ module estimator_core #(
       .conjugate(lane_conjugate),
       .select   (lane_select),
       .first    (lane_first),
-      .last     (lane_last),
       .round    (lane_round),
       .result   (lane_result[lane])
     );

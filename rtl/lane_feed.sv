@@ -11,7 +11,6 @@ module lane_feed #(
   input  logic        conjugate,
   input  logic        select,
   input  logic        first,
-  input  logic        last,
   input  logic        round,
   input  logic        line_push,
   input  logic [31:0] line_sample,
@@ -26,7 +25,6 @@ module lane_feed #(
   output logic        lane_conjugate,
   output logic        lane_select,
   output logic        lane_first,
-  output logic        lane_last,
   output logic        lane_round,
   output logic [31:0] lane_a [LANES],
   output logic [31:0] lane_b [LANES]
@@ -112,7 +110,6 @@ module lane_feed #(
   logic feed_conjugate;
   logic feed_select;
   logic feed_first;
-  logic feed_last;
   logic feed_round;
 
   always_ff @(posedge clk) begin
@@ -121,12 +118,10 @@ module lane_feed #(
     feed_conjugate <= conjugate;
     feed_select    <= select;
     feed_first     <= first;
-    feed_last      <= last;
     feed_round     <= round;
     lane_conjugate <= feed_conjugate;
     lane_select    <= feed_select;
     lane_first     <= feed_first;
-    lane_last      <= feed_last;
     lane_round     <= feed_round;
   end
 

@@ -9,7 +9,6 @@ module mac_lane (
   input  logic        conjugate,
   input  logic        select,
   input  logic        first,
-  input  logic        last,
   input  logic        round,
   output logic [79:0] result [2]
 );
@@ -28,16 +27,11 @@ module mac_lane (
   logic       multiply_conjugate;
   logic       multiply_select;
   logic       multiply_first;
-  logic       multiply_last;
   logic       multiply_round;
   logic       sum_valid;
   logic       sum_select;
   logic       sum_first;
-  logic       sum_last;
   logic       sum_round;
-  logic       output_valid;
-  logic       output_select;
-  logic       output_round;
 
   assign a_i = operand_a[31:16];
   assign a_q = operand_a[15:0];
@@ -48,11 +42,9 @@ module mac_lane (
     if (!rst_n) begin
       multiply_valid <= 1'b0;
       sum_valid      <= 1'b0;
-      output_valid   <= 1'b0;
     end else begin
       multiply_valid <= in_valid;
       sum_valid      <= multiply_valid;
-      output_valid   <= sum_valid && sum_last;
     end
   end
 
@@ -60,14 +52,10 @@ module mac_lane (
     multiply_conjugate <= conjugate;
     multiply_select    <= select;
     multiply_first     <= first;
-    multiply_last      <= last;
     multiply_round     <= round;
     sum_select         <= multiply_select;
     sum_first          <= multiply_first;
-    sum_last           <= multiply_last;
     sum_round          <= multiply_round;
-    output_select      <= sum_select;
-    output_round       <= sum_round;
   end
 
   // Stage 1: partial products on the two bytes of b
@@ -170,40 +158,38 @@ module mac_lane (
     assign accumulator_q[index] = value_q;
   end
 
-  // Stage 4: result, raw or rounded by 13 bits
-  logic signed [ACCUMULATOR_BITS-1:0] final_i;
-  logic signed [ACCUMULATOR_BITS-1:0] final_q;
-  logic signed [ACCUMULATOR_BITS-1:0] rounded_i;
-  logic signed [ACCUMULATOR_BITS-1:0] rounded_q;
-  logic signed [ACCUMULATOR_BITS-1:0] shifted_i;
-  logic signed [ACCUMULATOR_BITS-1:0] shifted_q;
-  logic                               increment_i;
-  logic                               increment_q;
-
-  assign final_i = accumulator_i[output_select];
-  assign final_q = accumulator_q[output_select];
-  assign shifted_i = final_i >>> ROUND_SHIFT;
-  assign shifted_q = final_q >>> ROUND_SHIFT;
-  assign increment_i = final_i[ROUND_SHIFT-1] && (|final_i[ROUND_SHIFT-2:0] || !final_i[ACCUMULATOR_BITS-1]);
-  assign increment_q = final_q[ROUND_SHIFT-1] && (|final_q[ROUND_SHIFT-2:0] || !final_q[ACCUMULATOR_BITS-1]);
-  assign rounded_i = shifted_i + ACCUMULATOR_BITS'(increment_i);
-  assign rounded_q = shifted_q + ACCUMULATOR_BITS'(increment_q);
+  // Result straight from the accumulators, raw or rounded by 13 bits as the sum asked
+  logic round_held [2];
 
   for (genvar index = 0; index < 2; index++) begin : g_result
-    logic        result_clk;
-    logic [79:0] value;
+    logic                               round_clk;
+    logic                               held;
+    logic signed [ACCUMULATOR_BITS-1:0] shifted_i;
+    logic signed [ACCUMULATOR_BITS-1:0] shifted_q;
+    logic                               increment_i;
+    logic                               increment_q;
+    logic signed [ACCUMULATOR_BITS-1:0] rounded_i;
+    logic signed [ACCUMULATOR_BITS-1:0] rounded_q;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (output_valid && output_select == 1'(index)),
+      .enable     (sum_valid && sum_first && sum_select == 1'(index)),
       .test_enable(scan_en),
-      .gated_clk  (result_clk)
+      .gated_clk  (round_clk)
     );
 
-    always_ff @(posedge result_clk) begin
-      value <= output_round ? {rounded_i, rounded_q} : {final_i, final_q};
+    always_ff @(posedge round_clk) begin
+      held <= sum_round;
     end
 
-    assign result[index] = value;
+    assign shifted_i = accumulator_i[index] >>> ROUND_SHIFT;
+    assign shifted_q = accumulator_q[index] >>> ROUND_SHIFT;
+    assign increment_i = accumulator_i[index][ROUND_SHIFT-1]
+                       && (|accumulator_i[index][ROUND_SHIFT-2:0] || !accumulator_i[index][ACCUMULATOR_BITS-1]);
+    assign increment_q = accumulator_q[index][ROUND_SHIFT-1]
+                       && (|accumulator_q[index][ROUND_SHIFT-2:0] || !accumulator_q[index][ACCUMULATOR_BITS-1]);
+    assign rounded_i = shifted_i + ACCUMULATOR_BITS'(increment_i);
+    assign rounded_q = shifted_q + ACCUMULATOR_BITS'(increment_q);
+    assign result[index] = held ? {rounded_i, rounded_q} : {accumulator_i[index], accumulator_q[index]};
   end
 endmodule

@@ -43,7 +43,6 @@ module sequencer #(
   output logic        feed_conjugate,
   output logic        feed_select,
   output logic        feed_first,
-  output logic        feed_last,
   output logic        feed_round,
   output logic        feed_line_push,
   output logic [31:0] feed_line_sample,
@@ -412,7 +411,6 @@ module sequencer #(
     feed_conjugate = 1'b0;
     feed_select = 1'b0;
     feed_first = 1'b0;
-    feed_last = 1'b0;
     feed_round = 1'b0;
     feed_line_push = 1'b0;
     feed_line_sample = '0;
@@ -428,13 +426,11 @@ module sequencer #(
       feed_conjugate = 1'b1;
       feed_select = pass;
       feed_first = product_index == 10'd0;
-      feed_last = product_index == 10'd255;
     end else if (solve_valid[0]) begin
       feed_source = SOURCE_GRAM;
       feed_valid = 1'b1;
       feed_select = solve_column[4];
       feed_first = solve_column[3:0] == 4'd0;
-      feed_last = solve_column[3:0] == 4'd15;
       feed_round = 1'b1;
     end else if (refine) begin
       feed_source = SOURCE_STREAMS;
@@ -449,7 +445,6 @@ module sequencer #(
       feed_stream = gn_phase;
       feed_select = gn_phase == 2'd2;
       feed_first = gn_phase != 2'd1;
-      feed_last = gn_phase != 2'd0;
     end
   end
 
@@ -472,9 +467,9 @@ module sequencer #(
   logic [8:0] model_sample;
   logic       model_cycle;
 
-  assign model_cycle = refine && count >= 10'(GN_FIRST_PUSH + 7) && (count - 10'(GN_FIRST_PUSH + 7)) % 10'd3 == 10'd0
-                     && count <= 10'(GN_LAST_PUSH + 7);
-  assign model_sample = 9'((count - 10'(GN_FIRST_PUSH + 7)) / 10'd3);
+  assign model_cycle = refine && count >= 10'(GN_FIRST_PUSH + 6) && (count - 10'(GN_FIRST_PUSH + 6)) % 10'd3 == 10'd0
+                     && count <= 10'(GN_LAST_PUSH + 6);
+  assign model_sample = 9'((count - 10'(GN_FIRST_PUSH + 6)) / 10'd3);
   assign refine_model = model_cycle;
   assign refine_sample = holding[model_sample[1:0]];
   assign refine_start = refine && count == 10'd0;
@@ -691,7 +686,8 @@ module sequencer #(
 
   // Iteration tail bound
   // After the last Gram read of an iteration, p'[0] must be readable in the register file within
-  // 40 cycles, unless the solve ended on p.Gp at or below zero. The counter serves only the check.
+  // 40 cycles, unless the solve ended on p.Gp at or below zero. The counter serves only the check
+  // and holds d - 1 in the cycle d after that read.
   logic       tail_waiting;
   logic [5:0] tail_cycles;
   logic       tail_closed;
@@ -714,6 +710,6 @@ module sequencer #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(tail_waiting && tail_cycles >= 6'(TAIL_LIMIT) && !tail_closed))
+                   !(tail_waiting && tail_cycles >= 6'(TAIL_LIMIT)))
     else $error("sequencer: p'[0] not written within %0d cycles of the last Gram read", TAIL_LIMIT);
 endmodule

@@ -1,13 +1,13 @@
 // Two-stage signed multiplier
 module split_multiplier #(
   parameter int A_BITS = 18,
-  parameter int B_BITS = 23,
-  parameter int ROUND = 0
+  parameter int B_BITS = 23
 ) (
   input  logic                              clk,
   input  logic                              enable,
   input  logic signed [A_BITS-1:0]          a,
   input  logic signed [B_BITS-1:0]          b,
+  input  logic signed [A_BITS+B_BITS-1:0]   addend,
   output logic signed [A_BITS+B_BITS-1:0]   product
 );
   localparam int LOW_BITS = B_BITS / 2;
@@ -16,9 +16,8 @@ module split_multiplier #(
 
   logic signed [A_BITS+LOW_BITS:0]    low_product;
   logic signed [A_BITS+HIGH_BITS-1:0] high_product;
+  logic signed [BITS-1:0]             stage_addend;
   logic                               second_enable;
-  logic signed [BITS-1:0]             sum;
-  logic signed [BITS-1:0]             rounded;
 
   // Partial products of the two halves of b
   always_ff @(posedge clk) begin
@@ -26,25 +25,13 @@ module split_multiplier #(
     if (enable) begin
       low_product  <= (A_BITS+LOW_BITS+1)'(a) * (A_BITS+LOW_BITS+1)'($signed({1'b0, b[LOW_BITS-1:0]}));
       high_product <= (A_BITS+HIGH_BITS)'(a) * (A_BITS+HIGH_BITS)'($signed(b[B_BITS-1:LOW_BITS]));
+      stage_addend <= addend;
     end
   end
 
-  // Sum of the halves, rounded half away from zero when ROUND is set
-  assign sum = (BITS'(high_product) <<< LOW_BITS) + BITS'(low_product);
-
-  if (ROUND > 0) begin : g_round
-    logic signed [BITS-1:0] shifted;
-    logic                   increment;
-
-    assign shifted = sum >>> ROUND;
-    assign increment = sum[ROUND-1] && (|(sum & BITS'((1 << (ROUND - 1)) - 1)) || !sum[BITS-1]);
-    assign rounded = shifted + BITS'(increment);
-  end else begin : g_exact
-    assign rounded = sum;
-  end
-
+  // Sum of the halves and the addend
   always_ff @(posedge clk) begin
     if (second_enable)
-      product <= rounded;
+      product <= (BITS'(high_product) <<< LOW_BITS) + BITS'(low_product) + stage_addend;
   end
 endmodule

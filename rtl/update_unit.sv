@@ -52,16 +52,16 @@ module update_unit #(
   localparam int RR_RECIP = 16;
   localparam int RR_MANTISSA = RR_RECIP + 3;
   localparam int RR_RECIPROCAL = RR_RECIP + 7;
-  localparam int PGP_READ_LOW = 21;
-  localparam int PGP_READ_HIGH = 37;
-  localparam int PGP_RECIP = 43;
+  localparam int PGP_READ_LOW = 20;
+  localparam int PGP_READ_HIGH = 36;
+  localparam int PGP_RECIP = 42;
   localparam int ALPHA_ISSUE = PGP_RECIP + 7;
   localparam int ALPHA_READY = ALPHA_ISSUE + 2;
-  localparam int RESIDUAL_READ = 55;
-  localparam int RESIDUAL_SQUARE = 57;
-  localparam int DECIDE = 63;
-  localparam int SWEEP_START = 60;
-  localparam int LAST_CYCLE = 66;
+  localparam int RESIDUAL_READ = ALPHA_READY + 3;
+  localparam int SQUARE_FIRST = ALPHA_READY + 7;
+  localparam int DECIDE = ALPHA_READY + 11;
+  localparam int SWEEP_START = 59;
+  localparam int LAST_CYCLE = 65;
   localparam int FINISH = SWEEP_START + 15 + 8;
 
   localparam int ENTRY_BITS = 18;
@@ -353,30 +353,44 @@ module update_unit #(
     end
   end
 
-  // Vector multiplier bank: four entries a cycle, real and imaginary parts
-  logic               bank_enable;
+  // Vector multiplier bank: four entries a cycle, real and imaginary parts in turn
+  logic               bank_enable [8];
   logic signed [17:0] bank_a [8];
   logic signed [22:0] bank_b [8];
+  logic signed [40:0] bank_addend [8];
+  logic signed [17:0] bank_input_a [8];
+  logic signed [22:0] bank_input_b [8];
+  logic signed [40:0] bank_input_addend [8];
   logic signed [40:0] bank_product [8];
   logic [1:0]         bank_group;
   logic               bank_curvature;
   logic               bank_residual;
+  logic               bank_square;
+  logic               bank_load;
   logic               bank_refine;
-  logic [3:0]         bank_valid;
+  logic [2:0]         bank_valid;
   logic [3:0]         bank_curvature_stage;
   logic [3:0]         bank_residual_stage;
-  logic [3:0]         bank_refine_stage;
+  logic [2:0]         bank_square_stage;
+  logic [2:0]         bank_load_stage;
+  logic [2:0]         bank_refine_stage;
   logic [1:0]         bank_group_stage [4];
 
-  for (genvar unit = 0; unit < 8; unit++) begin : g_bank
-    split_multiplier #(.A_BITS(18), .B_BITS(23)) u_multiplier (
-      .clk    (clk),
-      .enable (bank_valid[0]),
-      .a      (bank_a[unit]),
-      .b      (bank_b[unit]),
-      .product(bank_product[unit])
-    );
-  end
+  // Sweep state, fed to units 0 to 3 straight from the register-file read
+  logic       sweep_active;
+  logic [3:0] sweep_count;
+  logic [7:0] sweep_valid;
+  logic [3:0] sweep_index [8];
+
+  // Residual update and load values
+  logic signed [ENTRY_BITS-1:0] residual_next_i [4];
+  logic signed [ENTRY_BITS-1:0] residual_next_q [4];
+  logic signed [ENTRY_BITS-1:0] residual_new_i [16];
+  logic signed [ENTRY_BITS-1:0] residual_new_q [16];
+  logic               loading;
+  logic               load_write;
+  logic signed [17:0] load_i;
+  logic signed [17:0] load_q;
 
   always_comb begin
     bank_curvature = 1'b0;
@@ -394,9 +408,11 @@ module update_unit #(
     end
   end
 
+  assign bank_square = bank_residual_stage[3];
+  assign bank_load = load_write;
   assign bank_refine = refine_operands_ready;
 
-  // Operand registers of the bank
+  // Operand registers
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 8; unit++) begin
       if (bank_curvature) begin
@@ -405,10 +421,21 @@ module update_unit #(
       end else if (bank_residual) begin
         bank_a[unit] <= $signed({1'b0, alpha_now});
         bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
+      end else if (bank_square) begin
+        bank_a[unit] <= unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2];
+        bank_b[unit] <= 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]);
+      end else if (bank_load) begin
+        bank_a[unit] <= (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
+        bank_b[unit] <= (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0;
       end else if (bank_refine) begin
         bank_a[unit] <= (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
-        bank_b[unit] <= (unit < 2) ? 23'(unit == 0 ? refine_error_i : refine_error_q)
-                                   : 23'(unit == 2 ? refine_slope_i : refine_slope_q);
+        case (unit)
+          0: bank_b[unit] <= 23'(refine_error_i);
+          1: bank_b[unit] <= 23'(refine_error_q);
+          2: bank_b[unit] <= 23'(refine_slope_i);
+          3: bank_b[unit] <= 23'(refine_slope_q);
+          default: bank_b[unit] <= '0;
+        endcase
       end
     end
   end
@@ -418,12 +445,16 @@ module update_unit #(
       bank_valid <= '0;
       bank_curvature_stage <= '0;
       bank_residual_stage <= '0;
+      bank_square_stage <= '0;
+      bank_load_stage <= '0;
       bank_refine_stage <= '0;
     end else begin
-      bank_valid <= {bank_valid[2:0], bank_curvature || bank_residual || bank_refine};
+      bank_valid <= {bank_valid[1:0], bank_curvature || bank_residual || bank_square || bank_load || bank_refine};
       bank_curvature_stage <= {bank_curvature_stage[2:0], bank_curvature};
       bank_residual_stage <= {bank_residual_stage[2:0], bank_residual};
-      bank_refine_stage <= {bank_refine_stage[2:0], bank_refine};
+      bank_square_stage <= {bank_square_stage[1:0], bank_square};
+      bank_load_stage <= {bank_load_stage[1:0], bank_load};
+      bank_refine_stage <= {bank_refine_stage[1:0], bank_refine};
     end
   end
 
@@ -431,6 +462,58 @@ module update_unit #(
     bank_group_stage[0] <= bank_group;
     for (int stage = 1; stage < 4; stage++)
       bank_group_stage[stage] <= bank_group_stage[stage - 1];
+  end
+
+  // Units 0 and 1 form q = p / r.r, rounded by the addend; units 2 and 3 form alpha p
+  always_comb begin
+    for (int unit = 0; unit < 8; unit++) begin
+      bank_input_a[unit] = bank_a[unit];
+      bank_input_b[unit] = bank_b[unit];
+      bank_input_addend[unit] = '0;
+      bank_enable[unit] = bank_valid[0];
+    end
+    if (sweep_valid[0]) begin
+      for (int unit = 0; unit < 4; unit++) begin
+        bank_input_a[unit] = $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
+        bank_input_b[unit] = (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
+        bank_enable[unit] = 1'b1;
+      end
+      bank_input_addend[0] = 41'sd32768 - 41'(rf_read_data[5][35]);
+      bank_input_addend[1] = 41'sd32768 - 41'(rf_read_data[5][17]);
+    end
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_bank
+    split_multiplier #(.A_BITS(18), .B_BITS(23)) u_multiplier (
+      .clk    (clk),
+      .enable (bank_enable[unit]),
+      .a      (bank_input_a[unit]),
+      .b      (bank_input_b[unit]),
+      .addend (bank_input_addend[unit]),
+      .product(bank_product[unit])
+    );
+  end
+
+  // Shifters: alpha's shift during the solve, B_SHIFT for the load
+  logic signed [40:0] shift_input [8];
+  logic signed [19:0] shift_output [8];
+  logic [5:0]         shift_amount;
+
+  assign shift_amount = loading ? 6'(b_shift) : alpha_shift;
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_shift
+    if (unit < 2) begin : g_load_input
+      assign shift_input[unit] = loading ? 41'($signed(unit == 0 ? load_raw[79:40] : load_raw[39:0]))
+                                         : bank_product[unit];
+    end else begin : g_product_input
+      assign shift_input[unit] = bank_product[unit];
+    end
+
+    round_shift_right #(.IN_BITS(41), .OUT_BITS(20)) u_shift (
+      .value (shift_input[unit]),
+      .shift (shift_amount),
+      .result(shift_output[unit])
+    );
   end
 
   // Curvature p.Gp
@@ -459,21 +542,17 @@ module update_unit #(
 
   // Residual update r' = r - alpha Gp, four entries a cycle
   logic signed [19:0] residual_term [8];
-  logic signed [19:0] residual_term_register [8];
-  logic signed [ENTRY_BITS-1:0] residual_new_i [16];
-  logic signed [ENTRY_BITS-1:0] residual_new_q [16];
-
-  for (genvar unit = 0; unit < 8; unit++) begin : g_residual_term
-    round_shift_right #(.IN_BITS(41), .OUT_BITS(20)) u_shift (
-      .value (bank_product[unit]),
-      .shift (alpha_shift),
-      .result(residual_term[unit])
-    );
-  end
 
   always_ff @(posedge clk) begin
     if (bank_residual_stage[2])
-      residual_term_register <= residual_term;
+      residual_term <= shift_output;
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      residual_next_i[slot] = saturate_entry(48'($signed(rf_read_data[1 + slot][35:18])) - 48'(residual_term[2 * slot]));
+      residual_next_q[slot] = saturate_entry(48'($signed(rf_read_data[1 + slot][17:0])) - 48'(residual_term[2 * slot + 1]));
+    end
   end
 
   for (genvar group = 0; group < 4; group++) begin : g_residual_new
@@ -489,12 +568,8 @@ module update_unit #(
     );
 
     always_ff @(posedge residual_clk) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        value_i[slot] <= saturate_entry(48'($signed(rf_read_data[1 + slot][35:18]))
-                                        - 48'(residual_term_register[2 * slot]));
-        value_q[slot] <= saturate_entry(48'($signed(rf_read_data[1 + slot][17:0]))
-                                        - 48'(residual_term_register[2 * slot + 1]));
-      end
+      value_i <= residual_next_i;
+      value_q <= residual_next_q;
     end
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
@@ -503,116 +578,58 @@ module update_unit #(
     end
   end
 
-  // Squarers: r'.r' during the solve, r.r of b during the load
-  logic               square_enable;
-  logic signed [17:0] square_input [8];
-  logic signed [35:0] square_product [8];
-  logic [2:0]         square_stage;
-  logic [1:0]         square_group;
-  logic               square_residual;
-  logic               square_load;
-  logic [2:0]         square_load_stage;
-  logic signed [17:0] load_i;
-  logic signed [17:0] load_q;
-
-  assign square_residual = on_cycle && cycle >= 7'(RESIDUAL_SQUARE) && cycle < 7'(RESIDUAL_SQUARE + 4);
-  assign square_group = 2'(cycle - 7'(RESIDUAL_SQUARE));
-  assign square_enable = square_residual || square_load;
-
-  always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      if (square_load)
-        square_input[unit] = (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
-      else
-        square_input[unit] = unit[0] ? residual_new_q[4 * square_group + unit / 2]
-                                     : residual_new_i[4 * square_group + unit / 2];
-    end
-  end
-
-  for (genvar unit = 0; unit < 8; unit++) begin : g_square
-    split_multiplier #(.A_BITS(18), .B_BITS(18)) u_multiplier (
-      .clk    (clk),
-      .enable (square_enable),
-      .a      (square_input[unit]),
-      .b      (square_input[unit]),
-      .product(square_product[unit])
-    );
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_stage <= '0;
-      square_load_stage <= '0;
-    end else begin
-      square_stage <= {square_stage[1:0], square_residual};
-      square_load_stage <= {square_load_stage[1:0], square_load};
-    end
-  end
-
+  // Residual energy, from the squares of r' or of b
   logic [ENERGY_BITS-1:0] square_sum;
+  logic                   energy_clk;
+  logic                   energy_clear;
+  logic                   energy_first;
+  logic                   energy_add;
 
   always_comb begin
     square_sum = '0;
     for (int unit = 0; unit < 8; unit++)
-      square_sum = square_sum + ENERGY_BITS'(square_product[unit]);
+      square_sum = square_sum + ENERGY_BITS'(bank_product[unit]);
   end
 
-  // Residual energy
-  logic energy_clk;
-  logic energy_clear;
-  logic energy_first;
-
-  assign energy_first = (square_stage[1] && at(cycle, RESIDUAL_SQUARE + 2));
+  assign energy_first = bank_square_stage[2] && on_cycle && at(cycle, SQUARE_FIRST);
+  assign energy_add = bank_square_stage[2] || bank_load_stage[2];
 
   clock_gate u_energy_gate (
     .clk        (clk),
-    .enable     (square_stage[1] || square_load_stage[1] || energy_clear),
+    .enable     (energy_add || energy_clear),
     .test_enable(scan_en),
     .gated_clk  (energy_clk)
   );
 
   always_ff @(posedge energy_clk) begin
-    if (energy_clear || energy_first)
-      residual_energy <= energy_clear ? '0 : square_sum;
+    if (energy_clear)
+      residual_energy <= '0;
+    else if (energy_first)
+      residual_energy <= square_sum;
     else
       residual_energy <= residual_energy + square_sum;
   end
 
   // Load of b: round by B_SHIFT, write r, p and x = 0, sum r.r
-  logic [4:0]         load_count;
-  logic               loading;
-  logic [3:0]         load_entry;
-  logic               load_write;
-  logic [3:0]         load_write_entry;
-  logic signed [17:0] load_round_i;
-  logic signed [17:0] load_round_q;
-  logic [79:0]        load_raw;
-  logic [1:0]         load_last_stage;
+  logic [4:0]  load_count;
+  logic [3:0]  load_entry;
+  logic [3:0]  load_write_entry;
+  logic [79:0] load_raw;
+  logic [2:0]  load_last_stage;
 
   assign load_raw = lane_result[load_count[2:0]][load_count[3]];
-  assign square_load = load_write;
   assign energy_clear = load_start;
-
-  round_shift_right #(.IN_BITS(40), .OUT_BITS(18), .SHIFT_BITS(5)) u_load_round_i (
-    .value (load_raw[79:40]),
-    .shift (b_shift),
-    .result(load_round_i)
-  );
-
-  round_shift_right #(.IN_BITS(40), .OUT_BITS(18), .SHIFT_BITS(5)) u_load_round_q (
-    .value (load_raw[39:0]),
-    .shift (b_shift),
-    .result(load_round_q)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loading    <= 1'b0;
-      load_count <= '0;
-      load_write <= 1'b0;
-      load_done  <= 1'b0;
+      loading         <= 1'b0;
+      load_count      <= '0;
+      load_write      <= 1'b0;
+      load_done       <= 1'b0;
+      load_last_stage <= '0;
     end else begin
-      load_done  <= square_load_stage[1] && load_last_stage[1];
+      load_last_stage <= {load_last_stage[1:0], load_write && load_entry == 4'd15};
+      load_done  <= load_last_stage[2];
       load_write <= loading;
       if (load_start) begin
         loading    <= 1'b1;
@@ -625,17 +642,10 @@ module update_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      load_last_stage <= '0;
-    else
-      load_last_stage <= {load_last_stage[0], load_write && load_entry == 4'd15};
-  end
-
   always_ff @(posedge clk) begin
     if (loading) begin
-      load_i <= load_round_i;
-      load_q <= load_round_q;
+      load_i <= saturate_entry(48'(shift_output[0]));
+      load_q <= saturate_entry(48'(shift_output[1]));
       load_entry <= load_count[3:0];
     end
   end
@@ -691,11 +701,6 @@ module update_unit #(
   end
 
   // Sweep: x' and p' from one read of the old p, one entry a cycle
-  logic       sweep_active;
-  logic [3:0] sweep_count;
-  logic [7:0] sweep_valid;
-  logic [3:0] sweep_index [8];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
@@ -720,51 +725,15 @@ module update_unit #(
       sweep_index[stage] <= sweep_index[stage - 1];
   end
 
-  // q = p / r.r and alpha p
-  logic signed [35:0] q_product_i;
-  logic signed [35:0] q_product_q;
-  logic signed [35:0] step_product_i;
-  logic signed [35:0] step_product_q;
-
-  split_multiplier #(.A_BITS(18), .B_BITS(18), .ROUND(16)) u_q_i (
-    .clk(clk), .enable(sweep_valid[0]),
-    .a(rf_read_data[5][35:18]), .b({1'b0, rr_reciprocal}), .product(q_product_i)
-  );
-
-  split_multiplier #(.A_BITS(18), .B_BITS(18), .ROUND(16)) u_q_q (
-    .clk(clk), .enable(sweep_valid[0]),
-    .a(rf_read_data[5][17:0]), .b({1'b0, rr_reciprocal}), .product(q_product_q)
-  );
-
-  split_multiplier #(.A_BITS(18), .B_BITS(18)) u_step_i (
-    .clk(clk), .enable(sweep_valid[0]),
-    .a(rf_read_data[5][35:18]), .b({1'b0, alpha}), .product(step_product_i)
-  );
-
-  split_multiplier #(.A_BITS(18), .B_BITS(18)) u_step_q (
-    .clk(clk), .enable(sweep_valid[0]),
-    .a(rf_read_data[5][17:0]), .b({1'b0, alpha}), .product(step_product_q)
-  );
-
   // x' = x + alpha p
-  logic signed [19:0] step_term_i;
-  logic signed [19:0] step_term_q;
   logic signed [19:0] step_register_i;
   logic signed [19:0] step_register_q;
   logic [35:0]        solution_new;
 
-  round_shift_right #(.IN_BITS(36), .OUT_BITS(20)) u_step_shift_i (
-    .value(step_product_i), .shift(alpha_shift), .result(step_term_i)
-  );
-
-  round_shift_right #(.IN_BITS(36), .OUT_BITS(20)) u_step_shift_q (
-    .value(step_product_q), .shift(alpha_shift), .result(step_term_q)
-  );
-
   always_ff @(posedge clk) begin
     if (sweep_valid[2]) begin
-      step_register_i <= step_term_i;
-      step_register_q <= step_term_q;
+      step_register_i <= shift_output[2];
+      step_register_q <= shift_output[3];
     end
     if (sweep_valid[3]) begin
       solution_new <= {saturate_entry(48'($signed(rf_read_data[1][35:18])) + 48'(step_register_i)),
@@ -773,23 +742,30 @@ module update_unit #(
   end
 
   // p' = r' + (r'.r') q
+  logic signed [18:0] q_i;
+  logic signed [18:0] q_q;
   logic signed [19:0] direction_term_i;
   logic signed [19:0] direction_term_q;
   logic signed [19:0] direction_register_i;
   logic signed [19:0] direction_register_q;
   logic [35:0]        direction_new;
   logic [35:0]        residual_write;
+  logic signed [40:0] big_zero;
 
+  assign q_i = 19'(bank_product[0] >>> 16);
+  assign q_q = 19'(bank_product[1] >>> 16);
+  assign big_zero = '0;
   assign big_enable[0] = sweep_valid[2] || cost_issue;
   assign big_enable[1] = sweep_valid[2];
   assign big_a[0] = $signed({1'b0, residual_energy});
   assign big_a[1] = $signed({1'b0, residual_energy});
-  assign big_b[0] = cost_issue ? $signed({2'b0, alpha_now}) : 19'(q_product_i);
-  assign big_b[1] = 19'(q_product_q);
+  assign big_b[0] = cost_issue ? $signed({2'b0, alpha_now}) : q_i;
+  assign big_b[1] = q_q;
 
   for (genvar part = 0; part < 2; part++) begin : g_big
     split_multiplier #(.A_BITS(41), .B_BITS(19)) u_multiplier (
-      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .product(big_product[part])
+      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .addend(60'(big_zero)),
+      .product(big_product[part])
     );
   end
 

@@ -141,6 +141,13 @@ def main():
     write_case(out / "silent_b.hex", "silent_b", window, pilots, gram, 0x1, [(0, 0)],
                signals.default_regs(GN_FLOOR=1 << 30))
 
+    # Frame budget: 12 hypotheses of 16 iterations and two Gauss-Newton steps
+    _, pilots, window = setup(6, true_delay=1.0)
+    grid_delays = [-1.5, -1, -0.5, 0, 0.5, 1, 1.5, 2]
+    gram = {g: signals.gram_matrix(pilots["A"], pilots["B"], int(d * 4096)) for g, d in enumerate(grid_delays)}
+    hypotheses = [(g % 8, int(grid_delays[g % 8] * 4096) + 256 * (g // 8)) for g in range(12)]
+    write_case(out / "workload.hex", "workload", window, pilots, gram, 0xFF, hypotheses, signals.default_regs())
+
     # No hypothesis runs
     write_case(out / "no_hypothesis.hex", "no_hypothesis", window, pilots, gram, 0x0, [(3, 0)],
                signals.default_regs())

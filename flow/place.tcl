@@ -53,15 +53,38 @@ report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_
 report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3 \
   > $stage_dir/endpoints.rpt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
+
+# Slack and total negative slack of one corner
+proc corner_slack {delay scene args} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1 {*}$args]
+  set worst ""
+  set total 0.0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total [llength $paths]]
+}
+
+lassign [corner_slack max slow] worst total
+puts [format "place: setup slow corner WNS %.3f ns TNS %.3f ns" $worst $total]
+lassign [corner_slack min fast] worst total
+puts [format "place: hold fast corner WNS %.3f ns TNS %.3f ns" $worst $total]
+lassign [corner_slack min slow] worst total
+puts [format "place: hold slow corner WNS %.3f ns TNS %.3f ns" $worst $total]
 
 # Register file read paths
 set read_registers [get_pins "$::env(REGFILE_INSTANCE)/rd_*/D"]
-puts "place: register file read path endpoints [llength $read_registers]"
+lassign [corner_slack max slow -to $read_registers] worst total count
+puts [format "place: register file read paths to %d endpoints, slow corner WNS %.3f ns TNS %.3f ns" \
+  [llength $read_registers] $worst $total]
 report_checks -path_delay max -scenes slow -to $read_registers -format end -group_path_count 3 -digits 3
 
 # Area and utilization

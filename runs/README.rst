@@ -4,11 +4,11 @@ Layout runs
 Each row is a run of the flow that decided something. The record named in the last column has
 the report lines and what was left unchecked.
 
-=====  ==========================  ===========  ===========  ==========  ===============  =======================
-Run    Netlist                     Setup WNS    Setup TNS    Hold WNS    Region density   Record
-                                   (ns, slow)   (ns, slow)   (ns, fast)  N / C / S (%)
-=====  ==========================  ===========  ===========  ==========  ===============  =======================
-1      Stand-in top, landed units  -0.209       -3.167       -0.567      65.3/63.2/64.5   ``flow_bringup.rst``
-=====  ==========================  ===========  ===========  ==========  ===============  =======================
+===  ==========================  ==========  ==========  =========  ==================  ====================
+Run  Netlist                     Setup WNS   Setup TNS   Hold WNS   Region density      Record
+                                 (ns, slow)  (ns, slow)  (ns, any)  N / C / S (%)
+===  ==========================  ==========  ==========  =========  ==================  ====================
+1    Stand-in top, landed units  -0.209      -3.167      -0.567     65.3 / 63.2 / 64.5  ``flow_bringup.rst``
+===  ==========================  ==========  ==========  =========  ==================  ====================
 
 Run 1 is not the design. It exercised the flow before the top module existed.

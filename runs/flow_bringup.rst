@@ -26,11 +26,12 @@ storage.
 Placement
 ---------
 
-From the place log, slow corner for setup and fast corner for hold, ideal clocks::
+From the place log, with ideal clocks::
 
-    worst slack max -0.209
-    tns max -3.167
-    worst slack min -0.567
+    place: setup slow corner WNS -0.209 ns TNS -3.167 ns
+    place: hold fast corner WNS -0.233 ns TNS -21.121 ns
+    place: hold slow corner WNS -0.567 ns TNS -49.066 ns
+    place: register file read paths to 408 endpoints, slow corner WNS 0.145 ns TNS 0.000 ns
     place: register file 300343 um2 of 1884322 um2 cells, 15.9% (limit 30%)
     place: region N cells 355174 um2 rows 544157 um2 density 65.3%
     place: region C cells 1088430 um2 rows 1721350 um2 density 63.2%
@@ -38,7 +39,8 @@ From the place log, slow corner for setup and fast corner for hold, ideal clocks
     [INFO GRT-9011] Tightest area (1065.6, 446.4) (1094.4, 475.2) um: 124% of what detailed
     routing can fill; 5.4% of the die is above 100%.
 
-The hold misses are into the SRAM data and address pins, before the clock tree. Two runs from the
+The worst hold misses are into the SRAM data and address pins, before the clock tree, and they
+are worse at the slow corner than at the fast one. Two runs from the
 same inputs gave the same DEF.
 
 Before setup repair was added to the place stage, the worst slack was -0.878 ns, on the register
@@ -49,19 +51,15 @@ Floorplan check
 ---------------
 
 ``check_floorplan.py`` passed 111 of 112 checks on the placed DEF. It failed on region N at
-65.3%. It was also run on three damaged copies of the DEF and failed each time:
+65.3%. It was also run on three damaged copies of the DEF and with no DEF, and failed each time:
 
-============================================  ==========================================================
-Damage                                        Failing lines
-============================================  ==========================================================
-``u_gram.u_gram2.u_macro`` turned to R90       ``FAIL  u_gram2 R90, wanted MX``,
-                                              ``FAIL  no SRAM turned by 90 degrees``
-``core_clk`` moved 600 µm from the corner      ``FAIL  2 pins /core_clk|core_rst_n/ on the south edge
-                                              within 450 um of the southwest corner ['core_clk']``
-One ``SCD`` pin of chain 0 renamed             ``FAIL  chain 0 runs scan_in[0] to scan_out[0] through
-                                              1238 registers 0 scan loads on dot\[0\]\[27\]``
-No DEF                                        ``FAIL  check could not run: FileNotFoundError``
-============================================  ==========================================================
+- With ``u_gram.u_gram2.u_macro`` turned to R90, it printed ``FAIL  u_gram2 R90, wanted MX`` and
+  ``FAIL  no SRAM turned by 90 degrees``.
+- With ``core_clk`` moved 600 µm from the southwest corner, it printed ``FAIL  2 pins
+  /core_clk|core_rst_n/ on the south edge within 450 um of the southwest corner ['core_clk']``.
+- With one ``SCD`` pin of chain 0 renamed, it printed ``FAIL  chain 0 runs scan_in[0] to
+  scan_out[0] through 1238 registers 0 scan loads on dot\[0\]\[27\]``.
+- With no DEF, it printed ``FAIL  check could not run: FileNotFoundError``.
 
 Not checked
 -----------

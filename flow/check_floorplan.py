@@ -384,10 +384,39 @@ def check_density(check, design, plan, sizes, classes):
                  f"register file {regfile_area:.0f} um2, {share:.1f}% of {cell_area:.0f} um2")
 
 
+def netlist_area(path, sizes, top):
+    # Cell area of the synthesized netlist, each module counted once per instance
+    modules = {}
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*module\s+(\S+?)\s*[(;]", line)
+            if match:
+                current = modules.setdefault(match.group(1), {})
+                continue
+            match = re.match(r"\s+([A-Za-z_][\w$]*)\s+\\?\S+\s*\(", line)
+            if current is not None and match and match.group(1) not in ("module", "input", "output", "wire"):
+                current[match.group(1)] = current.get(match.group(1), 0) + 1
+
+    def area(module):
+        total = 0.0
+        for master, count in modules[module].items():
+            if master in modules:
+                total += count * area(master)
+            elif master in sizes:
+                total += count * sizes[master][0] * sizes[master][1]
+            else:
+                raise KeyError(f"cell {master} has no LEF view")
+        return total
+    return area(top)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="fsync")
     args = parser.parse_args()
 
     check = Check()
@@ -395,18 +424,19 @@ def main():
         halo = check_settings(check)
         with open(args.plan) as source:
             plan = json.load(source)
-        print("outline")
-        check.expect(abs(plan["utilization"] - UTILIZATION) < 0.5,
-                     f"starting utilization {plan['utilization']:.2f}%")
         directions = {}
         sizes, classes = read_lef_sizes(os.environ["SC_LEF"].split() + os.environ["ADDITIONAL_LEFS"].split(),
                                         directions)
         print(f"reading {args.def_file}")
         design = read_def(args.def_file)
+        print("outline")
         core = core_box(design)
         aspect = (core[2] - core[0]) / (core[3] - core[1])
         check.expect(abs(aspect - ASPECT) < 0.01, f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
                                                   f"{aspect:.3f}:1")
+        start = 100 * netlist_area(args.netlist, sizes, args.top) / ((core[2] - core[0]) * (core[3] - core[1]))
+        check.expect(abs(start - UTILIZATION) < 0.5, f"starting utilization {start:.2f}% of the core, "
+                                                     "synthesized cells and macros")
         boxes = check_macros(check, design, sizes, halo)
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)

@@ -76,4 +76,4 @@ $(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB)
 # Floorplan and scan check
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
-	  --plan $(FLOW_DIR)/floorplan/plan.json
+	  --plan $(FLOW_DIR)/floorplan/plan.json --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME)

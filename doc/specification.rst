@@ -30,15 +30,16 @@ the FIFO drains after a stall on ``ds_ready``.
 ======================  ====================  ===========  ==========================================================
 Unit                    Module                Clock        Function
 ======================  ====================  ===========  ==========================================================
+Reset control           ``reset_ctrl``        both         Four reset synchronizers, each reset pin into both domains
 Input FIFO              ``in_fifo``           both         16 words of 34 bits in flops, Gray pointers through
-                                                           ``sync_cell``
+                                                           ``sync_cell``, a discard handshake after a reset
 Packet decoder          ``pkt_decoder``       core_clk     Separates samples from configuration packets and writes
                                                            registers, memories and the hypothesis table
-Phase accumulator       ``phase_accum``       core_clk     24-bit phase, stepped by ``FREQ`` for every sample and
-                                                           cleared at the frame marker
+Phase accumulator       ``phase_accum``       core_clk     24-bit phase, stepped by ``FREQ`` for every sample,
+                                                           cleared and given the new ``FREQ`` at the frame marker
 Derotator               ``cordic_derot``      core_clk     Table-free CORDIC with octant folding, rotation
                                                            directions taken from the recoded phase, 4:2 compressor
-                                                           trees and gain correction, seven pipeline stages
+                                                           trees and gain correction, one sample a cycle
 Sample output           ``ds_out``            core_clk     Skid buffer for the derotated stream and the frame marker
 Capture                 ``capture``           core_clk     Writes the pilot window that follows a marker into one
                                                            half of the sample history
@@ -84,13 +85,14 @@ delay, after which the result packet is sent.
 Two latencies are fixed, because each iteration needs the result of the one before:
 
 - From the last Gram read of an iteration, the new p[0] must be readable in the register file
-  within 40 cycles. The planned tail takes 37.
+  within 40 cycles.
 - A register-file write must be readable in the next cycle. A read issued in the cycle of a write
   to the same entry returns the new value through the bypass.
 
 An assertion in the sequencer checks the 40-cycle bound in every iteration of every simulation.
-The tail step by step, the register-file port use cycle by cycle and the Gauss-Newton arithmetic
-are given in *Estimator*.
+The tail as built, the register-file port use cycle by cycle and the Gauss-Newton arithmetic are
+given in *Estimator*. The frame budget below uses the full 40 cycles, so a shorter tail only adds
+margin.
 
 A frame of 3,328 bits at 20 Mbps lasts 166.4 µs, which is 24,960 core cycles. With eight lanes the
 estimate fits as follows.
@@ -152,13 +154,16 @@ Clock             Period,       Period,   Setup        Hold         Enters      
 
 The two clocks are asynchronous to each other. Setup is checked at the slow corner and hold at
 both the slow and the fast corner (1.32 V, -40 C). Signals cross between the domains only in the
-input FIFO, through its storage and its Gray pointers, and in the reset synchronizers. Each
-crossing is bounded by a maximum delay instead of being cut.
+input FIFO (its storage, its Gray pointers and its discard flag) and in the reset synchronizers.
+Each crossing is bounded by a maximum delay instead of being cut.
 
-The two resets, ``core_rst_n`` and ``sample_rst_n``, are active low and asserted asynchronously.
-Each pin passes through a ``reset_sync`` into both domains, four synchronizers in all, and both
-resets are listed as reset crossings in each mode. What each reset does at the ports is specified in
-*Interface*, section Resets, and the reset scheme inside the front end is described in *Front end*.
+The two resets, ``core_rst_n`` and ``sample_rst_n``, are active low. Each pin passes through a
+``reset_sync`` into both domains, four synchronizers in all. A reset is asserted asynchronously in
+its own domain and reaches the other domain as a synchronous clear, so no running logic samples a
+flop that is changing. Flops of one domain are cleared asynchronously by the other domain's reset
+only while both resets are low. Both resets are listed as reset crossings in each mode. What each
+reset does at the ports is specified in *Interface*, section Resets, and the scheme is described in
+*Front end*, section Input FIFO and resets.
 
 ======  ===========  =============  ===================  ===============================================
 Mode    ``scan_en``  ``test_mode``  Clocks               Behaviour
@@ -255,10 +260,10 @@ planned average of 18.2 µm² a cell) together with the sequencer, the result pa
 taps. The first cut leaves band C at the limit while the other regions are light.
 
 The floorplan script therefore sizes the bands from the synthesized netlist. It assigns every cell
-to a region by its unit, sets the heights of bands N and S so that all three regions have the same
-density, and gives band C the remaining height. Every macro has a 10 µm placement halo. The script
-fails when a region exceeds the limit, and the placement reports each region's density on every
-run.
+to a region by its unit, sets the heights of bands N and S so that those regions are slightly
+emptier than the average, and gives band C the remaining height. Every macro has a 10 µm placement
+halo. The script fails when a region exceeds the limit, and the placement reports each region's
+density on every run. *Physical flow*, section Floorplan, gives the rule in full.
 
 Pins
 ~~~~

@@ -13,6 +13,9 @@ it:
 - *Integration notes*, the views delivered and how to connect and configure the block.
 - *Design review*, the faults found in the plan, their fixes and the tests that cover them.
 
+The physical flow is described in *Physical flow* beside its scripts, and the layout runs in
+*Layout runs*.
+
 .. toctree::
    :hidden:
 

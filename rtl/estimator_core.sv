@@ -93,8 +93,8 @@ module estimator_core #(
   logic        copy_start;
   logic [31:0] direction;
   logic        refine_start;
-  logic        refine_model;
-  logic        refine_slope;
+  logic        refine_sum;
+  logic [1:0]  refine_phase;
   logic [31:0] refine_sample;
   logic        refine_finish;
   logic        refine_done;
@@ -202,8 +202,8 @@ module estimator_core #(
     .solve_cost           (solve_cost),
     .copy_start           (copy_start),
     .refine_start         (refine_start),
-    .refine_model         (refine_model),
-    .refine_slope         (refine_slope),
+    .refine_sum           (refine_sum),
+    .refine_phase         (refine_phase),
     .refine_sample        (refine_sample),
     .refine_finish        (refine_finish),
     .refine_done          (refine_done),
@@ -299,8 +299,8 @@ module estimator_core #(
     .best_data       (best_data),
     .direction       (direction),
     .refine_start    (refine_start),
-    .refine_model    (refine_model),
-    .refine_slope    (refine_slope),
+    .refine_sum      (refine_sum),
+    .refine_phase    (refine_phase),
     .refine_sample   (refine_sample),
     .refine_finish   (refine_finish),
     .refine_done     (refine_done),

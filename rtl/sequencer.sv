@@ -70,8 +70,8 @@ module sequencer #(
   input  logic [39:0] solve_cost,
   output logic        copy_start,
   output logic        refine_start,
-  output logic        refine_model,
-  output logic        refine_slope,
+  output logic        refine_sum,
+  output logic [1:0]  refine_phase,
   output logic [31:0] refine_sample,
   output logic        refine_finish,
   input  logic        refine_done,
@@ -123,13 +123,14 @@ module sequencer #(
   localparam int PASS_END = 267;
   localparam int RESULTS_READY = 6;
 
-  // Gauss-Newton step, in cycles from the step start
+  // Gauss-Newton step, in cycles from the step start, four cycles a model sample
   localparam int GN_TAPS_END = 16;
   localparam int GN_BASE = 20;
   localparam int GN_SAMPLES = 263;
-  localparam int GN_FIRST_PUSH = GN_BASE + 16;
-  localparam int GN_LAST_PUSH = GN_FIRST_PUSH + 3 * (GN_SAMPLES - 1);
-  localparam int GN_FINISH = GN_LAST_PUSH + 8 + 6 + 2;
+  localparam int GN_FIRST_PUSH = GN_BASE + 19;
+  localparam int GN_LAST_PUSH = GN_FIRST_PUSH + 4 * (GN_SAMPLES - 1);
+  localparam int GN_FIRST_SUM = GN_FIRST_PUSH + 6;
+  localparam int GN_FINISH = GN_LAST_PUSH + 18;
 
   // Register-file entry of p[0]
   localparam logic [5:0] P0_ENTRY = 6'd32;
@@ -187,7 +188,8 @@ module sequencer #(
   logic        written;
 
   // Counters
-  logic [9:0]  count;
+  localparam int COUNT_BITS = 11;
+  logic [COUNT_BITS-1:0] count;
   logic        pass;
   logic [1:0]  step;
 
@@ -243,7 +245,6 @@ module sequencer #(
   assign farrow_mu = fraction;
 
   // Reference streams: antenna A samples and antenna B's window for the Farrow
-  logic        gn_mode;
   logic        read_a;
   logic [8:0]  read_a_index;
   logic        read_b;
@@ -332,15 +333,19 @@ module sequencer #(
   logic        correlate;
   logic        refine;
   logic [9:0]  product_index;
-  logic [9:0]  gn_offset;
+  logic [COUNT_BITS-1:0] gn_offset;
+  logic [COUNT_BITS-1:0] reference_offset;
+  logic [COUNT_BITS-1:0] antenna_offset;
   logic [8:0]  gn_sample;
   logic [1:0]  gn_phase;
   logic        gn_stream_cycle;
 
   assign correlate = state == CORRELATE;
   assign refine = state == REFINE;
-  assign product_index = count - 10'(PASS_FIRST_PRODUCT);
-  assign gn_offset = count - 10'(GN_FIRST_PUSH);
+  assign product_index = 10'(count - COUNT_BITS'(PASS_FIRST_PRODUCT));
+  assign gn_offset = count - COUNT_BITS'(GN_FIRST_PUSH);
+  assign reference_offset = count - COUNT_BITS'(GN_BASE);
+  assign antenna_offset = count - COUNT_BITS'(GN_BASE + 16);
 
   always_comb begin
     hist_rd_en = 1'b0;
@@ -349,45 +354,44 @@ module sequencer #(
     read_a_index = '0;
     read_b_tick = 1'b0;
     read_b_index = '0;
-    gn_mode = 1'b0;
-
+    
     if (correlate) begin
-      if (count[1:0] == 2'd0 && count <= 10'(PASS_LAST_READ)) begin
+      if (count[1:0] == 2'd0 && count <= COUNT_BITS'(PASS_LAST_READ)) begin
         hist_rd_en = 1'b1;
         hist_rd_index = {half, pilot_start + 9'(count)};
       end
-      if (!pass && count >= 10'(PASS_REFERENCE_READ) && count < 10'(PASS_REFERENCE_READ + 256)) begin
+      if (!pass && count >= COUNT_BITS'(PASS_REFERENCE_READ) && count < COUNT_BITS'(PASS_REFERENCE_READ + 256)) begin
         read_a = 1'b1;
-        read_a_index = 9'(count - 10'(PASS_REFERENCE_READ));
+        read_a_index = 9'(count - COUNT_BITS'(PASS_REFERENCE_READ));
       end
-      if (pass && count >= 10'd1 && count <= 10'd259) begin
+      if (pass && count >= COUNT_BITS'(1) && count <= COUNT_BITS'(259)) begin
         read_b_tick = 1'b1;
-        read_b_index = count - 10'd1;
+        read_b_index = 10'(count - COUNT_BITS'(1));
       end
     end
 
     if (refine) begin
-      gn_mode = 1'b1;
-      if (count >= 10'(GN_BASE) && (count - 10'(GN_BASE)) % 10'd3 == 10'd0 && count < 10'(GN_BASE + 3 * 259)) begin
+      if (count >= COUNT_BITS'(GN_BASE) && reference_offset[1:0] == 2'd0 && count < COUNT_BITS'(GN_BASE + 4 * 259)) begin
         read_b_tick = 1'b1;
-        read_b_index = (count - 10'(GN_BASE)) / 10'd3;
+        read_b_index = 10'(reference_offset >> 2);
       end
-      if (count >= 10'(GN_BASE + 13) && (count - 10'(GN_BASE + 13)) % 10'd3 == 10'd0
-          && count < 10'(GN_BASE + 13 + 3 * 256)) begin
+      if (count >= COUNT_BITS'(GN_BASE + 16) && antenna_offset[1:0] == 2'd0
+          && count < COUNT_BITS'(GN_BASE + 16 + 4 * 256)) begin
         read_a = 1'b1;
-        read_a_index = 9'((count - 10'(GN_BASE + 13)) / 10'd3);
+        read_a_index = 9'(antenna_offset >> 2);
       end
-      if (count >= 10'(GN_BASE + 18) && (count - 10'(GN_BASE + 18)) % 10'd12 == 10'd0
-          && count < 10'(GN_BASE + 18 + 12 * 66)) begin
+      if (count >= COUNT_BITS'(GN_FIRST_PUSH) && gn_offset[3:0] == 4'd0
+          && count < COUNT_BITS'(GN_FIRST_PUSH + 16 * 66)) begin
         hist_rd_en = 1'b1;
-        hist_rd_index = {half, pilot_start + 9'((count - 10'(GN_BASE + 18)) / 10'd3)};
+        hist_rd_index = {half, pilot_start + 9'(gn_offset >> 2)};
       end
     end
   end
 
-  assign gn_sample = 9'(gn_offset / 10'd3);
-  assign gn_phase = 2'(gn_offset % 10'd3);
-  assign gn_stream_cycle = refine && count >= 10'(GN_FIRST_PUSH) && count <= 10'(GN_LAST_PUSH + 2);
+  assign gn_sample = 9'(gn_offset >> 2);
+  assign gn_phase = gn_offset[1:0];
+  assign gn_stream_cycle = refine && count >= COUNT_BITS'(GN_FIRST_PUSH) && count <= COUNT_BITS'(GN_LAST_PUSH + 2)
+                         && gn_phase != 2'd3;
 
   // Lane feed
   logic [1:0] solve_valid;
@@ -419,10 +423,10 @@ module sequencer #(
     feed_broadcast = direction;
 
     if (correlate) begin
-      feed_line_push = count >= 10'(PASS_FIRST_PUSH) && count <= 10'(PASS_LAST_PUSH);
+      feed_line_push = count >= COUNT_BITS'(PASS_FIRST_PUSH) && count <= COUNT_BITS'(PASS_LAST_PUSH);
       feed_line_sample = holding[count[1:0]];
       feed_broadcast = pass ? farrow_y : reference_a;
-      feed_valid = count >= 10'(PASS_FIRST_PRODUCT) && count <= 10'(PASS_LAST_PUSH);
+      feed_valid = count >= COUNT_BITS'(PASS_FIRST_PRODUCT) && count <= COUNT_BITS'(PASS_LAST_PUSH);
       feed_conjugate = 1'b1;
       feed_select = pass;
       feed_first = product_index == 10'd0;
@@ -434,8 +438,8 @@ module sequencer #(
       feed_round = 1'b1;
     end else if (refine) begin
       feed_source = SOURCE_STREAMS;
-      feed_line_push = (count >= 10'(GN_FIRST_PUSH - 7) && count < 10'(GN_FIRST_PUSH))
-                     || (gn_stream_cycle && gn_phase == 2'd0 && count <= 10'(GN_LAST_PUSH));
+      feed_line_push = (count >= COUNT_BITS'(GN_FIRST_PUSH - 7) && count < COUNT_BITS'(GN_FIRST_PUSH))
+                     || (gn_stream_cycle && gn_phase == 2'd0);
       if (gn_stream_cycle && gn_sample < 9'd256) begin
         feed_line_sample = reference_a;
         feed_line_delayed = farrow_y;
@@ -455,7 +459,7 @@ module sequencer #(
   regfile_narrow u_narrow_q (.value(best_read_data[17:0]), .narrowed(narrowed_tap[15:0]));
 
   assign best_read_index = count[3:0];
-  assign feed_tap_write = refine && step == 2'd0 && count < 10'(GN_TAPS_END);
+  assign feed_tap_write = refine && step == 2'd0 && count < COUNT_BITS'(GN_TAPS_END);
   assign feed_tap_index = count[3:0];
   assign feed_tap_value = narrowed_tap;
 
@@ -463,24 +467,17 @@ module sequencer #(
   assign gram_rd_en = solve_read;
   assign gram_rd_addr = {grid, solve_index};
 
-  // Gauss-Newton strobes
-  logic [8:0] model_sample;
-  logic       model_cycle;
+  // Gauss-Newton strobes: model I and Q, then slope I and Q, summed across the lanes
+  logic [COUNT_BITS-1:0] sum_offset;
+  logic [8:0]            model_sample;
 
-  assign model_cycle = refine && count >= 10'(GN_FIRST_PUSH + 6) && (count - 10'(GN_FIRST_PUSH + 6)) % 10'd3 == 10'd0
-                     && count <= 10'(GN_LAST_PUSH + 6);
-  assign model_sample = 9'((count - 10'(GN_FIRST_PUSH + 6)) / 10'd3);
-  assign refine_model = model_cycle;
+  assign sum_offset = count - COUNT_BITS'(GN_FIRST_SUM);
+  assign model_sample = 9'(sum_offset >> 2);
+  assign refine_sum = refine && count >= COUNT_BITS'(GN_FIRST_SUM) && count <= COUNT_BITS'(GN_LAST_PUSH + 9);
+  assign refine_phase = sum_offset[1:0];
   assign refine_sample = holding[model_sample[1:0]];
-  assign refine_start = refine && count == 10'd0;
-  assign refine_finish = refine && count == 10'(GN_FINISH);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      refine_slope <= 1'b0;
-    else
-      refine_slope <= model_cycle;
-  end
+  assign refine_start = refine && count == '0;
+  assign refine_finish = refine && count == COUNT_BITS'(GN_FINISH);
 
   // Result fields
   assign result_seq = sequence_number;
@@ -539,7 +536,7 @@ module sequencer #(
       copy_start  <= 1'b0;
       load_start  <= 1'b0;
       solve_start <= 1'b0;
-      count <= count + 10'd1;
+      count <= count + 1'b1;
 
       case (state)
         IDLE: begin
@@ -591,10 +588,10 @@ module sequencer #(
 
         // Two passes: antenna A, then antenna B through the Farrow
         CORRELATE: begin
-          if (!pass && count == 10'(PASS_END - 1)) begin
+          if (!pass && count == COUNT_BITS'(PASS_END - 1)) begin
             pass  <= 1'b1;
             count <= '0;
-          end else if (pass && count == 10'(PASS_LAST_PUSH + RESULTS_READY)) begin
+          end else if (pass && count == COUNT_BITS'(PASS_LAST_PUSH + RESULTS_READY)) begin
             load_start <= 1'b1;
             state      <= LOAD;
           end
@@ -627,7 +624,7 @@ module sequencer #(
         end
 
         COPY: begin
-          if (count == 10'd18) begin
+          if (count == COUNT_BITS'(18)) begin
             if (have_best && gn_steps_limit != 2'd0) begin
               state <= REFINE;
               step  <= '0;
@@ -641,7 +638,7 @@ module sequencer #(
         end
 
         REFINE: begin
-          if (count == 10'(GN_FINISH))
+          if (count == COUNT_BITS'(GN_FINISH))
             state <= REFINE_WAIT;
         end
 

@@ -27,8 +27,8 @@ module update_unit #(
   output logic [35:0] best_data,
   output logic [31:0] direction,
   input  logic        refine_start,
-  input  logic        refine_model,
-  input  logic        refine_slope,
+  input  logic        refine_sum,
+  input  logic [1:0]  refine_phase,
   input  logic [31:0] refine_sample,
   input  logic        refine_finish,
   output logic        refine_done,
@@ -357,10 +357,9 @@ module update_unit #(
   logic               bank_enable [8];
   logic signed [17:0] bank_a [8];
   logic signed [22:0] bank_b [8];
-  logic signed [40:0] bank_addend [8];
   logic signed [17:0] bank_input_a [8];
   logic signed [22:0] bank_input_b [8];
-  logic signed [40:0] bank_input_addend [8];
+  logic               bank_input_round [8];
   logic signed [40:0] bank_product [8];
   logic [1:0]         bank_group;
   logic               bank_curvature;
@@ -382,7 +381,19 @@ module update_unit #(
   logic [7:0] sweep_valid;
   logic [3:0] sweep_index [8];
 
+  // Tree of eight
+  logic               tree_lanes;
+  logic               tree_one_lane;
+  logic [2:0]         tree_lane;
+  logic               tree_result;
+  logic               tree_component;
+  logic signed [43:0] tree_input [8];
+  logic signed [43:0] tree_sum;
+  logic signed [43:0] lane_sum;
+
   // Residual update and load values
+  logic [5:0]         load_count;
+  logic               load_round;
   logic signed [ENTRY_BITS-1:0] residual_next_i [4];
   logic signed [ENTRY_BITS-1:0] residual_next_q [4];
   logic signed [ENTRY_BITS-1:0] residual_new_i [16];
@@ -464,12 +475,12 @@ module update_unit #(
       bank_group_stage[stage] <= bank_group_stage[stage - 1];
   end
 
-  // Units 0 and 1 form q = p / r.r, rounded by the addend; units 2 and 3 form alpha p
+  // Units 0 and 1 form q = p / r.r rounded by 16 bits; units 2 and 3 form alpha p
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
       bank_input_a[unit] = bank_a[unit];
       bank_input_b[unit] = bank_b[unit];
-      bank_input_addend[unit] = '0;
+      bank_input_round[unit] = 1'b0;
       bank_enable[unit] = bank_valid[0];
     end
     if (sweep_valid[0]) begin
@@ -478,8 +489,8 @@ module update_unit #(
         bank_input_b[unit] = (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
         bank_enable[unit] = 1'b1;
       end
-      bank_input_addend[0] = 41'sd32768 - 41'(rf_read_data[5][35]);
-      bank_input_addend[1] = 41'sd32768 - 41'(rf_read_data[5][17]);
+      bank_input_round[0] = 1'b1;
+      bank_input_round[1] = 1'b1;
     end
   end
 
@@ -489,7 +500,7 @@ module update_unit #(
       .enable (bank_enable[unit]),
       .a      (bank_input_a[unit]),
       .b      (bank_input_b[unit]),
-      .addend (bank_input_addend[unit]),
+      .round  (bank_input_round[unit]),
       .product(bank_product[unit])
     );
   end
@@ -499,12 +510,11 @@ module update_unit #(
   logic signed [19:0] shift_output [8];
   logic [5:0]         shift_amount;
 
-  assign shift_amount = loading ? 6'(b_shift) : alpha_shift;
+  assign shift_amount = load_round ? 6'(b_shift) : alpha_shift;
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_shift
-    if (unit < 2) begin : g_load_input
-      assign shift_input[unit] = loading ? 41'($signed(unit == 0 ? load_raw[79:40] : load_raw[39:0]))
-                                         : bank_product[unit];
+    if (unit == 0) begin : g_load_input
+      assign shift_input[unit] = load_round ? 41'(lane_sum) : bank_product[unit];
     end else begin : g_product_input
       assign shift_input[unit] = bank_product[unit];
     end
@@ -516,15 +526,29 @@ module update_unit #(
     );
   end
 
+  // Sum of eight: the bank's products, or lane accumulators for the load and Gauss-Newton
+  always_comb begin
+    tree_sum = '0;
+    for (int unit = 0; unit < 8; unit++) begin
+      if (!tree_lanes)
+        tree_input[unit] = 44'(bank_product[unit]);
+      else if (tree_one_lane && tree_lane != 3'(unit))
+        tree_input[unit] = '0;
+      else if (tree_component)
+        tree_input[unit] = 44'($signed(lane_result[unit][tree_result][39:0]));
+      else
+        tree_input[unit] = 44'($signed(lane_result[unit][tree_result][79:40]));
+      tree_sum = tree_sum + tree_input[unit];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_lanes)
+      lane_sum <= tree_sum;
+  end
+
   // Curvature p.Gp
   logic curvature_clk;
-  logic signed [PGP_BITS-1:0] curvature_terms;
-
-  always_comb begin
-    curvature_terms = '0;
-    for (int unit = 0; unit < 8; unit++)
-      curvature_terms = curvature_terms + PGP_BITS'(bank_product[unit]);
-  end
 
   clock_gate u_curvature_gate (
     .clk        (clk),
@@ -535,7 +559,7 @@ module update_unit #(
 
   always_ff @(posedge curvature_clk) begin
     if (bank_curvature_stage[2])
-      curvature <= curvature + curvature_terms;
+      curvature <= curvature + PGP_BITS'(tree_sum);
     else
       curvature <= '0;
   end
@@ -585,11 +609,9 @@ module update_unit #(
   logic                   energy_first;
   logic                   energy_add;
 
-  always_comb begin
-    square_sum = '0;
-    for (int unit = 0; unit < 8; unit++)
-      square_sum = square_sum + ENERGY_BITS'(bank_product[unit]);
-  end
+  // The load's squares use units 0 and 1 only, because the tree is busy with the next entries
+  assign square_sum = bank_load_stage[2] ? ENERGY_BITS'(bank_product[0]) + ENERGY_BITS'(bank_product[1])
+                                         : ENERGY_BITS'(tree_sum);
 
   assign energy_first = bank_square_stage[2] && on_cycle && at(cycle, SQUARE_FIRST);
   assign energy_add = bank_square_stage[2] || bank_load_stage[2];
@@ -610,43 +632,46 @@ module update_unit #(
       residual_energy <= residual_energy + square_sum;
   end
 
-  // Load of b: round by B_SHIFT, write r, p and x = 0, sum r.r
-  logic [4:0]  load_count;
-  logic [3:0]  load_entry;
-  logic [3:0]  load_write_entry;
-  logic [79:0] load_raw;
-  logic [2:0]  load_last_stage;
+  // Load of b: one component a cycle through the tree, round by B_SHIFT, write r, p and x = 0
+  logic [4:0] load_round_index;
+  logic [3:0] load_entry;
+  logic [3:0] load_write_entry;
+  logic [2:0] load_last_stage;
 
-  assign load_raw = lane_result[load_count[2:0]][load_count[3]];
   assign energy_clear = load_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loading         <= 1'b0;
       load_count      <= '0;
+      load_round      <= 1'b0;
       load_write      <= 1'b0;
       load_done       <= 1'b0;
       load_last_stage <= '0;
     end else begin
       load_last_stage <= {load_last_stage[1:0], load_write && load_entry == 4'd15};
       load_done  <= load_last_stage[2];
-      load_write <= loading;
+      load_round <= loading;
+      load_write <= load_round && load_round_index[0];
       if (load_start) begin
         loading    <= 1'b1;
         load_count <= '0;
       end else if (loading) begin
-        load_count <= load_count + 5'd1;
-        if (load_count == 5'd15)
+        load_count <= load_count + 6'd1;
+        if (load_count == 6'd31)
           loading <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (loading) begin
-      load_i <= saturate_entry(48'(shift_output[0]));
-      load_q <= saturate_entry(48'(shift_output[1]));
-      load_entry <= load_count[3:0];
+    load_round_index <= load_count[4:0];
+    if (load_round) begin
+      if (load_round_index[0])
+        load_q <= saturate_entry(48'(shift_output[0]));
+      else
+        load_i <= saturate_entry(48'(shift_output[0]));
+      load_entry <= load_round_index[4:1];
     end
   end
 
@@ -666,11 +691,16 @@ module update_unit #(
 
   assign cost_issue = on_cycle && at(cycle, ALPHA_READY);
 
-  round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_cost_shift (
+  // The cost shares the shifter of p' in its real part
+  logic signed [40:0] wide_shift_output;
+
+  round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_wide_shift (
     .value (big_product[0]),
-    .shift (alpha_shift),
-    .result(cost_term)
+    .shift (cost_stage[1] ? alpha_shift : rr_recip_exponent),
+    .result(wide_shift_output)
   );
+
+  assign cost_term = wide_shift_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -750,11 +780,9 @@ module update_unit #(
   logic signed [19:0] direction_register_q;
   logic [35:0]        direction_new;
   logic [35:0]        residual_write;
-  logic signed [40:0] big_zero;
 
   assign q_i = 19'(bank_product[0] >>> 16);
   assign q_q = 19'(bank_product[1] >>> 16);
-  assign big_zero = '0;
   assign big_enable[0] = sweep_valid[2] || cost_issue;
   assign big_enable[1] = sweep_valid[2];
   assign big_a[0] = $signed({1'b0, residual_energy});
@@ -764,14 +792,13 @@ module update_unit #(
 
   for (genvar part = 0; part < 2; part++) begin : g_big
     split_multiplier #(.A_BITS(41), .B_BITS(19)) u_multiplier (
-      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .addend(60'(big_zero)),
+      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .round(1'b0),
       .product(big_product[part])
     );
   end
 
-  round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_i (
-    .value(big_product[0]), .shift(rr_recip_exponent), .result(direction_term_i)
-  );
+  assign direction_term_i = (wide_shift_output > 41'sd524287) ? 20'sd524287
+                          : (wide_shift_output < -41'sd524288) ? -20'sd524288 : wide_shift_output[19:0];
 
   round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_q (
     .value(big_product[1]), .shift(rr_recip_exponent), .result(direction_term_q)
@@ -941,71 +968,51 @@ module update_unit #(
     end
   end
 
-  // Gauss-Newton sums: model and slope across the lanes, residual, products
-  logic signed [42:0] lane_sum;
-  logic signed [42:0] lane_sum_register;
-  logic               sum_model;
-  logic               sum_slope;
-  logic signed [17:0] rounded_sum_i;
-  logic signed [17:0] rounded_sum_q;
-  logic signed [42:0] lane_sum_i;
-  logic signed [42:0] lane_sum_q;
-  logic signed [42:0] lane_sum_register_i;
-  logic signed [42:0] lane_sum_register_q;
+  // Gauss-Newton sums: model and slope across the lanes, one component a cycle, then the residual
+  logic               sum_valid;
+  logic [1:0]         sum_phase;
+  logic signed [17:0] rounded_sum;
   logic [31:0]        sample_delayed;
   logic signed [17:0] model_i;
   logic signed [17:0] model_q;
-  logic               model_ready;
 
   always_comb begin
-    lane_sum_i = '0;
-    lane_sum_q = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_sum_i = lane_sum_i + 43'($signed(lane_result[lane][refine_slope][79:40]));
-      lane_sum_q = lane_sum_q + 43'($signed(lane_result[lane][refine_slope][39:0]));
-    end
+    tree_lanes = loading || refine_sum;
+    tree_one_lane = loading;
+    tree_lane = load_count[3:1];
+    tree_result = loading ? load_count[4] : refine_phase[1];
+    tree_component = loading ? load_count[0] : refine_phase[0];
   end
 
-  round_shift_right #(.IN_BITS(43), .OUT_BITS(18), .SHIFT_BITS(4)) u_model_round_i (
-    .value(lane_sum_register_i), .shift(4'(TAP_SHIFT)), .result(rounded_sum_i)
-  );
-
-  round_shift_right #(.IN_BITS(43), .OUT_BITS(18), .SHIFT_BITS(4)) u_model_round_q (
-    .value(lane_sum_register_q), .shift(4'(TAP_SHIFT)), .result(rounded_sum_q)
+  round_shift_right #(.IN_BITS(44), .OUT_BITS(18), .SHIFT_BITS(4)) u_model_round (
+    .value(lane_sum), .shift(4'(TAP_SHIFT)), .result(rounded_sum)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_model <= 1'b0;
-      sum_slope <= 1'b0;
-      model_ready <= 1'b0;
+      sum_valid <= 1'b0;
       refine_operands_ready <= 1'b0;
     end else begin
-      sum_model <= refine_model;
-      sum_slope <= refine_slope;
-      model_ready <= sum_model;
-      refine_operands_ready <= sum_slope;
+      sum_valid <= refine_sum;
+      refine_operands_ready <= sum_valid && sum_phase == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refine_model || refine_slope) begin
-      lane_sum_register_i <= lane_sum_i;
-      lane_sum_register_q <= lane_sum_q;
-    end
-    if (refine_model)
+    sum_phase <= refine_phase;
+    if (refine_sum && refine_phase == 2'd0)
       sample_delayed <= refine_sample;
-    if (sum_model) begin
-      model_i <= rounded_sum_i;
-      model_q <= rounded_sum_q;
+    if (sum_valid) begin
+      case (sum_phase)
+        2'd0: model_i <= rounded_sum;
+        2'd1: model_q <= rounded_sum;
+        2'd2: refine_slope_i <= rounded_sum;
+        default: refine_slope_q <= rounded_sum;
+      endcase
     end
-    if (model_ready) begin
+    if (sum_valid && sum_phase == 2'd2) begin
       refine_error_i <= 19'($signed(sample_delayed[31:16])) - 19'(model_i);
       refine_error_q <= 19'($signed(sample_delayed[15:0])) - 19'(model_q);
-    end
-    if (sum_slope) begin
-      refine_slope_i <= rounded_sum_i;
-      refine_slope_q <= rounded_sum_q;
     end
   end
 

@@ -9,6 +9,7 @@ Run  Netlist                     Setup WNS   Setup TNS   Hold WNS   Region densi
                                  (ns, slow)  (ns, slow)  (ns, any)  N / C / S (%)
 ===  ==========================  ==========  ==========  =========  ==================  ====================
 1    Stand-in top, landed units  -0.209      -3.167      -0.567     65.3 / 63.2 / 64.5  ``flow_bringup.rst``
+2    Run 1 with the update unit  -0.825      -82.037     -0.582     63.7 / 65.9 / 66.6  ``flow_bringup.rst``
 ===  ==========================  ==========  ==========  =========  ==================  ====================
 
-Run 1 is not the design. It exercised the flow before the top module existed.
+Runs 1 and 2 are not the design. They exercised the flow before the top module existed.

@@ -61,9 +61,29 @@ Floorplan check
   scan_out[0] through 1238 registers 0 scan loads on dot\[0\]\[27\]``.
 - With no DEF, it printed ``FAIL  check could not run: FileNotFoundError``.
 
+With the update unit
+--------------------
+
+Run 2 took the same top with the landed update unit and lane feed in place of the small
+arithmetic block: 192,203 cells, 2,491,739 µm² of cells. The update unit alone had 59,240 cells
+and 715,349 µm². The core grew to 2,559 x 2,049 µm at 62.0%. From the place log::
+
+    place: setup slow corner WNS -0.825 ns TNS -82.037 ns
+    place: hold slow corner WNS -0.582 ns TNS -60.753 ns
+    place: register file read paths to 408 endpoints, slow corner WNS -0.134 ns TNS -2.117 ns
+    place: region N cells 271126 um2 rows 425361 um2 density 63.7%
+    place: region C cells 2130724 um2 rows 3233428 um2 density 65.9%
+    place: region S cells 451394 um2 rows 677954 um2 density 66.6%
+
+The worst paths run from the lane accumulators (``g_lane[6].u_lane.g_accumulator[0].value_i``)
+to ``u_update.curvature`` and ``u_update.residual_energy``, through about 40 gates in one cycle.
+Wire takes little of it, so placement cannot recover it.
+
 Not checked
 -----------
 
 No clock tree, routing or sign-off was run. Region densities come from the placer's spreading
-more than from the band heights: the bands were sized 56/63/56%, and every region ended between
-63% and 65.3%, near the average of 63.9%.
+more than from the band heights. In run 1 the bands were sized 56/63/56%, and every region ended
+between 63% and 65.3%, near the average of 63.9%. At 62% starting utilization the scan swap alone
+brings the cells to 60 to 62.5% of the free rows, so the 65% limit holds only while placement
+repair adds less than about 4% of cell area.

@@ -60,7 +60,7 @@ module update_unit #(
   localparam int RESIDUAL_READ = ALPHA_READY + 3;
   localparam int SQUARE_FIRST = ALPHA_READY + 7;
   localparam int DECIDE = ALPHA_READY + 11;
-  localparam int SWEEP_START = 59;
+  localparam int SWEEP_START = 58;
   localparam int LAST_CYCLE = 65;
   localparam int FINISH = SWEEP_START + 15 + 8;
 
@@ -357,9 +357,6 @@ module update_unit #(
   logic               bank_enable [8];
   logic signed [17:0] bank_a [8];
   logic signed [22:0] bank_b [8];
-  logic signed [17:0] bank_input_a [8];
-  logic signed [22:0] bank_input_b [8];
-  logic               bank_input_round [8];
   logic signed [40:0] bank_product [8];
   logic [1:0]         bank_group;
   logic               bank_curvature;
@@ -424,9 +421,17 @@ module update_unit #(
   assign bank_refine = refine_operands_ready;
 
   // Operand registers
+  logic bank_round [8];
+
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 8; unit++) begin
-      if (bank_curvature) begin
+      bank_round[unit] <= sweep_valid[0] && unit < 2;
+      if (sweep_valid[0]) begin
+        if (unit < 4) begin
+          bank_a[unit] <= $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
+          bank_b[unit] <= (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
+        end
+      end else if (bank_curvature) begin
         bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
         bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
       end else if (bank_residual) begin
@@ -475,32 +480,19 @@ module update_unit #(
       bank_group_stage[stage] <= bank_group_stage[stage - 1];
   end
 
-  // Units 0 and 1 form q = p / r.r rounded by 16 bits; units 2 and 3 form alpha p
+  // In the sweep, units 0 and 1 form q = p / r.r rounded by 16 bits, and units 2 and 3 alpha p
   always_comb begin
-    for (int unit = 0; unit < 8; unit++) begin
-      bank_input_a[unit] = bank_a[unit];
-      bank_input_b[unit] = bank_b[unit];
-      bank_input_round[unit] = 1'b0;
-      bank_enable[unit] = bank_valid[0];
-    end
-    if (sweep_valid[0]) begin
-      for (int unit = 0; unit < 4; unit++) begin
-        bank_input_a[unit] = $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
-        bank_input_b[unit] = (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
-        bank_enable[unit] = 1'b1;
-      end
-      bank_input_round[0] = 1'b1;
-      bank_input_round[1] = 1'b1;
-    end
+    for (int unit = 0; unit < 8; unit++)
+      bank_enable[unit] = bank_valid[0] || (sweep_valid[1] && unit < 4);
   end
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_bank
     split_multiplier #(.A_BITS(18), .B_BITS(23)) u_multiplier (
       .clk    (clk),
       .enable (bank_enable[unit]),
-      .a      (bank_input_a[unit]),
-      .b      (bank_input_b[unit]),
-      .round  (bank_input_round[unit]),
+      .a      (bank_a[unit]),
+      .b      (bank_b[unit]),
+      .round  (bank_round[unit]),
       .product(bank_product[unit])
     );
   end
@@ -761,11 +753,11 @@ module update_unit #(
   logic [35:0]        solution_new;
 
   always_ff @(posedge clk) begin
-    if (sweep_valid[2]) begin
+    if (sweep_valid[3]) begin
       step_register_i <= shift_output[2];
       step_register_q <= shift_output[3];
     end
-    if (sweep_valid[3]) begin
+    if (sweep_valid[4]) begin
       solution_new <= {saturate_entry(48'($signed(rf_read_data[1][35:18])) + 48'(step_register_i)),
                        saturate_entry(48'($signed(rf_read_data[1][17:0])) + 48'(step_register_q))};
     end
@@ -783,8 +775,8 @@ module update_unit #(
 
   assign q_i = 19'(bank_product[0] >>> 16);
   assign q_q = 19'(bank_product[1] >>> 16);
-  assign big_enable[0] = sweep_valid[2] || cost_issue;
-  assign big_enable[1] = sweep_valid[2];
+  assign big_enable[0] = sweep_valid[3] || cost_issue;
+  assign big_enable[1] = sweep_valid[3];
   assign big_a[0] = $signed({1'b0, residual_energy});
   assign big_a[1] = $signed({1'b0, residual_energy});
   assign big_b[0] = cost_issue ? $signed({2'b0, alpha_now}) : q_i;
@@ -805,14 +797,14 @@ module update_unit #(
   );
 
   always_ff @(posedge clk) begin
-    if (sweep_valid[4]) begin
+    if (sweep_valid[5]) begin
       direction_register_i <= direction_term_i;
       direction_register_q <= direction_term_q;
     end
-    if (sweep_valid[5]) begin
-      direction_new <= {saturate_entry(48'(residual_new_i[sweep_index[5]]) + 48'(direction_register_i)),
-                        saturate_entry(48'(residual_new_q[sweep_index[5]]) + 48'(direction_register_q))};
-      residual_write <= {residual_new_i[sweep_index[5]], residual_new_q[sweep_index[5]]};
+    if (sweep_valid[6]) begin
+      direction_new <= {saturate_entry(48'(residual_new_i[sweep_index[6]]) + 48'(direction_register_i)),
+                        saturate_entry(48'(residual_new_q[sweep_index[6]]) + 48'(direction_register_q))};
+      residual_write <= {residual_new_i[sweep_index[6]], residual_new_q[sweep_index[6]]};
     end
   end
 
@@ -868,8 +860,8 @@ module update_unit #(
         rf_read_address[1 + slot] = R_BASE + 6'(4 * (cycle - 7'(RESIDUAL_READ)) + 7'(slot));
     end
 
-    if (sweep_valid[2])
-      rf_read_address[1] = X_BASE + 6'(sweep_index[2]);
+    if (sweep_valid[3])
+      rf_read_address[1] = X_BASE + 6'(sweep_index[3]);
     if (sweep_active)
       rf_read_address[5] = P_BASE + 6'(sweep_count);
   end
@@ -892,17 +884,17 @@ module update_unit #(
       rf_write_address[2] = R_BASE + 6'(load_write_entry);
       rf_write_data[2] = {load_i, load_q};
     end else begin
-      if (sweep_valid[4]) begin
+      if (sweep_valid[5]) begin
         rf_write_enable[0] = 1'b1;
-        rf_write_address[0] = X_BASE + 6'(sweep_index[4]);
+        rf_write_address[0] = X_BASE + 6'(sweep_index[5]);
         rf_write_data[0] = solution_new;
       end
-      if (sweep_valid[6]) begin
+      if (sweep_valid[7]) begin
         rf_write_enable[1] = 1'b1;
-        rf_write_address[1] = P_BASE + 6'(sweep_index[6]);
+        rf_write_address[1] = P_BASE + 6'(sweep_index[7]);
         rf_write_data[1] = direction_new;
         rf_write_enable[2] = 1'b1;
-        rf_write_address[2] = R_BASE + 6'(sweep_index[6]);
+        rf_write_address[2] = R_BASE + 6'(sweep_index[7]);
         rf_write_data[2] = residual_write;
       end
     end

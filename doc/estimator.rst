@@ -1,0 +1,316 @@
+Estimator
+=========
+
+The estimator core takes a captured pilot window and returns, for the best of up to 12 delay
+hypotheses, both antennas' 8-tap channels, the cost of the fit and a refined differential delay.
+For each hypothesis it correlates the window with both pilot references, solves the 16x16
+least-squares system by conjugate gradient (CG), and keeps the best solution. Gauss-Newton steps
+then refine the delay of the best hypothesis.
+
+The core is wrapped in ``estimator_core``, which instantiates the units below and connects them to
+the sample history, the pilot references, the Gram store, the capture unit, the packet decoder and
+the estimate port.
+
+======================  ===============  ===========================================================
+Instance                Module           Function
+======================  ===============  ===========================================================
+``u_sequencer``         ``sequencer``    Frame schedule, hypothesis loop, correlation and
+                                         Gauss-Newton streams, best-hypothesis choice, result start
+``u_lane_feed``         ``lane_feed``    Sample and reference delay lines, tap registers, operand
+                                         registers toward the lanes
+``g_lane[k].u_lane``    ``mac_lane``     Complex MAC, two saturating 40-bit accumulators, k = 0 to 7
+``u_update_unit``       ``update_unit``  Dot products, reciprocal, step lengths, vector updates,
+                                         cost, Gauss-Newton sums, all register-file ports
+``u_regfile``           ``regfile``      x, r and p, 48 entries of 18-bit I/Q
+``u_best_taps``         ``best_taps``    x of the best hypothesis so far
+``u_farrow``            ``farrow``       Antenna B's reference at the hypothesis delay, and its slope
+``u_result_pack``       ``result_pack``  Result packet on the estimate port
+======================  ===============  ===========================================================
+
+The update unit also uses ``split_multiplier`` (a two-stage signed multiplier) and
+``round_shift_right`` (a variable right shift that rounds half away from zero and saturates).
+
+Number formats
+--------------
+
+Every narrowing rounds half away from zero and then saturates. The reference model,
+``model/estimator.py``, performs the same operations in the same order, so its results match the
+RTL bit for bit.
+
+=====================  ===================  ========================================================
+Quantity               Format               Formed as
+=====================  ===================  ========================================================
+Sample, reference      16-bit I/Q           As received, LSB 1
+Gram entry             16-bit I/Q, Q1.15    As loaded by the host
+Lane accumulator       40-bit I/Q           Saturating sum of 16 x 16 complex products
+b, r, p, x             18-bit I/Q           b = sat18(round(accumulator >> B_SHIFT))
+Lane operand p, x      16-bit I/Q           sat16(round(entry >> 2)), inside the register-file read
+Gp                     23-bit I/Q           sat23(round(accumulator >> 13)), p taken as 16-bit
+p.Gp                   46-bit signed        Exact sum of Re(conj(p) Gp) over 16 entries, p 18-bit
+r.r                    40-bit unsigned      Exact sum of squares of the 18-bit entries
+Reciprocal             17-bit r, exponent   1/v close to r * 2^-(16 + e)
+alpha                  17-bit m, shift s    r.r / p.Gp close to m * 2^-s, s from 0 to 63
+q                      19-bit I/Q           round((p * r) >> 16) with r the reciprocal of r.r
+cost                   40-bit unsigned      Saturating sum of sat40(round((m * r.r) >> s))
+Delay                  16-bit, Q3.12        Samples, 12 fraction bits
+=====================  ===================  ========================================================
+
+The taps carry 16 fraction bits: x = 65,536 is a tap of 1.0, so taps reach about ±2.
+
+Scaling by the host
+~~~~~~~~~~~~~~~~~~~
+
+The hardware assumes one relation between the Gram matrix and ``B_SHIFT``. If P holds the 16
+shifted references (antenna A's taps 0 to 7, then antenna B's at the grid delay), the host must
+load G = P^H P * 2^(15 - S) as Q1.15 with S = B_SHIFT + 16, rounded and saturated to 16 bits. With
+that choice the solution is in the tap format above, and the Gauss-Newton model, which shifts by
+14 bits, is in sample units. Choose S as small as the largest Gram entry allows, because a larger
+S leaves b with fewer significant bits. For QPSK references of amplitude 8,192 a component, the
+diagonal is 2^35, so S = 36 and ``B_SHIFT`` = 20. Keep the channel gain below 2 by the choice of
+reference amplitude, or x saturates.
+
+Correlation
+-----------
+
+For each valid hypothesis the lanes form b[k] = sum over m of conj(ref[m]) y[PILOT_START + m + k],
+m = 0 to 255, in order of m, for antenna A (k = 0 to 7) and then for antenna B's reference delayed
+by the hypothesis delay (k + 8). Window indices wrap inside the captured half.
+
+The sequencer reads four samples from the history every fourth cycle and pushes one a cycle into
+an 8-sample delay line, whose newest entry feeds lane 7, so lane k sees y[PILOT_START + m + k]
+while the reference sample m is broadcast. A pass takes 267 cycles (7 cycles to fill the line,
+256 products, reads ahead), and the second pass 273 including the drain, so correlation takes 540
+cycles. For antenna B, the sequencer streams the reference at one sample a cycle into a
+four-sample window for the Farrow. The delayed sample m is taken at n = m + (-tau >> 12) with
+fraction -tau & 0xFFF, and reference samples outside 0 to 255 count as 0.
+
+The update unit then loads b: one component a cycle through its adder tree, rounded by
+``B_SHIFT`` and saturated to 18 bits, and writes r = p = b and x = 0 one entry every other cycle.
+It sums r.r from the same values. The load takes 39 cycles.
+
+Conjugate-gradient solve
+------------------------
+
+The solve starts from x = 0, r = p = b. It runs at most ``MAX_ITER`` iterations and stops when
+r.r is at or below ``THRESH``, which is tested before the first iteration too. It ends early,
+keeping x and setting ``early_end``, when p.Gp is zero or negative. One iteration computes, in
+this order:
+
+1. Gp, with p narrowed to 16 bits, accumulated over columns 0 to 15 in order.
+2. p.Gp. If it is not positive, the solve ends.
+3. The reciprocal of r.r and the normalized r.r, computed during the Gram reads.
+4. alpha from the normalized r.r and the reciprocal of p.Gp (see `Reciprocal and quotient`_).
+5. cost += sat40(round((m * r.r) >> s)).
+6. r'[k] = sat18(r[k] - round((m * Gp[k]) >> s)), and r'.r'.
+7. For each c, from one read of the old p[c]:
+   q[c] = round((p[c] * r) >> 16), with r the reciprocal of r.r and e its exponent,
+   x'[c] = sat18(x[c] + round((m * p[c]) >> s)), and
+   p'[c] = sat18(r'[c] + round((r'.r' * q[c]) >> e)).
+
+Step 7 is the direction update p' = r' + beta p with beta = r'.r' / r.r, applied as r'.r'
+times p/r.r, so the new p[0] needs no division after r'.r' is known. beta itself is never formed.
+The cost equals x.b for a solve from zero, so the best hypothesis is the one that explains the
+most signal energy.
+
+Iteration schedule
+~~~~~~~~~~~~~~~~~~
+
+An iteration takes 66 cycles: 32 Gram reads and a tail of 34 more cycles before the next
+iteration's first read. Cycle t = 0 is the first Gram read. In cycles 0 to 31 the Gram store is
+read at grid * 32 + t, giving eight entries of column t mod 16 for rows 8 (t / 16) to
+8 (t / 16) + 7, and register-file port 0 reads p[t mod 16] for the broadcast. Both reach the lanes
+three cycles later, through the store's output register or the narrowed read and one broadcast
+register, and then one lane-feed register.
+
+The register-file ports are used as follows. Cycles 66 to 81 are cycles 0 to 15 of the next
+iteration, whose only register-file use then is the port 0 broadcast.
+
+=========  =======================  ==============================================================
+Port       Cycles                   Access
+=========  =======================  ==============================================================
+Read 0     0 to 31                  p[t mod 16], narrowed, for the broadcast
+Read 1-4   20, 21                   p[0] to p[7], four a cycle, for p.Gp
+Read 1-4   36, 37                   p[8] to p[15], four a cycle, for p.Gp
+Read 1-4   54 to 57                 r, four entries a cycle, for r'
+Read 5     58 to 73                 old p[c], one a cycle, for q, x' and p'
+Read 1     62 to 77                 x[c], one a cycle, for x'
+Write 0    64 to 79                 x'[c]
+Write 1    66 to 81                 p'[c]
+Write 2    66 to 81                 r'[c]
+=========  =======================  ==============================================================
+
+At most five reads (cycles 20 and 21) and three writes (cycles 66 to 79) fall in one cycle. p'[c]
+is written in cycle 66 + c, which is cycle c of the next iteration, in which its broadcast read is
+issued, so the read returns it through the write-through bypass. The load of b uses the three
+write ports, and the copy of x into ``best_taps`` uses read port 0, both outside the solve.
+
+Iteration tail
+~~~~~~~~~~~~~~
+
+The tail runs from the last Gram read (cycle 31) to the cycle in which the new p[0] is written and
+readable through the bypass (cycle 66). It takes 35 cycles against the limit of 40.
+
+======================================================================  ======  =======
+Step                                                                    Cycles  Ends in
+======================================================================  ======  =======
+Gram store read and its output register                                 2       33
+Lane-feed operand register                                              1       34
+Two multiplier stages                                                   2       36
+Accumulate; Gp for rows 8 to 15 readable, rounded by 13 bits            1       37
+p.Gp for rows 8 to 15: operand register, two multiplier stages, sum     5       42
+Reciprocal of p.Gp: leading one, align, seed, correction, product      7       49
+alpha: multiply and round                                               2       51
+r' four entries a cycle: operand register, multiply, shift, subtract    7       58
+r'.r': the squares in the same bank, summed                             4       62
+p'[0]: r'.r' times q[0], shift, add r'[0], register                     4       66
+Total                                                                   35
+======================================================================  ======  =======
+
+p.Gp for rows 0 to 7 and q[0] are formed before they are needed (cycles 21 to 25 and 58 to 62).
+An assertion in ``sequencer`` checks the bound in every iteration of every simulation. It counts
+from each last Gram read and fails when neither a write of p[0] nor an early end has come 40
+cycles later.
+
+Reciprocal and quotient
+-----------------------
+
+The reciprocal of a positive v is formed in seven cycles:
+
+1. The leading one e of v is found and v is aligned to 16 bits: m = sat(round(v >> (e - 15))),
+   or v << (15 - e) when e is below 15. The truncated aligned value t is kept as well.
+2. The seed is s = round(2^31 / (2^15 + 512 i + 256)) for i = t[14:9], a 64-entry table computed
+   at elaboration.
+3. c = (2^32 + 2^14 - m s) >> 15.
+4. r = sat17(round((s c) >> 16)).
+
+The result is 1/v close to r * 2^-(16 + e), with a relative error below 7.5e-5 over 20,000 random
+inputs (``tests/unit/estimator/test_model.py``). A zero input gives r = 2^17 - 1 with e = 0,
+the largest output. The solve never takes the reciprocal of zero, because r.r is above
+``THRESH`` and p.Gp positive whenever it is used, but a Gauss-Newton step with ``GN_FLOOR`` = 0
+can.
+
+A quotient n / d, for alpha = r.r / p.Gp and the Gauss-Newton step, uses m_n, the aligned
+16-bit n, and the reciprocal (r, e_d) of d: m = sat17(round((m_n r) >> 16)) and
+s = 15 + e_d - e_n. When s would be negative, m = 2^17 - 1 and s = 0. s is limited to 63.
+
+Gauss-Newton refinement
+-----------------------
+
+After the last hypothesis, ``GN_STEPS`` steps refine the delay tau of the best hypothesis with the
+taps held. A step resamples antenna B's reference at tau with the Farrow, giving bd[m] and its
+slope dy[m], m = 0 to 255, and forms for n = 0 to 262:
+
+- model[n] = sat18(round((sum over c of xA[c] refA[n - c] + xB[c] bd[n - c]) >> 14)),
+- D[n] = sat18(round((sum over c of xB[c] dy[n - c]) >> 14)),
+- e[n] = y[PILOT_START + n] - model[n],
+
+with the taps narrowed to 16 bits and samples outside 0 to 255 taken as 0. The lanes form the
+products, lane k holding tap 7 - k of each antenna, and the update unit sums them across the lanes
+one component a cycle. It accumulates N, the sum of Re(conj(D) e), and E, the sum of the squared magnitudes of D, exactly. Because D is
+the negative of the model's derivative, the step is -N / E. If E is below ``GN_FLOOR``, the step
+is skipped, ``gn_skipped`` is set and refinement stops. Otherwise the quotient of the magnitude of N by E is formed
+as above and turned into 12 fraction bits, then limited to round(``GRID_STEP`` / 2), setting
+``gn_clamped`` when it is. The delay becomes sat16(tau + step).
+
+A step takes four cycles a model sample and 1,125 cycles in all. The history half is released
+when the result starts, after the last history read of the last step.
+
+Result
+------
+
+The sequencer starts the result packer when the estimate ends. The estimator sets these fields.
+
+==================  ==============================================================================
+Field               Value
+==================  ==============================================================================
+Sequence number     Count of results since reset, from 0
+Skipped             ``win_skipped`` taken with the window
+Best hypothesis     First hypothesis with the largest cost; 0 when none ran
+Delay               Refined delay of the best hypothesis; 0 when none ran
+Best iterations     Iterations of the best hypothesis's solve
+Gauss-Newton steps  Steps taken, skipped ones not counted
+Cost                Cost of the best hypothesis
+Iterations          Iterations of each hypothesis, 0 for a skipped one
+Flags               ``early_end`` from any solve; ``grid_invalid`` for any skipped hypothesis;
+                    ``gram_written`` for any Gram write from the start; ``gn_skipped``;
+                    ``gn_clamped``; ``frames_skipped``; ``bad_packet`` as sampled at the start;
+                    ``no_hypothesis``; ``converged`` when the best solve reached ``THRESH``
+==================  ==============================================================================
+
+An iteration counts when its updates are applied, so a solve that ends on p.Gp in its first
+iteration reports 0. The control registers, the hypothesis table and ``bad_packet`` are sampled
+when the estimate starts, the active pilot copies one cycle later, and the Gram valid bits when
+each hypothesis starts. When a hypothesis beats the best so far, its x is copied into
+``best_taps`` in the first 18 cycles of the next correlation, or before Gauss-Newton after the
+last hypothesis.
+
+Frame budget
+------------
+
+The unit bench's ``workload`` case runs 12 hypotheses of 16 iterations and two Gauss-Newton
+steps. It measured 22,119 cycles from the start of the estimate to the last result word, against
+24,960 for a frame.
+
+==============================================  ===========  =======  ========
+Step                                            Cycles each  Count    Cycles
+==============================================  ===========  =======  ========
+Hypothesis selection and correlation            541          12       6,492
+Load of b                                       39           12       468
+CG iteration                                    66           192      12,672
+Last sweep and best-hypothesis choice           18           12       216
+Gauss-Newton step                               1,125        2        2,250
+Result packet                                   21           1        21
+Total                                                                 22,119
+==============================================  ===========  =======  ========
+
+Lane count
+----------
+
+Only ``LANES`` = 8 is built. ``lane_feed``, ``update_unit`` and ``sequencer`` stop elaboration
+with an error for any other value, because the row mapping of 2 and 4 lanes (several passes over
+the Gram store per iteration, a longer correlation) is not written.
+
+Verification
+------------
+
+``tests/unit/estimator/run_bench.sh`` regenerates the cases from the model, checks that the
+committed cases in ``tests/unit/estimator/cases`` match, builds the unit bench with Verilator and
+runs every case. The bench holds behavioural memories with the latencies of the real ones (history
+three cycles, pilot and Gram two), compares all 19 result words with the model and every x written
+by the solve with the model's x after that iteration, and reports the largest tail.
+
+================  ==============================================================================
+Case              Covers
+================  ==============================================================================
+middle_best       Five hypotheses, the middle one best, two Gauss-Newton steps, skipped count 3
+noise_free        Noise-free input, the solve stops at ``THRESH`` after 14 iterations
+curvature_end     A zero Gram matrix (p.Gp = 0), an invalid grid point, then a normal hypothesis
+full_scale        Full-scale samples and references: antenna A's sums saturate at 2^39 - 1,
+                  b saturates at 18 bits and is narrowed to 16
+silent_b          Antenna B silent: the derivative energy is below ``GN_FLOOR``, step skipped
+workload          12 hypotheses of 16 iterations, two steps: the frame budget
+no_hypothesis     The only hypothesis is on an invalid grid point
+================  ==============================================================================
+
+``tests/unit/estimator/test_model.py`` checks the reciprocal and compares the fixed-point solve
+with floating-point least squares on five random cases (QPSK pilots at two samples per bit,
+8-tap channels, antenna B delayed by 0.3 sample, noise from 50 to 800 LSB): the largest tap error
+is between 0.001 and 0.003 for taps up to 0.9. ``tests/unit/estimator/gauss_newton_check.py``
+compares the fixed-point step with floating point.
+
+Limitations
+-----------
+
+- With the taps held, a Gauss-Newton step barely moves the delay. CG leaves the residual
+  orthogonal to all 16 shifted references, so the residual is also nearly orthogonal to the
+  derivative, which lies almost in their span. With antenna B alone, one tap of 0.8 and the true
+  delay 0.2 sample from the grid point, the step is 0.0007 sample. A joint step, which removes the
+  derivative's projection on the references and divides by the remaining energy, reaches 0.206
+  in two steps in floating point. It needs a correlation of the derivative and one more solve
+  per step, about 1,600 cycles more, and is not built.
+- At a grid delay of half a sample the Gram matrix's condition number is about 180, against 40 at
+  whole samples, and 16 fixed-point iterations leave r.r near 30,000 instead of a few hundred. The
+  tap error then reaches about 0.03.
+- The delay is estimated against the cubic Farrow. A pilot with energy near the Nyquist frequency
+  pulls the least-squares optimum toward the grid point, because the interpolator is not flat
+  there.

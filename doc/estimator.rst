@@ -158,7 +158,7 @@ Lane-feed operand register                                              1       
 Two multiplier stages                                                   2       36
 Accumulate; Gp for rows 8 to 15 readable, rounded by 13 bits            1       37
 p.Gp for rows 8 to 15: operand register, two multiplier stages, sum     5       42
-Reciprocal of p.Gp: leading one, align, seed, correction, product      7       49
+Reciprocal of p.Gp: leading one, align, seed, correction, product       7       49
 alpha: multiply and round                                               2       51
 r' four entries a cycle: operand register, multiply, shift, subtract    7       58
 r'.r': the squares in the same bank, summed                             4       62

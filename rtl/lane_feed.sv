@@ -29,7 +29,6 @@ module lane_feed #(
   output logic [31:0] lane_a [LANES],
   output logic [31:0] lane_b [LANES]
 );
-  localparam logic [1:0] SOURCE_SAMPLES = 2'd0;
   localparam logic [1:0] SOURCE_GRAM = 2'd1;
   localparam logic [1:0] SOURCE_STREAMS = 2'd2;
   localparam logic [1:0] STREAM_A = 2'd0;

@@ -32,6 +32,7 @@ def numbers(name):
 def read_lef(paths):
     sites = {}
     macros = {}
+    classes = {}
     outputs = {}
     for path in paths:
         name = None
@@ -48,12 +49,12 @@ def read_lef(paths):
                     size = (float(words[1]), float(words[3]))
                     (sites if kind == "SITE" else macros)[name] = size
                 elif words[0] == "CLASS" and name and kind == "MACRO":
-                    macros.setdefault(name + "/class", words[1])
+                    classes.setdefault(name, words[1])
                 elif words[0] == "PIN" and name:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
                     outputs.setdefault(name, set()).add(pin)
-    return sites, macros, outputs
+    return sites, macros, classes, outputs
 
 
 def read_netlist(path):
@@ -161,7 +162,7 @@ def main():
 
     # Read views and netlist
     lefs = [setting("SC_LEF")] + setting("ADDITIONAL_LEFS").split() + [setting("TECH_LEF")]
-    sites, masters, outputs = read_lef(lefs)
+    sites, masters, classes, outputs = read_lef(lefs)
     site_width, row_height = sites[setting("PLACE_SITE")]
     print(f"floorplan: reading {args.netlist}")
     modules = read_netlist(args.netlist)
@@ -180,8 +181,8 @@ def main():
             return "S"
         return "C"
 
-    macro_insts = [(master, name) for master, name, _ in cells if masters.get(master + "/class") == "BLOCK"]
-    standard = [cell for cell in cells if masters.get(cell[0] + "/class") != "BLOCK"]
+    macro_insts = [(master, name) for master, name, _ in cells if classes.get(master) == "BLOCK"]
+    standard = [cell for cell in cells if classes.get(cell[0]) != "BLOCK"]
     area = {"N": 0.0, "C": 0.0, "S": 0.0}
     scan_area = {"N": 0.0, "C": 0.0, "S": 0.0}
     swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())

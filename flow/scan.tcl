@@ -35,16 +35,16 @@ foreach pair $::env(SCAN_FLOP_MAP) {
 puts "scan: $swapped registers swapped"
 
 # Registers left without scan
-set plain {}
+set unscanned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"
       && [$inst findITerm SCD] eq "NULL"} {
-    lappend plain "[$inst getName] ([$master getName])"
+    lappend unscanned "[$inst getName] ([$master getName])"
   }
 }
-puts "scan: [llength $plain] registers without scan"
-foreach entry [lrange $plain 0 19] {
+puts "scan: [llength $unscanned] registers without scan"
+foreach entry [lrange $unscanned 0 19] {
   puts "scan:   $entry"
 }
 

@@ -136,7 +136,6 @@ module estimator_core #(
   sequencer #(.LANES(LANES)) u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .scan_en              (scan_en),
     .win_waiting          (win_waiting),
     .win_half             (win_half),
     .win_pilot_start      (win_pilot_start),

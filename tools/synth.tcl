@@ -42,6 +42,10 @@ if {$form eq "units"} {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Clock gates
+# Every gate that clock_gate instantiates stays, also one whose enable turns out constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
+
 # Margin beyond the layout's derate
 # Synthesis aims 5% past the sign-off late derate, to leave room for what placement loses.
 set_timing_derate -late 1.10 -cell_delay
@@ -56,28 +60,36 @@ report_results > $out/results.rpt
 report_results
 
 # Cells by unit
+# Each cell counts for its top-level instance and for the instance below that.
 if {$form eq "units"} {
   foreach cell [get_cells *] {
-    set name [get_full_name $cell]
-    set unit [expr {[string first / $name] < 0 ? "(top)" : [lindex [split $name /] 0]}]
-    foreach figure {cells buffers registers} {
-      if {![info exists count($unit,$figure)]} {
-        set count($unit,$figure) 0
+    set path [split [get_full_name $cell] /]
+    set units [list [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]]
+    if {[llength $path] > 2} {
+      lappend units [join [lrange $path 0 1] /]
+    }
+    foreach unit $units {
+      foreach figure {cells buffers registers area} {
+        if {![info exists count($unit,$figure)]} {
+          set count($unit,$figure) 0
+        }
       }
+      incr count($unit,cells)
+      if {[get_property $cell is_buffer]} {
+        incr count($unit,buffers)
+      }
+      if {[string match sg13g2_df* [get_property $cell ref_name]]} {
+        incr count($unit,registers)
+      }
+      set count($unit,area) [expr {$count($unit,area) + [get_property $cell area]}]
+      set seen($unit) 1
     }
-    incr count($unit,cells)
-    if {[get_property $cell is_buffer]} {
-      incr count($unit,buffers)
-    }
-    if {[string match sg13g2_df* [get_property $cell ref_name]]} {
-      incr count($unit,registers)
-    }
-    set area($unit) [expr {[info exists area($unit)] ? $area($unit) + [get_property $cell area] : [get_property $cell area]}]
   }
   set report [open $out/units.rpt w]
-  puts $report [format "%-36s %8s %8s %10s %12s" unit cells buffers registers area_um2]
-  foreach unit [lsort -dictionary [array names area]] {
-    puts $report [format "%-36s %8d %8d %10d %12.1f" $unit $count($unit,cells) $count($unit,buffers) $count($unit,registers) $area($unit)]
+  puts $report [format "%-40s %8s %8s %10s %12s" unit cells buffers registers area_um2]
+  foreach unit [lsort -dictionary [array names seen]] {
+    puts $report [format "%-40s %8d %8d %10d %12.1f" $unit $count($unit,cells) $count($unit,buffers) \
+      $count($unit,registers) $count($unit,area)]
   }
   close $report
   puts "synthesis: cells by unit in $out/units.rpt"

@@ -40,7 +40,10 @@ EQUIV_ROOT := $(realpath build)
 EQUIV_SYNTH = $(patsubst build/%,%,$(SYNTH_DIR))
 # An x that the reference holds may take any value where its findings name one.
 EQUIV_X = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/$(DESIGN_TOP).found),dont_care,free)
-EQUIV_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIB = '$(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', \
+  '$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib', \
+  '$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib'
 
 define equivalence_job
 input_paths:
@@ -48,7 +51,7 @@ input_paths:
   - ['$(1)', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
 verilog_design1_top: '$(DESIGN_TOP)'
 verilog_design2_top: '$(DESIGN_TOP)'
-liberty_files: ['$(EQUIV_LIB)']
+liberty_files: [$(EQUIV_LIB)]
 mode: replace
 golden_x: $(3)
 coarse_cells: true

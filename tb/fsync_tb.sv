@@ -843,6 +843,7 @@ module fsync_tb;
           if (est_valid !== 1'b1) begin
             fail("no result word offered while est_ready is held low with a result waiting");
           end
+          align_driver();
         end
         OP_FIGURE: $display("FIGURE frame_cycles %0d", frame_cycles_max);
         OP_EXPECT_RESULTS: begin

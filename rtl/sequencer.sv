@@ -246,9 +246,7 @@ module sequencer #(
 
   // Reference streams: antenna A samples and antenna B's window for the Farrow
   logic        read_a;
-  logic [8:0]  read_a_index;
   logic        read_b;
-  logic [9:0]  read_b_index;
   logic        read_b_tick;
   logic [1:0]  a_low;
   logic [1:0]  a_valid;
@@ -259,8 +257,25 @@ module sequencer #(
   logic [31:0] window [4];
   logic [9:0]  window_count;
   logic signed [10:0] b_position;
+  logic [8:0]  a_position;
+  logic [8:0]  read_a_index;
 
-  assign b_position = 11'(whole) - 11'sd1 + 11'($signed({1'b0, read_b_index}));
+  // Read positions are counters, so no adder lies between the count and the memory pins
+  logic [8:0] history_position;
+
+  always_ff @(posedge clk) begin
+    if (count == '0) begin
+      b_position <= 11'(whole) - 11'sd1 + 11'(read_b_tick);
+      a_position <= 9'(read_a);
+      history_position <= pilot_start + 9'(hist_rd_en ? 4 : 0);
+    end else begin
+      b_position <= b_position + 11'(read_b_tick);
+      a_position <= a_position + 9'(read_a);
+      history_position <= history_position + 9'(hist_rd_en ? 4 : 0);
+    end
+  end
+
+  assign read_a_index = (count == '0) ? 9'd0 : a_position;
   assign pilot_rd_en_a = read_a;
   assign pilot_rd_addr_a = {copy_a, read_a_index[7:1]};
   assign pilot_rd_en_b = read_b_tick && b_position >= 0 && b_position <= 11'sd255;
@@ -292,7 +307,7 @@ module sequencer #(
 
   // Count window entries; the Farrow starts once four samples are in
   always_ff @(posedge clk) begin
-    if (read_b_tick && read_b_index == 10'd0)
+    if (count == '0)
       window_count <= '0;
     else if (b_valid[1])
       window_count <= window_count + 10'd1;
@@ -312,6 +327,8 @@ module sequencer #(
   assign farrow_x_0 = window[1];
   assign farrow_x_p1 = window[2];
   assign farrow_x_p2 = window[3];
+
+  assign hist_rd_index = {half, (count == '0) ? pilot_start : history_position};
 
   // History reads and the four-sample holding register
   logic [3:0]  hist_valid;
@@ -349,41 +366,32 @@ module sequencer #(
 
   always_comb begin
     hist_rd_en = 1'b0;
-    hist_rd_index = '0;
     read_a = 1'b0;
-    read_a_index = '0;
     read_b_tick = 1'b0;
-    read_b_index = '0;
     
     if (correlate) begin
       if (count[1:0] == 2'd0 && count <= COUNT_BITS'(PASS_LAST_READ)) begin
         hist_rd_en = 1'b1;
-        hist_rd_index = {half, pilot_start + 9'(count)};
       end
       if (!pass && count >= COUNT_BITS'(PASS_REFERENCE_READ) && count < COUNT_BITS'(PASS_REFERENCE_READ + 256)) begin
         read_a = 1'b1;
-        read_a_index = 9'(count - COUNT_BITS'(PASS_REFERENCE_READ));
       end
       if (pass && count >= COUNT_BITS'(1) && count <= COUNT_BITS'(259)) begin
         read_b_tick = 1'b1;
-        read_b_index = 10'(count - COUNT_BITS'(1));
       end
     end
 
     if (refine) begin
       if (count >= COUNT_BITS'(GN_BASE) && reference_offset[1:0] == 2'd0 && count < COUNT_BITS'(GN_BASE + 4 * 259)) begin
         read_b_tick = 1'b1;
-        read_b_index = 10'(reference_offset >> 2);
       end
       if (count >= COUNT_BITS'(GN_BASE + 16) && antenna_offset[1:0] == 2'd0
           && count < COUNT_BITS'(GN_BASE + 16 + 4 * 256)) begin
         read_a = 1'b1;
-        read_a_index = 9'(antenna_offset >> 2);
       end
       if (count >= COUNT_BITS'(GN_FIRST_PUSH) && gn_offset[3:0] == 4'd0
           && count < COUNT_BITS'(GN_FIRST_PUSH + 16 * 66)) begin
         hist_rd_en = 1'b1;
-        hist_rd_index = {half, pilot_start + 9'(gn_offset >> 2)};
       end
     end
   end
@@ -467,15 +475,28 @@ module sequencer #(
   assign gram_rd_en = solve_read;
   assign gram_rd_addr = {grid, solve_index};
 
-  // Gauss-Newton strobes: model I and Q, then slope I and Q, summed across the lanes
+  // Gauss-Newton strobes: model I and Q, then slope I and Q, summed across the lanes; decoded a
+  // cycle early and registered, because they steer the update unit's adder tree
   logic [COUNT_BITS-1:0] sum_offset;
-  logic [8:0]            model_sample;
+  logic                  sum_next;
+  logic [1:0]            sample_slot;
 
-  assign sum_offset = count - COUNT_BITS'(GN_FIRST_SUM);
-  assign model_sample = 9'(sum_offset >> 2);
-  assign refine_sum = refine && count >= COUNT_BITS'(GN_FIRST_SUM) && count <= COUNT_BITS'(GN_LAST_PUSH + 9);
-  assign refine_phase = sum_offset[1:0];
-  assign refine_sample = holding[model_sample[1:0]];
+  assign sum_offset = count - COUNT_BITS'(GN_FIRST_SUM - 1);
+  assign sum_next = refine && count >= COUNT_BITS'(GN_FIRST_SUM - 1) && count <= COUNT_BITS'(GN_LAST_PUSH + 8);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      refine_sum <= 1'b0;
+    else
+      refine_sum <= sum_next;
+  end
+
+  always_ff @(posedge clk) begin
+    refine_phase <= sum_offset[1:0];
+    sample_slot <= sum_offset[3:2];
+  end
+
+  assign refine_sample = holding[sample_slot];
   assign refine_start = refine && count == '0;
   assign refine_finish = refine && count == COUNT_BITS'(GN_FINISH);
 

@@ -17,28 +17,26 @@ module split_multiplier #(
 
   logic signed [A_BITS+LOW_BITS:0]    low_product;
   logic signed [A_BITS+HIGH_BITS-1:0] high_product;
-  logic                               stage_round;
-  logic                               stage_negative;
   logic                               second_enable;
-  logic signed [BITS-1:0]             addend;
+  logic signed [A_BITS+LOW_BITS+1:0]  addend;
 
   // Partial products of the two halves of b
   always_ff @(posedge clk) begin
     second_enable <= enable;
     if (enable) begin
-      low_product    <= (A_BITS+LOW_BITS+1)'(a) * (A_BITS+LOW_BITS+1)'($signed({1'b0, b[LOW_BITS-1:0]}));
-      high_product   <= (A_BITS+HIGH_BITS)'(a) * (A_BITS+HIGH_BITS)'($signed(b[B_BITS-1:LOW_BITS]));
-      stage_round    <= round;
-      stage_negative <= a[A_BITS-1] ^ b[B_BITS-1];
+      low_product  <= (A_BITS+LOW_BITS+1)'((A_BITS+LOW_BITS+2)'(a) * (A_BITS+LOW_BITS+2)'($signed({1'b0, b[LOW_BITS-1:0]}))
+                                           + addend);
+      high_product <= (A_BITS+HIGH_BITS)'(a) * (A_BITS+HIGH_BITS)'($signed(b[B_BITS-1:LOW_BITS]));
     end
   end
 
-  // Rounding constant: bits above ROUND_SHIFT then hold the product rounded half away from zero
-  assign addend = stage_round ? BITS'((2 ** (ROUND_SHIFT - 1)) - int'(stage_negative)) : '0;
+  // Rounding constant, added as one more row of the low half: the bits above ROUND_SHIFT then hold
+  // the product rounded half away from zero
+  assign addend = round ? (A_BITS+LOW_BITS+2)'((2 ** (ROUND_SHIFT - 1)) - int'(a[A_BITS-1] ^ b[B_BITS-1])) : '0;
 
   // Sum of the halves
   always_ff @(posedge clk) begin
     if (second_enable)
-      product <= (BITS'(high_product) <<< LOW_BITS) + BITS'(low_product) + addend;
+      product <= (BITS'(high_product) <<< LOW_BITS) + BITS'(low_product);
   end
 endmodule

@@ -36,4 +36,12 @@ for file in $cases/*.hex; do
     failed=1
   fi
 done
+# The bench must fail on a wrong expectation
+if $build/obj_bench/Vestimator_tb +case=$cases/noise_free.hex +corrupt > $build/corrupt.log 2>&1 \
+   && tail -5 $build/corrupt.log | grep -q "^BENCH PASS"; then
+  echo "run_bench: a corrupted expectation passed"
+  failed=1
+else
+  echo "run_bench: a corrupted expectation fails, as it must"
+fi
 [ $failed = 0 ] && echo "run_bench: all cases passed" || { echo "run_bench: failures"; exit 1; }

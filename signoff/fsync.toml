@@ -34,18 +34,18 @@ reason = "both reset pins are asynchronous and pass through a reset_sync into ea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.write_gray", "u_in_fifo.read_gray"]
+from = ["u_frontend.u_in_fifo.write_gray", "u_frontend.u_in_fifo.read_gray"]
 reason = "FIFO pointers in Gray code, each sampled by a two-flop sync_cell in the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.discard_count"]
-to = ["u_in_fifo.u_discard_sync.capture_stage"]
+from = ["u_frontend.u_in_fifo.discard_count"]
+to = ["u_frontend.u_in_fifo.u_discard_sync.capture_stage"]
 reason = "the core side's discard flag, sampled by a two-flop sync_cell in the sample domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_in_fifo.entries[*].word"]
+from = ["u_frontend.u_in_fifo.entries[*].word"]
 reason = "FIFO words, read through the core side's read pointer, which reaches a word only after the synchronized write pointer shows it written"
 
 [[inserted]]

@@ -111,7 +111,7 @@ module sample_history (
   always_ff @(posedge clk) begin
     if (read_valid[1]) begin
       for (int k = 0; k < 4; k++) begin
-        rd_data[k] <= bank_data[2'(k + int'(read_offset[1]))];
+        rd_data[k] <= bank_data[read_offset[1] + 2'(k)];
       end
     end
   end

@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

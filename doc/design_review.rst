@@ -6,7 +6,7 @@ cases through it: area and pin counts against the floorplan, timing budgets acro
 corners, the clock and power plans, and the design's own hazards. Each finding below was shown with
 a failing case, and the plan was corrected as listed. The last column names the test or run in this
 repository that covers the fix. The bench runs are those of the top-level testbench, selected with
-``+test=NAME``.
+``+test=NAME``. The unit cases of the estimator are listed in *Estimator*, section Verification.
 
 Plan review
 -----------
@@ -47,7 +47,7 @@ Plan review
      - r' is formed four entries a cycle, and p'[0] = r'[0] + (r'.r') q, with q = p[0] / r.r formed
        during the Gram reads. beta is formed beside that path. The tail takes 37 cycles.
      - Assertion in the sequencer on the last-Gram-read to p'[0]-readable latency, in every
-       iteration of every run
+       iteration of every simulation
    * - DR-4
      - High
      - x, r and p fill all 48 register-file entries. Hypothesis 4 clears x, so the taps of the best
@@ -56,21 +56,22 @@ Plan review
        the frame budget.
      - A 16-entry best-taps store outside the register file, filled during the next correlation.
        The cost is the sum of alpha times r.r, held in one 40-bit register, the same in the model.
-     - ``middle_best``
+     - ``middle_best``, and the estimator unit case of that name
    * - DR-5
      - Medium
      - x'[0] = x[0] + alpha p[0] was computed in the next Gram reads, after p'[0] had been written,
        so it used the new p[0]. In iteration 1, x'[0] came out as alpha (r'[0] + beta b[0]) instead
        of alpha b[0].
      - x'[c] is computed in the same cycle as p'[c], from one read of the old p[c].
-     - ``middle_best``
+     - ``middle_best``, and the estimator unit bench, which compares every x written by the solve
+       with the model's x after that iteration
    * - DR-6
      - Medium
      - p leaves the register file with 18 bits, but the lane operand has 16. A p = b near 100,000
        cannot enter the lane, and a separate narrowing stage would add a cycle to the tail.
      - p and x are rounded half away from zero and saturated to 16 bits inside the read cycle,
        ahead of the broadcast register, at the same point in the model.
-     - ``full_scale``
+     - ``full_scale``, and the estimator unit case of that name
    * - DR-7
      - High
      - Each side of the input FIFO was cleared by its own reset only. A sample reset alone in
@@ -110,13 +111,14 @@ Plan review
      - The solve stops at or below a threshold of at least 1 LSB and ends when p.Gp is zero or
        negative. A Gauss-Newton step below an energy floor is skipped and flagged, and every step is
        clamped to half a grid step. The reciprocal of zero is defined.
-     - ``noise_free``
+     - ``noise_free``, and the estimator unit cases ``noise_free``, ``curvature_end`` and
+       ``silent_b``
    * - DR-11
      - Medium
      - 256 complex products of full-scale negative operands sum to 2^39, one past the largest 40-bit
        signed value, so the accumulator wrapped.
      - The accumulators saturate, as in the model.
-     - ``full_scale``
+     - ``full_scale``, and the estimator unit case of that name
    * - DR-12
      - Medium
      - The cell limit of 220,000 lets the size check pass a netlist of up to 330,000 cells, more
@@ -155,8 +157,8 @@ the covering test has run.
        orthogonal to the shifted antenna B references. With antenna B alone, no noise, one tap at
        the centre and a true delay 0.2 sample off the grid point, the step is about 0.005 sample.
      - A joint step on taps and delay, with one more CG solve.
-     - A model case with these inputs, comparing the refined delay with the true delay, and the
-       same case in the estimator's unit tests
+     - The estimator's Gauss-Newton check against floating point, with these inputs, comparing
+       the refined delay with the true one
      -
    * - 2
      - Either reset clears, asynchronously, flops that feed running logic in the other domain (FIFO

@@ -48,6 +48,8 @@ Pilot reference         ``pilot_ref``         core_clk     Two 256x64 banks, ant
 Farrow resampler        ``farrow``            core_clk     Cubic Farrow filter that delays antenna B's reference and
                                                            gives its derivative
 Gram store              ``gram_store``        core_clk     Four 256x64 banks, bank b feeds lanes 2b and 2b+1
+Lane feed               ``lane_feed``         core_clk     Sample and reference delay lines and operand registers
+                                                           toward the lanes
 Lanes                   ``mac_lane``          core_clk     ``LANES`` complex MACs with 16-bit operands, a two-stage
                                                            multiplier and two saturating 40-bit accumulators
 Register file           ``regfile``           core_clk     48 entries of 18-bit I/Q, six read and three write
@@ -108,8 +110,11 @@ Result packet                                   32              1            32
 Total                                                                        24,384
 ==============================================  ==============  ===========  ===========
 
-That leaves 576 cycles, or 2.3% of the frame. The testbench's workload run measures the real
-figure. It prints ``FIGURE frame_cycles N``, where N is the largest count over its frames of core
+That leaves 576 cycles, or 2.3% of the frame. As built, a hypothesis takes 1,654 cycles against
+the 1,696 allowed here, because correlation and the load of b take longer than planned and an
+iteration takes less, and a Gauss-Newton step takes well under its allowance. *Estimator*, section
+Frame budget, gives the steps as built and the count that its unit bench measured. The top-level
+testbench's workload run measures the figure that counts. It prints ``FIGURE frame_cycles N``, where N is the largest count over its frames of core
 cycles from the end of capture to the last word of the result packet, with 12 hypotheses of 16
 iterations each. The sign-off records it as ``bench_frame_cycles`` and holds it to the goal in
 `Targets`_. The measured figure is kept in the run table in ``runs/``.
@@ -319,9 +324,11 @@ Sizing
 ------
 
 ``LANES`` sets the size. Eight lanes are planned, and the requirements accept 2 to 10. The row
-mapping takes 2, 4 and 8, because the lanes must divide the 16 rows evenly and the Gram store gives
-at most eight entries a cycle. Only eight lanes meet the frame budget with 12 hypotheses. At four
-lanes one hypothesis takes 1,024 + 16 x 104 + 32 = 2,720 cycles.
+mapping can serve 2, 4 and 8, because the lanes must divide the 16 rows evenly and the Gram store
+gives at most eight entries a cycle. Only eight lanes meet the frame budget with 12 hypotheses. At
+four lanes one hypothesis would take 1,024 + 16 x 104 + 32 = 2,720 cycles by the plan's figures.
+Only the mapping for eight lanes is written, and any other value of ``LANES`` stops elaboration
+with an error (*Estimator*, section Lane count).
 
 ================  ===============
 Unit              Planned cells

@@ -111,8 +111,11 @@ After the resets are released and ``in_ready`` is high, load the block in this o
 The packet formats, the registers and the point at which each setting takes effect are given in
 *Interface*, section Configuration packets. A core reset clears the registers, the table and every
 Gram valid bit, so load the whole sequence again after it. A sample reset alone keeps the
-configuration, but send the no-operation packet again before the next packet. The host-side
-helpers that build Gram matrices and packets are described in *Estimator parts*.
+configuration, but send the no-operation packet again before the next packet.
+
+The Gram matrices and ``B_SHIFT`` must share one scale, or the taps come out scaled by a power of
+two. *Estimator*, section Scaling by the host, gives the rule, and the host-side helpers described
+in *Estimator parts* build the matrices and every kind of packet.
 
 Reading a result
 ----------------

@@ -9,7 +9,7 @@ it:
 - *Interface*, the ports, packets, registers, result packet, resets and ordering rules.
 - *Front end*, the input FIFO, resets, decoder, derotator, capture and memories.
 - *Estimator*, the estimator arithmetic, its schedules and the frame budget.
-- *Estimator parts*, the register file, Farrow resampler, result packer and host helpers.
+- *Estimator parts*, the register file, Farrow resampler, result packer and host functions.
 - *Integration notes*, the views delivered and how to connect and configure the block.
 - *Design review*, the faults found in the plan, their fixes and the tests that cover them.
 

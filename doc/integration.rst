@@ -114,7 +114,7 @@ Gram valid bit, so load the whole sequence again after it. A sample reset alone 
 configuration, but send the no-operation packet again before the next packet.
 
 The Gram matrices and ``B_SHIFT`` must share one scale, or the taps come out scaled by a power of
-two. *Estimator*, section Scaling by the host, gives the rule, and the host-side helpers described
+two. *Estimator*, section Scaling by the host, gives the rule, and the host functions described
 in *Estimator parts* build the matrices and every kind of packet.
 
 Reading a result

@@ -15,14 +15,3 @@ it:
 
 The physical flow is described in *Physical flow* beside its scripts, and the layout runs in
 *Layout runs*.
-
-.. toctree::
-   :hidden:
-
-   specification
-   interface
-   frontend
-   estimator
-   estimator_parts
-   integration
-   design_review

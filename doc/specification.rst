@@ -110,14 +110,15 @@ Result packet                                   32              1            32
 Total                                                                        24,384
 ==============================================  ==============  ===========  ===========
 
-That leaves 576 cycles, or 2.3% of the frame. As built, a hypothesis takes 1,654 cycles against
-the 1,696 allowed here, because correlation and the load of b take longer than planned and an
-iteration takes less, and a Gauss-Newton step takes well under its allowance. *Estimator*, section
-Frame budget, gives the steps as built and the count that its unit bench measured. The top-level
-testbench's workload run measures the figure that counts. It prints ``FIGURE frame_cycles N``, where N is the largest count over its frames of core
-cycles from the end of capture to the last word of the result packet, with 12 hypotheses of 16
-iterations each. The sign-off records it as ``bench_frame_cycles`` and holds it to the goal in
-`Targets`_. The measured figure is kept in the run table in ``runs/``.
+That leaves 576 cycles, or 2.3% of the frame. As built, a hypothesis takes 1,654 cycles against the
+1,696 allowed here, because correlation and the load of b take longer than planned and an iteration
+takes less, and a Gauss-Newton step takes well under its allowance. *Estimator*, section Frame
+budget, gives the steps as built and the count that its unit bench measured. The top-level
+testbench's workload run measures the figure that counts. It prints ``FIGURE frame_cycles N``, where
+N is the largest count over its frames of core cycles from the end of capture to the last word of
+the result packet, with 12 hypotheses of 16 iterations each. The sign-off records it as
+``bench_frame_cycles`` and holds it to the goal in `Targets`_. The measured figure is kept in the
+run table in ``runs/``.
 
 Memories
 --------

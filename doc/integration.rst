@@ -28,8 +28,8 @@ Netlist                ``make netlist``       Final netlist after routing, scan 
 SPEF                   ``make spef``          Parasitics extracted from the routed block
 SDC                    ``make sdc``           Constraints of the two modes, ``func`` and
                                               ``shift``
-Run records            none, in ``runs/``     Table of runs and a record of each run that
-                                              decided something
+Run records            none                   Table of runs in ``runs/`` and a record of each
+                                              run that decided something
 =====================  =====================  ==================================================
 
 Place the block unrotated (R0). Its TopMetal1 straps must run north-south so that the chip's

@@ -226,7 +226,6 @@ module update_unit #(
   logic [1:0]  scalar_stage_operation;
   logic [25:0] scalar_high;
   logic [24:0] scalar_low;
-  logic [34:0] scalar_product;
   logic [35:0] scalar_corrected;
   logic [34:0] scalar_rounded;
   logic [16:0] scalar_result;
@@ -239,9 +238,8 @@ module update_unit #(
     end
   end
 
-  assign scalar_product = {scalar_high, 8'd0} + 35'(scalar_low);
-  assign scalar_corrected = 36'h100004000 - 36'(scalar_product);
-  assign scalar_rounded = (scalar_product + 35'h8000) >> 16;
+  assign scalar_corrected = 36'h100004000 - {2'b0, scalar_high, 8'd0} - 36'(scalar_low);
+  assign scalar_rounded = ({scalar_high, 8'd0} + 35'(scalar_low) + 35'h8000) >> 16;
 
   always_ff @(posedge clk) begin
     if (scalar_stage_operation == OPERATION_CORRECTION)
@@ -519,23 +517,40 @@ module update_unit #(
   end
 
   // Sum of eight: the bank's products, or lane accumulators for the load and Gauss-Newton
+  // Lane values are registered first, because they come from lanes across the block
+  logic               tree_from_lanes;
+  logic signed [39:0] lane_value [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tree_from_lanes <= 1'b0;
+    else
+      tree_from_lanes <= tree_lanes;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 8; unit++) begin
+      if (tree_lanes) begin
+        if (tree_one_lane && tree_lane != 3'(unit))
+          lane_value[unit] <= '0;
+        else if (tree_component)
+          lane_value[unit] <= lane_result[unit][tree_result][39:0];
+        else
+          lane_value[unit] <= lane_result[unit][tree_result][79:40];
+      end
+    end
+  end
+
   always_comb begin
     tree_sum = '0;
     for (int unit = 0; unit < 8; unit++) begin
-      if (!tree_lanes)
-        tree_input[unit] = 44'(bank_product[unit]);
-      else if (tree_one_lane && tree_lane != 3'(unit))
-        tree_input[unit] = '0;
-      else if (tree_component)
-        tree_input[unit] = 44'($signed(lane_result[unit][tree_result][39:0]));
-      else
-        tree_input[unit] = 44'($signed(lane_result[unit][tree_result][79:40]));
+      tree_input[unit] = tree_from_lanes ? 44'(lane_value[unit]) : 44'(bank_product[unit]);
       tree_sum = tree_sum + tree_input[unit];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree_lanes)
+    if (tree_from_lanes)
       lane_sum <= tree_sum;
   end
 
@@ -625,6 +640,8 @@ module update_unit #(
   end
 
   // Load of b: one component a cycle through the tree, round by B_SHIFT, write r, p and x = 0
+  logic       load_sum;
+  logic [4:0] load_sum_index;
   logic [4:0] load_round_index;
   logic [3:0] load_entry;
   logic [3:0] load_write_entry;
@@ -636,6 +653,7 @@ module update_unit #(
     if (!rst_n) begin
       loading         <= 1'b0;
       load_count      <= '0;
+      load_sum        <= 1'b0;
       load_round      <= 1'b0;
       load_write      <= 1'b0;
       load_done       <= 1'b0;
@@ -643,7 +661,8 @@ module update_unit #(
     end else begin
       load_last_stage <= {load_last_stage[1:0], load_write && load_entry == 4'd15};
       load_done  <= load_last_stage[2];
-      load_round <= loading;
+      load_sum   <= loading;
+      load_round <= load_sum;
       load_write <= load_round && load_round_index[0];
       if (load_start) begin
         loading    <= 1'b1;
@@ -657,7 +676,8 @@ module update_unit #(
   end
 
   always_ff @(posedge clk) begin
-    load_round_index <= load_count[4:0];
+    load_sum_index   <= load_count[4:0];
+    load_round_index <= load_sum_index;
     if (load_round) begin
       if (load_round_index[0])
         load_q <= saturate_entry(48'(shift_output[0]));
@@ -961,6 +981,8 @@ module update_unit #(
   end
 
   // Gauss-Newton sums: model and slope across the lanes, one component a cycle, then the residual
+  logic               sum_pending;
+  logic [1:0]         pending_phase;
   logic               sum_valid;
   logic [1:0]         sum_phase;
   logic signed [17:0] rounded_sum;
@@ -982,16 +1004,19 @@ module update_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_pending <= 1'b0;
       sum_valid <= 1'b0;
       refine_operands_ready <= 1'b0;
     end else begin
-      sum_valid <= refine_sum;
+      sum_pending <= refine_sum;
+      sum_valid <= sum_pending;
       refine_operands_ready <= sum_valid && sum_phase == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_phase <= refine_phase;
+    pending_phase <= refine_phase;
+    sum_phase <= pending_phase;
     if (refine_sum && refine_phase == 2'd0)
       sample_delayed <= refine_sample;
     if (sum_valid) begin

@@ -365,7 +365,7 @@ def check_density(check, design, plan, sizes, classes):
         x, y = component["location"]
         area = width * height
         cell_area += area
-        if base_name(name).startswith("u_regfile/") or base_name(name).startswith("u_regfile."):
+        if base_name(name).startswith(setting("REGFILE_INSTANCE") + "/"):
             regfile_area += area
         for key, box in plan["regions"].items():
             if box[0] <= x + width / 2 < box[2] and box[1] <= y + height / 2 < box[3]:

@@ -105,8 +105,11 @@ def flatten(modules, top, masters):
 
 
 def hierarchical(name):
-    parts = re.split(r"[./]", name, maxsplit=1)
-    return parts[0] if len(parts) > 1 else None
+    # Unit of a cell: its first two levels of hierarchy, or one where the second is the leaf
+    parts = re.split(r"[./]", name)
+    if len(parts) < 2:
+        return None
+    return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
 
 
 def label_cells(cells, outputs, region_of):
@@ -377,9 +380,9 @@ def main():
     for row in rows:
         lines.append(f"{row['name']:11} {row['orient']:6} {row['x_min']:8.2f} {row['x_max']:8.2f} "
                      f"{row['macros'][0]['y']:8.2f}  " + " ".join(m["name"] for m in row["macros"]))
-    lines += ["", "unit                     region   cells   area um2"]
+    lines += ["", "unit                             region   cells   area um2"]
     for unit, (region, count, unit_area) in sorted(by_unit.items(), key=lambda item: -item[1][2]):
-        lines.append(f"{unit:24} {region:6} {count:7} {unit_area:10.0f}")
+        lines.append(f"{unit:32} {region:6} {count:7} {unit_area:10.0f}")
     with open(os.path.join(args.out, "plan.rpt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[:15]))

@@ -69,7 +69,7 @@ PICTURE = runs/place.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB)
+$(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB) flow/picture.py flow/def_reader.py
 	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
 	  --plan $(FLOW_DIR)/floorplan/plan.json --out $@
 

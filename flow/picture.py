@@ -31,19 +31,19 @@ LAYERS = [
 # Register colours by unit
 UNITS = [
     (r"u_regfile", "regfile"),
-    (r"(g_lane|u_lane|lane)", "lanes"),
-    (r"u_(frontend|history|sample_history|in_fifo|capture|reset)", "front"),
+    (r"(g_lane|u_lane)", "lanes"),
+    (r"u_(frontend|history|sample_history)", "front"),
     (r"u_(pilot|farrow)", "north"),
     (r"u_gram", "gram"),
 ]
 
 
 def group_of(name):
-    unit = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)
-    if len(unit) < 2:
+    parts = re.split(r"[./]", name.replace("\\", ""))
+    if len(parts) < 2:
         return "logic"
     for pattern, group in UNITS:
-        if re.match(pattern, unit[0]):
+        if any(re.match(pattern, part) for part in parts[:-1]):
             return group
     return "other"
 
@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
     # Read the placement

@@ -9,6 +9,71 @@ source $::env(FLOW_DIR)/floorplan/plan.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
+# Registers at the SRAM outputs
+# Each A_DOUT register goes into the first two rows in front of its pin, held there through global
+# placement, because the slow-corner read leaves under 1 ns for the wire and the setup.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set dbu [$block getDbUnitsPerMicron]
+set pinned {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set facing_south [expr {[$macro getOrient] eq "R0"}]
+  set edge [expr {$facing_south ? [$box yMin] - $halo_y * $dbu : [$box yMax] + $halo_y * $dbu}]
+
+  # Two rows in front of the pins
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} {
+      continue
+    }
+    if {$facing_south && [$row_box yMax] <= $edge || !$facing_south && [$row_box yMin] >= $edge} {
+      lappend rows [list [expr {abs([$row_box yMin] - $edge)}] $row]
+    }
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 1]
+  if {[llength $rows] != 2} {
+    error "place: no rows in front of [$macro getName]"
+  }
+
+  # Registers in pin order
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        set pin_box [$iterm getBBox]
+        lappend registers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$load getInst]]
+      }
+    }
+  }
+
+  # Fill both rows from the west, each register as near its pin as the row allows
+  set next_free [list [$box xMin] [$box xMin]]
+  foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set lane [expr {[lindex $next_free 1] < [lindex $next_free 0] ? 1 : 0}]
+    set row [lindex $rows $lane 1]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {max($pin_x - $width / 2, [lindex $next_free $lane])}]
+    set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lset next_free $lane [expr {$x + $width}]
+    lappend pinned $inst
+  }
+}
+puts "place: [llength $pinned] SRAM output registers placed at their pins"
+
 # Global placement
 set placement_options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -19,9 +84,12 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 puts "place: global placement done"
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # Restitch chains by location
-set chains [scan_assign [scan_domains $block] scan_by_location]
+set chains [scan_assign [scan_domains $block] scan_by_location 1]
 scan_stitch $block $chains
 scan_report $chains
 
@@ -79,6 +147,31 @@ lassign [corner_slack min fast] worst total
 puts [format "place: hold fast corner WNS %.3f ns TNS %.3f ns" $worst $total]
 lassign [corner_slack min slow] worst total
 puts [format "place: hold slow corner WNS %.3f ns TNS %.3f ns" $worst $total]
+
+# Failing endpoints by unit
+set margin [expr {-$::env(PLACE_WNS_LIMIT_PCT) / 100.0 * [get_property [get_clocks core_clk] period]}]
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set end [get_full_name [get_property $path endpoint]]
+  set unit [join [lrange [split $end ./] 0 1] .]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 0 [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] $end]
+  }
+  dict set units $unit [lreplace [dict get $units $unit] 0 1 \
+    [expr {[lindex [dict get $units $unit] 0] + 1}] \
+    [expr {[lindex [dict get $units $unit] 1] + ([get_property $path slack] < $margin)}]]
+}
+set failing [open $stage_dir/failing.rpt w]
+puts $failing [format "%-32s %8s %10s %9s  %s" unit endpoints "beyond" "worst ns" "worst path"]
+dict for {unit entry} $units {
+  lassign $entry count beyond worst start end
+  set line [format "%-32s %8d %10d %9.3f  %s -> %s" $unit $count $beyond $worst $start $end]
+  puts $failing $line
+  puts "place: failing $line"
+}
+close $failing
 
 # Register file read paths
 set read_registers [get_pins "$::env(REGFILE_INSTANCE)/rd_*/D"]

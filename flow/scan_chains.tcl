@@ -236,8 +236,27 @@ proc scan_by_location {registers count} {
   return $ordered
 }
 
+# Register nearest to a port, skipping crossing endpoints
+proc scan_nearest {registers port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach inst $registers {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {($best eq "" || $distance < $best_distance) && ![scan_crossing_end $inst]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Chains of every domain in chain-number order
-proc scan_assign {domains order_proc} {
+# With near_ends, each chain ends on the register nearest its scan_out pin, because that last
+# path is timed in functional mode against the port's budget.
+proc scan_assign {domains order_proc {near_ends 0}} {
   set clocks $::env(SCAN_CHAIN_CLOCKS)
   foreach clock [dict keys $domains] {
     if {[lsearch -exact $clocks $clock] < 0} {
@@ -247,9 +266,18 @@ proc scan_assign {domains order_proc} {
   set chains [lrepeat [llength $clocks] {}]
   foreach clock [lsort -unique $clocks] {
     set numbers [lsearch -all -exact $clocks $clock]
-    set registers [$order_proc [dict get $domains $clock] [llength $numbers]]
-    foreach number $numbers chain [scan_split $registers [llength $numbers]] {
-      lset chains $number $chain
+    set registers [dict get $domains $clock]
+    set ends {}
+    if {$near_ends} {
+      foreach number $numbers {
+        set last [scan_nearest $registers "$::env(SCAN_OUT)\[$number\]"]
+        lappend ends $last
+        set registers [lsearch -all -inline -not -exact $registers $last]
+      }
+    }
+    set registers [$order_proc $registers [llength $numbers]]
+    foreach number $numbers chain [scan_split $registers [llength $numbers]] last $ends {
+      lset chains $number [concat $chain $last]
     }
   }
   return $chains

@@ -43,9 +43,8 @@ export BAND_N_MIN_HEIGHT = 60
 export BAND_S_MIN_HEIGHT = 120
 export BAND_EDGE_MARGIN = 4
 export REGION_MAX_DENSITY = 65
-export REGION_N_CELLS = u_pilot* u_farrow*
-export REGION_S_CELLS = u_frontend* u_history* u_sample_history* u_reset* u_in_fifo* u_pkt_decoder* \
-  u_phase_accum* u_cordic* u_ds_out* u_capture*
+export REGION_N_CELLS = u_pilot* *u_farrow*
+export REGION_S_CELLS = u_frontend* u_history* u_sample_history* u_reset*
 export MAKE_TRACKS = Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 \
   Metal5 0.48 0.42 TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
 
@@ -90,12 +89,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED = 1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
-export REGFILE_INSTANCE = u_regfile
+export REGFILE_INSTANCE = u_estimator.u_regfile
 export REGFILE_MAX_AREA_PCT = 30
 export REPORT_PATH_COUNT = 10
+export PLACE_WNS_LIMIT_PCT = 5
 
 PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED SETUP_SLACK_MARGIN \
   TNS_END_PERCENT REGFILE_INSTANCE \
-  REGFILE_MAX_AREA_PCT REPORT_PATH_COUNT
+  REGFILE_MAX_AREA_PCT REPORT_PATH_COUNT PLACE_WNS_LIMIT_PCT

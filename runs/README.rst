@@ -10,6 +10,8 @@ Run  Netlist                     Setup WNS   Setup TNS   Hold WNS   Region densi
 ===  ==========================  ==========  ==========  =========  ==================  ====================
 1    Stand-in top, landed units  -0.209      -3.167      -0.567     65.3 / 63.2 / 64.5  ``flow_bringup.rst``
 2    Run 1 with the update unit  -0.825      -82.037     -0.582     63.7 / 65.9 / 66.6  ``flow_bringup.rst``
+3    Block, ``5cefc9b03292``     -0.433      -15.787     -0.593     66.7 / 67.1 / 66.5  ``first_placement.rst``
 ===  ==========================  ==========  ==========  =========  ==================  ====================
 
-Runs 1 and 2 are not the design. They exercised the flow before the top module existed.
+Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
+netlist of a run is named by the start of its SHA-256.

@@ -109,6 +109,34 @@ optimize_mirroring
 check_placement -verbose
 puts "place: legal"
 
+# Scan enable tree
+set level [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+set depth 0
+set repeaters 0
+set widest 0
+while {[llength $level] > 0} {
+  set next {}
+  foreach net $level {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+        incr repeaters
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level $next
+  incr depth
+}
+puts "place: scan enable tree of $repeaters repeaters, $depth levels, at most $widest loads a net"
+
 # Save the stage
 write_db $stage_dir/$::env(DESIGN_NAME).odb
 write_def $stage_dir/$::env(DESIGN_NAME).def

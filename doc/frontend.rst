@@ -11,7 +11,7 @@ The stream runs through these modules, all on ``core_clk`` after the FIFO:
 =================  ===============================================================================
 Module             Function
 =================  ===============================================================================
-``reset_ctrl``     four reset synchronizers, each reset pin into both domains
+``reset_ctrl``     six reset synchronizers: both pins and the power-up clear into both domains
 ``in_fifo``        16 x 34-bit asynchronous FIFO with Gray pointers and a flush handshake
 ``pkt_decoder``    packets, shadow and committed registers, memory writes, sample output register
 ``phase_accum``    24-bit phase per sample, ``FREQ`` loaded at the frame marker
@@ -135,23 +135,27 @@ pointer directly, and an entry is at least three core cycles old when it is firs
 the storage crosses clock domains and needs a data-path delay bound in the constraints, not a false
 path.
 
-``reset_ctrl`` holds the four synchronizers:
+``reset_ctrl`` holds six synchronizers:
 
-=====================  ===========  ==================================================================
-Output                 Domain       Behaviour
-=====================  ===========  ==================================================================
-``sample_rst_sync_n``  sample       ``sample_rst_n``, asserted at once, released after two edges
-``core_in_sample_n``   sample       ``core_rst_n`` through two flops on both edges, a synchronous clear
-``core_rst_sync_n``    core         ``core_rst_n``, asserted at once, released after two edges
-``sample_in_core_n``   core         ``sample_rst_n`` through two flops on both edges, a synchronous clear
-``power_up_n``         both         low only while both pins are low
-=====================  ===========  ==================================================================
+=======================  ===========  ====================================================================
+Output                   Domain       Behaviour
+=======================  ===========  ====================================================================
+``sample_rst_sync_n``    sample       ``sample_rst_n``, asserted at once, released after two edges
+``core_in_sample_n``     sample       ``core_rst_n`` through two flops on both edges, a synchronous clear
+``power_up_sample_n``    sample       power-up clear, asserted at once, released after two edges
+``core_rst_sync_n``      core         ``core_rst_n``, asserted at once, released after two edges
+``sample_in_core_n``     core         ``sample_rst_n`` through two flops on both edges, a synchronous clear
+``power_up_core_n``      core         power-up clear, asserted at once, released after two edges
+=======================  ===========  ====================================================================
 
-In test mode each synchronizer passes its pins straight through. A reset pin clears flops of the other
-domain asynchronously only through ``power_up_n``, that is, when both resets are low. The pointers,
-their synchronizers and the FIFO's cross-domain flags clear only on ``power_up_n``. A reset of one
-domain alone reaches the other domain as a synchronous clear, so no running logic samples a flop
-that is changing.
+The power-up clear is low only while both pins are low. It is the asynchronous clear of the two
+synchronizers behind ``core_in_sample_n`` and ``sample_in_core_n``, and it reaches the FIFO through
+``power_up_sample_n`` and ``power_up_core_n``. The pointers, their synchronizers and the FIFO's
+cross-domain flags clear only on these two. The raw pins reach nothing but the six synchronizers, so
+every clear in the FIFO is released on its own clock. A reset of one domain alone never clears a flop
+of the other domain asynchronously. It reaches the other domain as a synchronous clear, so no running
+logic samples a flop that is changing. In test mode each synchronizer passes its pins straight
+through.
 
 Sample reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -177,11 +181,18 @@ The core side clears at once and discards. ``in_ready`` is the AND of its regist
 ``core_in_sample_n``, so it falls after at most three ``sample_clk`` edges. Words accepted in those
 cycles are discarded with the rest. The sample side then waits for the discard handshake as above.
 
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Both domains clear at once, the FIFO pointers and their synchronizers included. In each domain the
+power-up clear is released two edges after the first pin rises, and the discard handshake then runs
+as after a single reset.
+
 Recovery
 ~~~~~~~~
 
 ``tests/unit/frontend/fifo_tb.sv`` (80 and 150 MHz, seed 7 of the runner) measured ``in_ready`` high
-again 8 to 11 ``sample_clk`` cycles after a sample reset is released and 9 to 14 after a core reset,
+again 8 to 11 ``sample_clk`` cycles after a sample reset is released and 9 to 12 after a core reset,
 and a word was taken in the first cycle that ``in_ready`` was high after every reset.
 
 Packet decoder

@@ -45,7 +45,8 @@ module frontend (
   input  logic        win_release
 );
 
-  logic        power_up_n;
+  logic        power_up_sample_n;
+  logic        power_up_core_n;
   logic        sample_rst_sync_n;
   logic        core_in_sample_n;
   logic        sample_in_core_n;
@@ -74,14 +75,16 @@ module frontend (
   reset_ctrl u_reset_ctrl (
     .sample_clk(sample_clk), .core_clk(core_clk),
     .sample_rst_n(sample_rst_n), .core_rst_n(core_rst_n), .test_mode(test_mode),
-    .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
+    .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
+    .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n)
   );
 
   // Clock crossing
   in_fifo u_in_fifo (
     .sample_clk(sample_clk), .core_clk(core_clk),
-    .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
+    .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
+    .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
     .out_valid(fifo_valid), .out_word(fifo_word), .out_ready(fifo_ready), .flush(flush)

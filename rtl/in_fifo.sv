@@ -2,7 +2,8 @@
 module in_fifo (
   input  logic        sample_clk,
   input  logic        core_clk,
-  input  logic        power_up_n,
+  input  logic        power_up_sample_n,
+  input  logic        power_up_core_n,
   input  logic        sample_rst_sync_n,
   input  logic        core_in_sample_n,
   input  logic        core_rst_sync_n,
@@ -58,9 +59,9 @@ module in_fifo (
   assign write = in_valid & in_ready;
   assign write_next = write_binary + {4'd0, write};
 
-  // Write pointer, cleared only when both resets are low
-  always_ff @(posedge sample_clk or negedge power_up_n) begin
-    if (!power_up_n) begin
+  // Write pointer, cleared only at power-up
+  always_ff @(posedge sample_clk or negedge power_up_sample_n) begin
+    if (!power_up_sample_n) begin
       write_binary <= '0;
       write_gray <= '0;
     end else begin
@@ -86,11 +87,11 @@ module in_fifo (
 
   // Read pointer and discard flag into the sample domain
   sync_cell #(.WIDTH(5)) u_read_sync (
-    .clk(sample_clk), .rst_n(power_up_n), .data_in(read_gray), .data_out(read_gray_sync)
+    .clk(sample_clk), .rst_n(power_up_sample_n), .data_in(read_gray), .data_out(read_gray_sync)
   );
 
   sync_cell #(.WIDTH(1)) u_discard_sync (
-    .clk(sample_clk), .rst_n(power_up_n), .data_in(discarding), .data_out(discard_sync)
+    .clk(sample_clk), .rst_n(power_up_sample_n), .data_in(discarding), .data_out(discard_sync)
   );
 
   // Gray to binary
@@ -131,11 +132,11 @@ module in_fifo (
   // Core side: write pointer through two synchronizer flops and one more so the sample
   // reset, synchronized in two, is always seen before any word written after it
   sync_cell #(.WIDTH(5)) u_write_sync (
-    .clk(core_clk), .rst_n(power_up_n), .data_in(write_gray), .data_out(write_gray_sync)
+    .clk(core_clk), .rst_n(power_up_core_n), .data_in(write_gray), .data_out(write_gray_sync)
   );
 
-  always_ff @(posedge core_clk or negedge power_up_n) begin
-    if (!power_up_n) begin
+  always_ff @(posedge core_clk or negedge power_up_core_n) begin
+    if (!power_up_core_n) begin
       write_gray_seen <= '0;
     end else begin
       write_gray_seen <= write_gray_sync;
@@ -164,8 +165,8 @@ module in_fifo (
   assign pop = out_valid & out_ready;
   assign read_next = discarding ? write_binary_seen : read_binary + {4'd0, pop};
 
-  always_ff @(posedge core_clk or negedge power_up_n) begin
-    if (!power_up_n) begin
+  always_ff @(posedge core_clk or negedge power_up_core_n) begin
+    if (!power_up_core_n) begin
       read_binary <= '0;
       read_gray <= '0;
     end else begin

@@ -5,14 +5,17 @@ module reset_ctrl (
   input  logic sample_rst_n,
   input  logic core_rst_n,
   input  logic test_mode,
-  output logic power_up_n,
+  output logic power_up_sample_n,
+  output logic power_up_core_n,
   output logic sample_rst_sync_n,
   output logic core_in_sample_n,
   output logic core_rst_sync_n,
   output logic sample_in_core_n
 );
 
-  // Cross-domain flops clear asynchronously only when both pins are low
+  logic power_up_n;
+
+  // Power-up only while both pins are low
   assign power_up_n = sample_rst_n | core_rst_n;
 
   // Own resets: asynchronous assertion, synchronous release
@@ -24,6 +27,19 @@ module reset_ctrl (
   reset_sync u_core_own (
     .clk(core_clk), .rst_n(core_rst_n), .reset_in_n(1'b1), .test_mode(test_mode),
     .rst_sync_n(core_rst_sync_n)
+  );
+
+  // Power-up clear in each domain
+  // The cross-domain flops clear only from these, so the raw pins reach nothing but
+  // synchronizers and every clear is released on its own clock.
+  reset_sync u_power_up_sample (
+    .clk(sample_clk), .rst_n(power_up_n), .reset_in_n(1'b1), .test_mode(test_mode),
+    .rst_sync_n(power_up_sample_n)
+  );
+
+  reset_sync u_power_up_core (
+    .clk(core_clk), .rst_n(power_up_n), .reset_in_n(1'b1), .test_mode(test_mode),
+    .rst_sync_n(power_up_core_n)
   );
 
   // The other domain's reset, synchronized on both edges and used as a synchronous clear

@@ -14,7 +14,8 @@ module fifo_tb;
   logic [33:0] out_word;
   logic        out_ready = 1'b0;
   logic        flush;
-  logic        power_up_n;
+  logic        power_up_sample_n;
+  logic        power_up_core_n;
   logic        sample_rst_sync_n;
   logic        core_in_sample_n;
   logic        core_rst_sync_n;
@@ -36,17 +37,20 @@ module fifo_tb;
   int unsigned errors = 0;
   real         ready_percent = 70.0;
   int unsigned first_sequence = 0;
+  int unsigned power_ups = 0;
 
   reset_ctrl u_resets (
     .sample_clk(sample_clk), .core_clk(core_clk),
     .sample_rst_n(sample_rst_n), .core_rst_n(core_rst_n), .test_mode(1'b0),
-    .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
+    .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
+    .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n)
   );
 
   in_fifo dut (
     .sample_clk(sample_clk), .core_clk(core_clk),
-    .power_up_n(power_up_n), .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
+    .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
+    .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
     .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
     .out_valid(out_valid), .out_word(out_word), .out_ready(out_ready), .flush(flush)
@@ -110,6 +114,26 @@ module fifo_tb;
   // Core side never offers a word while discarding
   always @(posedge core_clk) begin
     if (flush && out_valid) fail("word offered while discarding");
+  end
+
+  // Power-up clear only while both pins are low
+  always @(negedge power_up_sample_n) begin
+    if ($time > 0) power_ups++;
+    if (sample_rst_n || core_rst_n) fail("sample-side power-up clear with a reset pin high");
+  end
+
+  always @(negedge power_up_core_n) begin
+    if (sample_rst_n || core_rst_n) fail("core-side power-up clear with a reset pin high");
+  end
+
+  // Pointers held at zero during the power-up clear
+  // Sampled on the falling edge, because at time 0 the clear takes effect only at the first rising edge.
+  always @(negedge sample_clk) begin
+    if (!power_up_sample_n && (dut.write_gray != 0 || dut.read_gray_sync != 0)) fail("sample-side pointers not cleared at power-up");
+  end
+
+  always @(negedge core_clk) begin
+    if (!power_up_core_n && (dut.read_gray != 0 || dut.write_gray_seen != 0)) fail("core-side pointers not cleared at power-up");
   end
 
   task automatic report_recovery(input string name);
@@ -194,6 +218,8 @@ module fifo_tb;
     if (current_epoch != epoch) fail($sformatf("last epoch %0d never arrived (received epoch %0d)", epoch, current_epoch));
     if (expected_sequence != sequence_number) fail($sformatf("last epoch: %0d sent, %0d received", sequence_number, expected_sequence));
     if (first_cycle_transfers < 12) fail($sformatf("only %0d transfers in the first ready cycle", first_cycle_transfers));
+    if (power_ups < 3) fail($sformatf("only %0d power-up clears after time 0", power_ups));
+    $display("fifo_tb: %0d power-up clears after time 0", power_ups);
     $display("fifo_tb: %0d accepted, %0d received, %0d first-cycle transfers after reset", accepted, received, first_cycle_transfers);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

@@ -347,7 +347,8 @@ def gram_for(pilot_a, pilot_b, delay):
 class Setup:
     """Pilots, Gram matrices and hypotheses shared by the frames of a run."""
 
-    def __init__(self, generator, amplitude=10000, grid_step=0.5, grid_points=8, grids=True):
+    # An odd amplitude leaves the low bits of every lane product in play
+    def __init__(self, generator, amplitude=9999, grid_step=0.5, grid_points=8, grids=True):
         self.pilot_a = pilot_signal(generator, amplitude)
         self.pilot_b = pilot_signal(generator, amplitude)
         self.grid_step = grid_step
@@ -749,7 +750,30 @@ def run_noise_free(case):
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[2], noise_level=100), tail=40)
     outcome = case.collect()
     require(outcome["flags"] & 1, "noise_free: no early end")
+    require(outcome["best_hyp"] != 0, "noise_free: hypothesis 0 best before the empty run")
     case.wait_results(3)
+
+    # No hypothesis on a valid grid point reports hypothesis 0, not the last estimate's best
+    case.step()
+    case.hypotheses([(4, 0), (7, fixed_delay(1.25))])
+    taps_a, taps_b = taps(case)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], noise_level=100), tail=40)
+    outcome = case.collect()
+    require(outcome["flags"] & (1 << 7) and outcome["best_hyp"] == 0, "noise_free: a hypothesis ran")
+    case.wait_results(4)
+
+    # A weak antenna B and a DC offset make the step depend on the rounding of the model sums
+    case.step()
+    case.control({"GRID_STEP": 0x4000})
+    case.hypotheses(setup.table((1,)))
+    taps_a, taps_b = taps(case)
+    window = window_for(case, setup, taps_a, [tap * 0.03 for tap in taps_b], setup.grid_delays[1] + 0.2,
+                        noise_level=100)
+    case.frame([(clip(i + 3000), clip(q - 1500)) for i, q in window], tail=40)
+    outcome = case.collect()
+    require(outcome["gn_steps"] == 2 and not outcome["flags"] & (3 << 3),
+            "noise_free: the weak antenna B step was skipped or clamped")
+    case.wait_results(5)
 
     # A small grid step clamps Gauss-Newton
     case.step()
@@ -759,8 +783,8 @@ def run_noise_free(case):
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1] + 0.3, noise_level=0), tail=40)
     outcome = case.collect()
     require(outcome["flags"] & (1 << 4), "noise_free: Gauss-Newton step not clamped")
-    case.wait_results(4)
-    case.expect_results(4)
+    case.wait_results(6)
+    case.expect_results(6)
     case.step()
 
 
@@ -807,7 +831,15 @@ def run_full_scale(case):
     taps_a, taps_b = taps(case, scale=0.6)
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1]), tail=40)
     case.wait_results(3)
-    case.expect_results(3)
+
+    # A weak window with a small B_SHIFT keeps the low bits of the correlation in b
+    case.step()
+    case.control({"B_SHIFT": 6})
+    case.frame(noise(case.random, 320, 10), tail=40)
+    outcome = case.collect()
+    require(outcome["cost"] > 0, "full_scale: the weak window gives no cost")
+    case.wait_results(4)
+    case.expect_results(4)
     case.step()
 
 
@@ -831,7 +863,19 @@ def run_middle_best(case):
         outcome = case.collect()
         require(outcome["best_hyp"] == grid, f"middle_best: frame {frame + 1} best is {outcome['best_hyp']}")
         case.wait_results(frame + 1)
-    case.expect_results(2)
+
+    # Late entries off the grid, with most delay bits set; entry 9 holds the true delay
+    case.step()
+    offsets = {8: 0x0A5, 9: 0x1E7, 10: -0x15B, 11: -0x0D3}
+    table = [(grid, delay + offsets.get(index, 0)) for index, (grid, delay) in enumerate(table)]
+    case.hypotheses(table)
+    taps_a = channel(case.random, 0.1)
+    taps_b = channel(case.random, 0.25, decay=1.0)
+    case.frame(window_for(case, setup, taps_a, taps_b, table[9][1] / 4096, noise_level=100), tail=40)
+    outcome = case.collect()
+    require(outcome["best_hyp"] == 9, f"middle_best: frame 3 best is {outcome['best_hyp']}")
+    case.wait_results(3)
+    case.expect_results(3)
     case.step()
 
 

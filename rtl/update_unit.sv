@@ -498,20 +498,20 @@ module update_unit #(
   // Shifters: alpha's shift during the solve, B_SHIFT for the load
   logic signed [40:0] shift_input [8];
   logic signed [19:0] shift_output [8];
-  logic [5:0]         shift_amount;
-
-  assign shift_amount = load_round ? 6'(b_shift) : alpha_shift;
+  logic [5:0]         shift_amount [8];
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_shift
     if (unit == 0) begin : g_load_input
       assign shift_input[unit] = load_round ? 41'(lane_sum) : bank_product[unit];
+      assign shift_amount[unit] = load_round ? 6'(b_shift) : alpha_shift;
     end else begin : g_product_input
       assign shift_input[unit] = bank_product[unit];
+      assign shift_amount[unit] = alpha_shift;
     end
 
     round_shift_right #(.IN_BITS(41), .OUT_BITS(20)) u_shift (
       .value (shift_input[unit]),
-      .shift (shift_amount),
+      .shift (shift_amount[unit]),
       .result(shift_output[unit])
     );
   end

@@ -86,7 +86,7 @@ fraction -tau & 0xFFF, and reference samples outside 0 to 255 count as 0.
 
 The update unit then loads b: one component a cycle through its adder tree, rounded by
 ``B_SHIFT`` and saturated to 18 bits, and writes r = p = b and x = 0 one entry every other cycle.
-It sums r.r from the same values. The load takes 39 cycles.
+It sums r.r from the same values. The load takes 40 cycles.
 
 Conjugate-gradient solve
 ------------------------
@@ -248,19 +248,19 @@ Frame budget
 ------------
 
 The unit bench's ``workload`` case runs 12 hypotheses of 16 iterations and two Gauss-Newton
-steps. It measured 22,119 cycles from the start of the estimate to the last result word, against
+steps. It measured 22,131 cycles from the start of the estimate to the last result word, against
 24,960 for a frame.
 
 ==============================================  ===========  =======  ========
 Step                                            Cycles each  Count    Cycles
 ==============================================  ===========  =======  ========
 Hypothesis selection and correlation            541          12       6,492
-Load of b                                       39           12       468
+Load of b                                       40           12       480
 CG iteration                                    66           192      12,672
 Last sweep and best-hypothesis choice           18           12       216
 Gauss-Newton step                               1,125        2        2,250
 Result packet                                   21           1        21
-Total                                                                 22,119
+Total                                                                 22,131
 ==============================================  ===========  =======  ========
 
 Lane count

@@ -342,7 +342,7 @@ def signed(value, bits):
 
 
 def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
-    """Run one estimate. See doc/estimator.rst for the arithmetic."""
+    """Run one estimate; `trace`, when a list, receives each hypothesis and Gauss-Newton step."""
     start = regs["PILOT_START"]
     flags = 0
     iteration_counts = [0] * HYPOTHESES

@@ -164,11 +164,12 @@ Sample reset alone
 cleared, so the core side never sees a pointer jump. Within three core cycles the core side sees
 ``sample_in_core_n`` low and starts discarding. While it discards it offers no word and sets its read
 pointer to the write pointer, and it keeps discarding for eight core cycles after the reset is seen
-released. The core side's discard flag crosses back through a ``sync_cell``. After its own release, the
-sample side holds ``in_ready`` low until it has seen the discard flag high and then low, the core is
-out of reset, and the synchronized read pointer equals the write pointer. The decoder drops the packet
-in progress (and sets ``bad_packet``), discards configuration words up to the next type-3 word or
-sample, and the capture in progress is abandoned. The phase restarts at 0.
+released. The core side's discard flag is a flop of its own, set from the counter's next value, and
+crosses back through a ``sync_cell``. After its own release, the sample side holds ``in_ready`` low
+until it has seen the discard flag high and then low, the core is out of reset, and the synchronized
+read pointer equals the write pointer. The decoder drops the packet in progress (and sets
+``bad_packet``), discards configuration words up to the next type-3 word or sample, and the capture in
+progress is abandoned. The phase restarts at 0.
 
 The last condition needs the core to see the sample reset before the sample side leaves reset. With
 the clocks of the specification and the minimum reset of four ``sample_clk`` cycles this holds with

@@ -51,6 +51,7 @@ module in_fifo (
   logic [4:0] read_gray;
   logic [4:0] read_next;
   logic [3:0] discard_count;
+  logic [3:0] discard_next;
   logic       discarding;
   logic       pop;
 
@@ -147,17 +148,27 @@ module in_fifo (
                               ^write_gray_seen[4:1], ^write_gray_seen[4:0]};
 
   // Discard while either reset is on and a few cycles after
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      discard_count <= DISCARD_HOLD;
-    end else if (!sample_in_core_n) begin
-      discard_count <= DISCARD_HOLD;
+  always_comb begin
+    discard_next = discard_count;
+    if (!sample_in_core_n) begin
+      discard_next = DISCARD_HOLD;
     end else if (discard_count != 4'd0) begin
-      discard_count <= discard_count - 4'd1;
+      discard_next = discard_count - 4'd1;
     end
   end
 
-  assign discarding = (discard_count != 4'd0);
+  // The flag crosses to the sample side, so it is a flop of its own, set from the next count
+  // to stay in step with it. A decode of the count ahead of the synchronizer could glitch.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      discard_count <= DISCARD_HOLD;
+      discarding <= 1'b1;
+    end else begin
+      discard_count <= discard_next;
+      discarding <= (discard_next != 4'd0);
+    end
+  end
+
   assign flush = discarding;
 
   // Read pointer: follows the write pointer while discarding

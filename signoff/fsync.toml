@@ -39,9 +39,9 @@ reason = "FIFO pointers in Gray code, each sampled by a two-flop sync_cell in th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frontend.u_in_fifo.discard_count"]
+from = ["u_frontend.u_in_fifo.discarding"]
 to = ["u_frontend.u_in_fifo.u_discard_sync.capture_stage"]
-reason = "the core side's discard flag, sampled by a two-flop sync_cell in the sample domain"
+reason = "the core side's discard flag, a flop of its own, sampled by a two-flop sync_cell in the sample domain"
 
 [[crossing]]
 scheme = "qualified"

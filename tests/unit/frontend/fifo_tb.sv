@@ -116,6 +116,11 @@ module fifo_tb;
     if (flush && out_valid) fail("word offered while discarding");
   end
 
+  // Registered discard flag in step with its count
+  always @(negedge core_clk) begin
+    if (core_rst_sync_n && dut.discarding != (dut.discard_count != 0)) fail("discard flag out of step with its count");
+  end
+
   // Power-up clear only while both pins are low
   always @(negedge power_up_sample_n) begin
     if ($time > 0) power_ups++;

@@ -518,16 +518,28 @@ module fsync_tb;
   bit reset_released = 1'b1;
 
   // Asserted early in a core cycle, so the monitors' mid-cycle samples stay true
-  task automatic core_reset_alone(input int hold_cycles, input int offset_ps);
+  task automatic core_reset_alone(input int hold_cycles, input int offset_ps, input bit bypass);
     int edges;
     @(posedge core_clk);
     #(offset_ps / 1000.0);
-    $display("core reset: asserted for %0d cycles at core cycle %0d", hold_cycles, core_cycle);
+    if (bypass) begin
+      test_mode = 1'b1;
+    end
+    $display("core reset: asserted for %0d cycles at core cycle %0d%s", hold_cycles, core_cycle,
+             bypass ? ", test mode" : "");
     core_rst_n = 1'b0;
     in_core_reset = 1'b1;
     result_count = 0;
     ds_hold_valid = 1'b0;
     est_hold_valid = 1'b0;
+
+    // Test mode bypasses the synchronizers, so in_ready falls at once
+    if (bypass) begin
+      #0.2;
+      if (in_ready !== 1'b0) begin
+        fail($sformatf("in_ready is %b just after a core reset in test mode", in_ready));
+      end
+    end
 
     // Nothing formed before a core reset leaves after it
     ds_skip_allowed = 1'b0;
@@ -563,6 +575,14 @@ module fsync_tb;
     // Everything before the reset is gone
     results_since_reset = 0;
     last_frame = markers_sent;
+
+    // Leave test mode once the synchronizers hold the released pin
+    if (bypass) begin
+      repeat (3) @(posedge sample_clk);
+      #1.0;
+      test_mode = 1'b0;
+      $display("core reset: test mode off at sample cycle %0d", sample_cycle);
+    end
   endtask
 
   // Asserted before the next sample edge, while the driver offers a word
@@ -798,13 +818,14 @@ module fsync_tb;
         end
         OP_CORE_RESET: begin
           automatic int hold = int'(argument[15:0]);
-          automatic int offset = int'(argument[31:16]);
+          automatic int offset = int'(argument[30:16]);
+          automatic bit bypass = argument[31];
           @(posedge sample_clk);
           #1.0;
           reset_released = 1'b0;
           offers_closed = 1'b0;
           fork
-            core_reset_alone(hold, offset);
+            core_reset_alone(hold, offset, bypass);
           join_none
         end
         OP_DROP_WORD: begin

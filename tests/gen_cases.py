@@ -160,8 +160,8 @@ class Case:
         self.model.sample_reset()
         self.segment_start = True
 
-    def core_reset(self, hold=6, offset_ps=1200, drop=()):
-        self.entry(OP_CORE_RESET, (offset_ps << 16) | hold)
+    def core_reset(self, hold=6, offset_ps=1200, drop=(), test_mode=False):
+        self.entry(OP_CORE_RESET, ((1 << 31) if test_mode else 0) | (offset_ps << 16) | hold)
         for word_type, data in drop:
             self.entry(OP_DROP_WORD, data, word_type)
         self.model.core_reset()
@@ -560,7 +560,18 @@ def run_core_reset(case):
     taps_a, taps_b = taps(case)
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1]), tail=40, resume=True)
     case.wait_results(5)
-    case.expect_results(5)
+
+    # A core reset in test mode; the block then starts from an empty table
+    case.step()
+    case.samples(noise(case.random, 20, 300))
+    case.core_reset(test_mode=True, drop=[(SAMPLE, pack_iq(n, -n)) for n in range(1, 4)])
+    case.noop(resume=True)
+    taps_a, taps_b = taps(case)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1]), tail=40)
+    outcome = case.collect()
+    require(outcome["flags"] & (1 << 7), "core_reset: table not empty after the reset in test mode")
+    case.wait_results(6)
+    case.expect_results(6)
     case.step()
 
 
@@ -692,11 +703,13 @@ def run_config_cut(case):
     case.packet((1 << 28) | 4, [])
     case.packet((4 << 28) | 13, [0] * 13)
     case.packet((2 << 28) | (1 << 16), [pack_iq(100, 100)] * 255)
+    case.packet(2 << 28, [])
     frame(pilots=(second.pilot_a, second.pilot_b))
     case.wait_results(7)
 
-    # Good packets: a no-operation packet with data and writes to reserved addresses
+    # Good packets: no-operation packets with and without data, and writes to reserved addresses
     case.packet(0, [1, 2, 3, 4, 5])
+    case.noop()
     case.packet((1 << 28) | 8, [0x0100, 0xFFFF, 0x1234])
     frame(pilots=(second.pilot_a, second.pilot_b))
     case.wait_results(8)
@@ -784,7 +797,28 @@ def run_noise_free(case):
     outcome = case.collect()
     require(outcome["flags"] & (1 << 4), "noise_free: Gauss-Newton step not clamped")
     case.wait_results(6)
-    case.expect_results(6)
+
+    # r.r at or below THRESH before the first iteration, and no Gauss-Newton step
+    case.step()
+    case.control({"THRESH": 0xFFFFFFFF, "GN_STEPS": 0})
+    case.hypotheses([(1, fixed_delay(setup.grid_delays[1] + 0.1))])
+    taps_a, taps_b = taps(case)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], noise_level=100), tail=40)
+    outcome = case.collect()
+    require(outcome["iter_counts"][0] == 0 and outcome["flags"] & (1 << 8) and outcome["gn_steps"] == 0,
+            "noise_free: the solve did not stop before its first iteration")
+    case.wait_results(7)
+
+    # GN_FLOOR 0 on zero taps: the step divides by a zero derivative energy
+    case.step()
+    case.control({"GN_STEPS": 1, "GN_FLOOR": 0})
+    taps_a, taps_b = taps(case)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], noise_level=100), tail=40)
+    outcome = case.collect()
+    require(outcome["gn_steps"] == 1 and not outcome["flags"] & (1 << 3),
+            "noise_free: the step on a zero derivative energy was skipped")
+    case.wait_results(8)
+    case.expect_results(8)
     case.step()
 
 
@@ -839,7 +873,19 @@ def run_full_scale(case):
     outcome = case.collect()
     require(outcome["cost"] > 0, "full_scale: the weak window gives no cost")
     case.wait_results(4)
-    case.expect_results(4)
+
+    # A Gram matrix of one LSB on the diagonal saturates alpha, the residual and the cost
+    case.step()
+    tiny = [[(1 if row == column else 0, 0) for column in range(16)] for row in range(16)]
+    case.gram(2, tiny)
+    case.hypotheses([(2, 0)])
+    case.control({"B_SHIFT": setup.b_shift, "GN_STEPS": 0})
+    taps_a, taps_b = taps(case)
+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1]), tail=40)
+    outcome = case.collect()
+    require(outcome["cost"] == (1 << 40) - 1, "full_scale: the cost does not saturate")
+    case.wait_results(5)
+    case.expect_results(5)
     case.step()
 
 

@@ -91,9 +91,16 @@ K = 1.16503 (1/K = 0.858347).
 Rotation stages
 ~~~~~~~~~~~~~~~
 
-The datapath is 26 bits: sign, 17 integer and 8 fraction bits. Each stage adds eight rows in an 8:2
-tree of 4:2 compressors (three XOR delays per compressor, paper section 3.3) and one adder. Shifts are
-arithmetic and truncate, and a negative row is the ones' complement of the shifted value.
+The datapath is 25 bits: sign, 16 integer and 8 fraction bits. A 16-bit sample rotated with the gain
+K stays below 46,341 K = 53,990 in magnitude, so 16 integer bits hold every stage without overflow.
+Each stage adds eight rows in an 8:2 tree of 4:2 compressors (three XOR delays per compressor, paper
+section 3.3) and one adder. Shifts are arithmetic and truncate, and a negative row is the ones'
+complement of the shifted value.
+
+A row shifted right by k carries k copies of its sign. To avoid spending compressors on them, each
+row keeps only its bits from the sign down, with the sign bit inverted, and zeros above. That adds
+2^(24-k) to the row's value, so the sum of these weights is subtracted as one constant in the
+stage's final adder. The result is the same bit for bit.
 
 =====  ============================  ==========================================================
 Stage  Rotations (shift, direction)  Form
@@ -113,10 +120,11 @@ Gain correction and rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stage 9 multiplies by 1/K in seven signed digits (1 - 2^-3 - 2^-6 - 2^-10 - 2^-14 + 2^-17 + 2^-19) on
-four more guard bits, adds a constant of 2390 and the carry-in ``~sign``, and keeps bits 29:12. The
+four more guard bits, adds a constant of 2390 and the carry-in ``~sign``, and keeps bits 28:12. The
 constant holds one for each negative digit (4), an offset of 339 for the mean truncation of the
 rotation rows, and half an LSB less one (2047), so the result is rounded half away from zero with the
-sign of the rotated value. Stage 10 saturates I and Q to 16 bits.
+sign of the rotated value. The shifted rows drop their sign extension as in the rotation stages, and
+the constant row also takes back their sign weights. Stage 10 saturates I and Q to 16 bits.
 
 Accuracy
 ~~~~~~~~

@@ -7,7 +7,7 @@ from model.fixed import sat, wrap
 # Datapath
 SAMPLE_BITS = 16
 FRACTION = 8
-WIDTH = 26
+WIDTH = 25
 PHASE_BITS = 24
 
 # Angle in radians, 24 fraction bits

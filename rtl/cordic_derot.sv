@@ -12,9 +12,9 @@ module cordic_derot (
   output logic [31:0] out_sample
 );
 
-  // Datapath: sign, 17 integer and 8 fraction bits
+  // Datapath: sign, 16 integer and 8 fraction bits
   localparam int FRACTION = 8;
-  localparam int WIDTH = 26;
+  localparam int WIDTH = 25;
   localparam int LATENCY = 10;
 
   // Angle conversion: 2 pi in signed digits, 3 guard bits
@@ -105,10 +105,10 @@ module cordic_derot (
   logic signed [WIDTH-1:0] stage8_y;
 
   // Gain and output signals
-  logic signed [17:0]      gain_x;
-  logic signed [17:0]      gain_y;
-  logic signed [17:0]      stage9_x;
-  logic signed [17:0]      stage9_y;
+  logic signed [16:0]      gain_x;
+  logic signed [16:0]      gain_y;
+  logic signed [16:0]      stage9_x;
+  logic signed [16:0]      stage9_y;
   logic [15:0]             limit_x;
   logic [15:0]             limit_y;
 
@@ -318,12 +318,12 @@ module cordic_derot (
   end
 
   // Gain correction and rounding
-  cordic_gain u_gain_x (
+  cordic_gain #(.WIDTH(WIDTH)) u_gain_x (
     .value(stage8_x),
     .rounded(gain_x)
   );
 
-  cordic_gain u_gain_y (
+  cordic_gain #(.WIDTH(WIDTH)) u_gain_y (
     .value(stage8_y),
     .rounded(gain_y)
   );
@@ -336,8 +336,8 @@ module cordic_derot (
   end
 
   // Saturate to 16 bits
-  assign limit_x = (stage9_x > 18'sd32767) ? 16'h7fff : (stage9_x < -18'sd32768) ? 16'h8000 : stage9_x[15:0];
-  assign limit_y = (stage9_y > 18'sd32767) ? 16'h7fff : (stage9_y < -18'sd32768) ? 16'h8000 : stage9_y[15:0];
+  assign limit_x = (stage9_x > 17'sd32767) ? 16'h7fff : (stage9_x < -17'sd32768) ? 16'h8000 : stage9_x[15:0];
+  assign limit_y = (stage9_y > 17'sd32767) ? 16'h7fff : (stage9_y < -17'sd32768) ? 16'h8000 : stage9_y[15:0];
 
   always_ff @(posedge clk) begin
     if (enable) begin

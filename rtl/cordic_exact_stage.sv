@@ -1,6 +1,6 @@
 // Three merged CORDIC rotations
 module cordic_exact_stage #(
-  parameter int WIDTH   = 26,
+  parameter int WIDTH   = 25,
   parameter int SHIFT_A = 1,
   parameter int SHIFT_B = 2,
   parameter int SHIFT_C = 3
@@ -12,6 +12,12 @@ module cordic_exact_stage #(
   output logic signed [WIDTH-1:0] next_y
 );
 
+  localparam int SHIFT [7] = '{SHIFT_A, SHIFT_B, SHIFT_C, SHIFT_A + SHIFT_B, SHIFT_A + SHIFT_C,
+                               SHIFT_B + SHIFT_C, SHIFT_A + SHIFT_B + SHIFT_C};
+
+  // Sign weights taken out of the rows, summed once
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
   logic pos_a;
   logic pos_b;
   logic pos_c;
@@ -19,8 +25,6 @@ module cordic_exact_stage #(
   logic pos_ac;
   logic pos_bc;
   logic pos_abc;
-  logic signed [WIDTH-1:0] x_shift [7];
-  logic signed [WIDTH-1:0] y_shift [7];
   logic [WIDTH-1:0] x_rows [8];
   logic [WIDTH-1:0] y_rows [8];
   logic [WIDTH-1:0] x_sum;
@@ -37,40 +41,24 @@ module cordic_exact_stage #(
   assign pos_bc = pos_b ^ pos_c;
   assign pos_abc = pos_a ^ pos_b ^ pos_c;
 
-  // Arithmetic shifts, kept apart so the XOR below cannot make them logical
-  assign x_shift[0] = x >>> SHIFT_A;
-  assign x_shift[1] = x >>> SHIFT_B;
-  assign x_shift[2] = x >>> SHIFT_C;
-  assign x_shift[3] = x >>> (SHIFT_A + SHIFT_B);
-  assign x_shift[4] = x >>> (SHIFT_A + SHIFT_C);
-  assign x_shift[5] = x >>> (SHIFT_B + SHIFT_C);
-  assign x_shift[6] = x >>> (SHIFT_A + SHIFT_B + SHIFT_C);
-  assign y_shift[0] = y >>> SHIFT_A;
-  assign y_shift[1] = y >>> SHIFT_B;
-  assign y_shift[2] = y >>> SHIFT_C;
-  assign y_shift[3] = y >>> (SHIFT_A + SHIFT_B);
-  assign y_shift[4] = y >>> (SHIFT_A + SHIFT_C);
-  assign y_shift[5] = y >>> (SHIFT_B + SHIFT_C);
-  assign y_shift[6] = y >>> (SHIFT_A + SHIFT_B + SHIFT_C);
-
   // Expanded product of the three rotations; a negative row is the ones' complement
   assign x_rows[0] = x;
-  assign x_rows[1] = y_shift[0] ^ {WIDTH{pos_a}};
-  assign x_rows[2] = y_shift[1] ^ {WIDTH{pos_b}};
-  assign x_rows[3] = y_shift[2] ^ {WIDTH{pos_c}};
-  assign x_rows[4] = x_shift[3] ^ {WIDTH{~pos_ab}};
-  assign x_rows[5] = x_shift[4] ^ {WIDTH{~pos_ac}};
-  assign x_rows[6] = x_shift[5] ^ {WIDTH{~pos_bc}};
-  assign x_rows[7] = y_shift[6] ^ {WIDTH{~pos_abc}};
+  assign x_rows[1] = cordic_row(y, SHIFT[0], pos_a);
+  assign x_rows[2] = cordic_row(y, SHIFT[1], pos_b);
+  assign x_rows[3] = cordic_row(y, SHIFT[2], pos_c);
+  assign x_rows[4] = cordic_row(x, SHIFT[3], ~pos_ab);
+  assign x_rows[5] = cordic_row(x, SHIFT[4], ~pos_ac);
+  assign x_rows[6] = cordic_row(x, SHIFT[5], ~pos_bc);
+  assign x_rows[7] = cordic_row(y, SHIFT[6], ~pos_abc);
 
   assign y_rows[0] = y;
-  assign y_rows[1] = x_shift[0] ^ {WIDTH{~pos_a}};
-  assign y_rows[2] = x_shift[1] ^ {WIDTH{~pos_b}};
-  assign y_rows[3] = x_shift[2] ^ {WIDTH{~pos_c}};
-  assign y_rows[4] = y_shift[3] ^ {WIDTH{~pos_ab}};
-  assign y_rows[5] = y_shift[4] ^ {WIDTH{~pos_ac}};
-  assign y_rows[6] = y_shift[5] ^ {WIDTH{~pos_bc}};
-  assign y_rows[7] = x_shift[6] ^ {WIDTH{pos_abc}};
+  assign y_rows[1] = cordic_row(x, SHIFT[0], ~pos_a);
+  assign y_rows[2] = cordic_row(x, SHIFT[1], ~pos_b);
+  assign y_rows[3] = cordic_row(x, SHIFT[2], ~pos_c);
+  assign y_rows[4] = cordic_row(y, SHIFT[3], ~pos_ab);
+  assign y_rows[5] = cordic_row(y, SHIFT[4], ~pos_ac);
+  assign y_rows[6] = cordic_row(y, SHIFT[5], ~pos_bc);
+  assign y_rows[7] = cordic_row(x, SHIFT[6], pos_abc);
 
   // Compress and add
   compressor_8to2 #(.WIDTH(WIDTH)) u_x_tree (
@@ -85,7 +73,28 @@ module cordic_exact_stage #(
     .sum(y_sum), .carry(y_carry)
   );
 
-  assign next_x = x_sum + x_carry;
-  assign next_y = y_sum + y_carry;
+  assign next_x = x_sum + x_carry + SIGN_CONSTANT;
+  assign next_y = y_sum + y_carry + SIGN_CONSTANT;
+
+  // Shifted row without its sign extension
+  // The row keeps the bits below its sign, and the sign bit inverted in place. Its value is the
+  // sign-extended row plus the sign weight, which SIGN_CONSTANT takes back.
+  function automatic logic [WIDTH-1:0] cordic_row(logic signed [WIDTH-1:0] value, int shift,
+                                                  logic negate);
+    int top;
+    logic [WIDTH-1:0] field;
+    top = WIDTH - 1 - ((shift < WIDTH - 1) ? shift : WIDTH - 1);
+    field = WIDTH'(value >>> shift) ^ {WIDTH{negate}};
+    return (field & ((WIDTH'(1) << (top + 1)) - WIDTH'(1))) ^ (WIDTH'(1) << top);
+  endfunction
+
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int index = 0; index < 7; index++) begin
+      total -= WIDTH'(1) << (WIDTH - 1 - ((SHIFT[index] < WIDTH - 1) ? SHIFT[index] : WIDTH - 1));
+    end
+    return total;
+  endfunction
 
 endmodule

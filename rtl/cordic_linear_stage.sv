@@ -1,6 +1,6 @@
 // Merged small-angle CORDIC rotations
 module cordic_linear_stage #(
-  parameter int WIDTH = 26,
+  parameter int WIDTH = 25,
   parameter int FIRST = 12,
   parameter int COUNT = 7
 ) (
@@ -11,8 +11,9 @@ module cordic_linear_stage #(
   output logic signed [WIDTH-1:0] next_y
 );
 
-  logic signed [WIDTH-1:0] x_shift [7];
-  logic signed [WIDTH-1:0] y_shift [7];
+  // Sign weights taken out of the rows, summed once
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
   logic [WIDTH-1:0] x_rows [8];
   logic [WIDTH-1:0] y_rows [8];
   logic [WIDTH-1:0] x_sum;
@@ -25,13 +26,9 @@ module cordic_linear_stage #(
   assign y_rows[0] = y;
   for (genvar index = 0; index < 7; index++) begin : row
     if (index < COUNT) begin : used
-      assign x_shift[index] = x >>> (FIRST + index);
-      assign y_shift[index] = y >>> (FIRST + index);
-      assign x_rows[index + 1] = y_shift[index] ^ {WIDTH{positive[index]}};
-      assign y_rows[index + 1] = x_shift[index] ^ {WIDTH{~positive[index]}};
+      assign x_rows[index + 1] = cordic_row(y, FIRST + index, positive[index]);
+      assign y_rows[index + 1] = cordic_row(x, FIRST + index, ~positive[index]);
     end else begin : unused
-      assign x_shift[index] = '0;
-      assign y_shift[index] = '0;
       assign x_rows[index + 1] = '0;
       assign y_rows[index + 1] = '0;
     end
@@ -50,7 +47,28 @@ module cordic_linear_stage #(
     .sum(y_sum), .carry(y_carry)
   );
 
-  assign next_x = x_sum + x_carry;
-  assign next_y = y_sum + y_carry;
+  assign next_x = x_sum + x_carry + SIGN_CONSTANT;
+  assign next_y = y_sum + y_carry + SIGN_CONSTANT;
+
+  // Shifted row without its sign extension
+  // The row keeps the bits below its sign, and the sign bit inverted in place. Its value is the
+  // sign-extended row plus the sign weight, which SIGN_CONSTANT takes back.
+  function automatic logic [WIDTH-1:0] cordic_row(logic signed [WIDTH-1:0] value, int shift,
+                                                  logic negate);
+    int top;
+    logic [WIDTH-1:0] field;
+    top = WIDTH - 1 - ((shift < WIDTH - 1) ? shift : WIDTH - 1);
+    field = WIDTH'(value >>> shift) ^ {WIDTH{negate}};
+    return (field & ((WIDTH'(1) << (top + 1)) - WIDTH'(1))) ^ (WIDTH'(1) << top);
+  endfunction
+
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int index = 0; index < COUNT; index++) begin
+      total -= WIDTH'(1) << (WIDTH - 1 - ((FIRST + index < WIDTH - 1) ? FIRST + index : WIDTH - 1));
+    end
+    return total;
+  endfunction
 
 endmodule

@@ -43,7 +43,6 @@ module estimator_core #(
   logic        feed_conjugate;
   logic        feed_select;
   logic        feed_first;
-  logic        feed_round;
   logic        feed_line_push;
   logic [31:0] feed_line_sample;
   logic [31:0] feed_line_delayed;
@@ -58,9 +57,9 @@ module estimator_core #(
   logic        lane_conjugate;
   logic        lane_select;
   logic        lane_first;
-  logic        lane_round;
   logic [31:0] lane_a [LANES];
-  logic [31:0] lane_b [LANES];
+  logic [16:0] lane_a_sum [LANES];
+  logic [49:0] lane_b [LANES];
   logic [79:0] lane_result [LANES][2];
 
   // Farrow
@@ -175,7 +174,6 @@ module estimator_core #(
     .feed_conjugate       (feed_conjugate),
     .feed_select          (feed_select),
     .feed_first           (feed_first),
-    .feed_round           (feed_round),
     .feed_line_push       (feed_line_push),
     .feed_line_sample     (feed_line_sample),
     .feed_line_delayed    (feed_line_delayed),
@@ -238,7 +236,6 @@ module estimator_core #(
     .conjugate     (feed_conjugate),
     .select        (feed_select),
     .first         (feed_first),
-    .round         (feed_round),
     .line_push     (feed_line_push),
     .line_sample   (feed_line_sample),
     .line_delayed  (feed_line_delayed),
@@ -252,24 +249,24 @@ module estimator_core #(
     .lane_conjugate(lane_conjugate),
     .lane_select   (lane_select),
     .lane_first    (lane_first),
-    .lane_round    (lane_round),
     .lane_a        (lane_a),
+    .lane_a_sum    (lane_a_sum),
     .lane_b        (lane_b)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mac_lane u_lane (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .scan_en  (scan_en),
-      .in_valid (lane_valid),
-      .operand_a(lane_a[lane]),
-      .operand_b(lane_b[lane]),
-      .conjugate(lane_conjugate),
-      .select   (lane_select),
-      .first    (lane_first),
-      .round    (lane_round),
-      .result   (lane_result[lane])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .in_valid     (lane_valid),
+      .operand_a    (lane_a[lane]),
+      .operand_a_sum(lane_a_sum[lane]),
+      .operand_b    (lane_b[lane]),
+      .conjugate    (lane_conjugate),
+      .select       (lane_select),
+      .first        (lane_first),
+      .result       (lane_result[lane])
     );
   end
 

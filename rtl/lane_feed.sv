@@ -11,7 +11,6 @@ module lane_feed #(
   input  logic        conjugate,
   input  logic        select,
   input  logic        first,
-  input  logic        round,
   input  logic        line_push,
   input  logic [31:0] line_sample,
   input  logic [31:0] line_delayed,
@@ -25,9 +24,9 @@ module lane_feed #(
   output logic        lane_conjugate,
   output logic        lane_select,
   output logic        lane_first,
-  output logic        lane_round,
   output logic [31:0] lane_a [LANES],
-  output logic [31:0] lane_b [LANES]
+  output logic [16:0] lane_a_sum [LANES],
+  output logic [49:0] lane_b [LANES]
 );
   localparam logic [1:0] SOURCE_GRAM = 2'd1;
   localparam logic [1:0] SOURCE_STREAMS = 2'd2;
@@ -38,6 +37,19 @@ module lane_feed #(
   if (LANES != 8) begin : g_unsupported
     $error("lane_feed: LANES = %0d is not supported, only 8", LANES);
   end
+
+  // Operand b for three real products: {b_i, b_q - b_i, b_i + b_q}
+  // A conjugated b takes {b_i, b_q + b_i, b_i - b_q} and the lane subtracts the cross product,
+  // because negating b_q first would take b_q = -32768 out of 17 bits.
+  function automatic logic [49:0] pre_add(input logic [31:0] value, input logic conjugate);
+    logic signed [16:0] real_part;
+    logic signed [16:0] imaginary_part;
+    real_part = 17'($signed(value[31:16]));
+    imaginary_part = 17'($signed(value[15:0]));
+    if (conjugate)
+      return {value[31:16], 17'(imaginary_part + real_part), 17'(real_part - imaginary_part)};
+    return {value[31:16], 17'(imaginary_part - real_part), 17'(real_part + imaginary_part)};
+  endfunction
 
   // Delay lines, newest sample at the last lane
   logic        line_clk;
@@ -64,13 +76,17 @@ module lane_feed #(
   end
 
   // Tap registers, lane k holds tap 7 - k of each antenna
-  logic [31:0] tap_a [LANES];
-  logic [31:0] tap_b [LANES];
+  // Taps are kept pre-added for a plain product, because the sequencer never conjugates them.
+  logic [49:0] tap_written;
+  logic [49:0] tap_a [LANES];
+  logic [49:0] tap_b [LANES];
+
+  assign tap_written = pre_add(tap_value, 1'b0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_taps
     logic        tap_clk;
-    logic [31:0] value_a;
-    logic [31:0] value_b;
+    logic [49:0] value_a;
+    logic [49:0] value_b;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -81,9 +97,9 @@ module lane_feed #(
 
     always_ff @(posedge tap_clk) begin
       if (tap_index[3])
-        value_b <= tap_value;
+        value_b <= tap_written;
       else
-        value_a <= tap_value;
+        value_a <= tap_written;
     end
 
     assign tap_a[lane] = value_a;
@@ -109,7 +125,6 @@ module lane_feed #(
   logic feed_conjugate;
   logic feed_select;
   logic feed_first;
-  logic feed_round;
 
   always_ff @(posedge clk) begin
     feed_source    <= source;
@@ -117,11 +132,9 @@ module lane_feed #(
     feed_conjugate <= conjugate;
     feed_select    <= select;
     feed_first     <= first;
-    feed_round     <= round;
     lane_conjugate <= feed_conjugate;
     lane_select    <= feed_select;
     lane_first     <= feed_first;
-    lane_round     <= feed_round;
   end
 
   logic broadcast_clk;
@@ -147,30 +160,36 @@ module lane_feed #(
     .gated_clk  (transport_clk)
   );
 
+  logic [49:0] broadcast_operand;
+
+  assign broadcast_operand = pre_add(feed_broadcast, feed_conjugate);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_operands
-    always_ff @(posedge transport_clk) begin
+    logic [31:0] operand_a;
+
+    always_comb begin
       case (feed_source)
-        SOURCE_GRAM: begin
-          lane_a[lane] <= gram_data[lane / 2][32 * (lane % 2) +: 32];
-          lane_b[lane] <= feed_broadcast;
-        end
-        SOURCE_STREAMS: begin
-          if (feed_stream == STREAM_A) begin
-            lane_a[lane] <= sample_line[lane];
-            lane_b[lane] <= tap_a[lane];
-          end else if (feed_stream == STREAM_DELAYED) begin
-            lane_a[lane] <= delayed_line[lane];
-            lane_b[lane] <= tap_b[lane];
-          end else begin
-            lane_a[lane] <= slope_line[lane];
-            lane_b[lane] <= tap_b[lane];
-          end
-        end
-        default: begin
-          lane_a[lane] <= sample_line[lane];
-          lane_b[lane] <= feed_broadcast;
-        end
+        SOURCE_GRAM:
+          operand_a = gram_data[lane / 2][32 * (lane % 2) +: 32];
+        SOURCE_STREAMS:
+          if (feed_stream == STREAM_A)
+            operand_a = sample_line[lane];
+          else if (feed_stream == STREAM_DELAYED)
+            operand_a = delayed_line[lane];
+          else
+            operand_a = slope_line[lane];
+        default:
+          operand_a = sample_line[lane];
       endcase
+    end
+
+    always_ff @(posedge transport_clk) begin
+      lane_a[lane] <= operand_a;
+      lane_a_sum[lane] <= 17'($signed(operand_a[31:16])) + 17'($signed(operand_a[15:0]));
+      if (feed_source == SOURCE_STREAMS)
+        lane_b[lane] <= (feed_stream == STREAM_A) ? tap_a[lane] : tap_b[lane];
+      else
+        lane_b[lane] <= broadcast_operand;
     end
   end
 endmodule

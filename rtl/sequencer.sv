@@ -43,7 +43,6 @@ module sequencer #(
   output logic        feed_conjugate,
   output logic        feed_select,
   output logic        feed_first,
-  output logic        feed_round,
   output logic        feed_line_push,
   output logic [31:0] feed_line_sample,
   output logic [31:0] feed_line_delayed,
@@ -423,7 +422,6 @@ module sequencer #(
     feed_conjugate = 1'b0;
     feed_select = 1'b0;
     feed_first = 1'b0;
-    feed_round = 1'b0;
     feed_line_push = 1'b0;
     feed_line_sample = '0;
     feed_line_delayed = '0;
@@ -443,7 +441,6 @@ module sequencer #(
       feed_valid = 1'b1;
       feed_select = solve_column[4];
       feed_first = solve_column[3:0] == 4'd0;
-      feed_round = 1'b1;
     end else if (refine) begin
       feed_source = SOURCE_STREAMS;
       feed_line_push = (count >= COUNT_BITS'(GN_FIRST_PUSH - 7) && count < COUNT_BITS'(GN_FIRST_PUSH))

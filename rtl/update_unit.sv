@@ -84,12 +84,15 @@ module update_unit #(
     return value[ENTRY_BITS-1:0];
   endfunction
 
-  function automatic logic signed [GP_BITS-1:0] saturate_gp(input logic signed [39:0] value);
-    if (value > 40'sd4194303)
+  // Gp from a raw lane sum: round by 13 bits half away from zero, saturate to 23 bits
+  function automatic logic signed [GP_BITS-1:0] round_gp(input logic signed [39:0] value);
+    logic signed [27:0] rounded;
+    rounded = 28'(value >>> 13) + 28'(value[12] && (|value[11:0] || !value[39]));
+    if (rounded > 28'sd4194303)
       return 23'sd4194303;
-    if (value < -40'sd4194304)
+    if (rounded < -28'sd4194304)
       return -23'sd4194304;
-    return value[GP_BITS-1:0];
+    return rounded[GP_BITS-1:0];
   endfunction
 
   function automatic logic [16:0] seed(input int index);
@@ -116,12 +119,15 @@ module update_unit #(
   logic signed [18:0] refine_error_q;
 
   // Gram products from the lanes: rows 0 to 7 in result 0, rows 8 to 15 in result 1
-  logic signed [GP_BITS-1:0] gp_i [16];
-  logic signed [GP_BITS-1:0] gp_q [16];
+  // Each bank unit takes one entry of the group, raw, and rounds it after the selection.
+  logic [1:0]                bank_group;
+  logic signed [39:0]        gp_raw [8];
+  logic signed [GP_BITS-1:0] gp_operand [8];
 
-  for (genvar entry = 0; entry < 16; entry++) begin : g_gp
-    assign gp_i[entry] = saturate_gp(lane_result[entry % 8][entry / 8][79:40]);
-    assign gp_q[entry] = saturate_gp(lane_result[entry % 8][entry / 8][39:0]);
+  for (genvar unit = 0; unit < 8; unit++) begin : g_gp
+    assign gp_raw[unit] = unit[0] ? lane_result[(4 * bank_group + unit / 2) % 8][bank_group[1]][39:0]
+                                  : lane_result[(4 * bank_group + unit / 2) % 8][bank_group[1]][79:40];
+    assign gp_operand[unit] = round_gp(gp_raw[unit]);
   end
 
   // Solve state
@@ -356,7 +362,6 @@ module update_unit #(
   logic signed [17:0] bank_a [8];
   logic signed [22:0] bank_b [8];
   logic signed [40:0] bank_product [8];
-  logic [1:0]         bank_group;
   logic               bank_curvature;
   logic               bank_residual;
   logic               bank_square;
@@ -431,10 +436,10 @@ module update_unit #(
         end
       end else if (bank_curvature) begin
         bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
-        bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
+        bank_b[unit] <= gp_operand[unit];
       end else if (bank_residual) begin
         bank_a[unit] <= $signed({1'b0, alpha_now});
-        bank_b[unit] <= unit[0] ? gp_q[4 * bank_group + unit / 2] : gp_i[4 * bank_group + unit / 2];
+        bank_b[unit] <= gp_operand[unit];
       end else if (bank_square) begin
         bank_a[unit] <= unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2];
         bank_b[unit] <= 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]);

@@ -234,7 +234,8 @@ module estimator_tb;
                  $signed(dut.rf_write_data[2][35:18]), $signed(dut.rf_write_data[2][17:0]));
       if (dut.u_update_unit.on_cycle && dut.u_update_unit.cycle == 7'd38)
         for (int e = 0; e < 16; e++)
-          $display("debug: Gp[%0d] = %0d %0d", e, dut.u_update_unit.gp_i[e], dut.u_update_unit.gp_q[e]);
+          $display("debug: raw Gp[%0d] = %0d %0d", e, $signed(dut.lane_result[e % 8][e / 8][79:40]),
+                   $signed(dut.lane_result[e % 8][e / 8][39:0]));
       if (dut.u_update_unit.on_cycle && dut.u_update_unit.cycle == 7'd43)
         $display("debug: p.Gp %0d, r.r %0d", dut.u_update_unit.curvature, dut.u_update_unit.residual_energy);
     end

@@ -150,6 +150,10 @@ the input LSB. Every narrowing rounds half away from zero, and the two outputs s
 steps below are exactly those of ``model/farrow.py``, where ``round(v, s)`` is ``round_shift``
 of ``model/fixed.py``.
 
+The RTL has one SIXTH multiplication per component. Because 3 SIXTH = 2^23 + 1, the unrounded
+sum of c1 equals (x(1) - x(-1)) 2^23 - x(-1) minus the unrounded sum of c3, so stage 1 registers
+the 16 bits that the rounding of c3 drops, and stage 2 forms c1 with an adder.
+
 =====  ==============================================================  ==================
 Stage  Value                                                           Rounding
 =====  ==============================================================  ==================
@@ -315,11 +319,11 @@ Part             Cells   Area (um2)   Estimate, balanced   Timing report      Sp
 ``regfile``      18,450  263,468      met, 0.01 ns spare   -0.28 ns           +2.32 ns
 ``best_taps``    1,664   39,411       met, 1.61 ns spare   +1.85 ns           +3.26 ns
 ``result_pack``  957     18,201       met, 2.05 ns spare   +1.83 ns           +4.15 ns
-``farrow``       17,555  192,450      met, 0.04 ns spare   -1.21 ns           -0.33 ns
+``farrow``       16,684  186,845      met, 0.07 ns spare   -1.03 ns           not rerun
 ===============  ======  ===========  ===================  =================  =================
 
 The register file's worst path runs from a read address through the tree, the bypass and the
-rounding carry into ``rd_narrow``. The Farrow's worst path in the balanced build runs from its
-sample inputs through the sixth multiplication into the c3 register, so the samples must come
-straight from registers. Its speed build is limited by the 26 x 12 multiplications of stages 2
-to 4.
+rounding carry into ``rd_narrow``. The Farrow's worst path in the balanced build runs from the
+stage 2 ``mu`` register through a 26 x 12 multiplication into the s1 register. A build at a 5.7 ns
+clock misses its estimate by 0.64 ns on the path from the sample inputs through the sixth
+multiplication into the c3 register, so the samples must come straight from registers.

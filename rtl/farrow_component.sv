@@ -25,9 +25,11 @@ module farrow_component (
   logic signed [40:0] c3_scaled;
   logic               c3_negative;
   logic signed [24:0] c3_stage1;
+  logic        [15:0] c3_low_stage1;
+  logic               c3_negative_stage1;
   logic signed [17:0] c2_twice_stage1;
-  logic signed [17:0] c1_rest_stage1;
   logic               c1_negative_stage1;
+  logic signed [15:0] xm1_stage1;
   logic signed [15:0] x0_stage1;
   logic signed [15:0] x1_stage1;
   logic        [11:0] mu_stage1;
@@ -46,9 +48,11 @@ module farrow_component (
 
   always_ff @(posedge clk) begin
     c3_stage1          <= 25'(c3_scaled >>> COEFFICIENT_SHIFT);
+    c3_low_stage1      <= c3_scaled[COEFFICIENT_SHIFT-1:0];
+    c3_negative_stage1 <= c3_negative;
     c2_twice_stage1    <= 18'(18'(x_m1) + 18'(x_p1) - (18'(x_0) <<< 1));
-    c1_rest_stage1     <= c_rest;
     c1_negative_stage1 <= c_sum[19] || (c_sum == '0 && !c_rest[17] && c_rest != '0);
+    xm1_stage1         <= x_m1;
     x0_stage1          <= x_0;
     x1_stage1          <= x_p1;
     mu_stage1          <= mu;
@@ -66,9 +70,14 @@ module farrow_component (
   logic signed [15:0] x0_stage2;
   logic        [11:0] mu_stage2;
 
-  assign c1_scaled = (41'(x1_stage1) <<< SIXTH_SHIFT)
-                   - (41'(x0_stage1) <<< (SIXTH_SHIFT - 1))
-                   - 41'(c1_rest_stage1) * 41'(SIXTH)
+  // Linear coefficient from the cubic one
+  // Because 3 * SIXTH = 2^23 + 1, the sixth of 2 x(-1) + x(2) is the sixth in c3 plus
+  // x(-1) (2^23 + 1), so c1 reuses the unrounded c3 sum and needs no multiplier of its own.
+  assign c1_scaled = ((41'(x1_stage1) - 41'(xm1_stage1)) <<< (SIXTH_SHIFT - 1))
+                   - 41'(xm1_stage1)
+                   - (41'(c3_stage1) <<< COEFFICIENT_SHIFT)
+                   - 41'({1'b0, c3_low_stage1})
+                   + (c3_negative_stage1 ? 41'sd32767 : 41'sd32768)
                    + (c1_negative_stage1 ? 41'sd32767 : 41'sd32768);
 
   // The sign of c3 decides the rounding because mu is never negative.

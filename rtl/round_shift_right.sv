@@ -13,29 +13,40 @@ module round_shift_right #(
 
   logic [7:0]             limited;
   logic signed [WIDE-1:0] wide;
-  logic signed [WIDE-1:0] floor_value;
+  logic                   negative;
   logic [WIDE-1:0]        dropped_mask;
-  logic [WIDE-1:0]        half_mask;
+  logic [WIDE-1:0]        kept_mask;
+  logic [OUT_BITS-1:0]    floor_low;
   logic                   half;
   logic                   sticky;
-  logic signed [WIDE-1:0] rounded;
+  logic                   increment;
   logic                   fits;
 
   // Shifts past the width give zero
   assign limited = (8'(shift) > 8'(LIMIT)) ? 8'(LIMIT) : 8'(shift);
   assign wide = WIDE'(value);
-  assign floor_value = wide >>> limited;
+  assign negative = value[IN_BITS-1];
+
+  // Low bits of the shifted value only, because the rest decide saturation alone
+  assign floor_low = OUT_BITS'(wide >>> limited);
 
   // Half bit and the bits below it
   assign dropped_mask = (WIDE'(1) << limited) - WIDE'(1);
-  assign half_mask = dropped_mask ^ (dropped_mask >> 1);
-  assign half = |(wide & half_mask);
+  assign half = |(wide & (dropped_mask ^ (dropped_mask >> 1)));
   assign sticky = |(wide & (dropped_mask >> 1));
+  assign increment = half && (sticky || !negative);
 
-  // Round half away from zero
-  assign rounded = floor_value + WIDE'(half && (sticky || !value[IN_BITS-1]));
+  // The shifted value fits when every bit from the result's sign up copies the input's sign
+  assign kept_mask = ~((WIDE'(1) << (limited + 8'(OUT_BITS - 1))) - WIDE'(1));
+  assign fits = ((wide ^ {WIDE{negative}}) & kept_mask) == '0;
 
-  // Saturate when the bits above the result are not all copies of its sign
-  assign fits = (rounded[WIDE-1:OUT_BITS-1] == '0) || (rounded[WIDE-1:OUT_BITS-1] == '1);
-  assign result = fits ? rounded[OUT_BITS-1:0] : {rounded[WIDE-1], {(OUT_BITS-1){!rounded[WIDE-1]}}};
+  // Round half away from zero, and saturate; only the largest value can round out of range
+  always_comb begin
+    if (!fits)
+      result = negative ? {1'b1, {(OUT_BITS-1){1'b0}}} : {1'b0, {(OUT_BITS-1){1'b1}}};
+    else if (increment && floor_low == {1'b0, {(OUT_BITS-1){1'b1}}})
+      result = floor_low;
+    else
+      result = floor_low + OUT_BITS'(increment);
+  end
 endmodule

@@ -59,6 +59,8 @@ module update_unit #(
   localparam int ALPHA_READY = ALPHA_ISSUE + 2;
   localparam int RESIDUAL_READ = ALPHA_READY + 3;
   localparam int SQUARE_FIRST = ALPHA_READY + 7;
+  localparam int COST_ISSUE = SQUARE_FIRST + 1;
+  localparam int SQUARE_LAST = SQUARE_FIRST + 3;
   localparam int DECIDE = ALPHA_READY + 11;
   localparam int SWEEP_START = 58;
   localparam int LAST_CYCLE = 65;
@@ -359,8 +361,10 @@ module update_unit #(
 
   // Vector multiplier bank: four entries a cycle, real and imaginary parts in turn
   logic               bank_enable [8];
-  logic signed [17:0] bank_a [8];
+  logic signed [18:0] bank_a [8];
   logic signed [22:0] bank_b [8];
+  logic signed [18:0] bank_multiplicand [8];
+  logic signed [41:0] bank_full [8];
   logic signed [40:0] bank_product [8];
   logic               bank_curvature;
   logic               bank_residual;
@@ -424,7 +428,21 @@ module update_unit #(
   assign bank_refine = refine_operands_ready;
 
   // Operand registers
-  logic bank_round [8];
+  // In the sweep, units 4 and 5 first take the cost, alpha times the old r.r in two 20-bit halves,
+  // and then all four hold the halves of r'.r' from its last sum on.
+  logic                   bank_round [8];
+  logic                   cost_issue;
+  logic [ENERGY_BITS-1:0] cost_energy;
+  logic                   energy_last;
+  logic [ENERGY_BITS-1:0] energy_next;
+
+  assign cost_issue = on_cycle && at(cycle, COST_ISSUE);
+  assign energy_last = on_cycle && at(cycle, SQUARE_LAST);
+
+  always_ff @(posedge clk) begin
+    if (on_cycle && at(cycle, ALPHA_READY))
+      cost_energy <= residual_energy;
+  end
 
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 8; unit++) begin
@@ -433,6 +451,11 @@ module update_unit #(
         if (unit < 4) begin
           bank_a[unit] <= $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
           bank_b[unit] <= (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
+        end else if (cost_issue && unit < 6) begin
+          bank_a[unit] <= $signed({1'b0, alpha});
+          bank_b[unit] <= 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]);
+        end else if (energy_last) begin
+          bank_b[unit] <= 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
         end
       end else if (bank_curvature) begin
         bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
@@ -468,7 +491,8 @@ module update_unit #(
       bank_load_stage <= '0;
       bank_refine_stage <= '0;
     end else begin
-      bank_valid <= {bank_valid[1:0], bank_curvature || bank_residual || bank_square || bank_load || bank_refine};
+      bank_valid <= {bank_valid[1:0], bank_curvature || bank_residual || bank_square || bank_load || bank_refine
+                                      || cost_issue};
       bank_curvature_stage <= {bank_curvature_stage[2:0], bank_curvature};
       bank_residual_stage <= {bank_residual_stage[2:0], bank_residual};
       bank_square_stage <= {bank_square_stage[1:0], bank_square};
@@ -483,21 +507,36 @@ module update_unit #(
       bank_group_stage[stage] <= bank_group_stage[stage - 1];
   end
 
-  // In the sweep, units 0 and 1 form q = p / r.r rounded by 16 bits, and units 2 and 3 alpha p
+  // In the sweep, units 0 and 1 form q = p / r.r rounded by 16 bits, units 2 and 3 alpha p, and
+  // units 4 to 7 r'.r' q, taking q straight from units 0 and 1 without an operand register
+  logic signed [18:0] q_i;
+  logic signed [18:0] q_q;
+
+  assign q_i = 19'(bank_product[0] >>> 16);
+  assign q_q = 19'(bank_product[1] >>> 16);
+
   always_comb begin
-    for (int unit = 0; unit < 8; unit++)
-      bank_enable[unit] = bank_valid[0] || (sweep_valid[1] && unit < 4);
+    for (int unit = 0; unit < 8; unit++) begin
+      bank_enable[unit] = bank_valid[0] || (sweep_valid[1] && unit < 4) || (sweep_valid[3] && unit >= 4);
+      if (sweep_valid[3] && unit >= 4)
+        bank_multiplicand[unit] = (unit < 6) ? q_i : q_q;
+      else
+        bank_multiplicand[unit] = bank_a[unit];
+    end
   end
 
   for (genvar unit = 0; unit < 8; unit++) begin : g_bank
-    split_multiplier #(.A_BITS(18), .B_BITS(23)) u_multiplier (
+    split_multiplier #(.A_BITS(19), .B_BITS(23)) u_multiplier (
       .clk    (clk),
       .enable (bank_enable[unit]),
-      .a      (bank_a[unit]),
+      .a      (bank_multiplicand[unit]),
       .b      (bank_b[unit]),
       .round  (bank_round[unit]),
-      .product(bank_product[unit])
+      .product(bank_full[unit])
     );
+
+    // Every product of the bank fits in 41 bits
+    assign bank_product[unit] = bank_full[unit][40:0];
   end
 
   // Shifters: alpha's shift during the solve, B_SHIFT for the load
@@ -635,13 +674,13 @@ module update_unit #(
     .gated_clk  (energy_clk)
   );
 
+  assign energy_next = energy_first ? square_sum : residual_energy + square_sum;
+
   always_ff @(posedge energy_clk) begin
     if (energy_clear)
       residual_energy <= '0;
-    else if (energy_first)
-      residual_energy <= square_sum;
     else
-      residual_energy <= residual_energy + square_sum;
+      residual_energy <= energy_next;
   end
 
   // Load of b: one component a cycle through the tree, round by B_SHIFT, write r, p and x = 0
@@ -695,25 +734,25 @@ module update_unit #(
   assign load_write_entry = load_entry;
 
   // Cost: sum of alpha r.r over the iterations
-  logic               big_enable [2];
-  logic signed [40:0] big_a [2];
-  logic signed [18:0] big_b [2];
-  logic signed [59:0] big_product [2];
-  logic               cost_issue;
-  logic [2:0]         cost_stage;
+  logic [3:0]         cost_stage;
   logic signed [40:0] cost_term;
   logic [39:0]        cost_term_register;
   logic               cost_clk;
   logic [40:0]        cost_sum;
 
-  assign cost_issue = on_cycle && at(cycle, ALPHA_READY);
+  // Products of units 4 to 7 joined from their 20-bit halves of r.r
+  logic signed [59:0] joined_i;
+  logic signed [59:0] joined_q;
+
+  assign joined_i = (60'(bank_product[5]) <<< 20) + 60'(bank_product[4]);
+  assign joined_q = (60'(bank_product[7]) <<< 20) + 60'(bank_product[6]);
 
   // The cost shares the shifter of p' in its real part
   logic signed [40:0] wide_shift_output;
 
   round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_wide_shift (
-    .value (big_product[0]),
-    .shift (cost_stage[1] ? alpha_shift : rr_recip_exponent),
+    .value (joined_i),
+    .shift (cost_stage[2] ? alpha_shift : rr_recip_exponent),
     .result(wide_shift_output)
   );
 
@@ -723,11 +762,11 @@ module update_unit #(
     if (!rst_n)
       cost_stage <= '0;
     else
-      cost_stage <= {cost_stage[1:0], cost_issue};
+      cost_stage <= {cost_stage[2:0], cost_issue};
   end
 
   always_ff @(posedge clk) begin
-    if (cost_stage[1])
+    if (cost_stage[2])
       cost_term_register <= cost_term[39:0];
   end
 
@@ -735,7 +774,7 @@ module update_unit #(
 
   clock_gate u_cost_gate (
     .clk        (clk),
-    .enable     (cost_stage[2] || solve_start),
+    .enable     (cost_stage[3] || solve_start),
     .test_enable(scan_en),
     .gated_clk  (cost_clk)
   );
@@ -789,8 +828,6 @@ module update_unit #(
   end
 
   // p' = r' + (r'.r') q
-  logic signed [18:0] q_i;
-  logic signed [18:0] q_q;
   logic signed [19:0] direction_term_i;
   logic signed [19:0] direction_term_q;
   logic signed [19:0] direction_register_i;
@@ -798,27 +835,11 @@ module update_unit #(
   logic [35:0]        direction_new;
   logic [35:0]        residual_write;
 
-  assign q_i = 19'(bank_product[0] >>> 16);
-  assign q_q = 19'(bank_product[1] >>> 16);
-  assign big_enable[0] = sweep_valid[3] || cost_issue;
-  assign big_enable[1] = sweep_valid[3];
-  assign big_a[0] = $signed({1'b0, residual_energy});
-  assign big_a[1] = $signed({1'b0, residual_energy});
-  assign big_b[0] = cost_issue ? $signed({2'b0, alpha_now}) : q_i;
-  assign big_b[1] = q_q;
-
-  for (genvar part = 0; part < 2; part++) begin : g_big
-    split_multiplier #(.A_BITS(41), .B_BITS(19)) u_multiplier (
-      .clk(clk), .enable(big_enable[part]), .a(big_a[part]), .b(big_b[part]), .round(1'b0),
-      .product(big_product[part])
-    );
-  end
-
   assign direction_term_i = (wide_shift_output > 41'sd524287) ? 20'sd524287
                           : (wide_shift_output < -41'sd524288) ? -20'sd524288 : wide_shift_output[19:0];
 
   round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_q (
-    .value(big_product[1]), .shift(rr_recip_exponent), .result(direction_term_q)
+    .value(joined_q), .shift(rr_recip_exponent), .result(direction_term_q)
   );
 
   always_ff @(posedge clk) begin

@@ -447,15 +447,17 @@ module update_unit #(
   always_ff @(posedge clk) begin
     for (int unit = 0; unit < 8; unit++) begin
       bank_round[unit] <= sweep_valid[0] && unit < 2;
-      if (sweep_valid[0]) begin
+
+      // The last sum of r'.r' comes late in the cycle, so it passes a single select
+      if (energy_last && unit >= 4) begin
+        bank_b[unit] <= 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
+      end else if (sweep_valid[0]) begin
         if (unit < 4) begin
           bank_a[unit] <= $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
           bank_b[unit] <= (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
         end else if (cost_issue && unit < 6) begin
           bank_a[unit] <= $signed({1'b0, alpha});
           bank_b[unit] <= 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]);
-        end else if (energy_last) begin
-          bank_b[unit] <= 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
         end
       end else if (bank_curvature) begin
         bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
@@ -563,6 +565,7 @@ module update_unit #(
   // Sum of eight: the bank's products, or lane accumulators for the load and Gauss-Newton
   // Lane values are registered first, because they come from lanes across the block
   logic               tree_from_lanes;
+  logic [7:0]         tree_select;
   logic signed [39:0] lane_value [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -570,6 +573,14 @@ module update_unit #(
       tree_from_lanes <= 1'b0;
     else
       tree_from_lanes <= tree_lanes;
+  end
+
+  // One copy of the source select for each unit, because a single one drives 352 tree inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tree_select <= '0;
+    else
+      tree_select <= {8{tree_lanes}};
   end
 
   always_ff @(posedge clk) begin
@@ -588,7 +599,7 @@ module update_unit #(
   always_comb begin
     tree_sum = '0;
     for (int unit = 0; unit < 8; unit++) begin
-      tree_input[unit] = tree_from_lanes ? 44'(lane_value[unit]) : 44'(bank_product[unit]);
+      tree_input[unit] = tree_select[unit] ? 44'(lane_value[unit]) : 44'(bank_product[unit]);
       tree_sum = tree_sum + tree_input[unit];
     end
   end

@@ -364,7 +364,6 @@ module update_unit #(
   logic signed [18:0] bank_a [8];
   logic signed [22:0] bank_b [8];
   logic signed [18:0] bank_multiplicand [8];
-  logic signed [41:0] bank_full [8];
   logic signed [40:0] bank_product [8];
   logic               bank_curvature;
   logic               bank_residual;
@@ -527,18 +526,23 @@ module update_unit #(
     end
   end
 
+  // Only units 4 to 7 take a 19-bit multiplicand, q, and only units 0 and 1 round
   for (genvar unit = 0; unit < 8; unit++) begin : g_bank
-    split_multiplier #(.A_BITS(19), .B_BITS(23)) u_multiplier (
+    localparam int A_BITS = (unit < 4) ? 18 : 19;
+
+    logic signed [A_BITS+22:0] full;
+
+    split_multiplier #(.A_BITS(A_BITS), .B_BITS(23)) u_multiplier (
       .clk    (clk),
       .enable (bank_enable[unit]),
-      .a      (bank_multiplicand[unit]),
+      .a      (bank_multiplicand[unit][A_BITS-1:0]),
       .b      (bank_b[unit]),
-      .round  (bank_round[unit]),
-      .product(bank_full[unit])
+      .round  ((unit < 2) ? bank_round[unit] : 1'b0),
+      .product(full)
     );
 
     // Every product of the bank fits in 41 bits
-    assign bank_product[unit] = bank_full[unit][40:0];
+    assign bank_product[unit] = full[40:0];
   end
 
   // Shifters: alpha's shift during the solve, B_SHIFT for the load

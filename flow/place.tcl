@@ -69,7 +69,7 @@ foreach macro [$block getInsts] {
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     lset next_free $lane [expr {$x + $width}]
-    lappend pinned $inst
+    lappend pinned [$inst getName]
   }
 }
 puts "place: [llength $pinned] SRAM output registers placed at their pins"
@@ -84,8 +84,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 puts "place: global placement done"
-foreach inst $pinned {
-  $inst setPlacementStatus PLACED
+foreach name $pinned {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Restitch chains by location
@@ -96,7 +99,7 @@ scan_report $chains
 # Buffer and resize
 # The SDC holds scan_en at 0 by case analysis, so its net is buffered only with -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $::env(MAX_WIRE_LENGTH)
 puts "place: design repair done"
 
 # Repair setup
@@ -106,6 +109,11 @@ puts "place: timing repair done"
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Repair setup again on legal places
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
 check_placement -verbose
 puts "place: legal"
 

@@ -48,13 +48,31 @@ foreach entry [lrange $unscanned 0 19] {
   puts "scan:   $entry"
 }
 
-# First chains in name order
-proc scan_by_name {registers count} {
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
+# Provisional chains in name order
+# Registers are chained by name within each domain, which keeps each unit's registers together
+# in the first global placement. The ends stay off the scan pins, which would pull them to the
+# southwest corner. The place stage stitches the real chains by location.
+set domains [scan_domains $block]
+dict for {clock registers} $domains {
+  set previous ""
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    set scan_data [$inst findITerm SCD]
+    $scan_data connect [expr {$previous eq "" ? [scan_output_net $block $inst] : $previous}]
+    set previous [scan_output_net $block $inst]
+  }
 }
-set chains [scan_assign [scan_domains $block] scan_by_name]
-scan_stitch $block $chains
-scan_report $chains
+
+# Registers by domain
+dict for {clock registers} $domains {
+  if {[lsearch -exact $::env(SCAN_CHAIN_CLOCKS) $clock] < 0} {
+    error "scan: [llength $registers] registers clocked from '$clock', which has no chain"
+  }
+  set crossings 0
+  foreach inst $registers {
+    incr crossings [scan_crossing_end $inst]
+  }
+  puts "scan: [llength $registers] registers on '$clock', $crossings of them crossing endpoints"
+}
 
 # Save the stage
 write_db $stage_dir/$::env(DESIGN_NAME).odb

@@ -126,8 +126,11 @@ proc scan_output_net {block inst} {
   return $net
 }
 
-# Remove a cell that drives nothing, and the ties and buffers that fed only it
+# Remove a repeater or tie that drives nothing, and the ties and repeaters that fed only it
 proc scan_remove_dead {inst} {
+  if {![regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|tielo|tiehi)$} [[$inst getMaster] getName]]} {
+    return
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]
@@ -171,25 +174,23 @@ proc scan_stitch {block chains} {
     }
 
     # Drive scan_out from the chain's last register
+    # Whatever drove the port before, repair buffers included, is removed with the ties and
+    # buffers that fed only it, and a fresh buffer takes its place.
     set out_net [$out_term getNet]
-    set buffer [$block findInst "scan_out_buffer_$index"]
-    set dead {}
     foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getInst] ne $buffer} {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
         $iterm disconnect
-        lappend dead [$iterm getInst]
+        scan_remove_dead $inst
       }
     }
-    foreach inst $dead {
-      scan_remove_dead $inst
+    set name "scan_out_buffer_$index"
+    for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
+      set name "scan_out_buffer_${index}_$copy"
     }
-    if {$buffer eq "NULL"} {
-      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-      [$buffer findITerm X] connect $out_net
-    }
-    set buffer_input [$buffer findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $previous
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    [$buffer findITerm X] connect $out_net
+    [$buffer findITerm A] connect $previous
     incr index
   }
 }

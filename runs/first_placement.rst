@@ -1,10 +1,10 @@
-First placement of the block
-============================
+First placements of the block
+=============================
 
-The first netlist of the whole block was placed as soon as the top module was synthesized. The
-final run below used the netlist whose SHA-256 starts with ``5cefc9b03292`` (190,273 cells,
-2,497,832 µm² of cells and 757,037 µm² of macros). Runs A to C used the one synthesized a few
-minutes earlier (190,975 cells, 2,507,450 µm²).
+The whole block was placed as soon as its top module was synthesized, and the netlist changed
+four times while the flow was tuned. A netlist is named here by the start of its SHA-256. The
+final runs used ``77b398d59b89``: 2,499,278 µm² of cells and 757,037 µm² of macros, 16,886
+registers.
 
 .. image:: place.png
 
@@ -17,70 +17,80 @@ Floorplan
 
 From ``plan.rpt``::
 
-    core at 62%               5249789 um2 -> 2561.76 x 2052.54 um (1.248:1, 61.9%)
-    cells with scan           2738073 um2, even density 62.6%
-    band heights         N 60.48  C 1292.76  S 170.10 um, macro slabs 529.20 um
+    core at 62%               5252121 um2 -> 2562.72 x 2052.54 um (1.249:1, 61.9%)
+    cells with scan           2744382 um2, even density 62.7%
+    band heights         N 64.26  C 1288.98  S 170.10 um, macro slabs 529.20 um
 
-Band N is at its least height, 60 µm, because the pilot reference and the Farrow resampler fill
-only 231,000 µm² with scan. The update unit is the largest unit at 56,339 cells and 672,161 µm².
+The update unit is the largest unit, 55,958 cells and 679,712 µm². Band N is close to its least
+height of 60 µm, because the pilot reference and the Farrow resampler fill only 240,000 µm²
+with scan.
 
 Timing
 ------
 
-=====  =====================================================  ===========  ===========
-Run    Change                                                 Setup WNS    Setup TNS
-=====  =====================================================  ===========  ===========
-A      Placement, design and setup repair                     -3.225 ns    -215.5 ns
-B      SRAM output registers held at the pins, chain ends     -0.668 ns    -104.2 ns
-       next to their ``scan_out`` pins
-C      Setup repair aims 0.2 ns past zero                     -0.572 ns    -43.3 ns
-D      Newer netlist, units counted two levels deep           -0.433 ns    -15.8 ns
-=====  =====================================================  ===========  ===========
+All figures are slow-corner setup in ``func`` with ideal clocks, seed 1 unless noted.
 
-In run A the worst path ran from a chain's last register, ``u_sequencer.window[2][17]``, through
-the Farrow resampler. That register also drove ``scan_out[6]`` across the die, and the Gram read
-paths from ``A_DOUT`` missed by up to 0.274 ns. Run B placed the 512 SRAM output registers in the two
-rows in front of their pins before global placement and ended every chain on the register
-nearest its ``scan_out`` pin. Run D's gain over C comes from a new netlist and new band heights,
-not from a change made for timing.
+===  ================  =========================================================  ========  ========
+Run  Netlist           Change                                                     WNS (ns)  TNS (ns)
+===  ================  =========================================================  ========  ========
+A    first             Placement with design and setup repair                     -3.225    -215.5
+B    first             SRAM output registers held at their pins, chain ends next  -0.668    -104.2
+                       to their ``scan_out`` pins
+C    first             Setup repair aims 0.2 ns past zero                         -0.572    -43.3
+D    ``5cefc9b03292``  Same flow                                                  -0.433    -15.8
+E    ``77b398d59b89``  Same flow                                                  -0.524    -12.3
+F    ``77b398d59b89``  No provisional chains before global placement              -2.787    -52.9
+G    ``77b398d59b89``  Provisional chains by name, kept off the scan pins         0.119     0
+                       (seeds 2 and 3: -1.330 and -0.280)
+H    ``77b398d59b89``  Long wires buffered at 400 µm                              0.064     0
+                       (seeds 2 and 3: 0.044 and -0.484)
+I    ``77b398d59b89``  Second setup repair after legalization                     0.065     0
+                       (seeds 2 and 3: 0.042 and -0.028)
+===  ================  =========================================================  ========  ========
 
-Failing endpoints of run D at the slow corner, from ``failing.rpt``:
+In run A the worst path started at a chain's last register, ``u_sequencer.window[2][17]``, which
+also drove ``scan_out[6]`` across the die, and the Gram read paths from ``A_DOUT`` missed by up to
+0.274 ns. Run B put the 512 SRAM output registers into the two rows in front of their pins before
+global placement and ended every chain on the register nearest its ``scan_out`` pin.
 
-==============================  =========  ===========  ========  ============================================================
-Unit                            Failing    Beyond       Worst     Worst path
-                                endpoints  -0.333 ns    (ns)
-==============================  =========  ===========  ========  ============================================================
-``u_estimator.u_update_unit``   106        7            -0.433    ``g_lane[6].u_lane.g_accumulator[0].value_i[23]`` to
-                                                                  ``u_update_unit.curvature[43]``
-``u_estimator.u_farrow``        35         0            -0.273    ``u_farrow.u_i.mu_stage2[3]`` to ``u_farrow.u_i.d1_stage3[25]``
-``u_estimator.g_lane[4]``       2          0            -0.088    ``u_lane_feed.lane_b[100]`` to ``g_lane[4].u_lane.low_iq[24]``
-==============================  =========  ===========  ========  ============================================================
+Run D still missed in the update unit, from the lane accumulators to ``curvature`` through 49
+cells. The later netlists register the lane values there, and run E missed by 0.524 ns in the
+Farrow resampler instead. With no chains at all during global placement (run F) the Farrow resampler spread out and missed by 2.8 ns. With
+chains by name that stay off the scan pins (run G) each unit's registers kept together, but
+seed 2 left nets of 0.15 pF on ``a21oi_2`` cells in ``u_sequencer``. Buffering wires over 400 µm
+(run H) and a second setup repair on legal places (run I) brought all three seeds within 0.03 ns.
 
-Five more lanes and the derotator fail by 20 to 51 ps. The update unit's worst path runs through
-49 cells from a lane accumulator, with no net above 0.08 pF, so placement cannot close it. The register file's read paths
-met with 0.008 ns to spare, and the register file is 10.3% of the cell area.
+Run I, seed 1, from the place log::
 
-Hold, before the clock tree, was -0.246 ns at the fast corner and -0.593 ns at the slow one, into
-the SRAM data and address pins.
+    place: setup slow corner WNS 0.065 ns TNS 0.000 ns
+    place: hold fast corner WNS -0.232 ns TNS -22.067 ns
+    place: hold slow corner WNS -0.556 ns TNS -49.844 ns
+    place: register file read paths to 408 endpoints, slow corner WNS 0.240 ns TNS 0.000 ns
+    place: register file 310656 um2 of 2882416 um2 cells, 10.8% (limit 30%)
+    place: scan enable tree of 3053 repeaters, 62 levels, at most 8 loads a net
+
+The hold misses are into the SRAM data and address pins, before the clock tree.
 
 Density and congestion
 ----------------------
 
 ::
 
-    place: region N cells 271251 um2 rows 406792 um2 density 66.7%
-    place: region C cells 2197576 um2 rows 3275228 um2 density 67.1%
-    place: region S cells 444931 um2 rows 669323 um2 density 66.5%
-    Total          5565409       1513555           27.20%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (1296.0, 345.6) (1324.8, 374.4) um: 121% of what detailed
-    routing can fill; 1.7% of the die is above 100%.
+    place: region N cells 258289 um2 rows 416791 um2 density 62.0%
+    place: region C cells 2175887 um2 rows 3266782 um2 density 66.6%
+    place: region S cells 448240 um2 rows 669740 um2 density 66.9%
+    Total          5762817       1526819           26.49%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (590.4, 1915.2) (619.2, 1944.0) um: 126% of what detailed
+    routing can fill; 2.3% of the die is above 100%.
 
-Every region is above the 65% limit. The swapped cells alone fill 62.6% of the rows at 62%
-starting utilization, and placement and repair add 6% of cell area. The floorplan check fails on
-the three densities and passes its other 109 checks.
+Bands C and S are above the 65% limit in every run of this netlist. The scan swap alone fills
+62.7% of the rows at 62% starting utilization, and placement and repair add 5% of cell area. The
+floorplan check fails on these two densities and passes its other 110 checks.
 
 Not checked
 -----------
 
-The lanes were placed along the west edge rather than under Gram 0 and 1 and over Gram 2 and 3,
-because no placement region holds them there. No clock tree, routing or sign-off was run.
+The units are not where the floorplan intends them: in run I the register file sits in the
+northwest corner and the lanes east of the centre, because no placement region holds them. The
+scan enable tree is 62 levels deep after wire buffering. No clock tree, routing or sign-off was
+run.

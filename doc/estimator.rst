@@ -17,8 +17,9 @@ Instance                Module           Function
 ``u_sequencer``         ``sequencer``    Frame schedule, hypothesis loop, correlation and
                                          Gauss-Newton streams, best-hypothesis choice, result start
 ``u_lane_feed``         ``lane_feed``    Sample and reference delay lines, tap registers, operand
-                                         registers toward the lanes
-``g_lane[k].u_lane``    ``mac_lane``     Complex MAC, two saturating 40-bit accumulators, k = 0 to 7
+                                         registers toward the lanes, b pre-added for the lanes
+``g_lane[k].u_lane``    ``mac_lane``     Complex MAC on three real multipliers, two saturating
+                                         40-bit accumulators, k = 0 to 7
 ``u_update_unit``       ``update_unit``  Dot products, reciprocal, step lengths, vector updates,
                                          cost, Gauss-Newton sums, all register-file ports
 ``u_regfile``           ``regfile``      x, r and p, 48 entries of 18-bit I/Q
@@ -69,6 +70,24 @@ S leaves b with fewer significant bits. For QPSK references of amplitude 8,192 a
 diagonal is 2^35, so S = 36 and ``B_SHIFT`` = 20. Keep the channel gain below 2 by the choice of
 reference amplitude, or x saturates.
 
+Lanes
+-----
+
+Each lane multiplies a by b, or by the conjugate of b, with three real multipliers instead of
+four: real = b_i (a_i + a_q) - a_q (b_i + b_q) and imaginary = b_i (a_i + a_q) + a_i (b_q - b_i).
+The lane feed supplies b as b_i, b_q - b_i and b_i + b_q, and as b_i, b_q + b_i and b_i - b_q
+when b is conjugated, in which case the lane subtracts the cross product. Every sum fits in 17
+bits, and the real and imaginary parts fit in 33 bits, so the results equal those of four
+multipliers exactly. Negating b_q before the sums would take b_q = -32768 out of 17 bits, which
+is why the conjugate changes the sums instead. The taps are stored pre-added without the
+conjugate, which the Gauss-Newton products never use, and the sums of the broadcast are formed
+once for all lanes.
+
+The products are registered, then combined and registered again, then accumulated, so a lane
+takes three cycles from its operands to its accumulators. The lanes return their accumulators
+unrounded. The update unit rounds Gp by 13 bits after it has selected the entry for each
+multiplier of its bank.
+
 Correlation
 -----------
 
@@ -109,6 +128,12 @@ this order:
 
 Step 7 is the direction update p' = r' + beta p with beta = r'.r' / r.r, applied as r'.r'
 times p/r.r, so the new p[0] needs no division after r'.r' is known. beta itself is never formed.
+
+The update unit has one bank of eight two-stage multipliers for all of these products. In the
+sweep of step 7, units 0 and 1 form q, units 2 and 3 form alpha p, and units 4 to 7 form r'.r' q
+from the two 20-bit halves of r'.r', taking q straight from units 0 and 1. The two products of
+each part are joined before the rounding shifter. Units 4 and 5 form the cost of step 5 in the
+same way in cycles 59 to 63, before r'.r' q needs them, from a copy of r.r taken in cycle 51.
 The cost equals x.b for a solve from zero, so the best hypothesis is the one that explains the
 most signal energy.
 

@@ -58,6 +58,7 @@ module estimator_core #(
   logic        lane_select;
   logic        lane_first;
   logic [31:0] lane_a [LANES];
+  logic [16:0] lane_a_sum [LANES];
   logic [49:0] lane_b [LANES];
   logic [79:0] lane_result [LANES][2];
 
@@ -249,6 +250,7 @@ module estimator_core #(
     .lane_select   (lane_select),
     .lane_first    (lane_first),
     .lane_a        (lane_a),
+    .lane_a_sum    (lane_a_sum),
     .lane_b        (lane_b)
   );
 
@@ -259,6 +261,7 @@ module estimator_core #(
       .scan_en      (scan_en),
       .in_valid     (lane_valid),
       .operand_a    (lane_a[lane]),
+      .operand_a_sum(lane_a_sum[lane]),
       .operand_b    (lane_b[lane]),
       .conjugate    (lane_conjugate),
       .select       (lane_select),

@@ -25,6 +25,7 @@ module lane_feed #(
   output logic        lane_select,
   output logic        lane_first,
   output logic [31:0] lane_a [LANES],
+  output logic [16:0] lane_a_sum [LANES],
   output logic [49:0] lane_b [LANES]
 );
   localparam logic [1:0] SOURCE_GRAM = 2'd1;
@@ -184,6 +185,7 @@ module lane_feed #(
 
     always_ff @(posedge transport_clk) begin
       lane_a[lane] <= operand_a;
+      lane_a_sum[lane] <= 17'($signed(operand_a[31:16])) + 17'($signed(operand_a[15:0]));
       if (feed_source == SOURCE_STREAMS)
         lane_b[lane] <= (feed_stream == STREAM_A) ? tap_a[lane] : tap_b[lane];
       else

@@ -5,6 +5,7 @@ module mac_lane (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] operand_a,
+  input  logic [16:0] operand_a_sum,
   input  logic [49:0] operand_b,
   input  logic        conjugate,
   input  logic        select,
@@ -23,7 +24,7 @@ module mac_lane (
 
   assign a_i = operand_a[31:16];
   assign a_q = operand_a[15:0];
-  assign a_sum = 17'(a_i) + 17'(a_q);
+  assign a_sum = operand_a_sum;
   assign b_i = operand_b[49:34];
   assign b_cross = operand_b[33:17];
   assign b_sum = operand_b[16:0];
@@ -56,7 +57,7 @@ module mac_lane (
   end
 
   // Stage 1: three real products
-  // The lane feed supplies b pre-added: b_i (a_i + a_q), a_i (b_q - b_i) and
+  // The lane feed supplies the pre-added operands: b_i (a_i + a_q), a_i (b_q - b_i) and
   // a_q (b_i + b_q) give the complex product, and with b conjugated the cross term is a_i (b_q + b_i)
   // and is subtracted.
   logic                           stage1_clk;

@@ -75,8 +75,8 @@ Lanes
 
 Each lane multiplies a by b, or by the conjugate of b, with three real multipliers instead of
 four: real = b_i (a_i + a_q) - a_q (b_i + b_q) and imaginary = b_i (a_i + a_q) + a_i (b_q - b_i).
-The lane feed supplies b as b_i, b_q - b_i and b_i + b_q, and as b_i, b_q + b_i and b_i - b_q
-when b is conjugated, in which case the lane subtracts the cross product. Every sum fits in 17
+The lane feed supplies a_i + a_q beside a, and b as b_i, b_q - b_i and b_i + b_q, or as b_i,
+b_q + b_i and b_i - b_q when b is conjugated, in which case the lane subtracts the cross product. Every sum fits in 17
 bits, and the real and imaginary parts fit in 33 bits, so the results equal those of four
 multipliers exactly. Negating b_q before the sums would take b_q = -32768 out of 17 bits, which
 is why the conjugate changes the sums instead. The taps are stored pre-added without the

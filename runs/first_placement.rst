@@ -87,6 +87,10 @@ Bands C and S are above the 65% limit in every run of this netlist. The scan swa
 62.7% of the rows at 62% starting utilization, and placement and repair add 5% of cell area. The
 floorplan check fails on these two densities and passes its other 110 checks.
 
+A trial at 59% starting utilization, with everything else as in run I, gave a core of
+2,627 x 2,102 µm, densities of 59.3, 62.3 and 62.7% in bands N, C and S, and a setup WNS of
+0.191 ns. The flow keeps 62%, the planned figure, until that is changed in the specification.
+
 Not checked
 -----------
 

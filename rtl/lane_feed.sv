@@ -41,12 +41,12 @@ module lane_feed #(
   // Operand b for three real products: {b_i, b_q - b_i, b_i + b_q}
   // A conjugated b takes {b_i, b_q + b_i, b_i - b_q} and the lane subtracts the cross product,
   // because negating b_q first would take b_q = -32768 out of 17 bits.
-  function automatic logic [49:0] pre_add(input logic [31:0] value, input logic conjugate);
+  function automatic logic [49:0] pre_add(input logic [31:0] value, input logic conjugated);
     logic signed [16:0] real_part;
     logic signed [16:0] imaginary_part;
     real_part = 17'($signed(value[31:16]));
     imaginary_part = 17'($signed(value[15:0]));
-    if (conjugate)
+    if (conjugated)
       return {value[31:16], 17'(imaginary_part + real_part), 17'(real_part - imaginary_part)};
     return {value[31:16], 17'(imaginary_part - real_part), 17'(real_part + imaginary_part)};
   endfunction

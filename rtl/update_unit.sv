@@ -429,7 +429,7 @@ module update_unit #(
   // Operand registers
   // In the sweep, units 4 and 5 first take the cost, alpha times the old r.r in two 20-bit halves,
   // and then all four hold the halves of r'.r' from its last sum on.
-  logic                   bank_round [8];
+  logic                   bank_round [2];
   logic                   cost_issue;
   logic [ENERGY_BITS-1:0] cost_energy;
   logic                   energy_last;
@@ -444,9 +444,10 @@ module update_unit #(
   end
 
   always_ff @(posedge clk) begin
-    for (int unit = 0; unit < 8; unit++) begin
-      bank_round[unit] <= sweep_valid[0] && unit < 2;
+    bank_round[0] <= sweep_valid[0];
+    bank_round[1] <= sweep_valid[0];
 
+    for (int unit = 0; unit < 8; unit++) begin
       // The last sum of r'.r' comes late in the cycle, so it passes a single select
       if (energy_last && unit >= 4) begin
         bank_b[unit] <= 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
@@ -537,7 +538,7 @@ module update_unit #(
       .enable (bank_enable[unit]),
       .a      (bank_multiplicand[unit][A_BITS-1:0]),
       .b      (bank_b[unit]),
-      .round  ((unit < 2) ? bank_round[unit] : 1'b0),
+      .round  ((unit < 2) ? bank_round[unit % 2] : 1'b0),
       .product(full)
     );
 

@@ -285,7 +285,11 @@ module update_unit #(
   logic signed [PGP_BITS-1:0] curvature;
   logic [GN_BITS-1:0] numerator_magnitude;
 
-  assign numerator_magnitude = numerator[GN_BITS-1] ? GN_BITS'(-numerator) : GN_BITS'(numerator);
+  // Magnitude of N registered ahead of its reciprocal, because the sums end before the step starts
+  always_ff @(posedge clk) begin
+    numerator_magnitude <= numerator[GN_BITS-1] ? GN_BITS'(-numerator) : GN_BITS'(numerator);
+  end
+
   assign rr_recip_issue = on_cycle && at(cycle, RR_RECIP);
   assign pgp_recip_issue = on_cycle && at(cycle, PGP_RECIP) && curvature > 0;
   assign refine_numerator_issue = refining && refine_count == 6'd1;
@@ -1100,7 +1104,11 @@ module update_unit #(
   logic [15:0]  half_grid;
   logic         skipped;
 
-  assign half_grid = 16'((17'(grid_step) + 17'd1) >> 1);
+  // Half the grid step, registered because GRID_STEP holds from the start of the estimate
+  always_ff @(posedge clk) begin
+    half_grid <= 16'((17'(grid_step) + 17'd1) >> 1);
+  end
+
   assign skipped = denominator < GN_BITS'(gn_floor);
 
   always_comb begin

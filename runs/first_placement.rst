@@ -2,9 +2,10 @@ First placements of the block
 =============================
 
 The whole block was placed as soon as its top module was synthesized, and the netlist changed
-four times while the flow was tuned. A netlist is named here by the start of its SHA-256. The
-final runs used ``77b398d59b89``: 2,499,278 µm² of cells and 757,037 µm² of macros, 16,886
-registers.
+five times while the flow was tuned. A netlist is named here by the start of its SHA-256. Runs G
+to I used ``77b398d59b89``: 2,499,278 µm² of cells and 757,037 µm² of macros, 16,886 registers.
+Run J used ``d1f7fcb4fb50``, with a smaller update unit: 164,262 cells, 2,226,160 µm² of cells,
+16,349 registers. The picture is of run J.
 
 .. image:: place.png
 
@@ -46,6 +47,7 @@ H    ``77b398d59b89``  Long wires buffered at 400 µm                           
                        (seeds 2 and 3: 0.044 and -0.484)
 I    ``77b398d59b89``  Second setup repair after legalization                     0.065     0
                        (seeds 2 and 3: 0.042 and -0.028)
+J    ``d1f7fcb4fb50``  Same flow                                                  0.218     0
 ===  ================  =========================================================  ========  ========
 
 In run A the worst path started at a chain's last register, ``u_sequencer.window[2][17]``, which
@@ -69,7 +71,18 @@ Run I, seed 1, from the place log::
     place: register file 310656 um2 of 2882416 um2 cells, 10.8% (limit 30%)
     place: scan enable tree of 3053 repeaters, 62 levels, at most 8 loads a net
 
-The hold misses are into the SRAM data and address pins, before the clock tree.
+The hold misses are into the SRAM data and address pins, before the clock tree. Run J gave::
+
+    place: setup slow corner WNS 0.218 ns TNS 0.000 ns
+    place: hold fast corner WNS -0.226 ns TNS -19.693 ns
+    place: hold slow corner WNS -0.549 ns TNS -44.699 ns
+    place: register file read paths to 408 endpoints, slow corner WNS 0.355 ns TNS 0.000 ns
+    place: register file 313028 um2 of 2589593 um2 cells, 12.1% (limit 30%)
+    place: region N cells 287787 um2 rows 427001 um2 density 67.4%
+    place: region C cells 1892539 um2 rows 2846950 um2 density 66.5%
+    place: region S cells 409267 um2 rows 631230 um2 density 64.8%
+    [INFO GRT-9011] Tightest area (1195.2, 374.4) (1224.0, 403.2) um: 138% of what detailed
+    routing can fill; 5.4% of the die is above 100%.
 
 Density and congestion
 ----------------------
@@ -94,7 +107,11 @@ A trial at 59% starting utilization, with everything else as in run I, gave a co
 Not checked
 -----------
 
-The units are not where the floorplan intends them: in run I the register file sits in the
-northwest corner and the lanes east of the centre, because no placement region holds them. The
+The units are not where the floorplan intends them, because no placement region holds them. The
+register file sat in the northwest corner in run I and in the southwest corner, where the front
+end belongs, in run J. A trial on run J's netlist held the register file in a square at the
+centre of band C, sized for 60% density. It met setup with 0.136 ns to spare, but the cells it
+pushed out raised bands N and S to 72.3% and 70.9%, and 7.8% of the die rose above 100% of the
+routing capacity, against 5.4%. The flow leaves the register file free for now. The
 scan enable tree is 62 levels deep after wire buffering. No clock tree, routing or sign-off was
 run.

@@ -140,8 +140,8 @@ Plan review
 Second reading
 --------------
 
-A second reading of the corrected plan found five more cases. The outcome column is filled in when
-the covering test has run.
+A second reading of the corrected plan found five more cases. Each was run against the design as
+it stands. Cases 2 to 5 held for the plan and are fixed. Case 1 holds for the design and is open.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +157,10 @@ the covering test has run.
        orthogonal to the shifted antenna B references. With antenna B alone, no noise, one tap at
        the centre and a true delay 0.2 sample off the grid point, the step is about 0.005 sample.
      - A joint step on taps and delay, with one more CG solve.
-     - The estimator's Gauss-Newton check against floating point, with these inputs, comparing
-       the refined delay with the true one
-     -
+     - The estimator's Gauss-Newton check against floating point, and the delay-refinement check
+       against the true delay
+     - Open. The refined delay is +0.00098 sample for a true +0.2. Listed in the pending list as
+       ``delay-refinement``. The joint step costs about 1,600 cycles a step and is not built.
    * - 2
      - Either reset clears, asynchronously, flops that feed running logic in the other domain (FIFO
        pointers, decoder state). A core reset drops ``in_ready`` asynchronously into a front end
@@ -167,23 +168,23 @@ the covering test has run.
      - The assertion is synchronized into the other domain and applied there as a synchronous
        clear. An asynchronous clear across domains is used only while both resets are low.
      - ``sample_reset``, ``core_reset``
-     -
+     - Fixed. Both runs pass, and the crossings check passes its reset items.
    * - 3
      - A new ``FREQ`` that takes effect between estimates can land in the middle of a pilot or a
        payload, because a frame is 24,960 cycles, the pilot 960 and a full estimate 24,384.
      - ``FREQ`` is loaded at the next frame marker.
      - ``freq_change``
-     -
+     - Fixed. The run passes.
    * - 4
      - A second pilot packet before the next estimate either mixes two references or overwrites the
        copy in use.
      - A packet always writes the inactive copy. Its first data word cancels a pending swap and its
        last word requests one.
      - ``config_cut``
-     -
+     - Fixed. The run passes.
    * - 5
      - After a reset cuts a packet, the rest of it (type-2 words) is decoded as a new packet header.
      - After a reset, configuration words are discarded up to the first type-3 word or sample, and
        a no-operation packet is sent first.
      - ``sample_reset``, ``config_cut``
-     -
+     - Fixed. Both runs pass.

@@ -384,8 +384,8 @@ def check_density(check, design, plan, sizes, classes):
                  f"register file {regfile_area:.0f} um2, {share:.1f}% of {cell_area:.0f} um2")
 
 
-def netlist_area(path, sizes, top):
-    # Cell area of the synthesized netlist, each module counted once per instance
+def netlist_area(path, sizes, top, swaps):
+    # Cell area of the synthesized netlist after the scan swap, each module counted once per instance
     modules = {}
     current = None
     with open(path) as netlist:
@@ -404,7 +404,8 @@ def netlist_area(path, sizes, top):
             if master in modules:
                 total += count * area(master)
             elif master in sizes:
-                total += count * sizes[master][0] * sizes[master][1]
+                width, height = sizes[swaps.get(master, master)]
+                total += count * width * height
             else:
                 raise KeyError(f"cell {master} has no LEF view")
         return total
@@ -434,9 +435,10 @@ def main():
         aspect = (core[2] - core[0]) / (core[3] - core[1])
         check.expect(abs(aspect - ASPECT) < 0.01, f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
                                                   f"{aspect:.3f}:1")
-        start = 100 * netlist_area(args.netlist, sizes, args.top) / ((core[2] - core[0]) * (core[3] - core[1]))
+        swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
+        start = 100 * netlist_area(args.netlist, sizes, args.top, swaps) / ((core[2] - core[0]) * (core[3] - core[1]))
         check.expect(abs(start - UTILIZATION) < 0.5, f"starting utilization {start:.2f}% of the core, "
-                                                     "synthesized cells and macros")
+                                                     "synthesized cells after the scan swap and macros")
         boxes = check_macros(check, design, sizes, halo)
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)

@@ -200,9 +200,11 @@ def main():
         entry[1] += 1
         entry[2] += width * height
     cell_area = sum(area.values())
+    scanned = {key: area[key] + scan_area[key] for key in area}
+    placed_area = sum(scanned.values())
     macro_area = sum(masters[m][0] * masters[m][1] for m, _ in macro_insts)
-    print(f"floorplan: {len(cells) - len(macro_insts)} cells, {cell_area:.0f} um2; "
-          f"{len(macro_insts)} macros, {macro_area:.0f} um2")
+    print(f"floorplan: {len(cells) - len(macro_insts)} cells, {cell_area:.0f} um2, {placed_area:.0f} um2 "
+          f"with scan; {len(macro_insts)} macros, {macro_area:.0f} um2")
 
     # Match macros to the row table
     rows = []
@@ -220,9 +222,11 @@ def main():
         sys.exit(f"floorplan: {len(macro_insts) - placed} macros are not in the row table")
 
     # Size the core
+    # Starting utilization counts the cells as placed, scan registers included, because the scan
+    # swap alone adds about 10% to the synthesized cell area.
     utilization = float(setting("CORE_UTILIZATION")) / 100
     aspect = float(setting("CORE_ASPECT_RATIO"))
-    core_area = (cell_area + macro_area) / utilization
+    core_area = (placed_area + macro_area) / utilization
     width = snap_up(math.sqrt(core_area / aspect), site_width)
     height = snap_up(core_area / width, row_height)
     gap = float(setting("MACRO_ROW_GAP"))
@@ -246,10 +250,9 @@ def main():
         return (row["width"] + 2 * halo_x) * row["slab"]
 
     # Regions are balanced on the cell area after the scan swap, which adds area unevenly
-    scanned = {key: area[key] + scan_area[key] for key in area}
     slabs = sum(row["slab"] for row in rows)
     free_total = width * height - sum(blocked(row) for row in rows)
-    density = sum(scanned.values()) / free_total
+    density = placed_area / free_total
     pilot, gram_north, gram_south, history = rows
     n_rows = (pilot, gram_north)
     s_rows = (gram_south, history)
@@ -334,8 +337,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     plan = {
         "die": die, "core": core, "site": [site_width, row_height],
-        "cell_area": cell_area, "scan_cell_area": sum(scanned.values()), "macro_area": macro_area,
-        "utilization": 100 * (cell_area + macro_area) / (width * height),
+        "cell_area": cell_area, "scan_cell_area": placed_area, "macro_area": macro_area,
+        "utilization": 100 * (placed_area + macro_area) / (width * height),
         "aspect": width / height, "halo": [halo_x, halo_y],
         "bands": {"N": band_n_box, "C": band_c_box, "S": band_s_box},
         "regions": regions, "region_cells": area, "region_density": densities,
@@ -364,12 +367,12 @@ def main():
     # Report the arithmetic
     lines = [
         f"cell area            {cell_area:12.0f} um2",
+        f"cells with scan      {placed_area:12.0f} um2",
         f"macro area           {macro_area:12.0f} um2",
         f"core at {100 * utilization:.0f}%          {core_area:12.0f} um2 -> {width:.2f} x {height:.2f} um "
-        f"({width / height:.3f}:1, {100 * (cell_area + macro_area) / (width * height):.1f}%)",
+        f"({width / height:.3f}:1, {100 * (placed_area + macro_area) / (width * height):.1f}%)",
         f"die                  {die[2]:.2f} x {die[3]:.2f} um",
-        f"free area            {free_total:12.0f} um2",
-        f"cells with scan      {sum(scanned.values()):12.0f} um2, even density {100 * density:.1f}%",
+        f"free area            {free_total:12.0f} um2, even density {100 * density:.1f}%",
         f"band heights         N {band_n:.2f}  C {band_c:.2f}  S {band_s:.2f} um, macro slabs {slabs:.2f} um",
         "",
         "region  cells um2  with scan   area um2    free um2   density",

@@ -624,7 +624,11 @@ module sequencer #(
 
         SOLVE: begin
           if (solve_done) begin
-            iteration_counts[5 * hypothesis +: 5] <= solve_iterations;
+            // Write each slot through a constant index. The variable part-select this replaces was
+            // read back as a negative offset when the RTL was converted for mutation testing.
+            for (int slot = 0; slot < 12; slot++)
+              if (hypothesis == 4'(slot))
+                iteration_counts[5 * slot +: 5] <= solve_iterations;
             if (solve_early_end)
               flags[EARLY_END] <= 1'b1;
             if (new_best) begin

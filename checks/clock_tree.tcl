@@ -70,26 +70,31 @@ if {$sink_count < 1000 || [llength $macros] != 10} {
   exit 1
 }
 
-# Arrival of the rising edge at each sink
+# Late and early arrival of the rising edge at each sink
 set source [sta::get_port_pin [get_ports core_clk]]
 set origin [get_property $source arrival_max_rise]
-set arrivals {}
+set late {}
+set early {}
 set missing 0
 dict for {name pin} $sinks {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+  set late_arrival [get_property $pin arrival_max_rise]
+  set early_arrival [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late_arrival] || ![string is double -strict $early_arrival]
+      || abs($late_arrival) > 1e6 || abs($early_arrival) > 1e6} {
     incr missing
     continue
   }
-  lappend arrivals [list [expr {$arrival - $origin}] $name]
+  lappend late [list [expr {$late_arrival - $origin}] $name]
+  lappend early [list [expr {$early_arrival - $origin}] $name]
 }
 if {$missing > 0} {
   puts "clock tree: FAIL, $missing sinks have no core_clk arrival"
   exit 1
 }
-set arrivals [lsort -real -index 0 $arrivals]
-set earliest [lindex $arrivals 0]
-set latest [lindex $arrivals end]
+set late [lsort -real -index 0 -decreasing $late]
+set early [lsort -real -index 0 $early]
+set latest [lindex $late 0]
+set earliest [lindex $early 0]
 set insertion [lindex $latest 0]
 set skew [expr {$insertion - [lindex $earliest 0]}]
 
@@ -98,12 +103,12 @@ file mkdir $report_dir
 set report [open [file join $report_dir $corner.rpt] w]
 puts $report "core_clk at the $corner corner, $sink_count sinks"
 puts $report "insertion delay [format %.3f $insertion] ns, skew [format %.3f $skew] ns"
-puts $report "\nlatest sinks"
-foreach entry [lrange [lreverse $arrivals] 0 9] {
+puts $report "\nlatest sinks, late arrival"
+foreach entry [lrange $late 0 9] {
   puts $report [format "%8.3f  %s" {*}$entry]
 }
-puts $report "\nearliest sinks"
-foreach entry [lrange $arrivals 0 9] {
+puts $report "\nearliest sinks, early arrival"
+foreach entry [lrange $early 0 9] {
   puts $report [format "%8.3f  %s" {*}$entry]
 }
 close $report

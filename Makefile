@@ -38,7 +38,7 @@ equiv: $(SYNTH_DIR)/equiv/report.json
 ci: ci-bench synth equiv place ci-early check-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-bench
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early

@@ -9,7 +9,8 @@ KIT_VIEWS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LI
 
 # Stage input hashes
 # A stage is redone only when the content of its inputs changes, because build/ outlives the
-# checkout and file times say nothing about it. The hash file is rewritten only on a change.
+# checkout and file times say nothing about it. The hash file is rewritten only on a change, and
+# each stage's hash is made after the previous stage's, which it includes.
 define stage_inputs
 	@mkdir -p $(@D)
 	@test -n "$(PNR)" || { echo "flow: PNR, the placement tool command, is not set"; exit 1; }
@@ -23,12 +24,13 @@ define run_stage
 	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(2) $(PNR) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
 endef
 
-.PHONY: floorplan scan pdn place picture check-floorplan FORCE
+.PHONY: floorplan scan pdn place cts picture check-floorplan check-clock FORCE
 
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DB)
 scan: $(FLOW_DIR)/scan/$(FLOW_DB)
 pdn: $(FLOW_DIR)/pdn/$(FLOW_DB)
 place: $(FLOW_DIR)/place/$(FLOW_DB)
+cts: $(FLOW_DIR)/cts/$(FLOW_DB)
 
 # Floorplan
 $(FLOW_DIR)/floorplan/inputs.sha: FORCE
@@ -42,7 +44,7 @@ $(FLOW_DIR)/floorplan/$(FLOW_DB): $(FLOW_DIR)/floorplan/inputs.sha
 	$(call run_stage,floorplan,)
 
 # Scan flops and first chains
-$(FLOW_DIR)/scan/inputs.sha: FORCE
+$(FLOW_DIR)/scan/inputs.sha: $(FLOW_DIR)/floorplan/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/floorplan/inputs.sha flow/scan.tcl flow/scan_chains.tcl \
 	  flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS))
 
@@ -50,19 +52,29 @@ $(FLOW_DIR)/scan/$(FLOW_DB): $(FLOW_DIR)/scan/inputs.sha $(FLOW_DIR)/floorplan/$
 	$(call run_stage,scan,$(FLOW_DIR)/floorplan/$(FLOW_DB))
 
 # Power grid
-$(FLOW_DIR)/pdn/inputs.sha: FORCE
+$(FLOW_DIR)/pdn/inputs.sha: $(FLOW_DIR)/scan/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/scan/inputs.sha flow/pdn.tcl flow/corners.tcl,$(DESIGN_VARS) $(PDN_VARS))
 
 $(FLOW_DIR)/pdn/$(FLOW_DB): $(FLOW_DIR)/pdn/inputs.sha $(FLOW_DIR)/scan/$(FLOW_DB)
 	$(call run_stage,pdn,$(FLOW_DIR)/scan/$(FLOW_DB))
 
 # Placement
-$(FLOW_DIR)/place/inputs.sha: FORCE
+$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/pdn/inputs.sha $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) \
-	  flow/place.tcl flow/scan_chains.tcl flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS) $(PLACE_VARS))
+	  flow/place.tcl flow/scan_chains.tcl flow/timing_report.tcl flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS) \
+	  $(PLACE_VARS))
 
 $(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLOW_DB)
 	$(call run_stage,place,$(FLOW_DIR)/pdn/$(FLOW_DB))
+
+# Clock tree
+$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/place/inputs.sha flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl \
+	  flow/corners.tcl,\
+	  $(DESIGN_VARS) $(CTS_VARS))
+
+$(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_DB)
+	$(call run_stage,cts,$(FLOW_DIR)/place/$(FLOW_DB))
 
 # Placement picture
 PICTURE = runs/place.png
@@ -77,3 +89,11 @@ $(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB) flow/picture.py flow/def_reader.py
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
 	  --plan $(FLOW_DIR)/floorplan/plan.json --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME)
+
+# Clock tree check, one corner a session
+check-clock: $(FLOW_DIR)/cts/$(FLOW_DB)
+	@for corner in slow fast; do \
+	  CHECK_DB=$(FLOW_DIR)/cts/$(FLOW_DB) CHECK_CORNER=$$corner $(PNR) flow/check_clock.tcl 2>&1 \
+	    | grep -E '^clock |Error' || exit 1; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done

@@ -5,6 +5,7 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(INPUT_DB)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
 source $::env(FLOW_DIR)/floorplan/plan.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -158,24 +159,6 @@ report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3 \
   > $stage_dir/endpoints.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
-
-# Slack and total negative slack of one corner
-proc corner_slack {delay scene args} {
-  set paths [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack \
-    -group_path_count 100000 -endpoint_path_count 1 {*}$args]
-  set worst ""
-  set total 0.0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-  }
-  return [list $worst $total [llength $paths]]
-}
 
 lassign [corner_slack max slow] worst total
 puts [format "place: setup slow corner WNS %.3f ns TNS %.3f ns" $worst $total]

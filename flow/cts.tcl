@@ -1,0 +1,122 @@
+# Clock tree stage
+
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(NUM_CORES)
+read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source $::env(FLOW_DIR)/floorplan/plan.tcl
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Trunk waypoints: north from the pin, then east to the centre of band C
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+lassign [dict get $plan_regions C] band_x1 band_y1 band_x2 band_y2
+set centre_x [expr {($band_x1 + $band_x2) / 2.0}]
+set centre_y [expr {($band_y1 + $band_y2) / 2.0}]
+set corner_x [expr {max($pin_x, $band_x1 + 10.0)}]
+set step $::env(CTS_TRUNK_BUFFER_DISTANCE)
+set waypoints {}
+for {set y [expr {$pin_y + $step / 2.0}]} {$y < $centre_y} {set y [expr {$y + $step}]} {
+  lappend waypoints [list $corner_x $y]
+}
+set x [expr {$corner_x + $step - ($y - $centre_y)}]
+for {} {$x < $centre_x} {set x [expr {$x + $step}]} {
+  lappend waypoints [list $x $centre_y]
+}
+if {$centre_x - [lindex $waypoints end 0] < $step / 2.0} {
+  set waypoints [lrange $waypoints 0 end-1]
+}
+lappend waypoints [list $centre_x $centre_y]
+
+# Buffer the trunk
+# Each buffer is put after the net's driver, so it takes over every load of the clock and the last
+# one drives the whole core_clk tree from the centre of band C.
+set net [get_nets -of_objects [get_ports core_clk]]
+set trunk {}
+set index 0
+foreach point $waypoints {
+  set buffer [insert_buffer -net $net -buffer_cell $::env(CTS_TRUNK_BUFFER) -location $point \
+    -buffer_name clock_trunk_$index -net_name clock_trunk_net_$index]
+  lappend trunk $buffer
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  puts [format "cts: trunk buffer %d at %.1f %.1f um" $index {*}$point]
+  incr index
+}
+set_dont_touch $trunk
+puts "cts: trunk of [llength $trunk] buffers"
+
+# Build the trees below the trunk
+# The trunk buffers are kept as placed, and the builder balances the tap net with the nets behind
+# the clock gates. Listing the nets with -clk_nets instead left every gated branch up to 0.8 ns
+# later than the rest. The Liberty fanout limit of 8 binds clock nets too, so no cluster takes
+# more than 8 sinks.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr none
+puts "cts: clock trees built"
+
+# Check that the trunk stands
+set net [get_nets -of_objects [get_ports core_clk]]
+foreach buffer $trunk {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || [get_full_name [get_cells -of_objects $loads]] ne [get_full_name $buffer]} {
+    error "cts: trunk broken at [get_full_name $buffer], [get_full_name $net] drives [llength $loads] pins"
+  }
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+puts "cts: trunk kept, [get_full_name $net] drives [llength [get_pins -of_objects $net -filter {direction == input}]] pins"
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Time with the tree
+# The port budgets count from the mean clock arrival, so the constraints are read again now that
+# the tree gives it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_sinks cts core_clk
+report_corners cts
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+puts "cts: setup repair done"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "cts: hold repair done"
+
+# Repair hold on the scan paths
+# The functional constraints hold scan_en at 0, which leaves the chain paths from Q to SCD untimed.
+# They are timed for hold with the enable free, at the functional clocks' skew.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+puts "cts: scan hold repair done"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "cts: legal"
+
+# Save the stage
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
+
+# Timing
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_COUNT) \
+  -fields {slew capacitance fanout} -digits 3 > $stage_dir/timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 \
+  >> $stage_dir/timing.rpt
+report_corners cts
+report_clock_sinks cts core_clk
+report_clock_sinks cts sample_clk
+report_design_area
+puts "cts: done"

@@ -1,0 +1,142 @@
+Project checks outside sign-off
+===============================
+
+The sign-off command does not trace scan chains, does not run a four-state simulation and does not
+measure the core clock's insertion delay, skew or the register file's share of the cell area. The
+project's own scripts do, and ``make own-checks`` runs them all. It goes on after a failure and
+names every target that failed at the end.
+
+======================  ====================================  ===============================================
+Target                  Script                                Passes when
+======================  ====================================  ===============================================
+``check-scan``          ``checks/scan_shift.py``              every ``scan_out[k]`` shows its chain's pattern
+                                                              exactly, after as many cycles as the chain
+                                                              has scan flops in the netlist
+``check-fourstate``     ``tools/fourstate.sh``,               no control output is unknown at any rising
+                        ``tests/fourstate/fourstate_tb.sv``   edge from reset assertion on, and all 25
+                                                              stream words come out
+``check-clock-tree``    ``checks/clock_tree.tcl``             insertion delay at most 3.0 ns and skew at
+                                                              most 0.6 ns at the slow and fast corners
+``check-targets``       ``flow/check_floorplan.py``,          the floorplan check passes, and the placement
+                        ``checks/regfile_share.py``           log gives the register file's read-path slack
+                                                              and at most 30% of the cell area
+======================  ====================================  ===============================================
+
+Scan shift
+----------
+
+``check-scan`` reads the placed DEF only when its SHA-256 matches the one that the placement log
+wrote, so a placement that is still running fails the check. OpenROAD writes the gate netlist
+from the DEF, because it cannot read the placement tool's database. Yosys writes the cell models
+from the slow Liberty (``checks/cell_models.py``). The library's clock gate has only a state
+table, so its model is written by hand in ``checks/clock_gate_model.v``. The SRAM models drive
+their outputs low, because shift mode never reads them.
+
+The script traces each chain from ``scan_in[k]`` through buffers and inverters to the ``SCD``
+pin of the next scan flop, and fails on a fork, a loop, a dead end or a flop whose ``SCE`` is
+not driven by ``scan_en``. Verilator then shifts 288 bits more than the longest chain into
+every chain at once, with both clocks at 20 MHz, ``scan_en`` and ``test_mode`` high, resets
+released and every flop starting at a random value. Each pattern is a 64-bit marker,
+alternating bits, a walking one, a walking zero and pseudo-random bits, different for each
+chain. The marker's first position on ``scan_out[k]`` gives the measured length. ``sample_clk``
+rises a quarter period after ``core_clk``, so a chain that crossed between the domains would
+measure one cycle short.
+
+Four-state simulation
+---------------------
+
+The bench starts with every input and register unknown, asserts both resets at 1 ns, before
+the first clock edge, and holds them for eight ``sample_clk`` cycles. It then sends a
+no-operation packet, eight samples, a marker and 16 more samples. It samples ``in_ready`` and
+``scan_out[7]`` at every rising edge of ``sample_clk`` and ``ds_valid``, ``ds_frame``,
+``est_valid``, ``est_last`` and ``scan_out`` at every rising edge of ``core_clk``, from the
+first edge after reset assertion (3.3 ns and 6.3 ns) to the end.
+
+Clock tree
+----------
+
+``checks/clock_tree.tcl`` runs once for each corner, with only that corner's Liberty loaded. It
+propagates the clocks of ``constraints/func.sdc`` without the on-chip variation derates. Wire
+parasitics come from ``CLOCK_TREE_SPEF`` where you give one, and otherwise are estimated from
+placement. The sinks are every edge-triggered register clocked by ``core_clk`` and the ten SRAMs'
+``A_CLK`` pins. Insertion delay is the latest rising arrival after the ``core_clk`` port. Skew is
+that arrival minus the earliest early arrival, the way the timer reports clock latency. The
+target measures the tree stage's DEF once it exists and the placed DEF until then. Set
+``CLOCK_TREE_STAGE`` to judge another stage.
+
+Results
+-------
+
+The placement is named by the start of its DEF's SHA-256. Times are wall-clock on four threads.
+
+==================  =============  ==================================================================  ==========
+Check               Layout         Figures                                                             Time
+==================  =============  ==================================================================  ==========
+scan                ``fac8ef6d``   chains of 2253 or 2254 flops (0 to 6) and 575 (7), 16,349 flops,    178 s
+                                   each measured length equal to its traced count, 0 of 2542 bits
+                                   wrong in every chain: pass
+scan                ``faf4b667``   chains of 2262 or 2263 flops (0 to 6) and 575 (7), 16,413 flops,    163 s
+                                   lengths equal, 0 of 2551 bits wrong: pass
+four-state          RTL            377 ``core_clk`` and 201 ``sample_clk`` edges checked, no unknown   1 s
+                                   control output, 25 stream words out: pass
+clock tree, slow    ``faf4b667``   insertion 128.657 ns, skew 106.996 ns, 15,848 sinks: fail           about 80 s
+clock tree, fast    ``faf4b667``   insertion 135.227 ns, skew 116.235 ns: fail                         for both
+clock tree, slow    trial tree     insertion 3.153 ns, skew 0.491 ns, 15,784 sinks: fail               71 s
+clock tree, fast    trial tree     insertion 1.533 ns, skew 0.281 ns: pass                             for both
+targets             ``faf4b667``   floorplan check 112 passed, register file 299,610 of 2,595,546 µm²  10 s
+                                   (11.5%), read-path WNS 0.258 ns: pass
+==================  =============  ==================================================================  ==========
+
+The placed design has no clock tree, so ``core_clk`` is one net of more than 7,800 pins driven
+from its port, and the clock tree check fails by two orders of magnitude. This is the expected
+outcome until the tree stage lands, and it is not a figure of the design.
+
+The trial tree was built only to exercise the check. It is OpenROAD's stock
+``clock_tree_synthesis`` on the ``fac8ef6d`` placement (clusters of eight, buffers of
+``sg13g2_buf_4`` to ``sg13g2_buf_16``), legalized and written to ``build/checks/``. Its script
+is not kept, since the tree stage belongs to the flow. On it the check's figures agree with
+OpenROAD's ``report_clock_latency`` at the slow corner (2.66 ns to 3.15 ns, latest at
+``u_estimator.u_best_taps.g_tap[12].value[0]``). Its slow-corner insertion delay misses the
+3.0 ns limit by 0.15 ns.
+
+Bad inputs
+----------
+
+Each check was run once on an input that must fail, and failed with exit code 1.
+
+==================  ================================================  ===========================================
+Check               Bad input                                         What it printed
+==================  ================================================  ===========================================
+scan                netlist with the ``SCD`` pin of one flop in       ``chain 5: nothing reached after 1091
+                    chain 5 tied to a tie-low net                     flops``
+scan                netlist with the clock gate of lane 0's first     ``chain 2 FAIL, the marker never reached
+                    accumulator closed in test mode (``GATE`` and     scan_out[2]``, the same for chain 3
+                    ``SCE`` tied low)
+scan                DEF rewritten by a placement in progress          ``place.log has no checksum of the DEF``
+four-state          ``+reset_cycles=0``, no reset at all              ``ds_valid x``, ``in_ready x`` from the
+                                                                      first edge on, ``FAIL``
+clock tree          the placed DEF, without a tree                    ``slow corner FAIL, insertion delay
+                                                                      128.657 ns``
+clock tree          a stage with no DEF                               ``FAIL, no database``
+register file       placement log with the area raised to 30.8%       ``FAIL, 799610 um2 of 2595546 um2 cells,
+                                                                      30.8% (limit 30%)``
+register file       placement log without the read-path slack line    ``gives no register file read-path slack``
+register file       placement log of a stage still running            ``does not show a finished placement``
+==================  ================================================  ===========================================
+
+The bad netlists were copies of ``build/checks/scan/fsync.v`` edited with ``sed`` and run with
+``--netlist``.
+
+Not covered
+-----------
+
+- The scan simulation is two-state and has no delays. Hold in shift mode is left to sign-off's
+  ``shift`` mode, and capture is not simulated. Unknowns in the netlist are not checked.
+- The clock gate's model is written from the Liberty's state table, not generated.
+- The four-state bench runs the RTL, not a netlist, and sends no configuration packet other than
+  the no-operation packet.
+- The clock tree figures rest on placement estimates of the wires until a tree stage gives a
+  routed database with a SPEF.
+- ``flow/check_floorplan.py`` computes the register file's share from the DEF as well.
+  ``checks/regfile_share.py`` only holds the placement log to the same limit and requires the
+  area and the read-path slack to be printed.

@@ -81,6 +81,8 @@ four-state          RTL            377 ``core_clk`` and 201 ``sample_clk`` edges
                                    control output, 25 stream words out: pass
 clock tree, slow    ``faf4b667``   insertion 128.657 ns, skew 106.996 ns, 15,848 sinks: fail           about 80 s
 clock tree, fast    ``faf4b667``   insertion 135.227 ns, skew 116.235 ns: fail                         for both
+clock tree, slow    ``eeee6c49``   tree stage: insertion 2.333 ns, skew 0.443 ns, 15,848 sinks: pass   85 s
+clock tree, fast    ``eeee6c49``   tree stage: insertion 1.058 ns, skew 0.188 ns: pass                 for both
 clock tree, slow    trial tree     insertion 3.153 ns, skew 0.491 ns, 15,784 sinks: fail               71 s
 clock tree, fast    trial tree     insertion 1.533 ns, skew 0.281 ns: pass                             for both
 targets             ``faf4b667``   floorplan check 112 passed, register file 299,610 of 2,595,546 µm²  10 s
@@ -88,8 +90,15 @@ targets             ``faf4b667``   floorplan check 112 passed, register file 299
 ==================  =============  ==================================================================  ==========
 
 The placed design has no clock tree, so ``core_clk`` is one net of more than 7,800 pins driven
-from its port, and the clock tree check fails by two orders of magnitude. This is the expected
-outcome until the tree stage lands, and it is not a figure of the design.
+from its port, and the clock tree check fails there by two orders of magnitude. That is not a
+figure of the design, and the target now measures the tree stage's DEF.
+
+The tree stage's DEF ``eeee6c49`` passes at both corners. Its earliest sink is the SRAM clock
+pin of ``u_history.u_hist0`` (1.889 ns at the slow corner). For the same run the tree stage's
+log gives 2.312 ns to 2.645 ns and a skew of 0.333 ns, from late arrivals with the constraints'
+derates. This check leaves out the derates, takes the earliest sink's early arrival and
+estimates the wires from placement. The 0.4 ns between the two earliest figures has not been
+traced.
 
 The trial tree was built only to exercise the check. It is OpenROAD's stock
 ``clock_tree_synthesis`` on the ``fac8ef6d`` placement (clusters of eight, buffers of

@@ -24,13 +24,15 @@ define run_stage
 	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(2) $(PNR) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
 endef
 
-.PHONY: floorplan scan pdn place cts picture check-floorplan check-clock FORCE
+.PHONY: floorplan scan pdn place cts route final power-sources picture check-floorplan check-clock FORCE
 
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DB)
 scan: $(FLOW_DIR)/scan/$(FLOW_DB)
 pdn: $(FLOW_DIR)/pdn/$(FLOW_DB)
 place: $(FLOW_DIR)/place/$(FLOW_DB)
 cts: $(FLOW_DIR)/cts/$(FLOW_DB)
+route: $(FLOW_DIR)/route/$(FLOW_DB)
+final: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 
 # Floorplan
 $(FLOW_DIR)/floorplan/inputs.sha: FORCE
@@ -76,14 +78,43 @@ $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/inputs.sha FORCE
 $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_DB)
 	$(call run_stage,cts,$(FLOW_DIR)/place/$(FLOW_DB))
 
-# Placement picture
-PICTURE = runs/place.png
+# Routing
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/timing_report.tcl flow/corners.tcl \
+	  $(RCX_RULES),$(DESIGN_VARS) $(ROUTE_VARS))
+
+$(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLOW_DB)
+	$(call run_stage,route,$(FLOW_DIR)/cts/$(FLOW_DB))
+
+# Final views and merged layout
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/final.tcl flow/merge_gds.py $(KIT_GDS) \
+	  $(KIT_LAYER_MAP),$(DESIGN_VARS) $(FINAL_VARS))
+
+$(FLOW_DIR)/final/$(FLOW_DB): $(FLOW_DIR)/final/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
+	$(call run_stage,final,$(FLOW_DIR)/route/$(FLOW_DB))
+
+$(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/$(FLOW_DB)
+	set -o pipefail; $(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(KIT_GDS) --map $(KIT_LAYER_MAP) \
+	  --top $(DESIGN_NAME) --out $@ 2>&1 | tee $(@D)/merge.log
+
+# Supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+POWER_SOURCES = signoff/fsync.power.toml
+
+power-sources: $(FLOW_DIR)/final/$(FLOW_DB)
+	$(PYTHON) flow/power_sources.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def --layer TopMetal1 \
+	  --pitch $(CHIP_STRAP_PITCH) --first VDD $(CHIP_VDD_STRAP_FIRST) --first VSS $(CHIP_VSS_STRAP_FIRST) \
+	  --out $(POWER_SOURCES)
+
+# Layout picture
+PICTURE = runs/route.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(FLOW_DIR)/place/$(FLOW_DB) flow/picture.py flow/def_reader.py
-	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
-	  --plan $(FLOW_DIR)/floorplan/plan.json --out $@
+$(PICTURE): $(FLOW_DIR)/final/$(FLOW_DB) flow/picture.py flow/def_reader.py
+	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --plan $(FLOW_DIR)/floorplan/plan.json --width 700 --out $@
 
 # Floorplan and scan check
 check-floorplan:

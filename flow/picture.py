@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Placement picture
+# Layout picture
 
 import argparse
 import json
@@ -25,6 +25,7 @@ LAYERS = [
     ("front", 0x30a040, True),
     ("north", 0xa040c0, True),
     ("gram", 0x20b0b0, True),
+    ("clock", 0x000000, True),
     ("pins", 0xff00ff, True),
 ]
 
@@ -39,6 +40,8 @@ UNITS = [
 
 
 def group_of(name):
+    if re.match(r"(clkbuf|clock_trunk)", name):
+        return "clock"
     parts = re.split(r"[./]", name.replace("\\", ""))
     if len(parts) < 2:
         return "logic"
@@ -86,10 +89,11 @@ def main():
                                                    kdb.DPoint(die[2], die[3]), kdb.DPoint(die[0], die[3]),
                                                    kdb.DPoint(die[0], die[1])], 6.0))
 
-    # Cells by group
+    # Cells by group, fill left out
+    fill = set(os.environ.get("FILL_CELLS", "").split())
     counts = {}
     for name, component in design["components"].items():
-        if not component["location"]:
+        if not component["location"] or component["master"] in fill:
             continue
         x, y = component["location"]
         width, height = sizes[component["master"]]

@@ -112,3 +112,28 @@ export CLOCK_SKEW_MAX = 0.6
 
 CTS_VARS = CTS_TRUNK_BUFFER CTS_TRUNK_BUFFER_DISTANCE CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN \
   SETUP_SLACK_MARGIN TNS_END_PERCENT REPORT_PATH_COUNT SCAN_ENABLE
+
+# Routing
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+export ROUTE_WNS_LIMIT = -1.0
+export ROUTE_REPAIR_ROUNDS = 2
+
+ROUTE_VARS = ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES REPORT_PATH_COUNT ROUTE_WNS_LIMIT \
+  ROUTE_REPAIR_ROUNDS \
+  SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN
+
+# Final views
+export KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)
+export KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+FINAL_VARS = FILL_CELLS KIT_GDS KIT_LAYER_MAP
+
+# Chip supply straps on TopMetal2, east-west, one of each net in every 200 um
+CHIP_STRAP_PITCH = 200
+CHIP_VDD_STRAP_FIRST = 100
+CHIP_VSS_STRAP_FIRST = 200

@@ -1,0 +1,18 @@
+# Final stage
+
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(NUM_CORES)
+read_db $::env(INPUT_DB)
+
+# Check the routed layout
+check_placement
+set antennas [check_antennas]
+if {$antennas > 0} {
+  puts "final: $antennas antenna violations"
+}
+
+# Write the views
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
+write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN_NAME).v
+puts "final: done"

@@ -15,22 +15,27 @@ Views
 The views are built from the repository by make. ``make handoff`` builds all of them into
 ``build/handoff/``, and each view also has a target of its own.
 
-=====================  =====================  ==================================================
-View                   Target                 Contents
-=====================  =====================  ==================================================
-GDS                    ``make gds``           Merged layout of the block, cells and SRAMs
-                                              included
-LEF                    ``make lef``           Abstract with the outline, signal pins,
-                                              TopMetal1 supply pins and obstructions
-Liberty                ``make liberty``       Timing models at the slow corner (1.08 V, 125 C)
-                                              and the fast corner (1.32 V, -40 C)
-Netlist                ``make netlist``       Final netlist after routing, scan chains included
-SPEF                   ``make spef``          Parasitics extracted from the routed block
-SDC                    ``make sdc``           Constraints of the two modes, ``func`` and
-                                              ``shift``
-Run records            none                   Table of runs in ``runs/`` and a record of each
-                                              run that decided something
-=====================  =====================  ==================================================
+=====================  ========================  ==================================================
+View                   Target                    Contents
+=====================  ========================  ==================================================
+GDS                    ``make handoff-gds``      ``fsync.gds``, the merged layout of the block,
+                                                 cells and SRAMs included
+LEF                    ``make handoff-lef``      ``fsync.lef``, an abstract with the outline, signal
+                                                 pins on Metal2 and Metal3, TopMetal1 supply pins
+                                                 and obstructions over Metal1 to Metal5
+Liberty                ``make handoff-liberty``  ``fsync_slow.lib`` (1.08 V, 125 C) and
+                                                 ``fsync_fast.lib`` (1.32 V, -40 C), timing models
+                                                 of the functional mode on extracted parasitics
+Netlist                ``make handoff-netlist``  ``fsync.v``, the final netlist after routing, scan
+                                                 chains included, without supply pins
+SPEF                   ``make handoff-spef``     ``fsync_slow.spef`` and ``fsync_fast.spef``,
+                                                 parasitics extracted from the routed block
+SDC                    ``make handoff-sdc``      ``sdc/func.sdc`` and ``sdc/shift.sdc`` for the
+                                                 two modes, with the ``sdc/fsync.tcl`` that both
+                                                 read, each headed by its commit
+Run records            none                      Table of runs in ``runs/`` and a record of each
+                                                 run that decided something
+=====================  ========================  ==================================================
 
 Place the block unrotated (R0). Its TopMetal1 straps must run north-south so that the chip's
 east-west TopMetal2 straps cross them, and the pin sides below assume that orientation.

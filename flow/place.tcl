@@ -97,6 +97,12 @@ set chains [scan_assign [scan_domains $block] scan_by_location 1]
 scan_stitch $block $chains
 scan_report $chains
 
+# Give each tie load its own tie cell
+# One tie-high cell drove hundreds of pins through a buffer tree that crossed both Gram rows, and
+# took tracks in their gaps from the signal buses.
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tielo/L_LO
+
 # Buffer and resize
 # The SDC holds scan_en at 0 by case analysis, so its net is buffered only with -case_ports.
 estimate_parasitics -placement

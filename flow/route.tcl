@@ -22,19 +22,33 @@ puts "route: global route done without overflow"
 estimate_parasitics -global_routing
 report_corners "route: global"
 
+# Buffer the ports
+# The ports are buffered here rather than before global placement. Buffered there, they moved the
+# placement, and setup repair on the global routes no longer converged.
+global_route -start_incremental
+buffer_ports
+detailed_placement
+global_route -end_incremental
+puts "route: ports buffered"
+
 # Repair on global routes
 # About half of the nets that cross a Gram row find no room in its 40 um gap and go round the row's
 # end, up to 2.7 mm, so setup is repaired again on the routes and the moved cells routed again.
-# A net moved by one round can find the gap full and go round in turn, so a second round follows.
+# A net moved by one round can find the gap full and go round in turn, so rounds follow until the
+# setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held 10% under their limits,
+# because extracted wires came out heavier than these.
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
   estimate_parasitics -global_routing
   report_corners "route: repair round $round"
+  if {[lindex [corner_slack max slow] 0] >= $::env(ROUTE_WNS_TARGET)} {
+    break
+  }
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 

@@ -1,10 +1,15 @@
-include = "signoff/fsync.limits.toml"
+include = ["signoff/fsync.limits.toml", "signoff/fsync.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/fsync.v"
 def = "build/flow/final/fsync.def"
 gds = "build/flow/final/fsync.gds"
+
+# The power grid's TopMetal1 vias use the kit's viaTop1Array rule, which only the kit's own
+# technology LEF has
+[platform]
+lef = ["/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[mode]]
 name = "func"

@@ -52,9 +52,9 @@ puts "cts: trunk of [llength $trunk] buffers"
 
 # Build the trees below the trunk
 # The trunk buffers are kept as placed, and the builder balances the tap net with the nets behind
-# the clock gates. Listing the nets with -clk_nets instead left every gated branch up to 0.8 ns
-# later than the rest. The Liberty fanout limit of 8 binds clock nets too, so no cluster takes
-# more than 8 sinks.
+# the clock gates. Listing the nets with -clk_nets instead gave each gated branch a tree of its own
+# from its gate, and the latest register was clocked 2.1 ns after the earliest SRAM. The Liberty
+# fanout limit of 8 binds clock nets too, so no cluster takes more than 8 sinks.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none

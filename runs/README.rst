@@ -4,15 +4,25 @@ Layout runs
 Each row is a run of the flow that decided something. The record named in the last column has
 the report lines and what was left unchecked.
 
-===  ==========================  ==========  ==========  =========  ==================  =======================
-Run  Netlist                     Setup WNS   Setup TNS   Hold WNS   Region density      Record
-                                 (ns, slow)  (ns, slow)  (ns, any)  N / C / S (%)
-===  ==========================  ==========  ==========  =========  ==================  =======================
-1    Stand-in top, landed units  -0.209      -3.167      -0.567     65.3 / 63.2 / 64.5  ``flow_bringup.rst``
-2    Run 1 with the update unit  -0.825      -82.037     -0.582     63.7 / 65.9 / 66.6  ``flow_bringup.rst``
-3    Block, ``77b398d59b89``     0.065       0.000       -0.556     62.0 / 66.6 / 66.9  ``first_placement.rst``
-4    Block, ``d1f7fcb4fb50``     0.218       0.000       -0.549     67.4 / 66.5 / 64.8  ``first_placement.rst``
-===  ==========================  ==========  ==========  =========  ==================  =======================
+===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
+Run  Netlist                     Stage  Setup WNS   Setup TNS   Hold WNS   Overflow  Router  Cells  Region density      Record
+                                        (ns, slow)  (ns, slow)  (ns, any)            DRC     (mm²)  N / C / S (%)
+===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
+1    Stand-in top, landed units  place  -0.209      -3.167      -0.567     n/a       n/a     n/a    65.3 / 63.2 / 64.5  ``flow_bringup.rst``
+2    Run 1 with the update unit  place  -0.825      -82.037     -0.582     n/a       n/a     n/a    63.7 / 65.9 / 66.6  ``flow_bringup.rst``
+3    Block, ``77b398d59b89``     place  0.065       0.000       -0.556     n/a       n/a     2.882  62.0 / 66.6 / 66.9  ``first_placement.rst``
+4    Block, ``d1f7fcb4fb50``     place  0.218       0.000       -0.549     n/a       n/a     2.590  67.4 / 66.5 / 64.8  ``first_placement.rst``
+5    Block, ``22f573d8c40d``     GDS    -0.701      -42.757     0.080      none      0       2.676  61.3 / 60.2 / 59.4  ``clock_and_route.rst``, K
+6    Run 5, own tie cells        GDS    -0.248      -6.034      0.085      none      0       n/a    61.5 / 60.2 / 59.4  ``clock_and_route.rst``, L
+7    Run 6, ports buffered       route  -2.003      -62.884     0.100      none      n/a     n/a    61.6 / 60.2 / 59.5  ``clock_and_route.rst``, M
+     before placement                   (global)    (global)    (global)
+8    Run 6, ports buffered on    GDS    -0.253      -0.521      0.086      none      0       2.706  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, N
+     the global routes
+===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
-netlist of a run is named by the start of its SHA-256.
+netlist of a run is named by the start of its SHA-256. Runs 1 to 4 stopped after placement, with
+slack on estimated wires. From run 5 on, slack is on extracted wires after detailed routing, and
+hold is the worst of both corners. Run 7 stopped before detailed routing, and its figures are
+those of the global routes. Overflow is that of the global route, and cells is the design area
+less the SRAMs.

@@ -49,7 +49,7 @@ proc report_clock_sinks {stage clock} {
       }
     }
   }
-  puts [format "%s: %s %d sinks, insertion delay %.3f to %.3f ns, skew %.3f ns" $stage $clock \
+  puts [format "%s: %s %d sinks, late arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock \
     [llength $arrivals] $first $last [expr {$last - $first}]]
   puts "$stage: $clock earliest $first_pin, latest $last_pin"
   if {$macro_count > 0} {

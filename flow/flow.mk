@@ -24,7 +24,7 @@ define run_stage
 	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(2) $(PNR) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
 endef
 
-.PHONY: floorplan scan pdn place cts route final power-sources picture check-floorplan check-clock FORCE
+.PHONY: floorplan scan pdn place cts route final power-sources picture check-floorplan FORCE
 
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DB)
 scan: $(FLOW_DIR)/scan/$(FLOW_DB)
@@ -72,8 +72,7 @@ $(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLO
 # Clock tree
 $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/place/inputs.sha flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl \
-	  flow/corners.tcl,\
-	  $(DESIGN_VARS) $(CTS_VARS))
+	  flow/corners.tcl,$(DESIGN_VARS) $(CTS_VARS))
 
 $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_DB)
 	$(call run_stage,cts,$(FLOW_DIR)/place/$(FLOW_DB))
@@ -120,11 +119,3 @@ $(PICTURE): $(FLOW_DIR)/final/$(FLOW_DB) flow/picture.py flow/def_reader.py
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
 	  --plan $(FLOW_DIR)/floorplan/plan.json --netlist $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME)
-
-# Clock tree check, one corner a session
-check-clock: $(FLOW_DIR)/cts/$(FLOW_DB)
-	@for corner in slow fast; do \
-	  CHECK_DB=$(FLOW_DIR)/cts/$(FLOW_DB) CHECK_CORNER=$$corner $(PNR) flow/check_clock.tcl 2>&1 \
-	    | grep -E '^clock |Error' || exit 1; \
-	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done

@@ -7,4 +7,8 @@ set sample_period 50.0
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets released while the chains shift, as the test procedure does. Through the
+# test_mode bypass a reset pin would otherwise reach in_ready and every register as data.
+set_case_analysis 1 [get_ports {core_rst_n sample_rst_n}]
+
 source [file join [file dirname [info script]] fsync.tcl]

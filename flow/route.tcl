@@ -35,7 +35,7 @@ puts "route: ports buffered"
 # About half of the nets that cross a Gram row find no room in its 40 um gap and go round the row's
 # end, up to 2.7 mm, so setup is repaired again on the routes and the moved cells routed again.
 # A net moved by one round can find the gap full and go round in turn, so rounds follow until the
-# setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held 10% under their limits,
+# setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held 20% under their limits,
 # because extracted wires came out heavier than these.
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental

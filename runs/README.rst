@@ -18,6 +18,8 @@ Run  Netlist                     Stage  Setup WNS   Setup TNS   Hold WNS   Overf
      before placement                   (global)    (global)    (global)
 8    Run 6, ports buffered on    GDS    -0.253      -0.521      0.086      none      0       2.706  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, N
      the global routes
+9    Run 8, loads 20% under      GDS    -0.072      -0.144      0.062      none      0       2.680  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, O
+     their limits
 ===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The

@@ -3,7 +3,7 @@ Clock tree and first routes
 
 The block was taken from placement to a routed, merged GDS on netlist ``22f573d8c40d`` (164,805
 cells, 2,237,670 µm² of cells and 2,475,908 µm² after the scan swap). Each stage runs on 8
-threads. Run N is the current layout, and the picture is of it.
+threads. Run O is the current layout, and the picture is of it.
 
 .. image:: route.png
 
@@ -75,6 +75,7 @@ K       Trunk and tree, repair on the routes   -0.680    -0.701    -42.757   0.0
 L       Own tie cell for each tie load         -0.508    -0.248    -6.034    0.085      0     n/a
 M       Ports buffered before placement        -2.003    not run   not run   not run    n/a   n/a
 N       Ports buffered on the global routes    -0.439    -0.253    -0.521    0.086      0     2.706
+O       Loads 20% under their limits           -0.079    -0.072    -0.144    0.062      0     2.680
 ======  =====================================  ========  ========  ========  =========  ====  ========
 
 No global route reported overflow, but its table counts demand above the reduced layer capacities
@@ -96,15 +97,53 @@ extracted wires. Hold is the fast corner's, on extracted wires. Cells is the des
     route: hold fast corner WNS 0.086 ns TNS 0.000 ns
     Design area 3462872 um^2 66% utilization.
 
+Sign-off
+--------
+
+``signoff run --only slack,electrical,clocks`` was run on runs K, N and O, each on its final DEF.
+
+=====================================  ===========================  ===========================  ===========================
+Item                                   Run K                        Run N                        Run O
+=====================================  ===========================  ===========================  ===========================
+setup, func, slow                      -0.563 ns, 224 endpoints,    -0.295 ns, 6 endpoints,      -0.086 ns, 26 endpoints,
+                                       -21.36 ns in all             -0.783 ns in all             -1.194 ns in all
+recovery, func, slow                   -0.167 ns, 2 endpoints       pass                         pass
+output setup, shift, slow              -0.279 ns (``sample_rst_n``  pass                         pass
+                                       to ``in_ready``)
+hold, worst of all modes and corners   0.084 ns                     0.088 ns                     0.048 ns
+port buffers                           33 ports without a buffer    pass                         pass
+capacitance, slow (limit 300 fF)       2 pins, 313.2 fF             1 pin, 313.4 fF              3 pins, 319.6 fF
+slew, slow (limit 2.507 ns)            pass                         6 pins, 2.578 ns             3 pins, 2.767 ns
+clock slew, typical (limit 150 ps)     9 pins, 719 ps               pass, 63 ps                  8 pins, 476 ps
+clock latency and skew (sign-off's)    2.349 ns, 0.688 ns           2.254 ns, 0.472 ns           2.263 ns, 0.473 ns
+=====================================  ===========================  ===========================  ===========================
+
+The six slew faults of run N are the core reset into ``u_gram1``'s read registers. Their net has
+six pins within 28 x 163 µm, but a ``sg13g2_buf_1`` in band N drives it round the north Gram row
+on 1,802 µm of wire. The capacitance fault is another net of 1,738 µm. Both were routed round the
+row after the last repair. Run O holds loads 20% under their limits rather than 10%. Its repair
+rounds on the global routes read -0.994, -0.769, -1.099 and -0.079 ns, so it reached the target
+only in the last round allowed, and gave::
+
+    route: detailed route done, 0 violations
+    route: setup slow corner WNS -0.072 ns TNS -0.144 ns
+    route: hold slow corner WNS 0.195 ns TNS 0.000 ns
+    route: hold fast corner WNS 0.062 ns TNS 0.000 ns
+
 Not done
 --------
 
-The extracted WNS is still negative, in the register file's narrow read paths and the update
-unit's bank registers. The Gram gaps stay too narrow for the nets that cross the rows, so the
-repair depends on which nets the incremental routes push round the row ends, and runs M and N
-differ by more than any setting between them. A wider gap, or units held to their bands, are the
-likely cures, and neither was tried. The flow times the ``func`` constraints only, so shift-mode
-paths (such as ``sample_rst_n`` to ``in_ready``, -0.279 ns in run K's sign-off) are not repaired.
-The clock slew fault of run K was not traced. The flow's extraction uses one set of rules for both
-corners, so its figures differ from sign-off's (-0.701 against -0.563 ns in run K). The GDS was
-not run through DRC or LVS.
+The extracted WNS is still negative, in the register file's read paths and the update unit's bank
+registers. The Gram gaps stay too narrow for the nets that cross the rows, so the repair depends
+on which nets the incremental routes push round the row ends, and runs M and N differ by more
+than any setting between them. No repair runs after detailed routing, so a net that goes round a
+row in the last incremental route keeps its slew. A wider gap, or units held to their bands, are
+the likely cures, and neither was tried. The flow times the ``func`` constraints only, and the
+shift-mode paths pass in run N without being repaired. The flow's extraction uses one set of
+rules for both corners, so its figures differ from sign-off's (-0.253 against -0.295 ns in run N,
+-0.072 against -0.086 ns in run O). Run O still fails sign-off's setup, slew and capacitance
+checks, and its clock slew fault (8 register clock pins, ``u_lane_feed.sample_line[0][21]`` the
+worst) came back, where run N had passed. Runs K to O show that which nets go round a Gram row
+decides these faults more than any setting tried. The flow's own clock report reads slew on the
+flow's extraction and saw no clock pin over 102 ps in run N, so it would not catch them either.
+The GDS was not run through DRC or LVS.

@@ -144,6 +144,6 @@ rules for both corners, so its figures differ from sign-off's (-0.253 against -0
 -0.072 against -0.086 ns in run O). Run O still fails sign-off's setup, slew and capacitance
 checks, and its clock slew fault (8 register clock pins, ``u_lane_feed.sample_line[0][21]`` the
 worst) came back, where run N had passed. Runs K to O show that which nets go round a Gram row
-decides these faults more than any setting tried. The flow's own clock report reads slew on the
-flow's extraction and saw no clock pin over 102 ps in run N, so it would not catch them either.
+decides these faults more than any setting tried. The flow reports no clock-pin slew, so it does
+not see this fault before sign-off.
 The GDS was not run through DRC or LVS.

@@ -30,7 +30,8 @@ the FIFO drains after a stall on ``ds_ready``.
 ======================  ====================  ===========  ==========================================================
 Unit                    Module                Clock        Function
 ======================  ====================  ===========  ==========================================================
-Reset control           ``reset_ctrl``        both         Four reset synchronizers, each reset pin into both domains
+Reset control           ``reset_ctrl``        both         Six reset synchronizers: both pins and the power-up
+                                                           clear, each into both domains
 Input FIFO              ``in_fifo``           both         16 words of 34 bits in flops, Gray pointers through
                                                            ``sync_cell``, a discard handshake after a reset
 Packet decoder          ``pkt_decoder``       core_clk     Separates samples from configuration packets and writes
@@ -164,10 +165,13 @@ input FIFO (its storage, its Gray pointers and its discard flag) and in the rese
 Each crossing is bounded by a maximum delay instead of being cut.
 
 The two resets, ``core_rst_n`` and ``sample_rst_n``, are active low. Each pin passes through a
-``reset_sync`` into both domains, four synchronizers in all. A reset is asserted asynchronously in
-its own domain and reaches the other domain as a synchronous clear, so no running logic samples a
-flop that is changing. Flops of one domain are cleared asynchronously by the other domain's reset
-only while both resets are low. Both resets are listed as reset crossings in each mode. What each
+``reset_sync`` into both domains, and the power-up clear, which is asserted only while both pins
+are low, has a ``reset_sync`` of its own in each domain: six synchronizers in all. A reset is
+asserted asynchronously in its own domain and reaches the other domain as a synchronous clear, so
+no running logic samples a flop that is changing. Flops of one domain are cleared asynchronously
+by the other domain's reset only through the power-up clear, while both resets are low. Both
+resets are listed as reset crossings in ``func``. In ``shift`` they are held released, as the test
+procedure does. What each
 reset does at the ports is specified in *Interface*, section Resets, and the scheme is described in
 *Front end*, section Input FIFO and resets.
 

@@ -47,12 +47,14 @@ The input stream (``in_*``), ``sample_clk`` and ``sample_rst_n`` are on the west
 the block's middle, beside the front end. The derotated stream (``ds_*``) leaves low on the east
 edge, and the estimate port (``est_*``) higher on the east edge. ``core_clk``, ``core_rst_n`` and
 the scan and test pins are on the south edge, west of the history row. The exact positions are in
-the LEF. Chip wiring can cross the block only on TopMetal2.
+the LEF. The LEF obstructs Metal1 to Metal5 over the whole block and shows the TopMetal1 supply
+straps as pins, so keep chip signal wiring off TopMetal1 over the block and cross it on TopMetal2.
 
 The port budgets in *Specification*, section Clocks, resets and modes, are the timing that the
 chip must meet at the pins. They count from the mean clock arrival at the block's registers, which
-the Liberty models include. The models assume that every data port is driven by ``sg13g2_buf_4``
-and loaded with 20 fF, and that each clock pin is driven by ``sg13g2_buf_8``.
+the Liberty models include. The block was signed off with every data port driven by
+``sg13g2_buf_4`` and loaded with 20 fF, and each clock pin driven by ``sg13g2_buf_8``. The models
+leave the driver out, so the chip's timing run adds its own drivers.
 
 Clocks and resets
 -----------------

@@ -26,12 +26,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "sample_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses every reset synchronizer in shift, and the pins stay released while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n"]
 modes = ["func"]

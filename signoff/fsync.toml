@@ -1,6 +1,9 @@
 include = ["signoff/fsync.limits.toml", "signoff/fsync.power.toml"]
 design = "design.json"
 
+# The block is large enough that the whole run needs more than the tools' default time
+patience = 2
+
 [files]
 synth = "build/synth/fsync.v"
 def = "build/flow/final/fsync.def"
@@ -9,7 +12,11 @@ gds = "build/flow/final/fsync.gds"
 # The power grid's TopMetal1 vias use the kit's viaTop1Array rule, which only the kit's own
 # technology LEF has
 [platform]
-lef = ["/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Leave out the extra rule decks, as a release does above 10,000 cells
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -24,7 +24,7 @@ define run_stage
 	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(2) $(PNR) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log
 endef
 
-.PHONY: floorplan scan pdn place cts route final power-sources picture check-floorplan FORCE
+.PHONY: floorplan scan pdn place cts route eco final power-sources picture check-floorplan FORCE
 
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DB)
 scan: $(FLOW_DIR)/scan/$(FLOW_DB)
@@ -32,6 +32,7 @@ pdn: $(FLOW_DIR)/pdn/$(FLOW_DB)
 place: $(FLOW_DIR)/place/$(FLOW_DB)
 cts: $(FLOW_DIR)/cts/$(FLOW_DB)
 route: $(FLOW_DIR)/route/$(FLOW_DB)
+eco: $(FLOW_DIR)/eco/$(FLOW_DB)
 final: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 
 # Floorplan
@@ -85,13 +86,25 @@ $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/inputs.sha FORCE
 $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLOW_DB)
 	$(call run_stage,route,$(FLOW_DIR)/cts/$(FLOW_DB))
 
+# Engineering change on the routed layout
+# Sign-off's parasitics count only while they exist, so their files join the hash when present.
+ECO_SIGNOFF_FILES = $(wildcard $(ECO_SIGNOFF_DIR)/report.json \
+  $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,$(ECO_SIGNOFF_SPEFS)))
+
+$(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/eco.tcl flow/timing_report.tcl flow/corners.tcl \
+	  $(RCX_RULES) $(ECO_SIGNOFF_FILES),$(DESIGN_VARS) $(ECO_VARS))
+
+$(FLOW_DIR)/eco/$(FLOW_DB): $(FLOW_DIR)/eco/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
+	$(call run_stage,eco,$(FLOW_DIR)/route/$(FLOW_DB))
+
 # Final views and merged layout
-$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
-	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/final.tcl flow/merge_gds.py $(KIT_GDS) \
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/eco/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/eco/inputs.sha flow/final.tcl flow/merge_gds.py $(KIT_GDS) \
 	  $(KIT_LAYER_MAP),$(DESIGN_VARS) $(FINAL_VARS))
 
-$(FLOW_DIR)/final/$(FLOW_DB): $(FLOW_DIR)/final/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
-	$(call run_stage,final,$(FLOW_DIR)/route/$(FLOW_DB))
+$(FLOW_DIR)/final/$(FLOW_DB): $(FLOW_DIR)/final/inputs.sha $(FLOW_DIR)/eco/$(FLOW_DB)
+	$(call run_stage,final,$(FLOW_DIR)/eco/$(FLOW_DB))
 
 $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/$(FLOW_DB)
 	set -o pipefail; $(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \

@@ -1,0 +1,354 @@
+# Engineering change stage
+
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(NUM_CORES)
+read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics of the routed layout
+# Sign-off's extraction is read only where its report names this very DEF. Its slow corner takes
+# the maximum RC, which the flow's single set of extraction rules does not, and reads setup about
+# 0.15 ns worse on the failing paths.
+set route_dir [file dirname $::env(INPUT_DB)]
+set route_hash [lindex [exec sha256sum $route_dir/$::env(DESIGN_NAME).def] 0]
+set signoff_dir $::env(ECO_SIGNOFF_DIR)
+set parasitics route
+if {[file exists $signoff_dir/report.json]} {
+  set channel [open $signoff_dir/report.json]
+  set signoff_report [read $channel]
+  close $channel
+  if {[string first "\"$route_hash\"" $signoff_report] >= 0} {
+    set parasitics signoff
+  }
+}
+if {$parasitics eq "signoff"} {
+  foreach corner {slow fast} spef $::env(ECO_SIGNOFF_SPEFS) {
+    read_spef -corner $corner $signoff_dir/parasitics/$spef
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $route_dir/$::env(DESIGN_NAME).spef
+  }
+}
+puts "eco: parasitics from the $parasitics extraction of DEF $route_hash"
+report_corners "eco: before"
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells before the edits
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set touched_nets [dict create]
+global_route -start_incremental
+
+# Routed wire length of a net in um
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$wire getLength] / double($::dbu)}]
+}
+
+# Output pin of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Constant that a net carries from a tie cell through buffers and inverters, or nothing
+proc tie_value {net} {
+  set inverted 0
+  while {true} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} {
+      return [expr {1 ^ $inverted}]
+    }
+    if {$master eq "sg13g2_tielo"} {
+      return [expr {0 ^ $inverted}]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# Tie each load of a long constant net on its own
+# Repair leaves nets that carry a constant alone, but sign-off still holds them to the slew limit,
+# and a buffered tie net routed round a Gram row breaks it. Each load gets a tie cell beside it,
+# and the buffers left without a load are removed.
+set long_constants {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [wire_length $net] < $::env(ECO_LONG_WIRE)} {
+    continue
+  }
+  set value [tie_value $net]
+  if {$value ne ""} {
+    lappend long_constants [list $net $value]
+  }
+}
+set tie_count 0
+set removed_count 0
+foreach entry $long_constants {
+  lassign $entry net value
+  set tie_master [[ord::get_db] findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+  set tie_pin [expr {$value ? "L_HI" : "L_LO"}]
+  puts [format "eco: constant %d on %s, %.0f um of wire" $value [$net getName] [wire_length $net]]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set tie [odb::dbInst_create $block $tie_master eco_tie_$tie_count]
+    lassign [[$load getInst] getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block eco_tie_net_$tie_count]
+    $load disconnect
+    $load connect $tie_net
+    [$tie findITerm $tie_pin] connect $tie_net
+    incr tie_count
+  }
+
+  # Remove the buffers that drive nothing now
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[net_driver $net] getInst]
+    set input [$inst findITerm A]
+    odb::dbNet_destroy $net
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr removed_count
+      break
+    }
+    set net [$input getNet]
+    odb::dbInst_destroy $inst
+    incr removed_count
+    dict set touched_nets [$net getName] 1
+  }
+}
+puts "eco: $tie_count tie cells added, $removed_count buffers removed"
+report_corners "eco: after the tie cells"
+
+# Split the clock nets with slow register clock pins
+# Such a leaf net has its registers on both sides of a Gram row and went round the row's end. The
+# group of registers farther from the leaf buffer gets a buffer of its own among them, so that
+# neither net has to reach round the row. Where the registers form one group, the leaf buffer is
+# made stronger instead.
+set slow_clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    dict lappend slow_clock_nets $net_name [get_full_name $pin]
+  }
+}
+set split_count 0
+set resized_clock_count 0
+foreach net_name [dict keys $slow_clock_nets] {
+  set net [$block findNet $net_name]
+  set driver_inst [[net_driver $net] getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  puts "eco: clock net $net_name, [llength [dict get $slow_clock_nets $net_name]] register clock pins over\
+    $::env(ECO_CLOCK_SLEW) ns, [format %.0f [wire_length $net]] um of wire"
+
+  # Loads by height, split at the widest gap
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $y $x [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set widest 0
+  set split 0
+  for {set index 1} {$index < [llength $loads]} {incr index} {
+    set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $index
+    }
+  }
+  if {$widest < $::env(ECO_CLOCK_SPLIT_GAP) * $dbu} {
+    replace_cell [get_cells [$driver_inst getName]] $::env(ECO_CLOCK_BUFFER)
+    incr resized_clock_count
+    dict set touched_nets $net_name 1
+    continue
+  }
+
+  # The farther group gets the new buffer at its centre
+  set groups [list [lrange $loads 0 [expr {$split - 1}]] [lrange $loads $split end]]
+  set best_distance -1
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_y [expr {$sum_y + [lindex $load 0]}]
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance > $best_distance} {
+      set best_distance $distance
+      set far_group $group
+      set location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    }
+  }
+  set load_pins {}
+  foreach load $far_group {
+    lappend load_pins [get_pins "[[lindex $load 2] getName]/[lindex $load 3]"]
+  }
+  set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $load_pins \
+    -location $location -buffer_name eco_clock_split -net_name eco_clock_net]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  [[$buffer_inst findITerm X] getNet] setSigType CLOCK
+  puts [format "eco: %d of %d registers moved to %s at (%.1f, %.1f)" [llength $far_group] \
+    [llength $loads] [$buffer_inst getName] {*}$location]
+
+  # Keep the row crossing off the registers' nets
+  # The first run left the crossing on the leaf net, whose wire again went round the row, so a
+  # second buffer beside the leaf buffer now drives the crossing alone.
+  set driver_location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+  set crossing [insert_buffer -buffer_cell $::env(ECO_CLOCK_CROSSING_BUFFER) \
+    -load_pins [get_pins [get_full_name $buffer]/A] -location $driver_location \
+    -buffer_name eco_clock_crossing -net_name eco_clock_crossing_net]
+  set crossing_inst [$block findInst [get_full_name $crossing]]
+  [[$crossing_inst findITerm X] getNet] setSigType CLOCK
+  puts "eco: [$crossing_inst getName] drives the crossing to [$buffer_inst getName]"
+  dict set touched_nets $net_name 1
+  incr split_count
+}
+puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized"
+report_corners "eco: after the clock nets"
+
+# Slew and load repair
+# Only the nets over their limits less the margins are touched.
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+report_corners "eco: after design repair"
+
+# Setup repair by cell sizes
+# Sizing keeps the netlist and the clock tree, so only the nets of resized cells need new wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+  -skip_last_gasp
+report_corners "eco: after setup repair"
+
+# Hold repair where it fell short
+lassign [corner_slack min fast] hold_fast
+lassign [corner_slack min slow] hold_slow
+if {min($hold_fast, $hold_slow) < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_corners "eco: after hold repair"
+}
+
+# Legalize the new and resized cells alone
+# Every cell that the edits left alone is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved
+set changed_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_count
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+set removed_wires 0
+foreach net_name [dict keys $touched_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  }
+}
+set added_count [expr {[llength [$block getInsts]] - [dict size $before] + $removed_count}]
+puts "eco: $added_count cells added, $removed_count removed, $changed_count resized or moved,\
+  [dict size $touched_nets] nets touched, $removed_wires wires removed"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -check_only -output_drc $stage_dir/drc_final.rpt
+set report [open $stage_dir/drc_final.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "eco: detailed route done, $violations violations"
+
+# Save the stage
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
+write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN_NAME).v
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
+}
+report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_COUNT) \
+  -fields {slew capacitance fanout} -digits 3 > $stage_dir/timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 \
+  >> $stage_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -violators
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    incr slow_pins
+  }
+}
+puts "eco: $slow_pins register clock pins over $::env(ECO_CLOCK_SLEW) ns"
+report_corners eco
+report_design_area
+puts "eco: done"

@@ -41,9 +41,11 @@ EQUIV_SYNTH = $(patsubst build/%,%,$(SYNTH_DIR))
 # An x that the reference holds may take any value where its findings name one.
 EQUIV_X = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/$(DESIGN_TOP).found),dont_care,free)
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EQUIV_LIB = '$(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', \
-  '$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib', \
-  '$(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib'
+EQUIV_LIB_FILES = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+EQUIV_LIB = $(subst ' ','$(comma) ',$(foreach file,$(EQUIV_LIB_FILES),'$(file)'))
 
 define equivalence_job
 input_paths:
@@ -69,3 +71,55 @@ $(SYNTH_DIR)/equiv/report.json: $(SYNTH_NETLIST)
 	$(file > $(@D)/job.yaml,$(call equivalence_job,$(EQUIV_SYNTH)/$(DESIGN_TOP).v,$(EQUIV_SYNTH)/equiv,$(EQUIV_X)))
 	@echo "equivalence: synthesized netlist against the RTL"
 	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log
+
+# Equivalence of the final netlist
+# The final netlist is proved equal to the synthesized netlist register by register, and that
+# netlist equal to the RTL by make equiv, so together they prove the final netlist equal to the
+# RTL. A direct job against the RTL's reference ran out of a 1500 s budget with 734 points open.
+# The routed netlist holds the scan chains, so scan_en is held low and the scan outputs are taken
+# off copies of both netlists. The final netlist must match the checksum that its stage log
+# recorded, which catches a copy taken while a later stage rewrites the folder.
+EQUIV_FINAL_DIR = build/equiv-final
+EQUIV_FINAL = $(patsubst build/%,%,$(EQUIV_FINAL_DIR))
+EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+EQUIV_FINAL_LOG ?= $(dir $(EQUIV_FINAL_NETLIST))final.log
+EQUIV_THREADS ?= 8
+SCAN_OUTPUTS = scan_out
+
+define equivalence_final_job
+input_paths:
+  - ['$(EQUIV_FINAL)/synthesized/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(EQUIV_FINAL)/final/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: [$(EQUIV_LIB)]
+registers: paired
+coarse_cells: false
+clock: ['core_clk', 'sample_clk']
+control_rule: off
+constants: {scan_en: 0}
+threads: $(EQUIV_THREADS)
+budget_wall_s: 900
+report_json: $(EQUIV_FINAL)/report.json
+endef
+
+equiv-final: $(SYNTH_DIR)/equiv/report.json
+	@test -n "$(EQUIV_ROOT)" || { echo "equivalence: FAIL, no build folder"; exit 1; }
+	@grep -qE '"exit_code": ?0[,}]' $< || { echo "equivalence: FAIL, $< does not show a proof"; exit 1; }
+	@echo "equivalence: synthesized netlist equal to the RTL, $<"
+	@echo "equivalence: final netlist $(EQUIV_FINAL_NETLIST) against the synthesized netlist"
+	@recorded=$$(sed -nE 's|^wrote .*/$(DESIGN_TOP)\.v sha256=([0-9a-f]+) .*|\1|p' $(EQUIV_FINAL_LOG) | tail -1); \
+	  actual=$$(sha256sum < $(EQUIV_FINAL_NETLIST) | cut -d' ' -f1); \
+	  if [ -z "$$recorded" ] || [ "$$recorded" != "$$actual" ]; then \
+	    echo "equivalence: FAIL, $(EQUIV_FINAL_NETLIST) is $${actual:-missing}, $(EQUIV_FINAL_LOG) recorded $${recorded:-nothing}"; \
+	    exit 1; fi; \
+	  echo "equivalence: final netlist sha256 $$actual, as its stage log recorded"
+	@mkdir -p $(EQUIV_FINAL_DIR)/synthesized $(EQUIV_FINAL_DIR)/final
+	@rm -f $(EQUIV_FINAL_DIR)/report.json
+	$(PYTHON) tools/remove_outputs.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/synthesized/$(DESIGN_TOP).v
+	$(PYTHON) tools/remove_outputs.py --netlist $(EQUIV_FINAL_NETLIST) --top $(DESIGN_TOP) \
+	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/final/$(DESIGN_TOP).v
+	$(shell mkdir -p $(EQUIV_FINAL_DIR))
+	$(file > $(EQUIV_FINAL_DIR)/job.yaml,$(equivalence_final_job))
+	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_FINAL)/job.yaml 2>&1 | tee $(EQUIV_FINAL)/equiv.log

@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv ci ci-bench ci-early signoff FORCE
+.PHONY: all synth equiv equiv-final ci ci-bench ci-early signoff FORCE
 
 DESIGN_TOP = fsync
 DESIGN_JSON = design.json
@@ -36,7 +36,27 @@ $(FLOW_DIR)/floorplan/inputs.sha: | $(SYNTH_NETLIST)
 equiv: $(SYNTH_DIR)/equiv/report.json
 
 # Continuous integration
-ci: ci-bench synth equiv place ci-early check-floorplan
+# Each step runs in its own make call, in this order, and CI goes on past a failed check so that
+# one run reports them all. A failed build step stops the run, since the steps after it need its
+# results. check-floorplan and check-regfile-share together make up check-targets.
+CI_STEPS = ci-bench synth final ci-early check-floorplan check-flow check-regfile-share \
+  check-fourstate check-clock-tree equiv-final
+CI_BUILD_STEPS = synth final
+
+ci:
+	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$stop" ]; then skipped="$$skipped $$step"; continue; fi; \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step CLOCK_TREE_STAGE=cts; then result=pass; \
+	  else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - ci_start )) s in all"; \
+	[ -z "$$skipped" ] || echo "ci: not run after a failed build step:$$skipped"; \
+	if [ -n "$$failed$$skipped" ]; then echo "ci: FAIL in$$failed$$skipped"; exit 1; fi; \
+	echo "ci: PASS"
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci-bench
@@ -53,7 +73,7 @@ FORCE:
 # Own checks
 # The clock tree is measured on the tree stage once it exists. Set SCAN_STAGE or CLOCK_TREE_STAGE
 # to judge another stage.
-.PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share
+.PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
 OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets
 SCAN_STAGE ?= place
@@ -87,3 +107,16 @@ check-targets: check-floorplan check-regfile-share
 
 check-regfile-share:
 	$(PYTHON) checks/regfile_share.py --log $(FLOW_DIR)/place/place.log
+
+# Routed results
+# The ECO stage's log is read wherever the flow has that stage. Corner names follow the slow and
+# fast libraries of the flow.
+FLOW_SLOW_CORNER = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(SLOW_LIB_FILES))))
+FLOW_FAST_CORNER = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(FAST_LIB_FILES))))
+
+check-flow:
+	$(PYTHON) checks/flow_results.py --log route=$(FLOW_DIR)/route/route.log \
+	  $(if $(wildcard flow/eco.tcl),--log eco=$(FLOW_DIR)/eco/eco.log) \
+	  --log final=$(FLOW_DIR)/final/final.log --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --pending signoff/pending --design $(DESIGN_TOP) \
+	  --corner slow=$(FLOW_SLOW_CORNER) --corner fast=$(FLOW_FAST_CORNER)

@@ -149,3 +149,56 @@ Not covered
 - ``flow/check_floorplan.py`` computes the register file's share from the DEF as well.
   ``checks/regfile_share.py`` only holds the placement log to the same limit and requires the
   area and the read-path slack to be printed.
+
+Routed results
+--------------
+
+``make check-flow`` runs ``checks/flow_results.py`` on the logs of the route stage, the ECO stage
+where the flow has one, and the final stage. It fails on router violations, antenna violations,
+a net of two or more pins without wiring in the final DEF, or a negative setup or hold WNS at the
+slow or fast corner, unless ``signoff/pending`` lists the sign-off item with a reason. Each figure
+is taken from the last stage that prints it. A missing line, a figure that is not a number, or a
+log older than the stage before it also fails.
+
+================================  ==========================================
+Figure                            Pending item that can cover it
+================================  ==========================================
+router violations                 ``fsync:routing:rules``
+antenna violations                ``fsync:antenna:nets``
+nets without wiring               ``fsync:routing:opens``
+setup or hold WNS below 0         ``fsync:slack:setup/func/slow_1p08V_125C``
+                                  and the like for hold and the fast corner
+================================  ==========================================
+
+On copies of the route log and final DEF ``11c61f21`` it took 5 s. It found 0 router and 0
+antenna violations, 0 of 192,171 nets without wiring and hold WNS of 0.195 ns (slow) and 0.062 ns
+(fast), and it failed on the slow-corner setup WNS, which the pending list does not name::
+
+  flow results: FAIL route stage setup WNS -0.072 ns at the slow corner, and fsync:slack:setup/func/slow_1p08V_125C is not on the pending list
+
+With a copy of the pending list that names that item with a reason, the same logs passed. Each
+bad input below was a copy of the route log (time stamp kept), the final DEF or the pending list,
+and each failed with exit code 1.
+
+====================================================  ==============================================
+Bad input                                             What it printed
+====================================================  ==============================================
+``detailed route done, 0 violations`` changed to 3    ``route stage router violations 3, and
+                                                      fsync:routing:rules is not on the pending
+                                                      list``
+hold WNS at the fast corner changed to -0.062 ns      ``route stage hold WNS -0.062 ns at the fast
+                                                      corner, and
+                                                      fsync:slack:hold/func/fast_1p32V_m40C is not
+                                                      on the pending list``
+setup WNS at the fast corner changed to ``2.1x9``     ``setup WNS at the fast corner '2.1x9' is not
+                                                      a number``
+route log's last antenna count removed                ``has no antenna line of the route stage``
+wiring of net ``_000002_`` removed from the DEF       ``unrouted nets 1, and fsync:routing:opens is
+                                                      not on the pending list``
+final log dated before the route log                  ``the final stage is stale``
+pending row for the setup miss without a reason       the row counts for nothing, and the setup miss
+                                                      fails as above
+====================================================  ==============================================
+
+The check does not trace opens inside a wired net, and it reads slack only in ``func``, the mode
+that the flow times. Sign-off judges both.

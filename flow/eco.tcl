@@ -351,4 +351,14 @@ foreach pin [all_registers -clock_pins] {
 puts "eco: $slow_pins register clock pins over $::env(ECO_CLOCK_SLEW) ns"
 report_corners eco
 report_design_area
+
+# Stop on what the change left
+# The result rests on how the router takes the touched nets past the Gram rows, so the stage fails
+# rather than hand on a layout that still misses.
+lassign [corner_slack max slow] setup_worst
+lassign [corner_slack min fast] hold_worst
+if {$slow_pins > 0 || $violations > 0 || $antennas > 0 || $setup_worst < 0 || $hold_worst < 0} {
+  error "eco: $slow_pins slow register clock pins, $violations router violations, $antennas antenna\
+    violations, setup WNS $setup_worst ns, hold WNS $hold_worst ns"
+}
 puts "eco: done"

@@ -20,6 +20,8 @@ Run  Netlist                     Stage  Setup WNS   Setup TNS   Hold WNS   Overf
      the global routes
 9    Run 8, loads 20% under      GDS    -0.072      -0.144      0.062      none      0       2.680  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, O
      their limits
+10   Run 9 with an engineering   GDS    0.077       0.000       0.062      none      0       2.681  n/a                 ``eco.rst``, P
+     change on the routes
 ===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -27,4 +29,5 @@ netlist of a run is named by the start of its SHA-256. Runs 1 to 4 stopped after
 slack on estimated wires. From run 5 on, slack is on extracted wires after detailed routing, and
 hold is the worst of both corners. Run 7 stopped before detailed routing, and its figures are
 those of the global routes. Overflow is that of the global route, and cells is the design area
-less the SRAMs.
+less the SRAMs. Run 10 changed only the cells round the faults of run 9, and its region densities
+were not measured. Sign-off read its setup WNS as 0.106 ns.

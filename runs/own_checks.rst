@@ -202,3 +202,21 @@ pending row for the setup miss without a reason       the row counts for nothing
 
 The check does not trace opens inside a wired net, and it reads slack only in ``func``, the mode
 that the flow times. Sign-off judges both.
+
+``.ci/run`` was run once in a fresh clone of commit ``ebac678`` with an empty ``HOME`` and an empty
+build folder, while a sign-off run shared the machine. It passed in 1608 s. There the ECO stage
+gave a slow-corner setup WNS of 0.021 ns, and the final netlist ``aa1d4ed7`` was proved equal.
+
+====================================================  ==========
+Step of ``make ci``                                   Time
+====================================================  ==========
+bench, mutants and coverage                           395 s
+synthesis                                             43 s
+flow from floorplan through the final stage           857 s
+early sign-off on the placed DEF                      164 s
+floorplan check                                       9 s
+routed results                                        7 s
+register file share, four-state simulation            1 s
+clock tree, both corners                              73 s
+equivalence of the synthesized and final netlists     53 s
+====================================================  ==========

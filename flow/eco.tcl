@@ -11,31 +11,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics of the routed layout
-# Sign-off's extraction is read only where its report names this very DEF. Its slow corner takes
-# the maximum RC, which the flow's single set of extraction rules does not, and reads setup about
-# 0.15 ns worse on the failing paths.
 set route_dir [file dirname $::env(INPUT_DB)]
-set route_hash [lindex [exec sha256sum $route_dir/$::env(DESIGN_NAME).def] 0]
-set signoff_dir $::env(ECO_SIGNOFF_DIR)
-set parasitics route
-if {[file exists $signoff_dir/report.json]} {
-  set channel [open $signoff_dir/report.json]
-  set signoff_report [read $channel]
-  close $channel
-  if {[string first "\"$route_hash\"" $signoff_report] >= 0} {
-    set parasitics signoff
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $route_dir/$::env(DESIGN_NAME).spef
 }
-if {$parasitics eq "signoff"} {
-  foreach corner {slow fast} spef $::env(ECO_SIGNOFF_SPEFS) {
-    read_spef -corner $corner $signoff_dir/parasitics/$spef
-  }
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $route_dir/$::env(DESIGN_NAME).spef
-  }
-}
-puts "eco: parasitics from the $parasitics extraction of DEF $route_hash"
+puts "eco: parasitics from the route stage's extraction"
 report_corners "eco: before"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -151,10 +131,13 @@ puts "eco: $tie_count tie cells added, $removed_count buffers removed"
 report_corners "eco: after the tie cells"
 
 # Split the clock nets with slow register clock pins
-# Such a leaf net has its registers on both sides of a Gram row and went round the row's end. The
-# group of registers farther from the leaf buffer gets a buffer of its own among them, so that
-# neither net has to reach round the row. Where the registers form one group, the leaf buffer is
-# made stronger instead.
+# Such a leaf net has its registers on both sides of a Gram row, and its buffer usually stands in
+# the row's gap, where the router can find no way out and takes the net round the row's end. The
+# registers are split at the widest gap in height. The leaf buffer moves to the centre of the
+# larger group, and the smaller group gets a new buffer at its centre, driven from the leaf
+# buffer's own input net, so it sits at the same depth of the tree. Neither leaf net then crosses
+# the row, and the crossing stays on the net above, which already reaches both sides. Where the
+# registers form one group, the leaf buffer is made stronger instead.
 set slow_clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
@@ -164,10 +147,10 @@ foreach pin [all_registers -clock_pins] {
 }
 set split_count 0
 set resized_clock_count 0
+set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
 foreach net_name [dict keys $slow_clock_nets] {
   set net [$block findNet $net_name]
   set driver_inst [[net_driver $net] getInst]
-  lassign [$driver_inst getLocation] driver_x driver_y
   puts "eco: clock net $net_name, [llength [dict get $slow_clock_nets $net_name]] register clock pins over\
     $::env(ECO_CLOCK_SLEW) ns, [format %.0f [wire_length $net]] um of wire"
 
@@ -176,7 +159,7 @@ foreach net_name [dict keys $slow_clock_nets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $y $x [$iterm getInst] [[$iterm getMTerm] getName]]
+      lappend loads [list $y $x $iterm]
     }
   }
   set loads [lsort -integer -index 0 $loads]
@@ -189,16 +172,20 @@ foreach net_name [dict keys $slow_clock_nets] {
       set split $index
     }
   }
-  if {$widest < $::env(ECO_CLOCK_SPLIT_GAP) * $dbu} {
+  set input_net [[$driver_inst findITerm A] getNet]
+  if {$widest < $::env(ECO_CLOCK_SPLIT_GAP) * $dbu || $input_net eq "NULL"} {
     replace_cell [get_cells [$driver_inst getName]] $::env(ECO_CLOCK_BUFFER)
     incr resized_clock_count
     dict set touched_nets $net_name 1
     continue
   }
 
-  # The farther group gets the new buffer at its centre
+  # Larger group first
   set groups [list [lrange $loads 0 [expr {$split - 1}]] [lrange $loads $split end]]
-  set best_distance -1
+  if {[llength [lindex $groups 1]] > [llength [lindex $groups 0]]} {
+    set groups [lreverse $groups]
+  }
+  set centres {}
   foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -206,37 +193,33 @@ foreach net_name [dict keys $slow_clock_nets] {
       set sum_y [expr {$sum_y + [lindex $load 0]}]
       set sum_x [expr {$sum_x + [lindex $load 1]}]
     }
-    set centre_x [expr {$sum_x / [llength $group]}]
-    set centre_y [expr {$sum_y / [llength $group]}]
-    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-    if {$distance > $best_distance} {
-      set best_distance $distance
-      set far_group $group
-      set location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-    }
+    lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   }
-  set load_pins {}
-  foreach load $far_group {
-    lappend load_pins [get_pins "[[lindex $load 2] getName]/[lindex $load 3]"]
-  }
-  set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $load_pins \
-    -location $location -buffer_name eco_clock_split -net_name eco_clock_net]
-  set buffer_inst [$block findInst [get_full_name $buffer]]
-  [[$buffer_inst findITerm X] getNet] setSigType CLOCK
-  puts [format "eco: %d of %d registers moved to %s at (%.1f, %.1f)" [llength $far_group] \
-    [llength $loads] [$buffer_inst getName] {*}$location]
 
-  # Keep the row crossing off the registers' nets
-  # The first run left the crossing on the leaf net, whose wire again went round the row, so a
-  # second buffer beside the leaf buffer now drives the crossing alone.
-  set driver_location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
-  set crossing [insert_buffer -buffer_cell $::env(ECO_CLOCK_CROSSING_BUFFER) \
-    -load_pins [get_pins [get_full_name $buffer]/A] -location $driver_location \
-    -buffer_name eco_clock_crossing -net_name eco_clock_crossing_net]
-  set crossing_inst [$block findInst [get_full_name $crossing]]
-  [[$crossing_inst findITerm X] getNet] setSigType CLOCK
-  puts "eco: [$crossing_inst getName] drives the crossing to [$buffer_inst getName]"
+  # Move the leaf buffer to the larger group
+  $driver_inst setLocation {*}[lindex $centres 0]
+  $driver_inst setPlacementStatus PLACED
+  puts [format "eco: %s moved to (%.1f, %.1f) among %d registers" [$driver_inst getName] \
+    {*}[lmap value [lindex $centres 0] {expr {$value / double($dbu)}}] [llength [lindex $groups 0]]]
+
+  # New leaf for the smaller group
+  set leaf [odb::dbInst_create $block $buffer_master eco_clock_leaf_$split_count]
+  $leaf setLocation {*}[lindex $centres 1]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$split_count]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $input_net
+  [$leaf findITerm X] connect $leaf_net
+  foreach load [lindex $groups 1] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  puts [format "eco: %d of %d registers moved to %s at (%.1f, %.1f), driven from %s" \
+    [llength [lindex $groups 1]] [llength $loads] [$leaf getName] \
+    {*}[lmap value [lindex $centres 1] {expr {$value / double($dbu)}}] [$input_net getName]]
   dict set touched_nets $net_name 1
+  dict set touched_nets [$input_net getName] 1
   incr split_count
 }
 puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized"
@@ -261,15 +244,15 @@ if {min($hold_fast, $hold_slow) < $::env(ECO_HOLD_MARGIN)} {
   report_corners "eco: after hold repair"
 }
 
-# Legalize the new and resized cells alone
-# Every cell that the edits left alone is locked, so that only new and resized cells move.
+# Legalize the new, resized and moved cells alone
+# Every cell that the edits left alone is locked, so that only these cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

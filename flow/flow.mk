@@ -87,13 +87,9 @@ $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLO
 	$(call run_stage,route,$(FLOW_DIR)/cts/$(FLOW_DB))
 
 # Engineering change on the routed layout
-# Sign-off's parasitics count only while they exist, so their files join the hash when present.
-ECO_SIGNOFF_FILES = $(wildcard $(ECO_SIGNOFF_DIR)/report.json \
-  $(addprefix $(ECO_SIGNOFF_DIR)/parasitics/,$(ECO_SIGNOFF_SPEFS)))
-
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/eco.tcl flow/timing_report.tcl flow/corners.tcl \
-	  $(RCX_RULES) $(ECO_SIGNOFF_FILES),$(DESIGN_VARS) $(ECO_VARS))
+	  $(RCX_RULES),$(DESIGN_VARS) $(ECO_VARS))
 
 $(FLOW_DIR)/eco/$(FLOW_DB): $(FLOW_DIR)/eco/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
 	$(call run_stage,eco,$(FLOW_DIR)/route/$(FLOW_DB))

@@ -130,25 +130,22 @@ ROUTE_VARS = ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES REPORT_PATH
   SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN
 
 # Engineering change
-# The sign-off folder whose parasitics the stage reads, if its report names the routed DEF.
 # Register clock pins over 0.2 ns of slew at the slow corner are taken as over sign-off's 150 ps at
-# the typical corner, which reads 1.3 to 2 times less on these pins.
-export ECO_SIGNOFF_DIR = build/signoff-slack3
-export ECO_SIGNOFF_SPEFS = slow_1p08V_125C.spef fast_1p32V_m40C.spef
+# the typical corner, which reads 1.3 to 2 times less on these pins. Setup is repaired to 0.15 ns
+# on the route stage's extraction, because sign-off's maximum RC read a path with a long net 0.12 ns
+# worse than the flow.
 export ECO_LONG_WIRE = 1000
 export ECO_CLOCK_SLEW = 0.2
 export ECO_CLOCK_SPLIT_GAP = 40
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
-export ECO_CLOCK_CROSSING_BUFFER = sg13g2_buf_16
 export ECO_CAP_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
-export ECO_SETUP_MARGIN = 0.02
+export ECO_SETUP_MARGIN = 0.15
 export ECO_SETUP_MOVES = size
 export ECO_HOLD_MARGIN = 0.02
 
-ECO_VARS = ECO_SIGNOFF_DIR ECO_SIGNOFF_SPEFS ECO_LONG_WIRE ECO_CLOCK_SLEW ECO_CLOCK_SPLIT_GAP \
-  ECO_CLOCK_BUFFER ECO_CLOCK_CROSSING_BUFFER ECO_CAP_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_HOLD_MARGIN \
-  FILL_CELLS RCX_RULES REPORT_PATH_COUNT
+ECO_VARS = ECO_LONG_WIRE ECO_CLOCK_SLEW ECO_CLOCK_SPLIT_GAP ECO_CLOCK_BUFFER ECO_CAP_MARGIN \
+  ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_HOLD_MARGIN FILL_CELLS RCX_RULES REPORT_PATH_COUNT
 
 # Final views
 export KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

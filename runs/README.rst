@@ -20,7 +20,7 @@ Run  Netlist                     Stage  Setup WNS   Setup TNS   Hold WNS   Overf
      the global routes
 9    Run 8, loads 20% under      GDS    -0.072      -0.144      0.062      none      0       2.680  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, O
      their limits
-10   Run 9 with an engineering   GDS    0.077       0.000       0.062      none      0       2.681  n/a                 ``eco.rst``, P
+10   Run 9 with an engineering   GDS    0.116       0.000       0.062      none      0       2.681  n/a                 ``eco.rst``, Q
      change on the routes
 ===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
 
@@ -30,4 +30,4 @@ slack on estimated wires. From run 5 on, slack is on extracted wires after detai
 hold is the worst of both corners. Run 7 stopped before detailed routing, and its figures are
 those of the global routes. Overflow is that of the global route, and cells is the design area
 less the SRAMs. Run 10 changed only the cells round the faults of run 9, and its region densities
-were not measured. Sign-off read its setup WNS as 0.106 ns.
+were not measured. Sign-off read its setup WNS as 0.103 ns.

@@ -3,7 +3,8 @@ Clock tree and first routes
 
 The block was taken from placement to a routed, merged GDS on netlist ``22f573d8c40d`` (164,805
 cells, 2,237,670 µm² of cells and 2,475,908 µm² after the scan swap). Each stage runs on 8
-threads. Run O is the current layout, and the picture is of it.
+threads. The picture shows run Q, which is run O with the engineering change recorded in
+*Engineering change on run O*.
 
 .. image:: route.png
 

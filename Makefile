@@ -65,8 +65,11 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early
 
 # Sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
+# The whole run judges the final layout, then the project's own checks run on the same layout.
+signoff: synth final
+	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final CLOCK_TREE_STAGE=final || status=1; \
+	exit $$status
 
 FORCE:
 

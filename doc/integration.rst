@@ -137,5 +137,8 @@ waits in the block and no new estimate starts.
 Known limitations
 -----------------
 
-The SRAMs have no built-in self-test in use, because their BIST ports are tied inactive. Open items
-of the sign-off are listed in ``signoff/pending`` with their best figures.
+The SRAMs have no built-in self-test in use, because their BIST ports are tied inactive. The
+Gauss-Newton refinement holds the taps fixed, so a delay that lies off the grid point by a
+fraction of a sample is refined only slightly: space the grid points and the hypothesis delays
+closely enough that the best hypothesis is already within the accuracy you need. Open items are
+listed in ``signoff/pending`` with their figures.

@@ -1,0 +1,79 @@
+Whole sign-off runs
+===================
+
+The sign-off was run whole twice on routed layouts of the block: first on run K, the first route,
+and last on run Q, the current layout. Both were run from the repository root with the
+configuration in ``signoff/`` (the first on a copy whose file paths named a snapshot of the layout,
+so that the flow could go on meanwhile).
+
+First run, on run K
+-------------------
+
+Commit ``ab82eda``, final DEF of run K. It took 41 minutes and about 33 GB. Of 30 checks, 26
+passed, among them drc (0 markers), lvs, routing, antenna, ir (0.24%, 2.8 mV), power (131.6 mW),
+gatesim, equiv, rtl, crossings and mutants. It failed on these lines::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_estimator.u_update_unit.rr_reciprocal[13]$_DFFE_PP_/Q 313.2 fF (at most 300)
+    fail port_buffers: 33 ports meet logic with no buffer or pad between: ds_data[12], ds_data[13], ...
+    fail recovery/func/slow_1p08V_125C: -0.16717 ns (at least 0), u_frontend.u_reset_ctrl.u_core_own.stages[1]$_DFF_PN0_/Q to
+      u_frontend.u_pkt_decoder.hypothesis[9].u_committed.data_out[9]$_DFFE_PP0P_/RESET_B
+    fail setup/func/slow_1p08V_125C: -0.56259 ns (at least 0), u_estimator.u_lane_feed.feed_broadcast[16]$_DFF_P_/Q to
+      u_estimator.u_lane_feed.lane_b[279]$_DFF_P_/D; 224 of 33566 endpoints miss, by 21.36 ns in all
+    fail output_setup/shift/slow_1p08V_125C: -0.27933 ns (at least 0), sample_rst_n to in_ready
+    fail slew/func/typ_1p20V_25C: 719.23 ps (at most 150), u_estimator.u_lane_feed.lane_a[220]$_DFF_P_/CLK; 9 of 16413 pins over
+    error run: runs/signoff.csv has no row for fsync: run once with --record, and commit it
+
+The shift-mode path from ``sample_rst_n`` to ``in_ready`` runs through the ``test_mode`` bypass of
+the reset synchronizers. The test procedure holds both resets released while the chains shift, so
+the shift constraints now say so by case analysis, and the shift-mode reset crossing entry, which
+then matched nothing, was removed. The other faults were layout faults, mended in runs L to Q
+(*Clock tree and first routes*, *Engineering change on run O*): port buffers on the global
+routes, loads held 20% under their limits, a tie cell for every tie load, and the engineering
+change on the routed database for the last setup, slew, load and clock-slew faults.
+
+Last run, on run Q
+------------------
+
+Commit ``f5c162b``, the final layout of run Q (final DEF SHA-256 ``1c151ed18056``), run as
+``signoff run signoff/fsync.toml --out build/signoff-full --record``. It took 34 minutes. Every
+check passed or had nothing to judge, and the last line reads::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` wrote the run's figures to ``runs/signoff.csv`` and so compared nothing. The figures
+below are from its ``report.json``.
+
+==========================  ===================  ===================  ===================  ===================
+Slack (ns)                  func, slow           func, fast           shift, slow          shift, fast
+==========================  ===================  ===================  ===================  ===================
+Setup                       0.103                2.317                1.548                4.631
+Hold                        0.245                0.048                0.245                0.048
+==========================  ===================  ===================  ===================  ===================
+
+=====================================  ===============================================
+Figure                                 Value
+=====================================  ===============================================
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.263 ns, 0.460 ns
+Clock slew at the registers (typical)  63.8 ps
+Static IR drop, worst rail             0.24% (2.86 mV)
+Power on the workload                  130.8 mW
+Cells synthesized, placed              164,805, 191,674
+Cell area, macro area                  2,680,638 um2, 757,037 um2
+Utilization after routing              65.8%
+Wire length, vias                      11.31 m, 1,478,105
+Mutants caught, all and control        96.7%, 90.0%
+Coverage, lines and branches           99.86%, 99.70%
+=====================================  ===============================================
+
+The worst setup path at the slow corner in ``func`` is a register-file read, from the update
+unit's ``live`` control register through the read address, the 48-way read multiplexer and the
+narrowing into ``u_regfile/rd_narrow[188]``, with 0.103 ns to spare; it is also the register
+file's worst read-path slack. The worst hold (fast corner, both modes) is the history write data
+``u_history.hold_data[3][30]`` into ``u_history.u_hist3.u_macro``, 48 ps above its limit. The project's own clock-tree check on
+the same DEF gives 2.251 ns of insertion delay and 0.460 ns of skew at the slow corner over all
+15,848 ``core_clk`` sinks including the ten SRAM clock pins, and 1.016 ns and 0.198 ns at the fast
+corner.
+
+The ECO that made run Q reads only the route stage's own extraction, so ``make final`` repeats
+it from a clean checkout, and two runs gave the same DEF.

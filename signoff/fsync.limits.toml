@@ -90,3 +90,9 @@ max = 24960
 [[goal]]
 figure = "macro_area_um2"
 min = 757000
+
+# Outline at RTL freeze: 62% starting utilization, 1.25:1
+[[goal]]
+figure = "die_area_um2"
+min = 5267000
+max = 5322000

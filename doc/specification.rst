@@ -328,29 +328,37 @@ Signals route on Metal1 to Metal5. No signal or clock wire is placed above Metal
 Sizing
 ------
 
-``LANES`` sets the size. Eight lanes are planned, and the requirements accept 2 to 10. The row
-mapping can serve 2, 4 and 8, because the lanes must divide the 16 rows evenly and the Gram store
-gives at most eight entries a cycle. Only eight lanes meet the frame budget with 12 hypotheses. At
-four lanes one hypothesis would take 1,024 + 16 x 104 + 32 = 2,720 cycles by the plan's figures.
-Only the mapping for eight lanes is written, and any other value of ``LANES`` stops elaboration
-with an error (*Estimator*, section Lane count).
+``LANES`` sets the size, and the block is built with eight lanes. The requirements accept 2 to 10.
+The row mapping can serve 2, 4 and 8, because the lanes must divide the 16 rows evenly and the Gram
+store gives at most eight entries a cycle. Eight is the fewest lanes that meet the frame budget with
+12 hypotheses. At four lanes one hypothesis takes 1,024 + 16 x 104 + 32 = 2,720 cycles, and 12 of
+them need 32,640 cycles against the frame's 24,960. Only the mapping for eight lanes is written,
+and any other value of ``LANES`` stops elaboration with an error (*Estimator*, section Lane count).
 
-================  ===============
-Unit              Planned cells
-================  ===============
-Eight lanes       64,000
-Register file     15,000
-Update unit       10,000
-Front end         10,000
-Everything else   11,000
-Total             110,000
-================  ===============
+The block was first estimated at about 110,000 cells, before any unit was written. The synthesized
+netlist replaces that estimate. It has 164,805 cells at eight lanes, as counted by the whole
+sign-off run on layout run Q, and this is the block's size. The outline and the band heights are
+derived from it. The count by unit comes from a synthesis that keeps one level of hierarchy, whose
+total is about 4% above the flat count (*First synthesis and the lane count*, section Count by
+unit).
 
-The register file is planned at about 0.31 mm², or 15% of the cell area. Its cell area must stay at
-or below 30% of the block's, and every run reports it together with the worst read-path slack of
-the register file. Cells are counted at the first synthesis, and that figure is recorded in
-``runs/``. If it differs from the plan, the outline, the band heights and if need be ``LANES`` are
-set again from it.
+======================================================  ========  ===========
+Unit                                                    Estimate  Synthesized
+======================================================  ========  ===========
+Eight lanes                                             64,000    39,785
+Update unit                                             10,000    50,545
+Register file                                           15,000    18,740
+Front end                                               10,000    26,870
+Farrow, lane feed, sequencer, best taps, result packer  11,000    36,051
+======================================================  ========  ===========
+
+The update unit is five times its estimate. The 40-cycle tail of an iteration handles four
+register-file entries a cycle, which takes eight multipliers and eight rounding shifters. The lanes
+came out near 40,000 cells, below their estimate, because each complex product is formed from
+three real multipliers. The register file is 11.5% of the cell area of the placed block. Its cell
+area must stay at or below 30% of the block's, and every run reports it together with the worst
+read-path slack of the register file. The synthesized count is held to the locked ceiling of
+220,000 cells in `Targets`_.
 
 Targets
 -------

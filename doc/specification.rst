@@ -307,21 +307,36 @@ limit. ``sample_clk`` has a small local tree in the southwest.
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails along the cell rows and TopMetal1 straps that run north-south across
-the whole core. The TopMetal1 straps connect straight down to the rails and are the block's supply
-pins. Over each macro, Metal5 straps run east-west across the macro's upright Metal4 supply pins
-and connect up to the TopMetal1 straps. Metal5 straps are not used over the cell rows, because the
-via stacks from a rail up to TopMetal1 cannot pass a Metal5 strap of the other net, and the rails
-beside such a strap were left unconnected. TopMetal2 is left to the chip.
+The grid has Metal1 rails along the cell rows and TopMetal1 straps, 2.2 µm wide, that run
+north-south across the whole core, one VDD and one VSS strap in every 75.6 µm. The TopMetal1 straps
+connect straight down to the rails through via stacks and are the block's supply pins. Over each
+macro, Metal5 straps run east-west across the macro's upright Metal4 supply pins and connect up to
+the TopMetal1 straps. TopMetal2 is left to the chip.
 
-The static IR drop must be at most 3% of the 1.2 V supply, 36 mV, on each of VDD and VSS. The drop
-is computed from the points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
-The chip's straps run east-west with one VDD and one VSS strap in every 200 µm, so nine or ten of
-each cross the block's 1,886 µm height. Midway between two crossings a TopMetal1 strap is 100 µm
-from the nearest feed, and its ends at the north and south edges can be up to 200 µm from one,
-depending on where the chip's straps fall. In a hierarchy the drops of the levels add. The 3% is
-this block's own share, and the chip's grid must hold its own drop to what the chip's budget leaves
-after it. *Integration notes* gives the chip's side.
+The first grid also had Metal5 straps across the cell rows. A via stack from a Metal1 rail up to
+TopMetal1 cannot pass a Metal5 strap of the other net, so the rails beside such a strap were left
+without a connection to TopMetal1. Metal5 is therefore used over the macros only, and every rail
+reaches TopMetal1 directly.
+
+The static IR drop must be at most 3% of the 1.2 V supply, 36 mV, on each of VDD and VSS. The
+analysis feeds the block only where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+of the same net, and holds the supply ideal at those points. It assumes the chip's straps run
+east-west at a pitch of 200 µm for each net, VDD from y = 100 µm and VSS from y = 200 µm, so ten of
+each cross the block's 2,068 µm height. That gives 344 VDD and 343 VSS feed points, which are
+generated from the final layout. Midway between two crossings a TopMetal1 strap is 100 µm from the
+nearest feed, and its ends at the north and south edges can be up to 200 µm from one, depending on
+where the chip's straps fall. The whole sign-off run on layout run Q gave these drops.
+
+======  ================  ==========================================================
+Rail    Static IR drop    Worst point
+======  ================  ==========================================================
+VDD     2.53 mV (0.21%)   Clock buffer in the gap between Gram 2 and 3, (1,288, 341)
+VSS     2.86 mV (0.24%)   Cell in the gap between history banks 2 and 3, (2,007, 132)
+======  ================  ==========================================================
+
+In a hierarchy the drops of the levels add. The 3% is this block's own share, and the chip's grid
+must hold its own drop to what the chip's budget leaves after it. *Integration notes* gives the
+chip's side.
 
 Signals route on Metal1 to Metal5. No signal or clock wire is placed above Metal5.
 

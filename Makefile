@@ -111,6 +111,18 @@ check-targets: check-floorplan check-regfile-share
 check-regfile-share:
 	$(PYTHON) checks/regfile_share.py --log $(FLOW_DIR)/place/place.log
 
+# SRAM input hold margins at the fast corner, on the final layout and the ECO stage's extraction
+SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco/$(DESIGN_NAME).spef
+
+.PHONY: check-sram-hold
+check-sram-hold:
+	@mkdir -p $(CHECKS_DIR)/sram_hold
+	@SRAM_HOLD_DB=$(FLOW_DIR)/final/$(DESIGN_NAME).odb SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) \
+	  SRAM_HOLD_REPORT=$(CHECKS_DIR)/sram_hold/report.txt timeout 900 $(PNR) -threads 4 \
+	  checks/sram_hold.tcl > $(CHECKS_DIR)/sram_hold/fast.log 2>&1; \
+	  grep '^sram hold:' $(CHECKS_DIR)/sram_hold/fast.log; \
+	  grep -q '^sram hold: pass' $(CHECKS_DIR)/sram_hold/fast.log
+
 # Routed results
 # The ECO stage's log is read wherever the flow has that stage. Corner names follow the slow and
 # fast libraries of the flow.

@@ -78,7 +78,7 @@ FORCE:
 # to judge another stage.
 .PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
-OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets
+OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(DESIGN_NAME).def),cts,place)
 

@@ -84,7 +84,8 @@
       "+test=full_scale",
       "+test=middle_best",
       "+test=ds_backpressure",
-      "+test=freq_change"
+      "+test=freq_change",
+      "+test=refinement"
     ]
   },
   "spec": "doc/specification.rst",

@@ -416,8 +416,9 @@ module fsync_tb;
     if (cycles > frame_cycles_max) begin
       frame_cycles_max = cycles;
     end
-    $display("result %0d: frame %0d, sequence %0d, skipped %0d, best hypothesis %0d, flags %04h, %0d cycles from window end: match",
-             results_checked, frame, sequence_number, skipped, result_words[0][39:36], result_words[0][15:0], cycles);
+    $display("result %0d: frame %0d, sequence %0d, skipped %0d, best hypothesis %0d, delay %0d/4096, flags %04h, %0d cycles from window end: match",
+             results_checked, frame, sequence_number, skipped, result_words[0][39:36],
+             $signed(result_words[0][31:16]), result_words[0][15:0], cycles);
     last_frame = frame;
     results_checked++;
     results_since_reset++;
@@ -700,6 +701,23 @@ module fsync_tb;
     end
   endtask
 
+  // A result must be offered within `cycles` while est_ready is held low
+  task automatic wait_est_valid(input int cycles);
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge core_clk);
+      if (est_valid === 1'b1) begin
+        break;
+      end
+      if (waited >= cycles) begin
+        fail("no result word offered while est_ready is held low with a result waiting");
+      end
+      waited++;
+    end
+    $display("result waiting with est_ready low after %0d more core cycles", waited);
+  endtask
+
   task automatic wait_results(input int count);
     while (results_checked < count) begin
       @(posedge core_clk);
@@ -860,10 +878,7 @@ module fsync_tb;
           end
         end
         OP_EXPECT_EST_VALID: begin
-          @(negedge core_clk);
-          if (est_valid !== 1'b1) begin
-            fail("no result word offered while est_ready is held low with a result waiting");
-          end
+          wait_est_valid(int'(argument));
           align_driver();
         end
         OP_FIGURE: $display("FIGURE frame_cycles %0d", frame_cycles_max);

@@ -25,6 +25,7 @@ UNKNOWNS = 16
 GN_LENGTH = PILOT_LENGTH + TAPS - 1
 WINDOW = 512
 HYPOTHESES = 12
+FLOOR_SHIFT = 16
 
 # Flag bits
 EARLY_END = 1 << 0
@@ -262,44 +263,75 @@ def solve(gram, b, threshold, max_iterations, trace=None):
 
 # Gauss-Newton
 
-def gauss_newton_sums(window, start, reference_a, reference_b, taps, delay):
-    """Residual-derivative product and derivative energy over the 263 model samples."""
-    delayed, slope = delayed_reference(reference_b, delay)
+def stream(values, index):
+    """Sample `index` of a 256-sample stream, 0 outside it."""
+    if 0 <= index < PILOT_LENGTH:
+        return values[index]
+    return (0, 0)
+
+
+def derivative_pass(reference_a, delayed, slope, taps, b_shift):
+    """Pass 1: the delay derivative D over the 263 model samples, its energy and c = S^H D.
+
+    The Farrow slope is a time derivative, so D[n] = -(slope conv antenna B's taps)[n]. D is
+    narrowed to a 16-bit lane operand, and c is correlated like b and rounded by B_SHIFT.
+    """
+    taps_b = [narrow_complex(value) for value in taps[TAPS:]]
+    derivative = [(0, 0)] * WINDOW
+    total_energy = 0
+    for n in range(GN_LENGTH):
+        total = [0, 0]
+        for tap in range(TAPS):
+            product = complex_product(stream(slope, n - tap), taps_b[tap])
+            total[0] += product[0]
+            total[1] += product[1]
+        value = tuple(sat(-sat(round_shift(part, MODEL_SHIFT), ENTRY_BITS), OPERAND_BITS) for part in total)
+        derivative[n] = value
+        total_energy += value[0] * value[0] + value[1] * value[1]
+    raw = correlate(derivative, 0, reference_a) + correlate(derivative, 0, delayed)
+    c = [to_entry(value, b_shift) for value in raw]
+    return derivative[:GN_LENGTH], total_energy, raw, c
+
+
+def residual_pass(window, start, reference_a, delayed, slope, taps, correction):
+    """Pass 3: N = Re(w.e) and E' = |w|^2 with e = y - S x and w = -(D - S z).
+
+    Each lane accumulates model products in its first accumulator and slope and S z products
+    in its second, so w is rounded once, from the sum of both.
+    """
     taps_a = [narrow_complex(value) for value in taps[:TAPS]]
     taps_b = [narrow_complex(value) for value in taps[TAPS:]]
-
-    def stream(values, index):
-        if 0 <= index < PILOT_LENGTH:
-            return values[index]
-        return (0, 0)
+    solution_a = [narrow_complex(value) for value in correction[:TAPS]]
+    solution_b = [narrow_complex(value) for value in correction[TAPS:]]
 
     numerator = 0
-    denominator = 0
+    remaining = 0
     for j in range(GN_LENGTH):
         model = [0, 0]
-        derivative = [0, 0]
+        remainder = [0, 0]
         for lane in range(TAPS):
             tap = TAPS - 1 - lane
-            accumulator = complex_product(stream(reference_a, j - tap), taps_a[tap])
-            accumulator = accumulate(accumulator, complex_product(stream(delayed, j - tap), taps_b[tap]))
-            slope_product = complex_product(stream(slope, j - tap), taps_b[tap])
-            model[0] += accumulator[0]
-            model[1] += accumulator[1]
-            derivative[0] += slope_product[0]
-            derivative[1] += slope_product[1]
+            first = complex_product(stream(reference_a, j - tap), taps_a[tap])
+            first = accumulate(first, complex_product(stream(delayed, j - tap), taps_b[tap]))
+            second = complex_product(stream(slope, j - tap), taps_b[tap])
+            second = accumulate(second, complex_product(stream(reference_a, j - tap), solution_a[tap]))
+            second = accumulate(second, complex_product(stream(delayed, j - tap), solution_b[tap]))
+            for part in range(2):
+                model[part] += first[part]
+                remainder[part] += second[part]
         model = [sat(round_shift(value, MODEL_SHIFT), ENTRY_BITS) for value in model]
-        derivative = [sat(round_shift(value, MODEL_SHIFT), ENTRY_BITS) for value in derivative]
+        remainder = [sat(round_shift(value, MODEL_SHIFT), ENTRY_BITS) for value in remainder]
         sample = window[(start + j) % WINDOW]
         error = (sample[0] - model[0], sample[1] - model[1])
-        numerator += derivative[0] * error[0] + derivative[1] * error[1]
-        denominator += derivative[0] * derivative[0] + derivative[1] * derivative[1]
-    return numerator, denominator
+        numerator += remainder[0] * error[0] + remainder[1] * error[1]
+        remaining += remainder[0] * remainder[0] + remainder[1] * remainder[1]
+    return numerator, remaining
 
 
 def gauss_newton_step(numerator, denominator, grid_step):
     """Delay change (12 fraction bits) and whether it was clamped.
 
-    The derivative sums use the negated derivative, so the step is -numerator / denominator.
+    The sums use w = -(D - S z), so the step is -numerator / denominator.
     """
     magnitude_scale, shift = divide(abs(numerator), denominator)
     if shift >= DELAY_FRACTION:
@@ -313,25 +345,64 @@ def gauss_newton_step(numerator, denominator, grid_step):
     return (magnitude if numerator < 0 else -magnitude), clamped
 
 
-def refine(window, start, reference_a, reference_b, taps, delay, regs, trace=None):
+def energy_floor(gn_floor, derivative_energy):
+    """Floor of E': the register, E scaled down, and at least 1."""
+    return max(gn_floor, derivative_energy >> FLOOR_SHIFT, 1)
+
+
+def correct_taps(taps, correction, change):
+    """x' = x - z dtau with dtau in 12 fraction bits, rounded once and saturated to 18 bits."""
+    result = []
+    for x, z in zip(taps, correction):
+        result.append(tuple(sat(round_shift(x[part] * (1 << DELAY_FRACTION) - z[part] * change, DELAY_FRACTION),
+                                ENTRY_BITS) for part in range(2)))
+    return result
+
+
+def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
+    """One joint Gauss-Newton step in taps and delay; returns (delay, taps, flags)."""
+    delayed, slope = delayed_reference(reference_b, delay)
+
+    # Pass 1: D and c
+    derivative, derivative_energy, raw, c = derivative_pass(reference_a, delayed, slope, taps, regs["B_SHIFT"])
+
+    # Pass 2: G z = c
+    solve_trace = [] if trace is not None else None
+    solution = solve(gram, c, regs["THRESH"], regs["MAX_ITER"], solve_trace)
+    correction = solution["x"]
+
+    # Pass 3: N and E'
+    numerator, remaining = residual_pass(window, start, reference_a, delayed, slope, taps, correction)
+    floor = energy_floor(regs["GN_FLOOR"], derivative_energy)
+    record = {"derivative": derivative, "energy": derivative_energy, "raw": raw, "c": c,
+              "iterations": solve_trace, "solution": solution, "numerator": numerator,
+              "remaining": remaining, "floor": floor}
+    if trace is not None:
+        trace.append(record)
+
+    # Step, clamp and tap correction
+    if remaining <= floor:
+        record["skipped"] = True
+        return delay, taps, GN_SKIPPED
+    change, clamped = gauss_newton_step(numerator, remaining, regs["GRID_STEP"])
+    refined = sat(delay + change, DELAY_BITS)
+    corrected = correct_taps(taps, correction, refined - delay)
+    record.update({"skipped": False, "change": change, "clamped": clamped, "delay": refined, "taps": corrected})
+    return refined, corrected, GN_CLAMPED if clamped else 0
+
+
+def refine(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
+    """GN_STEPS joint steps from the best hypothesis; returns (delay, taps, steps, flags)."""
     flags = 0
     steps = 0
     for _ in range(regs["GN_STEPS"]):
-        numerator, denominator = gauss_newton_sums(window, start, reference_a, reference_b, taps, delay)
-        if denominator < regs["GN_FLOOR"]:
-            flags |= GN_SKIPPED
-            if trace is not None:
-                trace.append({"numerator": numerator, "denominator": denominator, "skipped": True})
+        delay, taps, step_flags = joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
+                                             trace)
+        flags |= step_flags
+        if step_flags & GN_SKIPPED:
             break
-        change, clamped = gauss_newton_step(numerator, denominator, regs["GRID_STEP"])
-        if clamped:
-            flags |= GN_CLAMPED
-        delay = sat(delay + change, DELAY_BITS)
         steps += 1
-        if trace is not None:
-            trace.append({"numerator": numerator, "denominator": denominator, "change": change,
-                          "delay": delay})
-    return delay, steps, flags
+    return delay, taps, steps, flags
 
 
 # Estimate
@@ -372,7 +443,7 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
 
         # Best so far
         if best is None or result["cost"] > best["cost"]:
-            best = dict(result, delay=delay)
+            best = dict(result, delay=delay, grid=grid)
             best_index = index
 
     if best is None:
@@ -385,11 +456,11 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
 
     # Delay refinement
     gn_trace = [] if trace is not None else None
-    delay, steps, gn_flags = refine(window, start, pilots["A"], pilots["B"], best["x"], best["delay"],
-                                    regs, gn_trace)
+    delay, taps, steps, gn_flags = refine(window, start, pilots["A"], pilots["B"], gram[best["grid"]], best["x"],
+                                          best["delay"], regs, gn_trace)
     if trace is not None:
         trace.append({"gauss_newton": gn_trace})
 
     return {"best_hyp": best_index, "delay": delay, "flags": flags | gn_flags,
             "best_iters": best["iterations"], "gn_steps": steps, "cost": best["cost"],
-            "iter_counts": iteration_counts, "taps": best["x"]}
+            "iter_counts": iteration_counts, "taps": taps}

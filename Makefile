@@ -135,3 +135,10 @@ check-flow:
 	  --log final=$(FLOW_DIR)/final/final.log --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
 	  --pending signoff/pending --design $(DESIGN_TOP) \
 	  --corner slow=$(FLOW_SLOW_CORNER) --corner fast=$(FLOW_FAST_CORNER)
+
+# Delay refinement
+# The checks run on the fixed-point model alone. The delay-refinement check at 0.2 sample is on the
+# pending list and is not run here.
+.PHONY: check-refinement
+check-refinement:
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/refinement_checks.py

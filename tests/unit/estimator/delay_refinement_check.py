@@ -14,7 +14,7 @@ from model import estimator  # noqa: E402
 TOLERANCE = 0.02
 
 failures = []
-print("checking delay refinement: antenna B only, one tap of 0.8, no noise, two steps")
+print("checking delay refinement: antenna B only, one tap of 0.8, no noise, one joint step")
 for true_delay in (0.2, -0.2):
 
     # Build the window through the model's own Farrow
@@ -30,7 +30,7 @@ for true_delay in (0.2, -0.2):
 
     # Estimate from the grid point at zero delay
     gram = {0: signals.gram_matrix(pilot_a, pilot_b, 0)}
-    regs = signals.default_regs(GN_STEPS=2)
+    regs = signals.default_regs(GN_STEPS=1)
     result = estimator.estimate(window, {"A": pilot_a, "B": pilot_b}, gram, 1, [(0, 0)], regs, [])
     refined = result["delay"] / 4096
     error = refined - true_delay

@@ -8,7 +8,7 @@ threads. The picture shows run Q, which is run O with the engineering change rec
 
 .. image:: route.png
 
-The colours are those of *First placements of the block*, with the clock tree's cells in black.
+The legend below the picture gives the colour of each unit, and the clock tree's cells are black.
 
 Floorplan
 ---------

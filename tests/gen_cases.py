@@ -464,6 +464,27 @@ def taps(case, scale=0.35):
     return channel(case.random, scale), channel(case.random, scale * 0.8)
 
 
+def window_trace(window):
+    """The model's outcome and trace for the estimate of a captured window."""
+    trace = []
+    outcome = estimator.estimate(window.history(lambda n: (0, 0)), window.pilots, window.gram, window.gram_valid,
+                                 window.hypotheses, dict(window.registers), trace)
+    return outcome, trace
+
+
+def trial_trace(case, window):
+    """Outcome and trace that `window` would give as the next frame, without sending it."""
+    trial = copy.deepcopy(case.model)
+    for index, (i, q) in enumerate(window):
+        trial.word(MARKER if index == 0 else SAMPLE, pack_iq(i, q))
+    return window_trace(trial.windows[-1])
+
+
+def tap_error(values, channel_taps):
+    """Distance of 16 taps (16 fraction bits) from the channel's."""
+    return math.sqrt(sum(abs(complex(*value) / 65536 - tap) ** 2 for value, tap in zip(values, channel_taps)))
+
+
 def require(condition, message):
     if not condition:
         raise ValueError(message)
@@ -814,13 +835,7 @@ def run_noise_free(case):
     case.hypotheses(setup.table((2,)))
     taps_a, taps_b = taps(case)
     window = window_for(case, setup, taps_a, taps_b, setup.grid_delays[2], noise_level=0)
-    trial = copy.deepcopy(case.model)
-    for index, (i, q) in enumerate(window):
-        trial.word(MARKER if index == 0 else SAMPLE, pack_iq(i, q))
-    trace = []
-    last = trial.windows[-1]
-    estimator.estimate(last.history(lambda n: (0, 0)), last.pilots, last.gram, last.gram_valid,
-                       last.hypotheses, dict(last.registers), trace)
+    _, trace = trial_trace(case, window)
     case.control({"THRESH": trace[0]["iterations"][7]["rr_new"]})
     case.frame(window, tail=40)
     outcome = case.collect()
@@ -891,14 +906,14 @@ def run_noise_free(case):
             "noise_free: the solve did not stop before its first iteration")
     case.wait_results(7)
 
-    # GN_FLOOR 0 on zero taps: the step divides by a zero derivative energy
+    # GN_FLOOR 0 on zero taps: the floor stays at 1, so the step is skipped
     case.step()
     case.control({"GN_STEPS": 1, "GN_FLOOR": 0})
     taps_a, taps_b = taps(case)
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], noise_level=100), tail=40)
     outcome = case.collect()
-    require(outcome["gn_steps"] == 1 and not outcome["flags"] & (1 << 3),
-            "noise_free: the step on a zero derivative energy was skipped")
+    require(outcome["gn_steps"] == 0 and outcome["flags"] & (1 << 3),
+            "noise_free: the step on zero taps was not skipped")
     case.wait_results(8)
     case.expect_results(8)
     case.step()
@@ -1097,22 +1112,72 @@ def run_refinement(case):
     # True delay between two hypotheses, the nearest at most 0.05 sample away. Antenna B's pilot
     # is cut at the reference's ends, because the delayed last sample that spills past them is
     # missing from the model and pulls its least-squares delay toward the grid point.
-    for frame, (grid, offset) in enumerate(((3, 0.03), (5, -0.04), (2, 0.015), (6, -0.025))):
+    frames = ((3, 0.03), (5, -0.04), (2, 0.035), (6, -0.025))
+    for frame, (grid, offset) in enumerate(frames):
         case.step()
         start = setup.grid_delays[grid]
         taps_a, taps_b = taps(case)
         window = window_for(case, setup, taps_a, taps_b, start + offset, cut=True)
         case.frame(window, tail=40)
         outcome = case.collect()
+
+        # Delay and taps against the channel, before and after the step
+        _, trace = window_trace(case.model.windows[-1])
+        solved = [entry for entry in trace if entry.get("hypothesis") == outcome["best_hyp"]][0]["result"]["x"]
+        channel_taps = list(taps_a) + list(taps_b)
+        error_before = tap_error(solved, channel_taps)
+        error_after = tap_error(outcome["taps"], channel_taps)
         refined = estimator.signed(outcome["delay"], 16) / 4096
         print(f"refinement frame {frame + 1}: true delay {start + offset:+.4f}, best hypothesis "
-              f"{outcome['best_hyp']} at {start:+.4f}, refined {refined:+.4f}")
+              f"{outcome['best_hyp']} at {start:+.4f}, refined {refined:+.4f}, tap error {error_before:.4f} "
+              f"before and {error_after:.4f} after")
         require(outcome["best_hyp"] == grid,
                 f"refinement frame {frame + 1}: best hypothesis {outcome['best_hyp']}, not {grid}")
         require(outcome["gn_steps"] == 1 and not outcome["flags"] & (3 << 3),
                 f"refinement frame {frame + 1}: the step was skipped or clamped")
+        require(abs(refined - start - offset) < abs(offset) / 2,
+                f"refinement frame {frame + 1}: the step does not halve the delay error")
+        require(error_after < error_before, f"refinement frame {frame + 1}: the tap error does not fall")
         case.wait_results(frame + 1)
-    case.expect_results(4)
+
+    # GN_FLOOR decides: one window twice, with the floor at E' and just below it
+    case.step()
+    case.hypotheses([(0, 0)])
+    taps_a, taps_b = taps(case)
+    window = window_for(case, setup, taps_a, taps_b, 0.02, cut=True)
+    _, trace = trial_trace(case, window)
+    step = trace[-1]["gauss_newton"][0]
+    require(step["remaining"] - 1 > max(step["energy"] >> 16, 1), "refinement: E' too small for the GN_FLOOR frames")
+    for floor, skipped in ((step["remaining"], True), (step["remaining"] - 1, False)):
+        case.control({"GN_FLOOR": floor})
+        case.frame(window, tail=40)
+        outcome = case.collect()
+        require(bool(outcome["flags"] & (1 << 3)) == skipped and outcome["gn_steps"] == (0 if skipped else 1),
+                f"refinement: GN_FLOOR {floor} against E' {step['remaining']}")
+    print(f"refinement: GN_FLOOR at E' = {step['remaining']} skips the step, one below takes it")
+    case.wait_results(len(frames) + 2)
+
+    # E >> 16 decides: antenna B's pilot quiet at both ends and one tap, so that D lies almost in the span
+    # of the references, and GN_FLOOR 1
+    case.step()
+    quiet = list(setup.pilot_b)
+    quiet[:4] = quiet[-4:] = [(0, 0)] * 4
+    matrix, shift = gram_for(setup.pilot_a, quiet, 0)
+    case.pilot("B", quiet)
+    case.gram(0, matrix)
+    case.control({"GN_FLOOR": 1, "B_SHIFT": shift})
+    single = [0j] * 8
+    single[3] = 0.45
+    window = received(case.random, 320, 16, setup.pilot_a, quiet, [0j] * 8, single, 0, 20, cut=True)
+    case.frame(window, tail=40)
+    outcome = case.collect()
+    _, trace = window_trace(case.model.windows[-1])
+    step = trace[-1]["gauss_newton"][0]
+    print(f"refinement: quiet pilot ends, E {step['energy']}, E' {step['remaining']}")
+    require(outcome["flags"] & (1 << 3) and step["energy"] >> 17 < step["remaining"] <= step["energy"] >> 16,
+            "refinement: E' does not lie between E >> 17 and E >> 16")
+    case.wait_results(len(frames) + 3)
+    case.expect_results(len(frames) + 3)
     case.step()
 
 

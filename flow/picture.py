@@ -228,6 +228,8 @@ def main():
             label(text, middle + 40, die[1] - 240)
 
     # Bands on the west side
+    if not plan.get("bands"):
+        sys.exit(f"picture: no bands in {args.plan}")
     for band, (x1, y1, x2, y2) in sorted(plan["bands"].items()):
         x = die[0] - 300
         top.shapes(layer["marks"]).insert(kdb.DPath([kdb.DPoint(x + 30, y1 + 4), kdb.DPoint(x, y1 + 4),

@@ -231,14 +231,18 @@ def accuracy(rows, limit, straddling=None):
     return max(errors) if errors else float("nan")
 
 
-def best_hypothesis(case, true_delay, delays, rounded, half_grid):
-    """Best hypothesis by cost x.b among `delays`; its start offset and landing error."""
+def best_hypothesis(case, true_delay, delays, rounded, half_grid, grid=None):
+    """Best hypothesis by cost x.b among `delays`; its start offset and landing error.
+
+    With `grid`, each hypothesis uses the Gram matrix of the nearest multiple of it.
+    """
     pilot_a, pilot_b, window, _ = case
     y = observation(window)
     best = None
     for delay in delays:
+        point = delay if grid is None else round(delay / grid) * grid
         delay = to_units(delay)
-        matrix = gram(pilot_a, pilot_b, delay, rounded)
+        matrix = gram(pilot_a, pilot_b, to_units(point), rounded)
         x, cost = hypothesis(y, pilot_a, pilot_b, delay, matrix)
         if best is None or cost > best[0]:
             best = (cost, delay, x, matrix)
@@ -247,9 +251,10 @@ def best_hypothesis(case, true_delay, delays, rounded, half_grid):
     return delay / UNIT - true_delay, result["delay"] - true_delay
 
 
-def spacing_study(name, make_case, true_delays, spacings, rounded, half_grid=0.25):
+def spacing_study(name, make_case, true_delays, spacings, rounded, half_grid=0.25, grid=None):
     """Hypotheses at whole multiples of the spacing, 12 at most, against true delays between them."""
-    print(f"best hypothesis and its landing, {name}, {'16-bit' if rounded else 'exact'} G, "
+    print(f"best hypothesis and its landing, {name}, {'16-bit' if rounded else 'exact'} G"
+          f"{'' if grid is None else f' of grid points every {grid} sample'}, "
           f"step clamped to {half_grid} sample")
     print("  spacing  largest start offset  best is nearest  largest landing error  "
           "landing error 95th percentile")
@@ -263,7 +268,7 @@ def spacing_study(name, make_case, true_delays, spacings, rounded, half_grid=0.2
         nearest = 0
         for true_delay in true_delays:
             case = make_case(true_delay)
-            start, land = best_hypothesis(case, true_delay, delays, rounded, half_grid)
+            start, land = best_hypothesis(case, true_delay, delays, rounded, half_grid, grid)
             starts.append(abs(start))
             landings.append(abs(land))
             nearest += abs(start) <= spacing / 2 + 1.5 / UNIT
@@ -291,6 +296,22 @@ def floor_study(name, make_case, true_delays, offsets):
                   f"{rounded['remaining'] / exact['remaining'] - 1:+7.2%}    "
                   f"{rounded['delay'] - exact['delay']:+.5f}", flush=True)
     return ratios
+
+
+def gram_mismatch(name, case, true_delay, offsets, mismatches):
+    """One step with the Gram matrix taken at another delay than the hypothesis's."""
+    print(f"Gram matrix of another delay, {name}, true delay {true_delay}")
+    print("  start offset   Gram off by   landing error   residual before the step")
+    pilot_a, pilot_b, window, _ = case
+    y = observation(window)
+    for offset in offsets:
+        start = to_units(true_delay + offset)
+        for mismatch in mismatches:
+            matrix = gram(pilot_a, pilot_b, start + to_units(mismatch), True)
+            x, _ = hypothesis(y, pilot_a, pilot_b, start, matrix)
+            result = joint_step(y, pilot_a, pilot_b, start, x, matrix)
+            print(f"  {offset:+.3f}         {mismatch:.3f}         {result['delay'] - true_delay:+.5f}"
+                  f"        {result['residual_before']:.4g}", flush=True)
 
 
 def main():
@@ -350,6 +371,16 @@ def main():
     spacing_study("antenna B alone, one tap", single, sweep_delays, spacings, True)
     spacing_study("two antennas, noise 200", lambda d: channel_case(23, d, 200), sweep_delays,
                   spacings, True)
+    spacing_study("two antennas, noise 200", lambda d: channel_case(23, d, 200), sweep_delays,
+                  (0.05, 0.1), False)
+
+    # Hypotheses sharing a grid point's Gram matrix
+    for name, case in (("antenna B alone, one tap", single_tap_case(11, 0.1)),
+                       ("two antennas, noise 200", channel_case(29, 0.1, 200))):
+        gram_mismatch(name, case, 0.1, (-0.025, 0.025), (0, 0.01, 0.025, 0.05))
+    spacing_study("antenna B alone, one tap", single, sweep_delays, (0.05,), True, grid=0.1)
+    spacing_study("two antennas, noise 200", lambda d: channel_case(23, d, 200), sweep_delays,
+                  (0.05,), True, grid=0.1)
     print("joint step study done")
 
 

@@ -38,18 +38,20 @@ module estimator_core #(
 );
   // Sequencer to lane feed
   logic [1:0]  feed_source;
-  logic [1:0]  feed_stream;
+  logic [2:0]  feed_stream;
   logic        feed_valid;
   logic        feed_conjugate;
   logic        feed_select;
   logic        feed_first;
+  logic        feed_capture;
+  logic        feed_broadcast_line;
   logic        feed_line_push;
   logic [31:0] feed_line_sample;
   logic [31:0] feed_line_delayed;
   logic [31:0] feed_line_slope;
   logic [31:0] feed_broadcast;
   logic        feed_tap_write;
-  logic [3:0]  feed_tap_index;
+  logic [4:0]  feed_tap_index;
   logic [31:0] feed_tap_value;
 
   // Lane feed to lanes
@@ -57,10 +59,11 @@ module estimator_core #(
   logic        lane_conjugate;
   logic        lane_select;
   logic        lane_first;
+  logic        lane_capture;
   logic [31:0] lane_a [LANES];
   logic [16:0] lane_a_sum [LANES];
   logic [49:0] lane_b [LANES];
-  logic [79:0] lane_result [LANES][2];
+  logic [79:0] lane_result [LANES][3];
 
   // Farrow
   logic        farrow_in_valid;
@@ -90,8 +93,14 @@ module estimator_core #(
   logic        solve_converged;
   logic [39:0] solve_cost;
   logic        copy_start;
+  logic        tap_load_start;
   logic [31:0] direction;
   logic        refine_start;
+  logic        refine_derivative;
+  logic [15:0] refine_delay;
+  logic [31:0] derivative;
+  logic        correct_read;
+  logic [3:0]  correct_index;
   logic        refine_sum;
   logic [1:0]  refine_phase;
   logic [31:0] refine_sample;
@@ -174,6 +183,8 @@ module estimator_core #(
     .feed_conjugate       (feed_conjugate),
     .feed_select          (feed_select),
     .feed_first           (feed_first),
+    .feed_capture         (feed_capture),
+    .feed_broadcast_line  (feed_broadcast_line),
     .feed_line_push       (feed_line_push),
     .feed_line_sample     (feed_line_sample),
     .feed_line_delayed    (feed_line_delayed),
@@ -199,7 +210,13 @@ module estimator_core #(
     .solve_converged      (solve_converged),
     .solve_cost           (solve_cost),
     .copy_start           (copy_start),
+    .tap_load_start       (tap_load_start),
     .refine_start         (refine_start),
+    .refine_derivative    (refine_derivative),
+    .refine_delay         (refine_delay),
+    .derivative           (derivative),
+    .correct_read         (correct_read),
+    .correct_index        (correct_index),
     .refine_sum           (refine_sum),
     .refine_phase         (refine_phase),
     .refine_sample        (refine_sample),
@@ -236,6 +253,8 @@ module estimator_core #(
     .conjugate     (feed_conjugate),
     .select        (feed_select),
     .first         (feed_first),
+    .capture       (feed_capture),
+    .broadcast_line(feed_broadcast_line),
     .line_push     (feed_line_push),
     .line_sample   (feed_line_sample),
     .line_delayed  (feed_line_delayed),
@@ -249,6 +268,7 @@ module estimator_core #(
     .lane_conjugate(lane_conjugate),
     .lane_select   (lane_select),
     .lane_first    (lane_first),
+    .lane_capture  (lane_capture),
     .lane_a        (lane_a),
     .lane_a_sum    (lane_a_sum),
     .lane_b        (lane_b)
@@ -266,6 +286,7 @@ module estimator_core #(
       .conjugate    (lane_conjugate),
       .select       (lane_select),
       .first        (lane_first),
+      .capture      (lane_capture),
       .result       (lane_result[lane])
     );
   end
@@ -291,11 +312,18 @@ module estimator_core #(
     .solve_converged (solve_converged),
     .solve_cost      (solve_cost),
     .copy_start      (copy_start),
+    .tap_load_start  (tap_load_start),
     .best_write      (best_write),
     .best_index      (best_index),
     .best_data       (best_data),
     .direction       (direction),
     .refine_start    (refine_start),
+    .refine_derivative(refine_derivative),
+    .delay           (refine_delay),
+    .derivative      (derivative),
+    .correct_read    (correct_read),
+    .correct_index   (correct_index),
+    .correct_tap     (best_read_data),
     .refine_sum      (refine_sum),
     .refine_phase    (refine_phase),
     .refine_sample   (refine_sample),

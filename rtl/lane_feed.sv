@@ -6,11 +6,13 @@ module lane_feed #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  source,
-  input  logic [1:0]  stream,
+  input  logic [2:0]  stream,
   input  logic        valid,
   input  logic        conjugate,
   input  logic        select,
   input  logic        first,
+  input  logic        capture,
+  input  logic        broadcast_line,
   input  logic        line_push,
   input  logic [31:0] line_sample,
   input  logic [31:0] line_delayed,
@@ -18,20 +20,26 @@ module lane_feed #(
   input  logic [31:0] broadcast,
   input  logic [63:0] gram_data [4],
   input  logic        tap_write,
-  input  logic [3:0]  tap_index,
+  input  logic [4:0]  tap_index,
   input  logic [31:0] tap_value,
   output logic        lane_valid,
   output logic        lane_conjugate,
   output logic        lane_select,
   output logic        lane_first,
+  output logic        lane_capture,
   output logic [31:0] lane_a [LANES],
   output logic [16:0] lane_a_sum [LANES],
   output logic [49:0] lane_b [LANES]
 );
   localparam logic [1:0] SOURCE_GRAM = 2'd1;
   localparam logic [1:0] SOURCE_STREAMS = 2'd2;
-  localparam logic [1:0] STREAM_A = 2'd0;
-  localparam logic [1:0] STREAM_DELAYED = 2'd1;
+
+  // Gauss-Newton streams: line and tap set of each
+  localparam logic [2:0] STREAM_MODEL_A = 3'd0;
+  localparam logic [2:0] STREAM_MODEL_B = 3'd1;
+  localparam logic [2:0] STREAM_SLOPE = 3'd2;
+  localparam logic [2:0] STREAM_CORRECTION_A = 3'd3;
+  localparam logic [2:0] STREAM_CORRECTION_B = 3'd4;
 
   // Only the row mapping of eight lanes is built
   if (LANES != 8) begin : g_unsupported
@@ -75,11 +83,13 @@ module lane_feed #(
     slope_line[LANES - 1]   <= line_slope;
   end
 
-  // Tap registers, lane k holds tap 7 - k of each antenna
+  // Tap registers, lane k holds tap 7 - k of each antenna, for x and for the correction z
   // Taps are kept pre-added for a plain product, because the sequencer never conjugates them.
   logic [49:0] tap_written;
   logic [49:0] tap_a [LANES];
   logic [49:0] tap_b [LANES];
+  logic [49:0] correction_a [LANES];
+  logic [49:0] correction_b [LANES];
 
   assign tap_written = pre_add(tap_value, 1'b0);
 
@@ -87,6 +97,8 @@ module lane_feed #(
     logic        tap_clk;
     logic [49:0] value_a;
     logic [49:0] value_b;
+    logic [49:0] value_correction_a;
+    logic [49:0] value_correction_b;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -96,20 +108,24 @@ module lane_feed #(
     );
 
     always_ff @(posedge tap_clk) begin
-      if (tap_index[3])
-        value_b <= tap_written;
-      else
-        value_a <= tap_written;
+      case (tap_index[4:3])
+        2'd0: value_a <= tap_written;
+        2'd1: value_b <= tap_written;
+        2'd2: value_correction_a <= tap_written;
+        default: value_correction_b <= tap_written;
+      endcase
     end
 
     assign tap_a[lane] = value_a;
     assign tap_b[lane] = value_b;
+    assign correction_a[lane] = value_correction_a;
+    assign correction_b[lane] = value_correction_b;
   end
 
   // Broadcast and control register
   logic        feed_valid;
   logic [1:0]  feed_source;
-  logic [1:0]  feed_stream;
+  logic [2:0]  feed_stream;
   logic [31:0] feed_broadcast;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +141,7 @@ module lane_feed #(
   logic feed_conjugate;
   logic feed_select;
   logic feed_first;
+  logic feed_capture;
 
   always_ff @(posedge clk) begin
     feed_source    <= source;
@@ -132,9 +149,11 @@ module lane_feed #(
     feed_conjugate <= conjugate;
     feed_select    <= select;
     feed_first     <= first;
+    feed_capture   <= capture;
     lane_conjugate <= feed_conjugate;
     lane_select    <= feed_select;
     lane_first     <= feed_first;
+    lane_capture   <= feed_capture;
   end
 
   logic broadcast_clk;
@@ -146,8 +165,9 @@ module lane_feed #(
     .gated_clk  (broadcast_clk)
   );
 
+  // The oldest entry of the delayed line can be broadcast, for the correlation of D
   always_ff @(posedge broadcast_clk) begin
-    feed_broadcast <= broadcast;
+    feed_broadcast <= broadcast_line ? delayed_line[0] : broadcast;
   end
 
   // Operand registers toward the lanes
@@ -172,12 +192,11 @@ module lane_feed #(
         SOURCE_GRAM:
           operand_a = gram_data[lane / 2][32 * (lane % 2) +: 32];
         SOURCE_STREAMS:
-          if (feed_stream == STREAM_A)
-            operand_a = sample_line[lane];
-          else if (feed_stream == STREAM_DELAYED)
-            operand_a = delayed_line[lane];
-          else
-            operand_a = slope_line[lane];
+          case (feed_stream)
+            STREAM_MODEL_A, STREAM_CORRECTION_A: operand_a = sample_line[lane];
+            STREAM_SLOPE:                        operand_a = slope_line[lane];
+            default:                             operand_a = delayed_line[lane];
+          endcase
         default:
           operand_a = sample_line[lane];
       endcase
@@ -186,10 +205,16 @@ module lane_feed #(
     always_ff @(posedge transport_clk) begin
       lane_a[lane] <= operand_a;
       lane_a_sum[lane] <= 17'($signed(operand_a[31:16])) + 17'($signed(operand_a[15:0]));
-      if (feed_source == SOURCE_STREAMS)
-        lane_b[lane] <= (feed_stream == STREAM_A) ? tap_a[lane] : tap_b[lane];
-      else
+      if (feed_source == SOURCE_STREAMS) begin
+        case (feed_stream)
+          STREAM_MODEL_A:      lane_b[lane] <= tap_a[lane];
+          STREAM_CORRECTION_A: lane_b[lane] <= correction_a[lane];
+          STREAM_CORRECTION_B: lane_b[lane] <= correction_b[lane];
+          default:             lane_b[lane] <= tap_b[lane];
+        endcase
+      end else begin
         lane_b[lane] <= broadcast_operand;
+      end
     end
   end
 endmodule

@@ -10,7 +10,8 @@ module mac_lane (
   input  logic        conjugate,
   input  logic        select,
   input  logic        first,
-  output logic [79:0] result [2]
+  input  logic        capture,
+  output logic [79:0] result [3]
 );
   localparam int ACCUMULATOR_BITS = 40;
   localparam int PRODUCT_BITS = 33;
@@ -34,9 +35,11 @@ module mac_lane (
   logic multiply_conjugate;
   logic multiply_select;
   logic multiply_first;
+  logic multiply_capture;
   logic sum_valid;
   logic sum_select;
   logic sum_first;
+  logic sum_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,8 +55,10 @@ module mac_lane (
     multiply_conjugate <= conjugate;
     multiply_select    <= select;
     multiply_first     <= first;
+    multiply_capture   <= capture;
     sum_select         <= multiply_select;
     sum_first          <= multiply_first;
+    sum_capture        <= multiply_capture;
   end
 
   // Stage 1: three real products
@@ -124,7 +129,7 @@ module mac_lane (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (sum_valid && sum_select == 1'(index)),
+      .enable     (sum_valid && !sum_capture && sum_select == 1'(index)),
       .test_enable(scan_en),
       .gated_clk  (accumulator_clk)
     );
@@ -138,4 +143,23 @@ module mac_lane (
     assign accumulator_q[index] = value_q;
     assign result[index] = {value_i, value_q};
   end
+
+  // Stage 3, captured product: one product held apart from both accumulators
+  logic                           capture_clk;
+  logic signed [PRODUCT_BITS-1:0] held_i;
+  logic signed [PRODUCT_BITS-1:0] held_q;
+
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (sum_valid && sum_capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    held_i <= product_i;
+    held_q <= product_q;
+  end
+
+  assign result[2] = {ACCUMULATOR_BITS'(held_i), ACCUMULATOR_BITS'(held_q)};
 endmodule

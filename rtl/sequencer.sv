@@ -38,18 +38,20 @@ module sequencer #(
   input  logic [31:0] farrow_y,
   input  logic [31:0] farrow_dy,
   output logic [1:0]  feed_source,
-  output logic [1:0]  feed_stream,
+  output logic [2:0]  feed_stream,
   output logic        feed_valid,
   output logic        feed_conjugate,
   output logic        feed_select,
   output logic        feed_first,
+  output logic        feed_capture,
+  output logic        feed_broadcast_line,
   output logic        feed_line_push,
   output logic [31:0] feed_line_sample,
   output logic [31:0] feed_line_delayed,
   output logic [31:0] feed_line_slope,
   output logic [31:0] feed_broadcast,
   output logic        feed_tap_write,
-  output logic [3:0]  feed_tap_index,
+  output logic [4:0]  feed_tap_index,
   output logic [31:0] feed_tap_value,
   input  logic [31:0] direction,
   output logic [31:0] threshold,
@@ -68,7 +70,13 @@ module sequencer #(
   input  logic        solve_converged,
   input  logic [39:0] solve_cost,
   output logic        copy_start,
+  output logic        tap_load_start,
   output logic        refine_start,
+  output logic        refine_derivative,
+  output logic [15:0] refine_delay,
+  input  logic [31:0] derivative,
+  input  logic        correct_read,
+  input  logic [3:0]  correct_index,
   output logic        refine_sum,
   output logic [1:0]  refine_phase,
   output logic [31:0] refine_sample,
@@ -122,14 +130,18 @@ module sequencer #(
   localparam int PASS_END = 267;
   localparam int RESULTS_READY = 6;
 
-  // Gauss-Newton step, in cycles from the step start, four cycles a model sample
-  localparam int GN_TAPS_END = 16;
-  localparam int GN_BASE = 20;
+  // Gauss-Newton passes, in cycles or slots from the pass start
+  // D is pushed into the sample line DERIVATIVE_LAG slots after its slope products, and the
+  // correlation of D starts once the line holds D[0] to D[7].
   localparam int GN_SAMPLES = 263;
-  localparam int GN_FIRST_PUSH = GN_BASE + 19;
-  localparam int GN_LAST_PUSH = GN_FIRST_PUSH + 4 * (GN_SAMPLES - 1);
-  localparam int GN_FIRST_SUM = GN_FIRST_PUSH + 6;
-  localparam int GN_FINISH = GN_LAST_PUSH + 18;
+  localparam int GN_SLOT_OFFSET = 5;
+  localparam int GN_CLEAR = 8;
+  localparam int DERIVATIVE_LAG = 3;
+  localparam int CORRELATE_SLOT = GN_SLOT_OFFSET + DERIVATIVE_LAG + 7;
+  localparam int DERIVATIVE_END = 4 * (GN_SLOT_OFFSET + GN_SAMPLES + DERIVATIVE_LAG - 1) + 2 + 5;
+  localparam int TAPS_FIRST = 2;
+  localparam int RESIDUAL_FINISH = 5 * (GN_SLOT_OFFSET + GN_SAMPLES + 1) + 11;
+  localparam logic [2:0] STREAM_SLOPE = 3'd2;
 
   // Register-file entry of p[0]
   localparam logic [5:0] P0_ENTRY = 6'd32;
@@ -151,6 +163,10 @@ module sequencer #(
     SOLVE,
     COPY,
     REFINE,
+    REFINE_LOAD,
+    REFINE_SOLVE,
+    REFINE_TAPS,
+    RESIDUAL,
     REFINE_WAIT,
     REPORT
   } state_t;
@@ -181,6 +197,7 @@ module sequencer #(
   logic [4:0]  best_iterations;
   logic        best_converged;
   logic signed [15:0] best_delay;
+  logic [2:0]  best_grid;
   logic        copy_pending;
   logic [15:0] sequence_number;
   logic [1:0]  steps_taken;
@@ -346,28 +363,57 @@ module sequencer #(
   end
 
   // Correlation and Gauss-Newton schedules
+  // Both Gauss-Newton passes count slots of four (pass 1) or five (pass 3) cycles from the pass
+  // start. The Farrow gives the delayed reference and slope of sample m in phase 0 of slot m + 5,
+  // so model sample s is handled in slot s + 5.
   logic        correlate;
   logic        refine;
+  logic        residual;
   logic [9:0]  product_index;
-  logic [COUNT_BITS-1:0] gn_offset;
-  logic [COUNT_BITS-1:0] reference_offset;
-  logic [COUNT_BITS-1:0] antenna_offset;
+  logic [2:0]  gn_phase_next;
+  logic [2:0]  gn_phase_register;
+  logic [8:0]  gn_slot_next;
+  logic [8:0]  gn_slot_register;
+  logic [2:0]  gn_phase;
+  logic [8:0]  gn_slot;
   logic [8:0]  gn_sample;
-  logic [1:0]  gn_phase;
-  logic        gn_stream_cycle;
+  logic        gn_streaming;
+  logic        line_clear;
 
   assign correlate = state == CORRELATE;
   assign refine = state == REFINE;
+  assign residual = state == RESIDUAL;
   assign product_index = 10'(count - COUNT_BITS'(PASS_FIRST_PRODUCT));
-  assign gn_offset = count - COUNT_BITS'(GN_FIRST_PUSH);
-  assign reference_offset = count - COUNT_BITS'(GN_BASE);
-  assign antenna_offset = count - COUNT_BITS'(GN_BASE + 16);
+
+  // Slot and phase of the current cycle; both start at zero with the count
+  assign gn_phase = (count == '0) ? 3'd0 : gn_phase_register;
+  assign gn_slot = (count == '0) ? 9'd0 : gn_slot_register;
+
+  always_comb begin
+    if (gn_phase == (residual ? 3'd4 : 3'd3)) begin
+      gn_phase_next = 3'd0;
+      gn_slot_next = gn_slot + 9'd1;
+    end else begin
+      gn_phase_next = gn_phase + 3'd1;
+      gn_slot_next = gn_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gn_phase_register <= gn_phase_next;
+    gn_slot_register <= gn_slot_next;
+  end
+
+  // Model sample of the slot, valid from slot 5 on
+  assign gn_sample = gn_slot - 9'(GN_SLOT_OFFSET);
+  assign gn_streaming = gn_slot >= 9'(GN_SLOT_OFFSET);
+  assign line_clear = (refine || residual) && count >= COUNT_BITS'(GN_CLEAR) && count < COUNT_BITS'(GN_CLEAR + 7);
 
   always_comb begin
     hist_rd_en = 1'b0;
     read_a = 1'b0;
     read_b_tick = 1'b0;
-    
+
     if (correlate) begin
       if (count[1:0] == 2'd0 && count <= COUNT_BITS'(PASS_LAST_READ)) begin
         hist_rd_en = 1'b1;
@@ -380,25 +426,31 @@ module sequencer #(
       end
     end
 
+    // Pass 1: antenna A's reference ten samples behind the Farrow, for the correlation of D
     if (refine) begin
-      if (count >= COUNT_BITS'(GN_BASE) && reference_offset[1:0] == 2'd0 && count < COUNT_BITS'(GN_BASE + 4 * 259)) begin
-        read_b_tick = 1'b1;
-      end
-      if (count >= COUNT_BITS'(GN_BASE + 16) && antenna_offset[1:0] == 2'd0
-          && count < COUNT_BITS'(GN_BASE + 16 + 4 * 256)) begin
-        read_a = 1'b1;
-      end
-      if (count >= COUNT_BITS'(GN_FIRST_PUSH) && gn_offset[3:0] == 4'd0
-          && count < COUNT_BITS'(GN_FIRST_PUSH + 16 * 66)) begin
-        hist_rd_en = 1'b1;
-      end
+      read_b_tick = gn_phase == 3'd1 && gn_slot < 9'd259;
+      read_a = gn_phase == 3'd2 && gn_slot >= 9'(CORRELATE_SLOT - 1) && gn_slot < 9'(CORRELATE_SLOT - 1 + 256);
+    end
+
+    // Pass 3: the references and the Farrow in step, four samples of the window every fourth slot
+    if (residual) begin
+      read_b_tick = gn_phase == 3'd3 && gn_slot < 9'd259;
+      read_a = gn_phase == 3'd2 && gn_slot >= 9'(GN_SLOT_OFFSET - 1) && gn_slot < 9'(GN_SLOT_OFFSET - 1 + 256);
+      hist_rd_en = gn_phase == 3'd0 && gn_streaming && gn_sample[1:0] == 2'd0 && gn_sample < 9'(GN_SAMPLES);
     end
   end
 
-  assign gn_sample = 9'(gn_offset >> 2);
-  assign gn_phase = gn_offset[1:0];
-  assign gn_stream_cycle = refine && count >= COUNT_BITS'(GN_FIRST_PUSH) && count <= COUNT_BITS'(GN_LAST_PUSH + 2)
-                         && gn_phase != 2'd3;
+  // Antenna B's delayed reference, held back by DERIVATIVE_LAG samples behind the slope, so that
+  // the oldest entry of the lanes' delayed line is the sample that D is correlated with
+  logic [31:0] delayed_held [DERIVATIVE_LAG];
+
+  always_ff @(posedge clk) begin
+    if (refine && gn_phase == 3'd0 && gn_streaming) begin
+      delayed_held[0] <= (gn_sample < 9'd256) ? farrow_y : 32'd0;
+      for (int index = 1; index < DERIVATIVE_LAG; index++)
+        delayed_held[index] <= delayed_held[index - 1];
+    end
+  end
 
   // Lane feed
   logic [1:0] solve_valid;
@@ -417,11 +469,13 @@ module sequencer #(
 
   always_comb begin
     feed_source = SOURCE_SAMPLES;
-    feed_stream = 2'd0;
+    feed_stream = 3'd0;
     feed_valid = 1'b0;
     feed_conjugate = 1'b0;
     feed_select = 1'b0;
     feed_first = 1'b0;
+    feed_capture = 1'b0;
+    feed_broadcast_line = 1'b0;
     feed_line_push = 1'b0;
     feed_line_sample = '0;
     feed_line_delayed = '0;
@@ -442,44 +496,99 @@ module sequencer #(
       feed_select = solve_column[4];
       feed_first = solve_column[3:0] == 4'd0;
     end else if (refine) begin
+      // Pass 1: the slope into the slope line, D into the sample line, then per slot the slope
+      // products into the captured product and D correlated with both references
+      feed_line_push = line_clear || (gn_phase == 3'd0 && gn_streaming && gn_sample < 9'(GN_SAMPLES + DERIVATIVE_LAG));
+      if (!line_clear) begin
+        feed_line_slope = (gn_sample < 9'd256) ? farrow_dy : 32'd0;
+        feed_line_sample = derivative;
+        feed_line_delayed = delayed_held[DERIVATIVE_LAG - 1];
+      end
+      feed_broadcast = reference_a;
+      if (gn_phase == 3'd0) begin
+        feed_source = SOURCE_STREAMS;
+        feed_stream = STREAM_SLOPE;
+        feed_capture = 1'b1;
+        feed_valid = gn_streaming && gn_sample < 9'(GN_SAMPLES);
+      end else if (gn_phase == 3'd1 || gn_phase == 3'd2) begin
+        feed_conjugate = 1'b1;
+        feed_valid = gn_streaming && gn_sample >= 9'(DERIVATIVE_LAG + 7)
+                   && gn_sample < 9'(GN_SAMPLES + DERIVATIVE_LAG);
+        feed_select = gn_phase == 3'd2;
+        feed_first = gn_sample == 9'(DERIVATIVE_LAG + 7);
+        feed_broadcast_line = gn_phase == 3'd2;
+      end
+    end else if (residual) begin
+      // Pass 3: five streams a slot, the model into accumulator 0, slope and S z into accumulator 1
       feed_source = SOURCE_STREAMS;
-      feed_line_push = (count >= COUNT_BITS'(GN_FIRST_PUSH - 7) && count < COUNT_BITS'(GN_FIRST_PUSH))
-                     || (gn_stream_cycle && gn_phase == 2'd0);
-      if (gn_stream_cycle && gn_sample < 9'd256) begin
+      feed_line_push = line_clear || (gn_phase == 3'd0 && gn_streaming && gn_sample < 9'(GN_SAMPLES));
+      if (!line_clear && gn_sample < 9'd256) begin
         feed_line_sample = reference_a;
         feed_line_delayed = farrow_y;
         feed_line_slope = farrow_dy;
       end
-      feed_valid = gn_stream_cycle;
+      feed_valid = gn_streaming && gn_sample < 9'(GN_SAMPLES);
       feed_stream = gn_phase;
-      feed_select = gn_phase == 2'd2;
-      feed_first = gn_phase != 2'd1;
+      feed_select = gn_phase >= 3'd2;
+      feed_first = gn_phase == 3'd0 || gn_phase == 3'd2;
     end
   end
 
-  // Taps for Gauss-Newton, narrowed like a register-file read
+  // Taps for Gauss-Newton: x from the best taps, narrowed like a register-file read, then z from
+  // the register file's narrowed read
   logic [31:0] narrowed_tap;
 
   regfile_narrow u_narrow_i (.value(best_read_data[35:18]), .narrowed(narrowed_tap[31:16]));
   regfile_narrow u_narrow_q (.value(best_read_data[17:0]), .narrowed(narrowed_tap[15:0]));
 
-  assign best_read_index = count[3:0];
-  assign feed_tap_write = refine && step == 2'd0 && count < COUNT_BITS'(GN_TAPS_END);
-  assign feed_tap_index = count[3:0];
-  assign feed_tap_value = narrowed_tap;
+  assign best_read_index = correct_read ? correct_index : count[3:0];
+
+  always_comb begin
+    feed_tap_write = 1'b0;
+    feed_tap_index = {1'b0, count[3:0]};
+    feed_tap_value = narrowed_tap;
+    if (refine && count < COUNT_BITS'(16)) begin
+      feed_tap_write = 1'b1;
+    end else if (state == REFINE_TAPS && count >= COUNT_BITS'(TAPS_FIRST) && count < COUNT_BITS'(TAPS_FIRST + 16)) begin
+      feed_tap_write = 1'b1;
+      feed_tap_index = {1'b1, 4'(count - COUNT_BITS'(TAPS_FIRST))};
+      feed_tap_value = direction;
+    end
+  end
 
   // Gram reads follow the update unit
   assign gram_rd_en = solve_read;
   assign gram_rd_addr = {grid, solve_index};
 
-  // Gauss-Newton strobes: model I and Q, then slope I and Q, summed across the lanes; decoded a
-  // cycle early and registered, because they steer the update unit's adder tree
-  logic [COUNT_BITS-1:0] sum_offset;
-  logic                  sum_next;
-  logic [1:0]            sample_slot;
+  // Gauss-Newton strobes, summed across the lanes one component a cycle; decoded a cycle early and
+  // registered, because they steer the update unit's adder tree. Pass 1 sums D (codes 2 and 3) six
+  // and seven cycles after its slope products; pass 3 sums the model (codes 0 and 1) and w (codes
+  // 2 and 3) six cycles after their last products.
+  logic       sum_next;
+  logic [1:0] sum_code;
+  logic [8:0] sum_sample;
 
-  assign sum_offset = count - COUNT_BITS'(GN_FIRST_SUM - 1);
-  assign sum_next = refine && count >= COUNT_BITS'(GN_FIRST_SUM - 1) && count <= COUNT_BITS'(GN_LAST_PUSH + 8);
+  assign sum_sample = gn_slot - 9'(GN_SLOT_OFFSET + 1);
+
+  always_comb begin
+    sum_next = 1'b0;
+    sum_code = 2'd0;
+    if (refine && gn_slot >= 9'(GN_SLOT_OFFSET + 1) && sum_sample < 9'(GN_SAMPLES)) begin
+      sum_next = gn_phase == 3'd1 || gn_phase == 3'd2;
+      sum_code = (gn_phase == 3'd1) ? 2'd2 : 2'd3;
+    end
+    if (residual && gn_slot >= 9'(GN_SLOT_OFFSET + 1) && sum_sample < 9'(GN_SAMPLES)) begin
+      sum_next = gn_phase != 3'd2;
+      case (gn_phase)
+        3'd0: sum_code = 2'd0;
+        3'd1: sum_code = 2'd1;
+        3'd3: sum_code = 2'd2;
+        default: sum_code = 2'd3;
+      endcase
+    end
+  end
+
+  logic [1:0] sample_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -489,13 +598,15 @@ module sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    refine_phase <= sum_offset[1:0];
-    sample_slot <= sum_offset[3:2];
+    refine_phase <= sum_code;
+    sample_slot <= sum_sample[1:0];
   end
 
   assign refine_sample = holding[sample_slot];
-  assign refine_start = refine && count == '0;
-  assign refine_finish = refine && count == COUNT_BITS'(GN_FINISH);
+  assign refine_start = (refine || residual) && count == '0;
+  assign refine_derivative = refine;
+  assign refine_finish = residual && count == COUNT_BITS'(RESIDUAL_FINISH);
+  assign refine_delay = delay;
 
   // Result fields
   assign result_seq = sequence_number;
@@ -544,16 +655,19 @@ module sequencer #(
       best_iterations <= '0;
       best_converged  <= 1'b0;
       best_delay      <= '0;
+      best_grid       <= '0;
       copy_pending    <= 1'b0;
       copy_start      <= 1'b0;
+      tap_load_start  <= 1'b0;
       sequence_number <= '0;
       steps_taken     <= '0;
       load_start      <= 1'b0;
       solve_start     <= 1'b0;
     end else begin
-      copy_start  <= 1'b0;
-      load_start  <= 1'b0;
-      solve_start <= 1'b0;
+      copy_start     <= 1'b0;
+      tap_load_start <= 1'b0;
+      load_start     <= 1'b0;
+      solve_start    <= 1'b0;
       count <= count + 1'b1;
 
       case (state)
@@ -586,6 +700,7 @@ module sequencer #(
               state <= REFINE;
               step  <= '0;
               delay <= best_delay;
+              grid  <= best_grid;
             end else begin
               state <= REPORT;
               delay <= best_delay;
@@ -638,6 +753,7 @@ module sequencer #(
               best_iterations <= solve_iterations;
               best_converged  <= solve_converged;
               best_delay      <= delay;
+              best_grid       <= grid;
               copy_pending    <= 1'b1;
             end
             hypothesis <= hypothesis + 4'd1;
@@ -652,6 +768,7 @@ module sequencer #(
               step  <= '0;
               count <= '0;
               delay <= best_delay;
+              grid  <= best_grid;
             end else begin
               state <= REPORT;
               delay <= best_delay;
@@ -659,8 +776,40 @@ module sequencer #(
           end
         end
 
+        // Pass 1: D and c = S^H D
         REFINE: begin
-          if (count == COUNT_BITS'(GN_FINISH))
+          if (count == COUNT_BITS'(DERIVATIVE_END)) begin
+            load_start <= 1'b1;
+            state      <= REFINE_LOAD;
+          end
+        end
+
+        // Pass 2: G z = c at the best grid point; its cost and iterations are not reported
+        REFINE_LOAD: begin
+          if (load_done) begin
+            solve_start <= 1'b1;
+            state       <= REFINE_SOLVE;
+          end
+        end
+
+        REFINE_SOLVE: begin
+          if (solve_done) begin
+            tap_load_start <= 1'b1;
+            count          <= '0;
+            state          <= REFINE_TAPS;
+          end
+        end
+
+        REFINE_TAPS: begin
+          if (count == COUNT_BITS'(TAPS_FIRST + 15)) begin
+            count <= '0;
+            state <= RESIDUAL;
+          end
+        end
+
+        // Pass 3: N and E', then the step and the tap correction in the update unit
+        RESIDUAL: begin
+          if (count == COUNT_BITS'(RESIDUAL_FINISH))
             state <= REFINE_WAIT;
         end
 

@@ -10,7 +10,7 @@ module update_unit #(
   input  logic [4:0]  b_shift,
   input  logic [31:0] gn_floor,
   input  logic [15:0] grid_step,
-  input  logic [79:0] lane_result [LANES][2],
+  input  logic [79:0] lane_result [LANES][3],
   input  logic        load_start,
   output logic        load_done,
   input  logic        solve_start,
@@ -22,11 +22,18 @@ module update_unit #(
   output logic        solve_converged,
   output logic [39:0] solve_cost,
   input  logic        copy_start,
+  input  logic        tap_load_start,
   output logic        best_write,
   output logic [3:0]  best_index,
   output logic [35:0] best_data,
   output logic [31:0] direction,
   input  logic        refine_start,
+  input  logic        refine_derivative,
+  input  logic [15:0] delay,
+  output logic [31:0] derivative,
+  output logic        correct_read,
+  output logic [3:0]  correct_index,
+  input  logic [35:0] correct_tap,
   input  logic        refine_sum,
   input  logic [1:0]  refine_phase,
   input  logic [31:0] refine_sample,
@@ -72,6 +79,8 @@ module update_unit #(
   localparam int ENERGY_BITS = 40;
   localparam int GN_BITS = 48;
   localparam int TAP_SHIFT = 14;
+  localparam int FLOOR_SHIFT = 16;
+  localparam int DELAY_FRACTION = 12;
 
   if (LANES != 8) begin : g_unsupported
     $error("update_unit: LANES = %0d is not supported, only 8", LANES);
@@ -119,6 +128,14 @@ module update_unit #(
   logic signed [17:0] refine_slope_q;
   logic signed [18:0] refine_error_i;
   logic signed [18:0] refine_error_q;
+  logic signed [15:0] derivative_next_i;
+  logic signed [15:0] derivative_next_q;
+
+  // Tap correction operands
+  logic               bank_correct;
+  logic signed [16:0] applied_change;
+  logic [4:0]         correct_stage;
+  logic [3:0]         correct_count;
 
   // Gram products from the lanes: rows 0 to 7 in result 0, rows 8 to 15 in result 1
   // Each bank unit takes one entry of the group, raw, and rounds it after the selection.
@@ -392,7 +409,7 @@ module update_unit #(
   logic               tree_lanes;
   logic               tree_one_lane;
   logic [2:0]         tree_lane;
-  logic               tree_result;
+  logic [1:0]         tree_result;
   logic               tree_component;
   logic signed [43:0] tree_input [8];
   logic signed [43:0] tree_sum;
@@ -476,14 +493,22 @@ module update_unit #(
         bank_a[unit] <= (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
         bank_b[unit] <= (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0;
       end else if (bank_refine) begin
-        bank_a[unit] <= (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
+        if (refine_derivative)
+          bank_a[unit] <= (unit % 2 == 0) ? 18'(derivative_next_i) : 18'(derivative_next_q);
+        else
+          bank_a[unit] <= (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
         case (unit)
           0: bank_b[unit] <= 23'(refine_error_i);
           1: bank_b[unit] <= 23'(refine_error_q);
-          2: bank_b[unit] <= 23'(refine_slope_i);
-          3: bank_b[unit] <= 23'(refine_slope_q);
+          2: bank_b[unit] <= refine_derivative ? 23'(derivative_next_i) : 23'(refine_slope_i);
+          3: bank_b[unit] <= refine_derivative ? 23'(derivative_next_q) : 23'(refine_slope_q);
           default: bank_b[unit] <= '0;
         endcase
+      end else if (bank_correct) begin
+        if (unit < 2) begin
+          bank_a[unit] <= $signed(unit[0] ? rf_read_data[0][17:0] : rf_read_data[0][35:18]);
+          bank_b[unit] <= 23'(applied_change);
+        end
       end
     end
   end
@@ -498,7 +523,7 @@ module update_unit #(
       bank_refine_stage <= '0;
     end else begin
       bank_valid <= {bank_valid[1:0], bank_curvature || bank_residual || bank_square || bank_load || bank_refine
-                                      || cost_issue};
+                                      || bank_correct                                      || cost_issue};
       bank_curvature_stage <= {bank_curvature_stage[2:0], bank_curvature};
       bank_residual_stage <= {bank_residual_stage[2:0], bank_residual};
       bank_square_stage <= {bank_square_stage[1:0], bank_square};
@@ -874,23 +899,30 @@ module update_unit #(
     end
   end
 
-  // Copy of x to the best taps
+  // Copy of x to the best taps, or read of x for the lanes' correction taps
+  // The lanes take the correction taps from the narrowed read on the broadcast port.
   logic       copying;
+  logic       copy_to_best;
   logic [3:0] copy_count;
   logic       copy_read;
+  logic       correct_write;
+  logic [3:0] correct_write_index;
+  logic [35:0] corrected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copying    <= 1'b0;
-      copy_count <= '0;
-      copy_read  <= 1'b0;
-      best_write <= 1'b0;
+      copying      <= 1'b0;
+      copy_to_best <= 1'b0;
+      copy_count   <= '0;
+      copy_read    <= 1'b0;
+      best_write   <= 1'b0;
     end else begin
-      copy_read  <= copying;
-      best_write <= copy_read;
-      if (copy_start) begin
-        copying    <= 1'b1;
-        copy_count <= '0;
+      copy_read  <= copying && copy_to_best;
+      best_write <= copy_read || correct_write;
+      if (copy_start || tap_load_start) begin
+        copying      <= 1'b1;
+        copy_to_best <= copy_start;
+        copy_count   <= '0;
       end else if (copying) begin
         copy_count <= copy_count + 4'd1;
         if (copy_count == 4'd15)
@@ -903,8 +935,8 @@ module update_unit #(
 
   always_ff @(posedge clk) begin
     copy_index_delayed <= copy_count;
-    best_index <= copy_index_delayed;
-    best_data <= rf_read_data[0];
+    best_index <= correct_write ? correct_write_index : copy_index_delayed;
+    best_data <= correct_write ? corrected : rf_read_data[0];
   end
 
   // Register-file reads
@@ -916,6 +948,8 @@ module update_unit #(
       rf_read_address[0] = P_BASE + 6'(cycle[3:0]);
     else if (copying)
       rf_read_address[0] = X_BASE + 6'(copy_count);
+    else if (correct_stage[0])
+      rf_read_address[0] = X_BASE + 6'(correct_count);
 
     for (int slot = 0; slot < 4; slot++) begin
       if (on_cycle && (at(cycle, PGP_READ_LOW) || at(cycle, PGP_READ_LOW + 1)))
@@ -1040,7 +1074,12 @@ module update_unit #(
     tree_lanes = loading || refine_sum;
     tree_one_lane = loading;
     tree_lane = load_count[3:1];
-    tree_result = loading ? load_count[4] : refine_phase[1];
+    if (loading)
+      tree_result = {1'b0, load_count[4]};
+    else if (refine_phase[1])
+      tree_result = refine_derivative ? 2'd2 : 2'd1;
+    else
+      tree_result = 2'd0;
     tree_component = loading ? load_count[0] : refine_phase[0];
   end
 
@@ -1079,8 +1118,28 @@ module update_unit #(
     end
   end
 
-  // Numerator and denominator
-  logic refine_clk;
+  // Derivative D = -w in pass 1, narrowed to a lane operand
+  function automatic logic signed [15:0] negate_narrow(input logic signed [17:0] value);
+    logic signed [18:0] negated;
+    negated = -19'(value);
+    if (negated > 19'sd32767)
+      return 16'sd32767;
+    if (negated < -19'sd32768)
+      return -16'sd32768;
+    return negated[15:0];
+  endfunction
+
+  assign derivative_next_i = negate_narrow(refine_slope_i);
+  assign derivative_next_q = negate_narrow(refine_slope_q);
+
+  always_ff @(posedge clk) begin
+    if (refine_operands_ready && refine_derivative)
+      derivative <= {derivative_next_i, derivative_next_q};
+  end
+
+  // Numerator and denominator; in pass 1 the denominator sums E = |D|^2
+  logic                refine_clk;
+  logic [GN_BITS-1:0]  derivative_energy;
 
   clock_gate u_refine_gate (
     .clk        (clk),
@@ -1099,6 +1158,11 @@ module update_unit #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (refine_start && !refine_derivative)
+      derivative_energy <= denominator;
+  end
+
   // Delay step from the two sums
   logic [28:0]  step_magnitude;
   logic [15:0]  half_grid;
@@ -1109,7 +1173,9 @@ module update_unit #(
     half_grid <= 16'((17'(grid_step) + 17'd1) >> 1);
   end
 
-  assign skipped = denominator < GN_BITS'(gn_floor);
+  // Skip at or below the floor: GN_FLOOR, E scaled down, and 1
+  assign skipped = denominator <= GN_BITS'(gn_floor) || denominator <= (derivative_energy >> FLOOR_SHIFT)
+                 || denominator <= GN_BITS'(1);
 
   always_comb begin
     if (quotient_shift_limited >= 6'd12)
@@ -1118,6 +1184,73 @@ module update_unit #(
     else
       step_magnitude = 29'(quotient_scale) << (6'd12 - quotient_shift_limited);
   end
+
+  localparam int CORRECT_CHANGE = 19;
+  localparam int CORRECT_FIRST = 20;
+  localparam int CORRECT_DONE = CORRECT_FIRST + 20;
+
+  // Applied change: the refined delay saturates at 16 bits, and the taps follow what was applied
+  logic signed [16:0] delay_sum;
+  logic signed [15:0] delay_refined;
+
+  assign delay_sum = 17'($signed(delay)) + 17'($signed(refine_change));
+  assign delay_refined = (delay_sum > 17'sd32767) ? 16'sd32767 : (delay_sum < -17'sd32768) ? -16'sd32768
+                       : delay_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (refining && refine_count == 6'(CORRECT_CHANGE))
+      applied_change <= 17'(delay_refined) - 17'($signed(delay));
+  end
+
+  // Tap correction x' = x - z dtau, one tap a cycle: read z, operand register, two multiplier
+  // stages, then subtract from x, read from the best taps a cycle ahead, round and saturate
+  logic [3:0] correct_stage_index [5];
+  logic signed [17:0] correct_x_i;
+  logic signed [17:0] correct_x_q;
+
+  function automatic logic signed [17:0] round_correction(input logic signed [17:0] x,
+                                                         input logic signed [40:0] product);
+    logic signed [42:0] value;
+    logic signed [30:0] rounded;
+    value = (43'(x) <<< DELAY_FRACTION) - 43'(product);
+    rounded = 31'((value + 43'sd2047 + 43'(!value[42])) >>> DELAY_FRACTION);
+    if (rounded > 31'sd131071)
+      return 18'sd131071;
+    if (rounded < -31'sd131072)
+      return -18'sd131072;
+    return rounded[17:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correct_stage <= '0;
+      correct_count <= '0;
+    end else begin
+      correct_stage[0] <= refining && refine_count >= 6'(CORRECT_FIRST) && refine_count < 6'(CORRECT_FIRST + 16);
+      correct_stage[4:1] <= correct_stage[3:0];
+      if (correct_stage[0])
+        correct_count <= correct_count + 4'd1;
+      else
+        correct_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correct_stage_index[0] <= correct_count;
+    for (int stage = 1; stage < 5; stage++)
+      correct_stage_index[stage] <= correct_stage_index[stage - 1];
+    if (correct_stage[3]) begin
+      correct_x_i <= correct_tap[35:18];
+      correct_x_q <= correct_tap[17:0];
+    end
+  end
+
+  assign bank_correct = correct_stage[1];
+  assign correct_read = correct_stage[3];
+  assign correct_index = correct_stage_index[2];
+  assign correct_write = correct_stage[4];
+  assign correct_write_index = correct_stage_index[3];
+  assign corrected = {round_correction(correct_x_i, bank_product[0]), round_correction(correct_x_q, bank_product[1])};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1142,15 +1275,17 @@ module update_unit #(
       end else if (refining) begin
         refine_count <= refine_count + 6'd1;
         if (refine_count == 6'd18) begin
-          refining <= 1'b0;
-          refine_count <= '0;
-          refine_done <= 1'b1;
           refine_skipped <= 1'b0;
           refine_clamped <= step_magnitude > 29'(half_grid);
           if (step_magnitude > 29'(half_grid))
             refine_change <= numerator[GN_BITS-1] ? half_grid : -half_grid;
           else
             refine_change <= numerator[GN_BITS-1] ? step_magnitude[15:0] : -step_magnitude[15:0];
+        end
+        if (refine_count == 6'(CORRECT_DONE)) begin
+          refining <= 1'b0;
+          refine_count <= '0;
+          refine_done <= 1'b1;
         end
       end
     end

@@ -8,7 +8,8 @@ module estimator_tb;
   localparam int CONFIG = 2048;
   localparam int EXPECT = 2080;
   localparam int TRACE = 2112;
-  localparam int WORDS = TRACE + 12 * 16 * 16;
+  localparam int TRACE_GN = TRACE + 12 * 16 * 16;
+  localparam int WORDS = TRACE_GN + 2 * 16 * 16;
   localparam int RESULT_WORDS = 19;
   localparam int TIMEOUT = 200000;
   localparam int TAIL_LIMIT = 40;
@@ -161,26 +162,31 @@ module estimator_tb;
     ctrl_reg[2] = case_words[CONFIG + 20][31:0];
   endtask
 
-  // Solution after every iteration against the model
+  // Solution after every iteration against the model, for the hypotheses and for G z = c
   int x_writes [16];
   int trace_checks = 0;
+  int gn_solves = 0;
 
   always @(posedge clk) begin
-    if (rst_n && dut.u_sequencer.state == dut.u_sequencer.LOAD) begin
+    if (rst_n && (dut.u_sequencer.state == dut.u_sequencer.LOAD || dut.u_sequencer.state == dut.u_sequencer.REFINE_LOAD)) begin
       for (int c = 0; c < 16; c++)
         x_writes[c] = 0;
     end
-    if (rst_n && dut.u_sequencer.state == dut.u_sequencer.SOLVE && dut.rf_write_enable[0]
-        && dut.rf_write_address[0] < 6'd16) begin
+    if (rst_n && dut.solve_done && dut.u_sequencer.state == dut.u_sequencer.REFINE_SOLVE)
+      gn_solves++;
+    if (rst_n && (dut.u_sequencer.state == dut.u_sequencer.SOLVE || dut.u_sequencer.state == dut.u_sequencer.REFINE_SOLVE)
+        && dut.rf_write_enable[0] && dut.rf_write_address[0] < 6'd16) begin
       automatic int c = int'(dut.rf_write_address[0]);
-      automatic int h = int'(dut.u_sequencer.hypothesis);
-      automatic logic [35:0] expected = case_words[TRACE + (h * 16 + x_writes[c]) * 16 + c][35:0];
+      automatic bit joint = dut.u_sequencer.state == dut.u_sequencer.REFINE_SOLVE;
+      automatic int h = joint ? gn_solves : int'(dut.u_sequencer.hypothesis);
+      automatic int base = joint ? TRACE_GN : TRACE;
+      automatic logic [35:0] expected = case_words[base + (h * 16 + x_writes[c]) * 16 + c][35:0];
       trace_checks++;
       if (x_writes[c] >= 16 || dut.rf_write_data[0] !== expected) begin
         errors++;
         if (errors < 10)
-          $display("estimator_tb: hypothesis %0d iteration %0d x[%0d] = %h, model %h", h, x_writes[c] + 1, c,
-                   dut.rf_write_data[0], expected);
+          $display("estimator_tb: %s %0d iteration %0d x[%0d] = %h, model %h", joint ? "joint step" : "hypothesis",
+                   h, x_writes[c] + 1, c, dut.rf_write_data[0], expected);
       end
       x_writes[c]++;
     end
@@ -197,7 +203,7 @@ module estimator_tb;
     if (gram_rd_en && gram_rd_addr[4:0] == 5'd31)
       last_read_cycle = cycle_count;
     if (dut.rf_write_enable[1] && dut.rf_write_address[1] == 6'd32 && last_read_cycle >= 0
-        && dut.u_sequencer.state == dut.u_sequencer.SOLVE) begin
+        && (dut.u_sequencer.state == dut.u_sequencer.SOLVE || dut.u_sequencer.state == dut.u_sequencer.REFINE_SOLVE)) begin
       if (cycle_count - last_read_cycle > tail_largest)
         tail_largest = cycle_count - last_read_cycle;
       tail_count++;
@@ -207,13 +213,17 @@ module estimator_tb;
 
   // Progress: hypotheses and solves as they finish
   always @(posedge clk) begin
-    if (rst_n && dut.solve_done)
+    if (rst_n && dut.solve_done && dut.u_sequencer.state == dut.u_sequencer.SOLVE)
       $display("estimator_tb: cycle %0d hypothesis %0d solved, %0d iterations, cost %0d%s", cycle_count - start_cycle,
                dut.u_sequencer.hypothesis, dut.solve_iterations, dut.solve_cost,
                dut.solve_early_end ? ", ended on p.Gp" : "");
+    if (rst_n && dut.solve_done && dut.u_sequencer.state == dut.u_sequencer.REFINE_SOLVE)
+      $display("estimator_tb: cycle %0d G z = c solved, %0d iterations%s", cycle_count - start_cycle,
+               dut.solve_iterations, dut.solve_early_end ? ", ended on p.Gp" : "");
     if (rst_n && dut.refine_done)
-      $display("estimator_tb: cycle %0d delay step %0d%s%s", cycle_count - start_cycle, $signed(dut.refine_change),
-               dut.refine_skipped ? ", skipped" : "", dut.refine_clamped ? ", clamped" : "");
+      $display("estimator_tb: cycle %0d delay step %0d%s%s, N %0d, E' %0d, E %0d", cycle_count - start_cycle,
+               $signed(dut.refine_change), dut.refine_skipped ? ", skipped" : "", dut.refine_clamped ? ", clamped" : "",
+               dut.u_update_unit.numerator, dut.u_update_unit.denominator, dut.u_update_unit.derivative_energy);
     if (rst_n && $test$plusargs("verbose") && dut.u_sequencer.state != $past(dut.u_sequencer.state))
       $display("estimator_tb: cycle %0d state %s", cycle_count - start_cycle, dut.u_sequencer.state.name());
   end
@@ -236,6 +246,11 @@ module estimator_tb;
         for (int e = 0; e < 16; e++)
           $display("debug: raw Gp[%0d] = %0d %0d", e, $signed(dut.lane_result[e % 8][e / 8][79:40]),
                    $signed(dut.lane_result[e % 8][e / 8][39:0]));
+      if (dut.u_sequencer.state == dut.u_sequencer.REFINE && dut.u_update_unit.refine_operands_ready)
+        $display("debug: D %0d %0d", dut.u_update_unit.derivative_next_i, dut.u_update_unit.derivative_next_q);
+      if (dut.rf_write_enable[2] && dut.u_sequencer.state == dut.u_sequencer.REFINE_LOAD)
+        $display("debug: c[%0d] = %0d %0d", dut.rf_write_address[2] - 6'd16,
+                 $signed(dut.rf_write_data[2][35:18]), $signed(dut.rf_write_data[2][17:0]));
       if (dut.u_update_unit.on_cycle && dut.u_update_unit.cycle == 7'd43)
         $display("debug: p.Gp %0d, r.r %0d", dut.u_update_unit.curvature, dut.u_update_unit.residual_energy);
     end

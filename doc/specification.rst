@@ -121,6 +121,159 @@ the result packet, with 12 hypotheses of 16 iterations each. The sign-off record
 ``bench_frame_cycles`` and holds it to the goal in `Targets`_. The measured figure is kept in the
 run table in ``runs/``.
 
+Delay refinement
+----------------
+
+Gauss-Newton refines the delay of the best hypothesis by one step taken jointly in the delay and
+the taps. A step with the taps held does not work. The solve leaves the residual orthogonal to the
+16 shifted references, and the derivative of the model with respect to the delay lies almost in
+their span, so such a step barely moves the delay.
+
+The model of the window is m = S x over the 263 model samples. S holds the 16 shifted references,
+antenna B's delayed by tau through the Farrow resampler, and a positive tau delays antenna B. The
+residual is e = y - m. The Farrow slope is the derivative in time, so the derivative of the model
+with respect to the delay is D = -(slope convolved with antenna B's taps). With G the Gram matrix
+of the best hypothesis's grid point and z the solution of G z = S^H D, one step gives
+
+.. code-block:: text
+
+   E'   = |D - S z|^2
+   tau' = tau + Re((D - S z)^H e) / E'
+   x'   = x - z (tau' - tau)
+
+The step takes three passes over the window in the lanes and the update unit:
+
+1. The lanes form D sample by sample from the Farrow slope and antenna B's taps, and accumulate
+   c = S^H D and the energy E of D.
+2. The update unit solves G z = c by CG in at most 16 iterations, in the register file's x, r and
+   p, while the best taps stay in ``best_taps``.
+3. The lanes form e and D - S z again and accumulate E' and N = Re((D - S z)^H e). The update unit
+   then forms the step, clamps it and writes x' to ``best_taps``.
+
+D is stored nowhere, so passes 1 and 3 both form it. E' is the window energy of D - S z rather
+than E - Re(c^H z), because G is rounded to 16 bits in the Gram store and the difference cancels
+up to 8 bits (E / E' reached 321 in the study below). The energy cannot go negative, and an inexact
+z changes it only in the second order. The numerator uses D - S z rather than D because a solve of
+at most 16 iterations leaves S^H e not quite zero.
+
+The step is skipped when E' is at or below the floor max(``GN_FLOOR``, E >> 16, 1). The result
+then carries the best hypothesis's delay and taps unchanged, with ``gn_skipped`` set. A shift of 16
+keeps the floor well below the E' of any usable step, since the largest E / E' in the study is
+about 2^8.3. A step that is taken is clamped to half of ``GRID_STEP``, with ``gn_clamped`` set,
+and the taps are corrected by the clamped change. Only one step fits the frame with 12
+hypotheses, so ``GN_STEPS`` must be 1.
+
+Capture range and accuracy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the taps solved again at each delay, the cost is far from quadratic in the delay, so one step
+corrects a start error only within a capture range. The figures below come from
+``tests/unit/estimator/joint_step_study.py``, which takes one step in floating point with the
+project's pilot (amplitude 8,192), the model's Farrow resampler and the Gram store's 16-bit G. The
+table gives the largest distance from the least-squares delay at which the step lands, for starts
+within the given distance of it, over true delays of -0.37, 0, 0.2 and 0.45 sample. Noise is the
+standard deviation of I and of Q in LSB.
+
+====================================  ===================  ========================  ========================
+Start within, samples                 Antenna B alone,     Both antennas, 8-tap      Both antennas, 8-tap
+                                      one tap, no noise    channels, noise 200       channels, noise 1000
+====================================  ===================  ========================  ========================
+0.025                                 0.0025               0.016                     0.010
+0.05                                  0.011                0.019                     0.019
+0.1                                   0.031                0.043                     0.091
+Least-squares delay from true delay   0.0001               0.012                     0.067
+====================================  ===================  ========================  ========================
+
+The capture range is 0.05 sample. From within it one step lands within 0.011 sample of the
+least-squares delay without noise, and within 0.02 sample at these noise levels. A start 0.2
+sample off lands 0.066 sample short, so the delay-refinement check at 0.2 sample fails and is on
+the pending list.
+
+Two effects limit the range. The cubic Farrow resampler's slope is continuous within a sample but
+jumps at whole-sample delays, by 66% of its norm for the project's pilot, and a delay of exactly n
+samples takes the slope of the section below it. A step that starts on the other side of a
+whole-sample delay from the least-squares delay therefore uses the wrong slope, and such starts
+give the larger figures of the noise columns. The tap correction is exact only to first order, so
+with noise the window residual can rise slightly after a step that improves both delay and taps.
+The fixed-point model showed a rise of 0.5% with both antennas, noise 200 and a start 0.04 sample
+off.
+
+Hypothesis spacing
+~~~~~~~~~~~~~~~~~~
+
+The best hypothesis must start inside the capture range, which sets the spacing of the hypotheses'
+delays (*Interface*, section Hypothesis packets). The same study placed hypotheses at multiples of
+a spacing, each with the Gram matrix of its own delay, and swept the true delay from -0.25 to
++0.25 sample. The table gives the largest distance of the best hypothesis from the true delay and
+the largest landing error after its step, with the reset value of ``GRID_STEP``.
+
+=======  ===============================  ===============================
+Spacing  Antenna B alone, one tap, no     Both antennas, 8-tap channels,
+         noise, start and landing         noise 200, start and landing
+=======  ===============================  ===============================
+0.05     0.054 and 0.006                  0.109 and 0.032
+0.1      0.071 and 0.013                  0.134 and 0.049
+0.2      0.121 and 0.038                  0.134 and 0.057
+0.25     0.146 and 0.046                  0.159 and 0.102
+=======  ===============================  ===============================
+
+The best hypothesis is the one with the largest cost, which is not always the nearest. With both
+antennas, the 16-bit rounding of G changes the cost by more than it differs between neighbouring
+hypotheses, so the best hypothesis can start more than half a spacing away. With exact Gram
+matrices it started within 0.034 sample at a spacing of 0.05. A Gram matrix computed at another
+delay than the hypothesis's misleads both the solve and the step. A difference of 0.01 sample moved
+the one-tap landing by 0.01 sample, and 0.05 sample moved it by up to 0.18.
+
+Cycles
+~~~~~~
+
+The cycles of one joint step are estimated by pass below.
+
+==========================================================  ==============
+Pass                                                        Cycles
+==========================================================  ==============
+1, D, E and c at 24 products a sample                       about 1,125
+2, G z = c in 16 iterations of 66 and the last sweep        about 1,114
+3, e, D - S z, N and E' at about 40 products a sample       about 1,400
+Step, clamp and tap write                                   about 50
+One joint step                                              about 3,690
+==========================================================  ==============
+
+With 12 hypotheses of 16 iterations (19,860 cycles as built) and the result packet, an estimate is
+expected to take about 23,570 of the 24,960 cycles of a frame. This is an estimate until the
+testbench's workload run measures ``frame_cycles`` with the joint step. A second joint step does
+not fit.
+
+Checks
+~~~~~~
+
+``make check-refinement`` runs ``tests/unit/estimator/refinement_checks.py`` on the fixed-point
+model. Each case starts from one hypothesis at 0.1 sample whose Gram matrix is computed at that
+delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Passes when
+   * - Antenna B alone, one tap of 0.8, true delay 0.0125 and 0.025 sample either side of the
+       hypothesis
+     - The delay lands within 0.004 sample of the true delay, every tap within 0.01 of the
+       channel, and the window residual falls
+   * - Both antennas, 8-tap channels, noise 200, true delay 0.03 sample either side, two channels
+     - The delay lands within 0.02 sample of the true delay, and the tap error and the window
+       residual fall
+   * - ``GRID_STEP`` of 1/32 sample, true delay 0.05 sample either side
+     - The delay moves exactly 1/64 sample toward the true delay, with ``gn_clamped``
+   * - ``GN_FLOOR`` at its largest value, one tap of 0.2
+     - ``gn_skipped``, no step counted, and the delay and taps of the hypothesis
+   * - Floor shift set to 0, so that the floor is E
+     - As for ``GN_FLOOR``
+
+With the sign of the tap correction reversed (option ``--flip-tap-sign``), every tap and residual
+check fails while the delay checks still pass.
+
 Memories
 --------
 

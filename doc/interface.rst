@@ -130,6 +130,13 @@ Bits    Hypothesis entry
         fraction bits
 ======  ===================================================================================
 
+The solve and the Gauss-Newton step both take G from the hypothesis's grid point, so compute each
+grid point's Gram matrix at exactly the delay of the hypotheses that use it. A Gram matrix 0.01
+sample off moves the refined delay by about as much. Hypotheses of different delays therefore need
+grid points of their own, and at most eight delays can be searched. Space them 0.05 sample apart,
+and never more than 0.1, over the whole span in which you expect the delay, because one step
+corrects a start error of only about 0.05 sample (*Specification*, section Delay refinement).
+
 Control registers
 ~~~~~~~~~~~~~~~~~
 

@@ -124,6 +124,24 @@ The Gram matrices and ``B_SHIFT`` must share one scale, or the taps come out sca
 two. *Estimator*, section Scaling by the host, gives the rule, and the host functions described
 in *Estimator parts* build the matrices and every kind of packet.
 
+Hypothesis spacing
+~~~~~~~~~~~~~~~~~~
+
+The block refines the best hypothesis's delay by one joint Gauss-Newton step, which corrects a
+start error of only about 0.05 sample. Place the hypotheses so that one of them starts that close
+to the true delay:
+
+#. Choose up to eight delays 0.05 sample apart, or 0.1 at most, covering the whole span in which
+   you expect the delay.
+#. Give every delay a grid point of its own, and compute that grid point's Gram matrix at exactly
+   that delay.
+#. Keep ``GRID_STEP`` at least four times the spacing, so that the clamp at half of it leaves room
+   for a best hypothesis two spacings away. The reset value of 0.5 sample suits both spacings.
+#. Set ``GN_STEPS`` to 1, because a second step does not fit the frame with 12 hypotheses.
+
+*Specification*, section Delay refinement, gives how far the refined delay lands from the true
+delay for each spacing.
+
 Reading a result
 ----------------
 

@@ -188,3 +188,72 @@ it stands. Cases 2 to 5 held for the plan and are fixed. Case 1 holds for the de
        a no-operation packet is sent first.
      - ``sample_reset``, ``config_cut``
      - Fixed. Both runs pass.
+
+Joint delay step
+----------------
+
+The delay refinement with the taps held failed its check, so it was replaced by one Gauss-Newton
+step joint in taps and delay. The first sketch of that step was reviewed against the requirements
+and the plan, with cases worked in a floating-point model of a 256-sample window with raised-cosine
+and Gaussian pulses, antenna B alone and one tap. The method was then settled in floating point
+with the project's own pilot and Farrow resampler before the model and the RTL were changed. The
+figures marked as the review's come from its own model. The others come from
+``tests/unit/estimator/joint_step_study.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PC-1
+     - High
+     - With the taps solved again at each delay the cost is far from quadratic. In the review's
+       model one exact step from 0.2 sample off lands at +0.33 for +0.2 and at -0.15 for -0.2, and
+       a second joint step does not fit the frame. With the project's pilot the step from the grid
+       point lands at +0.134 for a true delay of +0.2.
+     - The method is settled in floating point first. The specification states a capture range of
+       0.05 sample with its accuracy, and the hypotheses' delays are spaced 0.05 sample apart, 0.1
+       at most. The check at 0.2 sample stays and is listed as pending.
+     - ``refinement_checks.py`` cases inside the capture range, the delay-refinement check at 0.2
+       sample (pending), the unit bench's ``joint_plus`` and ``joint_minus`` cases, the
+       ``refinement`` run
+   * - PC-2
+     - High
+     - Formed as E - Re(c.z), E' cancels up to 13 bits in the review's model (E / E' from 1,613
+       to 10,000) and up to 8 bits with the project's pilot (321). With G rounded to 16 bits in
+       the Gram store, E' can reach zero or go negative, and no fixed floor fits.
+     - E' is the window energy of D - S z, formed in a pass of the lanes. The step is skipped at or
+       below max(``GN_FLOOR``, E >> 16, 1).
+     - ``refinement_checks.py`` floor cases, the ``refinement`` run's frames in which ``GN_FLOOR``
+       and E >> 16 decide, the unit bench's ``silent_window`` case
+   * - PC-3
+     - Medium
+     - After the solve of G z = c the register file holds z and the residual, and the lane
+       accumulators have been reused, so c is gone when E - Re(c.z) would be formed.
+     - Not needed once E' comes from the pass over D - S z (PC-2).
+     - The unit bench's ``joint_plus``, ``joint_minus``, ``joint_clamp`` and ``joint_noisy`` cases
+       against the model
+   * - PC-4
+     - Medium
+     - Assembling c from reference-slope correlations takes 128 window sums, 4,096 cycles, which
+       puts an estimate 2,397 cycles over the frame. The sketch also gave 541 cycles to forming D
+       again, which costs 24 products a sample, and left out the last sweep of the solve and the
+       tap write.
+     - D is formed again in each pass, c is accumulated in the first pass and E' and N in the
+       third. The second held-taps step is dropped. About 23,570 cycles are estimated.
+     - The ``workload`` run's ``frame_cycles``, held to 24,960 by the sign-off as
+       ``bench_frame_cycles``, and the unit bench's ``workload`` case
+   * - PC-5
+     - Medium
+     - The sign of the tap correction depends on whether the Farrow slope is taken in time or in
+       delay. With the wrong sign the taps and the residual get worse while a check of the delay
+       alone still passes.
+     - The signs of e, the slope and the update are stated once in *Specification*, section Delay
+       refinement. The checks also require the single tap to land near its true value and the
+       window residual to fall.
+     - ``refinement_checks.py`` tap and residual checks, which fail with ``--flip-tap-sign``, and
+       the ``refinement`` run's tap error

@@ -30,10 +30,12 @@ NOISY_OFFSET = 0.03
 NOISY_DELAY_TOLERANCE = 0.02
 
 failures = []
+checked = []
 
 
 def check(name, condition, detail):
     print(f"{'PASS' if condition else 'FAIL'} {name}: {detail}", flush=True)
+    checked.append(name)
     if not condition:
         failures.append(name)
 
@@ -203,9 +205,9 @@ def main():
     estimator.FLOOR_SHIFT = shift
 
     if failures:
-        print(f"REFINEMENT CHECKS FAIL: {len(failures)} failed: {'; '.join(failures)}")
+        print(f"REFINEMENT CHECKS FAIL: {len(failures)} of {len(checked)} failed: {'; '.join(failures)}")
         sys.exit(1)
-    print("REFINEMENT CHECKS PASS")
+    print(f"REFINEMENT CHECKS PASS: {len(checked)} checks")
 
 
 if __name__ == "__main__":

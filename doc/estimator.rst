@@ -4,8 +4,8 @@ Estimator
 The estimator core takes a captured pilot window and returns, for the best of up to 12 delay
 hypotheses, both antennas' 8-tap channels, the cost of the fit and a refined differential delay.
 For each hypothesis it correlates the window with both pilot references, solves the 16x16
-least-squares system by conjugate gradient (CG), and keeps the best solution. Gauss-Newton steps
-then refine the delay of the best hypothesis.
+least-squares system by conjugate gradient (CG), and keeps the best solution. A joint
+Gauss-Newton step then refines the delay and the taps of the best hypothesis together.
 
 The core is wrapped in ``estimator_core``, which instantiates the units below and connects them to
 the sample history, the pilot references, the Gram store, the capture unit, the packet decoder and
@@ -19,9 +19,10 @@ Instance                Module           Function
 ``u_lane_feed``         ``lane_feed``    Sample and reference delay lines, tap registers, operand
                                          registers toward the lanes, b pre-added for the lanes
 ``g_lane[k].u_lane``    ``mac_lane``     Complex MAC on three real multipliers, two saturating
-                                         40-bit accumulators, k = 0 to 7
+                                         40-bit accumulators and a captured product, k = 0 to 7
 ``u_update_unit``       ``update_unit``  Dot products, reciprocal, step lengths, vector updates,
-                                         cost, Gauss-Newton sums, all register-file ports
+                                         cost, Gauss-Newton sums and tap correction, all
+                                         register-file ports
 ``u_regfile``           ``regfile``      x, r and p, 48 entries of 18-bit I/Q
 ``u_best_taps``         ``best_taps``    x of the best hypothesis so far
 ``u_farrow``            ``farrow``       Antenna B's reference at the hypothesis delay, and its slope
@@ -54,6 +55,11 @@ alpha                  17-bit m, shift s    r.r / p.Gp close to m * 2^-s, s from
 q                      19-bit I/Q           round((p * r) >> 16) with r the reciprocal of r.r
 cost                   40-bit unsigned      Saturating sum of sat40(round((m * r.r) >> s))
 Delay                  16-bit, Q3.12        Samples, 12 fraction bits
+D                      16-bit I/Q           sat16(-sat18(round(sum >> 14))), see below
+c, z                   18-bit I/Q           As b and x, from D instead of the window
+Model, w               18-bit I/Q           sat18(round(sum >> 14))
+e                      19-bit I/Q           Window sample minus the model, exact
+E, N, E'               48-bit               Exact sums over the 263 model samples
 =====================  ===================  ========================================================
 
 The taps carry 16 fraction bits: x = 65,536 is a tap of 1.0, so taps reach about ±2.
@@ -84,7 +90,9 @@ conjugate, which the Gauss-Newton products never use, and the sums of the broadc
 once for all lanes.
 
 The products are registered, then combined and registered again, then accumulated, so a lane
-takes three cycles from its operands to its accumulators. The lanes return their accumulators
+takes three cycles from its operands to its accumulators. A product marked for capture goes into
+a third register of the lane instead of either accumulator. Pass 1 of the Gauss-Newton step uses
+it for the slope products, while both accumulators hold c. The lanes return their accumulators
 unrounded. The update unit rounds Gp by 13 bits after it has selected the entry for each
 multiplier of its bank.
 
@@ -167,7 +175,9 @@ Write 2    66 to 81                 r'[c]
 At most five reads (cycles 20 and 21) and three writes (cycles 66 to 79) fall in one cycle. p'[c]
 is written in cycle 66 + c, which is cycle c of the next iteration, in which its broadcast read is
 issued, so the read returns it through the write-through bypass. The load of b uses the three
-write ports, and the copy of x into ``best_taps`` uses read port 0, both outside the solve.
+write ports, and the copy of x into ``best_taps`` uses read port 0, both outside the solve. The
+read of z into the lane feed and the tap correction of the Gauss-Newton step also use read port 0
+only.
 
 Iteration tail
 ~~~~~~~~~~~~~~
@@ -211,8 +221,8 @@ The reciprocal of a positive v is formed in seven cycles:
 The result is 1/v close to r * 2^-(16 + e), with a relative error below 7.5e-5 over 20,000 random
 inputs (``tests/unit/estimator/test_model.py``). A zero input gives r = 2^17 - 1 with e = 0,
 the largest output. The solve never takes the reciprocal of zero, because r.r is above
-``THRESH`` and p.Gp positive whenever it is used, but a Gauss-Newton step with ``GN_FLOOR`` = 0
-can.
+``THRESH`` and p.Gp positive whenever it is used, and the Gauss-Newton step divides only by an E'
+above its floor of at least 1.
 
 A quotient n / d, for alpha = r.r / p.Gp and the Gauss-Newton step, uses m_n, the aligned
 16-bit n, and the reciprocal (r, e_d) of d: m = sat17(round((m_n r) >> 16)) and
@@ -221,24 +231,93 @@ s = 15 + e_d - e_n. When s would be negative, m = 2^17 - 1 and s = 0. s is limit
 Gauss-Newton refinement
 -----------------------
 
-After the last hypothesis, ``GN_STEPS`` steps refine the delay tau of the best hypothesis with the
-taps held. A step resamples antenna B's reference at tau with the Farrow, giving bd[m] and its
-slope dy[m], m = 0 to 255, and forms for n = 0 to 262:
+After the last hypothesis, ``GN_STEPS`` joint Gauss-Newton steps refine the delay tau and the taps
+x of the best hypothesis together. The model over the 263 samples n = 0 to 262 of the window is
+m(tau) = S(tau) x, where S holds the 16 shifted references: antenna A's reference at shifts 0 to 7,
+and antenna B's reference delayed by tau through the Farrow at shifts 0 to 7. The residual is
+e = y - S x, and D = dm/dtau is the derivative of antenna B's delayed reference with respect to
+tau, convolved with antenna B's taps. One step is
 
-- model[n] = sat18(round((sum over c of xA[c] refA[n - c] + xB[c] bd[n - c]) >> 14)),
-- D[n] = sat18(round((sum over c of xB[c] dy[n - c]) >> 14)),
-- e[n] = y[PILOT_START + n] - model[n],
+- z solves G z = c, with c = S^H D and G the Gram matrix of the best hypothesis's grid point,
+- tau' = tau + Re((D - S z).e) / E', where E' is the energy of D - S z over the window, and
+- x' = x - z (tau' - tau).
 
-with the taps narrowed to 16 bits and samples outside 0 to 255 taken as 0. The lanes form the
-products, lane k holding tap 7 - k of each antenna, and the update unit sums them across the lanes
-one component a cycle. It accumulates N, the sum of Re(conj(D) e), and E, the sum of the squared magnitudes of D, exactly. Because D is
-the negative of the model's derivative, the step is -N / E. If E is below ``GN_FLOOR``, the step
-is skipped, ``gn_skipped`` is set and refinement stops. Otherwise the quotient of the magnitude of N by E is formed
-as above and turned into 12 fraction bits, then limited to round(``GRID_STEP`` / 2), setting
-``gn_clamped`` when it is. The delay becomes sat16(tau + step).
+The delay is taken at n + (-tau >> 12) with fraction -tau & 0xFFF, so the delayed reference is
+ref_B(m - tau), and the Farrow's ``dy`` is the derivative in time. D is therefore the negative of
+``dy`` convolved with antenna B's taps. Every sign below follows from this one, including that of
+the tap correction.
 
-A step takes four cycles a model sample and 1,125 cycles in all. The history half is released
-when the result starts, after the last history read of the last step.
+The step runs in three passes over the window, in the lanes, the update unit and the register
+file of the solve. D is stored nowhere and is formed again from the Farrow slope and antenna B's
+taps in passes 1 and 3. The best taps stay in ``best_taps`` throughout, and the register file's
+x, r and p are free for the solve of G z = c.
+
+1. **D and c**, four cycles a sample. Lane k holds tap 7 - k of x for each antenna, narrowed to
+   16 bits. In each slot the lanes multiply the slope line by antenna B's taps into their captured
+   products, and the update unit sums them across the lanes one component a cycle:
+   D[n] = sat16(-sat18(round((sum over c of xB[c] dy[n - c]) >> 14))). It also sums the energy
+   E of D exactly. D is the 16-bit lane operand from here on. It enters the sample line three slots
+   later, so the line holds D[m] to D[m + 7] while the lanes form
+   c[k] = sum over m of conj(refA[m]) D[m + k] and c[k + 8] = sum over m of conj(bd[m]) D[m + k],
+   exactly like the correlation of b. The reference bd[m] comes from the oldest entry of the
+   delayed line, which the sequencer fills three samples late for this. The load then rounds c by
+   ``B_SHIFT`` and writes r = p = c and x = 0.
+2. **Solve of G z = c** with the CG iteration above, at most ``MAX_ITER`` iterations down to
+   ``THRESH``, with the 35-cycle tail and the same tail assertion. The cost, the iteration count,
+   ``early_end`` and ``converged`` of this solve are not reported. z is left in the register
+   file's x. The sequencer then reads it back through the narrowed read port into a second set of
+   tap registers in the lane feed.
+3. **N and E'**, five cycles a sample. The first accumulator of each lane takes refA x xA and
+   bd x xB, the second takes dy x xB, refA x zA and bd x zB, so the update unit sums
+   model[n] = sat18(round(sum >> 14)) and w[n] = sat18(round(sum >> 14)) = -(D - S z)[n], each
+   rounded once from the lane sums. With e[n] = y[PILOT_START + n] - model[n] it accumulates
+   N = sum of Re(conj(w) e) and E', the sum of the squared magnitudes of w, exactly. Pass 3 does
+   not narrow D to 16 bits, so its D differs from that of pass 1 only by that rounding, or where D
+   saturates.
+
+The lanes' work in one slot of each pass is listed below. Slot s handles model sample s, and its
+first cycle is cycle 4 (s + 5) of pass 1 or cycle 5 (s + 5) of pass 3.
+
+=====  ===========================================  ===========================================
+Cycle  Pass 1                                       Pass 3
+=====  ===========================================  ===========================================
+0      slope line x xB into the captured product    sample line (refA) x xA, accumulator 0
+1      D line x conj(refA[s - 10]), accumulator 0   delayed line (bd) x xB, accumulator 0
+2      D line x conj(bd[s - 10]), accumulator 1     slope line x xB, accumulator 1
+3      idle                                         sample line x zA, accumulator 1
+4                                                   delayed line x zB, accumulator 1
+=====  ===========================================  ===========================================
+
+The update unit reads the real part of a sum five cycles after the sequencer issues the last
+product that enters it (six for D) and the imaginary part one cycle later. D[s] is in the update
+unit's register from cycle 11 after the start of slot s, and it is pushed into the sample line at
+the start of slot s + 3.
+
+Because w is the negative of D - S z, the delay change is -N / E'. The magnitude of N is divided by
+E' as in `Reciprocal and quotient`_, turned into 12 fraction bits and limited to
+round(``GRID_STEP`` / 2), which sets ``gn_clamped``. The delay becomes tau' = sat16(tau + step).
+Each tap then becomes x'[c] = sat18(round((x[c] 2^12 - z[c] (tau' - tau)) >> 12)), one tap a cycle
+through the update unit's multiplier bank, and is written back to ``best_taps``. A second step, if
+``GN_STEPS`` asks for one, starts from tau' and x'.
+
+The step is skipped when E' is at or below the floor max(``GN_FLOOR``, E >> 16, 1). The skip sets
+``gn_skipped``, leaves the taps and the delay unchanged and ends refinement. E' is never formed as
+E - Re(c.z), because G is rounded to 16 bits in the Gram store, and that difference can cancel to
+zero or below.
+
+==============================================  ===========
+Part of one step (``workload`` case)            Cycles
+==============================================  ===========
+Pass 1, 263 samples, 3-sample lag, 7 more       1,088
+Load of c                                       40
+Solve of G z = c, 16 iterations                 1,074
+Read of z into the lane feed                    18
+Pass 3, 263 samples                             1,357
+Step, skip test and tap correction              41
+Total, end of the last solve to the result      3,619
+==============================================  ===========
+
+The history half is released when the result starts, after the last history read of the last step.
 
 Result
 ------
@@ -252,6 +331,7 @@ Sequence number     Count of results since reset, from 0
 Skipped             ``win_skipped`` taken with the window
 Best hypothesis     First hypothesis with the largest cost; 0 when none ran
 Delay               Refined delay of the best hypothesis; 0 when none ran
+Taps                Taps of the best hypothesis after the joint steps; 0 when none ran
 Best iterations     Iterations of the best hypothesis's solve
 Gauss-Newton steps  Steps taken, skipped ones not counted
 Cost                Cost of the best hypothesis
@@ -272,9 +352,9 @@ last hypothesis.
 Frame budget
 ------------
 
-The unit bench's ``workload`` case runs 12 hypotheses of 16 iterations and two Gauss-Newton
-steps. It measured 22,131 cycles from the start of the estimate to the last result word, against
-24,960 for a frame.
+The unit bench's ``workload`` case runs 12 hypotheses of 16 iterations and one joint Gauss-Newton
+step. It measured 23,499 cycles from the start of the estimate to the last result word, against
+24,960 for a frame. A second joint step would take about 3,620 cycles more and does not fit.
 
 ==============================================  ===========  =======  ========
 Step                                            Cycles each  Count    Cycles
@@ -283,9 +363,9 @@ Hypothesis selection and correlation            541          12       6,492
 Load of b                                       40           12       480
 CG iteration                                    66           192      12,672
 Last sweep and best-hypothesis choice           18           12       216
-Gauss-Newton step                               1,125        2        2,250
-Result packet                                   21           1        21
-Total                                                                 22,131
+Joint Gauss-Newton step                         3,619        1        3,619
+Result packet                                   20           1        20
+Total                                                                 23,499
 ==============================================  ===========  =======  ========
 
 Lane count
@@ -307,32 +387,49 @@ by the solve with the model's x after that iteration, and reports the largest ta
 ================  ==============================================================================
 Case              Covers
 ================  ==============================================================================
-middle_best       Five hypotheses, the middle one best, two Gauss-Newton steps, skipped count 3
+middle_best       Five hypotheses, the middle one best, two joint steps, skipped count 3
 noise_free        Noise-free input, the solve stops at ``THRESH`` after 14 iterations
 curvature_end     A zero Gram matrix (p.Gp = 0), an invalid grid point, then a normal hypothesis
 full_scale        Full-scale samples and references: antenna A's sums saturate at 2^39 - 1,
                   b saturates at 18 bits and is narrowed to 16
-silent_b          Antenna B silent: the derivative energy is below ``GN_FLOOR``, step skipped
-workload          12 hypotheses of 16 iterations, two steps: the frame budget
+silent_b          Antenna B silent: E' is below ``GN_FLOOR`` (2^30), step skipped
+silent_window     A silent window with ``GN_FLOOR`` = 0: x, D, c and z are zero, and E' = 0 is
+                  below the floor of 1
+joint_plus        Antenna B alone, one tap, true delay 0.05 sample after the grid point
+joint_minus       The same, 0.05 sample before it
+joint_clamp       ``GRID_STEP`` of 1/32 sample: both of two steps clamp
+joint_noisy       Both antennas with noise, best hypothesis on the half-sample grid point, two
+                  steps, the second clamped
+workload          12 hypotheses of 16 iterations, one joint step: the frame budget
 no_hypothesis     The only hypothesis is on an invalid grid point
 ================  ==============================================================================
+
+The bench also compares x after every iteration of each solve of G z = c with the model, and its
+tail monitor covers those iterations. With the tail assertion's limit lowered to 34 cycles in a
+copy of ``sequencer``, checking only the solve of G z = c, the assertion fails in that solve.
 
 ``tests/unit/estimator/test_model.py`` checks the reciprocal and compares the fixed-point solve
 with floating-point least squares on five random cases (QPSK pilots at two samples per bit,
 8-tap channels, antenna B delayed by 0.3 sample, noise from 50 to 800 LSB): the largest tap error
 is between 0.001 and 0.003 for taps up to 0.9. ``tests/unit/estimator/gauss_newton_check.py``
-compares the fixed-point step with floating point.
+compares the fixed-point joint step with the exact joint step in floating point, both from the
+fixed-point solve's taps, on antenna B alone with one tap of 0.8 at 0.05, 0.1 and 0.2 sample either
+side of a grid point at 0 and at 0.5 sample. The step agrees within 8/4096 sample, the taps within
+0.01 and the window residual after the step within a factor of 2. With ``--wrong`` the
+floating-point taps move the other way, and the check fails.
 
 Limitations
 -----------
 
-- With the taps held, a Gauss-Newton step barely moves the delay. CG leaves the residual
-  orthogonal to all 16 shifted references, so the residual is also nearly orthogonal to the
-  derivative, which lies almost in their span. With antenna B alone, one tap of 0.8 and the true
-  delay 0.2 sample from the grid point, the step is 0.0007 sample. A joint step, which removes the
-  derivative's projection on the references and divides by the remaining energy, reaches 0.206
-  in two steps in floating point. It needs a correlation of the derivative and one more solve
-  per step, about 1,600 cycles more, and is not built.
+- The joint step has a limited capture range. With antenna B alone, one tap of 0.8 and the grid
+  point at delay 0, one step lands 0.001 sample from a true delay of -0.05 sample, but 0.015
+  short of +0.05 and 0.064 short of +0.2 sample. The Farrow's slope at a fraction of 0 is the slope
+  of the segment that follows, so a positive delay from a whole-sample grid point is modelled with
+  the slope of the wrong segment. The floating-point step behaves the same.
+- The tap update x' = x - z dtau is linear. In the same cases the window residual with x' at the
+  refined delay is far below the one with the taps held, but it can be above the residual at the
+  grid point (1.8e5 before and 8.5e6 after the floating-point step toward a true delay of +0.05
+  sample). A second step starts from these taps, so it can move away again, as in ``joint_noisy``.
 - At a grid delay of half a sample the Gram matrix's condition number is about 180, against 40 at
   whole samples, and 16 fixed-point iterations leave r.r near 30,000 instead of a few hundred. The
   tap error then reaches about 0.03.

@@ -87,7 +87,8 @@ Best-taps store
 ---------------
 
 ``best_taps`` holds the 16 taps of the best hypothesis so far, 36 bits each in the register-file
-format. It has one write port and two combinational read ports, so data appears in the same cycle
+format. The update unit writes them when a hypothesis becomes the best, and again with the
+corrected taps after each joint Gauss-Newton step. It has one write port and two combinational read ports, so data appears in the same cycle
 as its index. A write in cycle t is visible to reads from cycle t+1 on. Every tap has its own
 clock gate. The storage has no reset.
 
@@ -97,7 +98,7 @@ Port              Dir   Width  Function
 ``wr_en``         in    1      Write this cycle
 ``wr_index``      in    4      Tap written
 ``wr_data``       in    36     Tap value
-``rd_index_a``    in    4      Tap read on port a (Gauss-Newton)
+``rd_index_a``    in    4      Tap read on port a (Gauss-Newton taps, tap correction)
 ``rd_data_a``     out   36     Tap ``rd_index_a``, combinational
 ``rd_index_b``    in    4      Tap read on port b (result packer)
 ``rd_data_b``     out   36     Tap ``rd_index_b``, combinational

@@ -395,6 +395,9 @@ full_scale        Full-scale samples and references: antenna A's sums saturate a
 silent_b          Antenna B silent: E' is below ``GN_FLOOR`` (2^30), step skipped
 silent_window     A silent window with ``GN_FLOOR`` = 0: x, D, c and z are zero, and E' = 0 is
                   below the floor of 1
+scaled_floor      Antenna B's pilot quiet in its first and last 16 samples, one tap of 0.8,
+                  ``GN_FLOOR`` = 0: E' is below E >> 16, step skipped
+scaled_floor_step The same with a tap of 0.45: E' is above E >> 16, step taken and clamped
 joint_plus        Antenna B alone, one tap, true delay 0.05 sample after the grid point
 joint_minus       The same, 0.05 sample before it
 joint_clamp       ``GRID_STEP`` of 1/32 sample: both of two steps clamp
@@ -407,6 +410,9 @@ no_hypothesis     The only hypothesis is on an invalid grid point
 The bench also compares x after every iteration of each solve of G z = c with the model, and its
 tail monitor covers those iterations. With the tail assertion's limit lowered to 34 cycles in a
 copy of ``sequencer``, checking only the solve of G z = c, the assertion fails in that solve.
+With the E >> 16 term taken out of the skip test in a copy of ``update_unit``, ``scaled_floor``
+fails. No case has E' = 1 with ``GN_FLOOR`` = 0, so the floor's lower bound of 1 is not told apart
+from ``GN_FLOOR`` by the bench.
 
 ``tests/unit/estimator/test_model.py`` checks the reciprocal and compares the fixed-point solve
 with floating-point least squares on five random cases (QPSK pilots at two samples per bit,

@@ -104,11 +104,15 @@ def setup(seed, taps_a=None, taps_b=None, true_delay=0.3, noise=200.0, amplitude
     return rng, {"A": pilot_a, "B": pilot_b}, window
 
 
-def single_tap(true_delay, gain=0.8, tap=3):
-    """Antenna B alone through one tap, delayed by the model's own Farrow, no noise."""
+def single_tap(true_delay, gain=0.8, tap=3, quiet=0):
+    """Antenna B alone through one tap, delayed by the model's own Farrow, no noise.
+
+    `quiet` zeroes that many samples at each end of antenna B's pilot.
+    """
     rng = random.Random(11)
     pilot_a = signals.qpsk_pilot(rng)
     pilot_b = signals.qpsk_pilot(rng)
+    pilot_b = [(0, 0) if n < quiet or n >= 256 - quiet else value for n, value in enumerate(pilot_b)]
     delayed, _ = estimator.delayed_reference(pilot_b, round(true_delay * 4096))
     window = [(0, 0)] * 512
     for n in range(estimator.GN_LENGTH):
@@ -171,6 +175,14 @@ def main():
     gram = {0: signals.gram_matrix(pilots["A"], pilots["B"], 0)}
     write_case(out / "silent_window.hex", "silent_window", window, pilots, gram, 0x1, [(0, 0)],
                signals.default_regs(GN_FLOOR=0, GN_STEPS=1))
+
+    # Antenna B's pilot quiet in its first and last 16 samples, GN_FLOOR = 0: with a tap of 0.8, E'
+    # falls below E >> 16 and the step is skipped; with 0.45 it stays above and the step is taken
+    for name, gain in (("scaled_floor", 0.8), ("scaled_floor_step", 0.45)):
+        pilots, window = single_tap(0.0, gain=gain, quiet=16)
+        gram = {0: signals.gram_matrix(pilots["A"], pilots["B"], 0)}
+        write_case(out / f"{name}.hex", name, window, pilots, gram, 0x1, [(0, 0)],
+                   signals.default_regs(GN_FLOOR=0, GN_STEPS=1))
 
     # Antenna B alone, one tap, true delay 0.05 sample either side of the only grid point
     for name, true_delay in (("joint_plus", 0.05), ("joint_minus", -0.05)):

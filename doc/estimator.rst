@@ -384,28 +384,28 @@ runs every case. The bench holds behavioural memories with the latencies of the 
 three cycles, pilot and Gram two), compares all 19 result words with the model and every x written
 by the solve with the model's x after that iteration, and reports the largest tail.
 
-================  ==============================================================================
-Case              Covers
-================  ==============================================================================
-middle_best       Five hypotheses, the middle one best, two joint steps, skipped count 3
-noise_free        Noise-free input, the solve stops at ``THRESH`` after 14 iterations
-curvature_end     A zero Gram matrix (p.Gp = 0), an invalid grid point, then a normal hypothesis
-full_scale        Full-scale samples and references: antenna A's sums saturate at 2^39 - 1,
-                  b saturates at 18 bits and is narrowed to 16
-silent_b          Antenna B silent: E' is below ``GN_FLOOR`` (2^30), step skipped
-silent_window     A silent window with ``GN_FLOOR`` = 0: x, D, c and z are zero, and E' = 0 is
-                  below the floor of 1
-scaled_floor      Antenna B's pilot quiet in its first and last 16 samples, one tap of 0.8,
-                  ``GN_FLOOR`` = 0: E' is below E >> 16, step skipped
-scaled_floor_step The same with a tap of 0.45: E' is above E >> 16, step taken and clamped
-joint_plus        Antenna B alone, one tap, true delay 0.05 sample after the grid point
-joint_minus       The same, 0.05 sample before it
-joint_clamp       ``GRID_STEP`` of 1/32 sample: both of two steps clamp
-joint_noisy       Both antennas with noise, best hypothesis on the half-sample grid point, two
-                  steps, the second clamped
-workload          12 hypotheses of 16 iterations, one joint step: the frame budget
-no_hypothesis     The only hypothesis is on an invalid grid point
-================  ==============================================================================
+===================  ==============================================================================
+Case                 Covers
+===================  ==============================================================================
+middle_best          Five hypotheses, the middle one best, two joint steps, skipped count 3
+noise_free           Noise-free input, the solve stops at ``THRESH`` after 14 iterations
+curvature_end        A zero Gram matrix (p.Gp = 0), an invalid grid point, then a normal hypothesis
+full_scale           Full-scale samples and references: antenna A's sums saturate at 2^39 - 1,
+                     b saturates at 18 bits and is narrowed to 16
+silent_b             Antenna B silent: E' is below ``GN_FLOOR`` (2^30), step skipped
+silent_window        A silent window with ``GN_FLOOR`` = 0: x, D, c and z are zero, and E' = 0 is
+                     below the floor of 1
+scaled_floor         Antenna B's pilot quiet in its first and last 16 samples, one tap of 0.8,
+                     ``GN_FLOOR`` = 0: E' is below E >> 16, step skipped
+scaled_floor_step    The same with a tap of 0.45: E' is above E >> 16, step taken and clamped
+joint_plus           Antenna B alone, one tap, true delay 0.05 sample after the grid point
+joint_minus          The same, 0.05 sample before it
+joint_clamp          ``GRID_STEP`` of 1/32 sample: both of two steps clamp
+joint_noisy          Both antennas with noise, best hypothesis on the half-sample grid point, two
+                     steps, the second clamped
+workload             12 hypotheses of 16 iterations, one joint step: the frame budget
+no_hypothesis        The only hypothesis is on an invalid grid point
+===================  ==============================================================================
 
 The bench also compares x after every iteration of each solve of G z = c with the model, and its
 tail monitor covers those iterations. With the tail assertion's limit lowered to 34 cycles in a

@@ -141,7 +141,8 @@ Second reading
 --------------
 
 A second reading of the corrected plan found five more cases. Each was run against the design as
-it stands. Cases 2 to 5 held for the plan and are fixed. Case 1 holds for the design and is open.
+it stands. Cases 2 to 5 held for the plan and are fixed. Case 1 held for the design and led to the
+joint delay step below.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +160,10 @@ it stands. Cases 2 to 5 held for the plan and are fixed. Case 1 holds for the de
      - A joint step on taps and delay, with one more CG solve.
      - The estimator's Gauss-Newton check against floating point, and the delay-refinement check
        against the true delay
-     - Open. The refined delay is +0.00098 sample for a true +0.2. Listed in the pending list as
-       ``delay-refinement``. The joint step costs about 1,600 cycles a step and is not built.
+     - Fixed by the joint step in taps and delay (next section). The held-taps step refined a true
+       +0.2 to +0.00098. One joint step refines it to +0.136 and a true -0.2 to -0.230, because
+       0.2 sample lies outside the step's capture range of 0.05 sample, so the check stays in the
+       pending list as ``delay-refinement``.
    * - 2
      - Either reset clears, asynchronously, flops that feed running logic in the other domain (FIFO
        pointers, decoder state). A core reset drops ``in_ready`` asynchronously into a front end

@@ -156,8 +156,11 @@ Address  Name             Bits        Reset    Function
                                                above 16 read as 16
 0x05     ``B_SHIFT``      4:0         16       Right shift from the 40-bit correlation to the
                                                18-bit register file entry
-0x06     ``GN_STEPS``     1:0         2        Gauss-Newton steps, 0 to 2; 3 reads as 2
-0x07     ``GN_FLOOR``     31:0        1        Derivative energy below which a step is skipped
+0x06     ``GN_STEPS``     1:0         2        Joint Gauss-Newton steps, 0 to 2; 3 reads as 2.
+                                               With 12 hypotheses only 1 fits a frame
+0x07     ``GN_FLOOR``     31:0        1        Least floor of the remaining energy E'. A step is
+                                               skipped when E' is at or below the largest of
+                                               this, E >> 16 and 1
 0x08     ``GRID_STEP``    15:0        0x0800   Delay grid step, samples with 12 fraction bits; a
                                                Gauss-Newton step is clamped to half of it
 0x09     reserved

@@ -82,8 +82,8 @@ and a delay for antenna B's reference, and the table holds up to 12 of them.
 For each hypothesis the lanes first correlate the captured window with antenna A's reference and
 then with antenna B's reference through the Farrow resampler. Correlation takes 4,096/``LANES``
 cycles. A conjugate-gradient solve of at most 16 iterations follows, each of 256/``LANES`` + 40
-cycles. The best hypothesis is kept in ``best_taps`` and seeds up to two Gauss-Newton steps on the
-delay, after which the result packet is sent.
+cycles. The best hypothesis is kept in ``best_taps`` and seeds one Gauss-Newton step taken jointly in
+the delay and the taps, after which the result packet is sent.
 
 Two latencies are fixed, because each iteration needs the result of the one before:
 
@@ -106,14 +106,14 @@ Step, eight lanes                               Cycles each     Count        Cyc
 Correlation                                     512             12           6,144
 CG iteration                                    72              12 x 16      13,824
 Pipeline fill, last x update and cost compare   32              12           384
-Gauss-Newton step                               2,000 at most   2            4,000
+Joint Gauss-Newton step                         3,700 at most   1            3,700
 Result packet                                   32              1            32
-Total                                                                        24,384
+Total                                                                        24,084
 ==============================================  ==============  ===========  ===========
 
-That leaves 576 cycles, or 2.3% of the frame. As built, a hypothesis takes 1,654 cycles against the
+That leaves 876 cycles, or 3.5% of the frame. As built, a hypothesis takes 1,654 cycles against the
 1,696 allowed here, because correlation and the load of b take longer than planned and an iteration
-takes less, and a Gauss-Newton step takes well under its allowance. *Estimator*, section Frame
+takes less, and the joint step takes 3,619 cycles in the estimator's unit bench. *Estimator*, section Frame
 budget, gives the steps as built and the count that its unit bench measured. The top-level
 testbench's workload run measures the figure that counts. It prints ``FIGURE frame_cycles N``, where
 N is the largest count over its frames of core cycles from the end of capture to the last word of

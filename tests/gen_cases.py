@@ -491,21 +491,24 @@ def require(condition, message):
 
 
 def run_workload(case):
-    setup = Setup(case.random)
+    setup = Setup(case.random, grid_step=0.1)
     frequency = 0x01A2B3
     case.watchdog(400000)
     case.step()
     setup.load(case)
-    table = setup.table(range(8)) + setup.table(range(4), offsets=(0.25,))
-    case.hypotheses(table)
-    case.control({"FREQ": frequency, "THRESH": 1, "MAX_ITER": 16, "GN_STEPS": 1, "B_SHIFT": setup.b_shift})
+
+    # Eight delays 0.1 sample apart, each on a grid point of its own; four of them repeat to make
+    # 12 hypotheses, because the Gram store holds eight grid points
+    case.hypotheses(setup.table(range(8)) + setup.table(range(4)))
+    case.control({"FREQ": frequency, "THRESH": 1, "MAX_ITER": 16, "GN_STEPS": 1, "B_SHIFT": setup.b_shift,
+                  "GRID_STEP": fixed_delay(setup.grid_step)})
     case.gap(2)
     case.entry(OP_NO_SKIPS, 1)
     frames = 3
-    for frame in range(frames):
+    for frame, (grid, offset) in enumerate(((2, 0.03), (5, -0.04), (0, 0.02))):
         case.step()
         taps_a, taps_b = taps(case)
-        delay = setup.grid_delays[(2 + 3 * frame) % 8]
+        delay = setup.grid_delays[grid] + offset
         window = window_for(case, setup, taps_a, taps_b, delay, noise_level=300, frequency=frequency)
         case.frame(window, tail=FRAME_SAMPLES - 320)
         outcome = case.collect()
@@ -1044,6 +1047,9 @@ def run_ds_backpressure(case):
     case.entry(OP_DS_STALL, 3000)
     taps_a, taps_b = taps(case)
     case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[0], frequency=frequency), tail=100)
+
+    # Frame 2 waits behind frame 1's estimate, so frame 3 must not replace it
+    case.wait_results(2)
 
     # Long bursts
     case.step()

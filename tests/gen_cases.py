@@ -485,6 +485,27 @@ def tap_error(values, channel_taps):
     return math.sqrt(sum(abs(complex(*value) / 65536 - tap) ** 2 for value, tap in zip(values, channel_taps)))
 
 
+def integer_solution(a, b, target):
+    """Integers (u, v) with a u + b v = target and both within 16 bits, the smallest there are."""
+    remainder, previous = b, a
+    s, previous_s = 0, 1
+    while remainder:
+        quotient = previous // remainder
+        previous, remainder = remainder, previous - quotient * remainder
+        previous_s, s = s, previous_s - quotient * s
+    divisor = abs(previous)
+    require(target % divisor == 0, f"{a} u + {b} v = {target} has no integer solution")
+    u = previous_s * (target // previous)
+    v = (target - a * u) // b
+
+    # Move along the solutions to the smallest
+    step_u, step_v = b // divisor, -a // divisor
+    k = -round((u * step_u + v * step_v) / (step_u * step_u + step_v * step_v))
+    u, v = u + k * step_u, v + k * step_v
+    require(max(abs(u), abs(v)) < 32768, f"{a} u + {b} v = {target} has no solution within 16 bits")
+    return u, v
+
+
 def require(condition, message):
     if not condition:
         raise ValueError(message)
@@ -985,7 +1006,20 @@ def run_full_scale(case):
     outcome = case.collect()
     require(outcome["cost"] == (1 << 40) - 1, "full_scale: the cost does not saturate")
     case.wait_results(5)
-    case.expect_results(5)
+
+    # B_SHIFT 1 on a faint window: every odd negative correlation is an exact half, rounded away from zero
+    case.step()
+    case.hypotheses(setup.table((0, 1)))
+    case.control({"B_SHIFT": 1})
+    case.frame(noise(case.random, 320, 0.7), tail=40)
+    case.collect()
+    _, trace = window_trace(case.model.windows[-1])
+    halves = sum(1 for entry in trace if "raw" in entry for pair in entry["raw"] for value in pair
+                 if value < 0 and value & 1 and value >> 1 > -(1 << 17))
+    print(f"full_scale: {halves} correlations are exact negative halves at B_SHIFT 1")
+    require(halves > 0, "full_scale: no exact negative half at B_SHIFT 1")
+    case.wait_results(6)
+    case.expect_results(6)
     case.step()
 
 
@@ -1183,7 +1217,62 @@ def run_refinement(case):
     require(outcome["flags"] & (1 << 3) and step["energy"] >> 17 < step["remaining"] <= step["energy"] >> 16,
             "refinement: E' does not lie between E >> 17 and E >> 16")
     case.wait_results(len(frames) + 3)
-    case.expect_results(len(frames) + 3)
+
+    # The refined delay saturates at both ends of its range, from hypotheses at the ends
+    case.step()
+    case.pilot("B", setup.pilot_b)
+    for index, (grid, start, true_delay) in enumerate(((1, 32767, 8.03), (2, -32768, -8.03))):
+        matrix, shift = gram_for(setup.pilot_a, setup.pilot_b, start)
+        require(shift == setup.b_shift, "refinement: B_SHIFT differs at the ends of the delay range")
+        case.gram(grid, matrix)
+        case.hypotheses([(grid, start)])
+        case.control({"B_SHIFT": shift})
+        taps_a, taps_b = taps(case)
+        case.frame(window_for(case, setup, taps_a, taps_b, true_delay, cut=True), tail=40)
+        outcome = case.collect()
+        _, trace = window_trace(case.model.windows[-1])
+        change = trace[-1]["gauss_newton"][0]["change"]
+        print(f"refinement: hypothesis at {start / 4096:+.4f}, step {change / 4096:+.4f}, refined "
+              f"{outcome['delay'] / 4096:+.4f}")
+        require(outcome["gn_steps"] == 1 and outcome["delay"] == start and not -32768 <= start + change <= 32767,
+                f"refinement: the delay from {start} does not saturate")
+
+        # The next Gram packet must not land during this estimate
+        case.wait_results(len(frames) + 4 + index)
+
+    # N = 0 exactly. With the last reference sample of both pilots at 0, the window's last sample
+    # reaches neither b nor D - S z, only e, so N is linear in it and can be solved for.
+    case.step()
+    pilot_a = list(setup.pilot_a)
+    pilot_b = list(setup.pilot_b)
+    pilot_a[-1] = pilot_b[-1] = (0, 0)
+    matrix, shift = gram_for(pilot_a, pilot_b, 0)
+    case.pilot("A", pilot_a)
+    case.pilot("B", pilot_b)
+    case.gram(0, matrix)
+    case.hypotheses([(0, 0)])
+    case.control({"B_SHIFT": shift})
+    window = received(case.random, 320, 16, pilot_a, pilot_b, channel(case.random, 0.35),
+                      channel(case.random, 0.28, decay=1.0), 0, 150, cut=True)
+    last = 16 + estimator.GN_LENGTH - 1
+
+    def numerator(value):
+        window[last] = value
+        _, trace = trial_trace(case, window)
+        return trace[-1]["gauss_newton"][0]["numerator"]
+
+    base = numerator((0, 0))
+    weights = numerator((1, 0)) - base, numerator((0, 1)) - base
+    window[last] = integer_solution(*weights, -base)
+    case.frame(window, tail=40)
+    outcome = case.collect()
+    _, trace = window_trace(case.model.windows[-1])
+    step = trace[-1]["gauss_newton"][0]
+    print(f"refinement: last sample {window[last]} gives N {step['numerator']} with E' {step['remaining']}")
+    require(step["numerator"] == 0 and step["change"] == 0 and outcome["gn_steps"] == 1,
+            "refinement: no step of zero")
+    case.wait_results(len(frames) + 6)
+    case.expect_results(len(frames) + 6)
     case.step()
 
 

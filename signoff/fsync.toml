@@ -99,4 +99,4 @@ reason = "the largest reciprocal is 65,532 and the largest quotient rounds 65,53
 [[coverage.exclude]]
 module = "update_unit"
 text = ["quotient_shift > 8'sd63"]
-reason = "every divisor is below 2^45 (16 terms of p.Gp up to 2^40, or 263 derivative energies up to 2^35), so the quotient shift is at most 15 + 44 = 59"
+reason = "every divisor is below 2^45 (16 terms of p.Gp up to 2^40, or the 263 squared 18-bit terms of the Gauss-Newton step's remaining energy E' up to 2^35 each), so the quotient shift is at most 15 + 44 = 59"

@@ -247,7 +247,8 @@ figures marked as the review's come from its own model. The others come from
        again, which costs 24 products a sample, and left out the last sweep of the solve and the
        tap write.
      - D is formed again in each pass, c is accumulated in the first pass and E' and N in the
-       third. The second held-taps step is dropped. About 23,570 cycles are estimated.
+       third. The second held-taps step is dropped. About 23,570 cycles were estimated and the
+       workload run measures 23,502.
      - The ``workload`` run's ``frame_cycles``, held to 24,960 by the sign-off as
        ``bench_frame_cycles``, and the unit bench's ``workload`` case
    * - PC-5

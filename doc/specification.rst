@@ -227,22 +227,25 @@ the one-tap landing by 0.01 sample, and 0.05 sample moved it by up to 0.18.
 Cycles
 ~~~~~~
 
-The cycles of one joint step are estimated by pass below.
+The cycles of one joint step by pass, as planned and as measured by the estimator's unit bench in
+its ``workload`` case, are below.
 
-==========================================================  ==============
-Pass                                                        Cycles
-==========================================================  ==============
-1, D, E and c at 24 products a sample                       about 1,125
-2, G z = c in 16 iterations of 66 and the last sweep        about 1,114
-3, e, D - S z, N and E' at about 40 products a sample       about 1,400
-Step, clamp and tap write                                   about 50
-One joint step                                              about 3,690
-==========================================================  ==============
+==========================================================  ==============  ==============
+Pass                                                        Planned         Measured
+==========================================================  ==============  ==============
+1, D, E and c at 24 products a sample                       about 1,125     1,088
+Load of c into the register file                            included        40
+2, G z = c in 16 iterations of 66 and the last sweep        about 1,114     1,074
+Reading z into the lanes                                    included        18
+3, e, D - S z, N and E' at about 40 products a sample       about 1,400     1,357
+Step, clamp and tap write                                   about 50        41
+One joint step                                              about 3,690     3,619
+==========================================================  ==============  ==============
 
-With 12 hypotheses of 16 iterations (19,860 cycles as built) and the result packet, an estimate is
-expected to take about 23,570 of the 24,960 cycles of a frame. This is an estimate until the
-testbench's workload run measures ``frame_cycles`` with the joint step. A second joint step does
-not fit.
+With 12 hypotheses of 16 iterations and the result packet, the testbench's workload run measures
+``frame_cycles`` at 23,502 of the 24,960 cycles of a frame (the unit bench counts 23,499 from its
+own start cycle). A second joint step does not fit with 12 hypotheses. With eight hypotheses, the
+most that have a Gram matrix at their own delay, two steps fit.
 
 Checks
 ~~~~~~
@@ -362,15 +365,35 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized from the cell area and the macro area at 62% starting utilization and an
-aspect ratio of 1.25:1 (width to height). The macro areas come from the kit's LEF:
+The outline was sized at RTL freeze and is frozen from then on, so that a later netlist is placed
+within it and the die area stays within the locked goal of 5,267,000 to 5,322,000 µm². It was set
+from the cells of the synthesized netlist ``22f573d8c40d`` after the scan swap, at 62% starting
+utilization and an aspect ratio of 1.25:1 (width to height). The macro areas come from the kit's
+LEF:
 
 - six 256x64 macros of 784.48 x 118.78 µm, 6 x 93,180.5 = 559,083 µm²
 - four 256x32 macros of 416.64 x 118.78 µm, 4 x 49,488.5 = 197,954 µm²
 
-The macros take 757,037 µm² in all. With the planned 2.0 mm² of cells the core is
-(2.0 + 0.757) / 0.62 = 4.447 mm², so the height is the square root of 4.447 / 1.25, or 1,886 µm,
-and the width 2,358 µm. The outline is computed again from the cell area of the first synthesis.
+The netlist has 2,237,670 µm² of cells, and the scan registers add 238,238 µm², so 2,475,908 µm²
+of cells and 757,037 µm² of macros must fit. At 62% the core needs 3,232,945 / 0.62 = 5,214,427 µm²,
+which at 1.25:1 is 2,553.04 µm wide and 2,042.44 µm high. Rounded up to whole sites (0.48 µm) and
+rows (3.78 µm), the core is 2,553.12 x 2,044.98 µm = 5,221,079 µm², at 61.9% and 1.248:1. A margin
+of 10.08 µm on the west and east sides and 11.34 µm on the south and north sides gives a die of
+2,573.28 x 2,067.66 µm = 5,320,668 µm².
+
+=====  ======================================  ==============
+Box    Corners (µm)                            Setting
+=====  ======================================  ==============
+Die    (0, 0) to (2,573.28, 2,067.66)          ``DIE_AREA``
+Core   (10.08, 11.34) to (2,563.20, 2,056.32)  ``CORE_AREA``
+=====  ======================================  ==============
+
+The flow takes both boxes as they stand and no longer sizes them from the netlist. The floorplan
+stage reports the starting utilization of the netlist that it is given, the density of each region
+and of each placement region, and it fails when a region exceeds 65%. A netlist that grows
+therefore shows up as a higher starting utilization and denser regions, not as a larger die. The
+floorplan check in CI holds the die and core to these settings, the die area to the goal and the
+core to 1.25:1, and fails when the starting utilization exceeds 65%.
 
 Rows
 ~~~~

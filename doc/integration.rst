@@ -9,73 +9,218 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
+Every figure in these notes is taken from layout run Q at commit ``f5c162b`` (final DEF SHA-256
+``1c151ed18056``). Most of them stand in the table under Figures, and the pin, timing and checksum
+tables are printed by ``make handoff-figures`` from the hand-off run itself, so that a new layout
+changes them in one pass.
+
 Views
 -----
 
-The views are built from the repository by make. ``make handoff`` builds all of them into
-``build/handoff/``, and each view also has a target of its own.
+``make handoff`` builds every view from the final stage of the flow into ``build/handoff/``, then
+reads each one back. A view that fails its read-back fails the make. The views are built, never
+committed, and ``build/handoff/SHA256SUMS`` lists their checksums once every read-back has passed.
 
-=====================  ========================  ==================================================
-View                   Target                    Contents
-=====================  ========================  ==================================================
-GDS                    ``make handoff-gds``      ``fsync.gds``, the merged layout of the block,
-                                                 cells and SRAMs included
-LEF                    ``make handoff-lef``      ``fsync.lef``, an abstract with the outline, signal
-                                                 pins on Metal2 and Metal3, TopMetal1 supply pins
-                                                 and obstructions over Metal1 to Metal5
-Liberty                ``make handoff-liberty``  ``fsync_slow.lib`` (1.08 V, 125 C) and
-                                                 ``fsync_fast.lib`` (1.32 V, -40 C), timing models
-                                                 of the functional mode on extracted parasitics
-Netlist                ``make handoff-netlist``  ``fsync.v``, the final netlist after routing, scan
-                                                 chains included, without supply pins
-SPEF                   ``make handoff-spef``     ``fsync_slow.spef`` and ``fsync_fast.spef``,
-                                                 parasitics extracted from the routed block
-SDC                    ``make handoff-sdc``      ``sdc/func.sdc`` and ``sdc/shift.sdc`` for the
-                                                 two modes, with the ``sdc/fsync.tcl`` that both
-                                                 read, each headed by its commit
-Run records            none                      Table of runs in ``runs/`` and a record of each
-                                                 run that decided something
-=====================  ========================  ==================================================
+============  ============================================  ==================================================
+View          How it is made                                How it is read back
+============  ============================================  ==================================================
+GDS           ``fsync.gds``. The final stage merges the     The top cell is ``fsync`` alone and spans the
+              routed DEF with the kit's cell and SRAM       DEF's outline. Every cell is placed as often as
+              layouts in KLayout.                           the DEF places it and equals the kit's layout in
+                                                            extent and in shapes per layer. No shape lies on
+                                                            TopMetal2.
+LEF           ``fsync.lef``. Abstract of the final          Read with the kit's technology LEF. Class BLOCK,
+              database, with its TopMetal1 obstruction      signal pins on Metal1 to Metal5 on the sides of
+              left out.                                     the port table, ``core_clk`` within 450 µm of the
+                                                            southwest corner, supply pins on TopMetal1 alone,
+                                                            obstructions on exactly Metal1 to Metal5 and
+                                                            nothing on TopMetal2.
+Liberty       ``fsync_slow.lib`` and ``fsync_fast.lib``.    Both models are read together, with the LEF's
+              The static timer writes each model in a       signal pins and a fast clock-to-output at most 0.8
+              session with its corner alone loaded, on      of the slow one. Each model is then timed at its
+              that corner's SPEF and the functional         corner with the same port constraints as the block
+              constraints without driving cells.            itself, and must agree with it within 20 ps at
+                                                            every pin.
+Netlist       ``fsync.v``. Final netlist after routing,     Every instance equals a DEF component by name and
+              scan chains included, without supply pins.    cell, only cells without signal pins (fill) are
+                                                            left out, and the ports equal the DEF's pins.
+SPEF          ``fsync_slow.spef`` and ``fsync_fast.spef``.  Read by the timer in the constraints' read-back.
+              Extraction of the routed block with the       Every net with a load must have parasitics.
+              kit's rules, one corner a session.
+SDC           ``sdc/func.sdc`` and ``sdc/shift.sdc``. Each  Read in a fresh timing session with the netlist,
+              mode's constraints are read in a timing       the SPEF and the kit's libraries, with no warning,
+              session of the routed block at both corners,  error or unmatched object. The worst setup and
+              and the reference pins of the port budgets    hold slack at both corners must equal that of the
+              are written in, so the file needs nothing     source constraints to 0.5 ps.
+              but the kit.
+Run records   The table of runs in ``runs/`` and a record   None.
+              of each run that decided something.
+============  ============================================  ==================================================
 
-Place the block unrotated (R0). Its TopMetal1 straps must run north-south so that the chip's
-east-west TopMetal2 straps cross them, and the pin sides below assume that orientation.
+Each view also has a target of its own: ``make handoff-gds``, ``handoff-lef``, ``handoff-liberty``,
+``handoff-netlist``, ``handoff-spef`` and ``handoff-sdc``. ``make handoff-sums`` prints the
+checksums. Set ``HANDOFF_DIR`` to write the views elsewhere and ``HANDOFF_FINAL`` to take them from a
+copy of the final stage.
 
-Pins and connection
--------------------
+The kit's extraction rules hold a single nominal model, so the two SPEF files hold the same
+parasitics. Both SRAMs have slow, typical and fast Liberty views in the kit, so no figure here rests
+on a typical-only model.
 
-The input stream (``in_*``), ``sample_clk`` and ``sample_rst_n`` are on the west edge, south of
-the block's middle, beside the front end. The derotated stream (``ds_*``) leaves low on the east
-edge, and the estimate port (``est_*``) higher on the east edge. ``core_clk``, ``core_rst_n`` and
-the scan and test pins are on the south edge, west of the history row. The exact positions are in
-the LEF. The LEF obstructs Metal1 to Metal5 over the whole block and shows the TopMetal1 supply
-straps as pins, so keep chip signal wiring off TopMetal1 over the block and cross it on TopMetal2.
+The constraint files name the commit they were written at, so their checksums change with every
+commit. Checksums of run Q, with the constraints written at commit ``7c6a054``:
 
-The port budgets in *Specification*, section Clocks, resets and modes, are the timing that the
-chip must meet at the pins. They count from the mean clock arrival at the block's registers, which
-the Liberty models include. The block was signed off with every data port driven by
-``sg13g2_buf_4`` and loaded with 20 fF, and each clock pin driven by ``sg13g2_buf_8``. The models
-leave the driver out, so the chip's timing run adds its own drivers.
+===================  ========================
+File                 SHA-256, first 16 digits
+===================  ========================
+``fsync.gds``        ``9da1395db832a18a``
+``fsync.lef``        ``0f147800cf95e83b``
+``fsync_slow.lib``   ``5ec1dab09fb39a84``
+``fsync_fast.lib``   ``de2948e8fab28a52``
+``fsync.v``          ``a6e8323ed2081113``
+``fsync_slow.spef``  ``67be33671e7c9200``
+``fsync_fast.spef``  ``67be33671e7c9200``
+``sdc/func.sdc``     ``98c965b3aac91463``
+``sdc/shift.sdc``    ``8314c4bd5d30f8c8``
+===================  ========================
 
-Clocks and resets
------------------
+Placement and pins
+------------------
 
-Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz. The block's own
-tree brings it to every sink, SRAM clock pins included, so balance the chip's tree against the
-insertion delay that the Liberty models give for ``core_clk``. ``sample_clk`` comes from the
-demodulator front end at 80 MHz and is asynchronous to ``core_clk``. Both clocks run at 20 MHz in
-scan shift.
+The block is 2,573.28 µm wide and 2,067.66 µm high, with its origin at the southwest corner. Place
+it unrotated (R0). Its TopMetal1 straps then run north-south so that the chip's east-west TopMetal2
+straps cross them, and the pin sides below hold.
+
+Every signal pin lies on one edge. Positions are the pin centres along that edge, measured from the
+southwest corner (x on the south edge, y on the east and west edges), in run Q.
+
+================  ====  =====  ======  =================  ==========  =================
+Port              Bits  Side   Layer   Position (µm)      Clock       Budget
+================  ====  =====  ======  =================  ==========  =================
+``ds_data``       32    east   Metal3  148.68 to 304.92   core_clk    3.0 ns
+``ds_frame``      1     east   Metal3  309.96             core_clk    3.0 ns
+``ds_valid``      1     east   Metal3  315.00             core_clk    3.0 ns
+``ds_ready``      1     east   Metal3  320.04             core_clk    3.0 ns
+``est_data``      64    east   Metal3  913.08 to 1230.60  core_clk    3.0 ns
+``est_last``      1     east   Metal3  1235.22            core_clk    3.0 ns
+``est_valid``     1     east   Metal3  1240.26            core_clk    3.0 ns
+``est_ready``     1     east   Metal3  1245.30            core_clk    3.0 ns
+``core_clk``      1     south  Metal2  49.92                          clock
+``core_rst_n``    1     south  Metal2  55.20                          asynchronous
+``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
+``test_mode``     1     south  Metal2  105.12                         static
+``scan_in``       8     south  Metal2  110.40 to 145.44   chain's     20% of the period
+``scan_out``      8     south  Metal2  150.72 to 185.76   chain's     20% of the period
+``sample_clk``    1     west   Metal3  141.12                         clock
+``sample_rst_n``  1     west   Metal3  146.16                         asynchronous
+``in_data``       32    west   Metal3  151.20 to 307.44   sample_clk  5.0 ns
+``in_type``       2     west   Metal3  312.48 to 317.52   sample_clk  5.0 ns
+``in_valid``      1     west   Metal3  322.56             sample_clk  5.0 ns
+``in_ready``      1     west   Metal3  327.60             sample_clk  5.0 ns
+================  ====  =====  ======  =================  ==========  =================
+
+A budget is the input or output delay outside the block, counted from the mean clock arrival at
+the block's registers, as *Specification*, section Clocks, resets and modes, derives. The scan
+ports' share is of the shift period, 10 ns at 20 MHz, and each scan port takes the clock of its
+chain. ``scan_en`` and ``test_mode`` are static within a mode.
+
+The LEF obstructs Metal1 to Metal5 over the whole block and shows the TopMetal1 supply straps as
+pins. Keep chip signal wiring off TopMetal1 over the block and cross it on TopMetal2.
+
+Timing at the pins
+------------------
+
+The tables give, for every port, the timing seen at the block's pins relative to the edge at its
+clock pin, both from the routed block's own timing and from its Liberty model at the same corner.
+Each input has its setup and hold time, and each output its latest and earliest clock-to-output
+delay. Every figure was measured in run Q with a 0.1 ns transition at the inputs, 20 fF on the
+outputs and no external delay. The input figures carry the block's 5% on-chip variation and the
+output figures none, as the models do (see What the timing models leave out). The columns headed
+"model" come from the model, the others from the block.
+
+================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
+Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model  Hold fast  model
+================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
+``ds_ready``      core_clk    0.530       0.528  1.327      1.327   0.123       0.121  0.722      0.722
+``est_ready``     core_clk    0.661       0.661  1.308      1.308   0.193       0.193  0.691      0.691
+``scan_in[0:6]``  core_clk    0.411       0.410  1.672      1.672   0.022       0.021  0.870      0.871
+``in_data``       sample_clk  1.600       1.600  -0.020     -0.020  0.632       0.632  0.019      0.019
+``in_type``       sample_clk  1.332       1.332  -0.066     -0.066  0.531       0.531  0.002      0.002
+``in_valid``      sample_clk  2.470       2.470  -0.647     -0.647  1.048       1.048  -0.248     -0.248
+``scan_in[7]``    sample_clk  0.270       0.269  -0.046     -0.046  0.094       0.093  0.007      0.006
+================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
+
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+``ds_data``        core_clk    3.425        3.426  2.850          2.850  1.603        1.604  1.328          1.327
+``ds_frame``       core_clk    3.133        3.133  3.030          3.030  1.456        1.456  1.397          1.397
+``ds_valid``       core_clk    3.069        3.070  2.974          2.974  1.430        1.431  1.375          1.375
+``est_data``       core_clk    4.094        4.094  3.144          3.144  1.812        1.812  1.435          1.435
+``est_last``       core_clk    3.483        3.484  3.335          3.335  1.582        1.583  1.508          1.508
+``est_valid``      core_clk    3.586        3.587  3.433          3.433  1.622        1.623  1.545          1.545
+``scan_out[0:6]``  core_clk    3.526        3.527  3.235          3.234  1.564        1.565  1.435          1.435
+``in_ready``       sample_clk  1.954        1.956  1.719          1.719  0.842        0.842  0.736          0.736
+``scan_out[7]``    sample_clk  1.419        1.421  1.351          1.351  0.621        0.621  0.591          0.591
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+
+Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
+delays ``core_clk`` by about 2 ns at the slow corner, so an input must stay stable for that long
+after the edge at the pin. Your clock tree makes up for it by clocking the driving registers about
+as late as the block's own (see Clocks).
+
+Clocks
+------
+
+Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz. The pin is on the
+south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
+pins included.
+
+The Liberty models carry the block's clock latency in every arc, so a timing run on the models
+sees it without any setting of yours. If you balance your tree by hand, clock the
+chip's registers that exchange data with the block at the block's mean arrival, from which the
+port budgets count. The Figures table gives it at both corners, with the latest and earliest sinks
+of the block's tree. ``sample_clk`` comes from the demodulator front end at 80 MHz and is
+asynchronous to ``core_clk``. Both clocks run at 20 MHz in scan shift.
+
+Power
+-----
+
+The block's supply pins are its north-south TopMetal1 straps, 2.2 µm wide. VDD and VSS alternate
+37.8 µm apart, so each net repeats every 75.6 µm, starting with VDD at x = 23.68 µm. Run the chip's
+TopMetal2 straps east-west across the block, one VDD strap and one VSS strap in every 200 µm, and
+connect them to the TopMetal1 straps of the same net at every crossing. The static IR-drop
+analysis of the block assumed exactly these crossings as its ideal sources:
+
+=====  =================================  =====================  ====================
+Net    TopMetal2 straps at y (µm)         Crossings (sources)    Worst static drop
+=====  =================================  =====================  ====================
+VDD    100, 300, 500 and so on to 1,900   344                    see Figures
+VSS    200, 400, 600 and so on to 2,000   343                    see Figures
+=====  =================================  =====================  ====================
+
+The block's limit is 3% of the supply (36 mV) on each rail, and it covers only the drop inside the
+block, from the crossings down to the cells. The drop of the chip's grid, from the pads to the
+crossings, comes on top of it, because the drops of the levels add. Hold the chip's own grid to its
+total budget less the block's 3%. The block measured well under its share (see Figures), but the
+share is what it is signed off against, so budget the chip with the full 3%.
+
+Resets and test
+---------------
 
 Both resets are asynchronous and active low. The block synchronizes each reset into both of its
 domains, so you can release either one at any time relative to either clock and need no
-synchronizer outside the block. The minimum assertion time and what each reset does are given in
-*Interface*, section Resets.
+synchronizer outside the block. Hold each reset for at least four cycles of its own clock. What
+each reset does is given in *Interface*, section Resets.
 
-Scan
-----
+The block has full scan in eight chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and
+each chain lies in one clock domain:
 
-The block has full scan in eight chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
-``sample_clk``, so each chain lies in one domain. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``.
+=========  ===========  ====================
+Chains     Clock        Flops in each chain
+=========  ===========  ====================
+0 to 6     core_clk     2,262 or 2,263
+7          sample_clk   575
+=========  ===========  ====================
 
 ===========  ===========  =============  ==================================================
 Mode         ``scan_en``  ``test_mode``  Clocks
@@ -84,23 +229,24 @@ Functional   0            0              ``core_clk`` at 150 MHz, ``sample_clk``
 Scan shift   1            1              Both at 20 MHz
 ===========  ===========  =============  ==================================================
 
-``scan_en`` and ``test_mode`` are static within a mode. In shift the clock gates are held open
-through their test pins and the reset synchronizers are bypassed, so the reset pins act directly.
-The scan ports' budget is a fraction of the shift period, given in *Specification*. The SRAMs' BIST
-ports are tied inactive, so the memories are tested through the functional path.
+To shift the chains:
 
-Power
------
+#. Hold ``core_rst_n`` and ``sample_rst_n`` high (released) for the whole test. With
+   ``test_mode`` at 1 the reset synchronizers are bypassed, so a reset pin reaches every register
+   directly, and the shift constraints assume both pins released.
+#. Set ``test_mode`` and ``scan_en`` to 1. The clock gates are then held open through their test
+   pins.
+#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,263 on
+   ``core_clk``).
+#. Return ``scan_en`` and ``test_mode`` to 0, assert both resets, and release them as for a
+   power-up.
+#. Send the no-operation packet before any other packet, as after every reset (see Configuration
+   after reset).
 
-The block's supply pins are its north-south TopMetal1 straps, VDD and VSS. Run the chip's TopMetal2
-straps east-west across the block, one VDD and one VSS strap in every 200 µm, and connect them to
-the TopMetal1 straps of the same net at every crossing. The block's static IR drop was budgeted and
-is checked with these crossings as its sources.
-
-The block's limit of 3% of the supply (36 mV) on each rail covers only the drop inside the block,
-from the crossings down to the cells. The drop of the chip's grid, from the pads to the crossings,
-comes on top of it, because the drops of the levels add. Hold the chip's grid to the share of the
-chip's budget that remains after the block's 3%.
+A simulation of the final layout shifts a pattern through every chain and sees it arrive intact
+(scan check in the Figures table). Only the shift is signed off for test. Capture cycles, with
+``scan_en`` at 0 and ``test_mode`` at 1, are not a mode of the sign-off and were not timed. The
+SRAMs' BIST ports are tied inactive, so the memories are tested through the functional path.
 
 Configuration after reset
 -------------------------
@@ -124,24 +270,6 @@ The Gram matrices and ``B_SHIFT`` must share one scale, or the taps come out sca
 two. *Estimator*, section Scaling by the host, gives the rule, and the host functions described
 in *Estimator parts* build the matrices and every kind of packet.
 
-Hypothesis spacing
-~~~~~~~~~~~~~~~~~~
-
-The block refines the best hypothesis's delay by one joint Gauss-Newton step, which corrects a
-start error of only about 0.05 sample. Place the hypotheses so that one of them starts that close
-to the true delay:
-
-#. Choose up to eight delays 0.05 sample apart, or 0.1 at most, covering the whole span in which
-   you expect the delay.
-#. Give every delay a grid point of its own, and compute that grid point's Gram matrix at exactly
-   that delay.
-#. Keep ``GRID_STEP`` at least four times the spacing, so that the clamp at half of it leaves room
-   for a best hypothesis two spacings away. The reset value of 0.5 sample suits both spacings.
-#. Set ``GN_STEPS`` to 1, because a second step does not fit the frame with 12 hypotheses.
-
-*Specification*, section Delay refinement, gives how far the refined delay lands from the true
-delay for each spacing.
-
 Reading a result
 ----------------
 
@@ -149,8 +277,61 @@ Every estimate ends with one result packet of 19 words of 64 bits on ``est_data`
 ``est_last`` set on the last word. The fields and flags are given in *Interface*, section Result
 packet. Read word 0 first. The flags ``no_hypothesis``, ``grid_invalid``, ``gram_written`` and
 ``bad_packet`` tell you whether the taps and the delay can be used, and ``frames_skipped`` tells you
-that captured windows were replaced before an estimate could use them. While you hold ``est_ready`` low, the result
-waits in the block and no new estimate starts.
+that captured windows were replaced before an estimate could use them. While you hold ``est_ready``
+low, the result waits in the block and no new estimate starts.
+
+What the timing models leave out
+--------------------------------
+
+The models describe the block at its pins in the functional mode. Keep the following in mind when
+you time the chip with them:
+
+- Port drivers. The block was signed off with every data port driven by ``sg13g2_buf_4`` and each
+  clock pin by ``sg13g2_buf_8``, but the models are written without any driver, so that your own
+  drivers count in their place. Your timing run must set them.
+- Derates. The setup and hold arcs of the inputs carry the block's 5% on-chip variation, because
+  the model writer applies the derates of its session to them. The clock-to-output arcs carry none,
+  so your own derate applies to them as to any cell.
+- Exceptions. The model writer leaves out exceptions that name ``-through`` or ``-to``. Those of the
+  block lie on its inner crossings, which the model does not hold, so no arc at the pins is lost.
+  The reset pins carry recovery arcs only, because their removal is not checked.
+- Scan shift. There is no model of the ``shift`` mode. Time scan at the chip with the netlist,
+  its SPEF and ``sdc/shift.sdc``.
+- The SRAMs' insides. Every path into or out of an SRAM is timed against the kit's Liberty model of
+  the macro, an abstract of its timing, and the sign-off checks neither DRC nor LVS inside it.
+  Figures whose worst point lies at an SRAM pin, or that add up the SRAMs' currents, are marked as
+  estimates in the Figures table.
+
+Figures
+-------
+
+==================================  ============================================  ================
+Figure                              Value, run Q                                  Source
+==================================  ============================================  ================
+Outline                             2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
+Setup slack, ``func``, slow         0.103 ns                                      sign-off
+Hold slack, fast                    0.048 ns, into an SRAM's data pins            sign-off
+                                    (estimate)
+Setup, hold in the model sessions   0.116 ns slow, 0.036 ns fast                  hand-off
+``core_clk`` mean arrival           2.177 ns slow, 1.019 ns fast                  hand-off
+``sample_clk`` mean arrival         0.499 ns slow, 0.223 ns fast                  hand-off
+``core_clk`` insertion, slow        2.251 ns latest, 1.790 ns earliest at an      clock-tree check
+                                    SRAM clock pin (estimate)
+``core_clk`` insertion, fast        1.016 ns latest, 0.819 ns earliest at an      clock-tree check
+                                    SRAM clock pin (estimate)
+``core_clk`` skew                   0.460 ns slow, 0.198 ns fast (estimate)       clock-tree check
+Static IR drop, VDD and VSS         2.54 mV (0.21%) and 2.86 mV (0.24%), limit    sign-off
+                                    36 mV (estimate)
+Scan chain lengths                  2,262 or 2,263 flops in chains 0 to 6, 575    scan check
+                                    in chain 7
+==================================  ============================================  ================
+
+The sign-off is the whole ``signoff`` run recorded in *Whole sign-off runs*. The hand-off figures
+come from ``make handoff`` on the same layout, with the router's own extraction, and read setup
+13 ps above the sign-off and fast-corner hold 12 ps below it. The mean arrivals are those from
+which the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check
+``make check-scan``, both on the final DEF. The clock-tree check estimates the wires from
+placement and covers all 15,848 ``core_clk`` sinks, the ten SRAM clock pins included.
 
 Known limitations
 -----------------

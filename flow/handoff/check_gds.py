@@ -53,7 +53,7 @@ def flat_counts(layout):
     return counts
 
 
-def signature(layout, counts, cell):
+def signature(counts, cell):
     # Extent and flat shapes per layer
     return str(cell.bbox()), tuple(sorted(counts[cell.cell_index()].items()))
 
@@ -74,7 +74,6 @@ def main():
     print(f"gds: reading {args.gds}")
     layout = kdb.Layout()
     layout.read(args.gds)
-    dbu = layout.dbu
 
     # Check the top cell and its outline
     tops = [cell.name for cell in layout.top_cells()]
@@ -120,7 +119,7 @@ def main():
         library_counts = flat_counts(library)
         for cell in library.each_cell():
             if cell.name in masters:
-                kit[cell.name] = (library, signature(library, library_counts, cell))
+                kit[cell.name] = (library, signature(library_counts, cell))
     counts = flat_counts(layout)
     compared = 0
     for name in sorted(masters):
@@ -135,7 +134,7 @@ def main():
         if merged is None:
             failed.append(f"{name} is missing")
             continue
-        got = signature(layout, counts, merged)
+        got = signature(counts, merged)
         if got != wanted:
             failed.append(f"{name} differs from the kit's layout: extent {got[0]} against {wanted[0]}, "
                           f"{sum(n for _, n in got[1])} shapes against {sum(n for _, n in wanted[1])}")

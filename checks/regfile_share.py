@@ -6,10 +6,8 @@ import re
 import sys
 
 SHARE_LIMIT = 30.0
-AREA_LINE = re.compile(r"^place: register file (\d+(?:\.\d+)?) um2 of (\d+(?:\.\d+)?) um2 cells, "
-                       r"(\d+(?:\.\d+)?)%", re.M)
-SLACK_LINE = re.compile(r"^place: register file read paths to (\d+) endpoints, slow corner WNS (-?\d+(?:\.\d+)?) ns",
-                        re.M)
+REGFILE_LINE = re.compile(r"^place: register file area (\d+(?:\.\d+)?) um2 of (\d+(?:\.\d+)?) um2 cells "
+                          r"\((\d+(?:\.\d+)?)%\), worst read slack (-?\d+(?:\.\d+)?) ns at (\d+) endpoints$", re.M)
 
 
 def fail(message):
@@ -28,21 +26,20 @@ def main():
     text = open(args.log).read()
     if not re.search(r"^place: done$", text, re.M):
         fail(f"{args.log} does not show a finished placement")
-    areas = AREA_LINE.findall(text)
-    slacks = SLACK_LINE.findall(text)
-    if not areas:
-        fail(f"{args.log} gives no register file area")
-    if not slacks:
-        fail(f"{args.log} gives no register file read-path slack")
+    lines = REGFILE_LINE.findall(text)
+    if not lines:
+        fail(f"{args.log} gives no register file area and read slack")
 
     # Recompute the share from the areas
-    regfile_area, cell_area, printed_share = (float(value) for value in areas[-1])
+    regfile_area, cell_area, printed_share = (float(value) for value in lines[-1][:3])
     if cell_area <= 0 or regfile_area <= 0:
         fail(f"register file {regfile_area:.0f} um2 of {cell_area:.0f} um2 cells")
     share = 100 * regfile_area / cell_area
     if abs(share - printed_share) > 0.05:
         fail(f"the log prints {printed_share}% where its areas give {share:.2f}%")
-    endpoints, slack = slacks[-1]
+    slack, endpoints = lines[-1][3:]
+    if int(endpoints) == 0:
+        fail(f"{args.log} times no register file read path")
     print(f"register file: worst read-path slack {slack} ns over {endpoints} endpoints at the slow corner")
     verdict = "pass" if share <= SHARE_LIMIT else "FAIL"
     print(f"register file: {verdict}, {regfile_area:.0f} um2 of {cell_area:.0f} um2 cells, "

@@ -6,11 +6,11 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_reader import read_def, read_lef_sizes  # noqa: E402
 
-UTILIZATION = 62.0
 ASPECT = 1.25
 REGION_DENSITY_MAX = 65.0
 REGFILE_SHARE_MAX = 30.0
@@ -53,12 +53,26 @@ def setting(name):
     return value
 
 
-def check_settings(check):
+def die_area_goal(path):
+    with open(path, "rb") as source:
+        limits = tomllib.load(source)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "min" not in goals[0] or "max" not in goals[0]:
+        raise KeyError(f"die_area_um2 goal with min and max in {path}")
+    return float(goals[0]["min"]), float(goals[0]["max"])
+
+
+def check_settings(check, limits):
     print("settings")
-    check.expect(abs(float(setting("CORE_UTILIZATION")) - UTILIZATION) < 1e-6,
-                 f"CORE_UTILIZATION {setting('CORE_UTILIZATION')} is {UTILIZATION:.0f}")
-    check.expect(abs(1 / float(setting("CORE_ASPECT_RATIO")) - ASPECT) < 1e-6,
-                 f"CORE_ASPECT_RATIO {setting('CORE_ASPECT_RATIO')} gives {ASPECT}:1")
+    die = [float(value) for value in setting("DIE_AREA").split()]
+    core = [float(value) for value in setting("CORE_AREA").split()]
+    low, high = die_area_goal(limits)
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    check.expect(low <= area <= high, f"DIE_AREA {area:.0f} um2 within the goal {low:.0f} to {high:.0f} um2")
+    check.expect(die[0] <= core[0] < core[2] <= die[2] and die[1] <= core[1] < core[3] <= die[3],
+                 f"CORE_AREA {setting('CORE_AREA')} inside DIE_AREA {setting('DIE_AREA')}")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    check.expect(abs(aspect - ASPECT) < 0.01, f"CORE_AREA {aspect:.3f}:1, wanted {ASPECT}:1")
     low, high = setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER")
     check.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and
                  SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high),
@@ -70,7 +84,7 @@ def check_settings(check):
                  "scan chains 0 to 6 on core_clk, 7 on sample_clk")
     check.expect(float(setting("REGION_MAX_DENSITY")) <= REGION_DENSITY_MAX,
                  f"region density limit {setting('REGION_MAX_DENSITY')}%")
-    return halo
+    return halo, die, core
 
 
 def base_name(name):
@@ -418,11 +432,12 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="fsync")
+    parser.add_argument("--limits", default="signoff/fsync.limits.toml")
     args = parser.parse_args()
 
     check = Check()
     try:
-        halo = check_settings(check)
+        halo, die, core_setting = check_settings(check, args.limits)
         with open(args.plan) as source:
             plan = json.load(source)
         directions = {}
@@ -431,21 +446,25 @@ def main():
         print(f"reading {args.def_file}")
         design = read_def(args.def_file)
         print("outline")
+        check.expect(all(abs(a - b) < 0.01 for a, b in zip(design["die"], die)),
+                     f"die {' '.join(f'{v:.2f}' for v in design['die'])} um is DIE_AREA")
         core = core_box(design)
+        check.expect(all(abs(a - b) < 0.01 for a, b in zip(core, core_setting)),
+                     f"rows span {' '.join(f'{v:.2f}' for v in core)} um, CORE_AREA")
         aspect = (core[2] - core[0]) / (core[3] - core[1])
         check.expect(abs(aspect - ASPECT) < 0.01, f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
                                                   f"{aspect:.3f}:1")
         swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
         start = 100 * netlist_area(args.netlist, sizes, args.top, swaps) / ((core[2] - core[0]) * (core[3] - core[1]))
-        check.expect(abs(start - UTILIZATION) < 0.5, f"starting utilization {start:.2f}% of the core, "
-                                                     "synthesized cells after the scan swap and macros")
+        check.expect(start <= REGION_DENSITY_MAX, f"starting utilization {start:.2f}% of the core, synthesized "
+                                                  f"cells after the scan swap and macros (at most {REGION_DENSITY_MAX:.0f}%)")
         boxes = check_macros(check, design, sizes, halo)
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)
         check_routing(check, design)
         check_chains(check, design, directions)
         check_density(check, design, plan, sizes, classes)
-    except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
+    except (OSError, KeyError, ValueError, IndexError, TypeError, tomllib.TOMLDecodeError) as error:
         print(f"  FAIL  check could not run: {error!r}")
         check.failures += 1
     print(f"{check.passes} passed, {check.failures} failed")

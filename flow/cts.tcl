@@ -116,6 +116,7 @@ report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_
 report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 \
   >> $stage_dir/timing.rpt
 report_corners cts
+report_regfile cts
 report_clock_sinks cts core_clk
 report_clock_sinks cts sample_clk
 report_design_area

@@ -333,6 +333,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $slow_pins register clock pins over $::env(ECO_CLOCK_SLEW) ns"
 report_corners eco
+report_regfile eco
 report_design_area
 
 # Stop on what the change left

@@ -42,7 +42,8 @@ def read_lef(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                # A SITE line inside a macro ends with a semicolon and only names the macro's site
+                if words[0] in ("MACRO", "SITE") and len(words) > 1 and words[-1] != ";":
                     name = words[1]
                     kind = words[0]
                 elif words[0] == "SIZE" and name:
@@ -112,7 +113,7 @@ def hierarchical(name):
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
 
 
-def label_cells(cells, outputs, region_of):
+def label_cells(cells, outputs, region_of, default="C"):
     # Named cells and cells driving named nets seed the labels
     labels = [None] * len(cells)
     for index, (master, name, nets) in enumerate(cells):
@@ -145,7 +146,12 @@ def label_cells(cells, outputs, region_of):
                         labels[other] = labels[index]
                         following.append(other)
         front = following
-    return [label or ("(top)", "C") for label in labels]
+    return [label or ("(top)", default) for label in labels]
+
+
+def name_pattern(text):
+    # Only * is a wildcard, so brackets in instance names match as they are
+    return re.compile(".*".join(re.escape(part) for part in text.split("*")) + "$")
 
 
 def snap_up(value, step):
@@ -221,14 +227,15 @@ def main():
     if placed != len(macro_insts):
         sys.exit(f"floorplan: {len(macro_insts) - placed} macros are not in the row table")
 
-    # Size the core
-    # Starting utilization counts the cells as placed, scan registers included, because the scan
-    # swap alone adds about 10% to the synthesized cell area.
-    utilization = float(setting("CORE_UTILIZATION")) / 100
-    aspect = float(setting("CORE_ASPECT_RATIO"))
-    core_area = (placed_area + macro_area) / utilization
-    width = snap_up(math.sqrt(core_area / aspect), site_width)
-    height = snap_up(core_area / width, row_height)
+    # Frozen outline
+    die = numbers("DIE_AREA")
+    core = numbers("CORE_AREA")
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    if abs(width / site_width - round(width / site_width)) > 1e-6 or \
+            abs(height / row_height - round(height / row_height)) > 1e-6:
+        sys.exit(f"floorplan: core {width:.2f} x {height:.2f} um is not a whole number of sites and rows")
+    utilization = (placed_area + macro_area) / (width * height)
     gap = float(setting("MACRO_ROW_GAP"))
     halo_x, halo_y = numbers("MACRO_PLACE_HALO")
     east_space = float(setting("HISTORY_ROW_EAST_SPACE"))
@@ -240,10 +247,7 @@ def main():
     needed = max(row["width"] + 2 * halo_x for row in rows)
     needed = max(needed, rows[-1]["width"] + east_space + west_space)
     if needed > width:
-        # The rows set the width, so the utilization falls below the target
-        width = snap_up(needed, site_width)
-        height = snap_up(width * aspect, row_height)
-        print(f"floorplan: the macro rows need {needed:.1f} um of width, utilization falls")
+        sys.exit(f"floorplan: the macro rows need {needed:.1f} um of width, the core has {width:.1f} um")
 
     # Band heights for even density
     def blocked(row):
@@ -269,9 +273,6 @@ def main():
         sys.exit("floorplan: no height left for band C")
 
     # Stack rows from the south
-    margin_x, margin_y = numbers("CORE_MARGIN")
-    core = [margin_x, margin_y, margin_x + width, margin_y + height]
-    die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
     y = core[1]
     history["slab_box"] = [core[0], y, core[2], y + history["slab"]]
     y += history["slab"]
@@ -333,6 +334,137 @@ def main():
         densities[key] = 100 * scanned[key] / free
         report.append((key, area[key], scanned[key], total, free, densities[key]))
 
+    # Placement regions
+    fences = []
+    members = []
+    if setting("BAND_FENCES") == "1":
+        fence_density = float(setting("FENCE_DENSITY")) / 100
+        lane_patterns = setting("FENCE_LANE_CELLS").split()
+        lookup = []
+        for bank in range(4):
+            for lane in (2 * bank, 2 * bank + 1):
+                lookup += [(f"lanes_{bank}", name_pattern(p.replace("{lane}", str(lane)))) for p in lane_patterns]
+        for fence, variable in (("regfile", "FENCE_REGFILE_CELLS"), ("update", "FENCE_UPDATE_CELLS"),
+                                ("east", "FENCE_EAST_CELLS"), ("band_n", "REGION_N_CELLS"),
+                                ("band_s", "REGION_S_CELLS")):
+            if fence.startswith("band_") and fence[-1].upper() not in setting("FENCE_BANDS").split():
+                continue
+            lookup += [(fence, name_pattern(p)) for p in setting(variable).split()]
+        named = {name: next((fence for fence, pattern in lookup if pattern.match(name)), "")
+                 for _, name, _ in standard if hierarchical(name)}
+
+        # Followers join the one region whose registers their outputs reach
+        # The lane feed's operand registers are named by flattened vectors, so no pattern tells their
+        # lane, but each drives the multipliers of one lane alone.
+        followers = [name_pattern(p) for p in setting("FENCE_FOLLOW_CELLS").split()]
+        sinks = {}
+        for index, (master, _, nets) in enumerate(standard):
+            for pin, net in nets.items():
+                if pin not in outputs.get(master, ()):
+                    sinks.setdefault(net, []).append(index)
+        followed = 0
+        for index, (master, name, nets) in enumerate(standard):
+            if named.get(name, "x") or not any(pattern.match(name) for pattern in followers):
+                continue
+            reached = set()
+            front = [nets[pin] for pin in outputs.get(master, ()) if pin in nets]
+            seen = set()
+            while front and len(seen) < 20000 and len(reached) < 2:
+                following = []
+                for net in front:
+                    for sink in sinks.get(net, ()):
+                        if sink in seen:
+                            continue
+                        seen.add(sink)
+                        sink_master, sink_name, sink_nets = standard[sink]
+                        if hierarchical(sink_name):
+                            if named.get(sink_name):
+                                reached.add(named[sink_name])
+                            continue
+                        following += [sink_nets[pin] for pin in outputs.get(sink_master, ()) if pin in sink_nets]
+                front = following
+            if len(reached) == 1 and not front:
+                named[name] = reached.pop()
+                followed += 1
+        print(f"floorplan: {followed} follower cells join the region that their outputs reach")
+
+        def fence_of(name):
+            return named.get(name, "")
+
+        # Label every cell, anonymous logic by its neighbours
+        fence_area = {}
+        for (master, name, _), (_, fence) in zip(standard, label_cells(standard, outputs, fence_of, "")):
+            if not fence:
+                continue
+            scan_master = swaps.get(master, master)
+            fence_area[fence] = fence_area.get(fence, 0.0) + masters[scan_master][0] * masters[scan_master][1]
+            members.append((fence, name))
+
+        def grid_y(value, up):
+            rows_from_core = (value - core[1]) / row_height
+            return core[1] + row_height * (math.ceil(rows_from_core - 1e-9) if up else math.floor(rows_from_core + 1e-9))
+
+        # Units held at the east end, if any
+        boxes = {}
+        east = core[2]
+        if fence_area.get("east"):
+            east = snap_down(core[2] - fence_area["east"] / fence_density / (band_c_box[3] - band_c_box[1]),
+                             site_width)
+            boxes["east"] = [[east, band_c_box[1], core[2], band_c_box[3]]]
+
+        # Lanes in front of their Gram bank's pins
+        # Each pair takes its half of band C's width, from the Gram gap to the west or east end,
+        # because strips only as wide as the Gram macros left no room between them.
+        grams = {m["short"]: m for row in (gram_north, gram_south) for m in row["macros"]}
+        centre = snap_down((grams["u_gram0"]["x"] + grams["u_gram0"]["width"] + grams["u_gram1"]["x"]) / 2, site_width)
+        for bank in range(4):
+            macro = grams[f"u_gram{bank}"]
+            x1, x2 = (core[0], centre) if bank % 2 == 0 else (centre, east)
+            depth = fence_area.get(f"lanes_{bank}", 0.0) / fence_density / (x2 - x1)
+            if bank < 2:
+                top = grid_y(macro["y"] - halo_y, False)
+                boxes[f"lanes_{bank}"] = [[x1, grid_y(top - depth, False), x2, top]]
+            else:
+                bottom = grid_y(macro["y"] + macro["height"] + halo_y, True)
+                boxes[f"lanes_{bank}"] = [[x1, bottom, x2, grid_y(bottom + depth, True)]]
+
+        # Register file between the lanes, west of the update unit if that is held, else at the centre
+        low = max(boxes[f"lanes_{bank}"][0][3] for bank in (2, 3))
+        high = min(boxes[f"lanes_{bank}"][0][1] for bank in (0, 1))
+        if high - low < 10 * row_height:
+            sys.exit(f"floorplan: the lane regions leave {high - low:.1f} um of band C between them")
+        regfile_width = fence_area.get("regfile", 0.0) / fence_density / (high - low)
+        if fence_area.get("update"):
+            update = snap_down(east - fence_area["update"] / fence_density / (high - low), site_width)
+            regfile = snap_down(update - regfile_width, site_width)
+            if regfile < core[0]:
+                sys.exit(f"floorplan: the register file and update unit need {core[0] - regfile:.1f} um more "
+                         f"width between the lane regions")
+            boxes["update"] = [[update, low, east, high]]
+            boxes["regfile"] = [[regfile, low, update, high]]
+        else:
+            half = snap_up(regfile_width / 2, site_width)
+            boxes["regfile"] = [[centre - half, low, centre + half, high]]
+        for band in setting("FENCE_BANDS").split():
+            boxes[f"band_{band.lower()}"] = [regions[band]]
+
+        # Density over the free rows of each region
+        macro_boxes = [[m["x"] - halo_x, m["y"] - halo_y, m["x"] + m["width"] + halo_x, m["y"] + m["height"] + halo_y]
+                       for row in rows for m in row["macros"]]
+
+        def overlap(a, b):
+            return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+        for fence in ("lanes_0", "lanes_1", "lanes_2", "lanes_3", "regfile", "update", "east", "band_n", "band_s"):
+            if fence not in boxes:
+                continue
+            free = sum((box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, m) for m in macro_boxes)
+                       for box in boxes[fence])
+            area_in = fence_area.get(fence, 0.0)
+            fences.append({"name": fence, "boxes": [[round(v, 3) for v in box] for box in boxes[fence]],
+                           "cells": area_in, "count": sum(1 for f, _ in members if f == fence),
+                           "density": 100 * area_in / free})
+
     # Write the plan
     os.makedirs(args.out, exist_ok=True)
     plan = {
@@ -344,7 +476,7 @@ def main():
         "regions": regions, "region_cells": area, "region_density": densities,
         "rows": [{key: row[key] for key in ("name", "cell", "orient", "slab_box", "macros", "x_min", "x_max")}
                  for row in rows],
-        "gaps": gaps,
+        "gaps": gaps, "fences": fences,
     }
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
@@ -363,15 +495,25 @@ def main():
         out.write("set plan_regions {")
         out.write(" ".join(f"{key} {{{' '.join(f'{v:.3f}' for v in box)}}}" for key, box in regions.items()))
         out.write("}\n")
+        out.write(f"set plan_utilization {100 * utilization:.2f}\n")
+        out.write("set plan_density {" + " ".join(f"{key} {value:.2f}" for key, value in densities.items()) + "}\n")
+        out.write("set plan_fences {\n")
+        for fence in fences:
+            boxes_text = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in fence["boxes"])
+            out.write(f"  {{{fence['name']} {{{boxes_text}}} {fence['cells']:.0f} {fence['density']:.2f}}}\n")
+        out.write("}\n")
+    with open(os.path.join(args.out, "fences.txt"), "w") as out:
+        for fence, name in members:
+            out.write(f"{fence} {name}\n")
 
     # Report the arithmetic
     lines = [
         f"cell area            {cell_area:12.0f} um2",
         f"cells with scan      {placed_area:12.0f} um2",
         f"macro area           {macro_area:12.0f} um2",
-        f"core at {100 * utilization:.0f}%          {core_area:12.0f} um2 -> {width:.2f} x {height:.2f} um "
-        f"({width / height:.3f}:1, {100 * (placed_area + macro_area) / (width * height):.1f}%)",
-        f"die                  {die[2]:.2f} x {die[3]:.2f} um",
+        f"die                  {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2",
+        f"core                 {width:.2f} x {height:.2f} um, {width * height:.0f} um2, {width / height:.3f}:1",
+        f"starting utilization {100 * utilization:.1f}% (cells with scan and macros)",
         f"free area            {free_total:12.0f} um2, even density {100 * density:.1f}%",
         f"band heights         N {band_n:.2f}  C {band_c:.2f}  S {band_s:.2f} um, macro slabs {slabs:.2f} um",
         "",
@@ -379,6 +521,11 @@ def main():
     ]
     for key, cells_in, with_scan, total, free, percent in report:
         lines.append(f"{key:6} {cells_in:10.0f} {with_scan:10.0f} {total:10.0f} {free:11.0f} {percent:8.1f}%")
+    if fences:
+        lines += ["", "fence      cells   with scan   density  boxes"]
+        for fence in fences:
+            lines.append(f"{fence['name']:8} {fence['count']:7} {fence['cells']:11.0f} {fence['density']:8.1f}%  " +
+                         " ".join("(" + " ".join(f"{v:.1f}" for v in box) + ")" for box in fence["boxes"]))
     lines += ["", "row         orient  x from     x to      y"]
     for row in rows:
         lines.append(f"{row['name']:11} {row['orient']:6} {row['x_min']:8.2f} {row['x_max']:8.2f} "
@@ -388,7 +535,7 @@ def main():
         lines.append(f"{unit:32} {region:6} {count:7} {unit_area:10.0f}")
     with open(os.path.join(args.out, "plan.rpt"), "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:15]))
+    print("\n".join(lines[:lines.index("row         orient  x from     x to      y") - 1]))
 
     # Hold every region to its limit
     limit = float(setting("REGION_MAX_DENSITY"))

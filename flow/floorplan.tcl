@@ -65,6 +65,16 @@ foreach gap $plan_gaps {
 source $stage_dir/pins.tcl
 puts "floorplan: [llength [$block getBTerms]] pins placed"
 
+# Starting utilization and densities
+puts [format "floorplan: starting utilization %.1f%%, cells with scan and macros in the core" $plan_utilization]
+foreach {region density} $plan_density {
+  puts [format "floorplan: region %s density %.1f%% at the start" $region $density]
+}
+foreach fence $plan_fences {
+  lassign $fence name boxes cells density
+  puts [format "floorplan: placement region %s, %.0f um2 of cells, density %.1f%% at the start" $name $cells $density]
+}
+
 # Save the stage
 report_design_area
 write_db $stage_dir/$::env(DESIGN_NAME).odb

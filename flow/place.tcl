@@ -75,6 +75,64 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $pinned] SRAM output registers placed at their pins"
 
+# Placement regions
+# The scan stage made the registers anew, so the regions take their cells here, not at the floorplan.
+set groups [dict create]
+foreach fence $plan_fences {
+  lassign $fence name boxes
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+  }
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+set members [open $::env(FLOW_DIR)/floorplan/fences.txt]
+set fenced [dict create]
+set gone 0
+while {[gets $members line] >= 0} {
+  set split [string first " " $line]
+  set name [string range $line 0 [expr {$split - 1}]]
+  set inst [$block findInst [string range $line [expr {$split + 1}] end]]
+  if {$inst eq "NULL"} {
+    incr gone
+    continue
+  }
+  [dict get $groups $name] addInst $inst
+  dict lappend fenced $name [$inst getName]
+}
+close $members
+puts "place: [llength [concat {*}[dict values $fenced]]] cells in [dict size $groups] placement regions,\
+  $gone of the plan's cells no longer in the netlist"
+
+# Count region members outside their boxes
+proc report_fences {block fenced boxes_of stage} {
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name names} $fenced {
+    set outside 0
+    set count 0
+    foreach inst_name $names {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      incr count
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set inside 0
+      foreach bounds [lindex [lsearch -inline -index 0 $boxes_of $name] 1] {
+        lassign $bounds x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set inside 1
+        }
+      }
+      incr outside [expr {!$inside}]
+    }
+    puts "place: $stage, placement region $name, $count cells, $outside outside its boxes"
+  }
+}
+
 # Global placement
 set placement_options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -85,6 +143,20 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$placement_options
 puts "place: global placement done"
+report_fences $block $fenced $plan_fences "global placement"
+
+# Release the regions
+# Legalization keeps every cell without a region out of a region's rows, and the regions cover
+# nearly all rows, so the buffers of the repairs below would find no site. The cells keep the
+# places that global placement gave them, and the report at the end counts those that moved out.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Free the SRAM output registers
 foreach name $pinned {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -198,17 +270,13 @@ dict for {unit entry} $units {
 }
 close $failing
 
-# Register file read paths
-set read_registers [get_pins "$::env(REGFILE_INSTANCE)/rd_*/D"]
-lassign [corner_slack max slow -to $read_registers] worst total count
-puts [format "place: register file read paths to %d endpoints, slow corner WNS %.3f ns TNS %.3f ns" \
-  [llength $read_registers] $worst $total]
-report_checks -path_delay max -scenes slow -to $read_registers -format end -group_path_count 3 -digits 3
+# Register file
+report_checks -path_delay max -scenes slow -to [get_pins "$::env(REGFILE_INSTANCE)/rd_*/D"] -format end \
+  -group_path_count 3 -digits 3
+report_regfile place
 
 # Area and utilization
 report_design_area
-set total_area 0.0
-set regfile_area 0.0
 set region_cells [dict create N 0.0 C 0.0 S 0.0]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -217,10 +285,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set total_area [expr {$total_area + $area}]
-  if {[string first "$::env(REGFILE_INSTANCE)/" [$inst getName]] == 0} {
-    set regfile_area [expr {$regfile_area + $area}]
-  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -231,9 +295,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "place: register file %.0f um2 of %.0f um2 cells, %.1f%% (limit %s%%)" \
-  $regfile_area $total_area [expr {100 * $regfile_area / $total_area}] $::env(REGFILE_MAX_AREA_PCT)]
-
 # Density by region, over the row area inside it
 foreach {region bounds} $plan_regions {
   lassign $bounds x1 y1 x2 y2
@@ -249,6 +310,9 @@ foreach {region bounds} $plan_regions {
   puts [format "place: region %s cells %.0f um2 rows %.0f um2 density %.1f%%" $region \
     [dict get $region_cells $region] $row_area [expr {100 * [dict get $region_cells $region] / $row_area}]]
 }
+
+# Region members after the repairs
+report_fences $block $fenced $plan_fences legal
 
 # Congestion estimate
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

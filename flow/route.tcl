@@ -21,6 +21,12 @@ puts "route: global route done without overflow"
 # Timing on global routes
 estimate_parasitics -global_routing
 report_corners "route: global"
+report_regfile "route: global"
+
+# Write the first global routes
+# The Gram row crossings are counted on these by checks/gram_crossings.py.
+write_guides $stage_dir/global_first.guide
+write_def $stage_dir/global_first.def
 
 # Buffer the ports
 # The ports are buffered here rather than before global placement. Buffered there, they moved the
@@ -51,6 +57,16 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   }
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
+report_regfile "route: repaired"
+write_guides $stage_dir/global_repaired.guide
+write_def $stage_dir/global_repaired.def
+
+# Stop after global routing when asked
+# The stage then writes no database, so make runs it again in full next time.
+if {[info exists ::env(ROUTE_STOP_AFTER)] && $::env(ROUTE_STOP_AFTER) eq "global"} {
+  puts "route: stopped after global routing, as ROUTE_STOP_AFTER asks"
+  exit
+}
 
 # Stop before detailed routing on a far miss
 # Global routes read setup about 0.6 ns worse than extracted wires, so the limit allows for that.
@@ -100,5 +116,6 @@ report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_
   >> $stage_dir/timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 report_corners route
+report_regfile route
 report_design_area
 puts "route: done"

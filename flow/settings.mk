@@ -6,6 +6,7 @@ export PLATFORM = ihp-sg13g2
 export NUM_CORES = 8
 export SYNTH_NETLIST_FILES ?= build/synth/fsync.v
 export SDC_FILE ?= constraints/func.sdc
+export REGFILE_INSTANCE = u_estimator.u_regfile
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -27,14 +28,15 @@ export LAYER_RC = Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 
 export SIGNAL_WIRE_RC_LAYERS = Metal2 Metal3
 export CLOCK_WIRE_RC_LAYERS = Metal4 Metal5
 
-DESIGN_VARS = DESIGN_NAME PLATFORM NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
+DESIGN_VARS = DESIGN_NAME PLATFORM NUM_CORES REGFILE_INSTANCE TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
   FAST_LIB_FILES PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_RC \
   SIGNAL_WIRE_RC_LAYERS CLOCK_WIRE_RC_LAYERS
 
 # Floorplan
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.8
-export CORE_MARGIN = 10.08 11.34
+# The outline is frozen at run Q's, so that a changed netlist is placed within it. The specification
+# derives it from the cells after the scan swap and the macros, at 62% and 1.25:1.
+export DIE_AREA = 0 0 2573.28 2067.66
+export CORE_AREA = 10.08 11.34 2563.2 2056.32
 export MACRO_PLACE_HALO = 10 10
 export MACRO_ROW_GAP = 40
 export HISTORY_ROW_EAST_SPACE = 120
@@ -45,13 +47,31 @@ export BAND_EDGE_MARGIN = 4
 export REGION_MAX_DENSITY = 65
 export REGION_N_CELLS = u_pilot* *u_farrow*
 export REGION_S_CELLS = u_frontend* u_history* u_sample_history* u_reset*
+
+# Placement regions
+# Held to the plan's regions (BAND_FENCES = 1), the units crossed the Gram rows less than half as
+# often and hardly ever went round a row's end, but the bands stretched the update unit, the
+# sequencer and the Farrow resampler, and setup missed by 1.2 ns after repair on the global routes
+# (run T). The flow leaves the units free until that is solved. Each Gram bank feeds two lanes,
+# which are held in front of its pins with their share of the lane feed ({lane} stands for the lane
+# number), and lane feed registers that no pattern names follow the lane they drive.
+export BAND_FENCES = 0
+export FENCE_DENSITY = 60
+export FENCE_LANE_CELLS = u_estimator.g_lane[{lane}].* u_estimator.u_lane_feed.g_taps[{lane}].* \
+  u_estimator.u_lane_feed.*_line[{lane}][*
+export FENCE_FOLLOW_CELLS = u_estimator.u_lane_feed.*
+export FENCE_REGFILE_CELLS = $(REGFILE_INSTANCE)/*
+export FENCE_UPDATE_CELLS = u_estimator.u_update_unit.*
+export FENCE_EAST_CELLS = u_estimator.u_sequencer.* u_estimator.u_result_pack.*
+export FENCE_BANDS = N S
 export MAKE_TRACKS = Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 \
   Metal5 0.48 0.42 TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
 
-FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO MACRO_ROW_GAP \
+FLOORPLAN_VARS = DIE_AREA CORE_AREA MACRO_PLACE_HALO MACRO_ROW_GAP \
   HISTORY_ROW_EAST_SPACE HISTORY_ROW_WEST_SPACE BAND_N_MIN_HEIGHT BAND_S_MIN_HEIGHT BAND_EDGE_MARGIN \
-  REGION_MAX_DENSITY REGION_N_CELLS \
-  REGION_S_CELLS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH CORE_CLOCK_PIN_REACH SCAN_FLOP_MAP
+  REGION_MAX_DENSITY REGION_N_CELLS REGION_S_CELLS BAND_FENCES FENCE_DENSITY FENCE_LANE_CELLS \
+  FENCE_FOLLOW_CELLS FENCE_REGFILE_CELLS FENCE_UPDATE_CELLS FENCE_EAST_CELLS FENCE_BANDS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH \
+  CORE_CLOCK_PIN_REACH SCAN_FLOP_MAP
 
 # Pins
 export IO_PLACER_H = Metal3
@@ -93,15 +113,12 @@ export SETUP_SLACK_MARGIN = 0.2
 export MAX_WIRE_LENGTH = 400
 export TIE_SEPARATION = 1
 export TNS_END_PERCENT = 100
-export REGFILE_INSTANCE = u_estimator.u_regfile
-export REGFILE_MAX_AREA_PCT = 30
 export REPORT_PATH_COUNT = 10
 export PLACE_WNS_LIMIT_PCT = 5
 
 PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED SETUP_SLACK_MARGIN MAX_WIRE_LENGTH \
   TIE_SEPARATION \
-  TNS_END_PERCENT REGFILE_INSTANCE \
-  REGFILE_MAX_AREA_PCT REPORT_PATH_COUNT PLACE_WNS_LIMIT_PCT
+  TNS_END_PERCENT REPORT_PATH_COUNT PLACE_WNS_LIMIT_PCT
 
 # Clock tree
 export CTS_TRUNK_BUFFER = sg13g2_buf_16

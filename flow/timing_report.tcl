@@ -25,3 +25,28 @@ proc report_corners {stage} {
     puts [format "%s: %s %s corner WNS %.3f ns TNS %.3f ns" $stage $kind $scene $worst $total]
   }
 }
+
+# Register file area and worst read slack
+proc report_regfile {stage} {
+  set block [ord::get_db_block]
+  set total 0
+  set regfile 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    incr total $area
+    if {[string first "$::env(REGFILE_INSTANCE)/" [$inst getName]] == 0} {
+      incr regfile $area
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set total [expr {double($total) / $dbu / $dbu}]
+  set regfile [expr {double($regfile) / $dbu / $dbu}]
+  set read_registers [get_pins "$::env(REGFILE_INSTANCE)/rd_*/D"]
+  lassign [corner_slack max slow -to $read_registers] worst
+  puts [format "%s: register file area %.0f um2 of %.0f um2 cells (%.1f%%), worst read slack %.3f ns at %d endpoints" \
+    $stage $regfile $total [expr {100 * $regfile / $total}] $worst [llength $read_registers]]
+}

@@ -4,25 +4,35 @@ Layout runs
 Each row is a run of the flow that decided something. The record named in the last column has
 the report lines and what was left unchecked.
 
-===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
-Run  Netlist                     Stage  Setup WNS   Setup TNS   Hold WNS   Overflow  Router  Cells  Region density      Record
-                                        (ns, slow)  (ns, slow)  (ns, any)            DRC     (mm²)  N / C / S (%)
-===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
-1    Stand-in top, landed units  place  -0.209      -3.167      -0.567     n/a       n/a     n/a    65.3 / 63.2 / 64.5  ``flow_bringup.rst``
-2    Run 1 with the update unit  place  -0.825      -82.037     -0.582     n/a       n/a     n/a    63.7 / 65.9 / 66.6  ``flow_bringup.rst``
-3    Block, ``77b398d59b89``     place  0.065       0.000       -0.556     n/a       n/a     2.882  62.0 / 66.6 / 66.9  ``first_placement.rst``
-4    Block, ``d1f7fcb4fb50``     place  0.218       0.000       -0.549     n/a       n/a     2.590  67.4 / 66.5 / 64.8  ``first_placement.rst``
-5    Block, ``22f573d8c40d``     GDS    -0.701      -42.757     0.080      none      0       2.676  61.3 / 60.2 / 59.4  ``clock_and_route.rst``, K
-6    Run 5, own tie cells        GDS    -0.248      -6.034      0.085      none      0       n/a    61.5 / 60.2 / 59.4  ``clock_and_route.rst``, L
-7    Run 6, ports buffered       route  -2.003      -62.884     0.100      none      n/a     n/a    61.6 / 60.2 / 59.5  ``clock_and_route.rst``, M
-     before placement                   (global)    (global)    (global)
-8    Run 6, ports buffered on    GDS    -0.253      -0.521      0.086      none      0       2.706  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, N
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
+Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Overflow  Router  Cells  Region density      Register file   Read slack    Record
+                                         (ns, slow)  (ns, slow)  (ns, any)            DRC     (mm²)  N / C / S (%)       (µm², share)    (ns, slow)
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
+1    Stand-in top, landed units  place   -0.209      -3.167      -0.567     n/a       n/a     n/a    65.3 / 63.2 / 64.5  not reported    not reported  ``flow_bringup.rst``
+2    Run 1 with the update unit  place   -0.825      -82.037     -0.582     n/a       n/a     n/a    63.7 / 65.9 / 66.6  not reported    not reported  ``flow_bringup.rst``
+3    Block, ``77b398d59b89``     place   0.065       0.000       -0.556     n/a       n/a     2.882  62.0 / 66.6 / 66.9  310,656, 10.8%  0.240         ``first_placement.rst``
+4    Block, ``d1f7fcb4fb50``     place   0.218       0.000       -0.549     n/a       n/a     2.590  67.4 / 66.5 / 64.8  313,028, 12.1%  0.355         ``first_placement.rst``
+5    Block, ``22f573d8c40d``     GDS     -0.701      -42.757     0.080      none      0       2.676  61.3 / 60.2 / 59.4  not reported    not reported  ``clock_and_route.rst``, K
+6    Run 5, own tie cells        GDS     -0.248      -6.034      0.085      none      0       n/a    61.5 / 60.2 / 59.4  not reported    not reported  ``clock_and_route.rst``, L
+7    Run 6, ports buffered       route   -2.003      -62.884     0.100      none      n/a     n/a    61.6 / 60.2 / 59.5  not reported    not reported  ``clock_and_route.rst``, M
+     before placement                    (global)    (global)    (global)
+8    Run 6, ports buffered on    GDS     -0.253      -0.521      0.086      none      0       2.706  61.5 / 60.2 / 59.4  not reported    not reported  ``clock_and_route.rst``, N
      the global routes
-9    Run 8, loads 20% under      GDS    -0.072      -0.144      0.062      none      0       2.680  61.5 / 60.2 / 59.4  ``clock_and_route.rst``, O
+9    Run 8, loads 20% under      GDS     -0.072      -0.144      0.062      none      0       2.680  61.5 / 60.2 / 59.4  not reported    not reported  ``clock_and_route.rst``, O
      their limits
-10   Run 9 with an engineering   GDS    0.116       0.000       0.062      none      0       2.681  n/a                 ``eco.rst``, Q
+10   Run 9 with an engineering   GDS     0.116       0.000       0.062      none      0       2.681  n/a                 not reported    not reported  ``eco.rst``, Q
      change on the routes
-===  ==========================  =====  ==========  ==========  =========  ========  ======  =====  ==================  ==========================
+11   Run 10's flow, no           global  -0.522      -7.009      0.100      none      n/a     2.670  61.6 / 60.6 / 59.4  300,773, 11.3%  0.013         ``placement_regions.rst``, R
+     placement regions           route
+12   Run 11, every unit held,    place   -6.691      -7705.382   -0.527     n/a       n/a     2.662  49.8 / 65.5 / 53.0  301,459, 11.3%  -5.324        ``placement_regions.rst``, S
+     lanes only under the Grams
+13   Run 11, every unit held     global  -1.229      -798.106    0.049      none      n/a     2.722  52.3 / 64.1 / 54.8  305,151, 11.2%  -0.677        ``placement_regions.rst``, T
+     as the plan has it          route
+14   Run 13, update unit and     global  -3.157      -1034.458   0.031      none      n/a     2.719  56.1 / 63.3 / 54.8  302,553, 11.1%  -0.833        ``placement_regions.rst``, U
+     sequencer free              route
+15   Run 14, bands N and S free  route   -0.294      -46.716     0.070      failed    n/a     2.749  62.4 / 62.5 / 62.4  302,571, 11.0%  -0.149        ``placement_regions.rst``, V
+                                         (cts)       (cts)       (cts)
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
 netlist of a run is named by the start of its SHA-256. Runs 1 to 4 stopped after placement, with
@@ -30,4 +40,8 @@ slack on estimated wires. From run 5 on, slack is on extracted wires after detai
 hold is the worst of both corners. Run 7 stopped before detailed routing, and its figures are
 those of the global routes. Overflow is that of the global route, and cells is the design area
 less the SRAMs. Run 10 changed only the cells round the faults of run 9, and its region densities
-were not measured. Sign-off read its setup WNS as 0.103 ns.
+were not measured. Sign-off read its setup WNS as 0.103 ns. Runs 11 to 15 stopped after the repair
+on the global routes, run 12 after placement and run 15 when its global route failed, and their
+figures are those of the last stage reached. From run 11 on, every stage log prints the register
+file's cell area, its share of the cells and the worst slack into its read registers, and the
+table gives those of the last stage. Runs 3 and 4 give the placement's figures.

@@ -451,6 +451,23 @@ emptier than the average, and gives band C the remaining height. Every macro has
 halo. The script fails when a region exceeds the limit, and the placement reports each region's
 density on every run. *Physical flow*, section Floorplan, gives the rule in full.
 
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The floorplan script can hold the units to their bands with placement regions. Each lane pair
+then stands in front of its Gram bank's pins with the lane feed registers that drive it, the
+register file between the lane pairs, the update unit beside it, the sequencer and result packer
+at the east end, the front end in band S and the pilot read registers and Farrow resampler in band
+N. Each region is sized for 60% density, and the floorplan stage reports the density of each at
+the start. The regions hold during global placement only, and the placement reports how many of
+each region's cells stand outside it after the repairs.
+
+Held this way, the nets that cross a Gram row fell by more than half and almost none went round a
+row's end, but the wire grew by 23% and setup missed by 1.2 ns after repair on the global routes,
+because the bands stretch the update unit, the sequencer and the Farrow resampler. The flow
+therefore places the units free (``BAND_FENCES = 0``), and you can turn the regions on with
+``BAND_FENCES = 1``. The run record *Placement regions on the bands* gives the figures.
+
 Pins
 ~~~~
 

@@ -228,13 +228,17 @@ def main():
         sys.exit(f"floorplan: {len(macro_insts) - placed} macros are not in the row table")
 
     # Frozen outline
-    die = numbers("DIE_AREA")
-    core = numbers("CORE_AREA")
-    width = core[2] - core[0]
-    height = core[3] - core[1]
-    if abs(width / site_width - round(width / site_width)) > 1e-6 or \
-            abs(height / row_height - round(height / row_height)) > 1e-6:
-        sys.exit(f"floorplan: core {width:.2f} x {height:.2f} um is not a whole number of sites and rows")
+    # The core is rebuilt from whole sites and rows and the die from the core's south and west
+    # margins, so that the plan's coordinates round as they did when the outline was sized. The pin
+    # slots depend on that rounding.
+    die_setting = numbers("DIE_AREA")
+    core_setting = numbers("CORE_AREA")
+    width = round((core_setting[2] - core_setting[0]) / site_width) * site_width
+    height = round((core_setting[3] - core_setting[1]) / row_height) * row_height
+    core = [core_setting[0], core_setting[1], core_setting[0] + width, core_setting[1] + height]
+    die = [die_setting[0], die_setting[1], core[2] + core[0] - die_setting[0], core[3] + core[1] - die_setting[1]]
+    if any(abs(a - b) > 1e-6 for a, b in zip(core + die, core_setting + die_setting)):
+        sys.exit("floorplan: CORE_AREA is not a whole number of sites and rows, or DIE_AREA has unequal margins")
     utilization = (placed_area + macro_area) / (width * height)
     gap = float(setting("MACRO_ROW_GAP"))
     halo_x, halo_y = numbers("MACRO_PLACE_HALO")

@@ -462,9 +462,9 @@ N. Each region is sized for 60% density, and the floorplan stage reports the den
 the start. The regions hold during global placement only, and the placement reports how many of
 each region's cells stand outside it after the repairs.
 
-Held this way, the nets that cross a Gram row fell by more than half and almost none went round a
-row's end, but the wire grew by 23% and setup missed by 1.2 ns after repair on the global routes,
-because the bands stretch the update unit, the sequencer and the Farrow resampler. The flow
+Held this way, the nets that cross a Gram row fell by more than half and almost none made a detour
+round a row's end, but the wire grew by 23% and setup missed by 1.2 ns after repair on the global
+routes, because the bands stretch the update unit, the sequencer and the Farrow resampler. The flow
 therefore places the units free (``BAND_FENCES = 0``), and you can turn the regions on with
 ``BAND_FENCES = 1``. The run record *Placement regions on the bands* gives the figures.
 

@@ -124,8 +124,6 @@ module lane_feed #(
 
   // Broadcast and control register
   logic        feed_valid;
-  logic [1:0]  feed_source;
-  logic [2:0]  feed_stream;
   logic [31:0] feed_broadcast;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,8 +142,6 @@ module lane_feed #(
   logic feed_capture;
 
   always_ff @(posedge clk) begin
-    feed_source    <= source;
-    feed_stream    <= stream;
     feed_conjugate <= conjugate;
     feed_select    <= select;
     feed_first     <= first;
@@ -184,37 +180,74 @@ module lane_feed #(
 
   assign broadcast_operand = pre_add(feed_broadcast, feed_conjugate);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_operands
-    logic [31:0] operand_a;
+  // Operand selects
+  // The source and stream are decoded ahead of the register, and each lane has its own copy, so
+  // that the select reaches the 82 operand bits of a lane from a register beside them.
+  logic streams;
+  logic take_gram;
+  logic take_slope;
+  logic take_delayed;
+  logic take_sample;
+  logic take_tap_a;
+  logic take_correction_a;
+  logic take_correction_b;
+  logic take_tap_b;
+  logic take_broadcast;
 
-    always_comb begin
-      case (feed_source)
-        SOURCE_GRAM:
-          operand_a = gram_data[lane / 2][32 * (lane % 2) +: 32];
-        SOURCE_STREAMS:
-          case (feed_stream)
-            STREAM_MODEL_A, STREAM_CORRECTION_A: operand_a = sample_line[lane];
-            STREAM_SLOPE:                        operand_a = slope_line[lane];
-            default:                             operand_a = delayed_line[lane];
-          endcase
-        default:
-          operand_a = sample_line[lane];
-      endcase
+  assign streams = source == SOURCE_STREAMS;
+  assign take_gram = source == SOURCE_GRAM;
+  assign take_slope = streams && stream == STREAM_SLOPE;
+  assign take_sample = !take_gram
+                       && !(streams && stream != STREAM_MODEL_A && stream != STREAM_CORRECTION_A);
+  assign take_delayed = streams && stream != STREAM_MODEL_A && stream != STREAM_CORRECTION_A
+                        && stream != STREAM_SLOPE;
+  assign take_tap_a = streams && stream == STREAM_MODEL_A;
+  assign take_correction_a = streams && stream == STREAM_CORRECTION_A;
+  assign take_correction_b = streams && stream == STREAM_CORRECTION_B;
+  assign take_tap_b = streams && stream != STREAM_MODEL_A && stream != STREAM_CORRECTION_A
+                      && stream != STREAM_CORRECTION_B;
+  assign take_broadcast = !streams;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operands
+    logic        select_gram;
+    logic        select_slope;
+    logic        select_delayed;
+    logic        select_sample;
+    logic        select_tap_a;
+    logic        select_correction_a;
+    logic        select_correction_b;
+    logic        select_tap_b;
+    logic        select_broadcast;
+    logic [31:0] operand_a;
+    logic [49:0] operand_b;
+
+    always_ff @(posedge clk) begin
+      select_gram         <= take_gram;
+      select_slope        <= take_slope;
+      select_delayed      <= take_delayed;
+      select_sample       <= take_sample;
+      select_tap_a        <= take_tap_a;
+      select_correction_a <= take_correction_a;
+      select_correction_b <= take_correction_b;
+      select_tap_b        <= take_tap_b;
+      select_broadcast    <= take_broadcast;
     end
+
+    // Pick one source by its one-hot select
+    assign operand_a = ({32{select_gram}} & gram_data[lane / 2][32 * (lane % 2) +: 32])
+                       | ({32{select_slope}} & slope_line[lane])
+                       | ({32{select_delayed}} & delayed_line[lane])
+                       | ({32{select_sample}} & sample_line[lane]);
+    assign operand_b = ({50{select_tap_a}} & tap_a[lane])
+                       | ({50{select_correction_a}} & correction_a[lane])
+                       | ({50{select_correction_b}} & correction_b[lane])
+                       | ({50{select_tap_b}} & tap_b[lane])
+                       | ({50{select_broadcast}} & broadcast_operand);
 
     always_ff @(posedge transport_clk) begin
       lane_a[lane] <= operand_a;
       lane_a_sum[lane] <= 17'($signed(operand_a[31:16])) + 17'($signed(operand_a[15:0]));
-      if (feed_source == SOURCE_STREAMS) begin
-        case (feed_stream)
-          STREAM_MODEL_A:      lane_b[lane] <= tap_a[lane];
-          STREAM_CORRECTION_A: lane_b[lane] <= correction_a[lane];
-          STREAM_CORRECTION_B: lane_b[lane] <= correction_b[lane];
-          default:             lane_b[lane] <= tap_b[lane];
-        endcase
-      end else begin
-        lane_b[lane] <= broadcast_operand;
-      end
+      lane_b[lane] <= operand_b;
     end
   end
 endmodule

@@ -244,6 +244,41 @@ if {min($hold_fast, $hold_slow) < $::env(ECO_HOLD_MARGIN)} {
   report_corners "eco: after hold repair"
 }
 
+# Remove buffers and inverters that drive nothing
+# Repair in the earlier stages leaves a few of them with no load on their output.
+set idle_count 0
+set idle_found 1
+while {$idle_found} {
+  set idle_found 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm X]
+    }
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    puts "eco: removing $master_name [$inst getName], its output drives nothing"
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    if {$input_net ne "NULL"} {
+      dict set touched_nets [$input_net getName] 1
+    }
+    incr idle_count
+    incr removed_count
+    set idle_found 1
+  }
+}
+puts "eco: $idle_count buffers and inverters without a load removed"
+
 # Legalize the new, resized and moved cells alone
 # Every cell that the edits left alone is locked, so that only these cells move.
 set locked {}

@@ -32,6 +32,10 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      sequencer free              route
 15   Run 14, bands N and S free  route   -0.294      -46.716     0.070      failed    n/a     2.749  62.4 / 62.5 / 62.4  302,571, 11.0%  -0.149        ``placement_regions.rst``, V
                                          (cts)       (cts)       (cts)
+16   Run 11 routed, with the     eco     -0.156      -3.886      0.048      none      0       2.671  61.6 / 60.6 / 59.4  300,822, 11.3%  -0.092        ``placement_regions.rst``, R
+     engineering change          failed
+17   Run 10's flow, frozen       GDS     0.116       0.000       0.062      none      0       2.681  61.5 / 60.2 / 59.4  303,402, 11.3%  0.142         ``placement_regions.rst``
+     outline from the settings
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -42,6 +46,7 @@ those of the global routes. Overflow is that of the global route, and cells is t
 less the SRAMs. Run 10 changed only the cells round the faults of run 9, and its region densities
 were not measured. Sign-off read its setup WNS as 0.103 ns. Runs 11 to 15 stopped after the repair
 on the global routes, run 12 after placement and run 15 when its global route failed, and their
-figures are those of the last stage reached. From run 11 on, every stage log prints the register
+figures are those of the last stage reached. Run 16 stopped when the engineering change left setup
+negative. Run 17 is the flow's default, run from the floorplan to the merged GDS. From run 11 on, every stage log prints the register
 file's cell area, its share of the cells and the worst slack into its read registers, and the
 table gives those of the last stage. Runs 3 and 4 give the placement's figures.

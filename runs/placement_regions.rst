@@ -7,7 +7,7 @@ band N. Runs K to Q left the units free, and about half of the nets that crossed
 round its end. These runs hold the units to placement regions and compare them with the free
 placement of the same netlist, ``22f573d8c40d``, in the same frozen outline (die 2,573.28 x
 2,067.66 µm). Each run went through placement, the clock tree and the global route with its repair
-rounds, on 8 threads, and stopped there (``ROUTE_STOP_AFTER=global``). No run was routed in detail.
+rounds, on 8 threads, and stopped there (``ROUTE_STOP_AFTER=global``).
 
 The crossings are counted by ``checks/gram_crossings.py`` on the guides and DEF that the route
 stage writes after the first global route and after the repair rounds. A net crosses a row when it
@@ -44,8 +44,8 @@ named by flattened vectors (``lane_b[268]``), so no pattern held them with their
 pushed to the west and east ends of band C with the sequencer, 1 mm and more from the lanes, and
 the update unit's two halves were 733 µm apart across the register file::
 
-    place: failing u_estimator.u_lane_feed  1112  1027  -6.691  u_estimator.u_sequencer.count[3]$_DFF_PP0_/Q -> u_estimator.u_lane_feed.g_taps[6].value_a[32]$_DFFE_PP_/D
-    place: failing u_estimator.u_update_unit  884  711  -6.089  u_estimator.u_update_unit.lane_value[1][22]$_DFFE_PP_/Q -> u_estimator.u_update_unit.bank_b[5][7]$_DFFE_PP_/D
+    place: failing u_estimator.u_lane_feed              1112       1027    -6.691  u_estimator.u_sequencer.count[3]$_DFF_PP0_/Q -> u_estimator.u_lane_feed.g_taps[6].value_a[32]$_DFFE_PP_/D
+    place: failing u_estimator.u_update_unit             884        711    -6.089  u_estimator.u_update_unit.lane_value[1][22]$_DFFE_PP_/Q -> u_estimator.u_update_unit.bank_b[5][7]$_DFFE_PP_/D
 
 Run T therefore joins each lane feed register to the lane whose registers its outputs reach, and
 keeps the update unit in one box. The floorplan script's LEF reader also lost every output pin,
@@ -113,13 +113,39 @@ The flow keeps run R's free placement (``BAND_FENCES = 0``), which is the only a
 came within reach of setup. The settings hold run T's regions, so that ``BAND_FENCES=1``
 reproduces it.
 
+The frozen outline and run Q
+----------------------------
+
+Run R's east pins stood 0.42 µm from run Q's. The floorplan script at first took the settings'
+coordinates as they stand, and the pin slots round on the band edges, which differed in the last
+digit from those of the sizing. That alone moved setup at placement from 0.215 to 0.210 ns and after
+the repair rounds from -0.079 to -0.522 ns. Taken on through detailed routing (extracted setup
+-0.400 ns) and the ECO stage, the same placement ended at -0.156 ns, and the ECO stage stopped on it
+(run 16 of the table)::
+
+    eco: setup slow corner WNS -0.156 ns TNS -3.886 ns
+    eco: register file area 300822 um2 of 2670911 um2 cells (11.3%), worst read slack -0.092 ns at 408 endpoints
+
+The script now rebuilds the core from whole sites and rows and the die from the core's margins,
+and the flow places the netlist exactly as in run Q again. ``make final`` from the floorplan to the
+merged GDS on the committed settings (run 17) gave run Q's setup figures after placement, routing
+and the engineering change, and the routed-results check (``make check-flow``) passed on it::
+
+    place: register file area 299891 um2 of 2597655 um2 cells (11.5%), worst read slack 0.253 ns at 408 endpoints
+    route: setup slow corner WNS -0.072 ns TNS -0.144 ns
+    eco: setup slow corner WNS 0.116 ns TNS 0.000 ns
+    final: register file area 303402 um2 of 2680520 um2 cells (11.3%), worst read slack 0.142 ns at 408 endpoints
+
+Runs R to V all used the same pin slots, so they compare among themselves. A 0.42 µm move of a few
+pins changed the routed result by more than the margin by which any setting could be judged.
+
 What was not done
 -----------------
 
-No run was routed in detail, extracted or signed off, so the figures are those of the global
-routes. Run R differs from run Q at placement (setup WNS 0.210 against 0.215 ns) and after the repair
-rounds (-0.522 against -0.079 ns), which shows how far the repair rounds move on one netlist; only
-one seed of each arrangement was run. Run S was stopped during its clock tree and has no routes.
-Run V has no repaired routes. A region for the Farrow resampler in band N's east end, next to the
-antenna B pilot, and an update unit box nearer to square were not tried. The floorplan script's
-band heights still come from the region densities of the free placement.
+No fenced run was routed in detail, extracted or signed off, so their figures are those of the
+global routes, and only one seed of each arrangement was run. Run S was stopped during its clock
+tree and has no routes, and run V has no repaired routes. A region for the Farrow resampler in band
+N's east end, next to the antenna B pilot, and an update unit box nearer to square were not tried.
+The floorplan script's band heights still come from the region densities of the free placement.
+Run 17's final DEF was not compared with run Q's, whose files had been replaced, and no sign-off
+was run on it.

@@ -39,7 +39,7 @@ equiv: $(SYNTH_DIR)/equiv/report.json
 # Each step runs in its own make call, in this order, and CI goes on past a failed check so that
 # one run reports them all. A failed build step stops the run, since the steps after it need its
 # results. check-floorplan and check-regfile-share together make up check-targets.
-CI_STEPS = ci-bench synth final ci-early check-floorplan check-flow check-regfile-share \
+CI_STEPS = ci-bench check-units synth final ci-early check-floorplan check-flow check-regfile-share \
   check-fourstate check-clock-tree equiv-final
 CI_BUILD_STEPS = synth final
 
@@ -135,6 +135,15 @@ check-flow:
 	  --log final=$(FLOW_DIR)/final/final.log --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
 	  --pending signoff/pending --design $(DESIGN_TOP) \
 	  --corner slow=$(FLOW_SLOW_CORNER) --corner fast=$(FLOW_FAST_CORNER)
+
+# Unit checks
+# The estimator's unit bench against the model, the model's Gauss-Newton step against floating
+# point, and the delay refinement checks.
+.PHONY: check-units
+check-units:
+	bash tests/unit/estimator/run_bench.sh
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/gauss_newton_check.py
+	$(MAKE) --no-print-directory check-refinement
 
 # Delay refinement
 # The checks run on the fixed-point model alone. The delay-refinement check at 0.2 sample is on the

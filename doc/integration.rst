@@ -270,6 +270,25 @@ The Gram matrices and ``B_SHIFT`` must share one scale, or the taps come out sca
 two. *Estimator*, section Scaling by the host, gives the rule, and the host functions described
 in *Estimator parts* build the matrices and every kind of packet.
 
+Hypothesis spacing
+~~~~~~~~~~~~~~~~~~
+
+The block refines the best hypothesis's delay by one joint Gauss-Newton step, which corrects a
+start error of only about 0.05 sample. Place the hypotheses so that one of them starts that close
+to the true delay:
+
+#. Choose up to eight delays 0.05 sample apart, or 0.1 at most, covering the whole span in which
+   you expect the delay.
+#. Give every delay a grid point of its own, and compute that grid point's Gram matrix at exactly
+   that delay.
+#. Keep ``GRID_STEP`` at least four times the spacing, so that the clamp at half of it leaves room
+   for a best hypothesis two spacings away. The reset value of 0.5 sample suits both spacings.
+#. Set ``GN_STEPS`` to 1 when you list 12 hypotheses, because a second step does not fit the
+   frame then.
+
+*Specification*, section Delay refinement, gives how far the refined delay lands from the true
+delay for each spacing.
+
 Reading a result
 ----------------
 
@@ -337,7 +356,8 @@ Known limitations
 -----------------
 
 The SRAMs have no built-in self-test in use, because their BIST ports are tied inactive. The
-Gauss-Newton refinement holds the taps fixed, so a delay that lies off the grid point by a
-fraction of a sample is refined only slightly: space the grid points and the hypothesis delays
-closely enough that the best hypothesis is already within the accuracy you need. Open items are
-listed in ``signoff/pending`` with their figures.
+joint Gauss-Newton step refines the delay only from within its capture range of about 0.05 sample.
+From 0.2 sample off the grid point it lands 0.03 to 0.06 sample from the true delay, so you must
+space the hypotheses as *Hypothesis spacing* describes. The step also uses antenna B's reference
+only over its 256 pilot samples, so a delayed pilot that spills past the window's end biases the
+delay. Open items are listed in ``signoff/pending`` with their figures.

@@ -25,6 +25,8 @@ $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256
 PNR_TOOL = laypnr
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR = laypnr -no_init -no_splash -exit
+# Settings of the placement tool's own for the engineering change's setup repair
+export PNR_REPAIR_HOOK = tools/pnr_repair_hook.tcl
 
 # Simulation
 SIM_TOOL = poppy

@@ -66,8 +66,9 @@ ci-early: place
 
 # Sign-off
 # The whole run judges the final layout, then the project's own checks run on the same layout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: synth final
-	@status=0; signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final CLOCK_TREE_STAGE=final || status=1; \
 	exit $$status
 
@@ -111,8 +112,8 @@ check-targets: check-floorplan check-regfile-share
 check-regfile-share:
 	$(PYTHON) checks/regfile_share.py --log $(FLOW_DIR)/place/place.log
 
-# SRAM input hold margins at the fast corner, on the final layout and the ECO stage's extraction
-SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco/$(DESIGN_NAME).spef
+# SRAM input hold margins at the fast corner, on the final layout and the last ECO round's extraction
+SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
 
 .PHONY: check-sram-hold
 check-sram-hold:
@@ -131,7 +132,7 @@ FLOW_FAST_CORNER = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(FAST
 
 check-flow:
 	$(PYTHON) checks/flow_results.py --log route=$(FLOW_DIR)/route/route.log \
-	  $(if $(wildcard flow/eco.tcl),--log eco=$(FLOW_DIR)/eco/eco.log) \
+	  $(if $(wildcard flow/eco.tcl),--log eco=$(FLOW_DIR)/eco_2/eco.log) \
 	  --log final=$(FLOW_DIR)/final/final.log --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
 	  --pending signoff/pending --design $(DESIGN_TOP) \
 	  --corner slow=$(FLOW_SLOW_CORNER) --corner fast=$(FLOW_FAST_CORNER)

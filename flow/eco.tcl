@@ -230,10 +230,50 @@ report_corners "eco: after the clock nets"
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 report_corners "eco: after design repair"
 
-# Setup repair by cell sizes
-# Sizing keeps the netlist and the clock tree, so only the nets of resized cells need new wires.
+# Delay the clock of registers that are still short of setup
+# Where a register has less than ECO_SETUP_MARGIN of setup slack, but the paths from it have
+# ECO_SKEW_AFTER to spare and its own hold has ECO_SKEW_HOLD, its clock pin moves behind a buffer on
+# its leaf net. The register file's read registers came out this way, with their clock 0.3 to
+# 0.4 ns earlier than that of the control registers that start their read paths.
+set skew_loads [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set data_pin [get_property $path endpoint]
+  set inst [get_cells -of_objects $data_pin]
+  set clock_pin [get_pins -quiet -of_objects $inst -filter "name == CLK"]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set after [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
+  set hold [find_timing_paths -path_delay min -scenes fast -to $data_pin -group_path_count 1]
+  if {$after eq "" || $hold eq ""} {
+    continue
+  }
+  if {[get_property $after slack] < $::env(ECO_SKEW_AFTER) || [get_property $hold slack] < $::env(ECO_SKEW_HOLD)} {
+    continue
+  }
+  dict lappend skew_loads [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+}
+set skew_count 0
+dict for {leaf pins} $skew_loads {
+  insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [get_pins $pins] \
+    -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
+  puts "eco: clock of [llength $pins] registers on $leaf delayed by one buffer"
+  incr skew_count
+}
+puts "eco: $skew_count clock leaves with delayed registers"
+report_corners "eco: after the clock delays"
+
+# Setup repair by cell sizes and buffers
+# Only the nets of resized cells and of new buffers need new wires. No cell is made smaller,
+# because a gate sized down on the route stage's wires set the worst slack once its net was routed
+# again. The placement tool's own settings for how much area the repair may spend come from its
+# hook, where it has one.
+if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
+  source $::env(PNR_REPAIR_HOOK)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
-  -skip_last_gasp
+  -skip_size_down
 report_corners "eco: after setup repair"
 
 # Hold repair where it fell short
@@ -374,10 +414,16 @@ report_design_area
 # Stop on what the change left
 # The result rests on how the router takes the touched nets past the Gram rows, so the stage fails
 # rather than hand on a layout that still misses.
+# A round that is not the last hands its layout and extraction on to the next.
 lassign [corner_slack max slow] setup_worst
 lassign [corner_slack min fast] hold_worst
+set last_round [expr {![info exists ::env(ECO_LAST_ROUND)] || $::env(ECO_LAST_ROUND) eq "1"}]
 if {$slow_pins > 0 || $violations > 0 || $antennas > 0 || $setup_worst < 0 || $hold_worst < 0} {
-  error "eco: $slow_pins slow register clock pins, $violations router violations, $antennas antenna\
+  set message "$slow_pins slow register clock pins, $violations router violations, $antennas antenna\
     violations, setup WNS $setup_worst ns, hold WNS $hold_worst ns"
+  if {$last_round} {
+    error "eco: $message"
+  }
+  puts "eco: handed to the next round with $message"
 }
 puts "eco: done"

@@ -89,18 +89,31 @@ $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLO
 # Engineering change on the routed layout
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/eco.tcl flow/timing_report.tcl flow/corners.tcl \
-	  $(RCX_RULES),$(DESIGN_VARS) $(ECO_VARS))
+	  $(RCX_RULES) $(PNR_REPAIR_HOOK),$(DESIGN_VARS) $(ECO_VARS))
 
 $(FLOW_DIR)/eco/$(FLOW_DB): $(FLOW_DIR)/eco/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
-	$(call run_stage,eco,$(FLOW_DIR)/route/$(FLOW_DB))
+	@echo "flow: eco stage in $(@D)"
+	set -o pipefail; ECO_LAST_ROUND=0 STAGE_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/route/$(FLOW_DB) $(PNR) flow/eco.tcl \
+	  2>&1 | tee $(@D)/eco.log
+
+# Second round of the change on the first round's own extraction
+# One round's sizing, judged on the route stage's wires, left the register file's read paths a
+# little short once the touched nets were routed again.
+$(FLOW_DIR)/eco_2/inputs.sha: $(FLOW_DIR)/eco/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/eco/inputs.sha,)
+
+$(FLOW_DIR)/eco_2/$(FLOW_DB): $(FLOW_DIR)/eco_2/inputs.sha $(FLOW_DIR)/eco/$(FLOW_DB)
+	@echo "flow: eco stage, second round, in $(@D)"
+	set -o pipefail; ECO_LAST_ROUND=1 STAGE_DIR=$(@D) INPUT_DB=$(FLOW_DIR)/eco/$(FLOW_DB) $(PNR) flow/eco.tcl \
+	  2>&1 | tee $(@D)/eco.log
 
 # Final views and merged layout
-$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/eco/inputs.sha FORCE
-	$(call stage_inputs,$(FLOW_DIR)/eco/inputs.sha flow/final.tcl flow/merge_gds.py $(KIT_GDS) \
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/eco_2/inputs.sha FORCE
+	$(call stage_inputs,$(FLOW_DIR)/eco_2/inputs.sha flow/final.tcl flow/merge_gds.py $(KIT_GDS) \
 	  $(KIT_LAYER_MAP),$(DESIGN_VARS) $(FINAL_VARS))
 
-$(FLOW_DIR)/final/$(FLOW_DB): $(FLOW_DIR)/final/inputs.sha $(FLOW_DIR)/eco/$(FLOW_DB)
-	$(call run_stage,final,$(FLOW_DIR)/eco/$(FLOW_DB))
+$(FLOW_DIR)/final/$(FLOW_DB): $(FLOW_DIR)/final/inputs.sha $(FLOW_DIR)/eco_2/$(FLOW_DB)
+	$(call run_stage,final,$(FLOW_DIR)/eco_2/$(FLOW_DB))
 
 $(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/$(FLOW_DB)
 	set -o pipefail; $(PYTHON_EXE) flow/merge_gds.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \

@@ -42,12 +42,15 @@ puts "route: ports buffered"
 # end, up to 2.7 mm, so setup is repaired again on the routes and the moved cells routed again.
 # A net moved by one round can find the gap full and go round in turn, so rounds follow until the
 # setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held 20% under their limits,
-# because extracted wires came out heavier than these.
+# because extracted wires came out heavier than these. No cell is made smaller here: repair sized
+# thousands of cells down in each round for area, and the paths through them failed in the next
+# round on the rerouted nets, so the rounds did not converge.
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_size_down
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_size_down
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
   estimate_parasitics -global_routing

@@ -17,6 +17,15 @@ foreach corner {slow fast} {
 }
 puts "eco: parasitics from the route stage's extraction"
 report_corners "eco: before"
+set repair_needed 1
+if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) eq "1"} {
+  lassign [corner_slack max slow] setup_before
+  lassign [corner_slack min fast] hold_before
+  if {$setup_before >= 0 && $hold_before >= 0} {
+    set repair_needed 0
+    puts "eco: the earlier round met setup and hold, so this round repairs nothing"
+  }
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # Cells before the edits
@@ -225,56 +234,74 @@ foreach net_name [dict keys $slow_clock_nets] {
 puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized"
 report_corners "eco: after the clock nets"
 
-# Slew and load repair
-# Only the nets over their limits less the margins are touched.
-repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
-report_corners "eco: after design repair"
+# Repair only what the earlier round left
+# A later round whose input already meets setup and hold changes nothing, because its own
+# changes, routed again, were seen to cost more than they gained.
+if {$repair_needed} {
+  # Slew and load repair
+  # Only the nets over their limits less the margins are touched.
+  repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+  report_corners "eco: after design repair"
 
-# Delay the clock of registers that are still short of setup
-# Where a register has less than ECO_SETUP_MARGIN of setup slack, but the paths from it have
-# ECO_SKEW_AFTER to spare and its own hold has ECO_SKEW_HOLD, its clock pin moves behind a buffer on
-# its leaf net. The register file's read registers came out this way, with their clock 0.3 to
-# 0.4 ns earlier than that of the control registers that start their read paths.
-set skew_loads [dict create]
-foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
-  set data_pin [get_property $path endpoint]
-  set inst [get_cells -of_objects $data_pin]
-  set clock_pin [get_pins -quiet -of_objects $inst -filter "name == CLK"]
-  if {$clock_pin eq ""} {
-    continue
+  # Delay the clock of registers that are still short of setup
+  # Where a register has less than ECO_SETUP_MARGIN of setup slack, but the paths from it have
+  # ECO_SKEW_AFTER to spare and its own hold has ECO_SKEW_HOLD, its clock pin moves behind a buffer on
+  # its leaf net. The register file's read registers came out this way, with their clock 0.3 to
+  # 0.4 ns earlier than that of the control registers that start their read paths. A clock pin that
+  # already sits behind such a buffer, or arrives more than ECO_SKEW_SPREAD after the earliest core_clk
+  # sink, keeps its clock, so that the skew over all sinks stays within the specification's 0.6 ns.
+  set earliest 1e9
+  foreach pin [concat [all_registers -clock core_clk -edge_triggered -clock_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK"]] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
   }
-  set after [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
-  set hold [find_timing_paths -path_delay min -scenes fast -to $data_pin -group_path_count 1]
-  if {$after eq "" || $hold eq ""} {
-    continue
+  set skew_latest [expr {$earliest + $::env(ECO_SKEW_SPREAD)}]
+  puts [format "eco: clock pins arriving after %.3f ns keep their clock" $skew_latest]
+  set skew_loads [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set data_pin [get_property $path endpoint]
+    set inst [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "name == CLK"]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+    if {[string match eco_skew_net_* $clock_net] || [get_property $clock_pin arrival_max_rise] > $skew_latest} {
+      continue
+    }
+    set after [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -scenes fast -to $data_pin -group_path_count 1]
+    if {$after eq "" || $hold eq ""} {
+      continue
+    }
+    if {[get_property $after slack] < $::env(ECO_SKEW_AFTER) || [get_property $hold slack] < $::env(ECO_SKEW_HOLD)} {
+      continue
+    }
+    dict lappend skew_loads $clock_net [get_full_name $clock_pin]
   }
-  if {[get_property $after slack] < $::env(ECO_SKEW_AFTER) || [get_property $hold slack] < $::env(ECO_SKEW_HOLD)} {
-    continue
+  set skew_count 0
+  dict for {leaf pins} $skew_loads {
+    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [get_pins $pins] \
+      -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
+    puts "eco: clock of [llength $pins] registers on $leaf delayed by one buffer"
+    incr skew_count
   }
-  dict lappend skew_loads [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
-}
-set skew_count 0
-dict for {leaf pins} $skew_loads {
-  insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [get_pins $pins] \
-    -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
-  puts "eco: clock of [llength $pins] registers on $leaf delayed by one buffer"
-  incr skew_count
-}
-puts "eco: $skew_count clock leaves with delayed registers"
-report_corners "eco: after the clock delays"
+  puts "eco: $skew_count clock leaves with delayed registers"
+  report_corners "eco: after the clock delays"
 
-# Setup repair by cell sizes and buffers
-# Only the nets of resized cells and of new buffers need new wires. No cell is made smaller,
-# because a gate sized down on the route stage's wires set the worst slack once its net was routed
-# again. The placement tool's own settings for how much area the repair may spend come from its
-# hook, where it has one.
-if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
-  source $::env(PNR_REPAIR_HOOK)
+  # Setup repair by cell sizes and buffers
+  # Only the nets of resized cells and of new buffers need new wires. No cell is made smaller,
+  # because a gate sized down on the route stage's wires set the worst slack once its net was routed
+  # again. The placement tool's own settings for how much area the repair may spend come from its
+  # hook, where it has one.
+  if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
+    source $::env(PNR_REPAIR_HOOK)
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+    -skip_size_down
+  report_corners "eco: after setup repair"
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
-  -skip_size_down
-report_corners "eco: after setup repair"
 
 # Hold repair where it fell short
 lassign [corner_slack min fast] hold_fast

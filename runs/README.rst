@@ -36,6 +36,22 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      engineering change          failed
 17   Run 10's flow, frozen       GDS     0.116       0.000       0.062      none      0       2.681  61.5 / 60.2 / 59.4  303,402, 11.3%  0.142         ``placement_regions.rst``
      outline from the settings
+18   Joint-step netlist,         global  -1.107      -34.716     0.090      none      n/a     2.839  66.1 / 63.7 / 63.7  305,725, 10.8%  -0.358        ``joint_step_layout.rst``, W
+     ``3980c1e8bb60``            route
+19   Lane selects per lane,      global  -1.169      -56.395     0.100      none      n/a     2.839  65.9 / 64.4 / 61.7  311,402, 11.0%  -0.464        ``joint_step_layout.rst``, W2
+     ``90ff85e84908``            route
+20   Run 19, band N one row      global  -2.474      -170.110    0.100      none      n/a     2.830  65.0 / 64.2 / 61.8  311,868, 11.0%  -2.474        ``joint_step_layout.rst``, X
+     taller, six repair rounds   route
+21   Run 20, 80 µm Gram gaps     global  -2.210      -76.662     0.100      none      n/a     2.884  67.5 / 65.0 / 60.8  322,045, 11.2%  -2.210        ``joint_step_layout.rst``, Y
+                                 route
+22   Run 20, estimator held to   cts     -1.294      -401.522    0.094      n/a       n/a     2.814  59.3 / 65.0 / 59.1  301,653, 10.7%  -0.567        ``joint_step_layout.rst``, Z
+     band C
+23   Run 20, no sizing down on   route   -0.318      -13.757     0.072      none      0       2.873  65.0 / 64.2 / 61.8  328,934, 11.4%  -0.318        ``joint_step_layout.rst``, A
+     the global routes
+24   Run 23, less capacity cut   route   -0.322      -6.526      0.064      none      0       2.883  65.0 / 64.2 / 61.8  338,807, 11.8%  -0.322        ``joint_step_layout.rst``, B
+     on Metal2 and Metal3
+25   Run 23 and the engineering  GDS     0.049       0.000       0.063      none      0       2.875  65.0 / 64.2 / 61.8  329,530, 11.5%  0.049         ``joint_step_layout.rst``, A
+     change, version 8
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -47,6 +63,10 @@ less the SRAMs. Run 10 changed only the cells round the faults of run 9, and its
 were not measured. Sign-off read its setup WNS as 0.103 ns. Runs 11 to 15 stopped after the repair
 on the global routes, run 12 after placement and run 15 when its global route failed, and their
 figures are those of the last stage reached. Run 16 stopped when the engineering change left setup
-negative. Run 17 is the flow's default, run from the floorplan to the merged GDS. From run 11 on, every stage log prints the register
+negative. Run 17 is the flow's default, run from the floorplan to the merged GDS. Runs 18 to 25 place the
+joint-step netlist in the frozen outline. Runs 18 to 21 stopped after the repair on the global
+routes and give those figures, run 22 was stopped during routing and gives the clock tree's, and
+runs 23 and 24 give the route stage's extracted figures before the engineering change. Run 25 is
+the layout that the sign-off judged. From run 11 on, every stage log prints the register
 file's cell area, its share of the cells and the worst slack into its read registers, and the
 table gives those of the last stage. Runs 3 and 4 give the placement's figures.

@@ -395,6 +395,12 @@ therefore shows up as a higher starting utilization and denser regions, not as a
 floorplan check in CI holds the die and core to these settings, the die area to the goal and the
 core to 1.25:1, and fails when the starting utilization exceeds 65%.
 
+The netlist with the joint delay step (``90ff85e84908``, 172,195 cells, 2,357,537 µm² of cells and
+2,620,001 µm² after the scan swap) starts at 64.7% in this outline. The floorplan script gives
+band N 79.38 µm, one row more than its sizing rule, so that band N places at 65.0% instead of
+65.9%. At the start the regions are at 55.1% (N), 62.1% (C) and 55.9% (S), and after placement at
+65.0%, 64.2% and 61.8% (*Layout of the joint-step netlist*).
+
 Rows
 ~~~~
 
@@ -567,6 +573,11 @@ three real multipliers. The register file is 11.5% of the cell area of the place
 area must stay at or below 30% of the block's, and every run reports it together with the worst
 read-path slack of the register file. The synthesized count is held to the locked ceiling of
 220,000 cells in `Targets`_.
+
+The joint delay step, added after RTL freeze, brings the synthesized count to 172,195 cells. It
+added about 3,300 cells to the lane feed (the z taps, a third operand register and the selects
+copied for each lane), 2,500 to the update unit (the remaining energy, the step and the tap
+correction), 700 to the sequencer and about 100 to each lane.
 
 Targets
 -------

@@ -575,7 +575,7 @@ read-path slack of the register file. The synthesized count is held to the locke
 220,000 cells in `Targets`_.
 
 The joint delay step, added after RTL freeze, brings the synthesized count to 172,195 cells. It
-added about 3,300 cells to the lane feed (the z taps, a third operand register and the selects
+added about 3,700 cells to the lane feed (the z taps, a third operand register and the selects
 copied for each lane), 2,500 to the update unit (the remaining energy, the step and the tap
 correction), 700 to the sequencer and about 100 to each lane.
 

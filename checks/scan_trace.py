@@ -68,7 +68,9 @@ class Netlist:
     def source(self, net):
         """Port or cell pin behind a net, through buffers and inverters"""
         inverted = False
-        for _ in range(64):
+        # The bound only stops a loop of buffers; repair in the route and change stages left
+        # buffer chains on the scan enable over 64 deep.
+        for _ in range(len(self.cells)):
             if net not in self.driver:
                 return net, inverted
             name, pin = self.driver[net]

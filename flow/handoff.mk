@@ -49,9 +49,12 @@ HANDOFF_PROBE_SLEW = 0.1
 HANDOFF_OCV = 0.05
 HANDOFF_MODEL_TOLERANCE = 0.020
 
-# Commit named in the constraints
-HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)
-HANDOFF_CONSTRAINTS_STATE = $(if $(shell git status --porcelain -- constraints 2>/dev/null),with uncommitted changes)
+# Layout named in the constraints
+# The constraints name their layout by its run and the start of its final DEF's SHA-256, not by the
+# commit, so their checksums stay fixed for one layout. The run is named by hand for a release,
+# together with its DEF. Any other final DEF is written as an unnamed run.
+HANDOFF_RUN ?= the flow run at commit 817d596
+HANDOFF_RUN_DEF ?= c0553a6191fd
 
 # View input hashes
 # A view is redone only when the content of its inputs changes: its scripts, the listed snapshot
@@ -262,7 +265,7 @@ $(HANDOFF_DIR)/hash/sdc_%.sha: $(HANDOFF_DIR)/hash/netlist.sha $(HANDOFF_DIR)/ha
   $(HANDOFF_DIR)/hash/spef_fast.sha FORCE
 	$(call handoff_inputs,$(HANDOFF_DIR)/hash/netlist.sha $(HANDOFF_DIR)/hash/spef_slow.sha \
 	  $(HANDOFF_DIR)/hash/spef_fast.sha flow/handoff/sdc.tcl $(HANDOFF_CONSTRAINTS) $(HANDOFF_SDC_HELPER) \
-	  $(SLOW_LIB_FILES) $(FAST_LIB_FILES),,HANDOFF_COMMIT HANDOFF_CONSTRAINTS_STATE)
+	  $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(DESIGN_NAME).def,HANDOFF_RUN HANDOFF_RUN_DEF)
 
 $(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_DIR)/check/sdc_%_slack.txt &: $(HANDOFF_DIR)/hash/sdc_%.sha \
   $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_SPEFS)
@@ -272,14 +275,15 @@ $(HANDOFF_DIR)/sdc/%.sdc $(HANDOFF_DIR)/check/sdc_%_slack.txt &: $(HANDOFF_DIR)/
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
 	  HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef HANDOFF_SLACK=$(HANDOFF_DIR)/check/sdc_$*_slack.txt \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$*.sdc \
-	  HANDOFF_COMMIT="$(strip $(HANDOFF_COMMIT) $(HANDOFF_CONSTRAINTS_STATE))" \
+	  HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_RUN_DEF=$(HANDOFF_RUN_DEF) \
+	  HANDOFF_DEF_SHA=$$(grep ' $(DESIGN_NAME).def$$' $(HANDOFF_SOURCE)/inputs.sha | cut -c1-12) \
 	  HANDOFF_NETLIST_SHA=$$(sha256sum $(HANDOFF_DIR)/$(DESIGN_NAME).v | cut -d' ' -f1) \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/log/sdc_$*.log
 
 # Constraints read back in a fresh session, without the helper
-$(HANDOFF_DIR)/hash/check_sdc.sha: FORCE
-	$(call handoff_inputs,flow/handoff/check_sdc.tcl,,)
+$(HANDOFF_DIR)/hash/check_sdc.sha: $(HANDOFF_SOURCE)/inputs.sha FORCE
+	$(call handoff_inputs,flow/handoff/check_sdc.tcl,$(DESIGN_NAME).def,)
 
 $(HANDOFF_DIR)/check/sdc_%.log: $(HANDOFF_DIR)/hash/check_sdc.sha $(HANDOFF_DIR)/sdc/%.sdc
 	@mkdir -p $(@D)
@@ -287,5 +291,6 @@ $(HANDOFF_DIR)/check/sdc_%.log: $(HANDOFF_DIR)/hash/check_sdc.sha $(HANDOFF_DIR)
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
 	  HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$*.sdc \
 	  HANDOFF_SDC_LOG=$(@D)/sdc_$*_read.log HANDOFF_SLACK=$(@D)/sdc_$*_slack.txt \
+	  HANDOFF_DEF_SHA=$$(grep ' $(DESIGN_NAME).def$$' $(HANDOFF_SOURCE)/inputs.sha | cut -c1-12) \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/check_sdc.tcl 2>&1 | tee $@.new
 	mv $@.new $@

@@ -80,6 +80,18 @@ if {$warnings} {
   set failed 1
 }
 
+# Check that the header names the layout read
+set in [open $::env(HANDOFF_SDC)]
+set header [lrange [split [read $in] "\n"] 0 2]
+close $in
+set def_sha $::env(HANDOFF_DEF_SHA)
+if {[lsearch -regexp $header "^# Final layout of .*, DEF SHA-256 $def_sha\$"] < 0} {
+  puts "handoff: FAIL, the header does not name the final DEF $def_sha"
+  set failed 1
+} else {
+  puts "handoff: header names the final DEF $def_sha"
+}
+
 # Compare the clocks and the slack with those of the source constraints
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 puts "handoff: clocks [join $clocks {, }]"

@@ -4,6 +4,18 @@ set mode $::env(HANDOFF_MODE)
 set source_dir $::env(HANDOFF_CONSTRAINTS_DIR)
 set helper $::env(HANDOFF_SDC_HELPER)
 
+# Name the layout
+set def_sha $::env(HANDOFF_DEF_SHA)
+if {![regexp {^[0-9a-f]{12}$} $def_sha]} {
+  puts "handoff: FAIL, no SHA-256 of the final DEF: '$def_sha'"
+  exit 1
+}
+set run "an unnamed run"
+if {$def_sha eq $::env(HANDOFF_RUN_DEF)} {
+  set run $::env(HANDOFF_RUN)
+}
+puts "handoff: final layout of $run, DEF SHA-256 $def_sha"
+
 # Load the routed block at both corners
 define_corners slow fast
 foreach corner {slow fast} {
@@ -121,7 +133,8 @@ if {[regexp -line {^\s*source\s} $text]} {
 # Write the mode
 set out [open $::env(HANDOFF_SDC) w]
 puts $out "# Constraints of $::env(DESIGN_NAME), mode $mode"
-puts $out "# From commit $::env(HANDOFF_COMMIT), for the netlist with SHA-256 $::env(HANDOFF_NETLIST_SHA)"
+puts $out "# Final layout of $run, DEF SHA-256 $def_sha"
+puts $out "# Netlist SHA-256 $::env(HANDOFF_NETLIST_SHA)"
 puts $out ""
 puts $out $text
 close $out

@@ -1,10 +1,10 @@
 Whole sign-off runs
 ===================
 
-The sign-off was run whole twice on routed layouts of the block: first on run K, the first route,
-and last on run Q, the current layout. Both were run from the repository root with the
-configuration in ``signoff/`` (the first on a copy whose file paths named a snapshot of the layout,
-so that the flow could go on meanwhile).
+The sign-off was run whole on routed layouts of the block: first on run K, the first route, then
+on run Q, and last on run A, the layout of the joint-step netlist and of release 1.0. All were run
+from the repository root with the configuration in ``signoff/`` (the first on a copy whose file
+paths named a snapshot of the layout, so that the flow could go on meanwhile).
 
 First run, on run K
 -------------------
@@ -77,3 +77,49 @@ corner.
 
 The ECO that made run Q reads only the route stage's own extraction, so ``make final`` repeats
 it from a clean checkout, and two runs gave the same DEF.
+
+Run on layout run A, release 1.0
+--------------------------------
+
+Commit ``817d596``, layout run A with the joint Gauss-Newton step (final DEF SHA-256
+``c0553a6191fd``), run as ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout whose
+``build/`` held that layout's stages with unchanged input hashes. The sign-off took 37 minutes,
+and its last line reads::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` wrote the figures to ``runs/signoff.csv``.
+
+==========================  ===================  ===================  ===================  ===================
+Slack (ns)                  func, slow           func, fast           shift, slow          shift, fast
+==========================  ===================  ===================  ===================  ===================
+Setup                       0.024                2.355                1.910                4.563
+Hold                        0.224                0.076                0.224                0.076
+==========================  ===================  ===================  ===================  ===================
+
+=====================================  ===============================================
+Figure                                 Value
+=====================================  ===============================================
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.408 ns, 0.365 ns
+Clock slew at the registers (typical)  95.5 ps
+Static IR drop, worst rail             0.32% (3.87 mV, VSS), VDD 0.26% (3.07 mV)
+Power on the workload                  141.7 mW
+Cells synthesized, placed              172,185, 200,952
+Cell area, macro area                  2,874,690 um2, 757,037 um2
+Wire length, vias                      11.90 m, 1,555,196
+Mutants caught, all and control        100%, 85%
+Coverage, lines and branches           99.87%, 99.73%
+Workload frame                         23,502 cycles
+=====================================  ===============================================
+
+The worst setup path at the slow corner in ``func`` is again a register-file read, from the
+update unit's ``live`` register into ``u_regfile/rd_narrow[173]``, 24 ps above its limit, against
++0.049 ns on the flow's own extraction. The worst hold is the history write data
+``u_history.hold_data[3][31]`` into ``u_history.u_hist3.u_macro``, 76 ps above its limit at the
+fast corner. The make run's own checks then failed in the scan check alone: it stopped tracing
+the scan enable after 64 buffer stages, and 90 flops sit behind longer repair chains. With the
+bound lifted (commit ``af9969c``), ``make own-checks`` on the same layout passes: all 8 chains
+and 18,082 flops shift, 2.491 ns of insertion delay and 0.572 ns of skew at the slow corner over
+all 17,517 ``core_clk`` sinks with the SRAM clock pins (1.127 ns and 0.255 ns at the fast corner),
+the four-state run, the register file at 11.5%, and the SRAM inputs' hold at 92 ps or more.

@@ -524,14 +524,15 @@ east-west at a pitch of 200 µm for each net, VDD from y = 100 µm and VSS from 
 each cross the block's 2,068 µm height. That gives 344 VDD and 343 VSS feed points, which are
 generated from the final layout. Midway between two crossings a TopMetal1 strap is 100 µm from the
 nearest feed, and its ends at the north and south edges can be up to 200 µm from one, depending on
-where the chip's straps fall. The whole sign-off run on layout run Q gave these drops.
+where the chip's straps fall. The whole sign-off run on layout run A, release 1.0, gave these
+drops.
 
-======  ================  ==========================================================
+======  ================  ==============================================================
 Rail    Static IR drop    Worst point
-======  ================  ==========================================================
-VDD     2.53 mV (0.21%)   Clock buffer in the gap between Gram 2 and 3, (1,288, 341)
-VSS     2.86 mV (0.24%)   Cell in the gap between history banks 2 and 3, (2,007, 132)
-======  ================  ==========================================================
+======  ================  ==============================================================
+VDD     3.07 mV (0.26%)   Clock buffer in the gap between pilot A and B, (1,287, 2,026)
+VSS     3.87 mV (0.32%)   Clock buffer in the gap between history banks 2 and 3, (2,014, 132)
+======  ================  ==============================================================
 
 In a hierarchy the drops of the levels add. The 3% is this block's own share, and the chip's grid
 must hold its own drop to what the chip's budget leaves after it. *Integration notes* gives the

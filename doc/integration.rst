@@ -9,10 +9,12 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
-Every figure in these notes is taken from layout run Q at commit ``f5c162b`` (final DEF SHA-256
-``1c151ed18056``). Most of them stand in the table under Figures, and the pin, timing and checksum
-tables are printed by ``make handoff-figures`` from the hand-off run itself, so that a new layout
-changes them in one pass.
+Every figure in these notes is taken from the final layout of run A at commit ``817d596`` (final
+DEF SHA-256 ``c0553a6191fd``), in which the final stage takes the layout of the engineering
+change's second round (``eco_2``). The sign-off's slack, IR-drop and power figures come from the
+whole sign-off run of that layout. Most figures stand in the table under Figures, and the pin,
+timing and checksum tables are printed by ``make handoff-figures`` from the hand-off run itself, so
+that a new layout changes them in one pass.
 
 Views
 -----
@@ -51,8 +53,9 @@ SDC           ``sdc/func.sdc`` and ``sdc/shift.sdc``. Each  Read in a fresh timi
               mode's constraints are read in a timing       the SPEF and the kit's libraries, with no warning,
               session of the routed block at both corners,  error or unmatched object. The worst setup and
               and the reference pins of the port budgets    hold slack at both corners must equal that of the
-              are written in, so the file needs nothing     source constraints to 0.5 ps.
-              but the kit.
+              are written in, so the file needs nothing     source constraints to 0.5 ps, and the header must
+              but the kit. The header names the layout by   name the final DEF that the views were taken
+              its run and its final DEF.                    from.
 Run records   The table of runs in ``runs/`` and a record   None.
               of each run that decided something.
 ============  ============================================  ==================================================
@@ -66,22 +69,24 @@ The kit's extraction rules hold a single nominal model, so the two SPEF files ho
 parasitics. Both SRAMs have slow, typical and fast Liberty views in the kit, so no figure here rests
 on a typical-only model.
 
-The constraint files name the commit they were written at, so their checksums change with every
-commit. Checksums of run Q, with the constraints written at commit ``7c6a054``:
+The constraint files name their layout by its run and the first 12 digits of its final DEF's
+SHA-256, not by a commit, so the checksums below hold for this layout at any later commit. A
+release sets ``HANDOFF_RUN`` and ``HANDOFF_RUN_DEF`` in ``flow/handoff.mk`` to its run and DEF, and
+the constraints of any other layout name an unnamed run. Checksums of this layout:
 
-===================  ========================
-File                 SHA-256, first 16 digits
-===================  ========================
-``fsync.gds``        ``9da1395db832a18a``
-``fsync.lef``        ``0f147800cf95e83b``
-``fsync_slow.lib``   ``5ec1dab09fb39a84``
-``fsync_fast.lib``   ``de2948e8fab28a52``
-``fsync.v``          ``a6e8323ed2081113``
-``fsync_slow.spef``  ``67be33671e7c9200``
-``fsync_fast.spef``  ``67be33671e7c9200``
-``sdc/func.sdc``     ``98c965b3aac91463``
-``sdc/shift.sdc``    ``8314c4bd5d30f8c8``
-===================  ========================
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+``fsync.gds``        ``3465d52688e3f1ecffe25f2c647a6ea368cf75080185e3be6fa8481be65922a1``
+``fsync.lef``        ``73ba633c29ee2f7df557c9a83af929771d04eec97d14c5f32c1e154bc9c7c6fc``
+``fsync_slow.lib``   ``eb580b12a530d164463dc1f593ff8fe3681f1fee51d3fdceedb20817d6d640dd``
+``fsync_fast.lib``   ``eac5cb80473df07e0f737da30a02a214fa299cb4860e7603b345b151f3a568d6``
+``fsync.v``          ``3c5c70fd8d8fd3330ab6aa840e064024037fa54d3b29167e94d3dc7f6ebda756``
+``fsync_slow.spef``  ``905e6390128aa7f3a9a74ca1b76bf65afcc6e871d84c6d834b448c3e5c4651f7``
+``fsync_fast.spef``  ``905e6390128aa7f3a9a74ca1b76bf65afcc6e871d84c6d834b448c3e5c4651f7``
+``sdc/func.sdc``     ``597864e672d5e07d1d4eb385e6203352817ff30646760e66e541fd4ab33dab1c``
+``sdc/shift.sdc``    ``8e98be3902c2386d08442941f4fb4d2f6dee9de6b20923a3625ae451e75a6a20``
+===================  ====================================================================
 
 Placement and pins
 ------------------
@@ -91,31 +96,31 @@ it unrotated (R0). Its TopMetal1 straps then run north-south so that the chip's 
 straps cross them, and the pin sides below hold.
 
 Every signal pin lies on one edge. Positions are the pin centres along that edge, measured from the
-southwest corner (x on the south edge, y on the east and west edges), in run Q.
+southwest corner (x on the south edge, y on the east and west edges).
 
 ================  ====  =====  ======  =================  ==========  =================
 Port              Bits  Side   Layer   Position (µm)      Clock       Budget
 ================  ====  =====  ======  =================  ==========  =================
-``ds_data``       32    east   Metal3  148.68 to 304.92   core_clk    3.0 ns
-``ds_frame``      1     east   Metal3  309.96             core_clk    3.0 ns
-``ds_valid``      1     east   Metal3  315.00             core_clk    3.0 ns
-``ds_ready``      1     east   Metal3  320.04             core_clk    3.0 ns
-``est_data``      64    east   Metal3  913.08 to 1230.60  core_clk    3.0 ns
-``est_last``      1     east   Metal3  1235.22            core_clk    3.0 ns
-``est_valid``     1     east   Metal3  1240.26            core_clk    3.0 ns
-``est_ready``     1     east   Metal3  1245.30            core_clk    3.0 ns
+``ds_data``       32    east   Metal3  141.12 to 297.36   core_clk    3.0 ns
+``ds_frame``      1     east   Metal3  302.40             core_clk    3.0 ns
+``ds_valid``      1     east   Metal3  307.44             core_clk    3.0 ns
+``ds_ready``      1     east   Metal3  312.48             core_clk    3.0 ns
+``est_data``      64    east   Metal3  910.98 to 1228.50  core_clk    3.0 ns
+``est_last``      1     east   Metal3  1233.54            core_clk    3.0 ns
+``est_valid``     1     east   Metal3  1238.58            core_clk    3.0 ns
+``est_ready``     1     east   Metal3  1243.62            core_clk    3.0 ns
 ``core_clk``      1     south  Metal2  49.92                          clock
 ``core_rst_n``    1     south  Metal2  55.20                          asynchronous
 ``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
 ``test_mode``     1     south  Metal2  105.12                         static
 ``scan_in``       8     south  Metal2  110.40 to 145.44   chain's     20% of the period
 ``scan_out``      8     south  Metal2  150.72 to 185.76   chain's     20% of the period
-``sample_clk``    1     west   Metal3  141.12                         clock
-``sample_rst_n``  1     west   Metal3  146.16                         asynchronous
-``in_data``       32    west   Metal3  151.20 to 307.44   sample_clk  5.0 ns
-``in_type``       2     west   Metal3  312.48 to 317.52   sample_clk  5.0 ns
-``in_valid``      1     west   Metal3  322.56             sample_clk  5.0 ns
-``in_ready``      1     west   Metal3  327.60             sample_clk  5.0 ns
+``sample_clk``    1     west   Metal3  133.56                         clock
+``sample_rst_n``  1     west   Metal3  138.60                         asynchronous
+``in_data``       32    west   Metal3  143.64 to 299.88   sample_clk  5.0 ns
+``in_type``       2     west   Metal3  304.92 to 309.96   sample_clk  5.0 ns
+``in_valid``      1     west   Metal3  315.00             sample_clk  5.0 ns
+``in_ready``      1     west   Metal3  320.04             sample_clk  5.0 ns
 ================  ====  =====  ======  =================  ==========  =================
 
 A budget is the input or output delay outside the block, counted from the mean clock arrival at
@@ -132,39 +137,39 @@ Timing at the pins
 The tables give, for every port, the timing seen at the block's pins relative to the edge at its
 clock pin, both from the routed block's own timing and from its Liberty model at the same corner.
 Each input has its setup and hold time, and each output its latest and earliest clock-to-output
-delay. Every figure was measured in run Q with a 0.1 ns transition at the inputs, 20 fF on the
-outputs and no external delay. The input figures carry the block's 5% on-chip variation and the
+delay. Every figure was measured with a 0.1 ns transition at the inputs, 20 fF on the outputs and
+no external delay. The input figures carry the block's 5% on-chip variation and the
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
-Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model  Hold fast  model
-================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
-``ds_ready``      core_clk    0.530       0.528  1.327      1.327   0.123       0.121  0.722      0.722
-``est_ready``     core_clk    0.661       0.661  1.308      1.308   0.193       0.193  0.691      0.691
-``scan_in[0:6]``  core_clk    0.411       0.410  1.672      1.672   0.022       0.021  0.870      0.871
-``in_data``       sample_clk  1.600       1.600  -0.020     -0.020  0.632       0.632  0.019      0.019
-``in_type``       sample_clk  1.332       1.332  -0.066     -0.066  0.531       0.531  0.002      0.002
-``in_valid``      sample_clk  2.470       2.470  -0.647     -0.647  1.048       1.048  -0.248     -0.248
-``scan_in[7]``    sample_clk  0.270       0.269  -0.046     -0.046  0.094       0.093  0.007      0.006
-================  ==========  ==========  =====  =========  ======  ==========  =====  =========  ======
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+``ds_ready``      core_clk    0.463       0.463  1.437      1.437   0.100       0.100   0.733      0.733
+``est_ready``     core_clk    0.440       0.440  1.367      1.367   0.091       0.091   0.713      0.713
+``scan_in[0:6]``  core_clk    0.274       0.272  1.718      1.718   -0.006      -0.007  0.843      0.843
+``in_data``       sample_clk  2.531       2.531  0.110      0.110   0.983       0.983   0.062      0.061
+``in_type``       sample_clk  1.592       1.592  0.053      0.053   0.619       0.619   0.059      0.059
+``in_valid``      sample_clk  2.638       2.638  -0.509     -0.510  1.081       1.081   -0.157     -0.157
+``scan_in[7]``    sample_clk  0.519       0.510  -0.137     -0.137  0.207       0.197   -0.016     -0.016
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.425        3.426  2.850          2.850  1.603        1.604  1.328          1.327
-``ds_frame``       core_clk    3.133        3.133  3.030          3.030  1.456        1.456  1.397          1.397
-``ds_valid``       core_clk    3.069        3.070  2.974          2.974  1.430        1.431  1.375          1.375
-``est_data``       core_clk    4.094        4.094  3.144          3.144  1.812        1.812  1.435          1.435
-``est_last``       core_clk    3.483        3.484  3.335          3.335  1.582        1.583  1.508          1.508
-``est_valid``      core_clk    3.586        3.587  3.433          3.433  1.622        1.623  1.545          1.545
-``scan_out[0:6]``  core_clk    3.526        3.527  3.235          3.234  1.564        1.565  1.435          1.435
-``in_ready``       sample_clk  1.954        1.956  1.719          1.719  0.842        0.842  0.736          0.736
-``scan_out[7]``    sample_clk  1.419        1.421  1.351          1.351  0.621        0.621  0.591          0.591
+``ds_data``        core_clk    3.739        3.739  3.268          3.268  1.685        1.686  1.471          1.471
+``ds_frame``       core_clk    3.629        3.629  3.480          3.480  1.630        1.631  1.555          1.555
+``ds_valid``       core_clk    3.462        3.463  3.337          3.337  1.564        1.565  1.500          1.500
+``est_data``       core_clk    4.423        4.424  3.219          3.219  1.966        1.967  1.463          1.463
+``est_last``       core_clk    3.756        3.757  3.583          3.583  1.692        1.693  1.605          1.605
+``est_valid``      core_clk    3.685        3.686  3.527          3.524  1.670        1.670  1.587          1.585
+``scan_out[0:6]``  core_clk    3.572        3.573  3.190          3.190  1.620        1.620  1.454          1.454
+``in_ready``       sample_clk  2.861        2.862  2.630          2.630  1.252        1.254  1.150          1.150
+``scan_out[7]``    sample_clk  3.421        3.422  3.313          3.313  1.492        1.493  1.431          1.431
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
-delays ``core_clk`` by about 2 ns at the slow corner, so an input must stay stable for that long
+delays ``core_clk`` by 1.9 to 2.5 ns at the slow corner, so an input must stay stable for that long
 after the edge at the pin. Your clock tree makes up for it by clocking the driving registers about
 as late as the block's own (see Clocks).
 
@@ -174,6 +179,13 @@ Clocks
 Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz. The pin is on the
 south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
 pins included.
+
+The engineering change delays the clock of 280 registers by one buffer on their leaf of the tree,
+where a register was short of setup while the paths from it and its own hold had room. Among them
+are 177 of the register file's 192 read registers, and the rest lie in the update unit and the
+Farrow resampler. Only registers whose clock arrived within 0.3 ns of the earliest ``core_clk``
+sink were delayed, so the skew stays within its limit. The buffers are part of the block's tree,
+and the models, the mean arrival and the clock-tree figures below include them.
 
 The Liberty models carry the block's clock latency in every arc, so a timing run on the models
 sees it without any setting of yours. If you balance your tree by hand, clock the
@@ -218,7 +230,7 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     2,262 or 2,263
+0 to 6     core_clk     2,501
 7          sample_clk   575
 =========  ===========  ====================
 
@@ -236,7 +248,7 @@ To shift the chains:
    directly, and the shift constraints assume both pins released.
 #. Set ``test_mode`` and ``scan_en`` to 1. The clock gates are then held open through their test
    pins.
-#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,263 on
+#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,501 on
    ``core_clk``).
 #. Return ``scan_en`` and ``test_mode`` to 0, assert both resets, and release them as for a
    power-up.
@@ -324,33 +336,37 @@ you time the chip with them:
 Figures
 -------
 
-==================================  ============================================  ================
-Figure                              Value, run Q                                  Source
-==================================  ============================================  ================
-Outline                             2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow         0.103 ns                                      sign-off
-Hold slack, fast                    0.048 ns, into an SRAM's data pins            sign-off
-                                    (estimate)
-Setup, hold in the model sessions   0.116 ns slow, 0.036 ns fast                  hand-off
-``core_clk`` mean arrival           2.177 ns slow, 1.019 ns fast                  hand-off
-``sample_clk`` mean arrival         0.499 ns slow, 0.223 ns fast                  hand-off
-``core_clk`` insertion, slow        2.251 ns latest, 1.790 ns earliest at an      clock-tree check
-                                    SRAM clock pin (estimate)
-``core_clk`` insertion, fast        1.016 ns latest, 0.819 ns earliest at an      clock-tree check
-                                    SRAM clock pin (estimate)
-``core_clk`` skew                   0.460 ns slow, 0.198 ns fast (estimate)       clock-tree check
-Static IR drop, VDD and VSS         2.54 mV (0.21%) and 2.86 mV (0.24%), limit    sign-off
-                                    36 mV (estimate)
-Scan chain lengths                  2,262 or 2,263 flops in chains 0 to 6, 575    scan check
-                                    in chain 7
-==================================  ============================================  ================
+=================================  ============================================  ================
+Figure                             Value                                         Source
+=================================  ============================================  ================
+Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
+Setup slack, ``func``, slow        0.024 ns, into a register-file read register  sign-off
+Hold slack, fast                   0.076 ns, into an SRAM's data pins            sign-off
+                                   (estimate)
+Setup, hold in the model sessions  0.033 ns slow, 0.067 ns fast                  hand-off
+``core_clk`` mean arrival          2.324 ns slow, 1.078 ns fast                  hand-off
+``sample_clk`` mean arrival        0.897 ns slow, 0.427 ns fast                  hand-off
+``core_clk`` insertion, slow       2.491 ns latest, 1.918 ns earliest at an      clock-tree check
+                                   SRAM clock pin (estimate)
+``core_clk`` insertion, fast       1.127 ns latest, 0.872 ns earliest at an      clock-tree check
+                                   SRAM clock pin (estimate)
+``core_clk`` skew                  0.572 ns slow, 0.255 ns fast (estimate)       clock-tree check
+Static IR drop, VDD and VSS        3.07 mV (0.26%) and 3.87 mV (0.32%), limit    sign-off
+                                   36 mV (estimate)
+Power on the workload              141.7 mW at the typical corner, ``func``      sign-off
+                                   (estimate)
+Scan chain lengths                 2,501 flops in chains 0 to 6, 575 in chain 7  scan check
+=================================  ============================================  ================
 
-The sign-off is the whole ``signoff`` run recorded in *Whole sign-off runs*. The hand-off figures
-come from ``make handoff`` on the same layout, with the router's own extraction, and read setup
-13 ps above the sign-off and fast-corner hold 12 ps below it. The mean arrivals are those from
-which the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check
-``make check-scan``, both on the final DEF. The clock-tree check estimates the wires from
-placement and covers all 15,848 ``core_clk`` sinks, the ten SRAM clock pins included.
+The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
+hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
+They read setup 9 ps above the sign-off and fast-corner hold 9 ps below it, and their worst hold
+lies at the scan data pins of registers, not at an SRAM. The mean arrivals are those from which
+the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check
+``make check-scan``, both on the final DEF. The clock-tree check estimates the wires from placement
+and covers all 17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power is that of
+the testbench's workload run, with activity from a simulation without cell delays, so glitch power
+is left out, and it adds up the SRAMs' power from their Liberty models.
 
 Known limitations
 -----------------

@@ -137,8 +137,8 @@ def sums(folder):
     rows = []
     for line in read_rows_plain(os.path.join(folder, "SHA256SUMS")):
         digest, name = line.split()
-        rows.append([f"``{name}``", f"``{digest[:16]}``"])
-    return table(["File", "SHA-256, first 16 digits"], rows)
+        rows.append([f"``{name}``", f"``{digest}``"])
+    return table(["File", "SHA-256"], rows)
 
 
 def read_rows_plain(path):

@@ -123,3 +123,14 @@ bound lifted (commit ``af9969c``), ``make own-checks`` on the same layout passes
 and 18,082 flops shift, 2.491 ns of insertion delay and 0.572 ns of skew at the slow corner over
 all 17,517 ``core_clk`` sinks with the SRAM clock pins (1.127 ns and 0.255 ns at the fast corner),
 the four-state run, the register file at 11.5%, and the SRAM inputs' hold at 92 ps or more.
+
+The release run on the same layout, ``signoff run signoff/fsync.toml --release --out
+build/signoff-release``, took 36 minutes and compared the figures with ``runs/signoff.csv``
+(``record`` passed, 16 of 16). It ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The one row in ``signoff/pending``, ``delay-refinement``, has a key of the project's own, which
+the command does not judge, so it did not stop the release bars. Its equivalence check proved
+54,418 of 56,175 compare points and left 1,757, in the lanes' product registers, to 20,000 random
+cycles.

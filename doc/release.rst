@@ -17,8 +17,9 @@ Sign-off
     SIGNOFF PASS fsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Its own checks then failed in the scan check alone, which stopped tracing the scan enable after
-64 buffer stages. With that bound lifted, ``make own-checks`` on the same layout passes. The
-figures are in *Whole sign-off runs*, section Run on layout run A.
+64 buffer stages. With that bound lifted, ``make signoff`` on commit ``6558913``, on the same
+layout, ended ``SIGNOFF PASS fsync: 30 passed`` and ``own checks: PASS``. The figures are in *Whole
+sign-off runs*, section Run on layout run A.
 
 ``signoff run signoff/fsync.toml --release --out build/signoff-release`` on the same layout holds
 the release bars, under which nothing may stay open. It took 36 minutes and ended::

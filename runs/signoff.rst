@@ -134,3 +134,10 @@ The one row in ``signoff/pending``, ``delay-refinement``, has a key of the proje
 the command does not judge, so it did not stop the release bars. Its equivalence check proved
 54,418 of 56,175 compare points and left 1,757, in the lanes' product registers, to 20,000 random
 cycles.
+
+``make signoff`` was then run again on commit ``6558913``, whose flow inputs are those of
+``817d596``, so every stage was taken from ``build/`` unchanged and the layout is the same. It
+took 38 minutes with its own checks, and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks: PASS

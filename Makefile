@@ -48,7 +48,7 @@ ci:
 	for step in $(CI_STEPS); do \
 	  if [ -n "$$stop" ]; then skipped="$$skipped $$step"; continue; fi; \
 	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step CLOCK_TREE_STAGE=cts; then result=pass; \
+	  if $(MAKE) --no-print-directory $$step CLOCK_TREE_STAGE=final; then result=pass; \
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
@@ -76,12 +76,18 @@ FORCE:
 
 # Own checks
 # The clock tree is measured on the tree stage once it exists. Set SCAN_STAGE or CLOCK_TREE_STAGE
-# to judge another stage.
+# to judge another stage. Stages from routing on are measured on their extraction and fail without
+# one. The final stage only adds fill to the last engineering change round, so it takes that
+# round's extraction.
 .PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
-OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold
+OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold \
+  check-delay-refinement
 SCAN_STAGE ?= place
-CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(DESIGN_NAME).def),cts,place)
+CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
+CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
+CLOCK_TREE_SPEF ?= $(if $(filter route eco eco_2 final,$(CLOCK_TREE_STAGE)),$(or \
+  $(CLOCK_TREE_SPEF_$(CLOCK_TREE_STAGE)),$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN_NAME).spef))
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -96,12 +102,16 @@ check-scan:
 check-fourstate:
 	tools/fourstate.sh
 
+# The clock tree check reads the stage's database in the placement tool. OpenROAD, which reads
+# only the DEF, cannot match the extraction's names inside the register file's hierarchy and times
+# those nets without their wires.
 check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
 	@failed=0; for corner in slow fast; do \
 	  log=$(CHECKS_DIR)/clock_tree/$$corner.log; \
-	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DEF=$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN_NAME).def \
-	    CLOCK_TREE_REPORTS=$(CHECKS_DIR)/clock_tree timeout 900 openroad -no_init -no_splash -exit \
+	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_STAGE=$(CLOCK_TREE_STAGE) \
+	    CLOCK_TREE_DB=$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(FLOW_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
+	    CLOCK_TREE_REPORTS=$(CHECKS_DIR)/clock_tree timeout 900 $(PNR) -threads 4 \
 	    checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep '^clock tree:' $$log; \
 	  grep -q "^clock tree: $$corner corner pass" $$log || failed=1; done; \
@@ -109,8 +119,14 @@ check-clock-tree:
 
 check-targets: check-floorplan check-regfile-share
 
+# Register file share
+# Every stage log from placement on gives the figures, and the last one, the final layout's, is
+# judged. The engineering change rounds are read wherever the flow has them.
+REGFILE_STAGES = place cts route $(if $(wildcard flow/eco.tcl),eco eco_2) final
+
 check-regfile-share:
-	$(PYTHON) checks/regfile_share.py --log $(FLOW_DIR)/place/place.log
+	$(PYTHON) checks/regfile_share.py $(foreach stage,$(REGFILE_STAGES),\
+	  --log $(stage)=$(FLOW_DIR)/$(stage)/$(patsubst eco_2,eco,$(stage)).log)
 
 # SRAM input hold margins at the fast corner, on the final layout and the last ECO round's extraction
 SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
@@ -139,16 +155,55 @@ check-flow:
 
 # Unit checks
 # The estimator's unit bench against the model, the model's Gauss-Newton step against floating
-# point, and the delay refinement checks.
+# point, and the delay refinement checks, the listed miss at 0.2 sample included.
 .PHONY: check-units
 check-units:
 	bash tests/unit/estimator/run_bench.sh
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/gauss_newton_check.py
 	$(MAKE) --no-print-directory check-refinement
+	$(MAKE) --no-print-directory check-delay-refinement
 
 # Delay refinement
-# The checks run on the fixed-point model alone. The delay-refinement check at 0.2 sample is on the
-# pending list and is not run here.
-.PHONY: check-refinement
+# The checks run on the fixed-point model alone.
+.PHONY: check-refinement check-delay-refinement
 check-refinement:
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/refinement_checks.py
+
+# Delay refinement at 0.2 sample off the grid point
+# The check fails today and stands on the pending list as delay-refinement, with its errors. While
+# that row is listed, the target passes only when the check misses by no more than the row gives,
+# and it fails when the check passes, because the row must then be taken off. Without the row the
+# check itself must pass. The row's errors are rounded to 0.001 sample.
+DELAY_REFINEMENT_PENDING ?= signoff/pending
+DELAY_REFINEMENT_TOLERANCE = 0.001
+
+check-delay-refinement:
+	@mkdir -p $(CHECKS_DIR)/delay_refinement
+	@test -f $(DELAY_REFINEMENT_PENDING) || \
+	  { echo "delay refinement: FAIL, no pending list $(DELAY_REFINEMENT_PENDING)"; exit 1; }
+	@log=$(CHECKS_DIR)/delay_refinement/check.log; \
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/delay_refinement_check.py \
+	  2>&1 | tee $$log; status=$${PIPESTATUS[0]}; \
+	measured=$$(sed -nE 's/^(PASS|FAIL) true delay [-+.0-9]+: refined [-+.0-9]+, error ([-+.0-9]+) samples.*/\2/p' $$log); \
+	row=$$(grep -E '^delay-refinement[[:space:]]' $(DELAY_REFINEMENT_PENDING)); \
+	listed=$$(sed -nE 's/.*\(errors (-?[.0-9]+) and (-?[.0-9]+) sample against [.0-9]+\).*/\1 \2/p' <<< "$$row"); \
+	awk -v status=$$status -v measured="$$measured" -v row="$$row" -v listed="$$listed" \
+	  -v tolerance=$(DELAY_REFINEMENT_TOLERANCE) -v pending=$(DELAY_REFINEMENT_PENDING) 'BEGIN { \
+	  count = split(measured, error); \
+	  if ((status != 0 && status != 1) || count != 2) { \
+	    printf "delay refinement: FAIL, the check gave %d results and exit code %d\n", count, status; exit 1 } \
+	  if (row == "") { \
+	    if (status == 0) { print "delay refinement: pass, not on the pending list"; exit 0 } \
+	    print "delay refinement: FAIL, the check fails and delay-refinement is not on the pending list"; exit 1 } \
+	  if (split(listed, bound) != 2) { \
+	    printf "delay refinement: FAIL, the delay-refinement row of %s gives no errors to hold the check to\n", pending; exit 1 } \
+	  if (status == 0) { \
+	    printf "delay refinement: FAIL, the check passes, so take delay-refinement off %s\n", pending; exit 1 } \
+	  verdict = "pass"; \
+	  for (i = 1; i <= 2; i++) { \
+	    size = error[i] < 0 ? -error[i] : error[i]; limit = bound[i] < 0 ? -bound[i] : bound[i]; \
+	    if (size > limit + tolerance) verdict = "FAIL"; \
+	    printf "delay refinement: error %+.5f sample, %+.3f listed in %s\n", error[i], bound[i], pending } \
+	  if (verdict == "pass") print "delay refinement: pass as a listed miss, no error larger than the row gives"; \
+	  else print "delay refinement: FAIL, the check misses by more than the delay-refinement row gives"; \
+	  exit (verdict != "pass") }'

@@ -111,7 +111,7 @@ check-clock-tree:
 	  log=$(CHECKS_DIR)/clock_tree/$$corner.log; \
 	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_STAGE=$(CLOCK_TREE_STAGE) \
 	    CLOCK_TREE_DB=$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(FLOW_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
-	    CLOCK_TREE_REPORTS=$(CHECKS_DIR)/clock_tree timeout 900 $(PNR) -threads 4 \
+	    CLOCK_TREE_REPORTS=$(CHECKS_DIR)/clock_tree timeout 900 $(PNR_CHECK) \
 	    checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep '^clock tree:' $$log; \
 	  grep -q "^clock tree: $$corner corner pass" $$log || failed=1; done; \
@@ -135,7 +135,7 @@ SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
 check-sram-hold:
 	@mkdir -p $(CHECKS_DIR)/sram_hold
 	@SRAM_HOLD_DB=$(FLOW_DIR)/final/$(DESIGN_NAME).odb SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) \
-	  SRAM_HOLD_REPORT=$(CHECKS_DIR)/sram_hold/report.txt timeout 900 $(PNR) -threads 4 \
+	  SRAM_HOLD_REPORT=$(CHECKS_DIR)/sram_hold/report.txt timeout 900 $(PNR_CHECK) \
 	  checks/sram_hold.tcl > $(CHECKS_DIR)/sram_hold/fast.log 2>&1; \
 	  grep '^sram hold:' $(CHECKS_DIR)/sram_hold/fast.log; \
 	  grep -q '^sram hold: pass' $(CHECKS_DIR)/sram_hold/fast.log

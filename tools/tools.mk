@@ -25,8 +25,12 @@ $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256
 PNR_TOOL = laypnr
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR = laypnr -no_init -no_splash -exit
-# Settings of the placement tool's own for the engineering change's setup repair
+# Checks that read a layout database run on four threads
+PNR_CHECK = $(PNR) -threads 4
+# Settings of the placement tool's own for the engineering change's setup repair, and the
+# snapshots that let the route stage go back to its best repair round
 export PNR_REPAIR_HOOK = tools/pnr_repair_hook.tcl
+export ROUTE_ROUND_HOOK = tools/pnr_round_hook.tcl
 
 # Simulation
 SIM_TOOL = poppy

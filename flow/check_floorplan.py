@@ -97,8 +97,8 @@ def find_macro(design, short, cell):
             if component["master"] == cell and pattern.search(base_name(name))]
 
 
-def check_macros(check, design, sizes, halo):
-    print("macros")
+def check_macros(check, design, sizes, halo, arrangement):
+    print(f"macros, {arrangement} arrangement")
     core = core_box(design)
     boxes = []
     rows_y = []
@@ -125,8 +125,13 @@ def check_macros(check, design, sizes, halo):
             check.expect(bool(facing), f"{short} pins face a band of cell rows ({'south' if orient == 'R0' else 'north'})")
         for (left_start, left_end), (right_start, _) in zip(xs, xs[1:]):
             check.expect(left_end < right_start, f"row of {row[0][0]} runs west to east")
-            check.expect(abs(right_start - left_end - GAP) < 0.5,
-                         f"gap {right_start - left_end:.2f} um in the row of {row[0][0]}")
+            if arrangement != "split" or len(row) != 2:
+                wanted = float(setting("GRAM_ROW_GAP")) if len(row) == 2 else GAP
+                check.expect(abs(right_start - left_end - wanted) < 0.5,
+                             f"gap {right_start - left_end:.2f} um in the row of {row[0][0]}")
+        if arrangement == "split" and len(row) == 2 and len(xs) == 2:
+            check.expect(abs(xs[0][0] - core[0]) < 1 and abs(core[2] - xs[1][1]) < 1,
+                         f"row of {row[0][0]} split to the core's west and east edges")
     ordered = [y for _, y in rows_y]
     first_of_row = [rows_y[0][1], rows_y[2][1], rows_y[4][1], rows_y[6][1]] if len(rows_y) == 10 else []
     check.expect(len(first_of_row) == 4 and first_of_row == sorted(first_of_row, reverse=True),
@@ -143,7 +148,7 @@ def check_macros(check, design, sizes, halo):
 
     # Soft blockages in the Gram gaps
     soft = [box for kind, box in design["blockages"] if kind == "soft"]
-    for row in MACRO_ROWS[1:3]:
+    for row in MACRO_ROWS[1:3] if arrangement != "split" else ():
         left = next((b for s, _, b in boxes if s == row[0][0]), None)
         right = next((b for s, _, b in boxes if s == row[1][0]), None)
         if left and right:
@@ -458,7 +463,7 @@ def main():
         start = 100 * netlist_area(args.netlist, sizes, args.top, swaps) / ((core[2] - core[0]) * (core[3] - core[1]))
         check.expect(start <= REGION_DENSITY_MAX, f"starting utilization {start:.2f}% of the core, synthesized "
                                                   f"cells after the scan swap and macros (at most {REGION_DENSITY_MAX:.0f}%)")
-        boxes = check_macros(check, design, sizes, halo)
+        boxes = check_macros(check, design, sizes, halo, plan.get("arrangement", "rows"))
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)
         check_routing(check, design)

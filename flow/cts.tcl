@@ -11,24 +11,43 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Trunk waypoints: north from the pin, then east to the centre of band C
+# Trunk waypoints
+# With split macro rows the trunk runs east along band S and then north up the middle of the core,
+# clear of the Gram macros at the west edge; with whole rows it runs north along the west edge and
+# then east to the centre of band C.
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 lassign [dict get $plan_regions C] band_x1 band_y1 band_x2 band_y2
 set centre_x [expr {($band_x1 + $band_x2) / 2.0}]
 set centre_y [expr {($band_y1 + $band_y2) / 2.0}]
-set corner_x [expr {max($pin_x, $band_x1 + 10.0)}]
 set step $::env(CTS_TRUNK_BUFFER_DISTANCE)
+if {$::env(MACRO_ARRANGEMENT) eq "split"} {
+  lassign [lindex $plan_rows 2] - gram_cell - gram_macros
+  lassign [lindex $plan_rows 3] - history_cell - history_macros
+  set history_top [expr {[lindex $history_macros 0 2] + \
+    double([[[ord::get_db] findMaster $history_cell] getHeight]) / $dbu}]
+  set band_s_y [expr {($history_top + [lindex $gram_macros 0 2]) / 2.0}]
+  set path [list [list $pin_x $pin_y] [list $pin_x $band_s_y] [list $centre_x $band_s_y] [list $centre_x $centre_y]]
+} else {
+  set corner_x [expr {max($pin_x, $band_x1 + 10.0)}]
+  set path [list [list $pin_x $pin_y] [list $corner_x $centre_y] [list $centre_x $centre_y]]
+}
 set waypoints {}
-for {set y [expr {$pin_y + $step / 2.0}]} {$y < $centre_y} {set y [expr {$y + $step}]} {
-  lappend waypoints [list $corner_x $y]
+set travelled 0.0
+set next [expr {$step / 2.0}]
+foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  while {$next < $travelled + $length} {
+    set share [expr {($next - $travelled) / $length}]
+    lappend waypoints [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+    set next [expr {$next + $step}]
+  }
+  set travelled [expr {$travelled + $length}]
 }
-set x [expr {$corner_x + $step - ($y - $centre_y)}]
-for {} {$x < $centre_x} {set x [expr {$x + $step}]} {
-  lappend waypoints [list $x $centre_y]
-}
-if {$centre_x - [lindex $waypoints end 0] < $step / 2.0} {
+if {[llength $waypoints] > 0 && $travelled - ($next - $step) < $step / 2.0} {
   set waypoints [lrange $waypoints 0 end-1]
 }
 lappend waypoints [list $centre_x $centre_y]
@@ -54,7 +73,9 @@ puts "cts: trunk of [llength $trunk] buffers"
 # The trunk buffers are kept as placed, and the builder balances the tap net with the nets behind
 # the clock gates. Listing the nets with -clk_nets instead gave each gated branch a tree of its own
 # from its gate, and the latest register was clocked 2.1 ns after the earliest SRAM. The Liberty
-# fanout limit of 8 binds clock nets too, so no cluster takes more than 8 sinks.
+# fanout limit of 8 binds clock nets too, so no cluster takes more than 8 sinks. The skew limit of
+# 0.15 ns gave a shallower tree than 0.3 ns, and setup repair no longer moved clock pins; at 0.1 ns
+# the builder padded every branch and added 0.3 ns of insertion delay.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none

@@ -196,7 +196,8 @@ def main():
     scan_area = {"N": 0.0, "C": 0.0, "S": 0.0}
     swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
     by_unit = {}
-    for (master, name, _), (unit, region) in zip(standard, label_cells(standard, outputs, region_of)):
+    labels = label_cells(standard, outputs, region_of)
+    for (master, name, _), (unit, region) in zip(standard, labels):
         width, height = masters[master]
         area[region] += width * height
         if master in swaps:
@@ -241,12 +242,15 @@ def main():
         sys.exit("floorplan: CORE_AREA is not a whole number of sites and rows, or DIE_AREA has unequal margins")
     utilization = (placed_area + macro_area) / (width * height)
     gap = float(setting("MACRO_ROW_GAP"))
+    wide_gap = float(setting("GRAM_ROW_GAP"))
     halo_x, halo_y = numbers("MACRO_PLACE_HALO")
     east_space = float(setting("HISTORY_ROW_EAST_SPACE"))
     west_space = float(setting("HISTORY_ROW_WEST_SPACE"))
+    # The pilot and Gram rows may leave a wider gap than the history row, for the nets between bands
     for row in rows:
         macro_width, macro_height = masters[row["cell"]]
-        row["width"] = len(row["instances"]) * macro_width + (len(row["instances"]) - 1) * gap
+        row["gap"] = wide_gap if row["name"] != "history" else gap
+        row["width"] = len(row["instances"]) * macro_width + (len(row["instances"]) - 1) * row["gap"]
         row["slab"] = snap_up(macro_height + halo_y, row_height)
     needed = max(row["width"] + 2 * halo_x for row in rows)
     needed = max(needed, rows[-1]["width"] + east_space + west_space)
@@ -255,6 +259,8 @@ def main():
 
     # Band heights for even density
     def blocked(row):
+        if setting("MACRO_ARRANGEMENT") == "split" and row is not rows[-1]:
+            return len(row["instances"]) * (masters[row["cell"]][0] + halo_x) * row["slab"]
         return (row["width"] + 2 * halo_x) * row["slab"]
 
     # Regions are balanced on the cell area after the scan swap, which adds area unevenly
@@ -293,10 +299,18 @@ def main():
     pilot["slab_box"] = [core[0], y, core[2], core[3]]
 
     # Macro positions
+    # In split rows, each two-macro row stands at the core's west and east edges, so that the wide
+    # gap between them carries the traffic between the bands and holds the register file and the
+    # update unit between the lane pairs.
+    arrangement = setting("MACRO_ARRANGEMENT")
+    if arrangement not in ("rows", "split", "east"):
+        sys.exit(f"floorplan: unknown MACRO_ARRANGEMENT {arrangement}")
     for row in rows:
         macro_width, macro_height = masters[row["cell"]]
         if row is history:
             x = snap_down(core[2] - east_space - row["width"] - core[0], site_width) + core[0]
+        elif arrangement == "east":
+            x = snap_down(core[2] - row["width"] - core[0], site_width) + core[0]
         else:
             x = snap_down((width - row["width"]) / 2, site_width) + core[0]
         low, high = row["slab_box"][1], row["slab_box"][3]
@@ -310,15 +324,28 @@ def main():
         for instance, short in zip(row["instances"], row["wanted"]):
             row["macros"].append({"name": instance, "short": short, "x": round(x, 3), "y": round(macro_y, 3),
                                   "width": macro_width, "height": macro_height})
-            x += macro_width + gap
+            x += macro_width + row["gap"]
+        if arrangement == "split" and row is not history:
+            row["macros"][0]["x"] = round(core[0], 3)
+            row["macros"][-1]["x"] = round(snap_down(core[2] - macro_width - core[0], site_width) + core[0], 3)
         row["x_min"] = row["macros"][0]["x"]
         row["x_max"] = row["macros"][-1]["x"] + macro_width
     if history["x_min"] - core[0] < west_space:
         sys.exit(f"floorplan: less than {west_space:.0f} um west of the history row")
 
+    # Pockets of band N between split rows
+    # Under each pilot macro of a split row, band N is open only to the middle of the core, so it
+    # holds the pilot read registers and few other cells.
+    pockets = []
+    if arrangement == "split":
+        for pilot_macro, gram_macro in zip(pilot["macros"], gram_north["macros"]):
+            pockets.append([pilot_macro["x"], gram_macro["y"] + gram_macro["height"] + halo_y,
+                            pilot_macro["x"] + pilot_macro["width"], pilot_macro["y"] - halo_y])
+
     # Soft blockages in the Gram gaps
+    # A split row's gap is the middle of the core and is left to the placer.
     gaps = []
-    for row in (gram_north, gram_south):
+    for row in (gram_north, gram_south) if arrangement != "split" else ():
         for left, right in zip(row["macros"], row["macros"][1:]):
             gaps.append([left["x"] + left["width"] + halo_x, row["slab_box"][1],
                          right["x"] - halo_x, row["slab_box"][3]])
@@ -348,10 +375,19 @@ def main():
         for bank in range(4):
             for lane in (2 * bank, 2 * bank + 1):
                 lookup += [(f"lanes_{bank}", name_pattern(p.replace("{lane}", str(lane)))) for p in lane_patterns]
+        held = setting("FENCE_UNITS").split()
+        if arrangement == "split" and not set(held) <= {"lanes", "regfile", "update", "east", "farrow"}:
+            sys.exit("floorplan: with split rows only the lanes, the register file, the east units and the Farrow "
+                     "resampler can be held")
+        if "lanes" not in held:
+            lookup = []
         for fence, variable in (("regfile", "FENCE_REGFILE_CELLS"), ("update", "FENCE_UPDATE_CELLS"),
-                                ("east", "FENCE_EAST_CELLS"), ("band_n", "REGION_N_CELLS"),
+                                ("east", "FENCE_EAST_CELLS"), ("farrow", "FENCE_FARROW_CELLS"),
+                                ("band_n", "REGION_N_CELLS"),
                                 ("band_s", "REGION_S_CELLS")):
             if fence.startswith("band_") and fence[-1].upper() not in setting("FENCE_BANDS").split():
+                continue
+            if not fence.startswith("band_") and fence not in held:
                 continue
             lookup += [(fence, name_pattern(p)) for p in setting(variable).split()]
         named = {name: next((fence for fence, pattern in lookup if pattern.match(name)), "")
@@ -411,7 +447,7 @@ def main():
         # Units held at the east end, if any
         boxes = {}
         east = core[2]
-        if fence_area.get("east"):
+        if fence_area.get("east") and arrangement != "split":
             east = snap_down(core[2] - fence_area["east"] / fence_density / (band_c_box[3] - band_c_box[1]),
                              site_width)
             boxes["east"] = [[east, band_c_box[1], core[2], band_c_box[3]]]
@@ -419,11 +455,14 @@ def main():
         # Lanes in front of their Gram bank's pins
         # Each pair takes its half of band C's width, from the Gram gap to the west or east end,
         # because strips only as wide as the Gram macros left no room between them.
+        # With split rows each pair takes the width of its own macro at the core's edge.
         grams = {m["short"]: m for row in (gram_north, gram_south) for m in row["macros"]}
         centre = snap_down((grams["u_gram0"]["x"] + grams["u_gram0"]["width"] + grams["u_gram1"]["x"]) / 2, site_width)
         for bank in range(4):
             macro = grams[f"u_gram{bank}"]
             x1, x2 = (core[0], centre) if bank % 2 == 0 else (centre, east)
+            if arrangement == "split":
+                x1, x2 = (core[0], macro["x"] + macro["width"]) if bank % 2 == 0 else (macro["x"], core[2])
             depth = fence_area.get(f"lanes_{bank}", 0.0) / fence_density / (x2 - x1)
             if bank < 2:
                 top = grid_y(macro["y"] - halo_y, False)
@@ -438,7 +477,42 @@ def main():
         if high - low < 10 * row_height:
             sys.exit(f"floorplan: the lane regions leave {high - low:.1f} um of band C between them")
         regfile_width = fence_area.get("regfile", 0.0) / fence_density / (high - low)
-        if fence_area.get("update"):
+        if arrangement == "split" or "lanes" not in held:
+            # A square box in the middle of band C, between the split rows
+            side = math.sqrt(fence_area.get("regfile", 0.0) / fence_density)
+            clear = grams["u_gram1"]["x"] - halo_x - (grams["u_gram0"]["x"] + grams["u_gram0"]["width"] + halo_x)
+            if arrangement != "split":
+                clear = core[2] - core[0]
+            regfile_width = min(side, clear)
+            regfile_height = fence_area.get("regfile", 0.0) / fence_density / regfile_width
+            middle = (band_c_box[1] + band_c_box[3]) / 2
+            half = snap_up(regfile_width / 2, site_width)
+            boxes["regfile"] = [[centre - half, grid_y(middle - regfile_height / 2, False), centre + half,
+                                 grid_y(middle + regfile_height / 2, True)]]
+            channel = [snap_up(grams["u_gram0"]["x"] + grams["u_gram0"]["width"] + halo_x - core[0], site_width) + core[0],
+                       snap_down(grams["u_gram1"]["x"] - halo_x - core[0], site_width) + core[0]]
+
+            # East units at the east edge between the east lane pairs, beside the estimate pins
+            if fence_area.get("east"):
+                east_width = snap_up(fence_area["east"] / fence_density / (high - low), site_width)
+                boxes["east"] = [[core[2] - east_width, low, core[2], high]]
+
+            # Farrow resampler across the north end of the middle, between the pilot macros
+            north = core[3]
+            if fence_area.get("farrow"):
+                depth = fence_area["farrow"] / fence_density / (channel[1] - channel[0])
+                north = grid_y(core[3] - depth, False)
+                boxes["farrow"] = [[channel[0], north, channel[1], core[3]]]
+
+            # With the update unit held, the register file spans the middle below the Farrow
+            # resampler and the update unit takes the rest of the middle down to the history row.
+            if fence_area.get("update"):
+                depth = fence_area.get("regfile", 0.0) / fence_density / (channel[1] - channel[0])
+                split_y = grid_y(north - depth, False)
+                boxes["regfile"] = [[channel[0], split_y, channel[1], north]]
+                bottom = grid_y(history["macros"][0]["y"] + history["macros"][0]["height"] + halo_y, True)
+                boxes["update"] = [[channel[0], bottom, channel[1], split_y]]
+        elif fence_area.get("update"):
             update = snap_down(east - fence_area["update"] / fence_density / (high - low), site_width)
             regfile = snap_down(update - regfile_width, site_width)
             if regfile < core[0]:
@@ -459,8 +533,9 @@ def main():
         def overlap(a, b):
             return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
-        for fence in ("lanes_0", "lanes_1", "lanes_2", "lanes_3", "regfile", "update", "east", "band_n", "band_s"):
-            if fence not in boxes:
+        for fence in ("lanes_0", "lanes_1", "lanes_2", "lanes_3", "regfile", "update", "east", "farrow", "band_n",
+                      "band_s"):
+            if fence not in boxes or not fence_area.get(fence):
                 continue
             free = sum((box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, m) for m in macro_boxes)
                        for box in boxes[fence])
@@ -478,9 +553,9 @@ def main():
         "aspect": width / height, "halo": [halo_x, halo_y],
         "bands": {"N": band_n_box, "C": band_c_box, "S": band_s_box},
         "regions": regions, "region_cells": area, "region_density": densities,
-        "rows": [{key: row[key] for key in ("name", "cell", "orient", "slab_box", "macros", "x_min", "x_max")}
+        "rows": [{key: row[key] for key in ("name", "cell", "orient", "slab_box", "macros", "x_min", "x_max", "gap")}
                  for row in rows],
-        "gaps": gaps, "fences": fences,
+        "gaps": gaps, "pockets": pockets, "fences": fences, "arrangement": arrangement,
     }
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
@@ -496,6 +571,7 @@ def main():
             out.write("}}\n")
         out.write("}\n")
         out.write(f"set plan_gaps {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in g) + '}' for g in gaps)}}}\n")
+        out.write(f"set plan_pockets {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in g) + '}' for g in pockets)}}}\n")
         out.write("set plan_regions {")
         out.write(" ".join(f"{key} {{{' '.join(f'{v:.3f}' for v in box)}}}" for key, box in regions.items()))
         out.write("}\n")
@@ -534,6 +610,29 @@ def main():
     for row in rows:
         lines.append(f"{row['name']:11} {row['orient']:6} {row['x_min']:8.2f} {row['x_max']:8.2f} "
                      f"{row['macros'][0]['y']:8.2f}  " + " ".join(m["name"] for m in row["macros"]))
+    # Nets between regions, which must cross a macro row
+    # Each SRAM pin counts in the region that its row faces: pilot pins in N, Gram pins in C and
+    # history pins in S.
+    net_regions = {}
+    for (_, _, nets), (_, region) in zip(standard, labels):
+        for net in nets.values():
+            net_regions.setdefault(net, set()).add(region)
+    faces = {"pilot": "N", "gram_north": "C", "gram_south": "C", "history": "S"}
+    for row in rows:
+        for master, name, nets in cells:
+            if name in row["instances"]:
+                for net in nets.values():
+                    net_regions.setdefault(net, set()).add(faces[row["name"]])
+    between = {"N-C": 0, "C-S": 0, "N-S": 0}
+    for regions_of_net in net_regions.values():
+        if {"N", "S"} <= regions_of_net:
+            between["N-S"] += 1
+        elif {"N", "C"} <= regions_of_net:
+            between["N-C"] += 1
+        elif {"C", "S"} <= regions_of_net:
+            between["C-S"] += 1
+    lines += ["", f"nets between regions N-C {between['N-C']}, C-S {between['C-S']}, N-S {between['N-S']} "
+              f"(Gram north row {between['N-C'] + between['N-S']}, Gram south row {between['C-S'] + between['N-S']})"]
     lines += ["", "unit                             region   cells   area um2"]
     for unit, (region, count, unit_area) in sorted(by_unit.items(), key=lambda item: -item[1][2]):
         lines.append(f"{unit:32} {region:6} {count:7} {unit_area:10.0f}")

@@ -61,6 +61,11 @@ foreach gap $plan_gaps {
   create_blockage -region $gap -soft
 }
 
+# Keep the band N pockets of split rows nearly empty
+foreach pocket $plan_pockets {
+  create_blockage -region $pocket -max_density $::env(POCKET_MAX_DENSITY)
+}
+
 # Pins
 source $stage_dir/pins.tcl
 puts "floorplan: [llength [$block getBTerms]] pins placed"

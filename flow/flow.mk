@@ -80,8 +80,8 @@ $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_
 
 # Routing
 $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/inputs.sha FORCE
-	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/timing_report.tcl flow/corners.tcl \
-	  $(RCX_RULES),$(DESIGN_VARS) $(ROUTE_VARS))
+	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/spef_nets.py flow/timing_report.tcl \
+	  flow/corners.tcl $(RCX_RULES) $(ROUTE_ROUND_HOOK),$(DESIGN_VARS) $(ROUTE_VARS))
 
 $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLOW_DB)
 	$(call run_stage,route,$(FLOW_DIR)/cts/$(FLOW_DB))

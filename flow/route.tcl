@@ -8,18 +8,45 @@ source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Clock parasitics for the repair on global routes
+# The global routes of the clock nets put the register clock arrivals up to 0.5 ns away from the
+# extracted ones (0.76 ns of spread where extraction gave 0.44 ns on run A), because a clock net
+# across a Gram row is estimated as if it went round the row. The repair rounds then chased setup
+# misses that were not there, so they time the clock nets on their placement estimates instead.
+estimate_parasitics -placement -spef_file $stage_dir/estimate.spef
+set clock_names [open $stage_dir/clock_nets.txt w]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts $clock_names [$net getName]
+  }
+}
+close $clock_names
+foreach scene {slow fast} {
+  exec [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}] [file join [file dirname [info script]] spef_nets.py] --nets $stage_dir/clock_nets.txt \
+    --out $stage_dir/clock_$scene.spef $stage_dir/estimate_$scene.spef >@ stdout
+  file delete $stage_dir/estimate_$scene.spef
+}
+proc estimate_global_parasitics {stage_dir} {
+  estimate_parasitics -global_routing
+  foreach scene {slow fast} {
+    read_spef -corner $scene $stage_dir/clock_$scene.spef
+  }
+}
+
 # Global route
-# Metal2 and Metal3 lose the most capacity because crowded lower layers slow detailed routing most.
+# Metal2 and Metal3 lose the most capacity, because crowded lower layers slow detailed routing most,
+# but less than before: at 0.65 and 0.5 the global router sent local nets on detours of up to 3 mm,
+# which the repair rounds then buffered.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 puts "route: global route done without overflow"
 
 # Timing on global routes
-estimate_parasitics -global_routing
+estimate_global_parasitics $stage_dir
 report_corners "route: global"
 report_regfile "route: global"
 
@@ -38,13 +65,23 @@ global_route -end_incremental
 puts "route: ports buffered"
 
 # Repair on global routes
-# About half of the nets that cross a Gram row find no room in its 40 um gap and go round the row's
-# end, up to 2.7 mm, so setup is repaired again on the routes and the moved cells routed again.
-# A net moved by one round can find the gap full and go round in turn, so rounds follow until the
-# setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held 20% under their limits,
-# because extracted wires came out heavier than these. No cell is made smaller here: repair sized
-# thousands of cells down in each round for area, and the paths through them failed in the next
-# round on the rerouted nets, so the rounds did not converge.
+# About half of the nets that cross a Gram row of whole rows find no room in its 40 um gap and go
+# round the row's end, so setup is repaired again on the routes and the moved cells routed again.
+# Rounds follow until the setup WNS reaches ROUTE_WNS_TARGET or the rounds run out. Loads are held
+# 20% under their limits, because extracted wires came out heavier than these. No cell is made
+# smaller here, because paths through cells sized down for area failed in the next round on the
+# rerouted nets. A round that ends worse than the one before stops the rounds, and where the
+# placement tool can keep a round's design, the stage goes on from the best round.
+if {[info exists ::env(ROUTE_ROUND_HOOK)] && $::env(ROUTE_ROUND_HOOK) ne ""} {
+  source $::env(ROUTE_ROUND_HOOK)
+}
+set keeps_rounds [llength [info procs route_round_save]]
+set best_round 0
+set best_wns [lindex [corner_slack max slow] 0]
+set last_wns $best_wns
+if {$keeps_rounds} {
+  route_round_save best_round
+}
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
@@ -53,9 +90,29 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_size_down
   detailed_placement
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
-  estimate_parasitics -global_routing
+  estimate_global_parasitics $stage_dir
   report_corners "route: repair round $round"
-  if {[lindex [corner_slack max slow] 0] >= $::env(ROUTE_WNS_TARGET)} {
+  set wns [lindex [corner_slack max slow] 0]
+  if {$wns < $last_wns} {
+    puts [format "route: repair round %d ended at %.3f ns, worse than %.3f ns before it, so the rounds stop" \
+      $round $wns $last_wns]
+    if {$keeps_rounds && $best_round != $round} {
+      route_round_restore best_round
+      estimate_global_parasitics $stage_dir
+      puts [format "route: going on from round %d at %.3f ns" $best_round $best_wns]
+      report_corners "route: round $best_round again"
+    }
+    break
+  }
+  set last_wns $wns
+  if {$wns >= $best_wns} {
+    set best_round $round
+    set best_wns $wns
+    if {$keeps_rounds} {
+      route_round_save best_round
+    }
+  }
+  if {$wns >= $::env(ROUTE_WNS_TARGET)} {
     break
   }
 }

@@ -39,6 +39,16 @@ export DIE_AREA = 0 0 2573.28 2067.66
 export CORE_AREA = 10.08 11.34 2563.2 2056.32
 export MACRO_PLACE_HALO = 10 10
 export MACRO_ROW_GAP = 40
+
+# Macro arrangement
+# The rows stay whole (rows), and the pilot and Gram rows leave 200 um between their macros, so that
+# the nets between the bands pass the Gram rows in the middle rather than round their ends. Split
+# rows (split), with each macro at the core's west or east edge, and rows pushed to the east edge
+# (east) were tried and not kept (Floorplan for release 1.1). POCKET_MAX_DENSITY limits the band N
+# pockets under the pilot macros of split rows.
+export MACRO_ARRANGEMENT = rows
+export GRAM_ROW_GAP = 200
+export POCKET_MAX_DENSITY = 25
 export HISTORY_ROW_EAST_SPACE = 120
 export HISTORY_ROW_WEST_SPACE = 240
 export BAND_N_MIN_HEIGHT = 79
@@ -49,28 +59,30 @@ export REGION_N_CELLS = u_pilot* *u_farrow*
 export REGION_S_CELLS = u_frontend* u_history* u_sample_history* u_reset*
 
 # Placement regions
-# Held to the plan's regions (BAND_FENCES = 1), the units crossed the Gram rows less than half as
-# often and hardly ever went round a row's end, but the bands stretched the update unit, the
-# sequencer and the Farrow resampler, and setup missed by 1.2 ns after repair on the global routes
-# (run T). The flow leaves the units free until that is solved. Each Gram bank feeds two lanes,
-# which are held in front of its pins with their share of the lane feed ({lane} stands for the lane
-# number), and lane feed registers that no pattern names follow the lane they drive.
+# Held to regions, the units lengthened the wire by 10 to 40% and setup missed after routing, with
+# whole rows (run T) and with split rows, and a register file held at the centre of band C cost
+# 0.6 ns, so the flow leaves the units free. With BAND_FENCES = 1, FENCE_UNITS names the units held.
+# Each Gram bank feeds two lanes, which are held in front of its pins with their share of the lane
+# feed ({lane} stands for the lane number), and lane feed registers that no pattern names follow
+# the lane they drive.
 export BAND_FENCES = 0
 export FENCE_DENSITY = 60
+export FENCE_UNITS = lanes regfile update east
 export FENCE_LANE_CELLS = u_estimator.g_lane[{lane}].* u_estimator.u_lane_feed.g_taps[{lane}].* \
   u_estimator.u_lane_feed.*_line[{lane}][*
 export FENCE_FOLLOW_CELLS = u_estimator.u_lane_feed.*
 export FENCE_REGFILE_CELLS = $(REGFILE_INSTANCE)/*
 export FENCE_UPDATE_CELLS = u_estimator.u_update_unit.*
 export FENCE_EAST_CELLS = u_estimator.u_sequencer.* u_estimator.u_result_pack.*
+export FENCE_FARROW_CELLS = u_estimator.u_farrow.*
 export FENCE_BANDS = N S
 export MAKE_TRACKS = Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 \
   Metal5 0.48 0.42 TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
 
-FLOORPLAN_VARS = DIE_AREA CORE_AREA MACRO_PLACE_HALO MACRO_ROW_GAP \
+FLOORPLAN_VARS = DIE_AREA CORE_AREA MACRO_ARRANGEMENT MACRO_PLACE_HALO MACRO_ROW_GAP GRAM_ROW_GAP POCKET_MAX_DENSITY \
   HISTORY_ROW_EAST_SPACE HISTORY_ROW_WEST_SPACE BAND_N_MIN_HEIGHT BAND_S_MIN_HEIGHT BAND_EDGE_MARGIN \
   REGION_MAX_DENSITY REGION_N_CELLS REGION_S_CELLS BAND_FENCES FENCE_DENSITY FENCE_LANE_CELLS \
-  FENCE_FOLLOW_CELLS FENCE_REGFILE_CELLS FENCE_UPDATE_CELLS FENCE_EAST_CELLS FENCE_BANDS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH \
+  FENCE_FOLLOW_CELLS FENCE_UNITS FENCE_REGFILE_CELLS FENCE_UPDATE_CELLS FENCE_EAST_CELLS FENCE_FARROW_CELLS FENCE_BANDS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH \
   CORE_CLOCK_PIN_REACH SCAN_FLOP_MAP
 
 # Pins
@@ -124,7 +136,7 @@ PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED SETU
 export CTS_TRUNK_BUFFER = sg13g2_buf_16
 export CTS_TRUNK_BUFFER_DISTANCE = 500
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
 CTS_VARS = CTS_TRUNK_BUFFER CTS_TRUNK_BUFFER_DISTANCE CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_SLACK_MARGIN \
@@ -136,13 +148,14 @@ export ANTENNA_RATIO_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4-Metal5 0.1
 export ROUTE_WNS_LIMIT = -1.0
 export ROUTE_REPAIR_ROUNDS = 6
 export ROUTE_WNS_TARGET = -0.1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
-ROUTE_VARS = ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES REPORT_PATH_COUNT ROUTE_WNS_LIMIT \
+ROUTE_VARS = ANTENNA_DIODE ANTENNA_RATIO_MARGIN FILL_CELLS RCX_RULES REPORT_PATH_COUNT ROUTE_LAYER_ADJUSTMENTS ROUTE_WNS_LIMIT \
   ROUTE_REPAIR_ROUNDS ROUTE_WNS_TARGET CAP_MARGIN SLEW_MARGIN \
   SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN
 

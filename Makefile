@@ -82,7 +82,7 @@ FORCE:
 .PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
 OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold \
-  check-delay-refinement
+  check-delay-refinement check-crossings
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
 CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
@@ -127,6 +127,14 @@ REGFILE_STAGES = place cts route $(if $(wildcard flow/eco.tcl),eco eco_2) final
 check-regfile-share:
 	$(PYTHON) checks/regfile_share.py $(foreach stage,$(REGFILE_STAGES),\
 	  --log $(stage)=$(FLOW_DIR)/$(stage)/$(patsubst eco_2,eco,$(stage)).log)
+
+# Nets across the Gram rows on the final routes
+# The check reports where each net that crosses a Gram row passes it, through the gap or round an
+# end, and fails only when the wiring cannot be read or followed.
+.PHONY: check-crossings
+check-crossings:
+	$(PYTHON) checks/gram_crossings.py --routed --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --plan $(FLOW_DIR)/floorplan/plan.json --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # SRAM input hold margins at the fast corner, on the final layout and the last ECO round's extraction
 SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef

@@ -261,3 +261,128 @@ figures marked as the review's come from its own model. The others come from
        window residual to fall.
      - ``refinement_checks.py`` tap and residual checks, which fail with ``--flip-tap-sign``, and
        the ``refinement`` run's tap error
+
+Floorplan for release 1.1
+-------------------------
+
+The floorplan was reworked for release 1.1 and reviewed twice, each time by a reviewer who had only
+the requirements and the plan. The first review (PR) read the split-row plan, which puts each
+macro of the pilot and Gram rows at the core's west or east edge, before any run of it. The split
+rows were then run and dropped. The second review (QR) read the arrangement that was kept, whole
+rows with a 200 µm middle gap, after one trial run of it (Gap 200 in *Floorplan for release 1.1*)
+and before the release run. The figures in the last column come from that run record and from the
+release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or outcome
+     - Covered by
+   * - PR-1, QR-1, QR-2
+     - Remark
+     - The netlist has 172,185 cells and 2.62 mm² after the scan swap, over the first estimate,
+       and starts at 64.7% in the frozen outline.
+     - No change. The size was corrected to the synthesized count at RTL freeze (*Specification*,
+       section Sizing), the outline is frozen by the locked die-area goal, and the floorplan check
+       holds the starting utilization to 65% and each region to 65% after placement. The region
+       densities of the plan count the scan swap.
+     - ``make check-floorplan`` (64.7% at the start, regions 64.3 / 64.9 / 61.4% after placement)
+   * - PR-2
+     - High
+     - With split rows the middle channel holds 0.68 mm² beside a register-file region, and the
+       update unit needs about 1.0 mm² at 65%. It would spread 1 to 1.8 mm.
+     - Confirmed: with the lanes, register file, Farrow resampler and result packer held, the update
+       unit's paths were the worst on the global routes (-1.108 ns), and an update unit region in
+       the channel overfilled band S. Split rows were dropped.
+     - Runs Split LFR, Split LFRU and Split P
+   * - PR-3, PR-4, QR-4
+     - Medium
+     - Far-apart lanes and a free register file lengthen the read buses and the one-cycle bypass,
+       and extra wire stages would count against the 40-cycle tail.
+     - No pipeline stage was added. With whole rows the units are placed free, and the register
+       file's worst read slack on the release layout is +0.357 ns on the route stage's extraction.
+       Holding the register file at the centre of band C made it worse. The register file still
+       stands in the southwest, which is listed as open.
+     - Register-file figures of every stage (``make check-regfile-share``), runs Gap 200 R and Gap
+       280 R, the 40-cycle tail assertion in every bench run
+   * - PR-5
+     - Medium
+     - Shared control and clock-gate enables must reach lane pairs 1.8 mm apart in split rows.
+     - Confirmed: the lane feed's clock gates missed by up to 1.56 ns before repair in Split LES.
+       Whole rows keep the lanes together.
+     - Run Split LES
+   * - PR-6
+     - Low
+     - The history read path is stretched by the off-centre history row.
+     - No change. Every history output is registered at the macro's pins and the bank mux follows
+       that register, so the read has the whole cycle to the mux.
+     - Setup at sign-off (no history read path among the worst)
+   * - PR-7, QR-5
+     - Medium
+     - Insertion delay could reach 2.9 ns and leave little of the east ports' 3.0 ns budgets.
+     - The budgets count from the mean clock arrival (*Specification*, section Clocks, resets and
+       modes), and the release layout's insertion delay is 2.577 ns on its extraction.
+     - ``make check-clock-tree``, port budgets in the sign-off's timing
+   * - PR-8
+     - Low
+     - The trunk ends in the densest spot of a split-row register file.
+     - Not applicable to whole rows, where the register file is not at the centre.
+     - Release layout picture
+   * - PR-9, PR-11, QR-3
+     - Medium
+     - Detours move into the channel, and a wide gap moves crossing capacity from the row ends to
+       the middle without adding any. The count of nets round the ends no longer sees detours.
+     - The crossings report counts the extra wire of the detours as well. With 200 µm gaps the
+       extra wire fell from 482 to 112 mm on the first global routes and the route stage met
+       setup. 597 nets still pass a row's end, so the target of 479 is listed as missed.
+     - ``checks/gram_crossings.py`` on the first global routes and on the final routes
+   * - PR-10, QR-8
+     - Medium
+     - Hold at the 1,300 SRAM input pins at the fast corner, with hold cells crowding band N.
+     - No change to the plan. The SRAM hold check tabulates every input's margin on the final
+       layout.
+     - ``make check-sram-hold``
+   * - PR-12
+     - Low
+     - History banks 1 and 2 are off the 0.48 µm Metal2 grid.
+     - No change. The router reaches every pin and the sign-off's DRC and LVS are clean on the
+       release layout.
+     - Sign-off ``drc`` and ``lvs``
+   * - PR-13, QR-9
+     - Medium
+     - The plan states neither the chip's feed points nor the block's share of the 36 mV.
+     - Both are stated in *Specification*, section Power grid, and in *Integration notes*: feeds
+       where the chip's TopMetal2 straps, 200 µm apart for each net, cross the TopMetal1 straps,
+       and 3% as the block's own share.
+     - The sign-off's IR drop on the release layout
+   * - PR-14, QR-10
+     - Low
+     - Scan chains, lock-up and reset distribution are not in the plan.
+     - They are in *Specification*, section Clocks, resets and modes: eight chains, seven on
+       ``core_clk`` and one on ``sample_clk``, so no chain crosses a clock, stitched by placement.
+     - ``make check-scan`` (shift through every chain), the sign-off's crossing and recovery checks
+   * - PR-15, QR-11
+     - Low
+     - The 256x64 macro size is an estimate, and the band table mixes edges with and without halos.
+     - The sizes are read from the kit's LEF by the floorplan script, and the band table in
+       *Specification* gives the bands' boxes from the script's plan.
+     - ``plan.rpt`` of the floorplan stage
+   * - QR-6
+     - Medium
+     - The tree is built to 0.15 ns but the target allows 0.50 ns, hiding a clock-model error.
+     - The error was traced to clock nets that cross a Gram row, which the tree builder and the
+       global router estimate badly. The repair rounds now time the clock on its placement
+       estimates, and the release layout's skew on extraction is 0.298 ns.
+     - ``make check-clock-tree`` on the final extraction
+   * - QR-7
+     - Medium
+     - Detailed routing at up to 1.0 ns short relies on the engineering change, and stopping at the
+       first worse round is fragile.
+     - The release layout met setup on its first global routes (+0.091 ns), after one round
+       (+0.194 ns) and after detailed routing (+0.223 ns), and its engineering change added 2
+       cells. A stage that stops before detailed routing fails the build.
+     - Route stage log, ``make check-flow``

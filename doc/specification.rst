@@ -395,11 +395,11 @@ therefore shows up as a higher starting utilization and denser regions, not as a
 floorplan check in CI holds the die and core to these settings, the die area to the goal and the
 core to 1.25:1, and fails when the starting utilization exceeds 65%.
 
-The netlist with the joint delay step (``90ff85e84908``, 172,195 cells, 2,357,537 µm² of cells and
-2,620,001 µm² after the scan swap) starts at 64.7% in this outline. The floorplan script gives
-band N 79.38 µm, one row more than its sizing rule, so that band N places at 65.0% instead of
-65.9%. At the start the regions are at 55.1% (N), 62.1% (C) and 55.9% (S), and after placement at
-65.0%, 64.2% and 61.8% (*Layout of the joint-step netlist*).
+The netlist with the joint delay step (``90ff85e84908``, 172,185 cells, 2,357,537 µm² of cells and
+2,620,001 µm² after the scan swap) starts at 64.7% in this outline. With the rows below, the
+floorplan script gives band N 90.72 µm, band C 1,254.96 µm and band S 170.10 µm. At the start the
+regions are at 56.8% (N), 62.8% (C) and 56.9% (S), and after placement at 64.3%, 64.9% and 61.4%
+(*Floorplan for release 1.1*).
 
 Rows
 ~~~~
@@ -410,69 +410,75 @@ because their supply pins run upright on Metal4. The macros block Metal1 to Meta
 wiring crosses a macro row only in its gaps or beyond its ends. From the north, the core is built as
 follows.
 
-=================  =================================================================================
-y (µm)             Contents
-=================  =================================================================================
-1,767 to 1,886     Pilot row, ``u_pilot_a`` then ``u_pilot_b``, R0, pins facing south, x 375 to 1,984
-1,667 to 1,767     Band N: pilot read registers, Farrow resampler, reference pipeline
-1,548 to 1,667     ``u_gram0`` and ``u_gram1``, R0, pins facing south, x 375 to 1,984
-403 to 1,548       Band C, full width: lanes 0 to 3 under Gram 0 and 1, lanes 4 to 7 over Gram 2 and
-                   3, register file, update unit and best taps at the centre, sequencer and result
-                   packer at the east end
-284 to 403         ``u_gram2`` and ``u_gram3``, MX, pins facing north, x 375 to 1,984
-119 to 284         Band S: FIFO, decoder, phase accumulator and derotator from the west end, then
-                   capture, the history read registers and bank mux, and the derotated stream on its
-                   way east
-0 to 119           History row, ``u_hist0`` to ``u_hist3``, MX, pins facing north, x 450 to 2,237
-=================  =================================================================================
+=====================  =============================================================================
+y (µm)                 Contents
+=====================  =============================================================================
+1,937.54 to 2,056.32   Pilot row, R0, pins facing south: ``u_pilot_a`` at x 401.76 to 1,186.24,
+                       ``u_pilot_b`` at x 1,386.24 to 2,170.72
+1,833.30 to 1,924.02   Band N: pilot read registers and the reference pipeline
+1,701.00 to 1,819.78   ``u_gram0`` and ``u_gram1``, R0, pins facing south, at the pilots' x
+446.04 to 1,701.00     Band C, full width: lanes, lane feed, register file, update unit, best taps,
+                       sequencer, result packer and Farrow resampler
+327.26 to 446.04       ``u_gram2`` and ``u_gram3``, MX, pins facing north, at the pilots' x
+143.64 to 313.74       Band S: FIFO, decoder, phase accumulator and derotator from the west end, then
+                       capture, the history read registers and bank mux, and the derotated stream on
+                       its way east
+11.34 to 130.12        History row, ``u_hist0`` to ``u_hist3``, MX, pins facing north, x 656.64 to
+                       2,443.20, 40 µm apart
+=====================  =============================================================================
 
-Every macro row therefore faces the band that uses it. The gaps between the macros of a row are
-40 µm wide. The gaps between Gram 0 and 1 and between Gram 2 and 3 carry the reference and sample
-buses into band C and get soft placement blockages, so that they stay open for wiring.
+Every macro row therefore faces the band that uses it. The two macros of the pilot row and of each
+Gram row stand 200 µm apart, centred on the core, and the gaps of the Gram rows (x 1,186.24 to
+1,386.24) get soft placement blockages, so that they stay free for wiring. A gap of 200 µm has
+about 417 upright tracks on each of Metal2 and Metal4, against 83 in the 40 µm gaps of release 1.0.
+
+The gap follows from the nets that must cross the Gram rows. By unit, 882 nets join band N to band
+C and 625 join band C to band S (the floorplan script counts them in ``plan.rpt``). With 40 µm gaps,
+958 of the 1,271 nets that crossed a Gram row on the first global routes of release 1.0 went round a
+row's end, some by 2.7 mm, and the repair rounds on the global routes chased those detours. With
+200 µm gaps the row ends lie 392 µm from the core's edges instead of 472 µm, so the free width
+across each row stays 984 µm, but most crossing nets can pass in the middle. On the first global
+routes of the release layout, 650 of the 1,247 crossing nets passed through the gaps and 597 went
+round the ends, with 112 mm of extra wire against 482 mm. The target of at most 479 round the ends
+is not met (*Floorplan for release 1.1* gives the arrangements tried).
 
 Band sizing
 ~~~~~~~~~~~
 
 Each region is sized from the cells that it holds, and no region may exceed 65% density after
 placement and before the clock tree. The region N holds band N with the pilot row and the Gram 0
-and 1 row, and the region S holds band S with the Gram 2 and 3 row and the history row. The first
-cut, from the planned cell areas, is:
+and 1 row, and the region S holds band S with the Gram 2 and 3 row and the history row. The floorplan
+script assigns every cell to a region by its unit, sets the heights of bands N and S so that those
+regions are slightly emptier than the average, and gives band C the remaining height. Every macro
+has a 10 µm placement halo. The script fails when a region exceeds the limit, and the placement
+reports each region's density on every run. For the release netlist:
 
-=======  ===========  ==================================================  =======
-Region   Cells (mm²)  Free area (mm²)                                     Density
-=======  ===========  ==================================================  =======
-C        1.76         2,358 x 1,145 = 2.70                                65%
-S        0.25         2,358 x 165 + 749 x 119 + 572 x 119 = 0.55          45%
-N        0.10         2,358 x 100 + 2 x 749 x 119 = 0.41                  24%
-=======  ===========  ==================================================  =======
+======  ================  =====================  ============  ==================
+Region  Cells with scan   Free area (mm²)        At the start  After placement
+        (mm²)
+======  ================  =====================  ============  ==================
+N       0.246             0.434                  56.8%         64.3%
+C       2.013             3.204                  62.8%         64.9%
+S       0.361             0.634                  56.9%         61.4%
+======  ================  =====================  ============  ==================
 
-The free area of a region is its area less its macros, and the row ends beside the macros count
-as free. Band C carries the lanes, the register file and the update unit (about 1.62 mm² at the
-planned average of 18.2 µm² a cell) together with the sequencer, the result packer and the best
-taps. The first cut leaves band C at the limit while the other regions are light.
-
-The floorplan script therefore sizes the bands from the synthesized netlist. It assigns every cell
-to a region by its unit, sets the heights of bands N and S so that those regions are slightly
-emptier than the average, and gives band C the remaining height. Every macro has a 10 µm placement
-halo. The script fails when a region exceeds the limit, and the placement reports each region's
-density on every run. *Physical flow*, section Floorplan, gives the rule in full.
+The free area of a region is its area less its macros and their halos. Band C carries the lanes
+and lane feed (0.77 mm² of cells before the scan swap), the update unit (0.60 mm²), the register
+file (0.27 mm²), the Farrow resampler (0.23 mm²), the sequencer, the best taps and the result
+packer. Placement fills band N and the row ends beside it from band C, so region N places denser
+than it starts.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The floorplan script can hold the units to their bands with placement regions. Each lane pair
-then stands in front of its Gram bank's pins with the lane feed registers that drive it, the
-register file between the lane pairs, the update unit beside it, the sequencer and result packer
-at the east end, the front end in band S and the pilot read registers and Farrow resampler in band
-N. Each region is sized for 60% density, and the floorplan stage reports the density of each at
-the start. The regions hold during global placement only, and the placement reports how many of
-each region's cells stand outside it after the repairs.
-
-Held this way, the nets that cross a Gram row fell by more than half and almost none made a detour
-round a row's end, but the wire grew by 23% and setup missed by 1.2 ns after repair on the global
-routes, because the bands stretch the update unit, the sequencer and the Farrow resampler. The flow
-therefore places the units free (``BAND_FENCES = 0``), and you can turn the regions on with
-``BAND_FENCES = 1``. The run record *Placement regions on the bands* gives the figures.
+The units are placed free. The floorplan script can hold units to placement regions
+(``BAND_FENCES = 1``, with the units named in ``FENCE_UNITS``), and every arrangement that did so
+lost setup: the regions lengthened the wire by 10 to 40%, and a register file held at the centre of
+band C, next to the lanes, left setup 0.38 ns short after detailed routing where the free placement
+met it with 0.22 ns to spare. Placed free, the register file stands in the southwest of band C and
+band S, next to the update unit, and the lanes stand across the middle of band C under the Gram
+pins. The Gram data needs no region, because every Gram output is registered at the macro's pins
+and has a whole cycle to reach the lanes.
 
 Pins
 ~~~~
@@ -495,13 +501,19 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` enters on the south edge near the southwest corner, far from the sinks at the centre
-of band C. A buffered trunk runs north along the west ends of the history and Gram 2 and 3 rows,
-where no macro blocks the lower layers, and then east to the centre of band C, about 2 mm in all.
-A balanced tree fans out from there. Over all ``core_clk`` sinks, the ten SRAM clock pins included,
-the insertion delay from the pin must be at most 3.0 ns and the skew at most 0.6 ns. The sign-off's
-clock figures count registers only, so the project's own clock-tree script measures both over every
-sink. It runs after clock tree synthesis in CI and in ``make signoff``, and fails above either
-limit. ``sample_clk`` has a small local tree in the southwest.
+of band C. A trunk of five ``sg13g2_buf_16``, one every 500 µm, runs north along the core's west
+edge, west of the history row and of the Gram rows' ends, and then east to the centre of band C
+at (1,287, 1,074) µm, 2.31 mm in all. A balanced tree fans out from there, built with a skew limit
+of 0.15 ns, which also keeps the setup repair after the tree from moving clock pins. Over all
+``core_clk`` sinks, the ten SRAM clock pins included, the insertion delay from the pin must be at
+most 3.0 ns and the skew at most 0.6 ns. The sign-off's clock figures count registers only, so the
+project's own clock-tree script measures both over every sink, on placement estimates up to the
+tree stage and on the stage's own extraction from routing on, at both corners. It runs on the final
+layout in CI and in ``make signoff``, and fails above either limit. The layout is also held to a
+skew of 0.50 ns at the slow corner on the final extraction, which leaves 0.1 ns for the difference
+between the flow's extraction and the sign-off's. The release layout has 2.577 ns of insertion
+delay and 0.298 ns of skew there (0.176 ns at the fast corner). ``sample_clk`` has a small local
+tree in the southwest.
 
 Power grid
 ~~~~~~~~~~

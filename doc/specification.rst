@@ -476,8 +476,9 @@ The units are placed free. The floorplan script can hold units to placement regi
 lost setup: the regions lengthened the wire by 10 to 40%, and a register file held at the centre of
 band C, next to the lanes, left setup 0.38 ns short after detailed routing where the free placement
 met it with 0.22 ns to spare. Placed free, the register file stands in the southwest of band C and
-band S, next to the update unit, and the lanes stand across the middle of band C under the Gram
-pins. The Gram data needs no region, because every Gram output is registered at the macro's pins
+band S, with the update unit north of it, the lanes in the middle of band C's northern half round
+the Gram 0/1 gap, the lane feed east of them, and the sequencer, best taps and result packer
+between the lanes and the Gram 2/3 gap. The Gram data needs no region, because every Gram output is registered at the macro's pins
 and has a whole cycle to reach the lanes.
 
 Pins

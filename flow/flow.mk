@@ -135,7 +135,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(FLOW_DIR)/final/$(FLOW_DB) flow/picture.py flow/def_reader.py
 	$(PYTHON_EXE) flow/picture.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
-	  --plan $(FLOW_DIR)/floorplan/plan.json --width 700 --out $@
+	  --plan $(FLOW_DIR)/floorplan/plan.json --width 700 $(if $(PICTURE_TITLE),--title "$(PICTURE_TITLE)") --out $@
 
 # Floorplan and scan check
 check-floorplan:

@@ -10,12 +10,23 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Parasitics of the routed layout
-set route_dir [file dirname $::env(INPUT_DB)]
-foreach corner {slow fast} {
-  read_spef -corner $corner $route_dir/$::env(DESIGN_NAME).spef
+# Parasitics as the sign-off reads them
+# The kit's extraction rules hold one nominal model, and the sign-off takes its capacitance times
+# 1.12 for late paths and 0.88 for early ones. Weak gates on long nets lost up to 0.45 ns to that,
+# so the change is timed on the extraction scaled the same way, the slow corner late and the fast
+# corner early.
+set ::spef_scale [file join [file dirname [info script]] spef_scale.py]
+proc read_scaled_spef {spef stage_dir} {
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  foreach {corner factor} [list slow $::env(ECO_LATE_CAP_SCALE) fast $::env(ECO_EARLY_CAP_SCALE)] {
+    exec $python $::spef_scale --factor $factor --out $stage_dir/scaled_$corner.spef $spef >@ stdout
+    read_spef -corner $corner $stage_dir/scaled_$corner.spef
+    file delete $stage_dir/scaled_$corner.spef
+  }
 }
-puts "eco: parasitics from the route stage's extraction"
+set route_dir [file dirname $::env(INPUT_DB)]
+read_scaled_spef $route_dir/$::env(DESIGN_NAME).spef $stage_dir
+puts "eco: parasitics from the route stage's extraction, scaled as the sign-off reads them"
 report_corners "eco: before"
 set repair_needed 1
 if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) eq "1"} {
@@ -419,9 +430,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$::env(DESIGN_NAME).v
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
-}
+read_scaled_spef $stage_dir/$::env(DESIGN_NAME).spef $stage_dir
 report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_COUNT) \
   -fields {slew capacitance fanout} -digits 3 > $stage_dir/timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 \

@@ -325,7 +325,7 @@ release layout.
      - Medium
      - Insertion delay could reach 2.9 ns and leave little of the east ports' 3.0 ns budgets.
      - The budgets count from the mean clock arrival (*Specification*, section Clocks, resets and
-       modes), and the release layout's insertion delay is 2.577 ns on its extraction.
+       modes), and the release layout's insertion delay is 2.628 ns on its extraction.
      - ``make check-clock-tree``, port budgets in the sign-off's timing
    * - PR-8
      - Low
@@ -376,13 +376,14 @@ release layout.
      - The tree is built to 0.15 ns but the target allows 0.50 ns, hiding a clock-model error.
      - The error was traced to clock nets that cross a Gram row, which the tree builder and the
        global router estimate badly. The repair rounds now time the clock on its placement
-       estimates, and the release layout's skew on extraction is 0.298 ns.
+       estimates, and the release layout's skew on extraction is 0.350 ns.
      - ``make check-clock-tree`` on the final extraction
    * - QR-7
      - Medium
      - Detailed routing at up to 1.0 ns short relies on the engineering change, and stopping at the
        first worse round is fragile.
      - The release layout met setup on its first global routes (+0.091 ns), after one round
-       (+0.194 ns) and after detailed routing (+0.223 ns), and its engineering change added 2
-       cells. A stage that stops before detailed routing fails the build.
+       (+0.194 ns) and after detailed routing (+0.223 ns). Its engineering change, timed on the
+       extraction scaled as the sign-off reads it, delayed the clocks of 16 registers and resized
+       one cell. A stage that stops before detailed routing fails the build.
      - Route stage log, ``make check-flow``

@@ -512,8 +512,8 @@ project's own clock-tree script measures both over every sink, on placement esti
 tree stage and on the stage's own extraction from routing on, at both corners. It runs on the final
 layout in CI and in ``make signoff``, and fails above either limit. The layout is also held to a
 skew of 0.50 ns at the slow corner on the final extraction, which leaves 0.1 ns for the difference
-between the flow's extraction and the sign-off's. The release layout has 2.577 ns of insertion
-delay and 0.298 ns of skew there (0.176 ns at the fast corner). ``sample_clk`` has a small local
+between the flow's extraction and the sign-off's. The release layout has 2.628 ns of insertion
+delay and 0.350 ns of skew there (0.176 ns at the fast corner). ``sample_clk`` has a small local
 tree in the southwest.
 
 Power grid

@@ -52,6 +52,19 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      on Metal2 and Metal3
 25   Run 23 and the engineering  GDS     0.049       0.000       0.063      none      0       2.875  65.0 / 64.2 / 61.8  329,530, 11.5%  0.049         ``joint_step_layout.rst``, A
      change, version 8
+26   Split rows, lanes and       route   -1.804      -204.499    0.063      none      0       2.906  74.4 / 61.0 / 74.3  312,663, 10.8%  -0.334        ``floorplan_rework.rst``
+     register file held
+27   Split rows, register file   route   -1.788      -294.891    -0.013     none      0       2.886  50.9 / 65.5 / 67.3  299,859, 10.4%  -0.207        ``floorplan_rework.rst``
+     held, new route stage
+28   Run 23's rows, new route    route   -0.140      -0.140      0.040      none      0       2.901  65.0 / 64.2 / 61.8  328,036, 11.3%  0.168         ``floorplan_rework.rst``
+     stage and tree
+29   Run 28, 200 µm Gram gaps    GDS     0.223       0.000       0.088      none      0       2.909  64.3 / 64.9 / 61.4  321,348, 11.0%  0.357         ``floorplan_rework.rst``
+30   Run 29, register file held  route   -0.383      -34.771     0.061      none      0       2.913  67.8 / 64.7 / 66.9  305,801, 10.5%  -0.256        ``floorplan_rework.rst``
+     at the centre
+31   Run 29, register file held  route   -0.196      -8.080      0.117      none      0       2.875  64.6 / 65.3 / 62.9  302,667, 10.5%  -0.196        ``floorplan_rework.rst``
+     in the southwest
+32   Run 29, change timed on     GDS     0.150       0.000       0.067      none      0       2.909  64.3 / 64.9 / 61.4  321,370, 11.0%  0.153         ``floorplan_rework.rst``
+     scaled parasitics
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -67,6 +80,12 @@ negative. Run 17 is the flow's default, run from the floorplan to the merged GDS
 joint-step netlist in the frozen outline. Runs 18 to 21 stopped after the repair on the global
 routes and give those figures, run 22 was stopped during routing and gives the clock tree's, and
 runs 23 and 24 give the route stage's extracted figures before the engineering change. Run 25 is
-the layout that the sign-off judged. From run 11 on, every stage log prints the register
+the layout that the sign-off judged. Runs 26 to 32 rework the floorplan for release 1.1 on the
+same netlist (Split L, Split R, Rows R, Gap 200, Gap 200 R, Gap 200 SW 60 and the release in
+*Floorplan for release 1.1*), on 4 threads except run 32 (8). Runs 26 to 28, 30 and 31 give the route stage's
+extracted figures before the engineering change. Run 29 is the layout of commit ``77fe4e3`` (final
+DEF ``42443b8aca10``), which failed sign-off by 0.048 ns of setup. Run 32 is release 1.1 (final DEF
+``68e04fa017f0``), whose engineering change times setup and hold on the extraction scaled as the
+sign-off reads it, and its figures are on that scaling. From run 11 on, every stage log prints the register
 file's cell area, its share of the cells and the worst slack into its read registers, and the
 table gives those of the last stage. Runs 3 and 4 give the placement's figures.

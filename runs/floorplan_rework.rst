@@ -41,7 +41,8 @@ Gap 360     Rows R, 360 µm gap
 Gap 200 R   Gap 200, register file held at the centre of band C
 Gap 280 R   Gap 280 µm, register file held at the centre of band C
 Gap 200 SW  Gap 200, register file held in the southwest corner of band C, above the Gram
-            2/3 row, at 60% (SW 60) and 70% (SW 70)
+            2/3 row, at 60% (SW 60) and 70% (SW 70), by a trial option of the floorplan
+            script that was not kept
 ==========  ==============================================================================
 
 .. list-table::
@@ -303,6 +304,32 @@ spread on extraction was set by one to three clock nets that cross a Gram row, e
 the final layout of Gap 200 had a spread of 0.298 ns on its extraction (insertion 2.577 ns) and Gap
 360 0.261 ns, against 0.459 ns for run A on its own extraction (*Clock tree, register file and delay
 refinement on the release layout*).
+
+Sign-off of the first layout
+----------------------------
+
+``make signoff`` from an empty build folder on commit ``77fe4e3``, whose layout is Gap 200 (final
+DEF ``42443b8aca10``), failed in four checks. Setup missed by 0.048 ns at the slow corner on one
+path, a register-file write from the update unit's ``load_q[14]``::
+
+    fail setup/func/slow_1p08V_125C: -0.048002 ns (at least 0), u_estimator.u_update_unit.load_q[14]$_DFF
+    E_PP_/Q to u_estimator.u_regfile/g_entry[34].value[14]$_DFF_P_/D; 1 of 36912 endpoints miss
+
+The flow's extraction put that path at +0.393 ns. It runs through weak gates on long nets, an
+``a22oi_1`` with 1.37 ns of slew among them, and the sign-off takes the capacitance of the kit's
+nominal extraction rules times 1.12 for late paths. The flow's timer on the same extraction scaled by
+1.12 gave -0.088 ns. The engineering change is now timed on the route stage's extraction scaled as
+the sign-off reads it, 1.12 at the slow corner and 0.88 at the fast corner (``flow/spef_scale.py``).
+On the release layout it then delayed the clocks of 16 registers and resized one cell, and the
+sign-off's slack check on the result gave setup +0.234 ns and hold +0.076 ns.
+
+The IR check stopped because four of the supply feed points in ``signoff/fsync.power.toml``, made
+from run A's layout, lay on no TopMetal1 strap of the new one: the straps that cross the Gram gaps
+end at the rows. The file was made again from the release layout. The record check failed because
+the wire length differed from the recorded one, as it must for a new layout, and the sign-off run
+of the release renews the record. The mutant check stopped before its first bench started
+(``prlimit: failed to execute ... Text file busy``) while four other flows ran on the machine; it
+passed in the release run.
 
 Not done
 --------

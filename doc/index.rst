@@ -12,8 +12,8 @@ it:
 - *Estimator parts*, the register file, Farrow resampler, result packer and host functions.
 - *Integration notes*, the views delivered and how to connect and configure the block.
 - *Design review*, the faults found in the plan, their fixes and the tests that cover them.
-- *Release 1.0*, the released layout, its sign-off verdicts, the hand-off files and the listed
-  misses.
+- *Release notes*, releases 1.1 and 1.0: each layout, its sign-off verdicts, the hand-off files
+  and the listed misses, and release 1.1 against release 1.0.
 
 The physical flow is described in *Physical flow* beside its scripts, and the layout runs in
 *Layout runs*.

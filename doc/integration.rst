@@ -9,8 +9,8 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
-Every figure in these notes is taken from the final layout of run A at commit ``817d596`` (final
-DEF SHA-256 ``c0553a6191fd``), in which the final stage takes the layout of the engineering
+Every figure in these notes is taken from the final layout of release 1.1 at commit ``682a8d7``
+(final DEF SHA-256 ``68e04fa017f0``), in which the final stage takes the layout of the engineering
 change's second round (``eco_2``). The sign-off's slack, IR-drop and power figures come from the
 whole sign-off run of that layout. Most figures stand in the table under Figures, and the pin,
 timing and checksum tables are printed by ``make handoff-figures`` from the hand-off run itself, so
@@ -77,15 +77,15 @@ the constraints of any other layout name an unnamed run. Checksums of this layou
 ===================  ====================================================================
 File                 SHA-256
 ===================  ====================================================================
-``fsync.gds``        ``3465d52688e3f1ecffe25f2c647a6ea368cf75080185e3be6fa8481be65922a1``
-``fsync.lef``        ``73ba633c29ee2f7df557c9a83af929771d04eec97d14c5f32c1e154bc9c7c6fc``
-``fsync_slow.lib``   ``eb580b12a530d164463dc1f593ff8fe3681f1fee51d3fdceedb20817d6d640dd``
-``fsync_fast.lib``   ``eac5cb80473df07e0f737da30a02a214fa299cb4860e7603b345b151f3a568d6``
-``fsync.v``          ``3c5c70fd8d8fd3330ab6aa840e064024037fa54d3b29167e94d3dc7f6ebda756``
-``fsync_slow.spef``  ``905e6390128aa7f3a9a74ca1b76bf65afcc6e871d84c6d834b448c3e5c4651f7``
-``fsync_fast.spef``  ``905e6390128aa7f3a9a74ca1b76bf65afcc6e871d84c6d834b448c3e5c4651f7``
-``sdc/func.sdc``     ``597864e672d5e07d1d4eb385e6203352817ff30646760e66e541fd4ab33dab1c``
-``sdc/shift.sdc``    ``8e98be3902c2386d08442941f4fb4d2f6dee9de6b20923a3625ae451e75a6a20``
+``fsync.gds``        ``95e115fed563651be7f934f0b3f3598f290cfc7c5c838411344674c61f5df860``
+``fsync.lef``        ``e1e5cbc6bf756f62e85c80faea9dc9522f97246df1d26d4573a0849a172f8bf1``
+``fsync_slow.lib``   ``35761cc7633472354ea922059bb14116af48922377de9d014a1f0719ec6fb4fa``
+``fsync_fast.lib``   ``083963aeda7ca03fd129ec2ef2c38d2ee28a35da1ce84ee9b8cba45ba71c9014``
+``fsync.v``          ``f7ee610d8ce994b30d4f4e6291988d87cd0f3b1a2fc478c4ba0515fe684d4390``
+``fsync_slow.spef``  ``b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999``
+``fsync_fast.spef``  ``b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999``
+``sdc/func.sdc``     ``f606113e39fb636554b163f8202c3d11738a77e27bfa7fd27f13b60a059b0edb``
+``sdc/shift.sdc``    ``d56725ceb1d3d96df697fdaec35eab29ad001ca0e3dc70dadf62c3f7aef29573``
 ===================  ====================================================================
 
 Placement and pins
@@ -101,26 +101,26 @@ southwest corner (x on the south edge, y on the east and west edges).
 ================  ====  =====  ======  =================  ==========  =================
 Port              Bits  Side   Layer   Position (µm)      Clock       Budget
 ================  ====  =====  ======  =================  ==========  =================
-``ds_data``       32    east   Metal3  141.12 to 297.36   core_clk    3.0 ns
-``ds_frame``      1     east   Metal3  302.40             core_clk    3.0 ns
-``ds_valid``      1     east   Metal3  307.44             core_clk    3.0 ns
-``ds_ready``      1     east   Metal3  312.48             core_clk    3.0 ns
-``est_data``      64    east   Metal3  910.98 to 1228.50  core_clk    3.0 ns
-``est_last``      1     east   Metal3  1233.54            core_clk    3.0 ns
-``est_valid``     1     east   Metal3  1238.58            core_clk    3.0 ns
-``est_ready``     1     east   Metal3  1243.62            core_clk    3.0 ns
+``ds_data``       32    east   Metal3  142.80 to 299.04   core_clk    3.0 ns
+``ds_frame``      1     east   Metal3  304.08             core_clk    3.0 ns
+``ds_valid``      1     east   Metal3  309.12             core_clk    3.0 ns
+``ds_ready``      1     east   Metal3  314.16             core_clk    3.0 ns
+``est_data``      64    east   Metal3  907.20 to 1224.72  core_clk    3.0 ns
+``est_last``      1     east   Metal3  1229.76            core_clk    3.0 ns
+``est_valid``     1     east   Metal3  1234.80            core_clk    3.0 ns
+``est_ready``     1     east   Metal3  1239.84            core_clk    3.0 ns
 ``core_clk``      1     south  Metal2  49.92                          clock
 ``core_rst_n``    1     south  Metal2  55.20                          asynchronous
 ``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
 ``test_mode``     1     south  Metal2  105.12                         static
 ``scan_in``       8     south  Metal2  110.40 to 145.44   chain's     20% of the period
 ``scan_out``      8     south  Metal2  150.72 to 185.76   chain's     20% of the period
-``sample_clk``    1     west   Metal3  133.56                         clock
-``sample_rst_n``  1     west   Metal3  138.60                         asynchronous
-``in_data``       32    west   Metal3  143.64 to 299.88   sample_clk  5.0 ns
-``in_type``       2     west   Metal3  304.92 to 309.96   sample_clk  5.0 ns
-``in_valid``      1     west   Metal3  315.00             sample_clk  5.0 ns
-``in_ready``      1     west   Metal3  320.04             sample_clk  5.0 ns
+``sample_clk``    1     west   Metal3  135.24                         clock
+``sample_rst_n``  1     west   Metal3  140.28                         asynchronous
+``in_data``       32    west   Metal3  145.32 to 301.56   sample_clk  5.0 ns
+``in_type``       2     west   Metal3  306.60 to 312.06   sample_clk  5.0 ns
+``in_valid``      1     west   Metal3  316.68             sample_clk  5.0 ns
+``in_ready``      1     west   Metal3  321.72             sample_clk  5.0 ns
 ================  ====  =====  ======  =================  ==========  =================
 
 A budget is the input or output delay outside the block, counted from the mean clock arrival at
@@ -145,31 +145,31 @@ output figures none, as the models do (see What the timing models leave out). Th
 ================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
 Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
 ================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-``ds_ready``      core_clk    0.463       0.463  1.437      1.437   0.100       0.100   0.733      0.733
-``est_ready``     core_clk    0.440       0.440  1.367      1.367   0.091       0.091   0.713      0.713
-``scan_in[0:6]``  core_clk    0.274       0.272  1.718      1.718   -0.006      -0.007  0.843      0.843
-``in_data``       sample_clk  2.531       2.531  0.110      0.110   0.983       0.983   0.062      0.061
-``in_type``       sample_clk  1.592       1.592  0.053      0.053   0.619       0.619   0.059      0.059
-``in_valid``      sample_clk  2.638       2.638  -0.509     -0.510  1.081       1.081   -0.157     -0.157
-``scan_in[7]``    sample_clk  0.519       0.510  -0.137     -0.137  0.207       0.197   -0.016     -0.016
+``ds_ready``      core_clk    0.178       0.178  1.473      1.473   -0.030      -0.030  0.769      0.769
+``est_ready``     core_clk    0.446       0.446  1.484      1.484   0.107       0.107   0.740      0.740
+``scan_in[0:6]``  core_clk    1.052       1.051  1.773      1.773   0.313       0.312   0.877      0.877
+``in_data``       sample_clk  1.530       1.530  0.079      0.079   0.602       0.602   0.073      0.073
+``in_type``       sample_clk  1.399       1.399  -0.138     -0.138  0.548       0.548   -0.016     -0.016
+``in_valid``      sample_clk  2.081       2.081  -0.342     -0.342  0.831       0.831   -0.102     -0.102
+``scan_in[7]``    sample_clk  0.157       0.157  0.089      0.089   0.039       0.039   0.071      0.071
 ================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.739        3.739  3.268          3.268  1.685        1.686  1.471          1.471
-``ds_frame``       core_clk    3.629        3.629  3.480          3.480  1.630        1.631  1.555          1.555
-``ds_valid``       core_clk    3.462        3.463  3.337          3.337  1.564        1.565  1.500          1.500
-``est_data``       core_clk    4.423        4.424  3.219          3.219  1.966        1.967  1.463          1.463
-``est_last``       core_clk    3.756        3.757  3.583          3.583  1.692        1.693  1.605          1.605
-``est_valid``      core_clk    3.685        3.686  3.527          3.524  1.670        1.670  1.587          1.585
-``scan_out[0:6]``  core_clk    3.572        3.573  3.190          3.190  1.620        1.620  1.454          1.454
-``in_ready``       sample_clk  2.861        2.862  2.630          2.630  1.252        1.254  1.150          1.150
-``scan_out[7]``    sample_clk  3.421        3.422  3.313          3.313  1.492        1.493  1.431          1.431
+``ds_data``        core_clk    3.916        3.917  3.313          3.313  1.758        1.759  1.499          1.499
+``ds_frame``       core_clk    3.555        3.556  3.430          3.430  1.624        1.625  1.559          1.559
+``ds_valid``       core_clk    3.523        3.524  3.402          3.402  1.611        1.612  1.549          1.549
+``est_data``       core_clk    4.732        4.733  3.512          3.509  2.078        2.078  1.603          1.603
+``est_last``       core_clk    3.820        3.821  3.678          3.678  1.720        1.721  1.647          1.647
+``est_valid``      core_clk    4.215        4.216  4.018          4.016  1.880        1.881  1.781          1.780
+``scan_out[0:6]``  core_clk    3.747        3.748  3.295          3.292  1.716        1.716  1.511          1.511
+``in_ready``       sample_clk  1.597        1.598  1.413          1.413  0.706        0.706  0.625          0.625
+``scan_out[7]``    sample_clk  1.584        1.586  1.504          1.503  0.697        0.697  0.661          0.660
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
-delays ``core_clk`` by 1.9 to 2.5 ns at the slow corner, so an input must stay stable for that long
+delays ``core_clk`` by 2.3 to 2.6 ns at the slow corner, so an input must stay stable for that long
 after the edge at the pin. Your clock tree makes up for it by clocking the driving registers about
 as late as the block's own (see Clocks).
 
@@ -180,12 +180,12 @@ Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz
 south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
 pins included.
 
-The engineering change delays the clock of 280 registers by one buffer on their leaf of the tree,
+The engineering change delays the clock of 16 registers by one buffer on their leaf of the tree,
 where a register was short of setup while the paths from it and its own hold had room. Among them
-are 177 of the register file's 192 read registers, and the rest lie in the update unit and the
-Farrow resampler. Only registers whose clock arrived within 0.3 ns of the earliest ``core_clk``
-sink were delayed, so the skew stays within its limit. The buffers are part of the block's tree,
-and the models, the mean arrival and the clock-tree figures below include them.
+are 11 of the register file's 192 read registers and one of its entry registers, and the other
+four lie in the update unit. Only registers whose clock arrived within 0.3 ns of the earliest
+``core_clk`` sink were delayed, so the skew stays within its limit. The buffers are part of the
+block's tree, and the models, the mean arrival and the clock-tree figures below include them.
 
 The Liberty models carry the block's clock latency in every arc, so a timing run on the models
 sees it without any setting of yours. If you balance your tree by hand, clock the
@@ -206,8 +206,8 @@ analysis of the block assumed exactly these crossings as its ideal sources:
 =====  =================================  =====================  ====================
 Net    TopMetal2 straps at y (µm)         Crossings (sources)    Worst static drop
 =====  =================================  =====================  ====================
-VDD    100, 300, 500 and so on to 1,900   344                    see Figures
-VSS    200, 400, 600 and so on to 2,000   343                    see Figures
+VDD    100, 300, 500 and so on to 1,900   343                    see Figures
+VSS    200, 400, 600 and so on to 2,000   340                    see Figures
 =====  =================================  =====================  ====================
 
 The block's limit is 3% of the supply (36 mV) on each rail, and it covers only the drop inside the
@@ -340,33 +340,35 @@ Figures
 Figure                             Value                                         Source
 =================================  ============================================  ================
 Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow        0.024 ns, into a register-file read register  sign-off
+Setup slack, ``func``, slow        0.234 ns, into a register-file read register  sign-off
 Hold slack, fast                   0.076 ns, into an SRAM's data pins            sign-off
                                    (estimate)
-Setup, hold in the model sessions  0.033 ns slow, 0.067 ns fast                  hand-off
-``core_clk`` mean arrival          2.324 ns slow, 1.078 ns fast                  hand-off
-``sample_clk`` mean arrival        0.897 ns slow, 0.427 ns fast                  hand-off
-``core_clk`` insertion, slow       2.491 ns latest, 1.918 ns earliest at an      clock-tree check
-                                   SRAM clock pin (estimate)
-``core_clk`` insertion, fast       1.127 ns latest, 0.872 ns earliest at an      clock-tree check
-                                   SRAM clock pin (estimate)
-``core_clk`` skew                  0.572 ns slow, 0.255 ns fast (estimate)       clock-tree check
-Static IR drop, VDD and VSS        3.07 mV (0.26%) and 3.87 mV (0.32%), limit    sign-off
+Setup, hold in the model sessions  0.258 ns slow, 0.088 ns fast, the hold into   hand-off
+                                   an SRAM's data pins (estimate)
+``core_clk`` mean arrival          2.405 ns slow, 1.118 ns fast                  hand-off
+``sample_clk`` mean arrival        0.610 ns slow, 0.278 ns fast                  hand-off
+``core_clk`` insertion, slow       2.628 ns latest, 2.278 ns earliest at a       clock-tree check
+                                   register of the derotator
+``core_clk`` insertion, fast       1.239 ns latest, 1.063 ns earliest at a       clock-tree check
+                                   register of the derotator
+``core_clk`` skew                  0.350 ns slow, 0.176 ns fast                  clock-tree check
+Static IR drop, VDD and VSS        1.54 mV (0.13%) and 4.02 mV (0.33%), limit    sign-off
                                    36 mV (estimate)
-Power on the workload              141.7 mW at the typical corner, ``func``      sign-off
+Power on the workload              143.9 mW at the typical corner, ``func``      sign-off
                                    (estimate)
 Scan chain lengths                 2,501 flops in chains 0 to 6, 575 in chain 7  scan check
 =================================  ============================================  ================
 
 The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
-They read setup 9 ps above the sign-off and fast-corner hold 9 ps below it, and their worst hold
-lies at the scan data pins of registers, not at an SRAM. The mean arrivals are those from which
-the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check
-``make check-scan``, both on the final DEF. The clock-tree check estimates the wires from placement
-and covers all 17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power is that of
-the testbench's workload run, with activity from a simulation without cell delays, so glitch power
-is left out, and it adds up the SRAMs' power from their Liberty models.
+They read setup 24 ps and fast-corner hold 12 ps above the sign-off, and their worst hold lies at
+the same SRAM data pins as the sign-off's, the write data of ``u_history.u_hist3``. The mean
+arrivals are those from which the port budgets count. The clock-tree check is
+``make check-clock-tree`` and the scan check ``make check-scan``, both on the final layout. The
+clock-tree check reads the extraction of the engineering change's second round and covers all
+17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power is that of the testbench's
+workload run, with activity from a simulation without cell delays, so glitch power is left out,
+and it adds up the SRAMs' power from their Liberty models.
 
 Known limitations
 -----------------

@@ -141,3 +141,55 @@ took 38 minutes with its own checks, and ended::
 
     SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
     own checks: PASS
+
+Runs on release 1.1
+-------------------
+
+Commit ``77fe4e3`` put the same netlist in the release 1.1 floorplan (final DEF ``42443b8aca10``).
+``make signoff`` in a fresh clone with an empty build folder took 55 minutes and ended::
+
+    SIGNOFF FAIL fsync (not signed off): 25 passed; failed: mutants, ir, slack, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup missed by 0.048 ns on one register-file write path, the IR check stopped on four supply
+feed points that lay on no strap of the new layout, the record check found the wire length of a
+new layout, and the mutant check's first bench did not start (``Text file busy``) while four other
+flows ran on the machine. *Floorplan for release 1.1* gives the causes and the changes.
+
+Commit ``682a8d7`` is release 1.1 (final DEF ``68e04fa017f0``). ``make signoff SIGNOFF_FLAGS=--record``
+in a fresh clone with an empty build folder took 57 minutes with its own checks and ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own checks: PASS
+
+The clone stood outside the project's folder, where the command finds no lock to compare, so
+``lock`` was not applicable there. ``record`` wrote the figures to ``runs/signoff.csv``.
+
+==========================  ===================  ===================  ===================  ===================
+Slack (ns)                  func, slow           func, fast           shift, slow          shift, fast
+==========================  ===================  ===================  ===================  ===================
+Setup                       0.234                2.312                1.745                4.847
+Hold                        0.278                0.076                0.278                0.076
+==========================  ===================  ===================  ===================  ===================
+
+=====================================  ===============================================
+Figure                                 Value
+=====================================  ===============================================
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.495 ns, 0.311 ns
+Clock slew at the registers (typical)  58.5 ps
+Static IR drop, worst rail             0.33% (4.02 mV)
+Power on the workload                  143.9 mW
+Cells synthesized, placed              172,185, 203,551
+Cell area, macro area                  2,909,358 um2, 757,037 um2
+Wire length, vias                      11.37 m, 1,532,242
+Mutants caught, all and control        100%, 85%
+Coverage, lines and branches           99.87%, 99.73%
+Workload frame                         23,502 cycles
+=====================================  ===============================================
+
+The equivalence check left 1,756 of its 56,175 compare points, in the lanes' product registers, to
+20,000 random cycles. The own checks on the same layout passed: all 8 chains and 18,082 flops
+shift, the clock tree has 2.628 ns of insertion delay and 0.350 ns of skew at the slow corner on
+the final extraction over all 17,517 ``core_clk`` sinks (1.239 ns and 0.176 ns at the fast
+corner), the four-state run, the register file at 11.0%, the SRAM inputs' hold at 88 ps or more,
+the Gram row crossings on the final routes, and the delay-refinement check as a listed miss.

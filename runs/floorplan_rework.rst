@@ -331,6 +331,36 @@ of the release renews the record. The mutant check stopped before its first benc
 (``prlimit: failed to execute ... Text file busy``) while four other flows ran on the machine; it
 passed in the release run.
 
+Release layout
+--------------
+
+Release 1.1 is Gap 200 with the engineering change timed on the scaled extraction (commit
+``682a8d7``, final DEF ``68e04fa017f0``). No RTL change was needed: the route stage met setup on
+the same netlist, so the ``live`` to read-address path of release 1.0 was left as it is. Two
+``make final`` runs from empty build folders on eight threads gave the same final DEF, and a run
+on four threads gave the same DEF for the first layout (``42443b8aca10``) as one on eight.
+
+``make check-sram-hold`` gives the hold margin of each SRAM's input groups at the fast corner on
+the final layout and the second change round's extraction (ns; the byte masks are tied):
+
+=============  =====  =======  =======
+SRAM           Data   Address  Control
+=============  =====  =======  =======
+``u_gram0``    0.122  0.262    0.228
+``u_gram1``    0.136  0.538    0.338
+``u_gram2``    0.134  0.236    0.253
+``u_gram3``    0.206  0.259    0.320
+``u_hist0``    0.185  0.177    0.351
+``u_hist1``    0.136  0.223    0.222
+``u_hist2``    0.130  0.142    0.159
+``u_hist3``    0.088  0.163    0.190
+``u_pilot_a``  0.121  0.263    0.385
+``u_pilot_b``  0.201  0.157    0.357
+=============  =====  =======  =======
+
+The worst, 88 ps into ``u_hist3``'s data, is also the sign-off's worst hold (+0.076 ns on its own
+extraction at the fast corner).
+
 Not done
 --------
 

@@ -1,5 +1,138 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Parowan-FSYNC is the layout of commit ``682a8d7``: the same RTL and netlist as
+release 1.0 (172,185 cells), placed in the same frozen outline with a reworked floorplan, clock
+tree, route stage and engineering change (final DEF SHA-256 ``68e04fa017f0``). The pilot and Gram
+rows leave a 200 µm gap between their macros, the tree is built with a skew limit of 0.15 ns, the
+repair rounds on the global routes time the clock on its placement estimates and stop at the first
+round that ends worse, and the engineering change is timed on the extraction scaled as the
+sign-off reads it. *Floorplan for release 1.1* in ``runs/`` records the arrangements that were
+judged and why this one was kept. Later commits change only documents and the hand-off's
+constraint header. Run ``make signoff`` and ``make handoff`` on a checkout of this release to
+rebuild the layout and the views.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``682a8d7`` with an empty build
+folder took 57 minutes and ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own checks: PASS
+
+``signoff run signoff/fsync.toml --release --out build/signoff-release-1.1`` on the same layout,
+in the project's folder, holds the release bars and also compares the lock, which the clone could
+not. It took 35 minutes, compared the figures with the record that the run above wrote (``record``
+passed, 16 of 16), and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As in release 1.0, the ``delay-refinement`` row in ``signoff/pending`` has a key of the project's
+own, which the command does not judge, and the project holds the check to the row's errors itself
+(``make check-delay-refinement``).
+
+Two ``make final`` runs from empty build folders of commit ``682a8d7`` on eight threads, one of
+them inside the ``make signoff`` run above, gave the same final DEF, SHA-256
+``68e04fa017f05b10082d58d2d25de8a6caf78abe2227af5a969fa7a0c8c061a6``.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+The figures of both releases come from their ``make signoff`` runs, except the clock figures on
+extraction and the crossings, which come from the project's own checks on the final layouts.
+
+========================================  ==================  ==================
+Figure                                    Release 1.1         Release 1.0
+========================================  ==================  ==================
+Setup, ``func``, slow corner              +0.234 ns           +0.024 ns
+Hold, fast corner                         +0.076 ns           +0.076 ns
+Setup, ``shift``, slow corner             +1.745 ns           +1.910 ns
+Route stage setup before the change       +0.223 ns           -0.318 ns
+Registers whose clock the change delays   16                  280
+Clock skew, all sinks, final extraction   0.350 ns (slow),    0.459 ns (slow),
+                                          0.176 ns (fast)     0.278 ns (fast)
+Insertion delay, final extraction, slow   2.628 ns            2.548 ns
+Clock latency and skew, registers         2.495 ns, 0.311 ns  2.408 ns, 0.365 ns
+(sign-off)
+Nets round the Gram rows' ends, final     597, 107.9 mm of    939, 486.9 mm of
+routes                                    extra wire          extra wire
+Wire length, vias                         11.37 m, 1,532,242  11.90 m, 1,555,196
+Power on the workload (typical)           143.9 mW            141.7 mW
+Static IR drop, worst rail                0.33% (4.02 mV)     0.32% (3.87 mV)
+Cells placed, cell area                   203,551,            200,952,
+                                          2,909,358 µm²       2,874,690 µm²
+Die area                                  5,320,668 µm²       5,320,668 µm²
+========================================  ==================  ==================
+
+The wider Gram gaps took most nets between the bands through the middle of the rows, so the global
+routes no longer sent nets round the rows' ends and the repair rounds on them converged. The cell
+area grew by 1.2%, and the power by 1.6%.
+
+The first layout of this release, commit ``77fe4e3`` (final DEF ``42443b8aca10``), failed its
+``make signoff`` by 0.048 ns of setup on one register-file write path, which the flow's nominal
+extraction had put at +0.393 ns. The engineering change was then timed on the scaled extraction,
+and the supply feed points were made again from the new layout (*Floorplan for release 1.1*,
+section Sign-off of the first layout).
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_DIR=build/handoff-1.1`` builds the views from the final layout and reads each
+one back, and all eight read-backs passed. *Integration notes*, section Views, says how each file
+is made and read back.
+
+===================  ================================================================  ============================================
+File                 SHA-256                                                           Contents
+===================  ================================================================  ============================================
+``fsync.gds``        95e115fed563651be7f934f0b3f3598f290cfc7c5c838411344674c61f5df860  Layout merged with the kit's cells and SRAMs
+``fsync.lef``        e1e5cbc6bf756f62e85c80faea9dc9522f97246df1d26d4573a0849a172f8bf1  Abstract
+``fsync_slow.lib``   35761cc7633472354ea922059bb14116af48922377de9d014a1f0719ec6fb4fa  Timing model, slow corner
+``fsync_fast.lib``   083963aeda7ca03fd129ec2ef2c38d2ee28a35da1ce84ee9b8cba45ba71c9014  Timing model, fast corner
+``fsync.v``          f7ee610d8ce994b30d4f4e6291988d87cd0f3b1a2fc478c4ba0515fe684d4390  Final netlist
+``fsync_slow.spef``  b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999  Parasitics, slow corner
+``fsync_fast.spef``  b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999  Parasitics, fast corner
+``sdc/func.sdc``     f606113e39fb636554b163f8202c3d11738a77e27bfa7fd27f13b60a059b0edb  Constraints, ``func``
+``sdc/shift.sdc``    d56725ceb1d3d96df697fdaec35eab29ad001ca0e3dc70dadf62c3f7aef29573  Constraints, ``shift``
+===================  ================================================================  ============================================
+
+The two parasitics files are equal, because the kit's extraction rules hold one nominal model.
+The constraint files name the layout (release 1.1 at commit ``682a8d7``, DEF ``68e04fa017f0``).
+
+Listed misses
+~~~~~~~~~~~~~
+
+==================  ===========================================  =============================================
+Item                Figure                                       Cause
+==================  ===========================================  =============================================
+Nets round the      597 on the final routes, 108 mm of extra     Of the Gram 2/3 row's 345, 212 join register
+Gram rows' ends     wire (aim at most 479; release 1.0: 939,     file cells that the free placement puts on
+                    487 mm)                                      both sides of the row's west end. Split rows
+                                                                 and every arrangement that held the register
+                                                                 file lost setup
+Register file       In the southwest of band C, not beside the   Held beside the lanes, it cost 0.38 to 0.77
+beside the lanes    lanes                                        ns of setup after detailed routing
+Delay refinement    A true delay 0.2 sample off a single         0.2 sample lies outside the joint step's
+at 0.2 sample       grid-point hypothesis refines to +0.136 and  capture range of 0.05 sample, and a second
+                    -0.230 (errors -0.064 and -0.030, limit      step does not fit the frame with 12
+                    0.02)                                        hypotheses
+Control mutants     17 of 20 caught (85%, limit 70%)             The three survivors change registers that no
+                                                                 output reads while they differ
+Lane count          Only ``LANES`` = 8 elaborates                The row mapping is written for eight lanes
+                                                                 only, the fewest that meet the frame budget
+==================  ===========================================  =============================================
+
+Three kinds of attempt missed the crossings aim: split rows, which met it (about 150) but left setup
+1.1 to 1.8 ns short; whole rows with 200 and 360 µm gaps and the units free, which met setup
+(597 and 627); and the register file held at the centre of band C or in its southwest corner (752
+and 555, with setup -0.383 and -0.196 ns before the change). The release keeps the 200 µm gap with
+the units free.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Parowan-FSYNC is the layout of commit ``817d596``: the RTL with the joint
 Gauss-Newton delay step, synthesized to 172,185 cells, and layout run A in the frozen outline of
@@ -10,7 +143,7 @@ Run ``make signoff`` and ``make handoff`` on a checkout of this release to rebui
 the views.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record`` on commit ``817d596`` ended::
 
@@ -32,7 +165,7 @@ itself still fails, and the project lists it as a miss below. The equivalence ch
 1,757 of its 56,175 compare points rest on 20,000 random cycles rather than a proof.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff HANDOFF_DIR=build/handoff-release`` builds the views from the final layout and reads
 each one back. *Integration notes*, section Views, says how each file is made and read back.
@@ -56,7 +189,7 @@ The constraint files name the layout (run A, DEF ``c0553a6191fd``), not a commit
 checksums hold for the release.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 ==================  ===========================================  =============================================
 Item                Figure                                       Cause

@@ -193,3 +193,9 @@ shift, the clock tree has 2.628 ns of insertion delay and 0.350 ns of skew at th
 the final extraction over all 17,517 ``core_clk`` sinks (1.239 ns and 0.176 ns at the fast
 corner), the four-state run, the register file at 11.0%, the SRAM inputs' hold at 88 ps or more,
 the Gram row crossings on the final routes, and the delay-refinement check as a listed miss.
+
+The release run on the same layout, ``signoff run signoff/fsync.toml --release --out
+build/signoff-release-1.1`` in the project's folder, took 35 minutes, compared the lock (3 of 3)
+and the figures with ``runs/signoff.csv`` (``record`` passed, 16 of 16), and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -534,17 +534,17 @@ The static IR drop must be at most 3% of the 1.2 V supply, 36 mV, on each of VDD
 analysis feeds the block only where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 of the same net, and holds the supply ideal at those points. It assumes the chip's straps run
 east-west at a pitch of 200 µm for each net, VDD from y = 100 µm and VSS from y = 200 µm, so ten of
-each cross the block's 2,068 µm height. That gives 344 VDD and 343 VSS feed points, which are
-generated from the final layout. Midway between two crossings a TopMetal1 strap is 100 µm from the
-nearest feed, and its ends at the north and south edges can be up to 200 µm from one, depending on
-where the chip's straps fall. The whole sign-off run on layout run A, release 1.0, gave these
-drops.
+each cross the block's 2,068 µm height. That gives 343 VDD and 340 VSS feed points on the release
+1.1 layout, which are generated from the final layout (the TopMetal1 straps that cross the Gram gaps
+end at the rows). Midway between two crossings a TopMetal1 strap is 100 µm from the nearest feed,
+and its ends at the north and south edges can be up to 200 µm from one, depending on where the
+chip's straps fall. The release run of the sign-off on release 1.1 gave these drops.
 
 ======  ================  ==============================================================
 Rail    Static IR drop    Worst point
 ======  ================  ==============================================================
-VDD     3.07 mV (0.26%)   Clock buffer in the gap between pilot A and B, (1,287, 2,026)
-VSS     3.87 mV (0.32%)   Clock buffer in the gap between history banks 2 and 3, (2,014, 132)
+VDD     1.54 mV (0.13%)   Clock buffer in the gap between Gram 0 and 1, (1,370, 1,784)
+VSS     4.02 mV (0.33%)   Cell in the gap between history banks 0 and 1, (1,085, 124)
 ======  ================  ==============================================================
 
 In a hierarchy the drops of the levels add. The 3% is this block's own share, and the chip's grid

@@ -56,9 +56,11 @@ Clock tree
 ----------
 
 ``checks/clock_tree.tcl`` runs once for each corner, with only that corner's Liberty loaded. It
-propagates the clocks of ``constraints/func.sdc`` without the on-chip variation derates. Wire
-parasitics come from ``CLOCK_TREE_SPEF`` where you give one, and otherwise are estimated from
-placement. The sinks are every edge-triggered register clocked by ``core_clk`` and the ten SRAMs'
+propagates the clocks of ``constraints/func.sdc`` without the on-chip variation derates. Up to the
+tree stage the wire parasitics are estimated from placement. From the route stage on they come
+from the stage's own extraction (the final stage takes the second change round's), and a routed
+stage without one fails. The check now reads the stage's database in the placement tool
+(*Clock tree, register file and delay refinement on the release layout*). The sinks are every edge-triggered register clocked by ``core_clk`` and the ten SRAMs'
 ``A_CLK`` pins. Insertion delay is the latest rising arrival after the ``core_clk`` port. Skew is
 that arrival minus the earliest early arrival, the way the timer reports clock latency. The
 target measures the tree stage's DEF once it exists and the placed DEF until then. Set
@@ -144,11 +146,10 @@ Not covered
 - The clock gate's model is written from the Liberty's state table, not generated.
 - The four-state bench runs the RTL, not a netlist, and sends no configuration packet other than
   the no-operation packet.
-- The clock tree figures rest on placement estimates of the wires until a tree stage gives a
-  routed database with a SPEF.
-- ``flow/check_floorplan.py`` computes the register file's share from the DEF as well.
-  ``checks/regfile_share.py`` only holds the placement log to the same limit and requires the
-  area and the read-path slack to be printed.
+- The clock tree figures rest on placement estimates of the wires up to the tree stage.
+- ``flow/check_floorplan.py`` computes the register file's share from the placed DEF as well.
+  ``checks/regfile_share.py`` holds the final stage's log to the same limit, prints every stage's
+  figures and requires the area and the read-path slack to be printed.
 
 Routed results
 --------------

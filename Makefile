@@ -161,6 +161,17 @@ check-flow:
 	  --pending signoff/pending --design $(DESIGN_TOP) \
 	  --corner slow=$(FLOW_SLOW_CORNER) --corner fast=$(FLOW_FAST_CORNER)
 
+# Area by unit and cell class
+# The synthesized netlist at the scan flops' area, with the cells that each later stage adds
+.PHONY: area-report
+AREA_STAGES = place cts route final
+area-report: $(SYNTH_NETLIST)
+	@mkdir -p build/reports
+	$(PYTHON) flow/area_report.py $(SYNTH_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(SC_LEF) \
+	  --scan-map "$(SCAN_FLOP_MAP)" $(foreach stage,$(AREA_STAGES),$(if $(wildcard \
+	  $(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def),--stage $(stage)=$(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def)) \
+	  | tee build/reports/area.rpt
+
 # Unit checks
 # The estimator's unit bench against the model, the model's Gauss-Newton step against floating
 # point, and the delay refinement checks, the listed miss at 0.2 sample included.

@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_reader import read_def  # noqa: E402
+from def_reader import read_def, read_lef_sizes  # noqa: E402
 
 CONE_DEPTH = 3
 CONE_LEAVES = 10
@@ -204,6 +204,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cell area by unit and class")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--lef", required=True, help="cell LEF, for the areas that the floorplan stage counts")
     parser.add_argument("--top", default="fsync")
     parser.add_argument("--scan-map", default="", help="pairs FLOP:SCANFLOP")
     parser.add_argument("--stage", action="append", default=[], help="NAME=DEF of a later stage")
@@ -212,6 +213,10 @@ def main():
 
     print(f"reading {args.liberty}")
     library = read_liberty(args.liberty)
+    sizes, _ = read_lef_sizes([args.lef])
+    for name, (width, height) in sizes.items():
+        if name in library:
+            library[name]["area"] = width * height
     functions = {name: {pin: to_python(function) for pin, function in cell["outputs"].items() if function}
                  for name, cell in library.items()}
     swaps = dict(pair.split(":") for pair in args.scan_map.split())
@@ -321,21 +326,35 @@ def main():
 
     # Later stages
     if args.stage:
-        print("\nCells added after synthesis, by stage and master\n")
-        before = {cell["name"] for cell in cells}
+        print("\nCell area of later stages, um2, fill and decap cells apart\n")
+        previous = {cell["name"]: cell["cell"] for cell in cells}
+        previous_area = sum(library[swaps.get(master, master)]["area"] for master in previous.values())
+        print(f"{'stage':<10} {'cells':>9} {'area':>12} {'change':>10} {'added':>8} {'removed':>8} {'resized':>8} "
+              f"{'fill':>10}  largest additions")
+        print(f"{'synthesis':<10} {len(previous):>9,} {previous_area:>12,.0f}")
         for stage in args.stage:
             name, path = stage.split("=", 1)
             design = read_def(path)
-            added = collections.defaultdict(lambda: [0, 0.0])
+            current = {}
+            fill = 0.0
             for name_in_def, component in design["components"].items():
-                if name_in_def.replace("\\", "") not in before and component["master"] in library:
-                    added[component["master"]][0] += 1
-                    added[component["master"]][1] += library[component["master"]]["area"]
-            total = sum(value[1] for value in added.values())
-            print(f"{name}: {sum(value[0] for value in added.values()):,} cells, {total:,.0f} um2")
-            for master, (number, size) in sorted(added.items(), key=lambda item: -item[1][1])[:8]:
-                print(f"  {master:<24} {number:>8,} {size:>12,.0f}")
-            before |= {name_in_def.replace("\\", "") for name_in_def in design["components"]}
+                master = component["master"]
+                if master not in library:
+                    continue
+                if re.match(r"sg13g2_(fill|decap)", master):
+                    fill += library[master]["area"]
+                    continue
+                current[name_in_def.replace("\\", "")] = master
+            area_now = sum(library[master]["area"] for master in current.values())
+            added = collections.Counter(master for key, master in current.items() if key not in previous)
+            removed = sum(1 for key in previous if key not in current)
+            resized = sum(1 for key, master in current.items() if key in previous and previous[key] != master
+                          and swaps.get(previous[key]) != master)
+            largest = sorted(added.items(), key=lambda item: -item[1] * library[item[0]]["area"])[:3]
+            summary = ", ".join(f"{number:,} {master.replace('sg13g2_', '')}" for master, number in largest)
+            print(f"{name:<10} {len(current):>9,} {area_now:>12,.0f} {area_now - previous_area:>+10,.0f} "
+                  f"{sum(added.values()):>8,} {removed:>8,} {resized:>8,} {fill:>10,.0f}  {summary}")
+            previous, previous_area = current, area_now
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_reader import read_def, read_lef_sizes  # noqa: E402
 
 ASPECT = 1.25
+STARTING_UTILIZATION_MAX = 62.0
 REGION_DENSITY_MAX = 65.0
 REGFILE_SHARE_MAX = 30.0
 CLOCK_PIN_REACH = 450.0
@@ -461,8 +462,9 @@ def main():
                                                   f"{aspect:.3f}:1")
         swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
         start = 100 * netlist_area(args.netlist, sizes, args.top, swaps) / ((core[2] - core[0]) * (core[3] - core[1]))
-        check.expect(start <= REGION_DENSITY_MAX, f"starting utilization {start:.2f}% of the core, synthesized "
-                                                  f"cells after the scan swap and macros (at most {REGION_DENSITY_MAX:.0f}%)")
+        check.expect(start <= STARTING_UTILIZATION_MAX,
+                     f"starting utilization {start:.2f}% of the core, synthesized cells after the scan swap and "
+                     f"macros (at most {STARTING_UTILIZATION_MAX:.0f}%)")
         boxes = check_macros(check, design, sizes, halo, plan.get("arrangement", "rows"))
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)

@@ -588,10 +588,98 @@ area must stay at or below 30% of the block's, and every run reports it together
 read-path slack of the register file. The synthesized count is held to the locked ceiling of
 220,000 cells in `Targets`_.
 
-The joint delay step, added after RTL freeze, brings the synthesized count to 172,195 cells. It
+The joint delay step, added after RTL freeze, brings the synthesized count to 172,185 cells
+(172,195 in the synthesis report, which counts the ten SRAMs). It
 added about 3,700 cells to the lane feed (the z taps, a third operand register and the selects
 copied for each lane), 2,500 to the update unit (the remaining energy, the step and the tap
 correction), 700 to the sequencer and about 100 to each lane.
+
+Area recovery
+-------------
+
+The netlist of release 1.1 has 2,620,001 µm² of cells after the scan swap and starts at 64.7% of
+the frozen core, above the 62% starting utilization that the outline was sized for. Release 1.2
+brings the cells back to at most 2,480,000 µm² (62.0%) without a change of function, cycle count,
+width, rounding, saturation, latency, interface or outline. The area report (``make
+area-report``) gives the cell area of each unit by class, the registers that hold their value
+through a multiplexer on their D input, and what each later stage adds. Registers are counted at
+the scan flop's area, as the floorplan stage counts them.
+
+=========================  =========  ==========  ========  =============  ==========  ==========
+Unit (release 1.1)         Registers  Held by D   Gated     Hold cells     Logic       Total
+                                                            (µm²)          (µm²)       (µm²)
+=========================  =========  ==========  ========  =============  ==========  ==========
+Update unit                3,635      2,369       798       39,587         416,728     687,745
+Lanes                      3,200      0           3,128     0              360,208     563,451
+Front end                  2,507      2,417       0         39,793         122,868     321,925
+Register file              2,136      0           1,728     0              165,612     301,276
+Lane feed                  3,274      1,600       3,192     23,123         51,503      282,807
+Farrow                     678        0           0         0              194,106     237,365
+Sequencer                  1,005      925         0         15,475         12,743      92,182
+History, result packer     687        521         0         8,339          15,147      67,113
+Best taps, Gram, pilot     960        0           576       0              902         61,866
+Top-level logic            0          0           0         0              4,271       4,271
+Total                      18,082     7,832       9,422     126,317        1,344,088   2,620,001
+=========================  =========  ==========  ========  =============  ==========  ==========
+
+"Hold cells" are the cells on the path from a register's Q back to its D, "logic" the other
+combinational cells, clock gates, tie cells, buffers and inverters, each counted for the unit whose
+registers or macros they feed. Of the 18,082 registers, 9,422 sit behind one of the 123 clock gates and 7,832 hold
+their value through a multiplexer, which costs 126,317 µm² of cells. The scan registers alone are
+1,149,598 µm², 44% of the cells.
+
+On the release 1.1 layout, placement adds 153,921 µm² to the synthesized cells (repair buffers for
+fan-out, slew and timing, and resized cells), the clock tree stage 111,656 µm² (the tree's
+buffers and the repair after it) and the route stage 23,729 µm², so that 2,909,307 µm² of cells
+stand before fill.
+
+Changes
+~~~~~~~
+
+1. Clock gates for held words. Every word or bank of words that loads on one enable and holds
+   otherwise gets a ``clock_gate`` on that enable, with ``scan_en`` on its test pin like the
+   existing gates, and loses its hold multiplexer. The words are those of the report in the front
+   end (the packet decoder's shadow and committed registers, the input FIFO's entries), the
+   update unit and its multipliers, the lane feed, the sequencer, the history's read registers
+   and the result packer. A word loaded from several sources gets the OR of its load conditions
+   as the gate's enable and keeps a multiplexer only between the sources. A word with a
+   synchronous clear, the clear that the other domain's reset brings included, has the clear in
+   its gate's enable as well, so that it is cleared in exactly the cycles in which it was before.
+   The tap words of the lane feed, which share one gate for each lane and are selected by the tap
+   index, get one gate for each word in place of the lane's gate, so that no gate drives another.
+   Words of fewer than four bits keep their multiplexer, because each gate adds a branch that the
+   clock tree must balance, for a gain of 50 µm² at most. While a word holds, its registers'
+   clock pins no longer toggle, and their share of the clock tree stops with them.
+2. Synthesis effort. The netlist is mapped at the synthesis tool's high effort, which searches
+   the sized cells longer. On the release 1.1 RTL it gave 36,006 µm² less area (168,189 cells
+   with the ten SRAMs) and a worst slack of -1.548 ns on ideal clocks against -1.711 ns, for
+   about four times the synthesis time.
+
+At most 126,317 µm² of hold cells can go, less about 8,000 µm² for some 250 gates, and the two
+changes do not simply add, since part of what the higher effort saves may lie in the hold
+logic. The target therefore rests on the area report of the release 1.2 netlist, not on this
+estimate. Should it fall short, the next candidates are the update unit's registers that hold
+copies of one another (about 1,200 µm²), words of two and three bits, and the mapping effort
+above high.
+
+No register is added to or taken from any path, so every phase keeps its cycle count, the
+iteration tail stays at 40 cycles and the register file's write is still readable on the next
+cycle through the bypass. A gated word loads exactly in the cycles in which its old load or clear
+condition was true. In ``shift`` the test pin opens every gate, so the scan chains hold the same
+18,082 registers and stay balanced. Asynchronous resets stay on the registers as they are.
+
+The gates' enables come from registers or a short decode of them, because a gate's clock pin is
+reached before its registers' clock pins and the enable must settle before the rising edge at the
+gate. A word whose enable comes out of long arithmetic or from an input port keeps its
+multiplexer. The sign-off times every gate's enable in both modes. The tree builder balances the
+new gated branches with the others, and the release 1.2 layout is held to the same skew and
+insertion targets as release 1.1, judged first on a trial tree of the new netlist.
+
+Each change is checked by the testbench and the unit bench bit-exact against the model, by the
+mutants at the same thresholds, by coverage, by the four-state run and by equivalence of the
+synthesized netlist to its RTL. The release 1.2 RTL is also compared with the release 1.1 RTL by
+the equivalence checker, register by register, and what it cannot prove is listed. The power on
+the workload is compared with release 1.1's at the typical corner.
 
 Targets
 -------

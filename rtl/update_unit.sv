@@ -216,29 +216,64 @@ module update_unit #(
 
   assign aligned = normal_value << (6'(GN_BITS - 1) - normal_exponent);
 
-  always_ff @(posedge clk) begin
-    if (recip_go) begin
-      normal_value    <= recip_value;
-      normal_exponent <= leading_one(recip_value);
-      normal_zero     <= recip_value == '0;
-    end
-    if (recip_stage[0]) begin
-      aligned_truncated <= aligned[GN_BITS-1 -: 16];
-      aligned_round     <= aligned[GN_BITS-17];
-      aligned_exponent  <= normal_exponent;
-      aligned_zero      <= normal_zero;
-    end
-    if (recip_stage[1]) begin
-      recip_mantissa <= (aligned_truncated == 16'hFFFF) ? 16'hFFFF : aligned_truncated + 16'(aligned_round);
-      recip_seed     <= seed(int'(aligned_truncated[14:9]));
-      recip_exponent <= aligned_exponent;
-      recip_zero     <= aligned_zero;
-    end
-    if (recip_stage[2]) begin
-      newton_seed     <= recip_seed;
-      newton_exponent <= recip_exponent;
-      newton_zero     <= recip_zero;
-    end
+  // Clock each stage only in the cycle it loads
+  logic normal_clk;
+  logic aligned_clk;
+  logic recip_clk;
+  logic newton_clk;
+
+  clock_gate u_normal_gate (
+    .clk        (clk),
+    .enable     (recip_go),
+    .test_enable(scan_en),
+    .gated_clk  (normal_clk)
+  );
+
+  clock_gate u_aligned_gate (
+    .clk        (clk),
+    .enable     (recip_stage[0]),
+    .test_enable(scan_en),
+    .gated_clk  (aligned_clk)
+  );
+
+  clock_gate u_recip_gate (
+    .clk        (clk),
+    .enable     (recip_stage[1]),
+    .test_enable(scan_en),
+    .gated_clk  (recip_clk)
+  );
+
+  clock_gate u_newton_gate (
+    .clk        (clk),
+    .enable     (recip_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk  (newton_clk)
+  );
+
+  always_ff @(posedge normal_clk) begin
+    normal_value    <= recip_value;
+    normal_exponent <= leading_one(recip_value);
+    normal_zero     <= recip_value == '0;
+  end
+
+  always_ff @(posedge aligned_clk) begin
+    aligned_truncated <= aligned[GN_BITS-1 -: 16];
+    aligned_round     <= aligned[GN_BITS-17];
+    aligned_exponent  <= normal_exponent;
+    aligned_zero      <= normal_zero;
+  end
+
+  always_ff @(posedge recip_clk) begin
+    recip_mantissa <= (aligned_truncated == 16'hFFFF) ? 16'hFFFF : aligned_truncated + 16'(aligned_round);
+    recip_seed     <= seed(int'(aligned_truncated[14:9]));
+    recip_exponent <= aligned_exponent;
+    recip_zero     <= aligned_zero;
+  end
+
+  always_ff @(posedge newton_clk) begin
+    newton_seed     <= recip_seed;
+    newton_exponent <= recip_exponent;
+    newton_zero     <= recip_zero;
   end
 
   // Scalar multiplier with the Newton-Raphson correction and rounding
@@ -255,21 +290,39 @@ module update_unit #(
   logic [34:0] scalar_rounded;
   logic [16:0] scalar_result;
 
+  logic scalar_clk;
+  logic scalar_result_clk;
+
   always_ff @(posedge clk) begin
     scalar_stage_operation <= scalar_operation;
-    if (scalar_operation != 2'd0) begin
-      scalar_high <= scalar_a * scalar_b[16:8];
-      scalar_low  <= scalar_a * scalar_b[7:0];
-    end
+  end
+
+  clock_gate u_scalar_gate (
+    .clk        (clk),
+    .enable     (scalar_operation != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (scalar_clk)
+  );
+
+  always_ff @(posedge scalar_clk) begin
+    scalar_high <= scalar_a * scalar_b[16:8];
+    scalar_low  <= scalar_a * scalar_b[7:0];
   end
 
   assign scalar_corrected = 36'h100004000 - {2'b0, scalar_high, 8'd0} - 36'(scalar_low);
   assign scalar_rounded = ({scalar_high, 8'd0} + 35'(scalar_low) + 35'h8000) >> 16;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_scalar_result_gate (
+    .clk        (clk),
+    .enable     (scalar_stage_operation == OPERATION_CORRECTION || scalar_stage_operation == OPERATION_ROUND),
+    .test_enable(scan_en),
+    .gated_clk  (scalar_result_clk)
+  );
+
+  always_ff @(posedge scalar_result_clk) begin
     if (scalar_stage_operation == OPERATION_CORRECTION)
       scalar_result <= scalar_corrected[31:15];
-    else if (scalar_stage_operation == OPERATION_ROUND)
+    else
       scalar_result <= (scalar_rounded > 35'h1FFFF) ? 17'h1FFFF : scalar_rounded[16:0];
   end
 
@@ -356,28 +409,62 @@ module update_unit #(
   assign capture_rr_reciprocal = on_cycle && at(cycle, RR_RECIPROCAL);
   assign capture_divisor = (on_cycle && at(cycle, ALPHA_ISSUE)) || refine_quotient_issue;
 
-  always_ff @(posedge clk) begin
-    if (capture_dividend) begin
-      rr_mantissa <= recip_mantissa;
-      rr_exponent <= recip_exponent;
-    end
-    if (capture_rr_reciprocal) begin
-      rr_reciprocal     <= recip_result;
-      rr_recip_exponent <= recip_result_exponent;
-    end
-    if (capture_divisor)
-      divisor_exponent <= recip_result_exponent;
+  logic dividend_clk;
+  logic rr_reciprocal_clk;
+  logic divisor_clk;
+
+  clock_gate u_dividend_gate (
+    .clk        (clk),
+    .enable     (capture_dividend),
+    .test_enable(scan_en),
+    .gated_clk  (dividend_clk)
+  );
+
+  clock_gate u_rr_reciprocal_gate (
+    .clk        (clk),
+    .enable     (capture_rr_reciprocal),
+    .test_enable(scan_en),
+    .gated_clk  (rr_reciprocal_clk)
+  );
+
+  clock_gate u_divisor_gate (
+    .clk        (clk),
+    .enable     (capture_divisor),
+    .test_enable(scan_en),
+    .gated_clk  (divisor_clk)
+  );
+
+  always_ff @(posedge dividend_clk) begin
+    rr_mantissa <= recip_mantissa;
+    rr_exponent <= recip_exponent;
+  end
+
+  always_ff @(posedge rr_reciprocal_clk) begin
+    rr_reciprocal     <= recip_result;
+    rr_recip_exponent <= recip_result_exponent;
+  end
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_exponent <= recip_result_exponent;
   end
 
   // The first residual group and the cost take alpha in the cycle it is formed
   logic [16:0] alpha_now;
   assign alpha_now = at(cycle, ALPHA_READY) ? quotient_scale : alpha;
 
-  always_ff @(posedge clk) begin
-    if (on_cycle && at(cycle, ALPHA_READY)) begin
-      alpha       <= quotient_scale;
-      alpha_shift <= quotient_shift_limited;
-    end
+  // Alpha and the old r.r for the cost load together
+  logic alpha_clk;
+
+  clock_gate u_alpha_gate (
+    .clk        (clk),
+    .enable     (on_cycle && at(cycle, ALPHA_READY)),
+    .test_enable(scan_en),
+    .gated_clk  (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk) begin
+    alpha       <= quotient_scale;
+    alpha_shift <= quotient_shift_limited;
   end
 
   // Vector multiplier bank: four entries a cycle, real and imaginary parts in turn
@@ -459,58 +546,126 @@ module update_unit #(
   assign cost_issue = on_cycle && at(cycle, COST_ISSUE);
   assign energy_last = on_cycle && at(cycle, SQUARE_LAST);
 
-  always_ff @(posedge clk) begin
-    if (on_cycle && at(cycle, ALPHA_READY))
-      cost_energy <= residual_energy;
+  always_ff @(posedge alpha_clk) begin
+    cost_energy <= residual_energy;
   end
 
   always_ff @(posedge clk) begin
     bank_round[0] <= sweep_valid[0];
     bank_round[1] <= sweep_valid[0];
+  end
 
+  // Select the operands and the cycles in which each unit loads them
+  // Units that do not load take the correction's values, so no select holds the old operand.
+  logic               bank_a_load [8];
+  logic               bank_b_load [8];
+  logic signed [18:0] bank_a_next [8];
+  logic signed [22:0] bank_b_next [8];
+
+  always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
+      bank_a_load[unit] = 1'b0;
+      bank_b_load[unit] = 1'b0;
+      bank_a_next[unit] = $signed(unit[0] ? rf_read_data[0][17:0] : rf_read_data[0][35:18]);
+      bank_b_next[unit] = 23'(applied_change);
+
       // The last sum of r'.r' comes late in the cycle, so it passes a single select
       if (energy_last && unit >= 4) begin
-        bank_b[unit] <= 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
+        bank_b_load[unit] = 1'b1;
+        bank_b_next[unit] = 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
       end else if (sweep_valid[0]) begin
         if (unit < 4) begin
-          bank_a[unit] <= $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
-          bank_b[unit] <= (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
+          bank_a_load[unit] = 1'b1;
+          bank_b_load[unit] = 1'b1;
+          bank_a_next[unit] = $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
+          bank_b_next[unit] = (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
         end else if (cost_issue && unit < 6) begin
-          bank_a[unit] <= $signed({1'b0, alpha});
-          bank_b[unit] <= 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]);
+          bank_a_load[unit] = 1'b1;
+          bank_b_load[unit] = 1'b1;
+          bank_a_next[unit] = $signed({1'b0, alpha});
+          bank_b_next[unit] = 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]);
         end
       end else if (bank_curvature) begin
-        bank_a[unit] <= $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
-        bank_b[unit] <= gp_operand[unit];
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
+        bank_a_next[unit] = $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
+        bank_b_next[unit] = gp_operand[unit];
       end else if (bank_residual) begin
-        bank_a[unit] <= $signed({1'b0, alpha_now});
-        bank_b[unit] <= gp_operand[unit];
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
+        bank_a_next[unit] = $signed({1'b0, alpha_now});
+        bank_b_next[unit] = gp_operand[unit];
       end else if (bank_square) begin
-        bank_a[unit] <= unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2];
-        bank_b[unit] <= 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]);
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
+        bank_a_next[unit] = unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2];
+        bank_b_next[unit] = 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]);
       end else if (bank_load) begin
-        bank_a[unit] <= (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
-        bank_b[unit] <= (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0;
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
+        bank_a_next[unit] = (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
+        bank_b_next[unit] = (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0;
       end else if (bank_refine) begin
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
         if (refine_derivative)
-          bank_a[unit] <= (unit % 2 == 0) ? 18'(derivative_next_i) : 18'(derivative_next_q);
+          bank_a_next[unit] = (unit % 2 == 0) ? 18'(derivative_next_i) : 18'(derivative_next_q);
         else
-          bank_a[unit] <= (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
+          bank_a_next[unit] = (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
         case (unit)
-          0: bank_b[unit] <= 23'(refine_error_i);
-          1: bank_b[unit] <= 23'(refine_error_q);
-          2: bank_b[unit] <= refine_derivative ? 23'(derivative_next_i) : 23'(refine_slope_i);
-          3: bank_b[unit] <= refine_derivative ? 23'(derivative_next_q) : 23'(refine_slope_q);
-          default: bank_b[unit] <= '0;
+          0: bank_b_next[unit] = 23'(refine_error_i);
+          1: bank_b_next[unit] = 23'(refine_error_q);
+          2: bank_b_next[unit] = refine_derivative ? 23'(derivative_next_i) : 23'(refine_slope_i);
+          3: bank_b_next[unit] = refine_derivative ? 23'(derivative_next_q) : 23'(refine_slope_q);
+          default: bank_b_next[unit] = '0;
         endcase
-      end else if (bank_correct) begin
-        if (unit < 2) begin
-          bank_a[unit] <= $signed(unit[0] ? rf_read_data[0][17:0] : rf_read_data[0][35:18]);
-          bank_b[unit] <= 23'(applied_change);
-        end
+      end else if (bank_correct && unit < 2) begin
+        bank_a_load[unit] = 1'b1;
+        bank_b_load[unit] = 1'b1;
       end
     end
+  end
+
+  // Gate the operands by pairs of units, which load in the same cycles
+  // Units 4 to 7 also load b alone, for r'.r', so their a and b have a gate each.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_operand
+    logic signed [18:0] operand_a [2];
+    logic signed [22:0] operand_b [2];
+    logic               operand_a_clk;
+    logic               operand_b_clk;
+
+    clock_gate u_operand_a_gate (
+      .clk        (clk),
+      .enable     (bank_a_load[2 * pair]),
+      .test_enable(scan_en),
+      .gated_clk  (operand_a_clk)
+    );
+
+    if (pair < 2) begin : g_shared
+      assign operand_b_clk = operand_a_clk;
+    end else begin : g_separate
+      clock_gate u_operand_b_gate (
+        .clk        (clk),
+        .enable     (bank_b_load[2 * pair]),
+        .test_enable(scan_en),
+        .gated_clk  (operand_b_clk)
+      );
+    end
+
+    always_ff @(posedge operand_a_clk) begin
+      operand_a[0] <= bank_a_next[2 * pair];
+      operand_a[1] <= bank_a_next[2 * pair + 1];
+    end
+
+    always_ff @(posedge operand_b_clk) begin
+      operand_b[0] <= bank_b_next[2 * pair];
+      operand_b[1] <= bank_b_next[2 * pair + 1];
+    end
+
+    assign bank_a[2 * pair] = operand_a[0];
+    assign bank_a[2 * pair + 1] = operand_a[1];
+    assign bank_b[2 * pair] = operand_b[0];
+    assign bank_b[2 * pair + 1] = operand_b[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -617,16 +772,23 @@ module update_unit #(
       tree_select <= {8{tree_lanes}};
   end
 
-  always_ff @(posedge clk) begin
+  logic lane_value_clk;
+
+  clock_gate u_lane_value_gate (
+    .clk        (clk),
+    .enable     (tree_lanes),
+    .test_enable(scan_en),
+    .gated_clk  (lane_value_clk)
+  );
+
+  always_ff @(posedge lane_value_clk) begin
     for (int unit = 0; unit < 8; unit++) begin
-      if (tree_lanes) begin
-        if (tree_one_lane && tree_lane != 3'(unit))
-          lane_value[unit] <= '0;
-        else if (tree_component)
-          lane_value[unit] <= lane_result[unit][tree_result][39:0];
-        else
-          lane_value[unit] <= lane_result[unit][tree_result][79:40];
-      end
+      if (tree_one_lane && tree_lane != 3'(unit))
+        lane_value[unit] <= '0;
+      else if (tree_component)
+        lane_value[unit] <= lane_result[unit][tree_result][39:0];
+      else
+        lane_value[unit] <= lane_result[unit][tree_result][79:40];
     end
   end
 
@@ -638,9 +800,17 @@ module update_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tree_from_lanes)
-      lane_sum <= tree_sum;
+  logic lane_sum_clk;
+
+  clock_gate u_lane_sum_gate (
+    .clk        (clk),
+    .enable     (tree_from_lanes),
+    .test_enable(scan_en),
+    .gated_clk  (lane_sum_clk)
+  );
+
+  always_ff @(posedge lane_sum_clk) begin
+    lane_sum <= tree_sum;
   end
 
   // Curvature p.Gp
@@ -662,10 +832,17 @@ module update_unit #(
 
   // Residual update r' = r - alpha Gp, four entries a cycle
   logic signed [19:0] residual_term [8];
+  logic               residual_term_clk;
 
-  always_ff @(posedge clk) begin
-    if (bank_residual_stage[2])
-      residual_term <= shift_output;
+  clock_gate u_residual_term_gate (
+    .clk        (clk),
+    .enable     (bank_residual_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk  (residual_term_clk)
+  );
+
+  always_ff @(posedge residual_term_clk) begin
+    residual_term <= shift_output;
   end
 
   always_comb begin
@@ -767,13 +944,43 @@ module update_unit #(
   always_ff @(posedge clk) begin
     load_sum_index   <= load_count[4:0];
     load_round_index <= load_sum_index;
-    if (load_round) begin
-      if (load_round_index[0])
-        load_q <= saturate_entry(48'(shift_output[0]));
-      else
-        load_i <= saturate_entry(48'(shift_output[0]));
-      load_entry <= load_round_index[4:1];
-    end
+  end
+
+  logic load_i_clk;
+  logic load_q_clk;
+  logic load_entry_clk;
+
+  clock_gate u_load_i_gate (
+    .clk        (clk),
+    .enable     (load_round && !load_round_index[0]),
+    .test_enable(scan_en),
+    .gated_clk  (load_i_clk)
+  );
+
+  clock_gate u_load_q_gate (
+    .clk        (clk),
+    .enable     (load_round && load_round_index[0]),
+    .test_enable(scan_en),
+    .gated_clk  (load_q_clk)
+  );
+
+  clock_gate u_load_entry_gate (
+    .clk        (clk),
+    .enable     (load_round),
+    .test_enable(scan_en),
+    .gated_clk  (load_entry_clk)
+  );
+
+  always_ff @(posedge load_i_clk) begin
+    load_i <= saturate_entry(48'(shift_output[0]));
+  end
+
+  always_ff @(posedge load_q_clk) begin
+    load_q <= saturate_entry(48'(shift_output[0]));
+  end
+
+  always_ff @(posedge load_entry_clk) begin
+    load_entry <= load_round_index[4:1];
   end
 
   assign load_write_entry = load_entry;
@@ -810,9 +1017,17 @@ module update_unit #(
       cost_stage <= {cost_stage[2:0], cost_issue};
   end
 
-  always_ff @(posedge clk) begin
-    if (cost_stage[2])
-      cost_term_register <= cost_term[39:0];
+  logic cost_term_register_clk;
+
+  clock_gate u_cost_term_register_gate (
+    .clk        (clk),
+    .enable     (cost_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk  (cost_term_register_clk)
+  );
+
+  always_ff @(posedge cost_term_register_clk) begin
+    cost_term_register <= cost_term[39:0];
   end
 
   assign cost_sum = 41'(cost) + 41'(cost_term_register);
@@ -860,16 +1075,31 @@ module update_unit #(
   logic signed [19:0] step_register_i;
   logic signed [19:0] step_register_q;
   logic [35:0]        solution_new;
+  logic               step_register_clk;
+  logic               solution_new_clk;
 
-  always_ff @(posedge clk) begin
-    if (sweep_valid[3]) begin
-      step_register_i <= shift_output[2];
-      step_register_q <= shift_output[3];
-    end
-    if (sweep_valid[4]) begin
-      solution_new <= {saturate_entry(48'($signed(rf_read_data[1][35:18])) + 48'(step_register_i)),
-                       saturate_entry(48'($signed(rf_read_data[1][17:0])) + 48'(step_register_q))};
-    end
+  clock_gate u_step_register_gate (
+    .clk        (clk),
+    .enable     (sweep_valid[3]),
+    .test_enable(scan_en),
+    .gated_clk  (step_register_clk)
+  );
+
+  clock_gate u_solution_new_gate (
+    .clk        (clk),
+    .enable     (sweep_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk  (solution_new_clk)
+  );
+
+  always_ff @(posedge step_register_clk) begin
+    step_register_i <= shift_output[2];
+    step_register_q <= shift_output[3];
+  end
+
+  always_ff @(posedge solution_new_clk) begin
+    solution_new <= {saturate_entry(48'($signed(rf_read_data[1][35:18])) + 48'(step_register_i)),
+                     saturate_entry(48'($signed(rf_read_data[1][17:0])) + 48'(step_register_q))};
   end
 
   // p' = r' + (r'.r') q
@@ -887,16 +1117,32 @@ module update_unit #(
     .value(joined_q), .shift(rr_recip_exponent), .result(direction_term_q)
   );
 
-  always_ff @(posedge clk) begin
-    if (sweep_valid[5]) begin
-      direction_register_i <= direction_term_i;
-      direction_register_q <= direction_term_q;
-    end
-    if (sweep_valid[6]) begin
-      direction_new <= {saturate_entry(48'(residual_new_i[sweep_index[6]]) + 48'(direction_register_i)),
-                        saturate_entry(48'(residual_new_q[sweep_index[6]]) + 48'(direction_register_q))};
-      residual_write <= {residual_new_i[sweep_index[6]], residual_new_q[sweep_index[6]]};
-    end
+  logic direction_register_clk;
+  logic direction_new_clk;
+
+  clock_gate u_direction_register_gate (
+    .clk        (clk),
+    .enable     (sweep_valid[5]),
+    .test_enable(scan_en),
+    .gated_clk  (direction_register_clk)
+  );
+
+  clock_gate u_direction_new_gate (
+    .clk        (clk),
+    .enable     (sweep_valid[6]),
+    .test_enable(scan_en),
+    .gated_clk  (direction_new_clk)
+  );
+
+  always_ff @(posedge direction_register_clk) begin
+    direction_register_i <= direction_term_i;
+    direction_register_q <= direction_term_q;
+  end
+
+  always_ff @(posedge direction_new_clk) begin
+    direction_new <= {saturate_entry(48'(residual_new_i[sweep_index[6]]) + 48'(direction_register_i)),
+                      saturate_entry(48'(residual_new_q[sweep_index[6]]) + 48'(direction_register_q))};
+    residual_write <= {residual_new_i[sweep_index[6]], residual_new_q[sweep_index[6]]};
   end
 
   // Copy of x to the best taps, or read of x for the lanes' correction taps
@@ -1102,20 +1348,71 @@ module update_unit #(
   always_ff @(posedge clk) begin
     pending_phase <= refine_phase;
     sum_phase <= pending_phase;
-    if (refine_sum && refine_phase == 2'd0)
-      sample_delayed <= refine_sample;
-    if (sum_valid) begin
-      case (sum_phase)
-        2'd0: model_i <= rounded_sum;
-        2'd1: model_q <= rounded_sum;
-        2'd2: refine_slope_i <= rounded_sum;
-        default: refine_slope_q <= rounded_sum;
-      endcase
-    end
-    if (sum_valid && sum_phase == 2'd2) begin
-      refine_error_i <= 19'($signed(sample_delayed[31:16])) - 19'(model_i);
-      refine_error_q <= 19'($signed(sample_delayed[15:0])) - 19'(model_q);
-    end
+  end
+
+  // Clock each sum's register only in its own phase
+  logic sample_delayed_clk;
+  logic model_i_clk;
+  logic model_q_clk;
+  logic refine_error_clk;
+  logic refine_slope_q_clk;
+
+  clock_gate u_sample_delayed_gate (
+    .clk        (clk),
+    .enable     (refine_sum && refine_phase == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (sample_delayed_clk)
+  );
+
+  clock_gate u_model_i_gate (
+    .clk        (clk),
+    .enable     (sum_valid && sum_phase == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk  (model_i_clk)
+  );
+
+  clock_gate u_model_q_gate (
+    .clk        (clk),
+    .enable     (sum_valid && sum_phase == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (model_q_clk)
+  );
+
+  clock_gate u_refine_error_gate (
+    .clk        (clk),
+    .enable     (sum_valid && sum_phase == 2'd2),
+    .test_enable(scan_en),
+    .gated_clk  (refine_error_clk)
+  );
+
+  clock_gate u_refine_slope_q_gate (
+    .clk        (clk),
+    .enable     (sum_valid && sum_phase == 2'd3),
+    .test_enable(scan_en),
+    .gated_clk  (refine_slope_q_clk)
+  );
+
+  always_ff @(posedge sample_delayed_clk) begin
+    sample_delayed <= refine_sample;
+  end
+
+  always_ff @(posedge model_i_clk) begin
+    model_i <= rounded_sum;
+  end
+
+  always_ff @(posedge model_q_clk) begin
+    model_q <= rounded_sum;
+  end
+
+  // The real slope and both errors load in phase 2
+  always_ff @(posedge refine_error_clk) begin
+    refine_slope_i <= rounded_sum;
+    refine_error_i <= 19'($signed(sample_delayed[31:16])) - 19'(model_i);
+    refine_error_q <= 19'($signed(sample_delayed[15:0])) - 19'(model_q);
+  end
+
+  always_ff @(posedge refine_slope_q_clk) begin
+    refine_slope_q <= rounded_sum;
   end
 
   // Derivative D = -w in pass 1, narrowed to a lane operand
@@ -1132,9 +1429,17 @@ module update_unit #(
   assign derivative_next_i = negate_narrow(refine_slope_i);
   assign derivative_next_q = negate_narrow(refine_slope_q);
 
-  always_ff @(posedge clk) begin
-    if (refine_operands_ready && refine_derivative)
-      derivative <= {derivative_next_i, derivative_next_q};
+  logic derivative_clk;
+
+  clock_gate u_derivative_gate (
+    .clk        (clk),
+    .enable     (refine_operands_ready && refine_derivative),
+    .test_enable(scan_en),
+    .gated_clk  (derivative_clk)
+  );
+
+  always_ff @(posedge derivative_clk) begin
+    derivative <= {derivative_next_i, derivative_next_q};
   end
 
   // Numerator and denominator; in pass 1 the denominator sums E = |D|^2
@@ -1158,9 +1463,17 @@ module update_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refine_start && !refine_derivative)
-      derivative_energy <= denominator;
+  logic derivative_energy_clk;
+
+  clock_gate u_derivative_energy_gate (
+    .clk        (clk),
+    .enable     (refine_start && !refine_derivative),
+    .test_enable(scan_en),
+    .gated_clk  (derivative_energy_clk)
+  );
+
+  always_ff @(posedge derivative_energy_clk) begin
+    derivative_energy <= denominator;
   end
 
   // Delay step from the two sums
@@ -1197,9 +1510,17 @@ module update_unit #(
   assign delay_refined = (delay_sum > 17'sd32767) ? 16'sd32767 : (delay_sum < -17'sd32768) ? -16'sd32768
                        : delay_sum[15:0];
 
-  always_ff @(posedge clk) begin
-    if (refining && refine_count == 6'(CORRECT_CHANGE))
-      applied_change <= 17'(delay_refined) - 17'($signed(delay));
+  logic applied_change_clk;
+
+  clock_gate u_applied_change_gate (
+    .clk        (clk),
+    .enable     (refining && refine_count == 6'(CORRECT_CHANGE)),
+    .test_enable(scan_en),
+    .gated_clk  (applied_change_clk)
+  );
+
+  always_ff @(posedge applied_change_clk) begin
+    applied_change <= 17'(delay_refined) - 17'($signed(delay));
   end
 
   // Tap correction x' = x - z dtau, one tap a cycle: read z, operand register, two multiplier
@@ -1239,10 +1560,20 @@ module update_unit #(
     correct_stage_index[0] <= correct_count;
     for (int stage = 1; stage < 5; stage++)
       correct_stage_index[stage] <= correct_stage_index[stage - 1];
-    if (correct_stage[3]) begin
-      correct_x_i <= correct_tap[35:18];
-      correct_x_q <= correct_tap[17:0];
-    end
+  end
+
+  logic correct_x_clk;
+
+  clock_gate u_correct_x_gate (
+    .clk        (clk),
+    .enable     (correct_stage[3]),
+    .test_enable(scan_en),
+    .gated_clk  (correct_x_clk)
+  );
+
+  always_ff @(posedge correct_x_clk) begin
+    correct_x_i <= correct_tap[35:18];
+    correct_x_q <= correct_tap[17:0];
   end
 
   assign bank_correct = correct_stage[1];

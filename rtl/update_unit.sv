@@ -719,6 +719,7 @@ module update_unit #(
 
     split_multiplier #(.A_BITS(A_BITS), .B_BITS(23)) u_multiplier (
       .clk    (clk),
+      .scan_en(scan_en),
       .enable (bank_enable[unit]),
       .a      (bank_multiplicand[unit][A_BITS-1:0]),
       .b      (bank_b[unit]),

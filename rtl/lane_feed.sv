@@ -94,26 +94,61 @@ module lane_feed #(
   assign tap_written = pre_add(tap_value, 1'b0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_taps
-    logic        tap_clk;
+    logic        lane_write;
+    logic        value_a_clk;
+    logic        value_b_clk;
+    logic        value_correction_a_clk;
+    logic        value_correction_b_clk;
     logic [49:0] value_a;
     logic [49:0] value_b;
     logic [49:0] value_correction_a;
     logic [49:0] value_correction_b;
 
-    clock_gate u_gate (
+    assign lane_write = tap_write && tap_index[2:0] == 3'(LANES - 1 - lane);
+
+    // Gate each tap set on its own decoded write
+    clock_gate u_value_a_gate (
       .clk        (clk),
-      .enable     (tap_write && tap_index[2:0] == 3'(LANES - 1 - lane)),
+      .enable     (lane_write && tap_index[4:3] == 2'd0),
       .test_enable(scan_en),
-      .gated_clk  (tap_clk)
+      .gated_clk  (value_a_clk)
     );
 
-    always_ff @(posedge tap_clk) begin
-      case (tap_index[4:3])
-        2'd0: value_a <= tap_written;
-        2'd1: value_b <= tap_written;
-        2'd2: value_correction_a <= tap_written;
-        default: value_correction_b <= tap_written;
-      endcase
+    clock_gate u_value_b_gate (
+      .clk        (clk),
+      .enable     (lane_write && tap_index[4:3] == 2'd1),
+      .test_enable(scan_en),
+      .gated_clk  (value_b_clk)
+    );
+
+    clock_gate u_value_correction_a_gate (
+      .clk        (clk),
+      .enable     (lane_write && tap_index[4:3] == 2'd2),
+      .test_enable(scan_en),
+      .gated_clk  (value_correction_a_clk)
+    );
+
+    clock_gate u_value_correction_b_gate (
+      .clk        (clk),
+      .enable     (lane_write && tap_index[4:3] == 2'd3),
+      .test_enable(scan_en),
+      .gated_clk  (value_correction_b_clk)
+    );
+
+    always_ff @(posedge value_a_clk) begin
+      value_a <= tap_written;
+    end
+
+    always_ff @(posedge value_b_clk) begin
+      value_b <= tap_written;
+    end
+
+    always_ff @(posedge value_correction_a_clk) begin
+      value_correction_a <= tap_written;
+    end
+
+    always_ff @(posedge value_correction_b_clk) begin
+      value_correction_b <= tap_written;
     end
 
     assign tap_a[lane] = value_a;

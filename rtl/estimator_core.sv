@@ -144,6 +144,7 @@ module estimator_core #(
   sequencer #(.LANES(LANES)) u_sequencer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .win_waiting          (win_waiting),
     .win_half             (win_half),
     .win_pilot_start      (win_pilot_start),
@@ -382,6 +383,7 @@ module estimator_core #(
   result_pack u_result_pack (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (result_start),
     .seq        (result_seq),
     .skipped    (result_skipped),

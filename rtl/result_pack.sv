@@ -2,6 +2,7 @@
 module result_pack (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] seq,
   input  logic [7:0]  skipped,
@@ -39,13 +40,20 @@ module result_pack (
   assign accept = start && !busy;
 
   // Fields follow the inputs while idle and hold from the start on, so start drives no wide enable.
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      header     <= {seq, skipped, best_hyp, hyp_count, flags[NO_HYPOTHESIS] ? 16'd0 : delay, flags};
-      totals     <= {best_iters, gn_steps, 17'd0, flags[NO_HYPOTHESIS] ? 40'd0 : cost};
-      iterations <= iter_counts;
-      empty      <= flags[NO_HYPOTHESIS];
-    end
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk        (clk),
+    .enable     (!busy),
+    .test_enable(scan_en),
+    .gated_clk  (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    header     <= {seq, skipped, best_hyp, hyp_count, flags[NO_HYPOTHESIS] ? 16'd0 : delay, flags};
+    totals     <= {best_iters, gn_steps, 17'd0, flags[NO_HYPOTHESIS] ? 40'd0 : cost};
+    iterations <= iter_counts;
+    empty      <= flags[NO_HYPOTHESIS];
   end
 
   // Word sequence
@@ -86,13 +94,27 @@ module result_pack (
   end
 
   // Output register
+  logic est_data_clk;
+
+  clock_gate u_est_data_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(scan_en),
+    .gated_clk  (est_data_clk)
+  );
+
+  always_ff @(posedge est_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      est_data <= '0;
+    else
+      est_data <= word;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_data  <= '0;
       est_valid <= 1'b0;
       est_last  <= 1'b0;
     end else if (load) begin
-      est_data  <= word;
       est_valid <= 1'b1;
       est_last  <= next_word == 5'(LAST_WORD);
     end else if (est_ready) begin

@@ -4,6 +4,7 @@ module sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        win_waiting,
   input  logic        win_half,
   input  logic [8:0]  win_pilot_start,
@@ -311,14 +312,34 @@ module sequencer #(
     a_low    <= {a_low[0], read_a_index[0]};
     b_low    <= {b_low[0], b_position[0]};
     b_inside <= {b_inside[0], pilot_rd_en_b};
-    if (a_valid[1])
-      reference_a <= a_low[1] ? pilot_rd_data_a[63:32] : pilot_rd_data_a[31:0];
-    if (b_valid[1]) begin
-      window[0] <= window[1];
-      window[1] <= window[2];
-      window[2] <= window[3];
-      window[3] <= b_inside[1] ? (b_low[1] ? pilot_rd_data_b[63:32] : pilot_rd_data_b[31:0]) : 32'd0;
-    end
+  end
+
+  logic reference_a_clk;
+  logic window_clk;
+
+  clock_gate u_reference_a_gate (
+    .clk        (clk),
+    .enable     (a_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (reference_a_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (b_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge reference_a_clk) begin
+    reference_a <= a_low[1] ? pilot_rd_data_a[63:32] : pilot_rd_data_a[31:0];
+  end
+
+  always_ff @(posedge window_clk) begin
+    window[0] <= window[1];
+    window[1] <= window[2];
+    window[2] <= window[3];
+    window[3] <= b_inside[1] ? (b_low[1] ? pilot_rd_data_b[63:32] : pilot_rd_data_b[31:0]) : 32'd0;
   end
 
   // Count window entries; the Farrow starts once four samples are in
@@ -357,9 +378,17 @@ module sequencer #(
       hist_valid <= {hist_valid[2:0], hist_rd_en};
   end
 
-  always_ff @(posedge clk) begin
-    if (hist_valid[2])
-      holding <= hist_rd_data;
+  logic holding_clk;
+
+  clock_gate u_holding_gate (
+    .clk        (clk),
+    .enable     (hist_valid[2]),
+    .test_enable(scan_en),
+    .gated_clk  (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding <= hist_rd_data;
   end
 
   // Correlation and Gauss-Newton schedules
@@ -443,13 +472,19 @@ module sequencer #(
   // Antenna B's delayed reference, held back by DERIVATIVE_LAG samples behind the slope, so that
   // the oldest entry of the lanes' delayed line is the sample that D is correlated with
   logic [31:0] delayed_held [DERIVATIVE_LAG];
+  logic        delayed_held_clk;
 
-  always_ff @(posedge clk) begin
-    if (refine && gn_phase == 3'd0 && gn_streaming) begin
-      delayed_held[0] <= (gn_sample < 9'd256) ? farrow_y : 32'd0;
-      for (int index = 1; index < DERIVATIVE_LAG; index++)
-        delayed_held[index] <= delayed_held[index - 1];
-    end
+  clock_gate u_delayed_held_gate (
+    .clk        (clk),
+    .enable     (refine && gn_phase == 3'd0 && gn_streaming),
+    .test_enable(scan_en),
+    .gated_clk  (delayed_held_clk)
+  );
+
+  always_ff @(posedge delayed_held_clk) begin
+    delayed_held[0] <= (gn_sample < 9'd256) ? farrow_y : 32'd0;
+    for (int index = 1; index < DERIVATIVE_LAG; index++)
+      delayed_held[index] <= delayed_held[index - 1];
   end
 
   // Lane feed
@@ -648,7 +683,6 @@ module sequencer #(
       grid            <= '0;
       delay           <= '0;
       flags           <= '0;
-      iteration_counts <= '0;
       have_best       <= 1'b0;
       best_hypothesis <= '0;
       best_cost       <= '0;
@@ -659,7 +693,6 @@ module sequencer #(
       copy_pending    <= 1'b0;
       copy_start      <= 1'b0;
       tap_load_start  <= 1'b0;
-      sequence_number <= '0;
       steps_taken     <= '0;
       load_start      <= 1'b0;
       solve_start     <= 1'b0;
@@ -676,7 +709,6 @@ module sequencer #(
             state            <= NEXT;
             hypothesis       <= '0;
             flags            <= '0;
-            iteration_counts <= '0;
             have_best        <= 1'b0;
             best_hypothesis  <= '0;
             best_cost        <= '0;
@@ -739,11 +771,6 @@ module sequencer #(
 
         SOLVE: begin
           if (solve_done) begin
-            // Write each slot through a constant index. The variable part-select this replaces was
-            // read back as a negative offset when the RTL was converted for mutation testing.
-            for (int slot = 0; slot < 12; slot++)
-              if (hypothesis == 4'(slot))
-                iteration_counts[5 * slot +: 5] <= solve_iterations;
             if (solve_early_end)
               flags[EARLY_END] <= 1'b1;
             if (new_best) begin
@@ -831,15 +858,56 @@ module sequencer #(
         end
 
         REPORT: begin
-          if (!result_busy) begin
+          if (!result_busy)
             state <= IDLE;
-            sequence_number <= sequence_number + 16'd1;
-          end
         end
 
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Iteration count of each hypothesis, cleared at the start and written when its solve is done
+  // Each slot is written through a constant index. The variable part-select this replaces was read
+  // back as a negative offset when the RTL was converted for mutation testing.
+  for (genvar slot = 0; slot < 12; slot++) begin : g_iteration_count
+    logic       iterations_clk;
+    logic [4:0] iterations;
+
+    clock_gate u_iterations_gate (
+      .clk        (clk),
+      .enable     (est_start || (state == SOLVE && solve_done && hypothesis == 4'(slot))),
+      .test_enable(scan_en),
+      .gated_clk  (iterations_clk)
+    );
+
+    always_ff @(posedge iterations_clk or negedge rst_n) begin
+      if (!rst_n)
+        iterations <= '0;
+      else if (est_start)
+        iterations <= '0;
+      else
+        iterations <= solve_iterations;
+    end
+
+    assign iteration_counts[5 * slot +: 5] = iterations;
+  end
+
+  // Count the reported estimates
+  logic sequence_number_clk;
+
+  clock_gate u_sequence_number_gate (
+    .clk        (clk),
+    .enable     (result_start),
+    .test_enable(scan_en),
+    .gated_clk  (sequence_number_clk)
+  );
+
+  always_ff @(posedge sequence_number_clk or negedge rst_n) begin
+    if (!rst_n)
+      sequence_number <= '0;
+    else
+      sequence_number <= sequence_number + 16'd1;
   end
 
   function automatic logic signed [15:0] saturating_add(input logic signed [15:0] a, input logic signed [15:0] b);

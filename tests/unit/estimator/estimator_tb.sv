@@ -283,6 +283,9 @@ module estimator_tb;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
+
+    // Drive the window away from the rising edge, as a register of the capture unit would
+    @(negedge clk);
     win_waiting = 1'b1;
     wait (taken);
     $display("estimator_tb: estimate started with %0d hypotheses", hyp_count);

@@ -214,21 +214,31 @@ module sequencer #(
   assign est_start = state == IDLE && win_waiting && !result_busy;
   assign win_take = est_start;
 
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk        (clk),
+    .enable     (est_start),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    half           <= win_half;
+    pilot_start    <= win_pilot_start;
+    skipped        <= win_skipped;
+    hypotheses     <= (hyp_count > 4'd12) ? 4'd12 : hyp_count;
+    table_entry    <= hyp_entry;
+    threshold      <= ctrl_reg[THRESH];
+    max_iterations <= ctrl_reg[MAX_ITER][4:0];
+    b_shift        <= ctrl_reg[B_SHIFT][4:0];
+    gn_steps_limit <= ctrl_reg[GN_STEPS][1:0];
+    gn_floor       <= ctrl_reg[GN_FLOOR];
+    grid_step      <= ctrl_reg[GRID_STEP][15:0];
+    bad            <= bad_packet;
+  end
+
   always_ff @(posedge clk) begin
-    if (est_start) begin
-      half           <= win_half;
-      pilot_start    <= win_pilot_start;
-      skipped        <= win_skipped;
-      hypotheses     <= (hyp_count > 4'd12) ? 4'd12 : hyp_count;
-      table_entry    <= hyp_entry;
-      threshold      <= ctrl_reg[THRESH];
-      max_iterations <= ctrl_reg[MAX_ITER][4:0];
-      b_shift        <= ctrl_reg[B_SHIFT][4:0];
-      gn_steps_limit <= ctrl_reg[GN_STEPS][1:0];
-      gn_floor       <= ctrl_reg[GN_FLOOR];
-      grid_step      <= ctrl_reg[GRID_STEP][15:0];
-      bad            <= bad_packet;
-    end
     if (sample_copy) begin
       copy_a <= pilot_copy[0];
       copy_b <= pilot_copy[1];

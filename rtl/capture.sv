@@ -2,6 +2,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        in_valid,
   input  logic        in_frame,
@@ -35,6 +36,10 @@ module capture (
   logic       store;
   logic       complete;
   logic       skip;
+  logic       marker_load;
+  logic       marker_clk;
+  logic       capture_count_clk;
+  logic       write_clk;
 
   // One write in flight; the stream waits only while that bank's holding register is full
   assign ready = ~wr_valid | wr_ready;
@@ -72,11 +77,6 @@ module capture (
       win_pilot_start <= '0;
       win_skipped <= '0;
       capturing <= 1'b0;
-      capture_half <= 1'b0;
-      capture_count <= '0;
-      capture_length <= '0;
-      capture_pilot_start <= '0;
-      last_half <= 1'b1;
       wr_valid <= 1'b0;
     end else begin
       // Ownership
@@ -97,16 +97,8 @@ module capture (
       // Capture progress
       if (flush) begin
         capturing <= 1'b0;
-      end else if (in_valid && in_frame) begin
-        capturing <= ~complete;
-        capture_half <= marker_half;
-        capture_count <= 10'd1;
-        capture_length <= capture_len;
-        capture_pilot_start <= pilot_start;
-        last_half <= marker_half;
       end else if (store) begin
         capturing <= ~complete;
-        capture_count <= capture_count + 10'd1;
       end
 
       // Waiting window: taken, overwritten, or replaced by a complete one
@@ -129,11 +121,61 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      wr_index <= {in_frame ? marker_half : capture_half, in_frame ? 9'd0 : capture_count[8:0]};
-      wr_data <= in_sample;
+  // Start a capture at a marker
+  // Gates of reset registers stay open in reset, so that a simulation starting in reset loads
+  // the reset values without a falling edge of rst_n.
+  assign marker_load = !flush && in_valid && in_frame;
+
+  clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (marker_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_half <= 1'b0;
+      capture_length <= '0;
+      capture_pilot_start <= '0;
+      last_half <= 1'b1;
+    end else begin
+      capture_half <= marker_half;
+      capture_length <= capture_len;
+      capture_pilot_start <= pilot_start;
+      last_half <= marker_half;
     end
+  end
+
+  // Count the stored samples, from 1 at the marker
+  clock_gate u_capture_count_gate (
+    .clk        (clk),
+    .enable     ((!flush && store) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (capture_count_clk)
+  );
+
+  always_ff @(posedge capture_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_count <= '0;
+    end else if (in_frame) begin
+      capture_count <= 10'd1;
+    end else begin
+      capture_count <= capture_count + 10'd1;
+    end
+  end
+
+  // History write
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (store),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_index <= {in_frame ? marker_half : capture_half, in_frame ? 9'd0 : capture_count[8:0]};
+    wr_data <= in_sample;
   end
 
   // A window is offered once its last sample has left the holding registers

@@ -2,6 +2,7 @@
 module cordic_derot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        in_valid,
   input  logic        in_frame,
@@ -33,6 +34,19 @@ module cordic_derot (
 
   logic [LATENCY:1] valid;
   logic [LATENCY:1] frame;
+
+  // Gated clocks, one for each pipeline stage
+  logic valid_clk;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage4_clk;
+  logic stage5_clk;
+  logic stage6_clk;
+  logic stage7_clk;
+  logic stage8_clk;
+  logic stage9_clk;
+  logic out_sample_clk;
 
   // Stage 1 signals
   logic                    odd;
@@ -113,11 +127,20 @@ module cordic_derot (
   logic [15:0]             limit_y;
 
   // Pipeline valid and frame flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of reset registers stay open in reset, so that a simulation starting in reset loads
+  // the reset values without a falling edge of rst_n.
+  clock_gate u_valid_gate (
+    .clk        (clk),
+    .enable     (enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       frame <= '0;
-    end else if (enable) begin
+    end else begin
       valid <= {valid[LATENCY-1:1], in_valid};
       frame <= {frame[LATENCY-1:1], in_frame & in_valid};
     end
@@ -174,13 +197,18 @@ module cordic_derot (
   assign convert_total = convert_sum + convert_carry;
 
   // Stage 1 register
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage1_x <= turned_x;
-      stage1_y <= turned_y;
-      stage1_angle <= convert_total[26:3];
-      stage1_odd <= odd;
-    end
+  clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_x <= turned_x;
+    stage1_y <= turned_y;
+    stage1_angle <= convert_total[26:3];
+    stage1_odd <= odd;
   end
 
   // Merge the high-part residuals into the low part (same paper, section 3.1)
@@ -209,14 +237,19 @@ module cordic_derot (
     .next_x(rotate1_x), .next_y(rotate1_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage2_x <= rotate1_x;
-      stage2_y <= rotate1_y;
-      stage2_high <= high;
-      stage2_digits <= recoded[17:1];
-      stage2_odd <= stage1_odd;
-    end
+  clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_x <= rotate1_x;
+    stage2_y <= rotate1_y;
+    stage2_high <= high;
+    stage2_digits <= recoded[17:1];
+    stage2_odd <= stage1_odd;
   end
 
   // Rotations by 2^-4, 2^-5 and the fixed 2^-5
@@ -226,14 +259,19 @@ module cordic_derot (
     .next_x(rotate2_x), .next_y(rotate2_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage3_x <= rotate2_x;
-      stage3_y <= rotate2_y;
-      stage3_high <= stage2_high;
-      stage3_digits <= stage2_digits;
-      stage3_odd <= stage2_odd;
-    end
+  clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_x <= rotate2_x;
+    stage3_y <= rotate2_y;
+    stage3_high <= stage2_high;
+    stage3_digits <= stage2_digits;
+    stage3_odd <= stage2_odd;
   end
 
   // Rotations by 2^-6, 2^-7, 2^-8
@@ -243,14 +281,19 @@ module cordic_derot (
     .next_x(rotate3_x), .next_y(rotate3_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage4_x <= rotate3_x;
-      stage4_y <= rotate3_y;
-      stage4_high1 <= stage3_high[6];
-      stage4_digits <= stage3_digits;
-      stage4_odd <= stage3_odd;
-    end
+  clock_gate u_stage4_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_x <= rotate3_x;
+    stage4_y <= rotate3_y;
+    stage4_high1 <= stage3_high[6];
+    stage4_digits <= stage3_digits;
+    stage4_odd <= stage3_odd;
   end
 
   // Fixed 2^-8, the second 2^-8 of 2^-2, and the first low digit
@@ -260,13 +303,18 @@ module cordic_derot (
     .next_x(rotate4_x), .next_y(rotate4_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage5_x <= rotate4_x;
-      stage5_y <= rotate4_y;
-      stage5_digits <= stage4_digits[15:0];
-      stage5_odd <= stage4_odd;
-    end
+  clock_gate u_stage5_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    stage5_x <= rotate4_x;
+    stage5_y <= rotate4_y;
+    stage5_digits <= stage4_digits[15:0];
+    stage5_odd <= stage4_odd;
   end
 
   // Low digits 2^-9 to 2^-11
@@ -276,13 +324,18 @@ module cordic_derot (
     .next_x(rotate5_x), .next_y(rotate5_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage6_x <= rotate5_x;
-      stage6_y <= rotate5_y;
-      stage6_digits <= stage5_digits[12:0];
-      stage6_odd <= stage5_odd;
-    end
+  clock_gate u_stage6_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    stage6_x <= rotate5_x;
+    stage6_y <= rotate5_y;
+    stage6_digits <= stage5_digits[12:0];
+    stage6_odd <= stage5_odd;
   end
 
   // Low digits 2^-12 to 2^-17, merged (same paper, section 3.1)
@@ -293,13 +346,18 @@ module cordic_derot (
     .next_x(rotate6_x), .next_y(rotate6_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage7_x <= rotate6_x;
-      stage7_y <= rotate6_y;
-      stage7_digits <= stage6_digits[6:0];
-      stage7_odd <= stage6_odd;
-    end
+  clock_gate u_stage7_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
+    stage7_x <= rotate6_x;
+    stage7_y <= rotate6_y;
+    stage7_digits <= stage6_digits[6:0];
+    stage7_odd <= stage6_odd;
   end
 
   // Low digits 2^-18 to 2^-24, merged
@@ -310,11 +368,16 @@ module cordic_derot (
     .next_x(rotate7_x), .next_y(rotate7_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage8_x <= rotate7_x;
-      stage8_y <= rotate7_y;
-    end
+  clock_gate u_stage8_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage8_clk)
+  );
+
+  always_ff @(posedge stage8_clk) begin
+    stage8_x <= rotate7_x;
+    stage8_y <= rotate7_y;
   end
 
   // Gain correction and rounding
@@ -328,21 +391,31 @@ module cordic_derot (
     .rounded(gain_y)
   );
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      stage9_x <= gain_x;
-      stage9_y <= gain_y;
-    end
+  clock_gate u_stage9_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
+    stage9_x <= gain_x;
+    stage9_y <= gain_y;
   end
 
   // Saturate to 16 bits
   assign limit_x = (stage9_x > 17'sd32767) ? 16'h7fff : (stage9_x < -17'sd32768) ? 16'h8000 : stage9_x[15:0];
   assign limit_y = (stage9_y > 17'sd32767) ? 16'h7fff : (stage9_y < -17'sd32768) ? 16'h8000 : stage9_y[15:0];
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      out_sample <= {limit_x, limit_y};
-    end
+  clock_gate u_out_sample_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (out_sample_clk)
+  );
+
+  always_ff @(posedge out_sample_clk) begin
+    out_sample <= {limit_x, limit_y};
   end
 
   assign out_valid = valid[LATENCY];

@@ -2,6 +2,7 @@
 module ds_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_frame,
   input  logic [31:0] in_sample,
@@ -17,6 +18,8 @@ module ds_out (
   logic [31:0] skid_sample;
   logic        accept;
   logic        output_free;
+  logic        ds_data_clk;
+  logic        skid_clk;
 
   // Ready is a register so the pipeline enable never waits on ds_ready
   assign ready = ~skid_valid;
@@ -38,17 +41,29 @@ module ds_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      if (skid_valid) begin
-        ds_data <= skid_sample;
-      end else if (accept) begin
-        ds_data <= in_sample;
-      end
-    end else if (accept) begin
-      skid_sample <= in_sample;
-      skid_frame <= in_frame;
-    end
+  // Load the output from the skid register first
+  clock_gate u_ds_data_gate (
+    .clk        (clk),
+    .enable     (output_free && (skid_valid || accept)),
+    .test_enable(scan_en),
+    .gated_clk  (ds_data_clk)
+  );
+
+  always_ff @(posedge ds_data_clk) begin
+    ds_data <= skid_valid ? skid_sample : in_sample;
+  end
+
+  // Park a sample that the output cannot take
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (!output_free && accept),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_sample <= in_sample;
+    skid_frame <= in_frame;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module frontend (
   input  logic        sample_rst_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        core_rst_sync_n,
   input  logic [31:0] in_data,
   input  logic [1:0]  in_type,
@@ -85,7 +86,7 @@ module frontend (
     .sample_clk(sample_clk), .core_clk(core_clk),
     .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
     .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
-    .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
+    .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n), .scan_en(scan_en),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
     .out_valid(fifo_valid), .out_word(fifo_word), .out_ready(fifo_ready), .flush(flush)
   );
@@ -95,7 +96,7 @@ module frontend (
 
   // Packets and samples
   pkt_decoder u_pkt_decoder (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .flush(flush), .enable(enable),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
     .in_valid(fifo_valid), .in_word(fifo_word), .in_ready(fifo_ready),
     .sample_valid(sample_valid), .sample_frame(sample_frame), .sample_data(sample_data),
     .capture_len(capture_len), .pilot_start(pilot_start),
@@ -109,14 +110,15 @@ module frontend (
 
   // Phase
   phase_accum u_phase_accum (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .flush(flush), .enable(enable), .freq(ctrl_reg[0][23:0]),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
+    .freq(ctrl_reg[0][23:0]),
     .in_valid(sample_valid), .in_frame(sample_frame), .in_sample(sample_data),
     .out_valid(phase_valid), .out_frame(phase_frame), .out_sample(phase_sample), .out_phase(phase)
   );
 
   // Derotation
   cordic_derot u_cordic_derot (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .enable(enable),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .enable(enable),
     .in_valid(phase_valid), .in_frame(phase_frame), .in_sample(phase_sample), .in_phase(phase),
     .out_valid(derotated_valid), .out_frame(derotated_frame), .out_sample(derotated_sample)
   );
@@ -125,7 +127,7 @@ module frontend (
 
   // Output port
   ds_out u_ds_out (
-    .clk(core_clk), .rst_n(core_rst_sync_n),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en),
     .in_valid(derotated_move), .in_frame(derotated_frame), .in_sample(derotated_sample),
     .ready(output_ready),
     .ds_data(ds_data), .ds_frame(ds_frame), .ds_valid(ds_valid), .ds_ready(ds_ready)
@@ -133,7 +135,7 @@ module frontend (
 
   // Pilot window capture
   capture u_capture (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .flush(flush),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush),
     .in_valid(derotated_move), .in_frame(derotated_frame), .in_sample(derotated_sample),
     .ready(capture_ready), .capture_len(capture_len), .pilot_start(pilot_start),
     .wr_valid(history_wr_valid), .wr_index(history_wr_index), .wr_data(history_wr_data),

@@ -89,6 +89,7 @@ module fsync #(
     .sample_rst_n       (sample_rst_n),
     .core_rst_n         (core_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .core_rst_sync_n    (core_rst_sync_n),
     .in_data            (in_data),
     .in_type            (in_type),

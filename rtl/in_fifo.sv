@@ -8,6 +8,7 @@ module in_fifo (
   input  logic        core_in_sample_n,
   input  logic        core_rst_sync_n,
   input  logic        sample_in_core_n,
+  input  logic        scan_en,
   input  logic [31:0] in_data,
   input  logic [1:0]  in_type,
   input  logic        in_valid,
@@ -71,16 +72,22 @@ module in_fifo (
     end
   end
 
-  // Storage entries; synthesis gates each entry's clock from its load enable
+  // Storage entries, each clocked only when written
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
     logic [33:0] word;
+    logic        word_clk;
 
     assign entry_write[entry] = write & (write_binary[3:0] == entry);
 
-    always_ff @(posedge sample_clk) begin
-      if (entry_write[entry]) begin
-        word <= {in_type, in_data};
-      end
+    clock_gate u_word_gate (
+      .clk        (sample_clk),
+      .enable     (entry_write[entry]),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= {in_type, in_data};
     end
 
     assign storage[entry] = word;

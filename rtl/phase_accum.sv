@@ -2,6 +2,7 @@
 module phase_accum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        enable,
   input  logic [23:0] freq,
@@ -18,6 +19,9 @@ module phase_accum (
   logic [23:0] next_phase;
   logic [23:0] phase;
   logic [23:0] step;
+  logic        freq_active_clk;
+  logic        next_phase_clk;
+  logic        out_sample_clk;
 
   // The marker takes phase 0 and the committed frequency
   assign phase = in_frame ? 24'd0 : next_phase;
@@ -25,12 +29,9 @@ module phase_accum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq_active <= '0;
-      next_phase <= '0;
       out_valid <= 1'b0;
       out_frame <= 1'b0;
     end else if (flush) begin
-      next_phase <= '0;
       if (enable) begin
         out_valid <= 1'b0;
         out_frame <= 1'b0;
@@ -38,21 +39,56 @@ module phase_accum (
     end else if (enable) begin
       out_valid <= in_valid;
       out_frame <= in_valid & in_frame;
-      if (in_valid) begin
-        next_phase <= phase + step;
-        if (in_frame) begin
-          freq_active <= freq;
-        end
-      end
+    end
+  end
+
+  // Take the frequency at each marker
+  // Gates of reset registers stay open in reset, so that a simulation starting in reset loads
+  // the reset values without a falling edge of rst_n.
+  clock_gate u_freq_active_gate (
+    .clk        (clk),
+    .enable     ((!flush && enable && in_valid && in_frame) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (freq_active_clk)
+  );
+
+  always_ff @(posedge freq_active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_active <= '0;
+    end else begin
+      freq_active <= freq;
+    end
+  end
+
+  // Advance the phase per sample, clear it in a flush
+  clock_gate u_next_phase_gate (
+    .clk        (clk),
+    .enable     (flush || (enable && in_valid) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (next_phase_clk)
+  );
+
+  always_ff @(posedge next_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_phase <= '0;
+    end else if (flush) begin
+      next_phase <= '0;
+    end else begin
+      next_phase <= phase + step;
     end
   end
 
   // Sample and its phase
-  always_ff @(posedge clk) begin
-    if (enable && in_valid) begin
-      out_sample <= in_sample;
-      out_phase <= phase;
-    end
+  clock_gate u_out_sample_gate (
+    .clk        (clk),
+    .enable     (enable && in_valid),
+    .test_enable(scan_en),
+    .gated_clk  (out_sample_clk)
+  );
+
+  always_ff @(posedge out_sample_clk) begin
+    out_sample <= in_sample;
+    out_phase <= phase;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module pkt_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        enable,
   input  logic        in_valid,
@@ -80,6 +81,15 @@ module pkt_decoder (
   logic [3:0]  commit_hypotheses;
   logic [1:0]  pending_swap;
 
+  // Gated clocks
+  logic        even_word_clk;
+  logic        write_clk;
+  logic        header_clk;
+  logic        data_count_clk;
+  logic        sample_data_clk;
+  logic        hyp_count_clk;
+  logic        data_count_load;
+
   // Shadow and committed registers
   logic [7:0]  register_address;
   logic        register_write;
@@ -122,30 +132,39 @@ module pkt_decoder (
   assign gram_write = write_granted & write_to_gram;
   assign commit_now = commit_pending & ~write_pending;
 
-  always_ff @(posedge clk) begin
-    if (take_data && !data_count[0]) begin
-      even_word <= data;
-    end
-    if (write_issue) begin
-      pilot_wr_antenna <= antenna;
-      pilot_wr_addr <= {~pilot_copy[antenna], data_count[7:1]};
-      pilot_wr_data <= {data, even_word};
-      gram_wr_bank <= data_count[2:1];
-      gram_wr_addr <= {grid, data_count[7], data_count[6:3]};
-      gram_wr_data <= {data, even_word};
-    end
+  // Keep the first word of a pair
+  clock_gate u_even_word_gate (
+    .clk        (clk),
+    .enable     (take_data && !data_count[0]),
+    .test_enable(scan_en),
+    .gated_clk  (even_word_clk)
+  );
+
+  always_ff @(posedge even_word_clk) begin
+    even_word <= data;
+  end
+
+  // Register the memory write
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_issue),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    pilot_wr_antenna <= antenna;
+    pilot_wr_addr <= {~pilot_copy[antenna], data_count[7:1]};
+    pilot_wr_data <= {data, even_word};
+    gram_wr_bank <= data_count[2:1];
+    gram_wr_addr <= {grid, data_count[7], data_count[6:3]};
+    gram_wr_data <= {data, even_word};
   end
 
   // Packet state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
-      kind <= KIND_NOP;
-      antenna <= 1'b0;
-      start_address <= '0;
-      grid <= '0;
-      hypotheses <= '0;
-      data_count <= '0;
       discard_config <= 1'b1;
       write_pending <= 1'b0;
       write_to_gram <= 1'b0;
@@ -169,17 +188,6 @@ module pkt_decoder (
         in_packet <= 1'b1;
       end
 
-      if (take_header) begin
-        kind <= data[31:28];
-        antenna <= data[16];
-        start_address <= data[7:0];
-        grid <= data[2:0];
-        hypotheses <= data[3:0];
-        data_count <= '0;
-      end else if (take_data && data_count != 10'h3ff) begin
-        data_count <= data_count + 10'd1;
-      end
-
       // One memory write at a time
       if (write_issue) begin
         write_pending <= 1'b1;
@@ -201,6 +209,52 @@ module pkt_decoder (
     end
   end
 
+  // Load the header fields
+  // Gates of reset registers stay open in reset, so that a simulation starting in reset loads
+  // the reset values without a falling edge of rst_n.
+  clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (take_header || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind <= KIND_NOP;
+      antenna <= 1'b0;
+      start_address <= '0;
+      grid <= '0;
+      hypotheses <= '0;
+    end else begin
+      kind <= data[31:28];
+      antenna <= data[16];
+      start_address <= data[7:0];
+      grid <= data[2:0];
+      hypotheses <= data[3:0];
+    end
+  end
+
+  // Count data words, from 0 at the header
+  assign data_count_load = take_header || (take_data && data_count != 10'h3ff);
+
+  clock_gate u_data_count_gate (
+    .clk        (clk),
+    .enable     (data_count_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (data_count_clk)
+  );
+
+  always_ff @(posedge data_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_count <= '0;
+    end else if (take_header) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + 10'd1;
+    end
+  end
+
   // Sample stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,10 +266,15 @@ module pkt_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_sample) begin
-      sample_data <= data;
-    end
+  clock_gate u_sample_data_gate (
+    .clk        (clk),
+    .enable     (take_sample),
+    .test_enable(scan_en),
+    .gated_clk  (sample_data_clk)
+  );
+
+  always_ff @(posedge sample_data_clk) begin
+    sample_data <= data;
   end
 
   // Flags, valid bits and pilot copies
@@ -225,7 +284,6 @@ module pkt_decoder (
       gram_valid <= '0;
       pending_swap <= '0;
       pilot_copy <= '0;
-      hyp_count <= '0;
     end else begin
       // Dropped packets: bad length or kind, cut by a sample, cut by a reset
       if ((take_last && !length_ok) || (take_sample && in_packet) || (flush && in_packet)) begin
@@ -256,11 +314,22 @@ module pkt_decoder (
           pending_swap[side] <= 1'b0;
         end
       end
+    end
+  end
 
-      // Hypothesis count
-      if (commit_now && commit_kind == KIND_HYPOTHESIS) begin
-        hyp_count <= commit_hypotheses;
-      end
+  // Take the hypothesis count at its commit
+  clock_gate u_hyp_count_gate (
+    .clk        (clk),
+    .enable     ((commit_now && commit_kind == KIND_HYPOTHESIS) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (hyp_count_clk)
+  );
+
+  always_ff @(posedge hyp_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hyp_count <= '0;
+    end else begin
+      hyp_count <= commit_hypotheses;
     end
   end
 
@@ -280,7 +349,7 @@ module pkt_decoder (
 
   for (genvar index = 0; index < REGISTERS; index++) begin : registers
     hold_register #(.WIDTH(WIDTHS[index])) u_shadow (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
       .enable(register_write && register_address == index),
       .data_in(data[WIDTHS[index]-1:0]),
       .data_out(shadow[index][WIDTHS[index]-1:0])
@@ -292,7 +361,7 @@ module pkt_decoder (
     end
 
     hold_register #(.WIDTH(WIDTHS[index]), .RESET_VALUE(RESETS[index][WIDTHS[index]-1:0])) u_committed (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
       .enable(commit_now && commit_kind == KIND_CONTROL && written[index]),
       .data_in(legal[index][WIDTHS[index]-1:0]),
       .data_out(committed[index][WIDTHS[index]-1:0])
@@ -322,14 +391,14 @@ module pkt_decoder (
   // Hypothesis table
   for (genvar index = 0; index < 12; index++) begin : hypothesis
     hold_register #(.WIDTH(19)) u_shadow (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
       .enable(take_data && kind == KIND_HYPOTHESIS && data_count == index),
       .data_in(data[18:0]),
       .data_out(hyp_shadow[index])
     );
 
     hold_register #(.WIDTH(19)) u_committed (
-      .clk(clk), .rst_n(rst_n),
+      .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
       .enable(commit_now && commit_kind == KIND_HYPOTHESIS && index < commit_hypotheses),
       .data_in(hyp_shadow[index]),
       .data_out(hyp_entry[index])

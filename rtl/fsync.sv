@@ -134,6 +134,7 @@ module fsync #(
   sample_history u_history (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .wr_valid   (history_wr_valid),
     .wr_index   (history_wr_index),
     .wr_data    (history_wr_data),

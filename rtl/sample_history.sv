@@ -2,6 +2,7 @@
 module sample_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [9:0]  wr_index,
   input  logic [31:0] wr_data,
@@ -29,6 +30,7 @@ module sample_history (
   logic [3:0]  wrapped_banks;
   logic [1:0]  read_offset [2];
   logic [RD_LATENCY-1:0] read_valid;
+  logic        rd_data_clk;
 
   // Write bank of the offered sample
   assign write_bank = wr_index[1:0];
@@ -50,12 +52,24 @@ module sample_history (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hold_load[bank]) begin
-        hold_address[bank] <= {wr_index[9], wr_index[8:2]};
-        hold_data[bank] <= wr_data;
-      end
+    logic        hold_clk;
+    logic [7:0]  address;
+    logic [31:0] data;
+
+    clock_gate u_hold_gate (
+      .clk        (clk),
+      .enable     (hold_load[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      address <= {wr_index[9], wr_index[8:2]};
+      data <= wr_data;
     end
+
+    assign hold_address[bank] = address;
+    assign hold_data[bank] = data;
   end
 
   // Read address per bank: banks below the start offset hold the next word
@@ -108,11 +122,16 @@ module sample_history (
   end
 
   // Rotate so rd_data[k] is sample n+k
-  always_ff @(posedge clk) begin
-    if (read_valid[1]) begin
-      for (int k = 0; k < 4; k++) begin
-        rd_data[k] <= bank_data[read_offset[1] + 2'(k)];
-      end
+  clock_gate u_rd_data_gate (
+    .clk        (clk),
+    .enable     (read_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (rd_data_clk)
+  );
+
+  always_ff @(posedge rd_data_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      rd_data[k] <= bank_data[read_offset[1] + 2'(k)];
     end
   end
 

@@ -89,6 +89,7 @@ module fsync #(
     .sample_rst_n       (sample_rst_n),
     .core_rst_n         (core_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .core_rst_sync_n    (core_rst_sync_n),
     .in_data            (in_data),
     .in_type            (in_type),
@@ -133,6 +134,7 @@ module fsync #(
   sample_history u_history (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .wr_valid   (history_wr_valid),
     .wr_index   (history_wr_index),
     .wr_data    (history_wr_data),

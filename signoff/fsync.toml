@@ -78,7 +78,7 @@ reason = "the decoder commits a hypothesis table only with 1 to 12 entries"
 
 [[coverage.exclude]]
 module = "sequencer"
-text = ["if (!result_busy) begin"]
+text = ["if (!result_busy)"]
 reason = "an estimate starts only while the packer is idle, and only REPORT starts the packer, so the packer is idle whenever REPORT is reached"
 
 [[coverage.exclude]]

@@ -51,10 +51,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
 set_timing_derate -late 1.10 -cell_delay
 
 # Build
+# High effort searches the sized cells longer. On the release 1.1 RTL it gave 36,006 um2 less
+# area and 0.16 ns more slack than the default, for about four times the time.
 if {$form eq "units"} {
-  synthesize
+  synthesize -effort high
 } else {
-  synthesize -stages $out/stages
+  synthesize -effort high -stages $out/stages
 }
 report_results > $out/results.rpt
 report_results

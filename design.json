@@ -85,7 +85,8 @@
       "+test=middle_best",
       "+test=ds_backpressure",
       "+test=freq_change",
-      "+test=refinement"
+      "+test=refinement",
+      "+test=long_packet"
     ]
   },
   "spec": "doc/specification.rst",

@@ -51,12 +51,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
 set_timing_derate -late 1.10 -cell_delay
 
 # Build
-# High effort searches the sized cells longer. On the release 1.1 RTL it gave 36,006 um2 less
-# area and 0.16 ns more slack than the default, for about four times the time.
+# The flow's netlist is mapped at the highest effort, which searches the sized cells longest. On
+# the gated RTL it gave 21,873 um2 less area than high effort, and high 36,006 um2 less than the
+# default on the release 1.1 RTL, for about three and four times the time. The count by unit
+# only groups cells and stays at high effort.
 if {$form eq "units"} {
   synthesize -effort high
 } else {
-  synthesize -effort high -stages $out/stages
+  synthesize -effort max -stages $out/stages
 }
 report_results > $out/results.rpt
 report_results

@@ -278,6 +278,13 @@ def main():
     band_s = max((scanned["S"] / edge_density - row_free_s) / width, float(setting("BAND_S_MIN_HEIGHT")))
     band_n = snap_up(band_n, row_height)
     band_s = snap_up(band_s, row_height)
+
+    # Take frozen band heights where they are set, so that the macro rows stay where they are
+    frozen = os.environ.get("BAND_HEIGHTS", "").split()
+    if frozen:
+        print(f"floorplan: band heights N {band_n:.2f} and S {band_s:.2f} um from the cells, "
+              f"frozen at {frozen[0]} and {frozen[1]} um")
+        band_n, band_s = float(frozen[0]), float(frozen[1])
     band_c = height - slabs - band_n - band_s
     if band_c <= 0:
         sys.exit("floorplan: no height left for band C")

@@ -277,8 +277,8 @@ Unit ports
 ----------
 
 ``frontend`` adds these ports to the top: ``sample_clk``, ``core_clk``, ``sample_rst_n``,
-``core_rst_n``, ``test_mode``, ``core_rst_sync_n`` (out, the core reset for the estimator), the
-input and ``ds_`` ports, the decoder's memory write ports (``pilot_wr_*``, ``gram_wr_*``), the
+``core_rst_n``, ``test_mode``, ``scan_en``, ``core_rst_sync_n`` (out, the core reset for the
+estimator), the input and ``ds_`` ports, the decoder's memory write ports (``pilot_wr_*``, ``gram_wr_*``), the
 capture write ports (``history_wr_valid``, ``history_wr_index``, ``history_wr_data``,
 ``history_wr_ready``, ``history_wr_pending``), and the sequencer interface (``ctrl_reg``,
 ``hyp_count``, ``hyp_entry``, ``gram_valid``, ``gram_write``, ``pilot_copy``, ``bad_packet``,
@@ -286,8 +286,7 @@ capture write ports (``history_wr_valid``, ``history_wr_index``, ``history_wr_da
 ``win_release``).
 
 ``sample_history`` has one output more than the internal interface lists: ``wr_pending``, high while
-any holding register is full. ``sample_history``, ``pilot_ref`` and ``gram_store`` take no
-``scan_en``.
+any holding register is full. ``pilot_ref`` and ``gram_store`` take no ``scan_en``.
 
 Simulation
 ----------
@@ -302,13 +301,16 @@ Start with both resets high and pull them low after time 0. A register that is r
 and not clocked in reset only takes its reset value on the falling edge. Run with random initial
 values, so that nothing depends on the simulator's zeros.
 
-The simulator evaluates a register clocked through a clock gate after the same edge's nonblocking
-updates, so such a register captures data one cycle late. A ten-line probe with ``clock_gate`` (the
-library cell's own model and a plain latch model alike) stored the value written at the gating edge
-instead of the one before. For this reason the front end's holding registers use load enables, and
-synthesis turns them into clock gates. ``clock_gate`` stays available for paths that need an explicit
-gate.
+The holding registers of the front end and of the sample history are clocked through ``clock_gate``,
+which wraps the PDK's latch-based gate ``sg13g2_slgcp_1``. For this cell a simulation also needs
+``sg13g2_stdcell.v`` and ``sg13g2_udp.v`` from the PDK's ``libs.ref/sg13g2_stdcell/verilog``, and
+``scan_en`` must be tied low. The latch takes the enable while the clock is low, so a gated register
+takes what its inputs held before the rising edge. The simulator keeps this order where the enable
+and data come from registers in the design. It does not keep it for an input that a testbench
+changes at the rising edge, even with a nonblocking assignment, and the gated register then takes
+the new value at that same edge. Change testbench inputs after the edge, as a register would. The
+unit testbenches change theirs 1 ns after it.
 
 ``python3 tests/unit/frontend/run_benches.py`` generates the vectors, builds and runs every front-end
 testbench, runs each once on a corrupted input that must fail, and closes with a count of passes and
-failures.
+failures and a PASS or FAIL line.

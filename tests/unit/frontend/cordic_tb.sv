@@ -26,7 +26,7 @@ module cordic_tb;
   string       path;
 
   cordic_derot dut (
-    .clk(clk), .rst_n(rst_n), .enable(enable),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .enable(enable),
     .in_valid(in_valid), .in_frame(in_frame), .in_sample(in_sample), .in_phase(in_phase),
     .out_valid(out_valid), .out_frame(out_frame), .out_sample(out_sample)
   );
@@ -50,18 +50,21 @@ module cordic_tb;
   end
 
   // Drive with random gaps and stalls
+  // Inputs change 1 ns after the rising edge, as register outputs do. A clock gate's latch takes
+  // its enable while the clock is low, and the simulator clocks the gated registers after the
+  // edge's nonblocking updates, so an input changed on the edge would be taken at that edge.
   initial begin
     sent = 0;
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #1 1'b1;
     while (sent < count) begin
       @(posedge clk);
       if (enable && in_valid) sent++;
-      enable <= ($urandom_range(0, 7) != 0);
-      in_valid <= (sent < count) && ($urandom_range(0, 3) != 0);
-      in_sample <= samples[sent % count];
-      in_phase <= phases[sent % count];
-      in_frame <= (sent % 97 == 0);
+      enable <= #1 ($urandom_range(0, 7) != 0);
+      in_valid <= #1 (sent < count) && ($urandom_range(0, 3) != 0);
+      in_sample <= #1 samples[sent % count];
+      in_phase <= #1 phases[sent % count];
+      in_frame <= #1 (sent % 97 == 0);
     end
   end
 

@@ -51,7 +51,7 @@ module fifo_tb;
     .sample_clk(sample_clk), .core_clk(core_clk),
     .power_up_sample_n(power_up_sample_n), .power_up_core_n(power_up_core_n),
     .sample_rst_sync_n(sample_rst_sync_n), .core_in_sample_n(core_in_sample_n),
-    .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n),
+    .core_rst_sync_n(core_rst_sync_n), .sample_in_core_n(sample_in_core_n), .scan_en(1'b0),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
     .out_valid(out_valid), .out_word(out_word), .out_ready(out_ready), .flush(flush)
   );
@@ -59,6 +59,11 @@ module fifo_tb;
   // 80 MHz and 150 MHz
   always #6.25 sample_clk = ~sample_clk;
   always #3.333 core_clk = ~core_clk;
+
+  // Bench inputs change 1 ns after the rising edge, as register outputs do. A clock gate's
+  // latch takes its enable while the clock is low, and the simulator clocks the gated registers
+  // after the edge's nonblocking updates, so an input changed on the edge would be taken at
+  // that edge.
 
   task automatic fail(input string message);
     errors++;
@@ -78,9 +83,9 @@ module fifo_tb;
       sequence_number = 0;
       epoch_pending = 1'b0;
     end
-    in_valid <= ($urandom_range(0, 9) != 0);
-    in_data <= {epoch[7:0], sequence_number[23:0]};
-    in_type <= sequence_number[1:0];
+    in_valid <= #1 ($urandom_range(0, 9) != 0);
+    in_data <= #1 {epoch[7:0], sequence_number[23:0]};
+    in_type <= #1 sequence_number[1:0];
   end
 
   // Receiver: in order, no loss inside an epoch, nothing older than the last flush
@@ -108,7 +113,7 @@ module fifo_tb;
         fail($sformatf("older epoch word %08x", out_word[31:0]));
       end
     end
-    out_ready <= ($urandom_range(0, 99) < ready_percent);
+    out_ready <= #1 ($urandom_range(0, 99) < ready_percent);
   end
 
   // Core side never offers a word while discarding
@@ -217,6 +222,7 @@ module fifo_tb;
     // Drain and compare the last epoch
     ready_percent = 100.0;
     repeat (200) @(posedge sample_clk);
+    #1;
     in_valid = 1'b0;
     force in_valid = 1'b0;
     repeat (200) @(posedge sample_clk);

@@ -88,7 +88,7 @@ module frontend_tb;
 
   frontend dut (
     .sample_clk(sample_clk), .core_clk(core_clk), .sample_rst_n(sample_rst_n), .core_rst_n(core_rst_n),
-    .test_mode(1'b0), .core_rst_sync_n(core_rst_sync_n),
+    .test_mode(1'b0), .scan_en(1'b0), .core_rst_sync_n(core_rst_sync_n),
     .in_data(in_data), .in_type(in_type), .in_valid(in_valid), .in_ready(in_ready),
     .ds_data(ds_data), .ds_frame(ds_frame), .ds_valid(ds_valid), .ds_ready(ds_ready),
     .pilot_wr_req(pilot_wr_req), .pilot_wr_antenna(pilot_wr_antenna), .pilot_wr_addr(pilot_wr_addr),
@@ -119,7 +119,7 @@ module frontend_tb;
   );
 
   sample_history u_sample_history (
-    .clk(core_clk), .rst_n(core_rst_sync_n),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(1'b0),
     .wr_valid(history_wr_valid), .wr_index(history_wr_index), .wr_data(history_wr_data),
     .wr_ready(history_wr_ready), .wr_pending(history_wr_pending),
     .rd_en(history_rd), .rd_index(history_rd_index), .rd_data(history_data), .rd_valid(history_rd_valid)
@@ -127,6 +127,11 @@ module frontend_tb;
 
   always #6.25 sample_clk = ~sample_clk;
   always #3.333 core_clk = ~core_clk;
+
+  // Bench inputs change 1 ns after the rising edge, as register outputs do. A clock gate's
+  // latch takes its enable while the clock is low, and the simulator clocks the gated registers
+  // after the edge's nonblocking updates, so an input changed on the edge would be taken at
+  // that edge.
 
   function automatic void fail(input string message);
     errors++;
@@ -179,7 +184,7 @@ module frontend_tb;
       received++;
       track_window(ds_frame, ds_data);
     end
-    ds_ready <= ($urandom_range(0, 3) != 0);
+    ds_ready <= #1 ($urandom_range(0, 3) != 0);
   end
 
   function automatic void track_window(input logic frame, input logic [31:0] sample);
@@ -246,29 +251,29 @@ module frontend_tb;
         end else begin
           if (win_pilot_start != done_start[8:0]) fail($sformatf("pilot start %0d, expected %0d", win_pilot_start, done_start));
           if (win_skipped != skipped_expected[7:0]) fail($sformatf("skipped %0d, expected %0d", win_skipped, skipped_expected));
-          win_take <= 1'b1;
+          win_take <= #1 1'b1;
           @(posedge core_clk);
-          win_take <= 1'b0;
+          win_take <= #1 1'b0;
           window_done = 1'b0;
           skipped_expected = 0;
           for (int n = 0; n < done_length; n += 4) begin
-            history_rd <= 1'b1;
-            history_rd_index <= {win_half, n[8:0]};
+            history_rd <= #1 1'b1;
+            history_rd_index <= #1 {win_half, n[8:0]};
             @(posedge core_clk);
-            history_rd <= ($urandom_range(0, 1) == 0) && (n + 4 < done_length);
+            history_rd <= #1 ($urandom_range(0, 1) == 0) && (n + 4 < done_length);
             if (history_rd) begin
               n += 4;
-              if (n < done_length) history_rd_index <= {win_half, n[8:0]};
+              if (n < done_length) history_rd_index <= #1 {win_half, n[8:0]};
               @(posedge core_clk);
-              history_rd <= 1'b0;
+              history_rd <= #1 1'b0;
             end
           end
           repeat (4) @(posedge core_clk);
           if (read_cycles.size() != 0) fail("history reads never answered");
           windows_checked++;
-          win_release <= 1'b1;
+          win_release <= #1 1'b1;
           @(posedge core_clk);
-          win_release <= 1'b0;
+          win_release <= #1 1'b0;
         end
       end
     end
@@ -276,7 +281,7 @@ module frontend_tb;
 
   // Drain: long enough for the FIFO, the memory writes and the derotator
   task automatic drain();
-    in_valid <= 1'b0;
+    in_valid <= #1 1'b0;
     repeat (400) @(posedge core_clk);
   endtask
 
@@ -319,17 +324,17 @@ module frontend_tb;
     void'($sscanf(text.substr(2, text.len() - 1), "%h %h %h", select, address, value));
     @(posedge core_clk);
     if (text[0] == "P") begin
-      pilot_rd_a <= (select == 0);
-      pilot_rd_b <= (select == 1);
-      pilot_rd_addr <= address[7:0];
+      pilot_rd_a <= #1 (select == 0);
+      pilot_rd_b <= #1 (select == 1);
+      pilot_rd_addr <= #1 address[7:0];
     end else begin
-      gram_rd <= 1'b1;
-      gram_rd_addr <= address[7:0];
+      gram_rd <= #1 1'b1;
+      gram_rd_addr <= #1 address[7:0];
     end
     @(posedge core_clk);
-    pilot_rd_a <= 1'b0;
-    pilot_rd_b <= 1'b0;
-    gram_rd <= 1'b0;
+    pilot_rd_a <= #1 1'b0;
+    pilot_rd_b <= #1 1'b0;
+    gram_rd <= #1 1'b0;
     @(posedge core_clk);
     #0.1;
     if (text[0] == "P" && (select == 0 ? pilot_data_a : pilot_data_b) !== value) begin
@@ -368,23 +373,23 @@ module frontend_tb;
           void'($sscanf(commands[line], "W %h %h", word_type, word_data));
           @(posedge sample_clk);
           while ($urandom_range(0, 3) == 0) begin
-            in_valid <= 1'b0;
+            in_valid <= #1 1'b0;
             @(posedge sample_clk);
           end
-          in_valid <= 1'b1;
-          in_type <= word_type[1:0];
-          in_data <= word_data;
+          in_valid <= #1 1'b1;
+          in_type <= #1 word_type[1:0];
+          in_data <= #1 word_data;
           @(posedge sample_clk);
           while (!in_ready) @(posedge sample_clk);
-          in_valid <= 1'b0;
+          in_valid <= #1 1'b0;
           words++;
         end
         "D": drain();
         "E": begin
           @(posedge core_clk);
-          est_start <= 1'b1;
+          est_start <= #1 1'b1;
           @(posedge core_clk);
-          est_start <= 1'b0;
+          est_start <= #1 1'b0;
           repeat (2) @(posedge core_clk);
         end
         "C": begin
@@ -396,20 +401,20 @@ module frontend_tb;
         "S": begin
           drain();
           @(posedge sample_clk);
-          sample_rst_n <= 1'b0;
+          sample_rst_n <= #1 1'b0;
           repeat (6) @(posedge sample_clk);
-          sample_rst_n <= 1'b1;
+          sample_rst_n <= #1 1'b1;
           wait_ready();
         end
         "R": begin
           drain();
           @(posedge core_clk);
-          core_rst_n <= 1'b0;
+          core_rst_n <= #1 1'b0;
           window_open = 1'b0;
           window_done = 1'b0;
           skipped_expected = 0;
           repeat (8) @(posedge core_clk);
-          core_rst_n <= 1'b1;
+          core_rst_n <= #1 1'b1;
           wait_ready();
         end
         "X": begin

@@ -4,11 +4,17 @@
 import os
 import subprocess
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 BUILD = os.path.join(ROOT, 'build', 'frontend')
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
 KIT = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram', 'verilog')
+CELLS = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_stdcell', 'verilog')
+
+# Every bench has clock gates, which take the kit's model of the gate cell
+GATE = 'clock_gate'
+CELL_MODELS = [os.path.join(CELLS, name + '.v') for name in ('sg13g2_stdcell', 'sg13g2_udp')]
 
 CORDIC = ['compressor_4to2', 'compressor_8to2', 'cordic_exact_stage', 'cordic_linear_stage',
           'cordic_gain', 'cordic_derot']
@@ -37,10 +43,12 @@ def run(command, log=None):
 
 
 def build(bench, modules):
-    sources = [os.path.join('rtl', name + '.sv') for name in modules]
+    sources = [os.path.join('rtl', name + '.sv') for name in [GATE] + modules]
     if bench == 'frontend_tb':
         sources += MACROS
     sources.append(os.path.join(HERE, bench + '.sv'))
+    for model in CELL_MODELS:
+        sources += ['-v', model]
     command = ['verilator', '--binary', '--timing', '-j', '4', '-Wno-fatal', '-Wno-style',
                '-Wno-lint', '-Wno-SPECIFYIGN', '--timescale', '1ns/1ps', '--x-initial', 'unique',
                '--x-assign', 'unique', '+define+FUNCTIONAL', '-Mdir', os.path.join(BUILD, bench),
@@ -62,6 +70,12 @@ def simulate(bench, arguments, expect_pass):
 
 
 def main():
+    start = time.time()
+    for path in CELL_MODELS + MACROS:
+        if not os.path.isfile(path):
+            print('FAIL missing ' + path)
+            print('run_benches: FAIL')
+            return 1
     os.makedirs(BUILD, exist_ok=True)
     vectors = os.path.join(BUILD, 'cordic_vectors.hex')
     bad_vectors = os.path.join(BUILD, 'cordic_bad.hex')
@@ -104,7 +118,8 @@ def main():
         else:
             print('FAIL ' + label, flush=True)
             failed += 1
-    print('%d passed, %d failed' % (passed, failed))
+    print('%d passed, %d failed after %d s' % (passed, failed, time.time() - start))
+    print('run_benches: ' + ('FAIL' if failed else 'PASS'))
     return 1 if failed else 0
 
 

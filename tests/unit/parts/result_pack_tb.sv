@@ -5,6 +5,7 @@ module result_pack_tb;
 
   logic        clk = 0;
   logic        rst_n = 0;
+  logic        scan_en = 0;
   logic        start = 0;
   logic [15:0] seq;
   logic [7:0]  skipped;

@@ -8,6 +8,7 @@ clock_gate=$root/rtl/clock_gate.sv
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 failed=0
+start=$(date +%s)
 
 # Build and run one testbench
 run_bench() {
@@ -29,6 +30,17 @@ run_bench() {
   if [ "$(grep -v '^- ' "$build/$name.log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)" != "BENCH PASS" ]; then
     echo "run: ${name}_tb failed"
     failed=1
+  fi
+
+  # Run again with one expectation wrong, which must fail
+  echo "run: running ${name}_tb $* +wrong"
+  (cd "$root" && "$build/obj_$name/V${name}_tb" "$@" +wrong) > "$build/$name.wrong.log" 2>&1
+  grep -E 'MISMATCH|BENCH' "$build/$name.wrong.log" | head -3
+  if [ "$(grep -v '^- ' "$build/$name.wrong.log" | grep -E 'BENCH (PASS|FAIL)' | tail -1 | cut -d' ' -f1-2)" != "BENCH FAIL" ]; then
+    echo "run: ${name}_tb passed with a wrong expectation"
+    failed=1
+  else
+    echo "run: ${name}_tb fails with a wrong expectation, as it must"
   fi
 }
 
@@ -54,6 +66,7 @@ run_bench farrow "$root/rtl/farrow_component.sv $root/rtl/farrow.sv" "+vectors=$
 python3 "$root/tests/unit/parts/farrow_error.py" || failed=1
 python3 "$root/tests/unit/parts/host_check.py" || failed=1
 
+echo "run: finished after $(( $(date +%s) - start )) s"
 if [ $failed -ne 0 ]; then
   echo "run: FAIL"
   exit 1

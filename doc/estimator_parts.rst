@@ -283,8 +283,9 @@ Verification
 ------------
 
 ``tests/unit/parts/run.sh`` runs every test of these parts and ends with ``run: PASS`` or
-``run: FAIL``. It builds the testbenches with Verilator (``--binary --timing``), using the
-block's ``clock_gate`` and the PDK's cell model, and writes everything under ``build/parts/``.
+``run: FAIL``. It builds the testbenches with the simulator in two-state mode, using the block's
+``clock_gate`` and the PDK's cell model, and writes everything under ``build/parts/``. Each
+testbench then runs once more with ``+wrong``, which corrupts one expectation, and must fail.
 
 =======================  ===================================================================
 Test                     Checks

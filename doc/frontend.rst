@@ -211,6 +211,8 @@ The decoder takes one word a cycle. A sample word goes to its output register. A
 is discarded while the discard state holds (after either reset, up to and including the next type-3
 word, or until a sample). Otherwise the first word of a packet is its header, and the words after it,
 the type-3 word included, are its data. The packet's length and kind are checked at the type-3 word.
+The data-word count stops at 1,023, so a packet of 1,024 or more data words always fails the length
+check and is dropped (bench run ``long_packet``).
 A correct packet commits one cycle later, after its last memory write has been granted. A wrong
 packet, a packet cut by a sample word and a packet cut by a sample reset set ``bad_packet``, which
 stays set until ``est_start`` (a drop in the same cycle wins).

@@ -82,7 +82,7 @@ FORCE:
 .PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
 OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold \
-  check-delay-refinement check-crossings
+  check-delay-refinement check-crossings check-picture
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
 CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
@@ -94,6 +94,11 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# The committed layout picture must be drawn from the final DEF that the build gives
+.PHONY: check-picture
+check-picture:
+	$(PYTHON) checks/picture_source.py --picture $(PICTURE) --def $(FLOW_DIR)/final/$(DESIGN_NAME).def
 
 check-scan:
 	$(PYTHON) checks/scan_shift.py --def $(FLOW_DIR)/$(SCAN_STAGE)/$(DESIGN_NAME).def \

@@ -18,8 +18,13 @@ include tools/tools.mk
 # Synthesis
 # The netlist is redone only when the hash of its inputs changes, because build/ outlives the
 # checkout and file times say nothing about it.
-synth: $(SYNTH_NETLIST) $(SYNTH_UNITS)
+synth: $(SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.rpt
+
+# Cells by module, from a synthesis that keeps the hierarchy. The area report gives the flow's
+# netlist by unit and class.
+.PHONY: synth-units
+synth-units: $(SYNTH_UNITS)
 	@cat $(SYNTH_UNITS)
 
 $(SYNTH_DIR)/inputs.sha256: $(DESIGN_JSON) FORCE

@@ -183,11 +183,14 @@ area-report: $(SYNTH_NETLIST)
 	  | tee build/reports/area.rpt
 
 # Unit checks
-# The estimator's unit bench against the model, the model's Gauss-Newton step against floating
-# point, and the delay refinement checks, the listed miss at 0.2 sample included.
+# The estimator's, the front end's and the estimator parts' unit benches, the model's Gauss-Newton
+# step against floating point, and the delay refinement checks, the listed miss at 0.2 sample
+# included.
 .PHONY: check-units
 check-units:
 	bash tests/unit/estimator/run_bench.sh
+	$(PYTHON) tests/unit/frontend/run_benches.py
+	bash tests/unit/parts/run.sh
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 $(PYTHON) tests/unit/estimator/gauss_newton_check.py
 	$(MAKE) --no-print-directory check-refinement
 	$(MAKE) --no-print-directory check-delay-refinement

@@ -387,3 +387,76 @@ release layout.
        extraction scaled as the sign-off reads it, delayed the clocks of 16 registers and resized
        one cell. A stage that stops before detailed routing fails the build.
      - Route stage log, ``make check-flow``
+
+Area recovery for release 1.2
+-----------------------------
+
+The plan to take the cells back to 62% starting utilization (*Specification*, section Area
+recovery) was reviewed against the requirements and the plan alone, before the gated RTL was
+merged. The review recomputed the area sums, the enable timing of a gate upstream of its
+registers, the tree's work and the verification of a change that must leave the function as it
+was. The plan was then amended as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AR-1
+     - High
+     - The plan's list of gated words left out the lane feed. Without its 23,123 µm² of hold
+       cells, removing every other hold cell, less 250 gates, plus the higher effort's 36,006 µm²
+       saves 131,500 µm², 8,501 µm² short of 2,480,000 µm². The effort's saving was measured on
+       the old RTL and may overlap the hold logic.
+     - The lane feed's tap words are in the list. The target rests on the area report of the
+       gated netlist, and further candidates are named. The gated RTL at the highest effort has
+       2,450,788 µm² after the scan swap (61.44%).
+     - ``make area-report`` on the release netlist, the floorplan check
+   * - AR-2
+     - Medium
+     - A word cleared synchronously (by the other domain's reset, for one) and loaded on an
+       enable keeps its stale value when the gate opens only on the enable.
+     - A gate's enable is the OR of every load and clear condition of its word. Gated registers
+       with an asynchronous reset also open their gate while the reset is asserted, so that they
+       are clocked in reset as before.
+     - Bench runs ``sample_reset``, ``core_reset`` and ``config_cut``, the four-state run
+   * - AR-3
+     - Medium
+     - The tree already ends 0.350 ns apart against a 0.15 ns setting, and some 250 new gated
+       branches, with gates in series in the lane feed, could take it past 0.50 ns.
+     - The lane feed's tap words have one gate each in place of the lane's gate, so no gate
+       drives another. The tree was judged on a trial of the gated netlist before routing.
+     - ``make check-clock-tree`` on the final extraction
+   * - AR-4
+     - Medium
+     - Equivalence of each netlist to its own RTL cannot find a gate whose enable misses a load,
+       and a bench may never meet that case.
+     - The release 1.2 netlist is compared with the release 1.1 RTL by the equivalence checker,
+       with each library gate taken as the enable of its registers. Every change also ran the
+       top testbench, the unit benches and the four-state run before it was merged.
+     - *Area recovery for release 1.2*, section Equivalence with release 1.1
+   * - AR-5
+     - Low
+     - Hold cells average 16.13 µm² a bit, so two and three bits cost more than a gate
+       (30.8 µm²), which contradicts the plan's four-bit rule.
+     - The rule stands, for the clock branch that each gate adds and for words that load
+       nearly every cycle, whose gate saves no clock power. The report lists the 277 held
+       registers that remain.
+     - ``make area-report``
+   * - AR-6
+     - Low
+     - The output skid register loads when ``ds_ready`` is low, and that port arrives 3.0 ns
+       into the cycle, which leaves the gate's enable 3.47 ns less the gate's early clock.
+     - The gate stands, because the sign-off times every gate's enable. The result packer's
+       ``est_data`` gate sees ``est_ready`` the same way.
+     - Sign-off ``slack`` in both modes
+   * - AR-7
+     - Low
+     - The plan gives no power figure, and a latch gate is clocked every cycle.
+     - The release 1.2 power on the workload is compared with release 1.1's. The synthesized
+       count of release 1.1 is 172,185 cells without the SRAMs and 172,195 with them.
+     - Sign-off ``power``

@@ -393,13 +393,16 @@ stage reports the starting utilization of the netlist that it is given, the dens
 and of each placement region, and it fails when a region exceeds 65%. A netlist that grows
 therefore shows up as a higher starting utilization and denser regions, not as a larger die. The
 floorplan check in CI holds the die and core to these settings, the die area to the goal and the
-core to 1.25:1, and fails when the starting utilization exceeds 65%.
+core to 1.25:1, and fails when the starting utilization exceeds the 62% that the outline was sized
+for.
 
 The netlist with the joint delay step (``90ff85e84908``, 172,185 cells, 2,357,537 µm² of cells and
-2,620,001 µm² after the scan swap) starts at 64.7% in this outline. With the rows below, the
-floorplan script gives band N 90.72 µm, band C 1,254.96 µm and band S 170.10 µm. At the start the
-regions are at 56.8% (N), 62.8% (C) and 56.9% (S), and after placement at 64.3%, 64.9% and 61.4%
-(*Floorplan for release 1.1*).
+2,620,001 µm² after the scan swap) started at 64.7% in this outline. With the rows below, the
+floorplan script gave band N 90.72 µm, band C 1,254.96 µm and band S 170.10 µm (*Floorplan for
+release 1.1*). Release 1.2's netlist (``f1354a1e3510``, 151,549 cells, 2,188,324 µm² of cells and
+2,450,788 µm² after the scan swap) starts at 61.4%. The script would now size band N at 105.84 µm
+and band S at 147.42 µm, so the heights of release 1.1 are set as ``BAND_HEIGHTS`` and every macro
+stays where it was. At the start the regions are at 57.7% (N), 59.1% (C) and 48.5% (S).
 
 Rows
 ~~~~
@@ -564,35 +567,55 @@ them need 32,640 cycles against the frame's 24,960. Only the mapping for eight l
 and any other value of ``LANES`` stops elaboration with an error (*Estimator*, section Lane count).
 
 The block was first estimated at about 110,000 cells, before any unit was written. The synthesized
-netlist replaces that estimate. It has 164,805 cells at eight lanes, as counted by the whole
-sign-off run on layout run Q, and this is the block's size. The outline and the band heights are
-derived from it. The count by unit comes from a synthesis that keeps one level of hierarchy, whose
-total is about 4% above the flat count (*First synthesis and the lane count*, section Count by
-unit).
+netlist replaces that estimate. Release 1.2's netlist has 151,549 cells at eight lanes (151,559
+with the ten SRAMs), against release 1.1's 172,185, and this is the block's size. The table gives
+each unit's cells and its cell area after the scan swap, from ``make area-report``, which counts
+every logic cell for the unit whose registers or macros it feeds.
 
-======================================================  ========  ===========
-Unit                                                    Estimate  Synthesized
-======================================================  ========  ===========
-Eight lanes                                             64,000    39,785
-Update unit                                             10,000    50,545
-Register file                                           15,000    18,740
-Front end                                               10,000    26,870
-Farrow, lane feed, sequencer, best taps, result packer  11,000    36,051
-======================================================  ========  ===========
+==========================  ========  ==========  ==========  ==============  ==============
+Unit                        Estimate  Cells, 1.1  Cells, 1.2  Area, 1.1 (µm²) Area, 1.2 (µm²)
+==========================  ========  ==========  ==========  ==============  ==============
+Update unit                 10,000    51,706      44,806      687,745         626,218
+Eight lanes                 64,000    40,544      40,070      563,451         557,993
+Register file               15,000    18,912      18,336      301,276         296,188
+Front end                   10,000    19,796      13,717      321,925         274,591
+Farrow                      11,000    20,413      20,751      237,365         242,288
+Lane feed                   (above)   11,744      8,003       282,807         254,176
+Sequencer                   (above)   4,333       2,348       92,182          76,490
+History                     (above)   1,606       937         37,747          32,091
+Result packer               (above)   1,633       1,117       29,366          24,977
+Best taps, Gram, pilot      (above)   1,028       1,024       61,866          61,858
+Top-level logic             (above)   470         440         4,271           3,917
+Total                       110,000   172,185     151,549     2,620,001       2,450,788
+==========================  ========  ==========  ==========  ==============  ==============
 
-The update unit is five times its estimate. The 40-cycle tail of an iteration handles four
-register-file entries a cycle, which takes eight multipliers and eight rounding shifters. The lanes
-came out near 40,000 cells, below their estimate, because each complex product is formed from
-three real multipliers. The register file is 11.5% of the cell area of the placed block. Its cell
-area must stay at or below 30% of the block's, and every run reports it together with the worst
-read-path slack of the register file. The synthesized count is held to the locked ceiling of
-220,000 cells in `Targets`_.
+The estimate of 11,000 cells covered the Farrow, lane feed, sequencer, best taps and result
+packer together. The update unit is four to five times its estimate. The 40-cycle tail of an
+iteration handles four register-file entries a cycle, which takes eight multipliers and eight
+rounding shifters. The lanes came out below their estimate, because each complex product is formed
+from three real multipliers. The register file's cell area must stay at or below 30% of the
+block's, and every run reports it together with the worst read-path slack of the register file.
+The synthesized count is held to the locked ceiling of 220,000 cells in `Targets`_.
 
-The joint delay step, added after RTL freeze, brings the synthesized count to 172,185 cells
-(172,195 in the synthesis report, which counts the ten SRAMs). It
-added about 3,700 cells to the lane feed (the z taps, a third operand register and the selects
-copied for each lane), 2,500 to the update unit (the remaining energy, the step and the tap
-correction), 700 to the sequencer and about 100 to each lane.
+==========================  ===============  ===============
+Cell class                  Area, 1.1 (µm²)  Area, 1.2 (µm²)
+==========================  ===============  ===============
+Registers, as scan flops    1,149,598        1,149,089
+Hold multiplexer paths      126,317          5,485
+Other logic                 1,172,088        1,168,339
+Clock gates                 3,794            9,408
+Tie cells                   22               22
+Buffers                     67,989           31,355
+Inverters                   100,193          87,091
+Total                       2,620,001        2,450,788
+==========================  ===============  ===============
+
+Release 1.2 has the same 18,082 registers, of which 15,653 sit behind one of 305 clock gates
+(9,422 behind 123 in release 1.1), and 277 still hold through a multiplexer. The joint delay step,
+added after RTL freeze, had brought the count to 172,185 cells (172,195 in the synthesis report,
+which counts the ten SRAMs). It added about 3,700 cells to the lane feed (the z taps, a third
+operand register and the selects copied for each lane), 2,500 to the update unit (the remaining
+energy, the step and the tap correction), 700 to the sequencer and about 100 to each lane.
 
 Area recovery
 -------------

@@ -129,3 +129,12 @@ equiv-final: $(SYNTH_DIR)/equiv/report.json
 	$(shell mkdir -p $(EQUIV_FINAL_DIR))
 	$(file > $(EQUIV_FINAL_DIR)/job.yaml,$(equivalence_final_job))
 	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_FINAL)/job.yaml 2>&1 | tee $(EQUIV_FINAL)/equiv.log
+
+# Equivalence of the release RTL against an earlier release, unit by unit
+EQUIV_BASELINE ?= 2a1cbc8
+
+equiv-release:
+	@test -n "$(EQUIV_ROOT)" || { echo "equiv-release: FAIL, no build folder"; exit 1; }
+	python3 tools/equiv_release.py --baseline $(EQUIV_BASELINE) --out $(EQUIV_ROOT)/equiv-release
+
+.PHONY: equiv-release

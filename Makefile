@@ -182,6 +182,17 @@ area-report: $(SYNTH_NETLIST)
 	  $(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def),--stage $(stage)=$(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def)) \
 	  | tee build/reports/area.rpt
 
+# Power by unit and class
+# The power of each instance comes from the whole sign-off run's power check on the final layout.
+.PHONY: power-report
+POWER_INSTANCES ?= build/signoff-full/power/instances.tsv
+power-report:
+	@mkdir -p build/reports
+	@test -f $(POWER_INSTANCES) || { echo "power report: FAIL, no $(POWER_INSTANCES); run make signoff"; exit 1; }
+	set -o pipefail; $(PYTHON) flow/area_report.py $(FLOW_DIR)/final/$(DESIGN_NAME).v \
+	  --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(SC_LEF) --enables 0 --power $(POWER_INSTANCES) \
+	  | sed -n '/^Power on the workload/,$$p' | tee build/reports/power.rpt
+
 # Unit checks
 # The estimator's, the front end's and the estimator parts' unit benches, the model's Gauss-Newton
 # step against floating point, and the delay refinement checks, the listed miss at 0.2 sample

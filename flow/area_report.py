@@ -58,30 +58,27 @@ def to_python(function):
 
 
 def read_netlist(path):
+    # Read modules and instances statement by statement, whatever the line breaks
     modules = {}
     module = None
-    instance = None
     with open(path) as source:
-        for line in source:
-            text = line.strip()
-            if text.startswith("module "):
-                module = {"instances": []}
-                modules[text.split()[1].split("(")[0]] = module
-            elif text.startswith("endmodule"):
-                module = None
-            elif module is None:
-                continue
-            elif instance is None:
-                match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\($", text)
-                if match:
-                    instance = {"cell": match.group(1), "name": match.group(2).lstrip("\\"), "pins": {}}
-            else:
-                match = re.match(r"\.(\w+)\((.*)\),?$", text)
-                if match:
-                    instance["pins"][match.group(1)] = match.group(2).strip()
-                elif text.startswith(");"):
-                    module["instances"].append(instance)
-                    instance = None
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", source.read(), flags=re.S)
+    for statement in text.split(";"):
+        statement = statement.strip()
+        while statement.startswith("endmodule"):
+            module = None
+            statement = statement[len("endmodule"):].strip()
+        if statement.startswith("module "):
+            module = {"instances": []}
+            modules[re.split(r"[\s(]", statement[len("module "):].strip())[0]] = module
+            continue
+        if module is None or not statement:
+            continue
+        match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        if not match or match.group(1) in ("input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3))}
+        module["instances"].append({"cell": match.group(1), "name": match.group(2).lstrip("\\"), "pins": pins})
     return modules
 
 
@@ -209,6 +206,8 @@ def main():
     parser.add_argument("--scan-map", default="", help="pairs FLOP:SCANFLOP")
     parser.add_argument("--stage", action="append", default=[], help="NAME=DEF of a later stage")
     parser.add_argument("--enables", type=int, default=25, help="rows of the enable table")
+    parser.add_argument("--power", help="power of each instance (TSV with instance and total_w), for the "
+                                        "final netlist given as the netlist")
     args = parser.parse_args()
 
     print(f"reading {args.liberty}")
@@ -323,6 +322,58 @@ def main():
     for (word, unit, gated), names in ranked[:args.enables]:
         print(f"{len(names):>6,} {'yes' if gated else 'no':>6}  {unit:<26} {word}")
     print(f"{len(enables):,} words in all")
+
+    # Power by unit
+    if args.power:
+        clock_cells = set()
+        clock_pins = {"CLK", "A_CLK", "B_CLK"}
+        frontier = [cell["pins"][pin] for cell in cells + macros for pin in clock_pins if pin in cell["pins"]]
+        while frontier:
+            grown = []
+            for net in frontier:
+                driver = drivers.get(net)
+                if driver is None or id(driver) in clock_cells:
+                    continue
+                if classify(driver["cell"], library) in ("buffers", "inverters", "clock gates"):
+                    clock_cells.add(id(driver))
+                    grown.extend(driver["pins"][pin] for pin in library[driver["cell"]]["inputs"]
+                                 if pin in driver["pins"])
+            frontier = grown
+        power = {}
+        with open(args.power) as source:
+            header = source.readline().rstrip("\n").split("\t")
+            column = header.index("total_w")
+            for line in source:
+                fields = line.rstrip("\n").split("\t")
+                power[fields[0].replace("\\", "")] = float(fields[column])
+        kinds = ["registers", "clock gates", "clock tree", "logic", "macros"]
+        by_unit = collections.defaultdict(float)
+        matched = 0
+        for cell in cells + macros:
+            watts = power.get(cell["name"])
+            if watts is None:
+                continue
+            matched += 1
+            if cell in macros:
+                kind = "macros"
+            elif id(cell) in clock_cells:
+                kind = "clock gates" if classify(cell["cell"], library) == "clock gates" else "clock tree"
+            elif classify(cell["cell"], library) == "registers":
+                kind = "registers"
+            else:
+                kind = "logic"
+            unit = "(clock tree)" if kind == "clock tree" else owner.get(id(cell), "(top)")
+            by_unit[unit, kind] += watts
+        total = sum(power.values())
+        print(f"\nPower on the workload by unit and class, mW ({matched:,} of {len(power):,} instances "
+              f"matched, {1000 * (total - sum(by_unit.values())):.3f} mW in the others)\n")
+        print(f"{'unit':<26}" + "".join(f"{kind:>13}" for kind in kinds) + f"{'total':>13}")
+        names = sorted({unit for unit, _ in by_unit}, key=lambda unit: -sum(by_unit[unit, kind] for kind in kinds))
+        for unit in names:
+            row = [1000 * by_unit[unit, kind] for kind in kinds]
+            print(f"{unit:<26}" + "".join(f"{value:>13.3f}" for value in row) + f"{sum(row):>13.3f}")
+        print(f"{'total':<26}" + "".join(f"{1000 * sum(by_unit[unit, kind] for unit in names):>13.3f}"
+                                         for kind in kinds) + f"{1000 * total:>13.3f}")
 
     # Later stages
     if args.stage:

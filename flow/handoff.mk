@@ -53,8 +53,8 @@ HANDOFF_MODEL_TOLERANCE = 0.020
 # The constraints name their layout by its run and the start of its final DEF's SHA-256, not by the
 # commit, so their checksums stay fixed for one layout. The run is named by hand for a release,
 # together with its DEF. Any other final DEF is written as an unnamed run.
-HANDOFF_RUN ?= release 1.1 at commit 682a8d7
-HANDOFF_RUN_DEF ?= 68e04fa017f0
+HANDOFF_RUN ?= release 1.2 at commit 51707fd
+HANDOFF_RUN_DEF ?= 8052faa305c5
 
 # View input hashes
 # A view is redone only when the content of its inputs changes: its scripts, the listed snapshot

@@ -435,10 +435,12 @@ was. The plan was then amended as listed.
      - Medium
      - Equivalence of each netlist to its own RTL cannot find a gate whose enable misses a load,
        and a bench may never meet that case.
-     - The release 1.2 netlist is compared with the release 1.1 RTL by the equivalence checker,
-       with each library gate taken as the enable of its registers. Every change also ran the
-       top testbench, the unit benches and the four-state run before it was merged.
-     - *Area recovery for release 1.2*, section Equivalence with release 1.1
+     - Each of the 13 changed modules of the release 1.2 RTL is proved equal to its release 1.1
+       RTL by the equivalence checker, with each library gate taken as the enable of its
+       registers. Every change also ran the top testbench, the unit benches and the four-state
+       run before it was merged.
+     - ``make equiv-release``; *Area recovery for release 1.2*, section Equivalence with
+       release 1.1
    * - AR-5
      - Low
      - Hold cells average 16.13 µm² a bit, so two and three bits cost more than a gate

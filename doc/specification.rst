@@ -515,8 +515,8 @@ project's own clock-tree script measures both over every sink, on placement esti
 tree stage and on the stage's own extraction from routing on, at both corners. It runs on the final
 layout in CI and in ``make signoff``, and fails above either limit. The layout is also held to a
 skew of 0.50 ns at the slow corner on the final extraction, which leaves 0.1 ns for the difference
-between the flow's extraction and the sign-off's. The release layout has 2.628 ns of insertion
-delay and 0.350 ns of skew there (0.176 ns at the fast corner). ``sample_clk`` has a small local
+between the flow's extraction and the sign-off's. The release 1.2 layout has 2.585 ns of insertion
+delay and 0.381 ns of skew there (0.227 ns at the fast corner), with 305 clock gates in the tree. ``sample_clk`` has a small local
 tree in the southwest.
 
 Power grid
@@ -703,6 +703,12 @@ mutants at the same thresholds, by coverage, by the four-state run and by equiva
 synthesized netlist to its RTL. The release 1.2 RTL is also compared with the release 1.1 RTL by
 the equivalence checker, register by register, and what it cannot prove is listed. The power on
 the workload is compared with release 1.1's at the typical corner.
+
+The release 1.2 netlist has 151,549 cells and 2,450,788 µm² after the scan swap, 61.44% of the
+core. Of the 7,832 held registers, 277 keep their multiplexer, and 305 clock gates serve 15,653
+registers. The routed layout has 2,758,147 µm² of cells (release 1.1: 2,909,358 µm²) and draws
+110.1 mW on the workload (143.9 mW). Each of the 13 changed modules is proved equal to its release
+1.1 RTL by ``make equiv-release``. *Area recovery for release 1.2* in ``runs/`` records the runs.
 
 Targets
 -------

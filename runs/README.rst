@@ -65,6 +65,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      in the southwest
 32   Run 29, change timed on     GDS     0.150       0.000       0.067      none      0       2.909  64.3 / 64.9 / 61.4  321,370, 11.0%  0.153         ``floorplan_rework.rst``
      scaled parasitics
+33   Release 1.2, gated RTL at   GDS     0.151       0.000       0.051      none      0       2.758  60.2 / 61.5 / 59.1  303,408, 11.0%  0.156         ``area_recovery.rst``
+     highest effort
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -88,4 +90,6 @@ DEF ``42443b8aca10``), which failed sign-off by 0.048 ns of setup. Run 32 is rel
 ``68e04fa017f0``), whose engineering change times setup and hold on the extraction scaled as the
 sign-off reads it, and its figures are on that scaling. From run 11 on, every stage log prints the register
 file's cell area, its share of the cells and the worst slack into its read registers, and the
-table gives those of the last stage. Runs 3 and 4 give the placement's figures.
+table gives those of the last stage. Runs 3 and 4 give the placement's figures. Run 33 places the
+release 1.2 netlist ``f1354a1e3510`` in the same outline and rows, and gives the figures of its
+engineering change on the scaled extraction.

@@ -1,6 +1,30 @@
 Surviving mutants
 =================
 
+Release 1.2
+-----------
+
+The mutation check of release 1.2's sign-off (``make signoff`` on commit ``51707fd``) leaves one
+control mutant alive, the tap correction count below, which loses its reset here as in release
+1.1::
+
+    PASS  mutants      2 of 2 items passed, 662 s
+    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+    survivor 94 (control): rtl/update_unit.sv:1546: u_estimator.u_update_unit.correct_count is never reset
+
+An earlier check of the gated RTL, on the same RTL before the bench run ``long_packet`` existed,
+left a second survivor: ``'data_count != 10'h3ff' stuck at 1`` in the packet decoder, which lets
+the data-word count wrap after 1,023 words. A packet of 1,025 data words then passes the length
+check as a packet of one word. The bench run ``long_packet`` sends such a control packet and such
+a hypothesis packet and expects both dropped and flagged, and it fails on that mutant (``BENCH
+FAIL result 0 ... matches no captured frame``, with ``bad_packet`` missing). The argument for the
+tap correction count below still holds for release 1.2, whose change left ``correct_count`` and
+``correct_stage`` as they were.
+
+Release 1.1
+-----------
+
 The mutation check of the sign-off leaves three control mutants alive. All three change a register
 that no output reads in the cycles where it differs, so no test can catch them. They stay listed as
 survivors, and the control figure of 85% (17 of 20) counts them as misses. The figures below are

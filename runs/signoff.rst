@@ -199,3 +199,48 @@ build/signoff-release-1.1`` in the project's folder, took 35 minutes, compared t
 and the figures with ``runs/signoff.csv`` (``record`` passed, 16 of 16), and ended::
 
     SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run on release 1.2
+------------------
+
+Commit ``51707fd`` is release 1.2 (final DEF ``8052faa305c5``), the gated netlist at the highest
+synthesis effort in release 1.1's outline and rows. ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone with an empty build folder took 82 minutes, with other runs sharing the machine, and
+ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own checks: PASS
+
+==========================  ===================  ===================  ===================  ===================
+Slack (ns)                  func, slow           func, fast           shift, slow          shift, fast
+==========================  ===================  ===================  ===================  ===================
+Setup                       0.294                2.451                2.198                4.974
+Hold                        0.178                0.085                0.178                0.085
+==========================  ===================  ===================  ===================  ===================
+
+=====================================  ===============================================
+Figure                                 Value
+=====================================  ===============================================
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.432 ns, 0.341 ns
+Clock slew at the registers (typical)  70.8 ps
+Static IR drop, VDD and VSS            0.13% (1.55 mV), 0.13% (1.57 mV)
+Power on the workload                  110.1 mW
+Cells synthesized, placed              151,549, 186,186
+Cell area, macro area                  2,758,147 um2, 757,037 um2
+Wire length, vias                      11.13 m, 1,449,767
+Mutants caught, all and control        100%, 95%
+Coverage, lines and branches           99.87%, 99.68%
+Workload frame                         23,502 cycles
+=====================================  ===============================================
+
+The equivalence check proved all 18,082 registers' next states, clocks and resets, the 101
+outputs and the 2,308 macro inputs equal to the synthesized netlist, and left nothing to random
+simulation. The worst setup path runs from the update unit's load into a register-file entry, the
+worst hold into ``u_pilot_a``'s data pins at the fast corner. The own checks on the same layout
+passed: all 8 chains and 18,082 flops shift (228 s), the clock tree has 2.585 ns of insertion
+delay and 0.381 ns of skew at the slow corner on the final extraction over all 17,517
+``core_clk`` sinks (1.258 ns and 0.227 ns at the fast corner), the four-state run, the register
+file at 11.0% with +0.383 ns of read slack, the SRAM inputs' hold at 71 ps or more (into
+``u_pilot_a``), 626 nets round the Gram rows' ends, the picture of the final DEF, and the
+delay-refinement check as a listed miss.

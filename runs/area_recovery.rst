@@ -91,6 +91,36 @@ reaches 32 D pins of a bit without a multiplexer. Synthesis leaves such fan-out 
 (139 nets), and its layout estimate met the clock at highest effort (0.64 ns short for release
 1.1).
 
+Area report of release 1.2
+--------------------------
+
+``make area-report`` on the release 1.2 netlist (``f1354a1e3510``) printed::
+
+    unit                              cells      registers  hold feedback  combinational    clock gates  ...      total
+    u_estimator.u_update_unit         44,806        231,151          1,003        356,709          1,851  ...    626,218
+    u_estimator.g_lane               40,070        203,244              0        329,657          1,234  ...    557,993
+    u_estimator.u_regfile            18,336        135,654              0        132,527          1,481  ...    296,188
+    u_frontend                       13,717        159,237          1,584        104,832          2,498  ...    274,591
+    u_estimator.u_lane_feed           8,003        208,034              0         38,649          1,080  ...    254,176
+    u_estimator.u_farrow             20,751         43,272              0        184,352              0  ...    242,288
+    u_estimator.u_sequencer           2,348         63,907          2,693          7,698            555  ...     76,490
+    total                           151,549      1,149,089          5,485      1,168,339          9,408  ...  2,450,788
+
+    unit                      registers      gated  held by D  hold cells um2
+    total                        18,082     15,653        277           5,485
+
+    stage          cells         area     change    added  removed  resized       fill
+    synthesis    151,549    2,450,788
+    place        174,340    2,630,004   +179,216   29,277    6,486    8,019          0
+    cts          183,206    2,733,412   +103,408   20,115   11,249    8,369          0
+    route        186,190    2,758,084    +24,672    2,984        0      779  1,556,224
+    final        186,186    2,758,147        +64       25       29       10  1,556,160
+
+The Farrow grew by 4,923 µm² with no change to its RTL, which is the spread of the mapping between
+builds. Of the 277 registers that still hold through a multiplexer, 145 are in the sequencer
+(best-cost words behind a 40-bit compare, counters and flags) and 80 in the front end (flags,
+words under four bits and words whose enable comes from a length sum).
+
 Layout
 ------
 

@@ -572,25 +572,25 @@ with the ten SRAMs), against release 1.1's 172,185, and this is the block's size
 each unit's cells and its cell area after the scan swap, from ``make area-report``, which counts
 every logic cell for the unit whose registers or macros it feeds.
 
-==========================  ========  ==========  ==========  ==============  ==============
-Unit                        Estimate  Cells, 1.1  Cells, 1.2  Area, 1.1 (µm²) Area, 1.2 (µm²)
-==========================  ========  ==========  ==========  ==============  ==============
-Update unit                 10,000    51,706      44,806      687,745         626,218
-Eight lanes                 64,000    40,544      40,070      563,451         557,993
-Register file               15,000    18,912      18,336      301,276         296,188
-Front end                   10,000    19,796      13,717      321,925         274,591
-Farrow                      11,000    20,413      20,751      237,365         242,288
-Lane feed                   (above)   11,744      8,003       282,807         254,176
-Sequencer                   (above)   4,333       2,348       92,182          76,490
-History                     (above)   1,606       937         37,747          32,091
-Result packer               (above)   1,633       1,117       29,366          24,977
-Best taps, Gram, pilot      (above)   1,028       1,024       61,866          61,858
-Top-level logic             (above)   470         440         4,271           3,917
-Total                       110,000   172,185     151,549     2,620,001       2,450,788
-==========================  ========  ==========  ==========  ==============  ==============
+==========================  ========  ==========  ==========  ================  ================
+Unit                        Estimate  Cells, 1.1  Cells, 1.2  Area, 1.1 (µm²)   Area, 1.2 (µm²)
+==========================  ========  ==========  ==========  ================  ================
+Update unit                 10,000    51,706      44,806      687,745           626,218
+Eight lanes                 64,000    40,544      40,070      563,451           557,993
+Register file               15,000    18,912      18,336      301,276           296,188
+Front end                   10,000    19,796      13,717      321,925           274,591
+Farrow                      11,000    20,413      20,751      237,365           242,288
+Lane feed                   (Farrow)  11,744      8,003       282,807           254,176
+Sequencer                   (Farrow)  4,333       2,348       92,182            76,490
+History                               1,606       937         37,747            32,091
+Result packer               (Farrow)  1,633       1,117       29,366            24,977
+Best taps, Gram, pilot      (Farrow)  1,028       1,024       61,866            61,858
+Top-level logic                       470         440         4,271             3,917
+Total                       110,000   172,185     151,549     2,620,001         2,450,788
+==========================  ========  ==========  ==========  ================  ================
 
 The estimate of 11,000 cells covered the Farrow, lane feed, sequencer, best taps and result
-packer together. The update unit is four to five times its estimate. The 40-cycle tail of an
+packer together, and the history, Gram and pilot registers and the top-level logic had none. The update unit is four to five times its estimate. The 40-cycle tail of an
 iteration handles four register-file entries a cycle, which takes eight multipliers and eight
 rounding shifters. The lanes came out below their estimate, because each complex product is formed
 from three real multipliers. The register file's cell area must stay at or below 30% of the

@@ -42,15 +42,15 @@ value through a multiplexer on its D input (7,832), and the scan registers were 
 Synthesis trials on the release 1.1 RTL
 ---------------------------------------
 
-========================  =========  ==============  ================
-Synthesis                 Cells      Area with the   Worst slack
-                          with SRAMs SRAMs (µm²)     (ideal, ns)
-========================  =========  ==============  ================
-Default (release 1.1)     172,195    3,113,601       -1.711
-Goal area                 172,195    3,113,601       -1.711
-High effort               168,189    3,077,595       -1.548
-Highest effort            167,143    3,066,803       -1.415
-========================  =========  ==============  ================
+========================  ==========  ==============  ================
+Synthesis                 Cells       Area with the   Worst slack
+                          with SRAMs  SRAMs (µm²)     (ideal, ns)
+========================  ==========  ==============  ================
+Default (release 1.1)     172,195     3,113,601       -1.711
+Goal area                 172,195     3,113,601       -1.711
+High effort               168,189     3,077,595       -1.548
+Highest effort            167,143     3,066,803       -1.415
+========================  ==========  ==============  ================
 
 The area goal built the same netlist, because the tool keeps its balanced build where that is
 both faster and smaller. Higher effort gave both less area and more slack.
@@ -76,15 +76,15 @@ History, result packer         521, 10         205           7                  
 Area changes are those of the whole unit between the release 1.1 netlist and the gated RTL at
 highest effort, so they hold the higher effort's share as well.
 
-=====================================  =========  ==============  ==============  ===========
-Netlist                                Cells      Cells after     Starting        Worst slack
-                                       with SRAMs the scan swap   utilization     (ideal, ns)
-                                                  (µm²)
-=====================================  =========  ==============  ==============  ===========
-Release 1.1                            172,195    2,620,001       64.68%          -1.711
-Gated RTL, high effort                 153,658    2,472,648       61.86%          -3.811
-Gated RTL, highest effort              151,559    2,450,788       61.44%          -3.296
-=====================================  =========  ==============  ==============  ===========
+=====================================  ==========  ==============  ==============  ===========
+Netlist                                Cells       Cells after     Starting        Worst slack
+                                       with SRAMs  the scan swap   utilization     (ideal, ns)
+                                                   (µm²)
+=====================================  ==========  ==============  ==============  ===========
+Release 1.1                            172,195     2,620,001       64.68%          -1.711
+Gated RTL, high effort                 153,658     2,472,648       61.86%          -3.811
+Gated RTL, highest effort              151,559     2,450,788       61.44%          -3.296
+=====================================  ==========  ==============  ==============  ===========
 
 The worst slack of the gated netlists lies at the lane feed's tap words, whose written value now
 reaches 32 D pins of a bit without a multiplexer. Synthesis leaves such fan-out to layout

@@ -9,12 +9,14 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
-Every figure in these notes is taken from the final layout of release 1.1 at commit ``682a8d7``
-(final DEF SHA-256 ``68e04fa017f0``), in which the final stage takes the layout of the engineering
-change's second round (``eco_2``). The sign-off's slack, IR-drop and power figures come from the
-whole sign-off run of that layout. Most figures stand in the table under Figures, and the pin,
-timing and checksum tables are printed by ``make handoff-figures`` from the hand-off run itself, so
-that a new layout changes them in one pass.
+Every figure in these notes is taken from the final layout of release 1.2 at commit ``51707fd``
+(final DEF SHA-256 ``8052faa305c5``), in which the final stage takes the layout of the engineering
+change's second round (``eco_2``). Release 1.2 keeps release 1.1's outline, pins, supply pins and
+macro positions exactly, so a chip floorplan made for release 1.1 stands. Its timing at the pins,
+its power and the checksums of its views are new. The sign-off's slack, IR-drop and power figures
+come from the whole sign-off run of that layout. Most figures stand in the table under Figures, and
+the pin, timing and checksum tables are printed by ``make handoff-figures`` from the hand-off run
+itself, so that a new layout changes them in one pass.
 
 Views
 -----
@@ -77,15 +79,15 @@ the constraints of any other layout name an unnamed run. Checksums of this layou
 ===================  ====================================================================
 File                 SHA-256
 ===================  ====================================================================
-``fsync.gds``        ``95e115fed563651be7f934f0b3f3598f290cfc7c5c838411344674c61f5df860``
-``fsync.lef``        ``e1e5cbc6bf756f62e85c80faea9dc9522f97246df1d26d4573a0849a172f8bf1``
-``fsync_slow.lib``   ``35761cc7633472354ea922059bb14116af48922377de9d014a1f0719ec6fb4fa``
-``fsync_fast.lib``   ``083963aeda7ca03fd129ec2ef2c38d2ee28a35da1ce84ee9b8cba45ba71c9014``
-``fsync.v``          ``f7ee610d8ce994b30d4f4e6291988d87cd0f3b1a2fc478c4ba0515fe684d4390``
-``fsync_slow.spef``  ``b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999``
-``fsync_fast.spef``  ``b9accdd568b77f6db7a0fb9cba8ee7d8a5221032063546996f7f07b1b2d81999``
-``sdc/func.sdc``     ``f606113e39fb636554b163f8202c3d11738a77e27bfa7fd27f13b60a059b0edb``
-``sdc/shift.sdc``    ``d56725ceb1d3d96df697fdaec35eab29ad001ca0e3dc70dadf62c3f7aef29573``
+``fsync.gds``        ``6a989b96323385e44458ca7ebe01df4e362b933125d0bae30efe6dfefde49d73``
+``fsync.lef``        ``771bfccee83be42af83c25b2d267205beb70a5f483bb6a6d813bd5851b7a9aea``
+``fsync_slow.lib``   ``952957cfb2e70a500ad4c406f15244673bf037e5d208bfa9b2d6014e6c34d810``
+``fsync_fast.lib``   ``75096f58cb07abc941af55cac07b63cf8d60ebad14d7230c949c003a9494e7dc``
+``fsync.v``          ``83d6471f6dbedebd25cb288377daaa689284a9679d485da5b934ab338ef27124``
+``fsync_slow.spef``  ``a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74``
+``fsync_fast.spef``  ``a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74``
+``sdc/func.sdc``     ``198df1d5feb976de48d3b8682764ed308ceaf472ca9d3da8ff8c7d656339e9b9``
+``sdc/shift.sdc``    ``c0e3667619dea2e4ae3b00cfa608f5a12c9bbca11236cbd1e7dc878e24747af0``
 ===================  ====================================================================
 
 Placement and pins
@@ -142,34 +144,34 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-``ds_ready``      core_clk    0.178       0.178  1.473      1.473   -0.030      -0.030  0.769      0.769
-``est_ready``     core_clk    0.446       0.446  1.484      1.484   0.107       0.107   0.740      0.740
-``scan_in[0:6]``  core_clk    1.052       1.051  1.773      1.773   0.313       0.312   0.877      0.877
-``in_data``       sample_clk  1.530       1.530  0.079      0.079   0.602       0.602   0.073      0.073
-``in_type``       sample_clk  1.399       1.399  -0.138     -0.138  0.548       0.548   -0.016     -0.016
-``in_valid``      sample_clk  2.081       2.081  -0.342     -0.342  0.831       0.831   -0.102     -0.102
-``scan_in[7]``    sample_clk  0.157       0.157  0.089      0.089   0.039       0.039   0.071      0.071
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
+Input             Clock       Setup slow  model   Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
+``ds_ready``      core_clk    0.297       0.297   1.335      1.335   -0.049      -0.050  0.734      0.734
+``est_ready``     core_clk    0.161       0.159   1.517      1.517   -0.065      -0.067  0.781      0.781
+``scan_in[0:6]``  core_clk    0.023       0.021   1.856      1.856   -0.138      -0.140  0.924      0.924
+``in_data``       sample_clk  0.944       0.944   0.284      0.284   0.359       0.359   0.150      0.150
+``in_type``       sample_clk  0.524       0.518   0.218      0.218   0.215       0.209   0.122      0.121
+``in_valid``      sample_clk  2.185       2.185   -0.207     -0.207  0.870       0.870   -0.066     -0.066
+``scan_in[7]``    sample_clk  0.001       -0.000  0.251      0.251   -0.025      -0.027  0.139      0.139
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.916        3.917  3.313          3.313  1.758        1.759  1.499          1.499
-``ds_frame``       core_clk    3.555        3.556  3.430          3.430  1.624        1.625  1.559          1.559
-``ds_valid``       core_clk    3.523        3.524  3.402          3.402  1.611        1.612  1.549          1.549
-``est_data``       core_clk    4.732        4.733  3.512          3.509  2.078        2.078  1.603          1.603
-``est_last``       core_clk    3.820        3.821  3.678          3.678  1.720        1.721  1.647          1.647
-``est_valid``      core_clk    4.215        4.216  4.018          4.016  1.880        1.881  1.781          1.780
-``scan_out[0:6]``  core_clk    3.747        3.748  3.295          3.292  1.716        1.716  1.511          1.511
-``in_ready``       sample_clk  1.597        1.598  1.413          1.413  0.706        0.706  0.625          0.625
-``scan_out[7]``    sample_clk  1.584        1.586  1.504          1.503  0.697        0.697  0.661          0.660
+``ds_data``        core_clk    3.745        3.746  3.336          3.336  1.709        1.709  1.527          1.527
+``ds_frame``       core_clk    3.691        3.692  3.537          3.537  1.692        1.692  1.612          1.612
+``ds_valid``       core_clk    3.749        3.750  3.590          3.590  1.716        1.716  1.632          1.632
+``est_data``       core_clk    3.804        3.805  3.090          3.087  1.742        1.743  1.433          1.433
+``est_last``       core_clk    3.311        3.312  3.188          3.188  1.522        1.522  1.456          1.456
+``est_valid``      core_clk    3.449        3.450  3.312          3.312  1.578        1.579  1.507          1.507
+``scan_out[0:6]``  core_clk    3.585        3.586  3.230          3.227  1.622        1.622  1.464          1.464
+``in_ready``       sample_clk  2.191        2.193  1.789          1.789  0.942        0.942  0.771          0.771
+``scan_out[7]``    sample_clk  1.685        1.685  1.617          1.617  0.738        0.738  0.703          0.702
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
-delays ``core_clk`` by 2.3 to 2.6 ns at the slow corner, so an input must stay stable for that long
+delays ``core_clk`` by 2.2 to 2.6 ns at the slow corner, so an input must stay stable for that long
 after the edge at the pin. Your clock tree makes up for it by clocking the driving registers about
 as late as the block's own (see Clocks).
 
@@ -180,12 +182,13 @@ Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz
 south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
 pins included.
 
-The engineering change delays the clock of 16 registers by one buffer on their leaf of the tree,
+The engineering change delays the clock of 35 registers by one buffer on their leaf of the tree,
 where a register was short of setup while the paths from it and its own hold had room. Among them
-are 11 of the register file's 192 read registers and one of its entry registers, and the other
-four lie in the update unit. Only registers whose clock arrived within 0.3 ns of the earliest
-``core_clk`` sink were delayed, so the skew stays within its limit. The buffers are part of the
-block's tree, and the models, the mean arrival and the clock-tree figures below include them.
+are 23 of the register file's 192 narrow read registers and one of its entry registers, six of the
+lane feed's operand sums, four registers of the update unit and one of the Farrow. Only registers
+whose clock arrived early in the tree were delayed, so the skew stays within its limit. The buffers
+are part of the block's tree, and the models, the mean arrival and the clock-tree figures below
+include them.
 
 The Liberty models carry the block's clock latency in every arc, so a timing run on the models
 sees it without any setting of yours. If you balance your tree by hand, clock the
@@ -340,35 +343,33 @@ Figures
 Figure                             Value                                         Source
 =================================  ============================================  ================
 Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow        0.234 ns, into a register-file read register  sign-off
-Hold slack, fast                   0.076 ns, into an SRAM's data pins            sign-off
+Setup slack, ``func``, slow        0.294 ns, into a register-file entry          sign-off
+Hold slack, fast                   0.085 ns, into an SRAM's data pins            sign-off
                                    (estimate)
-Setup, hold in the model sessions  0.258 ns slow, 0.088 ns fast, the hold into   hand-off
-                                   an SRAM's data pins (estimate)
-``core_clk`` mean arrival          2.405 ns slow, 1.118 ns fast                  hand-off
-``sample_clk`` mean arrival        0.610 ns slow, 0.278 ns fast                  hand-off
-``core_clk`` insertion, slow       2.628 ns latest, 2.278 ns earliest at a       clock-tree check
-                                   register of the derotator
-``core_clk`` insertion, fast       1.239 ns latest, 1.063 ns earliest at a       clock-tree check
-                                   register of the derotator
-``core_clk`` skew                  0.350 ns slow, 0.176 ns fast                  clock-tree check
-Static IR drop, VDD and VSS        1.54 mV (0.13%) and 4.02 mV (0.33%), limit    sign-off
+Setup, hold in the model sessions  0.285 ns slow, 0.071 ns fast                  hand-off
+``core_clk`` mean arrival          2.350 ns slow, 1.105 ns fast                  hand-off
+``sample_clk`` mean arrival        0.743 ns slow, 0.330 ns fast                  hand-off
+``core_clk`` insertion, slow       2.585 ns latest, 2.204 ns earliest at a       clock-tree check
+                                   register of the packet decoder
+``core_clk`` insertion, fast       1.258 ns latest, 1.031 ns earliest at a       clock-tree check
+                                   register of the packet decoder
+``core_clk`` skew                  0.381 ns slow, 0.227 ns fast                  clock-tree check
+Static IR drop, VDD and VSS        1.55 mV (0.13%) and 1.57 mV (0.13%), limit    sign-off
                                    36 mV (estimate)
-Power on the workload              143.9 mW at the typical corner, ``func``      sign-off
+Power on the workload              110.1 mW at the typical corner, ``func``      sign-off
                                    (estimate)
 Scan chain lengths                 2,501 flops in chains 0 to 6, 575 in chain 7  scan check
 =================================  ============================================  ================
 
 The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
-They read setup 24 ps and fast-corner hold 12 ps above the sign-off, and their worst hold lies at
-the same SRAM data pins as the sign-off's, the write data of ``u_history.u_hist3``. The mean
-arrivals are those from which the port budgets count. The clock-tree check is
-``make check-clock-tree`` and the scan check ``make check-scan``, both on the final layout. The
-clock-tree check reads the extraction of the engineering change's second round and covers all
-17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power is that of the testbench's
-workload run, with activity from a simulation without cell delays, so glitch power is left out,
-and it adds up the SRAMs' power from their Liberty models.
+They read setup 9 ps and fast-corner hold 14 ps below the sign-off. The sign-off's worst hold lies
+at the write data of ``u_pilot.u_pilot_a``. The mean arrivals are those from which the port budgets
+count. The clock-tree check is ``make check-clock-tree`` and the scan check ``make check-scan``,
+both on the final layout. The clock-tree check reads the extraction of the engineering change's
+second round and covers all 17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power
+is that of the testbench's workload run, with activity from a simulation without cell delays, so
+glitch power is left out, and it adds up the SRAMs' power from their Liberty models.
 
 Known limitations
 -----------------

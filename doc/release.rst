@@ -1,6 +1,152 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Parowan-FSYNC is commit ``51707fd`` (final DEF SHA-256 ``8052faa305c5``). It
+recovers the area that the joint delay step had added past the outline's 62% starting
+utilization, with the same function, cycle counts, interface, outline, pins, supply pins and macro
+positions as release 1.1. The registers that held their value through a multiplexer on their D
+input load through a clock gate instead, and the netlist is synthesized at the highest effort.
+*Specification*, section Area recovery, gives the plan, *Design review* its review, and *Area
+recovery for release 1.2* in ``runs/`` the runs. Later commits add the power report by unit and
+the release equivalence target, and change documents, records and the hand-off's constraint
+header. None of them changes the RTL, the constraints or the flow.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``51707fd`` with an empty build
+folder took 82 minutes and ended::
+
+    SIGNOFF PASS fsync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    own checks: PASS
+
+``signoff run signoff/fsync.toml --release --out build/signoff-release-1.2`` on the same layout,
+in the project's folder, holds the release bars and also compares the lock, which the clone could
+not. It took 58 minutes beside other runs, compared the figures with the record that the run above
+wrote (``record`` passed, 16 of 16, and ``lock`` 3 of 3), and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As in the earlier releases, the ``delay-refinement`` row in ``signoff/pending`` has a key of the
+project's own, which the command does not judge, and the project holds the check to the row's
+errors itself (``make check-delay-refinement``).
+
+Two ``make final`` runs from empty build folders on eight threads, one in a clone of commit
+``fbb9e1f`` (the same RTL, constraints and flow) and one inside the ``make signoff`` run above,
+gave the same final DEF, SHA-256
+``8052faa305c511c62b1d80fc6f0e6c44a23d516a282c578501aedb1883b1af7c``.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The figures of both releases come from their ``make signoff`` runs, except the clock figures on
+extraction and the crossings, which come from the project's own checks, and the area by stage,
+which comes from ``make area-report`` on each release's build.
+
+========================================  ==================  ==================
+Figure                                    Release 1.2         Release 1.1
+========================================  ==================  ==================
+Synthesized cells                         151,549             172,185
+Registers, of them behind a clock gate    18,082, 15,653      18,082, 9,422
+Clock gates                               305                 123
+Registers held by a multiplexer           277                 7,832
+Cell area after the scan swap             2,450,788 µm²       2,620,001 µm²
+Starting utilization                      61.44%              64.68%
+Cell area after placement, final          2,630,004 µm²,      2,773,922 µm²,
+                                          2,758,147 µm²       2,909,358 µm²
+Cells placed                              186,186             203,551
+Power on the workload (typical)           110.1 mW            143.9 mW
+Setup, ``func``, slow corner              +0.294 ns           +0.234 ns
+Hold, fast corner                         +0.085 ns           +0.076 ns
+Setup, ``shift``, slow corner             +2.198 ns           +1.745 ns
+Route stage setup before the change       +0.215 ns           +0.223 ns
+Registers whose clock the change delays   35                  16
+Clock skew, all sinks, final extraction   0.381 ns (slow),    0.350 ns (slow),
+                                          0.227 ns (fast)     0.176 ns (fast)
+Insertion delay, final extraction         2.585 ns (slow),    2.628 ns (slow),
+                                          1.258 ns (fast)     1.239 ns (fast)
+Clock latency and skew, registers         2.432 ns, 0.341 ns  2.495 ns, 0.311 ns
+(sign-off)
+Nets round the Gram rows' ends, final     626, 105.5 mm of    597, 107.9 mm of
+routes                                    extra wire          extra wire
+Wire length, vias                         11.13 m, 1,449,767  11.37 m, 1,532,242
+Static IR drop, worst rail                0.13% (1.57 mV)     0.33% (4.02 mV)
+Die area                                  5,320,668 µm²       5,320,668 µm²
+========================================  ==================  ==================
+
+The routed cells are 5.2% smaller and the power on the workload 23.5% lower. While a word holds,
+its gate stops the clock of its registers and of the tree below the gate. The sign-off's power by
+class is 53.7 mW in registers, 20.5 mW in the clock network, 33.5 mW in logic and 2.4 mW in the
+SRAMs; release 1.1's power by class was not measured. By unit (``make power-report``, on the same run):
+
+=========================  =========  ===========  =======  =====  ======
+Unit                       Registers  Clock gates  Logic    SRAMs  Total
+                           (mW)       (mW)         (mW)     (mW)   (mW)
+=========================  =========  ===========  =======  =====  ======
+Eight lanes                14.31      0.16         13.36           27.83
+Clock tree                                                         19.65
+Lane feed                  11.80      0.09         5.96            17.84
+Update unit                6.62       0.18         7.01            13.81
+Front end                  6.91       0.24         3.10            10.25
+Gram store, pilot,         3.50       0.01         0.18     2.42   6.12
+history
+Register file              3.32       0.11         2.02            5.45
+Farrow                     3.96                    1.30            5.26
+Sequencer, result packer,  3.27       0.09         0.53            3.89
+best taps, top level
+Total                      53.69      0.88         33.45    2.42   110.10
+=========================  =========  ===========  =======  =====  ======
+
+The clock tree row holds the tree's buffers and inverters, and each unit's clock gates stand with
+the unit. The power of release 1.1 by unit was not measured.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_DIR=build/handoff-1.2`` builds the views from the final layout and reads each
+one back, and all eight read-backs passed. The pins, their sides, layers and positions, the
+outline and the supply pins are those of release 1.1, and the constraint files name the layout
+(release 1.2 at commit ``51707fd``, DEF ``8052faa305c5``).
+
+===================  ================================================================  ============================================
+File                 SHA-256                                                           Contents
+===================  ================================================================  ============================================
+``fsync.gds``        6a989b96323385e44458ca7ebe01df4e362b933125d0bae30efe6dfefde49d73  Layout merged with the kit's cells and SRAMs
+``fsync.lef``        771bfccee83be42af83c25b2d267205beb70a5f483bb6a6d813bd5851b7a9aea  Abstract
+``fsync_slow.lib``   952957cfb2e70a500ad4c406f15244673bf037e5d208bfa9b2d6014e6c34d810  Timing model, slow corner
+``fsync_fast.lib``   75096f58cb07abc941af55cac07b63cf8d60ebad14d7230c949c003a9494e7dc  Timing model, fast corner
+``fsync.v``          83d6471f6dbedebd25cb288377daaa689284a9679d485da5b934ab338ef27124  Final netlist
+``fsync_slow.spef``  a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74  Parasitics, slow corner
+``fsync_fast.spef``  a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74  Parasitics, fast corner
+``sdc/func.sdc``     198df1d5feb976de48d3b8682764ed308ceaf472ca9d3da8ff8c7d656339e9b9  Constraints, ``func``
+``sdc/shift.sdc``    c0e3667619dea2e4ae3b00cfa608f5a12c9bbca11236cbd1e7dc878e24747af0  Constraints, ``shift``
+===================  ================================================================  ============================================
+
+Listed misses
+~~~~~~~~~~~~~
+
+Every target that release 1.2 set itself is met. These items stay open from earlier releases.
+
+==================  ===========================================  =============================================
+Item                Figure                                       Cause
+==================  ===========================================  =============================================
+Nets round the      626 on the final routes, 105.5 mm of extra   Release 1.1's floorplan is kept unchanged,
+Gram rows' ends     wire (release 1.1's aim at most 479; 597)    and this release did not work on the crossings
+Register file       In the east of band C, not beside the        Placement is free; held beside the lanes, it
+beside the lanes    lanes                                        cost setup in every earlier trial
+Delay refinement    A true delay 0.2 sample off a single         0.2 sample lies outside the joint step's
+at 0.2 sample       grid-point hypothesis refines to +0.136 and  capture range of 0.05 sample, and a second
+                    -0.230 (errors -0.064 and -0.030, limit      step does not fit the frame with 12
+                    0.02)                                        hypotheses
+Control mutants     19 of 20 caught (95%, limit 70%)             The survivor takes the reset off a count that
+                                                                 no output reads while it differs
+Lane count          Only ``LANES`` = 8 elaborates                The row mapping is written for eight lanes
+                                                                 only, the fewest that meet the frame budget
+==================  ===========================================  =============================================
+
 Release 1.1
 -----------
 

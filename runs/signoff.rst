@@ -244,3 +244,10 @@ delay and 0.381 ns of skew at the slow corner on the final extraction over all 1
 file at 11.0% with +0.383 ns of read slack, the SRAM inputs' hold at 71 ps or more (into
 ``u_pilot_a``), 626 nets round the Gram rows' ends, the picture of the final DEF, and the
 delay-refinement check as a listed miss.
+
+The release run on the same layout, ``signoff run signoff/fsync.toml --release --out
+build/signoff-release-1.2`` in the project's folder, took 58 minutes beside other runs, compared
+the lock (3 of 3) and the figures with ``runs/signoff.csv`` (``record`` passed, 16 of 16), and
+ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults

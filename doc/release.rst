@@ -36,7 +36,7 @@ errors itself (``make check-delay-refinement``).
 
 Two ``make final`` runs from empty build folders on eight threads, one in a clone of commit
 ``fbb9e1f`` (the same RTL, constraints and flow) and one inside the ``make signoff`` run above,
-gave the same final DEF, SHA-256
+gave the same final DEF, and so did the flow of a CI run on commit ``01a3334``, SHA-256
 ``8052faa305c511c62b1d80fc6f0e6c44a23d516a282c578501aedb1883b1af7c``.
 
 Against release 1.1

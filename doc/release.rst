@@ -44,7 +44,8 @@ Against release 1.1
 
 The figures of both releases come from their ``make signoff`` runs, except the clock figures on
 extraction and the crossings, which come from the project's own checks, and the area by stage,
-which comes from ``make area-report`` on each release's build.
+which comes from ``make area-report`` on each release's build. Release 1.1 was built again from
+its commit for that report, and its flow gave its final DEF ``68e04fa017f0`` once more.
 
 ========================================  ==================  ==================
 Figure                                    Release 1.2         Release 1.1

@@ -41,15 +41,24 @@ $(FLOW_DIR)/floorplan/inputs.sha: | $(SYNTH_NETLIST)
 equiv: $(SYNTH_DIR)/equiv/report.json
 
 # Continuous integration
-# Each step runs in its own make call, in this order, and CI goes on past a failed check so that
-# one run reports them all. A failed build step stops the run, since the steps after it need its
-# results. check-floorplan and check-regfile-share together make up check-targets.
-CI_STEPS = ci-bench check-units synth final ci-early check-floorplan check-flow check-regfile-share \
-  check-fourstate check-clock-tree equiv-final
+# Each step runs in its own make call, and CI goes on past a failed check so that one run reports
+# them all. The testbench and unit steps need no build results, so they run beside synthesis and
+# the flow, each into its own log, which is printed when it ends. The other steps run in this
+# order, and a failed build step stops them, since the steps after it need its results.
+# check-floorplan and check-regfile-share together make up check-targets.
+CI_SIDE_STEPS = ci-bench check-units
+CI_STEPS = synth final ci-early check-floorplan check-flow check-regfile-share check-fourstate \
+  check-clock-tree equiv-final
 CI_BUILD_STEPS = synth final
 
 ci:
-	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); \
+	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; \
+	for step in $(CI_SIDE_STEPS); do \
+	  echo "ci: $$step started beside the build, log in build/ci/$$step.log"; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$step.result ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  if [ -n "$$stop" ]; then skipped="$$skipped $$step"; continue; fi; \
 	  echo "ci: $$step"; start=$$(date +%s); \
@@ -57,6 +66,14 @@ ci:
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
+	done; \
+	wait; \
+	for step in $(CI_SIDE_STEPS); do \
+	  echo "ci: $$step, from build/ci/$$step.log"; cat build/ci/$$step.log; \
+	  if [ -f build/ci/$$step.result ]; then read result seconds < build/ci/$$step.result; \
+	  else result=FAIL; seconds=0; fi; \
+	  echo "ci: $$step $$result after $$seconds s"; \
+	  [ $$result = pass ] || failed="$$failed $$step"; \
 	done; \
 	echo "ci: $$(( $$(date +%s) - ci_start )) s in all"; \
 	[ -z "$$skipped" ] || echo "ci: not run after a failed build step:$$skipped"; \

@@ -34,6 +34,9 @@ As in the earlier releases, the ``delay-refinement`` row in ``signoff/pending`` 
 project's own, which the command does not judge, and the project holds the check to the row's
 errors itself (``make check-delay-refinement``).
 
+CI (``.ci/run`` in a fresh clone with an empty build folder and an empty ``HOME``) passed on
+commit ``afb4aa9`` in 1,366 s, with the testbench and unit steps run beside synthesis and the flow.
+
 Two ``make final`` runs from empty build folders on eight threads, one in a clone of commit
 ``fbb9e1f`` (the same RTL, constraints and flow) and one inside the ``make signoff`` run above,
 gave the same final DEF, and so did the flow of a CI run on commit ``01a3334``, SHA-256

@@ -81,6 +81,10 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $:
   -apply_ndr none
 puts "cts: clock trees built"
 
+# Hold the spare flops from here on
+# The tree builder needed them free, and from now on no repair may resize or remove them.
+set_dont_touch [get_cells "$::env(SPARE_PREFIX)*_flop*"]
+
 # Check that the trunk stands
 set net [get_nets -of_objects [get_ports core_clk]]
 foreach buffer $trunk {

@@ -34,6 +34,7 @@ def read_lef(paths):
     macros = {}
     classes = {}
     outputs = {}
+    inputs = {}
     for path in paths:
         name = None
         pin = None
@@ -55,7 +56,9 @@ def read_lef(paths):
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
                     outputs.setdefault(name, set()).add(pin)
-    return sites, macros, classes, outputs
+                elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
+                    inputs.setdefault(name, set()).add(pin)
+    return sites, macros, classes, outputs, inputs
 
 
 def read_netlist(path):
@@ -162,6 +165,51 @@ def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
+def spare_module(masters, inputs):
+    """Cells of one spare module with their widths, and its tie cells."""
+    flops = [(f"flop{index}", setting("SPARE_FLOP")) for index in range(int(setting("SPARE_FLOPS")))]
+    gates = [tuple(entry.split(":")) for entry in setting("SPARE_GATES").split()]
+    low_loads = len(flops) + sum(len(inputs.get(master, ())) for _, master in gates if master != "sg13g2_antennanp")
+    fanout = int(setting("SPARE_TIE_FANOUT"))
+    ties = [(f"tielo{index}", "sg13g2_tielo") for index in range(-(-low_loads // fanout))]
+    ties += [(f"tiehi{index}", "sg13g2_tiehi") for index in range(-(-len(flops) // fanout))]
+    for _, master in flops + gates + ties:
+        if master not in masters:
+            sys.exit(f"floorplan: spare cell {master} is not in the LEF")
+    return flops, gates + ties
+
+
+def spare_grid(core, bands, rows, gaps, halo, site_width, row_height, width):
+    """Module origins on the grid: columns across the core, rows per band and along each macro slab."""
+    columns = int(setting("SPARE_COLUMNS"))
+    pitch_x = (core[2] - core[0]) / columns
+    band_rows = dict(zip(setting("SPARE_BAND_ROWS").split()[0::2],
+                         (int(v) for v in setting("SPARE_BAND_ROWS").split()[1::2])))
+    lines = []
+    for band in ("S", "C", "N"):
+        box = bands[band]
+        count = band_rows[band]
+        pitch_y = (box[3] - box[1]) / count
+        lines += [(f"band {band}", box[1] + (index + 0.5) * pitch_y, pitch_y) for index in range(count)]
+    for row in rows:
+        box = row["slab_box"]
+        lines.append((f"{row['name']} slab", (box[1] + box[3]) / 2, box[3] - box[1]))
+    keep_out = [[m["x"] - halo[0], m["y"] - halo[1], m["x"] + m["width"] + halo[0], m["y"] + m["height"] + halo[1]]
+                for row in rows for m in row["macros"]] + [list(g) for g in gaps]
+    modules = []
+    for line_index, (where, centre_y, pitch_y) in enumerate(sorted(lines, key=lambda entry: entry[1])):
+        y = core[1] + round((centre_y - row_height - core[1]) / row_height) * row_height
+        for column in range(columns):
+            centre_x = core[0] + (column + 0.5) * pitch_x
+            x = core[0] + round((centre_x - width / 2 - core[0]) / site_width) * site_width
+            box = [x, y, x + width, y + 2 * row_height]
+            if any(box[0] < k[2] and k[0] < box[2] and box[1] < k[3] and k[1] < box[3] for k in keep_out):
+                continue
+            modules.append({"name": f"{setting('SPARE_PREFIX')}y{line_index:02d}_x{column:02d}", "where": where,
+                            "x": round(x, 3), "y": round(y, 3), "pitch": [round(pitch_x, 2), round(pitch_y, 2)]})
+    return modules
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -171,7 +219,7 @@ def main():
 
     # Read views and netlist
     lefs = [setting("SC_LEF")] + setting("ADDITIONAL_LEFS").split() + [setting("TECH_LEF")]
-    sites, masters, classes, outputs = read_lef(lefs)
+    sites, masters, classes, outputs, inputs = read_lef(lefs)
     site_width, row_height = sites[setting("PLACE_SITE")]
     print(f"floorplan: reading {args.netlist}")
     modules = read_netlist(args.netlist)
@@ -356,6 +404,17 @@ def main():
         for left, right in zip(row["macros"], row["macros"][1:]):
             gaps.append([left["x"] + left["width"] + halo_x, row["slab_box"][1],
                          right["x"] - halo_x, row["slab_box"][3]])
+
+    # Spare-cell modules
+    # Each module is two rows high, the flops in the lower row and the gates and ties in the upper.
+    spare_flops, spare_gates = spare_module(masters, inputs)
+    spare_width = max(sum(masters[m][0] for _, m in spare_flops), sum(masters[m][0] for _, m in spare_gates))
+    spare_area_each = sum(masters[m][0] * masters[m][1] for _, m in spare_flops + spare_gates)
+    spares = spare_grid(core, {"N": band_n_box, "C": band_c_box, "S": band_s_box}, rows, gaps,
+                        (halo_x, halo_y), site_width, row_height, spare_width)
+    spare_area = spare_area_each * len(spares)
+    print(f"floorplan: {len(spares)} spare modules of {len(spare_flops) + len(spare_gates)} cells, "
+          f"{spare_area:.0f} um2 with their ties")
 
     # Region densities
     regions = {
@@ -563,6 +622,9 @@ def main():
         "rows": [{key: row[key] for key in ("name", "cell", "orient", "slab_box", "macros", "x_min", "x_max", "gap")}
                  for row in rows],
         "gaps": gaps, "pockets": pockets, "fences": fences, "arrangement": arrangement,
+        "spares": spares, "spare_area": spare_area,
+        "spare_cells": [[function, master] for function, master in spare_flops + spare_gates],
+        "spare_utilization": 100 * (placed_area + spare_area + macro_area) / (width * height),
     }
     with open(os.path.join(args.out, "plan.json"), "w") as out:
         json.dump(plan, out, indent=1)
@@ -584,6 +646,12 @@ def main():
         out.write("}\n")
         out.write(f"set plan_utilization {100 * utilization:.2f}\n")
         out.write("set plan_density {" + " ".join(f"{key} {value:.2f}" for key, value in densities.items()) + "}\n")
+        out.write("set plan_spares {\n")
+        for module in spares:
+            out.write(f"  {{{module['name']} {module['x']:.3f} {module['y']:.3f}}}\n")
+        out.write("}\n")
+        out.write("set plan_spare_cells {" + " ".join(f"{function} {master}"
+                                                     for function, master in spare_flops + spare_gates) + "}\n")
         out.write("set plan_fences {\n")
         for fence in fences:
             boxes_text = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in fence["boxes"])
@@ -601,6 +669,9 @@ def main():
         f"die                  {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2",
         f"core                 {width:.2f} x {height:.2f} um, {width * height:.0f} um2, {width / height:.3f}:1",
         f"starting utilization {100 * utilization:.1f}% (cells with scan and macros)",
+        f"spare fabric         {spare_area:12.0f} um2, {len(spares)} modules of {spare_area_each:.1f} um2",
+        f"with spares          {100 * (placed_area + spare_area + macro_area) / (width * height):.2f}% "
+        f"({placed_area + spare_area:.0f} um2 of cells)",
         f"free area            {free_total:12.0f} um2, even density {100 * density:.1f}%",
         f"band heights         N {band_n:.2f}  C {band_c:.2f}  S {band_s:.2f} um, macro slabs {slabs:.2f} um",
         "",

@@ -64,8 +64,8 @@ $(FLOW_DIR)/pdn/$(FLOW_DB): $(FLOW_DIR)/pdn/inputs.sha $(FLOW_DIR)/scan/$(FLOW_D
 # Placement
 $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/pdn/inputs.sha $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) \
-	  flow/place.tcl flow/scan_chains.tcl flow/timing_report.tcl flow/corners.tcl,$(DESIGN_VARS) $(SCAN_VARS) \
-	  $(PLACE_VARS))
+	  flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/timing_report.tcl flow/corners.tcl,$(DESIGN_VARS) \
+	  $(SCAN_VARS) $(PLACE_VARS) $(SPARE_VARS))
 
 $(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLOW_DB)
 	$(call run_stage,place,$(FLOW_DIR)/pdn/$(FLOW_DB))
@@ -80,7 +80,8 @@ $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_
 
 # Routing
 $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/inputs.sha FORCE
-	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/spef_nets.py flow/timing_report.tcl \
+	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/spef_nets.py flow/spef_scale.py \
+	  flow/timing_report.tcl \
 	  flow/corners.tcl $(RCX_RULES) $(ROUTE_ROUND_HOOK),$(DESIGN_VARS) $(ROUTE_VARS))
 
 $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLOW_DB)

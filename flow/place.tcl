@@ -6,6 +6,7 @@ read_db $::env(INPUT_DB)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $::env(FLOW_DIR)/floorplan/plan.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -164,16 +165,21 @@ foreach name $pinned {
   }
 }
 
+# Give each tie load its own tie cell
+# One tie-high cell drove hundreds of pins through a buffer tree that crossed both Gram rows, and
+# took tracks in their gaps from the signal buses. The spare modules come after this, so that
+# their ties stay as the module has them.
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tielo/L_LO
+
+# Spare-cell modules on their grid
+# They go in before the chains are stitched, so that their flops join the core_clk chains.
+spare_insert $block $plan_spares $plan_spare_cells
+
 # Restitch chains by location
 set chains [scan_assign [scan_domains $block] scan_by_location 1]
 scan_stitch $block $chains
 scan_report $chains
-
-# Give each tie load its own tie cell
-# One tie-high cell drove hundreds of pins through a buffer tree that crossed both Gram rows, and
-# took tracks in their gaps from the signal buses.
-repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tiehi/L_HI
-repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tielo/L_LO
 
 # Buffer and resize
 # The SDC holds scan_en at 0 by case analysis, so its net is buffered only with -case_ports.

@@ -15,15 +15,6 @@ set dbu [$block getDbUnitsPerMicron]
 # 1.12 for late paths and 0.88 for early ones. Weak gates on long nets lost up to 0.45 ns to that,
 # so the change is timed on the extraction scaled the same way, the slow corner late and the fast
 # corner early.
-set ::spef_scale [file join [file dirname [info script]] spef_scale.py]
-proc read_scaled_spef {spef stage_dir} {
-  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-  foreach {corner factor} [list slow $::env(ECO_LATE_CAP_SCALE) fast $::env(ECO_EARLY_CAP_SCALE)] {
-    exec $python $::spef_scale --factor $factor --out $stage_dir/scaled_$corner.spef $spef >@ stdout
-    read_spef -corner $corner $stage_dir/scaled_$corner.spef
-    file delete $stage_dir/scaled_$corner.spef
-  }
-}
 set route_dir [file dirname $::env(INPUT_DB)]
 read_scaled_spef $route_dir/$::env(DESIGN_NAME).spef $stage_dir
 puts "eco: parasitics from the route stage's extraction, scaled as the sign-off reads them"
@@ -98,10 +89,13 @@ proc tie_value {net} {
 # Tie each load of a long constant net on its own
 # Repair leaves nets that carry a constant alone, but sign-off still holds them to the slew limit,
 # and a buffered tie net routed round a Gram row breaks it. Each load gets a tie cell beside it,
-# and the buffers left without a load are removed.
+# and the buffers left without a load are removed. The spare modules' tie nets stay as they are.
 set long_constants {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [wire_length $net] < $::env(ECO_LONG_WIRE)} {
+    continue
+  }
+  if {[string match "$::env(SPARE_PREFIX)*" [$net getName]]} {
     continue
   }
   set value [tie_value $net]
@@ -254,53 +248,6 @@ if {$repair_needed} {
   repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
   report_corners "eco: after design repair"
 
-  # Delay the clock of registers that are still short of setup
-  # Where a register has less than ECO_SETUP_MARGIN of setup slack, but the paths from it have
-  # ECO_SKEW_AFTER to spare and its own hold has ECO_SKEW_HOLD, its clock pin moves behind a buffer on
-  # its leaf net. The register file's read registers came out this way, with their clock 0.3 to
-  # 0.4 ns earlier than that of the control registers that start their read paths. A clock pin that
-  # already sits behind such a buffer, or arrives more than ECO_SKEW_SPREAD after the earliest core_clk
-  # sink, keeps its clock, so that the skew over all sinks stays within the specification's 0.6 ns.
-  set earliest 1e9
-  foreach pin [concat [all_registers -clock core_clk -edge_triggered -clock_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK"]] {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-  }
-  set skew_latest [expr {$earliest + $::env(ECO_SKEW_SPREAD)}]
-  puts [format "eco: clock pins arriving after %.3f ns keep their clock" $skew_latest]
-  set skew_loads [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
-    set data_pin [get_property $path endpoint]
-    set inst [get_cells -of_objects $data_pin]
-    set clock_pin [get_pins -quiet -of_objects $inst -filter "name == CLK"]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
-    if {[string match eco_skew_net_* $clock_net] || [get_property $clock_pin arrival_max_rise] > $skew_latest} {
-      continue
-    }
-    set after [find_timing_paths -path_delay max -scenes slow -from $clock_pin -group_path_count 1]
-    set hold [find_timing_paths -path_delay min -scenes fast -to $data_pin -group_path_count 1]
-    if {$after eq "" || $hold eq ""} {
-      continue
-    }
-    if {[get_property $after slack] < $::env(ECO_SKEW_AFTER) || [get_property $hold slack] < $::env(ECO_SKEW_HOLD)} {
-      continue
-    }
-    dict lappend skew_loads $clock_net [get_full_name $clock_pin]
-  }
-  set skew_count 0
-  dict for {leaf pins} $skew_loads {
-    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [get_pins $pins] \
-      -buffer_name eco_skew_$skew_count -net_name eco_skew_net_$skew_count
-    puts "eco: clock of [llength $pins] registers on $leaf delayed by one buffer"
-    incr skew_count
-  }
-  puts "eco: $skew_count clock leaves with delayed registers"
-  report_corners "eco: after the clock delays"
-
   # Setup repair by cell sizes and buffers
   # Only the nets of resized cells and of new buffers need new wires. No cell is made smaller,
   # because a gate sized down on the route stage's wires set the worst slack once its net was routed
@@ -312,6 +259,16 @@ if {$repair_needed} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
     -skip_size_down
   report_corners "eco: after setup repair"
+
+  # Delay the clock of registers that are still short of setup
+  # Sizing comes first, so that a clock moves only where the cells could not close the path. The
+  # register file's read registers came out this way, with their clock 0.3 to 0.4 ns earlier than
+  # that of the control registers that start their read paths.
+  delay_register_clocks eco $::env(ECO_SETUP_MARGIN)
+  report_corners "eco: after the clock delays"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
+    -skip_size_down
+  report_corners "eco: after the second setup repair"
 }
 
 # Hold repair where it fell short
@@ -323,7 +280,8 @@ if {min($hold_fast, $hold_slow) < $::env(ECO_HOLD_MARGIN)} {
 }
 
 # Remove buffers and inverters that drive nothing
-# Repair in the earlier stages leaves a few of them with no load on their output.
+# Repair in the earlier stages leaves a few of them with no load on their output. Spare cells
+# drive nothing on purpose and stay.
 set idle_count 0
 set idle_found 1
 while {$idle_found} {
@@ -331,6 +289,9 @@ while {$idle_found} {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+      continue
+    }
+    if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]

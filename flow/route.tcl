@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Wire capacitance as the sign-off reads it
+# Release 1.2 repaired here on the nominal wires, was 0.165 ns short on the scaled extraction, and
+# its change stage delayed 35 register clocks to close, so the estimates below are scaled as well.
+scale_wire_estimates
+
 # Clock parasitics for the repair on global routes
 # The global routes of the clock nets put the register clock arrivals up to 0.5 ns away from the
 # extracted ones (0.76 ns of spread where extraction gave 0.44 ns on run A), because a clock net
@@ -167,9 +172,8 @@ write_def $stage_dir/$::env(DESIGN_NAME).def
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
-}
+read_scaled_spef $stage_dir/$::env(DESIGN_NAME).spef $stage_dir
+puts "route: parasitics from the extraction, scaled as the sign-off reads them"
 report_checks -path_delay max -scenes slow -group_path_count $::env(REPORT_PATH_COUNT) \
   -fields {slew capacitance fanout} -digits 3 > $stage_dir/timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count $::env(REPORT_PATH_COUNT) -digits 3 \

@@ -432,6 +432,18 @@ def netlist_area(path, sizes, top, swaps):
     return area(top)
 
 
+def spare_cells(design, sizes, prefix):
+    # Spare cells in the placed DEF by their name prefix, with their ties
+    count = 0
+    area = 0.0
+    for name, component in design["components"].items():
+        if base_name(name).startswith(prefix):
+            width, height = sizes[component["master"]]
+            count += 1
+            area += width * height
+    return count, area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -461,10 +473,18 @@ def main():
         check.expect(abs(aspect - ASPECT) < 0.01, f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
                                                   f"{aspect:.3f}:1")
         swaps = dict(pair.split(":") for pair in setting("SCAN_FLOP_MAP").split())
-        start = 100 * netlist_area(args.netlist, sizes, args.top, swaps) / ((core[2] - core[0]) * (core[3] - core[1]))
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        synthesized = netlist_area(args.netlist, sizes, args.top, swaps)
+        spares, spare_area = spare_cells(design, sizes, setting("SPARE_PREFIX"))
+        planned = len(plan.get("spares", [])) * len(plan.get("spare_cells", []))
+        check.expect(spares == planned, f"{spares} spare cells placed, {planned} planned")
+        print(f"  starting utilization {100 * synthesized / core_area:.2f}% without the spare fabric "
+              f"({synthesized:.0f} um2 of cells after the scan swap and macros)")
+        start = 100 * (synthesized + spare_area) / core_area
         check.expect(start <= STARTING_UTILIZATION_MAX,
-                     f"starting utilization {start:.2f}% of the core, synthesized cells after the scan swap and "
-                     f"macros (at most {STARTING_UTILIZATION_MAX:.0f}%)")
+                     f"starting utilization {start:.2f}% of the core, synthesized cells after the scan swap, "
+                     f"{spares} spare cells of {spare_area:.0f} um2 and macros "
+                     f"(at most {STARTING_UTILIZATION_MAX:.1f}%)")
         boxes = check_macros(check, design, sizes, halo, plan.get("arrangement", "rows"))
         check_halos(check, design, sizes, classes, boxes, halo)
         check_pins(check, design, plan, boxes)

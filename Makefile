@@ -101,10 +101,10 @@ FORCE:
 # to judge another stage. Stages from routing on are measured on their extraction and fail without
 # one. The final stage only adds fill to the last engineering change round, so it takes that
 # round's extraction.
-.PHONY: own-checks check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
+.PHONY: own-checks check-spares check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
 OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold \
-  check-delay-refinement check-crossings check-picture
+  check-delay-refinement check-crossings check-picture check-spares
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
 CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
@@ -121,6 +121,18 @@ own-checks:
 .PHONY: check-picture
 check-picture:
 	$(PYTHON) checks/picture_source.py --picture $(PICTURE) --def $(FLOW_DIR)/final/$(DESIGN_NAME).def
+
+# Spare cells of the final layout against those placed
+# Every cell placed with the spare prefix must reach the final DEF unchanged, tied and open, with
+# its flops clocked and on a core_clk chain. SPARE_USED names the cells that a metal-only change
+# has taken, one a line, which are counted but not held to the ties.
+SPARE_USED ?=
+SPARE_LIST = $(CHECKS_DIR)/spares/spares.csv
+
+check-spares:
+	$(PYTHON) checks/spare_cells.py --plan $(FLOW_DIR)/floorplan/plan.json \
+	  --place $(FLOW_DIR)/place/$(DESIGN_NAME).def --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(SPARE_USED),--used $(SPARE_USED)) --list $(SPARE_LIST)
 
 check-scan:
 	$(PYTHON) checks/scan_shift.py --def $(FLOW_DIR)/$(SCAN_STAGE)/$(DESIGN_NAME).def \

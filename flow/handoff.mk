@@ -16,9 +16,10 @@ HANDOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 
 # Delivered files and the read-back of each
 HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
-  $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef $(DESIGN_NAME)_fast.spef sdc/func.sdc sdc/shift.sdc
+  $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef $(DESIGN_NAME)_fast.spef sdc/func.sdc sdc/shift.sdc \
+  $(DESIGN_NAME)_spares.csv
 HANDOFF_CHECKS = $(addprefix $(HANDOFF_DIR)/check/,gds.log lef.log liberty.log model_slow.log model_fast.log \
-  netlist.log sdc_func.log sdc_shift.log)
+  netlist.log sdc_func.log sdc_shift.log spares.log)
 
 # Corners
 # The kit's extraction rules hold a single model, so both corners extract with model 0.
@@ -76,7 +77,7 @@ endef
   $(HANDOFF_SPEFS)
 
 .PHONY: handoff handoff-source handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc \
-  handoff-sums handoff-figures
+  handoff-spares handoff-sums handoff-figures
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 	@grep -h 'pass$$' $(HANDOFF_CHECKS)
@@ -90,6 +91,7 @@ handoff-liberty: $(HANDOFF_LIBERTIES) $(HANDOFF_DIR)/check/liberty.log \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check/model_$(corner).log)
 handoff-netlist: $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/check/netlist.log
 handoff-sdc: $(HANDOFF_SDCS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/sdc_$(mode).log)
+handoff-spares: $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.csv $(HANDOFF_DIR)/check/spares.log
 
 # Checksums of the delivered files, written only once every read-back has passed
 handoff-sums: $(HANDOFF_DIR)/SHA256SUMS
@@ -293,4 +295,26 @@ $(HANDOFF_DIR)/check/sdc_%.log: $(HANDOFF_DIR)/hash/check_sdc.sha $(HANDOFF_DIR)
 	  HANDOFF_SDC_LOG=$(@D)/sdc_$*_read.log HANDOFF_SLACK=$(@D)/sdc_$*_slack.txt \
 	  HANDOFF_DEF_SHA=$$(grep ' $(DESIGN_NAME).def$$' $(HANDOFF_SOURCE)/inputs.sha | cut -c1-12) \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/check_sdc.tcl 2>&1 | tee $@.new
+	mv $@.new $@
+
+# Spare cells
+# The list of spare modules and their cells is read from the final DEF, and written only when the
+# fabric's checks pass on that DEF. The grid comes from the floorplan's plan of the same run.
+HANDOFF_PLAN ?= $(FLOW_DIR)/floorplan/plan.json
+HANDOFF_SPARE_ARGS = --plan $(HANDOFF_PLAN) --def $(HANDOFF_SOURCE)/$(DESIGN_NAME).def --lef $(SC_LEF) \
+  $(ADDITIONAL_LEFS) $(if $(SPARE_USED),--used $(SPARE_USED))
+
+$(HANDOFF_DIR)/hash/spares.sha: $(HANDOFF_SOURCE)/inputs.sha FORCE
+	$(call handoff_inputs,checks/spare_cells.py flow/def_reader.py $(HANDOFF_PLAN) $(SPARE_USED) $(SC_LEF) \
+	  $(ADDITIONAL_LEFS),$(DESIGN_NAME).def,SPARE_PREFIX SPARE_USED SCAN_CHAIN_CLOCKS SCAN_IN SCAN_OUT SCAN_ENABLE)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_spares.csv: $(HANDOFF_DIR)/hash/spares.sha
+	@mkdir -p $(HANDOFF_DIR)/log
+	set -o pipefail; $(PYTHON) checks/spare_cells.py $(HANDOFF_SPARE_ARGS) --list $@ 2>&1 \
+	  | tee $(HANDOFF_DIR)/log/spares.log
+
+# Spare list read back against the DEF
+$(HANDOFF_DIR)/check/spares.log: $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.csv
+	@mkdir -p $(@D)
+	set -o pipefail; $(PYTHON) checks/spare_cells.py $(HANDOFF_SPARE_ARGS) --read-back $< 2>&1 | tee $@.new
 	mv $@.new $@

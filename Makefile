@@ -207,7 +207,7 @@ AREA_STAGES = place cts route final
 area-report: $(SYNTH_NETLIST)
 	@mkdir -p build/reports
 	$(PYTHON) flow/area_report.py $(SYNTH_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) --lef $(SC_LEF) \
-	  --scan-map "$(SCAN_FLOP_MAP)" $(foreach stage,$(AREA_STAGES),$(if $(wildcard \
+	  --scan-map "$(SCAN_FLOP_MAP)" --spare-prefix $(SPARE_PREFIX) $(foreach stage,$(AREA_STAGES),$(if $(wildcard \
 	  $(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def),--stage $(stage)=$(FLOW_DIR)/$(stage)/$(DESIGN_NAME).def)) \
 	  | tee build/reports/area.rpt
 

@@ -16,6 +16,7 @@ CONE_LEAVES = 10
 UNIT_DEPTH = {"u_estimator": 2}
 CLASS_ORDER = ["registers", "hold feedback", "combinational", "clock gates", "tie cells", "buffers",
                "inverters"]
+SPARE_UNIT = "(spare cells)"
 
 
 def read_liberty(path):
@@ -208,7 +209,12 @@ def main():
     parser.add_argument("--enables", type=int, default=25, help="rows of the enable table")
     parser.add_argument("--power", help="power of each instance (TSV with instance and total_w), for the "
                                         "final netlist given as the netlist")
+    parser.add_argument("--spare-prefix", default=os.environ.get("SPARE_PREFIX", ""),
+                        help="name prefix of the spare cells, which are reported apart")
     args = parser.parse_args()
+
+    def spare(name):
+        return bool(args.spare_prefix) and name.startswith(args.spare_prefix)
 
     print(f"reading {args.liberty}")
     library = read_liberty(args.liberty)
@@ -234,14 +240,20 @@ def main():
                 drivers[cell["pins"][pin]] = cell
 
     # Units of the logic cells, from the registers and macros that they feed
+    # Spare cells form a unit of their own and lend it to no other cell, since their flops sit on
+    # the clock tree and the scan chains.
     owner = {}
     for cell in cells:
         kind = classify(cell["cell"], library)
-        if kind in ("registers", "clock gates") or cell["cell"] not in library or not library[cell["cell"]]["outputs"]:
+        if spare(cell["name"]):
+            owner[id(cell)] = SPARE_UNIT
+        elif kind in ("registers", "clock gates") or cell["cell"] not in library or \
+                not library[cell["cell"]]["outputs"]:
             owner[id(cell)] = unit_of(cell["name"])
     for cell in macros:
         owner[id(cell)] = unit_of(cell["name"])
-    frontier = [(cell, owner[id(cell)]) for cell in cells + macros if id(cell) in owner]
+    frontier = [(cell, owner[id(cell)]) for cell in cells + macros
+                if id(cell) in owner and owner[id(cell)] != SPARE_UNIT]
     while frontier:
         grown = []
         for cell, unit in frontier:
@@ -274,7 +286,7 @@ def main():
     for cell in cells:
         if classify(cell["cell"], library) != "registers" or "D" not in cell["pins"]:
             continue
-        unit = unit_of(cell["name"])
+        unit = SPARE_UNIT if spare(cell["name"]) else unit_of(cell["name"])
         clock = cell["pins"].get("CLK", "")
         gated = clock in drivers and classify(drivers[clock]["cell"], library) == "clock gates"
         if not gated:
@@ -377,12 +389,14 @@ def main():
 
     # Later stages
     if args.stage:
-        print("\nCell area of later stages, um2, fill and decap cells apart\n")
+        print("\nCell area of later stages, um2, fill and decap cells apart, spare cells counted and shown "
+              "apart\n")
         previous = {cell["name"]: cell["cell"] for cell in cells}
         previous_area = sum(library[swaps.get(master, master)]["area"] for master in previous.values())
         print(f"{'stage':<10} {'cells':>9} {'area':>12} {'change':>10} {'added':>8} {'removed':>8} {'resized':>8} "
-              f"{'fill':>10}  largest additions")
+              f"{'fill':>10} {'spares':>10}  largest additions")
         print(f"{'synthesis':<10} {len(previous):>9,} {previous_area:>12,.0f}")
+        spares_by_stage = []
         for stage in args.stage:
             name, path = stage.split("=", 1)
             design = read_def(path)
@@ -397,15 +411,36 @@ def main():
                     continue
                 current[name_in_def.replace("\\", "")] = master
             area_now = sum(library[master]["area"] for master in current.values())
-            added = collections.Counter(master for key, master in current.items() if key not in previous)
+            spares = {key: master for key, master in current.items() if spare(key)}
+            spare_area = sum(library[master]["area"] for master in spares.values())
+            spares_by_stage.append((name, spares))
+            added = collections.Counter(master for key, master in current.items()
+                                        if key not in previous and key not in spares)
             removed = sum(1 for key in previous if key not in current)
             resized = sum(1 for key, master in current.items() if key in previous and previous[key] != master
                           and swaps.get(previous[key]) != master)
             largest = sorted(added.items(), key=lambda item: -item[1] * library[item[0]]["area"])[:3]
             summary = ", ".join(f"{number:,} {master.replace('sg13g2_', '')}" for master, number in largest)
             print(f"{name:<10} {len(current):>9,} {area_now:>12,.0f} {area_now - previous_area:>+10,.0f} "
-                  f"{sum(added.values()):>8,} {removed:>8,} {resized:>8,} {fill:>10,.0f}  {summary}")
+                  f"{sum(1 for key in current if key not in previous):>8,} {removed:>8,} {resized:>8,} {fill:>10,.0f} "
+                  f"{spare_area:>10,.0f}  {summary}")
             previous, previous_area = current, area_now
+
+        # Spare cells by type
+        if args.spare_prefix:
+            name, spares = spares_by_stage[-1]
+            print(f"\nSpare cells of the {name} stage by type, um2\n")
+            print(f"{'cell':<24} {'class':<16} {'cells':>7} {'area':>10}")
+            by_master = collections.Counter(spares.values())
+            by_class = collections.defaultdict(float)
+            for master in sorted(by_master, key=lambda cell: (CLASS_ORDER.index(classify(cell, library)), cell)):
+                kind = classify(master, library)
+                by_class[kind] += by_master[master] * library[master]["area"]
+                print(f"{master:<24} {kind:<16} {by_master[master]:>7,} "
+                      f"{by_master[master] * library[master]['area']:>10,.0f}")
+            print(f"{'total':<24} {'':<16} {len(spares):>7,} {sum(by_class.values()):>10,.0f}")
+            print("by class: " + ", ".join(f"{kind} {by_class[kind]:,.0f}" for kind in CLASS_ORDER
+                                            if by_class[kind]))
 
 
 if __name__ == "__main__":

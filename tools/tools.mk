@@ -43,6 +43,7 @@ SIM = poppy
 EQUIV_TOOL = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_ROOT := $(realpath build)
+EQUIV_THREADS ?= 8
 EQUIV_SYNTH = $(patsubst build/%,%,$(SYNTH_DIR))
 # An x that the reference holds may take any value where its findings name one.
 EQUIV_X = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/$(DESIGN_TOP).found),dont_care,free)
@@ -68,7 +69,7 @@ control_rule: off
 reset: {core_rst_n: 0, sample_rst_n: 0}
 reset_cycles: 3
 hints: ['$(EQUIV_SYNTH)/stages']
-threads: 8
+threads: $(EQUIV_THREADS)
 budget_wall_s: 1200
 report_json: $(2)/report.json
 endef
@@ -89,8 +90,18 @@ EQUIV_FINAL_DIR = build/equiv-final
 EQUIV_FINAL = $(patsubst build/%,%,$(EQUIV_FINAL_DIR))
 EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 EQUIV_FINAL_LOG ?= $(dir $(EQUIV_FINAL_NETLIST))final.log
-EQUIV_THREADS ?= 8
 SCAN_OUTPUTS = scan_out
+
+# Spare flops
+# The spare flops of the final netlist have no partner in the synthesized netlist. The checker's
+# own way to leave them unpaired (unread: spare) is refused beside registers: paired, since it
+# needs free registers and every register reset. The job therefore reads a copy without the unused
+# spare flops. tools/remove_spares.py removes a flop only where its Q reaches nothing but scan data
+# inputs and scan_out, which nothing reads while scan_en is held at 0, and ties that Q net low.
+# A spare flop that a change has taken is paired with its register by renaming it, from
+# EQUIV_SPARE_MAP, a file of 'spare_instance rtl_register' lines. Without the file every spare flop
+# must be unread.
+EQUIV_SPARE_MAP ?=
 
 define equivalence_final_job
 input_paths:
@@ -124,7 +135,12 @@ equiv-final: $(SYNTH_DIR)/equiv/report.json
 	@rm -f $(EQUIV_FINAL_DIR)/report.json
 	$(PYTHON) tools/remove_outputs.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
 	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/synthesized/$(DESIGN_TOP).v
-	$(PYTHON) tools/remove_outputs.py --netlist $(EQUIV_FINAL_NETLIST) --top $(DESIGN_TOP) \
+	@test -n "$(SPARE_PREFIX)" || { echo "equivalence: FAIL, SPARE_PREFIX is not set"; exit 1; }
+	@mkdir -p $(EQUIV_FINAL_DIR)/spares
+	$(PYTHON) tools/remove_spares.py --netlist $(EQUIV_FINAL_NETLIST) --top $(DESIGN_TOP) --prefix $(SPARE_PREFIX) \
+	  $(if $(EQUIV_SPARE_MAP),--map $(EQUIV_SPARE_MAP)) $(foreach port,$(SCAN_OUTPUTS),--scan-port $(port)) \
+	  --out $(EQUIV_FINAL_DIR)/spares/$(DESIGN_TOP).v
+	$(PYTHON) tools/remove_outputs.py --netlist $(EQUIV_FINAL_DIR)/spares/$(DESIGN_TOP).v --top $(DESIGN_TOP) \
 	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/final/$(DESIGN_TOP).v
 	$(shell mkdir -p $(EQUIV_FINAL_DIR))
 	$(file > $(EQUIV_FINAL_DIR)/job.yaml,$(equivalence_final_job))

@@ -20,6 +20,8 @@ Target                  Script                                Passes when
 ``check-targets``       ``flow/check_floorplan.py``,          the floorplan check passes, and the placement
                         ``checks/regfile_share.py``           log gives the register file's read-path slack
                                                               and at most 30% of the cell area
+``check-spares``        ``checks/spare_cells.py``             every spare cell placed is in the final DEF
+                                                              unchanged, tied, open and on the chains
 ======================  ====================================  ===============================================
 
 Scan shift
@@ -221,3 +223,86 @@ register file share, four-state simulation            1 s
 clock tree, both corners                              73 s
 equivalence of the synthesized and final netlists     53 s
 ====================================================  ==========
+
+Spare cells
+-----------
+
+``make check-spares`` reads the floorplan's plan, the placed DEF and the final DEF. It counts the
+cells whose names begin with ``SPARE_PREFIX`` by cell at each stage. It fails when a planned cell
+is missing from the placed DEF, when a placed one is missing, resized, moved or turned in the
+final DEF, or when another cell carries the prefix. In the final DEF every input of an unused
+spare gate must be on a tie net of its own module and its output must be open, and the antenna
+diodes must be unconnected. Each spare flop must have ``D`` on a tie-low net and ``RESET_B`` on a
+tie-high net of its module, ``CLK`` from ``core_clk`` through the tree, ``SCE`` from ``scan_en``
+and ``SCD`` from a scan register's ``Q`` or a ``scan_in`` port through buffers. Its ``Q`` may reach
+only scan data inputs and ``scan_out``. The check then traces the eight chains from ``scan_in`` to
+``scan_out`` and requires each spare flop on exactly one ``core_clk`` chain. The hand-off list is
+written only when all of this passes. ``SPARE_USED`` names the cells that a metal-only change has
+taken, which are still counted and traced but not held to the ties.
+
+On the first layout with the fabric (final DEF ``1bc37340``) the check passed its 22 items in
+34 s, and the routed DEF before the engineering change passed as well.
+
+==================  ======  ======  ======
+Cell                Plan    Place   Final
+==================  ======  ======  ======
+sg13g2_sdfrbpq_1    208     208     208
+sg13g2_nand2_1      104     104     104
+sg13g2_nor2_1       104     104     104
+sg13g2_xor2_1       104     104     104
+sg13g2_a21oi_1      104     104     104
+sg13g2_o21ai_1      104     104     104
+sg13g2_inv_1        208     208     208
+sg13g2_buf_4        104     104     104
+sg13g2_mux2_1       104     104     104
+sg13g2_antennanp    104     104     104
+sg13g2_tielo        312     312     312
+sg13g2_tiehi        104     104     104
+total               1,664   1,664   1,664
+==================  ======  ======  ======
+
+=====  ==========  =========  ===========
+Chain  Clock       Registers  Spare flops
+=====  ==========  =========  ===========
+0      core_clk    2,530      24
+1      core_clk    2,531      42
+2      core_clk    2,531      24
+3      core_clk    2,530      26
+4      core_clk    2,531      32
+5      core_clk    2,531      16
+6      core_clk    2,531      44
+7      sample_clk  575        0
+=====  ==========  =========  ===========
+
+With the fabric, the floorplan check gives a starting utilization of 61.44% without the spare
+cells and 61.94% with them (1,664 cells, 26,229 um2), against the 62.0% limit. ``make
+handoff-spares`` wrote ``fsync_spares.csv`` with 1,664 rows in 56 s, the read-back included.
+``make area-report`` gives the fabric 26,229 um2 at every stage from placement to the final DEF.
+Of that, the flops take 13,209 um2, the gates and diodes 10,001 um2 and the tie cells 3,019 um2.
+
+Each bad input below failed with exit code 1 (2 from make).
+
+=========================================================  ====================================================
+Bad input                                                  What it printed
+=========================================================  ====================================================
+final DEF with ``spare_y05_x03_inv0`` deleted (and its     ``FAIL  final against place: no spare cell removed
+pin taken off its tie net) and ``spare_y07_x04_inv1``      (1 missing)``, ``FAIL  final against place: no spare
+made ``sg13g2_inv_2``                                      cell resized (1 changed)`` with
+                                                           ``spare_y07_x04_inv1: sg13g2_inv_1 became
+                                                           sg13g2_inv_2``, ``FAIL  final against place: same
+                                                           cells by type in each of 104 modules`` naming both
+                                                           modules, and the counts 206 ``inv_1`` and 1
+                                                           ``inv_2``; no list written
+final DEF with ``D`` and ``RESET_B`` of                    ``spare_y03_x05_flop0 D on spare_y03_x05_tiehi_net0``
+``spare_y03_x05_flop0`` swapped between its tie nets       and ``RESET_B on spare_y03_x05_tielo_net0``
+hand-off list with one row deleted and one ``x`` changed   ``FAIL  1663 rows name every spare cell of the DEF
+                                                           once`` (``spare_y04_x00_mux2``) and
+                                                           ``spare_y03_x05_buf: x 999.000 in the list, 1284.960
+                                                           in the DEF``
+placed DEF without spare cells, with the plan of the       ``FAIL  0 spare cells placed, 1664 planned``
+fabric (floorplan check)
+=========================================================  ====================================================
+
+The check does not look at the wiring of the tie nets or at the spare cells' timing. A used
+spare is judged only by its count, its place and its chain.
+

@@ -222,9 +222,13 @@ def check_connections(check, design, directions, cells, used, scan_in, scan_out,
             if connections.drivers(net_name) != [(name, pin)]:
                 tie_faults.append(f"{net_name} has drivers {connections.drivers(net_name)}")
                 continue
+            strangers = [f"{owner} {load}" for owner, load in connections.loads(net_name)
+                         if owner == "PIN" or module_of(owner) != module]
+            if strangers:
+                tie_faults.append(f"{net_name} also ties {', '.join(strangers[:3])}")
             tie_nets[net_name] = (module, kind)
-    check.expect(not tie_faults, f"every tie cell drives its own module's tie net ({len(tie_nets)} nets)",
-                 tie_faults)
+    check.expect(not tie_faults, f"every tie cell drives its own module's tie net, which ties nothing else "
+                                 f"({len(tie_nets)} nets)", tie_faults)
 
     def tied(module, name, pin, kind):
         net_name = connections.term_net.get((name, pin))

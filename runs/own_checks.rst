@@ -295,6 +295,8 @@ made ``sg13g2_inv_2``                                      cell resized (1 chang
                                                            ``inv_2``; no list written
 final DEF with ``D`` and ``RESET_B`` of                    ``spare_y03_x05_flop0 D on spare_y03_x05_tiehi_net0``
 ``spare_y03_x05_flop0`` swapped between its tie nets       and ``RESET_B on spare_y03_x05_tielo_net0``
+final DEF with the ``A`` pin of NAND2 ``_118910_`` added    ``spare_y10_x02_tielo_net1 also ties _118910_ A``
+to ``spare_y10_x02_tielo_net1``
 hand-off list with one row deleted and one ``x`` changed   ``FAIL  1663 rows name every spare cell of the DEF
                                                            once`` (``spare_y04_x00_mux2``) and
                                                            ``spare_y03_x05_buf: x 999.000 in the list, 1284.960

@@ -282,28 +282,29 @@ Of that, the flops take 13,209 um2, the gates and diodes 10,001 um2 and the tie 
 
 Each bad input below failed with exit code 1 (2 from make).
 
-=========================================================  ====================================================
-Bad input                                                  What it printed
-=========================================================  ====================================================
-final DEF with ``spare_y05_x03_inv0`` deleted (and its     ``FAIL  final against place: no spare cell removed
-pin taken off its tie net) and ``spare_y07_x04_inv1``      (1 missing)``, ``FAIL  final against place: no spare
-made ``sg13g2_inv_2``                                      cell resized (1 changed)`` with
-                                                           ``spare_y07_x04_inv1: sg13g2_inv_1 became
-                                                           sg13g2_inv_2``, ``FAIL  final against place: same
-                                                           cells by type in each of 104 modules`` naming both
-                                                           modules, and the counts 206 ``inv_1`` and 1
-                                                           ``inv_2``; no list written
-final DEF with ``D`` and ``RESET_B`` of                    ``spare_y03_x05_flop0 D on spare_y03_x05_tiehi_net0``
-``spare_y03_x05_flop0`` swapped between its tie nets       and ``RESET_B on spare_y03_x05_tielo_net0``
-final DEF with the ``A`` pin of NAND2 ``_118910_`` added    ``spare_y10_x02_tielo_net1 also ties _118910_ A``
-to ``spare_y10_x02_tielo_net1``
-hand-off list with one row deleted and one ``x`` changed   ``FAIL  1663 rows name every spare cell of the DEF
+=============  ==========================================  ==============================================
+Input          Change                                      What it printed
+=============  ==========================================  ==============================================
+final DEF      ``spare_y05_x03_inv0`` deleted, with its    ``final against place: no spare cell removed
+               pin taken off its tie net, and              (1 missing)``, ``no spare cell resized (1
+               ``spare_y07_x04_inv1`` made                 changed)`` with ``spare_y07_x04_inv1:
+               ``sg13g2_inv_2``                            sg13g2_inv_1 became sg13g2_inv_2`` and ``same
+                                                           cells by type in each of 104 modules`` naming
+                                                           both modules, each marked ``FAIL``, with 206
+                                                           ``inv_1`` and 1 ``inv_2`` in the counts; no
+                                                           list written
+final DEF      ``D`` and ``RESET_B`` of                    ``spare_y03_x05_flop0 D on
+               ``spare_y03_x05_flop0`` swapped between     spare_y03_x05_tiehi_net0`` and ``RESET_B on
+               its tie nets                                spare_y03_x05_tielo_net0``
+final DEF      the ``A`` pin of NAND2 ``_118910_`` added   ``spare_y10_x02_tielo_net1 also ties
+               to ``spare_y10_x02_tielo_net1``             _118910_ A``
+hand-off list  one row deleted and one ``x`` changed       ``1663 rows name every spare cell of the DEF
                                                            once`` (``spare_y04_x00_mux2``) and
-                                                           ``spare_y03_x05_buf: x 999.000 in the list, 1284.960
-                                                           in the DEF``
-placed DEF without spare cells, with the plan of the       ``FAIL  0 spare cells placed, 1664 planned``
-fabric (floorplan check)
-=========================================================  ====================================================
+                                                           ``spare_y03_x05_buf: x 999.000 in the list,
+                                                           1284.960 in the DEF``
+placed DEF     without spare cells, against the plan of    ``FAIL  0 spare cells placed, 1664 planned``
+               the fabric (floorplan check)
+=============  ==========================================  ==============================================
 
 The check does not look at the wiring of the tie nets or at the spare cells' timing. A used
 spare is judged only by its count, its place and its chain.

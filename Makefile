@@ -48,7 +48,7 @@ equiv: $(SYNTH_DIR)/equiv/report.json
 # check-floorplan and check-regfile-share together make up check-targets.
 CI_SIDE_STEPS = ci-bench check-units
 CI_STEPS = synth final ci-early check-floorplan check-flow check-regfile-share check-fourstate \
-  check-clock-tree equiv-final
+  check-clock-tree check-spares check-outline equiv-final
 CI_BUILD_STEPS = synth final
 
 ci:
@@ -104,7 +104,7 @@ FORCE:
 .PHONY: own-checks check-spares check-scan check-fourstate check-clock-tree check-targets check-regfile-share check-flow
 CHECKS_DIR = build/checks
 OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sram-hold \
-  check-delay-refinement check-crossings check-picture check-spares
+  check-delay-refinement check-crossings check-picture check-spares check-outline
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
 CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
@@ -116,6 +116,12 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
+# digests written from release 1.2's final DEF (8052faa305c5) by the same script
+.PHONY: check-outline
+check-outline:
+	$(PYTHON) checks/def_sections.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def --reference checks/release_1.2_sections.txt
 
 # The committed layout picture must be drawn from the final DEF that the build gives
 .PHONY: check-picture

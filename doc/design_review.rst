@@ -462,3 +462,90 @@ was. The plan was then amended as listed.
      - The release 1.2 power on the workload is compared with release 1.1's. The synthesized
        count of release 1.1 is 172,185 cells without the SRAMs and 172,195 with them.
      - Sign-off ``power``
+
+Spare cells and a metal-only change
+-----------------------------------
+
+The plan for a spare-cell base in release 1.3 and one change of function on metal alone in
+release 1.4 (*Specification*, section Spare cells) was reviewed against the requirements, the plan
+and release 1.2, reading only. The plan was then amended as listed. Items whose covering run
+belongs to release 1.4 are open until that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-1
+     - High
+     - The change stage removes every buffer and inverter whose output drives nothing, so every
+       spare inverter and buffer would be gone from the final DEF, and a hand-off list of spares
+       would name cells that do not exist.
+     - Spare cells carry the prefix ``spare_``, which the change stage's removal of idle buffers
+       and its retying of long constant nets skip. The place stage's tie fan-out repair runs
+       before the fabric is inserted. Gates, ties and tie nets are dont-touch from insertion, the
+       flops from the tree on. The hand-off list is read from the final DEF.
+     - ``make check-spares`` (spare cells of the place DEF against the final DEF, by module and
+       type)
+   * - SC-2
+     - High
+     - Spare scan flops added after the restitch fail the scan check, or stay outside every
+       chain, and a patch that stitches a used one changes the chains' order and balance.
+     - The spare flops are inserted before the chains are stitched after global placement and
+       join the ``core_clk`` chains. Only D and RESET_B are tied, so a patch rewires those and
+       never a chain.
+     - ``make check-scan`` and the scan shift simulation on the release 1.3 layout; on the
+       release 1.4 layout with release 1.4
+   * - SC-3
+     - High
+     - The own final-netlist proof pairs registers one to one, so about 200 unused spare flops
+       fail it in release 1.3, and in release 1.4 a used spare keeps its instance name and has no
+       partner in the patched RTL's netlist.
+     - The proof reads a copy of the final netlist without the unused spare flops, each removed
+       only where its output reaches nothing but scan inputs. A stated map pairs each used spare
+       with its RTL register.
+     - ``make equiv-final`` on release 1.3; on release 1.4 with release 1.4
+   * - SC-4
+     - High
+     - With Metal5 held, the flow's own change (destroy the touched nets, route again) reroutes
+       neighbours and clock trunks, Metal5 included, and a new net of about 1 mm can break the
+       antenna rule with no new diode allowed.
+     - The patch is routed in a scratch session from the DEF with every other net held as
+       special wiring, on Metal1 to Metal4, and its wiring spliced into the DEF. Every module has
+       a spare diode and a spare buffer. The tapped nets are checked for slack and load first.
+     - Release 1.4: the frozen check of the change's sign-off, antenna and slack on the patched
+       layout
+   * - SC-5
+     - Medium
+     - A flag that counted every narrowing of x to 18 bits would be set by the second
+       Gauss-Newton pass after a skipped step, and would miss b's saturation at load.
+     - The flag counts b at load, x in the best hypothesis's solve and the applied corrections
+       of the steps taken. A skipped step sets nothing. The specification names each narrowing.
+     - Release 1.4: bench cases that set the flag, a close one that does not, and one with a
+       skipped step
+   * - SC-6
+     - Medium
+     - Release 1.2's route stage repaired on nominal wires, was 0.165 ns short on the scaled
+       extraction, and its change stage delayed 35 register clocks to close.
+     - The route stage repairs on scaled estimates and reads its extraction scaled. The change
+       stage sizes cells before it delays any clock. The route stage still ends 0.233 ns short
+       on the register file's read paths, a miss listed in ``signoff/pending``.
+     - Route stage log against release 1.2's; *Spare cells for release 1.3* in ``runs/``
+   * - SC-7
+     - Medium
+     - Each tied spare input with its own tie cell costs about 30 tie cells a module, which a 1%
+       estimate leaves out, and release 1.2 leaves only 29,212 µm² below 62.0%.
+     - Tie cells are shared up to the fanout limit of 8, four a module. The fabric's 26,229 µm²
+       include them, and the starting utilization with the fabric is 61.94%.
+     - ``make check-floorplan`` at 62% with the spare cells
+   * - SC-8
+     - Low
+     - A change configuration named ``fsync_eco`` with no locked limits file of its own name
+       passes the lock check while nothing holds it to the block's limits.
+     - ``fsync_eco.limits.toml`` is locked with exactly the limits and goals of
+       ``fsync.limits.toml`` and included by the change's configuration.
+     - Release 1.4: ``signoff run signoff/fsync_eco.toml --only lock`` in CI

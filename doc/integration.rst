@@ -263,6 +263,40 @@ A simulation of the final layout shifts a pattern through every chain and sees i
 ``scan_en`` at 0 and ``test_mode`` at 1, are not a mode of the sign-off and were not timed. The
 SRAMs' BIST ports are tied inactive, so the memories are tested through the functional path.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 104 modules of spare cells on a grid over its standard-cell
+area, so that a later change of its function can be made on the metal and via masks alone. The
+hand-off lists every module and cell with its type, place and orientation, as read from the final
+DEF (``fsync_spares.csv``). Each module has two scan flops with asynchronous reset
+(``sg13g2_sdfrbpq_1``), a two-input NAND, NOR and XOR, an AOI21 and an OAI21, two inverters, a
+``sg13g2_buf_4``, a 2:1 multiplexer and an antenna diode, with three tie-low cells and one tie-high
+cell. *Specification*, section Spare cells, gives the grid and the reasons.
+
+In the delivered layout the spare gates have their inputs tied low and their outputs open, and
+the spare flops hold 0: their data inputs are tied low and their resets high. The flops are
+clocked from the ``core_clk`` tree and sit in scan chains 0 to 6 like any other register, so they
+add to the chain lengths and are shifted in test. They draw leakage and clock power, which the
+release's power figure includes.
+
+To change the function on metal alone:
+
+#. Keep every cell where it is. Only the spare cells' pins may be rewired, never a clock,
+   ``scan_en``, scan data or scan output net, so a used spare flop stays in its chain.
+#. Take a spare gate's inputs off its module's tie nets and connect them and its output to the
+   nets of the change. For a new register, connect a spare flop's D and, where it needs a reset,
+   its RESET_B to the block's reset net of ``core_clk``. A spare multiplexer gives it a load
+   enable, since no spare clock gate exists.
+#. Pick modules within about 230 µm of the nets that you tap, and put a spare buffer into every
+   400 µm or so of a longer net. Connect a spare antenna diode to a net that the antenna check
+   finds too long.
+#. Route only the changed nets, on Metal1 to Metal4, with every other net held, and keep Metal5,
+   TopMetal1 and the vias to them as they are.
+
+A patch made this way leaves the block's outline, pins, supply grid and clock tree as they were,
+so the chip needs no new floorplan, only the new metal masks and the new views.
+
 Configuration after reset
 -------------------------
 

@@ -710,6 +710,109 @@ registers. The routed layout has 2,758,147 µm² of cells (release 1.1: 2,909,35
 110.1 mW on the workload (143.9 mW). Each of the 13 changed modules is proved equal to its release
 1.1 RTL by ``make equiv-release``. *Area recovery for release 1.2* in ``runs/`` records the runs.
 
+Spare cells
+-----------
+
+Release 1.3 adds a fabric of spare cells to the base layers, with release 1.2's RTL, netlist,
+outline, pins, supply pins and macro positions, so that a later change of function can be made on
+the metal and via masks alone. The fabric is laid out by a rule that knows only the floorplan: a
+regular grid over the standard-cell area, with one module of spare cells at each grid point.
+
+Module
+~~~~~~
+
+Each module holds the cells that a small patch most often needs. Every cell is one of the
+library's own, so that the patch is mapped like any other logic.
+
+======================  =====  ===============================================================
+Cell                    Count  Use in a patch
+======================  =====  ===============================================================
+``sg13g2_sdfrbpq_1``    2      New state, such as a sticky flag, with asynchronous reset
+``sg13g2_nand2_1``      1      Any two-input function, with the inverters
+``sg13g2_nor2_1``       1      Any two-input function, with the inverters
+``sg13g2_xor2_1``       1      Compare or invert under control
+``sg13g2_a21oi_1``      1      Set term of a flag, (a and b) or c, inverted
+``sg13g2_o21ai_1``      1      Clear or enable term, (a or b) and c, inverted
+``sg13g2_inv_1``        2      Polarity
+``sg13g2_buf_4``        1      Repeater on a patch net of more than about 400 µm
+``sg13g2_mux2_1``       1      Load enable of a spare flop, which has no clock gate
+``sg13g2_antennanp``    1      Antenna diode on a long patch net
+``sg13g2_tielo``        3      Gate inputs and flop data, at most 8 loads each
+``sg13g2_tiehi``        1      Flop resets
+======================  =====  ===============================================================
+
+A module is 33.6 µm wide and two rows high, the flops in the lower row and the gates and ties in
+the upper one. Its 16 cells take 252.2 µm², of which 29.0 µm² are tie cells. The Liberty fanout
+limit of 8 applies to tie nets as well, so the 20 tied-low inputs share three tie cells and the
+two resets share one.
+
+Cells are named after their module and function, ``spare_y03_x07_nand2`` for the NAND gate of the
+module in grid row 3 (from the south) and column 7 (from the west), and the tie nets
+``spare_y03_x07_tielo_net0`` and so on. No other cell or net starts with ``spare_``.
+
+Gate inputs are tied low and gate outputs are left open. Each flop takes its clock from the
+``core_clk`` root like any other sink, its scan enable from ``scan_en``, and its data input tied
+low and reset tied high, so in function it holds 0 and its output drives only the next scan input.
+A patch rewires only D, RESET_B and gate pins, and never a clock, scan enable or chain net.
+
+Grid
+~~~~
+
+The fabric may take the 29,212 µm² between release 1.2's cells after the scan swap and the 62.0%
+starting utilization, 115 modules at most. The grid has 11 columns across the core, 232.1 µm
+apart, and its rows follow the bands. Band C has six rows, 209.2 µm apart, bands N and S one row
+each on their middle line, and each macro slab one row on its middle line, where a module keeps
+clear of the macros, their halos and the Gram gaps.
+
+=========================  =========  ===============  =======  ===============================
+Band or slab               Grid rows  Row pitch (µm)   Modules  Farthest cell from a module (µm)
+=========================  =========  ===============  =======  ===============================
+C                          6          209.2            66       220
+N, with the pilot and      1 + 2      one on each      11 + 9   230
+Gram north slabs                      middle line
+S, with the Gram south     1 + 2      one on each      11 + 7   329, east of history bank 3
+and history slabs                     middle line
+Total                                                  104
+=========================  =========  ===============  =======  ===============================
+
+The last column is the Manhattan distance from any free site to the nearest module's centre. A
+patch net from the nearest module to a tapped net is therefore about 230 µm at most, well under
+the 400 µm at which the repairs buffer a net, and a path through one spare gate spans at most
+twice that. A net that must cross the core, such as one from the update unit to the result packer
+of about 1 mm, takes a spare buffer from a module on its way every 400 µm or so.
+
+The 104 modules take 26,229 µm², 1,664 cells, so the cells after the scan swap come to
+2,477,017 µm² and the starting utilization to 61.94%. The floorplan stage reports both, and the
+floorplan check holds the figure with the spares to 62%.
+
+Insertion and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The place stage inserts the modules after global placement, as fixed cells, so that legalization
+moves the placed logic off them. It first gives each tie load of the netlist its own tie cell and
+then inserts the modules, so that this repair never sees the modules' ties. The chains are then
+stitched by location, and the 208 spare flops join the seven ``core_clk`` chains, which come to
+2,530 and 2,531 registers each.
+
+The gates, the tie cells and the tie nets are marked dont-touch when they are inserted, so that no
+repair sizes, buffers or removes them. The flops are marked only once the clock tree is built,
+because the tree builder stops on a flop that it may not touch. The change stage's removal of
+buffers and inverters that drive nothing, and its retying of long constant nets, skip every cell
+and net with the ``spare_`` prefix. The project's own check compares the spare cells of the
+placed and the final layout by module and type.
+
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the route stage's repair rounds time the global routes with the wire capacitance
+scaled as the sign-off reads the extraction, times 1.12 at the slow corner and 0.88 at the fast
+one, and the stage reads its own extraction scaled the same way. The route stage should end within
+0.10 ns of setup on that extraction, so that the change stage after it has little to do. The
+change stage sizes cells before it delays any register's clock, and delays a clock only where
+sizing left a register short, so that the base's clock tree stays as built wherever it can. Each
+delayed register is listed in the stage's log.
+
+
 Targets
 -------
 

@@ -142,6 +142,37 @@ foreach entry $long_constants {
   }
 }
 puts "eco: $tie_count tie cells added, $removed_count buffers removed"
+
+# Buffer long nets that the timing holds constant
+# A tie cell fixes some of the register file's read selects, so the timing propagates a constant
+# through part of its read multiplexers and gives their nets no slew, and no repair sees them. The
+# sign-off times their slew all the same, and read 2.71 ns against 2.507 ns on 590 um driven by a
+# sg13g2_nand4_1. A logic gate on such a net longer than ECO_CONSTANT_WIRE gets a buffer beside it.
+set constant_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [wire_length $net] < $::env(ECO_CONSTANT_WIRE)} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]
+      || [string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    continue
+  }
+  if {[get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slew_max] > 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s drives %.0f um of a net that the timing holds constant" [$inst getName] [wire_length $net]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_CONSTANT_BUFFER) \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_constant_$constant_count -net_name eco_constant_net_$constant_count
+  incr constant_count
+}
+puts "eco: $constant_count long constant nets buffered at their driver"
 report_corners "eco: after the tie cells"
 
 # Split the clock nets with slow register clock pins

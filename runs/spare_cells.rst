@@ -26,9 +26,27 @@ and the place stage inserted and chained them::
 
 ``make check-spares`` found all 1,664 spare cells in the place, route and final DEFs of run 34,
 by module and type. The sign-off's placement, structure, crossings and antenna checks passed on
-its final layout, and its electrical check found two pins of the register file over the slew
-limit (2.702 ns against 2.507 ns on the net from ``u_regfile/_30501_``, a ``sg13g2_nand4_1`` that
-drives 590 µm of wire), which the flow's own slew report did not show.
+its final layout.
+
+Slew on nets that the timing holds constant
+-------------------------------------------
+
+The sign-off's electrical check failed on run 34 and again on run 38::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_estimator.u_regfile/_31494_/A 2.71 ns (at most 2.507), u_estimator.u_regfile/_30501_/Y 2.708 ns (at most 2.507)
+
+The net runs 590 µm from a ``sg13g2_nand4_1`` to a ``sg13g2_nor4_1`` inside the register file's
+read multiplexers. A tie cell fixes some of the read selects, so the flow's timing propagates a
+constant into that part of the multiplexers and gives its nets no slew at all, and no repair saw
+them. On run 38's final layout 797 nets of 200 µm or more had no slew in the flow, 162 of them
+over 400 µm, but only three of those were driven by a logic gate rather than a buffer, an
+inverter or a tie cell. The change stage now puts a ``sg13g2_buf_4`` beside the driver of every
+such net over 400 µm (``ECO_CONSTANT_WIRE``)::
+
+    eco: u_estimator.u_regfile/_20941_ drives 545 um of a net that the timing holds constant
+    eco: u_estimator.u_regfile/_30501_ drives 608 um of a net that the timing holds constant
+    eco: u_estimator.u_regfile/_30615_ drives 459 um of a net that the timing holds constant
+    eco: 3 long constant nets buffered at their driver
 
 Route stage on scaled wires
 ---------------------------

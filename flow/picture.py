@@ -33,6 +33,7 @@ LAYERS = [
     ("sequencer", 0xe0c020, True, "Sequencer"),
     ("result", 0xf4e48c, True, "Best taps, result packer"),
     ("clock", 0x000000, True, "Clock buffers"),
+    ("spares", 0xff1493, True, "Spare modules"),
     ("pins", 0xff00ff, True, None),
     ("marks", 0x202020, True, None),
     ("names", 0xffffff, True, None),
@@ -81,6 +82,8 @@ LINE_PIXELS = 13.3
 def group_of(name):
     if re.match(r"(clkbuf|clock_trunk)", name):
         return "clock"
+    if name.startswith(os.environ.get("SPARE_PREFIX", "spare_")):
+        return "spares"
     parts = re.split(r"[./]", name.replace("\\", ""))
     if len(parts) < 2:
         return "logic"
@@ -186,7 +189,9 @@ def main():
         else:
             group = group_of(name)
         counts[group] = counts.get(group, 0) + 1
-        top.shapes(layer[group]).insert(box(x, y, x + width, y + height))
+        # Spare cells are drawn 12 um larger all round, so that a module shows at this scale
+        grow = 12.0 if group == "spares" else 0.0
+        top.shapes(layer[group]).insert(box(x - grow, y - grow, x + width + grow, y + height + grow))
     print("picture: " + ", ".join(f"{count} {group}" for group, count in sorted(counts.items())))
 
     # Macro names

@@ -67,6 +67,18 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      scaled parasitics
 33   Release 1.2, gated RTL at   GDS     0.151       0.000       0.051      none      0       2.758  60.2 / 61.5 / 59.1  303,408, 11.0%  0.156         ``area_recovery.rst``
      highest effort
+34   Release 1.2 netlist with    GDS     0.132       0.000       0.074      none      0       2.778  61.0 / 61.6 / 59.6  303,449, 10.9%  0.132         ``spare_cells.rst``
+     the spare fabric
+35   Run 34, clock delays        route   -0.294      -4.622      0.100      none      0       n/a    61.0 / 61.6 / 59.6  not reported    not reported  ``spare_cells.rst``
+     before the repair rounds
+36   Run 34, rounds at the       route   -0.293      -5.066      n/a        none      0       n/a    61.0 / 61.6 / 59.6  not reported    not reported  ``spare_cells.rst``
+     change's area price
+37   Run 34, read registers'     route   -0.388      -10.438     0.100      none      0       2.783  61.0 / 61.6 / 59.6  300,659, 10.8%  -0.388        ``spare_cells.rst``
+     clocks delayed at the tree
+38   Run 34's routes, the        eco     0.129       0.000       0.086      none      0       2.778  n/a                 303,683, 10.9%  0.129         ``spare_cells.rst``
+     change sizing first
+39   Release 1.3, run 38 and     GDS     0.146       0.000       0.086      none      0       2.778  61.0 / 61.6 / 59.6  303,727, 10.9%  0.147         ``spare_cells.rst``
+     long constant nets buffered
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The

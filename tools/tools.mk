@@ -31,6 +31,8 @@ PNR_CHECK = $(PNR) -threads 4
 # snapshots that let the route stage go back to its best repair round
 export PNR_REPAIR_HOOK = tools/pnr_repair_hook.tcl
 export ROUTE_ROUND_HOOK = tools/pnr_round_hook.tcl
+# Wiring check of a patched layout, for opens and dead ends
+export PATCH_CHECK_HOOK = tools/pnr_patch_hook.tcl
 
 # Simulation
 SIM_TOOL = poppy

@@ -204,6 +204,14 @@ ECO_VARS = SPARE_PREFIX ECO_LATE_CAP_SCALE ECO_EARLY_CAP_SCALE ECO_LONG_WIRE ECO
   ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_HOLD_MARGIN ECO_SKEW_BUFFER ECO_SKEW_AFTER ECO_SKEW_HOLD ECO_SKEW_SPREAD \
   FILL_CELLS RCX_RULES REPORT_PATH_COUNT
 
+# Metal-only patch
+# A patch routes its changed nets on Metal2 to Metal4, with Metal1 at the pins only, so that Metal5,
+# TopMetal1, TopMetal2 and the vias to them keep the base's masks. SCD and SCE are the scan pins
+# that no patch may rewire.
+export PATCH_ROUTING_LAYERS = Metal2-Metal4
+export PATCH_HELD_LAYERS = Metal5 TopMetal1 TopMetal2
+export PATCH_SCAN_PINS = SCD SCE
+
 # Final views
 export KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)

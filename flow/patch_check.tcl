@@ -1,0 +1,63 @@
+# Metal-only patch check
+
+set stage_dir $::env(STAGE_DIR)
+set_thread_count $::env(NUM_CORES)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PATCH_DEF)
+set block [ord::get_db_block]
+puts "patch check: read $::env(PATCH_DEF)"
+
+# Check the rules over the whole layout
+detailed_route -check_only -output_drc $stage_dir/drc_patched.rpt
+set report [open $stage_dir/drc_patched.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "patch check: $violations routing violations in the patched layout"
+
+# Check the changed nets' antennas and wires
+set source [open $::env(PATCH_NETS)]
+set antennas 0
+set unrouted 0
+set nets 0
+while {[gets $source line] >= 0} {
+  lassign [regexp -all -inline {\S+} $line] kind name
+  if {$kind eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "patch check: no net $name in $::env(PATCH_DEF)"
+  }
+  incr nets
+  if {$kind eq "unloaded"} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts "patch check: $name has no wire"
+    incr unrouted
+  }
+  incr antennas [check_antennas -net $name]
+}
+close $source
+puts "patch check: $antennas antenna violations and $unrouted nets without wire among $nets changed nets"
+
+# Check the wiring for opens
+if {[info exists ::env(PATCH_CHECK_HOOK)] && $::env(PATCH_CHECK_HOOK) ne ""} {
+  source $::env(PATCH_CHECK_HOOK)
+}
+set opens 0
+if {[llength [info procs patch_wiring_faults]]} {
+  set opens [patch_wiring_faults]
+  puts "patch check: $opens wiring faults"
+} else {
+  puts "patch check: wiring faults not checked, no PATCH_CHECK_HOOK"
+  set opens 1
+}
+if {$violations > 0 || $antennas > 0 || $unrouted > 0 || $opens > 0} {
+  error "patch check: FAIL"
+}
+puts "patch check: pass"

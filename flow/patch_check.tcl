@@ -57,7 +57,45 @@ if {[llength [info procs patch_wiring_faults]]} {
   puts "patch check: wiring faults not checked, no PATCH_CHECK_HOOK"
   set opens 1
 }
-if {$violations > 0 || $antennas > 0 || $unrouted > 0 || $opens > 0} {
+# Time the patched layout on its own extraction
+# Nothing can be repaired after a metal-only patch, so the check fails on any negative slack.
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_scaled_spef $stage_dir/$::env(DESIGN_NAME).spef $stage_dir
+puts "patch check: parasitics from the patched layout's extraction, scaled as the sign-off reads them"
+report_corners "patch check"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
+set late 0
+foreach {delay scene} {max slow max fast min slow min fast} {
+  lassign [corner_slack $delay $scene] worst
+  if {$worst < 0} {
+    incr late
+  }
+}
+set source [open $::env(PATCH_NETS)]
+while {[gets $source line] >= 0} {
+  lassign [regexp -all -inline {\S+} $line] kind name
+  if {$kind in {"" unloaded}} {
+    continue
+  }
+  set slacks {}
+  foreach {delay scene} {max slow min fast} {
+    set path [find_timing_paths -through [sta::find_net $name] -path_delay $delay -scenes $scene -group_path_count 1]
+    if {$path eq ""} {
+      lappend slacks none
+    } else {
+      lappend slacks [format "%.3f ns" [get_property $path slack]]
+    }
+  }
+  puts "patch check: $kind net $name, setup slack [lindex $slacks 0] at the slow corner, hold slack [lindex $slacks 1] at the fast corner"
+}
+close $source
+
+if {$violations > 0 || $antennas > 0 || $unrouted > 0 || $opens > 0 || $late > 0} {
   error "patch check: FAIL"
 }
 puts "patch check: pass"

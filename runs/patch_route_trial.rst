@@ -86,7 +86,7 @@ What failed on the way
 ----------------------
 
 The first run of trial A used ``spare_y05_x07_inv1`` to drive the resets and stopped in detailed
-routing (DRT-0073, no access point for ``spare_y05_x07_inv1/Y``). The module's own tie-low net
+routing with no access point for ``spare_y05_x07_inv1/Y``. The module's own tie-low net
 ran on Metal3 over the row with a Metal2 via on the neighbouring input, and ``net3586`` of the
 ``scan_en`` tree runs on Metal2 at x = 1749.12 µm straight over the output pin, from y = 959.7 to
 973.1 µm. The base left that pin open, so the router had put other wires over it. The script now
@@ -96,7 +96,7 @@ A ``scan_en`` net is not edited, so that inverter cannot be used without moving 
 the trial took ``spare_y05_x07_inv0`` instead. How many other spare outputs lie under clock or
 ``scan_en`` wires was not surveyed.
 
-The next run routed clean but could not write its DEF (ODB-0465), because a held net's router
+The next run routed clean but could not write its DEF, because a held net's router
 patch is 5 nm wide and cannot be written as a special wire. The held nets' special wires are now
 dropped after the check that the router left them in place, and only the changed nets are taken
 from that DEF.

@@ -319,6 +319,30 @@ Total, end of the last solve to the result      3,619
 
 The history half is released when the result starts, after the last history read of the last step.
 
+Saturation of the taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the result reports ``taps_saturated`` (status bit 9) when a narrowing to 18 bits
+saturated in a value that the reported taps were formed from. Three narrowings count:
+
+===============================  ==================================  ===========================
+Narrowing                        RTL (``update_unit``)               Model (``estimator.py``)
+===============================  ==================================  ===========================
+b at its load, each component    ``load_i``, ``load_q``              ``to_entry``
+x in each iteration of a solve   ``solution_new``                    ``x_new`` in ``solve``
+Tap correction x'[c]             ``round_correction``                ``correct_taps``
+===============================  ==================================  ===========================
+
+The load and the solve count for the best hypothesis only. The update unit holds a saturation
+bit from the start of each load to the end of the solve after it, and the sequencer copies it into
+the flag where it takes the hypothesis as the best, so a later hypothesis with a larger cost
+replaces it. A tap correction that saturates sets the flag. Every correction comes after every
+hypothesis's solve, so one bit holds both sources. The flag is cleared when the estimate starts.
+
+The narrowings of r, p, Gp, the lane operands, D and the model do not count. Nor do the load of c
+and the solve of G z = c in a Gauss-Newton step, which use the same load and solve path as b and x.
+A skipped step forms no correction and so sets nothing, and with ``no_hypothesis`` the flag is 0.
+
 Result
 ------
 

@@ -812,6 +812,39 @@ change stage sizes cells before it delays any register's clock, and delays a clo
 sizing left a register short, so that the base's clock tree stays as built wherever it can. Each
 delayed register is listed in the stage's log.
 
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0, *Interface*, section Result
+packet, and *Estimator*, section Saturation of the taps) to release 1.3's routed layout, on the
+metal and via masks alone. Release 1.3's RTL, testbench and scripts stay as they are, so that make
+still builds its database. The RTL, model and testbench change is the patch
+``eco/taps_saturated.patch``, which make applies to a copy of the sources in ``build/eco/src``.
+
+The change needs one new register, the update unit's saturation bit for the current load and
+solve. The flag itself is bit 9 of the sequencer's flags register, which release 1.3 already has,
+held at 0, together with its copy in the result packer's header, so only its data input changes.
+The patched RTL is synthesized beside the base flow, the two netlists are compared register by
+register, and the new logic is mapped onto spare cells near the nets that it taps. Each tapped net
+is first proved equal to the signal that the patched netlist uses, and its slack and load are
+checked on release 1.3's extraction.
+
+The patch stage starts from release 1.3's final DEF and stops unless its SHA-256 is that of the
+release. It adds, removes, moves and resizes no cell, and touches no clock, scan enable or chain
+net. It routes the changed nets alone on Metal2 to Metal4, with Metal1 at the pins, in a session
+in which every other net is held as special wiring, and splices their wiring into a copy of the
+DEF. Metal5, TopMetal1, TopMetal2 and the vias to them keep release 1.3's masks. Nothing can be
+repaired after the patch, so a net of more than about 400 µm takes a spare buffer, and an antenna
+fault takes a spare diode.
+
+The change has its own sign-off configuration, ``signoff/fsync_eco.toml``, which includes the
+locked limits of ``fsync_eco.limits.toml``, the same as the base's. Its frozen check takes
+release 1.3's final DEF as its start and holds the base layers, the clock tree, the pins, the
+outline and the held masks. Its equivalence check compares the patched layout with the patched
+RTL's synthesized netlist. The project's own proof of the final netlist pairs each used spare flop
+with its RTL register by a stated map. The targets are those of release 1.3, and the power must stay
+within 1% of release 1.3's.
+
 
 Targets
 -------

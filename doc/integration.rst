@@ -233,7 +233,7 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     2,501
+0 to 6     core_clk     2,530 or 2,531
 7          sample_clk   575
 =========  ===========  ====================
 
@@ -251,7 +251,7 @@ To shift the chains:
    directly, and the shift constraints assume both pins released.
 #. Set ``test_mode`` and ``scan_en`` to 1. The clock gates are then held open through their test
    pins.
-#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,501 on
+#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,531 on
    ``core_clk``).
 #. Return ``scan_en`` and ``test_mode`` to 0, assert both resets, and release them as for a
    power-up.
@@ -392,7 +392,8 @@ Static IR drop, VDD and VSS        1.55 mV (0.13%) and 1.57 mV (0.13%), limit   
                                    36 mV (estimate)
 Power on the workload              110.1 mW at the typical corner, ``func``      sign-off
                                    (estimate)
-Scan chain lengths                 2,501 flops in chains 0 to 6, 575 in chain 7  scan check
+Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575    scan check
+                                   in chain 7
 =================================  ============================================  ================
 
 The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The

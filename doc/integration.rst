@@ -377,20 +377,20 @@ Figures
 Figure                             Value                                         Source
 =================================  ============================================  ================
 Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow        0.294 ns, into a register-file entry          sign-off
-Hold slack, fast                   0.085 ns, into an SRAM's data pins            sign-off
-                                   (estimate)
-Setup, hold in the model sessions  0.285 ns slow, 0.071 ns fast                  hand-off
-``core_clk`` mean arrival          2.350 ns slow, 1.105 ns fast                  hand-off
-``sample_clk`` mean arrival        0.743 ns slow, 0.330 ns fast                  hand-off
-``core_clk`` insertion, slow       2.585 ns latest, 2.204 ns earliest at a       clock-tree check
-                                   register of the packet decoder
-``core_clk`` insertion, fast       1.258 ns latest, 1.031 ns earliest at a       clock-tree check
-                                   register of the packet decoder
-``core_clk`` skew                  0.381 ns slow, 0.227 ns fast                  clock-tree check
-Static IR drop, VDD and VSS        1.55 mV (0.13%) and 1.57 mV (0.13%), limit    sign-off
+Setup slack, ``func``, slow        0.258 ns, into a register-file entry          sign-off
+Hold slack, fast                   0.111 ns, into a scan input of the update     sign-off
+                                   unit's multiplier
+Setup, hold in the model sessions  0.274 ns slow, 0.075 ns fast                  hand-off
+``core_clk`` mean arrival          2.207 ns slow, 1.031 ns fast                  hand-off
+``sample_clk`` mean arrival        0.745 ns slow, 0.327 ns fast                  hand-off
+``core_clk`` insertion, slow       2.394 ns latest, 2.064 ns earliest at a       clock-tree check
+                                   register of the lane feed
+``core_clk`` insertion, fast       1.126 ns latest, 0.950 ns earliest at a       clock-tree check
+                                   register of the update unit
+``core_clk`` skew                  0.330 ns slow, 0.176 ns fast                  clock-tree check
+Static IR drop, VDD and VSS        1.45 mV (0.12%) and 1.15 mV (0.10%), limit    sign-off
                                    36 mV (estimate)
-Power on the workload              110.1 mW at the typical corner, ``func``      sign-off
+Power on the workload              111.7 mW at the typical corner, ``func``      sign-off
                                    (estimate)
 Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575    scan check
                                    in chain 7
@@ -398,11 +398,11 @@ Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575   
 
 The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
-They read setup 9 ps and fast-corner hold 14 ps below the sign-off. The sign-off's worst hold lies
-at the write data of ``u_pilot.u_pilot_a``. The mean arrivals are those from which the port budgets
-count. The clock-tree check is ``make check-clock-tree`` and the scan check ``make check-scan``,
+They read setup 16 ps above and fast-corner hold 36 ps below the sign-off. The mean arrivals are
+those from which the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check ``make check-scan``,
 both on the final layout. The clock-tree check reads the extraction of the engineering change's
-second round and covers all 17,517 ``core_clk`` sinks, the ten SRAM clock pins included. The power
+second round and covers all 17,725 ``core_clk`` sinks, the ten SRAM clock pins and the 208 spare
+flops included. The power
 is that of the testbench's workload run, with activity from a simulation without cell delays, so
 glitch power is left out, and it adds up the SRAMs' power from their Liberty models.
 

@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Parowan-FSYNC is commit ``5412a53`` (final DEF SHA-256 ``f6f7fbb36d79``). It adds a
+fabric of 104 spare-cell modules to release 1.2's layout, so that a later change of function can be
+made on the metal and via masks alone, and times the route stage's repair on the scaled wires that
+the change stage and the sign-off read. The RTL, the synthesized netlist, the function, the
+outline, the pins, the supply pins and the macro positions are release 1.2's.
+*Specification*, sections Spare cells and Timing after routing, gives the plan, *Design review*,
+Plan change 2, its review (SC-1 to SC-8), and *Spare cells for release 1.3* in ``runs/`` the runs.
+Later commits add the patch scripts and the documents of release 1.4, the figures of this release
+and the hand-off's constraint header. None of them changes the RTL, the constraints or the base
+flow's stages.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``5412a53`` with an empty build
+folder ended::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The clone lay beside the project, so that run also compared the lock (3 of 3). Its own checks were
+not seen to end before that machine stopped. On the same final DEF, rebuilt by ``make final`` in
+the project's folder, ``make own-checks SCAN_STAGE=final CLOCK_TREE_STAGE=final`` ended with
+``own checks: PASS``, the delay-refinement check held to its pending row.
+
+``signoff run signoff/fsync.toml --release --out build/signoff-release-1.3`` on that layout, in the
+project's folder, took 49 minutes, compared the figures with the record (``record`` passed, 16 of
+16, and ``lock`` 3 of 3), and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A first release run, beside other layout runs, was stopped by the machine running out of memory
+after its timing checks, all of which had passed, and was run again with only light jobs beside
+it.
+
+Three ``make final`` runs from empty build folders gave the same final DEF, SHA-256
+``f6f7fbb36d79317905f9716397ef257a7ab17c88e96e6eb5b13841154bf7a93d``: the one inside the
+``make signoff`` run above, one in the project's folder and one on a later machine, and so did the
+flow of a CI run on commit ``d5c169f``. CI (``.ci/run``) passed on that commit in 2,075 s, run
+beside ``make signoff``, over the 30-minute aim. Release 1.2's CI, run alone, took 1,366 s.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from the ``make signoff`` runs (``runs/signoff.csv``), the clock figures
+on extraction from the project's own clock-tree check, and the stage figures from the stage logs.
+
+========================================  ==================  ==================
+Figure                                    Release 1.3         Release 1.2
+========================================  ==================  ==================
+Spare modules, cells, flops               104, 1,664, 208     none
+Cells after the scan swap, with spares    2,477,017 µm²       2,450,788 µm²
+Starting utilization (limit 62.0%)        61.94%              61.44%
+Cell area, final                          2,777,709 µm²       2,758,147 µm²
+Power on the workload (typical)           111.7 mW            110.1 mW
+Setup, ``func``, slow corner              +0.258 ns           +0.294 ns
+Hold, fast corner                         +0.111 ns           +0.085 ns
+Setup, ``shift``, slow corner             +2.148 ns           +2.198 ns
+Route stage setup, scaled extraction      -0.233 ns           -0.165 ns
+Register clocks delayed by the change     2                   35
+Clock skew, all sinks, final extraction   0.330 ns (slow),    0.381 ns (slow),
+                                          0.176 ns (fast)     0.227 ns (fast)
+Insertion delay, final extraction         2.394 ns (slow),    2.585 ns (slow),
+                                          1.126 ns (fast)     1.258 ns (fast)
+Scan chains on ``core_clk``               2,530 or 2,531      2,501
+                                          flops               flops
+Wire length                               11.14 m             11.13 m
+Timed endpoints                           76,622              76,206
+Static IR drop, worst rail                0.12% (1.45 mV)     0.13% (1.57 mV)
+========================================  ==================  ==================
+
+The fabric costs 26,229 µm² with its tie cells (1.1% of the cells), within the 29,212 µm² that
+the starting utilization left. The final DEF's pin sections and macro placements hash as release
+1.2's (``make check-outline``), every spare cell placed reaches the final DEF by module and type,
+each spare flop sits on a ``core_clk`` chain and shifts (``make check-spares``, the scan check),
+and the project's final-netlist equivalence takes the 208 unused spare flops as unread. The two
+register clocks that the change delayed are listed in the change stage's log.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_DIR=build/handoff-1.3`` builds the views from the final layout and reads each
+one back, and all nine read-backs passed. The list of spare cells (``fsync_spares.csv``) gives each
+module's cells with their places, read from the final DEF. The constraint files name the layout
+(release 1.3 at commit ``5412a53``, DEF ``f6f7fbb36d79``).
+
+======================  ================================================================  ============================================
+File                    SHA-256                                                           Contents
+======================  ================================================================  ============================================
+``fsync.gds``           2a778d3a5cdbbe29c9e7ccdc95ad9fee288e6ff148608b551281fc1315fba50f  Layout merged with the kit's cells and SRAMs
+``fsync.lef``           df17755a04063185948109d069e1d493dcfc86d43b0f1d1c5eec5ed27258659a  Abstract
+``fsync_slow.lib``      8c21e3baddc52e99208c8843735ebdb03a780a5d3ed2b0d8e9dba1126ba93c3d  Timing model, slow corner
+``fsync_fast.lib``      e6681a2719640e535f8fa86490e460cd228fd071a1df9df50f0048ecdbb43a91  Timing model, fast corner
+``fsync.v``             6cf2b38cd46ad948a5d212d6dc16d055eaab606f177ba176e595743586faef25  Final netlist
+``fsync_slow.spef``     756a7cc33292561b8e372d4255c9afe735b826fd2aba6b8832ac7e10ee65f672  Parasitics, slow corner
+``fsync_fast.spef``     756a7cc33292561b8e372d4255c9afe735b826fd2aba6b8832ac7e10ee65f672  Parasitics, fast corner
+``sdc/func.sdc``        270b75a3415335ab1e1af0c3550a7002ea137ad059c49644e2d159bbcdbdea5c  Constraints, ``func``
+``sdc/shift.sdc``       a47ba94794e2e4e0083b74f4094a441697bddfe1280991d12ccb5e1baac48ee3  Constraints, ``shift``
+``fsync_spares.csv``    d56bee3679dcf0b2eb9d87856379db8cc12c27ceb141d4111a72bc5d8bfe46bb  Spare modules, their cells and places
+======================  ================================================================  ============================================
+
+Listed misses
+~~~~~~~~~~~~~
+
+==================  ===========================================  =============================================
+Item                Figure                                       Cause
+==================  ===========================================  =============================================
+Route stage setup   -0.233 ns on the scaled extraction, against  The register file's read multiplexers drive
+                    -0.10 ns (``route-stage-setup`` in           long nets with weak cells, which read 0.1 to
+                    ``signoff/pending``)                         0.2 ns slower extracted than on the global
+                                                                 routes; three other attempts did worse
+Spare pins under    A ``scan_en`` wire covers the output of      The fabric is placed before routing and its
+base wiring         ``spare_y05_x07_inv1``                       open pins are not kept clear, so a patch
+                                                                 must pick another cell there
+CI time             2,075 s beside ``make signoff``              Both ran the whole flow at once
+==================  ===========================================  =============================================
+
+Release 1.2's open items (nets round the Gram rows' ends, the register file's place, the
+delay-refinement check, the surviving control mutant and the lane count) stay as they were.
+
 Release 1.2
 -----------
 

@@ -251,3 +251,51 @@ the lock (3 of 3) and the figures with ``runs/signoff.csv`` (``record`` passed, 
 ended::
 
     SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3
+-----------
+
+Commit ``5412a53``, final DEF ``f6f7fbb36d79``. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone beside the project, so that the lock was compared too, ended::
+
+    SIGNOFF PASS fsync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The same final DEF, rebuilt by ``make final`` in the project's folder on a later machine, then
+took the release run, ``signoff run signoff/fsync.toml --release --out build/signoff-release-1.3``.
+A first try was stopped by the machine running out of memory beside other layout runs. The
+second took 49 minutes, compared the lock (3 of 3) and the figures with ``runs/signoff.csv``
+(``record`` passed, 16 of 16), and ended::
+
+    SIGNOFF PASS fsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures below are from its ``report.json``.
+
+=====================================  ===============================================
+Figure                                 Release 1.3
+=====================================  ===============================================
+Setup, ``func``, slow / typ / fast     +0.258 / +1.803 / +2.468 ns
+Hold, ``func``, slow / typ / fast      +0.317 / +0.198 / +0.111 ns
+Setup, ``shift``, slow                 +2.148 ns
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.294 ns, 0.301 ns
+Clock slew at the registers (typical)  60.6 ps
+Static IR drop, VDD and VSS            0.12% (1.45 mV), 0.10% (1.15 mV)
+Power on the workload                  111.7 mW
+Cells synthesized, placed              151,549, 187,370
+Cell area, macro area                  2,777,709 um2, 757,037 um2
+Wire length, vias                      11.14 m, 1,468,668
+Mutants caught, all and control        100%, 95%
+Coverage, lines and branches           99.87%, 99.68%
+Workload frame                         23,502 cycles
+=====================================  ===============================================
+
+The equivalence check proved all 18,082 registers' next states, clocks and resets, the 101
+outputs and the 2,308 macro inputs equal to the synthesized netlist; the 208 spare flops drive no
+function and are not among its registers. The worst setup path runs from the update unit's load
+into a register-file entry, the worst hold into a scan input of the update unit's multiplier at
+the fast corner. The own checks on the same layout passed: all 8 chains and 18,290 flops shift
+(310 s), the clock tree has 2.394 ns of insertion delay and 0.330 ns of skew at the slow corner
+over all 17,725 ``core_clk`` sinks (1.126 ns and 0.176 ns at the fast corner), the register file
+at 10.9% with +0.334 ns of read slack, the SRAM inputs' hold at 140 ps or more, 633 nets round the
+Gram rows' ends, the spare cells (22 items), the outline against release 1.2, the picture of the
+final DEF, the four-state run, and the delay-refinement check as a listed miss.

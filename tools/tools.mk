@@ -46,9 +46,8 @@ EQUIV_TOOL = eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_ROOT := $(realpath build)
 EQUIV_THREADS ?= 8
-EQUIV_SYNTH = $(patsubst build/%,%,$(SYNTH_DIR))
 # An x that the reference holds may take any value where its findings name one.
-EQUIV_X = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_DIR)/reference/$(DESIGN_TOP).found),dont_care,free)
+equiv_x = $(if $(shell grep -sE '^(x|undriven|full_case|parallel_case) ' $(1)/reference/$(DESIGN_TOP).found),dont_care,free)
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIB_FILES = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -58,8 +57,8 @@ EQUIV_LIB = $(subst ' ','$(comma) ',$(foreach file,$(EQUIV_LIB_FILES),'$(file)')
 
 define equivalence_job
 input_paths:
-  - ['$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
-  - ['$(1)', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(4)/reference/$(DESIGN_TOP).v', '$(4)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(1)', '$(4)/reference/$(DESIGN_TOP).v.boxes']
 verilog_design1_top: '$(DESIGN_TOP)'
 verilog_design2_top: '$(DESIGN_TOP)'
 liberty_files: [$(EQUIV_LIB)]
@@ -70,16 +69,18 @@ clock: ['core_clk', 'sample_clk']
 control_rule: off
 reset: {core_rst_n: 0, sample_rst_n: 0}
 reset_cycles: 3
-hints: ['$(EQUIV_SYNTH)/stages']
+hints: ['$(4)/stages']
 threads: $(EQUIV_THREADS)
 budget_wall_s: 1200
 report_json: $(2)/report.json
 endef
-$(SYNTH_DIR)/equiv/report.json: $(SYNTH_NETLIST)
+# The rule serves every synthesis folder, the base's and the patched RTL's, each against its own
+# reference.
+build/%/equiv/report.json: build/%/$(DESIGN_TOP).v
 	$(shell mkdir -p $(@D))
-	$(file > $(@D)/job.yaml,$(call equivalence_job,$(EQUIV_SYNTH)/$(DESIGN_TOP).v,$(EQUIV_SYNTH)/equiv,$(EQUIV_X)))
-	@echo "equivalence: synthesized netlist against the RTL"
-	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log
+	$(file > $(@D)/job.yaml,$(call equivalence_job,$*/$(DESIGN_TOP).v,$*/equiv,$(call equiv_x,build/$*),$*))
+	@echo "equivalence: synthesized netlist build/$*/$(DESIGN_TOP).v against the RTL"
+	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $*/equiv/job.yaml 2>&1 | tee $*/equiv/equiv.log
 
 # Equivalence of the final netlist
 # The final netlist is proved equal to the synthesized netlist register by register, and that
@@ -88,9 +89,13 @@ $(SYNTH_DIR)/equiv/report.json: $(SYNTH_NETLIST)
 # The routed netlist holds the scan chains, so scan_en is held low and the scan outputs are taken
 # off copies of both netlists. The final netlist must match the checksum that its stage log
 # recorded, which catches a copy taken while a later stage rewrites the folder.
-EQUIV_FINAL_DIR = build/equiv-final
+EQUIV_FINAL_DIR ?= build/equiv-final
 EQUIV_FINAL = $(patsubst build/%,%,$(EQUIV_FINAL_DIR))
 EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+# Synthesis folder whose netlist the final netlist is compared with: the patched RTL's for a
+# metal-only change
+EQUIV_FINAL_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_FINAL_SYNTH = $(patsubst build/%,%,$(EQUIV_FINAL_SYNTH_DIR))
 EQUIV_FINAL_LOG ?= $(dir $(EQUIV_FINAL_NETLIST))final.log
 SCAN_OUTPUTS = scan_out
 
@@ -107,8 +112,8 @@ EQUIV_SPARE_MAP ?=
 
 define equivalence_final_job
 input_paths:
-  - ['$(EQUIV_FINAL)/synthesized/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
-  - ['$(EQUIV_FINAL)/final/$(DESIGN_TOP).v', '$(EQUIV_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(EQUIV_FINAL)/synthesized/$(DESIGN_TOP).v', '$(EQUIV_FINAL_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
+  - ['$(EQUIV_FINAL)/final/$(DESIGN_TOP).v', '$(EQUIV_FINAL_SYNTH)/reference/$(DESIGN_TOP).v.boxes']
 verilog_design1_top: '$(DESIGN_TOP)'
 verilog_design2_top: '$(DESIGN_TOP)'
 liberty_files: [$(EQUIV_LIB)]
@@ -122,7 +127,7 @@ budget_wall_s: 900
 report_json: $(EQUIV_FINAL)/report.json
 endef
 
-equiv-final: $(SYNTH_DIR)/equiv/report.json
+equiv-final: $(EQUIV_FINAL_SYNTH_DIR)/equiv/report.json
 	@test -n "$(EQUIV_ROOT)" || { echo "equivalence: FAIL, no build folder"; exit 1; }
 	@grep -qE '"exit_code": ?0[,}]' $< || { echo "equivalence: FAIL, $< does not show a proof"; exit 1; }
 	@echo "equivalence: synthesized netlist equal to the RTL, $<"
@@ -135,7 +140,7 @@ equiv-final: $(SYNTH_DIR)/equiv/report.json
 	  echo "equivalence: final netlist sha256 $$actual, as its stage log recorded"
 	@mkdir -p $(EQUIV_FINAL_DIR)/synthesized $(EQUIV_FINAL_DIR)/final
 	@rm -f $(EQUIV_FINAL_DIR)/report.json
-	$(PYTHON) tools/remove_outputs.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+	$(PYTHON) tools/remove_outputs.py --netlist $(EQUIV_FINAL_SYNTH_DIR)/$(DESIGN_TOP).v --top $(DESIGN_TOP) \
 	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/synthesized/$(DESIGN_TOP).v
 	@test -n "$(SPARE_PREFIX)" || { echo "equivalence: FAIL, SPARE_PREFIX is not set"; exit 1; }
 	@mkdir -p $(EQUIV_FINAL_DIR)/spares

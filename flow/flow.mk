@@ -159,6 +159,85 @@ patch-taps:
 	set -o pipefail; STAGE_DIR=$(PATCH_DIR)/taps INPUT_DB=$(PATCH_BASE)/$(FLOW_DB) PATCH_SPEF=$(PATCH_SPEF) \
 	  PATCH_TAP_NETS=$(PATCH_TAP_NETS) $(PNR) flow/patch_taps.tcl 2>&1 | tee $(PATCH_DIR)/taps/taps.log
 
+# Release 1.4 patch stage
+# The stage copies the base's final DEF, checks the copy's digest against release 1.3's, patches it
+# with ECO_EDITS and writes the patched layout's views into build/eco/flow/final. ECO_BASE_FLOW
+# names the flow folder of the base. In its default, the flow's own, make builds the base first;
+# any other folder is only read, so that a base built in another checkout can be patched.
+ECO_BASE_FLOW ?= $(FLOW_DIR)
+ECO_FLOW_DIR = build/eco/flow
+ECO_FINAL_DIR = $(ECO_FLOW_DIR)/final
+ECO_SPARES_USED = $(ECO_FINAL_DIR)/spares_used.txt
+ECO_BASE_BUILD = $(if $(filter $(FLOW_DIR),$(ECO_BASE_FLOW)),$(FLOW_DIR)/final/$(DESIGN_NAME).gds)
+
+.PHONY: eco-base eco-patch eco-final
+
+eco-base: $(ECO_FLOW_DIR)/base/inputs.sha
+eco-patch: $(ECO_FLOW_DIR)/patch/compare.txt
+eco-final: $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds $(ECO_SPARES_USED)
+
+# Base DEF, checked against release 1.3
+# The copy is made on every call, because the base may have been rebuilt, and its digest goes into
+# the patch's input hash.
+$(ECO_FLOW_DIR)/base/inputs.sha: $(ECO_BASE_BUILD) FORCE
+	@mkdir -p $(@D)
+	@test -f $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).def || \
+	  { echo "patch stage: FAIL, no base DEF $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).def"; exit 1; }
+	@cp $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).def $(@D)/$(DESIGN_NAME).def.new
+	@actual=$$(sha256sum < $(@D)/$(DESIGN_NAME).def.new | cut -d' ' -f1); \
+	echo "patch stage: base DEF $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).def"; \
+	echo "patch stage: base DEF sha256   $$actual"; \
+	echo "patch stage: release 1.3 sha256 $(ECO_BASE_DEF_SHA256)"; \
+	if [ "$$actual" != "$(ECO_BASE_DEF_SHA256)" ]; then \
+	  rm $(@D)/$(DESIGN_NAME).def.new; \
+	  echo "patch stage: FAIL, the base DEF is not release 1.3's final DEF"; exit 1; fi; \
+	if cmp -s $(@D)/$(DESIGN_NAME).def.new $(@D)/$(DESIGN_NAME).def; then rm $(@D)/$(DESIGN_NAME).def.new; \
+	else mv $(@D)/$(DESIGN_NAME).def.new $(@D)/$(DESIGN_NAME).def; fi; \
+	echo "$$actual  $(DESIGN_NAME).def" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patch stage: base changed"; fi
+
+# Patch
+# patch-route stops on a refused edit, a routing, antenna or wiring fault, negative slack, or a
+# difference from the base that the edits do not give.
+$(ECO_FLOW_DIR)/patch/inputs.sha: $(ECO_FLOW_DIR)/base/inputs.sha FORCE
+	@test -f "$(ECO_EDITS)" || { echo "patch stage: FAIL, no edit file $(ECO_EDITS)"; exit 1; }
+	$(call stage_inputs,$(ECO_FLOW_DIR)/base/inputs.sha $(ECO_EDITS) $(KIT_VIEWS) flow/patch_route.tcl \
+	  flow/patch_splice.py flow/patch_check.tcl checks/def_patch_compare.py flow/corners.tcl \
+	  flow/timing_report.tcl flow/spef_scale.py $(PATCH_CHECK_HOOK) $(SDC_FILE) \
+	  $(wildcard $(dir $(SDC_FILE))*.tcl) $(RCX_RULES),$(DESIGN_VARS) $(PATCH_VARS))
+
+$(ECO_FLOW_DIR)/patch/compare.txt: $(ECO_FLOW_DIR)/patch/inputs.sha
+	@rm -f $(@D)/$(DESIGN_NAME).def $(@D)/routed.def $(@D)/$(DESIGN_NAME).spef $@
+	@echo "patch stage: patching the base with $(ECO_EDITS)"
+	$(MAKE) --no-print-directory patch-route PATCH_EDITS=$(ECO_EDITS) PATCH_BASE=$(ECO_FLOW_DIR)/base \
+	  PATCH_DIR=$(@D)
+
+# Final views of the patched layout
+# The DEF is the patched DEF as compared with the base. The database, netlist and GDS are made
+# from it, and the extraction is the patch check's.
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_FLOW_DIR)/patch/inputs.sha FORCE
+	$(call stage_inputs,$(ECO_FLOW_DIR)/patch/inputs.sha flow/patch_final.tcl flow/merge_gds.py $(KIT_GDS) \
+	  $(KIT_LAYER_MAP),$(DESIGN_VARS) $(FINAL_VARS))
+
+$(ECO_FINAL_DIR)/$(FLOW_DB): $(ECO_FINAL_DIR)/inputs.sha $(ECO_FLOW_DIR)/patch/compare.txt
+	@echo "flow: patched final stage in $(@D)"
+	cp $(ECO_FLOW_DIR)/patch/$(DESIGN_NAME).def $(ECO_FLOW_DIR)/patch/$(DESIGN_NAME).spef $(@D)/
+	echo "wrote $(@D)/$(DESIGN_NAME).def sha256=$$(sha256sum < $(@D)/$(DESIGN_NAME).def | cut -d' ' -f1)" \
+	  "copied from $(ECO_FLOW_DIR)/patch" > $(@D)/final.log
+	set -o pipefail; STAGE_DIR=$(@D) PATCHED_DEF=$(@D)/$(DESIGN_NAME).def $(PNR) flow/patch_final.tcl 2>&1 \
+	  | tee -a $(@D)/final.log
+
+$(ECO_FINAL_DIR)/$(DESIGN_NAME).gds: $(ECO_FINAL_DIR)/$(FLOW_DB)
+	set -o pipefail; $(PYTHON_EXE) flow/merge_gds.py --def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(KIT_GDS) --map $(KIT_LAYER_MAP) \
+	  --top $(DESIGN_NAME) --out $@ 2>&1 | tee $(@D)/merge.log
+
+# Spare cells that the edits take, for the spare check
+$(ECO_SPARES_USED): $(ECO_FINAL_DIR)/$(FLOW_DB)
+	awk '($$1 == "connect" || $$1 == "disconnect") && index($$2, "$(SPARE_PREFIX)") == 1 { print $$2 }' \
+	  $(ECO_EDITS) | sort -u > $@
+	@echo "patch stage: $$(wc -l < $@) spare cells used"
+
 # Layout picture
 PICTURE = runs/route.png
 

@@ -87,9 +87,19 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early
 
 # Sign-off
-# The whole run judges the final layout, then the project's own checks run on the same layout.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-signoff: synth final
+# The whole run judges release 1.4, the patched layout, with its own configuration, then the
+# project's own checks run on the same layout. make signoff-base does the same for release 1.3's
+# final layout with the base configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
+# change that moves the main figures.
+.PHONY: signoff-base
+ECO_SIGNOFF_CONFIG = signoff/fsync_eco.toml
+
+signoff: eco-final $(ECO_SYNTH_NETLIST)
+	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+signoff-base: synth final
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final CLOCK_TREE_STAGE=final || status=1; \
 	exit $$status
@@ -107,9 +117,16 @@ OWN_CHECKS = check-scan check-fourstate check-clock-tree check-targets check-sra
   check-delay-refinement check-crossings check-picture check-spares check-outline
 SCAN_STAGE ?= place
 CLOCK_TREE_STAGE ?= $(if $(wildcard $(FLOW_DIR)/cts/$(FLOW_DB)),cts,place)
-CLOCK_TREE_SPEF_final = $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
+CLOCK_TREE_SPEF_final = $(FINAL_SPEF)
 CLOCK_TREE_SPEF ?= $(if $(filter route eco eco_2 final,$(CLOCK_TREE_STAGE)),$(or \
   $(CLOCK_TREE_SPEF_$(CLOCK_TREE_STAGE)),$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(DESIGN_NAME).spef))
+
+# Final layout
+# FINAL_DIR names the folder of the final layout that the checks judge, and FINAL_SPEF its
+# extraction. For the base, that is the final stage with the last change round's extraction.
+FINAL_DIR ?= $(FLOW_DIR)/final
+FINAL_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
+stage_dir = $(if $(filter final,$(1)),$(FINAL_DIR),$(FLOW_DIR)/$(1))
 
 own-checks:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -117,16 +134,33 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
+# Own checks on the patched layout
+# The stages up to the base's final layout are the base's, and only the final layout is the
+# patched one. The spare check takes the spare cells that the edits name as used, and the
+# final-netlist equivalence compares with the patched RTL's synthesis, with each used spare flop
+# paired with its register by ECO_SPARE_MAP. The layout picture shows release 1.3 and is judged
+# by the base's checks.
+.PHONY: own-checks-eco
+ECO_SPARE_MAP ?= eco/taps_saturated.map
+ECO_OWN_CHECKS = $(filter-out check-picture,$(OWN_CHECKS)) equiv-final
+
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" FLOW_DIR=$(ECO_BASE_FLOW) \
+	  FINAL_DIR=$(ECO_FINAL_DIR) FINAL_SPEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef CHECKS_DIR=build/eco/checks \
+	  SCAN_STAGE=final CLOCK_TREE_STAGE=final SPARE_USED=$(ECO_SPARES_USED) \
+	  EQUIV_FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v EQUIV_FINAL_SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIV_FINAL_DIR=build/eco/equiv-final EQUIV_SPARE_MAP=$(ECO_SPARE_MAP)
+
 # Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
 # digests written from release 1.2's final DEF (8052faa305c5) by the same script
 .PHONY: check-outline
 check-outline:
-	$(PYTHON) checks/def_sections.py --def $(FLOW_DIR)/final/$(DESIGN_NAME).def --reference checks/release_1.2_sections.txt
+	$(PYTHON) checks/def_sections.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --reference checks/release_1.2_sections.txt
 
 # The committed layout picture must be drawn from the final DEF that the build gives
 .PHONY: check-picture
 check-picture:
-	$(PYTHON) checks/picture_source.py --picture $(PICTURE) --def $(FLOW_DIR)/final/$(DESIGN_NAME).def
+	$(PYTHON) checks/picture_source.py --picture $(PICTURE) --def $(FINAL_DIR)/$(DESIGN_NAME).def
 
 # Spare cells of the final layout against those placed
 # Every cell placed with the spare prefix must reach the final DEF unchanged, tied and open, with
@@ -137,12 +171,12 @@ SPARE_LIST = $(CHECKS_DIR)/spares/spares.csv
 
 check-spares:
 	$(PYTHON) checks/spare_cells.py --plan $(FLOW_DIR)/floorplan/plan.json \
-	  --place $(FLOW_DIR)/place/$(DESIGN_NAME).def --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	  --place $(FLOW_DIR)/place/$(DESIGN_NAME).def --def $(FINAL_DIR)/$(DESIGN_NAME).def \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(SPARE_USED),--used $(SPARE_USED)) --list $(SPARE_LIST)
 
 check-scan:
-	$(PYTHON) checks/scan_shift.py --def $(FLOW_DIR)/$(SCAN_STAGE)/$(DESIGN_NAME).def \
-	  --stage-log $(FLOW_DIR)/$(SCAN_STAGE)/$(SCAN_STAGE).log --work $(CHECKS_DIR)/scan --threads 4
+	$(PYTHON) checks/scan_shift.py --def $(call stage_dir,$(SCAN_STAGE))/$(DESIGN_NAME).def \
+	  --stage-log $(call stage_dir,$(SCAN_STAGE))/$(SCAN_STAGE).log --work $(CHECKS_DIR)/scan --threads 4
 
 check-fourstate:
 	tools/fourstate.sh
@@ -155,7 +189,7 @@ check-clock-tree:
 	@failed=0; for corner in slow fast; do \
 	  log=$(CHECKS_DIR)/clock_tree/$$corner.log; \
 	  CLOCK_TREE_CORNER=$$corner CLOCK_TREE_STAGE=$(CLOCK_TREE_STAGE) \
-	    CLOCK_TREE_DB=$(FLOW_DIR)/$(CLOCK_TREE_STAGE)/$(FLOW_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
+	    CLOCK_TREE_DB=$(call stage_dir,$(CLOCK_TREE_STAGE))/$(FLOW_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
 	    CLOCK_TREE_REPORTS=$(CHECKS_DIR)/clock_tree timeout 900 $(PNR_CHECK) \
 	    checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep '^clock tree:' $$log; \
@@ -178,16 +212,16 @@ check-regfile-share:
 # end, and fails only when the wiring cannot be read or followed.
 .PHONY: check-crossings
 check-crossings:
-	$(PYTHON) checks/gram_crossings.py --routed --def $(FLOW_DIR)/final/$(DESIGN_NAME).def \
+	$(PYTHON) checks/gram_crossings.py --routed --def $(FINAL_DIR)/$(DESIGN_NAME).def \
 	  --plan $(FLOW_DIR)/floorplan/plan.json --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # SRAM input hold margins at the fast corner, on the final layout and the last ECO round's extraction
-SRAM_HOLD_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
+SRAM_HOLD_SPEF ?= $(FINAL_SPEF)
 
 .PHONY: check-sram-hold
 check-sram-hold:
 	@mkdir -p $(CHECKS_DIR)/sram_hold
-	@SRAM_HOLD_DB=$(FLOW_DIR)/final/$(DESIGN_NAME).odb SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) \
+	@SRAM_HOLD_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF) \
 	  SRAM_HOLD_REPORT=$(CHECKS_DIR)/sram_hold/report.txt timeout 900 $(PNR_CHECK) \
 	  checks/sram_hold.tcl > $(CHECKS_DIR)/sram_hold/fast.log 2>&1; \
 	  grep '^sram hold:' $(CHECKS_DIR)/sram_hold/fast.log; \

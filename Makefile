@@ -45,11 +45,17 @@ equiv: $(SYNTH_DIR)/equiv/report.json
 # them all. The testbench and unit steps need no build results, so they run beside synthesis and
 # the flow, each into its own log, which is printed when it ends. The other steps run in this
 # order, and a failed build step stops them, since the steps after it need its results.
-# check-floorplan and check-regfile-share together make up check-targets.
-CI_SIDE_STEPS = ci-bench check-units
+# check-floorplan and check-regfile-share together make up check-targets. Release 1.4's testbench
+# and the synthesis of its RTL run beside the build as well. Its patch stage and the checks of the
+# patched layout need the base's final layout, so they start once the final stage has passed, one
+# after the other, beside the base's checks. They then only read the base, so that two make calls
+# never judge the base's stage hashes at once.
+CI_SIDE_STEPS = ci-bench check-units ci-eco
 CI_STEPS = synth final ci-early check-floorplan check-flow check-regfile-share check-fourstate \
   check-clock-tree check-spares check-outline equiv-final
 CI_BUILD_STEPS = synth final
+CI_PATCH_AFTER = final
+CI_PATCH_STEPS = eco-final ci-eco-checks
 
 ci:
 	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; \
@@ -66,8 +72,23 @@ ci:
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
+	  if [ $$step = $(CI_PATCH_AFTER) ] && [ $$result = pass ]; then \
+	    echo "ci: $(CI_PATCH_STEPS) started beside the checks, logs in build/ci"; \
+	    ( for patch_step in $(CI_PATCH_STEPS); do start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$patch_step ECO_BASE_BUILD= > build/ci/$$patch_step.log 2>&1; \
+	      then result=pass; \
+	      else result=FAIL; fi; \
+	      echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$patch_step.result; \
+	      [ $$result = pass ] || break; done ) & \
+	  fi; \
 	done; \
 	wait; \
+	for step in $(CI_PATCH_STEPS); do \
+	  if [ -f build/ci/$$step.log ]; then echo "ci: $$step, from build/ci/$$step.log"; cat build/ci/$$step.log; fi; \
+	  if [ -f build/ci/$$step.result ]; then read result seconds < build/ci/$$step.result; \
+	    echo "ci: $$step $$result after $$seconds s"; [ $$result = pass ] || failed="$$failed $$step"; \
+	  else skipped="$$skipped $$step"; fi; \
+	done; \
 	for step in $(CI_SIDE_STEPS); do \
 	  echo "ci: $$step, from build/ci/$$step.log"; cat build/ci/$$step.log; \
 	  if [ -f build/ci/$$step.result ]; then read result seconds < build/ci/$$step.result; \
@@ -85,6 +106,27 @@ ci-bench:
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early
+
+# Release 1.4 in CI
+# The lock check of the change's configuration runs with its testbench, and that of the base's with
+# ci-bench. The testbench and the patched RTL's synthesis with its equivalence run in one make call
+# after the other, because both start from the patched sources. The patched layout gets the spare
+# check and the final-netlist equivalence.
+.PHONY: ci-eco ci-eco-bench ci-eco-synth ci-eco-checks
+CI_ECO_CHECKS = check-spares equiv-final
+
+ci-eco:
+	@status=0; $(MAKE) --no-print-directory ci-eco-bench || status=1; \
+	$(MAKE) --no-print-directory ci-eco-synth || status=1; \
+	exit $$status
+
+ci-eco-bench: $(ECO_DESIGN_JSON)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco-bench
+
+ci-eco-synth: $(ECO_SYNTH_DIR)/equiv/report.json
+
+ci-eco-checks:
+	$(MAKE) --no-print-directory own-checks-eco ECO_OWN_CHECKS="$(CI_ECO_CHECKS)"
 
 # Sign-off
 # The whole run judges release 1.4, the patched layout, with its own configuration, then the

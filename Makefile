@@ -14,6 +14,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 # Synthesis
 # The netlist is redone only when the hash of its inputs changes, because build/ outlives the

@@ -113,16 +113,13 @@ ci-early: place
 # ci-bench. The testbench and the patched RTL's synthesis with its equivalence run in one make call
 # after the other, because both start from the patched sources. The patched layout gets the spare
 # check and the final-netlist equivalence.
-.PHONY: ci-eco ci-eco-bench ci-eco-synth ci-eco-checks
+.PHONY: ci-eco ci-eco-synth ci-eco-checks
 CI_ECO_CHECKS = check-spares equiv-final
 
 ci-eco:
-	@status=0; $(MAKE) --no-print-directory ci-eco-bench || status=1; \
+	@status=0; $(MAKE) --no-print-directory eco-signoff-bench || status=1; \
 	$(MAKE) --no-print-directory ci-eco-synth || status=1; \
 	exit $$status
-
-ci-eco-bench: $(ECO_DESIGN_JSON)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-eco-bench
 
 ci-eco-synth: $(ECO_SYNTH_DIR)/equiv/report.json
 
@@ -135,9 +132,8 @@ ci-eco-checks:
 # final layout with the base configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
 # change that moves the main figures.
 .PHONY: signoff-base
-ECO_SIGNOFF_CONFIG = signoff/fsync_eco.toml
 
-signoff: eco-final $(ECO_SYNTH_NETLIST)
+signoff: eco-patch eco-final $(ECO_SYNTH_NETLIST)
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
@@ -179,13 +175,14 @@ own-checks:
 
 # Own checks on the patched layout
 # The stages up to the base's final layout are the base's, and only the final layout is the
-# patched one. The spare check takes the spare cells that the edits name as used, and the
-# final-netlist equivalence compares with the patched RTL's synthesis, with each used spare flop
-# paired with its register by ECO_SPARE_MAP. The layout picture shows release 1.3 and is judged
-# by the base's checks.
+# patched one. The four-state run takes the patched RTL, the spare check the spare cells that the
+# edits name as used, and the final-netlist equivalence the patched RTL's synthesis, with each used
+# spare flop paired with its register by ECO_SPARE_MAP. The layout picture shows release 1.3 and
+# is judged by the base's checks.
 .PHONY: own-checks-eco
 ECO_SPARE_MAP ?= eco/taps_saturated.map
-ECO_OWN_CHECKS = $(filter-out check-picture,$(OWN_CHECKS)) equiv-final
+ECO_OWN_CHECKS = $(patsubst check-fourstate,check-fourstate-eco,$(filter-out check-picture,$(OWN_CHECKS))) \
+  equiv-final
 
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" FLOW_DIR=$(ECO_BASE_FLOW) \

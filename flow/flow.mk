@@ -170,10 +170,8 @@ ECO_FINAL_DIR = $(ECO_FLOW_DIR)/final
 ECO_SPARES_USED = $(ECO_FINAL_DIR)/spares_used.txt
 ECO_BASE_BUILD = $(if $(filter $(FLOW_DIR),$(ECO_BASE_FLOW)),$(FLOW_DIR)/final/$(DESIGN_NAME).gds)
 
-.PHONY: eco-base eco-patch eco-final
+.PHONY: eco-final
 
-eco-base: $(ECO_FLOW_DIR)/base/inputs.sha
-eco-patch: $(ECO_FLOW_DIR)/patch/compare.txt
 eco-final: $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds $(ECO_SPARES_USED)
 
 # Base DEF, checked against release 1.3

@@ -12,7 +12,7 @@ SYNTH_SETTINGS = tools/synth.tcl $(SYNTH_SDC) $(wildcard constraints/*.tcl) /opt
 define synthesize
 	@mkdir -p $(2)
 	set -o pipefail; gatesyn --run-record $(2)/run.json tools/synth.tcl $(DESIGN_TOP) $(2) \
-	  $(SYNTH_SDC) $(1) $(RTL_FILES) 2>&1 | tee $(2)/synth.log
+	  $(SYNTH_SDC) $(1) $(or $(3),$(RTL_FILES)) 2>&1 | tee $(2)/synth.log
 endef
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -20,6 +20,29 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,units,$(@D))
+
+# Synthesis of the release 1.4 sources
+# The patched copy of the RTL is synthesized with the same script and settings as the base, so
+# that the two netlists can be compared register by register.
+ECO_DESIGN_JSON ?= build/eco/design.json
+ECO_SYNTH_DIR = build/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/results.rpt
+
+$(ECO_SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -f $(ECO_DESIGN_JSON) || { echo "synthesis: no patched design file $(ECO_DESIGN_JSON)"; exit 1; }
+	@test -n "$(ECO_RTL_FILES)" || { echo "synthesis: $(ECO_DESIGN_JSON) names no RTL files"; exit 1; }
+	@{ sha256sum $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SYNTH_SETTINGS); echo "$(SYNTH_VERSION)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; echo "synthesis: patched inputs unchanged"; \
+	  else mv $@.new $@; echo "synthesis: patched inputs changed"; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,main,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # Place and route
 PNR_TOOL = laypnr

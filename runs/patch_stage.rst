@@ -61,6 +61,24 @@ synthesis and the change's spare map, passed in 279 s. The four-state run was st
 - SRAM input hold: worst 0.140 ns. Outline, rows, pins and macros: equal to release 1.2's digests.
 - Register file share and floorplan: the base's stages. Delay refinement: the listed miss.
 
+Equivalence
+-----------
+
+The patched RTL's copy (``make eco-patch``) was synthesized with ``make eco-synth``, and the
+synthesized netlist was proved equal to the patched RTL (exit code 0). The test layout's netlist
+was then compared by ``make own-checks-eco ECO_OWN_CHECKS=equiv-final`` without a spare map, so
+that every spare flop, the one that the test edit took included, was removed as unread:
+
+=====================================  ==========================================================
+Compared with                          Result
+=====================================  ==========================================================
+The base's synthesized netlist         Equal (exit code 0), 81 s with the base's own proof
+(``ECO_SYNTH_DIR=build/synth``)
+The patched RTL's synthesized netlist  Not proved (exit code 2): ``solve_saturated`` has no
+                                       partner and 321 registers were left unpaired, since the
+                                       test layout lacks the change
+=====================================  ==========================================================
+
 Bad inputs
 ----------
 
@@ -79,6 +97,6 @@ The patched DEF with only the flop named as used     Spare check fails 2 items, 
 Not checked
 -----------
 
-- The change's own edit file, its final-netlist equivalence with the spare map, and the whole
-  sign-off run of ``fsync_eco``.
+- The change's own edit file, the final-netlist equivalence of its layout with the spare map, and
+  the whole sign-off run of ``fsync_eco``.
 - ``make ci`` with the release 1.4 steps, whose time was not measured.

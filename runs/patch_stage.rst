@@ -25,6 +25,7 @@ Setup WNS slow, hold WNS fast (patch check)    0.146 ns, 0.086 ns
 Patched DEF                                    ``d2d3bc98577f``
 Whole stage, wall                              126 s
 Second call with the same inputs               0.9 s, the base copied and checked, nothing redone
+Patch redone from the same inputs              144 s, the same patched DEF and netlist
 =============================================  ==============================================
 
 The patch check's figures are those of the base on the same check (*Metal-only patch trial on

@@ -1,5 +1,5 @@
 diff --git a/model/estimator.py b/model/estimator.py
-index 189d219..319457d 100644
+index 189d219..6ef7316 100644
 --- a/model/estimator.py
 +++ b/model/estimator.py
 @@ -1,6 +1,6 @@
@@ -18,42 +18,47 @@ index 189d219..319457d 100644
  
  
  def sat_unsigned(value, bits):
-@@ -186,6 +187,14 @@ def to_entry(accumulator, shift):
+@@ -186,6 +187,18 @@ def to_entry(accumulator, shift):
              sat(round_shift(accumulator[1], shift), ENTRY_BITS))
  
  
 +# Narrowings to 18 bits that set taps_saturated: b in to_entry, x in solve and the tap correction in
-+# correct_taps. Each count is of components that saturated.
++# correct_taps. Each count is [real, imaginary], of the parts that saturated.
++
++def part_saturations(values):
++    return [sum(1 for value in values if saturates(value[part], ENTRY_BITS)) for part in range(2)]
++
 +
 +def load_saturations(raw, shift):
-+    """Components of b (or c) that saturate in to_entry."""
-+    return sum(1 for value in raw for part in value if saturates(round_shift(part, shift), ENTRY_BITS))
++    """Parts of b (or c) that saturate in to_entry."""
++    return part_saturations([(round_shift(value[0], shift), round_shift(value[1], shift)) for value in raw])
 +
 +
  # Conjugate gradient
  
  def gram_product(gram, direction):
-@@ -209,6 +218,7 @@ def solve(gram, b, threshold, max_iterations, trace=None):
+@@ -209,6 +222,7 @@ def solve(gram, b, threshold, max_iterations, trace=None):
      iterations = 0
      early_end = False
      converged = False
-+    x_saturations = 0
++    x_saturations = [0, 0]
  
      while True:
          # Stop tests
-@@ -245,8 +255,9 @@ def solve(gram, b, threshold, max_iterations, trace=None):
+@@ -245,8 +259,10 @@ def solve(gram, b, threshold, max_iterations, trace=None):
          for c in range(UNKNOWNS):
              q = (sat(round_shift(p[c][0] * rr_recip, 16), Q_BITS),
                   sat(round_shift(p[c][1] * rr_recip, 16), Q_BITS))
 -            x_new.append((sat(x[c][0] + scaled(alpha, alpha_shift, p[c][0]), ENTRY_BITS),
 -                          sat(x[c][1] + scaled(alpha, alpha_shift, p[c][1]), ENTRY_BITS)))
 +            x_sum = (x[c][0] + scaled(alpha, alpha_shift, p[c][0]), x[c][1] + scaled(alpha, alpha_shift, p[c][1]))
-+            x_saturations += sum(1 for part in x_sum if saturates(part, ENTRY_BITS))
++            for part in range(2):
++                x_saturations[part] += saturates(x_sum[part], ENTRY_BITS)
 +            x_new.append((sat(x_sum[0], ENTRY_BITS), sat(x_sum[1], ENTRY_BITS)))
              p_new.append((sat(r_new[c][0] + round_shift(rr_new * q[0], rr_exponent), ENTRY_BITS),
                            sat(r_new[c][1] + round_shift(rr_new * q[1], rr_exponent), ENTRY_BITS)))
  
-@@ -258,7 +269,7 @@ def solve(gram, b, threshold, max_iterations, trace=None):
+@@ -258,7 +274,7 @@ def solve(gram, b, threshold, max_iterations, trace=None):
          iterations += 1
  
      return {"x": x, "cost": cost, "iterations": iterations, "early_end": early_end,
@@ -62,7 +67,7 @@ index 189d219..319457d 100644
  
  
  # Gauss-Newton
-@@ -350,13 +361,20 @@ def energy_floor(gn_floor, derivative_energy):
+@@ -350,13 +366,20 @@ def energy_floor(gn_floor, derivative_energy):
      return max(gn_floor, derivative_energy >> FLOOR_SHIFT, 1)
  
  
@@ -83,23 +88,23 @@ index 189d219..319457d 100644
 +
 +
 +def correction_saturations(taps, correction, change):
-+    """Components of x' that saturate in correct_taps."""
-+    return sum(1 for value in corrected_sums(taps, correction, change) for part in value if saturates(part, ENTRY_BITS))
++    """Parts of x' that saturate in correct_taps."""
++    return part_saturations(corrected_sums(taps, correction, change))
  
  
  def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
-@@ -376,7 +394,9 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
+@@ -376,7 +399,9 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
      floor = energy_floor(regs["GN_FLOOR"], derivative_energy)
      record = {"derivative": derivative, "energy": derivative_energy, "raw": raw, "c": c,
                "iterations": solve_trace, "solution": solution, "numerator": numerator,
 -              "remaining": remaining, "floor": floor}
 +              "remaining": remaining, "floor": floor,
 +              "c_saturations": load_saturations(raw, regs["B_SHIFT"]), "z_saturations": solution["x_saturations"],
-+              "correction_saturations": 0}
++              "correction_saturations": [0, 0]}
      if trace is not None:
          trace.append(record)
  
-@@ -387,8 +407,10 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
+@@ -387,8 +412,10 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
      change, clamped = gauss_newton_step(numerator, remaining, regs["GRID_STEP"])
      refined = sat(delay + change, DELAY_BITS)
      corrected = correct_taps(taps, correction, refined - delay)
@@ -108,11 +113,11 @@ index 189d219..319457d 100644
 +    saturations = correction_saturations(taps, correction, refined - delay)
 +    record.update({"skipped": False, "change": change, "clamped": clamped, "delay": refined, "taps": corrected,
 +                   "correction_saturations": saturations})
-+    return refined, corrected, (GN_CLAMPED if clamped else 0) | (TAPS_SATURATED if saturations else 0)
++    return refined, corrected, (GN_CLAMPED if clamped else 0) | (TAPS_SATURATED if any(saturations) else 0)
  
  
  def refine(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
-@@ -430,20 +452,22 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
+@@ -430,20 +457,22 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
          delayed, _ = delayed_reference(pilots["B"], delay)
          raw = correlate(window, start, pilots["A"]) + correlate(window, start, delayed)
          b = [to_entry(value, regs["B_SHIFT"]) for value in raw]
@@ -126,8 +131,9 @@ index 189d219..319457d 100644
          if result["early_end"]:
              flags |= EARLY_END
          if trace is not None:
-             trace.append({"hypothesis": index, "b": b, "raw": raw, "iterations": solve_trace,
+-            trace.append({"hypothesis": index, "b": b, "raw": raw, "iterations": solve_trace,
 -                          "result": result})
++            trace.append({"hypothesis": index, "delay": delay, "b": b, "raw": raw, "iterations": solve_trace,
 +                          "result": result, "saturations": saturations})
  
 -        # Best so far
@@ -138,11 +144,11 @@ index 189d219..319457d 100644
              best_index = index
  
      if best is None:
-@@ -453,6 +477,8 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
+@@ -453,6 +482,8 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
  
      if best["converged"]:
          flags |= CONVERGED
-+    if best["saturations"]["b"] or best["saturations"]["x"]:
++    if any(best["saturations"]["b"] + best["saturations"]["x"]):
 +        flags |= TAPS_SATURATED
  
      # Delay refinement
@@ -351,7 +357,7 @@ index 827603e..ffa3ef1 100644
          OP_EXPECT_RESULTS: begin
            results_expected = int'(argument);
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index abf2d58..855693c 100644
+index abf2d58..2344e8e 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -39,6 +39,7 @@ OP_OFFER_WORD = 0x14
@@ -362,7 +368,7 @@ index abf2d58..855693c 100644
  
  READY_LOW = 0
  READY_HIGH = 1
-@@ -1021,6 +1022,174 @@ def run_full_scale(case):
+@@ -1021,6 +1022,179 @@ def run_full_scale(case):
      case.wait_results(6)
      case.expect_results(6)
      case.step()
@@ -376,7 +382,7 @@ index abf2d58..855693c 100644
 +
 +
 +def saturations(outcome, trace):
-+    """The model's counts of saturated components, by narrowing, for one estimate."""
++    """The model's counts of saturated [real, imaginary] parts, by narrowing, for one estimate."""
 +    hypotheses = [entry for entry in trace if "hypothesis" in entry]
 +    steps = trace[-1].get("gauss_newton") or []
 +    best = [entry for entry in hypotheses if entry["hypothesis"] == outcome["best_hyp"]]
@@ -394,14 +400,14 @@ index abf2d58..855693c 100644
 +
 +
 +def expect_taps_saturated(case, label, flag, results):
-+    """Send nothing; model the last frame, print its saturation counts and have the bench check bit 9."""
++    """Model the last frame, print its saturation counts and have the bench check bit 9."""
 +    outcome = case.collect()
 +    _, trace = window_trace(case.model.windows[-1])
 +    counts = saturations(outcome, trace)
-+    print(f"full_scale, taps_saturated {label}: best hypothesis {outcome['best_hyp']}, saturated components "
-+          f"b {counts['b']}, x {counts['x']} by hypothesis, c {counts['c']}, z {counts['z']} and corrections "
-+          f"{counts['correction']} by step (None: skipped), largest tap {counts['largest']}, flag "
-+          f"{int(bool(outcome['flags'] & estimator.TAPS_SATURATED))}")
++    print(f"full_scale, taps_saturated {label}: best hypothesis {outcome['best_hyp']}, saturated [real, imaginary] "
++          f"parts of b {counts['b']} and x {counts['x']} by hypothesis, of c {counts['c']}, z {counts['z']} and "
++          f"the corrections {counts['correction']} by step (None: skipped), largest tap {counts['largest']}, "
++          f"flag {int(bool(outcome['flags'] & estimator.TAPS_SATURATED))}")
 +    require(bool(outcome["flags"] & estimator.TAPS_SATURATED) == flag,
 +            f"full_scale: {label} gives taps_saturated {int(not flag)}")
 +    case.wait_results(results)
@@ -409,50 +415,57 @@ index abf2d58..855693c 100644
 +    return counts, outcome
 +
 +
++def one_tap(tap, value):
++    taps_list = [0j] * 8
++    taps_list[tap] = value
++    return taps_list
++
++
 +def taps_saturated_frames(case, setup, results):
-+    """Frames on each narrowing that sets taps_saturated, and on those that must not."""
++    """Frames on each narrowing that sets taps_saturated, its real and its imaginary part, and on those
++    that must not set it."""
 +    negative = [[(-i, -q) for i, q in row] for row in setup.grams[1]]
 +    case.gram(3, negative)
 +    case.gram(4, diagonal([8192] * 16))
 +    case.gram(5, diagonal([16384] * 8 + [-8192] * 8))
 +    case.gram(6, diagonal([8192] * 8 + [-2048] * 8))
-+    single = [0j] * 8
-+    single[2] = 1.0
 +
-+    # b saturates at its load; p.Gp below zero ends the solve at x = 0, and the step is skipped
-+    case.step()
-+    case.control({"MAX_ITER": 16, "THRESH": 1, "B_SHIFT": setup.b_shift - 3, "GN_STEPS": 1, "GN_FLOOR": 1})
++    # b saturates at its load, in one part. p.Gp below zero ends the solve at x = 0, and the step is
++    # skipped. One tap of antenna A puts b's largest entry in the tap's own part.
++    case.control({"MAX_ITER": 16, "THRESH": 1, "B_SHIFT": setup.b_shift - 2, "GN_STEPS": 1, "GN_FLOOR": 1})
 +    case.hypotheses([(3, fixed_delay(setup.grid_delays[1]))])
-+    taps_a, taps_b = taps(case, scale=0.6)
-+    case.frame(window_for(case, setup, taps_a, taps_b, setup.grid_delays[1], noise_level=0), tail=40)
-+    results += 1
-+    counts, outcome = expect_taps_saturated(case, "b alone", True, results)
-+    require(counts["best"]["b"] > 0 and counts["best"]["x"] == 0 and outcome["flags"] & estimator.GN_SKIPPED,
-+            "full_scale: the b frame does not saturate b alone")
++    for part, turn in enumerate((1, 1j)):
++        case.step()
++        case.frame(window_for(case, setup, one_tap(3, 0.7 * turn), [0j] * 8, setup.grid_delays[1], noise_level=0),
++                   tail=40)
++        results += 1
++        counts, outcome = expect_taps_saturated(case, f"b alone, part {part}", True, results)
++        require(counts["best"]["b"][part] > 0 and counts["best"]["b"][1 - part] == 0 and counts["best"]["x"] == [0, 0]
++                and outcome["flags"] & estimator.GN_SKIPPED, f"full_scale: the b frame does not saturate part {part} alone")
 +
-+    # x saturates in the solve, b stays below full scale: the Gram matrix is a quarter of the identity
-+    case.step()
++    # x saturates in the solve, in one part, and b stays below full scale: the Gram matrix is a
++    # quarter of the identity
 +    case.control({"B_SHIFT": setup.b_shift, "GN_STEPS": 0})
 +    case.hypotheses([(4, 0)])
-+    taps_a, taps_b = taps(case, scale=0.6)
-+    case.frame(window_for(case, setup, taps_a, taps_b, 0, noise_level=0), tail=40)
-+    results += 1
-+    counts, _ = expect_taps_saturated(case, "x alone", True, results)
-+    require(counts["best"]["b"] == 0 and counts["best"]["x"] > 0, "full_scale: the x frame does not saturate x alone")
++    for part, turn in enumerate((1, 1j)):
++        case.step()
++        case.frame(window_for(case, setup, one_tap(3, 0.7 * turn), [0j] * 8, 0, noise_level=0), tail=40)
++        results += 1
++        counts, _ = expect_taps_saturated(case, f"x alone, part {part}", True, results)
++        require(counts["best"]["b"] == [0, 0] and counts["best"]["x"][part] > 0 and counts["best"]["x"][1 - part] == 0,
++                f"full_scale: the x frame does not saturate part {part} alone")
 +
 +    # x just below full scale, with no step: the amplitude of one strong tap of antenna B steps by
 +    # 0.01 up to the first that saturates x, and the frame takes the one below it
-+    case.control({"GN_STEPS": 0})
 +    case.hypotheses(setup.table((1,)))
 +    for step in range(200, 240):
-+        taps_b = [0j] * 8
-+        taps_b[2] = step / 100
-+        window = window_for(case, setup, [0j] * 8, taps_b, setup.grid_delays[1], noise_level=20, cut=True)
++        window = window_for(case, setup, [0j] * 8, one_tap(2, step / 100), setup.grid_delays[1], noise_level=20,
++                            cut=True)
 +        counts = saturations(*trial_trace(case, window))
-+        if counts["best"]["b"] or counts["best"]["x"]:
++        if any(counts["best"]["b"] + counts["best"]["x"]):
 +            break
 +        close = window
-+    require(counts["best"]["x"] and step > 200, "full_scale: no tap amplitude saturates x")
++    require(any(counts["best"]["x"]) and step > 200, "full_scale: no tap amplitude saturates x")
 +    case.step()
 +    case.frame(close, tail=40)
 +    results += 1
@@ -461,65 +474,63 @@ index abf2d58..855693c 100644
 +
 +    # One strong tap of antenna B, 0.3 sample before the grid point. The amplitude steps by 0.01 up
 +    # to the first that saturates anything, which must be the tap correction alone, and the frame
-+    # just below it saturates nothing.
++    # just below it saturates nothing. The same channel a quarter turn on saturates the imaginary
++    # part instead.
 +    case.control({"GN_STEPS": 1, "GRID_STEP": fixed_delay(setup.grid_step)})
 +    trials = []
 +    for step in range(160, 200):
-+        taps_b = [0j] * 8
-+        taps_b[2] = step / 100
-+        taps_a = [0j] * 8
-+        taps_a[1] = 0.2
-+        window = window_for(case, setup, taps_a, taps_b, setup.grid_delays[1] - 0.3, noise_level=20, cut=True)
++        window = window_for(case, setup, one_tap(1, 0.2), one_tap(2, step / 100), setup.grid_delays[1] - 0.3,
++                            noise_level=20, cut=True)
 +        counts = saturations(*trial_trace(case, window))
 +        trials.append((window, counts))
-+        if counts["best"]["b"] or counts["best"]["x"] or counts["correction"][0]:
++        if any(counts["best"]["b"] + counts["best"]["x"]) or any(counts["correction"][0]):
 +            break
-+    require(len(trials) > 1 and trials[-1][1]["correction"][0], "full_scale: no tap amplitude saturates the correction")
-+    for label, (window, _), flag in (("corrected taps near full scale", trials[-2], False),
-+                                     ("correction alone", trials[-1], True)):
++    require(len(trials) > 1 and any(counts["correction"][0]), "full_scale: no tap amplitude saturates the correction")
++    turned = window_for(case, setup, one_tap(1, 0.2j), one_tap(2, step / 100 * 1j), setup.grid_delays[1] - 0.3,
++                        noise_level=20, cut=True)
++    for label, window, flag, part in (("corrected taps near full scale", trials[-2][0], False, None),
++                                      ("correction alone, part 0", trials[-1][0], True, 0),
++                                      ("correction alone, part 1", turned, True, 1)):
 +        case.step()
 +        case.frame(window, tail=40)
 +        results += 1
 +        counts, outcome = expect_taps_saturated(case, label, flag, results)
-+        require(counts["best"]["b"] == 0 and counts["best"]["x"] == 0 and outcome["gn_steps"] == 1,
++        require(counts["best"] == {"b": [0, 0], "x": [0, 0]} and outcome["gn_steps"] == 1,
 +                f"full_scale: the {label} frame saturates b or x, or takes no step")
-+    require(counts["largest"] == (1 << 17) - 1, "full_scale: the correction frame does not reach full scale")
++        if part is not None:
++            require(counts["correction"][0][part] > 0 and counts["correction"][0][1 - part] == 0,
++                    f"full_scale: the {label} frame saturates the other part")
 +
 +    # c saturates at its load in a skipped step: p.Gp of c is below zero, so z stays 0 and E' = E
 +    # lies under GN_FLOOR
 +    case.step()
 +    case.control({"MAX_ITER": 1, "B_SHIFT": 14, "GN_FLOOR": 0xFFFFFFFF})
 +    case.hypotheses([(5, 0)])
-+    taps_a = [0j] * 8
-+    taps_a[2] = 0.005
-+    taps_b = [0j] * 8
-+    taps_b[3] = 0.001
-+    case.frame(window_for(case, setup, taps_a, taps_b, 0, noise_level=0), tail=40)
++    case.frame(window_for(case, setup, one_tap(2, 0.005), one_tap(3, 0.001), 0, noise_level=0), tail=40)
 +    results += 1
 +    counts, outcome = expect_taps_saturated(case, "skipped step", False, results)
-+    require(counts["c"][0] > 0 and counts["correction"] == [None] and outcome["flags"] & estimator.GN_SKIPPED,
++    require(any(counts["c"][0]) and counts["correction"] == [None] and outcome["flags"] & estimator.GN_SKIPPED,
 +            "full_scale: the skipped step's load of c does not saturate")
 +
 +    # c and z saturate in a step that is taken, and no correction saturates
 +    case.step()
 +    case.control({"B_SHIFT": 13, "GN_FLOOR": 1})
 +    case.hypotheses([(6, 0)])
-+    taps_a[2] = 0.002
-+    case.frame(window_for(case, setup, taps_a, taps_b, 0, noise_level=0), tail=40)
++    case.frame(window_for(case, setup, one_tap(2, 0.002), one_tap(3, 0.001), 0, noise_level=0), tail=40)
 +    results += 1
 +    counts, outcome = expect_taps_saturated(case, "step taken, c and z saturate", False, results)
-+    require(counts["c"][0] > 0 and counts["z"][0] > 0 and counts["correction"] == [0],
++    require(any(counts["c"][0]) and any(counts["z"][0]) and counts["correction"] == [[0, 0]],
 +            "full_scale: the taken step does not saturate c and z alone")
 +
-+    # A hypothesis that saturates b and is not the best; antenna B's taps lie 8 samples from the
++    # A hypothesis that saturates b and is not the best; antenna B's tap lies 8 samples from the
 +    # second hypothesis, so its b stays small
 +    case.step()
 +    case.control({"MAX_ITER": 16, "B_SHIFT": setup.b_shift - 3, "GN_STEPS": 0})
 +    case.hypotheses([(3, 0), (0, fixed_delay(7.99))])
-+    case.frame(window_for(case, setup, [0j] * 8, [tap * 0.6 for tap in single], 0, noise_level=0), tail=40)
++    case.frame(window_for(case, setup, [0j] * 8, one_tap(2, 0.6), 0, noise_level=0), tail=40)
 +    results += 1
 +    counts, outcome = expect_taps_saturated(case, "saturating hypothesis not the best", False, results)
-+    require(counts["b"][0] > 0 and outcome["best_hyp"] == 1 and counts["best"] == {"b": 0, "x": 0},
++    require(any(counts["b"][0]) and outcome["best_hyp"] == 1 and counts["best"] == {"b": [0, 0], "x": [0, 0]},
 +            "full_scale: the first hypothesis does not saturate b, or is the best")
 +
 +    # The best hypothesis saturates x and a later one, not the best, saturates nothing
@@ -530,7 +541,7 @@ index abf2d58..855693c 100644
 +    case.frame(window_for(case, setup, taps_a, taps_b, 0, noise_level=0), tail=40)
 +    results += 1
 +    counts, outcome = expect_taps_saturated(case, "best saturates, a later hypothesis does not", True, results)
-+    require(outcome["best_hyp"] == 0 and counts["x"][0] > 0 and counts["b"][1] == 0 and counts["x"][1] == 0,
++    require(outcome["best_hyp"] == 0 and any(counts["x"][0]) and counts["b"][1] == [0, 0] and counts["x"][1] == [0, 0],
 +            "full_scale: the best hypothesis does not saturate x alone")
 +    case.expect_results(results)
 +    case.step()

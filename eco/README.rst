@@ -47,10 +47,11 @@ where it takes a hypothesis as the best. The tap correction of a Gauss-Newton st
 sets the bit through ``correction_saturated``. The load of c and the solve of G z = c in a step use
 the same path, but the sequencer does not copy the bit there, so they set nothing.
 
-The model counts the saturated components of each narrowing that sets the flag
+The model counts the saturated real and imaginary parts of each narrowing that sets the flag
 (``load_saturations`` for b, ``x_saturations`` in ``solve``, ``correction_saturations`` for the
-tap correction). It keeps the counts of each hypothesis and takes those of the best, and ORs in
-the corrections of the steps taken.
+tap correction). It keeps the counts of each hypothesis, takes those of the best, and ORs in the
+corrections of the steps taken. The counts of c and z stay in the trace of each step, where they
+set nothing.
 
 New testbench frames
 --------------------
@@ -61,20 +62,35 @@ last result against the value that the case generator expects, beside the usual 
 whole result. The generator checks that each frame exercises what it claims and prints the
 model's counts of saturated components for each narrowing.
 
-=========  ===============================================================  ====
-Frame      Stimulus                                                         Flag
-=========  ===============================================================  ====
-7          b saturates at its load, the solve ends at x = 0, step skipped   1
-8          x saturates in the solve, b below full scale, no step            1
-9          x just below full scale, no step                                 0
-10         corrected taps just below full scale, step taken                 0
-11         the next tap amplitude up, only the tap correction saturates     1
-12         c saturates at its load in a skipped step                        0
-13         c and z saturate in a step taken, no correction saturates        0
-14         a hypothesis that is not the best saturates b                    0
-15         the best hypothesis saturates x, a later one nothing             1
-=========  ===============================================================  ====
+=========  ================================================================  ====
+Frame      Stimulus                                                          Flag
+=========  ================================================================  ====
+7, 8       b saturates at its load in the real, then the imaginary part;     1
+           the solve ends at x = 0 and the step is skipped
+9, 10      x saturates in the solve in the real, then the imaginary part,    1
+           b below full scale, no step
+11         x just below full scale, no step                                  0
+12         corrected taps just below full scale, step taken                  0
+13, 14     the next tap amplitude up: only the tap correction saturates,     1
+           in the real part, then (the channel turned a quarter) the
+           imaginary part
+15         c saturates at its load in a skipped step                         0
+16         c and z saturate in a step taken, no correction saturates         0
+17         a hypothesis that is not the best saturates b                     0
+18         the best hypothesis saturates x, a later one nothing              1
+=========  ================================================================  ====
 
-The Gram matrices of frames 7 to 15 are made up for the purpose: the negative of a real one, a
+The Gram matrices of frames 7 to 18 are made up for the purpose: the negative of a real one, a
 quarter of the identity, and diagonal matrices that are positive for antenna A and negative for
 antenna B, so that the solve of c ends at once and z stays 0 where the step is to be skipped.
+
+Results
+-------
+
+On the final patch, every run of the patched bench passed in the simulator in four states and in
+``signoff run signoff/fsync_eco.toml --only lock,design,bench``, and the sign-off's coverage and
+mutant checks and the four-state check passed. The sign-off drew no mutant in the new lines, so
+twelve mutants of the new logic were made by hand, and the bench caught all of them once frames
+8, 10 and 14 were added. *Release 1.4 RTL, model and testbench* (``runs/taps_saturated_rtl.rst``)
+has the figures and the checks seen to fail.
+

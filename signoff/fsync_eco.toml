@@ -38,8 +38,8 @@ figure = "cells_resized"
 max = 0
 
 # Targets of release 1.4
-# Setup and hold keep margins of 0.10 ns and 0.05 ns, the clock tree keeps the specification's
-# limits, and power stays within 1% of release 1.3's 111.739 mW on the workload.
+# Setup and hold keep margins of 0.10 ns and 0.05 ns, the clock tree the insertion limit and
+# release 1.3's skew target, and power stays within 1% of release 1.3's 111.739 mW on the workload.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.10
@@ -54,7 +54,7 @@ max = 3.0
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.6
+max = 0.50
 
 [[goal]]
 figure = "power_change_pct"

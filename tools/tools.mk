@@ -104,6 +104,17 @@ $(SYNTH_DIR)/equiv/report.json: $(SYNTH_NETLIST)
 	@echo "equivalence: synthesized netlist against the RTL"
 	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log
 
+# Equivalence of the patched synthesized netlist with the patched RTL, by the same job
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SYNTH_DIR)/equiv/report.json
+
+$(ECO_SYNTH_DIR)/equiv/report.json: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/equiv/report.json: $(ECO_SYNTH_NETLIST)
+	$(shell mkdir -p $(@D))
+	$(file > $(@D)/job.yaml,$(call equivalence_job,$(EQUIV_SYNTH)/$(DESIGN_TOP).v,$(EQUIV_SYNTH)/equiv,$(EQUIV_X)))
+	@echo "equivalence: patched synthesized netlist against the patched RTL"
+	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log
+
 # Equivalence of the final netlist
 # The final netlist is proved equal to the synthesized netlist register by register, and that
 # netlist equal to the RTL by make equiv, so together they prove the final netlist equal to the

@@ -159,6 +159,41 @@ patch-taps:
 	set -o pipefail; STAGE_DIR=$(PATCH_DIR)/taps INPUT_DB=$(PATCH_BASE)/$(FLOW_DB) PATCH_SPEF=$(PATCH_SPEF) \
 	  PATCH_TAP_NETS=$(PATCH_TAP_NETS) $(PNR) flow/patch_taps.tcl 2>&1 | tee $(PATCH_DIR)/taps/taps.log
 
+# Derivation of a patch from the base and patched synthesized netlists
+# The first pass lists every net of the base layout proved equal to a net that the change needs,
+# the tap report gives their slack, and the second pass taps the equal net with the most setup
+# slack. The edit file and the spare flop map that it writes are committed with the script.
+PATCH_DERIVE_BASE ?= $(SYNTH_NETLIST)
+PATCH_DERIVE_PATCHED ?= $(ECO_SYNTH_NETLIST)
+PATCH_DERIVE_EDITS ?= eco/taps_saturated.edits
+PATCH_DERIVE_MAP ?= eco/taps_saturated.map
+PATCH_DERIVE_NETS ?= taps_saturated
+PATCH_DERIVE_DIR = $(PATCH_DIR)/derive
+PATCH_DERIVE = $(PYTHON) flow/patch_derive.py --base $(PATCH_DERIVE_BASE) --patched $(PATCH_DERIVE_PATCHED) \
+  --final $(PATCH_BASE)/$(DESIGN_NAME).v --final-def $(PATCH_BASE)/$(DESIGN_NAME).def --liberty $(SLOW_LIB_FILES) \
+  --lef $(SC_LEF) --spare-prefix $(SPARE_PREFIX) --net-prefix $(PATCH_DERIVE_NETS) --edits $(PATCH_DERIVE_EDITS) \
+  --map $(PATCH_DERIVE_MAP) --taps $(PATCH_DERIVE_DIR)/taps.txt
+
+.PHONY: patch-derive patch-derive-check
+
+patch-derive: $(PATCH_DERIVE_BASE) $(PATCH_DERIVE_PATCHED)
+	@mkdir -p $(PATCH_DERIVE_DIR)
+	set -o pipefail; $(PATCH_DERIVE) --candidates-out $(PATCH_DERIVE_DIR)/candidates.txt \
+	  --out $(PATCH_DERIVE_DIR)/first 2>&1 | tee $(PATCH_DERIVE_DIR)/first.log
+	$(MAKE) --no-print-directory patch-taps PATCH_TAP_NETS=$(PATCH_DERIVE_DIR)/candidates.txt \
+	  PATCH_DIR=$(PATCH_DERIVE_DIR)
+	set -o pipefail; $(PATCH_DERIVE) --tap-slack $(PATCH_DERIVE_DIR)/taps/taps.log \
+	  --out $(PATCH_DERIVE_DIR)/second 2>&1 | tee $(PATCH_DERIVE_DIR)/second.log
+
+# The committed edit file and map against the netlists: both changed registers proved and every
+# register and output simulated equal after the edits
+patch-derive-check: $(PATCH_DERIVE_BASE) $(PATCH_DERIVE_PATCHED)
+	@mkdir -p $(PATCH_DERIVE_DIR)
+	set -o pipefail; $(PYTHON) flow/patch_derive.py --base $(PATCH_DERIVE_BASE) --patched $(PATCH_DERIVE_PATCHED) \
+	  --final $(PATCH_BASE)/$(DESIGN_NAME).v --final-def $(PATCH_BASE)/$(DESIGN_NAME).def --liberty $(SLOW_LIB_FILES) \
+	  --lef $(SC_LEF) --spare-prefix $(SPARE_PREFIX) --check $(PATCH_DERIVE_EDITS) --map $(PATCH_DERIVE_MAP) \
+	  --out $(PATCH_DERIVE_DIR)/check 2>&1 | tee $(PATCH_DERIVE_DIR)/check.log
+
 # Layout picture
 PICTURE = runs/route.png
 

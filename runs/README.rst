@@ -79,6 +79,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      change sizing first
 39   Release 1.3, run 38 and     GDS     0.146       0.000       0.086      none      0       2.778  61.0 / 61.6 / 59.6  303,727, 10.9%  0.147         ``spare_cells.rst``
      long constant nets buffered
+40   Release 1.4 patch on run    patch   -3.347      -11.609     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
+     39, same-cycle RTL
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -104,4 +106,5 @@ sign-off reads it, and its figures are on that scaling. From run 11 on, every st
 file's cell area, its share of the cells and the worst slack into its read registers, and the
 table gives those of the last stage. Runs 3 and 4 give the placement's figures. Run 33 places the
 release 1.2 netlist ``f1354a1e3510`` in the same outline and rows, and gives the figures of its
-engineering change on the scaled extraction.
+engineering change on the scaled extraction. Run 40 is release 1.4's metal-only patch on release 1.3's final
+DEF ``f6f7fbb36d79``, with the figures of the patch check on its own scaled extraction.

@@ -81,6 +81,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      long constant nets buffered
 40   Release 1.4 patch on run    patch   -3.347      -11.609     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
      39, same-cycle RTL
+41   Run 40 with the saturation  patch   -3.394      -16.613     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
+     pulses registered (trial)
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -107,4 +109,5 @@ file's cell area, its share of the cells and the worst slack into its read regis
 table gives those of the last stage. Runs 3 and 4 give the placement's figures. Run 33 places the
 release 1.2 netlist ``f1354a1e3510`` in the same outline and rows, and gives the figures of its
 engineering change on the scaled extraction. Run 40 is release 1.4's metal-only patch on release 1.3's final
-DEF ``f6f7fbb36d79``, with the figures of the patch check on its own scaled extraction.
+DEF ``f6f7fbb36d79``, with the figures of the patch check on its own scaled extraction. Run 41
+patches the same DEF from a trial RTL that is not part of any release.

@@ -135,8 +135,26 @@ No placement of spare cells gives back 3.3 ns. With the correction's selects at 
 no room, and the load selects (0.28 to 0.37 ns of slack in release 1.3) leave none for the flop
 of ``solve_saturated``. The taps' added load also costs 0.45 ns on the update unit's
 ``best_data`` registers. A same-cycle ``taps_saturated`` therefore cannot close at 150 MHz as a
-metal-only change. The RTL would have to take the saturation pulses into registers beside the
-narrowings and apply them to ``solve_saturated`` and ``flags[9]`` a cycle later.
+metal-only change.
+
+A second trial, in the build folder only, took the three saturation pulses into registers in the
+update unit and applied them to ``solve_saturated`` and ``flags[9]`` a cycle later. The script
+derived 4 new registers and 34 spare gates from that netlist, and the patch routed clean, but
+setup stayed at -3.394 ns (TNS -16.613 ns). The register of the correction pulse misses most,
+because capturing the condition is itself the late path::
+
+    _194511_/Y (sg13g2_a21oi_1)           0.923    8.562
+    spare_y06_x06_nor2/Y (sg13g2_nor2_1)   0.623    9.423
+    spare_y06_x07_nand2/Y (sg13g2_nand2_1) 0.823   10.253
+    spare_y06_x06_nand2/Y (sg13g2_nand2_1) 0.594   10.855
+    spare_y06_x05_buf/X (sg13g2_buf_4)     0.469   11.331
+    spare_y06_x07_flop0/D (sg13g2_sdfrbpq_1)        11.709   required 8.709
+
+Each module holds one gate of each kind, so a chain of four NAND or NOR gates spans four modules,
+about 230 µm apart. Even with all gates of one condition in one module, the tap at 7.64 ns and
+five gates leave it about 0.5 ns short. The flag as specified needs either a change of the base
+layers, where synthesis places the detection beside the narrowings, or a definition that reads
+registered values.
 
 What failed first
 -----------------
@@ -169,4 +187,5 @@ Not checked
 
 - The sign-off's checks on the patched layout, the scan shift through the chain that holds
   ``spare_y05_x06_flop1``, the GDS and the rule decks.
-- Whether the pipelined RTL closes. Only the estimate above supports it.
+- The pipelined trial's RTL was not simulated. It was written only to time the layout and is
+  not part of release 1.4.

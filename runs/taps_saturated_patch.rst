@@ -89,7 +89,7 @@ equal to the patched RTL (exit 0, 102 s on four threads). The worst paths::
     spare_y05_x06_flop1/D (sg13g2_sdfrbpq_1)    8.360   10.387   -2.028 (VIOLATED)
     u_estimator.u_update_unit.best_data[14]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.276    8.726   -0.450 (VIOLATED)
 
-Slack through the tapped nets, from the tap report on release 1.3 and from the patch check:
+Slack through the tapped nets, from ``make patch-taps`` on release 1.3 and from the patch check:
 
 =====================================  ==================  ==================  ==================
 Net                                    Setup before (ns)   Setup after (ns)    Hold after (ns)
@@ -100,7 +100,7 @@ Net                                    Setup before (ns)   Setup after (ns)    H
 ``_019917_``                           0.843               -1.882              0.360
 ``_023774_``                           0.832               -1.719              0.441
 ``_077528_``                           0.216               -1.674              0.702
-``net24535``                           not reported        -1.531              0.838
+``net24535``                           0.239               -1.531              0.838
 ``_077543_``                           0.296               -1.511              0.759
 ``_064677_``                           0.309               -1.497              0.637
 ``net24524``                           0.373               -1.224              0.816
@@ -112,6 +112,7 @@ Net                                    Setup before (ns)   Setup after (ns)    H
 ``net25182``                           4.714               3.541               0.449
 ``sweep_valid[4]``                     4.442               3.905               0.272
 ``net73691``                           5.403               5.017               0.242
+``spare_y05_x06_flop1_scan_q``         5.493               4.040               0.289
 =====================================  ==================  ==================  ==================
 
 Cause
@@ -152,7 +153,7 @@ because capturing the condition is itself the late path::
 
 Each module holds one gate of each kind, so a chain of four NAND or NOR gates spans four modules,
 about 230 µm apart. Even with all gates of one condition in one module, the tap at 7.64 ns and
-five gates leave it about 0.5 ns short. The flag as specified needs either a change of the base
+five gates of 0.15 to 0.2 ns each would leave it about 0.5 ns short, by estimate. The flag as specified needs either a change of the base
 layers, where synthesis places the detection beside the narrowings, or a definition that reads
 registered values.
 

@@ -23,7 +23,8 @@ $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256
 
 # Synthesis of the release 1.4 sources
 # The patched copy of the RTL is synthesized with the same script and settings as the base, so
-# that the two netlists can be compared register by register.
+# that the two netlists can be compared register by register. The design file of the copy is
+# made by the eco include where it has a rule for it.
 ECO_DESIGN_JSON ?= build/eco/design.json
 ECO_SYNTH_DIR = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
@@ -33,7 +34,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 eco-synth: $(ECO_SYNTH_NETLIST)
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/results.rpt
 
-$(ECO_SYNTH_DIR)/inputs.sha256: FORCE
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
 	@test -f $(ECO_DESIGN_JSON) || { echo "synthesis: no patched design file $(ECO_DESIGN_JSON)"; exit 1; }
 	@test -n "$(ECO_RTL_FILES)" || { echo "synthesis: $(ECO_DESIGN_JSON) names no RTL files"; exit 1; }

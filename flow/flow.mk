@@ -129,36 +129,6 @@ power-sources: $(FLOW_DIR)/final/$(FLOW_DB)
 	  --pitch $(CHIP_STRAP_PITCH) --first VDD $(CHIP_VDD_STRAP_FIRST) --first VSS $(CHIP_VSS_STRAP_FIRST) \
 	  --out $(POWER_SOURCES)
 
-# Metal-only patch of a routed layout
-# PATCH_EDITS names the edit file and PATCH_BASE the stage folder whose DEF the patch starts from.
-# The check of the patched DEF and its comparison with the base run after the splice, and any
-# fault stops the target.
-PATCH_BASE ?= $(FLOW_DIR)/final
-PATCH_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
-PATCH_DIR ?= $(FLOW_DIR)/patch
-
-.PHONY: patch-route patch-taps
-
-patch-route:
-	@test -n "$(PATCH_EDITS)" || { echo "patch: PATCH_EDITS, the edit file, is not set"; exit 1; }
-	@mkdir -p $(PATCH_DIR)
-	set -o pipefail; STAGE_DIR=$(PATCH_DIR) PATCH_BASE_DEF=$(PATCH_BASE)/$(DESIGN_NAME).def \
-	  PATCH_EDITS=$(PATCH_EDITS) $(PNR) flow/patch_route.tcl 2>&1 | tee $(PATCH_DIR)/patch_route.log
-	$(PYTHON) flow/patch_splice.py --base $(PATCH_BASE)/$(DESIGN_NAME).def --routed $(PATCH_DIR)/routed.def \
-	  --nets $(PATCH_DIR)/changed_nets.txt --out $(PATCH_DIR)/$(DESIGN_NAME).def
-	set -o pipefail; STAGE_DIR=$(PATCH_DIR) PATCH_DEF=$(PATCH_DIR)/$(DESIGN_NAME).def \
-	  PATCH_NETS=$(PATCH_DIR)/changed_nets.txt $(PNR) flow/patch_check.tcl 2>&1 | tee $(PATCH_DIR)/patch_check.log
-	set -o pipefail; $(PYTHON) checks/def_patch_compare.py --base $(PATCH_BASE)/$(DESIGN_NAME).def \
-	  --patched $(PATCH_DIR)/$(DESIGN_NAME).def --nets $(PATCH_DIR)/changed_nets.txt --edits $(PATCH_EDITS) \
-	  --lef $(TECH_LEF) $(SC_LEF) --held $(PATCH_HELD_LAYERS) | tee $(PATCH_DIR)/compare.txt
-
-# Slack and load of the nets that a patch will tap, one name a line in PATCH_TAP_NETS
-patch-taps:
-	@test -n "$(PATCH_TAP_NETS)" || { echo "patch: PATCH_TAP_NETS, the list of nets, is not set"; exit 1; }
-	@mkdir -p $(PATCH_DIR)/taps
-	set -o pipefail; STAGE_DIR=$(PATCH_DIR)/taps INPUT_DB=$(PATCH_BASE)/$(FLOW_DB) PATCH_SPEF=$(PATCH_SPEF) \
-	  PATCH_TAP_NETS=$(PATCH_TAP_NETS) $(PNR) flow/patch_taps.tcl 2>&1 | tee $(PATCH_DIR)/taps/taps.log
-
 # Derivation of a patch from the base and patched synthesized netlists
 # The first pass lists every net of the base layout proved equal to a net that the change needs,
 # the tap report gives their slack, and the second pass taps the equal net with the most setup
@@ -193,6 +163,36 @@ patch-derive-check: $(PATCH_DERIVE_BASE) $(PATCH_DERIVE_PATCHED)
 	  --final $(PATCH_BASE)/$(DESIGN_NAME).v --final-def $(PATCH_BASE)/$(DESIGN_NAME).def --liberty $(SLOW_LIB_FILES) \
 	  --lef $(SC_LEF) --spare-prefix $(SPARE_PREFIX) --check $(PATCH_DERIVE_EDITS) --map $(PATCH_DERIVE_MAP) \
 	  --out $(PATCH_DERIVE_DIR)/check 2>&1 | tee $(PATCH_DERIVE_DIR)/check.log
+
+# Metal-only patch of a routed layout
+# PATCH_EDITS names the edit file and PATCH_BASE the stage folder whose DEF the patch starts from.
+# The check of the patched DEF and its comparison with the base run after the splice, and any
+# fault stops the target.
+PATCH_BASE ?= $(FLOW_DIR)/final
+PATCH_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
+PATCH_DIR ?= $(FLOW_DIR)/patch
+
+.PHONY: patch-route patch-taps
+
+patch-route:
+	@test -n "$(PATCH_EDITS)" || { echo "patch: PATCH_EDITS, the edit file, is not set"; exit 1; }
+	@mkdir -p $(PATCH_DIR)
+	set -o pipefail; STAGE_DIR=$(PATCH_DIR) PATCH_BASE_DEF=$(PATCH_BASE)/$(DESIGN_NAME).def \
+	  PATCH_EDITS=$(PATCH_EDITS) $(PNR) flow/patch_route.tcl 2>&1 | tee $(PATCH_DIR)/patch_route.log
+	$(PYTHON) flow/patch_splice.py --base $(PATCH_BASE)/$(DESIGN_NAME).def --routed $(PATCH_DIR)/routed.def \
+	  --nets $(PATCH_DIR)/changed_nets.txt --out $(PATCH_DIR)/$(DESIGN_NAME).def
+	set -o pipefail; STAGE_DIR=$(PATCH_DIR) PATCH_DEF=$(PATCH_DIR)/$(DESIGN_NAME).def \
+	  PATCH_NETS=$(PATCH_DIR)/changed_nets.txt $(PNR) flow/patch_check.tcl 2>&1 | tee $(PATCH_DIR)/patch_check.log
+	set -o pipefail; $(PYTHON) checks/def_patch_compare.py --base $(PATCH_BASE)/$(DESIGN_NAME).def \
+	  --patched $(PATCH_DIR)/$(DESIGN_NAME).def --nets $(PATCH_DIR)/changed_nets.txt --edits $(PATCH_EDITS) \
+	  --lef $(TECH_LEF) $(SC_LEF) --held $(PATCH_HELD_LAYERS) | tee $(PATCH_DIR)/compare.txt
+
+# Slack and load of the nets that a patch will tap, one name a line in PATCH_TAP_NETS
+patch-taps:
+	@test -n "$(PATCH_TAP_NETS)" || { echo "patch: PATCH_TAP_NETS, the list of nets, is not set"; exit 1; }
+	@mkdir -p $(PATCH_DIR)/taps
+	set -o pipefail; STAGE_DIR=$(PATCH_DIR)/taps INPUT_DB=$(PATCH_BASE)/$(FLOW_DB) PATCH_SPEF=$(PATCH_SPEF) \
+	  PATCH_TAP_NETS=$(PATCH_TAP_NETS) $(PNR) flow/patch_taps.tcl 2>&1 | tee $(PATCH_DIR)/taps/taps.log
 
 # Layout picture
 PICTURE = runs/route.png

@@ -251,6 +251,11 @@ def recipe(function, pins):
         "!(A*B*C*D)": lambda: inv(and_of(and_of(p["A"], p["B"]), and_of(p["C"], p["D"]))),
         "!(A+B+C+D)": lambda: inv(or_of(or_of(p["A"], p["B"]), or_of(p["C"], p["D"]))),
         "!((A1*A2)+(B1*B2))": lambda: inv(or_of(and_of(p["A1"], p["A2"]), and_of(p["B1"], p["B2"]))),
+        "!((A1*A2)+(B1*B2)+C1)": lambda: inv(or_of(or_of(and_of(p["A1"], p["A2"]), and_of(p["B1"], p["B2"])),
+                                                  p["C1"])),
+        "!(!A_N*B*C)": lambda: inv(and_of(and_of(inv(p["A_N"]), p["B"]), p["C"])),
+        "(A*B*C*D)": lambda: and_of(and_of(p["A"], p["B"]), and_of(p["C"], p["D"])),
+        "(A+B+C+D)": lambda: or_of(or_of(p["A"], p["B"]), or_of(p["C"], p["D"])),
     }
     if text not in table:
         raise SystemExit(f"patch derive: FAIL, no spare recipe for the function {function}")

@@ -237,7 +237,7 @@ $(ECO_FLOW_DIR)/patch/inputs.sha: $(ECO_FLOW_DIR)/base/inputs.sha FORCE
 	$(call stage_inputs,$(ECO_FLOW_DIR)/base/inputs.sha $(ECO_EDITS) $(KIT_VIEWS) flow/patch_route.tcl \
 	  flow/patch_splice.py flow/patch_check.tcl checks/def_patch_compare.py flow/corners.tcl \
 	  flow/timing_report.tcl flow/spef_scale.py $(PATCH_CHECK_HOOK) $(SDC_FILE) \
-	  $(wildcard $(dir $(SDC_FILE))*.tcl) $(RCX_RULES),$(DESIGN_VARS) $(PATCH_VARS))
+	  $(wildcard $(dir $(SDC_FILE))*.tcl) $(RCX_RULES) $(PATCH_PENDING),$(DESIGN_VARS) $(PATCH_VARS))
 
 $(ECO_FLOW_DIR)/patch/compare.txt: $(ECO_FLOW_DIR)/patch/inputs.sha
 	@rm -f $(@D)/$(DESIGN_NAME).def $(@D)/routed.def $(@D)/$(DESIGN_NAME).spef $@

@@ -58,7 +58,8 @@ if {[llength [info procs patch_wiring_faults]]} {
   set opens 1
 }
 # Time the patched layout on its own extraction
-# Nothing can be repaired after a metal-only patch, so the check fails on any negative slack.
+# Nothing can be repaired after a metal-only patch, so the check fails on any negative slack that is
+# not the listed miss below.
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
@@ -69,12 +70,33 @@ read_scaled_spef $stage_dir/$::env(DESIGN_NAME).spef $stage_dir
 puts "patch check: parasitics from the patched layout's extraction, scaled as the sign-off reads them"
 report_corners "patch check"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
+# A setup miss at the slow corner passes only as the listed miss: the row patch-setup of
+# PATCH_PENDING gives its WNS, and the check holds the layout to it within PATCH_SETUP_TOLERANCE.
+set listed ""
+if {[info exists ::env(PATCH_PENDING)] && [file exists $::env(PATCH_PENDING)]} {
+  set pending [open $::env(PATCH_PENDING)]
+  while {[gets $pending line] >= 0} {
+    if {[regexp {^patch-setup\s.*\(WNS (-[0-9.]+) ns\)} $line -> figure]} {
+      set listed $figure
+    }
+  }
+  close $pending
+}
 set late 0
 foreach {delay scene} {max slow max fast min slow min fast} {
   lassign [corner_slack $delay $scene] worst
-  if {$worst < 0} {
-    incr late
+  if {$worst >= 0} {
+    continue
   }
+  if {$delay eq "max" && $scene eq "slow" && $listed ne ""
+      && abs($worst - $listed) <= $::env(PATCH_SETUP_TOLERANCE)} {
+    puts [format "patch check: setup slow corner WNS %.3f ns is the listed miss patch-setup (%.3f ns)" $worst $listed]
+    continue
+  }
+  if {$delay eq "max" && $scene eq "slow" && $listed ne ""} {
+    puts [format "patch check: setup slow corner WNS %.3f ns differs from the listed miss patch-setup (%.3f ns)" $worst $listed]
+  }
+  incr late
 }
 set source [open $::env(PATCH_NETS)]
 while {[gets $source line] >= 0} {

@@ -83,6 +83,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      39, same-cycle RTL
 41   Run 40 with the saturation  patch   -3.394      -16.613     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
      pulses registered (trial)
+42   Run 39 with the ten clamp   patch   -0.388      -4.735      0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
+     selects into spare flops
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The

@@ -170,6 +170,37 @@ What failed first
 - Buffering every connection over 150 µm needed buffers from modules that were themselves 200 µm
   away, and was dropped for the 400 µm rule.
 
+Third attempt: the selects alone
+--------------------------------
+
+Both trials spent their time in spare gates. A third trial asked what the least possible patch
+costs: each of the ten clamp selects that the conditions are built from taken, with no gate, to
+the D input of the nearest free spare flop, and nothing else changed. It is a bound, not a design,
+because such flops hold synthesis nets rather than RTL signals. The ten taps were::
+
+    _077507_ -> spare_y06_x07_flop0 (115 um)    _077528_ -> spare_y06_x07_flop1 (187 um)
+    _064677_ -> spare_y06_x06_flop1 (159 um)    _077543_ -> spare_y06_x06_flop0 (212 um)
+    net24535 -> spare_y04_x05_flop1 (182 um)    net24524 -> spare_y03_x05_flop1 (205 um)
+    _023774_ -> spare_y03_x06_flop1 (140 um)    _023778_ -> spare_y03_x06_flop0 (157 um)
+    _019917_ -> spare_y03_x07_flop0 (142 um)    _019922_ -> spare_y03_x07_flop1 (159 um)
+
+with the distance from the centre of each net's pins. ``make patch-route`` on four threads routed
+them clean (0 violations, antennas and wiring faults) and the patch check read::
+
+    patch check: setup slow corner WNS -0.388 ns TNS -4.735 ns
+    patch check: hold fast corner WNS 0.086 ns TNS 0.000 ns
+    u_estimator.u_update_unit.best_data[14]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.276    8.664   -0.388 (VIOLATED)
+    patch check: changed net _077528_, setup slack -0.083 ns at the slow corner
+    patch check: changed net _077543_, setup slack -0.388 ns at the slow corner
+    patch check: changed net net24535, setup slack 0.115 ns at the slow corner
+    patch check: changed net _023774_, setup slack 0.679 ns at the slow corner
+
+The load and solve selects reach a flop in time, but the correction's selects do not, and the
+worst endpoints are release 1.3's own ``best_data`` registers, which the added wire on those
+selects slows by 0.6 ns. No spare cell lies closer to them, so every spare mapping of the
+correction's condition misses setup on this fabric, and the flag as specified needs a change of
+the base layers: spare cells inside the update unit's arithmetic, or the flag in the base RTL.
+
 Bad inputs
 ----------
 

@@ -212,6 +212,8 @@ swapped                                                 proof of ``solve_saturat
                                                         counterexample and its D differs in
                                                         simulation
 The base netlist given as the patched one               Fails, no register new or changed
+The pending row ``patch-setup`` at -3.300 ns, with the  The patch check fails: WNS -3.347 ns
+patched layout at -3.347 ns                             differs from the listed miss
 ======================================================  =========================================
 
 Not checked

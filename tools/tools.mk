@@ -106,16 +106,9 @@ build/%/equiv/report.json: build/%/$(DESIGN_TOP).v
 	@echo "equivalence: synthesized netlist build/$*/$(DESIGN_TOP).v against the RTL"
 	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $*/equiv/job.yaml 2>&1 | tee $*/equiv/equiv.log
 
-# Equivalence of the patched synthesized netlist with the patched RTL, by the same job
+# Equivalence of the patched synthesized netlist with the patched RTL, by the rule above
 .PHONY: eco-equiv
 eco-equiv: $(ECO_SYNTH_DIR)/equiv/report.json
-
-$(ECO_SYNTH_DIR)/equiv/report.json: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/equiv/report.json: $(ECO_SYNTH_NETLIST)
-	$(shell mkdir -p $(@D))
-	$(file > $(@D)/job.yaml,$(call equivalence_job,$(EQUIV_SYNTH)/$(DESIGN_TOP).v,$(EQUIV_SYNTH)/equiv,$(EQUIV_X)))
-	@echo "equivalence: patched synthesized netlist against the patched RTL"
-	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $(EQUIV_SYNTH)/equiv/job.yaml 2>&1 | tee $(EQUIV_SYNTH)/equiv/equiv.log
 
 # Equivalence of the final netlist
 # The final netlist is proved equal to the synthesized netlist register by register, and that

@@ -468,8 +468,8 @@ Spare cells and a metal-only change
 
 The plan for a spare-cell base in release 1.3 and one change of function on metal alone in
 release 1.4 (*Specification*, section Spare cells) was reviewed against the requirements, the plan
-and release 1.2, reading only. The plan was then amended as listed. Items whose covering run
-belongs to release 1.4 are open until that release.
+and release 1.2, reading only. The plan was then amended as listed. Release 1.4 is not released,
+and its covering runs were made on its patched layout.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +498,8 @@ belongs to release 1.4 are open until that release.
      - The spare flops are inserted before the chains are stitched after global placement and
        join the ``core_clk`` chains. Only D and RESET_B are tied, so a patch rewires those and
        never a chain.
-     - ``make check-scan`` and the scan shift simulation on the release 1.3 layout; on the
-       release 1.4 layout with release 1.4
+     - ``make check-scan`` and the scan shift simulation on the release 1.3 layout and on the
+       release 1.4 patched layout, 18,290 flops each, ``spare_y05_x06_flop1`` in use on its chain
    * - SC-3
      - High
      - The own final-netlist proof pairs registers one to one, so about 200 unused spare flops
@@ -508,7 +508,8 @@ belongs to release 1.4 are open until that release.
      - The proof reads a copy of the final netlist without the unused spare flops, each removed
        only where its output reaches nothing but scan inputs. A stated map pairs each used spare
        with its RTL register.
-     - ``make equiv-final`` on release 1.3; on release 1.4 with release 1.4
+     - ``make equiv-final`` on release 1.3, and on the release 1.4 patched layout with
+       ``eco/taps_saturated.map`` (``make own-checks-eco``)
    * - SC-4
      - High
      - With Metal5 held, the flow's own change (destroy the touched nets, route again) reroutes
@@ -517,16 +518,17 @@ belongs to release 1.4 are open until that release.
      - The patch is routed in a scratch session from the DEF with every other net held as
        special wiring, on Metal1 to Metal4, and its wiring spliced into the DEF. Every module has
        a spare diode and a spare buffer. The tapped nets are checked for slack and load first.
-     - Release 1.4: the frozen check of the change's sign-off, antenna and slack on the patched
-       layout
+     - The frozen check of the change's sign-off and the patch check's antennas on the release
+       1.4 patched layout. Its setup misses by 3.347 ns and is listed (``patch-setup``)
    * - SC-5
      - Medium
      - A flag that counted every narrowing of x to 18 bits would be set by the second
        Gauss-Newton pass after a skipped step, and would miss b's saturation at load.
      - The flag counts b at load, x in the best hypothesis's solve and the applied corrections
        of the steps taken. A skipped step sets nothing. The specification names each narrowing.
-     - Release 1.4: bench cases that set the flag, a close one that does not, and one with a
-       skipped step
+     - Frames 7 to 18 of the patched testbench's ``full_scale`` run (``eco/README.rst``): each
+       narrowing in each part sets the flag, close ones do not, a skipped step whose load of c
+       saturates and a taken step whose c and z saturate leave it 0
    * - SC-6
      - Medium
      - Release 1.2's route stage repaired on nominal wires, was 0.165 ns short on the scaled
@@ -548,4 +550,4 @@ belongs to release 1.4 are open until that release.
        passes the lock check while nothing holds it to the block's limits.
      - ``fsync_eco.limits.toml`` is locked with exactly the limits and goals of
        ``fsync.limits.toml`` and included by the change's configuration.
-     - Release 1.4: ``signoff run signoff/fsync_eco.toml --only lock`` in CI
+     - ``signoff run signoff/fsync_eco.toml --only lock,design,bench`` in CI (``make ci-eco``)

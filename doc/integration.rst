@@ -297,6 +297,13 @@ To change the function on metal alone:
 A patch made this way leaves the block's outline, pins, supply grid and clock tree as they were,
 so the chip needs no new floorplan, only the new metal masks and the new views.
 
+Release 1.4, the status flag ``taps_saturated`` on bit 9 of word 0, was made this way and is not
+released, because it misses setup at the slow corner by 3.347 ns. Keep release 1.3 and read bit 9
+as 0. Had it closed, the chip would have taken new Via1, Metal2, Via2, Metal3, Via3 and Metal4
+masks and new GDS, netlist, extraction and timing views, with the same LEF, pins, power grid,
+clock tree and scan chains. The spare flop ``spare_y05_x06_flop1`` would hold state in function
+and still shift in its chain. *Release notes*, section Release 1.4, give the patch and its miss.
+
 Configuration after reset
 -------------------------
 

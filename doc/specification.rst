@@ -845,6 +845,13 @@ RTL's synthesized netlist. The project's own proof of the final netlist pairs ea
 with its RTL register by a stated map. The targets are those of release 1.3, and the power must stay
 within 1% of release 1.3's.
 
+The patch routes clean and is proved equal to the patched RTL, but it misses setup at the slow
+corner by 3.347 ns. The saturation selects end the update unit's longest arithmetic paths, and the
+fabric's grid, sized for a reach of about 230 µm from any site, leaves the nearest spare cells 100
+to 530 µm from them. A fabric that is to serve such a change needs spare cells within a few tens
+of microns of the arithmetic's last stages, or the flag must go into the base RTL. *Release
+notes*, section Release 1.4, give the three attempts.
+
 
 Targets
 -------

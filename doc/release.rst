@@ -1,6 +1,142 @@
 Release notes
 =============
 
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 was to add the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3's
+routed layout on the metal and via masks alone. Its RTL, model and testbench change, its patch of
+the layout and its checks are in the repository at commit ``c02fd1a``, but the patched layout misses
+setup at the slow corner by 3.347 ns, and three different attempts showed that no mapping onto
+release 1.3's spare cells can meet the clock. Release 1.4 is therefore not signed off and not
+released, and the chip keeps release 1.3. *Specification*, section Metal-only change, gives the
+plan, *Metal-only patch for taps_saturated* and *Release 1.4 RTL, model and testbench* in ``runs/``
+the runs.
+
+The change
+~~~~~~~~~~
+
+The patch ``eco/taps_saturated.patch`` adds one register to the update unit, ``solve_saturated``,
+and loads bit 9 of the sequencer's flags register, which release 1.3 keeps at 0 together with its
+copy in the result packer's header. *Estimator*, section Saturation of the taps, names the three
+narrowings that set the flag. ``make eco-patch`` applies the patch to a copy of the sources and
+writes the test cases from the patched model. Every base run keeps its stimulus and its results
+apart from bit 9 of word 0, and 12 new frames in ``full_scale`` set the flag through each
+narrowing in each part, come close without it, skip a step whose load of c saturates, and take a
+step whose c and z saturate, which must not set it.
+
+======================================================  ===========================================
+Check of the patched RTL                                Result
+======================================================  ===========================================
+Bench, 12 runs in the simulator, four states            pass
+Sign-off ``lock,design,bench``                          lock 3 of 3, design 14 of 14, bench 16 of 16
+Sign-off coverage                                       99.874% lines, 99.687% branches
+Sign-off mutants                                        30 of 30, control 19 of 20 (the survivor
+                                                        of release 1.3)
+Twelve mutants of the new logic, by hand                all caught
+Four-state run                                          pass
+======================================================  ===========================================
+
+The patch of the layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final`` copies release 1.3's final DEF, stops unless its SHA-256 is
+``f6f7fbb36d79``, and applies ``eco/taps_saturated.edits``, which ``make patch-derive`` derived from
+the base's and the patched RTL's netlists with every tapped net proved equal to its signal. It
+touches no cell, clock, scan enable or chain net:
+
+========================================  =================================================
+Figure                                    Patched layout
+========================================  =================================================
+Spare cells used                          36 in 11 modules: 27 gates, 8 buffers and the
+                                          flop ``spare_y05_x06_flop1`` for ``solve_saturated``
+Base cell rewired                         ``flags[9]``'s D input, from the AND gate that held it
+                                          at 0 onto the patch
+Nets changed, of them new                 119, 35
+Wire added, Metal2 / Metal3 / Metal4      1,315 / 6,291 / 4,886 µm
+Masks changed                             Via1, Metal2, Via2, Metal3, Via3 and Metal4
+Masks unchanged                           every base layer, Metal1, Metal5, TopMetal1,
+                                          TopMetal2 and the vias to them
+Router violations, antennas, opens        0, 0, 0
+Patched DEF against the base              every other net, the cells, pins and special nets
+                                          byte-identical
+Equivalence with the patched RTL          equivalent, the spare flop paired by
+                                          ``eco/taps_saturated.map``
+Setup, slow corner                        -3.347 ns (TNS -11.609 ns)
+Hold, fast corner                         +0.086 ns
+========================================  =================================================
+
+Three attempts at the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The saturation conditions are known only at the end of the update unit's longest arithmetic
+paths, 0.2 to 0.8 ns before their own registers, and the nearest spare cells lie 100 to 530 µm
+away with drive strength 1.
+
+===========================================================  ===============
+Attempt                                                      Setup, slow
+===========================================================  ===============
+The RTL as specified, mapped onto 27 spare gates              -3.347 ns
+The saturation conditions registered beside the clamps and   -3.394 ns
+applied a cycle later
+The ten clamp selects alone, each into the nearest free      -0.388 ns
+spare flop with no gate (a bound, not a design)
+===========================================================  ===============
+
+The third attempt bounds every mapping onto this fabric: the added wire on the tap correction's
+selects alone slows release 1.3's own ``best_data`` registers past the clock. The flag as specified
+needs the base layers: spare cells within reach of the update unit's clamps, or the flag in the
+base RTL. The miss is listed in ``signoff/pending`` as ``patch-setup``, to which the patch check
+holds the patched layout.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``30b9cb8`` beside the project,
+with an empty build folder, rebuilt release 1.3's final DEF, which the patch stage found to be
+``f6f7fbb36d79``, applied the patch and ran the change's sign-off. Before its own checks began,
+the clone was moved to ``c02fd1a``, whose only change mends the rule of the patched netlist's
+equivalence job. The sign-off ended::
+
+    SIGNOFF OPEN fsync_eco (not signed off): 28 passed; open: slack, goals; not applicable: rebuilt, levels, faults, record
+
+========================================  =================================================
+Figure, sign-off of the patched layout    Value
+========================================  =================================================
+Frozen against release 1.3's final DEF    10 of 10: base layers, clock tree, pins, outline,
+                                          Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and
+                                          TopVia2 unchanged
+Cells added, removed, moved, resized      0, 0, 0, 0
+Nets rerouted                             112
+Setup, ``func``, slow corner              -3.136 ns, 19 of 37,284 endpoints (open)
+Hold, fast corner                         +0.111 ns
+Setup, ``shift``, slow corner             +2.146 ns
+Clock latency, skew (registers)           2.294 ns, 0.301 ns
+Power on the workload (typical)           111.753 mW, +0.013% against release 1.3
+Static IR drop, worst rail                0.12% (1.45 mV)
+DRC, LVS, antennas                        0 markers, clean, pass
+Equivalence with the patched synthesis    18,083 registers, 101 outputs, 2,308 macro inputs
+RTL, gate-level simulation                pass, pass
+Coverage, mutants                         99.87% lines, 99.69% branches; 100%, 95% control
+Workload frame                            23,502 cycles
+========================================  =================================================
+
+The slack and goals items are open under rows of ``signoff/pending`` that name the miss. The own
+checks on the patched layout ended with ``own checks: PASS``: all 8 chains and 18,290 flops shift with
+``spare_y05_x06_flop1`` in use (388 s), the clock tree has 2.394 ns of insertion delay and 0.330
+ns of skew at the slow corner, the spare check passes its 22 items with 36 cells named as used,
+the outline hashes as release 1.2's, the patched RTL's four-state run passes, and the patched
+final netlist is proved equal to the patched RTL's synthesis with the spare map, which is proved
+equal to the patched RTL. A release run (``--release``) was not made,
+because the release bars allow nothing open.
+
+CI (``.ci/run``) on commit ``c02fd1a``, in a fresh clone with an empty build folder and an empty
+``HOME``, runs both configurations: the lock check and testbench of each, the base's flow and
+checks, the patched RTL's synthesis and its equivalence, the patch stage and the patched layout's
+spare check and final-netlist equivalence. It passed in 1,731 s (``ci: PASS``), within the
+30-minute aim. Its flow gave release 1.3's final DEF again, and its patch stage the same patched
+DEF as the clone's run and the project's folder, SHA-256 ``3ad22c4974fc``.
+
 Release 1.3
 -----------
 
@@ -42,7 +178,8 @@ Three ``make final`` runs from empty build folders gave the same final DEF, SHA-
 ``f6f7fbb36d79317905f9716397ef257a7ab17c88e96e6eb5b13841154bf7a93d``: the one inside the
 ``make signoff`` run above, one in the project's folder and one on a later machine, and so did the
 flow of a CI run on commit ``d5c169f``. CI (``.ci/run``) passed on that commit in 2,075 s, run
-beside ``make signoff``, over the 30-minute aim. Release 1.2's CI, run alone, took 1,366 s.
+beside ``make signoff``, over the 30-minute aim. Run alone on commit ``c02fd1a``, which also
+builds release 1.4's patch, CI passed in 1,731 s and its flow gave the same final DEF.
 
 Against release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -114,10 +251,10 @@ Route stage setup   -0.233 ns on the scaled extraction, against  The register fi
                     -0.10 ns (``route-stage-setup`` in           long nets with weak cells, which read 0.1 to
                     ``signoff/pending``)                         0.2 ns slower extracted than on the global
                                                                  routes; three other attempts did worse
-Spare pins under    A ``scan_en`` wire covers the output of      The fabric is placed before routing and its
-base wiring         ``spare_y05_x07_inv1``                       open pins are not kept clear, so a patch
-                                                                 must pick another cell there
-CI time             2,075 s beside ``make signoff``              Both ran the whole flow at once
+Spare pins under    331 of the 1,664 spare cells have a pin      The fabric is placed before routing and its
+base wiring         under a clock, ``scan_en``, chain or Metal5  open pins are not kept clear, so a patch
+                    wire, such as ``spare_y05_x07_inv1``'s       must pick another cell there
+                    output under ``scan_en``
 ==================  ===========================================  =============================================
 
 Release 1.2's open items (nets round the Gram rows' ends, the register file's place, the

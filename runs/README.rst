@@ -4,10 +4,10 @@ Layout runs
 Each row is a run of the flow that decided something. The record named in the last column has
 the report lines and what was left unchecked.
 
-===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Overflow  Router  Cells  Region density      Register file   Read slack    Record
                                          (ns, slow)  (ns, slow)  (ns, any)            DRC     (mm²)  N / C / S (%)       (µm², share)    (ns, slow)
-===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 1    Stand-in top, landed units  place   -0.209      -3.167      -0.567     n/a       n/a     n/a    65.3 / 63.2 / 64.5  not reported    not reported  ``flow_bringup.rst``
 2    Run 1 with the update unit  place   -0.825      -82.037     -0.582     n/a       n/a     n/a    63.7 / 65.9 / 66.6  not reported    not reported  ``flow_bringup.rst``
 3    Block, ``77b398d59b89``     place   0.065       0.000       -0.556     n/a       n/a     2.882  62.0 / 66.6 / 66.9  310,656, 10.8%  0.240         ``first_placement.rst``
@@ -85,7 +85,7 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      pulses registered (trial)
 42   Run 39 with the ten clamp   patch   -0.388      -4.735      0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
      selects into spare flops
-===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ============================
+===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
 netlist of a run is named by the start of its SHA-256. Runs 1 to 4 stopped after placement, with

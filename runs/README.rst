@@ -77,8 +77,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      clocks delayed at the tree
 38   Run 34's routes, the        eco     0.129       0.000       0.086      none      0       2.778  n/a                 303,683, 10.9%  0.129         ``spare_cells.rst``
      change sizing first
-39   Release 1.3, run 38 and     GDS     0.146       0.000       0.086      none      0       2.778  61.0 / 61.6 / 59.6  303,727, 10.9%  0.147         ``spare_cells.rst``
-     long constant nets buffered
+39   Release 1.3, run 38 with    GDS     0.146       0.000       0.086      none      0       2.778  61.0 / 61.6 / 59.6  303,727, 10.9%  0.147         ``spare_cells.rst``
+     buffered constant nets
 40   Release 1.4 patch on run    patch   -3.347      -11.609     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
      39, same-cycle RTL
 41   Run 40 with the saturation  patch   -3.394      -16.613     0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``

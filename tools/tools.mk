@@ -45,6 +45,22 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN_JSON) FORCE
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,main,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
+# Synthesis of release 1.4's added logic on its own
+# The all-layer change places these cells beside the registers that they read.
+ECO_LOGIC_SOURCE = eco/taps_saturated_logic.sv
+ECO_LOGIC_SDC = constraints/taps_saturated_logic.sdc
+ECO_LOGIC_DIR = build/eco/logic
+ECO_LOGIC_NETLIST = $(ECO_LOGIC_DIR)/taps_saturated_logic.v
+
+$(ECO_LOGIC_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_LOGIC_SOURCE) $(ECO_LOGIC_SDC) tools/synth_logic.tcl; echo "$(SYNTH_VERSION)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: added logic's inputs changed"; fi
+
+$(ECO_LOGIC_NETLIST): $(ECO_LOGIC_DIR)/inputs.sha256
+	set -o pipefail; gatesyn --run-record $(@D)/run.json tools/synth_logic.tcl taps_saturated_logic $(@D) \
+	  $(ECO_LOGIC_SDC) $(ECO_LOGIC_SOURCE) 2>&1 | tee $(@D)/synth.log
+
 # Place and route
 PNR_TOOL = laypnr
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)

@@ -117,7 +117,8 @@ ci-early: place
 CI_ECO_CHECKS = check-spares equiv-final
 
 ci-eco:
-	@status=0; $(MAKE) --no-print-directory eco-signoff-bench || status=1; \
+	@status=0; $(MAKE) --no-print-directory eco-synth || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-bench || status=1; \
 	$(MAKE) --no-print-directory ci-eco-synth || status=1; \
 	exit $$status
 
@@ -176,11 +177,11 @@ own-checks:
 # Own checks on the patched layout
 # The stages up to the base's final layout are the base's, and only the final layout is the
 # patched one. The four-state run takes the patched RTL, the spare check the spare cells that the
-# edits name as used, and the final-netlist equivalence the patched RTL's synthesis, with each used
+# change takes, and the final-netlist equivalence the patched RTL's synthesis, with each used
 # spare flop paired with its register by ECO_SPARE_MAP. The layout picture shows release 1.3 and
 # is judged by the base's checks.
 .PHONY: own-checks-eco
-ECO_SPARE_MAP ?= eco/taps_saturated.map
+ECO_SPARE_MAP ?= $(ECO_FINAL_DIR)/spares.map
 ECO_OWN_CHECKS = $(patsubst check-fourstate,check-fourstate-eco,$(filter-out check-picture,$(OWN_CHECKS))) \
   equiv-final
 

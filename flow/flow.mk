@@ -164,6 +164,23 @@ patch-derive-check: $(PATCH_DERIVE_BASE) $(PATCH_DERIVE_PATCHED)
 	  --lef $(SC_LEF) --spare-prefix $(SPARE_PREFIX) --check $(PATCH_DERIVE_EDITS) --map $(PATCH_DERIVE_MAP) \
 	  --out $(PATCH_DERIVE_DIR)/check 2>&1 | tee $(PATCH_DERIVE_DIR)/check.log
 
+# Staged bound detection of release 1.4 on spare modules
+# The script writes the edit file and the spare flop map, the base nets that it taps and the spares
+# within reach of each part; the tap report then gives those nets' slack and load on the base's
+# extraction. Without the patched netlist the map names the RTL registers only.
+PATCH_STAGES_PATCHED ?= $(PATCH_DERIVE_PATCHED)
+
+.PHONY: patch-stages
+
+patch-stages:
+	@mkdir -p $(PATCH_DERIVE_DIR)
+	set -o pipefail; $(PYTHON) flow/patch_stages.py --final $(PATCH_BASE)/$(DESIGN_NAME).v \
+	  --final-def $(PATCH_BASE)/$(DESIGN_NAME).def --liberty $(SLOW_LIB_FILES) --lef $(SC_LEF) \
+	  --spare-prefix $(SPARE_PREFIX) --net-prefix $(PATCH_DERIVE_NETS) $(if $(PATCH_STAGES_PATCHED),--patched $(PATCH_STAGES_PATCHED)) \
+	  --edits $(PATCH_DERIVE_EDITS) --map $(PATCH_DERIVE_MAP) --taps $(PATCH_DERIVE_DIR)/taps.txt \
+	  --report $(PATCH_DERIVE_DIR)/stages.rpt 2>&1 | tee $(PATCH_DERIVE_DIR)/stages.log
+	$(MAKE) --no-print-directory patch-taps PATCH_TAP_NETS=$(PATCH_DERIVE_DIR)/taps.txt PATCH_DIR=$(PATCH_DERIVE_DIR)
+
 # Metal-only patch of a routed layout
 # PATCH_EDITS names the edit file and PATCH_BASE the stage folder whose DEF the patch starts from.
 # The check of the patched DEF and its comparison with the base run after the splice, and any
@@ -195,12 +212,13 @@ patch-taps:
 	  PATCH_TAP_NETS=$(PATCH_TAP_NETS) $(PNR) flow/patch_taps.tcl 2>&1 | tee $(PATCH_DIR)/taps/taps.log
 
 # Release 1.4 patch stage
-# The stage copies the base's final DEF, checks the copy's digest against release 1.3's, patches it
-# with ECO_EDITS and writes the patched layout's views into build/eco/flow/final. ECO_BASE_FLOW
+# The stage copies the base's final views, checks the DEF's digest against release 1.3's, adds
+# release 1.4's logic and writes the patched layout's views into build/eco/flow/final. ECO_BASE_FLOW
 # names the flow folder of the base. In its default, the flow's own, make builds the base first;
 # any other folder is only read, so that a base built in another checkout can be patched.
 ECO_BASE_FLOW ?= $(FLOW_DIR)
 ECO_FLOW_DIR = build/eco/flow
+ECO_PATCH_DIR = $(ECO_FLOW_DIR)/patch
 ECO_FINAL_DIR = $(ECO_FLOW_DIR)/final
 ECO_SPARES_USED = $(ECO_FINAL_DIR)/spares_used.txt
 ECO_BASE_BUILD = $(if $(filter $(FLOW_DIR),$(ECO_BASE_FLOW)),$(FLOW_DIR)/final/$(DESIGN_NAME).gds)
@@ -209,9 +227,10 @@ ECO_BASE_BUILD = $(if $(filter $(FLOW_DIR),$(ECO_BASE_FLOW)),$(FLOW_DIR)/final/$
 
 eco-final: $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds $(ECO_SPARES_USED)
 
-# Base DEF, checked against release 1.3
-# The copy is made on every call, because the base may have been rebuilt, and its digest goes into
-# the patch's input hash.
+# Base views, checked against release 1.3
+# The copy is made on every call, because the base may have been rebuilt, and the DEF's digest
+# goes into the patch's input hash. The patch stage checks again that the database it reads
+# writes the same DEF.
 $(ECO_FLOW_DIR)/base/inputs.sha: $(ECO_BASE_BUILD) FORCE
 	@mkdir -p $(@D)
 	@test -f $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).def || \
@@ -226,37 +245,45 @@ $(ECO_FLOW_DIR)/base/inputs.sha: $(ECO_BASE_BUILD) FORCE
 	  echo "patch stage: FAIL, the base DEF is not release 1.3's final DEF"; exit 1; fi; \
 	if cmp -s $(@D)/$(DESIGN_NAME).def.new $(@D)/$(DESIGN_NAME).def; then rm $(@D)/$(DESIGN_NAME).def.new; \
 	else mv $(@D)/$(DESIGN_NAME).def.new $(@D)/$(DESIGN_NAME).def; fi; \
+	for view in final/$(FLOW_DB) final/$(DESIGN_NAME).v eco_2/$(DESIGN_NAME).spef; do \
+	  cmp -s $(ECO_BASE_FLOW)/$$view $(@D)/$$(basename $$view) || cp $(ECO_BASE_FLOW)/$$view $(@D)/ || exit 1; done; \
 	echo "$$actual  $(DESIGN_NAME).def" > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "patch stage: base changed"; fi
 
 # Patch
-# patch-route stops on a refused edit, a routing, antenna or wiring fault, negative slack, or a
-# difference from the base that the edits do not give.
-$(ECO_FLOW_DIR)/patch/inputs.sha: $(ECO_FLOW_DIR)/base/inputs.sha FORCE
-	@test -f "$(ECO_EDITS)" || { echo "patch stage: FAIL, no edit file $(ECO_EDITS)"; exit 1; }
-	$(call stage_inputs,$(ECO_FLOW_DIR)/base/inputs.sha $(ECO_EDITS) $(KIT_VIEWS) flow/patch_route.tcl \
-	  flow/patch_splice.py flow/patch_check.tcl checks/def_patch_compare.py flow/corners.tcl \
-	  flow/timing_report.tcl flow/spef_scale.py $(PATCH_CHECK_HOOK) $(SDC_FILE) \
-	  $(wildcard $(dir $(SDC_FILE))*.tcl) $(RCX_RULES) $(PATCH_PENDING),$(DESIGN_VARS) $(PATCH_VARS))
+# The added logic, synthesized on its own, is placed beside the registers that it reads with every
+# cell of release 1.3 locked, its two registers take spare flops, and its nets and the nets that it
+# taps are routed again. The stage stops on a shifted cell, a router or antenna fault, or negative
+# slack.
+$(ECO_PATCH_DIR)/inputs.sha: $(ECO_FLOW_DIR)/base/inputs.sha $(ECO_LOGIC_NETLIST) $(ECO_SYNTH_NETLIST) FORCE
+	$(call stage_inputs,$(ECO_FLOW_DIR)/base/inputs.sha $(ECO_LOGIC_NETLIST) $(ECO_SYNTH_NETLIST) $(KIT_VIEWS) \
+	  flow/patch_cells.py flow/patch_cells.tcl flow/patch_derive.py flow/gate_netlist.py flow/corners.tcl \
+	  flow/timing_report.tcl flow/spef_scale.py $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) \
+	  $(RCX_RULES),$(DESIGN_VARS) $(PATCH_VARS))
 
-$(ECO_FLOW_DIR)/patch/compare.txt: $(ECO_FLOW_DIR)/patch/inputs.sha
-	@rm -f $(@D)/$(DESIGN_NAME).def $(@D)/routed.def $(@D)/$(DESIGN_NAME).spef $@
-	@echo "patch stage: patching the base with $(ECO_EDITS)"
-	$(MAKE) --no-print-directory patch-route PATCH_EDITS=$(ECO_EDITS) PATCH_BASE=$(ECO_FLOW_DIR)/base \
-	  PATCH_DIR=$(@D)
+$(ECO_PATCH_DIR)/$(FLOW_DB): $(ECO_PATCH_DIR)/inputs.sha
+	@rm -f $(@D)/$(DESIGN_NAME).def $(@D)/$(DESIGN_NAME).spef $@
+	set -o pipefail; $(PYTHON) flow/patch_cells.py --final $(ECO_FLOW_DIR)/base/$(DESIGN_NAME).v \
+	  --final-def $(ECO_FLOW_DIR)/base/$(DESIGN_NAME).def --logic $(ECO_LOGIC_NETLIST) \
+	  --patched $(ECO_SYNTH_NETLIST) --liberty $(SLOW_LIB_FILES) --lef $(SC_LEF) \
+	  --spare-prefix $(SPARE_PREFIX) --edits $(@D)/edits.tcl --map $(@D)/spares.map --taps $(@D)/taps.txt \
+	  --report $(@D)/cells.rpt 2>&1 | tee $(@D)/cells.log
+	set -o pipefail; STAGE_DIR=$(@D) INPUT_DB=$(ECO_FLOW_DIR)/base/$(FLOW_DB) \
+	  PATCH_SPEF=$(ECO_FLOW_DIR)/base/$(DESIGN_NAME).spef PATCH_CELLS_EDITS=$(@D)/edits.tcl \
+	  ECO_BASE_DEF_SHA256=$(ECO_BASE_DEF_SHA256) $(PNR) flow/patch_cells.tcl 2>&1 | tee $(@D)/patch.log
 
 # Final views of the patched layout
-# The DEF is the patched DEF as compared with the base. The database, netlist and GDS are made
-# from it, and the extraction is the patch check's.
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_FLOW_DIR)/patch/inputs.sha FORCE
-	$(call stage_inputs,$(ECO_FLOW_DIR)/patch/inputs.sha flow/patch_final.tcl flow/merge_gds.py $(KIT_GDS) \
+# The DEF is the patch stage's. The database, netlist and GDS are made from it, and the extraction
+# is the patch stage's.
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_PATCH_DIR)/inputs.sha FORCE
+	$(call stage_inputs,$(ECO_PATCH_DIR)/inputs.sha flow/patch_final.tcl flow/merge_gds.py $(KIT_GDS) \
 	  $(KIT_LAYER_MAP),$(DESIGN_VARS) $(FINAL_VARS))
 
-$(ECO_FINAL_DIR)/$(FLOW_DB): $(ECO_FINAL_DIR)/inputs.sha $(ECO_FLOW_DIR)/patch/compare.txt
+$(ECO_FINAL_DIR)/$(FLOW_DB): $(ECO_FINAL_DIR)/inputs.sha $(ECO_PATCH_DIR)/$(FLOW_DB)
 	@echo "flow: patched final stage in $(@D)"
-	cp $(ECO_FLOW_DIR)/patch/$(DESIGN_NAME).def $(ECO_FLOW_DIR)/patch/$(DESIGN_NAME).spef $(@D)/
+	cp $(ECO_PATCH_DIR)/$(DESIGN_NAME).def $(ECO_PATCH_DIR)/$(DESIGN_NAME).spef $(ECO_PATCH_DIR)/spares.map $(@D)/
 	echo "wrote $(@D)/$(DESIGN_NAME).def sha256=$$(sha256sum < $(@D)/$(DESIGN_NAME).def | cut -d' ' -f1)" \
-	  "copied from $(ECO_FLOW_DIR)/patch" > $(@D)/final.log
+	  "copied from $(ECO_PATCH_DIR)" > $(@D)/final.log
 	set -o pipefail; STAGE_DIR=$(@D) PATCHED_DEF=$(@D)/$(DESIGN_NAME).def $(PNR) flow/patch_final.tcl 2>&1 \
 	  | tee -a $(@D)/final.log
 
@@ -265,10 +292,10 @@ $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds: $(ECO_FINAL_DIR)/$(FLOW_DB)
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(KIT_GDS) --map $(KIT_LAYER_MAP) \
 	  --top $(DESIGN_NAME) --out $@ 2>&1 | tee $(@D)/merge.log
 
-# Spare cells that the edits take, for the spare check
+# Spare cells that the change takes, for the spare check
 $(ECO_SPARES_USED): $(ECO_FINAL_DIR)/$(FLOW_DB)
-	awk '($$1 == "connect" || $$1 == "disconnect") && index($$2, "$(SPARE_PREFIX)") == 1 { print $$2 }' \
-	  $(ECO_EDITS) | sort -u > $@
+	awk '$$1 == "patch_move" { gsub(/[{}]/, "", $$2); if (index($$2, "$(SPARE_PREFIX)") == 1) print $$2 }' \
+	  $(ECO_PATCH_DIR)/edits.tcl | sort -u > $@
 	@echo "patch stage: $$(wc -l < $@) spare cells used"
 
 # Layout picture

@@ -223,10 +223,9 @@ PATCH_VARS = PATCH_ROUTING_LAYERS PATCH_HELD_LAYERS PATCH_SCAN_PINS PATCH_CHECK_
   SCAN_OUT FILL_CELLS RCX_RULES SDC_FILE ECO_LATE_CAP_SCALE ECO_EARLY_CAP_SCALE
 
 # Release 1.4 patch
-# The edit file names cells, pins and nets of release 1.3's final layout, so the patch starts only
+# The change names cells, pins and nets of release 1.3's final layout, so the patch starts only
 # from a final DEF with the digest that release 1.3 recorded.
 ECO_BASE_DEF_SHA256 = f6f7fbb36d79317905f9716397ef257a7ab17c88e96e6eb5b13841154bf7a93d
-ECO_EDITS ?= eco/taps_saturated.edits
 
 # Final views
 export KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

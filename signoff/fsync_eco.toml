@@ -12,22 +12,19 @@ synth = "build/eco/synth/fsync.v"
 def = "build/eco/flow/final/fsync.def"
 gds = "build/eco/flow/final/fsync.gds"
 
-# Metal-only change on release 1.3
+# All-layer change on release 1.3
 # The start is the copy of release 1.3's final DEF that the patch stage checked against that
-# release's digest. Metal5, TopMetal1 and the vias to them carry the power grid, and TopMetal2 is
-# the chip's, so the change keeps their masks.
+# release's digest. The change adds its logic beside the registers that it reads and routes the
+# nets of the added cells and of the pins that they tap again, on Metal1 to Metal5. Every cell of
+# release 1.3 stays in its place, clock buffers, clock gates, flops, spare cells, macros and taps
+# among them. TopMetal1 and its vias carry the power grid and TopMetal2 is the chip's, so their
+# masks stay as they are.
 [frozen]
 start = "build/eco/flow/base/fsync.def"
-keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+keep = ["placement", "clock_tree", "pins", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["FILLER_*"]
+reason = "the fill cells are taken out and placed again around the added cells"
 
 [[goal]]
 figure = "cells_moved"

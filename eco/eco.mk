@@ -17,7 +17,7 @@ ECO_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.split()[0].rem
 # The patch adds its new frames at the end of this run, because the bench may hold 12 runs at most
 ECO_GROWN_RUNS = full_scale
 
-.PHONY: eco-patch eco-bench-sim eco-signoff-bench eco-mutants eco-coverage check-fourstate-eco
+.PHONY: eco-patch eco-bench-sim eco-signoff-bench eco-mutants eco-coverage check-fourstate-eco measure-gaps
 
 eco-patch: $(ECO_DESIGN) $(ECO_DIR)/cases.done
 
@@ -76,3 +76,10 @@ eco-coverage: eco-patch
 # lists the patched files
 check-fourstate-eco: eco-patch
 	FOURSTATE_DIR=$(CURDIR)/$(ECO_DIR)/checks/fourstate $(ECO_SRC)/tools/fourstate.sh
+
+# Edges from the last write of x and of a tap correction to the registers that take the flag, on
+# release 1.3's RTL and bench, or on another design file given as GAPS_DESIGN
+GAPS_DESIGN ?= $(DESIGN_JSON)
+
+measure-gaps:
+	$(ECO_PYTHON) tests/gaps/measure_gaps.py --design $(GAPS_DESIGN) --out build/gaps

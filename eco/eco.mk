@@ -6,6 +6,7 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_SIGNOFF_CONFIG = signoff/fsync_eco.toml
 ECO_PYTHON ?= python3
+ECO_SIGNOFF_JOBS ?= 4
 
 # Base files that the copy holds: what the patch touches and what the bench, the case generator
 # and the four-state check read beside it
@@ -17,7 +18,8 @@ ECO_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.split()[0].rem
 # The patch adds its new frames at the end of this run, because the bench may hold 12 runs at most
 ECO_GROWN_RUNS = full_scale
 
-.PHONY: eco-patch eco-bench-sim eco-signoff-bench eco-mutants eco-coverage check-fourstate-eco measure-gaps
+.PHONY: eco-patch eco-bench-sim eco-signoff-bench eco-mutants eco-coverage check-fourstate-eco measure-gaps \
+  measure-gaps-eco
 
 eco-patch: $(ECO_DESIGN) $(ECO_DIR)/cases.done
 
@@ -64,13 +66,13 @@ eco-bench-sim: eco-patch
 
 # The patched bench in the sign-off, as CI runs it on the base
 eco-signoff-bench: eco-patch
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-eco-bench
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-eco-bench
 
 eco-mutants: eco-patch
-	signoff run $(ECO_SIGNOFF_CONFIG) --only mutants --out build/signoff-eco-mutants
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --only mutants --out build/signoff-eco-mutants
 
 eco-coverage: eco-patch
-	signoff run $(ECO_SIGNOFF_CONFIG) --only coverage --out build/signoff-eco-coverage
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --only coverage --out build/signoff-eco-coverage
 
 # Four-state check on the patched RTL: the base script runs from the copy, whose design file
 # lists the patched files
@@ -83,3 +85,7 @@ GAPS_DESIGN ?= $(DESIGN_JSON)
 
 measure-gaps:
 	$(ECO_PYTHON) tests/gaps/measure_gaps.py --design $(GAPS_DESIGN) --out build/gaps
+
+# The same on the patched copy, with the edges from each hit to the registers that take the flag
+measure-gaps-eco: eco-patch
+	$(ECO_PYTHON) tests/gaps/measure_gaps.py --design $(ECO_DESIGN) --out build/gaps-eco --flag

@@ -356,7 +356,7 @@ index 827603e..ffa3ef1 100644
          OP_EXPECT_RESULTS: begin
            results_expected = int'(argument);
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index abf2d58..a365fd8 100644
+index abf2d58..71bfe2e 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -12,7 +12,7 @@ import sys
@@ -376,7 +376,7 @@ index abf2d58..a365fd8 100644
  
  READY_LOW = 0
  READY_HIGH = 1
-@@ -1021,6 +1022,495 @@ def run_full_scale(case):
+@@ -1021,6 +1022,516 @@ def run_full_scale(case):
      case.wait_results(6)
      case.expect_results(6)
      case.step()
@@ -642,12 +642,12 @@ index abf2d58..a365fd8 100644
 +    return min(found)[1]
 +
 +
-+def pulse_window(case, samples, step_sample=(0, 0)):
++def pulse_window(case, samples, step_sample=(0, 0), step_index=STEP_SAMPLE):
 +    """A frame with the 16 samples that form b and the step sample, and noise elsewhere, which the
 +    estimate reads nowhere."""
 +    window = noise(case.random, 320, 300)
 +    window[PULSE_START:PULSE_START + 16] = samples
-+    window[STEP_SAMPLE] = step_sample
++    window[step_index] = step_sample
 +    return window
 +
 +
@@ -679,16 +679,16 @@ index abf2d58..a365fd8 100644
 +    base = [(case.random.randint(-60000, 60000), case.random.randint(-60000, 60000)) for _ in range(16)]
 +    samples = [pulse_sample(0, *entry) for entry in base]
 +
-+    # b stands exactly at +131,071 in the real part of entry 7, then at -131,072 in the imaginary part
-+    # of entry 15, then one LSB inside both, with no other bound. The negative Gram matrix ends the
++    # b stands exactly at +131,071 in the real part of entry 0, the first loaded, then at -131,072 in
++    # the imaginary part of entry 15, the last, then one LSB inside both, with no other bound. The negative Gram matrix ends the
 +    # solve at x = 0, and no step is taken.
 +    case.control({"MAX_ITER": 1, "THRESH": 1, "B_SHIFT": PULSE_SHIFT, "GN_STEPS": 0, "GN_FLOOR": 1,
 +                  "GRID_STEP": grid_step})
 +    case.hypotheses([(3, 0)])
 +    b_windows = []
-+    for label, targets, flag in (("b exactly at +131071 in the real part", {7: (0, LIMIT)}, True),
-+                                 ("b exactly at -131072 in the imaginary part", {15: (1, -LIMIT - 1)}, True),
-+                                 ("b one LSB inside both bounds", {7: (0, LIMIT - 1), 15: (1, -LIMIT)}, False)):
++    for label, targets, flag in (("first b exactly at +131071 in the real part", {0: (0, LIMIT)}, True),
++                                 ("last b exactly at -131072 in the imaginary part", {15: (1, -LIMIT - 1)}, True),
++                                 ("b one LSB inside both bounds", {0: (0, LIMIT - 1), 15: (1, -LIMIT)}, False)):
 +        chosen = list(samples)
 +        for index, (part, value) in targets.items():
 +            chosen[index] = pulse_sample(part, value, 0)
@@ -707,92 +707,113 @@ index abf2d58..a365fd8 100644
 +        b_windows.append(window)
 +
 +    # x'[15] of the best solve, its last x, stands exactly at +131,071 in the real part, then at
-+    # -131,072 in the imaginary part, then one LSB inside each. The Gram matrix is 29,789 on the
-+    # diagonal, so one iteration gives x = alpha b with alpha about 1.1, and b[15] is searched.
++    # -131,072 in the imaginary part, then one LSB inside each, and x'[0], its first x, stands at
++    # +131,071 in the imaginary part. The Gram matrix is 29,789 on the diagonal, so one iteration
++    # gives x = alpha b with alpha about 1.1, and b of that entry is searched.
 +    case.hypotheses([(7, 0)])
 +
-+    # The other part of b[15] moves alpha, so that every x[15] can be found
-+    def last_x_window(part, value):
++    # The other part of the entry moves alpha, so that every x can be found
++    def x_window(entry, part, value):
 +        for other in range(5000, 15000, 1000):
 +            for offset in range(30):
-+                chosen = samples[:15] + [pulse_sample(part, round(value / 1.1) + (-1) ** offset * (offset // 2),
-+                                                      other if part == 0 else -other)]
++                chosen = list(samples)
++                chosen[entry] = pulse_sample(part, round(value / 1.1) + (-1) ** offset * (offset // 2),
++                                             other if part == 0 else -other)
 +                trace = []
 +                estimator.solve(gram, entries_of(chosen), 1, 1, trace)
-+                if trace[-1]["x_sums"][15][part] == value:
++                if trace[-1]["x_sums"][entry][part] == value:
 +                    return pulse_window(case, chosen)
-+        require(False, f"full_scale: no b[15] puts x[15] at {value}")
++        require(False, f"full_scale: no b[{entry}] puts x[{entry}] at {value}")
 +
 +    x_windows = []
-+    for label, part, value, flag in (("last x exactly at +131071 in the real part", 0, LIMIT, True),
-+                                     ("last x exactly at -131072 in the imaginary part", 1, -LIMIT - 1, True),
-+                                     ("last x one LSB inside +131071", 0, LIMIT - 1, False),
-+                                     ("last x one LSB inside -131072", 1, -LIMIT, False)):
-+        window = last_x_window(part, value)
++    for label, entry, part, value, flag in (("last x exactly at +131071 in the real part", 15, 0, LIMIT, True),
++                                            ("last x exactly at -131072 in the imaginary part", 15, 1, -LIMIT - 1, True),
++                                            ("last x one LSB inside +131071", 15, 0, LIMIT - 1, False),
++                                            ("last x one LSB inside -131072", 15, 1, -LIMIT, False),
++                                            ("first x exactly at +131071 in the imaginary part", 0, 1, LIMIT, True)):
++        window = x_window(entry, part, value)
 +        case.step()
 +        case.frame(window, tail=40)
 +        results += 1
 +        _, outcome, places = expect_taps_saturated(case, label, flag, results)
 +        _, trace = window_trace(case.model.windows[-1])
 +        solved = hypothesis_of(trace, 0)
-+        require(solved["result"]["iterations"] == 1 and solved["iterations"][-1]["x_sums"][15][part] == value,
-+                f"full_scale: {label}: x[15] is {solved['iterations'][-1]['x_sums'][15]}")
++        require(solved["result"]["iterations"] == 1 and solved["iterations"][-1]["x_sums"][entry][part] == value,
++                f"full_scale: {label}: x[{entry}] is {solved['iterations'][-1]['x_sums'][entry]}")
 +        if flag:
-+            require(only(places, "x", 15, part, value, iteration=0), f"full_scale: {label}: bounds {describe(places)}")
++            require(only(places, "x", entry, part, value, iteration=0),
++                    f"full_scale: {label}: bounds {describe(places)}")
 +        else:
 +            require(not places, f"full_scale: {label}: bounds {describe(places)}")
 +        x_windows.append(window)
 +
 +    # The last tap correction, of x[15], stands exactly at +131,071 in the real part, then at
-+    # -131,072 in the imaginary part, then one LSB inside each. x[15] is set about 10,000 inside the
-+    # bound, the changes that move it exactly onto the target follow from z[15], and the step sample
-+    # gives N for one of them: E' does not depend on that sample, and N is linear in it.
++    # -131,072 in the imaginary part, then one LSB inside each. The tap is set about 10,000 inside
++    # the bound, the changes that move it exactly onto the target follow from its z, and the step
++    # sample gives N for one of them: E' does not depend on that sample, and N is linear in it.
 +    case.control({"GN_STEPS": 1})
 +
-+    def correction_window(part, value):
++    def correction_window(entry, part, value, step_index, grid):
 +        other = 5000 if part == 0 else -5000
-+        for offset in range(40):
-+            chosen = samples[:15] + [pulse_sample(part, (1 if value > 0 else -1) * 110000 + (-1) ** offset * (offset // 2),
-+                                                  other)]
-+            _, trace = trial_trace(case, pulse_window(case, chosen))
++
++        # Place the tap so that a step near the one that the window takes of itself, at most 2,900,
++        # moves it onto the target from inside the bound
++        chosen = list(samples)
++        chosen[entry] = pulse_sample(part, 110000 if value > 0 else -110000, other)
++        first = trial_trace(case, pulse_window(case, chosen, step_index=step_index))[1][-1]["gauss_newton"][0]
++        z = first["solution"]["x"][entry][part]
++        direction = -1 if (z > 0) == (value > 0) else 1
++        change = direction * (min(abs(first["change"]), 2900) if first["change"] * direction > 0 else 100)
++        middle = round((value + z * change / (1 << estimator.DELAY_FRACTION)) / 1.1)
++        for offset in range(120):
++            chosen[entry] = pulse_sample(part, middle + (-1) ** offset * (offset // 2), other)
++            _, trace = trial_trace(case, pulse_window(case, chosen, step_index=step_index))
 +            first = trace[-1]["gauss_newton"][0]
-+            x = hypothesis_of(trace, 0)["result"]["x"][15][part]
-+            z = first["solution"]["x"][15][part]
-+            changes = [change for change in range(-1000, 1001)
++            x = hypothesis_of(trace, 0)["result"]["x"][entry][part]
++            z = first["solution"]["x"][entry][part]
++            changes = [change for change in range(-3000, 3001)
 +                       if round_shift(x * (1 << estimator.DELAY_FRACTION) - z * change, estimator.DELAY_FRACTION) == value]
 +            if not changes:
 +                continue
-+            slope = [trial_trace(case, pulse_window(case, chosen, step_sample))[1][-1]["gauss_newton"][0]["numerator"]
-+                     - first["numerator"] for step_sample in ((1, 0), (0, 1))]
++            slope = [trial_trace(case, pulse_window(case, chosen, step_sample, step_index))[1][-1]["gauss_newton"][0]
++                     ["numerator"] - first["numerator"] for step_sample in ((1, 0), (0, 1))]
 +
 +            # The part of the step sample with the larger weight in N sets it coarsely
 +            coarse_part = 0 if abs(slope[0]) >= abs(slope[1]) else 1
 +            for change in changes:
 +                numerator = -change * first["remaining"] // (1 << estimator.DELAY_FRACTION)
-+                middle = round((numerator - first["numerator"]) / slope[coarse_part])
-+                for coarse in range(max(middle - 2, -32768), min(middle + 3, 32768)):
++                center = round((numerator - first["numerator"]) / slope[coarse_part])
++                for coarse in range(max(center - 2, -32768), min(center + 3, 32768)):
 +                    for fine in range(-300, 301):
 +                        total = first["numerator"] + coarse * slope[coarse_part] + fine * slope[1 - coarse_part]
-+                        if estimator.gauss_newton_step(total, first["remaining"], grid_step) == (change, False):
++                        if estimator.gauss_newton_step(total, first["remaining"], grid) == (change, False):
 +                            step_sample = (coarse, fine) if coarse_part == 0 else (fine, coarse)
-+                            return pulse_window(case, chosen, step_sample)
-+        require(False, f"full_scale: no step puts the correction of x[15] at {value}")
++                            return pulse_window(case, chosen, step_sample, step_index)
++        require(False, f"full_scale: no step puts the correction of x[{entry}] at {value}")
 +
 +    for label, part, value, flag in (("last correction exactly at +131071 in the real part", 0, LIMIT, True),
 +                                     ("last correction exactly at -131072 in the imaginary part", 1, -LIMIT - 1, True),
 +                                     ("last correction one LSB inside +131071", 0, LIMIT - 1, False),
-+                                     ("last correction one LSB inside -131072", 1, -LIMIT, False)):
-+        window = correction_window(part, value)
++                                     ("last correction one LSB inside -131072", 1, -LIMIT, False),
++                                     ("first correction exactly at +131071 in the real part", 0, LIMIT, True)):
++        # The first correction, of x[0], needs a z[0] that is not 0, so antenna B's pulse moves to
++        # reference sample 1, where D reaches e[0]. The step sample is then e[9], whose weight in N
++        # is small, so the grid step of 2 samples lets the window's own step stand unclamped.
++        entry, step_index = (15, STEP_SAMPLE) if label.startswith("last") else (0, PULSE_START + 9)
++        case.hypotheses([(7, 0 if entry else fixed_delay(-7))])
++        grid = grid_step if entry else fixed_delay(2)
++        case.control({"GRID_STEP": grid})
++        window = correction_window(entry, part, value, step_index, grid)
 +        case.step()
 +        case.frame(window, tail=40)
 +        results += 1
 +        _, outcome, places = expect_taps_saturated(case, label, flag, results)
 +        _, trace = window_trace(case.model.windows[-1])
 +        step = trace[-1]["gauss_newton"][0]
-+        require(outcome["gn_steps"] == 1 and not step["clamped"] and step["correction_sums"][15][part] == value,
-+                f"full_scale: {label}: the correction of x[15] is {step['correction_sums'][15]}")
++        require(outcome["gn_steps"] == 1 and not step["clamped"] and step["correction_sums"][entry][part] == value,
++                f"full_scale: {label}: the correction of x[{entry}] is {step['correction_sums'][entry]}")
 +        if flag:
-+            require(only(places, "correction", 15, part, value, iteration=0),
++            require(only(places, "correction", entry, part, value, iteration=0),
 +                    f"full_scale: {label}: bounds {describe(places)}")
 +        else:
 +            require(not places, f"full_scale: {label}: bounds {describe(places)}")

@@ -5,6 +5,8 @@ module flag_probe (
   input logic       sample_rst_n,
   input logic [3:0] state,
   input logic       load_start,
+  input logic       load_write,
+  input logic       solution_write,
   input logic       load_at_bound,
   input logic       solution_at_bound,
   input logic       solve_saturated,
@@ -21,6 +23,8 @@ module flag_probe (
   bit     in_sample_reset;
   logic [3:0] last_state;
   logic       last_flag;
+  int         clear_meets;
+  int         start_meets;
 
   initial begin
     edge_count = 0;
@@ -28,6 +32,8 @@ module flag_probe (
     correction_hit_edge = -1;
     in_reset = 1'b0;
     in_sample_reset = 1'b0;
+    clear_meets = 0;
+    start_meets = 0;
   end
 
   // Sample every signal as it stood before the edge
@@ -59,6 +65,12 @@ module flag_probe (
       if (correction_saturated === 1'b1)
         correction_hit_edge <= edge_count;
 
+      // Clears that meet a write of what they clear or a load of the flag
+      if (load_start === 1'b1 && (load_write === 1'b1 || solution_write === 1'b1))
+        clear_meets <= clear_meets + 1;
+      if (est_start === 1'b1 && (copy_start === 1'b1 || correction_saturated === 1'b1))
+        start_meets <= start_meets + 1;
+
       // Copy of the best solve's bound, and capture of word 0
       if (copy_start === 1'b1 && solve_hit_edge >= 0)
         $display("FLAG copy at edge %0d: last hit of b or x at %0d (+%0d), solve_saturated %b",
@@ -68,6 +80,10 @@ module flag_probe (
                  edge_count, correction_hit_edge, edge_count - correction_hit_edge, flag);
     end
   end
+
+  final
+    $display("FLAG meets: load_start with a write of b or x in %0d cycles, est_start with a copy or a correction in %0d",
+             clear_meets, start_meets);
 endmodule
 
 bind estimator_core flag_probe u_flag_probe (
@@ -76,6 +92,8 @@ bind estimator_core flag_probe u_flag_probe (
   .sample_rst_n        (fsync_tb.sample_rst_n),
   .state               (u_sequencer.state),
   .load_start          (u_sequencer.load_start),
+  .load_write          (u_update_unit.load_write),
+  .solution_write      (u_update_unit.sweep_valid[5]),
   .load_at_bound       (u_update_unit.load_at_bound),
   .solution_at_bound   (u_update_unit.solution_at_bound),
   .solve_saturated     (u_update_unit.solve_saturated),

@@ -44,6 +44,8 @@ copy_pattern = re.compile(r"^FLAG copy at edge \d+: last hit of b or x at \d+ \(
 capture_pattern = re.compile(r"^FLAG capture at edge \d+: last correction hit at \d+ \(\+(\d+)\), flags\[9\] ([01x])")
 reset_pattern = re.compile(r"^FLAG core reset at edge (\d+): sequencer state (\w+) and flags\[9\] ([01x]) before it, "
                            r"solve_saturated ([01x])")
+meets_pattern = re.compile(r"^FLAG meets: load_start with a write of b or x in (\d+) cycles, est_start with a copy or a "
+                           r"correction in (\d+)")
 sample_reset_pattern = re.compile(r"^FLAG sample reset at edge (\d+): sequencer state (\w+), flags\[9\] ([01x]), "
                                   r"solve_saturated ([01x])")
 runs = [line.split()[0].removeprefix("+test=") for line in open(os.path.join(arguments.out, "sim", "runs.txt"))
@@ -54,6 +56,7 @@ copies = []
 captures = []
 resets = []
 sample_resets = []
+meets = [0, 0]
 estimates = 0
 loads = [0, 0]
 for run in runs:
@@ -78,6 +81,9 @@ for run in runs:
             captures.append((int(match.group(1)), match.group(2), run))
         elif match := reset_pattern.match(line):
             resets.append((run, int(match.group(1)), match.group(2), match.group(3), match.group(4)))
+        elif match := meets_pattern.match(line):
+            meets[0] += int(match.group(1))
+            meets[1] += int(match.group(2))
         elif match := sample_reset_pattern.match(line):
             sample_resets.append((run, int(match.group(1)), match.group(2), match.group(3), match.group(4)))
         elif match := load_pattern.match(line):
@@ -113,6 +119,8 @@ if arguments.flag:
         f"flag, captures after a correction hit: {len(captures)}, edges from the hit to the capture min "
         f"{min(captures)[0]}, with flags[9] 1 in {sum(1 for entry in captures if entry[1] == '1')}",
     ]
+    report.append(f"flag, cycles in which load_start met a write of b or x: {meets[0]}, in which est_start met a "
+                  f"copy or a correction: {meets[1]}")
     report += [f"flag, core reset in {run} at edge {edge}: sequencer state {state} and flags[9] {flag} before it, "
                 f"solve_saturated {held}" for run, edge, state, flag, held in resets]
     report += [f"flag, sample reset in {run} at edge {edge}: sequencer state {state}, flags[9] {flag}, "

@@ -551,3 +551,75 @@ and its covering runs were made on its patched layout.
      - ``fsync_eco.limits.toml`` is locked with exactly the limits and goals of
        ``fsync.limits.toml`` and included by the change's configuration.
      - ``signoff run signoff/fsync_eco.toml --only lock,design,bench`` in CI (``make ci-eco``)
+
+Release 1.4's flag on registered values
+---------------------------------------
+
+Release 1.4's first patch missed setup, so the flag was defined again on the narrowed values as
+their registers hold them (*Estimator*, section Saturation of the taps). That plan was reviewed
+against the requirements and the plan, reading only, and amended as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-9
+     - High
+     - ``load_i``, ``load_q`` and ``solution_new`` are clock-gated and keep their last value. A
+       bound left by hypothesis 4 still stands through the 541 cycles of hypothesis 5's
+       correlation, and so does a z from the last frame's step, a value from an estimate that a
+       reset abandoned, or an unreset register after power-up (X in the four-state run). A flag
+       set while a register stands at a bound then reports a best hypothesis whose own values
+       never reached one.
+     - A value counts only in the cycle after its register was written, qualified by its write
+       condition delayed by one cycle: ``load_write`` for b, ``sweep_valid[5]`` for x and
+       ``correction_written`` for a correction. A hit wins over a clear in the same cycle.
+     - ``full_scale`` frames of the patched testbench: bounds left in ``load_q`` and
+       ``solution_new`` by a hypothesis that is not the best, two back-to-back estimates, a
+       core and a sample reset while ``solve_saturated`` holds 1; ``make check-fourstate-eco``
+   * - SC-10
+     - High
+     - Release 1.3 fixes when the per-solve bit is copied and when word 0 is captured. Through
+       two register stages, a correction written at the end of cycle t reaches the flag at t + 2,
+       and if the header is captured at t + 1 bit 9 is 0. x'[1] to x'[15] are written in the
+       sweep after the cost is final, so a copy at the cost's load can come before the last x.
+     - Both gaps were measured on release 1.3: 4 edges from the last x to the best cost's load,
+       6 to 7 to the end of the ``copy_start`` cycle, and 2 from the last correction to word 0's
+       capture. The bound tests are registered once, bit 9 takes the solve's bit at
+       ``copy_start``, and a correction sets bit 9 directly, so the last correction reaches its
+       result with no cycle to spare.
+     - ``make measure-gaps`` and ``make measure-gaps-eco``; ``full_scale`` frames whose only
+       bound is the last x of the best solve and the last correction before the header
+   * - SC-11
+     - Medium
+     - A spare module leaves about eight two-input functions once its diode, buffers and
+       inverters are set aside, and six 18-bit parts in staged terms need about 60 flops and 31
+       modules, more than the update unit's region holds.
+     - The budget is restated from the module's cell list, and the free spares within reach of
+       each tapped register are counted before the patch is written.
+     - derivation's spare count and tap report in runs/taps_saturated_stages.rst
+   * - SC-12
+     - Medium
+     - A clear driven onto a spare flop's RESET_B from the sequencer's decode clears that link of
+       a ``core_clk`` chain whenever the decode reads 1 in scan shift, and in functional mode the
+       decode can glitch with no reset crossing listed for it.
+     - RESET_B stays tied or takes the core domain's synchronized reset. Every clear goes through
+       D: the patched RTL's two new registers, ``solve_saturated`` and ``correction_written``,
+       have no reset, and ``load_start`` clears ``solve_saturated`` through its D.
+     - Scan shift simulation through the chains with the used spare flops; the sign-off's
+       crossings check on the patched layout
+   * - SC-13
+     - Medium
+     - In an all-layer change, about 250 new gates in band C make legalization shift flops,
+       clock buffers and gates. A shifted flop's clock pin leaves its wire and stays open, or,
+       rerouted, moves skew and hold with no hold repair, and a frozen table that keeps what the
+       route keeps can never fail.
+     - Clock cells, flops, gates and spares are fixed before the incremental placement, every
+       net of a new or moved cell is rerouted, the repair may fix hold on data paths, and the
+       frozen items are listed before the run, which fails if legalization would move one.
+     - frozen check of fsync_eco; count of shifted cells, if the all-layer route is taken

@@ -322,26 +322,83 @@ The history half is released when the result starts, after the last history read
 Saturation of the taps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4 the result reports ``taps_saturated`` (status bit 9) when a narrowing to 18 bits
-saturated in a value that the reported taps were formed from. Three narrowings count:
+From release 1.4 the result reports ``taps_saturated`` (status bit 9) when a value that the
+reported taps were formed from stands at a bound of the 18-bit range, +131,071 or -131,072, after
+its narrowing. Releases 1.3 and earlier report 0. Three values count, each in either part (I or Q),
+and each only in one cycle after its register was written:
 
-===============================  ==================================  ===========================
-Narrowing                        RTL (``update_unit``)               Model (``estimator.py``)
-===============================  ==================================  ===========================
-b at its load, each component    ``load_i``, ``load_q``              ``to_entry``
-x in each iteration of a solve   ``solution_new``                    ``x_new`` in ``solve``
-Tap correction x'[c]             ``round_correction``                ``correct_taps``
-===============================  ==================================  ===========================
+===============================  ===================  ================================  ======================
+Value                            Register             Counts in the cycle in which       Model (``estimator``)
+===============================  ===================  ================================  ======================
+b at its load, each entry        ``load_i``,          ``load_write`` is high             ``to_entry``
+                                 ``load_q``
+x in each iteration of a solve   ``solution_new``     ``sweep_valid[5]`` is high         ``x_new`` in ``solve``
+Tap correction x'[c]             ``best_data``        ``correction_written`` is high     ``correct_taps``
+===============================  ===================  ================================  ======================
 
-The load and the solve count for the best hypothesis only. The update unit holds a saturation
-bit from the start of each load to the end of the solve after it, and the sequencer copies it into
-the flag where it takes the hypothesis as the best, so a later hypothesis with a larger cost
-replaces it. A tap correction that saturates sets the flag. Every correction comes after every
-hypothesis's solve, so one bit holds both sources. The flag is cleared when the estimate starts.
+``load_write`` is high in the cycle in which b's entry is written to the register file, the cycle
+after the write of ``load_q``. The load writes ``load_i`` and ``load_q`` on alternate cycles of one
+unbroken run of 32 cycles, so ``load_i`` still holds the entry's real part then. ``sweep_valid[5]``
+is high in the cycle after the write of ``solution_new``, when x'[c] goes to the register file.
+``correction_written`` is ``correct_write`` delayed by one cycle, the cycle in which ``best_data``
+holds the correction. A register that merely stands at a bound does not count, because these
+registers are clock-gated or also carry copies of x, and keep a value across hypotheses, estimates
+and resets.
 
-The narrowings of r, p, Gp, the lane operands, D and the model do not count. Nor do the load of c
-and the solve of G z = c in a Gauss-Newton step, which use the same load and solve path as b and x.
-A skipped step forms no correction and so sets nothing, and with ``no_hypothesis`` the flag is 0.
+The load and the solve count for the best hypothesis only, and the corrections for the
+Gauss-Newton steps that were taken. A skipped step forms no correction and so sets nothing, and
+with ``no_hypothesis`` the flag is 0. The narrowings of r, p, Gp, the lane operands, D and the
+model do not count. Nor do the load of c and the solve of G z = c in a step, which use the same
+registers as b and x: they set the update unit's bit, but nothing copies it afterwards.
+
+The update unit holds ``solve_saturated``. It is set at the end of a cycle in which b or x counts
+at a bound, and cleared at the end of the cycle of ``load_start``, the start of the next load of b;
+a hit in that cycle wins. The sequencer loads bit 9 of its flags register from
+``solve_saturated`` in the cycle in which ``copy_start`` is high, where the best hypothesis's x is
+copied into ``best_taps``, so a later hypothesis with a larger cost replaces it. The update unit's
+``correction_saturated``, a counted correction at a bound, sets bit 9 at the end of its cycle.
+Every correction comes after the last copy, so one bit holds both sources. ``est_start`` clears
+the flags with the others; the load and the set are written after that clear, so either wins in
+the same cycle. Neither register of the update unit has a reset. A core reset clears the flags
+register, ``correction_written`` follows ``correct_write``, which the reset clears, and the value
+that ``solve_saturated`` keeps through a reset is cleared at the next load of b, before any copy.
+
+A saturation always leaves its value at a bound, so the flag is set whenever release 1.4's first
+definition, which counted the saturations at the narrowings, would set it. A value that is rounded
+exactly onto a bound without saturating sets it too, because the detector cannot tell such a tap
+from a clipped one and treats both alike.
+
+Timing of the flag
+^^^^^^^^^^^^^^^^^^
+
+The bound tests read register outputs, and their result is registered once, so the detection takes
+one cycle: a value that counts in cycle t sets ``solve_saturated`` or bit 9 at the end of cycle t.
+Release 1.3 fixes when the flag is copied and when word 0 is captured. The two gaps were measured
+on release 1.3's RTL over every testbench run (``make measure-gaps``), and the patched RTL gives the
+same figures (``make measure-gaps-eco``). Edges are counted from the edge that writes the value.
+
+======================================================  ======  ============================
+Gap                                                     Edges   Needed for the flag
+======================================================  ======  ============================
+Last write of x in a solve taken as best to the load    4       2
+of its best cost
+The same to the end of the ``copy_start`` cycle, where  6 to 7  2
+bit 9 takes ``solve_saturated``
+Last tap correction written to ``best_data`` to the     2       2
+capture of word 0 by the result packer
+======================================================  ======  ============================
+
+The last x of a solve, x'[15], is written at edge W, counts in the cycle that follows, and sets
+``solve_saturated`` at W + 1. The copy reads it at W + 6 at the earliest, so a solve's bound
+reaches the flag with four cycles to spare. b's last entry is written well before the solve. The
+last correction, of x'[15], is written to ``best_data`` at edge K, sets bit 9 at K + 1, and the
+packer captures word 0 at K + 2 from the flags of the cycle before, so the last correction reaches
+its own result with no cycle to spare. This is why the flag is taken at ``copy_start`` and not at
+the load of the best cost, and why it must not gain a register stage. In simulation every copy
+that followed a hit of b or x took ``solve_saturated`` at 1, at least 5 edges after the hit, and
+every capture that followed a hit of a correction took bit 9 at 1, one edge after it. The
+testbench frames whose only bound is the last x of the best solve or the last correction before
+the header check both paths.
 
 Result
 ------

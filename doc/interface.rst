@@ -222,13 +222,15 @@ Bit   Flag                Set when
                           in the next result
 7     ``no_hypothesis``   no hypothesis ran; taps, cost and delay are 0
 8     ``converged``       the best hypothesis's solve reached ``THRESH``
-9     ``taps_saturated``  a narrowing to 18 bits saturated in b at its load or in x
-                          during the best hypothesis's solve, or in the tap correction
-                          of a Gauss-Newton step that was taken (release 1.4 on)
+9     ``taps_saturated``  b at its load or x during the best hypothesis's solve, or a
+                          tap correction of a Gauss-Newton step that was taken, stood at
+                          +131,071 or -131,072 in either part after its narrowing to 18
+                          bits (release 1.4 on)
 ====  ==================  ==============================================================
 
-Bit 9 is 0 in releases 1.3 and earlier. *Estimator*, section Saturation of the taps, names the
-narrowings that set it. A skipped Gauss-Newton step sets nothing, and the bit is 0 with
+Bit 9 is 0 in releases 1.3 and earlier. A value that saturated and one that was rounded exactly
+onto a bound set it alike. *Estimator*, section Saturation of the taps, names the values that set
+it and when each counts. A skipped Gauss-Newton step sets nothing, and the bit is 0 with
 ``no_hypothesis``.
 
 Resets

@@ -356,7 +356,7 @@ index 827603e..ffa3ef1 100644
          OP_EXPECT_RESULTS: begin
            results_expected = int'(argument);
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index abf2d58..71bfe2e 100644
+index abf2d58..c32f45c 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -12,7 +12,7 @@ import sys
@@ -376,7 +376,7 @@ index abf2d58..71bfe2e 100644
  
  READY_LOW = 0
  READY_HIGH = 1
-@@ -1021,6 +1022,516 @@ def run_full_scale(case):
+@@ -1021,6 +1022,518 @@ def run_full_scale(case):
      case.wait_results(6)
      case.expect_results(6)
      case.step()
@@ -660,9 +660,10 @@ index abf2d58..71bfe2e 100644
 +
 +
 +def taps_at_bound_frames(case, setup, results):
-+    """Frames whose only value at a bound lands on it exactly, without saturating, in b, in the last x
-+    of the best solve and in the last tap correction, and each one LSB inside instead; a bound left
-+    behind by a hypothesis that is not the best, back-to-back estimates and a reset of each domain."""
++    """Frames whose only value at a bound lands on it exactly, without saturating, in b, in x of the
++    best solve and in a tap correction, the first or the last of each, and each one LSB inside
++    instead; bounds left behind by a hypothesis that is not the best, back-to-back estimates and a
++    reset of each domain."""
 +    gain = 29789
 +    gram = diagonal([gain] * 16)
 +    grid_step = fixed_delay(setup.grid_step)
@@ -680,8 +681,8 @@ index abf2d58..71bfe2e 100644
 +    samples = [pulse_sample(0, *entry) for entry in base]
 +
 +    # b stands exactly at +131,071 in the real part of entry 0, the first loaded, then at -131,072 in
-+    # the imaginary part of entry 15, the last, then one LSB inside both, with no other bound. The negative Gram matrix ends the
-+    # solve at x = 0, and no step is taken.
++    # the imaginary part of entry 15, the last, then one LSB inside both, with no other bound. The
++    # negative Gram matrix ends the solve at x = 0, and no step is taken.
 +    case.control({"MAX_ITER": 1, "THRESH": 1, "B_SHIFT": PULSE_SHIFT, "GN_STEPS": 0, "GN_FLOOR": 1,
 +                  "GRID_STEP": grid_step})
 +    case.hypotheses([(3, 0)])
@@ -735,7 +736,7 @@ index abf2d58..71bfe2e 100644
 +        case.step()
 +        case.frame(window, tail=40)
 +        results += 1
-+        _, outcome, places = expect_taps_saturated(case, label, flag, results)
++        _, _, places = expect_taps_saturated(case, label, flag, results)
 +        _, trace = window_trace(case.model.windows[-1])
 +        solved = hypothesis_of(trace, 0)
 +        require(solved["result"]["iterations"] == 1 and solved["iterations"][-1]["x_sums"][entry][part] == value,
@@ -748,9 +749,10 @@ index abf2d58..71bfe2e 100644
 +        x_windows.append(window)
 +
 +    # The last tap correction, of x[15], stands exactly at +131,071 in the real part, then at
-+    # -131,072 in the imaginary part, then one LSB inside each. The tap is set about 10,000 inside
-+    # the bound, the changes that move it exactly onto the target follow from its z, and the step
-+    # sample gives N for one of them: E' does not depend on that sample, and N is linear in it.
++    # -131,072 in the imaginary part, then one LSB inside each, and the first, of x[0], stands at
++    # +131,071 in the real part. The changes that move the tap exactly onto the target follow from
++    # its z, and the step sample gives N for one of them: E' does not depend on that sample, and N
++    # is linear in it.
 +    case.control({"GN_STEPS": 1})
 +
 +    def correction_window(entry, part, value, step_index, grid):

@@ -192,6 +192,17 @@ own-checks-eco:
 	  EQUIV_FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v EQUIV_FINAL_SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQUIV_FINAL_DIR=build/eco/equiv-final EQUIV_SPARE_MAP=$(ECO_SPARE_MAP)
 
+# Hand-off of release 1.4
+# The views come from the patched layout, and the spare list names the two spare flops that the
+# change takes. The constraints name the release's layout by its final DEF.
+.PHONY: handoff-eco
+ECO_HANDOFF_RUN ?= release 1.4
+ECO_HANDOFF_RUN_DEF ?= 9ad8f25ea4b8
+
+handoff-eco: eco-final
+	$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO_FINAL_DIR) HANDOFF_DIR=build/handoff-eco \
+	  SPARE_USED=$(ECO_SPARES_USED) HANDOFF_RUN="$(ECO_HANDOFF_RUN)" HANDOFF_RUN_DEF=$(ECO_HANDOFF_RUN_DEF)
+
 # Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
 # digests written from release 1.2's final DEF (8052faa305c5) by the same script
 .PHONY: check-outline

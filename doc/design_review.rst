@@ -602,7 +602,8 @@ against the requirements and the plan, reading only, and amended as listed.
        modules, more than the update unit's region holds.
      - The budget is restated from the module's cell list, and the free spares within reach of
        each tapped register are counted before the patch is written.
-     - derivation's spare count and tap report in runs/taps_saturated_stages.rst
+     - ``make patch-stages``: the spare count and tap report in the run record *Staged bound
+       detection on spare cells*
    * - SC-12
      - Medium
      - A clear driven onto a spare flop's RESET_B from the sequencer's decode clears that link of
@@ -619,7 +620,9 @@ against the requirements and the plan, reading only, and amended as listed.
        clock buffers and gates. A shifted flop's clock pin leaves its wire and stays open, or,
        rerouted, moves skew and hold with no hold repair, and a frozen table that keeps what the
        route keeps can never fail.
-     - Clock cells, flops, gates and spares are fixed before the incremental placement, every
-       net of a new or moved cell is rerouted, the repair may fix hold on data paths, and the
-       frozen items are listed before the run, which fails if legalization would move one.
-     - frozen check of fsync_eco; count of shifted cells, if the all-layer route is taken
+     - Every cell of release 1.3 is locked before the added cells are legalized, and the patch
+       stage fails if legalization shifted one. Every net of an added cell or a moved pin is
+       routed again, and the frozen table lists placement, clock tree, pins, outline and the
+       masks above Metal5 before the run.
+     - The frozen check of ``fsync_eco``; the patch stage's count of shifted cells (0) and hold
+       at the fast corner in the run record *Release 1.4 as an all-layer change*

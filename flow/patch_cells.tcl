@@ -193,6 +193,8 @@ report_checks -through [get_nets taps_saturated_*] -path_delay min -scenes fast 
   -digits 3 >> $stage_dir/added_paths.rpt
 report_check_types -max_slew -max_capacitance -violators
 report_corners "patch"
+report_regfile "patch"
+report_design_area
 
 # Stop on what the change left
 lassign [corner_slack max slow] setup_worst

@@ -23,8 +23,15 @@ gds = "build/eco/flow/final/fsync.gds"
 start = "build/eco/flow/base/fsync.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["FILLER_*"]
-reason = "the fill cells are taken out and placed again around the added cells"
+
+# The added logic is 87 cells and 4 buffers, and nothing of release 1.3 is removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 91
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -18,6 +18,8 @@ SPARE_CLOCK = "core_clk"
 TIE_PINS = {"sg13g2_tielo": ("L_LO", "tielo"), "sg13g2_tiehi": ("L_HI", "tiehi")}
 LIST_COLUMNS = ["module", "where", "row", "column", "module_x", "module_y", "instance", "function", "cell", "x",
                 "y", "orientation"]
+# A change's list also tells each cell's state, used by the change or still free
+STATE_COLUMN = "state"
 
 
 class Check:
@@ -327,8 +329,9 @@ def check_chains(check, connections, flops, chain_clocks, scan_in, scan_out):
         print(f"  {index:5d}  {clock:10s}  {lengths[index]:9d}  {spares[index]:11d}")
 
 
-def spare_rows(plan, cells, design):
-    """One row of the hand-off list for each spare cell, in the plan's order"""
+def spare_rows(plan, cells, design, used=None):
+    """One row of the hand-off list for each spare cell, in the plan's order, with its state when
+    a change has named the cells that it uses"""
     rows = []
     for module in plan["spares"]:
         grid = re.search(r"y(\d+)_x(\d+)$", module["name"])
@@ -346,24 +349,26 @@ def spare_rows(plan, cells, design):
                 "x": f"{x:.3f}", "y": f"{y:.3f}",
                 "orientation": DEF_ORIENTATIONS.get(component["orient"], component["orient"]),
             })
+            if used is not None:
+                rows[-1][STATE_COLUMN] = "used" if name in used else "free"
     return rows
 
 
-def write_list(path, rows):
+def write_list(path, rows, columns):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path + ".new", "w", newline="") as out:
-        writer = csv.DictWriter(out, fieldnames=LIST_COLUMNS, lineterminator="\n")
+        writer = csv.DictWriter(out, fieldnames=columns, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
     os.replace(path + ".new", path)
 
 
-def read_back(check, path, rows):
+def read_back(check, path, rows, columns):
     """The written list against the rows taken from the DEF and the plan"""
     with open(path, newline="") as source:
         reader = csv.DictReader(source)
-        check.expect(reader.fieldnames == LIST_COLUMNS, f"{os.path.basename(path)} has the columns "
-                                                        f"{', '.join(LIST_COLUMNS)}")
+        check.expect(reader.fieldnames == columns, f"{os.path.basename(path)} has the columns "
+                                                   f"{', '.join(columns)}")
         written = list(reader)
     expected = {row["instance"]: {key: str(value) for key, value in row.items()} for row in rows}
     names = [row.get("instance") for row in written]
@@ -371,11 +376,14 @@ def read_back(check, path, rows):
     missing = sorted(set(expected) - set(names))
     unknown = sorted(set(names) - set(expected))
     differ = [f"{row['instance']}: {key} {row.get(key)} in the list, {expected[row['instance']][key]} in the DEF"
-              for row in written if row.get("instance") in expected for key in LIST_COLUMNS
+              for row in written if row.get("instance") in expected for key in columns
               if row.get(key) != expected[row["instance"]][key]]
     check.expect(not doubled and not missing and not unknown,
                  f"{len(written)} rows name every spare cell of the DEF once", doubled + missing + unknown)
     check.expect(not differ, "every row gives the module, cell, place and orientation of the DEF", differ)
+    if STATE_COLUMN in columns:
+        states = Counter(row.get(STATE_COLUMN) for row in written)
+        print(f"  {states['used']} spare cells used by the change, {states['free']} free")
 
 
 def main():
@@ -450,16 +458,17 @@ def main():
         check_chains(check, connections, flops, chain_clocks, scan_in, scan_out)
 
         # Write or read back the hand-off list
-        rows = spare_rows(plan, cells, design)
+        rows = spare_rows(plan, cells, design, used if args.used else None)
+        columns = LIST_COLUMNS + ([STATE_COLUMN] if args.used else [])
         if args.list:
             if check.failures:
                 print(f"spares: {args.list} not written, the checks above failed")
             else:
-                write_list(args.list, rows)
+                write_list(args.list, rows, columns)
                 print(f"spares: wrote {len(rows)} cells of {len(plan['spares'])} modules to {args.list}")
         if args.read_back:
             print(f"hand-off list {args.read_back}")
-            read_back(check, args.read_back, rows)
+            read_back(check, args.read_back, rows, columns)
     except (OSError, KeyError, ValueError, IndexError, TypeError, AttributeError, json.JSONDecodeError) as error:
         print(f"  FAIL  check could not run: {error!r}")
         check.failures += 1

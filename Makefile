@@ -199,9 +199,15 @@ own-checks-eco:
 ECO_HANDOFF_RUN ?= release 1.4
 ECO_HANDOFF_RUN_DEF ?= 9ad8f25ea4b8
 
+ECO_HANDOFF_SETTINGS = HANDOFF_FINAL=$(ECO_FINAL_DIR) HANDOFF_DIR=build/handoff-eco SPARE_USED=$(ECO_SPARES_USED) \
+  HANDOFF_RUN="$(ECO_HANDOFF_RUN)" HANDOFF_RUN_DEF=$(ECO_HANDOFF_RUN_DEF)
+
 handoff-eco: eco-final
-	$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO_FINAL_DIR) HANDOFF_DIR=build/handoff-eco \
-	  SPARE_USED=$(ECO_SPARES_USED) HANDOFF_RUN="$(ECO_HANDOFF_RUN)" HANDOFF_RUN_DEF=$(ECO_HANDOFF_RUN_DEF)
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+.PHONY: handoff-eco-figures
+handoff-eco-figures: eco-final
+	$(MAKE) --no-print-directory handoff-figures $(ECO_HANDOFF_SETTINGS)
 
 # Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
 # digests written from release 1.2's final DEF (8052faa305c5) by the same script

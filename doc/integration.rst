@@ -9,20 +9,22 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
-Every figure in these notes is taken from the final layout of release 1.2 at commit ``51707fd``
-(final DEF SHA-256 ``8052faa305c5``), in which the final stage takes the layout of the engineering
-change's second round (``eco_2``). Release 1.2 keeps release 1.1's outline, pins, supply pins and
-macro positions exactly, so a chip floorplan made for release 1.1 stands. Its timing at the pins,
-its power and the checksums of its views are new. The sign-off's slack, IR-drop and power figures
-come from the whole sign-off run of that layout. Most figures stand in the table under Figures, and
-the pin, timing and checksum tables are printed by ``make handoff-figures`` from the hand-off run
-itself, so that a new layout changes them in one pass.
+Every figure in these notes is taken from the final layout of release 1.4 (patched final DEF
+SHA-256 ``9ad8f25ea4b8``), which is release 1.3's final layout (``f6f7fbb36d79``) with the logic of
+the status flag ``taps_saturated`` added by an engineering change. Release 1.4 keeps release 1.1's
+outline, pins, supply pins and macro positions exactly, and release 1.3's placement of every cell
+and its clock tree, so a chip floorplan made for release 1.1 stands. Its masks up to Metal5, its
+timing at the pins, its power and the checksums of its views are new. The sign-off's slack, IR-drop
+and power figures come from the whole sign-off run of that layout. Most figures stand in the table
+under Figures, and the pin, timing and checksum tables are printed by ``make handoff-eco-figures``
+from the hand-off run itself, so that a new layout changes them in one pass.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final stage of the flow into ``build/handoff/``, then
-reads each one back. A view that fails its read-back fails the make. The views are built, never
+reads each one back, and ``make handoff-eco`` does the same for release 1.4's patched layout into
+``build/handoff-eco/``. A view that fails its read-back fails the make. The views are built, never
 committed, and ``build/handoff/SHA256SUMS`` lists their checksums once every read-back has passed.
 
 ============  ============================================  ==================================================
@@ -76,19 +78,20 @@ SHA-256, not by a commit, so the checksums below hold for this layout at any lat
 release sets ``HANDOFF_RUN`` and ``HANDOFF_RUN_DEF`` in ``flow/handoff.mk`` to its run and DEF, and
 the constraints of any other layout name an unnamed run. Checksums of this layout:
 
-===================  ====================================================================
-File                 SHA-256
-===================  ====================================================================
-``fsync.gds``        ``6a989b96323385e44458ca7ebe01df4e362b933125d0bae30efe6dfefde49d73``
-``fsync.lef``        ``771bfccee83be42af83c25b2d267205beb70a5f483bb6a6d813bd5851b7a9aea``
-``fsync_slow.lib``   ``952957cfb2e70a500ad4c406f15244673bf037e5d208bfa9b2d6014e6c34d810``
-``fsync_fast.lib``   ``75096f58cb07abc941af55cac07b63cf8d60ebad14d7230c949c003a9494e7dc``
-``fsync.v``          ``83d6471f6dbedebd25cb288377daaa689284a9679d485da5b934ab338ef27124``
-``fsync_slow.spef``  ``a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74``
-``fsync_fast.spef``  ``a65fbfa3ddbef5bfefbc57642dbceb1bd8a5b1f495a0971ae1914e234addff74``
-``sdc/func.sdc``     ``198df1d5feb976de48d3b8682764ed308ceaf472ca9d3da8ff8c7d656339e9b9``
-``sdc/shift.sdc``    ``c0e3667619dea2e4ae3b00cfa608f5a12c9bbca11236cbd1e7dc878e24747af0``
-===================  ====================================================================
+====================  ====================================================================
+File                  SHA-256
+====================  ====================================================================
+``fsync.gds``         ``9be5f4aa932e914640a7b0860f5f26da9e774a242d0d4c1b28950a4bfae8191b``
+``fsync.lef``         ``c19e09cb86df97a82f3c3e943799b655f478e0aad2678f9522706d624d1544b3``
+``fsync_slow.lib``    ``318b10905851a4b9ddf3cf9f0d7c653736421eee0537118900c49a4f38401fde``
+``fsync_fast.lib``    ``e606017872e705fcea52daf415a41ea6c4d2930b14935b9fb74b146f16c1697d``
+``fsync.v``           ``b8e366f335928dc3ed337a4d8bd3b7ac29a27fc7772830429e1195170b8a9afc``
+``fsync_slow.spef``   ``db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c``
+``fsync_fast.spef``   ``db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c``
+``sdc/func.sdc``      ``8828bc8c9a0d1bf2bfca3a2ef356878d97ba067674b779e01133cb18e26c1f5f``
+``sdc/shift.sdc``     ``05ed61e24e19379aecccb48d5383133bee4afa071993b3f8cd2bebe89ef56c7e``
+``fsync_spares.csv``  ``bd7b019d3d55bc464fa043d5b9f61605b760d5163fb977bc6ff2ebe1a3592dcf``
+====================  ====================================================================
 
 Placement and pins
 ------------------
@@ -144,30 +147,30 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
-Input             Clock       Setup slow  model   Hold slow  model   Setup fast  model   Hold fast  model
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
-``ds_ready``      core_clk    0.297       0.297   1.335      1.335   -0.049      -0.050  0.734      0.734
-``est_ready``     core_clk    0.161       0.159   1.517      1.517   -0.065      -0.067  0.781      0.781
-``scan_in[0:6]``  core_clk    0.023       0.021   1.856      1.856   -0.138      -0.140  0.924      0.924
-``in_data``       sample_clk  0.944       0.944   0.284      0.284   0.359       0.359   0.150      0.150
-``in_type``       sample_clk  0.524       0.518   0.218      0.218   0.215       0.209   0.122      0.121
-``in_valid``      sample_clk  2.185       2.185   -0.207     -0.207  0.870       0.870   -0.066     -0.066
-``scan_in[7]``    sample_clk  0.001       -0.000  0.251      0.251   -0.025      -0.027  0.139      0.139
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+``ds_ready``      core_clk    0.447       0.447  1.129      1.129   0.015       0.015   0.633      0.633
+``est_ready``     core_clk    0.242       0.240  1.422      1.422   -0.012      -0.015  0.715      0.715
+``scan_in[0:6]``  core_clk    1.101       1.100  1.425      1.425   0.322       0.321   0.705      0.705
+``in_data``       sample_clk  0.767       0.765  0.299      0.299   0.300       0.298   0.150      0.150
+``in_type``       sample_clk  0.563       0.561  0.200      0.200   0.225       0.223   0.110      0.110
+``in_valid``      sample_clk  2.057       2.057  -0.227     -0.227  0.818       0.818   -0.078     -0.078
+``scan_in[7]``    sample_clk  0.054       0.054  0.206      0.205   0.008       0.008   0.107      0.107
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.745        3.746  3.336          3.336  1.709        1.709  1.527          1.527
-``ds_frame``       core_clk    3.691        3.692  3.537          3.537  1.692        1.692  1.612          1.612
-``ds_valid``       core_clk    3.749        3.750  3.590          3.590  1.716        1.716  1.632          1.632
-``est_data``       core_clk    3.804        3.805  3.090          3.087  1.742        1.743  1.433          1.433
-``est_last``       core_clk    3.311        3.312  3.188          3.188  1.522        1.522  1.456          1.456
-``est_valid``      core_clk    3.449        3.450  3.312          3.312  1.578        1.579  1.507          1.507
-``scan_out[0:6]``  core_clk    3.585        3.586  3.230          3.227  1.622        1.622  1.464          1.464
-``in_ready``       sample_clk  2.191        2.193  1.789          1.789  0.942        0.942  0.771          0.771
-``scan_out[7]``    sample_clk  1.685        1.685  1.617          1.617  0.738        0.738  0.703          0.702
+``ds_data``        core_clk    3.645        3.645  3.201          3.201  1.661        1.662  1.468          1.468
+``ds_frame``       core_clk    3.570        3.571  3.422          3.422  1.631        1.632  1.557          1.556
+``ds_valid``       core_clk    3.540        3.541  3.398          3.398  1.620        1.621  1.547          1.546
+``est_data``       core_clk    3.709        3.710  2.981          2.979  1.648        1.649  1.341          1.341
+``est_last``       core_clk    3.116        3.116  2.991          2.991  1.418        1.419  1.353          1.353
+``est_valid``      core_clk    3.379        3.380  3.232          3.232  1.522        1.523  1.445          1.445
+``scan_out[0:6]``  core_clk    3.394        3.394  3.199          3.199  1.539        1.540  1.447          1.447
+``in_ready``       sample_clk  2.183        2.185  1.778          1.778  0.935        0.936  0.765          0.765
+``scan_out[7]``    sample_clk  1.723        1.725  1.653          1.652  0.750        0.750  0.713          0.713
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
@@ -182,13 +185,12 @@ Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz
 south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
 pins included.
 
-The engineering change delays the clock of 35 registers by one buffer on their leaf of the tree,
-where a register was short of setup while the paths from it and its own hold had room. Among them
-are 23 of the register file's 192 narrow read registers and one of its entry registers, six of the
-lane feed's operand sums, four registers of the update unit and one of the Farrow. Only registers
-whose clock arrived early in the tree were delayed, so the skew stays within its limit. The buffers
-are part of the block's tree, and the models, the mean arrival and the clock-tree figures below
-include them.
+The engineering change delays the clock of two registers of the Farrow resampler,
+``u_q.y[10]`` and ``u_q.y[13]``, by one buffer on their leaf of the tree, where a register was
+short of setup while the paths from it and its own hold had room. Only registers whose clock
+arrived early in the tree were delayed, so the skew stays within its limit. The buffers are part
+of the block's tree, and the models, the mean arrival and the clock-tree figures below include
+them.
 
 The Liberty models carry the block's clock latency in every arc, so a timing run on the models
 sees it without any setting of yours. If you balance your tree by hand, clock the
@@ -297,12 +299,14 @@ To change the function on metal alone:
 A patch made this way leaves the block's outline, pins, supply grid and clock tree as they were,
 so the chip needs no new floorplan, only the new metal masks and the new views.
 
-Release 1.4, the status flag ``taps_saturated`` on bit 9 of word 0, was made this way and is not
-released, because it misses setup at the slow corner by 3.347 ns. Keep release 1.3 and read bit 9
-as 0. Had it closed, the chip would have taken new Via1, Metal2, Via2, Metal3, Via3 and Metal4
-masks and new GDS, netlist, extraction and timing views, with the same LEF, pins, power grid,
-clock tree and scan chains. The spare flop ``spare_y05_x06_flop1`` would hold state in function
-and still shift in its chain. *Release notes*, section Release 1.4, give the patch and its miss.
+Release 1.4 could not be made this way, because its flag reads 108 register bits near the update
+unit, more than the spare modules within reach can take, and 30 of those bits run on Metal5 alone.
+It was made as an engineering change on all layers instead: 91 cells added beside the registers
+that they read, with every cell of release 1.3 in its place, and two spare flops used,
+``spare_y03_x06_flop1`` for ``solve_saturated`` and ``spare_y06_x07_flop0`` for
+``correction_written``. Both keep their clock and stay in their chains, so the chains are 2,530 or
+2,531 flops long as before. The hand-off list ``fsync_spares.csv`` marks these two as used and the
+other 1,662 cells as free. *Release notes*, section Release 1.4, give the change.
 
 Configuration after reset
 -------------------------
@@ -384,11 +388,12 @@ Figures
 Figure                             Value                                         Source
 =================================  ============================================  ================
 Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow        0.258 ns, into a register-file entry          sign-off
+Setup slack, ``func``, slow        0.202 ns, from ``load_write`` into a          sign-off
+                                   register-file entry
 Hold slack, fast                   0.111 ns, into a scan input of the update     sign-off
                                    unit's multiplier
 Setup, hold in the model sessions  0.274 ns slow, 0.075 ns fast                  hand-off
-``core_clk`` mean arrival          2.207 ns slow, 1.031 ns fast                  hand-off
+``core_clk`` mean arrival          2.208 ns slow, 1.031 ns fast                  hand-off
 ``sample_clk`` mean arrival        0.745 ns slow, 0.327 ns fast                  hand-off
 ``core_clk`` insertion, slow       2.394 ns latest, 2.064 ns earliest at a       clock-tree check
                                    register of the lane feed
@@ -397,7 +402,7 @@ Setup, hold in the model sessions  0.274 ns slow, 0.075 ns fast                 
 ``core_clk`` skew                  0.330 ns slow, 0.176 ns fast                  clock-tree check
 Static IR drop, VDD and VSS        1.45 mV (0.12%) and 1.15 mV (0.10%), limit    sign-off
                                    36 mV (estimate)
-Power on the workload              111.7 mW at the typical corner, ``func``      sign-off
+Power on the workload              111.8 mW at the typical corner, ``func``      sign-off
                                    (estimate)
 Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575    scan check
                                    in chain 7
@@ -405,11 +410,11 @@ Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575   
 
 The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
-They read setup 16 ps above and fast-corner hold 36 ps below the sign-off. The mean arrivals are
+They read setup 72 ps above and fast-corner hold 36 ps below the sign-off. The mean arrivals are
 those from which the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check ``make check-scan``,
-both on the final layout. The clock-tree check reads the extraction of the engineering change's
-second round and covers all 17,725 ``core_clk`` sinks, the ten SRAM clock pins and the 208 spare
-flops included. The power
+both on the final layout. The clock-tree check reads the extraction of release 1.3's engineering
+change's second round, whose tree release 1.4 keeps, and covers all 17,725 ``core_clk`` sinks, the
+ten SRAM clock pins and the 208 spare flops included. The power
 is that of the testbench's workload run, with activity from a simulation without cell delays, so
 glitch power is left out, and it adds up the SRAMs' power from their Liberty models.
 

@@ -1,141 +1,134 @@
 Release notes
 =============
 
-Release 1.4 (not released)
---------------------------
+Release 1.4
+-----------
 
-Release 1.4 was to add the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3's
-routed layout on the metal and via masks alone. Its RTL, model and testbench change, its patch of
-the layout and its checks are in the repository at commit ``c02fd1a``, but the patched layout misses
-setup at the slow corner by 3.347 ns, and three different attempts showed that no mapping onto
-release 1.3's spare cells can meet the clock. Release 1.4 is therefore not signed off and not
-released, and the chip keeps release 1.3. *Specification*, section Metal-only change, gives the
-plan, *Metal-only patch for taps_saturated* and *Release 1.4 RTL, model and testbench* in ``runs/``
-the runs.
+Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3's routed
+layout as an engineering change on all layers. Bit 9 is set when b at its load, x in the best
+hypothesis's solve or a correction of a Gauss-Newton step that was taken stands at +131,071 or
+-131,072 in either part, in the cycle after its register was written (*Estimator*, section
+Saturation of the taps). Release 1.3's RTL, testbench and scripts stay as they are, and the change
+is the patch ``eco/taps_saturated.patch`` with the patch stage of ``make eco-final``
+(*Specification*, section Engineering change of release 1.4). The flag was first aimed at as a
+metal-only change, and four attempts showed that release 1.3's spare cells cannot hold it.
 
-The change
-~~~~~~~~~~
+The definition
+~~~~~~~~~~~~~~
 
-The patch ``eco/taps_saturated.patch`` adds one register to the update unit, ``solve_saturated``,
-and loads bit 9 of the sequencer's flags register, which release 1.3 keeps at 0 together with its
-copy in the result packer's header. *Estimator*, section Saturation of the taps, names the three
-narrowings that set the flag. ``make eco-patch`` applies the patch to a copy of the sources and
-writes the test cases from the patched model. Every base run keeps its stimulus and its results
-apart from bit 9 of word 0, and 12 new frames in ``full_scale`` set the flag through each
-narrowing in each part, come close without it, skip a step whose load of c saturates, and take a
-step whose c and z saturate, which must not set it.
+The first definition, saturation at the narrowing, could be detected only at the end of the update
+unit's longest paths. The second reads the narrowed values as their registers hold them, so that the
+detection starts at register outputs: a value counts in the cycle after its write, qualified by its
+write condition, because the registers are clock-gated and keep a bound across hypotheses, estimates
+and resets. It also sets the flag for a value that rounds exactly onto a bound without saturating,
+which a detector cannot tell from a clipped tap. Release 1.3 was simulated first to measure when
+the flag must be ready: the copy of the best solve's bit comes 6 to 7 edges after the last x, and
+word 0 is captured 2 edges after the last correction. The detection takes one edge, so both are
+met, the correction with no cycle to spare, and the frame stays at 23,502 cycles.
 
 ======================================================  ===========================================
 Check of the patched RTL                                Result
 ======================================================  ===========================================
-Bench, 12 runs in the simulator, four states            pass
+Bench, 12 runs in the simulator, four states            pass, ``full_scale`` with 38 frames
 Sign-off ``lock,design,bench``                          lock 3 of 3, design 14 of 14, bench 16 of 16
-Sign-off coverage                                       99.874% lines, 99.687% branches
+Sign-off coverage                                       99.87% lines, 99.69% branches
 Sign-off mutants                                        30 of 30, control 19 of 20 (the survivor
                                                         of release 1.3)
-Twelve mutants of the new logic, by hand                all caught
+Twenty-four mutants of the new logic, by hand           23 caught; the survivor lets ``load_start``'s
+                                                        clear win over a hit, and no run has a
+                                                        cycle in which both meet
 Four-state run                                          pass
 ======================================================  ===========================================
 
-The patch of the layout
-~~~~~~~~~~~~~~~~~~~~~~~
+The change
+~~~~~~~~~~
 
-``make eco-final`` copies release 1.3's final DEF, stops unless its SHA-256 is
-``f6f7fbb36d79``, and applies ``eco/taps_saturated.edits``, which ``make patch-derive`` derived from
-the base's and the patched RTL's netlists with every tapped net proved equal to its signal. It
-touches no cell, clock, scan enable or chain net:
+The patch stage checks that it starts from release 1.3's final layout (DEF ``f6f7fbb36d79``),
+places the 87 cells of the added logic beside the registers that they read with every cell of
+release 1.3 locked, buffers the four tapped nets whose added loads lie over 100 µm from their
+driver, puts ``solve_saturated`` on ``spare_y03_x06_flop1`` and ``correction_written`` on
+``spare_y06_x07_flop0``, and routes the touched nets again.
 
 ========================================  =================================================
-Figure                                    Patched layout
+Figure                                    Patched layout, DEF ``9ad8f25ea4b8``
 ========================================  =================================================
-Spare cells used                          36 in 11 modules: 27 gates, 8 buffers and the
-                                          flop ``spare_y05_x06_flop1`` for ``solve_saturated``
+Cells added                               91: 87 of the added logic and 4 ``sg13g2_buf_2``
+Cells of release 1.3 removed, moved,      0, 0, 0
+resized
+Spare cells used                          2 flops, ``spare_y03_x06_flop1`` at (1519, 548) µm
+                                          and ``spare_y06_x07_flop0`` at (1734, 1176) µm;
+                                          1,662 free
 Base cell rewired                         ``flags[9]``'s D input, from the AND gate that held it
-                                          at 0 onto the patch
-Nets changed, of them new                 119, 35
-Wire added, Metal2 / Metal3 / Metal4      1,315 / 6,291 / 4,886 µm
-Masks changed                             Via1, Metal2, Via2, Metal3, Via3 and Metal4
-Masks unchanged                           every base layer, Metal1, Metal5, TopMetal1,
-                                          TopMetal2 and the vias to them
-Router violations, antennas, opens        0, 0, 0
-Patched DEF against the base              every other net, the cells, pins and special nets
-                                          byte-identical
-Equivalence with the patched RTL          equivalent, the spare flop paired by
-                                          ``eco/taps_saturated.map``
-Setup, slow corner                        -3.347 ns (TNS -11.609 ns)
-Hold, fast corner                         +0.086 ns
+                                          at 0 onto the added logic
+Nets rerouted                             271
+Masks changed                             the base layers of the added cells and fill, Metal1
+                                          to Metal5 and their vias
+Masks unchanged                           TopMetal1, TopVia1, TopMetal2, TopVia2
+Clock tree, scan chains                   release 1.3's, the two spare flops in their chains
+Router violations, antennas               0, 0
 ========================================  =================================================
 
-Three attempts at the clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+For the chip, the block keeps its outline, pins, LEF, supply grid and clock tree, and takes new
+masks up to Metal5 and new GDS, netlist, extraction and timing views. Bit 9 of word 0 now reports
+the flag, and every other result is release 1.3's.
 
-The saturation conditions are known only at the end of the update unit's longest arithmetic
-paths, 0.2 to 0.8 ns before their own registers, and the nearest spare cells lie 100 to 530 µm
-away with drive strength 1.
+Four attempts at a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========================================================  ===============
-Attempt                                                      Setup, slow
-===========================================================  ===============
-The RTL as specified, mapped onto 27 spare gates              -3.347 ns
-The saturation conditions registered beside the clamps and   -3.394 ns
-applied a cycle later
-The ten clamp selects alone, each into the nearest free      -0.388 ns
-spare flop with no gate (a bound, not a design)
-===========================================================  ===============
+=================================================================  ==========================
+Attempt                                                            Result
+=================================================================  ==========================
+First definition, mapped onto 27 spare gates and 8 spare buffers   setup -3.347 ns
+First definition, conditions registered beside the clamps          setup -3.394 ns
+First definition, the ten clamp selects into the nearest spare     setup -0.388 ns, a bound
+flops with no gate                                                 for any mapping
+Second definition, staged through spare flops                      not buildable: 45 of 104
+                                                                   modules, 30 taps only on
+                                                                   Metal5
+=================================================================  ==========================
 
-The third attempt bounds every mapping onto this fabric: the added wire on the tap correction's
-selects alone slows release 1.3's own ``best_data`` registers past the clock. The flag as specified
-needs the base layers: spare cells within reach of the update unit's clamps, or the flag in the
-base RTL. The miss is listed in ``signoff/pending`` as ``patch-setup``, to which the patch check
-holds the patched layout.
+The first three took the flag from the clamp selects in the cycle of the narrowing, which end the
+update unit's longest paths, while the nearest spare cells lie 100 to 530 µm away. The fourth reads
+registers, but a module of one gate of each kind registers only a 3-bit group, so the six 18-bit
+parts need 45 modules where 11 to 16 lie within 600 µm of their registers, and 30 of the register
+outputs that it reads have all their wire on Metal5 with no buffered copy. The aim is listed as
+``metal-only-change`` in ``signoff/pending``.
 
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``30b9cb8`` beside the project,
-with an empty build folder, rebuilt release 1.3's final DEF, which the patch stage found to be
-``f6f7fbb36d79``, applied the patch and ran the change's sign-off. Before its own checks began,
-the clone was moved to ``c02fd1a``, whose only change mends the rule of the patched netlist's
-equivalence job. The sign-off ended::
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``6753113`` beside the
+project, with an empty build folder, rebuilt release 1.3's final DEF, which the patch stage found
+to be ``f6f7fbb36d79``, applied the change and ran its sign-off. It ended::
 
-    SIGNOFF OPEN fsync_eco (not signed off): 28 passed; open: slack, goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS fsync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and the own checks on the patched layout with ``own checks: PASS``.
 
 ========================================  =================================================
 Figure, sign-off of the patched layout    Value
 ========================================  =================================================
-Frozen against release 1.3's final DEF    10 of 10: base layers, clock tree, pins, outline,
-                                          Metal5, Via4, TopMetal1, TopVia1, TopMetal2 and
-                                          TopVia2 unchanged
-Cells added, removed, moved, resized      0, 0, 0, 0
-Nets rerouted                             112
-Setup, ``func``, slow corner              -3.136 ns, 19 of 37,284 endpoints (open)
-Hold, fast corner                         +0.111 ns
-Setup, ``shift``, slow corner             +2.146 ns
-Clock latency, skew (registers)           2.294 ns, 0.301 ns
-Power on the workload (typical)           111.753 mW, +0.013% against release 1.3
+Frozen against release 1.3's final DEF    8 of 8: placement, clock tree, pins, outline,
+                                          TopMetal1, TopVia1, TopMetal2 and TopVia2
+Setup, ``func``, slow corner              +0.202 ns (target +0.10 ns)
+Hold, fast corner                         +0.111 ns (target +0.05 ns)
+Setup, ``shift``, slow corner             +2.135 ns
+Clock latency, skew (registers)           2.295 ns, 0.301 ns
+Power on the workload (typical)           111.756 mW, +0.015% against release 1.3
 Static IR drop, worst rail                0.12% (1.45 mV)
 DRC, LVS, antennas                        0 markers, clean, pass
-Equivalence with the patched synthesis    18,083 registers, 101 outputs, 2,308 macro inputs
+Equivalence with the patched synthesis    18,084 registers
 RTL, gate-level simulation                pass, pass
 Coverage, mutants                         99.87% lines, 99.69% branches; 100%, 95% control
 Workload frame                            23,502 cycles
 ========================================  =================================================
 
-The slack and goals items are open under rows of ``signoff/pending`` that name the miss. The own
-checks on the patched layout ended with ``own checks: PASS``: all 8 chains and 18,290 flops shift with
-``spare_y05_x06_flop1`` in use (388 s), the clock tree has 2.394 ns of insertion delay and 0.330
-ns of skew at the slow corner, the spare check passes its 22 items with 36 cells named as used,
-the outline hashes as release 1.2's, the patched RTL's four-state run passes, and the patched
-final netlist is proved equal to the patched RTL's synthesis with the spare map, which is proved
-equal to the patched RTL. A release run (``--release``) was not made,
-because the release bars allow nothing open.
-
-CI (``.ci/run``) on commit ``c02fd1a``, in a fresh clone with an empty build folder and an empty
-``HOME``, runs both configurations: the lock check and testbench of each, the base's flow and
-checks, the patched RTL's synthesis and its equivalence, the patch stage and the patched layout's
-spare check and final-netlist equivalence. It passed in 1,731 s (``ci: PASS``), within the
-30-minute aim. Its flow gave release 1.3's final DEF again, and its patch stage the same patched
-DEF as the clone's run and the project's folder, SHA-256 ``3ad22c4974fc``.
+The own checks shift all 8 chains and 18,290 flops with both used spare flops in them, find the
+clock tree at 2.395 ns of insertion delay and 0.330 ns of skew at the slow corner, pass the spare
+check with the two flops named as used, hash the outline as release 1.2's, pass the patched RTL's
+four-state run, and prove the patched final netlist equal to the patched RTL's synthesis with the
+spare map. *Sign-off runs*, section Release 1.4, and *Release 1.4 as an all-layer change* in
+``runs/`` have the records.
 
 Release 1.3
 -----------

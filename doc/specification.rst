@@ -812,45 +812,54 @@ change stage sizes cells before it delays any register's clock, and delays a clo
 sizing left a register short, so that the base's clock tree stays as built wherever it can. Each
 delayed register is listed in the stage's log.
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
+Engineering change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0, *Interface*, section Result
-packet, and *Estimator*, section Saturation of the taps) to release 1.3's routed layout, on the
-metal and via masks alone. Release 1.3's RTL, testbench and scripts stay as they are, so that make
-still builds its database. The RTL, model and testbench change is the patch
-``eco/taps_saturated.patch``, which make applies to a copy of the sources in ``build/eco/src``.
+packet, and *Estimator*, section Saturation of the taps) to release 1.3's routed layout. Release
+1.3's RTL, testbench and scripts stay as they are, so that make still builds its database. The RTL,
+model and testbench change is the patch ``eco/taps_saturated.patch``, which make applies to a copy
+of the sources in ``build/eco/src``.
 
-The change needs one new register, the update unit's saturation bit for the current load and
-solve. The flag itself is bit 9 of the sequencer's flags register, which release 1.3 already has,
-held at 0, together with its copy in the result packer's header, so only its data input changes.
-The patched RTL is synthesized beside the base flow, the two netlists are compared register by
-register, and the new logic is mapped onto spare cells near the nets that it taps. Each tapped net
-is first proved equal to the signal that the patched netlist uses, and its slack and load are
-checked on release 1.3's extraction.
+The change adds two registers to the update unit, the solve's sticky bit ``solve_saturated`` and
+``correction_written``, and the logic that compares the freshly written narrowed values with the
+two bounds of the 18-bit range. The flag itself is bit 9 of the sequencer's flags register, which
+release 1.3 already has, held at 0, so only its data input changes.
 
-The patch stage starts from release 1.3's final DEF and stops unless its SHA-256 is that of the
-release. It adds, removes, moves and resizes no cell, and touches no clock, scan enable or chain
-net. It routes the changed nets alone on Metal2 to Metal4, with Metal1 at the pins, in a session
-in which every other net is held as special wiring, and splices their wiring into a copy of the
-DEF. Metal5, TopMetal1, TopMetal2 and the vias to them keep release 1.3's masks. Nothing can be
-repaired after the patch, so a net of more than about 400 µm takes a spare buffer, and an antenna
-fault takes a spare diode.
+The change is made on all layers. The added logic, ``eco/taps_saturated_logic.sv``, is synthesized
+on its own into 87 cells, and the patch stage places each cell beside the registers that it reads.
+A tapped net whose added loads lie more than 100 µm from its driver gets a buffer beside the
+driver, so that the added wire stays off release 1.3's paths through that net. This applies to
+``load_write``, ``load_start``, ``copy_start`` and the former data net of flags[9]. The two
+registers take spare flops, which are already clocked and on a ``core_clk`` chain, so the clock
+tree keeps its sinks and the chains keep their order. Their resets stay tied, and
+``solve_saturated`` is cleared through its D input. Every cell of release 1.3 is locked while the
+added cells are legalized, and the stage fails if legalization moved one. The nets of the added
+cells and of the pins that they tap are then routed again on Metal1 to Metal5, the fill is placed
+again, and nothing else is repaired.
 
-The change has its own sign-off configuration, ``signoff/fsync_eco.toml``, which includes the
-locked limits of ``fsync_eco.limits.toml``, the same as the base's. Its frozen check takes
-release 1.3's final DEF as its start and holds the base layers, the clock tree, the pins, the
-outline and the held masks. Its equivalence check compares the patched layout with the patched
-RTL's synthesized netlist. The project's own proof of the final netlist pairs each used spare flop
-with its RTL register by a stated map. The targets are those of release 1.3, and the power must stay
-within 1% of release 1.3's.
+The patch stage starts from release 1.3's final database and stops unless the DEF that it writes
+from it has the SHA-256 of release 1.3's final DEF. It stops on a shifted cell, a router or antenna
+fault, or negative slack on its own extraction. The change has its own sign-off configuration,
+``signoff/fsync_eco.toml``, which includes the locked limits of ``fsync_eco.limits.toml``, the same
+as the base's. Its frozen check takes release 1.3's final DEF as its start and holds the placement
+of every cell, the clock tree, the pins, the outline, and the TopMetal1 and TopMetal2 masks with
+their vias, which carry the power grid and belong to the chip. Its goals allow the 91 added cells
+and no removed, moved or resized cell. The equivalence check compares the patched layout with the
+patched RTL's synthesized netlist, and the project's own proof of the final netlist pairs each used
+spare flop with its RTL register by the map that the patch stage writes. The targets are those of
+release 1.3, with setup at least +0.10 ns, hold at least +0.05 ns and power within 1% of release
+1.3's.
 
-The patch routes clean and is proved equal to the patched RTL, but it misses setup at the slow
-corner by 3.347 ns. The saturation selects end the update unit's longest arithmetic paths, and the
-fabric's grid, sized for a reach of about 230 µm from any site, leaves the nearest spare cells 100
-to 530 µm from them. A fabric that is to serve such a change needs spare cells within a few tens
-of microns of the arithmetic's last stages, or the flag must go into the base RTL. *Release
-notes*, section Release 1.4, give the three attempts.
+The flag could not be made on the metal masks alone. The first definition took it from the
+narrowing's clamp selects in their own cycle, at the end of the update unit's longest paths, and
+three mappings onto spare cells missed setup by 3.347 ns, 3.394 ns and, for the bare selects wired
+into spare flops, 0.388 ns. The second definition reads registers, but a detection staged through
+spare flops needs 45 of the 104 spare modules within reach of three clusters of registers that lie
+within 600 µm of each other, and taps 30 register outputs whose only wire runs on Metal5. A fabric
+meant for such a change needs spare cells within a few tens of microns of the datapath's
+registers, or the function belongs in the base RTL. *Release notes*, section Release 1.4, give the
+four attempts.
 
 
 Targets

@@ -1,11 +1,15 @@
 Release 1.4 patch
 =================
 
-Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3 as a
-metal-only change. Release 1.3's RTL, model, testbench and test cases stay as they are, so that
-make still rebuilds its database. The RTL, model, testbench and case generator changes of release
-1.4 are one patch, ``taps_saturated.patch``, which make applies to a copy of the sources.
-*Estimator*, section Saturation of the taps, names the narrowings that set the flag.
+Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3 as an
+engineering change on release 1.3's layout. Release 1.3's RTL, model, testbench and test cases
+stay as they are, so that make still rebuilds its database. The RTL, model, testbench and case
+generator changes of release 1.4 are one patch, ``taps_saturated.patch``, which make applies to a
+copy of the sources. *Estimator*, section Saturation of the taps, names the values that set the
+flag. The logic that the change adds to the layout is ``taps_saturated_logic.sv``, the same
+function as the patched RTL's new lines with the registers left out, which the patch stage
+synthesizes on its own and places beside the registers that it reads (*Specification*, section
+Engineering change of release 1.4).
 
 Building the patched copy
 -------------------------

@@ -85,6 +85,12 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      pulses registered (trial)
 42   Run 39 with the ten clamp   patch   -0.388      -4.735      0.086      none      0       2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_patch.rst``
      selects into spare flops
+43   Staged detection of the     derive  n/a         n/a         n/a        n/a       n/a     2.778  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_stages.rst``
+     second definition (failed)
+44   Run 39, the added logic on  patch   0.016       0.000       0.086      none      0       2.779  61.0 / 61.6 / 59.6  not reported    not reported  ``taps_saturated_cells.rst``
+     all layers (trial)
+45   Run 44 with the far taps    patch   0.098       0.000       0.086      none      0       2.779  61.0 / 61.6 / 59.6  303,727, 10.9%  0.098         ``taps_saturated_cells.rst``
+     buffered, release 1.4
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -112,4 +118,6 @@ table gives those of the last stage. Runs 3 and 4 give the placement's figures. 
 release 1.2 netlist ``f1354a1e3510`` in the same outline and rows, and gives the figures of its
 engineering change on the scaled extraction. Run 40 is release 1.4's metal-only patch on release 1.3's final
 DEF ``f6f7fbb36d79``, with the figures of the patch check on its own scaled extraction. Run 41
-patches the same DEF from a trial RTL that is not part of any release.
+patches the same DEF from a trial RTL that is not part of any release. Run 43 stopped at the
+derivation and was not routed. Runs 44 and 45 are the all-layer change on the same DEF, with the
+figures of the patch stage on its own scaled extraction, where release 1.3 reads +0.146 ns.

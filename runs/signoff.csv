@@ -14,17 +14,17 @@ fsync,synth_cells,151549
 fsync,timed_endpoints,76622
 fsync,wire_length_um,1.11369e+07
 fsync_eco,bench_frame_cycles,23502
-fsync_eco,cell_area_um2,2.77771e+06
+fsync_eco,cell_area_um2,2.77867e+06
 fsync_eco,core_area_um2,5.22108e+06
 fsync_eco,die_area_um2,5.32067e+06
 fsync_eco,excepted_endpoints,2426
 fsync_eco,exceptions,13
-fsync_eco,hold_slack_ns,0.110553
+fsync_eco,hold_slack_ns,0.110661
 fsync_eco,max_delays_ns,6.666
 fsync_eco,period_ns,6.666
-fsync_eco,power_change_pct,0.0125358
-fsync_eco,power_mw,111.753
-fsync_eco,setup_slack_ns,-3.13638
-fsync_eco,synth_cells,151496
-fsync_eco,timed_endpoints,76624
-fsync_eco,wire_length_um,1.11467e+07
+fsync_eco,power_change_pct,0.0152321
+fsync_eco,power_mw,111.756
+fsync_eco,setup_slack_ns,0.202137
+fsync_eco,synth_cells,151418
+fsync_eco,timed_endpoints,76626
+fsync_eco,wire_length_um,1.11455e+07

@@ -299,3 +299,45 @@ over all 17,725 ``core_clk`` sinks (1.126 ns and 0.176 ns at the fast corner), t
 at 10.9% with +0.334 ns of read slack, the SRAM inputs' hold at 140 ps or more, 633 nets round the
 Gram rows' ends, the spare cells (22 items), the outline against release 1.2, the picture of the
 final DEF, the four-state run, and the delay-refinement check as a listed miss.
+
+Release 1.4
+-----------
+
+Commit ``6753113``, the all-layer change on release 1.3's final layout, patched DEF
+``9ad8f25ea4b8``. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project,
+with an empty build folder, rebuilt release 1.3's final DEF ``f6f7fbb36d79``, patched it and ran
+the change's configuration, ``signoff/fsync_eco.toml``, in 34 minutes. It ended::
+
+    SIGNOFF PASS fsync_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=====================================  ===============================================
+Figure                                 Release 1.4
+=====================================  ===============================================
+Setup, ``func``, slow / typ / fast     +0.202 / +1.803 / +2.468 ns
+Hold, ``func``, slow / typ / fast      +0.316 / +0.198 / +0.111 ns
+Setup, ``shift``, slow                 +2.135 ns
+Frozen against release 1.3's DEF       8 of 8: placement, clock tree, pins, outline,
+                                       TopMetal1, TopVia1, TopMetal2, TopVia2
+Cells added, removed, moved, resized   91, 0, 0, 0
+Nets rerouted                          271
+Router violations, DRC markers         0, 0
+Clock latency, skew (registers)        2.295 ns, 0.301 ns
+Static IR drop, worst rail             0.12% (1.45 mV)
+Power on the workload                  111.756 mW, +0.015% against release 1.3
+Cells synthesized, placed              151,418, 187,461
+Cell area, macro area                  2,778,667 um2, 757,037 um2
+Wire length, vias                      11.15 m, 1,469,857
+Mutants caught, all and control        100%, 95%
+Coverage, lines and branches           99.87%, 99.69%
+Workload frame                         23,502 cycles
+=====================================  ===============================================
+
+The equivalence check compares the patched layout with the patched RTL's synthesis, 18,084
+registers, and the rtl check with the patched RTL. The own checks on the same layout ended with
+``own checks: PASS``: all 8 chains and 18,290 flops shift with the two used spare flops in them
+(149 s), the spare check passes its 22 items with ``spare_y03_x06_flop1`` and
+``spare_y06_x07_flop0`` named as used, the outline hashes as release 1.2's, the patched RTL's
+four-state run passes, and the patched final netlist is proved equal to the patched RTL's
+synthesis with the spare map, which is proved equal to the patched RTL. The clock tree is release
+1.3's, as the frozen check shows, with 2.395 ns of insertion delay and 0.330 ns of skew at the
+slow corner on the final extraction.

@@ -47,7 +47,10 @@ $(ECO_SRC)/applied: $(ECO_DIR)/inputs.sha256
 	@echo "eco: $(ECO_PATCH) applied to $(ECO_SRC)"
 	@touch $@
 
-$(ECO_DESIGN): $(ECO_SRC)/applied
+# The design file names the copy's test cases, so it is written only once they are the patched
+# model's; a copy made again for synthesis alone would otherwise leave release 1.3's cases beside
+# the patched testbench.
+$(ECO_DESIGN): $(ECO_SRC)/applied $(ECO_DIR)/cases.done
 	$(ECO_PYTHON) eco/design.py --base $(DESIGN_JSON) --src $(ECO_SRC) --out $@
 
 # Cases from the patched model, then the check that each base run's results differ from release

@@ -59,7 +59,7 @@ CI_PATCH_AFTER = final
 CI_PATCH_STEPS = eco-final ci-eco-checks
 
 ci:
-	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; \
+	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; rm -f build/ci/eco-synth.done; \
 	for step in $(CI_SIDE_STEPS); do \
 	  echo "ci: $$step started beside the build, log in build/ci/$$step.log"; \
 	  ( start=$$(date +%s); \
@@ -75,7 +75,8 @@ ci:
 	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
 	  if [ $$step = $(CI_PATCH_AFTER) ] && [ $$result = pass ]; then \
 	    echo "ci: $(CI_PATCH_STEPS) started beside the checks, logs in build/ci"; \
-	    ( for patch_step in $(CI_PATCH_STEPS); do start=$$(date +%s); \
+	    ( while [ ! -f build/ci/eco-synth.done ]; do sleep 5; done; \
+	      for patch_step in $(CI_PATCH_STEPS); do start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory $$patch_step ECO_BASE_BUILD= > build/ci/$$patch_step.log 2>&1; \
 	      then result=pass; \
 	      else result=FAIL; fi; \
@@ -109,7 +110,9 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early
 
 # Release 1.4 in CI
-# The lock check of the change's configuration runs with its testbench, and that of the base's with
+# The patched RTL is synthesized first, and the patch steps wait for it, because the patch stage
+# reads its netlist and would otherwise synthesize it a second time beside this call. The lock
+# check of the change's configuration runs with its testbench, and that of the base's with
 # ci-bench. The testbench and the patched RTL's synthesis with its equivalence run in one make call
 # after the other, because both start from the patched sources. The patched layout gets the spare
 # check and the final-netlist equivalence.
@@ -117,7 +120,7 @@ ci-early: place
 CI_ECO_CHECKS = check-spares equiv-final
 
 ci-eco:
-	@status=0; $(MAKE) --no-print-directory eco-synth || status=1; \
+	@mkdir -p build/ci; status=0; $(MAKE) --no-print-directory eco-synth || status=1; touch build/ci/eco-synth.done; \
 	$(MAKE) --no-print-directory eco-signoff-bench || status=1; \
 	$(MAKE) --no-print-directory ci-eco-synth || status=1; \
 	exit $$status

@@ -341,3 +341,16 @@ four-state run passes, and the patched final netlist is proved equal to the patc
 synthesis with the spare map, which is proved equal to the patched RTL. The clock tree is release
 1.3's, as the frozen check shows, with 2.395 ns of insertion delay and 0.330 ns of skew at the
 slow corner on the final extraction.
+
+The first release run of release 1.4, ``signoff run signoff/fsync_eco.toml --release`` in the
+project's folder, failed the bench, coverage, mutants and gate-level simulation on one run::
+
+    fail run/test=full_scale,cases=cases: BENCH FAIL result 0 (skipped 0 after frame 0) matches no captured frame (core cycle 7183, time 47882000), after: run full_scale: 3978 stimulus entries, 2132 derotated samples, 6 captured frames expected
+    SIGNOFF FAIL fsync_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+The patched testbench had met release 1.3's ``full_scale`` cases, 6 frames where the patched run
+has 38. After the patch changed, ``make eco-final`` had copied and patched the sources again for
+synthesis alone, and only ``make eco-patch`` writes the patched model's cases, so the copy held
+release 1.3's. A fresh clone's ``make signoff`` runs ``eco-patch`` first and was not affected.
+The patched design file is now written only after the cases, ``make eco-patch`` rewrote them, and
+the sign-off's bench passed again (16 of 16) before the release run was repeated.

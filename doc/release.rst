@@ -130,6 +130,44 @@ four-state run, and prove the patched final netlist equal to the patched RTL's s
 spare map. *Sign-off runs*, section Release 1.4, and *Release 1.4 as an all-layer change* in
 ``runs/`` have the records.
 
+The release run, ``signoff run signoff/fsync_eco.toml --release`` in the project's folder on the
+same patched DEF, compared the lock (3 of 3) and the figures with ``runs/signoff.csv`` (17 of 17)
+and ended::
+
+    SIGNOFF PASS fsync_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its first try failed ``full_scale`` in the bench, coverage, mutants and gate-level simulation,
+because the patched copy held release 1.3's test cases after the patch stage had copied the
+sources again for synthesis. Since commit ``61648fd`` the patched design file is written only
+after the patched model's cases. Release 1.3's base, rebuilt at commit ``54f5403`` in a fresh
+clone, also signed off again with ``make signoff-base`` (``SIGNOFF PASS fsync: 30 passed`` and
+``own checks: PASS``), and no file of its build has changed since.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff-eco`` builds the views from the patched layout into ``build/handoff-eco/`` and reads
+each one back, and all nine read-backs passed. The list of spare cells (``fsync_spares.csv``)
+marks ``spare_y03_x06_flop1`` and ``spare_y06_x07_flop0`` as used and the other 1,662 cells as
+free, and its read-back checks that state against the change. The constraint files name the
+layout (release 1.4, DEF ``9ad8f25ea4b8``). Each corner's Liberty model is written in a session
+with that corner alone loaded.
+
+======================  ================================================================  ============================================
+File                    SHA-256                                                           Contents
+======================  ================================================================  ============================================
+``fsync.gds``           9be5f4aa932e914640a7b0860f5f26da9e774a242d0d4c1b28950a4bfae8191b  Layout merged with the kit's cells and SRAMs
+``fsync.lef``           c19e09cb86df97a82f3c3e943799b655f478e0aad2678f9522706d624d1544b3  Abstract
+``fsync_slow.lib``      318b10905851a4b9ddf3cf9f0d7c653736421eee0537118900c49a4f38401fde  Timing model, slow corner
+``fsync_fast.lib``      e606017872e705fcea52daf415a41ea6c4d2930b14935b9fb74b146f16c1697d  Timing model, fast corner
+``fsync.v``             b8e366f335928dc3ed337a4d8bd3b7ac29a27fc7772830429e1195170b8a9afc  Final netlist
+``fsync_slow.spef``     db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c  Parasitics, slow corner
+``fsync_fast.spef``     db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c  Parasitics, fast corner
+``sdc/func.sdc``        8828bc8c9a0d1bf2bfca3a2ef356878d97ba067674b779e01133cb18e26c1f5f  Constraints, ``func``
+``sdc/shift.sdc``       05ed61e24e19379aecccb48d5383133bee4afa071993b3f8cd2bebe89ef56c7e  Constraints, ``shift``
+``fsync_spares.csv``    bd7b019d3d55bc464fa043d5b9f61605b760d5163fb977bc6ff2ebe1a3592dcf  Spare modules, their cells, places and state
+======================  ================================================================  ============================================
+
 Release 1.3
 -----------
 

@@ -354,3 +354,8 @@ synthesis alone, and only ``make eco-patch`` writes the patched model's cases, s
 release 1.3's. A fresh clone's ``make signoff`` runs ``eco-patch`` first and was not affected.
 The patched design file is now written only after the cases, ``make eco-patch`` rewrote them, and
 the sign-off's bench passed again (16 of 16) before the release run was repeated.
+
+The second release run, after the fix, took 31 minutes, compared the lock (3 of 3) and the figures
+with ``runs/signoff.csv`` (``record`` passed, 17 of 17), and ended::
+
+    SIGNOFF PASS fsync_eco: 31 passed; not applicable: rebuilt, levels, faults

@@ -167,19 +167,25 @@ patch-derive-check: $(PATCH_DERIVE_BASE) $(PATCH_DERIVE_PATCHED)
 # Staged bound detection of release 1.4 on spare modules
 # The script writes the edit file and the spare flop map, the base nets that it taps and the spares
 # within reach of each part; the tap report then gives those nets' slack and load on the base's
-# extraction. Without the patched netlist the map names the RTL registers only.
-PATCH_STAGES_PATCHED ?= $(PATCH_DERIVE_PATCHED)
+# extraction. The patched RTL has no stage registers, so the map names them as a staged RTL would.
+# The results stay in the build folder: the detection was not built.
+PATCH_STAGES_PATCHED ?=
+PATCH_STAGES_EDITS ?= $(PATCH_DERIVE_DIR)/stages.edits
+PATCH_STAGES_MAP ?= $(PATCH_DERIVE_DIR)/stages.map
 
 .PHONY: patch-stages
 
 patch-stages:
 	@mkdir -p $(PATCH_DERIVE_DIR)
-	set -o pipefail; $(PYTHON) flow/patch_stages.py --final $(PATCH_BASE)/$(DESIGN_NAME).v \
+	@rm -f $(PATCH_DERIVE_DIR)/taps.txt
+	@status=0; set -o pipefail; $(PYTHON) flow/patch_stages.py --final $(PATCH_BASE)/$(DESIGN_NAME).v \
 	  --final-def $(PATCH_BASE)/$(DESIGN_NAME).def --liberty $(SLOW_LIB_FILES) --lef $(SC_LEF) \
 	  --spare-prefix $(SPARE_PREFIX) --net-prefix $(PATCH_DERIVE_NETS) $(if $(PATCH_STAGES_PATCHED),--patched $(PATCH_STAGES_PATCHED)) \
-	  --edits $(PATCH_DERIVE_EDITS) --map $(PATCH_DERIVE_MAP) --taps $(PATCH_DERIVE_DIR)/taps.txt \
-	  --report $(PATCH_DERIVE_DIR)/stages.rpt 2>&1 | tee $(PATCH_DERIVE_DIR)/stages.log
-	$(MAKE) --no-print-directory patch-taps PATCH_TAP_NETS=$(PATCH_DERIVE_DIR)/taps.txt PATCH_DIR=$(PATCH_DERIVE_DIR)
+	  --edits $(PATCH_STAGES_EDITS) --map $(PATCH_STAGES_MAP) --taps $(PATCH_DERIVE_DIR)/taps.txt \
+	  --report $(PATCH_DERIVE_DIR)/stages.rpt 2>&1 | tee $(PATCH_DERIVE_DIR)/stages.log || status=1; \
+	test -f $(PATCH_DERIVE_DIR)/taps.txt || exit 1; \
+	$(MAKE) --no-print-directory patch-taps PATCH_TAP_NETS=$(PATCH_DERIVE_DIR)/taps.txt PATCH_DIR=$(PATCH_DERIVE_DIR) || status=1; \
+	exit $$status
 
 # Metal-only patch of a routed layout
 # PATCH_EDITS names the edit file and PATCH_BASE the stage folder whose DEF the patch starts from.

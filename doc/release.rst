@@ -143,6 +143,13 @@ after the patched model's cases. Release 1.3's base, rebuilt at commit ``54f5403
 clone, also signed off again with ``make signoff-base`` (``SIGNOFF PASS fsync: 30 passed`` and
 ``own checks: PASS``), and no file of its build has changed since.
 
+CI (``.ci/run``) on commit ``31d2e25``, in a fresh clone with an empty build folder and an empty
+``HOME``, runs both configurations: the lock check and testbench of each, the base's flow and
+checks, the patched RTL's synthesis and its equivalence, the patch stage and the patched layout's
+spare check and final-netlist equivalence. It passed in 811 s (``ci: PASS``). Its flow gave release
+1.3's final DEF again, and its patch stage the same patched DEF as the fresh clone's sign-off and
+the project's folder, ``9ad8f25ea4b8``.
+
 Hand-off files
 ~~~~~~~~~~~~~~
 

@@ -499,7 +499,8 @@ and its covering runs were made on its patched layout.
        join the ``core_clk`` chains. Only D and RESET_B are tied, so a patch rewires those and
        never a chain.
      - ``make check-scan`` and the scan shift simulation on the release 1.3 layout and on the
-       release 1.4 patched layout, 18,290 flops each, ``spare_y05_x06_flop1`` in use on its chain
+       release 1.4 patched layout, 18,290 flops each, ``spare_y03_x06_flop1`` and
+       ``spare_y06_x07_flop0`` in use on their chains
    * - SC-3
      - High
      - The own final-netlist proof pairs registers one to one, so about 200 unused spare flops
@@ -508,8 +509,8 @@ and its covering runs were made on its patched layout.
      - The proof reads a copy of the final netlist without the unused spare flops, each removed
        only where its output reaches nothing but scan inputs. A stated map pairs each used spare
        with its RTL register.
-     - ``make equiv-final`` on release 1.3, and on the release 1.4 patched layout with
-       ``eco/taps_saturated.map`` (``make own-checks-eco``)
+     - ``make equiv-final`` on release 1.3, and on the release 1.4 patched layout with the map
+       that the patch stage writes (``make own-checks-eco``)
    * - SC-4
      - High
      - With Metal5 held, the flow's own change (destroy the touched nets, route again) reroutes
@@ -518,8 +519,9 @@ and its covering runs were made on its patched layout.
      - The patch is routed in a scratch session from the DEF with every other net held as
        special wiring, on Metal1 to Metal4, and its wiring spliced into the DEF. Every module has
        a spare diode and a spare buffer. The tapped nets are checked for slack and load first.
-     - The frozen check of the change's sign-off and the patch check's antennas on the release
-       1.4 patched layout. Its setup misses by 3.347 ns and is listed (``patch-setup``)
+     - The frozen check and the patch check's antennas on the first, metal-only patch of release
+       1.4, whose setup missed by 3.347 ns; the metal-only aim is listed as
+       ``metal-only-change``, and release 1.4 was made on all layers
    * - SC-5
      - Medium
      - A flag that counted every narrowing of x to 18 bits would be set by the second

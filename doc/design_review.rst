@@ -468,8 +468,9 @@ Spare cells and a metal-only change
 
 The plan for a spare-cell base in release 1.3 and one change of function on metal alone in
 release 1.4 (*Specification*, section Spare cells) was reviewed against the requirements, the plan
-and release 1.2, reading only. The plan was then amended as listed. Release 1.4 is not released,
-and its covering runs were made on its patched layout.
+and release 1.2, reading only. The plan was then amended as listed. The metal-only patch of
+release 1.4 missed setup, and its covering runs were made on that patched layout. Release 1.4
+itself was made on all layers (items SC-9 to SC-13 below).
 
 .. list-table::
    :header-rows: 1

@@ -139,9 +139,9 @@ and ended::
 Its first try failed ``full_scale`` in the bench, coverage, mutants and gate-level simulation,
 because the patched copy held release 1.3's test cases after the patch stage had copied the
 sources again for synthesis. Since commit ``61648fd`` the patched design file is written only
-after the patched model's cases. Release 1.3's base, rebuilt at commit ``54f5403`` in a fresh
-clone, also signed off again with ``make signoff-base`` (``SIGNOFF PASS fsync: 30 passed`` and
-``own checks: PASS``), and no file of its build has changed since.
+after the patched model's cases. Release 1.3's base also signed off again with ``make
+signoff-base`` in fresh clones of commit ``54f5403`` and of commit ``dd0dea3``, after release
+1.4's change, both times with ``SIGNOFF PASS fsync: 30 passed`` and ``own checks: PASS``.
 
 CI (``.ci/run``) on commit ``31d2e25``, in a fresh clone with an empty build folder and an empty
 ``HOME``, runs both configurations: the lock check and testbench of each, the base's flow and

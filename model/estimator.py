@@ -1,6 +1,6 @@
 """Estimator core."""
 
-from .fixed import round_shift, sat
+from .fixed import at_bound, round_shift, sat, saturates
 
 # Widths and fixed shifts
 ACCUMULATOR_BITS = 40
@@ -34,6 +34,7 @@ GN_SKIPPED = 1 << 3
 GN_CLAMPED = 1 << 4
 NO_HYPOTHESIS = 1 << 7
 CONVERGED = 1 << 8
+TAPS_SATURATED = 1 << 9
 
 
 def sat_unsigned(value, bits):
@@ -186,6 +187,28 @@ def to_entry(accumulator, shift):
             sat(round_shift(accumulator[1], shift), ENTRY_BITS))
 
 
+# Narrowings to 18 bits that taps_saturated reads: b in to_entry, x in solve and the tap correction
+# in correct_taps. A narrowed value counts when it stands at a bound of the range, whether it
+# saturated or was rounded exactly onto it. Saturations are counted beside, for the test cases.
+
+def narrowing_counts(sums):
+    """[real, imaginary] counts of the values at a bound and of those saturated, from the sums before
+    the saturation."""
+    return {"bound": [sum(1 for value in sums if at_bound(sat(value[part], ENTRY_BITS), ENTRY_BITS)) for part in range(2)],
+            "saturated": [sum(1 for value in sums if saturates(value[part], ENTRY_BITS)) for part in range(2)]}
+
+
+def add_counts(total, counts):
+    for kind in ("bound", "saturated"):
+        for part in range(2):
+            total[kind][part] += counts[kind][part]
+
+
+def load_counts(raw, shift):
+    """Counts of b (or c) in to_entry."""
+    return narrowing_counts([(round_shift(value[0], shift), round_shift(value[1], shift)) for value in raw])
+
+
 # Conjugate gradient
 
 def gram_product(gram, direction):
@@ -209,6 +232,7 @@ def solve(gram, b, threshold, max_iterations, trace=None):
     iterations = 0
     early_end = False
     converged = False
+    x_counts = {"bound": [0, 0], "saturated": [0, 0]}
 
     while True:
         # Stop tests
@@ -241,24 +265,27 @@ def solve(gram, b, threshold, max_iterations, trace=None):
 
         # Solution and direction from one read of the old p
         x_new = []
+        x_sums = []
         p_new = []
         for c in range(UNKNOWNS):
             q = (sat(round_shift(p[c][0] * rr_recip, 16), Q_BITS),
                  sat(round_shift(p[c][1] * rr_recip, 16), Q_BITS))
-            x_new.append((sat(x[c][0] + scaled(alpha, alpha_shift, p[c][0]), ENTRY_BITS),
-                          sat(x[c][1] + scaled(alpha, alpha_shift, p[c][1]), ENTRY_BITS)))
+            x_sums.append((x[c][0] + scaled(alpha, alpha_shift, p[c][0]), x[c][1] + scaled(alpha, alpha_shift, p[c][1])))
+            x_new.append((sat(x_sums[c][0], ENTRY_BITS), sat(x_sums[c][1], ENTRY_BITS)))
             p_new.append((sat(r_new[c][0] + round_shift(rr_new * q[0], rr_exponent), ENTRY_BITS),
                           sat(r_new[c][1] + round_shift(rr_new * q[1], rr_exponent), ENTRY_BITS)))
 
+        x_step_counts = narrowing_counts(x_sums)
+        add_counts(x_counts, x_step_counts)
         if trace is not None:
             trace.append({"rr": rr, "gp": gp, "pgp": pgp, "alpha": (alpha, alpha_shift),
                           "rr_recip": (rr_recip, rr_exponent), "r": r_new, "rr_new": rr_new,
-                          "x": x_new, "p": p_new, "cost": cost})
+                          "x": x_new, "x_sums": x_sums, "x_counts": x_step_counts, "p": p_new, "cost": cost})
         x, r, p, rr = x_new, r_new, p_new, rr_new
         iterations += 1
 
     return {"x": x, "cost": cost, "iterations": iterations, "early_end": early_end,
-            "converged": converged, "rr": rr}
+            "converged": converged, "rr": rr, "x_counts": x_counts}
 
 
 # Gauss-Newton
@@ -350,13 +377,15 @@ def energy_floor(gn_floor, derivative_energy):
     return max(gn_floor, derivative_energy >> FLOOR_SHIFT, 1)
 
 
+def corrected_sums(taps, correction, change):
+    """x - z dtau of each tap, rounded once, before it is saturated."""
+    return [tuple(round_shift(x[part] * (1 << DELAY_FRACTION) - z[part] * change, DELAY_FRACTION) for part in range(2))
+            for x, z in zip(taps, correction)]
+
+
 def correct_taps(taps, correction, change):
     """x' = x - z dtau with dtau in 12 fraction bits, rounded once and saturated to 18 bits."""
-    result = []
-    for x, z in zip(taps, correction):
-        result.append(tuple(sat(round_shift(x[part] * (1 << DELAY_FRACTION) - z[part] * change, DELAY_FRACTION),
-                                ENTRY_BITS) for part in range(2)))
-    return result
+    return [tuple(sat(part, ENTRY_BITS) for part in value) for value in corrected_sums(taps, correction, change)]
 
 
 def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
@@ -376,7 +405,8 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
     floor = energy_floor(regs["GN_FLOOR"], derivative_energy)
     record = {"derivative": derivative, "energy": derivative_energy, "raw": raw, "c": c,
               "iterations": solve_trace, "solution": solution, "numerator": numerator,
-              "remaining": remaining, "floor": floor}
+              "remaining": remaining, "floor": floor, "c_counts": load_counts(raw, regs["B_SHIFT"]),
+              "z_counts": solution["x_counts"], "correction_counts": None}
     if trace is not None:
         trace.append(record)
 
@@ -386,9 +416,12 @@ def joint_step(window, start, reference_a, reference_b, gram, taps, delay, regs,
         return delay, taps, GN_SKIPPED
     change, clamped = gauss_newton_step(numerator, remaining, regs["GRID_STEP"])
     refined = sat(delay + change, DELAY_BITS)
+    sums = corrected_sums(taps, correction, refined - delay)
     corrected = correct_taps(taps, correction, refined - delay)
-    record.update({"skipped": False, "change": change, "clamped": clamped, "delay": refined, "taps": corrected})
-    return refined, corrected, GN_CLAMPED if clamped else 0
+    counts = narrowing_counts(sums)
+    record.update({"skipped": False, "change": change, "clamped": clamped, "delay": refined, "taps": corrected,
+                   "correction_sums": sums, "correction_counts": counts})
+    return refined, corrected, (GN_CLAMPED if clamped else 0) | (TAPS_SATURATED if any(counts["bound"]) else 0)
 
 
 def refine(window, start, reference_a, reference_b, gram, taps, delay, regs, trace=None):
@@ -430,20 +463,22 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
         delayed, _ = delayed_reference(pilots["B"], delay)
         raw = correlate(window, start, pilots["A"]) + correlate(window, start, delayed)
         b = [to_entry(value, regs["B_SHIFT"]) for value in raw]
+        counts = {"b": load_counts(raw, regs["B_SHIFT"])}
 
         # Solve
         solve_trace = [] if trace is not None else None
         result = solve(gram[grid], b, regs["THRESH"], regs["MAX_ITER"], solve_trace)
+        counts["x"] = result["x_counts"]
         iteration_counts[index] = result["iterations"]
         if result["early_end"]:
             flags |= EARLY_END
         if trace is not None:
-            trace.append({"hypothesis": index, "b": b, "raw": raw, "iterations": solve_trace,
-                          "result": result})
+            trace.append({"hypothesis": index, "delay": delay, "b": b, "raw": raw, "iterations": solve_trace,
+                          "result": result, "counts": counts})
 
-        # Best so far
+        # Best so far, with the counts of its load and solve
         if best is None or result["cost"] > best["cost"]:
-            best = dict(result, delay=delay, grid=grid)
+            best = dict(result, delay=delay, grid=grid, counts=counts)
             best_index = index
 
     if best is None:
@@ -453,6 +488,8 @@ def estimate(window, pilots, gram, gram_valid, hypotheses, regs, trace=None):
 
     if best["converged"]:
         flags |= CONVERGED
+    if any(best["counts"]["b"]["bound"] + best["counts"]["x"]["bound"]):
+        flags |= TAPS_SATURATED
 
     # Delay refinement
     gn_trace = [] if trace is not None else None

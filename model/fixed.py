@@ -18,6 +18,16 @@ def sat(value, bits):
     return max(low, min(high, value))
 
 
+def saturates(value, bits):
+    """Whether saturating to a signed `bits`-bit range changes the value."""
+    return sat(value, bits) != value
+
+
+def at_bound(value, bits):
+    """Whether the value stands at either end of the signed `bits`-bit range."""
+    return value in (-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
 def narrow(value, shift, bits):
     """Round by `shift` bits, then saturate to `bits` bits."""
     return sat(round_shift(value, shift), bits)

@@ -109,6 +109,8 @@ module estimator_core #(
   logic        refine_skipped;
   logic        refine_clamped;
   logic [15:0] refine_change;
+  logic        solve_saturated;
+  logic        correction_saturated;
 
   // Register file
   logic [5:0]  rf_read_address [6];
@@ -226,6 +228,8 @@ module estimator_core #(
     .refine_skipped       (refine_skipped),
     .refine_clamped       (refine_clamped),
     .refine_change        (refine_change),
+    .solve_saturated      (solve_saturated),
+    .correction_saturated (correction_saturated),
     .best_read_index      (best_read_index),
     .best_read_data       (best_read_data),
     .result_start         (result_start),
@@ -333,6 +337,8 @@ module estimator_core #(
     .refine_skipped  (refine_skipped),
     .refine_clamped  (refine_clamped),
     .refine_change   (refine_change),
+    .solve_saturated (solve_saturated),
+    .correction_saturated(correction_saturated),
     .rf_read_address (rf_read_address),
     .rf_read_data    (rf_read_data),
     .rf_read_narrow  (rf_read_narrow),

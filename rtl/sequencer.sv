@@ -86,6 +86,8 @@ module sequencer #(
   input  logic        refine_skipped,
   input  logic        refine_clamped,
   input  logic [15:0] refine_change,
+  input  logic        solve_saturated,
+  input  logic        correction_saturated,
   output logic [3:0]  best_read_index,
   input  logic [35:0] best_read_data,
   output logic        result_start,
@@ -121,6 +123,7 @@ module sequencer #(
   localparam int BAD_PACKET = 6;
   localparam int NO_HYPOTHESIS = 7;
   localparam int CONVERGED = 8;
+  localparam int TAPS_SATURATED = 9;
 
   // Correlation pass, in cycles from the pass start
   localparam int PASS_LAST_READ = 260;
@@ -874,6 +877,12 @@ module sequencer #(
 
         default: state <= IDLE;
       endcase
+
+      // Take the best solve's bound with its taps, and every correction's; both win over the clear
+      if (copy_start)
+        flags[TAPS_SATURATED] <= solve_saturated;
+      if (correction_saturated)
+        flags[TAPS_SATURATED] <= 1'b1;
     end
   end
 

@@ -42,6 +42,8 @@ module update_unit #(
   output logic        refine_skipped,
   output logic        refine_clamped,
   output logic [15:0] refine_change,
+  output logic        solve_saturated,
+  output logic        correction_saturated,
   output logic [5:0]  rf_read_address [6],
   input  logic [35:0] rf_read_data [6],
   input  logic [31:0] rf_read_narrow [6],
@@ -93,6 +95,10 @@ module update_unit #(
     if (value < -48'sd131072)
       return -18'sd131072;
     return value[ENTRY_BITS-1:0];
+  endfunction
+
+  function automatic logic at_bound(input logic [ENTRY_BITS-1:0] value);
+    return value == 18'h1FFFF || value == 18'h20000;
   endfunction
 
   // Gp from a raw lane sum: round by 13 bits half away from zero, saturate to 23 bits
@@ -1185,6 +1191,31 @@ module update_unit #(
     best_index <= correct_write ? correct_write_index : copy_index_delayed;
     best_data <= correct_write ? corrected : rf_read_data[0];
   end
+
+  // Taps at a bound of the 18-bit range
+  // Each value counts only in the cycle after its write, because load_i, load_q and solution_new
+  // are clock-gated and keep a bound across hypotheses, estimates and resets, and best_data also
+  // carries the copies of x. b's entry counts in its load_write cycle, when load_i still holds it.
+  logic load_at_bound;
+  logic solution_at_bound;
+  logic correction_at_bound;
+  logic correction_written;
+
+  assign load_at_bound = load_write && (at_bound(load_i) || at_bound(load_q));
+  assign solution_at_bound = sweep_valid[5] && (at_bound(solution_new[35:18]) || at_bound(solution_new[17:0]));
+  assign correction_at_bound = at_bound(best_data[35:18]) || at_bound(best_data[17:0]);
+
+  // Hold a bound of b or x from the load of b to the next load; a hit wins over the clear
+  always_ff @(posedge clk) begin
+    solve_saturated <= load_at_bound || solution_at_bound || (solve_saturated && !load_start);
+  end
+
+  // Delay the correction's write by one cycle, to the cycle in which best_data holds it
+  always_ff @(posedge clk) begin
+    correction_written <= correct_write;
+  end
+
+  assign correction_saturated = correction_written && correction_at_bound;
 
   // Register-file reads
   always_comb begin

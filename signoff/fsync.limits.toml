@@ -10,12 +10,12 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 6.666
+max_delay_ns = 6.25
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 6.666
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
@@ -90,9 +90,3 @@ max = 24960
 [[goal]]
 figure = "macro_area_um2"
 min = 757000
-
-# Outline at RTL freeze: 62% starting utilization, 1.25:1
-[[goal]]
-figure = "die_area_um2"
-min = 5267000
-max = 5322000

@@ -27,6 +27,7 @@ module fsync_tb;
   localparam logic [7:0] OP_DS_RELEASE = 8'h15;
   localparam logic [7:0] OP_EXPECT_DROP = 8'h16;
   localparam logic [7:0] OP_EXPECT_EST_VALID = 8'h17;
+  localparam logic [7:0] OP_EXPECT_TAPS_SATURATED = 8'h18;
 
   // Ready policies
   localparam int READY_LOW = 0;
@@ -281,7 +282,9 @@ module fsync_tb;
   endtask
 
   // Result monitor
+  localparam int TAPS_SATURATED = 9;
   logic [63:0] result_words [RESULT_WORDS];
+  logic [15:0] last_flags;
   int result_count = 0;
   logic [63:0] est_hold_data;
   logic est_hold_last;
@@ -420,6 +423,7 @@ module fsync_tb;
              results_checked, frame, sequence_number, skipped, result_words[0][39:36],
              $signed(result_words[0][31:16]), result_words[0][15:0], cycles);
     last_frame = frame;
+    last_flags = result_words[0][15:0];
     results_checked++;
     results_since_reset++;
   endtask
@@ -880,6 +884,13 @@ module fsync_tb;
         OP_EXPECT_EST_VALID: begin
           wait_est_valid(int'(argument));
           align_driver();
+        end
+        OP_EXPECT_TAPS_SATURATED: begin
+          if (results_checked == 0 || last_flags[TAPS_SATURATED] !== argument[0]) begin
+            fail($sformatf("result %0d: taps_saturated is %b, expected %0d", results_checked - 1,
+                           last_flags[TAPS_SATURATED], argument[0]));
+          end
+          $display("result %0d: taps_saturated %0d as expected", results_checked - 1, argument[0]);
         end
         OP_FIGURE: $display("FIGURE frame_cycles %0d", frame_cycles_max);
         OP_EXPECT_RESULTS: begin

@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import estimator, fsync_model, host  # noqa: E402
-from model.fixed import pack_iq, sat  # noqa: E402
+from model.fixed import pack_iq, round_shift, sat  # noqa: E402
 from model.fsync_model import CONFIG, CONFIG_LAST, MARKER, SAMPLE  # noqa: E402
 
 # Stimulus opcodes, as tb/fsync_tb.sv reads them
@@ -39,6 +39,7 @@ OP_OFFER_WORD = 0x14
 OP_DS_RELEASE = 0x15
 OP_EXPECT_DROP = 0x16
 OP_EXPECT_EST_VALID = 0x17
+OP_EXPECT_TAPS_SATURATED = 0x18
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -1020,6 +1021,518 @@ def run_full_scale(case):
     require(halves > 0, "full_scale: no exact negative half at B_SHIFT 1")
     case.wait_results(6)
     case.expect_results(6)
+    case.step()
+    taps_saturated_frames(case, setup, 6)
+
+
+# Saturation of the taps
+
+def diagonal(values):
+    return [[(values[row], 0) if row == column else (0, 0) for column in range(16)] for row in range(16)]
+
+
+def narrowings(outcome, trace):
+    """The model's counts for one estimate, each {"bound": [real, imaginary], "saturated": [real, imaginary]}:
+    b and x by hypothesis, the best hypothesis's, and c, z and the tap correction by step."""
+    hypotheses = [entry for entry in trace if "hypothesis" in entry]
+    steps = trace[-1].get("gauss_newton") or []
+    best = [entry for entry in hypotheses if entry["hypothesis"] == outcome["best_hyp"]]
+    return {
+        "b": [entry["counts"]["b"] for entry in hypotheses],
+        "x": [entry["counts"]["x"] for entry in hypotheses],
+        "best": best[0]["counts"] if best and not outcome["flags"] & estimator.NO_HYPOTHESIS else None,
+        "c": [step["c_counts"] for step in steps],
+        "z": [step["z_counts"] for step in steps],
+        "correction": [step["correction_counts"] for step in steps],
+        "largest": max([abs(part) for entry in hypotheses for value in entry["result"]["x"] for part in value]
+                       + [abs(part) for step in steps if not step["skipped"] for value in step["taps"]
+                          for part in value] + [0]),
+    }
+
+
+def bounds_in(narrowing, iteration, values, sums):
+    return [{"narrowing": narrowing, "iteration": iteration, "entry": entry, "part": part, "value": value[part],
+             "saturated": value[part] != total[part]}
+            for entry, (value, total) in enumerate(zip(values, sums)) for part in range(2)
+            if value[part] in (-(1 << 17), (1 << 17) - 1)]
+
+
+def hypothesis_bounds(entry, shift):
+    """Values at a bound in one hypothesis's b and in the x of each iteration of its solve."""
+    sums = [(round_shift(i, shift), round_shift(q, shift)) for i, q in entry["raw"]]
+    places = bounds_in("b", None, entry["b"], sums)
+    for iteration, step in enumerate(entry["iterations"]):
+        places += bounds_in("x", iteration, step["x"], step["x_sums"])
+    return places
+
+
+def flag_bounds(outcome, trace, shift):
+    """Every value at a bound that sets the flag: in b and x of the best hypothesis, and in the tap
+    corrections of the steps taken."""
+    places = []
+    if not outcome["flags"] & estimator.NO_HYPOTHESIS:
+        for entry in trace:
+            if entry.get("hypothesis") == outcome["best_hyp"]:
+                places += hypothesis_bounds(entry, shift)
+    for index, step in enumerate(trace[-1].get("gauss_newton") or []):
+        if not step["skipped"]:
+            places += bounds_in("correction", index, step["taps"], step["correction_sums"])
+    return places
+
+
+def describe(places):
+    return ", ".join(f"{place['narrowing']}[{place['entry']}] {'IQ'[place['part']]} {place['value']}"
+                     + (f" in iteration {place['iteration']}" if place["narrowing"] == "x" else "")
+                     + (" saturated" if place["saturated"] else " exact") for place in places) or "none"
+
+
+def expect_taps_saturated(case, label, flag, results, window=None):
+    """Model a frame (the last by default), print its counts and bounds and have the bench check bit 9."""
+    case.collect()
+    window = window or case.model.windows[-1]
+    outcome, trace = window_trace(window)
+    counts = narrowings(outcome, trace)
+    places = flag_bounds(outcome, trace, window.registers["B_SHIFT"])
+    print(f"full_scale, taps_saturated {label}: best hypothesis {outcome['best_hyp']}, [real, imaginary] parts at a "
+          f"bound (saturated) of b {[entry['bound'] for entry in counts['b']]} "
+          f"({[entry['saturated'] for entry in counts['b']]}) and x {[entry['bound'] for entry in counts['x']]} "
+          f"({[entry['saturated'] for entry in counts['x']]}) by hypothesis, of c "
+          f"{[entry['bound'] for entry in counts['c']]}, z {[entry['bound'] for entry in counts['z']]} and the "
+          f"corrections {[entry and entry['bound'] for entry in counts['correction']]} by step (None: skipped), "
+          f"largest tap {counts['largest']}, bounds that count: {describe(places)}, "
+          f"flag {int(bool(outcome['flags'] & estimator.TAPS_SATURATED))}")
+    require(bool(outcome["flags"] & estimator.TAPS_SATURATED) == flag,
+            f"full_scale: {label} gives taps_saturated {int(not flag)}")
+    require(bool(places) == flag, f"full_scale: {label}: the model's flag disagrees with its bounds")
+    case.wait_results(results)
+    case.entry(OP_EXPECT_TAPS_SATURATED, int(flag))
+    return counts, outcome, places
+
+
+def one_tap(tap, value):
+    taps_list = [0j] * 8
+    taps_list[tap] = value
+    return taps_list
+
+
+def taps_saturated_frames(case, setup, results):
+    """Frames on each narrowing that sets taps_saturated by saturating, its real and its imaginary part,
+    and on those that must not set it."""
+    case.gram(3, negative_gram(setup))
+    case.gram(4, diagonal([8192] * 16))
+    case.gram(5, diagonal([16384] * 8 + [-8192] * 8))
+    case.gram(6, diagonal([8192] * 8 + [-2048] * 8))
+
+    def saturated(counts, part):
+        return counts["saturated"][part] > 0 and counts["bound"][1 - part] == 0
+
+    # b saturates at its load, in one part. p.Gp below zero ends the solve at x = 0, and the step is
+    # skipped. One tap of antenna A puts b's largest entry in the tap's own part.
+    case.control({"MAX_ITER": 16, "THRESH": 1, "B_SHIFT": setup.b_shift - 2, "GN_STEPS": 1, "GN_FLOOR": 1})
+    case.hypotheses([(3, fixed_delay(setup.grid_delays[1]))])
+    for part, turn in enumerate((1, 1j)):
+        case.step()
+        case.frame(window_for(case, setup, one_tap(3, 0.7 * turn), [0j] * 8, setup.grid_delays[1], noise_level=0),
+                   tail=40)
+        results += 1
+        counts, outcome, _ = expect_taps_saturated(case, f"b alone, part {part}", True, results)
+        require(saturated(counts["best"]["b"], part) and counts["best"]["x"]["bound"] == [0, 0]
+                and outcome["flags"] & estimator.GN_SKIPPED, f"full_scale: the b frame does not saturate part {part} alone")
+
+    # x saturates in the solve, in one part, and b stays below full scale: the Gram matrix is a
+    # quarter of the identity
+    case.control({"B_SHIFT": setup.b_shift, "GN_STEPS": 0})
+    case.hypotheses([(4, 0)])
+    for part, turn in enumerate((1, 1j)):
+        case.step()
+        case.frame(window_for(case, setup, one_tap(3, 0.7 * turn), [0j] * 8, 0, noise_level=0), tail=40)
+        results += 1
+        counts, _, _ = expect_taps_saturated(case, f"x alone, part {part}", True, results)
+        require(counts["best"]["b"]["bound"] == [0, 0] and saturated(counts["best"]["x"], part),
+                f"full_scale: the x frame does not saturate part {part} alone")
+
+    # x just below full scale, with no step: the amplitude of one strong tap of antenna B steps by
+    # 0.01 up to the first that puts x at a bound, and the frame takes the one below it
+    case.hypotheses(setup.table((1,)))
+    for step in range(200, 240):
+        window = window_for(case, setup, [0j] * 8, one_tap(2, step / 100), setup.grid_delays[1], noise_level=20,
+                            cut=True)
+        counts = narrowings(*trial_trace(case, window))
+        if any(counts["best"]["b"]["bound"] + counts["best"]["x"]["bound"]):
+            break
+        close = window
+    require(any(counts["best"]["x"]["bound"]) and step > 200, "full_scale: no tap amplitude puts x at a bound")
+    case.step()
+    case.frame(close, tail=40)
+    results += 1
+    counts, _, _ = expect_taps_saturated(case, "x near full scale", False, results)
+    require(counts["largest"] > 0.99 * (1 << 17), "full_scale: x is not near full scale")
+
+    # One strong tap of antenna B, 0.3 sample before the grid point. The amplitude steps by 0.01 up
+    # to the first that puts anything at a bound, which must be the tap correction alone, and the
+    # frame just below it has no bound. The same channel a quarter turn on saturates the imaginary
+    # part instead.
+    case.control({"GN_STEPS": 1, "GRID_STEP": fixed_delay(setup.grid_step)})
+    trials = []
+    for step in range(160, 200):
+        window = window_for(case, setup, one_tap(1, 0.2), one_tap(2, step / 100), setup.grid_delays[1] - 0.3,
+                            noise_level=20, cut=True)
+        counts = narrowings(*trial_trace(case, window))
+        trials.append((window, counts))
+        if any(counts["best"]["b"]["bound"] + counts["best"]["x"]["bound"]) or any(counts["correction"][0]["bound"]):
+            break
+    require(len(trials) > 1 and any(counts["correction"][0]["saturated"]),
+            "full_scale: no tap amplitude saturates the correction")
+    turned = window_for(case, setup, one_tap(1, 0.2j), one_tap(2, step / 100 * 1j), setup.grid_delays[1] - 0.3,
+                        noise_level=20, cut=True)
+    for label, window, flag, part in (("corrected taps near full scale", trials[-2][0], False, None),
+                                      ("correction alone, part 0", trials[-1][0], True, 0),
+                                      ("correction alone, part 1", turned, True, 1)):
+        case.step()
+        case.frame(window, tail=40)
+        results += 1
+        counts, outcome, _ = expect_taps_saturated(case, label, flag, results)
+        require(counts["best"]["b"]["bound"] == [0, 0] and counts["best"]["x"]["bound"] == [0, 0]
+                and outcome["gn_steps"] == 1, f"full_scale: the {label} frame puts b or x at a bound, or takes no step")
+        if part is not None:
+            require(saturated(counts["correction"][0], part), f"full_scale: the {label} frame saturates the other part")
+
+    # c saturates at its load in a skipped step: p.Gp of c is below zero, so z stays 0 and E' = E
+    # lies under GN_FLOOR
+    case.step()
+    case.control({"MAX_ITER": 1, "B_SHIFT": 14, "GN_FLOOR": 0xFFFFFFFF})
+    case.hypotheses([(5, 0)])
+    case.frame(window_for(case, setup, one_tap(2, 0.005), one_tap(3, 0.001), 0, noise_level=0), tail=40)
+    results += 1
+    counts, outcome, _ = expect_taps_saturated(case, "skipped step", False, results)
+    require(any(counts["c"][0]["saturated"]) and counts["correction"] == [None] and outcome["flags"] & estimator.GN_SKIPPED,
+            "full_scale: the skipped step's load of c does not saturate")
+
+    # c and z saturate in a step that is taken, and no correction stands at a bound
+    case.step()
+    case.control({"B_SHIFT": 13, "GN_FLOOR": 1})
+    case.hypotheses([(6, 0)])
+    case.frame(window_for(case, setup, one_tap(2, 0.002), one_tap(3, 0.001), 0, noise_level=0), tail=40)
+    results += 1
+    counts, outcome, _ = expect_taps_saturated(case, "step taken, c and z saturate", False, results)
+    require(any(counts["c"][0]["saturated"]) and any(counts["z"][0]["saturated"])
+            and counts["correction"][0]["bound"] == [0, 0], "full_scale: the taken step does not saturate c and z alone")
+
+    # A hypothesis that saturates b and is not the best; antenna B's tap lies 8 samples from the
+    # second hypothesis, so its b stays small
+    case.step()
+    case.control({"MAX_ITER": 16, "B_SHIFT": setup.b_shift - 3, "GN_STEPS": 0})
+    case.hypotheses([(3, 0), (0, fixed_delay(7.99))])
+    case.frame(window_for(case, setup, [0j] * 8, one_tap(2, 0.6), 0, noise_level=0), tail=40)
+    results += 1
+    counts, outcome, _ = expect_taps_saturated(case, "saturating hypothesis not the best", False, results)
+    require(any(counts["b"][0]["saturated"]) and outcome["best_hyp"] == 1, "full_scale: the first hypothesis does not "
+            "saturate b, or is the best")
+
+    # The best hypothesis saturates x and a later one, not the best, has no bound
+    case.step()
+    case.control({"B_SHIFT": setup.b_shift})
+    case.hypotheses([(4, 0), (3, 0)])
+    taps_a, taps_b = taps(case, scale=0.6)
+    case.frame(window_for(case, setup, taps_a, taps_b, 0, noise_level=0), tail=40)
+    results += 1
+    counts, outcome, _ = expect_taps_saturated(case, "best saturates, a later hypothesis does not", True, results)
+    require(outcome["best_hyp"] == 0 and any(counts["x"][0]["saturated"]) and counts["b"][1]["bound"] == [0, 0]
+            and counts["x"][1]["bound"] == [0, 0], "full_scale: the best hypothesis does not saturate x alone")
+    case.expect_results(results)
+    case.step()
+    taps_at_bound_frames(case, setup, results)
+
+
+# Values at a bound without saturation
+# Pulse pilots hold one sample each, antenna A's at 0 and antenna B's at 8, so that at delay 0 b[c]
+# is formed from window sample PILOT_START + c alone, about four times its real part plus a quarter
+# of its imaginary part at B_SHIFT 12. The sample after those 16 is read only as e[16] in the third
+# pass of a step, where D is not 0, so it sets N, and so the step, alone.
+PULSE = (16384, 1024)
+PULSE_SHIFT = 12
+PULSE_START = 16
+STEP_SAMPLE = PULSE_START + 16
+LIMIT = (1 << 17) - 1
+
+
+def negative_gram(setup):
+    return [[(-i, -q) for i, q in row] for row in setup.grams[1]]
+
+
+def pulse_pilot(position):
+    pilot = [(0, 0)] * 256
+    pilot[position] = PULSE
+    return pilot
+
+
+def pulse_entry(sample):
+    """b formed from one window sample, before its saturation."""
+    product = estimator.complex_product(sample, PULSE, conjugate=True)
+    return round_shift(product[0], PULSE_SHIFT), round_shift(product[1], PULSE_SHIFT)
+
+
+def pulse_sample(part, value, other):
+    """The window sample whose b has exactly `value` in `part`, and nearly `other` in the other part."""
+    target = (value, other) if part == 0 else (other, value)
+    middle = ((16 * target[0] - target[1]) * 4 / 257, (target[0] + 16 * target[1]) * 4 / 257)
+    found = [(abs(pulse_entry((i, q))[1 - part] - other), (i, q))
+             for i in range(round(middle[0]) - 12, round(middle[0]) + 13)
+             for q in range(round(middle[1]) - 12, round(middle[1]) + 13)
+             if -32768 <= i <= 32767 and -32768 <= q <= 32767 and pulse_entry((i, q))[part] == value]
+    require(found, f"full_scale: no window sample gives b {value} in part {part}")
+    return min(found)[1]
+
+
+def pulse_window(case, samples, step_sample=(0, 0), step_index=STEP_SAMPLE):
+    """A frame with the 16 samples that form b and the step sample, and noise elsewhere, which the
+    estimate reads nowhere."""
+    window = noise(case.random, 320, 300)
+    window[PULSE_START:PULSE_START + 16] = samples
+    window[step_index] = step_sample
+    return window
+
+
+def entries_of(samples):
+    return [tuple(sat(part, estimator.ENTRY_BITS) for part in pulse_entry(sample)) for sample in samples]
+
+
+def hypothesis_of(trace, index):
+    return [entry for entry in trace if entry.get("hypothesis") == index][0]
+
+
+def taps_at_bound_frames(case, setup, results):
+    """Frames whose only value at a bound lands on it exactly, without saturating, in b, in x of the
+    best solve and in a tap correction, the first or the last of each, and each one LSB inside
+    instead; bounds left behind by a hypothesis that is not the best, back-to-back estimates and a
+    reset of each domain."""
+    gain = 29789
+    gram = diagonal([gain] * 16)
+    grid_step = fixed_delay(setup.grid_step)
+    case.pilot("A", pulse_pilot(0))
+    case.pilot("B", pulse_pilot(8))
+    case.gram(7, gram)
+
+    def only(places, narrowing, entry, part, value, iteration=None):
+        return (len(places) == 1 and places[0]["narrowing"] == narrowing and places[0]["entry"] == entry
+                and places[0]["part"] == part and places[0]["value"] == value and not places[0]["saturated"]
+                and places[0]["iteration"] == iteration)
+
+    # b of 16 entries, each part within 60,000
+    base = [(case.random.randint(-60000, 60000), case.random.randint(-60000, 60000)) for _ in range(16)]
+    samples = [pulse_sample(0, *entry) for entry in base]
+
+    # b stands exactly at +131,071 in the real part of entry 0, the first loaded, then at -131,072 in
+    # the imaginary part of entry 15, the last, then one LSB inside both, with no other bound. The
+    # negative Gram matrix ends the solve at x = 0, and no step is taken.
+    case.control({"MAX_ITER": 1, "THRESH": 1, "B_SHIFT": PULSE_SHIFT, "GN_STEPS": 0, "GN_FLOOR": 1,
+                  "GRID_STEP": grid_step})
+    case.hypotheses([(3, 0)])
+    b_windows = []
+    for label, targets, flag in (("first b exactly at +131071 in the real part", {0: (0, LIMIT)}, True),
+                                 ("last b exactly at -131072 in the imaginary part", {15: (1, -LIMIT - 1)}, True),
+                                 ("b one LSB inside both bounds", {0: (0, LIMIT - 1), 15: (1, -LIMIT)}, False)):
+        chosen = list(samples)
+        for index, (part, value) in targets.items():
+            chosen[index] = pulse_sample(part, value, 0)
+        window = pulse_window(case, chosen)
+        case.step()
+        case.frame(window, tail=40)
+        results += 1
+        _, outcome, places = expect_taps_saturated(case, label, flag, results)
+        _, trace = window_trace(case.model.windows[-1])
+        b = hypothesis_of(trace, 0)["b"]
+        require(all(b[index][part] == value for index, (part, value) in targets.items())
+                and outcome["flags"] & estimator.EARLY_END, f"full_scale: {label}: b {[b[index] for index in targets]}")
+        if flag:
+            (index, (part, value)), = targets.items()
+            require(only(places, "b", index, part, value), f"full_scale: {label}: bounds {describe(places)}")
+        b_windows.append(window)
+
+    # x'[15] of the best solve, its last x, stands exactly at +131,071 in the real part, then at
+    # -131,072 in the imaginary part, then one LSB inside each, and x'[0], its first x, stands at
+    # +131,071 in the imaginary part. The Gram matrix is 29,789 on the diagonal, so one iteration
+    # gives x = alpha b with alpha about 1.1, and b of that entry is searched.
+    case.hypotheses([(7, 0)])
+
+    # The other part of the entry moves alpha, so that every x can be found
+    def x_window(entry, part, value):
+        for other in range(5000, 15000, 1000):
+            for offset in range(30):
+                chosen = list(samples)
+                chosen[entry] = pulse_sample(part, round(value / 1.1) + (-1) ** offset * (offset // 2),
+                                             other if part == 0 else -other)
+                trace = []
+                estimator.solve(gram, entries_of(chosen), 1, 1, trace)
+                if trace[-1]["x_sums"][entry][part] == value:
+                    return pulse_window(case, chosen)
+        require(False, f"full_scale: no b[{entry}] puts x[{entry}] at {value}")
+
+    x_windows = []
+    for label, entry, part, value, flag in (("last x exactly at +131071 in the real part", 15, 0, LIMIT, True),
+                                            ("last x exactly at -131072 in the imaginary part", 15, 1, -LIMIT - 1, True),
+                                            ("last x one LSB inside +131071", 15, 0, LIMIT - 1, False),
+                                            ("last x one LSB inside -131072", 15, 1, -LIMIT, False),
+                                            ("first x exactly at +131071 in the imaginary part", 0, 1, LIMIT, True)):
+        window = x_window(entry, part, value)
+        case.step()
+        case.frame(window, tail=40)
+        results += 1
+        _, _, places = expect_taps_saturated(case, label, flag, results)
+        _, trace = window_trace(case.model.windows[-1])
+        solved = hypothesis_of(trace, 0)
+        require(solved["result"]["iterations"] == 1 and solved["iterations"][-1]["x_sums"][entry][part] == value,
+                f"full_scale: {label}: x[{entry}] is {solved['iterations'][-1]['x_sums'][entry]}")
+        if flag:
+            require(only(places, "x", entry, part, value, iteration=0),
+                    f"full_scale: {label}: bounds {describe(places)}")
+        else:
+            require(not places, f"full_scale: {label}: bounds {describe(places)}")
+        x_windows.append(window)
+
+    # The last tap correction, of x[15], stands exactly at +131,071 in the real part, then at
+    # -131,072 in the imaginary part, then one LSB inside each, and the first, of x[0], stands at
+    # +131,071 in the real part. The changes that move the tap exactly onto the target follow from
+    # its z, and the step sample gives N for one of them: E' does not depend on that sample, and N
+    # is linear in it.
+    case.control({"GN_STEPS": 1})
+
+    def correction_window(entry, part, value, step_index, grid):
+        other = 5000 if part == 0 else -5000
+
+        # Place the tap so that a step near the one that the window takes of itself, at most 2,900,
+        # moves it onto the target from inside the bound
+        chosen = list(samples)
+        chosen[entry] = pulse_sample(part, 110000 if value > 0 else -110000, other)
+        first = trial_trace(case, pulse_window(case, chosen, step_index=step_index))[1][-1]["gauss_newton"][0]
+        z = first["solution"]["x"][entry][part]
+        direction = -1 if (z > 0) == (value > 0) else 1
+        change = direction * (min(abs(first["change"]), 2900) if first["change"] * direction > 0 else 100)
+        middle = round((value + z * change / (1 << estimator.DELAY_FRACTION)) / 1.1)
+        for offset in range(120):
+            chosen[entry] = pulse_sample(part, middle + (-1) ** offset * (offset // 2), other)
+            _, trace = trial_trace(case, pulse_window(case, chosen, step_index=step_index))
+            first = trace[-1]["gauss_newton"][0]
+            x = hypothesis_of(trace, 0)["result"]["x"][entry][part]
+            z = first["solution"]["x"][entry][part]
+            changes = [change for change in range(-3000, 3001)
+                       if round_shift(x * (1 << estimator.DELAY_FRACTION) - z * change, estimator.DELAY_FRACTION) == value]
+            if not changes:
+                continue
+            slope = [trial_trace(case, pulse_window(case, chosen, step_sample, step_index))[1][-1]["gauss_newton"][0]
+                     ["numerator"] - first["numerator"] for step_sample in ((1, 0), (0, 1))]
+
+            # The part of the step sample with the larger weight in N sets it coarsely
+            coarse_part = 0 if abs(slope[0]) >= abs(slope[1]) else 1
+            for change in changes:
+                numerator = -change * first["remaining"] // (1 << estimator.DELAY_FRACTION)
+                center = round((numerator - first["numerator"]) / slope[coarse_part])
+                for coarse in range(max(center - 2, -32768), min(center + 3, 32768)):
+                    for fine in range(-300, 301):
+                        total = first["numerator"] + coarse * slope[coarse_part] + fine * slope[1 - coarse_part]
+                        if estimator.gauss_newton_step(total, first["remaining"], grid) == (change, False):
+                            step_sample = (coarse, fine) if coarse_part == 0 else (fine, coarse)
+                            return pulse_window(case, chosen, step_sample, step_index)
+        require(False, f"full_scale: no step puts the correction of x[{entry}] at {value}")
+
+    for label, part, value, flag in (("last correction exactly at +131071 in the real part", 0, LIMIT, True),
+                                     ("last correction exactly at -131072 in the imaginary part", 1, -LIMIT - 1, True),
+                                     ("last correction one LSB inside +131071", 0, LIMIT - 1, False),
+                                     ("last correction one LSB inside -131072", 1, -LIMIT, False),
+                                     ("first correction exactly at +131071 in the real part", 0, LIMIT, True)):
+        # The first correction, of x[0], needs a z[0] that is not 0, so antenna B's pulse moves to
+        # reference sample 1, where D reaches e[0]. The step sample is then e[9], whose weight in N
+        # is small, so the grid step of 2 samples lets the window's own step stand unclamped.
+        entry, step_index = (15, STEP_SAMPLE) if label.startswith("last") else (0, PULSE_START + 9)
+        case.hypotheses([(7, 0 if entry else fixed_delay(-7))])
+        grid = grid_step if entry else fixed_delay(2)
+        case.control({"GRID_STEP": grid})
+        window = correction_window(entry, part, value, step_index, grid)
+        case.step()
+        case.frame(window, tail=40)
+        results += 1
+        _, outcome, places = expect_taps_saturated(case, label, flag, results)
+        _, trace = window_trace(case.model.windows[-1])
+        step = trace[-1]["gauss_newton"][0]
+        require(outcome["gn_steps"] == 1 and not step["clamped"] and step["correction_sums"][entry][part] == value,
+                f"full_scale: {label}: the correction of x[{entry}] is {step['correction_sums'][entry]}")
+        if flag:
+            require(only(places, "correction", entry, part, value, iteration=0),
+                    f"full_scale: {label}: bounds {describe(places)}")
+        else:
+            require(not places, f"full_scale: {label}: bounds {describe(places)}")
+
+    # A hypothesis that is not the best leaves -131,072 in load_q (b[15]) and in solution_new (its
+    # last x, saturated). The second hypothesis, 4 samples earlier on antenna B, reads window samples
+    # 20 to 27 for b[8] to b[15], so entries 4 to 7, made large, count twice in its cost.
+    case.control({"GN_STEPS": 0})
+    case.hypotheses([(7, 0), (7, fixed_delay(-4))])
+    chosen = list(samples)
+    chosen[15] = pulse_sample(1, -LIMIT - 1, 0)
+    for index in range(4, 8):
+        chosen[index] = pulse_sample(0, 110000 - 1000 * index, 20000)
+    case.step()
+    case.frame(pulse_window(case, chosen), tail=40)
+    results += 1
+    _, outcome, places = expect_taps_saturated(case, "bounds left by a hypothesis that is not the best", False,
+                                               results)
+    _, trace = window_trace(case.model.windows[-1])
+    first = hypothesis_of(trace, 0)
+    left = hypothesis_bounds(first, PULSE_SHIFT)
+    print(f"full_scale: the first hypothesis leaves {describe(left)}")
+    require(outcome["best_hyp"] == 1 and not places and first["b"][15][1] == -LIMIT - 1
+            and first["iterations"][-1]["x"][15][1] == -LIMIT - 1,
+            f"full_scale: the first hypothesis leaves {describe(left)}, and the best is {outcome['best_hyp']}")
+
+    # Back-to-back estimates: the first leaves -131,072 in solution_new and sets the flag, and the
+    # second, sent before the first result, has no bound
+    case.hypotheses([(7, 0)])
+    case.step()
+    case.frame(x_windows[1], tail=40)
+    case.frame(pulse_window(case, samples), tail=40)
+    case.collect()
+    first_window, second_window = case.model.windows[-2:]
+    results += 1
+    expect_taps_saturated(case, "first of two back-to-back estimates", True, results, window=first_window)
+    results += 1
+    expect_taps_saturated(case, "second of two back-to-back estimates", False, results, window=second_window)
+
+    # A core reset while solve_saturated and the flag hold a bound of b. Three hypotheses with b at
+    # the bound take about 1,800 cycles, and the reset comes 1,000 cycles after the window's end, so
+    # the estimate is abandoned. The next estimate, once the configuration is loaded again, has no
+    # bound.
+    case.hypotheses([(3, 0)] * 3)
+    case.step()
+    case.frame(b_windows[0], tail=40)
+    case.wait_window_end()
+    case.wait_core(1000)
+    case.core_reset(drop=[(SAMPLE, pack_iq(n, -n)) for n in range(1, 5)])
+    case.noop(resume=True)
+    case.pilot("A", pulse_pilot(0))
+    case.pilot("B", pulse_pilot(8))
+    case.gram(3, negative_gram(setup))
+    case.control({"MAX_ITER": 1, "THRESH": 1, "B_SHIFT": PULSE_SHIFT, "GN_STEPS": 0, "GN_FLOOR": 1})
+    case.hypotheses([(3, 0)])
+    case.step()
+    case.frame(pulse_window(case, samples), tail=40)
+    results += 1
+    expect_taps_saturated(case, "after a core reset that abandoned an estimate with b at a bound", False, results)
+
+    # A sample reset while the same estimate runs: it completes with the flag set, and the next
+    # estimate has no bound
+    case.hypotheses([(3, 0)] * 3)
+    case.step()
+    case.frame(b_windows[0], tail=40)
+    case.wait_window_end()
+    case.wait_core(1000)
+    case.sample_reset(drop=[(SAMPLE, pack_iq(n, 2 * n)) for n in range(1, 5)])
+    results += 1
+    expect_taps_saturated(case, "estimate with b at a bound across a sample reset", True, results)
+    case.step()
+    case.frame(pulse_window(case, samples), tail=40, resume=True)
+    results += 1
+    expect_taps_saturated(case, "after the sample reset", False, results)
+    case.expect_results(results)
     case.step()
 
 

@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "sample_clk",

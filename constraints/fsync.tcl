@@ -67,7 +67,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 # Every path between the two clocks, and from the reset pins, is bounded to one functional core
 # period in both modes. That is no longer than either source period, so no Gray pointer changes
 # twice while a synchronizer samples it.
-set crossing_bound 6.666
+set crossing_bound 6.25
 
 # Reset pins
 # The resets are asynchronous. They clear the reset synchronizers and the FIFO pointers, and reach

@@ -1,6 +1,6 @@
 # Functional mode
 
-set core_period 6.666
+set core_period 6.25
 set sample_period 12.5
 
 # Hold scan shift and the reset bypass off

@@ -276,12 +276,35 @@ def main():
     if placed != len(macro_insts):
         sys.exit(f"floorplan: {len(macro_insts) - placed} macros are not in the row table")
 
+    # Derived outline
+    # Without a frozen DIE_AREA the core is sized from the cells after the scan swap, the planned
+    # spare fabric and the macros, at CORE_UTILIZATION and CORE_ASPECT_RATIO (width to height). The
+    # spare count is the plan's, because the grid can only be laid on an outline, and the fabric is
+    # held to it once laid.
+    spare_flops, spare_gates = spare_module(masters, inputs)
+    spare_area_each = sum(masters[m][0] * masters[m][1] for _, m in spare_flops + spare_gates)
+    derived = not setting("DIE_AREA").split()
+    if derived:
+        target = float(setting("CORE_UTILIZATION")) / 100
+        aspect = float(setting("CORE_ASPECT_RATIO"))
+        planned = int(setting("SPARE_MODULES_PLANNED"))
+        margin_x, margin_y = numbers("CORE_MARGIN")
+        core_area = (placed_area + planned * spare_area_each + macro_area) / target
+        core_width = snap_up(math.sqrt(core_area * aspect), site_width)
+        core_height = snap_up(core_area / core_width, row_height)
+        core_setting = [margin_x, margin_y, margin_x + core_width, margin_y + core_height]
+        die_setting = [0.0, 0.0, core_setting[2] + margin_x, core_setting[3] + margin_y]
+        print(f"floorplan: outline derived at {100 * target:.0f}% and {aspect}:1, "
+              f"DIE_AREA {' '.join(f'{v:.2f}' for v in die_setting)}, "
+              f"CORE_AREA {' '.join(f'{v:.2f}' for v in core_setting)}")
+    else:
+        die_setting = numbers("DIE_AREA")
+        core_setting = numbers("CORE_AREA")
+
     # Frozen outline
     # The core is rebuilt from whole sites and rows and the die from the core's south and west
     # margins, so that the plan's coordinates round as they did when the outline was sized. The pin
     # slots depend on that rounding.
-    die_setting = numbers("DIE_AREA")
-    core_setting = numbers("CORE_AREA")
     width = round((core_setting[2] - core_setting[0]) / site_width) * site_width
     height = round((core_setting[3] - core_setting[1]) / row_height) * row_height
     core = [core_setting[0], core_setting[1], core_setting[0] + width, core_setting[1] + height]
@@ -407,14 +430,14 @@ def main():
 
     # Spare-cell modules
     # Each module is two rows high, the flops in the lower row and the gates and ties in the upper.
-    spare_flops, spare_gates = spare_module(masters, inputs)
     spare_width = max(sum(masters[m][0] for _, m in spare_flops), sum(masters[m][0] for _, m in spare_gates))
-    spare_area_each = sum(masters[m][0] * masters[m][1] for _, m in spare_flops + spare_gates)
     spares = spare_grid(core, {"N": band_n_box, "C": band_c_box, "S": band_s_box}, rows, gaps,
                         (halo_x, halo_y), site_width, row_height, spare_width)
     spare_area = spare_area_each * len(spares)
     print(f"floorplan: {len(spares)} spare modules of {len(spare_flops) + len(spare_gates)} cells, "
           f"{spare_area:.0f} um2 with their ties")
+    if derived and len(spares) > planned:
+        sys.exit(f"floorplan: the grid holds {len(spares)} spare modules, the outline was sized for {planned}")
 
     # Region densities
     regions = {

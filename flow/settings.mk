@@ -33,10 +33,14 @@ DESIGN_VARS = DESIGN_NAME PLATFORM NUM_CORES REGFILE_INSTANCE TECH_LEF SC_LEF AD
   SIGNAL_WIRE_RC_LAYERS CLOCK_WIRE_RC_LAYERS
 
 # Floorplan
-# The outline is frozen at run Q's, so that a changed netlist is placed within it. The specification
-# derives it from the cells after the scan swap and the macros, at 62% and 1.25:1.
-export DIE_AREA = 0 0 2573.28 2067.66
-export CORE_AREA = 10.08 11.34 2563.2 2056.32
+# Until the outline is frozen, DIE_AREA and CORE_AREA stay empty and the floorplan derives them from
+# the cells after the scan swap, the planned spare modules and the macros, at 62% and 1.25:1.
+export DIE_AREA =
+export CORE_AREA =
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.25
+export CORE_MARGIN = 10.08 11.34
+export SPARE_MODULES_PLANNED = 104
 export MACRO_PLACE_HALO = 10 10
 export MACRO_ROW_GAP = 40
 
@@ -54,9 +58,8 @@ export HISTORY_ROW_WEST_SPACE = 240
 export BAND_N_MIN_HEIGHT = 79
 export BAND_S_MIN_HEIGHT = 120
 export BAND_EDGE_MARGIN = 4
-# Band heights N and S, frozen at release 1.1's, so that a smaller netlist leaves the macros where
-# they are. Left empty, the heights follow the cells.
-export BAND_HEIGHTS = 90.72 170.10
+# Band heights N and S follow the cells. Set, they freeze the macro rows where they stand.
+export BAND_HEIGHTS =
 export REGION_MAX_DENSITY = 65
 export REGION_N_CELLS = u_pilot* *u_farrow*
 export REGION_S_CELLS = u_frontend* u_history* u_sample_history* u_reset*
@@ -99,7 +102,7 @@ export SPARE_BAND_ROWS = S 1 C 6 N 1
 
 SPARE_VARS = SPARE_PREFIX SPARE_FLOP SPARE_FLOPS SPARE_GATES SPARE_TIE_FANOUT SPARE_COLUMNS SPARE_BAND_ROWS
 
-FLOORPLAN_VARS = $(SPARE_VARS) DIE_AREA CORE_AREA MACRO_ARRANGEMENT MACRO_PLACE_HALO MACRO_ROW_GAP GRAM_ROW_GAP POCKET_MAX_DENSITY \
+FLOORPLAN_VARS = $(SPARE_VARS) DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN SPARE_MODULES_PLANNED MACRO_ARRANGEMENT MACRO_PLACE_HALO MACRO_ROW_GAP GRAM_ROW_GAP POCKET_MAX_DENSITY \
   HISTORY_ROW_EAST_SPACE HISTORY_ROW_WEST_SPACE BAND_N_MIN_HEIGHT BAND_S_MIN_HEIGHT BAND_EDGE_MARGIN BAND_HEIGHTS \
   REGION_MAX_DENSITY REGION_N_CELLS REGION_S_CELLS BAND_FENCES FENCE_DENSITY FENCE_LANE_CELLS \
   FENCE_FOLLOW_CELLS FENCE_UNITS FENCE_REGFILE_CELLS FENCE_UPDATE_CELLS FENCE_EAST_CELLS FENCE_FARROW_CELLS FENCE_BANDS MAKE_TRACKS IO_PLACER_H IO_PLACER_V PIN_PITCH \

@@ -57,3 +57,46 @@ proc report_clock_sinks {stage clock} {
   }
   return [list $first $last [llength $arrivals]]
 }
+
+# SRAM clock offsets
+# Each SRAM's clock pin and the registers that capture its read data, with the offset between the
+# pin's arrival and the registers' mean arrival (positive when the SRAM is clocked earlier)
+proc sram_capture_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend pins [get_pins "[[$load getInst] getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc sram_clock_offset {inst} {
+  set macro [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+  set arrivals {}
+  foreach pin [sram_capture_pins $inst] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no read data registers found on [$inst getName]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list $macro $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+proc report_sram_clock_offsets {stage} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [sram_clock_offset $inst] macro mean first last count
+    puts [format "%s: SRAM %s clock %.3f ns, %d read registers %.3f to %.3f ns, offset %.3f ns" \
+      $stage [$inst getName] $macro $count $first $last [expr {$mean - $macro}]]
+  }
+}

@@ -110,6 +110,97 @@ report_clock_sinks cts core_clk
 report_corners cts
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 
+# Take each SRAM's clock early
+# The read takes all but about 0.5 ns of the period, so each SRAM's clock pin is driven, through a
+# buffer of its own at the pin, from the branch of the tree that lands nearest SRAM_CLOCK_OFFSET
+# ahead of the mean arrival at its read registers. The SRAM's address, data and enables have most
+# of a cycle to spare and give that up. The trunk is never tapped, and a branch left with no load
+# is removed.
+proc clock_branch_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![string match clock_trunk_net_* [$net getName]]} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend chain [list $net $driver]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+proc remove_unloaded_branch {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [string match clock_trunk_* [$inst getName]]} {
+      return
+    }
+    set parent [$input getNet]
+    puts "cts: [$inst getName] drives nothing now and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $parent
+  }
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set sram_index 0
+foreach inst $srams {
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [sram_clock_offset $inst] macro mean
+  set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
+  set tap ""
+  foreach entry [lrange [clock_branch_chain $clock_pin] 1 end] {
+    lassign $entry net driver
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [get_property $driver_pin arrival_max_rise]
+    if {$arrival + $::env(SRAM_CLOCK_BUFFER_DELAY) <= $target} {
+      set tap $net
+      break
+    }
+  }
+  if {$tap eq ""} {
+    error "cts: no branch of the tree reaches [$inst getName] by $target ns"
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  remove_unloaded_branch $old_net
+  set box [$clock_pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  set buffer [insert_buffer -net [get_nets [$tap getName]] -load_pins [get_pins "[$inst getName]/A_CLK"] \
+    -buffer_cell $::env(SRAM_CLOCK_BUFFER) -location $location -buffer_name sram_clock_$sram_index \
+    -net_name sram_clock_net_$sram_index]
+  foreach net [$block getNets] {
+    if {[string match sram_clock_net_$sram_index* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "cts: [$inst getName] clocked from [$tap getName] through sram_clock_$sram_index"
+  incr sram_index
+}
+detailed_placement
+estimate_parasitics -placement
+report_sram_clock_offsets cts
+report_clock_sinks cts core_clk
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 puts "cts: setup repair done"
@@ -144,5 +235,6 @@ report_corners cts
 report_regfile cts
 report_clock_sinks cts core_clk
 report_clock_sinks cts sample_clk
+report_sram_clock_offsets cts
 report_design_area
 puts "cts: done"

@@ -54,6 +54,7 @@ puts "route: global route done without overflow"
 estimate_global_parasitics $stage_dir
 report_corners "route: global"
 report_regfile "route: global"
+write_endpoint_paths $stage_dir/global_first_paths.rpt $::env(ENDPOINT_REPORT_SLACK)
 
 # Write the first global routes
 # The Gram row crossings are counted on these by checks/gram_crossings.py.
@@ -123,6 +124,7 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3
 report_regfile "route: repaired"
+write_endpoint_paths $stage_dir/global_repaired_paths.rpt $::env(ENDPOINT_REPORT_SLACK)
 write_guides $stage_dir/global_repaired.guide
 write_def $stage_dir/global_repaired.def
 

@@ -128,3 +128,12 @@ proc delay_register_clocks {stage slack_limit} {
   puts "$stage: $register_count register clocks delayed on $leaf_count clock leaves"
   return $register_count
 }
+
+# Paths of every setup endpoint below a slack
+# One path to each endpoint at the slow corner, in full, so that flow/endpoint_classes.py can sort
+# the endpoints by class with their launch and capture clock arrivals.
+proc write_endpoint_paths {file slack_limit} {
+  report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $slack_limit -digits 3 > $file
+  puts "endpoint paths below $slack_limit ns written to $file"
+}

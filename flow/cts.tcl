@@ -5,6 +5,13 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(INPUT_DB)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+
+# Repair settings of the placement tool
+# At the tool's default price the repairs of placement, tree and global routes stopped while 51%
+# of the rows were free and 1,998 endpoints missed the 0.10 ns margin (RSZ-9933).
+if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
+  source $::env(PNR_REPAIR_HOOK)
+}
 source [file join [file dirname [info script]] clock_report.tcl]
 source $::env(FLOW_DIR)/floorplan/plan.tcl
 read_sdc $::env(SDC_FILE)
@@ -112,10 +119,11 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digi
 
 # Take each SRAM's clock early
 # The read takes all but about 0.5 ns of the period, so each SRAM's clock pin is driven, through a
-# buffer of its own at the pin, from the branch of the tree that lands nearest SRAM_CLOCK_OFFSET
-# ahead of the mean arrival at its read registers. The SRAM's address, data and enables have most
-# of a cycle to spare and give that up. The trunk is never tapped, and a branch left with no load
-# is removed.
+# buffer of its own, from the branch of the tree that lands nearest SRAM_CLOCK_OFFSET ahead of the
+# mean arrival at its read registers. The buffer stands beside the branch's driver and drives the
+# wire to the SRAM, because that wire on the branch itself made the branch's other registers up to
+# 0.17 ns later. The SRAM's address, data and enables have most of a cycle to spare and give that
+# up. The trunk is never tapped, and a branch left with no load is removed.
 proc clock_branch_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -137,6 +145,15 @@ proc clock_branch_chain {iterm} {
     set net [$input getNet]
   }
   return $chain
+}
+
+proc tap_driver_name {net} {
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} {
+      return "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  return ""
 }
 
 proc remove_unloaded_branch {net} {
@@ -162,17 +179,21 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_index 0
+set sram_branches [dict create]
 foreach inst $srams {
   set clock_pin [$inst findITerm A_CLK]
   lassign [sram_clock_offset $inst] macro mean
   set target [expr {$mean - $::env(SRAM_CLOCK_OFFSET)}]
   set tap ""
-  foreach entry [lrange [clock_branch_chain $clock_pin] 1 end] {
+  set chain [clock_branch_chain $clock_pin]
+  set branch_names [lmap entry [lrange $chain 1 end] {[lindex $entry 0] getName}]
+  foreach entry [lrange $chain 1 end] {
     lassign $entry net driver
     set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set arrival [get_property $driver_pin arrival_max_rise]
     if {$arrival + $::env(SRAM_CLOCK_BUFFER_DELAY) <= $target} {
       set tap $net
+      set tap_box [[$driver getInst] getBBox]
       break
     }
   }
@@ -183,8 +204,8 @@ foreach inst $srams {
   $clock_pin disconnect
   $clock_pin connect $tap
   remove_unloaded_branch $old_net
-  set box [$clock_pin getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  set location [list [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$tap_box yMin] + [$tap_box yMax]) / 2.0 / $dbu}]]
   set buffer [insert_buffer -net [get_nets [$tap getName]] -load_pins [get_pins "[$inst getName]/A_CLK"] \
     -buffer_cell $::env(SRAM_CLOCK_BUFFER) -location $location -buffer_name sram_clock_$sram_index \
     -net_name sram_clock_net_$sram_index]
@@ -193,10 +214,43 @@ foreach inst $srams {
       $net setSigType CLOCK
     }
   }
-  puts "cts: [$inst getName] clocked from [$tap getName] through sram_clock_$sram_index"
+  puts "cts: [$inst getName] clocked from [$tap getName] through [get_full_name $buffer]"
+  dict set sram_branches [$inst getName] [list [get_full_name $buffer] $branch_names]
   incr sram_index
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Move each SRAM's buffer to the branch nearest the offset
+# The branches lie about 0.15 ns apart, so the buffer's own delay, now measured, picks the branch
+# whose arrival lands closest to SRAM_CLOCK_OFFSET ahead of the read registers.
+foreach inst $srams {
+  lassign [dict get $sram_branches [$inst getName]] buffer_name branch_names
+  lassign [sram_clock_offset $inst] macro mean
+  set buffer [$block findInst $buffer_name]
+  set buffer_input [$buffer findITerm A]
+  set tap [$buffer_input getNet]
+  set buffer_delay [expr {$macro - [get_property [get_pins "[tap_driver_name $tap]"] arrival_max_rise]}]
+  set best $tap
+  set best_error [expr {abs($mean - $macro - $::env(SRAM_CLOCK_OFFSET))}]
+  foreach name $branch_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [tap_driver_name $net] eq ""} {
+      continue
+    }
+    set arrival [expr {[get_property [get_pins [tap_driver_name $net]] arrival_max_rise] + $buffer_delay}]
+    set error [expr {abs($mean - $arrival - $::env(SRAM_CLOCK_OFFSET))}]
+    if {$error < $best_error - 0.02} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne $tap} {
+    $buffer_input disconnect
+    $buffer_input connect $best
+    puts "cts: [$inst getName] moved to [$best getName]"
+  }
+}
 estimate_parasitics -placement
 report_sram_clock_offsets cts
 report_clock_sinks cts core_clk

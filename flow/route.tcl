@@ -5,6 +5,13 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(INPUT_DB)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+
+# Repair settings of the placement tool
+# At the tool's default price the repairs of placement, tree and global routes stopped while 51%
+# of the rows were free and 1,998 endpoints missed the 0.10 ns margin (RSZ-9933).
+if {[info exists ::env(PNR_REPAIR_HOOK)] && $::env(PNR_REPAIR_HOOK) ne ""} {
+  source $::env(PNR_REPAIR_HOOK)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

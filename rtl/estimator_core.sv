@@ -409,4 +409,13 @@ module estimator_core #(
     .est_valid  (est_valid),
     .est_ready  (est_ready)
   );
+
+  // Estimate start apart from the copy and the corrections
+  // The sequencer's load of bit 9 at copy_start and its set by a correction win over the clear at
+  // est_start, and no run has reached the cycle in which they meet. best_write is high in every
+  // cycle that writes a copy of x or a correction to best_taps, and so in every cycle of
+  // correction_saturated. Check in every run that est_start never meets either.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(est_start && (copy_start || best_write)))
+    else $error("estimator: est_start in a cycle with a copy or a correction");
 endmodule

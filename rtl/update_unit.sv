@@ -1653,4 +1653,11 @@ module update_unit #(
       end
     end
   end
+
+  // Load start apart from the writes of b and x
+  // A hit of b or x wins over the clear of solve_saturated at load_start, and no run has reached
+  // the cycle in which the two meet. Check in every run that they never meet.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(load_start && (load_write || sweep_valid[5])))
+    else $error("update unit: load_start in a cycle that writes b or x");
 endmodule

@@ -50,6 +50,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *]
 # Synthesis aims 5% past the sign-off late derate, to leave room for what placement loses.
 set_timing_derate -late 1.10 -cell_delay
 
+# Share of the period to aim at
+# At the full period gatesyn built every path to the period (estimate: "of which the aim leaves
+# 0.000 unused"), and the first layout at 6.25 ns missed by up to 0.57 ns on the global routes,
+# mostly the clock tree's on-chip variation below the trunk and wire. Aiming at 94% keeps 0.375 ns.
+set_layout_estimate -figures {aim 0.94}
+
 # Build
 # The flow's netlist is mapped at the highest effort, which searches the sized cells longest. On
 # the gated RTL it gave 21,873 um2 less area than high effort, and high 36,006 um2 less than the

@@ -55,23 +55,39 @@ def setting(name):
 
 
 def die_area_goal(path):
+    """The die-area goal's bounds, or None where the limits hold none yet."""
     with open(path, "rb") as source:
         limits = tomllib.load(source)
     goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        return None
     if len(goals) != 1 or "min" not in goals[0] or "max" not in goals[0]:
         raise KeyError(f"die_area_um2 goal with min and max in {path}")
     return float(goals[0]["min"]), float(goals[0]["max"])
 
 
-def check_settings(check, limits):
+def check_settings(check, limits, plan):
     print("settings")
-    die = [float(value) for value in setting("DIE_AREA").split()]
-    core = [float(value) for value in setting("CORE_AREA").split()]
-    low, high = die_area_goal(limits)
+    # Until the outline is frozen, the floorplan derives it and the plan holds it
+    frozen = bool(setting("DIE_AREA").split())
+    if frozen:
+        die = [float(value) for value in setting("DIE_AREA").split()]
+        core = [float(value) for value in setting("CORE_AREA").split()]
+        print(f"  outline frozen at DIE_AREA {setting('DIE_AREA')}")
+    else:
+        die = [float(value) for value in plan["die"]]
+        core = [float(value) for value in plan["core"]]
+        print(f"  outline derived by the floorplan at {setting('CORE_UTILIZATION')}% and "
+              f"{setting('CORE_ASPECT_RATIO')}:1, not yet frozen")
+    goal = die_area_goal(limits)
     area = (die[2] - die[0]) * (die[3] - die[1])
-    check.expect(low <= area <= high, f"DIE_AREA {area:.0f} um2 within the goal {low:.0f} to {high:.0f} um2")
+    if goal is None:
+        print(f"  die {area:.0f} um2, no die-area goal in the limits until the frozen outline joins them")
+    else:
+        low, high = goal
+        check.expect(low <= area <= high, f"die {area:.0f} um2 within the goal {low:.0f} to {high:.0f} um2")
     check.expect(die[0] <= core[0] < core[2] <= die[2] and die[1] <= core[1] < core[3] <= die[3],
-                 f"CORE_AREA {setting('CORE_AREA')} inside DIE_AREA {setting('DIE_AREA')}")
+                 f"core {' '.join(f'{v:.2f}' for v in core)} inside die {' '.join(f'{v:.2f}' for v in die)}")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     check.expect(abs(aspect - ASPECT) < 0.01, f"CORE_AREA {aspect:.3f}:1, wanted {ASPECT}:1")
     low, high = setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER")
@@ -455,9 +471,9 @@ def main():
 
     check = Check()
     try:
-        halo, die, core_setting = check_settings(check, args.limits)
         with open(args.plan) as source:
             plan = json.load(source)
+        halo, die, core_setting = check_settings(check, args.limits, plan)
         directions = {}
         sizes, classes = read_lef_sizes(os.environ["SC_LEF"].split() + os.environ["ADDITIONAL_LEFS"].split(),
                                         directions)
@@ -465,10 +481,10 @@ def main():
         design = read_def(args.def_file)
         print("outline")
         check.expect(all(abs(a - b) < 0.01 for a, b in zip(design["die"], die)),
-                     f"die {' '.join(f'{v:.2f}' for v in design['die'])} um is DIE_AREA")
+                     f"die {' '.join(f'{v:.2f}' for v in design['die'])} um is the outline's")
         core = core_box(design)
         check.expect(all(abs(a - b) < 0.01 for a, b in zip(core, core_setting)),
-                     f"rows span {' '.join(f'{v:.2f}' for v in core)} um, CORE_AREA")
+                     f"rows span {' '.join(f'{v:.2f}' for v in core)} um, the outline's core")
         aspect = (core[2] - core[0]) / (core[3] - core[1])
         check.expect(abs(aspect - ASPECT) < 0.01, f"core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
                                                   f"{aspect:.3f}:1")

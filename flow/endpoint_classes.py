@@ -21,7 +21,7 @@ def read_paths(path):
             elif line.startswith("Endpoint:"):
                 current["end"] = words[1]
             elif "clock network delay" in line:
-                current["clocks"].append(float(words[1]))
+                current["clocks"].append(float(words[0]))
             elif line.rstrip().endswith(("slack (MET)", "slack (VIOLATED)")):
                 current["slack"] = float(words[0])
     for entry in paths:

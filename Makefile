@@ -14,7 +14,6 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
-include eco/eco.mk
 
 # Synthesis
 # The netlist is redone only when the hash of its inputs changes, because build/ outlives the
@@ -46,20 +45,14 @@ equiv: $(SYNTH_DIR)/equiv/report.json
 # them all. The testbench and unit steps need no build results, so they run beside synthesis and
 # the flow, each into its own log, which is printed when it ends. The other steps run in this
 # order, and a failed build step stops them, since the steps after it need its results.
-# check-floorplan and check-regfile-share together make up check-targets. Release 1.4's testbench
-# and the synthesis of its RTL run beside the build as well. Its patch stage and the checks of the
-# patched layout need the base's final layout, so they start once the final stage has passed, one
-# after the other, beside the base's checks. They then only read the base, so that two make calls
-# never judge the base's stage hashes at once.
-CI_SIDE_STEPS = ci-bench check-units ci-eco
+# check-floorplan and check-regfile-share together make up check-targets.
+CI_SIDE_STEPS = ci-bench check-units
 CI_STEPS = synth final ci-early check-floorplan check-flow check-regfile-share check-fourstate \
   check-clock-tree check-spares check-outline equiv-final
 CI_BUILD_STEPS = synth final
-CI_PATCH_AFTER = final
-CI_PATCH_STEPS = eco-final ci-eco-checks
 
 ci:
-	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; rm -f build/ci/eco-synth.done; \
+	@failed=""; skipped=""; stop=""; ci_start=$$(date +%s); mkdir -p build/ci; \
 	for step in $(CI_SIDE_STEPS); do \
 	  echo "ci: $$step started beside the build, log in build/ci/$$step.log"; \
 	  ( start=$$(date +%s); \
@@ -73,24 +66,8 @@ ci:
 	  else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	  case " $(CI_BUILD_STEPS) " in *" $$step "*) [ $$result = pass ] || stop=1;; esac; \
-	  if [ $$step = $(CI_PATCH_AFTER) ] && [ $$result = pass ]; then \
-	    echo "ci: $(CI_PATCH_STEPS) started beside the checks, logs in build/ci"; \
-	    ( while [ ! -f build/ci/eco-synth.done ]; do sleep 5; done; \
-	      for patch_step in $(CI_PATCH_STEPS); do start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$patch_step ECO_BASE_BUILD= > build/ci/$$patch_step.log 2>&1; \
-	      then result=pass; \
-	      else result=FAIL; fi; \
-	      echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$patch_step.result; \
-	      [ $$result = pass ] || break; done ) & \
-	  fi; \
 	done; \
 	wait; \
-	for step in $(CI_PATCH_STEPS); do \
-	  if [ -f build/ci/$$step.log ]; then echo "ci: $$step, from build/ci/$$step.log"; cat build/ci/$$step.log; fi; \
-	  if [ -f build/ci/$$step.result ]; then read result seconds < build/ci/$$step.result; \
-	    echo "ci: $$step $$result after $$seconds s"; [ $$result = pass ] || failed="$$failed $$step"; \
-	  else skipped="$$skipped $$step"; fi; \
-	done; \
 	for step in $(CI_SIDE_STEPS); do \
 	  echo "ci: $$step, from build/ci/$$step.log"; cat build/ci/$$step.log; \
 	  if [ -f build/ci/$$step.result ]; then read result seconds < build/ci/$$step.result; \
@@ -109,40 +86,10 @@ ci-bench:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN_TOP).def --out build/signoff-ci-early
 
-# Release 1.4 in CI
-# The patched RTL is synthesized first, and the patch steps wait for it, because the patch stage
-# reads its netlist and would otherwise synthesize it a second time beside this call. The lock
-# check of the change's configuration runs with its testbench, and that of the base's with
-# ci-bench. The testbench and the patched RTL's synthesis with its equivalence run in one make call
-# after the other, because both start from the patched sources. The patched layout gets the spare
-# check and the final-netlist equivalence.
-.PHONY: ci-eco ci-eco-synth ci-eco-checks
-CI_ECO_CHECKS = check-spares equiv-final
-
-ci-eco:
-	@mkdir -p build/ci; status=0; $(MAKE) --no-print-directory eco-synth || status=1; touch build/ci/eco-synth.done; \
-	$(MAKE) --no-print-directory eco-signoff-bench || status=1; \
-	$(MAKE) --no-print-directory ci-eco-synth || status=1; \
-	exit $$status
-
-ci-eco-synth: $(ECO_SYNTH_DIR)/equiv/report.json
-
-ci-eco-checks:
-	$(MAKE) --no-print-directory own-checks-eco ECO_OWN_CHECKS="$(CI_ECO_CHECKS)"
-
 # Sign-off
-# The whole run judges release 1.4, the patched layout, with its own configuration, then the
-# project's own checks run on the same layout. make signoff-base does the same for release 1.3's
-# final layout with the base configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a
-# change that moves the main figures.
-.PHONY: signoff-base
-
-signoff: eco-patch eco-final $(ECO_SYNTH_NETLIST)
-	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	exit $$status
-
-signoff-base: synth final
+# The whole run judges the final layout, then the project's own checks run on the same layout.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+signoff: synth final
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final CLOCK_TREE_STAGE=final || status=1; \
 	exit $$status
@@ -166,7 +113,7 @@ CLOCK_TREE_SPEF ?= $(if $(filter route eco eco_2 final,$(CLOCK_TREE_STAGE)),$(or
 
 # Final layout
 # FINAL_DIR names the folder of the final layout that the checks judge, and FINAL_SPEF its
-# extraction. For the base, that is the final stage with the last change round's extraction.
+# extraction: the final stage with the last change round's extraction.
 FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_SPEF ?= $(FLOW_DIR)/eco_2/$(DESIGN_NAME).spef
 stage_dir = $(if $(filter final,$(1)),$(FINAL_DIR),$(FLOW_DIR)/$(1))
@@ -176,41 +123,6 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
-
-# Own checks on the patched layout
-# The stages up to the base's final layout are the base's, and only the final layout is the
-# patched one. The four-state run takes the patched RTL, the spare check the spare cells that the
-# change takes, and the final-netlist equivalence the patched RTL's synthesis, with each used
-# spare flop paired with its register by ECO_SPARE_MAP. The layout picture shows release 1.3 and
-# is judged by the base's checks.
-.PHONY: own-checks-eco
-ECO_SPARE_MAP ?= $(ECO_FINAL_DIR)/spares.map
-ECO_OWN_CHECKS = $(patsubst check-fourstate,check-fourstate-eco,$(filter-out check-picture,$(OWN_CHECKS))) \
-  equiv-final
-
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" FLOW_DIR=$(ECO_BASE_FLOW) \
-	  FINAL_DIR=$(ECO_FINAL_DIR) FINAL_SPEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef CHECKS_DIR=build/eco/checks \
-	  SCAN_STAGE=final CLOCK_TREE_STAGE=final SPARE_USED=$(ECO_SPARES_USED) \
-	  EQUIV_FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v EQUIV_FINAL_SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	  EQUIV_FINAL_DIR=build/eco/equiv-final EQUIV_SPARE_MAP=$(ECO_SPARE_MAP)
-
-# Hand-off of release 1.4
-# The views come from the patched layout, and the spare list names the two spare flops that the
-# change takes. The constraints name the release's layout by its final DEF.
-.PHONY: handoff-eco
-ECO_HANDOFF_RUN ?= release 1.4
-ECO_HANDOFF_RUN_DEF ?= 9ad8f25ea4b8
-
-ECO_HANDOFF_SETTINGS = HANDOFF_FINAL=$(ECO_FINAL_DIR) HANDOFF_DIR=build/handoff-eco SPARE_USED=$(ECO_SPARES_USED) \
-  HANDOFF_RUN="$(ECO_HANDOFF_RUN)" HANDOFF_RUN_DEF=$(ECO_HANDOFF_RUN_DEF)
-
-handoff-eco: eco-final
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
-
-.PHONY: handoff-eco-figures
-handoff-eco-figures: eco-final
-	$(MAKE) --no-print-directory handoff-figures $(ECO_HANDOFF_SETTINGS)
 
 # Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
 # digests written from release 1.2's final DEF (8052faa305c5) by the same script
@@ -241,6 +153,11 @@ check-scan:
 
 check-fourstate:
 	tools/fourstate.sh
+
+# Every run of the testbench in the four-state simulator
+.PHONY: bench-sim
+bench-sim:
+	tools/bench_sim.sh $(DESIGN_JSON) build/bench-sim
 
 # The clock tree check reads the stage's database in the placement tool. OpenROAD, which reads
 # only the DEF, cannot match the extraction's names inside the register file's hierarchy and times

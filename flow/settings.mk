@@ -216,27 +216,6 @@ ECO_VARS = SPARE_PREFIX ECO_LATE_CAP_SCALE ECO_EARLY_CAP_SCALE ECO_LONG_WIRE ECO
   ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_SETUP_MOVES ECO_HOLD_MARGIN ECO_SKEW_BUFFER ECO_SKEW_AFTER ECO_SKEW_HOLD ECO_SKEW_SPREAD \
   FILL_CELLS RCX_RULES REPORT_PATH_COUNT
 
-# Metal-only patch
-# A patch routes its changed nets on Metal2 to Metal4, with Metal1 at the pins only, so that Metal5,
-# TopMetal1, TopMetal2 and the vias to them keep the base's masks. SCD and SCE are the scan pins
-# that no patch may rewire.
-export PATCH_ROUTING_LAYERS = Metal2-Metal4
-export PATCH_HELD_LAYERS = Metal5 TopMetal1 TopMetal2
-export PATCH_SCAN_PINS = SCD SCE
-# A setup miss of the patched layout passes the patch check only as the row patch-setup of the
-# pending list, within 5 ps of its WNS.
-export PATCH_PENDING = signoff/pending
-export PATCH_SETUP_TOLERANCE = 0.005
-
-PATCH_VARS = PATCH_ROUTING_LAYERS PATCH_HELD_LAYERS PATCH_SCAN_PINS PATCH_CHECK_HOOK PATCH_PENDING \
-  PATCH_SETUP_TOLERANCE SPARE_PREFIX SCAN_ENABLE \
-  SCAN_OUT FILL_CELLS RCX_RULES SDC_FILE ECO_LATE_CAP_SCALE ECO_EARLY_CAP_SCALE
-
-# Release 1.4 patch
-# The change names cells, pins and nets of release 1.3's final layout, so the patch starts only
-# from a final DEF with the digest that release 1.3 recorded.
-ECO_BASE_DEF_SHA256 = f6f7fbb36d79317905f9716397ef257a7ab17c88e96e6eb5b13841154bf7a93d
-
 # Final views
 export KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach cell,$(SRAM_CELLS),$(KIT_REF)/sg13g2_sram/gds/$(cell).gds)

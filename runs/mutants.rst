@@ -1,6 +1,41 @@
 Surviving mutants
 =================
 
+Release 2.0
+-----------
+
+The mutation check was run on the folded RTL of commit ``bd3dda1`` with the two assertions of the
+flag's invariants (``load_start`` never meets a write of b or x, and ``est_start`` never meets
+``copy_start`` or a write of ``best_taps``), in a copy of the sources whose design file still
+clocks ``core_clk`` at 6.666 ns. It leaves the same control mutant alive as release 1.2, the tap
+correction count without its reset, and the argument below for it holds unchanged, because the
+fold left ``correct_count`` and ``correct_stage`` as they were::
+
+    PASS  mutants      2 of 2 items passed, 497 s
+    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+    survivor 94 (control): rtl/update_unit.sv:1577: u_estimator.u_update_unit.correct_count is never reset
+
+Coverage on the same copy reached 99.87% of the lines and 99.69% of the branches, and the bench
+passed all 12 runs with neither assertion firing.
+
+No mutant of this draw lies in the flag's logic, which is the bound tests, ``solve_saturated`` and
+``correction_written`` in the update unit and the two writes of bit 9 in the sequencer. The
+nearest, mutant 2, inverts a constant bit of ``correct_stage_index[3]`` and is caught. The check
+mutates the RTL as Yosys reads it, without assertions, so the assertions take no part in catching
+a mutant. They guard the cycles that release 1.4's hand mutant "the clear wins over a hit" needs
+(``load_start`` in a cycle of ``load_write`` or ``sweep_valid[5]``). That mutant differs from the
+design only in such a cycle, so it passes every run in which the first assertion holds, and the
+assertion fails the run that first reaches the cycle. The equivalence checker gave no answer on
+that mutant of the whole block either (exit 2 after 1,008 s).
+
+On the checkout with ``core_clk`` at 6.25 ns the same commands do not run. The bench's
+``sample_reset`` run fails (``BENCH FAIL ds: sample 2039 is ffa3fea1 frame 0, expected fe98ffd3
+frame 0``), so the mutation and coverage checks end in an error (``with no mutant on, run
+test=sample_reset of fsync_tb does not pass``). The run passes at clock periods of 6.0, 6.4, 6.5
+and 6.666 ns and fails at 6.2, 6.25 and 6.3 ns, always on the same sample. The value ffa3fea1
+appears nowhere in the expected samples.
+
 Release 1.2
 -----------
 

@@ -205,3 +205,18 @@ equiv-release:
 	python3 tools/equiv_release.py --baseline $(EQUIV_BASELINE) --out $(EQUIV_ROOT)/equiv-release
 
 .PHONY: equiv-release
+
+# Equivalence of the folded RTL with release 1.4
+# The folded RTL of commit EQUIV_FOLD_COMMIT is synthesized with its own script and constraints,
+# and its netlist is proved equal to its own RTL and to release 1.4's patched RTL, which make
+# eco-patch writes at commit EQUIV_FOLD_REFERENCE. Both come from the history, so the proof does
+# not follow later changes of the checkout.
+EQUIV_FOLD_REFERENCE ?= 6753113
+EQUIV_FOLD_COMMIT ?= bd3dda1
+EQUIV_FOLD_DIR ?= $(EQUIV_ROOT)/equiv-fold
+
+.PHONY: equiv-fold
+equiv-fold:
+	@test -n "$(EQUIV_ROOT)" || { echo "equiv-fold: FAIL, no build folder"; exit 1; }
+	python3 tools/equiv_fold.py --reference $(EQUIV_FOLD_REFERENCE) --fold $(EQUIV_FOLD_COMMIT) \
+	  --out $(EQUIV_FOLD_DIR) $(EQUIV_FOLD_FLAGS)

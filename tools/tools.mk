@@ -21,46 +21,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 $(SYNTH_UNITS): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,units,$(@D))
 
-# Synthesis of the release 1.4 sources
-# The patched copy of the RTL is synthesized with the same script and settings as the base, so
-# that the two netlists can be compared register by register. The design file of the copy is
-# made by the eco include where it has a rule for it.
-ECO_DESIGN_JSON ?= build/eco/design.json
-ECO_SYNTH_DIR = build/eco/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))' 2>/dev/null)
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/results.rpt
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN_JSON) FORCE
-	@mkdir -p $(@D)
-	@test -f $(ECO_DESIGN_JSON) || { echo "synthesis: no patched design file $(ECO_DESIGN_JSON)"; exit 1; }
-	@test -n "$(ECO_RTL_FILES)" || { echo "synthesis: $(ECO_DESIGN_JSON) names no RTL files"; exit 1; }
-	@{ sha256sum $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SYNTH_SETTINGS); echo "$(SYNTH_VERSION)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; echo "synthesis: patched inputs unchanged"; \
-	  else mv $@.new $@; echo "synthesis: patched inputs changed"; fi
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call synthesize,main,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-
-# Synthesis of release 1.4's added logic on its own
-# The all-layer change places these cells beside the registers that they read.
-ECO_LOGIC_SOURCE = eco/taps_saturated_logic.sv
-ECO_LOGIC_SDC = constraints/taps_saturated_logic.sdc
-ECO_LOGIC_DIR = build/eco/logic
-ECO_LOGIC_NETLIST = $(ECO_LOGIC_DIR)/taps_saturated_logic.v
-
-$(ECO_LOGIC_DIR)/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_LOGIC_SOURCE) $(ECO_LOGIC_SDC) tools/synth_logic.tcl; echo "$(SYNTH_VERSION)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: added logic's inputs changed"; fi
-
-$(ECO_LOGIC_NETLIST): $(ECO_LOGIC_DIR)/inputs.sha256
-	set -o pipefail; gatesyn --run-record $(@D)/run.json tools/synth_logic.tcl taps_saturated_logic $(@D) \
-	  $(ECO_LOGIC_SDC) $(ECO_LOGIC_SOURCE) 2>&1 | tee $(@D)/synth.log
-
 # Place and route
 PNR_TOOL = laypnr
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
@@ -71,8 +31,6 @@ PNR_CHECK = $(PNR) -threads 4
 # snapshots that let the route stage go back to its best repair round
 export PNR_REPAIR_HOOK = tools/pnr_repair_hook.tcl
 export ROUTE_ROUND_HOOK = tools/pnr_round_hook.tcl
-# Wiring check of a patched layout, for opens and dead ends
-export PATCH_CHECK_HOOK = tools/pnr_patch_hook.tcl
 
 # Simulation
 SIM_TOOL = poppy
@@ -114,17 +72,12 @@ threads: $(EQUIV_THREADS)
 budget_wall_s: 1200
 report_json: $(2)/report.json
 endef
-# The rule serves every synthesis folder, the base's and the patched RTL's, each against its own
-# reference.
+# The rule serves every synthesis folder, each against its own reference.
 build/%/equiv/report.json: build/%/$(DESIGN_TOP).v
 	$(shell mkdir -p $(@D))
 	$(file > $(@D)/job.yaml,$(call equivalence_job,$*/$(DESIGN_TOP).v,$*/equiv,$(call equiv_x,build/$*),$*))
 	@echo "equivalence: synthesized netlist build/$*/$(DESIGN_TOP).v against the RTL"
 	set -o pipefail; cd $(EQUIV_ROOT) && eqcheck --config $*/equiv/job.yaml 2>&1 | tee $*/equiv/equiv.log
-
-# Equivalence of the patched synthesized netlist with the patched RTL, by the rule above
-.PHONY: eco-equiv
-eco-equiv: $(ECO_SYNTH_DIR)/equiv/report.json
 
 # Equivalence of the final netlist
 # The final netlist is proved equal to the synthesized netlist register by register, and that
@@ -136,8 +89,7 @@ eco-equiv: $(ECO_SYNTH_DIR)/equiv/report.json
 EQUIV_FINAL_DIR ?= build/equiv-final
 EQUIV_FINAL = $(patsubst build/%,%,$(EQUIV_FINAL_DIR))
 EQUIV_FINAL_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-# Synthesis folder whose netlist the final netlist is compared with: the patched RTL's for a
-# metal-only change
+# Synthesis folder whose netlist the final netlist is compared with
 EQUIV_FINAL_SYNTH_DIR ?= $(SYNTH_DIR)
 EQUIV_FINAL_SYNTH = $(patsubst build/%,%,$(EQUIV_FINAL_SYNTH_DIR))
 EQUIV_FINAL_LOG ?= $(dir $(EQUIV_FINAL_NETLIST))final.log
@@ -149,10 +101,7 @@ SCAN_OUTPUTS = scan_out
 # needs free registers and every register reset. The job therefore reads a copy without the unused
 # spare flops. tools/remove_spares.py removes a flop only where its Q reaches nothing but scan data
 # inputs and scan_out, which nothing reads while scan_en is held at 0, and ties that Q net low.
-# A spare flop that a change has taken is paired with its register by renaming it, from
-# EQUIV_SPARE_MAP, a file of 'spare_instance rtl_register' lines. Without the file every spare flop
-# must be unread.
-EQUIV_SPARE_MAP ?=
+# Every spare flop must be unread.
 
 define equivalence_final_job
 input_paths:
@@ -189,8 +138,7 @@ equiv-final: $(EQUIV_FINAL_SYNTH_DIR)/equiv/report.json
 	@test -n "$(SPARE_PREFIX)" || { echo "equivalence: FAIL, SPARE_PREFIX is not set"; exit 1; }
 	@mkdir -p $(EQUIV_FINAL_DIR)/spares
 	$(PYTHON) tools/remove_spares.py --netlist $(EQUIV_FINAL_NETLIST) --top $(DESIGN_TOP) --prefix $(SPARE_PREFIX) \
-	  $(if $(EQUIV_SPARE_MAP),--map $(EQUIV_SPARE_MAP)) $(foreach port,$(SCAN_OUTPUTS),--scan-port $(port)) \
-	  --out $(EQUIV_FINAL_DIR)/spares/$(DESIGN_TOP).v
+	  $(foreach port,$(SCAN_OUTPUTS),--scan-port $(port)) --out $(EQUIV_FINAL_DIR)/spares/$(DESIGN_TOP).v
 	$(PYTHON) tools/remove_outputs.py --netlist $(EQUIV_FINAL_DIR)/spares/$(DESIGN_TOP).v --top $(DESIGN_TOP) \
 	  $(foreach port,$(SCAN_OUTPUTS),--port $(port)) --out $(EQUIV_FINAL_DIR)/final/$(DESIGN_TOP).v
 	$(shell mkdir -p $(EQUIV_FINAL_DIR))

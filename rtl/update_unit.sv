@@ -142,6 +142,8 @@ module update_unit #(
   logic signed [16:0] applied_change;
   logic [4:0]         correct_stage;
   logic [3:0]         correct_count;
+  logic               correct_first_next;
+  logic [3:0]         correct_count_next;
 
   // Gram products from the lanes: rows 0 to 7 in result 0, rows 8 to 15 in result 1
   // Each bank unit takes one entry of the group, raw, and rounds it after the selection.
@@ -160,6 +162,11 @@ module update_unit #(
   logic       live;
   logic       finishing;
   logic [6:0] cycle;
+  logic       solving_next;
+  logic       live_next;
+  logic       finishing_next;
+  logic [6:0] cycle_next;
+  logic       on_cycle_next;
   logic [4:0] iterations;
   logic       early_end;
   logic       converged;
@@ -336,20 +343,21 @@ module update_unit #(
   assign recip_result_exponent = newton_zero ? 6'd0 : newton_exponent;
 
   // Quotient shift: 15 + exponent of the divisor - exponent of the dividend
+  // The shift is registered where the divisor's reciprocal is captured, two cycles before alpha or
+  // the delay step reads it.
   logic signed [7:0] quotient_shift;
   logic              quotient_large;
   logic [16:0]       quotient_scale;
   logic [5:0]        quotient_shift_limited;
-  logic [5:0]        divisor_exponent;
 
-  assign quotient_shift = 8'sd15 + $signed({2'b0, divisor_exponent}) - $signed({2'b0, rr_exponent});
-  assign quotient_large = quotient_shift < 0;
+  assign quotient_shift = 8'sd15 + $signed({2'b0, recip_result_exponent}) - $signed({2'b0, rr_exponent});
   assign quotient_scale = quotient_large ? 17'h1FFFF : scalar_result;
-  assign quotient_shift_limited = quotient_large ? 6'd0 : (quotient_shift > 8'sd63 ? 6'd63 : quotient_shift[5:0]);
 
   // Gauss-Newton state
   logic               refining;
   logic [5:0]         refine_count;
+  logic               refining_next;
+  logic [5:0]         refine_count_next;
   logic signed [GN_BITS-1:0] numerator;
   logic [GN_BITS-1:0] denominator;
 
@@ -366,44 +374,68 @@ module update_unit #(
     numerator_magnitude <= numerator[GN_BITS-1] ? GN_BITS'(-numerator) : GN_BITS'(numerator);
   end
 
-  assign rr_recip_issue = on_cycle && at(cycle, RR_RECIP);
-  assign pgp_recip_issue = on_cycle && at(cycle, PGP_RECIP) && curvature > 0;
-  assign refine_numerator_issue = refining && refine_count == 6'd1;
-  assign refine_denominator_issue = refining && refine_count == 6'd9;
+  // Decode the reciprocal's source a cycle ahead
+  logic recip_from_curvature;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rr_recip_issue           <= 1'b0;
+      recip_from_curvature     <= 1'b0;
+      refine_numerator_issue   <= 1'b0;
+      refine_denominator_issue <= 1'b0;
+    end else begin
+      rr_recip_issue           <= on_cycle_next && at(cycle_next, RR_RECIP);
+      recip_from_curvature     <= on_cycle_next && at(cycle_next, PGP_RECIP);
+      refine_numerator_issue   <= refining_next && refine_count_next == 6'd1;
+      refine_denominator_issue <= refining_next && refine_count_next == 6'd9;
+    end
+  end
+
+  assign pgp_recip_issue = recip_from_curvature && curvature > 0;
 
   always_comb begin
     recip_go = rr_recip_issue || pgp_recip_issue || refine_numerator_issue || refine_denominator_issue;
-    if (rr_recip_issue)
-      recip_value = GN_BITS'(residual_energy);
-    else if (pgp_recip_issue)
-      recip_value = GN_BITS'(curvature);
-    else if (refine_numerator_issue)
-      recip_value = numerator_magnitude;
-    else
-      recip_value = denominator;
+    recip_value = ({GN_BITS{rr_recip_issue}} & GN_BITS'(residual_energy))
+                | ({GN_BITS{recip_from_curvature}} & GN_BITS'(curvature))
+                | ({GN_BITS{refine_numerator_issue}} & numerator_magnitude)
+                | ({GN_BITS{refine_denominator_issue}} & denominator);
   end
 
   logic alpha_issue;
   logic refine_quotient_issue;
 
-  assign alpha_issue = on_cycle && at(cycle, ALPHA_ISSUE);
-  assign refine_quotient_issue = refining && refine_count == 6'd16;
+  // Decode the scalar multiplier's operation a cycle ahead, one-hot
+  logic scalar_correction;
+  logic scalar_newton;
+  logic scalar_quotient;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_issue           <= 1'b0;
+      refine_quotient_issue <= 1'b0;
+      scalar_correction     <= 1'b0;
+      scalar_newton         <= 1'b0;
+      scalar_quotient       <= 1'b0;
+    end else begin
+      alpha_issue           <= on_cycle_next && at(cycle_next, ALPHA_ISSUE);
+      refine_quotient_issue <= refining_next && refine_count_next == 6'd16;
+      scalar_correction     <= recip_stage[1];
+      scalar_newton         <= !recip_stage[1] && recip_stage[3];
+      scalar_quotient       <= !recip_stage[1] && !recip_stage[3]
+                               && ((on_cycle_next && at(cycle_next, ALPHA_ISSUE))
+                                   || (refining_next && refine_count_next == 6'd16));
+    end
+  end
 
   always_comb begin
-    scalar_operation = 2'd0;
-    scalar_a = 17'(recip_mantissa);
-    scalar_b = recip_seed;
-    if (recip_stage[2]) begin
-      scalar_operation = OPERATION_CORRECTION;
-    end else if (recip_stage[4]) begin
-      scalar_operation = OPERATION_ROUND;
-      scalar_a = newton_seed;
-      scalar_b = scalar_result;
-    end else if (alpha_issue || refine_quotient_issue) begin
-      scalar_operation = OPERATION_ROUND;
-      scalar_a = 17'(rr_mantissa);
-      scalar_b = recip_result;
-    end
+    scalar_operation = scalar_correction ? OPERATION_CORRECTION
+                     : (scalar_newton || scalar_quotient) ? OPERATION_ROUND : 2'd0;
+    scalar_a = ({17{!scalar_newton && !scalar_quotient}} & 17'(recip_mantissa))
+             | ({17{scalar_newton}} & newton_seed)
+             | ({17{scalar_quotient}} & 17'(rr_mantissa));
+    scalar_b = ({17{!scalar_newton && !scalar_quotient}} & recip_seed)
+             | ({17{scalar_newton}} & scalar_result)
+             | ({17{scalar_quotient}} & recip_result);
   end
 
   // Dividend mantissa and divisor exponent
@@ -451,19 +483,35 @@ module update_unit #(
   end
 
   always_ff @(posedge divisor_clk) begin
-    divisor_exponent <= recip_result_exponent;
+    quotient_large <= quotient_shift < 0;
+    quotient_shift_limited <= (quotient_shift < 0) ? 6'd0 : (quotient_shift > 8'sd63 ? 6'd63 : quotient_shift[5:0]);
   end
 
   // The first residual group and the cost take alpha in the cycle it is formed
+  logic        alpha_ready;
+  logic        alpha_load;
   logic [16:0] alpha_now;
-  assign alpha_now = at(cycle, ALPHA_READY) ? quotient_scale : alpha;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_ready <= 1'b0;
+      alpha_load  <= 1'b0;
+    end else begin
+      alpha_ready <= at(cycle_next, ALPHA_READY);
+      alpha_load  <= on_cycle_next && at(cycle_next, ALPHA_READY);
+    end
+  end
+
+  assign alpha_now = alpha_ready ? quotient_scale : alpha;
 
   // Alpha and the old r.r for the cost load together
-  logic alpha_clk;
+  // Each shifter of the bank has its own copy of alpha's shift, because one copy drives eight.
+  logic       alpha_clk;
+  logic [5:0] alpha_shift_copy [8];
 
   clock_gate u_alpha_gate (
     .clk        (clk),
-    .enable     (on_cycle && at(cycle, ALPHA_READY)),
+    .enable     (alpha_load),
     .test_enable(scan_en),
     .gated_clk  (alpha_clk)
   );
@@ -471,6 +519,8 @@ module update_unit #(
   always_ff @(posedge alpha_clk) begin
     alpha       <= quotient_scale;
     alpha_shift <= quotient_shift_limited;
+    for (int unit = 0; unit < 8; unit++)
+      alpha_shift_copy[unit] <= quotient_shift_limited;
   end
 
   // Vector multiplier bank: four entries a cycle, real and imaginary parts in turn
@@ -485,6 +535,7 @@ module update_unit #(
   logic               bank_load;
   logic               bank_refine;
   logic [2:0]         bank_valid;
+  logic               bank_valid_next;
   logic [3:0]         bank_curvature_stage;
   logic [3:0]         bank_residual_stage;
   logic [2:0]         bank_square_stage;
@@ -517,22 +568,41 @@ module update_unit #(
   logic signed [ENTRY_BITS-1:0] residual_new_q [16];
   logic               loading;
   logic               load_write;
+  logic               load_write_next;
+  logic               bank_refine_next;
   logic signed [17:0] load_i;
   logic signed [17:0] load_q;
 
+  // Decode the bank's operations a cycle ahead
+  logic       bank_curvature_next;
+  logic       bank_residual_next;
+  logic [1:0] bank_group_next;
+
   always_comb begin
-    bank_curvature = 1'b0;
-    bank_residual = 1'b0;
-    bank_group = 2'd0;
-    if (on_cycle && (at(cycle, PGP_READ_LOW + 1) || at(cycle, PGP_READ_LOW + 2))) begin
-      bank_curvature = 1'b1;
-      bank_group = 2'(cycle - 7'(PGP_READ_LOW + 1));
-    end else if (on_cycle && (at(cycle, PGP_READ_HIGH + 1) || at(cycle, PGP_READ_HIGH + 2))) begin
-      bank_curvature = 1'b1;
-      bank_group = 2'(cycle - 7'(PGP_READ_HIGH + 1)) + 2'd2;
-    end else if (on_cycle && cycle >= 7'(ALPHA_READY) && cycle < 7'(ALPHA_READY + 4)) begin
-      bank_residual = 1'b1;
-      bank_group = 2'(cycle - 7'(ALPHA_READY));
+    bank_curvature_next = 1'b0;
+    bank_residual_next = 1'b0;
+    bank_group_next = 2'd0;
+    if (on_cycle_next && (at(cycle_next, PGP_READ_LOW + 1) || at(cycle_next, PGP_READ_LOW + 2))) begin
+      bank_curvature_next = 1'b1;
+      bank_group_next = 2'(cycle_next - 7'(PGP_READ_LOW + 1));
+    end else if (on_cycle_next && (at(cycle_next, PGP_READ_HIGH + 1) || at(cycle_next, PGP_READ_HIGH + 2))) begin
+      bank_curvature_next = 1'b1;
+      bank_group_next = 2'(cycle_next - 7'(PGP_READ_HIGH + 1)) + 2'd2;
+    end else if (on_cycle_next && cycle_next >= 7'(ALPHA_READY) && cycle_next < 7'(ALPHA_READY + 4)) begin
+      bank_residual_next = 1'b1;
+      bank_group_next = 2'(cycle_next - 7'(ALPHA_READY));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_curvature <= 1'b0;
+      bank_residual <= 1'b0;
+      bank_group <= 2'd0;
+    end else begin
+      bank_curvature <= bank_curvature_next;
+      bank_residual <= bank_residual_next;
+      bank_group <= bank_group_next;
     end
   end
 
@@ -548,9 +618,21 @@ module update_unit #(
   logic [ENERGY_BITS-1:0] cost_energy;
   logic                   energy_last;
   logic [ENERGY_BITS-1:0] energy_next;
+  logic                   cost_issue_next;
+  logic                   energy_last_next;
 
-  assign cost_issue = on_cycle && at(cycle, COST_ISSUE);
-  assign energy_last = on_cycle && at(cycle, SQUARE_LAST);
+  assign cost_issue_next = on_cycle_next && at(cycle_next, COST_ISSUE);
+  assign energy_last_next = on_cycle_next && at(cycle_next, SQUARE_LAST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost_issue <= 1'b0;
+      energy_last <= 1'b0;
+    end else begin
+      cost_issue <= cost_issue_next;
+      energy_last <= energy_last_next;
+    end
+  end
 
   always_ff @(posedge alpha_clk) begin
     cost_energy <= residual_energy;
@@ -561,74 +643,110 @@ module update_unit #(
     bank_round[1] <= sweep_valid[0];
   end
 
-  // Select the operands and the cycles in which each unit loads them
-  // Units that do not load take the correction's values, so no select holds the old operand.
+  // Operand source of each pair of units, one-hot, decoded a cycle ahead
+  // The last sum of r'.r' comes late in the cycle, so it passes a single select. Units that do
+  // not load keep their operands, because their clock stays off.
+  localparam int SOURCE_ENERGY = 0;
+  localparam int SOURCE_SWEEP = 1;
+  localparam int SOURCE_COST = 2;
+  localparam int SOURCE_CURVATURE = 3;
+  localparam int SOURCE_RESIDUAL = 4;
+  localparam int SOURCE_SQUARE = 5;
+  localparam int SOURCE_LOAD = 6;
+  localparam int SOURCE_REFINE = 7;
+  localparam int SOURCE_CORRECT = 8;
+
+  logic [8:0] operand_source_next [4];
+  logic [8:0] operand_source [4];
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      operand_source_next[pair] = '0;
+      if (energy_last_next && pair >= 2)
+        operand_source_next[pair][SOURCE_ENERGY] = 1'b1;
+      else if (sweep_active) begin
+        if (pair < 2)
+          operand_source_next[pair][SOURCE_SWEEP] = 1'b1;
+        else if (cost_issue_next && pair == 2)
+          operand_source_next[pair][SOURCE_COST] = 1'b1;
+      end else if (bank_curvature_next)
+        operand_source_next[pair][SOURCE_CURVATURE] = 1'b1;
+      else if (bank_residual_next)
+        operand_source_next[pair][SOURCE_RESIDUAL] = 1'b1;
+      else if (bank_residual_stage[2])
+        operand_source_next[pair][SOURCE_SQUARE] = 1'b1;
+      else if (load_write_next)
+        operand_source_next[pair][SOURCE_LOAD] = 1'b1;
+      else if (bank_refine_next)
+        operand_source_next[pair][SOURCE_REFINE] = 1'b1;
+      else if (correct_stage[0] && pair == 0)
+        operand_source_next[pair][SOURCE_CORRECT] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int pair = 0; pair < 4; pair++)
+        operand_source[pair] <= '0;
+    end else begin
+      operand_source <= operand_source_next;
+    end
+  end
+
+  // Select the operands of each unit
   logic               bank_a_load [8];
   logic               bank_b_load [8];
   logic signed [18:0] bank_a_next [8];
   logic signed [22:0] bank_b_next [8];
 
+  function automatic logic signed [18:0] pick_a(input logic take, input logic signed [18:0] value);
+    return take ? value : '0;
+  endfunction
+
+  function automatic logic signed [22:0] pick_b(input logic take, input logic signed [22:0] value);
+    return take ? value : '0;
+  endfunction
+
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
-      bank_a_load[unit] = 1'b0;
-      bank_b_load[unit] = 1'b0;
-      bank_a_next[unit] = $signed(unit[0] ? rf_read_data[0][17:0] : rf_read_data[0][35:18]);
-      bank_b_next[unit] = 23'(applied_change);
+      logic [8:0]         source;
+      logic signed [18:0] refine_a;
+      logic signed [22:0] refine_b;
 
-      // The last sum of r'.r' comes late in the cycle, so it passes a single select
-      if (energy_last && unit >= 4) begin
-        bank_b_load[unit] = 1'b1;
-        bank_b_next[unit] = 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]);
-      end else if (sweep_valid[0]) begin
-        if (unit < 4) begin
-          bank_a_load[unit] = 1'b1;
-          bank_b_load[unit] = 1'b1;
-          bank_a_next[unit] = $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]);
-          bank_b_next[unit] = (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha});
-        end else if (cost_issue && unit < 6) begin
-          bank_a_load[unit] = 1'b1;
-          bank_b_load[unit] = 1'b1;
-          bank_a_next[unit] = $signed({1'b0, alpha});
-          bank_b_next[unit] = 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]);
-        end
-      end else if (bank_curvature) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-        bank_a_next[unit] = $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]);
-        bank_b_next[unit] = gp_operand[unit];
-      end else if (bank_residual) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-        bank_a_next[unit] = $signed({1'b0, alpha_now});
-        bank_b_next[unit] = gp_operand[unit];
-      end else if (bank_square) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-        bank_a_next[unit] = unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2];
-        bank_b_next[unit] = 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]);
-      end else if (bank_load) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-        bank_a_next[unit] = (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0;
-        bank_b_next[unit] = (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0;
-      end else if (bank_refine) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-        if (refine_derivative)
-          bank_a_next[unit] = (unit % 2 == 0) ? 18'(derivative_next_i) : 18'(derivative_next_q);
-        else
-          bank_a_next[unit] = (unit % 2 == 0) ? refine_slope_i : refine_slope_q;
-        case (unit)
-          0: bank_b_next[unit] = 23'(refine_error_i);
-          1: bank_b_next[unit] = 23'(refine_error_q);
-          2: bank_b_next[unit] = refine_derivative ? 23'(derivative_next_i) : 23'(refine_slope_i);
-          3: bank_b_next[unit] = refine_derivative ? 23'(derivative_next_q) : 23'(refine_slope_q);
-          default: bank_b_next[unit] = '0;
-        endcase
-      end else if (bank_correct && unit < 2) begin
-        bank_a_load[unit] = 1'b1;
-        bank_b_load[unit] = 1'b1;
-      end
+      source = operand_source[unit / 2];
+      bank_a_load[unit] = |source[8:1];
+      bank_b_load[unit] = |source;
+
+      if (refine_derivative)
+        refine_a = (unit % 2 == 0) ? 19'(derivative_next_i) : 19'(derivative_next_q);
+      else
+        refine_a = (unit % 2 == 0) ? 19'(refine_slope_i) : 19'(refine_slope_q);
+      case (unit)
+        0: refine_b = 23'(refine_error_i);
+        1: refine_b = 23'(refine_error_q);
+        2: refine_b = refine_derivative ? 23'(derivative_next_i) : 23'(refine_slope_i);
+        3: refine_b = refine_derivative ? 23'(derivative_next_q) : 23'(refine_slope_q);
+        default: refine_b = '0;
+      endcase
+
+      bank_a_next[unit] = pick_a(source[SOURCE_SWEEP], $signed(unit[0] ? rf_read_data[5][17:0] : rf_read_data[5][35:18]))
+                        | pick_a(source[SOURCE_COST], $signed({2'b0, alpha}))
+                        | pick_a(source[SOURCE_CURVATURE],
+                                 $signed(unit[0] ? rf_read_data[1 + unit / 2][17:0] : rf_read_data[1 + unit / 2][35:18]))
+                        | pick_a(source[SOURCE_RESIDUAL], $signed({2'b0, alpha_now}))
+                        | pick_a(source[SOURCE_SQUARE], unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2])
+                        | pick_a(source[SOURCE_LOAD], (unit == 0) ? load_i : (unit == 1) ? load_q : 18'sd0)
+                        | pick_a(source[SOURCE_REFINE], refine_a)
+                        | pick_a(source[SOURCE_CORRECT], $signed(unit[0] ? rf_read_data[0][17:0] : rf_read_data[0][35:18]));
+
+      bank_b_next[unit] = pick_b(source[SOURCE_ENERGY], 23'(unit[0] ? energy_next[39:20] : energy_next[19:0]))
+                        | pick_b(source[SOURCE_SWEEP], (unit < 2) ? 23'({1'b0, rr_reciprocal}) : 23'({1'b0, alpha}))
+                        | pick_b(source[SOURCE_COST], 23'((unit == 4) ? cost_energy[19:0] : cost_energy[39:20]))
+                        | pick_b(source[SOURCE_CURVATURE] || source[SOURCE_RESIDUAL], gp_operand[unit])
+                        | pick_b(source[SOURCE_SQUARE], 23'(unit[0] ? residual_next_q[unit / 2] : residual_next_i[unit / 2]))
+                        | pick_b(source[SOURCE_LOAD], (unit == 0) ? 23'(load_i) : (unit == 1) ? 23'(load_q) : 23'sd0)
+                        | pick_b(source[SOURCE_REFINE], refine_b)
+                        | pick_b(source[SOURCE_CORRECT], 23'(applied_change));
     end
   end
 
@@ -683,8 +801,7 @@ module update_unit #(
       bank_load_stage <= '0;
       bank_refine_stage <= '0;
     end else begin
-      bank_valid <= {bank_valid[1:0], bank_curvature || bank_residual || bank_square || bank_load || bank_refine
-                                      || bank_correct                                      || cost_issue};
+      bank_valid <= {bank_valid[1:0], bank_valid_next};
       bank_curvature_stage <= {bank_curvature_stage[2:0], bank_curvature};
       bank_residual_stage <= {bank_residual_stage[2:0], bank_residual};
       bank_square_stage <= {bank_square_stage[1:0], bank_square};
@@ -707,10 +824,29 @@ module update_unit #(
   assign q_i = 19'(bank_product[0] >>> 16);
   assign q_q = 19'(bank_product[1] >>> 16);
 
+  // Copies of the enables and the multiplicand select for each unit, one cycle ahead
+  logic multiply_q [8];
+
+  assign bank_valid_next = bank_curvature || bank_residual || bank_square || bank_load || bank_refine || bank_correct
+                         || cost_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int unit = 0; unit < 8; unit++) begin
+        bank_enable[unit] <= 1'b0;
+        multiply_q[unit]  <= 1'b0;
+      end
+    end else begin
+      for (int unit = 0; unit < 8; unit++) begin
+        bank_enable[unit] <= bank_valid_next || ((unit < 4) ? sweep_valid[0] : sweep_valid[2]);
+        multiply_q[unit]  <= unit >= 4 && sweep_valid[2];
+      end
+    end
+  end
+
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
-      bank_enable[unit] = bank_valid[0] || (sweep_valid[1] && unit < 4) || (sweep_valid[3] && unit >= 4);
-      if (sweep_valid[3] && unit >= 4)
+      if (multiply_q[unit])
         bank_multiplicand[unit] = (unit < 6) ? q_i : q_q;
       else
         bank_multiplicand[unit] = bank_a[unit];
@@ -745,10 +881,10 @@ module update_unit #(
   for (genvar unit = 0; unit < 8; unit++) begin : g_shift
     if (unit == 0) begin : g_load_input
       assign shift_input[unit] = load_round ? 41'(lane_sum) : bank_product[unit];
-      assign shift_amount[unit] = load_round ? 6'(b_shift) : alpha_shift;
+      assign shift_amount[unit] = load_round ? 6'(b_shift) : alpha_shift_copy[unit];
     end else begin : g_product_input
       assign shift_input[unit] = bank_product[unit];
-      assign shift_amount[unit] = alpha_shift;
+      assign shift_amount[unit] = alpha_shift_copy[unit];
     end
 
     round_shift_right #(.IN_BITS(41), .OUT_BITS(20)) u_shift (
@@ -822,10 +958,18 @@ module update_unit #(
 
   // Curvature p.Gp
   logic curvature_clk;
+  logic curvature_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      curvature_clear <= 1'b0;
+    else
+      curvature_clear <= on_cycle_next && at(cycle_next, 0);
+  end
 
   clock_gate u_curvature_gate (
     .clk        (clk),
-    .enable     (bank_curvature_stage[2] || (on_cycle && at(cycle, 0))),
+    .enable     (bank_curvature_stage[2] || curvature_clear),
     .test_enable(scan_en),
     .gated_clk  (curvature_clk)
   );
@@ -893,7 +1037,13 @@ module update_unit #(
   assign square_sum = bank_load_stage[2] ? ENERGY_BITS'(bank_product[0]) + ENERGY_BITS'(bank_product[1])
                                          : ENERGY_BITS'(tree_sum);
 
-  assign energy_first = bank_square_stage[2] && on_cycle && at(cycle, SQUARE_FIRST);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      energy_first <= 1'b0;
+    else
+      energy_first <= bank_square_stage[1] && on_cycle_next && at(cycle_next, SQUARE_FIRST);
+  end
+
   assign energy_add = bank_square_stage[2] || bank_load_stage[2];
 
   clock_gate u_energy_gate (
@@ -1009,9 +1159,16 @@ module update_unit #(
   // The cost shares the shifter of p' in its real part
   logic signed [40:0] wide_shift_output;
 
+  // Select its shift a cycle ahead
+  logic [5:0] wide_shift;
+
+  always_ff @(posedge clk) begin
+    wide_shift <= cost_stage[1] ? alpha_shift : rr_recip_exponent;
+  end
+
   round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_wide_shift (
     .value (joined_i),
-    .shift (cost_stage[2] ? alpha_shift : rr_recip_exponent),
+    .shift (wide_shift),
     .result(wide_shift_output)
   );
 
@@ -1054,6 +1211,22 @@ module update_unit #(
   end
 
   // Sweep: x' and p' from one read of the old p, one entry a cycle
+  logic       sweep_active_next;
+  logic [3:0] sweep_count_next;
+
+  always_comb begin
+    sweep_active_next = sweep_active;
+    sweep_count_next = sweep_count;
+    if (on_cycle && at(cycle, SWEEP_START - 1)) begin
+      sweep_active_next = 1'b1;
+      sweep_count_next = '0;
+    end else if (sweep_active) begin
+      sweep_count_next = sweep_count + 4'd1;
+      if (sweep_count == 4'd15)
+        sweep_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
@@ -1061,14 +1234,8 @@ module update_unit #(
       sweep_valid <= '0;
     end else begin
       sweep_valid <= {sweep_valid[6:0], sweep_active};
-      if (on_cycle && at(cycle, SWEEP_START - 1)) begin
-        sweep_active <= 1'b1;
-        sweep_count <= '0;
-      end else if (sweep_active) begin
-        sweep_count <= sweep_count + 4'd1;
-        if (sweep_count == 4'd15)
-          sweep_active <= 1'b0;
-      end
+      sweep_active <= sweep_active_next;
+      sweep_count <= sweep_count_next;
     end
   end
 
@@ -1162,6 +1329,22 @@ module update_unit #(
   logic [3:0] correct_write_index;
   logic [35:0] corrected;
 
+  logic       copying_next;
+  logic [3:0] copy_count_next;
+
+  always_comb begin
+    copying_next = copying;
+    copy_count_next = copy_count;
+    if (copy_start || tap_load_start) begin
+      copying_next = 1'b1;
+      copy_count_next = '0;
+    end else if (copying) begin
+      copy_count_next = copy_count + 4'd1;
+      if (copy_count == 4'd15)
+        copying_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copying      <= 1'b0;
@@ -1172,15 +1355,10 @@ module update_unit #(
     end else begin
       copy_read  <= copying && copy_to_best;
       best_write <= copy_read || correct_write;
-      if (copy_start || tap_load_start) begin
-        copying      <= 1'b1;
+      copying    <= copying_next;
+      copy_count <= copy_count_next;
+      if (copy_start || tap_load_start)
         copy_to_best <= copy_start;
-        copy_count   <= '0;
-      end else if (copying) begin
-        copy_count <= copy_count + 4'd1;
-        if (copy_count == 4'd15)
-          copying <= 1'b0;
-      end
     end
   end
 
@@ -1217,65 +1395,124 @@ module update_unit #(
 
   assign correction_saturated = correction_written && correction_at_bound;
 
-  // Register-file reads
+  // Solve control, next state
+  // The register-file controls and the schedule's decodes are registered from these, a cycle
+  // ahead of their use.
   always_comb begin
-    for (int port = 0; port < 6; port++)
-      rf_read_address[port] = '0;
+    solving_next   = solving;
+    live_next      = live;
+    finishing_next = finishing;
+    cycle_next     = cycle;
+    if (solve_start) begin
+      cycle_next     = '0;
+      finishing_next = 1'b0;
+      if (residual_energy > ENERGY_BITS'(threshold)) begin
+        solving_next = 1'b1;
+        live_next    = 1'b1;
+      end
+    end else if (solving) begin
+      cycle_next = cycle + 7'd1;
 
-    if (solve_read)
-      rf_read_address[0] = P_BASE + 6'(cycle[3:0]);
-    else if (copying)
-      rf_read_address[0] = X_BASE + 6'(copy_count);
-    else if (correct_stage[0])
-      rf_read_address[0] = X_BASE + 6'(correct_count);
+      // End on p.Gp at or below zero
+      if (live && at(cycle, PGP_RECIP) && curvature <= 0) begin
+        solving_next = 1'b0;
+        live_next    = 1'b0;
+      end
 
-    for (int slot = 0; slot < 4; slot++) begin
-      if (on_cycle && (at(cycle, PGP_READ_LOW) || at(cycle, PGP_READ_LOW + 1)))
-        rf_read_address[1 + slot] = P_BASE + 6'(4 * (cycle - 7'(PGP_READ_LOW)) + 7'(slot));
-      else if (on_cycle && (at(cycle, PGP_READ_HIGH) || at(cycle, PGP_READ_HIGH + 1)))
-        rf_read_address[1 + slot] = P_BASE + 6'(8 + 4 * (cycle - 7'(PGP_READ_HIGH)) + 7'(slot));
-      else if (on_cycle && cycle >= 7'(RESIDUAL_READ) && cycle < 7'(RESIDUAL_READ + 4))
-        rf_read_address[1 + slot] = R_BASE + 6'(4 * (cycle - 7'(RESIDUAL_READ)) + 7'(slot));
+      if (live && at(cycle, LAST_CYCLE)) begin
+        if (more)
+          cycle_next = '0;
+        else
+          finishing_next = 1'b1;
+      end
+
+      if (finishing && at(cycle, FINISH)) begin
+        solving_next = 1'b0;
+        live_next    = 1'b0;
+      end
     end
-
-    if (sweep_valid[3])
-      rf_read_address[1] = X_BASE + 6'(sweep_index[3]);
-    if (sweep_active)
-      rf_read_address[5] = P_BASE + 6'(sweep_count);
   end
 
-  // Register-file writes
+  assign on_cycle_next = solving_next && live_next;
+
+  // Register-file reads, addressed from registers
+  logic [5:0] read_address_next [6];
+
   always_comb begin
-    for (int port = 0; port < 3; port++) begin
-      rf_write_enable[port] = 1'b0;
-      rf_write_address[port] = '0;
-      rf_write_data[port] = '0;
+    for (int port = 0; port < 6; port++)
+      read_address_next[port] = '0;
+
+    if (on_cycle_next && cycle_next <= 7'(LAST_READ))
+      read_address_next[0] = P_BASE + 6'(cycle_next[3:0]);
+    else if (copying_next)
+      read_address_next[0] = X_BASE + 6'(copy_count_next);
+    else if (correct_first_next)
+      read_address_next[0] = X_BASE + 6'(correct_count_next);
+
+    for (int slot = 0; slot < 4; slot++) begin
+      if (on_cycle_next && (at(cycle_next, PGP_READ_LOW) || at(cycle_next, PGP_READ_LOW + 1)))
+        read_address_next[1 + slot] = P_BASE + 6'(4 * (cycle_next - 7'(PGP_READ_LOW)) + 7'(slot));
+      else if (on_cycle_next && (at(cycle_next, PGP_READ_HIGH) || at(cycle_next, PGP_READ_HIGH + 1)))
+        read_address_next[1 + slot] = P_BASE + 6'(8 + 4 * (cycle_next - 7'(PGP_READ_HIGH)) + 7'(slot));
+      else if (on_cycle_next && cycle_next >= 7'(RESIDUAL_READ) && cycle_next < 7'(RESIDUAL_READ + 4))
+        read_address_next[1 + slot] = R_BASE + 6'(4 * (cycle_next - 7'(RESIDUAL_READ)) + 7'(slot));
     end
 
-    if (load_write) begin
-      rf_write_enable[0] = 1'b1;
-      rf_write_address[0] = X_BASE + 6'(load_write_entry);
-      rf_write_enable[1] = 1'b1;
-      rf_write_address[1] = P_BASE + 6'(load_write_entry);
-      rf_write_data[1] = {load_i, load_q};
-      rf_write_enable[2] = 1'b1;
-      rf_write_address[2] = R_BASE + 6'(load_write_entry);
-      rf_write_data[2] = {load_i, load_q};
+    if (sweep_valid[2])
+      read_address_next[1] = X_BASE + 6'(sweep_index[2]);
+    if (sweep_active_next)
+      read_address_next[5] = P_BASE + 6'(sweep_count_next);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 6; port++)
+        rf_read_address[port] <= '0;
     end else begin
-      if (sweep_valid[5]) begin
-        rf_write_enable[0] = 1'b1;
-        rf_write_address[0] = X_BASE + 6'(sweep_index[5]);
-        rf_write_data[0] = solution_new;
+      rf_read_address <= read_address_next;
+    end
+  end
+
+  // Register-file writes, enables and addresses from registers
+  // The load takes all three ports and wins over the sweep.
+  logic write_load;
+  logic write_solution;
+  logic write_direction;
+
+  assign load_write_next = load_round && load_round_index[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_load      <= 1'b0;
+      write_solution  <= 1'b0;
+      write_direction <= 1'b0;
+      for (int port = 0; port < 3; port++) begin
+        rf_write_enable[port]  <= 1'b0;
+        rf_write_address[port] <= '0;
       end
-      if (sweep_valid[7]) begin
-        rf_write_enable[1] = 1'b1;
-        rf_write_address[1] = P_BASE + 6'(sweep_index[7]);
-        rf_write_data[1] = direction_new;
-        rf_write_enable[2] = 1'b1;
-        rf_write_address[2] = R_BASE + 6'(sweep_index[7]);
-        rf_write_data[2] = residual_write;
+    end else begin
+      write_load      <= load_write_next;
+      write_solution  <= !load_write_next && sweep_valid[4];
+      write_direction <= !load_write_next && sweep_valid[6];
+      rf_write_enable[0] <= load_write_next || sweep_valid[4];
+      rf_write_enable[1] <= load_write_next || sweep_valid[6];
+      rf_write_enable[2] <= load_write_next || sweep_valid[6];
+      if (load_write_next) begin
+        rf_write_address[0] <= X_BASE + 6'(load_round_index[4:1]);
+        rf_write_address[1] <= P_BASE + 6'(load_round_index[4:1]);
+        rf_write_address[2] <= R_BASE + 6'(load_round_index[4:1]);
+      end else begin
+        rf_write_address[0] <= sweep_valid[4] ? X_BASE + 6'(sweep_index[4]) : '0;
+        rf_write_address[1] <= sweep_valid[6] ? P_BASE + 6'(sweep_index[6]) : '0;
+        rf_write_address[2] <= sweep_valid[6] ? R_BASE + 6'(sweep_index[6]) : '0;
       end
     end
+  end
+
+  always_comb begin
+    rf_write_data[0] = write_solution ? solution_new : '0;
+    rf_write_data[1] = write_load ? {load_i, load_q} : write_direction ? direction_new : '0;
+    rf_write_data[2] = write_load ? {load_i, load_q} : write_direction ? residual_write : '0;
   end
 
   // Solve control
@@ -1291,27 +1528,20 @@ module update_unit #(
       more       <= 1'b0;
       solve_done <= 1'b0;
     end else begin
+      solving    <= solving_next;
+      live       <= live_next;
+      finishing  <= finishing_next;
+      cycle      <= cycle_next;
       solve_done <= 1'b0;
       if (solve_start) begin
         iterations <= '0;
         early_end  <= 1'b0;
         converged  <= residual_energy <= ENERGY_BITS'(threshold);
-        cycle      <= '0;
-        finishing  <= 1'b0;
-        if (residual_energy <= ENERGY_BITS'(threshold)) begin
+        if (residual_energy <= ENERGY_BITS'(threshold))
           solve_done <= 1'b1;
-        end else begin
-          solving <= 1'b1;
-          live    <= 1'b1;
-        end
       end else if (solving) begin
-        cycle <= cycle + 7'd1;
-
-        // End on p.Gp at or below zero
         if (live && at(cycle, PGP_RECIP) && curvature <= 0) begin
           early_end  <= 1'b1;
-          solving    <= 1'b0;
-          live       <= 1'b0;
           solve_done <= 1'b1;
         end
 
@@ -1322,18 +1552,8 @@ module update_unit #(
           converged <= residual_energy <= ENERGY_BITS'(threshold);
         end
 
-        if (live && at(cycle, LAST_CYCLE)) begin
-          if (more)
-            cycle <= '0;
-          else
-            finishing <= 1'b1;
-        end
-
-        if (finishing && at(cycle, FINISH)) begin
-          solving    <= 1'b0;
-          live       <= 1'b0;
+        if (finishing && at(cycle, FINISH))
           solve_done <= 1'b1;
-        end
       end
     end
   end
@@ -1373,9 +1593,11 @@ module update_unit #(
     end else begin
       sum_pending <= refine_sum;
       sum_valid <= sum_pending;
-      refine_operands_ready <= sum_valid && sum_phase == 2'd3;
+      refine_operands_ready <= bank_refine_next;
     end
   end
+
+  assign bank_refine_next = sum_valid && sum_phase == 2'd3;
 
   always_ff @(posedge clk) begin
     pending_phase <= refine_phase;
@@ -1542,17 +1764,31 @@ module update_unit #(
   assign delay_refined = (delay_sum > 17'sd32767) ? 16'sd32767 : (delay_sum < -17'sd32768) ? -16'sd32768
                        : delay_sum[15:0];
 
-  logic applied_change_clk;
+  // Register the refined delay, then the change that it applies, a cycle later
+  logic signed [15:0] delay_refined_register;
+  logic               delay_refined_clk;
+  logic               applied_change_clk;
+
+  clock_gate u_delay_refined_gate (
+    .clk        (clk),
+    .enable     (refining && refine_count == 6'(CORRECT_CHANGE)),
+    .test_enable(scan_en),
+    .gated_clk  (delay_refined_clk)
+  );
 
   clock_gate u_applied_change_gate (
     .clk        (clk),
-    .enable     (refining && refine_count == 6'(CORRECT_CHANGE)),
+    .enable     (refining && refine_count == 6'(CORRECT_CHANGE + 1)),
     .test_enable(scan_en),
     .gated_clk  (applied_change_clk)
   );
 
+  always_ff @(posedge delay_refined_clk) begin
+    delay_refined_register <= delay_refined;
+  end
+
   always_ff @(posedge applied_change_clk) begin
-    applied_change <= 17'(delay_refined) - 17'($signed(delay));
+    applied_change <= 17'(delay_refined_register) - 17'($signed(delay));
   end
 
   // Tap correction x' = x - z dtau, one tap a cycle: read z, operand register, two multiplier
@@ -1574,17 +1810,17 @@ module update_unit #(
     return rounded[17:0];
   endfunction
 
+  assign correct_first_next = refining && refine_count >= 6'(CORRECT_FIRST) && refine_count < 6'(CORRECT_FIRST + 16);
+  assign correct_count_next = correct_stage[0] ? correct_count + 4'd1 : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correct_stage <= '0;
       correct_count <= '0;
     end else begin
-      correct_stage[0] <= refining && refine_count >= 6'(CORRECT_FIRST) && refine_count < 6'(CORRECT_FIRST + 16);
+      correct_stage[0] <= correct_first_next;
       correct_stage[4:1] <= correct_stage[3:0];
-      if (correct_stage[0])
-        correct_count <= correct_count + 4'd1;
-      else
-        correct_count <= '0;
+      correct_count <= correct_count_next;
     end
   end
 
@@ -1615,6 +1851,23 @@ module update_unit #(
   assign correct_write_index = correct_stage_index[3];
   assign corrected = {round_correction(correct_x_i, bank_product[0]), round_correction(correct_x_q, bank_product[1])};
 
+  always_comb begin
+    refining_next = refining;
+    refine_count_next = refine_count;
+    if (refine_finish) begin
+      if (!skipped) begin
+        refining_next = 1'b1;
+        refine_count_next = 6'd1;
+      end
+    end else if (refining) begin
+      refine_count_next = refine_count + 6'd1;
+      if (refine_count == 6'(CORRECT_DONE)) begin
+        refining_next = 1'b0;
+        refine_count_next = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refining <= 1'b0;
@@ -1625,18 +1878,16 @@ module update_unit #(
       refine_change <= '0;
     end else begin
       refine_done <= 1'b0;
+      refining <= refining_next;
+      refine_count <= refine_count_next;
       if (refine_finish) begin
         if (skipped) begin
           refine_done <= 1'b1;
           refine_skipped <= 1'b1;
           refine_clamped <= 1'b0;
           refine_change <= '0;
-        end else begin
-          refining <= 1'b1;
-          refine_count <= 6'd1;
         end
       end else if (refining) begin
-        refine_count <= refine_count + 6'd1;
         if (refine_count == 6'd18) begin
           refine_skipped <= 1'b0;
           refine_clamped <= step_magnitude > 29'(half_grid);
@@ -1645,11 +1896,8 @@ module update_unit #(
           else
             refine_change <= numerator[GN_BITS-1] ? step_magnitude[15:0] : -step_magnitude[15:0];
         end
-        if (refine_count == 6'(CORRECT_DONE)) begin
-          refining <= 1'b0;
-          refine_count <= '0;
+        if (refine_count == 6'(CORRECT_DONE))
           refine_done <= 1'b1;
-        end
       end
     end
   end

@@ -818,59 +818,77 @@ module update_unit #(
 
   // In the sweep, units 0 and 1 form q = p / r.r rounded by 16 bits, units 2 and 3 alpha p, and
   // units 4 to 7 r'.r' q, taking q straight from units 0 and 1 without an operand register
+  // Units 0 and 1 hold their product twice: one copy feeds only q, across the bank.
+  logic signed [40:0] bank_product_copy [8];
   logic signed [18:0] q_i;
   logic signed [18:0] q_q;
 
-  assign q_i = 19'(bank_product[0] >>> 16);
-  assign q_q = 19'(bank_product[1] >>> 16);
+  assign q_i = 19'(bank_product_copy[0] >>> 16);
+  assign q_q = 19'(bank_product_copy[1] >>> 16);
 
-  // Copies of the enables and the multiplicand select for each unit, one cycle ahead
-  logic multiply_q [8];
+  // Copies of the enables for each unit and of the multiplicand select for units 4 to 7, one cycle
+  // ahead
+  logic multiply_q [4];
 
   assign bank_valid_next = bank_curvature || bank_residual || bank_square || bank_load || bank_refine || bank_correct
                          || cost_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int unit = 0; unit < 8; unit++) begin
+      for (int unit = 0; unit < 8; unit++)
         bank_enable[unit] <= 1'b0;
-        multiply_q[unit]  <= 1'b0;
-      end
+      for (int unit = 0; unit < 4; unit++)
+        multiply_q[unit] <= 1'b0;
     end else begin
-      for (int unit = 0; unit < 8; unit++) begin
+      for (int unit = 0; unit < 8; unit++)
         bank_enable[unit] <= bank_valid_next || ((unit < 4) ? sweep_valid[0] : sweep_valid[2]);
-        multiply_q[unit]  <= unit >= 4 && sweep_valid[2];
-      end
+      for (int unit = 0; unit < 4; unit++)
+        multiply_q[unit] <= sweep_valid[2];
     end
   end
 
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
-      if (multiply_q[unit])
+      if (unit >= 4 && multiply_q[unit % 4])
         bank_multiplicand[unit] = (unit < 6) ? q_i : q_q;
       else
         bank_multiplicand[unit] = bank_a[unit];
     end
   end
 
-  // Only units 4 to 7 take a 19-bit multiplicand, q, and only units 0 and 1 round
+  // Rounding of r'.r' q in the sweep
+  // Units 4 and 6 take the rounding of the shift by the exponent of r.r's reciprocal as one more row
+  // of their low halves, so that the shift after the halves are joined only truncates. Every such
+  // product stays below 2^38 in size, and its rounding term below 2^38.
+  logic direction_round [2];
+
+  always_ff @(posedge clk) begin
+    direction_round[0] <= sweep_valid[2] && rr_recip_exponent != '0;
+    direction_round[1] <= sweep_valid[2] && rr_recip_exponent != '0;
+  end
+
+  // Only units 4 to 7 take a 19-bit multiplicand, q
   for (genvar unit = 0; unit < 8; unit++) begin : g_bank
     localparam int A_BITS = (unit < 4) ? 18 : 19;
 
     logic signed [A_BITS+22:0] full;
+    logic signed [A_BITS+22:0] full_copy;
 
-    split_multiplier #(.A_BITS(A_BITS), .B_BITS(23)) u_multiplier (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .enable (bank_enable[unit]),
-      .a      (bank_multiplicand[unit][A_BITS-1:0]),
-      .b      (bank_b[unit]),
-      .round  ((unit < 2) ? bank_round[unit % 2] : 1'b0),
-      .product(full)
+    split_multiplier #(.A_BITS(A_BITS), .B_BITS(23), .COPY(unit < 2)) u_multiplier (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (bank_enable[unit]),
+      .a          (bank_multiplicand[unit][A_BITS-1:0]),
+      .b          (bank_b[unit]),
+      .round      ((unit < 2) ? bank_round[unit % 2] : (unit == 4 || unit == 6) ? direction_round[unit / 2 - 2] : 1'b0),
+      .round_shift((unit < 2) ? 6'd16 : rr_recip_exponent),
+      .product    (full),
+      .product_copy(full_copy)
     );
 
     // Every product of the bank fits in 41 bits
     assign bank_product[unit] = full[40:0];
+    assign bank_product_copy[unit] = full_copy[40:0];
   end
 
   // Shifters: alpha's shift during the solve, B_SHIFT for the load
@@ -1156,23 +1174,12 @@ module update_unit #(
   assign joined_i = (60'(bank_product[5]) <<< 20) + 60'(bank_product[4]);
   assign joined_q = (60'(bank_product[7]) <<< 20) + 60'(bank_product[6]);
 
-  // The cost shares the shifter of p' in its real part
-  logic signed [40:0] wide_shift_output;
-
-  // Select its shift a cycle ahead
-  logic [5:0] wide_shift;
-
-  always_ff @(posedge clk) begin
-    wide_shift <= cost_stage[1] ? alpha_shift : rr_recip_exponent;
-  end
-
-  round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_wide_shift (
+  // Cost term, rounded by alpha's shift
+  round_shift_right #(.IN_BITS(60), .OUT_BITS(41)) u_cost_shift (
     .value (joined_i),
-    .shift (wide_shift),
-    .result(wide_shift_output)
+    .shift (alpha_shift),
+    .result(cost_term)
   );
-
-  assign cost_term = wide_shift_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -1284,12 +1291,19 @@ module update_unit #(
   logic [35:0]        direction_new;
   logic [35:0]        residual_write;
 
-  assign direction_term_i = (wide_shift_output > 41'sd524287) ? 20'sd524287
-                          : (wide_shift_output < -41'sd524288) ? -20'sd524288 : wide_shift_output[19:0];
+  // Shift by the exponent of r.r's reciprocal and saturate; units 4 and 6 have rounded already
+  function automatic logic signed [19:0] shift_saturate(input logic signed [59:0] value, input logic [5:0] shift);
+    logic signed [59:0] shifted;
+    shifted = value >>> shift;
+    if (shifted > 60'sd524287)
+      return 20'sd524287;
+    if (shifted < -60'sd524288)
+      return -20'sd524288;
+    return shifted[19:0];
+  endfunction
 
-  round_shift_right #(.IN_BITS(60), .OUT_BITS(20)) u_direction_shift_q (
-    .value(joined_q), .shift(rr_recip_exponent), .result(direction_term_q)
-  );
+  assign direction_term_i = shift_saturate(joined_i, rr_recip_exponent);
+  assign direction_term_q = shift_saturate(joined_q, rr_recip_exponent);
 
   logic direction_register_clk;
   logic direction_new_clk;

@@ -555,8 +555,6 @@ module update_unit #(
   logic [2:0]         tree_lane;
   logic [1:0]         tree_result;
   logic               tree_component;
-  logic signed [43:0] tree_input [8];
-  logic signed [43:0] tree_sum;
   logic signed [43:0] lane_sum;
 
   // Residual update and load values
@@ -912,25 +910,17 @@ module update_unit #(
     );
   end
 
-  // Sum of eight: the bank's products, or lane accumulators for the load and Gauss-Newton
+  // Sum of the lane accumulators for the load and Gauss-Newton, apart from the bank's sum
   // Lane values are registered first, because they come from lanes across the block
   logic               tree_from_lanes;
-  logic [7:0]         tree_select;
   logic signed [39:0] lane_value [8];
+  logic signed [43:0] lane_total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       tree_from_lanes <= 1'b0;
     else
       tree_from_lanes <= tree_lanes;
-  end
-
-  // One copy of the source select for each unit, because a single one drives 352 tree inputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      tree_select <= '0;
-    else
-      tree_select <= {8{tree_lanes}};
   end
 
   logic lane_value_clk;
@@ -954,11 +944,9 @@ module update_unit #(
   end
 
   always_comb begin
-    tree_sum = '0;
-    for (int unit = 0; unit < 8; unit++) begin
-      tree_input[unit] = tree_select[unit] ? 44'(lane_value[unit]) : 44'(bank_product[unit]);
-      tree_sum = tree_sum + tree_input[unit];
-    end
+    lane_total = '0;
+    for (int unit = 0; unit < 8; unit++)
+      lane_total = lane_total + 44'(lane_value[unit]);
   end
 
   logic lane_sum_clk;
@@ -971,7 +959,36 @@ module update_unit #(
   );
 
   always_ff @(posedge lane_sum_clk) begin
-    lane_sum <= tree_sum;
+    lane_sum <= lane_total;
+  end
+
+  // Sum of the bank's eight products and the accumulator that takes them
+  // p.Gp and the residual energy add in one tree with one carry chain. In the load's squares only
+  // units 0 and 1 have operands, and units 2 to 7 add zero products.
+  logic                       energy_first;
+  logic                       energy_first_next;
+  logic                       add_curvature;
+  logic                       add_energy;
+  logic signed [PGP_BITS-1:0] bank_total;
+
+  assign energy_first_next = bank_square_stage[1] && on_cycle_next && at(cycle_next, SQUARE_FIRST);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_first  <= 1'b0;
+      add_curvature <= 1'b0;
+      add_energy    <= 1'b0;
+    end else begin
+      energy_first  <= energy_first_next;
+      add_curvature <= bank_curvature_stage[1];
+      add_energy    <= (bank_square_stage[1] || bank_load_stage[1]) && !energy_first_next;
+    end
+  end
+
+  always_comb begin
+    bank_total = ({PGP_BITS{add_curvature}} & curvature) | ({PGP_BITS{add_energy}} & PGP_BITS'(residual_energy));
+    for (int unit = 0; unit < 8; unit++)
+      bank_total = bank_total + PGP_BITS'(bank_product[unit]);
   end
 
   // Curvature p.Gp
@@ -994,7 +1011,7 @@ module update_unit #(
 
   always_ff @(posedge curvature_clk) begin
     if (bank_curvature_stage[2])
-      curvature <= curvature + PGP_BITS'(tree_sum);
+      curvature <= bank_total;
     else
       curvature <= '0;
   end
@@ -1045,22 +1062,9 @@ module update_unit #(
   end
 
   // Residual energy, from the squares of r' or of b
-  logic [ENERGY_BITS-1:0] square_sum;
   logic                   energy_clk;
   logic                   energy_clear;
-  logic                   energy_first;
   logic                   energy_add;
-
-  // The load's squares use units 0 and 1 only, because the tree is busy with the next entries
-  assign square_sum = bank_load_stage[2] ? ENERGY_BITS'(bank_product[0]) + ENERGY_BITS'(bank_product[1])
-                                         : ENERGY_BITS'(tree_sum);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      energy_first <= 1'b0;
-    else
-      energy_first <= bank_square_stage[1] && on_cycle_next && at(cycle_next, SQUARE_FIRST);
-  end
 
   assign energy_add = bank_square_stage[2] || bank_load_stage[2];
 
@@ -1071,7 +1075,7 @@ module update_unit #(
     .gated_clk  (energy_clk)
   );
 
-  assign energy_next = energy_first ? square_sum : residual_energy + square_sum;
+  assign energy_next = ENERGY_BITS'(bank_total);
 
   always_ff @(posedge energy_clk) begin
     if (energy_clear)
@@ -1811,12 +1815,19 @@ module update_unit #(
   logic signed [17:0] correct_x_i;
   logic signed [17:0] correct_x_q;
 
+  // Round by 12 bits half away from zero
+  // x 2^12 has no bits below the shift, so each rounding constant joins x and each candidate is one
+  // subtraction; the sign of the difference picks one.
   function automatic logic signed [17:0] round_correction(input logic signed [17:0] x,
                                                          input logic signed [40:0] product);
     logic signed [42:0] value;
+    logic signed [42:0] value_up;
+    logic signed [42:0] value_down;
     logic signed [30:0] rounded;
     value = (43'(x) <<< DELAY_FRACTION) - 43'(product);
-    rounded = 31'((value + 43'sd2047 + 43'(!value[42])) >>> DELAY_FRACTION);
+    value_up = 43'($signed({x, 12'h800})) - 43'(product);
+    value_down = 43'($signed({x, 12'h7FF})) - 43'(product);
+    rounded = value[42] ? 31'(value_down >>> DELAY_FRACTION) : 31'(value_up >>> DELAY_FRACTION);
     if (rounded > 31'sd131071)
       return 18'sd131071;
     if (rounded < -31'sd131072)

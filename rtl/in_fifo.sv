@@ -179,7 +179,9 @@ module in_fifo (
   assign flush = discarding;
 
   // Read pointer: follows the write pointer while discarding
-  assign out_valid = ~discarding & (read_gray != write_gray_seen);
+  // Nothing is offered from the cycle the sample reset is seen, one before the discard flag
+  // rises, so that no word still in the FIFO then reaches the decoder.
+  assign out_valid = ~discarding & sample_in_core_n & (read_gray != write_gray_seen);
   assign pop = out_valid & out_ready;
   assign read_next = discarding ? write_binary_seen : read_binary + {4'd0, pop};
 

@@ -11,6 +11,7 @@ module pkt_decoder (
   output logic        sample_valid,
   output logic        sample_frame,
   output logic [31:0] sample_data,
+  output logic        phase_restart,
   output logic [9:0]  capture_len,
   output logic [8:0]  pilot_start,
   output logic        pilot_wr_req,
@@ -66,6 +67,7 @@ module pkt_decoder (
   logic [10:0] words;
   logic        length_ok;
   logic        discard_config;
+  logic        restart_pending;
   logic [31:0] even_word;
 
   // Memory write and commit
@@ -102,7 +104,7 @@ module pkt_decoder (
   // Word decode
   assign word_type = in_word[33:32];
   assign data = in_word[31:0];
-  assign in_ready = enable & ~write_pending & ~commit_pending;
+  assign in_ready = enable & ~write_pending & ~commit_pending & ~restart_pending;
   assign take = in_valid & in_ready;
   assign take_sample = take & ~word_type[1];
   assign take_config = take & word_type[1] & ~discard_config;
@@ -166,6 +168,7 @@ module pkt_decoder (
     if (!rst_n) begin
       in_packet <= 1'b0;
       discard_config <= 1'b1;
+      restart_pending <= 1'b0;
       write_pending <= 1'b0;
       write_to_gram <= 1'b0;
       commit_pending <= 1'b0;
@@ -180,6 +183,9 @@ module pkt_decoder (
       end else if (take && (!word_type[1] || word_type[0])) begin
         discard_config <= 1'b0;
       end
+
+      // Owe the phase restart while a sample taken before the flush waits
+      restart_pending <= (flush || restart_pending) && sample_valid;
 
       // Header, data and end of packet
       if (flush || take_sample || take_last) begin
@@ -256,6 +262,11 @@ module pkt_decoder (
   end
 
   // Sample stream
+  // A stalled stream can hold a sample taken before a sample reset in the output register. The
+  // phase restarts only once that sample has moved on, so that it keeps its phase, and no word
+  // is taken until then.
+  assign phase_restart = (flush | restart_pending) & ~sample_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;

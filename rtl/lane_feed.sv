@@ -91,7 +91,36 @@ module lane_feed #(
   logic [49:0] correction_a [LANES];
   logic [49:0] correction_b [LANES];
 
-  assign tap_written = pre_add(tap_value, 1'b0);
+  // Tap write register
+  // Register the offered write before its pre-add and decode, because the value comes late from
+  // the best taps' read and its narrowing, and every bit of it then fans out to 32 tap registers.
+  // A tap is written one cycle after it is offered, which still leaves four idle cycles before the
+  // first stream of a Gauss-Newton pass reads the taps.
+  logic        write_clk;
+  logic        write_valid;
+  logic [4:0]  write_index;
+  logic [31:0] write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= tap_write;
+  end
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (tap_write),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= tap_index;
+    write_value <= tap_value;
+  end
+
+  assign tap_written = pre_add(write_value, 1'b0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_taps
     logic        lane_write;
@@ -104,33 +133,33 @@ module lane_feed #(
     logic [49:0] value_correction_a;
     logic [49:0] value_correction_b;
 
-    assign lane_write = tap_write && tap_index[2:0] == 3'(LANES - 1 - lane);
+    assign lane_write = write_valid && write_index[2:0] == 3'(LANES - 1 - lane);
 
     // Gate each tap set on its own decoded write
     clock_gate u_value_a_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd0),
+      .enable     (lane_write && write_index[4:3] == 2'd0),
       .test_enable(scan_en),
       .gated_clk  (value_a_clk)
     );
 
     clock_gate u_value_b_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd1),
+      .enable     (lane_write && write_index[4:3] == 2'd1),
       .test_enable(scan_en),
       .gated_clk  (value_b_clk)
     );
 
     clock_gate u_value_correction_a_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd2),
+      .enable     (lane_write && write_index[4:3] == 2'd2),
       .test_enable(scan_en),
       .gated_clk  (value_correction_a_clk)
     );
 
     clock_gate u_value_correction_b_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd3),
+      .enable     (lane_write && write_index[4:3] == 2'd3),
       .test_enable(scan_en),
       .gated_clk  (value_correction_b_clk)
     );

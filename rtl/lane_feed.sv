@@ -46,17 +46,22 @@ module lane_feed #(
     $error("lane_feed: LANES = %0d is not supported, only 8", LANES);
   end
 
-  // Operand b for three real products: {b_i, b_q - b_i, b_i + b_q}
-  // A conjugated b takes {b_i, b_q + b_i, b_i - b_q} and the lane subtracts the cross product,
-  // because negating b_q first would take b_q = -32768 out of 17 bits.
+  // Operand b for three real products: {b_i, b_i - b_q, b_i + b_q}
+  // A conjugated b swaps the two sums. The lane subtracts both the sum and the cross product, so
+  // the conjugate never reaches its adders, and no sum negates b_q, which would take b_q = -32768
+  // out of 17 bits.
   function automatic logic [49:0] pre_add(input logic [31:0] value, input logic conjugated);
     logic signed [16:0] real_part;
     logic signed [16:0] imaginary_part;
+    logic signed [16:0] sum;
+    logic signed [16:0] difference;
     real_part = 17'($signed(value[31:16]));
     imaginary_part = 17'($signed(value[15:0]));
+    sum = real_part + imaginary_part;
+    difference = real_part - imaginary_part;
     if (conjugated)
-      return {value[31:16], 17'(imaginary_part + real_part), 17'(real_part - imaginary_part)};
-    return {value[31:16], 17'(imaginary_part - real_part), 17'(real_part + imaginary_part)};
+      return {value[31:16], sum, difference};
+    return {value[31:16], difference, sum};
   endfunction
 
   // Delay lines, newest sample at the last lane
@@ -210,11 +215,14 @@ module lane_feed #(
     feed_select    <= select;
     feed_first     <= first;
     feed_capture   <= capture;
-    lane_conjugate <= feed_conjugate;
     lane_select    <= feed_select;
     lane_first     <= feed_first;
     lane_capture   <= feed_capture;
   end
+
+  // Tie the conjugate toward the lanes low
+  // The conjugate only swaps the pre-added sums of b, so the lanes never need it.
+  assign lane_conjugate = 1'b0;
 
   logic broadcast_clk;
 

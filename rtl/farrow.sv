@@ -12,7 +12,7 @@ module farrow (
   output logic [31:0] y,
   output logic [31:0] dy
 );
-  localparam int FARROW_LATENCY = 4;
+  localparam int FARROW_LATENCY = 6;
 
   logic [FARROW_LATENCY-1:0] valid;
 

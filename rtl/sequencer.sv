@@ -138,7 +138,7 @@ module sequencer #(
   // D is pushed into the sample line DERIVATIVE_LAG slots after its slope products, and the
   // correlation of D starts once the line holds D[0] to D[7].
   localparam int GN_SAMPLES = 263;
-  localparam int GN_SLOT_OFFSET = 5;
+  localparam int GN_SLOT_OFFSET = 6;
   localparam int GN_CLEAR = 8;
   localparam int DERIVATIVE_LAG = 3;
   localparam int CORRELATE_SLOT = GN_SLOT_OFFSET + DERIVATIVE_LAG + 7;
@@ -294,8 +294,11 @@ module sequencer #(
   logic [8:0] history_position;
 
   always_ff @(posedge clk) begin
+    // Antenna B's position keeps counting into the second correlation pass, because its reads
+    // start in the last cycle of the first.
     if (count == '0) begin
-      b_position <= 11'(whole) - 11'sd1 + 11'(read_b_tick);
+      b_position <= (state == CORRELATE && pass) ? b_position + 11'(read_b_tick)
+                                                 : 11'(whole) - 11'sd1 + 11'(read_b_tick);
       a_position <= 9'(read_a);
       history_position <= pilot_start + 9'(hist_rd_en ? 4 : 0);
     end else begin
@@ -406,8 +409,8 @@ module sequencer #(
 
   // Correlation and Gauss-Newton schedules
   // Both Gauss-Newton passes count slots of four (pass 1) or five (pass 3) cycles from the pass
-  // start. The Farrow gives the delayed reference and slope of sample m in phase 0 of slot m + 5,
-  // so model sample s is handled in slot s + 5.
+  // start. The Farrow gives the delayed reference and slope of sample m in phase 0 of slot m + 6,
+  // so model sample s is handled in slot s + 6.
   logic        correlate;
   logic        refine;
   logic        residual;
@@ -463,7 +466,8 @@ module sequencer #(
       if (!pass && count >= COUNT_BITS'(PASS_REFERENCE_READ) && count < COUNT_BITS'(PASS_REFERENCE_READ + 256)) begin
         read_a = 1'b1;
       end
-      if (pass && count >= COUNT_BITS'(1) && count <= COUNT_BITS'(259)) begin
+      // Start antenna B's reads in the last cycle of the first pass, to cover the Farrow's latency
+      if (pass ? count <= COUNT_BITS'(257) : count == COUNT_BITS'(PASS_END - 1)) begin
         read_b_tick = 1'b1;
       end
     end

@@ -18,6 +18,7 @@ class Case:
         self.handle = handle
         self.corrupt = corrupt
         self.checks = 0
+        self.optional = set()
 
     def line(self, text):
         self.handle.write(text + '\n')
@@ -33,6 +34,14 @@ class Case:
         for index in range(count):
             sample = (random.randint(-32768, 32767), random.randint(-32768, 32767))
             self.word(1 if (frame and index == 0) else 0, pack_iq(*sample))
+
+    def offer(self, count):
+        """Samples offered while ds_data is held; those that leave before the reset are optional."""
+        for _ in range(count):
+            sample = pack_iq(random.randint(-32768, 32767), random.randint(-32768, 32767))
+            self.line('F %08x' % sample)
+            self.optional.add(len(self.model.outputs))
+            self.model.word(0, sample)
 
     def packet(self, header, data):
         if not data:
@@ -71,8 +80,8 @@ class Case:
         self.model.core_reset()
 
     def outputs(self):
-        for frame, i, q in self.model.outputs:
-            self.line('O %x %08x' % (frame, pack_iq(i, q)))
+        for index, (frame, i, q) in enumerate(self.model.outputs):
+            self.line('%s %x %08x' % ('Y' if index in self.optional else 'O', frame, pack_iq(i, q)))
 
 
 def random_words(count):
@@ -205,6 +214,16 @@ def main():
         case.samples(40, frame=True)
         case.line('D')
         case.est_start()
+
+        # Sample reset while ds_data is held and the FIFO is full; a sample that the decoder took
+        # before the reset must not leave with the restarted phase
+        case.line('H')
+        case.offer(60)
+        case.sample_reset()
+        case.samples(8, frame=True)
+        case.line('U')
+        case.samples(40)
+        case.line('D')
 
         # Core reset: everything back to reset values
         case.packet(0x30000001, random_words(256))

@@ -63,7 +63,7 @@ module frontend_tb;
 
   string       commands [MAX_LINES];
   int          command_count = 0;
-  logic [32:0] expected [$];
+  logic [33:0] expected [$];
   int          capture_lengths [$];
   int          pilot_starts [$];
   int          errors = 0;
@@ -72,6 +72,10 @@ module frontend_tb;
   int          checkpoints = 0;
   int          windows_checked = 0;
   int          history_samples = 0;
+  int          offers_accepted = 0;
+  int          dropped = 0;
+  bit          offers_full = 1'b0;
+  bit          ds_hold = 1'b0;
   bit          finished = 1'b0;
 
   // Windows seen on the output, for the capture check
@@ -153,9 +157,9 @@ module frontend_tb;
       text = "";
       void'($fgets(text, handle));
       if (text.len() == 0) continue;
-      if (text[0] == "O") begin
-        void'($sscanf(text, "O %h %h", frame, value));
-        expected.push_back({frame[0], value[31:0]});
+      if (text[0] == "O" || text[0] == "Y") begin
+        void'($sscanf(text.substr(2, text.len() - 1), "%h %h", frame, value));
+        expected.push_back({text[0] == "Y", frame[0], value[31:0]});
       end else if (text[0] == "L") begin
         void'($sscanf(text, "L %h %h", value, start));
         capture_lengths.push_back(value);
@@ -170,12 +174,21 @@ module frontend_tb;
   end
 
   // Output stream against the model, with back-pressure
+  // Samples taken before a sample reset (Y lines) may stop leaving at any point. From the first
+  // one that does not match, all of them count as dropped.
   always @(posedge core_clk) begin
     if (ds_valid && ds_ready) begin
+      if (expected.size() > 0 && expected[0][33] && {ds_frame, ds_data} !== expected[0][32:0]) begin
+        while (expected.size() > 0 && expected[0][33]) begin
+          void'(expected.pop_front());
+          dropped++;
+        end
+        $display("frontend_tb: %0d samples taken before the sample reset dropped", dropped);
+      end
       if (expected.size() == 0) begin
         fail($sformatf("unexpected sample %08x", ds_data));
       end else begin
-        if ({ds_frame, ds_data} !== expected[0]) begin
+        if ({ds_frame, ds_data} !== expected[0][32:0]) begin
           fail($sformatf("sample %0d: got %0d %08x, expected %0d %08x", received, ds_frame, ds_data,
                          expected[0][32], expected[0][31:0]));
         end
@@ -184,7 +197,7 @@ module frontend_tb;
       received++;
       track_window(ds_frame, ds_data);
     end
-    ds_ready <= #1 ($urandom_range(0, 3) != 0);
+    ds_ready <= #1 ($urandom_range(0, 3) != 0) && !ds_hold;
   end
 
   function automatic void track_window(input logic frame, input logic [31:0] sample);
@@ -385,6 +398,26 @@ module frontend_tb;
           words++;
         end
         "D": drain();
+        "H": ds_hold = 1'b1;
+        "U": ds_hold = 1'b0;
+        "F": begin
+          // Offer a sample while ds_data is held, until the FIFO stays full
+          void'($sscanf(commands[line], "F %h", word_data));
+          if (!offers_full) begin
+            @(posedge sample_clk);
+            in_valid <= #1 1'b1;
+            in_type <= #1 2'd0;
+            in_data <= #1 word_data;
+            for (int low = 0; low < 32 && !offers_full; low++) begin
+              @(posedge sample_clk);
+              if (in_ready) break;
+              if (low == 31) offers_full = 1'b1;
+            end
+            if (!offers_full) offers_accepted++;
+            in_valid <= #1 1'b0;
+            if (offers_full) $display("frontend_tb: FIFO full after %0d offered samples", offers_accepted);
+          end
+        end
         "E": begin
           @(posedge core_clk);
           est_start <= #1 1'b1;

@@ -7,7 +7,8 @@ module cordic_derot (
   input  logic        in_valid,
   input  logic        in_frame,
   input  logic [31:0] in_sample,
-  input  logic [23:0] in_phase,
+  input  logic [2:0]  in_octant,
+  input  logic [20:0] in_offset,
   output logic        out_valid,
   output logic        out_frame,
   output logic [31:0] out_sample
@@ -55,7 +56,6 @@ module cordic_derot (
   logic signed [WIDTH-1:0] sample_y;
   logic signed [WIDTH-1:0] turned_x;
   logic signed [WIDTH-1:0] turned_y;
-  logic [20:0]             folded;
   logic [ANGLE_WIDTH-1:0]  scaled;
   logic [ANGLE_WIDTH-1:0]  convert_rows [8];
   logic [ANGLE_WIDTH-1:0]  convert_sum;
@@ -148,10 +148,11 @@ module cordic_derot (
 
   // Octant fold, as in "FPGA Implementation of High Speed and High Precision Direct Digital
   // Frequency Synthesizer Based on Parallel_CORDIC", section 4.2
-  assign odd = in_phase[21];
-  assign quarter = in_phase[23:22] + {1'b0, odd};
-  assign folded = in_phase[20:0] ^ {21{odd}};
-  assign scaled = {4'd0, folded, 3'd0};
+  // The phase accumulator already complements the offset of an odd octant, so that this stage
+  // starts at the folded offset.
+  assign odd = in_octant[0];
+  assign quarter = in_octant[2:1] + {1'b0, odd};
+  assign scaled = {4'd0, in_offset, 3'd0};
 
   // Quarter turn of the sample, negation in ones' complement
   assign sample_x = {{(WIDTH-16-FRACTION){in_sample[31]}}, in_sample[31:16], {FRACTION{1'b0}}};

@@ -66,7 +66,8 @@ module frontend (
   logic        phase_valid;
   logic        phase_frame;
   logic [31:0] phase_sample;
-  logic [23:0] phase;
+  logic [2:0]  phase_octant;
+  logic [20:0] phase_offset;
   logic        derotated_valid;
   logic        derotated_frame;
   logic [31:0] derotated_sample;
@@ -113,13 +114,15 @@ module frontend (
     .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
     .freq(ctrl_reg[0][23:0]),
     .in_valid(sample_valid), .in_frame(sample_frame), .in_sample(sample_data),
-    .out_valid(phase_valid), .out_frame(phase_frame), .out_sample(phase_sample), .out_phase(phase)
+    .out_valid(phase_valid), .out_frame(phase_frame), .out_sample(phase_sample),
+    .out_octant(phase_octant), .out_offset(phase_offset)
   );
 
   // Derotation
   cordic_derot u_cordic_derot (
     .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .enable(enable),
-    .in_valid(phase_valid), .in_frame(phase_frame), .in_sample(phase_sample), .in_phase(phase),
+    .in_valid(phase_valid), .in_frame(phase_frame), .in_sample(phase_sample),
+    .in_octant(phase_octant), .in_offset(phase_offset),
     .out_valid(derotated_valid), .out_frame(derotated_frame), .out_sample(derotated_sample)
   );
 

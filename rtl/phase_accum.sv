@@ -12,13 +12,14 @@ module phase_accum (
   output logic        out_valid,
   output logic        out_frame,
   output logic [31:0] out_sample,
-  output logic [23:0] out_phase
+  output logic [2:0]  out_octant,
+  output logic [20:0] out_offset
 );
 
   logic [23:0] freq_active;
   logic [23:0] next_phase;
   logic [23:0] phase;
-  logic [23:0] step;
+  logic [23:0] advanced;
   logic        stale;
   logic        freq_active_clk;
   logic        next_phase_clk;
@@ -26,7 +27,7 @@ module phase_accum (
 
   // The marker takes phase 0 and the committed frequency
   assign phase = in_frame ? 24'd0 : next_phase;
-  assign step = in_frame ? freq : freq_active;
+  assign advanced = next_phase + freq_active;
 
   // Drop samples that a sample reset overtakes
   // A sample that waits at the input through a flush, while the stream is stopped, was taken
@@ -76,6 +77,8 @@ module phase_accum (
   end
 
   // Advance the phase per sample, clear it in a flush
+  // The marker selects after the adder, so that in_frame drives only the last multiplexer and
+  // not the adder's inputs.
   clock_gate u_next_phase_gate (
     .clk        (clk),
     .enable     (flush || (enable && in_valid) || !rst_n),
@@ -89,11 +92,13 @@ module phase_accum (
     end else if (flush || stale) begin
       next_phase <= '0;
     end else begin
-      next_phase <= phase + step;
+      next_phase <= in_frame ? freq : advanced;
     end
   end
 
-  // Sample and its phase
+  // Sample, octant and folded offset
+  // The derotator's octant fold is made here, ahead of the register, so that the derotator's
+  // first stage starts at the folded offset. An odd octant takes the ones' complement.
   clock_gate u_out_sample_gate (
     .clk        (clk),
     .enable     (enable && in_valid),
@@ -103,7 +108,8 @@ module phase_accum (
 
   always_ff @(posedge out_sample_clk) begin
     out_sample <= in_sample;
-    out_phase <= phase;
+    out_octant <= phase[23:21];
+    out_offset <= phase[20:0] ^ {21{phase[21]}};
   end
 
 endmodule

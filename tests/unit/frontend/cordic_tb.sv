@@ -10,7 +10,8 @@ module cordic_tb;
   logic        in_valid = 1'b0;
   logic        in_frame = 1'b0;
   logic [31:0] in_sample = '0;
-  logic [23:0] in_phase = '0;
+  logic [2:0]  in_octant = '0;
+  logic [20:0] in_offset = '0;
   logic        out_valid;
   logic        out_frame;
   logic [31:0] out_sample;
@@ -27,7 +28,8 @@ module cordic_tb;
 
   cordic_derot dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .enable(enable),
-    .in_valid(in_valid), .in_frame(in_frame), .in_sample(in_sample), .in_phase(in_phase),
+    .in_valid(in_valid), .in_frame(in_frame), .in_sample(in_sample),
+    .in_octant(in_octant), .in_offset(in_offset),
     .out_valid(out_valid), .out_frame(out_frame), .out_sample(out_sample)
   );
 
@@ -63,7 +65,8 @@ module cordic_tb;
       enable <= #1 ($urandom_range(0, 7) != 0);
       in_valid <= #1 (sent < count) && ($urandom_range(0, 3) != 0);
       in_sample <= #1 samples[sent % count];
-      in_phase <= #1 phases[sent % count];
+      in_octant <= #1 phases[sent % count][23:21];
+      in_offset <= #1 phases[sent % count][20:0] ^ {21{phases[sent % count][21]}};
       in_frame <= #1 (sent % 97 == 0);
     end
   end

@@ -61,10 +61,13 @@ module cordic_derot (
   logic [ANGLE_WIDTH-1:0]  convert_sum;
   logic [ANGLE_WIDTH-1:0]  convert_carry;
   logic [ANGLE_WIDTH-1:0]  convert_total;
+  logic [2:0]              direction1;
   logic signed [WIDTH-1:0] stage1_x;
   logic signed [WIDTH-1:0] stage1_y;
   logic [23:0]             stage1_angle;
   logic                    stage1_odd;
+  logic [6:0]              stage1_negate_x;
+  logic [6:0]              stage1_negate_y;
 
   // Stage 2 signals
   logic [6:0]              high;
@@ -72,6 +75,7 @@ module cordic_derot (
   logic [17:0]             recode_sum;
   logic [17:0]             recode_carry;
   logic [17:0]             recoded;
+  logic [2:0]              direction2;
   logic signed [WIDTH-1:0] rotate1_x;
   logic signed [WIDTH-1:0] rotate1_y;
   logic signed [WIDTH-1:0] stage2_x;
@@ -79,40 +83,54 @@ module cordic_derot (
   logic [6:0]              stage2_high;
   logic [16:0]             stage2_digits;
   logic                    stage2_odd;
+  logic [6:0]              stage2_negate_x;
+  logic [6:0]              stage2_negate_y;
 
   // Rotation stages 2 to 7
+  logic [2:0]              direction3;
   logic signed [WIDTH-1:0] rotate2_x;
   logic signed [WIDTH-1:0] rotate2_y;
   logic signed [WIDTH-1:0] stage3_x;
   logic signed [WIDTH-1:0] stage3_y;
-  logic [6:0]              stage3_high;
+  logic                    stage3_high1;
   logic [16:0]             stage3_digits;
   logic                    stage3_odd;
+  logic [6:0]              stage3_negate_x;
+  logic [6:0]              stage3_negate_y;
+  logic [2:0]              direction4;
   logic signed [WIDTH-1:0] rotate3_x;
   logic signed [WIDTH-1:0] rotate3_y;
   logic signed [WIDTH-1:0] stage4_x;
   logic signed [WIDTH-1:0] stage4_y;
-  logic                    stage4_high1;
-  logic [16:0]             stage4_digits;
+  logic [15:0]             stage4_digits;
   logic                    stage4_odd;
+  logic [6:0]              stage4_negate_x;
+  logic [6:0]              stage4_negate_y;
+  logic [2:0]              direction5;
   logic signed [WIDTH-1:0] rotate4_x;
   logic signed [WIDTH-1:0] rotate4_y;
   logic signed [WIDTH-1:0] stage5_x;
   logic signed [WIDTH-1:0] stage5_y;
-  logic [15:0]             stage5_digits;
+  logic [12:0]             stage5_digits;
   logic                    stage5_odd;
+  logic [6:0]              stage5_negate_x;
+  logic [6:0]              stage5_negate_y;
+  logic [5:0]              direction6;
   logic signed [WIDTH-1:0] rotate5_x;
   logic signed [WIDTH-1:0] rotate5_y;
   logic signed [WIDTH-1:0] stage6_x;
   logic signed [WIDTH-1:0] stage6_y;
-  logic [12:0]             stage6_digits;
+  logic [6:0]              stage6_digits;
   logic                    stage6_odd;
+  logic [5:0]              stage6_negate_x;
+  logic [5:0]              stage6_negate_y;
+  logic [6:0]              direction7;
   logic signed [WIDTH-1:0] rotate6_x;
   logic signed [WIDTH-1:0] rotate6_y;
   logic signed [WIDTH-1:0] stage7_x;
   logic signed [WIDTH-1:0] stage7_y;
-  logic [6:0]              stage7_digits;
-  logic                    stage7_odd;
+  logic [6:0]              stage7_negate_x;
+  logic [6:0]              stage7_negate_y;
   logic signed [WIDTH-1:0] rotate7_x;
   logic signed [WIDTH-1:0] rotate7_y;
   logic signed [WIDTH-1:0] stage8_x;
@@ -197,6 +215,12 @@ module cordic_derot (
 
   assign convert_total = convert_sum + convert_carry;
 
+  // Directions of the first rotations, from the converted angle
+  // Each stage's directions are decoded into one negation per row a cycle ahead of the stage and
+  // registered, one copy for each tree. A direction bit read in its own stage would reach every
+  // row of both trees through a deep buffer tree.
+  assign direction1 = {~(convert_total[25] ^ odd), ~(convert_total[26] ^ odd), odd};
+
   // Stage 1 register
   clock_gate u_stage1_gate (
     .clk        (clk),
@@ -210,6 +234,8 @@ module cordic_derot (
     stage1_y <= turned_y;
     stage1_angle <= convert_total[26:3];
     stage1_odd <= odd;
+    stage1_negate_x <= negations_x(direction1);
+    stage1_negate_y <= negations_y(direction1);
   end
 
   // Merge the high-part residuals into the low part (same paper, section 3.1)
@@ -234,9 +260,12 @@ module cordic_derot (
   // Rotations by 2^-1, 2^-2, 2^-3; the first always turns the same way
   cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(1), .SHIFT_B(2), .SHIFT_C(3)) u_rotate1 (
     .x(stage1_x), .y(stage1_y),
-    .positive({~(high[5] ^ stage1_odd), ~(high[6] ^ stage1_odd), stage1_odd}),
+    .negate_x(stage1_negate_x), .negate_y(stage1_negate_y),
     .next_x(rotate1_x), .next_y(rotate1_y)
   );
+
+  // Directions of rotations by 2^-4 and 2^-5
+  assign direction2 = {stage1_odd, ~(high[3] ^ stage1_odd), ~(high[4] ^ stage1_odd)};
 
   clock_gate u_stage2_gate (
     .clk        (clk),
@@ -251,14 +280,19 @@ module cordic_derot (
     stage2_high <= high;
     stage2_digits <= recoded[17:1];
     stage2_odd <= stage1_odd;
+    stage2_negate_x <= negations_x(direction2);
+    stage2_negate_y <= negations_y(direction2);
   end
 
   // Rotations by 2^-4, 2^-5 and the fixed 2^-5
   cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(4), .SHIFT_B(5), .SHIFT_C(5)) u_rotate2 (
     .x(stage2_x), .y(stage2_y),
-    .positive({stage2_odd, ~(stage2_high[3] ^ stage2_odd), ~(stage2_high[4] ^ stage2_odd)}),
+    .negate_x(stage2_negate_x), .negate_y(stage2_negate_y),
     .next_x(rotate2_x), .next_y(rotate2_y)
   );
+
+  // Directions of rotations by 2^-6 to 2^-8
+  assign direction3 = ~({stage2_high[0], stage2_high[1], stage2_high[2]} ^ {3{stage2_odd}});
 
   clock_gate u_stage3_gate (
     .clk        (clk),
@@ -270,17 +304,22 @@ module cordic_derot (
   always_ff @(posedge stage3_clk) begin
     stage3_x <= rotate2_x;
     stage3_y <= rotate2_y;
-    stage3_high <= stage2_high;
+    stage3_high1 <= stage2_high[6];
     stage3_digits <= stage2_digits;
     stage3_odd <= stage2_odd;
+    stage3_negate_x <= negations_x(direction3);
+    stage3_negate_y <= negations_y(direction3);
   end
 
   // Rotations by 2^-6, 2^-7, 2^-8
   cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(6), .SHIFT_B(7), .SHIFT_C(8)) u_rotate3 (
     .x(stage3_x), .y(stage3_y),
-    .positive({~(stage3_high[0] ^ stage3_odd), ~(stage3_high[1] ^ stage3_odd), ~(stage3_high[2] ^ stage3_odd)}),
+    .negate_x(stage3_negate_x), .negate_y(stage3_negate_y),
     .next_x(rotate3_x), .next_y(rotate3_y)
   );
+
+  // Directions of the 2^-8 rotations
+  assign direction4 = {~(stage3_digits[16] ^ stage3_odd), ~(stage3_high1 ^ stage3_odd), stage3_odd};
 
   clock_gate u_stage4_gate (
     .clk        (clk),
@@ -292,17 +331,21 @@ module cordic_derot (
   always_ff @(posedge stage4_clk) begin
     stage4_x <= rotate3_x;
     stage4_y <= rotate3_y;
-    stage4_high1 <= stage3_high[6];
-    stage4_digits <= stage3_digits;
+    stage4_digits <= stage3_digits[15:0];
     stage4_odd <= stage3_odd;
+    stage4_negate_x <= negations_x(direction4);
+    stage4_negate_y <= negations_y(direction4);
   end
 
   // Fixed 2^-8, the second 2^-8 of 2^-2, and the first low digit
   cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(8), .SHIFT_B(8), .SHIFT_C(8)) u_rotate4 (
     .x(stage4_x), .y(stage4_y),
-    .positive({~(stage4_digits[16] ^ stage4_odd), ~(stage4_high1 ^ stage4_odd), stage4_odd}),
+    .negate_x(stage4_negate_x), .negate_y(stage4_negate_y),
     .next_x(rotate4_x), .next_y(rotate4_y)
   );
+
+  // Directions of low digits 2^-9 to 2^-11
+  assign direction5 = ~({stage4_digits[13], stage4_digits[14], stage4_digits[15]} ^ {3{stage4_odd}});
 
   clock_gate u_stage5_gate (
     .clk        (clk),
@@ -314,16 +357,22 @@ module cordic_derot (
   always_ff @(posedge stage5_clk) begin
     stage5_x <= rotate4_x;
     stage5_y <= rotate4_y;
-    stage5_digits <= stage4_digits[15:0];
+    stage5_digits <= stage4_digits[12:0];
     stage5_odd <= stage4_odd;
+    stage5_negate_x <= negations_x(direction5);
+    stage5_negate_y <= negations_y(direction5);
   end
 
   // Low digits 2^-9 to 2^-11
   cordic_exact_stage #(.WIDTH(WIDTH), .SHIFT_A(9), .SHIFT_B(10), .SHIFT_C(11)) u_rotate5 (
     .x(stage5_x), .y(stage5_y),
-    .positive(~({stage5_digits[13], stage5_digits[14], stage5_digits[15]} ^ {3{stage5_odd}})),
+    .negate_x(stage5_negate_x), .negate_y(stage5_negate_y),
     .next_x(rotate5_x), .next_y(rotate5_y)
   );
+
+  // Directions of low digits 2^-12 to 2^-17
+  assign direction6 = ~({stage5_digits[7], stage5_digits[8], stage5_digits[9],
+                         stage5_digits[10], stage5_digits[11], stage5_digits[12]} ^ {6{stage5_odd}});
 
   clock_gate u_stage6_gate (
     .clk        (clk),
@@ -335,17 +384,22 @@ module cordic_derot (
   always_ff @(posedge stage6_clk) begin
     stage6_x <= rotate5_x;
     stage6_y <= rotate5_y;
-    stage6_digits <= stage5_digits[12:0];
+    stage6_digits <= stage5_digits[6:0];
     stage6_odd <= stage5_odd;
+    stage6_negate_x <= direction6;
+    stage6_negate_y <= ~direction6;
   end
 
   // Low digits 2^-12 to 2^-17, merged (same paper, section 3.1)
   cordic_linear_stage #(.WIDTH(WIDTH), .FIRST(12), .COUNT(6)) u_rotate6 (
     .x(stage6_x), .y(stage6_y),
-    .positive(~({stage6_digits[7], stage6_digits[8], stage6_digits[9],
-                 stage6_digits[10], stage6_digits[11], stage6_digits[12]} ^ {6{stage6_odd}})),
+    .negate_x(stage6_negate_x), .negate_y(stage6_negate_y),
     .next_x(rotate6_x), .next_y(rotate6_y)
   );
+
+  // Directions of low digits 2^-18 to 2^-24
+  assign direction7 = ~({stage6_digits[0], stage6_digits[1], stage6_digits[2], stage6_digits[3],
+                         stage6_digits[4], stage6_digits[5], stage6_digits[6]} ^ {7{stage6_odd}});
 
   clock_gate u_stage7_gate (
     .clk        (clk),
@@ -357,15 +411,14 @@ module cordic_derot (
   always_ff @(posedge stage7_clk) begin
     stage7_x <= rotate6_x;
     stage7_y <= rotate6_y;
-    stage7_digits <= stage6_digits[6:0];
-    stage7_odd <= stage6_odd;
+    stage7_negate_x <= direction7;
+    stage7_negate_y <= ~direction7;
   end
 
   // Low digits 2^-18 to 2^-24, merged
   cordic_linear_stage #(.WIDTH(WIDTH), .FIRST(18), .COUNT(7)) u_rotate7 (
     .x(stage7_x), .y(stage7_y),
-    .positive(~({stage7_digits[0], stage7_digits[1], stage7_digits[2], stage7_digits[3],
-                 stage7_digits[4], stage7_digits[5], stage7_digits[6]} ^ {7{stage7_odd}})),
+    .negate_x(stage7_negate_x), .negate_y(stage7_negate_y),
     .next_x(rotate7_x), .next_y(rotate7_y)
   );
 
@@ -421,5 +474,28 @@ module cordic_derot (
 
   assign out_valid = valid[LATENCY];
   assign out_frame = frame[LATENCY];
+
+  // Row negations of three merged rotations
+  // A row is negated when its turns, taken together, point against it. Directions a, b, c are
+  // bits 0 to 2, 1 for a positive turn; rows follow the order of cordic_exact_stage.
+  function automatic logic [6:0] negations_x(logic [2:0] direction);
+    logic a;
+    logic b;
+    logic c;
+    a = direction[0];
+    b = direction[1];
+    c = direction[2];
+    return {~(a ^ b ^ c), ~(b ^ c), ~(a ^ c), ~(a ^ b), c, b, a};
+  endfunction
+
+  function automatic logic [6:0] negations_y(logic [2:0] direction);
+    logic a;
+    logic b;
+    logic c;
+    a = direction[0];
+    b = direction[1];
+    c = direction[2];
+    return {a ^ b ^ c, ~(b ^ c), ~(a ^ c), ~(a ^ b), ~c, ~b, ~a};
+  endfunction
 
 endmodule

@@ -7,7 +7,8 @@ module cordic_exact_stage #(
 ) (
   input  logic signed [WIDTH-1:0] x,
   input  logic signed [WIDTH-1:0] y,
-  input  logic        [2:0]       positive,
+  input  logic        [6:0]       negate_x,
+  input  logic        [6:0]       negate_y,
   output logic signed [WIDTH-1:0] next_x,
   output logic signed [WIDTH-1:0] next_y
 );
@@ -18,13 +19,6 @@ module cordic_exact_stage #(
   // Sign weights taken out of the rows, summed once
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-  logic pos_a;
-  logic pos_b;
-  logic pos_c;
-  logic pos_ab;
-  logic pos_ac;
-  logic pos_bc;
-  logic pos_abc;
   logic [WIDTH-1:0] x_rows [8];
   logic [WIDTH-1:0] y_rows [8];
   logic [WIDTH-1:0] x_sum;
@@ -32,33 +26,25 @@ module cordic_exact_stage #(
   logic [WIDTH-1:0] y_sum;
   logic [WIDTH-1:0] y_carry;
 
-  // Direction products
-  assign pos_a = positive[0];
-  assign pos_b = positive[1];
-  assign pos_c = positive[2];
-  assign pos_ab = pos_a ^ pos_b;
-  assign pos_ac = pos_a ^ pos_c;
-  assign pos_bc = pos_b ^ pos_c;
-  assign pos_abc = pos_a ^ pos_b ^ pos_c;
-
   // Expanded product of the three rotations; a negative row is the ones' complement
+  // The caller decodes the directions into one negation per row a cycle earlier.
   assign x_rows[0] = x;
-  assign x_rows[1] = cordic_row(y, SHIFT[0], pos_a);
-  assign x_rows[2] = cordic_row(y, SHIFT[1], pos_b);
-  assign x_rows[3] = cordic_row(y, SHIFT[2], pos_c);
-  assign x_rows[4] = cordic_row(x, SHIFT[3], ~pos_ab);
-  assign x_rows[5] = cordic_row(x, SHIFT[4], ~pos_ac);
-  assign x_rows[6] = cordic_row(x, SHIFT[5], ~pos_bc);
-  assign x_rows[7] = cordic_row(y, SHIFT[6], ~pos_abc);
+  assign x_rows[1] = cordic_row(y, SHIFT[0], negate_x[0]);
+  assign x_rows[2] = cordic_row(y, SHIFT[1], negate_x[1]);
+  assign x_rows[3] = cordic_row(y, SHIFT[2], negate_x[2]);
+  assign x_rows[4] = cordic_row(x, SHIFT[3], negate_x[3]);
+  assign x_rows[5] = cordic_row(x, SHIFT[4], negate_x[4]);
+  assign x_rows[6] = cordic_row(x, SHIFT[5], negate_x[5]);
+  assign x_rows[7] = cordic_row(y, SHIFT[6], negate_x[6]);
 
   assign y_rows[0] = y;
-  assign y_rows[1] = cordic_row(x, SHIFT[0], ~pos_a);
-  assign y_rows[2] = cordic_row(x, SHIFT[1], ~pos_b);
-  assign y_rows[3] = cordic_row(x, SHIFT[2], ~pos_c);
-  assign y_rows[4] = cordic_row(y, SHIFT[3], ~pos_ab);
-  assign y_rows[5] = cordic_row(y, SHIFT[4], ~pos_ac);
-  assign y_rows[6] = cordic_row(y, SHIFT[5], ~pos_bc);
-  assign y_rows[7] = cordic_row(x, SHIFT[6], pos_abc);
+  assign y_rows[1] = cordic_row(x, SHIFT[0], negate_y[0]);
+  assign y_rows[2] = cordic_row(x, SHIFT[1], negate_y[1]);
+  assign y_rows[3] = cordic_row(x, SHIFT[2], negate_y[2]);
+  assign y_rows[4] = cordic_row(y, SHIFT[3], negate_y[3]);
+  assign y_rows[5] = cordic_row(y, SHIFT[4], negate_y[4]);
+  assign y_rows[6] = cordic_row(y, SHIFT[5], negate_y[5]);
+  assign y_rows[7] = cordic_row(x, SHIFT[6], negate_y[6]);
 
   // Compress and add
   compressor_8to2 #(.WIDTH(WIDTH)) u_x_tree (

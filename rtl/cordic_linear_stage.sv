@@ -6,7 +6,8 @@ module cordic_linear_stage #(
 ) (
   input  logic signed [WIDTH-1:0] x,
   input  logic signed [WIDTH-1:0] y,
-  input  logic        [COUNT-1:0] positive,
+  input  logic        [COUNT-1:0] negate_x,
+  input  logic        [COUNT-1:0] negate_y,
   output logic signed [WIDTH-1:0] next_x,
   output logic signed [WIDTH-1:0] next_y
 );
@@ -26,8 +27,8 @@ module cordic_linear_stage #(
   assign y_rows[0] = y;
   for (genvar index = 0; index < 7; index++) begin : row
     if (index < COUNT) begin : used
-      assign x_rows[index + 1] = cordic_row(y, FIRST + index, positive[index]);
-      assign y_rows[index + 1] = cordic_row(x, FIRST + index, ~positive[index]);
+      assign x_rows[index + 1] = cordic_row(y, FIRST + index, negate_x[index]);
+      assign y_rows[index + 1] = cordic_row(x, FIRST + index, negate_y[index]);
     end else begin : unused
       assign x_rows[index + 1] = '0;
       assign y_rows[index + 1] = '0;

@@ -2,7 +2,7 @@
 
 from model.fixed import round_shift, sat
 
-LATENCY = 4
+LATENCY = 6
 MU_BITS = 12
 FRACTION = 8
 SIXTH_SHIFT = 24

@@ -61,6 +61,7 @@ module frontend (
   logic        sample_valid;
   logic        sample_frame;
   logic [31:0] sample_data;
+  logic        phase_restart;
   logic [9:0]  capture_len;
   logic [8:0]  pilot_start;
   logic        phase_valid;
@@ -100,6 +101,7 @@ module frontend (
     .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
     .in_valid(fifo_valid), .in_word(fifo_word), .in_ready(fifo_ready),
     .sample_valid(sample_valid), .sample_frame(sample_frame), .sample_data(sample_data),
+    .phase_restart(phase_restart),
     .capture_len(capture_len), .pilot_start(pilot_start),
     .pilot_wr_req(pilot_wr_req), .pilot_wr_antenna(pilot_wr_antenna), .pilot_wr_addr(pilot_wr_addr),
     .pilot_wr_data(pilot_wr_data), .pilot_wr_gnt(pilot_wr_gnt),
@@ -111,7 +113,7 @@ module frontend (
 
   // Phase
   phase_accum u_phase_accum (
-    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
+    .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(phase_restart), .enable(enable),
     .freq(ctrl_reg[0][23:0]),
     .in_valid(sample_valid), .in_frame(sample_frame), .in_sample(sample_data),
     .out_valid(phase_valid), .out_frame(phase_frame), .out_sample(phase_sample),

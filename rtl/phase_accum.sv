@@ -20,7 +20,6 @@ module phase_accum (
   logic [23:0] next_phase;
   logic [23:0] phase;
   logic [23:0] advanced;
-  logic        stale;
   logic        freq_active_clk;
   logic        next_phase_clk;
   logic        out_sample_clk;
@@ -29,25 +28,11 @@ module phase_accum (
   assign phase = in_frame ? 24'd0 : next_phase;
   assign advanced = next_phase + freq_active;
 
-  // Drop samples that a sample reset overtakes
-  // A sample that waits at the input through a flush, while the stream is stopped, was taken
-  // before the reset. It is dropped when it moves, like one that moves during the flush, because
-  // the phase has already restarted.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stale <= 1'b0;
-    end else if (enable) begin
-      stale <= 1'b0;
-    end else if (flush && in_valid) begin
-      stale <= 1'b1;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_frame <= 1'b0;
-    end else if (flush || stale) begin
+    end else if (flush) begin
       if (enable) begin
         out_valid <= 1'b0;
         out_frame <= 1'b0;
@@ -63,7 +48,7 @@ module phase_accum (
   // the reset values without a falling edge of rst_n.
   clock_gate u_freq_active_gate (
     .clk        (clk),
-    .enable     ((!flush && !stale && enable && in_valid && in_frame) || !rst_n),
+    .enable     ((!flush && enable && in_valid && in_frame) || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (freq_active_clk)
   );
@@ -89,7 +74,7 @@ module phase_accum (
   always_ff @(posedge next_phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_phase <= '0;
-    end else if (flush || stale) begin
+    end else if (flush) begin
       next_phase <= '0;
     end else begin
       next_phase <= in_frame ? freq : advanced;

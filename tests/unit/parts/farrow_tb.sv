@@ -1,7 +1,7 @@
 // Farrow interpolator testbench
 module farrow_tb;
   localparam int COUNT = 20000;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 6;
 
   logic        clk = 0;
   logic        rst_n = 0;

@@ -61,6 +61,7 @@ run_bench regfile "$root/rtl/regfile_narrow.sv $root/rtl/regfile.sv"
 run_bench best_taps "$root/rtl/best_taps.sv"
 run_bench result_pack "$root/rtl/result_pack.sv" "+vectors=$build/result_vectors.hex"
 run_bench farrow "$root/rtl/farrow_component.sv $root/rtl/farrow.sv" "+vectors=$build/farrow_vectors.txt"
+run_bench mac_lane "$root/rtl/mac_lane.sv"
 
 # Check the model
 python3 "$root/tests/unit/parts/farrow_error.py" || failed=1

@@ -46,17 +46,22 @@ module lane_feed #(
     $error("lane_feed: LANES = %0d is not supported, only 8", LANES);
   end
 
-  // Operand b for three real products: {b_i, b_q - b_i, b_i + b_q}
-  // A conjugated b takes {b_i, b_q + b_i, b_i - b_q} and the lane subtracts the cross product,
-  // because negating b_q first would take b_q = -32768 out of 17 bits.
+  // Operand b for three real products: {b_i, b_i - b_q, b_i + b_q}
+  // A conjugated b swaps the two sums. The lane subtracts both the sum and the cross product, so
+  // the conjugate never reaches its adders, and no sum negates b_q, which would take b_q = -32768
+  // out of 17 bits.
   function automatic logic [49:0] pre_add(input logic [31:0] value, input logic conjugated);
     logic signed [16:0] real_part;
     logic signed [16:0] imaginary_part;
+    logic signed [16:0] sum;
+    logic signed [16:0] difference;
     real_part = 17'($signed(value[31:16]));
     imaginary_part = 17'($signed(value[15:0]));
+    sum = real_part + imaginary_part;
+    difference = real_part - imaginary_part;
     if (conjugated)
-      return {value[31:16], 17'(imaginary_part + real_part), 17'(real_part - imaginary_part)};
-    return {value[31:16], 17'(imaginary_part - real_part), 17'(real_part + imaginary_part)};
+      return {value[31:16], sum, difference};
+    return {value[31:16], difference, sum};
   endfunction
 
   // Delay lines, newest sample at the last lane
@@ -91,7 +96,36 @@ module lane_feed #(
   logic [49:0] correction_a [LANES];
   logic [49:0] correction_b [LANES];
 
-  assign tap_written = pre_add(tap_value, 1'b0);
+  // Tap write register
+  // Register the offered write before its pre-add and decode, because the value comes late from
+  // the best taps' read and its narrowing, and every bit of it then fans out to 32 tap registers.
+  // A tap is written one cycle after it is offered, which still leaves four idle cycles before the
+  // first stream of a Gauss-Newton pass reads the taps.
+  logic        write_clk;
+  logic        write_valid;
+  logic [4:0]  write_index;
+  logic [31:0] write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= tap_write;
+  end
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (tap_write),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index <= tap_index;
+    write_value <= tap_value;
+  end
+
+  assign tap_written = pre_add(write_value, 1'b0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_taps
     logic        lane_write;
@@ -104,33 +138,33 @@ module lane_feed #(
     logic [49:0] value_correction_a;
     logic [49:0] value_correction_b;
 
-    assign lane_write = tap_write && tap_index[2:0] == 3'(LANES - 1 - lane);
+    assign lane_write = write_valid && write_index[2:0] == 3'(LANES - 1 - lane);
 
     // Gate each tap set on its own decoded write
     clock_gate u_value_a_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd0),
+      .enable     (lane_write && write_index[4:3] == 2'd0),
       .test_enable(scan_en),
       .gated_clk  (value_a_clk)
     );
 
     clock_gate u_value_b_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd1),
+      .enable     (lane_write && write_index[4:3] == 2'd1),
       .test_enable(scan_en),
       .gated_clk  (value_b_clk)
     );
 
     clock_gate u_value_correction_a_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd2),
+      .enable     (lane_write && write_index[4:3] == 2'd2),
       .test_enable(scan_en),
       .gated_clk  (value_correction_a_clk)
     );
 
     clock_gate u_value_correction_b_gate (
       .clk        (clk),
-      .enable     (lane_write && tap_index[4:3] == 2'd3),
+      .enable     (lane_write && write_index[4:3] == 2'd3),
       .test_enable(scan_en),
       .gated_clk  (value_correction_b_clk)
     );
@@ -181,11 +215,14 @@ module lane_feed #(
     feed_select    <= select;
     feed_first     <= first;
     feed_capture   <= capture;
-    lane_conjugate <= feed_conjugate;
     lane_select    <= feed_select;
     lane_first     <= feed_first;
     lane_capture   <= feed_capture;
   end
+
+  // Tie the conjugate toward the lanes low
+  // The conjugate only swaps the pre-added sums of b, so the lanes never need it.
+  assign lane_conjugate = 1'b0;
 
   logic broadcast_clk;
 

@@ -33,10 +33,11 @@ DESIGN_VARS = DESIGN_NAME PLATFORM NUM_CORES REGFILE_INSTANCE TECH_LEF SC_LEF AD
   SIGNAL_WIRE_RC_LAYERS CLOCK_WIRE_RC_LAYERS
 
 # Floorplan
-# Until the outline is frozen, DIE_AREA and CORE_AREA stay empty and the floorplan derives them from
-# the cells after the scan swap, the planned spare modules and the macros, at 62% and 1.25:1.
-export DIE_AREA =
-export CORE_AREA =
+# Outline frozen at release 2.0's RTL freeze, as derived from that netlist after the scan swap with
+# the planned spare modules and the macros at 62% and 1.25:1. Emptied, DIE_AREA and CORE_AREA let
+# the floorplan derive them again.
+export DIE_AREA = 0 0 2635.20 2116.80
+export CORE_AREA = 10.08 11.34 2625.12 2105.46
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 1.25
 export CORE_MARGIN = 10.08 11.34
@@ -178,7 +179,9 @@ export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4-Metal5 0.1
 export ROUTE_WNS_LIMIT = -1.0
 export ROUTE_REPAIR_ROUNDS = 6
-export ROUTE_WNS_TARGET = -0.1
+# Rounds go on to zero slack, because detailed routing and extraction took about 0.08 ns off the
+# worst path after the global routes (-0.042 to -0.120 ns with rounds stopped at -0.10 ns)
+export ROUTE_WNS_TARGET = 0.0
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 

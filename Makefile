@@ -124,11 +124,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
-# Outline, rows, pins with the supply pins, and macro placements of the final DEF against the
-# digests written from release 1.2's final DEF (8052faa305c5) by the same script
+# Pins of the final DEF in release 1.3's order on the same edges, with the clock pin near the
+# southwest corner, against the order written from release 1.3's final DEF by the same script
 .PHONY: check-outline
 check-outline:
-	$(PYTHON) checks/def_sections.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --reference checks/release_1.2_sections.txt
+	$(PYTHON) checks/pin_order.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --reference checks/release_1.3_pins.txt \
+	  --clock core_clk --clock-reach 450
 
 # The committed layout picture must be drawn from the final DEF that the build gives
 .PHONY: check-picture

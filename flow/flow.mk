@@ -64,7 +64,8 @@ $(FLOW_DIR)/pdn/$(FLOW_DB): $(FLOW_DIR)/pdn/inputs.sha $(FLOW_DIR)/scan/$(FLOW_D
 # Placement
 $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/pdn/inputs.sha $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) \
-	  flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/timing_report.tcl flow/corners.tcl,$(DESIGN_VARS) \
+	  flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/timing_report.tcl flow/corners.tcl \
+	  $(PNR_REPAIR_HOOK),$(DESIGN_VARS) \
 	  $(SCAN_VARS) $(PLACE_VARS) $(SPARE_VARS))
 
 $(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLOW_DB)
@@ -73,7 +74,7 @@ $(FLOW_DIR)/place/$(FLOW_DB): $(FLOW_DIR)/place/inputs.sha $(FLOW_DIR)/pdn/$(FLO
 # Clock tree
 $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/place/inputs.sha flow/cts.tcl flow/timing_report.tcl flow/clock_report.tcl \
-	  flow/corners.tcl,$(DESIGN_VARS) $(CTS_VARS))
+	  flow/corners.tcl $(PNR_REPAIR_HOOK),$(DESIGN_VARS) $(CTS_VARS))
 
 $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_DB)
 	$(call run_stage,cts,$(FLOW_DIR)/place/$(FLOW_DB))
@@ -82,7 +83,7 @@ $(FLOW_DIR)/cts/$(FLOW_DB): $(FLOW_DIR)/cts/inputs.sha $(FLOW_DIR)/place/$(FLOW_
 $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/cts/inputs.sha flow/route.tcl flow/spef_nets.py flow/spef_scale.py \
 	  flow/timing_report.tcl \
-	  flow/corners.tcl $(RCX_RULES) $(ROUTE_ROUND_HOOK),$(DESIGN_VARS) $(ROUTE_VARS))
+	  flow/corners.tcl $(RCX_RULES) $(ROUTE_ROUND_HOOK) $(PNR_REPAIR_HOOK),$(DESIGN_VARS) $(ROUTE_VARS))
 
 $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLOW_DB)
 	$(call run_stage,route,$(FLOW_DIR)/cts/$(FLOW_DB))

@@ -99,7 +99,7 @@ handoff-sums: $(HANDOFF_DIR)/SHA256SUMS
 
 # Pin, pin timing, clock arrival and checksum tables for the integration notes
 handoff-figures: $(HANDOFF_DIR)/SHA256SUMS
-	$(PYTHON) flow/handoff/figures.py --dir $(HANDOFF_DIR) --period core_clk 6.666 --period sample_clk 12.5
+	$(PYTHON) flow/handoff/figures.py --dir $(HANDOFF_DIR) --period core_clk 6.25 --period sample_clk 12.5
 
 $(HANDOFF_DIR)/SHA256SUMS: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CHECKS)
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > $(@F).new

@@ -3,7 +3,7 @@
 # Time every data port against both clocks
 # The same constraints go on the block and on its model, so that each figure compares like with
 # like. The clocks are unrelated, so a port is timed only against the registers of its own clock.
-create_clock -name core_clk -period 6.666 [get_ports core_clk]
+create_clock -name core_clk -period 6.25 [get_ports core_clk]
 create_clock -name sample_clk -period 12.5 [get_ports sample_clk]
 set_clock_groups -asynchronous -group core_clk -group sample_clk
 set_propagated_clock [all_clocks]

@@ -14,8 +14,10 @@ packets, registers, the result packet, the effect of each reset and the outcome 
 requests are specified in *Interface*. This document gives the structure, the schedule, the
 memories, the clocking and the floorplan that implement it.
 
-The block is hardened flat as one level, ``fsync`` (top module ``fsync``), in IHP SG13G2 at
-150 MHz at the slow corner (1.08 V, 125 C). The RTL is SystemVerilog. Arithmetic is two's
+The block is hardened flat as one level, ``fsync`` (top module ``fsync``), in IHP SG13G2. From
+release 2.0 it is built as a speed grade of 160 MHz (6.25 ns) at the slow corner (1.08 V, 125 C),
+and the same part also serves a chip that clocks it at 150 MHz (section `Speed grade at 160 MHz`_).
+Releases 1.0 to 1.4 were built for 150 MHz. The RTL is SystemVerilog. Arithmetic is two's
 complement fixed point, rounded half away from zero and saturated at every narrowing, and the RTL is
 bit-exact against the reference model in ``model/``.
 
@@ -111,9 +113,9 @@ Result packet                                   32              1            32
 Total                                                                        24,084
 ==============================================  ==============  ===========  ===========
 
-That leaves 876 cycles, or 3.5% of the frame. As built, a hypothesis takes 1,654 cycles against the
+That leaves 876 cycles, or 3.5% of the frame. As built, a hypothesis takes 1,655 cycles against the
 1,696 allowed here, because correlation and the load of b take longer than planned and an iteration
-takes less, and the joint step takes 3,619 cycles in the estimator's unit bench. *Estimator*, section Frame
+takes less, and the joint step takes 3,628 cycles in the estimator's unit bench. *Estimator*, section Frame
 budget, gives the steps as built and the count that its unit bench measured. The top-level
 testbench's workload run measures the figure that counts. It prints ``FIGURE frame_cycles N``, where
 N is the largest count over its frames of core cycles from the end of capture to the last word of
@@ -233,18 +235,19 @@ its ``workload`` case, are below.
 ==========================================================  ==============  ==============
 Pass                                                        Planned         Measured
 ==========================================================  ==============  ==============
-1, D, E and c at 24 products a sample                       about 1,125     1,088
+1, D, E and c at 24 products a sample                       about 1,125     1,092
 Load of c into the register file                            included        40
 2, G z = c in 16 iterations of 66 and the last sweep        about 1,114     1,074
 Reading z into the lanes                                    included        18
-3, e, D - S z, N and E' at about 40 products a sample       about 1,400     1,357
+3, e, D - S z, N and E' at about 40 products a sample       about 1,400     1,362
 Step, clamp and tap write                                   about 50        41
-One joint step                                              about 3,690     3,619
+One joint step                                              about 3,690     3,628
 ==========================================================  ==============  ==============
 
 With 12 hypotheses of 16 iterations and the result packet, the testbench's workload run measures
-``frame_cycles`` at 23,502 of the 24,960 cycles of a frame (the unit bench counts 23,499 from its
-own start cycle). A second joint step does not fit with 12 hypotheses. With eight hypotheses, the
+``frame_cycles`` at 23,511 of the 24,960 cycles of a frame (the unit bench counts 23,508 from its
+own start cycle). Releases 1.0 to 1.4 took 23,502, and the six-stage Farrow of release 2.0 added 9
+cycles to the step (section `Frame budget at 160 MHz`_). A second joint step does not fit with 12 hypotheses. With eight hypotheses, the
 most that have a Gram matrix at their own delay, two steps fit.
 
 Checks
@@ -295,10 +298,10 @@ Instance                        Macro                                Contents   
 ==============================  ===================================  =========================================  ====================================
 
 At the slow corner the macros' Liberty gives 5.15 to 5.3 ns from clock to ``A_DOUT`` over their
-range of clock slew and load. With 5% OCV the worst read takes 5.3 x 1.05 = 5.57 ns. Out of the
-6.666 ns period less 0.2 ns of setup uncertainty, that leaves about 0.9 ns for the wire and the
-setup of the capturing flop. Every SRAM output is therefore registered by flops placed at the
-macro's pins, with no logic in between, and the history's bank mux follows that register. The read
+range of clock slew and load. With 5% OCV the worst read takes 5.3 x 1.05 = 5.57 ns, which leaves
+0.48 ns of the 6.25 ns period (section `Budgets at 6.25 ns`_). Every SRAM output is therefore
+registered by flops placed at the macro's pins, with no logic in between, and the history's bank
+mux follows that register. The read
 latencies, the bank mapping and the arbitration of configuration writes against reads are given in
 *Front end*.
 
@@ -309,8 +312,8 @@ Clocks, resets and modes
 Clock             Period,       Period,   Setup        Hold         Enters                          Drives
                   func          shift     uncertainty  uncertainty
 ================  ============  ========  ===========  ===========  ==============================  ===========================
-``core_clk``      6.666 ns      50 ns     0.2 ns       0.05 ns      South edge, within 450 µm of    Everything after the FIFO
-                  (150 MHz)                                         the southwest corner
+``core_clk``      6.25 ns       50 ns     0.2 ns       0.05 ns      South edge, within 450 µm of    Everything after the FIFO
+                  (160 MHz)                                         the southwest corner
 ``sample_clk``    12.5 ns       50 ns     0.375 ns     0.05 ns      West edge, beside the input     FIFO write side and input
                   (80 MHz)                                          pins                            register
 ================  ============  ========  ===========  ===========  ==============================  ===========================
@@ -334,7 +337,7 @@ reset does at the ports is specified in *Interface*, section Resets, and the sch
 ======  ===========  =============  ===================  ===============================================
 Mode    ``scan_en``  ``test_mode``  Clocks               Behaviour
 ======  ===========  =============  ===================  ===============================================
-func    0            0              150 MHz and 80 MHz   Normal operation
+func    0            0              160 MHz and 80 MHz   Normal operation
 shift   1            1              20 MHz both          Scan shift. Clock gates are enabled through
                                                          their test pin from ``scan_en``, and the reset
                                                          synchronizers are bypassed by ``test_mode``.
@@ -364,6 +367,10 @@ Floorplan
 
 Outline
 ~~~~~~~
+
+Release 2.0 derives its outline again from its own netlist by the rule below, and its die is
+@@DIE@@ (section `Outline of release 2.0`_). The figures of this section are those of releases 1.0
+to 1.4, which share one outline.
 
 The outline was sized at RTL freeze and is frozen from then on, so that a later netlist is placed
 within it and the die area stays within the locked goal of 5,267,000 to 5,322,000 µm². It was set
@@ -815,6 +822,10 @@ delayed register is listed in the stage's log.
 Engineering change of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section describes release 1.4 as it stands at commit ``6753113``. From release 2.0 the flag
+is part of the RTL, and the patch, its stage, its make targets and its sign-off configuration are
+no longer in the repository. A metal fix of the 150 MHz part starts from that commit.
+
 Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0, *Interface*, section Result
 packet, and *Estimator*, section Saturation of the taps) to release 1.3's routed layout. Release
 1.3's RTL, testbench and scripts stay as they are, so that make still builds its database. The RTL,
@@ -862,6 +873,150 @@ registers, or the function belongs in the base RTL. *Release notes*, section Rel
 four attempts.
 
 
+Speed grade at 160 MHz
+----------------------
+
+Release 2.0 is a faster speed grade of the same block, for a chip that runs its core clock at
+160 MHz. ``core_clk`` has a period of 6.25 ns at the slow corner in ``func``. Everything else that
+the requirements set stands as before: ``sample_clk`` at 80 MHz, shift at 50 ns on both clocks, the
+uncertainties, the port budgets in nanoseconds, the clock-tree and IR-drop limits, the routing
+layers, the register file's share, and 62% starting utilization at 1.25:1. The grade starts from
+release 1.4's function, with the flag ``taps_saturated`` (status bit 9) written into the RTL, the
+model and the case generator instead of applied as a patch. The repository holds this one design,
+and it also serves a chip that clocks it at 150 MHz, where every target holds with more margin and
+the frame needs the same cycles. Releases 1.3 (commit ``5412a53``) and 1.4 (commit ``6753113``)
+stay buildable at their own commits.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The SRAM read sets the period. The macros' slowest clock-to-``A_DOUT`` is 5.3 ns at the slow
+corner, 5.57 ns with 5% OCV. The period less 0.2 ns of setup uncertainty gives 6.05 ns, so 0.48 ns
+remain after the read, against 0.9 ns at 150 MHz. The capture register is a scan flop with about
+0.3 ns of setup at the slow corner, and the release keeps 0.10 ns of setup margin. That leaves
+about 0.08 ns for the wire from ``A_DOUT`` and for the OCV of the clock branches that the macro and
+its capture flops do not share. The capture flops therefore stay at the macro's pins with nothing
+between, and each macro's clock pin is clocked early against its capture flops by
+``SRAM_CLOCK_OFFSET`` (0.25 ns). The macro inputs can give up that time, because their setup is
+0.3 to 1.1 ns over the slews and their launching registers have most of a cycle. The offset counts
+in the skew over all ``core_clk`` sinks, which must stay within 0.50 ns.
+
+The port budgets stay in nanoseconds. An east output has 6.25 - 3.0 - 0.2 = 3.05 ns inside the
+block from the mean clock arrival, against 3.47 ns at 150 MHz. The west ports keep 5.0 ns on
+``sample_clk`` as before.
+
+A path that had less than 0.42 ns of setup slack at 150 MHz fails at 160 MHz, and one with less
+than 0.52 ns misses the 0.10 ns margin. The failing paths of the first trial layout are therefore
+sorted into classes against 0.52 ns, and each class is fixed at its cause. *Release 2.0 trial at
+6.25 ns* in ``runs/`` gives the classes.
+
+Frequency alone takes release 1.4's 111.756 mW on the workload (its sign-off at 150 MHz) to
+111.756 x 160 / 150 = 119.2 mW. The grade aims at 125 mW at most on the workload at the typical corner and 160 MHz.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+The two latencies of section `Estimation schedule`_ stand. The new p[0] must be readable within 40
+cycles of an iteration's last Gram read, and a register-file write must be readable on the next
+cycle through the bypass. The update unit now takes the register file's read addresses, write
+enables and write addresses from registers loaded from the next state of its schedule, so that the
+read multiplexer, the bypass compare and the write decode start at a register. The bypass still
+returns a write in the cycle after it. No cycle was added to the tail.
+
+Frame budget at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tail cycles and frame cycles are the same cycles. Each cycle added to an iteration costs 192 frame
+cycles in the 12 x 16 solves and about 16 more in the joint step's solve of G z = c. Release 1.4's
+workload frame of 23,502 cycles leaves 1,458 of the 24,960. A register stage was added only where
+the tail and the frame had room, and each is charged below.
+
+==============================================================  ==========================  ============
+Change for 160 MHz                                              Cycles added                Frame cycles
+==============================================================  ==========================  ============
+Update unit: registered register-file selects, radix-4 split    none, the tail stays at     0
+multiplier, one sum tree for the bank, tap correction by        35 cycles
+single subtractions
+Lanes: radix-4 rows and a Kogge-Stone adder                     none, three cycles kept     0
+Lane feed: the offered tap write is registered                  taps written one cycle      0
+                                                                later, four idle cycles
+                                                                remain before the first
+                                                                Gauss-Newton stream
+Farrow resampler in six stages instead of four                  one slot in each            9 a joint
+                                                                Gauss-Newton pass (4 + 5)   step
+Front end: octant fold in the phase accumulator, derotator      none, latency unchanged     0
+directions registered a stage ahead
+Total                                                                                       9
+==============================================================  ==========================  ============
+
+The sequencer starts antenna B's reads in the last cycle of the first correlation pass, so the
+Farrow's two added stages leave correlation at its length. In the Gauss-Newton passes model sample
+s is handled in slot s + 6 instead of s + 5.
+
+The estimator's unit bench (``tests/unit/estimator/run_bench.sh``, every case on the RTL of commit
+``dd2e715``) measured the figures below. The bench prints the tail of every case and, for the
+``workload`` case, the cycle at which each solve, the joint step's solve and the delay step end.
+
+==========================================================  ================
+Figure, unit bench                                          As built
+==========================================================  ================
+Tail, last Gram read to p'[0] written, largest              35 cycles in every
+                                                            case that iterates,
+                                                            over 208 iterations
+                                                            in ``workload``
+Iteration period                                            66 cycles
+One hypothesis of 16 iterations                             1,655 cycles
+One joint step                                              3,628 cycles
+Start of the estimate to the last result word (workload)    23,508 cycles
+==========================================================  ================
+
+The testbench's workload run on the same RTL, at the merge of the timing work, gives ``FIGURE frame_cycles 23511``, 23,511 of the
+24,960 cycles of a frame, which leaves 1,449. The sign-off holds it as ``bench_frame_cycles``.
+
+Outline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 62% release 1.3's outline holds 2,480,000 µm² of cells after the scan swap. Release 1.3 used
+2,477,017 µm², and the flag adds about 1,000 µm², so about 2,000 µm² would remain, some 31 scan
+flops. One 40-bit register stage takes about 2,500 µm², and synthesis at 6.25 ns upsizes cells by
+more than that, so the grade cannot keep the old outline at 62%. The outline is derived again from
+the grade's netlist after the scan swap, with the planned spare modules and the macros, at 62% and
+1.25:1, by the rule of section `Outline`_. Trial runs take it from the first synthesis at 6.25 ns,
+and it is frozen at the grade's RTL freeze. The die is @@DIE@@.
+
+The pins keep their order and their edges, and their positions scale with the outline. The
+``core_clk`` pin stays within 450 µm of the southwest corner. The supply straps keep release 1.3's
+pitch, and the spare fabric keeps its 104 modules of 1,664 cells and its rule. A chip floorplan made
+for release 1.4 must therefore be changed, and release 2.0 is not a drop-in replacement for it
+(*Integration notes*).
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================================  ==========================================
+Target                                                      Value at sign-off
+==========================================================  ==========================================
+Setup, ``func``, slow corner, 6.25 ns                       at least +0.10 ns
+Hold, fast corner                                           at least +0.05 ns
+``shift``                                                   setup and hold passing
+Insertion delay, all ``core_clk`` sinks with the SRAM       at most 3.0 ns
+clock pins, final extraction
+Skew, the same sinks                                        at most 0.50 ns
+Power on the workload, typical corner, 160 MHz              at most 125 mW
+``bench_frame_cycles``                                      at most 24,960
+Starting utilization at 1.25:1                              at most 62%
+Register file                                               at most 30% of the cell area, with its
+                                                            worst read slack reported
+Route stage, setup on its scaled extraction                 within 0.10 ns of zero
+==========================================================  ==========================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 2.0 was frozen at @@FREEZE@@. From then on the outline is the specification's
+die-area goal, and a later netlist is placed within it. After the freeze, change the RTL only for a
+reason given by a report, a review or a failing test, and name that reason with the change.
+
 Targets
 -------
 
@@ -871,7 +1026,7 @@ remaining limits are these.
 =============================================  ===================================================
 Limit                                          Value
 =============================================  ===================================================
-Longest bound on a crossing or asynchronous    6.666 ns
+Longest bound on a crossing or asynchronous    6.25 ns
 input
 Routing                                        Signals up to Metal5, supply pins on TopMetal1
 Synthesized cells                              220,000 at most, a ceiling at twice the estimate

@@ -29,8 +29,10 @@ Instance                Module           Function
 ``u_result_pack``       ``result_pack``  Result packet on the estimate port
 ======================  ===============  ===========================================================
 
-The update unit also uses ``split_multiplier`` (a two-stage signed multiplier) and
-``round_shift_right`` (a variable right shift that rounds half away from zero and saturates).
+The update unit also uses ``split_multiplier`` and ``round_shift_right``. The multiplier takes two
+cycles. Its first stage forms the radix-4 rows of the product and a rounding row, and reduces them
+in a carry-save tree with no carry chain, and its second stage adds the two rows that remain.
+``round_shift_right`` is a variable right shift that rounds half away from zero and saturates.
 
 Number formats
 --------------
@@ -80,17 +82,21 @@ Lanes
 -----
 
 Each lane multiplies a by b, or by the conjugate of b, with three real multipliers instead of
-four: real = b_i (a_i + a_q) - a_q (b_i + b_q) and imaginary = b_i (a_i + a_q) + a_i (b_q - b_i).
-The lane feed supplies a_i + a_q beside a, and b as b_i, b_q - b_i and b_i + b_q, or as b_i,
-b_q + b_i and b_i - b_q when b is conjugated, in which case the lane subtracts the cross product. Every sum fits in 17
-bits, and the real and imaginary parts fit in 33 bits, so the results equal those of four
-multipliers exactly. Negating b_q before the sums would take b_q = -32768 out of 17 bits, which
-is why the conjugate changes the sums instead. The taps are stored pre-added without the
-conjugate, which the Gauss-Newton products never use, and the sums of the broadcast are formed
-once for all lanes.
+four: real = b_i (a_i + a_q) - a_q s and imaginary = b_i (a_i + a_q) - a_i d. For b itself the
+lane feed supplies a_i + a_q beside a, and s = b_i + b_q and d = b_i - b_q beside b_i. For the
+conjugate of b it swaps the two sums. The lane subtracts both products in either case, so the
+lanes' ``conjugate`` input is tied low and the conjugate never reaches their adders. Every sum fits
+in 17 bits, and the real and imaginary parts fit in 33 bits, so the results equal those of four
+multipliers exactly. Negating b_q before the sums would take b_q = -32768 out of 17 bits, which is
+why the conjugate swaps the sums instead. The taps are stored pre-added without the conjugate,
+which the Gauss-Newton products never use, and the sums of the broadcast are formed once for all
+lanes.
 
-The products are registered, then combined and registered again, then accumulated, so a lane
-takes three cycles from its operands to its accumulators. A product marked for capture goes into
+A lane takes three cycles from its operands to its accumulators. In the first cycle each of the
+three real products is formed as eight radix-4 rows, which are compressed to a sum row and a carry
+row without a carry chain. In the second, the rows of each part are joined by one 4:2 compressor
+and added in a Kogge-Stone adder. The third accumulates. The first and select flags of the
+accumulators have one register copy for each part. A product marked for capture goes into
 a third register of the lane instead of either accumulator. Pass 1 of the Gauss-Newton step uses
 it for the slope products, while both accumulators hold c. The lanes return their accumulators
 unrounded. The update unit rounds Gp by 13 bits after it has selected the entry for each
@@ -139,8 +145,11 @@ times p/r.r, so the new p[0] needs no division after r'.r' is known. beta itself
 
 The update unit has one bank of eight two-stage multipliers for all of these products. In the
 sweep of step 7, units 0 and 1 form q, units 2 and 3 form alpha p, and units 4 to 7 form r'.r' q
-from the two 20-bit halves of r'.r', taking q straight from units 0 and 1. The two products of
-each part are joined before the rounding shifter. Units 4 and 5 form the cost of step 5 in the
+from the two 20-bit halves of r'.r', taking q from a second product register of units 0 and 1 that
+feeds nothing else. Units 4 and 6 add the rounding of r'.r' q as one more row of their product, so
+the two products of each part are only joined, shifted and saturated. The cost has a rounding
+shifter of its own. The bank's eight products and the accumulator that takes them (p.Gp or the
+residual energy) add in one tree, and the lane accumulators have a tree of their own. Units 4 and 5 form the cost of step 5 in the
 same way in cycles 59 to 63, before r'.r' q needs them, from a copy of r.r taken in cycle 51.
 The cost equals x.b for a solve from zero, so the best hypothesis is the one that explains the
 most signal energy.
@@ -154,6 +163,11 @@ read at grid * 32 + t, giving eight entries of column t mod 16 for rows 8 (t / 1
 8 (t / 16) + 7, and register-file port 0 reads p[t mod 16] for the broadcast. Both reach the lanes
 three cycles later, through the store's output register or the narrowed read and one broadcast
 register, and then one lane-feed register.
+
+The update unit drives the register file's read addresses, write enables and write addresses
+from registers that it loads from the next state of its schedule, and registers the selects of its
+multipliers, shifters and reciprocal a cycle ahead in the same way. The cycles below are those in
+which the register file sees each access.
 
 The register-file ports are used as follows. Cycles 66 to 81 are cycles 0 to 15 of the next
 iteration, whose only register-file use then is the port 0 broadcast.
@@ -266,7 +280,9 @@ x, r and p are free for the solve of G z = c.
    ``THRESH``, with the 35-cycle tail and the same tail assertion. The cost, the iteration count,
    ``early_end`` and ``converged`` of this solve are not reported. z is left in the register
    file's x. The sequencer then reads it back through the narrowed read port into a second set of
-   tap registers in the lane feed.
+   tap registers in the lane feed. The lane feed registers every offered tap write before its pre-add
+   and decode, so a tap is written one cycle after it is offered, and four idle cycles remain
+   before the first stream of a pass reads the taps.
 3. **N and E'**, five cycles a sample. The first accumulator of each lane takes refA x xA and
    bd x xB, the second takes dy x xB, refA x zA and bd x zB, so the update unit sums
    model[n] = sat18(round(sum >> 14)) and w[n] = sat18(round(sum >> 14)) = -(D - S z)[n], each
@@ -276,7 +292,8 @@ x, r and p are free for the solve of G z = c.
    saturates.
 
 The lanes' work in one slot of each pass is listed below. Slot s handles model sample s, and its
-first cycle is cycle 4 (s + 5) of pass 1 or cycle 5 (s + 5) of pass 3.
+first cycle is cycle 4 (s + 6) of pass 1 or cycle 5 (s + 6) of pass 3. The offset of six slots
+covers the six stages of the Farrow resampler.
 
 =====  ===========================================  ===========================================
 Cycle  Pass 1                                       Pass 3
@@ -308,13 +325,13 @@ zero or below.
 ==============================================  ===========
 Part of one step (``workload`` case)            Cycles
 ==============================================  ===========
-Pass 1, 263 samples, 3-sample lag, 7 more       1,088
+Pass 1, 263 samples, 3-sample lag, 7 more       1,092
 Load of c                                       40
 Solve of G z = c, 16 iterations                 1,074
 Read of z into the lane feed                    18
-Pass 3, 263 samples                             1,357
+Pass 3, 263 samples                             1,362
 Step, skip test and tap correction              41
-Total, end of the last solve to the result      3,619
+Total, end of the last solve to the result      3,628
 ==============================================  ===========
 
 The history half is released when the result starts, after the last history read of the last step.
@@ -374,8 +391,10 @@ Timing of the flag
 The bound tests read register outputs, and their result is registered once, so the detection takes
 one cycle: a value that counts in cycle t sets ``solve_saturated`` or bit 9 at the end of cycle t.
 Release 1.3 fixes when the flag is copied and when word 0 is captured. The two gaps were measured
-on release 1.3's RTL over every testbench run (``make measure-gaps``), and the patched RTL gives the
-same figures (``make measure-gaps-eco``). Edges are counted from the edge that writes the value.
+on release 1.3's RTL and on release 1.4's patched RTL over every testbench run, with the probe that
+release 1.4's commit ``6753113`` still holds. They were not measured again on release 2.0, whose
+changes for 160 MHz add no cycle to the update unit or the sequencer. Edges are counted from the
+edge that writes the value.
 
 ======================================================  ======  ============================
 Gap                                                     Edges   Needed for the flag
@@ -398,7 +417,13 @@ the load of the best cost, and why it must not gain a register stage. In simulat
 that followed a hit of b or x took ``solve_saturated`` at 1, at least 5 edges after the hit, and
 every capture that followed a hit of a correction took bit 9 at 1, one edge after it. The
 testbench frames whose only bound is the last x of the best solve or the last correction before
-the header check both paths.
+the header check both paths, and they pass on release 2.0.
+
+Two assertions hold the cases in which a set and a clear would meet, which no run reaches. In the
+update unit, ``load_start`` must never come in a cycle of ``load_write`` or ``sweep_valid[5]``. In
+the estimator core, ``est_start`` must never come with ``copy_start`` or ``best_write``, which is
+high in every cycle that writes a copy or a correction to ``best_taps``. Both are checked in every
+run, like the tail assertion.
 
 Result
 ------
@@ -434,8 +459,9 @@ Frame budget
 ------------
 
 The unit bench's ``workload`` case runs 12 hypotheses of 16 iterations and one joint Gauss-Newton
-step. It measured 23,499 cycles from the start of the estimate to the last result word, against
-24,960 for a frame. A second joint step would take about 3,620 cycles more and does not fit.
+step. It measured 23,508 cycles from the start of the estimate to the last result word, against
+24,960 for a frame, on the RTL of release 2.0. A second joint step would take about 3,630 cycles
+more and does not fit.
 
 ==============================================  ===========  =======  ========
 Step                                            Cycles each  Count    Cycles
@@ -444,9 +470,9 @@ Hypothesis selection and correlation            541          12       6,492
 Load of b                                       40           12       480
 CG iteration                                    66           192      12,672
 Last sweep and best-hypothesis choice           18           12       216
-Joint Gauss-Newton step                         3,619        1        3,619
+Joint Gauss-Newton step                         3,628        1        3,628
 Result packet                                   20           1        20
-Total                                                                 23,499
+Total                                                                 23,508
 ==============================================  ===========  =======  ========
 
 Lane count

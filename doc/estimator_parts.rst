@@ -126,7 +126,7 @@ Port           Dir   Width  Function
 ``dy``         out   32     Derivative per sample, {I, Q}, saturated
 =============  ====  =====  ===============================================================
 
-The interpolator accepts one sample a cycle. Its outputs appear exactly ``FARROW_LATENCY`` = 4
+The interpolator accepts one sample a cycle. Its outputs appear exactly ``FARROW_LATENCY`` = 6
 cycles after the inputs, whatever ``in_valid`` does, because every stage runs each cycle.
 ``out_valid`` only marks which outputs belong to valid inputs.
 
@@ -151,21 +151,30 @@ the input LSB. Every narrowing rounds half away from zero, and the two outputs s
 steps below are exactly those of ``model/farrow.py``, where ``round(v, s)`` is ``round_shift``
 of ``model/fixed.py``.
 
-The RTL has one SIXTH multiplication per component. Because 3 SIXTH = 2^23 + 1, the unrounded
-sum of c1 equals (x(1) - x(-1)) 2^23 - x(-1) minus the unrounded sum of c3, so stage 1 registers
-the 16 bits that the rounding of c3 drops, and stage 2 forms c1 with an adder.
+The RTL has one SIXTH multiplication per component. Because 3 SIXTH = 2^23 + 1, the sixth of
+2 x(-1) + x(2) equals the sixth of x(2) - x(-1) plus x(-1) (2^23 + 1), so c3 and c1 take the same
+product, c3 adding it and c1 subtracting it, side by side in stage 2. Stage 1 holds only sample sums
+and the signs that decide the two roundings, each read from one weighted sum of the samples.
+Stages 3 to 5 hold one product by ``mu`` and one carry chain each, and every product has its own
+register copy of ``mu``. Stage 6 rounds and saturates.
 
 =====  ==============================================================  ==================
 Stage  Value                                                           Rounding
 =====  ==============================================================  ==================
-1      c3 = round((x(0) - x(1)) 2^23 + (x(2) - x(-1)) SIXTH, 16)       to F fraction bits
+1      x(2) - x(-1), x(0) - x(1), 2 x(1) - x(0) - x(-1), the signs     exact
+       of c3 and c1
 1      2 c2 = x(-1) + x(1) - 2 x(0)                                    exact
+2      c3 = round((x(0) - x(1)) 2^23 + (x(2) - x(-1)) SIXTH, 16)       to F fraction bits
 2      c1 = round(x(1) 2^24 - x(0) 2^23 - (2 x(-1) + x(2)) SIXTH, 16)  to F fraction bits
-2      t = round(mu c3, 12), s2 = 2 c2 2^7 + t, d2 = 2 s2 + t          to F fraction bits
-3      s1 = c1 + round(mu s2, 12), d1 = c1 + round(mu d2, 12)          to F fraction bits
-4      y = sat(round(x(0) 2^20 + mu s1, 20))                           to the input LSB
-4      dy = sat(round(d1, 8))                                          to the input LSB
+3      s2 = 2 c2 2^7 + t with t = round(mu c3, 12), in one sum         to F fraction bits
+4      s1 = c1 + round(mu s2, 12), d2 = 3 s2 - 2 c2 2^7 = 2 s2 + t     to F fraction bits
+5      d1 = c1 + round(mu d2, 12), the sum x(0) 2^20 + mu s1           to F fraction bits
+6      y = sat(round(x(0) 2^20 + mu s1, 20))                           to the input LSB
+6      dy = sat(round(d1, 8))                                          to the input LSB
 =====  ==============================================================  ==================
+
+Releases 1.0 to 1.4 built the same arithmetic in four stages. The six stages give the same outputs
+bit for bit, two cycles later.
 
 The error against exact cubic Lagrange interpolation, over 171,856 inputs (the 16 full-scale
 corners at every third mu, then random samples and fractions), counting outputs whose exact value
@@ -309,8 +318,9 @@ value, and then fails. This shows that it compares what it claims to compare.
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-Each part was synthesized alone at the slow corner (1.08 V, 125 C) with the technology LEF's
-wire model, a 6.666 ns clock with 0.2 ns uncertainty, and 1.0 ns input and output delays. The
+For release 1.0, each part was synthesized alone at the slow corner (1.08 V, 125 C) with the
+technology LEF's wire model, a 6.666 ns clock (150 MHz) with 0.2 ns uncertainty, and 1.0 ns input
+and output delays. The Farrow was then built in four stages. The
 table gives the balanced build with the synthesis estimate of the layout, and the worst slack of
 the same netlist from a static timing report, which leaves high-fanout buffering to layout. The
 last column is the timing report of a build for speed, which shows what the structure can reach.
@@ -325,7 +335,8 @@ Part             Cells   Area (um2)   Estimate, balanced   Timing report      Sp
 ===============  ======  ===========  ===================  =================  =================
 
 The register file's worst path runs from a read address through the tree, the bypass and the
-rounding carry into ``rd_narrow``. The Farrow's worst path in the balanced build runs from the
+rounding carry into ``rd_narrow``. From release 2.0 the update unit drives the read addresses from
+registers loaded a cycle ahead, which takes its schedule decode off that path. The Farrow's worst path in the balanced build runs from the
 stage 2 ``mu`` register through a 26 x 12 multiplication into the s1 register. A build at a 5.7 ns
 clock misses its estimate by 0.64 ns on the path from the sample inputs through the sixth
 multiplication into the c3 register, so the samples must come straight from registers.

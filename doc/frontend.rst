@@ -14,7 +14,7 @@ Module             Function
 ``reset_ctrl``     six reset synchronizers: both pins and the power-up clear into both domains
 ``in_fifo``        16 x 34-bit asynchronous FIFO with Gray pointers and a flush handshake
 ``pkt_decoder``    packets, shadow and committed registers, memory writes, sample output register
-``phase_accum``    24-bit phase per sample, ``FREQ`` loaded at the frame marker
+``phase_accum``    24-bit phase per sample, ``FREQ`` loaded at the frame marker, octant fold
 ``cordic_derot``   table-free CORDIC derotator, one sample a cycle
 ``ds_out``         output register and skid register toward the ``ds_`` port
 ``capture``        pilot window capture and history half ownership
@@ -59,7 +59,9 @@ Octant folding
 
 Phase bits 23:21 give the octant and bits 20:0 the offset inside it. For an even octant the sample is
 turned by a quarter-turn multiple q = octant/2 and then by minus the folded angle. For an odd octant
-the offset is complemented, q = octant/2 + 1, and the turn is by plus the folded angle. The quarter
+the offset is complemented, q = octant/2 + 1, and the turn is by plus the folded angle. The phase
+accumulator makes this fold ahead of its output register, which holds the octant and the folded
+offset, so the derotator's first stage starts from the folded offset. The quarter
 turn swaps and negates I and Q. Negation is the ones' complement of the value with 8 fraction bits,
 which is off by 2^-8 LSB.
 
@@ -116,6 +118,11 @@ Stage  Rotations (shift, direction)  Form
 
 Stage 1 runs in parallel with the recoding, so the rotations take pipeline stages 2 to 8.
 
+The directions of each rotation stage are decoded in the stage before into one negation per row
+and registered, one copy for each of the two trees. A direction bit read in its own stage would
+reach every row of both trees through a deep buffer tree. The negations add 72 registers against
+release 1.4's derotator and leave its latency and its results as they were.
+
 Gain correction and rounding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -170,14 +177,22 @@ Sample reset alone
 
 ``in_ready`` falls at once (its register clears with ``sample_rst_sync_n``). The write pointer is not
 cleared, so the core side never sees a pointer jump. Within three core cycles the core side sees
-``sample_in_core_n`` low and starts discarding. While it discards it offers no word and sets its read
-pointer to the write pointer, and it keeps discarding for eight core cycles after the reset is seen
-released. The core side's discard flag is a flop of its own, set from the counter's next value, and
+``sample_in_core_n`` low. From that cycle it offers no word, and from the next it discards: it
+sets its read pointer to the write pointer and keeps discarding for eight core cycles after the
+reset is seen released. A word at the read pointer in the cycle in which the reset is seen
+therefore never reaches the decoder. The core side's discard flag is a flop of its own, set from the counter's next value, and
 crosses back through a ``sync_cell``. After its own release, the sample side holds ``in_ready`` low
 until it has seen the discard flag high and then low, the core is out of reset, and the synchronized
 read pointer equals the write pointer. The decoder drops the packet in progress (and sets
 ``bad_packet``), discards configuration words up to the next type-3 word or sample, and the capture in
-progress is abandoned. The phase restarts at 0.
+progress is abandoned.
+
+The phase restarts at 0 through the decoder's output ``phase_restart``, which drives the phase
+accumulator's flush. When ``ds_ready`` has stalled the stream, a sample that the decoder took before
+the reset can still wait in its output register. The decoder then holds the restart, and takes no
+word, until that sample has moved on into the phase accumulator, so the sample keeps its own phase
+and the restart drops nothing. Every sample that the core took before the reset therefore leaves
+derotated as usual, and the next sample is derotated from phase 0.
 
 The last condition needs the core to see the sample reset before the sample side leaves reset. With
 the clocks of the specification and the minimum reset of four ``sample_clk`` cycles this holds with
@@ -200,7 +215,7 @@ as after a single reset.
 Recovery
 ~~~~~~~~
 
-``tests/unit/frontend/fifo_tb.sv`` (80 and 150 MHz, seed 7 of the runner) measured ``in_ready`` high
+``tests/unit/frontend/fifo_tb.sv`` (80 and 150 MHz clocks, seed 7 of the runner) measured ``in_ready`` high
 again 8 to 11 ``sample_clk`` cycles after a sample reset is released and 9 to 12 after a core reset,
 and a word was taken in the first cycle that ``in_ready`` was high after every reset.
 

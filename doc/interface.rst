@@ -13,7 +13,7 @@ Ports
 =================  ====  =====  ===========  ==========================================================
 Port               Dir   Width  Clock        Function
 =================  ====  =====  ===========  ==========================================================
-``core_clk``       in    1                   Estimator clock, 150 MHz
+``core_clk``       in    1                   Estimator clock, 160 MHz (150 MHz in a slower chip)
 ``core_rst_n``     in    1      async        Core reset, active low
 ``sample_clk``     in    1                   Input clock, 80 MHz, asynchronous to ``core_clk``
 ``sample_rst_n``   in    1      async        Input reset, active low
@@ -244,11 +244,14 @@ Asserting both together resets the whole block.
 - ``in_ready`` falls at once and stays low until both domains are out of reset and the input FIFO is
   empty on both sides.
 - The FIFO is emptied. No word that is still in the FIFO when the core side sees the reset reaches
-  the core. A word that the core side took in the last two core cycles before that is handled as
-  usual.
+  the core. The core side sees it within three core cycles.
+- Every sample that the core side took before it saw the reset is derotated with its own phase and
+  leaves on ``ds_data`` as usual, also when a stalled ``ds_`` stream holds it in the block through
+  the reset.
 - A configuration packet in progress is dropped and sets ``bad_packet``. A capture in progress is
   abandoned and counts as a skipped frame.
-- The derotator's phase restarts at 0, and the committed ``FREQ`` is kept.
+- The derotator's phase then restarts at 0 for the next sample, and the committed ``FREQ`` is
+  kept.
 - The estimate in progress continues, and its result and the derotated samples already formed leave
   as usual. Registers, tables, pilots and Gram contents are kept.
 

@@ -1,18 +1,18 @@
 name,figure,value
-fsync,bench_frame_cycles,23502
-fsync,cell_area_um2,2.77771e+06
-fsync,core_area_um2,5.22108e+06
-fsync,die_area_um2,5.32067e+06
+fsync,bench_frame_cycles,23511
+fsync,cell_area_um2,2.92242e+06
+fsync,core_area_um2,5.47621e+06
+fsync,die_area_um2,5.57819e+06
 fsync,excepted_endpoints,2426
 fsync,exceptions,13
-fsync,hold_slack_ns,0.110554
-fsync,max_delays_ns,6.666
-fsync,period_ns,6.666
-fsync,power_mw,111.739
-fsync,setup_slack_ns,0.258109
-fsync,synth_cells,151549
-fsync,timed_endpoints,76622
-fsync,wire_length_um,1.11369e+07
+fsync,hold_slack_ns,0.096521
+fsync,max_delays_ns,6.25
+fsync,period_ns,6.25
+fsync,power_mw,120.924
+fsync,setup_slack_ns,0.166578
+fsync,synth_cells,156390
+fsync,timed_endpoints,82659
+fsync,wire_length_um,1.11153e+07
 fsync_eco,bench_frame_cycles,23502
 fsync_eco,cell_area_um2,2.77867e+06
 fsync_eco,core_area_um2,5.22108e+06

@@ -60,13 +60,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan stage swaps in scan flops and stitches the chains after synthesis"
 
-[[retimed]]
-registers = ["u_estimator.u_update_unit.g_bank[4].u_multiplier.sum_row*", "u_estimator.u_update_unit.g_bank[4].u_multiplier.carry_row*",
-             "u_estimator.u_update_unit.g_bank[5].u_multiplier.sum_row*", "u_estimator.u_update_unit.g_bank[5].u_multiplier.carry_row*",
-             "u_estimator.u_update_unit.g_bank[6].u_multiplier.sum_row*", "u_estimator.u_update_unit.g_bank[6].u_multiplier.carry_row*",
-             "u_estimator.u_update_unit.g_bank[7].u_multiplier.sum_row*", "u_estimator.u_update_unit.g_bank[7].u_multiplier.carry_row*"]
-reason = "synthesis splits the carry-save sum of the 19-bit multipliers (bank units 4 to 7) differently between sum_row and carry_row, so each row's next state differs from the RTL's while only their sum is read; the synthesized netlist is proved equal to the RTL from reset with registers free (make equiv)"
-
 # Coverage exclusions
 [[coverage.exclude]]
 module = "mac_lane"

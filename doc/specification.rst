@@ -369,7 +369,7 @@ Outline
 ~~~~~~~
 
 Release 2.0 derives its outline again from its own netlist by the rule below, and its die is
-@@DIE@@ (section `Outline of release 2.0`_). The figures of this section are those of releases 1.0
+2635.20 x 2116.80 µm (5.578 mm²) (section `Outline of release 2.0`_). The figures of this section are those of releases 1.0
 to 1.4, which share one outline.
 
 The outline was sized at RTL freeze and is frozen from then on, so that a later netlist is placed
@@ -982,7 +982,7 @@ flops. One 40-bit register stage takes about 2,500 µm², and synthesis at 6.25 
 more than that, so the grade cannot keep the old outline at 62%. The outline is derived again from
 the grade's netlist after the scan swap, with the planned spare modules and the macros, at 62% and
 1.25:1, by the rule of section `Outline`_. Trial runs take it from the first synthesis at 6.25 ns,
-and it is frozen at the grade's RTL freeze. The die is @@DIE@@.
+and it is frozen at the grade's RTL freeze. The die is 2635.20 x 2116.80 µm (5.578 mm²).
 
 The pins keep their order and their edges, and their positions scale with the outline. The
 ``core_clk`` pin stays within 450 µm of the southwest corner. The supply straps keep release 1.3's
@@ -1013,7 +1013,7 @@ Route stage, setup on its scaled extraction                 within 0.10 ns of ze
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of release 2.0 was frozen at @@FREEZE@@. From then on the outline is the specification's
+The RTL of release 2.0 was frozen at commit ``dd2e715``, and the outline from its netlist at commit ``11709d1``. From then on the outline is the specification's
 die-area goal, and a later netlist is placed within it. After the freeze, change the RTL only for a
 reason given by a report, a review or a failing test, and name that reason with the change.
 

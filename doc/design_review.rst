@@ -470,7 +470,11 @@ The plan for a spare-cell base in release 1.3 and one change of function on meta
 release 1.4 (*Specification*, section Spare cells) was reviewed against the requirements, the plan
 and release 1.2, reading only. The plan was then amended as listed. The metal-only patch of
 release 1.4 missed setup, and its covering runs were made on that patched layout. Release 1.4
-itself was made on all layers (items SC-9 to SC-13 below).
+itself was made on all layers (items SC-9 to SC-13 below). The patch, its sign-off configuration
+``fsync_eco`` and the make targets named in this section and the next (``own-checks-eco``,
+``ci-eco``, ``check-fourstate-eco``, ``measure-gaps``, ``measure-gaps-eco``, ``patch-stages``)
+stand at release 1.4's commit ``6753113``, where the covering runs were made. From release 2.0 the
+repository no longer holds them.
 
 .. list-table::
    :header-rows: 1
@@ -629,3 +633,67 @@ against the requirements and the plan, reading only, and amended as listed.
        masks above Metal5 before the run.
      - The frozen check of ``fsync_eco``; the patch stage's count of shifted cells (0) and hold
        at the fast corner in the run record *Release 1.4 as an all-layer change*
+
+Speed grade at 160 MHz
+----------------------
+
+The plan's speed-grade section (*Specification*, section Speed grade at 160 MHz) was reviewed
+against the requirements by one reviewer, reading only, with the kit's Liberty files to recompute
+the budgets. The plan was then amended as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 32 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - High
+     - Release 1.3's outline holds 2,480,000 µm² of cells at 62%. Release 1.3 used 2,477,017 µm²
+       and the flag adds about 1,000 µm², so 1,983 µm² remain, about 31 scan flops of 63.5 µm².
+       One 40-bit tail stage takes about 2,540 µm², six encoded read-select registers about
+       2,290 µm², and synthesis at 6.25 ns upsizes cells by more than 0.08%, so the first
+       synthesis already starts above 62% in the old outline.
+     - The grade is not a drop-in. Its outline is derived again at 62% and 1.25:1 from its own
+       netlist, from the first 6.25 ns synthesis for trials, and frozen at the grade's RTL freeze,
+       when it becomes the die-area goal. The pins keep their order and edges, and the
+       integration notes say what changes for the chip.
+     - Floorplan check at 62% on the grade's netlist; the outline in the sign-off's die area
+   * - SG-2
+     - Medium
+     - Tail cycles and frame cycles are the same cycles. Each cycle added to an iteration costs 192
+       frame cycles in the solves and about 16 in the joint step's solve. With the tail filled to
+       40 cycles the plan's estimates give 24,818 of 24,960 cycles, and its figures for the
+       iteration period disagreed with each other.
+     - The specification gives the tail and the iteration period as built, measured on the unit
+       bench, charges every added stage in frame cycles, and the workload's frame is measured
+       again after each stage.
+     - The unit bench's tail and iteration counts (*Specification*, section Frame budget at
+       160 MHz); ``bench_frame_cycles`` in the sign-off
+   * - SG-3
+     - Medium
+     - The plan sorted failing paths against zero slack (below 0.42 ns at 150 MHz fails), but the
+       release keeps 0.10 ns, so a clamp select with 0.45 ns ends at +0.03 ns and misses. On the
+       SRAM read, 6.05 - 5.57 = 0.48 ns less the 0.10 ns margin and the scan flop's 0.28 to
+       0.32 ns of setup leaves about 0.07 ns for the wire from ``A_DOUT`` and the OCV of the
+       unshared clock branches along a 784 µm macro edge.
+     - Paths are sorted against 0.52 ns. Each macro's clock pin is clocked early by a stated
+       offset (about 0.2 to 0.3 ns) against its capture flops, and the offset counts in the
+       0.50 ns skew target.
+     - Path classes in the run record *Release 2.0 trial at 6.25 ns*; SRAM read slack and the
+       macros' clock offsets in the sign-off and the clock-tree check
+   * - SG-4
+     - Medium
+     - With the flag's patch and ``fsync_eco`` removed, release 1.4, the 150 MHz part, has no
+       rebuild or sign-off at the head, while the ECO rule keeps a frozen design's sources so
+       that make rebuilds its database.
+     - None. The rule holds while a change is made on a frozen design. Release 1.4 stays
+       buildable and signed off at its commit ``6753113``, and a metal fix of that part starts
+       from it. The head holds one design, the 160 MHz grade, which also serves a 150 MHz chip.
+     - The README's table of releases, with each commit and its build command
+
+The review found no fault in the crossings, the resets, scan shift, the east port's budget, the
+power scaling or the use at 150 MHz.

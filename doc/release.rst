@@ -1,8 +1,72 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz speed grade of Parowan-FSYNC: ``core_clk`` at 6.25 ns at the slow
+corner in ``func``, with shift at 50 ns and ``sample_clk`` at 80 MHz as before. It starts from
+release 1.4's function, with the flag ``taps_saturated`` (bit 9 of word 0) written into the RTL,
+the model and the testbench instead of applied as a patch. The repository now holds this one
+design, and it also serves a chip that clocks the block at 150 MHz. *Specification*, section Speed
+grade at 160 MHz, gives the budgets, the frame charge of each added stage and the targets, and
+*Release 2.0 trial at 6.25 ns* in ``runs/`` the failing paths and their fixes. Build and sign it
+off with ``make signoff`` at the release commit that the README's table of releases gives.
+
+``make signoff`` on the release ended with @@SIGNOFF@@.
+
+Against release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+========================================  ===========================  ===========================
+What you see                              Release 2.0                  Release 1.4
+========================================  ===========================  ===========================
+``core_clk`` in ``func``                  6.25 ns (160 MHz), or        6.666 ns (150 MHz)
+                                          6.666 ns in a 150 MHz chip
+Outline                                   @@DIE@@                      2,573.28 x 2,067.66 µm
+Pins                                      same order, same edges,      release 1.1's positions
+                                          positions scaled with the
+                                          outline
+Supply straps on TopMetal1                release 1.3's pitch,         one VDD and one VSS strap
+                                          75.6 µm for each net         in every 75.6 µm
+East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
+West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
+Power on the workload, typical corner     @@POWER@@ at 160 MHz         111.756 mW at 150 MHz
+Workload frame                            23,511 of 24,960 cycles      23,502 cycles
+Function                                  release 1.4's, with the      as patched
+                                          sample-reset fix below
+========================================  ===========================  ===========================
+
+Release 2.0 is not a drop-in replacement for release 1.4, because the outline changed. The chip
+floorplan, the pin positions, the strap crossings and the block's timing views must be taken
+again (*Integration notes*).
+
+Every result packet is bit for bit that of release 1.4, and the derotated stream too, except in
+one case of the sample reset. When a stalled ``ds_`` stream held a sample in the decoder's output
+register through a sample reset, release 1.4 derotated that sample from the restarted phase 0.
+Release 2.0 derotates it with its own phase and restarts the phase after it (*Interface*, section
+Resets). The testbench's ``sample_reset`` run reaches this case at 6.25 ns, where it failed before
+the fix.
+
+The RTL changes for 160 MHz keep every cycle count of release 1.4 except one. The Farrow
+resampler has six stages instead of four, which adds 9 cycles to the joint Gauss-Newton step. The
+update unit takes its register-file controls and selects from registers loaded a cycle ahead, the
+lanes and the update unit's multipliers use radix-4 rows with carry-save trees, the lane feed
+registers the tap write, and the front end registers the octant fold and the derotator's
+directions a stage ahead. The tail stays at 35 cycles and the bypass still returns a write on the
+next cycle.
+
+Releases 1.3 and 1.4 stay buildable at their commits. For release 1.4, check out commit
+``6753113`` and run ``make signoff`` there. Release 1.3's base is rebuilt at the same commit with
+``make signoff-base``, which exists only there. A metal fix of the 150 MHz part starts from commit
+``6753113``.
+
 Release 1.4
 -----------
+
+Release 1.4 is commit ``6753113``. The patch, its stage, its sign-off configuration ``fsync_eco``
+and the make targets named in this section (``eco-final``, ``handoff-eco``, ``signoff-base``) stand
+at that commit and are no longer in the repository from release 2.0.
 
 Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3's routed
 layout as an engineering change on all layers. Bit 9 is set when b at its load, x in the best

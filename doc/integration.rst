@@ -9,22 +9,46 @@ TopMetal1 for its supply pins, and leaves TopMetal2 to the chip. The outline, th
 clocking are derived in *Specification*, and the ports, packets and registers are specified in
 *Interface*.
 
-Every figure in these notes is taken from the final layout of release 1.4 (patched final DEF
-SHA-256 ``9ad8f25ea4b8``), which is release 1.3's final layout (``f6f7fbb36d79``) with the logic of
-the status flag ``taps_saturated`` added by an engineering change. Release 1.4 keeps release 1.1's
-outline, pins, supply pins and macro positions exactly, and release 1.3's placement of every cell
-and its clock tree, so a chip floorplan made for release 1.1 stands. Its masks up to Metal5, its
-timing at the pins, its power and the checksums of its views are new. The sign-off's slack, IR-drop
-and power figures come from the whole sign-off run of that layout. Most figures stand in the table
-under Figures, and the pin, timing and checksum tables are printed by ``make handoff-eco-figures``
-from the hand-off run itself, so that a new layout changes them in one pass.
+These notes describe release 2.0, the 160 MHz speed grade. Its figures are taken from the final
+layout of release 2.0 and its sign-off, and the pin, timing and checksum tables are printed by
+``make handoff-figures`` from the hand-off run itself, so that a new layout changes them in one pass.
+
+What changes for the chip at release 2.0
+----------------------------------------
+
+Release 2.0 is not a drop-in replacement for release 1.4, because its outline is derived again
+from its own netlist. A chip floorplan made for release 1.4 must be changed as follows.
+
+- Outline. The block is @@DIE@@ (release 1.4: 2,573.28 x 2,067.66 µm).
+- Pins. Every pin keeps its order and its edge, and its position scales with the outline. The
+  ``core_clk`` pin stays within 450 µm of the southwest corner. Take the positions from the table
+  in Placement and pins.
+- Supply pins. The TopMetal1 straps keep release 1.3's pitch, 75.6 µm for each net, so the
+  chip's TopMetal2 straps cross them as before. Their number grows with the width.
+- Pin timing. The port budgets stay in nanoseconds at 6.25 ns. An east output now has
+  6.25 - 3.0 - 0.2 = 3.05 ns inside the block from the mean clock arrival, against 3.47 ns at
+  150 MHz, and the west ports keep their 5.0 ns input and output budgets on ``sample_clk``. Take
+  the new timing views, not release 1.4's.
+- Power. The block draws @@POWER@@ on the workload at the typical corner and 160 MHz, against
+  111.756 mW at 150 MHz for release 1.4, within the grade's limit of 125 mW.
+
+The function is release 1.4's, with one fix: a sample that a stalled ``ds_`` stream holds in the
+block through a sample reset keeps its own phase (*Interface*, section Resets).
+
+Use at 150 MHz
+~~~~~~~~~~~~~~
+
+A chip that clocks its core at 150 MHz uses the same part. Clock ``core_clk`` at 6.666 ns and
+time the block with the same views at that period. Every target holds with more margin, because
+each setup path gains 0.416 ns and hold does not depend on the period. The frame limit of 24,960 cycles at 150 MHz (3,328 bits at 20 Mbps) is
+met with 23,511 cycles, since the schedule counts cycles and not time. Release 1.4, built for
+150 MHz only, stays at commit ``6753113``, and a metal fix of that part starts there.
 
 Views
 -----
 
 ``make handoff`` builds every view from the final stage of the flow into ``build/handoff/``, then
-reads each one back, and ``make handoff-eco`` does the same for release 1.4's patched layout into
-``build/handoff-eco/``. A view that fails its read-back fails the make. The views are built, never
+reads each one back. A view that fails its read-back fails the make. The views are built, never
 committed, and ``build/handoff/SHA256SUMS`` lists their checksums once every read-back has passed.
 
 ============  ============================================  ==================================================
@@ -78,55 +102,19 @@ SHA-256, not by a commit, so the checksums below hold for this layout at any lat
 release sets ``HANDOFF_RUN`` and ``HANDOFF_RUN_DEF`` in ``flow/handoff.mk`` to its run and DEF, and
 the constraints of any other layout name an unnamed run. Checksums of this layout:
 
-====================  ====================================================================
-File                  SHA-256
-====================  ====================================================================
-``fsync.gds``         ``9be5f4aa932e914640a7b0860f5f26da9e774a242d0d4c1b28950a4bfae8191b``
-``fsync.lef``         ``c19e09cb86df97a82f3c3e943799b655f478e0aad2678f9522706d624d1544b3``
-``fsync_slow.lib``    ``318b10905851a4b9ddf3cf9f0d7c653736421eee0537118900c49a4f38401fde``
-``fsync_fast.lib``    ``e606017872e705fcea52daf415a41ea6c4d2930b14935b9fb74b146f16c1697d``
-``fsync.v``           ``b8e366f335928dc3ed337a4d8bd3b7ac29a27fc7772830429e1195170b8a9afc``
-``fsync_slow.spef``   ``db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c``
-``fsync_fast.spef``   ``db223efb98a4b4f32a86fdb06f35b2921ffac88b2adae87cd4d3100bbe271f8c``
-``sdc/func.sdc``      ``8828bc8c9a0d1bf2bfca3a2ef356878d97ba067674b779e01133cb18e26c1f5f``
-``sdc/shift.sdc``     ``05ed61e24e19379aecccb48d5383133bee4afa071993b3f8cd2bebe89ef56c7e``
-``fsync_spares.csv``  ``bd7b019d3d55bc464fa043d5b9f61605b760d5163fb977bc6ff2ebe1a3592dcf``
-====================  ====================================================================
+@@CHECKSUMS@@
 
 Placement and pins
 ------------------
 
-The block is 2,573.28 µm wide and 2,067.66 µm high, with its origin at the southwest corner. Place
+The block is @@DIE@@, with its origin at the southwest corner. Place
 it unrotated (R0). Its TopMetal1 straps then run north-south so that the chip's east-west TopMetal2
 straps cross them, and the pin sides below hold.
 
 Every signal pin lies on one edge. Positions are the pin centres along that edge, measured from the
 southwest corner (x on the south edge, y on the east and west edges).
 
-================  ====  =====  ======  =================  ==========  =================
-Port              Bits  Side   Layer   Position (µm)      Clock       Budget
-================  ====  =====  ======  =================  ==========  =================
-``ds_data``       32    east   Metal3  142.80 to 299.04   core_clk    3.0 ns
-``ds_frame``      1     east   Metal3  304.08             core_clk    3.0 ns
-``ds_valid``      1     east   Metal3  309.12             core_clk    3.0 ns
-``ds_ready``      1     east   Metal3  314.16             core_clk    3.0 ns
-``est_data``      64    east   Metal3  907.20 to 1224.72  core_clk    3.0 ns
-``est_last``      1     east   Metal3  1229.76            core_clk    3.0 ns
-``est_valid``     1     east   Metal3  1234.80            core_clk    3.0 ns
-``est_ready``     1     east   Metal3  1239.84            core_clk    3.0 ns
-``core_clk``      1     south  Metal2  49.92                          clock
-``core_rst_n``    1     south  Metal2  55.20                          asynchronous
-``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
-``test_mode``     1     south  Metal2  105.12                         static
-``scan_in``       8     south  Metal2  110.40 to 145.44   chain's     20% of the period
-``scan_out``      8     south  Metal2  150.72 to 185.76   chain's     20% of the period
-``sample_clk``    1     west   Metal3  135.24                         clock
-``sample_rst_n``  1     west   Metal3  140.28                         asynchronous
-``in_data``       32    west   Metal3  145.32 to 301.56   sample_clk  5.0 ns
-``in_type``       2     west   Metal3  306.60 to 312.06   sample_clk  5.0 ns
-``in_valid``      1     west   Metal3  316.68             sample_clk  5.0 ns
-``in_ready``      1     west   Metal3  321.72             sample_clk  5.0 ns
-================  ====  =====  ======  =================  ==========  =================
+@@PIN_TABLE@@
 
 A budget is the input or output delay outside the block, counted from the mean clock arrival at
 the block's registers, as *Specification*, section Clocks, resets and modes, derives. The scan
@@ -147,50 +135,26 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-``ds_ready``      core_clk    0.447       0.447  1.129      1.129   0.015       0.015   0.633      0.633
-``est_ready``     core_clk    0.242       0.240  1.422      1.422   -0.012      -0.015  0.715      0.715
-``scan_in[0:6]``  core_clk    1.101       1.100  1.425      1.425   0.322       0.321   0.705      0.705
-``in_data``       sample_clk  0.767       0.765  0.299      0.299   0.300       0.298   0.150      0.150
-``in_type``       sample_clk  0.563       0.561  0.200      0.200   0.225       0.223   0.110      0.110
-``in_valid``      sample_clk  2.057       2.057  -0.227     -0.227  0.818       0.818   -0.078     -0.078
-``scan_in[7]``    sample_clk  0.054       0.054  0.206      0.205   0.008       0.008   0.107      0.107
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-
-=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
-=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.645        3.645  3.201          3.201  1.661        1.662  1.468          1.468
-``ds_frame``       core_clk    3.570        3.571  3.422          3.422  1.631        1.632  1.557          1.556
-``ds_valid``       core_clk    3.540        3.541  3.398          3.398  1.620        1.621  1.547          1.546
-``est_data``       core_clk    3.709        3.710  2.981          2.979  1.648        1.649  1.341          1.341
-``est_last``       core_clk    3.116        3.116  2.991          2.991  1.418        1.419  1.353          1.353
-``est_valid``      core_clk    3.379        3.380  3.232          3.232  1.522        1.523  1.445          1.445
-``scan_out[0:6]``  core_clk    3.394        3.394  3.199          3.199  1.539        1.540  1.447          1.447
-``in_ready``       sample_clk  2.183        2.185  1.778          1.778  0.935        0.936  0.765          0.765
-``scan_out[7]``    sample_clk  1.723        1.725  1.653          1.652  0.750        0.750  0.713          0.713
-=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+@@PIN_TIMING@@
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
-delays ``core_clk`` by 2.2 to 2.6 ns at the slow corner, so an input must stay stable for that long
+delays ``core_clk`` by about 2 to 3 ns at the slow corner (see Figures), so an input must stay stable for that long
 after the edge at the pin. Your clock tree makes up for it by clocking the driving registers about
 as late as the block's own (see Clocks).
 
 Clocks
 ------
 
-Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 150 MHz. The pin is on the
-south edge, 49.92 µm from the corner. The block's own tree brings the clock to every sink, SRAM clock
+Connect ``core_clk`` to the chip's clock pad at the southwest corner, at 160 MHz (or 150 MHz,
+see Use at 150 MHz). The pin is on the
+south edge, within 450 µm of the corner. The block's own tree brings the clock to every sink, SRAM clock
 pins included.
 
-The engineering change delays the clock of two registers of the Farrow resampler,
-``u_q.y[10]`` and ``u_q.y[13]``, by one buffer on their leaf of the tree, where a register was
-short of setup while the paths from it and its own hold had room. Only registers whose clock
-arrived early in the tree were delayed, so the skew stays within its limit. The buffers are part
-of the block's tree, and the models, the mean arrival and the clock-tree figures below include
-them.
+Each SRAM's clock pin is clocked about 0.25 ns ahead of the registers that capture its output,
+because the read leaves only 0.48 ns of the 6.25 ns period. The change stage after routing delays
+the clock of a register only where sizing left it short, and lists each one in its log. These
+buffers are part of the block's tree, and the models, the mean arrival and the clock-tree figures
+include them.
 
 The Liberty models carry the block's clock latency in every arc, so a timing run on the models
 sees it without any setting of yours. If you balance your tree by hand, clock the
@@ -203,7 +167,7 @@ Power
 -----
 
 The block's supply pins are its north-south TopMetal1 straps, 2.2 µm wide. VDD and VSS alternate
-37.8 µm apart, so each net repeats every 75.6 µm, starting with VDD at x = 23.68 µm. Run the chip's
+37.8 µm apart, so each net repeats every 75.6 µm, as in release 1.3. Run the chip's
 TopMetal2 straps east-west across the block, one VDD strap and one VSS strap in every 200 µm, and
 connect them to the TopMetal1 straps of the same net at every crossing. The static IR-drop
 analysis of the block assumed exactly these crossings as its ideal sources:
@@ -211,8 +175,8 @@ analysis of the block assumed exactly these crossings as its ideal sources:
 =====  =================================  =====================  ====================
 Net    TopMetal2 straps at y (µm)         Crossings (sources)    Worst static drop
 =====  =================================  =====================  ====================
-VDD    100, 300, 500 and so on to 1,900   343                    see Figures
-VSS    200, 400, 600 and so on to 2,000   340                    see Figures
+VDD    100, 300, 500 and so on            @@VDD_CROSSINGS@@      see Figures
+VSS    200, 400, 600 and so on            @@VSS_CROSSINGS@@      see Figures
 =====  =================================  =====================  ====================
 
 The block's limit is 3% of the supply (36 mV) on each rail, and it covers only the drop inside the
@@ -235,14 +199,14 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     2,530 or 2,531
-7          sample_clk   575
+0 to 6     core_clk     @@CHAINS_CORE@@
+7          sample_clk   @@CHAIN_SAMPLE@@
 =========  ===========  ====================
 
 ===========  ===========  =============  ==================================================
 Mode         ``scan_en``  ``test_mode``  Clocks
 ===========  ===========  =============  ==================================================
-Functional   0            0              ``core_clk`` at 150 MHz, ``sample_clk`` at 80 MHz
+Functional   0            0              ``core_clk`` at 160 MHz, ``sample_clk`` at 80 MHz
 Scan shift   1            1              Both at 20 MHz
 ===========  ===========  =============  ==================================================
 
@@ -253,8 +217,8 @@ To shift the chains:
    directly, and the shift constraints assume both pins released.
 #. Set ``test_mode`` and ``scan_en`` to 1. The clock gates are then held open through their test
    pins.
-#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (2,531 on
-   ``core_clk``).
+#. Clock both clocks at 20 MHz for as many cycles as the longest chain has flops (see the table
+   above).
 #. Return ``scan_en`` and ``test_mode`` to 0, assert both resets, and release them as for a
    power-up.
 #. Send the no-operation packet before any other packet, as after every reset (see Configuration
@@ -299,14 +263,18 @@ To change the function on metal alone:
 A patch made this way leaves the block's outline, pins, supply grid and clock tree as they were,
 so the chip needs no new floorplan, only the new metal masks and the new views.
 
+From release 2.0 the flag ``taps_saturated`` is part of the RTL, and the fabric of 104 modules
+and 1,664 cells is placed by the same rule in the new outline. The rest of this section describes
+release 1.4.
+
 Release 1.4 could not be made this way, because its flag reads 108 register bits near the update
 unit, more than the spare modules within reach can take, and 30 of those bits run on Metal5 alone.
 It was made as an engineering change on all layers instead: 91 cells added beside the registers
 that they read, with every cell of release 1.3 in its place, and two spare flops used,
 ``spare_y03_x06_flop1`` for ``solve_saturated`` and ``spare_y06_x07_flop0`` for
 ``correction_written``. Both keep their clock and stay in their chains, so the chains are 2,530 or
-2,531 flops long as before. The hand-off list ``fsync_spares.csv`` marks these two as used and the
-other 1,662 cells as free. *Release notes*, section Release 1.4, give the change.
+2,531 flops long as before. Release 1.4's hand-off list ``fsync_spares.csv`` marks these two as
+used and the other 1,662 cells as free. *Release notes*, section Release 1.4, give the change.
 
 Configuration after reset
 -------------------------
@@ -384,39 +352,15 @@ you time the chip with them:
 Figures
 -------
 
-=================================  ============================================  ================
-Figure                             Value                                         Source
-=================================  ============================================  ================
-Outline                            2,573.28 x 2,067.66 µm, 5.32 mm²              hand-off LEF
-Setup slack, ``func``, slow        0.202 ns, from ``load_write`` into a          sign-off
-                                   register-file entry
-Hold slack, fast                   0.111 ns, into a scan input of the update     sign-off
-                                   unit's multiplier
-Setup, hold in the model sessions  0.274 ns slow, 0.075 ns fast                  hand-off
-``core_clk`` mean arrival          2.208 ns slow, 1.031 ns fast                  hand-off
-``sample_clk`` mean arrival        0.745 ns slow, 0.327 ns fast                  hand-off
-``core_clk`` insertion, slow       2.394 ns latest, 2.064 ns earliest at a       clock-tree check
-                                   register of the lane feed
-``core_clk`` insertion, fast       1.126 ns latest, 0.950 ns earliest at a       clock-tree check
-                                   register of the update unit
-``core_clk`` skew                  0.330 ns slow, 0.176 ns fast                  clock-tree check
-Static IR drop, VDD and VSS        1.45 mV (0.12%) and 1.15 mV (0.10%), limit    sign-off
-                                   36 mV (estimate)
-Power on the workload              111.8 mW at the typical corner, ``func``      sign-off
-                                   (estimate)
-Scan chain lengths                 2,530 or 2,531 flops in chains 0 to 6, 575    scan check
-                                   in chain 7
-=================================  ============================================  ================
+@@FIGURES@@
 
-The sign-off is the whole ``signoff`` run of this layout recorded in *Whole sign-off runs*. The
-hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction.
-They read setup 72 ps above and fast-corner hold 36 ps below the sign-off. The mean arrivals are
-those from which the port budgets count. The clock-tree check is ``make check-clock-tree`` and the scan check ``make check-scan``,
-both on the final layout. The clock-tree check reads the extraction of release 1.3's engineering
-change's second round, whose tree release 1.4 keeps, and covers all 17,725 ``core_clk`` sinks, the
-ten SRAM clock pins and the 208 spare flops included. The power
-is that of the testbench's workload run, with activity from a simulation without cell delays, so
-glitch power is left out, and it adds up the SRAMs' power from their Liberty models.
+The sign-off is the whole ``signoff`` run of release 2.0's final layout. The hand-off figures come
+from ``make handoff`` on the same layout, with the router's own extraction, and the mean arrivals
+are those from which the port budgets count. The clock-tree check is ``make check-clock-tree`` and
+the scan check ``make check-scan``, both on the final layout. The clock-tree check covers every
+``core_clk`` sink, the ten SRAM clock pins and the spare flops included. The power is that of the
+testbench's workload run at 160 MHz, with activity from a simulation without cell delays, so glitch
+power is left out, and it adds up the SRAMs' power from their Liberty models.
 
 Known limitations
 -----------------

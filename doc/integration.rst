@@ -40,8 +40,9 @@ Use at 150 MHz
 
 A chip that clocks its core at 150 MHz uses the same part. Clock ``core_clk`` at 6.666 ns and
 time the block with the same views at that period. Every target holds with more margin, because
-each setup path gains 0.416 ns and hold does not depend on the period. The frame limit of 24,960 cycles at 150 MHz (3,328 bits at 20 Mbps) is
-met with 23,511 cycles, since the schedule counts cycles and not time. Release 1.4, built for
+each setup path gains 0.416 ns and hold does not depend on the period. The frame limit of 24,960
+cycles at 150 MHz (3,328 bits at 20 Mbps) is met with 23,511 cycles, since the schedule counts
+cycles and not time. Release 1.4, built for
 150 MHz only, stays at commit ``6753113``, and a metal fix of that part starts there.
 
 Views

@@ -19,7 +19,7 @@ What changes for the chip at release 2.0
 Release 2.0 is not a drop-in replacement for release 1.4, because its outline is derived again
 from its own netlist. A chip floorplan made for release 1.4 must be changed as follows.
 
-- Outline. The block is @@DIE@@ (release 1.4: 2,573.28 x 2,067.66 µm).
+- Outline. The block is 2,635.20 x 2,116.80 µm (release 1.4: 2,573.28 x 2,067.66 µm).
 - Pins. Every pin keeps its order and its edge, and its position scales with the outline. The
   ``core_clk`` pin stays within 450 µm of the southwest corner. Take the positions from the table
   in Placement and pins.
@@ -29,7 +29,7 @@ from its own netlist. A chip floorplan made for release 1.4 must be changed as f
   6.25 - 3.0 - 0.2 = 3.05 ns inside the block from the mean clock arrival, against 3.47 ns at
   150 MHz, and the west ports keep their 5.0 ns input and output budgets on ``sample_clk``. Take
   the new timing views, not release 1.4's.
-- Power. The block draws @@POWER@@ on the workload at the typical corner and 160 MHz, against
+- Power. The block draws 120.92 mW on the workload at the typical corner and 160 MHz, against
   111.756 mW at 150 MHz for release 1.4, within the grade's limit of 125 mW.
 
 The function is release 1.4's, with one fix: a sample that a stalled ``ds_`` stream holds in the
@@ -103,12 +103,12 @@ SHA-256, not by a commit, so the checksums below hold for this layout at any lat
 release sets ``HANDOFF_RUN`` and ``HANDOFF_RUN_DEF`` in ``flow/handoff.mk`` to its run and DEF, and
 the constraints of any other layout name an unnamed run. Checksums of this layout:
 
-@@CHECKSUMS@@
+The hand-off of release 2.0 has not been made yet, so no checksums of its files are given.
 
 Placement and pins
 ------------------
 
-The block is @@DIE@@, with its origin at the southwest corner. Place
+The block is 2,635.20 x 2,116.80 µm, with its origin at the southwest corner. Place
 it unrotated (R0). Its TopMetal1 straps then run north-south so that the chip's east-west TopMetal2
 straps cross them, and the pin sides below hold.
 
@@ -353,7 +353,8 @@ you time the chip with them:
 Figures
 -------
 
-@@FIGURES@@
+The hand-off of release 2.0 has not been made yet, so its figures are not given here. The sign-off
+figures of its final layout are in the README.
 
 The sign-off is the whole ``signoff`` run of release 2.0's final layout. The hand-off figures come
 from ``make handoff`` on the same layout, with the router's own extraction, and the mean arrivals

@@ -13,7 +13,8 @@ grade at 160 MHz, gives the budgets, the frame charge of each added stage and th
 *Release 2.0 trial at 6.25 ns* in ``runs/`` the failing paths and their fixes. Build and sign it
 off with ``make signoff`` at the release commit that the README's table of releases gives.
 
-``make signoff`` on the release ended with @@SIGNOFF@@.
+``make signoff`` on the release ended with ``SIGNOFF FAIL``, on the ``rtl`` check alone with 27 checks passed, before that item was listed
+as open (see the README), so release 2.0 is not signed off.
 
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -23,7 +24,7 @@ What you see                              Release 2.0                  Release 1
 ========================================  ===========================  ===========================
 ``core_clk`` in ``func``                  6.25 ns (160 MHz), or        6.666 ns (150 MHz)
                                           6.666 ns in a 150 MHz chip
-Outline                                   @@DIE@@                      2,573.28 x 2,067.66 µm
+Outline                                   2,635.20 x 2,116.80 µm       2,573.28 x 2,067.66 µm
 Pins                                      same order, same edges,      release 1.1's positions
                                           positions scaled with the
                                           outline
@@ -31,7 +32,7 @@ Supply straps on TopMetal1                release 1.3's pitch,         one VDD a
                                           75.6 µm for each net         in every 75.6 µm
 East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
 West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
-Power on the workload, typical corner     @@POWER@@ at 160 MHz         111.756 mW at 150 MHz
+Power on the workload, typical corner     120.92 mW at 160 MHz        111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
                                           sample-reset fix below

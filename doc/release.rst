@@ -32,7 +32,7 @@ Supply straps on TopMetal1                release 1.3's pitch,         one VDD a
                                           75.6 µm for each net         in every 75.6 µm
 East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
 West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
-Power on the workload, typical corner     120.92 mW at 160 MHz        111.756 mW at 150 MHz
+Power on the workload, typical corner     120.92 mW at 160 MHz         111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
                                           sample-reset fix below

@@ -115,7 +115,7 @@ straps cross them, and the pin sides below hold.
 Every signal pin lies on one edge. Positions are the pin centres along that edge, measured from the
 southwest corner (x on the south edge, y on the east and west edges).
 
-@@PIN_TABLE@@
+(not given: the hand-off of release 2.0 has not been made yet)
 
 A budget is the input or output delay outside the block, counted from the mean clock arrival at
 the block's registers, as *Specification*, section Clocks, resets and modes, derives. The scan
@@ -136,7 +136,7 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-@@PIN_TIMING@@
+(not given: the hand-off of release 2.0 has not been made yet)
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
 delays ``core_clk`` by about 2 to 3 ns at the slow corner (see Figures), so an input must stay stable for that long
@@ -176,8 +176,8 @@ analysis of the block assumed exactly these crossings as its ideal sources:
 =====  =================================  =====================  ====================
 Net    TopMetal2 straps at y (µm)         Crossings (sources)    Worst static drop
 =====  =================================  =====================  ====================
-VDD    100, 300, 500 and so on            @@VDD_CROSSINGS@@      see Figures
-VSS    200, 400, 600 and so on            @@VSS_CROSSINGS@@      see Figures
+VDD    100, 300, 500 and so on            (not given: the hand-off of release 2.0 has not been made yet)      see Figures
+VSS    200, 400, 600 and so on            (not given: the hand-off of release 2.0 has not been made yet)      see Figures
 =====  =================================  =====================  ====================
 
 The block's limit is 3% of the supply (36 mV) on each rail, and it covers only the drop inside the
@@ -200,8 +200,8 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     @@CHAINS_CORE@@
-7          sample_clk   @@CHAIN_SAMPLE@@
+0 to 6     core_clk     (not given: the hand-off of release 2.0 has not been made yet)
+7          sample_clk   (not given: the hand-off of release 2.0 has not been made yet)
 =========  ===========  ====================
 
 ===========  ===========  =============  ==================================================

@@ -91,6 +91,14 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      all layers (trial)
 45   Run 44 with the far taps    patch   0.098       0.000       0.086      none      0       2.779  61.0 / 61.6 / 59.6  303,727, 10.9%  0.098         ``taps_saturated_cells.rst``
      buffered, release 1.4
+46   Release 2.0 trial, outline  global  -0.557      n/a         n/a        n/a       n/a     n/a    not reported        not reported    not reported  ``release_2_0_trial.rst``
+     derived at 62%, 1.25:1      route
+47   Release 2.0, frozen         route   -0.120      n/a         n/a        n/a       n/a     n/a    not reported        not reported    not reported  ``release_2_0_trial.rst``
+     outline, rounds to -0.10
+48   Release 2.0, rounds to      GDS     0.142       0.000       0.073      none      0       2.922  60.6 / 60.7 / 58.8  294,758, 10.1%  0.142         ``release_2_0_trial.rst``
+     zero slack
+49   Run 48 with a clock gate    eco     0.074       0.000       0.035      none      0       2.882  not reported        337,765, 11.7%  0.074         ``rtl_check.rst``
+     for the product copy        failed
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -121,3 +129,12 @@ DEF ``f6f7fbb36d79``, with the figures of the patch check on its own scaled extr
 patches the same DEF from a trial RTL that is not part of any release. Run 43 stopped at the
 derivation and was not routed. Runs 44 and 45 are the all-layer change on the same DEF, with the
 figures of the patch stage on its own scaled extraction, where release 1.3 reads +0.146 ns.
+
+Runs 46 to 49 are release 2.0 at 6.25 ns. Run 46 is the trial on the folded RTL and gives the
+repaired global routes' figures. Runs 47 and 48 place the frozen RTL of commit ``dd2e715`` in the
+frozen outline. Run 47 stopped its global-route repair at -0.10 ns and gives the route stage's
+figure on its scaled extraction. Run 48 is the flow of commit ``11709d1`` onward, whose final DEF
+``31336257c27a`` the sign-off judged, with the figures of its second change round, and its route
+stage ended at -0.093 ns. Run 49 rebuilt run 48's flow from an RTL that gave the product copy of
+bank units 0 and 1 a clock gate of its own. It is not part of any release, and its second change
+round stopped short of its own setup and hold goals.

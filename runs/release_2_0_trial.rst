@@ -1,7 +1,7 @@
 Release 2.0 trial at 6.25 ns
 ============================
 
-The first trial took the folded RTL of commit ``6e17835`` through synthesis at 6.25 ns, placement
+The first trial took the folded RTL with the flag's assertions (commit ``655db50``) through synthesis at 6.25 ns, placement
 and the first global route, on an outline derived at 62% and 1.25:1 (core 2570.40 x 2056.32 um).
 Synthesis gave 155,045 cells and 2,987,359 um2, and 2,493,617 um2 of cells after the scan swap.
 Scan flops, clock gates, OCV and uncertainty were in. Placement ended at +0.096 ns, the tree at
@@ -38,16 +38,16 @@ SRAM read data                  65         +0.042      SRAM clock pins taken ear
 Before and after
 ----------------
 
-===============================================  ==============  ==============
-Figure                                           Trial (6e17835)  Frozen (11709d1)
-===============================================  ==============  ==============
-Cells after synthesis                            155,045         156,390
-Cell area after the scan swap, um2               2,493,617       2,608,256
-First global route, worst slack, ns              -0.795          -0.487
-Repaired global routes, worst slack, ns          -0.557          -0.014
-Route stage on its scaled extraction, ns         not reached     -0.093
-Setup after the change stage, ns                 not reached     +0.142
-===============================================  ==============  ==============
+===============================================  ================  ================
+Figure                                           Trial (655db50)   Frozen (11709d1)
+===============================================  ================  ================
+Cells after synthesis                            155,045           156,390
+Cell area after the scan swap, um2               2,493,617         2,608,256
+First global route, worst slack, ns              -0.795            -0.487
+Repaired global routes, worst slack, ns          -0.557            -0.014
+Route stage on its scaled extraction, ns         not reached       -0.093
+Setup after the change stage, ns                 not reached       +0.142
+===============================================  ================  ================
 
 With the global-route rounds stopped at -0.10 ns the route stage ended at -0.120 ns, led by the
 register file's read paths, where one ``nand4_1`` in the read multiplexer drove 0.088 pF with a

@@ -5,6 +5,7 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(INPUT_DB)
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -269,6 +270,52 @@ foreach net_name [dict keys $slow_clock_nets] {
 }
 puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized"
 report_corners "eco: after the clock nets"
+
+# Take back SRAM clocks that landed far ahead of their read registers
+# The tree stage picks each SRAM's branch from a few steps of arrival, so two SRAM clock pins landed
+# 0.32 and 0.37 ns ahead of their read registers against the 0.25 ns aim, and the earliest of them
+# set the skew over all core_clk sinks at 0.503 ns. Such an SRAM's clock buffer gets one more buffer
+# at its input while its offset is above ECO_SRAM_OFFSET_MAX. A smaller clock buffer would delay it
+# too, but it left the SRAM's clock pin over ECO_CLOCK_SLEW on the longer wires. The buffer is taken
+# out again when it leaves the read registers less than ECO_SETUP_MARGIN of setup.
+set sram_delay_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [sram_clock_offset $inst] macro mean
+  set offset [expr {$mean - $macro}]
+  if {$offset <= $::env(ECO_SRAM_OFFSET_MAX)} {
+    continue
+  }
+  set buffer [[net_driver [[$inst findITerm A_CLK] getNet]] getInst]
+  set input [$buffer findITerm A]
+  set input_net [$input getNet]
+  lassign [$buffer getLocation] x y
+  set delay [insert_buffer -buffer_cell $::env(ECO_SRAM_DELAY_BUFFER) \
+    -load_pins [get_pins "[$buffer getName]/A"] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_sram_delay_$sram_delay_count -net_name eco_sram_delay_net_$sram_delay_count]
+  set delay [$block findInst [get_full_name $delay]]
+  set read_slack [tcl::mathfunc::min {*}[lmap pin [sram_capture_pins $inst] \
+    {get_property [get_pins "[get_full_name [get_cells -of_objects $pin]]/D"] slack_max}]]
+  lassign [sram_clock_offset $inst] macro mean
+  if {$read_slack < $::env(ECO_SETUP_MARGIN)} {
+    set delay_net [[$delay findITerm X] getNet]
+    $input disconnect
+    $input connect $input_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    puts [format "eco: %s clock left at offset %.3f ns, a buffer at its input left %.3f ns of read setup" \
+      [$inst getName] $offset $read_slack]
+    continue
+  }
+  puts [format "eco: %s clock buffer %s delayed by %s, offset %.3f ns before and %.3f ns after, read setup %.3f ns" \
+    [$inst getName] [$buffer getName] [$delay getName] $offset [expr {$mean - $macro}] $read_slack]
+  dict set touched_nets [$input_net getName] 1
+  incr sram_delay_count
+}
+puts "eco: $sram_delay_count SRAM clocks delayed"
+report_sram_clock_offsets eco
 
 # Repair only what the earlier round left
 # A later round whose input already meets setup and hold changes nothing, because its own

@@ -91,7 +91,7 @@ $(FLOW_DIR)/route/$(FLOW_DB): $(FLOW_DIR)/route/inputs.sha $(FLOW_DIR)/cts/$(FLO
 # Engineering change on the routed layout
 $(FLOW_DIR)/eco/inputs.sha: $(FLOW_DIR)/route/inputs.sha FORCE
 	$(call stage_inputs,$(FLOW_DIR)/route/inputs.sha flow/eco.tcl flow/spef_scale.py flow/timing_report.tcl \
-	  flow/corners.tcl $(RCX_RULES) $(PNR_REPAIR_HOOK),$(DESIGN_VARS) $(ECO_VARS))
+	  flow/clock_report.tcl flow/corners.tcl $(RCX_RULES) $(PNR_REPAIR_HOOK),$(DESIGN_VARS) $(ECO_VARS))
 
 $(FLOW_DIR)/eco/$(FLOW_DB): $(FLOW_DIR)/eco/inputs.sha $(FLOW_DIR)/route/$(FLOW_DB)
 	@echo "flow: eco stage in $(@D)"

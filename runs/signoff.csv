@@ -1,15 +1,15 @@
 name,figure,value
 fsync,bench_frame_cycles,23511
-fsync,cell_area_um2,2.92242e+06
+fsync,cell_area_um2,2.92245e+06
 fsync,core_area_um2,5.47621e+06
 fsync,die_area_um2,5.57819e+06
 fsync,excepted_endpoints,2426
 fsync,exceptions,13
-fsync,hold_slack_ns,0.096521
+fsync,hold_slack_ns,0.078505
 fsync,max_delays_ns,6.25
 fsync,period_ns,6.25
-fsync,power_mw,120.924
-fsync,setup_slack_ns,0.166578
+fsync,power_mw,120.937
+fsync,setup_slack_ns,0.166554
 fsync,synth_cells,156390
 fsync,timed_endpoints,82659
 fsync,wire_length_um,1.11153e+07

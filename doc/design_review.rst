@@ -683,8 +683,9 @@ the budgets. The plan was then amended as listed.
      - Paths are sorted against 0.52 ns. Each macro's clock pin is clocked early by a stated
        offset (about 0.2 to 0.3 ns) against its capture flops, and the offset counts in the
        0.50 ns skew target.
-     - Path classes in the run record *Release 2.0 trial at 6.25 ns*; SRAM read slack and the
-       macros' clock offsets in the sign-off and the clock-tree check
+     - Path classes in the run record *Release 2.0 trial at 6.25 ns*; SRAM read slack in the
+       sign-off, the macros' clock offsets in the tree and change stages' logs, and the skew with
+       the SRAM clock pins in the clock-tree check (*SRAM clock offsets in the change stage*)
    * - SG-4
      - Medium
      - With the flag's patch and ``fsync_eco`` removed, release 1.4, the 150 MHz part, has no

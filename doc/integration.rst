@@ -29,7 +29,7 @@ from its own netlist. A chip floorplan made for release 1.4 must be changed as f
   6.25 - 3.0 - 0.2 = 3.05 ns inside the block from the mean clock arrival, against 3.47 ns at
   150 MHz, and the west ports keep their 5.0 ns input and output budgets on ``sample_clk``. Take
   the new timing views, not release 1.4's.
-- Power. The block draws 120.92 mW on the workload at the typical corner and 160 MHz, against
+- Power. The block draws 120.94 mW on the workload at the typical corner and 160 MHz, against
   111.756 mW at 150 MHz for release 1.4, within the grade's limit of 125 mW.
 
 The function is release 1.4's, with one fix: a sample that a stalled ``ds_`` stream holds in the
@@ -103,7 +103,20 @@ SHA-256, not by a commit, so the checksums below hold for this layout at any lat
 release sets ``HANDOFF_RUN`` and ``HANDOFF_RUN_DEF`` in ``flow/handoff.mk`` to its run and DEF, and
 the constraints of any other layout name an unnamed run. Checksums of this layout:
 
-The hand-off of release 2.0 has not been made yet, so no checksums of its files are given.
+====================  ====================================================================
+File                  SHA-256
+====================  ====================================================================
+``fsync.gds``         ``51b6163663908050c282627d72179f9eb80eac86ec920536d94831289455f19d``
+``fsync.lef``         ``837b75f7b38c3a20a6d23a94fd0edecefaf1c52d5b7cadb53decb3759854e625``
+``fsync_slow.lib``    ``aeb9654c5ce067d211558ca166d8edbdad621bd4501f6bac54bfae9ed0bb74fe``
+``fsync_fast.lib``    ``a9c26c7e64e0955038826ade9a7313efaaa2053d9943ce0a3c8ae1cbe4fc1649``
+``fsync.v``           ``3dbe45110c384086ab3dadf25161a6ae08176b9bc8b399d157b7f283c2714396``
+``fsync_slow.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
+``fsync_fast.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
+``sdc/func.sdc``      ``c39ce42db40f1b481daa17d8c8ea867b27b6bf6397b0eba9959e8dd43b8fff85``
+``sdc/shift.sdc``     ``2046f6f225ab2c4e5180fcd614eca0aba22d0f058e370ab6c7e3ac670a9f0039``
+``fsync_spares.csv``  ``708caa851046feaac8a89048b3cc8c7d12953346373a2bbc9e73649cd37a057a``
+====================  ====================================================================
 
 Placement and pins
 ------------------
@@ -115,7 +128,30 @@ straps cross them, and the pin sides below hold.
 Every signal pin lies on one edge. Positions are the pin centres along that edge, measured from the
 southwest corner (x on the south edge, y on the east and west edges).
 
-(not given: the hand-off of release 2.0 has not been made yet)
+================  ====  =====  ======  =================  ==========  =================
+Port              Bits  Side   Layer   Position (µm)      Clock       Budget
+================  ====  =====  ======  =================  ==========  =================
+``ds_data``       32    east   Metal3  131.46 to 288.12   core_clk    3.0 ns
+``ds_frame``      1     east   Metal3  292.74             core_clk    3.0 ns
+``ds_valid``      1     east   Metal3  297.78             core_clk    3.0 ns
+``ds_ready``      1     east   Metal3  303.24             core_clk    3.0 ns
+``est_data``      64    east   Metal3  907.20 to 1224.72  core_clk    3.0 ns
+``est_last``      1     east   Metal3  1229.76            core_clk    3.0 ns
+``est_valid``     1     east   Metal3  1234.80            core_clk    3.0 ns
+``est_ready``     1     east   Metal3  1239.84            core_clk    3.0 ns
+``core_clk``      1     south  Metal2  49.92                          clock
+``core_rst_n``    1     south  Metal2  55.20                          asynchronous
+``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
+``test_mode``     1     south  Metal2  105.12                         static
+``scan_in``       8     south  Metal2  110.40 to 145.44   chain's     20% of the period
+``scan_out``      8     south  Metal2  150.72 to 185.76   chain's     20% of the period
+``sample_clk``    1     west   Metal3  123.90                         clock
+``sample_rst_n``  1     west   Metal3  128.94                         asynchronous
+``in_data``       32    west   Metal3  133.98 to 290.22   sample_clk  5.0 ns
+``in_type``       2     west   Metal3  295.68 to 300.30   sample_clk  5.0 ns
+``in_valid``      1     west   Metal3  305.34             sample_clk  5.0 ns
+``in_ready``      1     west   Metal3  310.38             sample_clk  5.0 ns
+================  ====  =====  ======  =================  ==========  =================
 
 A budget is the input or output delay outside the block, counted from the mean clock arrival at
 the block's registers, as *Specification*, section Clocks, resets and modes, derives. The scan
@@ -136,7 +172,31 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-(not given: the hand-off of release 2.0 has not been made yet)
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
+Input             Clock       Setup slow  model   Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
+``ds_ready``      core_clk    -0.221      -0.226  1.705      1.705   -0.261      -0.267  0.901      0.902
+``est_ready``     core_clk    0.225       0.225   1.572      1.572   -0.046      -0.046  0.803      0.803
+``scan_in[0:6]``  core_clk    0.350       0.350   1.625      1.625   -0.007      -0.007  0.808      0.808
+``in_data``       sample_clk  1.108       1.108   0.515      0.515   0.416       0.416   0.252      0.252
+``in_type``       sample_clk  0.396       0.394   0.546      0.546   0.133       0.131   0.266      0.266
+``in_valid``      sample_clk  1.532       1.532   -0.058     -0.058  0.633       0.633   0.004      0.004
+``scan_in[7]``    sample_clk  -0.244      -0.246  0.545      0.545   -0.123      -0.125  0.258      0.258
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
+
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
+``ds_data``        core_clk    3.629        3.630  3.192          3.191  1.686        1.687  1.503          1.502
+``ds_frame``       core_clk    3.477        3.478  3.364          3.363  1.639        1.640  1.575          1.575
+``ds_valid``       core_clk    3.601        3.602  3.468          3.468  1.686        1.686  1.617          1.617
+``est_data``       core_clk    3.894        3.895  3.202          3.199  1.742        1.743  1.454          1.454
+``est_last``       core_clk    3.270        3.271  3.144          3.144  1.532        1.533  1.464          1.464
+``est_valid``      core_clk    3.434        3.435  3.312          3.312  1.572        1.572  1.505          1.505
+``scan_out[0:6]``  core_clk    3.325        3.326  2.937          2.937  1.524        1.524  1.355          1.354
+``in_ready``       sample_clk  2.480        2.481  2.033          2.033  1.072        1.072  0.884          0.884
+``scan_out[7]``    sample_clk  1.887        1.889  1.832          1.832  0.835        0.835  0.804          0.804
+=================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
 delays ``core_clk`` by about 2 to 3 ns at the slow corner (see Figures), so an input must stay stable for that long
@@ -152,8 +212,9 @@ south edge, within 450 µm of the corner. The block's own tree brings the clock 
 pins included.
 
 Each SRAM's clock pin is clocked about 0.25 ns ahead of the registers that capture its output,
-because the read leaves only 0.48 ns of the 6.25 ns period. The change stage after routing delays
-the clock of a register only where sizing left it short, and lists each one in its log. These
+because the read leaves only 0.48 ns of the 6.25 ns period. The change stage after routing takes
+back an SRAM clock that came out more than 0.30 ns ahead, and delays the clock of a register only
+where sizing left it short, and its log lists each change. These
 buffers are part of the block's tree, and the models, the mean arrival and the clock-tree figures
 include them.
 
@@ -176,8 +237,8 @@ analysis of the block assumed exactly these crossings as its ideal sources:
 =====  =================================  =====================  ====================
 Net    TopMetal2 straps at y (µm)         Crossings (sources)    Worst static drop
 =====  =================================  =====================  ====================
-VDD    100, 300, 500 and so on            (not given: the hand-off of release 2.0 has not been made yet)      see Figures
-VSS    200, 400, 600 and so on            (not given: the hand-off of release 2.0 has not been made yet)      see Figures
+VDD    100, 300, 500 and so on to 2,100   385                    see Figures
+VSS    200, 400, 600 and so on to 2,000   340                    see Figures
 =====  =================================  =====================  ====================
 
 The block's limit is 3% of the supply (36 mV) on each rail, and it covers only the drop inside the
@@ -200,8 +261,8 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     (not given: the hand-off of release 2.0 has not been made yet)
-7          sample_clk   (not given: the hand-off of release 2.0 has not been made yet)
+0 to 6     core_clk     2,744 or 2,745
+7          sample_clk   575
 =========  ===========  ====================
 
 ===========  ===========  =============  ==================================================
@@ -353,12 +414,36 @@ you time the chip with them:
 Figures
 -------
 
-The hand-off of release 2.0 has not been made yet, so its figures are not given here. The sign-off
-figures of its final layout are in the README.
+=================================  ==============================================  ================
+Figure                             Value                                           Source
+=================================  ==============================================  ================
+Outline                            2,635.20 x 2,116.80 µm, 5.578 mm²               hand-off LEF
+Setup slack, ``func``, slow        0.167 ns, an SRAM read from ``u_pilot_b`` into  sign-off
+                                   its read register (estimate)
+Hold slack, fast                   0.079 ns, into a data input of ``u_gram3``      sign-off
+                                   (estimate)
+Setup, hold in the model sessions  0.168 ns slow, 0.071 ns fast                    hand-off
+``core_clk`` mean arrival          2.341 ns slow, 1.110 ns fast                    hand-off
+``sample_clk`` mean arrival        1.045 ns slow, 0.466 ns fast                    hand-off
+``core_clk`` insertion, slow       2.534 ns latest, at a register-file entry,      clock-tree check
+                                   2.089 ns earliest, at the clock pin of
+                                   ``u_gram1``
+``core_clk`` insertion, fast       1.254 ns latest, 0.977 ns earliest, at the      clock-tree check
+                                   clock pin of ``u_gram2``
+``core_clk`` skew                  0.445 ns slow, 0.277 ns fast                    clock-tree check
+SRAM clock offsets                 0.159 to 0.252 ns ahead of the read registers   change stage
+Static IR drop, VDD and VSS        2.06 mV (0.17%) and 1.70 mV (0.14%), limit 36   sign-off
+                                   mV (estimate)
+Power on the workload              120.94 mW at the typical corner, ``func``, 160  sign-off
+                                   MHz (estimate)
+Scan chain lengths                 2,744 or 2,745 flops in chains 0 to 6, 575 in   scan check
+                                   chain 7
+=================================  ==============================================  ================
 
-The sign-off is the whole ``signoff`` run of release 2.0's final layout. The hand-off figures come
-from ``make handoff`` on the same layout, with the router's own extraction, and the mean arrivals
-are those from which the port budgets count. The clock-tree check is ``make check-clock-tree`` and
+The sign-off is the whole ``signoff`` run of release 2.0's final layout, DEF ``e6c2630d62ae``. The
+hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction,
+and the mean arrivals are those from which the port budgets count. The SRAM clock offsets are
+those of the change stage's second round, on its scaled extraction. The clock-tree check is ``make check-clock-tree`` and
 the scan check ``make check-scan``, both on the final layout. The clock-tree check covers every
 ``core_clk`` sink, the ten SRAM clock pins and the spare flops included. The power is that of the
 testbench's workload run at 160 MHz, with activity from a simulation without cell delays, so glitch

@@ -13,8 +13,9 @@ grade at 160 MHz, gives the budgets, the frame charge of each added stage and th
 *Release 2.0 trial at 6.25 ns* in ``runs/`` the failing paths and their fixes. Build and sign it
 off with ``make signoff`` at the release commit that the README's table of releases gives.
 
-``make signoff`` on the release ended with ``SIGNOFF FAIL``, on the ``rtl`` check alone with 27 checks passed, before that item was listed
-as open (see the README), so release 2.0 is not signed off.
+``make signoff`` in a fresh clone of commit ``47884e6`` ended with ``SIGNOFF OPEN`` and 27 checks
+passed. The one open item is the ``rtl`` check, listed as a ``tool:`` row in ``signoff/pending``
+(see the README), so release 2.0 is not signed off. Its final DEF is ``e6c2630d62ae``.
 
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -32,7 +33,7 @@ Supply straps on TopMetal1                release 1.3's pitch,         one VDD a
                                           75.6 µm for each net         in every 75.6 µm
 East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
 West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
-Power on the workload, typical corner     120.92 mW at 160 MHz         111.756 mW at 150 MHz
+Power on the workload, typical corner     120.94 mW at 160 MHz         111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
                                           sample-reset fix below
@@ -56,6 +57,30 @@ lanes and the update unit's multipliers use radix-4 rows with carry-save trees, 
 registers the tap write, and the front end registers the octant fold and the derotator's
 directions a stage ahead. The tail stays at 35 cycles and the bypass still returns a write on the
 next cycle.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` in the project's folder built the views of release 2.0 from the final DEF
+``e6c2630d62ae`` into ``build/handoff/`` and read each one back, and all nine read-backs passed.
+The constraint files name the layout (release 2.0, DEF ``e6c2630d62ae``), and each corner's
+Liberty model is written in a session with that corner alone loaded. *Integration notes* gives the
+pin positions and pin timing printed from the same run by ``make handoff-figures``.
+
+====================  ====================================================================
+File                  SHA-256
+====================  ====================================================================
+``fsync.gds``         ``51b6163663908050c282627d72179f9eb80eac86ec920536d94831289455f19d``
+``fsync.lef``         ``837b75f7b38c3a20a6d23a94fd0edecefaf1c52d5b7cadb53decb3759854e625``
+``fsync_slow.lib``    ``aeb9654c5ce067d211558ca166d8edbdad621bd4501f6bac54bfae9ed0bb74fe``
+``fsync_fast.lib``    ``a9c26c7e64e0955038826ade9a7313efaaa2053d9943ce0a3c8ae1cbe4fc1649``
+``fsync.v``           ``3dbe45110c384086ab3dadf25161a6ae08176b9bc8b399d157b7f283c2714396``
+``fsync_slow.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
+``fsync_fast.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
+``sdc/func.sdc``      ``c39ce42db40f1b481daa17d8c8ea867b27b6bf6397b0eba9959e8dd43b8fff85``
+``sdc/shift.sdc``     ``2046f6f225ab2c4e5180fcd614eca0aba22d0f058e370ab6c7e3ac670a9f0039``
+``fsync_spares.csv``  ``708caa851046feaac8a89048b3cc8c7d12953346373a2bbc9e73649cd37a057a``
+====================  ====================================================================
 
 Releases 1.3 and 1.4 stay buildable at their commits. For release 1.4, check out commit
 ``6753113`` and run ``make signoff`` there. Release 1.3's base is rebuilt at the same commit with

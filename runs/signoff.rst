@@ -359,3 +359,30 @@ The second release run, after the fix, took 31 minutes, compared the lock (3 of 
 with ``runs/signoff.csv`` (``record`` passed, 17 of 17), and ended::
 
     SIGNOFF PASS fsync_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 2.0
+-----------
+
+The first whole run of release 2.0, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``6e17835``, failed only the ``rtl`` check (27 passed), on the final DEF ``31336257c27a``.
+The second, after the open row was added, ran on a fresh clone of commit ``7674427`` with the same
+DEF and ended ``SIGNOFF OPEN`` with the same figures. Its own clock-tree check read 0.503 ns of
+skew at the slow corner, over the 0.50 ns target (*SRAM clock offsets in the change stage*).
+
+The third run, on a fresh clone of commit ``47884e6`` with an empty build folder, rebuilt the
+layout with the change stage's SRAM clock step (final DEF ``e6c2630d62ae``), took 41 minutes
+with synthesis, the flow and the own checks, and ended::
+
+    OPEN  rtl          5 of 6 items passed, 1294 s
+            fail registers: 314 of 19437 registers' next states differ from the RTL: ...
+    SIGNOFF OPEN fsync (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: bench_frame_cycles=23511 synth_cells=1.5639e+05 die_area_um2=5.5782e+06 core_area_um2=5.4762e+06
+             cell_area_um2=2.9225e+06 wire_length_um=1.1115e+07 power_mw=120.94 period_ns=6.25
+             setup_slack_ns=0.16655 hold_slack_ns=0.078505 timed_endpoints=82659 exceptions=13
+             excepted_endpoints=2426 max_delays_ns=6.25
+    own checks: PASS
+
+The worst setup path is an SRAM read, ``u_pilot.u_pilot_b.u_macro/A_DOUT[44]`` to its read
+register, and the worst hold path ends at ``u_gram.u_gram3.u_macro/A_DIN[34]``. Static IR drop was
+0.17% on VDD and 0.14% on VSS. The ``rtl`` item and its evidence are in *Register-by-register
+comparison with the RTL*.

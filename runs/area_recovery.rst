@@ -138,7 +138,7 @@ Stage figure                                Run 33 (1.2)         Run 32 (1.1)
 ==========================================  ===================  ===================
 Starting utilization                        61.4%                64.7%
 Region density at the start, N / C / S      57.7 / 59.1 / 48.5%  56.8 / 62.8 / 56.9%
-Region density after placement             60.2 / 61.5 / 59.1%  64.3 / 64.9 / 61.4%
+Region density after placement              60.2 / 61.5 / 59.1%  64.3 / 64.9 / 61.4%
 Cells after placement, tree, route, final   2,630,004,           2,773,922,
 (µm²)                                       2,733,412,           2,885,578,
                                             2,758,084,           2,909,307,
@@ -149,8 +149,8 @@ Setup after the tree's repair, slow         +0.227 ns            +0.215 ns
 First global routes, setup slow             +0.120 ns            +0.091 ns
 Route stage before the change, slow         +0.215 ns            +0.223 ns
 Scaled extraction before the change, setup  -0.165 ns            -0.088 ns
-Change on the scaled extraction, setup,     +0.151 ns, +0.051 ns +0.150 ns, +0.067 ns
-fast hold
+Change on the scaled extraction, setup,     +0.151 ns,           +0.150 ns,
+fast hold                                   +0.051 ns            +0.067 ns
 Registers whose clock the change delays     35                   16
 ==========================================  ===================  ===================
 

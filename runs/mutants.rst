@@ -13,7 +13,7 @@ the tap correction count below, and mutant 12 of the draw of all lines::
 Coverage reached the bar (11 of 11 items). Mutant 12 is equivalent by the following argument,
 which no tool has proved. The product x_0 x 3 x 2^17 has bits 0 to 16 at zero, so the mutant
 subtracts 2^13 more from ``c1_sign_sum`` = 2^17 T + r, where T = 6 x(1) - 3 x(0) - 2 x(-1) - x(2)
-and r = -2 x(-1) - x(2), with |r| < 3 x 2^15. The sign flips only for T = 0 and 0 <= r < 2^13. For
+and r = -2 x(-1) - x(2), with abs(r) < 3 x 2^15. The sign flips only for T = 0 and 0 <= r < 2^13. For
 T = 0 the coefficient's scaled sum is r / 3 plus the rounding constant 32,767 or 32,768, which
 stays between 0 and 2^16, so ``c1_stage2`` is 0 whichever sign is taken. No test can catch it,
 and it stays listed.

@@ -33,19 +33,19 @@ sized them up again, and that version was stopped.
 Result
 ------
 
-===========================================  =============  ==============
-Figure                                       Before         After
-===========================================  =============  ==============
-Final DEF                                    31336257c27a   e6c2630d62ae
-Skew, slow corner, extracted (own check)     0.503 ns       0.445 ns
-Skew, fast corner, extracted (own check)     0.279 ns       0.277 ns
-Insertion delay, slow corner                 2.539 ns       2.534 ns
-Setup, sign-off (slack group)                +0.16658 ns    +0.16655 ns
-Hold, sign-off (slack group)                 +0.096521 ns   +0.078505 ns
-SRAM input hold margin, worst (own check)    0.097 ns       0.071 ns
-Change stage, setup on its scaled extraction +0.142 ns      +0.126 ns
-Register clocks delayed by the change stage  11             12
-===========================================  =============  ==============
+=============================================  =============  ==============
+Figure                                         Before         After
+=============================================  =============  ==============
+Final DEF                                      31336257c27a   e6c2630d62ae
+Skew, slow corner, extracted (own check)       0.503 ns       0.445 ns
+Skew, fast corner, extracted (own check)       0.279 ns       0.277 ns
+Insertion delay, slow corner                   2.539 ns       2.534 ns
+Setup, sign-off (slack group)                  +0.16658 ns    +0.16655 ns
+Hold, sign-off (slack group)                   +0.096521 ns   +0.078505 ns
+SRAM input hold margin, worst (own check)      0.097 ns       0.071 ns
+Change stage, setup on its scaled extraction   +0.142 ns      +0.126 ns
+Register clocks delayed by the change stage    11             12
+=============================================  =============  ==============
 
 The sign-off figures after the fix come from ``signoff run --only slack,electrical,clocks`` on the
 new DEF, which passed all three groups. The hold margins fell by 18 and 26 ps, because the three SRAM

@@ -193,8 +193,8 @@ Module                Verdict                         Settings beyond the base j
 ``capture``           proved                          ``race: hold``
 ``phase_accum``       proved                          ``race: hold``
 ``cordic_derot``      proved                          ``race: hold``
-``pkt_decoder``       proved, every ``hold_register``  ``race: hold``
-                      width inside
+``pkt_decoder``       proved, every                   ``race: hold``
+                      ``hold_register`` width inside
 ``hold_register``     proved                          ``race: hold``
 ``update_unit``       proved                          the reference's 16 operand nets
                                                       renamed, see below

@@ -899,7 +899,9 @@ its capture flops do not share. The capture flops therefore stay at the macro's 
 between, and each macro's clock pin is clocked early against its capture flops by
 ``SRAM_CLOCK_OFFSET`` (0.25 ns). The macro inputs can give up that time, because their setup is
 0.3 to 1.1 ns over the slews and their launching registers have most of a cycle. The offset counts
-in the skew over all ``core_clk`` sinks, which must stay within 0.50 ns.
+in the skew over all ``core_clk`` sinks, which must stay within 0.50 ns. The tree picks each
+macro's branch from a few steps of arrival, so the change stage after routing gives a macro whose
+offset came out over 0.30 ns one more buffer ahead of its clock buffer (``ECO_SRAM_OFFSET_MAX``).
 
 The port budgets stay in nanoseconds. An east output has 6.25 - 3.0 - 0.2 = 3.05 ns inside the
 block from the mean clock arrival, against 3.47 ns at 150 MHz. The west ports keep 5.0 ns on

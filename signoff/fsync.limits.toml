@@ -90,3 +90,9 @@ max = 24960
 [[goal]]
 figure = "macro_area_um2"
 min = 757000
+
+# Outline at release 2.0's RTL freeze: 2635.20 x 2116.80 um, 62% starting utilization, 1.25:1
+[[goal]]
+figure = "die_area_um2"
+min = 5522000
+max = 5579000

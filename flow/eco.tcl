@@ -193,6 +193,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set split_count 0
 set resized_clock_count 0
+set repeater_count 0
 set buffer_master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
 foreach net_name [dict keys $slow_clock_nets] {
   set net [$block findNet $net_name]
@@ -209,6 +210,32 @@ foreach net_name [dict keys $slow_clock_nets] {
     }
   }
   set loads [lsort -integer -index 0 $loads]
+
+  # A lone load gets a repeater beside it
+  # An SRAM's clock buffer stands at its branch of the tree, which can lie on the far side of a
+  # Gram row from the SRAM, and then its net goes round the row. A stronger buffer left such a pin
+  # over ECO_CLOCK_SLEW.
+  if {[llength $loads] == 1} {
+    set iterm [lindex $loads 0 2]
+    set pin_box [$iterm getBBox]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    set repeater [insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
+      -buffer_cell $::env(ECO_CLOCK_REPEATER) -location $location \
+      -buffer_name eco_clock_repeater_$repeater_count -net_name eco_clock_repeater_net_$repeater_count]
+    foreach new_net [$block getNets] {
+      if {[string match eco_clock_repeater_net_$repeater_count* [$new_net getName]]} {
+        $new_net setSigType CLOCK
+        dict set touched_nets [$new_net getName] 1
+      }
+    }
+    puts [format "eco: %s beside %s at (%.1f, %.1f)" [get_full_name $repeater] $pin_name {*}$location]
+    dict set touched_nets $net_name 1
+    incr repeater_count
+    continue
+  }
+
   set widest 0
   set split 0
   for {set index 1} {$index < [llength $loads]} {incr index} {
@@ -268,7 +295,7 @@ foreach net_name [dict keys $slow_clock_nets] {
   dict set touched_nets [$input_net getName] 1
   incr split_count
 }
-puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized"
+puts "eco: $split_count clock nets split, $resized_clock_count leaf buffers resized, $repeater_count repeaters"
 report_corners "eco: after the clock nets"
 
 # Take back SRAM clocks that landed far ahead of their read registers

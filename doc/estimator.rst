@@ -311,8 +311,9 @@ unit's register from cycle 11 after the start of slot s, and it is pushed into t
 the start of slot s + 3.
 
 Because w is the negative of D - S z, the delay change is -N / E'. The magnitude of N is divided by
-E' as in `Reciprocal and quotient`_, turned into 12 fraction bits and limited to
-round(``GRID_STEP`` / 2), which sets ``gn_clamped``. The delay becomes tau' = sat16(tau + step).
+E' as in `Reciprocal and quotient`_, turned into 12 fraction bits and limited in magnitude to
+round(``GRID_STEP`` / 2), with ``GRID_STEP`` unsigned. ``gn_clamped`` is set when the magnitude was
+above that limit. The delay becomes tau' = sat16(tau + step).
 Each tap then becomes x'[c] = sat18(round((x[c] 2^12 - z[c] (tau' - tau)) >> 12)), one tap a cycle
 through the update unit's multiplier bank, and is written back to ``best_taps``. A second step, if
 ``GN_STEPS`` asks for one, starts from tau' and x'.
@@ -536,9 +537,10 @@ Limitations
 
 - The joint step has a limited capture range. With antenna B alone, one tap of 0.8 and the grid
   point at delay 0, one step lands 0.001 sample from a true delay of -0.05 sample, but 0.015
-  short of +0.05 and 0.064 short of +0.2 sample. The Farrow's slope at a fraction of 0 is the slope
-  of the segment that follows, so a positive delay from a whole-sample grid point is modelled with
-  the slope of the wrong segment. The floating-point step behaves the same.
+  short of +0.05 sample. *Specification*, section Capture range and accuracy, gives where it lands
+  from 0.2 sample off. The Farrow's slope at a fraction of 0 is the slope of the segment that
+  follows, so a positive delay from a whole-sample grid point is modelled with the slope of the
+  wrong segment. The floating-point step behaves the same.
 - The tap update x' = x - z dtau is linear. In the same cases the window residual with x' at the
   refined delay is far below the one with the taps held, but it can be above the residual at the
   grid point (1.8e5 before and 8.5e6 after the floating-point step toward a true delay of +0.05

@@ -215,9 +215,18 @@ as after a single reset.
 Recovery
 ~~~~~~~~
 
+The bound of *Interface*, section Resets, follows from the later release. The core side sees it
+after two or three core edges and then discards for eight more, so the discard flag falls at most
+11 core cycles (68.75 ns, 5.5 ``sample_clk`` cycles) after the release. The fall takes two or three
+``sample_clk`` edges through its ``sync_cell`` and one more into ``in_ready``, which is therefore
+high by the tenth ``sample_clk`` edge after the release. The third edge of each synchronizer
+counts a release or fall that comes too close to the first edge to be taken.
+
 ``tests/unit/frontend/fifo_tb.sv`` (80 and 150 MHz clocks, seed 7 of the runner) measured ``in_ready`` high
 again 8 to 11 ``sample_clk`` cycles after a sample reset is released and 9 to 12 after a core reset,
-and a word was taken in the first cycle that ``in_ready`` was high after every reset.
+and a word was taken in the first cycle that ``in_ready`` was high after every reset. The bench
+counts from each reset's own release to the edge that takes the first word, so where both resets
+were asserted, the count from the earlier release includes the wait for the later one.
 
 Packet decoder
 --------------

@@ -376,8 +376,10 @@ to the true delay:
 #. Set ``GN_STEPS`` to 1 when you list 12 hypotheses, because a second step does not fit the
    frame then.
 
-*Specification*, section Delay refinement, gives how far the refined delay lands from the true
-delay for each spacing.
+*Specification*, section Hypothesis spacing, gives how far the refined delay landed from the true
+delay, measured over random channels and not bounds. A best hypothesis more than 1.5 spacings from
+the true delay is not held to the capture range's accuracy, and one in six or more such landings
+were over 0.05 sample off.
 
 Reading a result
 ----------------
@@ -454,7 +456,8 @@ Known limitations
 
 The SRAMs have no built-in self-test in use, because their BIST ports are tied inactive. The
 joint Gauss-Newton step refines the delay only from within its capture range of about 0.05 sample.
-From 0.2 sample off the grid point it lands 0.03 to 0.06 sample from the true delay, so you must
-space the hypotheses as *Hypothesis spacing* describes. The step also uses antenna B's reference
-only over its 256 pilot samples, so a delayed pilot that spills past the window's end biases the
-delay. Open items are listed in ``signoff/pending`` with their figures.
+From 0.2 sample off the grid point it misses the true delay by several hundredths of a sample
+(*Specification*, section Capture range and accuracy), so you must space the hypotheses as
+*Hypothesis spacing* describes. The step also uses antenna B's reference only over its 256 pilot
+samples, so a delayed pilot that spills past the window's end biases the delay. Open items are
+listed in ``signoff/pending`` with their figures.

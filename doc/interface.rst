@@ -47,6 +47,9 @@ Samples and configuration words share ``in_data``. A word of type 0 or 1 is a sa
 is derotated and leaves on ``ds_data`` in order, with ``ds_frame`` set for type 1. Configuration
 words never appear on ``ds_data``.
 
+Samples may arrive at up to 40 Msps on average. Bursts at the full ``sample_clk`` rate are taken,
+but while one lasts, a waiting window's estimate does not start.
+
 A type-1 sample is the coarse-lock marker. It restarts the phase of the derotator at zero and starts
 the capture of a pilot window (see `Capture and estimation`_).
 
@@ -56,8 +59,9 @@ Derotation
 The phase accumulator holds a 24-bit phase in turns. The marker sample is derotated by phase 0,
 and every later sample by the previous sample's phase plus ``FREQ`` (modulo 2^24). Each sample
 ``x`` leaves as ``x * exp(-j 2 pi phase / 2^24)``, computed by the CORDIC of the specification
-and rounded half away from zero and saturated to 16 bits. Samples before the first marker after a
-reset are derotated from phase 0 as well.
+and rounded half away from zero and saturated to 16 bits. Each part lies within 0.55 LSB of the
+exact rotation clipped to 16 bits. After a reset, the phase restarts at 0 and steps by the ``FREQ``
+taken at the last marker (0 after a core reset) until the next marker.
 
 A new ``FREQ`` takes effect at the next marker, so that a frame is never derotated with two
 frequencies.
@@ -78,6 +82,8 @@ Header    Field
 7:0       Control packets: first register address. Gram packets: grid point in 2:0.
           Hypothesis packets: number of hypotheses N in 3:0
 ========  ==========================================================================
+
+Header bits that no field of the packet's kind names are ignored.
 
 ==============  ============  =======================================================================
 Kind            Data words    Effect at the last word
@@ -176,8 +182,9 @@ The sample history holds two windows of up to 512 samples, called halves. A mark
 capture of ``CAPTURE_LEN`` derotated samples, the marker first, into a half that the estimator does
 not hold. When neither half is held or waiting, either half may be chosen. Once the window is
 complete it waits. An estimate starts when a window waits, the estimator
-is idle and no result is waiting in the packer. The estimator then holds that half until its last
-history read, in the last Gauss-Newton step.
+is idle and no result is waiting in the packer (the estimate starts within 3 core cycles of the
+last of these). The estimator then holds that half until its last history read, in the last
+Gauss-Newton step.
 
 An estimate runs every hypothesis of the table in order. A hypothesis whose grid point is not valid
 is skipped and flagged. The best hypothesis is the one with the largest cost. A tie keeps the earlier
@@ -250,8 +257,7 @@ Asserting both together resets the whole block.
   the reset.
 - A configuration packet in progress is dropped and sets ``bad_packet``. A capture in progress is
   abandoned and counts as a skipped frame.
-- The derotator's phase then restarts at 0 for the next sample, and the committed ``FREQ`` is
-  kept.
+- The derotator's phase then restarts at 0 for the next sample (see Derotation).
 - The estimate in progress continues, and its result and the derotated samples already formed leave
   as usual. Registers, tables, pilots and Gram contents are kept.
 
@@ -265,8 +271,9 @@ Asserting both together resets the whole block.
   is empty, and both antennas use pilot copy 0 with no swap requested. Load the configuration again
   before the next marker.
 
-After either reset, ``in_ready`` rises only when the block can take a word, and a word accepted in
-the first cycle that ``in_ready`` is high is handled as usual.
+After either reset, ``in_ready`` rises only when the block can take a word, at most 10
+``sample_clk`` cycles after the later release, and a word accepted in the first cycle that
+``in_ready`` is high is handled as usual.
 
 Where requests meet
 -------------------
@@ -292,6 +299,9 @@ Two pilot packets for one antenna before the     The second cancels the first on
 next estimate                                    and requests its own at its last.
 Gram packet for a grid point during an estimate  The result is flagged ``gram_written``. A hypothesis that starts
                                                  while the grid point is invalid is skipped.
+A commit, a marker or a window's end within 3    Handled in either order. A control or hypothesis packet
+core cycles of an estimate's start or of the     applies to a window's estimate only if it commits before
+release of its half                              that estimate starts.
 Control or hypothesis packet during an estimate  Takes effect at the next estimate.
 ``FREQ`` written during a frame                  Takes effect at the next marker.
 ===============================================  ===============================================================

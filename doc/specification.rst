@@ -187,9 +187,16 @@ Least-squares delay from true delay   0.0001               0.012                
 ====================================  ===================  ========================  ========================
 
 The capture range is 0.05 sample. From within it one step lands within 0.011 sample of the
-least-squares delay without noise, and within 0.02 sample at these noise levels. A start 0.2
-sample off lands 0.066 sample short, so the delay-refinement check at 0.2 sample fails and is on
-the pending list.
+least-squares delay without noise, and within 0.02 sample at these noise levels.
+
+From 0.2 sample off, one step of the fixed-point model with antenna B alone, one tap of 0.8 and
+the hypothesis and its Gram matrix at delay 0 lands at +0.136 for a true delay of +0.2 sample
+(0.064 short) and at -0.230 for -0.2 (0.030 beyond), with the pilot of
+``tests/unit/estimator/delay_refinement_check.py``. The delay-refinement check at 0.2 sample
+therefore fails and is on the pending list. The landing depends on the pilot. Over 1,000 other
+pilots of the same form, a QPSK symbol per bit at two samples per bit, it was +0.132 to +0.141 and
+-0.234 to -0.220, and over 1,000 pilots with a new QPSK symbol in every sample, +0.084 to +0.163
+and -0.234 to -0.226 (``joint_step_study.py --fixed-point``).
 
 Two effects limit the range. The cubic Farrow resampler's slope is continuous within a sample but
 jumps at whole-sample delays, by 66% of its norm for the project's pilot, and a delay of exactly n
@@ -218,6 +225,37 @@ Spacing  Antenna B alone, one tap, no     Both antennas, 8-tap channels,
 0.2      0.121 and 0.038                  0.134 and 0.057
 0.25     0.146 and 0.046                  0.159 and 0.102
 =======  ===============================  ===============================
+
+These are the largest figures over the study's channels, one draw of pilots and channels (seed 23)
+at 41 true delays, and they are not bounds. The fixed-point model was measured over 2,000 trials
+by ``joint_step_study.py --fixed-point``, each with its own random pilots, 8-tap channels on both
+antennas, noise 200 and true delay, drawn evenly from -0.175 to +0.175 sample. Eight hypotheses
+lay at -0.175 to +0.175 sample in steps of 0.05, each with the Gram matrix of its own delay, with
+``GN_STEPS`` of 1 and the reset ``GRID_STEP``. The window was delayed either through the model's
+Farrow resampler, as in the tables above, or by an exact fractional delay (windowed sinc). The
+table gives, by the distance of the best hypothesis from the true delay, the share of trials whose
+refined delay landed within 0.02 and 0.05 sample of the true delay, and the largest error seen.
+
+======================  ==========================  ======  ===========  ===========  =======
+Window delay            Best hypothesis from true   Trials  Within 0.02  Within 0.05  Largest
+                        delay, in spacings
+======================  ==========================  ======  ===========  ===========  =======
+Model's Farrow          0.5 at most                 1,278   97.3%        99.9%        0.055
+Model's Farrow          0.5 to 1.5                  623     89.9%        99.8%        0.064
+Model's Farrow          Over 1.5                    99      57.6%        83.8%        0.151
+Exact (windowed sinc)   0.5 at most                 816     49.8%        87.0%        0.126
+Exact (windowed sinc)   0.5 to 1.5                  999     27.3%        77.1%        0.219
+Exact (windowed sinc)   Over 1.5                    185     23.2%        54.1%        0.164
+======================  ==========================  ======  ===========  ===========  =======
+
+This is a measurement over 2,000 trials, not a bound. A best hypothesis more than 1.5 spacings
+from the true delay came in 5% of the trials with the Farrow delay and 9% with the exact delay, up
+to 0.235 sample away. Such a start is not held to the capture range's accuracy. With the Farrow
+delay, every such step landed closer to the true delay than it started, just over half of them
+within 0.02 sample and one in six more than 0.05 off. With the exact delay, 5 of the 185 landed
+farther off than they started. The exact delay widens every landing, also from the nearest
+hypothesis, because the estimator fits the cubic Farrow resampler, which is not flat near the
+Nyquist frequency (*Estimator*, section Limitations).
 
 The best hypothesis is the one with the largest cost, which is not always the nearest. With both
 antennas, the 16-bit rounding of G changes the cost by more than it differs between neighbouring

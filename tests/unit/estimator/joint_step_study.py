@@ -1,6 +1,7 @@
 """Joint delay step in floating point."""
 
 import argparse
+import multiprocessing
 import random
 import sys
 from pathlib import Path
@@ -314,10 +315,127 @@ def gram_mismatch(name, case, true_delay, offsets, mismatches):
                   f"        {result['residual_before']:.4g}", flush=True)
 
 
+# Fixed-point model
+
+ADVISED_DELAYS = tuple(round(0.05 * index - 0.175, 3) for index in range(8))
+
+
+def fixed_point_estimate(window, pilot_a, pilot_b, delays):
+    """The model's estimate, one grid point per delay with the Gram matrix of that delay, one step."""
+    units = [to_units(delay) for delay in delays]
+    grams = {point: signals.gram_matrix(pilot_a, pilot_b, unit) for point, unit in enumerate(units)}
+    hypotheses = [(point, unit & 0xFFFF) for point, unit in enumerate(units)]
+    regs = signals.default_regs(GN_STEPS=1)
+    result = estimator.estimate(window, {"A": pilot_a, "B": pilot_b}, grams, (1 << len(units)) - 1,
+                                hypotheses, regs)
+    return delays[result["best_hyp"]], estimator.signed(result["delay"], estimator.DELAY_BITS) / UNIT
+
+
+def spacing_trial(arguments):
+    """Random pilots, channels, noise 200 and true delay; start and landing errors of the estimate."""
+    seed, exact_delay = arguments
+    rng = random.Random(seed)
+    pilot_a = signals.qpsk_pilot(rng)
+    pilot_b = signals.qpsk_pilot(rng)
+    taps_a = signals.random_channel(rng)
+    taps_b = signals.random_channel(rng)
+    true_delay = to_units(rng.uniform(ADVISED_DELAYS[0], ADVISED_DELAYS[-1])) / UNIT
+    if exact_delay:
+        window = signals.received_window(rng, pilot_a, pilot_b, taps_a, taps_b, true_delay, 16, 200)
+    else:
+        window = channel_window(rng, pilot_a, pilot_b, true_delay, taps_a + taps_b, 200)
+    start, refined = fixed_point_estimate(window, pilot_a, pilot_b, ADVISED_DELAYS)
+    return start - true_delay, refined - true_delay
+
+
+def spacing_landing(trials, workers, exact_delay):
+    """Landing error by the best hypothesis's distance from the true delay, at a spacing of 0.05."""
+    spacing = 0.05
+    delay_kind = "exact fractional delay (windowed sinc)" if exact_delay else "delay through the model's Farrow"
+    print(f"fixed-point model, eight hypotheses at {ADVISED_DELAYS[0]:+.3f} to {ADVISED_DELAYS[-1]:+.3f}, "
+          f"both antennas, 8-tap channels, noise 200, {delay_kind}, {trials} trials", flush=True)
+    results = []
+    with multiprocessing.Pool(workers) as pool:
+        for result in pool.imap(spacing_trial, [(seed, exact_delay) for seed in range(trials)], chunksize=8):
+            results.append(result)
+            if len(results) % 500 == 0:
+                print(f"  {len(results)} trials", flush=True)
+
+    # Group by start distance in spacings
+    groups = (("within half a spacing", lambda distance: distance <= 0.5),
+              ("half to 1.5 spacings", lambda distance: 0.5 < distance <= 1.5),
+              ("over 1.5 spacings", lambda distance: distance > 1.5),
+              ("all", lambda distance: True))
+    print("  best hypothesis from true delay   trials   landing within 0.01  0.02    0.05    "
+          "95th percentile  largest   farther than the start")
+    for name, member in groups:
+        chosen = [(abs(start), abs(land)) for start, land in results if member(abs(start) / spacing)]
+        landings = numpy.array([land for _, land in chosen])
+        farther = sum(land > start for start, land in chosen)
+        if len(landings) == 0:
+            print(f"  {name:32s}  {0:6d}")
+            continue
+        shares = [numpy.mean(landings <= limit) for limit in (0.01, 0.02, 0.05)]
+        print(f"  {name:32s}  {len(landings):6d}   {shares[0]:6.1%}  {shares[1]:6.1%}  {shares[2]:6.1%}  "
+              f"{numpy.percentile(landings, 95):.4f}           {landings.max():.4f}    {farther}", flush=True)
+    largest_start = max(abs(start) for start, _ in results)
+    print(f"  largest distance of the best hypothesis {largest_start:.4f}", flush=True)
+
+
+def symbol_per_sample_pilot(rng, amplitude=signals.AMPLITUDE):
+    """Random QPSK symbol in every sample, a pilot with more energy near the Nyquist frequency."""
+    return [(rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
+            for _ in range(estimator.PILOT_LENGTH)]
+
+
+def pilot_trial(arguments):
+    """Antenna B alone, one tap of 0.8, hypothesis and Gram at 0, one step; the refined delay."""
+    seed, true_delay, per_sample = arguments
+    rng = random.Random(seed)
+    make = symbol_per_sample_pilot if per_sample else signals.qpsk_pilot
+    pilot_a = make(rng)
+    pilot_b = make(rng)
+    window = single_tap_window(pilot_b, true_delay)
+    _, refined = fixed_point_estimate(window, pilot_a, pilot_b, (0.0,))
+    return refined
+
+
+def pilot_landing(pilots, workers, check_seed=11):
+    """Refined delay from 0.2 sample off the grid point, for the check's pilot and for other pilots."""
+    print("fixed-point model, antenna B alone, one tap of 0.8, grid point 0, one step", flush=True)
+    seeds = [seed for seed in range(1, pilots + 2) if seed != check_seed][:pilots]
+    for true_delay in (0.2, -0.2):
+        check = pilot_trial((check_seed, true_delay, False))
+        print(f"  true {true_delay:+.3f}: check's pilot (seed {check_seed}) {check:+.5f}, "
+              f"error {check - true_delay:+.5f}", flush=True)
+        for per_sample in (False, True):
+            with multiprocessing.Pool(workers) as pool:
+                refined = numpy.array(pool.map(pilot_trial, [(seed, true_delay, per_sample) for seed in seeds],
+                                               chunksize=16))
+            errors = refined - true_delay
+            form = "a QPSK symbol every sample" if per_sample else "a QPSK symbol per bit, two samples per bit"
+            print(f"    {pilots} pilots of {form}: {refined.min():+.4f} to {refined.max():+.4f}, "
+                  f"median {numpy.median(refined):+.4f}, errors {errors.min():+.4f} to {errors.max():+.4f}",
+                  flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="fewer offsets and delays")
+    parser.add_argument("--fixed-point", action="store_true",
+                        help="only the fixed-point landing at the advised spacing and from 0.2 sample")
+    parser.add_argument("--trials", type=int, default=2000, help="random trials at the advised spacing")
+    parser.add_argument("--pilots", type=int, default=1000, help="pilots other than the check's")
+    parser.add_argument("--workers", type=int, default=4)
     arguments = parser.parse_args()
+
+    # Fixed-point landing
+    if arguments.fixed_point:
+        spacing_landing(arguments.trials, arguments.workers, exact_delay=False)
+        spacing_landing(arguments.trials, arguments.workers, exact_delay=True)
+        pilot_landing(arguments.pilots, arguments.workers)
+        print("joint step study done")
+        return
 
     step = 0.05 if arguments.quick else 0.025
     offsets = numpy.round(numpy.arange(-0.3, 0.3 + 1e-9, step), 4)

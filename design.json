@@ -86,7 +86,10 @@
       "+test=ds_backpressure",
       "+test=freq_change",
       "+test=refinement",
-      "+test=long_packet"
+      "+test=long_packet",
+      "+test=capture_length_one",
+      "+test=config_behind_marker",
+      "+test=marker_through_reset"
     ]
   },
   "spec": "doc/specification.rst",

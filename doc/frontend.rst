@@ -264,13 +264,20 @@ Capture and history ownership
 -----------------------------
 
 Capture taps the derotated stream as it enters ``ds_out``. A marker starts a window of
-``CAPTURE_LEN`` samples. ``CAPTURE_LEN`` and ``PILOT_START`` are taken at the marker and kept with
-the window. The half is chosen in this order: the half already being captured (a marker during a
+``CAPTURE_LEN`` samples, and a ``CAPTURE_LEN`` of 1 completes the window at the marker.
+``CAPTURE_LEN`` and ``PILOT_START`` are taken when the decoder takes the marker, travel with it to
+capture, 12 core cycles on when the stream moves, and are kept with the window, so a packet
+that commits behind the marker applies from the next marker. One marker travels at a time, so the
+decoder takes the next marker only once the one ahead has reached capture. The stream therefore
+waits only where two markers come less than 13 core cycles apart. The half is chosen in this order: the half already being captured (a marker during a
 capture restarts it, and the unfinished window counts as skipped); the half the estimator does not
 hold; the half away from a waiting window; the half not used last. When the window is complete it
 waits. A waiting window is replaced by a newer complete one (counted as skipped), or overwritten at
 a marker when the estimator holds the other half (counted as skipped). A capture abandoned by a
-sample reset also counts as skipped. ``win_waiting`` is raised only when no write is left in the
+sample reset also counts as skipped. So does a marker that the decoder took before a sample reset:
+the decoder marks the marker on its way as stale when the flush starts, and a marker that reaches
+capture stale or during the flush starts no window and leaves the waiting window alone. Such a
+marker and an abandoned capture can count two frames in one cycle. ``win_waiting`` is raised only when no write is left in the
 history's holding registers. ``win_take`` moves ownership of ``win_half`` to the estimator and
 restarts the skipped count, and ``win_release`` frees it.
 

@@ -256,7 +256,8 @@ Asserting both together resets the whole block.
   leaves on ``ds_data`` as usual, also when a stalled ``ds_`` stream holds it in the block through
   the reset.
 - A configuration packet in progress is dropped and sets ``bad_packet``. A capture in progress is
-  abandoned and counts as a skipped frame.
+  abandoned and counts as a skipped frame. A marker that the core took before it saw the reset
+  starts no window after it and counts as a skipped frame.
 - The derotator's phase then restarts at 0 for the next sample (see Derotation).
 - The estimate in progress continues, and its result and the derotated samples already formed leave
   as usual. Registers, tables, pilots and Gram contents are kept.

@@ -8,8 +8,9 @@ module capture (
   input  logic        in_frame,
   input  logic [31:0] in_sample,
   output logic        ready,
-  input  logic [9:0]  capture_len,
-  input  logic [8:0]  pilot_start,
+  input  logic [9:0]  marker_capture_len,
+  input  logic [8:0]  marker_pilot_start,
+  input  logic        marker_stale,
   output logic        wr_valid,
   output logic [9:0]  wr_index,
   output logic [31:0] wr_data,
@@ -33,9 +34,12 @@ module capture (
   logic [8:0] capture_pilot_start;
   logic       last_half;
   logic       marker_half;
+  logic       marker_fresh;
+  logic       marker_lost;
   logic       store;
   logic       complete;
   logic       skip;
+  logic [1:0] skip_count;
   logic       marker_load;
   logic       marker_clk;
   logic       capture_count_clk;
@@ -58,15 +62,22 @@ module capture (
     end
   end
 
-  assign store = in_valid & (in_frame | capturing);
-  assign complete = store & ~in_frame & (capture_count + 10'd1 == capture_length)
-                  | in_valid & in_frame & (capture_length == 10'd1);
+  // Markers the core took before a sample reset reach capture during the flush or marked stale;
+  // they start no window and count as skipped frames
+  assign marker_fresh = in_valid & in_frame & ~flush & ~marker_stale;
+  assign marker_lost = in_valid & in_frame & (flush | marker_stale);
 
-  // Skipped frames: an unfinished capture, a replaced waiting window, or a capture lost to a reset
-  assign skip = (in_valid & in_frame & capturing)
-              | (in_valid & in_frame & waiting & held & (win_half == ~held_half))
-              | (complete & waiting & ~win_take & ~(in_valid & in_frame & held & (win_half == ~held_half)))
+  assign store = marker_fresh | (in_valid & ~in_frame & capturing);
+  assign complete = store & ~in_frame & (capture_count + 10'd1 == capture_length)
+                  | marker_fresh & (marker_capture_len == 10'd1);
+
+  // Skipped frames: an unfinished capture, a replaced waiting window, or a capture lost to a
+  // reset, and apart from those a marker lost to a reset
+  assign skip = (marker_fresh & capturing)
+              | (marker_fresh & waiting & held & (win_half == ~held_half))
+              | (complete & ~flush & waiting & ~win_take & ~(marker_fresh & held & (win_half == ~held_half)))
               | (flush & capturing);
+  assign skip_count = {1'b0, skip} + {1'b0, marker_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,9 +100,9 @@ module capture (
 
       // Skipped count restarts at each take
       if (win_take) begin
-        win_skipped <= {7'd0, skip};
-      end else if (skip && win_skipped != 8'hff) begin
-        win_skipped <= win_skipped + 8'd1;
+        win_skipped <= {6'd0, skip_count};
+      end else if (skip_count != 2'd0) begin
+        win_skipped <= (win_skipped > 8'hff - {6'd0, skip_count}) ? 8'hff : win_skipped + {6'd0, skip_count};
       end
 
       // Capture progress
@@ -105,10 +116,10 @@ module capture (
       if (complete && !flush) begin
         waiting <= 1'b1;
         win_half <= in_frame ? marker_half : capture_half;
-        win_pilot_start <= in_frame ? pilot_start : capture_pilot_start;
+        win_pilot_start <= in_frame ? marker_pilot_start : capture_pilot_start;
       end else if (win_take) begin
         waiting <= 1'b0;
-      end else if (in_valid && in_frame && held && win_half == ~held_half) begin
+      end else if (marker_fresh && held && win_half == ~held_half) begin
         waiting <= 1'b0;
       end
 
@@ -124,7 +135,7 @@ module capture (
   // Start a capture at a marker
   // Gates of reset registers stay open in reset, so that a simulation starting in reset loads
   // the reset values without a falling edge of rst_n.
-  assign marker_load = !flush && in_valid && in_frame;
+  assign marker_load = marker_fresh;
 
   clock_gate u_marker_gate (
     .clk        (clk),
@@ -141,8 +152,8 @@ module capture (
       last_half <= 1'b1;
     end else begin
       capture_half <= marker_half;
-      capture_length <= capture_len;
-      capture_pilot_start <= pilot_start;
+      capture_length <= marker_capture_len;
+      capture_pilot_start <= marker_pilot_start;
       last_half <= marker_half;
     end
   end

@@ -62,8 +62,10 @@ module frontend (
   logic        sample_frame;
   logic [31:0] sample_data;
   logic        phase_restart;
-  logic [9:0]  capture_len;
-  logic [8:0]  pilot_start;
+  logic [9:0]  marker_capture_len;
+  logic [8:0]  marker_pilot_start;
+  logic        marker_stale;
+  logic        marker_arrived;
   logic        phase_valid;
   logic        phase_frame;
   logic [31:0] phase_sample;
@@ -101,8 +103,9 @@ module frontend (
     .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush), .enable(enable),
     .in_valid(fifo_valid), .in_word(fifo_word), .in_ready(fifo_ready),
     .sample_valid(sample_valid), .sample_frame(sample_frame), .sample_data(sample_data),
-    .phase_restart(phase_restart),
-    .capture_len(capture_len), .pilot_start(pilot_start),
+    .phase_restart(phase_restart), .marker_arrived(marker_arrived),
+    .marker_capture_len(marker_capture_len), .marker_pilot_start(marker_pilot_start),
+    .marker_stale(marker_stale),
     .pilot_wr_req(pilot_wr_req), .pilot_wr_antenna(pilot_wr_antenna), .pilot_wr_addr(pilot_wr_addr),
     .pilot_wr_data(pilot_wr_data), .pilot_wr_gnt(pilot_wr_gnt),
     .gram_wr_req(gram_wr_req), .gram_wr_bank(gram_wr_bank), .gram_wr_addr(gram_wr_addr),
@@ -129,6 +132,7 @@ module frontend (
   );
 
   assign derotated_move = derotated_valid & enable;
+  assign marker_arrived = derotated_move & derotated_frame;
 
   // Output port
   ds_out u_ds_out (
@@ -142,7 +146,8 @@ module frontend (
   capture u_capture (
     .clk(core_clk), .rst_n(core_rst_sync_n), .scan_en(scan_en), .flush(flush),
     .in_valid(derotated_move), .in_frame(derotated_frame), .in_sample(derotated_sample),
-    .ready(capture_ready), .capture_len(capture_len), .pilot_start(pilot_start),
+    .ready(capture_ready), .marker_capture_len(marker_capture_len),
+    .marker_pilot_start(marker_pilot_start), .marker_stale(marker_stale),
     .wr_valid(history_wr_valid), .wr_index(history_wr_index), .wr_data(history_wr_data),
     .wr_ready(history_wr_ready), .wr_pending(history_wr_pending),
     .win_waiting(win_waiting), .win_half(win_half), .win_pilot_start(win_pilot_start),

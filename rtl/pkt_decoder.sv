@@ -12,8 +12,10 @@ module pkt_decoder (
   output logic        sample_frame,
   output logic [31:0] sample_data,
   output logic        phase_restart,
-  output logic [9:0]  capture_len,
-  output logic [8:0]  pilot_start,
+  input  logic        marker_arrived,
+  output logic [9:0]  marker_capture_len,
+  output logic [8:0]  marker_pilot_start,
+  output logic        marker_stale,
   output logic        pilot_wr_req,
   output logic        pilot_wr_antenna,
   output logic [7:0]  pilot_wr_addr,
@@ -51,6 +53,8 @@ module pkt_decoder (
   logic [31:0] data;
   logic        take;
   logic        take_sample;
+  logic        take_marker;
+  logic        marker_wait;
   logic        take_config;
   logic        take_header;
   logic        take_data;
@@ -68,6 +72,7 @@ module pkt_decoder (
   logic        length_ok;
   logic        discard_config;
   logic        restart_pending;
+  logic        marker_in_flight;
   logic [31:0] even_word;
 
   // Memory write and commit
@@ -89,6 +94,7 @@ module pkt_decoder (
   logic        header_clk;
   logic        data_count_clk;
   logic        sample_data_clk;
+  logic        marker_clk;
   logic        hyp_count_clk;
   logic        data_count_load;
 
@@ -104,9 +110,11 @@ module pkt_decoder (
   // Word decode
   assign word_type = in_word[33:32];
   assign data = in_word[31:0];
-  assign in_ready = enable & ~write_pending & ~commit_pending & ~restart_pending;
+  assign marker_wait = marker_in_flight & (word_type == 2'b01);
+  assign in_ready = enable & ~write_pending & ~commit_pending & ~restart_pending & ~marker_wait;
   assign take = in_valid & in_ready;
   assign take_sample = take & ~word_type[1];
+  assign take_marker = take_sample & word_type[0];
   assign take_config = take & word_type[1] & ~discard_config;
   assign take_header = take_config & ~in_packet;
   assign take_data = take_config & in_packet;
@@ -288,6 +296,39 @@ module pkt_decoder (
     sample_data <= data;
   end
 
+  // Marker values
+  // CAPTURE_LEN and PILOT_START are taken when the decoder takes a marker and travel with it to
+  // capture, so that a control packet right behind the marker applies only from the next one.
+  // One marker is on its way at a time, so the next marker waits in the FIFO until the one
+  // ahead reaches capture.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_in_flight <= 1'b0;
+      marker_stale <= 1'b0;
+    end else begin
+      marker_in_flight <= take_marker | (marker_in_flight & ~marker_arrived);
+
+      // A marker taken before a sample reset starts no window after it
+      if (take_marker) begin
+        marker_stale <= 1'b0;
+      end else if (flush && marker_in_flight) begin
+        marker_stale <= 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (take_marker),
+    .test_enable(scan_en),
+    .gated_clk  (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    marker_capture_len <= committed[1][9:0];
+    marker_pilot_start <= committed[2][8:0];
+  end
+
   // Flags, valid bits and pilot copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,9 +436,6 @@ module pkt_decoder (
     if (shadow[4][4:0] == 5'd0 || shadow[4][4:0] > 5'd16) legal[4] = 32'd16;
     if (shadow[6][1:0] == 2'd3) legal[6] = 32'd2;
   end
-
-  assign capture_len = committed[1][9:0];
-  assign pilot_start = committed[2][8:0];
 
   // Hypothesis table
   for (genvar index = 0; index < 12; index++) begin : hypothesis

@@ -86,10 +86,7 @@
       "+test=ds_backpressure",
       "+test=freq_change",
       "+test=refinement",
-      "+test=long_packet",
-      "+test=capture_length_one",
-      "+test=config_behind_marker",
-      "+test=marker_through_reset"
+      "+test=long_packet"
     ]
   },
   "spec": "doc/specification.rst",

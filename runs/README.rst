@@ -99,6 +99,10 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      zero slack
 49   Run 48 with a clock gate    eco     0.074       0.000       0.035      none      0       2.882  not reported        337,765, 11.7%  0.074         ``rtl_check.rst``
      for the product copy        failed
+50   Capture repairs,            eco     0.135       0.000       0.057      none      0       2.901  60.1 / 60.8 / 58.4  296,417, 10.2%  0.135         ``capture_repair.rst``
+     ``4117d2eb58d8``            failed
+51   Run 50 with a repeater for  GDS     0.115       0.000       0.057      none      0       2.901  60.1 / 60.8 / 58.4  296,417, 10.2%  0.115         ``capture_repair.rst``
+     a lone slow clock pin
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -138,3 +142,9 @@ figure on its scaled extraction. Run 48 is the flow of commit ``11709d1`` onward
 stage ended at -0.093 ns. Run 49 rebuilt run 48's flow from an RTL that gave the product copy of
 bank units 0 and 1 a clock gate of its own. It is not part of any release, and its second change
 round stopped short of its own setup and hold goals.
+
+Runs 50 and 51 place the RTL with the capture repairs, netlist ``4117d2eb58d8``, in release 2.0's
+frozen outline and give the figures of the second change round. Run 50's second round failed on
+one SRAM clock pin over the clock slew limit. Run 51 is run 50's flow with the change stage's
+repeater for such a pin, and its final DEF ``5f7578a10ae6`` is the layout that the sign-off judged.
+Both route stages ended at -0.318 ns on the scaled extraction.

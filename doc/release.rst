@@ -36,7 +36,8 @@ West ports                                5.0 ns on ``sample_clk``     5.0 ns on
 Power on the workload, typical corner     120.94 mW at 160 MHz         111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
-                                          sample-reset fix below
+                                          sample-reset fix and the
+                                          capture repairs below
 ========================================  ===========================  ===========================
 
 Release 2.0 is not a drop-in replacement for release 1.4, because the outline changed. The chip
@@ -44,11 +45,21 @@ floorplan, the pin positions, the strap crossings and the block's timing views m
 again (*Integration notes*).
 
 Every result packet is bit for bit that of release 1.4, and the derotated stream too, except in
-one case of the sample reset. When a stalled ``ds_`` stream held a sample in the decoder's output
+the capture cases below and in one case of the sample reset. When a stalled ``ds_`` stream held a sample in the decoder's output
 register through a sample reset, release 1.4 derotated that sample from the restarted phase 0.
 Release 2.0 derotates it with its own phase and restarts the phase after it (*Interface*, section
 Resets). The testbench's ``sample_reset`` run reaches this case at 6.25 ns, where it failed before
 the fix.
+
+Three faults of the pilot-window capture are mended in release 2.0 (*Interface*, sections Control
+registers, Capture and estimation, and Resets). A ``CAPTURE_LEN`` of 1 now completes a window at its
+marker, where release 1.4 never completed it and ended the next marker's window at once. A control
+packet that commits right behind a marker now applies from the next marker, where release 1.4 gave
+it to that marker's window when it committed before the marker reached capture. A marker that the core took
+before a sample reset now starts no window and counts as a skipped frame, where release 1.4 either
+dropped it uncounted or started a capture after the reset. To carry a marker's values to capture,
+the decoder takes a marker only once the one ahead has reached capture, so the stream waits where
+two markers come less than 13 core cycles apart.
 
 The RTL changes for 160 MHz keep every cycle count of release 1.4 except one. The Farrow
 resampler has six stages instead of four, which adds 9 cycles to the joint Gauss-Newton step. The

@@ -29,11 +29,12 @@ from its own netlist. A chip floorplan made for release 1.4 must be changed as f
   6.25 - 3.0 - 0.2 = 3.05 ns inside the block from the mean clock arrival, against 3.47 ns at
   150 MHz, and the west ports keep their 5.0 ns input and output budgets on ``sample_clk``. Take
   the new timing views, not release 1.4's.
-- Power. The block draws 120.94 mW on the workload at the typical corner and 160 MHz, against
+- Power. The block draws 118.69 mW on the workload at the typical corner and 160 MHz, against
   111.756 mW at 150 MHz for release 1.4, within the grade's limit of 125 mW.
 
-The function is release 1.4's, with one fix: a sample that a stalled ``ds_`` stream holds in the
-block through a sample reset keeps its own phase (*Interface*, section Resets).
+The function is release 1.4's, with one fix of the sample reset, by which a sample that a stalled
+``ds_`` stream holds in the block through a sample reset keeps its own phase, and three repairs of
+the capture (*Release notes*).
 
 Use at 150 MHz
 ~~~~~~~~~~~~~~
@@ -106,16 +107,16 @@ the constraints of any other layout name an unnamed run. Checksums of this layou
 ====================  ====================================================================
 File                  SHA-256
 ====================  ====================================================================
-``fsync.gds``         ``51b6163663908050c282627d72179f9eb80eac86ec920536d94831289455f19d``
-``fsync.lef``         ``837b75f7b38c3a20a6d23a94fd0edecefaf1c52d5b7cadb53decb3759854e625``
-``fsync_slow.lib``    ``aeb9654c5ce067d211558ca166d8edbdad621bd4501f6bac54bfae9ed0bb74fe``
-``fsync_fast.lib``    ``a9c26c7e64e0955038826ade9a7313efaaa2053d9943ce0a3c8ae1cbe4fc1649``
-``fsync.v``           ``3dbe45110c384086ab3dadf25161a6ae08176b9bc8b399d157b7f283c2714396``
-``fsync_slow.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
-``fsync_fast.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
-``sdc/func.sdc``      ``c39ce42db40f1b481daa17d8c8ea867b27b6bf6397b0eba9959e8dd43b8fff85``
-``sdc/shift.sdc``     ``2046f6f225ab2c4e5180fcd614eca0aba22d0f058e370ab6c7e3ac670a9f0039``
-``fsync_spares.csv``  ``708caa851046feaac8a89048b3cc8c7d12953346373a2bbc9e73649cd37a057a``
+``fsync.gds``         ``5b3988180d88ba6940708eff4e872b9a71d978e63d05317cef9ca31850e8fe6b``
+``fsync.lef``         ``abb122940bf4683c788299430e6a1d2010cd7704d8a2ebd8bc13e2d57ba83a59``
+``fsync_slow.lib``    ``a814f760c6daff625520529ccd90c3e4eac8ccb42d712233908a2ab5dbdf550a``
+``fsync_fast.lib``    ``3b7b8556343c2848b1a3f41de4084d383e9c7e32c9fe51cc0056ea2612cdda02``
+``fsync.v``           ``22a0aef75dca0da9e2cec8b6f6ae67e3a9c7b1896234211e72f8de6b1855e6e9``
+``fsync_slow.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
+``fsync_fast.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
+``sdc/func.sdc``      ``3b25c8f7a5edefe048b55f3dde5d336fedac8aed066f3b4b0cb16391d752ce3a``
+``sdc/shift.sdc``     ``b92081745746f0fb0cb0220167e271468b8f3d0543b3737d6d05ed341dd2088e``
+``fsync_spares.csv``  ``eb35f24130b7c41a6a161b8ba9320584e12d159d1fb554d9887ed807b97a0cc3``
 ====================  ====================================================================
 
 Placement and pins
@@ -135,10 +136,10 @@ Port              Bits  Side   Layer   Position (µm)      Clock       Budget
 ``ds_frame``      1     east   Metal3  292.74             core_clk    3.0 ns
 ``ds_valid``      1     east   Metal3  297.78             core_clk    3.0 ns
 ``ds_ready``      1     east   Metal3  303.24             core_clk    3.0 ns
-``est_data``      64    east   Metal3  907.20 to 1224.72  core_clk    3.0 ns
-``est_last``      1     east   Metal3  1229.76            core_clk    3.0 ns
-``est_valid``     1     east   Metal3  1234.80            core_clk    3.0 ns
-``est_ready``     1     east   Metal3  1239.84            core_clk    3.0 ns
+``est_data``      64    east   Metal3  908.88 to 1226.40  core_clk    3.0 ns
+``est_last``      1     east   Metal3  1231.44            core_clk    3.0 ns
+``est_valid``     1     east   Metal3  1236.90            core_clk    3.0 ns
+``est_ready``     1     east   Metal3  1241.52            core_clk    3.0 ns
 ``core_clk``      1     south  Metal2  49.92                          clock
 ``core_rst_n``    1     south  Metal2  55.20                          asynchronous
 ``scan_en``       1     south  Metal2  99.84              core_clk    20% of the period
@@ -172,30 +173,30 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
-Input             Clock       Setup slow  model   Hold slow  model   Setup fast  model   Hold fast  model
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
-``ds_ready``      core_clk    -0.221      -0.226  1.705      1.705   -0.261      -0.267  0.901      0.902
-``est_ready``     core_clk    0.225       0.225   1.572      1.572   -0.046      -0.046  0.803      0.803
-``scan_in[0:6]``  core_clk    0.350       0.350   1.625      1.625   -0.007      -0.007  0.808      0.808
-``in_data``       sample_clk  1.108       1.108   0.515      0.515   0.416       0.416   0.252      0.252
-``in_type``       sample_clk  0.396       0.394   0.546      0.546   0.133       0.131   0.266      0.266
-``in_valid``      sample_clk  1.532       1.532   -0.058     -0.058  0.633       0.633   0.004      0.004
-``scan_in[7]``    sample_clk  -0.244      -0.246  0.545      0.545   -0.123      -0.125  0.258      0.258
-================  ==========  ==========  ======  =========  ======  ==========  ======  =========  =====
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+``ds_ready``      core_clk    0.141       0.135  1.324      1.324   -0.037      -0.043  0.666      0.666
+``est_ready``     core_clk    0.407       0.407  1.258      1.258   0.037       0.037   0.681      0.681
+``scan_in[0:6]``  core_clk    1.094       1.094  1.278      1.278   0.335       0.335   0.703      0.703
+``in_data``       sample_clk  0.852       0.852  0.130      0.130   0.333       0.332   0.078      0.078
+``in_type``       sample_clk  0.577       0.576  0.084      0.084   0.217       0.216   0.063      0.062
+``in_valid``      sample_clk  1.452       1.452  -0.213     -0.213  0.576       0.576   -0.070     -0.070
+``scan_in[7]``    sample_clk  0.137       0.137  0.113      0.113   0.045       0.045   0.065      0.065
+================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.629        3.630  3.192          3.191  1.686        1.687  1.503          1.502
-``ds_frame``       core_clk    3.477        3.478  3.364          3.363  1.639        1.640  1.575          1.575
-``ds_valid``       core_clk    3.601        3.602  3.468          3.468  1.686        1.686  1.617          1.617
-``est_data``       core_clk    3.894        3.895  3.202          3.199  1.742        1.743  1.454          1.454
-``est_last``       core_clk    3.270        3.271  3.144          3.144  1.532        1.533  1.464          1.464
-``est_valid``      core_clk    3.434        3.435  3.312          3.312  1.572        1.572  1.505          1.505
-``scan_out[0:6]``  core_clk    3.325        3.326  2.937          2.937  1.524        1.524  1.355          1.354
-``in_ready``       sample_clk  2.480        2.481  2.033          2.033  1.072        1.072  0.884          0.884
-``scan_out[7]``    sample_clk  1.887        1.889  1.832          1.832  0.835        0.835  0.804          0.804
+``ds_data``        core_clk    3.516        3.517  3.069          3.069  1.607        1.607  1.389          1.389
+``ds_frame``       core_clk    3.317        3.318  3.171          3.171  1.512        1.513  1.430          1.430
+``ds_valid``       core_clk    3.272        3.272  3.128          3.128  1.494        1.495  1.415          1.415
+``est_data``       core_clk    3.432        3.433  2.964          2.962  1.589        1.590  1.375          1.374
+``est_last``       core_clk    3.172        3.172  3.083          3.082  1.465        1.466  1.406          1.405
+``est_valid``      core_clk    3.069        3.070  2.940          2.940  1.426        1.426  1.353          1.353
+``scan_out[0:6]``  core_clk    3.489        3.490  3.150          3.150  1.629        1.630  1.462          1.462
+``in_ready``       sample_clk  1.487        1.488  1.298          1.298  0.650        0.650  0.568          0.568
+``scan_out[7]``    sample_clk  1.568        1.570  1.480          1.480  0.683        0.683  0.641          0.641
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
@@ -261,7 +262,7 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     2,744 or 2,745
+0 to 6     core_clk     2,747 or 2,748
 7          sample_clk   575
 =========  ===========  ====================
 
@@ -420,29 +421,27 @@ Figures
 Figure                             Value                                           Source
 =================================  ==============================================  ================
 Outline                            2,635.20 x 2,116.80 µm, 5.578 mm²               hand-off LEF
-Setup slack, ``func``, slow        0.167 ns, an SRAM read from ``u_pilot_b`` into  sign-off
-                                   its read register (estimate)
-Hold slack, fast                   0.079 ns, into a data input of ``u_gram3``      sign-off
-                                   (estimate)
-Setup, hold in the model sessions  0.168 ns slow, 0.071 ns fast                    hand-off
-``core_clk`` mean arrival          2.341 ns slow, 1.110 ns fast                    hand-off
-``sample_clk`` mean arrival        1.045 ns slow, 0.466 ns fast                    hand-off
-``core_clk`` insertion, slow       2.534 ns latest, at a register-file entry,      clock-tree check
-                                   2.089 ns earliest, at the clock pin of
-                                   ``u_gram1``
-``core_clk`` insertion, fast       1.254 ns latest, 0.977 ns earliest, at the      clock-tree check
-                                   clock pin of ``u_gram2``
-``core_clk`` skew                  0.445 ns slow, 0.277 ns fast                    clock-tree check
-SRAM clock offsets                 0.159 to 0.252 ns ahead of the read registers   change stage
-Static IR drop, VDD and VSS        2.06 mV (0.17%) and 1.70 mV (0.14%), limit 36   sign-off
+Setup slack, ``func``, slow        0.215 ns (estimate)                             sign-off
+Hold slack, fast                   0.078 ns (estimate)                             sign-off
+Setup, hold in the model sessions  0.202 ns slow, 0.051 ns fast                    hand-off
+``core_clk`` mean arrival          2.223 ns slow, 1.053 ns fast                    hand-off
+``sample_clk`` mean arrival        0.662 ns slow, 0.289 ns fast                    hand-off
+``core_clk`` insertion, slow       2.397 ns latest, at an update-unit register,    clock-tree check
+                                   1.972 ns earliest, at the clock pin of
+                                   ``u_pilot_a``
+``core_clk`` insertion, fast       1.207 ns latest, 0.919 ns earliest, at the      clock-tree check
+                                   clock pin of ``u_gram1``
+``core_clk`` skew                  0.425 ns slow, 0.288 ns fast                    clock-tree check
+SRAM clock offsets                 0.134 to 0.256 ns ahead of the read registers   change stage
+Static IR drop, VDD and VSS        1.01 mV (0.08%) and 1.34 mV (0.11%), limit 36   sign-off
                                    mV (estimate)
-Power on the workload              120.94 mW at the typical corner, ``func``, 160  sign-off
+Power on the workload              118.69 mW at the typical corner, ``func``, 160  sign-off
                                    MHz (estimate)
-Scan chain lengths                 2,744 or 2,745 flops in chains 0 to 6, 575 in   scan check
+Scan chain lengths                 2,747 or 2,748 flops in chains 0 to 6, 575 in   scan check
                                    chain 7
 =================================  ==============================================  ================
 
-The sign-off is the whole ``signoff`` run of release 2.0's final layout, DEF ``e6c2630d62ae``. The
+The sign-off is the whole ``signoff`` run of release 2.0's final layout, DEF ``5f7578a10ae6``. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction,
 and the mean arrivals are those from which the port budgets count. The SRAM clock offsets are
 those of the change stage's second round, on its scaled extraction. The clock-tree check is ``make check-clock-tree`` and

@@ -13,9 +13,10 @@ grade at 160 MHz, gives the budgets, the frame charge of each added stage and th
 *Release 2.0 trial at 6.25 ns* in ``runs/`` the failing paths and their fixes. Build and sign it
 off with ``make signoff`` at the release commit that the README's table of releases gives.
 
-``make signoff`` in a fresh clone of commit ``47884e6`` ended with ``SIGNOFF OPEN`` and 27 checks
-passed. The one open item is the ``rtl`` check, listed as a ``tool:`` row in ``signoff/pending``
-(see the README), so release 2.0 is not signed off. Its final DEF is ``e6c2630d62ae``.
+``make signoff`` in the project's folder at commit ``e921fff`` ended with ``SIGNOFF OPEN`` and 28
+checks passed. The one open item is the ``rtl`` check, listed as a ``tool:`` row in
+``signoff/pending`` (see the README), so release 2.0 is not signed off. Its final DEF is
+``5f7578a10ae6``.
 
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -33,7 +34,7 @@ Supply straps on TopMetal1                release 1.3's pitch,         one VDD a
                                           75.6 µm for each net         in every 75.6 µm
 East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
 West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
-Power on the workload, typical corner     120.94 mW at 160 MHz         111.756 mW at 150 MHz
+Power on the workload, typical corner     118.69 mW at 160 MHz         111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
                                           sample-reset fix and the
@@ -73,24 +74,24 @@ Hand-off files
 ~~~~~~~~~~~~~~
 
 ``make handoff`` in the project's folder built the views of release 2.0 from the final DEF
-``e6c2630d62ae`` into ``build/handoff/`` and read each one back, and all nine read-backs passed.
-The constraint files name the layout (release 2.0, DEF ``e6c2630d62ae``), and each corner's
+``5f7578a10ae6`` into ``build/handoff/`` and read each one back, and all nine read-backs passed.
+The constraint files name the layout (release 2.0, DEF ``5f7578a10ae6``), and each corner's
 Liberty model is written in a session with that corner alone loaded. *Integration notes* gives the
 pin positions and pin timing printed from the same run by ``make handoff-figures``.
 
 ====================  ====================================================================
 File                  SHA-256
 ====================  ====================================================================
-``fsync.gds``         ``51b6163663908050c282627d72179f9eb80eac86ec920536d94831289455f19d``
-``fsync.lef``         ``837b75f7b38c3a20a6d23a94fd0edecefaf1c52d5b7cadb53decb3759854e625``
-``fsync_slow.lib``    ``aeb9654c5ce067d211558ca166d8edbdad621bd4501f6bac54bfae9ed0bb74fe``
-``fsync_fast.lib``    ``a9c26c7e64e0955038826ade9a7313efaaa2053d9943ce0a3c8ae1cbe4fc1649``
-``fsync.v``           ``3dbe45110c384086ab3dadf25161a6ae08176b9bc8b399d157b7f283c2714396``
-``fsync_slow.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
-``fsync_fast.spef``   ``87f213906ca9eab5dd7a432d6cdef15ad73e4e89a580007448956c439f39a1a5``
-``sdc/func.sdc``      ``c39ce42db40f1b481daa17d8c8ea867b27b6bf6397b0eba9959e8dd43b8fff85``
-``sdc/shift.sdc``     ``2046f6f225ab2c4e5180fcd614eca0aba22d0f058e370ab6c7e3ac670a9f0039``
-``fsync_spares.csv``  ``708caa851046feaac8a89048b3cc8c7d12953346373a2bbc9e73649cd37a057a``
+``fsync.gds``         ``5b3988180d88ba6940708eff4e872b9a71d978e63d05317cef9ca31850e8fe6b``
+``fsync.lef``         ``abb122940bf4683c788299430e6a1d2010cd7704d8a2ebd8bc13e2d57ba83a59``
+``fsync_slow.lib``    ``a814f760c6daff625520529ccd90c3e4eac8ccb42d712233908a2ab5dbdf550a``
+``fsync_fast.lib``    ``3b7b8556343c2848b1a3f41de4084d383e9c7e32c9fe51cc0056ea2612cdda02``
+``fsync.v``           ``22a0aef75dca0da9e2cec8b6f6ae67e3a9c7b1896234211e72f8de6b1855e6e9``
+``fsync_slow.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
+``fsync_fast.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
+``sdc/func.sdc``      ``3b25c8f7a5edefe048b55f3dde5d336fedac8aed066f3b4b0cb16391d752ce3a``
+``sdc/shift.sdc``     ``b92081745746f0fb0cb0220167e271468b8f3d0543b3737d6d05ed341dd2088e``
+``fsync_spares.csv``  ``eb35f24130b7c41a6a161b8ba9320584e12d159d1fb554d9887ed807b97a0cc3``
 ====================  ====================================================================
 
 Releases 1.3 and 1.4 stay buildable at their commits. For release 1.4, check out commit

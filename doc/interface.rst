@@ -47,8 +47,11 @@ Samples and configuration words share ``in_data``. A word of type 0 or 1 is a sa
 is derotated and leaves on ``ds_data`` in order, with ``ds_frame`` set for type 1. Configuration
 words never appear on ``ds_data``.
 
-Samples may arrive at up to 40 Msps on average. Bursts at the full ``sample_clk`` rate are taken,
-but while one lasts, a waiting window's estimate does not start.
+Samples may arrive at up to 40 Msps on average. Bursts at the full ``sample_clk`` rate are taken.
+While capture writes follow faster than 40 Msps, as in such a burst or while the stream drains after
+``ds_ready`` was low, a waiting window's estimate does not start. A marker waits in the block until
+the one ahead is 13 core cycles on, so ``in_ready`` can fall while markers come closer together
+than that.
 
 A type-1 sample is the coarse-lock marker. It restarts the phase of the derotator at zero and starts
 the capture of a pilot window (see `Capture and estimation`_).
@@ -181,10 +184,10 @@ Capture and estimation
 The sample history holds two windows of up to 512 samples, called halves. A marker starts the
 capture of ``CAPTURE_LEN`` derotated samples, the marker first, into a half that the estimator does
 not hold. When neither half is held or waiting, either half may be chosen. Once the window is
-complete it waits. An estimate starts when a window waits, the estimator
-is idle and no result is waiting in the packer (the estimate starts within 3 core cycles of the
-last of these). The estimator then holds that half until its last history read, in the last
-Gauss-Newton step.
+complete it waits. An estimate starts when a window waits, the estimator is idle and no result is
+waiting in the packer (the estimate starts within 3 core cycles of the last of these, or of the end
+of capture writes that follow faster than 40 Msps, as `Input stream`_ says). The estimator then
+holds that half until its last history read, in the last Gauss-Newton step.
 
 An estimate runs every hypothesis of the table in order. A hypothesis whose grid point is not valid
 is skipped and flagged. The best hypothesis is the one with the largest cost. A tie keeps the earlier

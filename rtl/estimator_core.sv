@@ -108,7 +108,7 @@ module estimator_core #(
   logic        refine_done;
   logic        refine_skipped;
   logic        refine_clamped;
-  logic [15:0] refine_change;
+  logic [16:0] refine_change;
   logic        solve_saturated;
   logic        correction_saturated;
 

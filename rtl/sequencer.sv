@@ -85,7 +85,7 @@ module sequencer #(
   input  logic        refine_done,
   input  logic        refine_skipped,
   input  logic        refine_clamped,
-  input  logic [15:0] refine_change,
+  input  logic [16:0] refine_change,
   input  logic        solve_saturated,
   input  logic        correction_saturated,
   output logic [3:0]  best_read_index,
@@ -933,9 +933,9 @@ module sequencer #(
       sequence_number <= sequence_number + 16'd1;
   end
 
-  function automatic logic signed [15:0] saturating_add(input logic signed [15:0] a, input logic signed [15:0] b);
+  function automatic logic signed [15:0] saturating_add(input logic signed [15:0] a, input logic signed [16:0] b);
     logic signed [16:0] sum;
-    sum = 17'(a) + 17'(b);
+    sum = 17'(a) + b;
     if (sum > 17'sd32767)
       return 16'sd32767;
     if (sum < -17'sd32768)

@@ -41,7 +41,7 @@ module update_unit #(
   output logic        refine_done,
   output logic        refine_skipped,
   output logic        refine_clamped,
-  output logic [15:0] refine_change,
+  output logic [16:0] refine_change,
   output logic        solve_saturated,
   output logic        correction_saturated,
   output logic [5:0]  rf_read_address [6],
@@ -1750,12 +1750,13 @@ module update_unit #(
 
   // Delay step from the two sums
   logic [28:0]  step_magnitude;
-  logic [15:0]  half_grid;
+  logic [16:0]  half_grid;
   logic         skipped;
 
-  // Half the grid step, registered because GRID_STEP holds from the start of the estimate
+  // Half the grid step, registered because GRID_STEP holds from the start of the estimate. It and
+  // the applied change take 17 bits, since half of GRID_STEP 0xFFFF is 32,768.
   always_ff @(posedge clk) begin
-    half_grid <= 16'((17'(grid_step) + 17'd1) >> 1);
+    half_grid <= (17'(grid_step) + 17'd1) >> 1;
   end
 
   // Skip at or below the floor: GN_FLOOR, E scaled down, and 1
@@ -1778,7 +1779,7 @@ module update_unit #(
   logic signed [16:0] delay_sum;
   logic signed [15:0] delay_refined;
 
-  assign delay_sum = 17'($signed(delay)) + 17'($signed(refine_change));
+  assign delay_sum = 17'($signed(delay)) + $signed(refine_change);
   assign delay_refined = (delay_sum > 17'sd32767) ? 16'sd32767 : (delay_sum < -17'sd32768) ? -16'sd32768
                        : delay_sum[15:0];
 
@@ -1919,7 +1920,7 @@ module update_unit #(
           if (step_magnitude > 29'(half_grid))
             refine_change <= numerator[GN_BITS-1] ? half_grid : -half_grid;
           else
-            refine_change <= numerator[GN_BITS-1] ? step_magnitude[15:0] : -step_magnitude[15:0];
+            refine_change <= numerator[GN_BITS-1] ? step_magnitude[16:0] : -step_magnitude[16:0];
         end
         if (refine_count == 6'(CORRECT_DONE))
           refine_done <= 1'b1;

@@ -1798,6 +1798,7 @@ def run_refinement(case):
     case.wait_results(len(frames) + 6)
     case.expect_results(len(frames) + 6)
     case.step()
+    part_half_grid_limit(case, len(frames) + 6)
 
 
 def run_long_packet(case):
@@ -2042,6 +2043,100 @@ def part_marker_through_reset(case, base):
         results += 1
         case.wait_results(base + results)
     case.expect_results(base + results)
+    case.step()
+
+def unclamped_step(step):
+    """The Gauss-Newton step of a trace entry before the clamp, 12 fraction bits."""
+    return estimator.gauss_newton_step(step["numerator"], step["remaining"], 1 << 24)[0]
+
+
+def part_half_grid_limit(case, base):
+    """GRID_STEP 0xFFFF: a step toward positive delays of 32,768, clamped to it and exactly it,
+    from a hypothesis at delay 0. The refined delay saturates to 32,767 and the taps follow it."""
+    pilot_a = qpsk(case.random, 256, 8192)
+    pilot_b = qpsk(case.random, 256, 8192)
+
+    def load(pilot_a, pilot_b):
+        matrix, shift = gram_for(pilot_a, pilot_b, 0)
+        case.pilot("A", pilot_a)
+        case.pilot("B", pilot_b)
+        case.gram(0, matrix)
+        case.control({"B_SHIFT": shift})
+        case.gap(1)
+
+    def frame():
+        """Antenna A through one tap of 0 to 1, antenna B through one tap of 0.2 to 1.0 at about
+        -1.2 samples, and noise of 1,500 to 7,000 on I and Q."""
+        tap_a, tap_b = case.random.uniform(0, 1), case.random.uniform(0.2, 1.0)
+        delay = case.random.uniform(-5200, -4700) / 4096
+        level = case.random.uniform(1500, 7000)
+        return received(case.random, 330, 16, pilot_a, pilot_b, [tap_a] + [0j] * 7, [tap_b] + [0j] * 7, delay,
+                        level)
+
+    def search(accept, label):
+        for _ in range(400):
+            window = frame()
+            _, trace = trial_trace(case, window)
+            step = trace[-1]["gauss_newton"][0]
+            if not step["skipped"] and accept(unclamped_step(step)):
+                return window
+        raise ValueError(f"half_grid_limit: no frame with {label} in 400")
+
+    def check(window, label, clamped):
+        case.frame(window)
+        outcome = case.collect()
+        _, trace = window_trace(case.model.windows[-1])
+        step = trace[-1]["gauss_newton"][0]
+        print(f"half_grid_limit: {label}, step {unclamped_step(step)} before the clamp, refined delay "
+              f"{estimator.signed(outcome['delay'], 16)}")
+        require(outcome["gn_steps"] == 1 and step["change"] == 32768 and step["clamped"] == clamped
+                and bool(outcome["flags"] & estimator.GN_CLAMPED) == clamped and outcome["delay"] == 32767,
+                f"half_grid_limit: {label} does not give +32,768 saturated to 32,767")
+
+    case.step()
+    load(pilot_a, pilot_b)
+    case.hypotheses([(0, 0)])
+    case.control({"MAX_ITER": 16, "GN_STEPS": 1, "GN_FLOOR": 1, "GRID_STEP": 0xFFFF, "CAPTURE_LEN": 320,
+                  "PILOT_START": 16, "FREQ": 0})
+    case.gap(1)
+
+    # A step above 32,768 is clamped to it
+    case.step()
+    check(search(lambda step: step > 32768, "a step above 32,768"), "clamped step", True)
+    case.wait_results(base + 1)
+
+    # A step of exactly 32,768 is not clamped. With the last reference sample of both pilots at 0,
+    # N is linear in the window's last sample and E' does not depend on it, so a frame whose step
+    # lies near 32,768 is moved onto it through that sample.
+    case.step()
+    pilot_a[-1] = pilot_b[-1] = (0, 0)
+    load(pilot_a, pilot_b)
+    window = search(lambda step: abs(step - 32768) <= 1500, "a step near 32,768")
+    last = 16 + estimator.GN_LENGTH - 1
+
+    def sums(value):
+        window[last] = value
+        _, trace = trial_trace(case, window)
+        return trace[-1]["gauss_newton"][0]
+
+    origin, first, second = sums((0, 0)), sums((1, 0)), sums((0, 1))
+    remaining = origin["remaining"]
+    require(first["remaining"] == second["remaining"] == remaining, "half_grid_limit: E' depends on the last sample")
+    weights = first["numerator"] - origin["numerator"], second["numerator"] - origin["numerator"]
+    targets = sorted(range(-8 * remaining - remaining // 1024, -8 * remaining + remaining // 1024),
+                     key=lambda target: abs(target + 8 * remaining))
+    for target in targets:
+        if estimator.gauss_newton_step(target, remaining, 0xFFFF) == (32768, False):
+            try:
+                window[last] = integer_solution(*weights, target - origin["numerator"])
+                break
+            except ValueError:
+                continue
+    else:
+        raise ValueError("half_grid_limit: no last sample gives a step of 32,768")
+    check(window, "step of exactly 32,768", False)
+    case.wait_results(base + 2)
+    case.expect_results(base + 2)
     case.step()
 
 

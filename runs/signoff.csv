@@ -1,18 +1,18 @@
 name,figure,value
 fsync,bench_frame_cycles,23511
-fsync,cell_area_um2,2.901e+06
+fsync,cell_area_um2,2.89195e+06
 fsync,core_area_um2,5.47621e+06
 fsync,die_area_um2,5.57819e+06
 fsync,excepted_endpoints,2478
 fsync,exceptions,13
-fsync,hold_slack_ns,0.07835
+fsync,hold_slack_ns,0.074166
 fsync,max_delays_ns,6.25
 fsync,period_ns,6.25
-fsync,power_mw,118.693
-fsync,setup_slack_ns,0.215337
-fsync,synth_cells,156564
-fsync,timed_endpoints,82747
-fsync,wire_length_um,1.13294e+07
+fsync,power_mw,119.92
+fsync,setup_slack_ns,0.25425
+fsync,synth_cells,156798
+fsync,timed_endpoints,82754
+fsync,wire_length_um,1.15396e+07
 fsync_eco,bench_frame_cycles,23502
 fsync_eco,cell_area_um2,2.77867e+06
 fsync_eco,core_area_um2,5.22108e+06

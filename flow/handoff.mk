@@ -54,8 +54,8 @@ HANDOFF_MODEL_TOLERANCE = 0.020
 # The constraints name their layout by its run and the start of its final DEF's SHA-256, not by the
 # commit, so their checksums stay fixed for one layout. The run is named by hand for a release,
 # together with its DEF. Any other final DEF is written as an unnamed run.
-HANDOFF_RUN ?= release 2.0 at commit e921fff
-HANDOFF_RUN_DEF ?= 5f7578a10ae6
+HANDOFF_RUN ?= release 2.0 at commit 4fbf019
+HANDOFF_RUN_DEF ?= ac0b5a880359
 
 # View input hashes
 # A view is redone only when the content of its inputs changes: its scripts, the listed snapshot

@@ -313,7 +313,8 @@ the start of slot s + 3.
 Because w is the negative of D - S z, the delay change is -N / E'. The magnitude of N is divided by
 E' as in `Reciprocal and quotient`_, turned into 12 fraction bits and limited in magnitude to
 round(``GRID_STEP`` / 2), with ``GRID_STEP`` unsigned. ``gn_clamped`` is set when the magnitude was
-above that limit. The delay becomes tau' = sat16(tau + step).
+above that limit. The step is held in 17 signed bits, since the limit is 32,768 with ``GRID_STEP``
+0xFFFF. The delay becomes tau' = sat16(tau + step).
 Each tap then becomes x'[c] = sat18(round((x[c] 2^12 - z[c] (tau' - tau)) >> 12)), one tap a cycle
 through the update unit's multiplier bank, and is written back to ``best_taps``. A second step, if
 ``GN_STEPS`` asks for one, starts from tau' and x'.

@@ -862,7 +862,8 @@ Engineering change of release 1.4
 
 This section describes release 1.4 as it stands at commit ``6753113``. From release 2.0 the flag
 is part of the RTL, and the patch, its stage, its make targets and its sign-off configuration are
-no longer in the repository. A metal fix of the 150 MHz part starts from that commit.
+kept in ``eco/release_1.4/`` and ``tools/release_1.4/``, outside the build and CI, and run at that
+commit. A metal fix of the 150 MHz part starts from that commit.
 
 Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0, *Interface*, section Result
 packet, and *Estimator*, section Saturation of the taps) to release 1.3's routed layout. Release

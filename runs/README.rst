@@ -103,6 +103,8 @@ Run  Netlist                     Stage   Setup WNS   Setup TNS   Hold WNS   Over
      ``4117d2eb58d8``            failed
 51   Run 50 with a repeater for  GDS     0.115       0.000       0.057      none      0       2.901  60.1 / 60.8 / 58.4  296,417, 10.2%  0.115         ``capture_repair.rst``
      a lone slow clock pin
+52   Delay change in 17 bits,    GDS     0.165       0.000       0.059      none      0       2.892  61.4 / 60.7 / 59.8  297,935, 10.3%  0.165         ``half_grid_limit.rst``
+     ``923930f6eab1``
 ===  ==========================  ======  ==========  ==========  =========  ========  ======  =====  ==================  ==============  ============  ==============================
 
 Runs 1 and 2 are not the design. They exercised the flow before the top module existed. The
@@ -146,5 +148,10 @@ round stopped short of its own setup and hold goals.
 Runs 50 and 51 place the RTL with the capture repairs, netlist ``4117d2eb58d8``, in release 2.0's
 frozen outline and give the figures of the second change round. Run 50's second round failed on
 one SRAM clock pin over the clock slew limit. Run 51 is run 50's flow with the change stage's
-repeater for such a pin, and its final DEF ``5f7578a10ae6`` is the layout that the sign-off judged.
-Both route stages ended at -0.318 ns on the scaled extraction.
+repeater for such a pin, and its final DEF ``5f7578a10ae6`` was the layout that the sign-off judged
+until run 52. Both route stages ended at -0.318 ns on the scaled extraction.
+
+Run 52 places the RTL whose Gauss-Newton delay change carries 17 bits, netlist ``923930f6eab1``, in
+the same outline with run 51's flow, and gives the figures of the second change round. Its route
+stage ended at +0.115 ns on the scaled extraction, and its final DEF ``ac0b5a880359`` is the layout
+that the sign-off judged.

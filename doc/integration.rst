@@ -29,12 +29,12 @@ from its own netlist. A chip floorplan made for release 1.4 must be changed as f
   6.25 - 3.0 - 0.2 = 3.05 ns inside the block from the mean clock arrival, against 3.47 ns at
   150 MHz, and the west ports keep their 5.0 ns input and output budgets on ``sample_clk``. Take
   the new timing views, not release 1.4's.
-- Power. The block draws 118.69 mW on the workload at the typical corner and 160 MHz, against
+- Power. The block draws 119.92 mW on the workload at the typical corner and 160 MHz, against
   111.756 mW at 150 MHz for release 1.4, within the grade's limit of 125 mW.
 
 The function is release 1.4's, with one fix of the sample reset, by which a sample that a stalled
-``ds_`` stream holds in the block through a sample reset keeps its own phase, and three repairs of
-the capture (*Release notes*).
+``ds_`` stream holds in the block through a sample reset keeps its own phase, three repairs of
+the capture and a repair of the Gauss-Newton step's clamp (*Release notes*).
 
 Use at 150 MHz
 ~~~~~~~~~~~~~~
@@ -107,15 +107,15 @@ the constraints of any other layout name an unnamed run. Checksums of this layou
 ====================  ====================================================================
 File                  SHA-256
 ====================  ====================================================================
-``fsync.gds``         ``5b3988180d88ba6940708eff4e872b9a71d978e63d05317cef9ca31850e8fe6b``
-``fsync.lef``         ``abb122940bf4683c788299430e6a1d2010cd7704d8a2ebd8bc13e2d57ba83a59``
-``fsync_slow.lib``    ``a814f760c6daff625520529ccd90c3e4eac8ccb42d712233908a2ab5dbdf550a``
-``fsync_fast.lib``    ``3b7b8556343c2848b1a3f41de4084d383e9c7e32c9fe51cc0056ea2612cdda02``
-``fsync.v``           ``22a0aef75dca0da9e2cec8b6f6ae67e3a9c7b1896234211e72f8de6b1855e6e9``
-``fsync_slow.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
-``fsync_fast.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
-``sdc/func.sdc``      ``3b25c8f7a5edefe048b55f3dde5d336fedac8aed066f3b4b0cb16391d752ce3a``
-``sdc/shift.sdc``     ``b92081745746f0fb0cb0220167e271468b8f3d0543b3737d6d05ed341dd2088e``
+``fsync.gds``         ``33e2475d6c40d5377625ac8e2f8b7b9d4df45200938d1ef9d56fff9bef31992d``
+``fsync.lef``         ``a297a835e11b504c3539760bae01b4c560f04bc451321681de343c7e125d5874``
+``fsync_slow.lib``    ``90e32c6b1d1980dfa0261d31308d61f53db86aee1d89c7fd30d546d4435bee4c``
+``fsync_fast.lib``    ``1eadd149653728379ae5118a69ba70ff0a413cd3b4a3bbbd2b3cda67b235291d``
+``fsync.v``           ``8c5b3ec78fc2e5c741de17c0f66a6a5f7d049d5d27a954317a6306b022e64c16``
+``fsync_slow.spef``   ``a3ab1f119bee3c3be356fcf90b0fc8f57b1cc89990a539484269e8217c19d6ca``
+``fsync_fast.spef``   ``a3ab1f119bee3c3be356fcf90b0fc8f57b1cc89990a539484269e8217c19d6ca``
+``sdc/func.sdc``      ``f5e0b9ad4e1bbb299969787279b4607f18f94a73be38f683e9a8bcb2b2f2af6d``
+``sdc/shift.sdc``     ``8d2393aec9d37d44f0d4b09bfe0678895c4c1d19acd3ae6b8062728f33da0543``
 ``fsync_spares.csv``  ``eb35f24130b7c41a6a161b8ba9320584e12d159d1fb554d9887ed807b97a0cc3``
 ====================  ====================================================================
 
@@ -173,30 +173,30 @@ no external delay. The input figures carry the block's 5% on-chip variation and 
 output figures none, as the models do (see What the timing models leave out). The columns headed
 "model" come from the model, the others from the block.
 
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-Input             Clock       Setup slow  model  Hold slow  model   Setup fast  model   Hold fast  model
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
-``ds_ready``      core_clk    0.141       0.135  1.324      1.324   -0.037      -0.043  0.666      0.666
-``est_ready``     core_clk    0.407       0.407  1.258      1.258   0.037       0.037   0.681      0.681
-``scan_in[0:6]``  core_clk    1.094       1.094  1.278      1.278   0.335       0.335   0.703      0.703
-``in_data``       sample_clk  0.852       0.852  0.130      0.130   0.333       0.332   0.078      0.078
-``in_type``       sample_clk  0.577       0.576  0.084      0.084   0.217       0.216   0.063      0.062
-``in_valid``      sample_clk  1.452       1.452  -0.213     -0.213  0.576       0.576   -0.070     -0.070
-``scan_in[7]``    sample_clk  0.137       0.137  0.113      0.113   0.045       0.045   0.065      0.065
-================  ==========  ==========  =====  =========  ======  ==========  ======  =========  ======
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
+Input             Clock       Setup slow  model   Hold slow  model   Setup fast  model   Hold fast  model
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
+``ds_ready``      core_clk    -0.244      -0.244  1.298      1.298   -0.225      -0.225  0.680      0.680
+``est_ready``     core_clk    -0.124      -0.124  1.450      1.450   -0.157      -0.157  0.732      0.732
+``scan_in[0:6]``  core_clk    0.974       0.974   1.546      1.546   0.238       0.237   0.773      0.773
+``in_data``       sample_clk  0.593       0.590   0.227      0.227   0.230       0.227   0.127      0.127
+``in_type``       sample_clk  0.482       0.480   0.202      0.202   0.186       0.184   0.114      0.114
+``in_valid``      sample_clk  1.674       1.674   -0.356     -0.356  0.683       0.683   -0.124     -0.124
+``scan_in[7]``    sample_clk  0.000       -0.002  0.251      0.251   -0.025      -0.027  0.139      0.139
+================  ==========  ==========  ======  =========  ======  ==========  ======  =========  ======
 
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 Output             Clock       Latest slow  model  Earliest slow  model  Latest fast  model  Earliest fast  model
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
-``ds_data``        core_clk    3.516        3.517  3.069          3.069  1.607        1.607  1.389          1.389
-``ds_frame``       core_clk    3.317        3.318  3.171          3.171  1.512        1.513  1.430          1.430
-``ds_valid``       core_clk    3.272        3.272  3.128          3.128  1.494        1.495  1.415          1.415
-``est_data``       core_clk    3.432        3.433  2.964          2.962  1.589        1.590  1.375          1.374
-``est_last``       core_clk    3.172        3.172  3.083          3.082  1.465        1.466  1.406          1.405
-``est_valid``      core_clk    3.069        3.070  2.940          2.940  1.426        1.426  1.353          1.353
-``scan_out[0:6]``  core_clk    3.489        3.490  3.150          3.150  1.629        1.630  1.462          1.462
-``in_ready``       sample_clk  1.487        1.488  1.298          1.298  0.650        0.650  0.568          0.568
-``scan_out[7]``    sample_clk  1.568        1.570  1.480          1.480  0.683        0.683  0.641          0.641
+``ds_data``        core_clk    3.618        3.618  3.172          3.172  1.633        1.634  1.438          1.438
+``ds_frame``       core_clk    3.654        3.655  3.503          3.502  1.641        1.641  1.563          1.563
+``ds_valid``       core_clk    3.383        3.384  3.261          3.261  1.535        1.536  1.471          1.471
+``est_data``       core_clk    4.301        4.301  3.364          3.364  1.931        1.932  1.528          1.528
+``est_last``       core_clk    3.925        3.925  3.724          3.724  1.759        1.760  1.662          1.662
+``est_valid``      core_clk    4.031        4.032  3.830          3.830  1.798        1.798  1.696          1.696
+``scan_out[0:6]``  core_clk    3.314        3.314  3.086          3.086  1.523        1.523  1.415          1.415
+``in_ready``       sample_clk  1.944        1.944  1.765          1.764  0.848        0.848  0.765          0.765
+``scan_out[7]``    sample_clk  1.826        1.827  1.706          1.706  0.796        0.796  0.738          0.738
 =================  ==========  ===========  =====  =============  =====  ===========  =====  =============  =====
 
 Hold times of over a nanosecond at the ``core_clk`` inputs are expected. The block's clock tree
@@ -262,7 +262,7 @@ each chain lies in one clock domain:
 =========  ===========  ====================
 Chains     Clock        Flops in each chain
 =========  ===========  ====================
-0 to 6     core_clk     2,747 or 2,748
+0 to 6     core_clk     2,748
 7          sample_clk   575
 =========  ===========  ====================
 
@@ -421,27 +421,28 @@ Figures
 Figure                             Value                                           Source
 =================================  ==============================================  ================
 Outline                            2,635.20 x 2,116.80 µm, 5.578 mm²               hand-off LEF
-Setup slack, ``func``, slow        0.215 ns (estimate)                             sign-off
-Hold slack, fast                   0.078 ns (estimate)                             sign-off
-Setup, hold in the model sessions  0.202 ns slow, 0.051 ns fast                    hand-off
-``core_clk`` mean arrival          2.223 ns slow, 1.053 ns fast                    hand-off
-``sample_clk`` mean arrival        0.662 ns slow, 0.289 ns fast                    hand-off
-``core_clk`` insertion, slow       2.397 ns latest, at an update-unit register,    clock-tree check
-                                   1.972 ns earliest, at the clock pin of
-                                   ``u_pilot_a``
-``core_clk`` insertion, fast       1.207 ns latest, 0.919 ns earliest, at the      clock-tree check
-                                   clock pin of ``u_gram1``
-``core_clk`` skew                  0.425 ns slow, 0.288 ns fast                    clock-tree check
-SRAM clock offsets                 0.134 to 0.256 ns ahead of the read registers   change stage
-Static IR drop, VDD and VSS        1.01 mV (0.08%) and 1.34 mV (0.11%), limit 36   sign-off
+Setup slack, ``func``, slow        0.254 ns (estimate)                             sign-off
+Hold slack, fast                   0.074 ns (estimate)                             sign-off
+Setup, hold in the model sessions  0.281 ns slow, 0.069 ns fast                    hand-off
+``core_clk`` mean arrival          2.275 ns slow, 1.068 ns fast                    hand-off
+``sample_clk`` mean arrival        0.716 ns slow, 0.319 ns fast                    hand-off
+``core_clk`` insertion, slow       2.393 ns latest, at an update-unit register,    clock-tree check
+                                   1.984 ns earliest, at the clock pin of
+                                   ``u_gram3``
+``core_clk`` insertion, fast       1.137 ns latest, at a Gram read register,       clock-tree check
+                                   0.943 ns earliest, at the clock pin of
+                                   ``u_gram3``
+``core_clk`` skew                  0.410 ns slow, 0.194 ns fast                    clock-tree check
+SRAM clock offsets                 0.193 to 0.273 ns ahead of the read registers   change stage
+Static IR drop, VDD and VSS        1.07 mV (0.09%) and 1.30 mV (0.11%), limit 36   sign-off
                                    mV (estimate)
-Power on the workload              118.69 mW at the typical corner, ``func``, 160  sign-off
+Power on the workload              119.92 mW at the typical corner, ``func``, 160  sign-off
                                    MHz (estimate)
-Scan chain lengths                 2,747 or 2,748 flops in chains 0 to 6, 575 in   scan check
+Scan chain lengths                 2,748 flops in each of chains 0 to 6, 575 in    scan check
                                    chain 7
 =================================  ==============================================  ================
 
-The sign-off is the whole ``signoff`` run of release 2.0's final layout, DEF ``5f7578a10ae6``. The
+The sign-off is the whole ``signoff`` run of release 2.0's final layout, DEF ``ac0b5a880359``. The
 hand-off figures come from ``make handoff`` on the same layout, with the router's own extraction,
 and the mean arrivals are those from which the port budgets count. The SRAM clock offsets are
 those of the change stage's second round, on its scaled extraction. The clock-tree check is ``make check-clock-tree`` and

@@ -13,10 +13,10 @@ grade at 160 MHz, gives the budgets, the frame charge of each added stage and th
 *Release 2.0 trial at 6.25 ns* in ``runs/`` the failing paths and their fixes. Build and sign it
 off with ``make signoff`` at the release commit that the README's table of releases gives.
 
-``make signoff`` in the project's folder at commit ``e921fff`` ended with ``SIGNOFF OPEN`` and 28
+``make signoff`` in the project's folder at commit ``4fbf019`` ended with ``SIGNOFF OPEN`` and 28
 checks passed. The one open item is the ``rtl`` check, listed as a ``tool:`` row in
 ``signoff/pending`` (see the README), so release 2.0 is not signed off. Its final DEF is
-``5f7578a10ae6``.
+``ac0b5a880359``.
 
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -34,11 +34,13 @@ Supply straps on TopMetal1                release 1.3's pitch,         one VDD a
                                           75.6 µm for each net         in every 75.6 µm
 East output, time inside the block        6.25 - 3.0 - 0.2 = 3.05 ns   3.47 ns
 West ports                                5.0 ns on ``sample_clk``     5.0 ns on ``sample_clk``
-Power on the workload, typical corner     118.69 mW at 160 MHz         111.756 mW at 150 MHz
+Power on the workload, typical corner     119.92 mW at 160 MHz         111.756 mW at 150 MHz
 Workload frame                            23,511 of 24,960 cycles      23,502 cycles
 Function                                  release 1.4's, with the      as patched
-                                          sample-reset fix and the
-                                          capture repairs below
+                                          sample-reset fix, the
+                                          capture repairs and the
+                                          Gauss-Newton clamp repair
+                                          below
 ========================================  ===========================  ===========================
 
 Release 2.0 is not a drop-in replacement for release 1.4, because the outline changed. The chip
@@ -46,7 +48,7 @@ floorplan, the pin positions, the strap crossings and the block's timing views m
 again (*Integration notes*).
 
 Every result packet is bit for bit that of release 1.4, and the derotated stream too, except in
-the capture cases below and in one case of the sample reset. When a stalled ``ds_`` stream held a sample in the decoder's output
+the capture cases and the Gauss-Newton case below and in one case of the sample reset. When a stalled ``ds_`` stream held a sample in the decoder's output
 register through a sample reset, release 1.4 derotated that sample from the restarted phase 0.
 Release 2.0 derotates it with its own phase and restarts the phase after it (*Interface*, section
 Resets). The testbench's ``sample_reset`` run reaches this case at 6.25 ns, where it failed before
@@ -62,6 +64,11 @@ dropped it uncounted or started a capture after the reset. To carry a marker's v
 the decoder takes a marker only once the one ahead has reached capture, so the stream waits where
 two markers come less than 13 core cycles apart.
 
+With ``GRID_STEP`` 0xFFFF the Gauss-Newton step's limit is 32,768. A step toward positive delays
+that is clamped to that limit, or is exactly 32,768, now refines the delay to 32,767 and corrects
+the taps by 32,767 (*Estimator*, section Gauss-Newton refinement). Release 1.4 gave such a step as
+-32,768, so the delay went to -32,768 and the taps were corrected by -32,768.
+
 The RTL changes for 160 MHz keep every cycle count of release 1.4 except one. The Farrow
 resampler has six stages instead of four, which adds 9 cycles to the joint Gauss-Newton step. The
 update unit takes its register-file controls and selects from registers loaded a cycle ahead, the
@@ -74,23 +81,23 @@ Hand-off files
 ~~~~~~~~~~~~~~
 
 ``make handoff`` in the project's folder built the views of release 2.0 from the final DEF
-``5f7578a10ae6`` into ``build/handoff/`` and read each one back, and all nine read-backs passed.
-The constraint files name the layout (release 2.0, DEF ``5f7578a10ae6``), and each corner's
+``ac0b5a880359`` into ``build/handoff/`` and read each one back, and all nine read-backs passed.
+The constraint files name the layout (release 2.0, DEF ``ac0b5a880359``), and each corner's
 Liberty model is written in a session with that corner alone loaded. *Integration notes* gives the
 pin positions and pin timing printed from the same run by ``make handoff-figures``.
 
 ====================  ====================================================================
 File                  SHA-256
 ====================  ====================================================================
-``fsync.gds``         ``5b3988180d88ba6940708eff4e872b9a71d978e63d05317cef9ca31850e8fe6b``
-``fsync.lef``         ``abb122940bf4683c788299430e6a1d2010cd7704d8a2ebd8bc13e2d57ba83a59``
-``fsync_slow.lib``    ``a814f760c6daff625520529ccd90c3e4eac8ccb42d712233908a2ab5dbdf550a``
-``fsync_fast.lib``    ``3b7b8556343c2848b1a3f41de4084d383e9c7e32c9fe51cc0056ea2612cdda02``
-``fsync.v``           ``22a0aef75dca0da9e2cec8b6f6ae67e3a9c7b1896234211e72f8de6b1855e6e9``
-``fsync_slow.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
-``fsync_fast.spef``   ``930db77ebaf16c2dd1b35a718174ef2894435f827ebc43626171d97d751adba5``
-``sdc/func.sdc``      ``3b25c8f7a5edefe048b55f3dde5d336fedac8aed066f3b4b0cb16391d752ce3a``
-``sdc/shift.sdc``     ``b92081745746f0fb0cb0220167e271468b8f3d0543b3737d6d05ed341dd2088e``
+``fsync.gds``         ``33e2475d6c40d5377625ac8e2f8b7b9d4df45200938d1ef9d56fff9bef31992d``
+``fsync.lef``         ``a297a835e11b504c3539760bae01b4c560f04bc451321681de343c7e125d5874``
+``fsync_slow.lib``    ``90e32c6b1d1980dfa0261d31308d61f53db86aee1d89c7fd30d546d4435bee4c``
+``fsync_fast.lib``    ``1eadd149653728379ae5118a69ba70ff0a413cd3b4a3bbbd2b3cda67b235291d``
+``fsync.v``           ``8c5b3ec78fc2e5c741de17c0f66a6a5f7d049d5d27a954317a6306b022e64c16``
+``fsync_slow.spef``   ``a3ab1f119bee3c3be356fcf90b0fc8f57b1cc89990a539484269e8217c19d6ca``
+``fsync_fast.spef``   ``a3ab1f119bee3c3be356fcf90b0fc8f57b1cc89990a539484269e8217c19d6ca``
+``sdc/func.sdc``      ``f5e0b9ad4e1bbb299969787279b4607f18f94a73be38f683e9a8bcb2b2f2af6d``
+``sdc/shift.sdc``     ``8d2393aec9d37d44f0d4b09bfe0678895c4c1d19acd3ae6b8062728f33da0543``
 ``fsync_spares.csv``  ``eb35f24130b7c41a6a161b8ba9320584e12d159d1fb554d9887ed807b97a0cc3``
 ====================  ====================================================================
 
@@ -103,8 +110,9 @@ Release 1.4
 -----------
 
 Release 1.4 is commit ``6753113``. The patch, its stage, its sign-off configuration ``fsync_eco``
-and the make targets named in this section (``eco-final``, ``handoff-eco``, ``signoff-base``) stand
-at that commit and are no longer in the repository from release 2.0.
+and the make targets named in this section (``eco-final``, ``handoff-eco``, ``signoff-base``) run
+at that commit. From release 2.0 they are kept in ``eco/release_1.4/`` and ``tools/release_1.4/``,
+outside the build and CI.
 
 Release 1.4 adds the status flag ``taps_saturated`` (bit 9 of word 0) to release 1.3's routed
 layout as an engineering change on all layers. Bit 9 is set when b at its load, x in the best

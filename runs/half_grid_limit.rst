@@ -38,8 +38,13 @@ In the four-state simulator the run fails on the RTL of commit ``06f9403``, befo
 
     BENCH FAIL result 10 (skipped 0 after frame 10) matches no captured frame (core cycle 122254, time 764088000)
 
-and passes with it (9 s). That run stops at the first frame, so the second frame was not seen to
-fail on its own. All 12 runs pass with the mend.
+and passes with it (9 s). That run stops at the first frame. With the clamped frame left out of a
+trial copy of the case generator, the exact step's frame (drawn anew from the same seed) fails on the
+same RTL on its own::
+
+    BENCH FAIL result 10 (skipped 0 after frame 10) matches no captured frame (core cycle 123299, time 770619000)
+
+All 12 runs pass with the mend.
 
 Layout
 ------

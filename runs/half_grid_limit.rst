@@ -77,3 +77,6 @@ the offsets of all ten lie between 0.193 and 0.273 ns, and no clock pin is over 
 
 with ``goals 4 of 4 items passed`` and ``own checks: PASS``. The ``rtl`` check lists the same 314
 row registers of the update unit's bank multipliers as on runs 48 and 51.
+
+The sign-off's bench check noted that the 12 runs took 41 s in all, against its mark of 40 s above
+which it calls the gate-level simulation and mutant runs slow; both passed in the same sign-off.
